@@ -1,0 +1,337 @@
+Tridacna-RB interface
+=====================
+
+This is what you see at the ports and registers of ``tridacna_rb``, fully enough to
+verify the block from. The structure behind it is in the specification
+(doc/specification.rst). All ports are sampled and driven on the rising edge of their
+clock. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output sees 5 fF.
+
+Ports
+-----
+
+.. list-table:: Cells in (west, ``clk``, 40% of the period)
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - ``in_valid``
+     - 1
+     - in
+     - a cell is offered
+   * - ``in_ready``
+     - 1
+     - out
+     - the block takes the offered cell in this cycle
+   * - ``in_data``
+     - 512
+     - in
+     - cell bytes, byte 0 in bits 7:0
+   * - ``in_sop``, ``in_eop``
+     - 1, 1
+     - in
+     - first and last cell of a frame
+   * - ``in_bytes``
+     - 6
+     - in
+     - valid bytes of the cell, 0 meaning 64; must be 0 unless ``in_eop``
+   * - ``in_class``
+     - 3
+     - in
+     - traffic class, the same on every cell of a frame
+
+.. list-table:: Cells out (east, ``clk``, 45% of the period)
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - ``out_valid``
+     - 1
+     - out
+     - a cell leaves in this cycle
+   * - ``out_credit``
+     - 1
+     - in
+     - one credit returned in this cycle
+   * - ``out_data``
+     - 512
+     - out
+     - cell bytes
+   * - ``out_sop``, ``out_eop``
+     - 1, 1
+     - out
+     - first and last cell of the frame
+   * - ``out_bytes``
+     - 6
+     - out
+     - valid bytes of the cell, 0 meaning 64
+   * - ``out_class``
+     - 3
+     - out
+     - traffic class
+   * - ``out_seq``
+     - 16
+     - out
+     - the frame's sequence number in its class
+   * - ``out_replay``
+     - 1
+     - out
+     - the frame is sent again after a NACK
+   * - ``out_preempt``
+     - 1
+     - out
+     - the frame belongs to a preemptable class (else express)
+   * - ``out_frag_start``
+     - 1
+     - out
+     - first cell of a resumed fragment
+   * - ``out_frag_end``
+     - 1
+     - out
+     - last cell of a fragment that is not the frame's last
+   * - ``out_frag_count``
+     - 2
+     - out
+     - number of the fragment that holds the cell, modulo 4 (0 for the first)
+   * - ``out_error``
+     - 1
+     - out
+     - the cell's stored copy had an uncorrectable error
+   * - ``out_reset``
+     - 1
+     - out
+     - the core is in reset or building its free chains; credits are not counted
+
+.. list-table:: ACK/NACK (north, ``clk``, 55% of the period)
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Meaning
+   * - ``ack_valid``
+     - 1
+     - ``ack_data`` holds an ACK or NACK in this cycle
+   * - ``ack_data``
+     - 32
+     - kind in 31:30 (01 ACK, 10 NACK, other values are dropped and counted), class in
+       18:16, sequence in 15:0, other bits ignored
+
+.. list-table:: Clock, reset and test (north, 50% of the period in every mode)
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - ``clk``
+     - 1
+     - in
+     - core clock
+   * - ``rst_n``
+     - 1
+     - in
+     - core reset, active low, asynchronous assertion
+   * - ``s_axi_aresetn``
+     - 1
+     - in
+     - AXI reset, active low, asynchronous assertion
+   * - ``axi_phase``
+     - 1
+     - out
+     - high in the ``clk`` cycle that ends with a rising edge of ``axi_clk``
+   * - ``scan_en``, ``test_mode``
+     - 1, 1
+     - in
+     - scan shift enable, test mode (0 in normal operation)
+   * - ``scan_in``, ``scan_out``
+     - 72, 72
+     - in, out
+     - scan chains
+
+The AXI4-Lite slave (north, ``axi_clk``, 50% of its period) has 12-bit addresses and
+32-bit data: ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr``,
+``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata``, ``s_axi_wstrb``,
+``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp``, ``s_axi_arvalid``,
+``s_axi_arready``, ``s_axi_araddr``, ``s_axi_rvalid``, ``s_axi_rready``,
+``s_axi_rdata`` and ``s_axi_rresp``. It takes a write when address and data are both
+valid, and holds one write response and one read response at a time.
+
+Cells in
+--------
+
+A frame is 1 to 144 cells, sent in order with no cell of another frame between them.
+Every cell but the last carries 64 bytes. A cell is taken in each cycle in which
+``in_valid`` and ``in_ready`` are both high. ``in_ready`` does not depend on
+``in_valid`` in the same cycle.
+
+``in_ready`` is low during reset and while ``out_reset`` is high. Inside a frame it
+stays high. Before a frame's first cell it is high only when the block can store a
+whole frame of 144 cells and every class has room for another frame in its window of
+128. A frame whose first cell is taken is always stored whole.
+
+The block numbers the frames of each class from 0 after a core reset, modulo 2^16, in
+the order they are taken.
+
+Cells out
+---------
+
+A cell leaves in each cycle with ``out_valid`` high. It leaves only against a credit.
+When ``out_reset`` falls the block holds CREDITS credits (16 after reset). Each cell
+that leaves uses one, and each cycle with ``out_credit`` high returns one. While
+``out_reset`` is high, ``out_credit`` is ignored and no cell leaves.
+
+The metadata of each cell describes the frame that it belongs to: ``out_sop`` on its
+first cell, ``out_eop`` and ``out_bytes`` (the byte count of the last cell, 0 meaning
+64) on its last, ``out_class`` and ``out_seq`` on all. ``out_bytes`` is 0 on every
+other cell.
+
+Order on the egress:
+
+* The cells of a frame leave in order. No cell of another frame leaves between them,
+  except that frames of express classes may cut a frame of a preemptable class.
+* A cut falls after a cell that is not the frame's last, where the fragment sent since
+  the frame's start or its last resume holds at least 64 x (1 + FRAG_SIZE) bytes and
+  at least 60 bytes of the frame remain. Frames under 124 bytes are never cut.
+* The last cell before a cut has ``out_frag_end``. The first cell after the frame is
+  resumed has ``out_frag_start``. ``out_frag_count`` holds the fragment's number modulo
+  4 on every cell of a preemptable frame, and 0 on express frames.
+* At most one frame is cut and waiting to resume at a time.
+* The frames of a class leave in order of sequence number, except that after a NACK
+  for sequence s the class starts again at s.
+* When several frames wait, the block serves an express replay first, then a waiting
+  express frame, then the cut frame, then other frames by class number (class 0
+  first), and last a newly entering cell.
+
+A cell that enters while its class has no unsent cell, with a credit in hand and no
+frame waiting, cut or replaying, leaves exactly 6 cycles after the cycle in which it was
+taken (``out_valid`` in cycle t + 6 for a handshake in cycle t).
+
+ACK and NACK
+------------
+
+An ACK for class c and sequence s says that the partner has every frame of class c up
+to and including s. A NACK for s says that it has every frame before s and lost s. Both
+are judged against the class's window. An ACK is accepted when s lies from the oldest
+unacknowledged frame up to the newest frame whose first cell has left, and a NACK also
+when s is the frame after that. An ACK/NACK outside the window is dropped and counted in
+ACK_DROPPED.
+
+An accepted ACK frees the frames up to s, which are never sent again. An accepted NACK
+frees the frames before s and sends the class again from frame s, with ``out_replay``
+on every cell of each frame that had left before. The frames that follow and had never
+left are sent after them with ``out_replay`` low.
+
+A NACK that reaches an idle egress, with nothing of higher priority waiting, has the
+replayed frame's first cell out within 13 cycles (``out_valid`` in cycle t + 13 at the
+latest for ``ack_valid`` in cycle t). When the egress is busy, the replay follows the
+frame on the egress without a gap, or cuts it if the replay is express and the frame
+is preemptable.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ACK and NACK of one class in consecutive cycles
+     - Applied in order of arrival. A NACK followed by an ACK for the same or a later
+       sequence does not replay. A later one with an earlier sequence falls outside the
+       window and is counted.
+   * - ACK for frames that are being replayed
+     - Frames up to s are freed after the cell being read is sent. The class continues
+       from frame s + 1 at the next frame boundary.
+   * - NACK for a class whose frame is cut and waiting
+     - The cut frame is finished first, then the class starts again at s.
+   * - NACK for a class whose frame is on the egress
+     - The frame is finished, then the class starts again at s.
+   * - Register write during traffic
+     - EXPRESS and FRAG_SIZE take effect for frames whose first cell leaves at least 8
+       cycles of ``clk`` after the write response. CREDITS takes effect at the next
+       fall of ``out_reset``. INJECT applies to the next cell written to a bank after
+       the write response.
+   * - Credit return and a cell leaving in one cycle
+     - Both count. The credit may be used from the next cycle.
+   * - Read and write of one register in one cycle
+     - The read returns the value before the write.
+   * - ``rst_n`` alone during traffic
+     - Frames held, cells in flight and credits are lost. ``out_reset`` rises within 2
+       cycles and stays high until the free chains are built. The MAC side must empty
+       its buffer and return no credit for old cells while ``out_reset`` is high.
+       Register values are kept.
+   * - ``s_axi_aresetn`` alone during traffic
+     - Registers return to their reset values, and the core follows them as after a
+       register write. Cells and frames are not affected.
+
+Registers
+---------
+
+All registers are 32 bits wide at word addresses. Reads of unmapped addresses return 0
+with SLVERR, and writes to them are ignored with SLVERR. Write strobes are honoured per
+byte. Counters count in the core domain, wrap at 2^32, and are cleared by the core
+reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x54524230
+     - block identifier
+   * - 0x004
+     - CREDITS
+     - RW
+     - 16
+     - 5:0 credits loaded when ``out_reset`` falls; values below 8 or above 32 are
+       clamped to that range
+   * - 0x008
+     - EXPRESS
+     - RW
+     - 0
+     - 7:0 one bit a class, 1 for express
+   * - 0x00C
+     - FRAG_SIZE
+     - RW
+     - 0
+     - 1:0 addFragSize of the MAC merge sublayer
+   * - 0x010
+     - INJECT
+     - RW
+     - 0
+     - 1:0 1 for a single-bit error, 2 for a double-bit error in the next cell written
+       to a bank; reads back 0 once used
+   * - 0x014
+     - STATUS
+     - RO
+     - 0
+     - 0 the core is ready (``out_reset`` low); 1 a cell is cut and waiting
+   * - 0x018
+     - ECC_SINGLE
+     - RO
+     - 0
+     - corrected single-bit errors, one per 64-bit word
+   * - 0x01C
+     - ECC_DOUBLE
+     - RO
+     - 0
+     - cells read with an uncorrectable error
+   * - 0x020
+     - ACK_DROPPED
+     - RO
+     - 0
+     - ACK/NACKs dropped (outside the window, unknown kind, or replaced)
+   * - 0x024
+     - FREE_CELLS
+     - RO
+     - 1,020
+     - cells that can be given to new frames

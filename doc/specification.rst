@@ -1,0 +1,411 @@
+Tridacna-RB specification
+=========================
+
+Tridacna-RB is the link-level replay buffer of one 400GbE Ultra Ethernet switch port.
+It holds every frame that the port transmits until the link partner acknowledges it,
+numbers frames separately in each of eight traffic classes, and replays a class from
+its oldest unacknowledged frame when the partner sends a NACK. An express class may
+preempt a preemptable frame at a 64-byte cell boundary. Fragments are flagged on a
+sideband, and the downstream MAC merge sublayer adds their CRC.
+
+Cells of 64 bytes enter on a 512-bit valid/ready stream at the west edge and leave on
+a 512-bit credit-based stream at the east edge. Each accepted cell is written into one
+of 1,024 cell buffers in four bank slices, and also goes straight to the egress when
+nothing is waiting ahead of it. The block is closed on ASAP7 at 1.02 GHz (0.980 ns) at
+the SS corner (0.63 V, 100 C). Revision B0 takes it to 1.0625 GHz (0.941 ns) by timing
+ECOs on the routed databases.
+
+The port-level behaviour, with every port and register, is in the interface
+specification (doc/interface.rst). This document gives the structure that produces it.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - SRAMs
+     - Estimated cells
+   * - Top
+     - ``tridacna_rb``
+     - 1
+     - none
+     - 13,000
+   * - Bank slice partition
+     - ``bank_slice``
+     - 4 (``u_slice0`` to ``u_slice3``)
+     - 4 x ``fakeram_256x128``, 1 x ``fakeram_256x64``, 1 x ``fakeram7_256x32``
+     - 20,000 each
+   * - Replay controller partition
+     - ``replay_ctrl``
+     - 1 (``u_ctrl``)
+     - 8 x ``fakeram7_128x64``
+     - 19,000
+
+The sizing parameter is ``CLASSES`` (4 to 8, default 8). The eight descriptor SRAMs
+stay whatever its value, and throughput does not depend on it.
+
+The kit's SRAMs are single-port, with one access per cycle and read data valid about
+220 ps after the clock edge. They have a typical timing view only and are timed with a
+10% derate at every corner. Each is used behind a wrapper module (``sram_*``).
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Use
+   * - ``clk``
+     - port
+     - 0.980 ns (``func``), 5.0 ns (``shift``, ``capture``)
+     - every level
+   * - ``axi_clk``
+     - ``clk`` through the divider's clock gate in the top
+     - 1.960 ns
+     - AXI4-Lite slave and register file
+
+Uncertainty is 30 ps for setup and 8 ps for hold on every clock in every mode. Hold is
+checked at SS and FF. The modes are ``func``, ``shift`` (scan shift at 200 MHz,
+``scan_en`` = 1, ``test_mode`` = 1) and ``capture`` (scan capture at 200 MHz,
+``scan_en`` = 0, ``test_mode`` = 1).
+
+The divider is a toggle register that enables an integrated clock gate on ``clk``
+every other cycle, so ``axi_clk`` is a train of ``clk``'s high phases at half the rate
+(edges 1, 2 and 5 of ``clk``). Its flops are leaves of the ``clk`` tree like any other
+gated flops, which keeps the synchronous crossings between the domains short and
+balanced. With ``test_mode`` high the gate's test enable holds it open, so every scan
+flop is clocked by ``clk``.
+
+The divider runs freely and is cleared only while both resets are asserted. A reset of
+one domain therefore never cuts a pulse into the other or moves the phase of
+``axi_clk``. The north output ``axi_phase`` is a copy of the divider's toggle register,
+registered on ``clk``: it is high in the ``clk`` cycle that ends with a rising edge of
+``axi_clk``. The register master must run on a clock of the same phase and takes that
+phase from ``axi_phase``.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``s_axi_aresetn`` the AXI domain. Each is asserted
+asynchronously and released through a two-stage synchronizer in its own domain. Flops
+behind the synchronizer use a synchronous reset, because the kit's scan flops have no
+asynchronous reset. The partitions receive the synchronized core reset on their own
+``rst_n`` pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it clears
+     - Effect on the other domain
+   * - ``rst_n`` alone
+     - 4 cycles of ``clk``
+     - every core flop, the credit count, the chains, all frames held
+     - none on the register file; the core's counters read as zero
+   * - ``s_axi_aresetn`` alone
+     - 4 cycles of ``axi_clk`` (8 of ``clk``)
+     - the AXI slave and the configuration registers
+     - the core takes the registers' reset values within 4 cycles of ``clk``
+   * - both
+     - 4 cycles of ``clk``, overlapping by at least 1
+     - both domains and the divider
+     - ``axi_clk`` stops low while both are asserted
+
+While the core is in reset, and until its free chains are built after reset
+(at most 300 cycles of ``clk`` after the release), ``in_ready`` is low, ``ack_*`` is
+ignored and ``out_reset`` is high. While the AXI domain is in reset its ready and
+valid outputs are low.
+
+Data path
+---------
+
+The four slices stand in a row from west to east, and two 512-bit buses run through
+them. The write bus carries each accepted cell. Each slice registers it at its west
+edge and passes it on at its east edge. The read stream carries cells read from the
+banks. Each slice takes it at its west edge, merges its own corrected cell into it in
+the slot that the controller names, and registers it at its east edge. The top only
+joins facing pins across the channels, so no bus runs along a channel. The write bus
+leaves ``u_slice3`` as the bypass stream, and the egress unit in the east top logic
+chooses the bypass stream or a read cell.
+
+A slot is one cycle of the egress. Slot n is the cycle in which the cell accepted in
+cycle n - 1 sits in the west input register.
+
+.. list-table:: Slot timing
+   :header-rows: 1
+
+   * - Cycle
+     - Write of slot n
+     - Read for slot m
+   * - m - 4
+     -
+     - read sequencer chooses the cell
+   * - m - 2 + k
+     -
+     - read request at slice k's data SRAMs
+   * - m - 1 + k
+     -
+     - SRAM output, SEC-DED syndromes registered in slice k
+   * - m + k
+     -
+     - corrected cell merged into the stream in slice k
+   * - n - 1
+     - handshake at the west port
+     -
+   * - n
+     - west input register, bank choice, chain append, egress decision
+     -
+   * - n + 1 + k
+     - write register of slice k, write request at its SRAMs
+     -
+   * - n + 4 (m + 4)
+     - bypass cell at the egress unit
+     - read cell at the egress unit
+   * - n + 5 (m + 5)
+     - east output register drives ``out_*``
+     - east output register drives ``out_*``
+
+The write of slot n and the read for slot n + 3 reach every slice's SRAMs in the same
+cycle (D = 3). The controller checks that one pair when it chooses a bank, never four
+slices.
+
+.. list-table:: Latency budgets
+   :header-rows: 1
+
+   * - Path
+     - Cycles
+     - Stages
+   * - first transmission, handshake to ``out_valid``
+     - 6
+     - west input register, ``u_slice0`` to ``u_slice3``, east output register
+   * - replay, NACK at the port to first cell out
+     - 13
+     - ACK input register, descriptor lookup, acknowledge loop, read decision, read
+       request register, SRAM read, SEC-DED check, correct and merge, up to 3 slice
+       hops, egress unit, east output register
+
+The first-transmission bound holds for a cell whose class has no unsent cell, that
+finds a credit, with no frame waiting, suspended or replaying on the egress. The
+replay bound holds when the egress is idle at the NACK and nothing of higher priority
+is waiting. Otherwise the replay starts at the first frame boundary of the egress after
+its first cells have been read ahead (section Egress).
+
+A slice stores each cell as 512 data bits in the four 256x128 SRAMs and 64 check bits
+in the 256x64 SRAM, with SEC-DED (72,64) on each 64-bit word (word w is data bits
+64w+63 to 64w, its check byte is check bits 8w+7 to 8w). It encodes on the write side
+and checks and corrects on the read side. A single-bit error is corrected and reported
+on ``ecc_single``, a double-bit error on ``ecc_double`` and marks the cell with
+``out_error``. The INJECT register makes the next cell written to a bank carry a
+single-bit error (data bit 0 inverted) or a double-bit error (data bits 0 and 1
+inverted) in the bank only, so the testbench reaches the check logic through the ports
+alone. The copy on the bypass stream is never altered.
+
+Storage management
+------------------
+
+A cell pointer has 10 bits, the slice number in bits 9 to 8 and the index in 7 to 0.
+Every one of the 1,024 cells is on exactly one chain: the chain of one class, or one of
+two free chains. Each cell has a 32-bit link word in its slice's 256x32 SRAM:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 9:0
+     - next cell on the chain
+   * - 19:10
+     - the cell after that
+   * - 20
+     - even parity over bits 19:0
+   * - 31:21
+     - zero
+
+Two successors in each word let a reader issue one link read for every second cell, so
+its loop from a controller register to a slice's link SRAM and back takes two cycles.
+The link SRAM takes its request from the controller's register through the slice's
+north pins without a register in between, and its read data returns the same way. The
+words of the last two cells of each chain are incomplete. They stay in controller
+registers (the chain's tail pair) until the successors are known.
+
+Class chains
+~~~~~~~~~~~~
+
+A class chain runs through all stored frames of the class in order. For each class the
+controller keeps:
+
+* the tail pair, the last two cells of the chain;
+* the oldest unacknowledged frame's sequence number (``ack_seq``) and its first two
+  cells;
+* the send position: the next unsent cell and the one after it, its frame's sequence
+  number and its place in the frame;
+* the next sequence number to assign (``next_seq``), and the highest sequence number
+  whose first cell was sent plus one (``sent_limit``);
+* the running count of cells appended, modulo 1,024;
+* the newest frame's length, first two cells and state, until its descriptor is
+  written.
+
+Appending cell X to a chain whose tail pair is (P, Q) writes the word of P as (Q, X)
+and makes (Q, X) the tail pair, so each accepted cell costs one link write.
+
+Descriptors
+~~~~~~~~~~~
+
+A descriptor of 64 bits describes one frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 13:0
+     - frame length in bytes (1 to 9,216)
+   * - 23:14
+     - second-to-last cell of the frame on the class chain
+   * - 33:24
+     - last cell of the frame
+   * - 43:34
+     - first cell of the class's next frame
+   * - 53:44
+     - second cell after the frame's last cell on the class chain
+   * - 63:54
+     - the class's running cell count after the frame's last cell, modulo 1,024
+
+A descriptor is written once the class chain holds two cells after the frame's last
+cell, and the newest frames stay in registers until then. Descriptors alternate between
+two SRAMs by the low bit of the sequence number. SRAM k holds class k's even frames and
+the odd frames of class k XOR 1, 64 rows each (row = sequence bits 6 to 1), so a class
+writes each of its SRAMs at most every other cycle. Each SRAM has a one-entry write
+buffer. Reads go first while the buffer has room. When the buffer is full and a second
+write arrives, the buffered write goes ahead of that cycle's read, which is held for a
+cycle. A buffered descriptor is forwarded to any read of its row.
+
+With ``CLASSES`` below 8, the unused classes' SRAMs still hold the partner class's odd
+frames.
+
+Acknowledge loop
+~~~~~~~~~~~~~~~~
+
+An ACK or NACK is registered at the north port and then looks up its descriptors: an
+ACK for sequence s reads descriptor s, and a NACK for s reads descriptor s - 1 (none
+when s is the oldest unacknowledged frame) and, in the other SRAM of the pair in the
+same cycle, descriptor s for the replay's first frame length. Each class has one waiting entry. A newer
+ACK/NACK of the same class replaces the waiting one when its sequence is later, or
+equal and it is an ACK. Otherwise the newer one is dropped and counted, because it
+would fall outside the window once the waiting one is applied.
+
+In the loop cycle the controller compares s with the class's window, ``ack_seq`` <= s <
+``sent_limit`` for an ACK and ``ack_seq`` <= s <= ``sent_limit`` for a NACK, modulo
+2^16. One outside it is dropped and counted. For an acknowledged range it splices the
+cells from the oldest unacknowledged frame's first cell through the last cell of the
+range's last frame onto the tail of a free chain, moves ``ack_seq``, and makes the
+following frame the class's oldest, with its first two cells from the descriptor. The
+number of freed cells is the difference of the running counts in the two descriptors,
+so one ACK can free many frames. A NACK also moves the send position back to frame s
+and marks the frames from s to ``sent_limit`` - 1 as replays.
+
+The loop cannot be pipelined and stays inside one class's logic. Three rules keep it
+safe against the egress:
+
+* A splice that includes a frame whose cells are still being read, or that is
+  suspended, waits until that frame's last cell has been read. The ACK then takes
+  effect in full.
+* An ACK that passes the send position moves the send position to the new oldest frame
+  at the next frame boundary of that class's egress, so acknowledged frames are never
+  sent again.
+* A NACK's rewind takes effect at the end of the frame of that class that is on the
+  egress or suspended, never inside it.
+
+Free chains, walkers and pools
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After reset the controller builds the two free chains, one link write in each slice
+each cycle: free chain 0 holds the cells with even index and free chain 1 those with
+odd index, in the order of index and then slice. Splices alternate between the two free
+chains.
+
+A splice of cells s1 to sk onto a free chain whose tail pair is (T1, T2) writes the
+word of T1 as (T2, s1), the word of T2 as (s1, s2) when k is at least 2, and makes
+(s(k-1), sk) the new tail pair, or (T2, s1) when k is 1, whose word then waits. The
+words inside the range are already right from the class chain.
+
+Each free chain has a walker that holds the chain's first two cells. When the second of
+them is not in the tail pair, the walker hands both to the pools and reads the second
+one's word for the next two. It never reads past the tail, so the last two cells of each
+free chain are never handed out. Each slice has a pool of up to 8 free indices, and
+the two walkers supply up to two pointers a cycle against a demand of one.
+
+Bank choice
+~~~~~~~~~~~
+
+In slot n the controller chooses the bank for the cell in the west input register
+among the slices that the read for slot n + 3 does not use and whose pool is not empty.
+Each class has its own rotating preference, so no class's cells gather in one slice.
+The read sequencer never chooses a read from slice j when the other slices' pools hold
+fewer than two pointers, so a write always finds a bank. This choice and the pool counts
+form the second loop that cannot be pipelined.
+
+Link SRAM port
+~~~~~~~~~~~~~~
+
+Each slice's link SRAM sees at most one access a cycle. Chase reads of the read
+sequencer come first, then walker reads, then queued link writes. Link writes wait in a
+four-entry queue for each slice and are forwarded to any read of the same address. A
+full queue's oldest write goes ahead of the reads for a cycle. An acknowledge splice
+waits while the queues it writes to have no room for its words and the next append.
+
+Admission
+~~~~~~~~~
+
+A frame's first cell is accepted only when at least 144 cells are free, counting cells
+already promised to frames in progress, and every class has a free descriptor. The
+controller grants frame starts to the west ingress one at a time, with at most three
+grants outstanding, and reserves 144 cells and one descriptor of every class for each.
+At a frame's last cell the unused part of its reservation is returned. Every accepted
+frame can therefore be stored whole, and preemption can never leave two frames waiting
+on each other.
+
+Egress
+------
+
+The read sequencer in the controller chooses each read 4 cycles ahead of its slot, and
+the egress decision for slot n is made in slot n, when the ingress cell of that slot is
+known. Order of service:
+
+1. an express replay;
+2. an express frame that is waiting;
+3. the preemptable frame that was preempted;
+4. other waiting and replaying frames, by class number (class 0 first);
+5. the bypass cell.
+
+A frame on the egress is finished before another starts, except that an express frame
+may cut a preemptable frame at a cell boundary. A cut is allowed only where the fragment
+sent so far holds at least 64 x (1 + addFragSize) bytes and at least 60 bytes of the
+frame remain (64 with the CRC), so frames under 124 bytes are never cut. At most one
+preemptable frame is suspended at a time, and it keeps its own resume position apart
+from its class's send position.
+
+A slot is committed only against a credit. The credit count starts at the CREDITS
+register's value when ``out_reset`` falls, drops by one at each committed slot (a
+bypass decision or a read), and rises by one for each cycle with ``out_credit`` high.
+
+The egress unit holds a read-ahead buffer of 4 cells. While the egress carries a
+bypassed frame and a read is wanted, the sequencer reads up to 4 cells ahead into that
+buffer. The egress switches to them at the bypassed frame's end, or at a legal cut for
+an express read, without a gap. An ingress cell that finds no slot is sent later from
+its bank.
+
+Verification
+------------
+
+The reference model (tests/model) predicts the port-level outcome of each request. The
+self-checking testbench (tests/tb) checks the RTL against it at every level where it
+stands, and its workload run measures throughput and gives the activity for power.
