@@ -270,9 +270,9 @@ Where requests meet
 Registers
 ---------
 
-All registers are 32 bits wide at word addresses. Reads of unmapped addresses return 0
-with SLVERR, and writes to them are ignored with SLVERR. Write strobes are honoured per
-byte. Counters count in the core domain, wrap at 2^32, and are cleared by the core
+All registers are 32 bits wide at word addresses. Reads of unmapped or misaligned
+addresses return 0 with SLVERR, and writes to them are ignored with SLVERR. Writes to
+read-only registers are ignored with OKAY. Write strobes are honoured per byte. Counters count in the core domain, wrap at 2^32, and are cleared by the core
 reset.
 
 .. list-table::
@@ -292,8 +292,8 @@ reset.
      - CREDITS
      - RW
      - 16
-     - 5:0 credits loaded when ``out_reset`` falls; values below 8 or above 32 are
-       clamped to that range
+     - 5:0 credits loaded when ``out_reset`` falls; a written value below 8 or above 32
+       is clamped to that range (the field holds 6 bits, so writing 64 gives 8)
    * - 0x008
      - EXPRESS
      - RW
@@ -308,8 +308,8 @@ reset.
      - INJECT
      - RW
      - 0
-     - 1:0 1 for a single-bit error, 2 for a double-bit error in the next cell written
-       to a bank; reads back 0 once used
+     - 1:0 1 for a single-bit error, 2 or 3 for a double-bit error in the next cell
+       written to a bank; reads back as written until used, then 0
    * - 0x014
      - STATUS
      - RO
@@ -319,7 +319,7 @@ reset.
      - ECC_SINGLE
      - RO
      - 0
-     - corrected single-bit errors, one per 64-bit word
+     - cells read with at least one corrected single-bit error
    * - 0x01C
      - ECC_DOUBLE
      - RO

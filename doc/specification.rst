@@ -88,7 +88,9 @@ one domain therefore never cuts a pulse into the other or moves the phase of
 ``axi_clk``. The north output ``axi_phase`` is a copy of the divider's toggle register,
 registered on ``clk``: it is high in the ``clk`` cycle that ends with a rising edge of
 ``axi_clk``. The register master must run on a clock of the same phase and takes that
-phase from ``axi_phase``.
+phase from ``axi_phase``. After both resets, ``axi_clk`` first rises with the fourth
+rising edge of ``clk`` after the later release (two synchronizer stages, the toggle,
+then the gate).
 
 Resets
 ------

@@ -1,0 +1,283 @@
+Timing constraints
+==================
+
+Each level has its constraints in ``constraints/LEVEL/``, one file for each mode
+(``func.sdc``, ``shift.sdc`` and ``capture.sdc``). A mode file sets the period of
+``clk`` and its case analysis, and sources the files that every mode shares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``clocks.sdc``
+     - ``clk``, its uncertainty and the on-chip variation derates
+   * - ``interfaces.sdc``
+     - loads, port budgets by interface and, at the top, the raw resets
+   * - ``drivers.sdc``
+     - the driving cell of every input, clocks included
+
+All times are in ps and all loads in fF. The flow and sign-off read the same files.
+Synthesis and layout use ``func.sdc``, and sign-off times every mode at the slow and
+fast corners.
+
+Clocks
+------
+
+``clk`` has a period of 980 ps in ``func`` and 5,000 ps in ``shift`` and
+``capture``. At the top, ``axi_clk`` is generated in ``func`` at the output of the
+divider's clock gate (``u_clock_divider.u_gate.u_icg/GCLK``). The gate passes every
+other pulse of ``clk``, so ``axi_clk`` follows edges 1, 2 and 5 of ``clk`` and has a
+period of 1,960 ps. In the test modes ``test_mode`` holds the gate open, its flops run
+on ``clk``, and ``axi_clk`` is not defined.
+
+Every clock has an uncertainty of 30 ps for setup and 8 ps for hold in every mode.
+Cells and nets are derated by 5% early and late. The SRAMs have a typical view only,
+so their cell delays are derated by 10% at every corner.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``scan_en``
+     - ``test_mode``
+     - What is timed
+   * - ``func``
+     - 980 ps
+     - 0
+     - 0
+     - operation, with ``axi_clk`` from the divider
+   * - ``shift``
+     - 5,000 ps
+     - 1
+     - 1
+     - the scan chains, with every clock gate open
+   * - ``capture``
+     - 5,000 ps
+     - 0
+     - 1
+     - the logic into the scan flops, with every clock gate open
+
+When the flow repairs hold, leave ``scan_en`` and ``test_mode`` free
+(``unset_case_analysis`` on both ports after reading ``func.sdc``), so that the shift
+paths are repaired too.
+
+Top-level ports
+---------------
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF. A port
+budget is the share of the period that is spent outside the block, and it counts from
+the mean clock arrival at the block's registers (``at_mean_arrival``). Minimum delays
+are 0, so the block meets hold at its ports on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock in ``func``
+     - Share in ``func``
+     - Share in the test modes
+   * - cells in, west
+     - ``in_*``
+     - ``clk``
+     - 40%
+     - 50%
+   * - cells out, east
+     - ``out_*``
+     - ``clk``
+     - 45%
+     - 50%
+   * - ACK/NACK, north
+     - ``ack_*``
+     - ``clk``
+     - 55%
+     - 50%
+   * - registers, north
+     - ``s_axi_*``
+     - ``axi_clk``
+     - 50%
+     - 50% of ``clk``
+   * - phase and test, north
+     - ``axi_phase``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - ``clk``
+     - 50%
+     - 50%
+
+The shares are those of the interface specification, section Ports. ``s_axi_*`` is
+timed against ``axi_clk``, because the register master runs on a clock of the same
+phase.
+
+Raw resets
+~~~~~~~~~~
+
+``rst_n`` and ``s_axi_aresetn`` are asynchronous. Each reaches only the clear and set
+pins of its own two-stage synchronizer, which releases the reset on the domain's clock.
+They get no input delay. Instead, a maximum delay of half a period of ``clk``
+(``-ignore_clock_latency``) bounds their wires from the north pins to the
+synchronizers, and a false path for hold drops their removal checks, which the
+synchronizers make safe. The sign-off configuration lists them as crossings of the scheme ``reset`` in
+``func``. In the test modes the tester holds both resets released, so they are listed
+as ``static`` there.
+
+Partition budgets
+-----------------
+
+A partition is timed alone against budgets at its pins, and the top is timed with the
+partitions' timing views. Every path that runs from one partition through the top into
+another must fit in one period, so the two partitions' shares and the top's wire add up
+to 100%. The budgets count from each partition's mean clock arrival, and the top's
+tree delivers ``clk`` to every partition pin with the same latency, so the shares can be
+added.
+
+The shares follow from the floorplan. The slices abut across channels of at most
+12 um, in which the top only joins facing pins. The write bus is registered at each
+slice's west edge and crosses the slice to its east pins. The read stream crosses the
+slice from its west pins to the merge and is registered at the east edge. Requests run
+from the controller's registers straight to the SRAM pins, with no register in the
+slice, and the link SRAM's read data returns straight to the controller's registers.
+The request wires of ``u_slice0`` and ``u_slice3`` run about 60 um sideways through the
+north top-logic strips, so requests and link data get a larger top share than the
+channels between slices.
+
+.. list-table:: Paths through two partitions (share of the period)
+   :header-rows: 1
+
+   * - Path
+     - Sending partition
+     - Top wire
+     - Receiving partition
+   * - write bus, slice k to slice k + 1
+     - 70% (west register across the slice to the east pins)
+     - 10%
+     - 20% (west pins to the west register)
+   * - read stream, slice k to slice k + 1
+     - 20% (east register to the east pins)
+     - 10%
+     - 70% (west pins across the slice, merge, east register)
+   * - requests, controller to slice
+     - 30% (request register to the south pins)
+     - 15%
+     - 55% (north pins to the SRAM pins, SRAM setup)
+   * - link read data, slice to controller
+     - 40% (link SRAM read, about 240 ps with its derate, to the north pins)
+     - 15%
+     - 45% (south pins to the chase and walker registers)
+
+The write bus's 20% covers the enable of the clock gate in front of the west register
+as well as the register itself. The request share of 55% covers the farthest data
+SRAM, about 150 um south of the request pins, with five SRAMs on each address bit.
+
+Ports that meet the top's own logic get the shares below. The top's logic has the rest
+of the period. Scan ports allow 50% for the top's port budget and 10% for its wire.
+
+.. list-table:: Bank slice ports
+   :header-rows: 1
+
+   * - Ports
+     - Side
+     - Share outside the slice
+   * - ``wr_in_*``
+     - west
+     - 80%
+   * - ``wr_out_*``
+     - east
+     - 30%
+   * - ``rd_in_*``
+     - west
+     - 30%
+   * - ``rd_out_*``
+     - east
+     - 80%
+   * - ``dw_*``, ``dr_*``, ``lk_en``, ``lk_we``, ``lk_addr``, ``lk_wdata``
+     - north
+     - 45%
+   * - ``lk_rdata``
+     - north
+     - 60%
+   * - ``ecc_single``, ``ecc_double``
+     - north
+     - 50%
+   * - ``rst_n`` (synchronized in the top)
+     - north
+     - 40%
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - north
+     - 60%
+
+.. list-table:: Replay controller ports
+   :header-rows: 1
+
+   * - Ports
+     - Source or destination
+     - Share outside the controller
+   * - ``ing_valid``, ``ing_sop``, ``ing_eop``, ``ing_bytes``, ``ing_class``
+     - west input register
+     - 30%
+   * - ``ing_grant``
+     - west top logic
+     - 50%
+   * - ``ack_valid``, ``ack_data``
+     - ACK input register
+     - 30%
+   * - ``credit_return``
+     - east top logic
+     - 40%
+   * - ``cfg_*``, ``chains_ready``, ``ack_dropped``
+     - register file
+     - 50%
+   * - ``sl_dw_*``, ``sl_dr_*``, ``sl_lk_en``, ``sl_lk_we``, ``sl_lk_addr``, ``sl_lk_wdata``
+     - slices
+     - 70%
+   * - ``sl_lk_rdata``
+     - slices
+     - 55%
+   * - ``eg_*``
+     - east egress unit
+     - 60%
+   * - ``rst_n`` (synchronized in the top)
+     - top
+     - 40%
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - top
+     - 60%
+
+The test modes use the same shares of their 5,000 ps period, because capture times the
+same paths as ``func``. Each partition's sign-off configuration holds its SDC to these
+shares.
+
+Timing views
+------------
+
+A partition's timing views must not count a driving cell into their arcs, or the top
+reads hold from the partition about 25 ps better than flat timing does. Set the environment
+variable ``SDC_FOR_VIEWS=1`` when you read a mode file to write views, and
+``drivers.sdc`` is left out.
+
+Exceptions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Levels and modes
+     - Reason
+   * - ``set_case_analysis`` on ``scan_en`` and ``test_mode``
+     - all
+     - selects the mode's paths (section Modes)
+   * - ``create_generated_clock axi_clk``
+     - top, ``func``
+     - the divider's clock gate makes ``axi_clk``
+   * - ``set_max_delay -ignore_clock_latency`` from ``rst_n``, ``s_axi_aresetn``
+     - top, all modes
+     - bounds the raw resets' wires to their synchronizers
+   * - ``set_false_path -hold`` from ``rst_n``, ``s_axi_aresetn``
+     - top, all modes
+     - the synchronizers release the resets on their own clock
+
+There is no multicycle path and no false path between registers of one clock.

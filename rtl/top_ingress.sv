@@ -1,0 +1,84 @@
+// West ingress
+module top_ingress
+  import tridacna_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 test_enable,
+  input  logic                 chains_ready,
+
+  input  logic                 in_valid,
+  output logic                 in_ready,
+  input  logic [CELL_BITS-1:0] in_data,
+  input  logic                 in_sop,
+  input  logic                 in_eop,
+  input  logic [5:0]           in_bytes,
+  input  logic [2:0]           in_class,
+
+  input  logic                 grant,
+
+  output logic                 cell_valid,
+  output logic [CELL_BITS-1:0] cell_data,
+  output logic                 cell_sop,
+  output logic                 cell_eop,
+  output logic [5:0]           cell_bytes,
+  output logic [2:0]           cell_class
+);
+
+  logic       handshake;
+  logic       first_taken;
+  logic       cell_clk;
+  logic       frame_open;
+  logic       frame_open_next;
+  logic [1:0] grants;
+  logic [1:0] grants_next;
+
+  assign handshake = in_valid & in_ready;
+  assign first_taken = handshake & in_sop;
+
+  // register the accepted cell
+  clock_gate u_cell_gate (
+    .clk         (clk),
+    .enable      (handshake),
+    .test_enable (test_enable),
+    .gated_clk   (cell_clk)
+  );
+
+  always_ff @(posedge cell_clk) begin
+    cell_data <= in_data;
+    cell_sop <= in_sop;
+    cell_eop <= in_eop;
+    cell_bytes <= in_bytes;
+    cell_class <= in_class;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cell_valid <= 1'b0;
+    end else begin
+      cell_valid <= handshake;
+    end
+  end
+
+  // count frame starts granted and not yet taken
+  assign grants_next = grants + {1'b0, grant} - {1'b0, first_taken};
+
+  // follow the frame on the port
+  assign frame_open_next = handshake ? ~in_eop : frame_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grants <= '0;
+      frame_open <= 1'b0;
+      in_ready <= 1'b0;
+    end else begin
+      grants <= grants_next;
+      frame_open <= frame_open_next;
+      in_ready <= chains_ready & (frame_open_next | (grants_next != '0));
+    end
+  end
+
+  // check that the controller keeps its grants to three
+  grants_bounded : assert property (@(posedge clk) disable iff (!rst_n) !(grant && !first_taken && (grants == 2'd3)));
+
+endmodule

@@ -1,0 +1,137 @@
+// Register file
+module top_register_file (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // access from the AXI4-Lite slave
+  input  logic        write_enable,
+  input  logic [11:0] write_address,
+  input  logic [31:0] write_data,
+  input  logic [3:0]  write_strobe,
+  output logic        write_error,
+  input  logic [11:0] read_address,
+  output logic [31:0] read_data,
+  output logic        read_error,
+
+  // core status and counters, clk domain
+  input  logic        core_ready,
+  input  logic        suspended,
+  input  logic [31:0] ecc_single_count,
+  input  logic [31:0] ecc_double_count,
+  input  logic [31:0] ack_dropped_count,
+  input  logic        inject_taken_toggle,
+
+  // configuration to the controller
+  output logic [7:0]  cfg_express,
+  output logic [1:0]  cfg_add_frag,
+  output logic [5:0]  cfg_credits,
+  output logic        cfg_inject_valid,
+  output logic [1:0]  cfg_inject_kind
+);
+
+  // register addresses
+  localparam logic [11:0] ADDRESS_ID          = 12'h000;
+  localparam logic [11:0] ADDRESS_CREDITS     = 12'h004;
+  localparam logic [11:0] ADDRESS_EXPRESS     = 12'h008;
+  localparam logic [11:0] ADDRESS_FRAG_SIZE   = 12'h00C;
+  localparam logic [11:0] ADDRESS_INJECT      = 12'h010;
+  localparam logic [11:0] ADDRESS_STATUS      = 12'h014;
+  localparam logic [11:0] ADDRESS_ECC_SINGLE  = 12'h018;
+  localparam logic [11:0] ADDRESS_ECC_DOUBLE  = 12'h01C;
+  localparam logic [11:0] ADDRESS_ACK_DROPPED = 12'h020;
+  localparam logic [11:0] ADDRESS_FREE_CELLS  = 12'h024;
+
+  localparam logic [31:0] BLOCK_ID        = 32'h5452_4230;
+  localparam logic [5:0]  CREDITS_RESET   = 6'd16;
+  localparam logic [5:0]  CREDITS_MINIMUM = 6'd8;
+  localparam logic [5:0]  CREDITS_MAXIMUM = 6'd32;
+
+  logic [5:0] credits;
+  logic [7:0] express;
+  logic [1:0] add_frag;
+  logic [1:0] inject;
+  logic       inject_seen;
+  logic       inject_used;
+  logic [5:0] credits_written;
+  logic       write_low_byte;
+
+  // reject addresses past the last register and those between words
+  assign write_error = (write_address > ADDRESS_FREE_CELLS) | (write_address[1:0] != 2'b00);
+  assign read_error = (read_address > ADDRESS_FREE_CELLS) | (read_address[1:0] != 2'b00);
+
+  // clamp a credit count into its range
+  always_comb begin
+    if (write_data[5:0] < CREDITS_MINIMUM) begin
+      credits_written = CREDITS_MINIMUM;
+    end else if (write_data[5:0] > CREDITS_MAXIMUM) begin
+      credits_written = CREDITS_MAXIMUM;
+    end else begin
+      credits_written = write_data[5:0];
+    end
+  end
+
+  // write the configuration registers
+  assign write_low_byte = write_enable & write_strobe[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits <= CREDITS_RESET;
+      express <= '0;
+      add_frag <= '0;
+    end else begin
+      if (write_low_byte && (write_address == ADDRESS_CREDITS)) begin
+        credits <= credits_written;
+      end
+      if (write_low_byte && (write_address == ADDRESS_EXPRESS)) begin
+        express <= write_data[7:0];
+      end
+      if (write_low_byte && (write_address == ADDRESS_FRAG_SIZE)) begin
+        add_frag <= write_data[1:0];
+      end
+    end
+  end
+
+  // hold an injection until the controller takes it
+  // The controller's take flips inject_taken_toggle. Its copy here follows at the next
+  // edge of axi_clk and clears the request, and the request to the core is masked while
+  // the two differ, so a request is never taken twice. A write in the same cycle wins.
+  assign inject_used = (inject_taken_toggle != inject_seen);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inject <= '0;
+      inject_seen <= inject_taken_toggle;
+    end else begin
+      inject_seen <= inject_taken_toggle;
+      if (write_low_byte && (write_address == ADDRESS_INJECT)) begin
+        inject <= write_data[1:0];
+      end else if (inject_used) begin
+        inject <= '0;
+      end
+    end
+  end
+
+  // drive the configuration
+  assign cfg_credits = credits;
+  assign cfg_express = express;
+  assign cfg_add_frag = add_frag;
+  assign cfg_inject_valid = (inject != '0) & ~inject_used;
+  assign cfg_inject_kind = inject;
+
+  // select the read data
+  always_comb begin
+    case (read_address)
+      ADDRESS_ID:          read_data = BLOCK_ID;
+      ADDRESS_CREDITS:     read_data = {26'b0, credits};
+      ADDRESS_EXPRESS:     read_data = {24'b0, express};
+      ADDRESS_FRAG_SIZE:   read_data = {30'b0, add_frag};
+      ADDRESS_INJECT:      read_data = {30'b0, inject};
+      ADDRESS_STATUS:      read_data = {30'b0, suspended, core_ready};
+      ADDRESS_ECC_SINGLE:  read_data = ecc_single_count;
+      ADDRESS_ECC_DOUBLE:  read_data = ecc_double_count;
+      ADDRESS_ACK_DROPPED: read_data = ack_dropped_count;
+      default:             read_data = '0;
+    endcase
+  end
+
+endmodule
