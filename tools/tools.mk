@@ -1,0 +1,20 @@
+# Synthesis and layout tools
+
+THREADS ?= 8
+
+# Synthesis of one level: gatesyn runs tools/synth.tcl with the level's name
+SYNTHESIZE = gatesyn $(CURDIR)/tools/synth.tcl
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
+
+# Layout: laypnr runs one stage script and ends
+LAYOUT = laypnr -no_splash -exit -threads $(THREADS)
+LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null | head -1)
+
+# Layout checks stop at a constraint that matches nothing or anything else that is dropped or guessed
+LAYOUT_CHECK = $(LAYOUT) --no-guess
+
+# Steps that need commands of laypnr's own
+LAYOUT_HOOKS = $(CURDIR)/tools/hooks
+
+# Pictures: OpenROAD draws a DEF without a display
+DRAW = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
