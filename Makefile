@@ -1,0 +1,155 @@
+# Tridacna-RB synthesis and layout
+
+LEVEL ?= bank_slice
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk
+include flow/$(LEVEL)/config.mk
+
+FLOW_BUILD ?= build/flow
+RESULTS = $(abspath $(FLOW_BUILD))/$(LEVEL)
+STAMPS = $(RESULTS)/stamps
+COMMON = flow/common
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# Sources: the packages and the level's module; synthesis finds every other module in the file of
+# its name under rtl/, so a level reads no file that it doesn't use; the SRAM models under
+# rtl/macros are for simulation only
+RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) rtl/$(LEVEL).sv
+RTL_LIBRARY = rtl
+SDC ?= constraints/$(LEVEL)/func.sdc
+SDC_FILES = $(sort $(SDC) $(wildcard $(dir $(SDC))*.sdc))
+
+# Cells without a scan twin, and the platform's weakest sizes
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*
+
+export LEVEL RESULTS PLATFORM_DIR SRAM_CELLS BLOCKS SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY
+export DONT_USE_CELLS THREADS LAYOUT_HOOKS
+export FLOW_DIR = $(CURDIR)/flow
+export SDC_FILE = $(abspath $(SDC))
+export NETLIST = $(RESULTS)/synth/$(LEVEL).v
+export SYNCHRONIZERS = $(RESULTS)/synth/synchronizers.txt
+export ABSTRACTS = $(abspath $(FLOW_BUILD))
+
+.PHONY: all synth floorplan global-place place abstract place-check ci-place picture clean FORCE
+all: place
+
+synth: $(NETLIST)
+floorplan: $(RESULTS)/1_floorplan.odb
+global-place: $(RESULTS)/4_scan_stitch.odb
+place: $(RESULTS)/5_place.odb
+abstract: $(RESULTS)/abstract/$(LEVEL).lef
+
+# Write the hash of a stage's inputs, and touch the stamp only when the hash changes,
+# so that a stage reruns for new content and never for a new date
+# $(1): files that the stage reads, $(2): settings that change its result
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(1) | cut -d' ' -f1; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Show a run's own progress lines and errors, keeping the whole log
+define progress
+tee $(RESULTS)/logs/$(1).log | { grep --line-buffered -E '^([A-Z][a-z]|\[ERROR|ERROR)' || true; }
+endef
+
+# Run one layout stage script
+define layout_stage
+	@mkdir -p $(RESULTS)/logs
+	@echo "$(LEVEL): $(1)"
+	@rm -f $@
+	@$(LAYOUT) $(FLOW_DIR)/common/$(1).tcl 2>&1 | $(call progress,$(1))
+endef
+
+# Synthesis
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(RTL_FILES) $(wildcard $(RTL_LIBRARY)/*.sv) $(SDC_FILES) tools/synth.tcl,$(SYNTH_VERSION) $(LEVEL) $(SRAM_CELLS) $(BLOCKS) $(DONT_USE_CELLS))
+
+$(NETLIST): $(STAMPS)/synth
+	@mkdir -p $(RESULTS)/synth $(RESULTS)/logs
+	@echo "$(LEVEL): synthesis"
+	@rm -f $@
+	@SYNTH_OUT=$(RESULTS)/synth SYNTH_RTL="$(abspath $(RTL_FILES))" SYNTH_LIBRARY=$(abspath $(RTL_LIBRARY)) SYNTH_SDC=$(SDC_FILE) SYNTH_BOXES="$(BLOCKS)" \
+	  $(SYNTHESIZE) $(LEVEL) 2>&1 | $(call progress,synth)
+	@cat $(RESULTS)/synth/threshold.txt
+
+# Floorplan, taps, grid and pins; the top places the partitions' abstracts, and the controller
+# reads the bank slice's to line up its request pins
+BLOCK_VIEWS = $(foreach block,$(BLOCKS) $(NEIGHBOURS),$(abspath $(FLOW_BUILD))/$(block)/abstract/$(block).lef)
+$(BLOCK_VIEWS): FORCE
+	@unset RTL_FILES SDC; MAKEFLAGS= $(MAKE) --no-print-directory abstract LEVEL=$(notdir $(basename $@)) FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS)
+
+$(STAMPS)/floorplan: $(NETLIST) $(BLOCK_VIEWS) FORCE
+	$(call stamp,$(NETLIST) $(SDC_FILES) $(BLOCK_VIEWS) $(BLOCK_VIEWS:.lef=_slow.lib) $(COMMON)/setup.tcl $(COMMON)/floorplan.tcl $(COMMON)/pins.tcl $(COMMON)/partition_row.tcl \
+	  $(COMMON)/partition_grid.tcl $(wildcard flow/$(LEVEL)/*.tcl),$(LAYOUT_VERSION) $(SRAM_CELLS) $(DONT_USE_CELLS))
+
+$(RESULTS)/1_floorplan.odb: $(STAMPS)/floorplan
+	$(call layout_stage,floorplan)
+
+# Scan flops in place of plain ones
+$(STAMPS)/scan_swap: $(RESULTS)/1_floorplan.odb FORCE
+	$(call stamp,$(STAMPS)/floorplan $(SYNCHRONIZERS) $(COMMON)/setup.tcl $(COMMON)/scan_swap.tcl)
+
+$(RESULTS)/2_scan_swap.odb: $(STAMPS)/scan_swap
+	$(call layout_stage,scan_swap)
+
+# Global placement
+$(STAMPS)/global_place: $(RESULTS)/2_scan_swap.odb FORCE
+	$(call stamp,$(STAMPS)/scan_swap $(COMMON)/setup.tcl $(COMMON)/global_place.tcl $(wildcard tools/hooks/global_place.tcl),$(PLACE_DENSITY) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+
+$(RESULTS)/3_global_place.odb: $(STAMPS)/global_place
+	$(call layout_stage,global_place)
+
+# Scan chains by location
+$(STAMPS)/scan_stitch: $(RESULTS)/3_global_place.odb FORCE
+	$(call stamp,$(STAMPS)/global_place $(COMMON)/setup.tcl $(COMMON)/pins.tcl $(COMMON)/scan_stitch.tcl)
+
+$(RESULTS)/4_scan_stitch.odb: $(STAMPS)/scan_stitch
+	$(call layout_stage,scan_stitch)
+
+# Repair and legalization
+$(STAMPS)/place: $(RESULTS)/4_scan_stitch.odb FORCE
+	$(call stamp,$(STAMPS)/scan_stitch $(COMMON)/setup.tcl $(COMMON)/place.tcl $(wildcard tools/hooks/repair_design.tcl))
+
+$(RESULTS)/5_place.odb: $(STAMPS)/place
+	$(call layout_stage,place)
+	@cat $(RESULTS)/reports/place_summary.txt
+
+# Abstract of a placed partition, one session for each corner
+$(STAMPS)/abstract: $(RESULTS)/5_place.odb FORCE
+	$(call stamp,$(STAMPS)/place $(COMMON)/setup.tcl $(COMMON)/abstract.tcl)
+
+$(RESULTS)/abstract/$(LEVEL).lef: $(STAMPS)/abstract
+	@mkdir -p $(RESULTS)/abstract $(RESULTS)/logs
+	@rm -f $@
+	@for corner in slow typical fast; do \
+	  echo "$(LEVEL): abstract, $$corner corner"; \
+	  CORNER=$$corner $(LAYOUT) $(FLOW_DIR)/common/abstract.tcl 2>&1 | $(call progress,abstract_$$corner); \
+	done
+
+# Checks on the globally placed design, for CI: constraints, macros and supplies
+place-check: $(RESULTS)/4_scan_stitch.odb
+	@echo "$(LEVEL): placement checks"
+	@$(LAYOUT_CHECK) $(FLOW_DIR)/common/check_place.tcl 2>&1 | $(call progress,check_place)
+
+ci-place:
+	$(MAKE) place-check LEVEL=bank_slice
+
+# Picture of the placed level
+picture: $(RESULTS)/5_place.odb
+	@$(LAYOUT) $(FLOW_DIR)/common/write_def.tcl 2>&1 | $(call progress,write_def)
+	@DEF=$(RESULTS)/picture.def IMAGE=$(RESULTS)/reports/$(LEVEL).png $(DRAW) $(FLOW_DIR)/common/picture.tcl > $(RESULTS)/logs/picture.log 2>&1
+	@echo "Picture in $(RESULTS)/reports/$(LEVEL).png"
+
+clean:
+	rm -rf $(RESULTS)
+
+FORCE:
+
+# Continuous integration steps
+-include .ci/ci.mk

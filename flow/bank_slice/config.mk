@@ -1,0 +1,7 @@
+# Bank slice settings
+
+SRAM_CELLS = fakeram_256x128 fakeram_256x64 fakeram7_256x32
+BLOCKS =
+SIGNAL_LAYERS = M2-M6
+CLOCK_LAYERS = M4-M6
+PLACE_DENSITY = 0.60
