@@ -18,3 +18,8 @@ LAYOUT_HOOKS = $(CURDIR)/tools/hooks
 
 # Pictures: OpenROAD draws a DEF without a display
 DRAW = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+
+# Equivalence of a netlist with the RTL
+EQUIVALENCE = $(CURDIR)/tools/equiv.sh
+EQUIVALENCE_FILES = tools/equiv.sh tools/equiv_synth.tcl tools/remove_ports.py tools/synth.tcl
+EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null | head -1)
