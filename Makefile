@@ -35,7 +35,7 @@ export NETLIST = $(RESULTS)/synth/$(LEVEL).v
 export SYNCHRONIZERS = $(RESULTS)/synth/synchronizers.txt
 export ABSTRACTS = $(abspath $(FLOW_BUILD))
 
-.PHONY: all synth floorplan global-place place abstract place-check ci-place picture clean FORCE
+.PHONY: all synth floorplan global-place place abstract place-check ci-place equiv picture clean FORCE
 all: place
 
 synth: $(NETLIST)
@@ -139,6 +139,33 @@ place-check: $(RESULTS)/4_scan_stitch.odb
 
 ci-place:
 	$(MAKE) place-check LEVEL=bank_slice
+
+# Equivalence of the scan-stitched netlist with the RTL; all its files stay in equiv/, and
+# EQUIV_NETLIST points the check at another netlist
+EQUIV = $(RESULTS)/equiv
+EQUIV_NETLIST ?= $(EQUIV)/netlist/$(LEVEL).v
+equiv: $(EQUIV)/verdict.txt
+
+$(EQUIV)/stamps/write_netlist: $(RESULTS)/4_scan_stitch.odb FORCE
+	@mkdir -p $(EQUIV)/stamps
+	$(call stamp,$(STAMPS)/scan_stitch $(COMMON)/setup.tcl $(COMMON)/write_netlist.tcl,$(LAYOUT_VERSION))
+
+$(EQUIV)/netlist/$(LEVEL).v: $(EQUIV)/stamps/write_netlist
+	@mkdir -p $(EQUIV)/logs
+	@echo "$(LEVEL): netlist for equivalence"
+	@rm -f $@
+	@$(LAYOUT) $(FLOW_DIR)/common/write_netlist.tcl > $(EQUIV)/logs/write_netlist.log 2>&1 || \
+	  { tail -n 5 $(EQUIV)/logs/write_netlist.log; exit 1; }
+
+$(EQUIV)/stamps/equiv: $(EQUIV_NETLIST) FORCE
+	@mkdir -p $(EQUIV)/stamps
+	$(call stamp,$(EQUIV_NETLIST) $(RTL_FILES) $(wildcard $(RTL_LIBRARY)/*.sv) $(SDC_FILES) $(EQUIVALENCE_FILES),$(SYNTH_VERSION) $(EQUIVALENCE_VERSION) $(LEVEL) $(SRAM_CELLS) $(BLOCKS) $(DONT_USE_CELLS))
+
+$(EQUIV)/verdict.txt: $(EQUIV)/stamps/equiv
+	@echo "$(LEVEL): equivalence"
+	@rm -f $@
+	@SYNTH_RTL="$(abspath $(RTL_FILES))" SYNTH_LIBRARY=$(abspath $(RTL_LIBRARY)) SYNTH_SDC=$(SDC_FILE) SYNTH_BOXES="$(BLOCKS)" \
+	  $(EQUIVALENCE) $(abspath $(EQUIV_NETLIST))
 
 # Picture of the placed level
 picture: $(RESULTS)/5_place.odb
