@@ -66,8 +66,10 @@ module top_egress
   logic                 out_clk;
 
   // decide where the read cell goes
+  // A buffer command without eg_valid drops the head: the controller discards read-ahead
+  // cells when a bypassed frame stalls on credits ahead of them.
   assign empty = (count == '0);
-  assign take = eg_valid & eg_from_buffer;
+  assign take = eg_from_buffer;
   assign direct = take & empty;
   assign push = read_valid & ~direct;
   assign pop = take & ~empty;

@@ -1,0 +1,94 @@
+// Frame admission grants
+module ctrl_admission
+  import tridacna_pkg::*;
+#(
+  parameter int CLASSES = 8
+) (
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              chains_ready,
+
+  // ingress cells
+  input  logic                              cell_valid,
+  input  logic                              cell_sop,
+  input  logic                              cell_eop,
+
+  // cells freed by splices
+  input  logic                              splice_go,
+  input  logic [9:0]                        splice_cells,
+
+  // descriptor windows
+  input  logic [CLASSES-1:0][SEQ_BITS-1:0]  next_seq,
+  input  logic [CLASSES-1:0][SEQ_BITS-1:0]  ack_seq,
+
+  output logic                              ing_grant,
+  output logic                              frames_open
+);
+
+  localparam logic [10:0] RESERVE = 11'(MAX_FRAME_CELLS);
+  localparam logic [10:0] USABLE = 11'(CELLS - 4);
+
+  logic [10:0] spare;
+  logic [1:0]  granted;
+  logic [7:0]  frame_cells;
+  logic [7:0]  cells_now;
+  logic        rooms;
+  logic        grant;
+  logic [1:0]  granted_after;
+  logic        in_frame;
+
+  // count the frame's cells to return its unused reserve
+  assign cells_now = cell_sop ? 8'd1 : (frame_cells + 8'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_cells <= '0;
+    end else if (cell_valid) begin
+      frame_cells <= cells_now;
+    end
+  end
+
+  // follow the frame at the ingress
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_frame <= 1'b0;
+    end else if (cell_valid) begin
+      in_frame <= !cell_eop;
+    end
+  end
+
+  assign frames_open = in_frame || (granted != '0);
+
+  // leave room for one more frame in every class window
+  always_comb begin
+    logic [SEQ_BITS-1:0] held;
+    rooms = 1'b1;
+    for (int class_index = 0; class_index < CLASSES; class_index++) begin
+      held = next_seq[class_index] - ack_seq[class_index];
+      if ((held + {14'd0, granted}) > 16'(WINDOW - 1)) begin
+        rooms = 1'b0;
+      end
+    end
+  end
+
+  // grant one frame start a cycle, at most three outstanding
+  assign granted_after = granted - {1'b0, cell_valid & cell_sop};
+  assign grant = chains_ready && (granted_after != 2'd3) && (spare >= RESERVE) && rooms;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      granted <= '0;
+      spare <= USABLE;
+      ing_grant <= 1'b0;
+    end else begin
+      granted <= granted_after + {1'b0, grant};
+      spare <= spare - (grant ? RESERVE : 11'd0) + ((cell_valid && cell_eop) ? (RESERVE - {3'd0, cells_now}) : 11'd0) + (splice_go ? {1'b0, splice_cells} : 11'd0);
+      ing_grant <= grant;
+    end
+  end
+
+  // check the reserve and the grants
+  spare_bounded : assert property (@(posedge clk) disable iff (!rst_n) spare <= USABLE);
+  first_cell_granted : assert property (@(posedge clk) disable iff (!rst_n) !(cell_valid && cell_sop) || (granted != '0));
+
+endmodule

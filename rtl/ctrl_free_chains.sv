@@ -1,0 +1,204 @@
+// Free chain build and acknowledge splices
+module ctrl_free_chains
+  import tridacna_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+
+  // chain build after reset
+  output logic                                build_en,
+  output logic [INDEX_BITS-1:0]               build_addr,
+  output logic [SLICES-1:0][20:0]             build_data,
+  output logic                                built,
+
+  // splice from the acknowledge loop
+  input  logic                                splice_first_two,
+  input  logic [PTR_BITS-1:0]                 splice_first0,
+  input  logic [PTR_BITS-1:0]                 splice_first1,
+  input  logic [PTR_BITS-1:0]                 splice_last0,
+  input  logic [PTR_BITS-1:0]                 splice_last1,
+  input  logic [9:0]                          splice_cells,
+  input  logic [SLICES-1:0][2:0]              queue_count,
+  output logic                                splice_room,
+  input  logic                                splice_go,
+  output logic [SLICES-1:0][1:0]              splice_push,
+  output logic [SLICES-1:0][1:0][INDEX_BITS-1:0] splice_addr,
+  output logic [SLICES-1:0][1:0][20:0]        splice_data,
+
+  // cells handed to the pools by each walker
+  input  logic [1:0][1:0]                     handed,
+
+  // tail pairs for the walkers
+  output logic [1:0][PTR_BITS-1:0]            tail_first,
+  output logic [1:0][PTR_BITS-1:0]            tail_second
+);
+
+  logic [INDEX_BITS:0]   build_step;
+  logic                  chain_select;
+  logic [1:0][10:0]      chain_cells;
+  logic [PTR_BITS-1:0]   target_first;
+  logic [PTR_BITS-1:0]   target_second;
+  logic [1:0]            slice_first;
+  logic [1:0]            slice_second;
+  logic [19:0]           word_first;
+  logic [19:0]           word_second;
+  logic [SLICES-1:0][2:0] words;
+  logic                  pending_valid;
+  logic                  pending_chain;
+  logic                  pending_two;
+  logic [PTR_BITS-1:0]   pending_first0;
+  logic [PTR_BITS-1:0]   pending_first1;
+  logic [PTR_BITS-1:0]   pending_last0;
+  logic [PTR_BITS-1:0]   pending_last1;
+  logic [9:0]            pending_cells;
+
+  // write one word in every slice each cycle
+  assign build_en = ~build_step[INDEX_BITS];
+  assign build_addr = build_step[INDEX_BITS-1:0];
+  assign built = build_step[INDEX_BITS];
+
+  always_comb begin
+    logic [INDEX_BITS-1:0] index;
+    logic [INDEX_BITS-1:0] index_next;
+    logic [PTR_BITS-1:0]   next0;
+    logic [PTR_BITS-1:0]   next1;
+    index = build_step[INDEX_BITS-1:0];
+    index_next = index + 8'd2;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (slice < 3) begin
+        next0 = {2'(slice + 1), index};
+      end else begin
+        next0 = {2'd0, index_next};
+      end
+      if (slice < 2) begin
+        next1 = {2'(slice + 2), index};
+      end else if (slice == 2) begin
+        next1 = {2'd0, index_next};
+      end else begin
+        next1 = {2'd1, index_next};
+      end
+      build_data[slice] = {^{next1, next0}, next1, next0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      build_step <= '0;
+    end else if (build_en) begin
+      build_step <= build_step + 1'b1;
+    end
+  end
+
+  // check room in the queues of the chosen chain's tail pair
+  assign chain_select = (chain_cells[1] < chain_cells[0]);
+  assign slice_first = tail_first[chain_select][PTR_BITS-1:INDEX_BITS];
+  assign slice_second = tail_second[chain_select][PTR_BITS-1:INDEX_BITS];
+
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      words[slice] = 3'd0;
+      if (slice_first == 2'(slice)) begin
+        words[slice] = words[slice] + 3'd1;
+      end
+      if (splice_first_two && (slice_second == 2'(slice))) begin
+        words[slice] = words[slice] + 3'd1;
+      end
+    end
+  end
+
+  // keep two entries free for the appends of this cycle and the next
+  always_comb begin
+    splice_room = built && !pending_valid;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if ((queue_count[slice] + words[slice]) > 3'd2) begin
+        splice_room = 1'b0;
+      end
+    end
+  end
+
+  // register the splice and write its words in the next cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+    end else begin
+      pending_valid <= splice_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (splice_go) begin
+      pending_chain <= chain_select;
+      pending_two <= splice_first_two;
+      pending_first0 <= splice_first0;
+      pending_first1 <= splice_first1;
+      pending_last0 <= splice_last0;
+      pending_last1 <= splice_last1;
+      pending_cells <= splice_cells;
+    end
+  end
+
+  assign target_first = tail_first[pending_chain];
+  assign target_second = tail_second[pending_chain];
+  assign word_first = {pending_first0, target_second};
+  assign word_second = {pending_first1, pending_first0};
+
+  always_comb begin
+    logic [1:0] first_slice;
+    logic [1:0] second_slice;
+    first_slice = target_first[PTR_BITS-1:INDEX_BITS];
+    second_slice = target_second[PTR_BITS-1:INDEX_BITS];
+    splice_push = '0;
+    splice_addr = '0;
+    splice_data = '0;
+    if (pending_valid) begin
+      splice_push[first_slice][0] = 1'b1;
+      splice_addr[first_slice][0] = target_first[INDEX_BITS-1:0];
+      splice_data[first_slice][0] = {^word_first, word_first};
+      if (pending_two) begin
+        if (second_slice == first_slice) begin
+          splice_push[second_slice][1] = 1'b1;
+          splice_addr[second_slice][1] = target_second[INDEX_BITS-1:0];
+          splice_data[second_slice][1] = {^word_second, word_second};
+        end else begin
+          splice_push[second_slice][0] = 1'b1;
+          splice_addr[second_slice][0] = target_second[INDEX_BITS-1:0];
+          splice_data[second_slice][0] = {^word_second, word_second};
+        end
+      end
+    end
+  end
+
+  // count the cells on each chain
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chain_cells[0] <= 11'(CELLS / 2);
+      chain_cells[1] <= 11'(CELLS / 2);
+    end else begin
+      for (int chain = 0; chain < 2; chain++) begin
+        chain_cells[chain] <= chain_cells[chain] - {10'd0, handed[chain][0]} - {10'd0, handed[chain][1]} + ((pending_valid && (pending_chain == chain[0])) ? {1'b0, pending_cells} : 11'd0);
+      end
+    end
+  end
+
+  // move the tail pair
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail_first[0] <= {2'd2, 8'd254};
+      tail_second[0] <= {2'd3, 8'd254};
+      tail_first[1] <= {2'd2, 8'd255};
+      tail_second[1] <= {2'd3, 8'd255};
+    end else if (pending_valid) begin
+      if (pending_two) begin
+        tail_first[pending_chain] <= pending_last0;
+        tail_second[pending_chain] <= pending_last1;
+      end else begin
+        tail_first[pending_chain] <= target_second;
+        tail_second[pending_chain] <= pending_first0;
+      end
+    end
+  end
+
+  // check that splices wait for the build and for queue room
+  splice_after_build : assert property (@(posedge clk) disable iff (!rst_n) !splice_go || (built && splice_room));
+
+endmodule

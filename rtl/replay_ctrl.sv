@@ -1,0 +1,753 @@
+// Replay controller
+module replay_ctrl
+  import tridacna_pkg::*;
+#(
+  parameter int CLASSES = 8
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         scan_en,
+  input  logic                         test_mode,
+  input  logic [CTRL_CHAINS-1:0]       scan_in,
+  output logic [CTRL_CHAINS-1:0]       scan_out,
+
+  // ingress cell in the west input register (slot n)
+  input  logic                         ing_valid,
+  input  logic                         ing_sop,
+  input  logic                         ing_eop,
+  input  logic [5:0]                   ing_bytes,
+  input  logic [2:0]                   ing_class,
+  output logic                         ing_grant,
+
+  // registered ACK/NACK
+  input  logic                         ack_valid,
+  input  logic [31:0]                  ack_data,
+
+  // registered credit return
+  input  logic                         credit_return,
+
+  // configuration, core domain
+  input  logic [7:0]                   cfg_express,
+  input  logic [1:0]                   cfg_add_frag,
+  input  logic [5:0]                   cfg_credits,
+  input  logic                         cfg_inject_valid,
+  input  logic [1:0]                   cfg_inject_kind,
+  output logic                         cfg_inject_taken,
+
+  // status and events
+  output logic                         chains_ready,
+  output logic                         ack_dropped,
+
+  // data requests, slice k in bits of slice k
+  output logic [SLICES-1:0]            sl_dw_en,
+  output logic [SLICES*INDEX_BITS-1:0] sl_dw_index,
+  output logic [SLICES*2-1:0]          sl_dw_inject,
+  output logic [SLICES-1:0]            sl_dr_en,
+  output logic [SLICES*INDEX_BITS-1:0] sl_dr_index,
+
+  // link memory ports
+  output logic [SLICES-1:0]            sl_lk_en,
+  output logic [SLICES-1:0]            sl_lk_we,
+  output logic [SLICES*INDEX_BITS-1:0] sl_lk_addr,
+  output logic [SLICES*32-1:0]         sl_lk_wdata,
+  input  logic [SLICES*32-1:0]         sl_lk_rdata,
+
+  // egress command, aligned with the streams at the east mux
+  output logic                         eg_valid,
+  output logic                         eg_from_buffer,
+  output logic                         eg_sop,
+  output logic                         eg_eop,
+  output logic [5:0]                   eg_bytes,
+  output logic [2:0]                   eg_class,
+  output logic [SEQ_BITS-1:0]          eg_seq,
+  output logic                         eg_replay,
+  output logic                         eg_preempt,
+  output logic                         eg_frag_start,
+  output logic                         eg_frag_end,
+  output logic [1:0]                   eg_frag_count
+);
+
+  localparam int PORTS = 8;
+
+  logic                                  test_enable;
+
+  // chains, walkers and pools
+  logic                                  build_en;
+  logic [INDEX_BITS-1:0]                 build_addr;
+  logic [SLICES-1:0][20:0]               build_data;
+  logic                                  built;
+  logic                                  walkers_started;
+  logic                                  walker_start;
+  logic                                  ready_q;
+  logic [1:0][PTR_BITS-1:0]              tail_first;
+  logic [1:0][PTR_BITS-1:0]              tail_second;
+  logic [1:0]                            walk_req;
+  logic [1:0][PTR_BITS-1:0]              walk_cell;
+  logic [1:0]                            walk_grant;
+  logic [1:0]                            walk_response_valid;
+  logic [1:0][19:0]                      walk_response_data;
+  logic [1:0][1:0]                       offer_valid;
+  logic [1:0][1:0][PTR_BITS-1:0]         offer_cell;
+  logic [1:0][1:0]                       offer_taken;
+  logic [SLICES-1:0]                     pool_room;
+  logic [SLICES-1:0]                     read_allowed;
+  logic                                  pools_primed;
+  logic [1:0]                            bank_slice;
+  logic [INDEX_BITS-1:0]                 bank_index;
+  logic [PTR_BITS-1:0]                   cell_ptr;
+
+  // link ports
+  logic [SLICES-1:0]                     lk_chase_req;
+  logic [SLICES-1:0]                     lk_chase_grant;
+  logic [SLICES-1:0][1:0]                lk_walk_req;
+  logic [SLICES-1:0][1:0]                lk_walk_grant;
+  logic [SLICES-1:0]                     lk_append_push;
+  logic [SLICES-1:0][2:0]                lk_queue_count;
+  logic [SLICES-1:0]                     lk_response_chase;
+  logic [SLICES-1:0][1:0]                lk_response_walk;
+  logic [SLICES-1:0][19:0]               lk_response_data;
+  logic [SLICES-1:0][1:0]                splice_push;
+  logic [SLICES-1:0][1:0][INDEX_BITS-1:0] splice_addr;
+  logic [SLICES-1:0][1:0][20:0]          splice_data;
+  logic                                  append_q_valid;
+  logic [PTR_BITS-1:0]                   append_q_ptr;
+  logic [19:0]                           append_q_word;
+  logic [20:0]                           append_q_data;
+
+  // classes
+  logic [CLASSES-1:0]                    class_cell;
+  logic [CLASSES-1:0]                    class_append_valid;
+  logic [CLASSES-1:0][PTR_BITS-1:0]      class_append_ptr;
+  logic [CLASSES-1:0][19:0]              class_append_word;
+  logic [CLASSES-1:0][SEQ_BITS-1:0]      next_seq;
+  logic [CLASSES-1:0][SEQ_BITS-1:0]      frame_seq;
+  logic [CLASSES-1:0][SEQ_BITS-1:0]      ack_seq;
+  logic [CLASSES-1:0][SEQ_BITS-1:0]      desc_limit;
+  logic [CLASSES-1:0][9:0]               run_count;
+  logic [CLASSES-1:0]                    tail_valid;
+  logic [CLASSES-1:0][PTR_BITS-1:0]      tail_ptr;
+  logic [CLASSES-1:0][1:0]               young_valid;
+  logic [CLASSES-1:0][1:0]               young_ended;
+  logic [CLASSES-1:0][1:0][7:0]          young_cells;
+  logic [CLASSES-1:0][1:0][13:0]         young_length;
+  logic [CLASSES-1:0]                    desc_write;
+  logic [CLASSES-1:0][SEQ_BITS-1:0]      desc_seq;
+  logic [CLASSES-1:0][63:0]              desc_data;
+  logic [CLASSES-1:0][13:0]              desc_length;
+  logic [CLASSES-1:0]                    class_apply;
+  logic [CLASSES-1:0]                    class_drop;
+  logic [CLASSES-1:0]                    class_splice_go;
+  logic [CLASSES-1:0]                    class_first_two;
+  logic [CLASSES-1:0][PTR_BITS-1:0]      class_first0;
+  logic [CLASSES-1:0][PTR_BITS-1:0]      class_first1;
+  logic [CLASSES-1:0][PTR_BITS-1:0]      class_last0;
+  logic [CLASSES-1:0][PTR_BITS-1:0]      class_last1;
+  logic [CLASSES-1:0][9:0]               class_splice_cells;
+  logic [CLASSES-1:0][SEQ_BITS-1:0]      class_cmd_bound;
+  logic [CLASSES-1:0][SEQ_BITS-1:0]      class_cmd_seq;
+  logic [CLASSES-1:0][1:0]               class_cmd_known;
+  logic [CLASSES-1:0][PTR_BITS-1:0]      class_cmd_first0;
+  logic [CLASSES-1:0][PTR_BITS-1:0]      class_cmd_first1;
+  logic [CLASSES-1:0][9:0]               class_cmd_count;
+  logic [CLASSES-1:0]                    class_cmd_length_valid;
+  logic [CLASSES-1:0][13:0]              class_cmd_length;
+  logic [CLASSES-1:0]                    busy;
+  logic [CLASSES-1:0][SEQ_BITS-1:0]      busy_seq;
+  logic [CLASSES-1:0][SEQ_BITS-1:0]      sent_limit;
+  logic [SEQ_BITS-1:0]                   cell_seq;
+
+  // acknowledge loop
+  logic                                  lookup_req;
+  logic [1:0]                            lookup_read;
+  logic [1:0][2:0]                       lookup_port;
+  logic [1:0][6:0]                       lookup_row;
+  logic                                  lookup_grant;
+  logic [CLASSES-1:0]                    loop_valid;
+  logic                                  loop_nack;
+  logic [SEQ_BITS-1:0]                   loop_seq;
+  logic                                  loop_desc_valid;
+  logic [63:0]                           loop_desc;
+  logic                                  loop_length_valid;
+  logic [13:0]                           loop_length;
+  logic                                  loop_apply;
+  logic                                  loop_drop;
+  logic                                  loop_busy;
+  logic [2:0]                            loop_class;
+  logic                                  splice_room;
+  logic                                  splice_go;
+  logic                                  splice_first_two;
+  logic [PTR_BITS-1:0]                   splice_first0;
+  logic [PTR_BITS-1:0]                   splice_first1;
+  logic [PTR_BITS-1:0]                   splice_last0;
+  logic [PTR_BITS-1:0]                   splice_last1;
+  logic [9:0]                            splice_cells;
+  logic                                  cmd_valid;
+  logic                                  cmd_rewind;
+  logic [2:0]                            cmd_class;
+  logic [SEQ_BITS-1:0]                   cmd_ack_seq;
+  logic [SEQ_BITS-1:0]                   cmd_bound;
+  logic [SEQ_BITS-1:0]                   cmd_seq;
+  logic [1:0]                            cmd_known;
+  logic [PTR_BITS-1:0]                   cmd_first0;
+  logic [PTR_BITS-1:0]                   cmd_first1;
+  logic [9:0]                            cmd_count;
+  logic                                  cmd_length_valid;
+  logic [13:0]                           cmd_length;
+
+  // descriptor ports
+  logic [PORTS-1:0]                      port_write;
+  logic                                  write_valid_q;
+  logic [2:0]                            write_port_q;
+  logic [6:0]                            write_row_q;
+  logic [63:0]                           write_data_q;
+  logic [PORTS-1:0]                      port_open;
+  logic [PORTS-1:0]                      port_read;
+  logic [PORTS-1:0][6:0]                 port_read_row;
+  logic [PORTS-1:0][63:0]                port_data;
+  logic                                  length_req;
+  logic [2:0]                            length_port;
+  logic [6:0]                            length_row;
+  logic                                  length_grant;
+
+  // sequencer, requests and admission
+  logic                                  chase_req;
+  logic [PTR_BITS-1:0]                   chase_ptr;
+  logic                                  chase_grant;
+  logic                                  chase_response_valid;
+  logic [19:0]                           chase_response_data;
+  logic                                  read_valid;
+  logic [PTR_BITS-1:0]                   read_ptr;
+  logic [3:0]                            slot_read;
+  logic [1:0]                            next3_slice;
+  logic                                  frames_open;
+  logic                                  inject_armed;
+  logic                                  inject_take;
+  logic [1:0]                            cell_inject;
+
+  assign test_enable = scan_en | test_mode;
+  assign scan_out = '0;
+
+  // free chains after reset
+
+  ctrl_free_chains u_free (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .build_en         (build_en),
+    .build_addr       (build_addr),
+    .build_data       (build_data),
+    .built            (built),
+    .splice_first_two (splice_first_two),
+    .splice_first0    (splice_first0),
+    .splice_first1    (splice_first1),
+    .splice_last0     (splice_last0),
+    .splice_last1     (splice_last1),
+    .splice_cells     (splice_cells),
+    .queue_count      (lk_queue_count),
+    .splice_room      (splice_room),
+    .splice_go        (splice_go),
+    .splice_push      (splice_push),
+    .splice_addr      (splice_addr),
+    .splice_data      (splice_data),
+    .handed           (offer_taken),
+    .tail_first       (tail_first),
+    .tail_second      (tail_second)
+  );
+
+  // start the walkers once the chains are built, then wait for primed pools
+  assign walker_start = built && !walkers_started;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walkers_started <= 1'b0;
+      ready_q <= 1'b0;
+    end else begin
+      if (built) begin
+        walkers_started <= 1'b1;
+      end
+      if (walkers_started && pools_primed) begin
+        ready_q <= 1'b1;
+      end
+    end
+  end
+
+  assign chains_ready = ready_q;
+
+  for (genvar walker = 0; walker < 2; walker++) begin : g_walker
+    ctrl_walker u_walker (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .start        (walker_start),
+      .start_first  ({2'd0, 8'(walker)}),
+      .start_second ({2'd1, 8'(walker)}),
+      .tail_first   (tail_first[walker]),
+      .tail_second  (tail_second[walker]),
+      .read_req     (walk_req[walker]),
+      .read_cell    (walk_cell[walker]),
+      .read_grant   (walk_grant[walker]),
+      .response_valid    (walk_response_valid[walker]),
+      .response_data     (walk_response_data[walker]),
+      .pool_room    (pool_room),
+      .offer_valid  (offer_valid[walker]),
+      .offer_cell   (offer_cell[walker]),
+      .offer_taken  (offer_taken[walker])
+    );
+  end
+
+  // bank choice for the ingress cell
+
+  ctrl_pools #(
+    .CLASSES (CLASSES)
+  ) u_pools (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .offer_valid   (offer_valid),
+    .offer_cell    (offer_cell),
+    .offer_taken   (offer_taken),
+    .choose        (ing_valid),
+    .choose_class  (ing_class),
+    .exclude_valid (slot_read[3]),
+    .exclude_slice (next3_slice),
+    .chosen_slice  (bank_slice),
+    .chosen_index  (bank_index),
+    .pool_room     (pool_room),
+    .read_allowed  (read_allowed),
+    .pools_primed    (pools_primed)
+  );
+
+  assign cell_ptr = {bank_slice, bank_index};
+
+  // link SRAM ports
+
+  // register the append's link word on its way to the queue
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      append_q_valid <= 1'b0;
+    end else begin
+      append_q_valid <= |class_append_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < CLASSES; index++) begin
+      if (class_append_valid[index]) begin
+        append_q_ptr <= class_append_ptr[index];
+        append_q_word <= class_append_word[index];
+      end
+    end
+  end
+
+  assign append_q_data = {^append_q_word, append_q_word};
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_link
+    assign lk_chase_req[slice] = chase_req && (chase_ptr[PTR_BITS-1:INDEX_BITS] == 2'(slice));
+    assign lk_append_push[slice] = append_q_valid && (append_q_ptr[PTR_BITS-1:INDEX_BITS] == 2'(slice));
+    for (genvar walker = 0; walker < 2; walker++) begin : g_walk
+      assign lk_walk_req[slice][walker] = walk_req[walker] && (walk_cell[walker][PTR_BITS-1:INDEX_BITS] == 2'(slice));
+    end
+
+    ctrl_link_port u_port (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .build_en     (build_en),
+      .build_addr   (build_addr),
+      .build_data   (build_data[slice]),
+      .chase_req    (lk_chase_req[slice]),
+      .chase_addr   (chase_ptr[INDEX_BITS-1:0]),
+      .walk_req     (lk_walk_req[slice]),
+      .walk_addr    ({walk_cell[1][INDEX_BITS-1:0], walk_cell[0][INDEX_BITS-1:0]}),
+      .chase_grant  (lk_chase_grant[slice]),
+      .walk_grant   (lk_walk_grant[slice]),
+      .append_push  (lk_append_push[slice]),
+      .append_addr  (append_q_ptr[INDEX_BITS-1:0]),
+      .append_data  (append_q_data),
+      .splice_push  (splice_push[slice]),
+      .splice_addr  (splice_addr[slice]),
+      .splice_data  (splice_data[slice]),
+      .queue_count  (lk_queue_count[slice]),
+      .response_chase    (lk_response_chase[slice]),
+      .response_walk     (lk_response_walk[slice]),
+      .response_data     (lk_response_data[slice]),
+      .lk_en        (sl_lk_en[slice]),
+      .lk_we        (sl_lk_we[slice]),
+      .lk_addr      (sl_lk_addr[slice*INDEX_BITS +: INDEX_BITS]),
+      .lk_wdata     (sl_lk_wdata[slice*32 +: 32]),
+      .lk_rdata     (sl_lk_rdata[slice*32 +: 32])
+    );
+  end
+
+  // route read data back to the chase and the walkers
+  always_comb begin
+    chase_grant = |lk_chase_grant;
+    chase_response_valid = |lk_response_chase;
+    chase_response_data = '0;
+    walk_grant = '0;
+    walk_response_valid = '0;
+    walk_response_data = '0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (lk_response_chase[slice]) begin
+        chase_response_data = lk_response_data[slice];
+      end
+      for (int walker = 0; walker < 2; walker++) begin
+        walk_grant[walker] = walk_grant[walker] | lk_walk_grant[slice][walker];
+        if (lk_response_walk[slice][walker]) begin
+          walk_response_valid[walker] = 1'b1;
+          walk_response_data[walker] = lk_response_data[slice];
+        end
+      end
+    end
+  end
+
+  // classes
+
+  for (genvar index = 0; index < CLASSES; index++) begin : g_class
+    assign class_cell[index] = ing_valid && (ing_class == 3'(index));
+
+    ctrl_class u_class (
+      .clk               (clk),
+      .rst_n             (rst_n),
+      .test_enable       (test_enable),
+      .cell_valid        (class_cell[index]),
+      .cell_sop          (ing_sop),
+      .cell_eop          (ing_eop),
+      .cell_bytes        (ing_bytes),
+      .cell_ptr          (cell_ptr),
+      .append_valid      (class_append_valid[index]),
+      .append_ptr        (class_append_ptr[index]),
+      .append_word       (class_append_word[index]),
+      .next_seq          (next_seq[index]),
+      .frame_seq         (frame_seq[index]),
+      .ack_seq           (ack_seq[index]),
+      .desc_limit        (desc_limit[index]),
+      .run_count         (run_count[index]),
+      .tail_valid        (tail_valid[index]),
+      .tail_ptr          (tail_ptr[index]),
+      .young_valid       (young_valid[index]),
+      .young_ended       (young_ended[index]),
+      .young_cells       (young_cells[index]),
+      .young_length      (young_length[index]),
+      .desc_write        (desc_write[index]),
+      .desc_seq          (desc_seq[index]),
+      .desc_data         (desc_data[index]),
+      .loop_valid        (loop_valid[index]),
+      .loop_nack         (loop_nack),
+      .loop_seq          (loop_seq),
+      .loop_desc_valid   (loop_desc_valid),
+      .loop_desc         (loop_desc),
+      .loop_length_valid (loop_length_valid),
+      .loop_length       (loop_length),
+      .sent_limit        (sent_limit[index]),
+      .busy              (busy[index]),
+      .busy_seq          (busy_seq[index]),
+      .splice_room       (splice_room),
+      .loop_apply        (class_apply[index]),
+      .loop_drop         (class_drop[index]),
+      .splice_go         (class_splice_go[index]),
+      .splice_first_two  (class_first_two[index]),
+      .splice_first0     (class_first0[index]),
+      .splice_first1     (class_first1[index]),
+      .splice_last0      (class_last0[index]),
+      .splice_last1      (class_last1[index]),
+      .splice_cells      (class_splice_cells[index]),
+      .cmd_bound         (class_cmd_bound[index]),
+      .cmd_seq           (class_cmd_seq[index]),
+      .cmd_known         (class_cmd_known[index]),
+      .cmd_first0        (class_cmd_first0[index]),
+      .cmd_first1        (class_cmd_first1[index]),
+      .cmd_count         (class_cmd_count[index]),
+      .cmd_length_valid  (class_cmd_length_valid[index]),
+      .cmd_length        (class_cmd_length[index])
+    );
+
+    assign desc_length[index] = desc_data[index][13:0];
+  end
+
+  assign cell_seq = ing_sop ? next_seq[ing_class] : frame_seq[ing_class];
+
+  // take the looping class's splice
+  always_comb begin
+    loop_apply = |class_apply;
+    loop_drop = |class_drop;
+    splice_go = |class_splice_go;
+    splice_first_two = 1'b0;
+    splice_first0 = '0;
+    splice_first1 = '0;
+    splice_last0 = '0;
+    splice_last1 = '0;
+    splice_cells = '0;
+    for (int index = 0; index < CLASSES; index++) begin
+      if (loop_valid[index]) begin
+        splice_first_two = class_first_two[index];
+        splice_first0 = class_first0[index];
+        splice_first1 = class_first1[index];
+        splice_last0 = class_last0[index];
+        splice_last1 = class_last1[index];
+        splice_cells = class_splice_cells[index];
+      end
+    end
+  end
+
+  // give the new send position to the sequencer in the loop cycle
+  always_comb begin
+    cmd_valid = loop_apply;
+    cmd_rewind = loop_nack;
+    cmd_class = '0;
+    cmd_ack_seq = '0;
+    cmd_bound = '0;
+    cmd_seq = '0;
+    cmd_known = '0;
+    cmd_first0 = '0;
+    cmd_first1 = '0;
+    cmd_count = '0;
+    cmd_length_valid = 1'b0;
+    cmd_length = '0;
+    for (int index = 0; index < CLASSES; index++) begin
+      if (loop_valid[index]) begin
+        cmd_class = 3'(index);
+        cmd_ack_seq = ack_seq[index];
+        cmd_bound = class_cmd_bound[index];
+        cmd_seq = class_cmd_seq[index];
+        cmd_known = class_cmd_known[index];
+        cmd_first0 = class_cmd_first0[index];
+        cmd_first1 = class_cmd_first1[index];
+        cmd_count = class_cmd_count[index];
+        cmd_length_valid = class_cmd_length_valid[index];
+        cmd_length = class_cmd_length[index];
+      end
+    end
+  end
+
+  // ACK/NACK entries and lookups
+
+  ctrl_ack_engine #(
+    .CLASSES (CLASSES)
+  ) u_ack (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .chains_ready      (ready_q),
+    .ack_valid         (ack_valid),
+    .ack_data          (ack_data),
+    .ack_seq           (ack_seq),
+    .desc_limit        (desc_limit),
+    .lookup_req        (lookup_req),
+    .lookup_read       (lookup_read),
+    .lookup_port       (lookup_port),
+    .lookup_row        (lookup_row),
+    .lookup_grant      (lookup_grant),
+    .port_data         (port_data),
+    .loop_valid        (loop_valid),
+    .loop_nack         (loop_nack),
+    .loop_seq          (loop_seq),
+    .loop_desc_valid   (loop_desc_valid),
+    .loop_desc         (loop_desc),
+    .loop_length_valid (loop_length_valid),
+    .loop_length       (loop_length),
+    .loop_apply        (loop_apply),
+    .loop_drop         (loop_drop),
+    .loop_busy         (loop_busy),
+    .loop_class        (loop_class),
+    .ack_dropped       (ack_dropped)
+  );
+
+  // descriptor SRAMs
+
+  // register the descriptor write, at most one a cycle, on its way to its SRAM
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid_q <= 1'b0;
+    end else begin
+      write_valid_q <= |desc_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < CLASSES; index++) begin
+      if (desc_write[index]) begin
+        write_port_q <= 3'(index) ^ {2'b00, desc_seq[index][0]};
+        write_row_q <= {desc_seq[index][0], desc_seq[index][6:1]};
+        write_data_q <= desc_data[index];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      port_write[port] = write_valid_q && (write_port_q == 3'(port));
+    end
+  end
+
+  // give reads to the sequencer first, then to the acknowledge lookup
+  always_comb begin
+    logic [PORTS-1:0] taken;
+    taken = '0;
+    port_read = '0;
+    port_read_row = '0;
+    length_grant = length_req && port_open[length_port];
+    if (length_grant) begin
+      taken[length_port] = 1'b1;
+      port_read[length_port] = 1'b1;
+      port_read_row[length_port] = length_row;
+    end
+    lookup_grant = lookup_req;
+    for (int index = 0; index < 2; index++) begin
+      if (lookup_read[index] && (!port_open[lookup_port[index]] || taken[lookup_port[index]])) begin
+        lookup_grant = 1'b0;
+      end
+    end
+    for (int index = 0; index < 2; index++) begin
+      if (lookup_grant && lookup_read[index]) begin
+        port_read[lookup_port[index]] = 1'b1;
+        port_read_row[lookup_port[index]] = lookup_row[index];
+      end
+    end
+  end
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_desc
+    ctrl_desc_port u_port (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_enable (test_enable),
+      .write_valid (port_write[port]),
+      .write_row   (write_row_q),
+      .write_data  (write_data_q),
+      .read_open   (port_open[port]),
+      .read_en     (port_read[port]),
+      .read_row    (port_read_row[port]),
+      .read_data   (port_data[port])
+    );
+  end
+
+  // admission
+
+  ctrl_admission #(
+    .CLASSES (CLASSES)
+  ) u_admission (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .chains_ready (ready_q),
+    .cell_valid   (ing_valid),
+    .cell_sop     (ing_sop),
+    .cell_eop     (ing_eop),
+    .splice_go    (splice_go),
+    .splice_cells (splice_cells),
+    .next_seq     (next_seq),
+    .ack_seq      (ack_seq),
+    .ing_grant    (ing_grant),
+    .frames_open  (frames_open)
+  );
+
+  // read sequencer and egress
+
+  ctrl_sequencer #(
+    .CLASSES (CLASSES)
+  ) u_sequencer (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .chains_ready     (ready_q),
+    .cfg_express      (cfg_express),
+    .cfg_add_frag     (cfg_add_frag),
+    .cfg_credits      (cfg_credits),
+    .credit_return    (credit_return),
+    .cell_valid       (ing_valid),
+    .cell_sop         (ing_sop),
+    .cell_eop         (ing_eop),
+    .cell_bytes       (ing_bytes),
+    .cell_class       (ing_class),
+    .cell_ptr         (cell_ptr),
+    .cell_seq         (cell_seq),
+    .run_count        (run_count),
+    .tail_valid       (tail_valid),
+    .tail_ptr         (tail_ptr),
+    .desc_limit       (desc_limit),
+    .young_valid      (young_valid),
+    .young_ended      (young_ended),
+    .young_cells      (young_cells),
+    .young_length     (young_length),
+    .desc_write       (desc_write),
+    .desc_seq         (desc_seq),
+    .desc_length      (desc_length),
+    .loop_busy        (loop_busy),
+    .loop_class       (loop_class),
+    .loop_nack        (loop_nack),
+    .loop_seq         (loop_seq),
+    .cmd_valid        (cmd_valid),
+    .cmd_class        (cmd_class),
+    .cmd_rewind       (cmd_rewind),
+    .cmd_ack_seq      (cmd_ack_seq),
+    .cmd_bound        (cmd_bound),
+    .cmd_seq          (cmd_seq),
+    .cmd_known        (cmd_known),
+    .cmd_first0       (cmd_first0),
+    .cmd_first1       (cmd_first1),
+    .cmd_count        (cmd_count),
+    .cmd_length_valid (cmd_length_valid),
+    .cmd_length       (cmd_length),
+    .busy             (busy),
+    .busy_seq         (busy_seq),
+    .sent_limit       (sent_limit),
+    .chase_req        (chase_req),
+    .chase_ptr        (chase_ptr),
+    .chase_grant      (chase_grant),
+    .chase_response_valid  (chase_response_valid),
+    .chase_response_data   (chase_response_data),
+    .length_req       (length_req),
+    .length_port      (length_port),
+    .length_row       (length_row),
+    .length_grant     (length_grant),
+    .port_data        (port_data),
+    .read_allowed     (read_allowed),
+    .writes_possible  (frames_open),
+    .slot_read        (slot_read),
+    .read_valid       (read_valid),
+    .read_ptr         (read_ptr),
+    .eg_valid         (eg_valid),
+    .eg_from_buffer   (eg_from_buffer),
+    .eg_sop           (eg_sop),
+    .eg_eop           (eg_eop),
+    .eg_bytes         (eg_bytes),
+    .eg_class         (eg_class),
+    .eg_seq           (eg_seq),
+    .eg_replay        (eg_replay),
+    .eg_preempt       (eg_preempt),
+    .eg_frag_start    (eg_frag_start),
+    .eg_frag_end      (eg_frag_end),
+    .eg_frag_count    (eg_frag_count)
+  );
+
+  // slice requests and error injection
+
+  // inject into the next cell written, once for each register write
+  assign inject_take = ing_valid && cfg_inject_valid && inject_armed;
+  assign cell_inject = inject_take ? cfg_inject_kind : 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inject_armed <= 1'b1;
+      cfg_inject_taken <= 1'b0;
+    end else begin
+      cfg_inject_taken <= inject_take;
+      if (inject_take) begin
+        inject_armed <= 1'b0;
+      end else if (!cfg_inject_valid) begin
+        inject_armed <= 1'b1;
+      end
+    end
+  end
+
+  ctrl_request_pipe u_requests (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .write_valid  (ing_valid),
+    .write_ptr    (cell_ptr),
+    .write_inject (cell_inject),
+    .read_valid   (read_valid),
+    .read_ptr     (read_ptr),
+    .slot_read    (slot_read),
+    .next3_slice  (next3_slice),
+    .sl_dw_en     (sl_dw_en),
+    .sl_dw_index  (sl_dw_index),
+    .sl_dw_inject (sl_dw_inject),
+    .sl_dr_en     (sl_dr_en),
+    .sl_dr_index  (sl_dr_index)
+  );
+
+endmodule
