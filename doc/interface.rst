@@ -147,7 +147,7 @@ Ports
      - in
      - scan shift enable, test mode (0 in normal operation)
    * - ``scan_in``, ``scan_out``
-     - 72, 72
+     - 80, 80
      - in, out
      - scan chains
 
