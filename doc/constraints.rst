@@ -115,14 +115,16 @@ phase.
 Raw resets
 ~~~~~~~~~~
 
-``rst_n`` and ``s_axi_aresetn`` are asynchronous. Each reaches only the clear and set
-pins of its own two-stage synchronizer, which releases the reset on the domain's clock.
-They get no input delay. Instead, a maximum delay of half a period of ``clk``
+``rst_n`` and ``s_axi_aresetn`` are asynchronous. They reach only the clear and set pins
+of two-stage synchronizers: each domain's own, and the divider's, which takes both
+resets through an OR gate. Each synchronizer releases its reset on its own clock.
+
+The raw resets get no input delay. Instead, a maximum delay of half a period of ``clk``
 (``-ignore_clock_latency``) bounds their wires from the north pins to the
 synchronizers, and a false path for hold drops their removal checks, which the
-synchronizers make safe. The sign-off configuration lists them as crossings of the scheme ``reset`` in
-``func``. In the test modes the tester holds both resets released, so they are listed
-as ``static`` there.
+synchronizers make safe. The sign-off configuration lists them as crossings of the
+scheme ``reset`` in ``func``. In the test modes the tester holds both resets released,
+so they are listed as ``static`` there.
 
 Partition budgets
 -----------------

@@ -1,0 +1,90 @@
+include = "signoff/bank_slice.limits.toml"
+design = "designs/bank_slice.json"
+
+[files]
+synth = "build/flow/bank_slice/synth/bank_slice.v"
+def = "build/flow/bank_slice/final.def"
+gds = "build/flow/bank_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bank_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bank_slice/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/bank_slice/capture.sdc"]
+
+# SRAMs
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.v"]
+
+# The controller's SRAM, for the top's testbench
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan, and the chains are joined after global placement"
+
+# Power over the workload's measured window
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
+# Port budgets, as derived in the constraints guide
+[[timing.port]]
+name = ["wr_in_*"]
+input_pct = [0, 80]
+
+[[timing.port]]
+name = ["wr_out_*"]
+output_pct = [0, 30]
+
+[[timing.port]]
+name = ["rd_in_*"]
+input_pct = [0, 30]
+
+[[timing.port]]
+name = ["rd_out_*"]
+output_pct = [0, 80]
+
+[[timing.port]]
+name = ["dw_*", "dr_*", "lk_en", "lk_we", "lk_addr", "lk_wdata"]
+input_pct = [0, 45]
+
+[[timing.port]]
+name = ["lk_rdata"]
+output_pct = [0, 60]
+
+[[timing.port]]
+name = ["rst_n"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in", "scan_out"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

@@ -1,0 +1,87 @@
+include = "signoff/tridacna_rb.limits.toml"
+design = "designs/tridacna_rb.json"
+
+[files]
+synth = "build/flow/tridacna_rb/synth/tridacna_rb.v"
+def = "build/flow/tridacna_rb/final.def"
+gds = "build/flow/tridacna_rb/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tridacna_rb/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tridacna_rb/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/tridacna_rb/capture.sdc"]
+
+# Hardened partitions
+[[macro]]
+name = "bank_slice"
+lef = "build/flow/bank_slice/abstract/bank_slice.lef"
+gds = "build/flow/bank_slice/final.gds"
+lib = { slow = "build/flow/bank_slice/abstract/bank_slice_slow.lib", typical = "build/flow/bank_slice/abstract/bank_slice_typical.lib", fast = "build/flow/bank_slice/abstract/bank_slice_fast.lib" }
+
+[[macro]]
+name = "replay_ctrl"
+lef = "build/flow/replay_ctrl/abstract/replay_ctrl.lef"
+gds = "build/flow/replay_ctrl/final.gds"
+lib = { slow = "build/flow/replay_ctrl/abstract/replay_ctrl_slow.lib", typical = "build/flow/replay_ctrl/abstract/replay_ctrl_typical.lib", fast = "build/flow/replay_ctrl/abstract/replay_ctrl_fast.lib" }
+
+# SRAMs inside the partitions
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan, and the chains are joined after global placement"
+
+# Raw resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["func"]
+reason = "the raw resets reach only two-stage synchronizers, each domain's own and the divider's, which release them on their clock"
+
+[[crossing]]
+scheme = "static"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["shift", "capture"]
+reason = "the tester holds both resets released through scan shift and capture"
+
+# Power over the workload's measured window
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
+# Bumps on a 50 um grid over the block, VDD and VSS in alternate columns, fed on the M9 strap under each
+[power.sources]
+VDD = [["M9", 25.0, 25.0], ["M9", 25.0, 75.0], ["M9", 25.0, 125.0], ["M9", 25.0, 175.0], ["M9", 25.0, 225.0],
+       ["M9", 125.0, 25.0], ["M9", 125.0, 75.0], ["M9", 125.0, 125.0], ["M9", 125.0, 175.0], ["M9", 125.0, 225.0],
+       ["M9", 225.0, 25.0], ["M9", 225.0, 75.0], ["M9", 225.0, 125.0], ["M9", 225.0, 175.0], ["M9", 225.0, 225.0],
+       ["M9", 325.0, 25.0], ["M9", 325.0, 75.0], ["M9", 325.0, 125.0], ["M9", 325.0, 175.0], ["M9", 325.0, 225.0],
+       ["M9", 425.0, 25.0], ["M9", 425.0, 75.0], ["M9", 425.0, 125.0], ["M9", 425.0, 175.0], ["M9", 425.0, 225.0]]
+VSS = [["M9", 75.0, 25.0], ["M9", 75.0, 75.0], ["M9", 75.0, 125.0], ["M9", 75.0, 175.0], ["M9", 75.0, 225.0],
+       ["M9", 175.0, 25.0], ["M9", 175.0, 75.0], ["M9", 175.0, 125.0], ["M9", 175.0, 175.0], ["M9", 175.0, 225.0],
+       ["M9", 275.0, 25.0], ["M9", 275.0, 75.0], ["M9", 275.0, 125.0], ["M9", 275.0, 175.0], ["M9", 275.0, 225.0],
+       ["M9", 375.0, 25.0], ["M9", 375.0, 75.0], ["M9", 375.0, 125.0], ["M9", 375.0, 175.0], ["M9", 375.0, 225.0],
+       ["M9", 475.0, 25.0], ["M9", 475.0, 75.0], ["M9", 475.0, 125.0], ["M9", 475.0, 175.0], ["M9", 475.0, 225.0]]
