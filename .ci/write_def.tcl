@@ -1,0 +1,4 @@
+# DEF of a layout stage
+
+read_db $::env(STAGE_ODB)
+write_def $::env(STAGE_DEF)
