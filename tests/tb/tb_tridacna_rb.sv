@@ -1,0 +1,1623 @@
+// Tridacna-RB top-level testbench
+`timescale 1ns/1ps
+
+module tb_tridacna_rb;
+
+  import tridacna_model_pkg::*;
+  import tb_agents_pkg::*;
+
+  // ---------------------------------------------------------------
+  // Ports of the design
+  // ---------------------------------------------------------------
+
+  logic                  clk;
+  logic                  rst_n;
+  logic                  s_axi_aresetn;
+  logic                  scan_en;
+  logic                  test_mode;
+  logic [tridacna_pkg::ALL_CHAINS-1:0] scan_in;
+  logic [tridacna_pkg::ALL_CHAINS-1:0] scan_out;
+  logic                  axi_phase;
+
+  logic                  in_valid;
+  logic                  in_ready;
+  logic [511:0]          in_data;
+  logic                  in_sop;
+  logic                  in_eop;
+  logic [5:0]            in_bytes;
+  logic [2:0]            in_class;
+
+  logic                  out_valid;
+  logic                  out_credit;
+  logic [511:0]          out_data;
+  logic                  out_sop;
+  logic                  out_eop;
+  logic [5:0]            out_bytes;
+  logic [2:0]            out_class;
+  logic [15:0]           out_seq;
+  logic                  out_replay;
+  logic                  out_preempt;
+  logic                  out_frag_start;
+  logic                  out_frag_end;
+  logic [1:0]            out_frag_count;
+  logic                  out_error;
+  logic                  out_reset;
+
+  logic                  ack_valid;
+  logic [31:0]           ack_data;
+
+  logic                  s_axi_awvalid;
+  logic                  s_axi_awready;
+  logic [11:0]           s_axi_awaddr;
+  logic                  s_axi_wvalid;
+  logic                  s_axi_wready;
+  logic [31:0]           s_axi_wdata;
+  logic [3:0]            s_axi_wstrb;
+  logic                  s_axi_bvalid;
+  logic                  s_axi_bready;
+  logic [1:0]            s_axi_bresp;
+  logic                  s_axi_arvalid;
+  logic                  s_axi_arready;
+  logic [11:0]           s_axi_araddr;
+  logic                  s_axi_rvalid;
+  logic                  s_axi_rready;
+  logic [31:0]           s_axi_rdata;
+  logic [1:0]            s_axi_rresp;
+
+  tridacna_rb dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .s_axi_aresetn  (s_axi_aresetn),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .axi_phase      (axi_phase),
+    .in_valid       (in_valid),
+    .in_ready       (in_ready),
+    .in_data        (in_data),
+    .in_sop         (in_sop),
+    .in_eop         (in_eop),
+    .in_bytes       (in_bytes),
+    .in_class       (in_class),
+    .out_valid      (out_valid),
+    .out_credit     (out_credit),
+    .out_data       (out_data),
+    .out_sop        (out_sop),
+    .out_eop        (out_eop),
+    .out_bytes      (out_bytes),
+    .out_class      (out_class),
+    .out_seq        (out_seq),
+    .out_replay     (out_replay),
+    .out_preempt    (out_preempt),
+    .out_frag_start (out_frag_start),
+    .out_frag_end   (out_frag_end),
+    .out_frag_count (out_frag_count),
+    .out_error      (out_error),
+    .out_reset      (out_reset),
+    .ack_valid      (ack_valid),
+    .ack_data       (ack_data),
+    .s_axi_awvalid  (s_axi_awvalid),
+    .s_axi_awready  (s_axi_awready),
+    .s_axi_awaddr   (s_axi_awaddr),
+    .s_axi_wvalid   (s_axi_wvalid),
+    .s_axi_wready   (s_axi_wready),
+    .s_axi_wdata    (s_axi_wdata),
+    .s_axi_wstrb    (s_axi_wstrb),
+    .s_axi_bvalid   (s_axi_bvalid),
+    .s_axi_bready   (s_axi_bready),
+    .s_axi_bresp    (s_axi_bresp),
+    .s_axi_arvalid  (s_axi_arvalid),
+    .s_axi_arready  (s_axi_arready),
+    .s_axi_araddr   (s_axi_araddr),
+    .s_axi_rvalid   (s_axi_rvalid),
+    .s_axi_rready   (s_axi_rready),
+    .s_axi_rdata    (s_axi_rdata),
+    .s_axi_rresp    (s_axi_rresp)
+  );
+
+  // ---------------------------------------------------------------
+  // Run settings and agents
+  // ---------------------------------------------------------------
+
+  string        test_name = "workload";
+  int           seed = 1;
+  real          period_ns = 0.98;
+  int           cycle = 0;
+  int           cycle_limit = 20000;
+  bit           finished = 0;
+  bit           flip_check = 0;
+  bit           nack_bound = 0;
+  bit           rst_n_drive = 0;
+  bit           aresetn_drive = 0;
+  bit           rst_n_was = 0;
+  bit           both_reset_seen = 1;
+  int           both_release_cycle = 0;
+  logic         axi_phase_was = 0;
+  bit           phase_known = 0;
+  int           phase_errors = 0;
+  int           progress_every = 1000;
+  longint       stored_peak = 0;
+  longint       mac_starved = 0;
+  bit           checks_live = 0;
+  event         tick;
+
+  rb_model      model;
+  tb_random     rng;
+  tb_source     source;
+  tb_mac        mac;
+  tb_partner    partner;
+  tb_axi_master axi;
+
+  // ---------------------------------------------------------------
+  // Clock
+  // ---------------------------------------------------------------
+
+  initial begin
+    clk = 0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // ---------------------------------------------------------------
+  // Cycle engine: drive after the edge, sample before the next one
+  // ---------------------------------------------------------------
+
+  function void drive();
+    if (rst_n_was && !rst_n_drive) begin
+      source.core_reset();
+      partner.core_reset();
+    end
+    rst_n_was = rst_n_drive;
+    rst_n = rst_n_drive;
+    s_axi_aresetn = aresetn_drive;
+    in_valid = source.valid;
+    in_data = source.data;
+    in_sop = source.sop;
+    in_eop = source.eop;
+    in_bytes = source.bytes;
+    in_class = source.cls;
+    out_credit = mac.credit;
+    ack_valid = partner.valid;
+    ack_data = partner.data;
+    s_axi_awvalid = axi.awvalid;
+    s_axi_awaddr = axi.awaddr;
+    s_axi_wvalid = axi.wvalid;
+    s_axi_wdata = axi.wdata;
+    s_axi_wstrb = axi.wstrb;
+    s_axi_bready = axi.bready;
+    s_axi_arvalid = axi.arvalid;
+    s_axi_araddr = axi.araddr;
+    s_axi_rready = axi.rready;
+  endfunction
+
+  // Check the pins that the model does not follow.
+  function void check_pins();
+    if (!aresetn_drive && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0
+                           || s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
+      model.fail("an AXI ready or valid output is not low while s_axi_aresetn is low");
+    if (aresetn_drive && $isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
+      model.fail("an AXI ready or valid output is unknown");
+
+    // follow the phase of axi_clk through axi_phase
+    if (!rst_n_drive && !aresetn_drive) begin
+      both_reset_seen = 1;
+      phase_known = 0;
+    end
+    else if (both_reset_seen) begin
+      both_reset_seen = 0;
+      both_release_cycle = cycle;
+    end
+    else if ($isunknown(axi_phase)) begin
+      model.fail("axi_phase is unknown");
+    end
+    else if (cycle > both_release_cycle + 4) begin
+      if (phase_known && axi_phase === axi_phase_was && phase_errors < 5) begin
+        model.fail("axi_phase did not toggle, so the phase of axi_clk moved");
+        phase_errors++;
+      end
+      phase_known = 1;
+    end
+    axi_phase_was = axi_phase;
+  endfunction
+
+  function void sample();
+    bit taken;
+    model.cycle = cycle;
+    model.observe_resets(rst_n_drive, aresetn_drive, out_reset);
+    if (model.checks_on)
+      check_pins();
+
+    // egress and credits
+    if (out_valid === 1'b1)
+      model.egress_cell(out_data, out_sop, out_eop, out_bytes, out_class, out_seq, out_replay, out_preempt,
+                        out_frag_start, out_frag_end, out_frag_count, out_error, out_reset);
+    else if (model.checks_on && out_valid !== 1'b0)
+      model.fail("out_valid is unknown");
+    model.credit(out_credit, out_reset);
+    mac.step(out_valid, out_reset);
+
+    // ACK/NACK
+    if (ack_valid) begin
+      model.ack_event(ack_data);
+      if (nack_bound && ack_data[31:30] == KIND_NACK && model.ready)
+        model.expect_start(int'(ack_data[18:16]), ack_data[15:0], 1, cycle + REPLAY_LATENCY, "NACK on a busy egress");
+    end
+
+    // ingress
+    model.check_in_ready(in_ready);
+    taken = in_valid && in_ready === 1'b1 && !model.core_reset && !model.core_down;
+    if (taken)
+      model.ingress_take(source.frame, source.index);
+    source.step(taken);
+
+    // link partner, which forgets frames that end while the core goes down
+    if (!model.core_down)
+      foreach (model.finished[i])
+        partner.frame_received(model.finished[i], cycle);
+    model.finished.delete();
+    partner.step(cycle);
+
+    // register master on the edges of axi_clk
+    if (axi_phase === 1'b1)
+      axi.clock_edge(cycle, aresetn_drive, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready,
+               s_axi_rvalid, s_axi_rdata, s_axi_rresp);
+
+    model.end_cycle();
+    checks_live = model.checks_on;
+    if (model.stored_upper() > stored_peak)
+      stored_peak = model.stored_upper();
+    if (progress_every > 0 && cycle % progress_every == 0)
+      $display("cycle %0d: %0d cells in, %0d out, %0d stored, %0d errors", cycle, model.cells_in, model.cells_out,
+               model.stored_upper(), model.errors);
+  endfunction
+
+  initial begin : engine
+    logic ready_before;
+    logic ready_after;
+    wait (model != null);
+    forever begin
+      @(posedge clk);
+      cycle++;
+      #(period_ns * 0.2);
+      drive();
+
+      // flip in_valid inside the cycle to see that in_ready does not follow it
+      if (flip_check && cycle % 3 == 0) begin
+        in_valid = !source.valid;
+        #(period_ns * 0.25);
+        ready_before = in_ready;
+        in_valid = source.valid;
+        #(period_ns * 0.3);
+        ready_after = in_ready;
+        if (model.checks_on && ready_before !== ready_after)
+          model.fail("in_ready follows in_valid within the cycle");
+      end
+      else begin
+        #(period_ns * 0.55);
+      end
+      sample();
+      -> tick;
+      if (model.errors >= model.error_limit && !finished) begin
+        $display("stopping after %0d errors", model.errors);
+        finish_run();
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Handshake assertions
+  // ---------------------------------------------------------------
+
+  a_no_cell_in_reset : assert property (@(posedge clk) disable iff (!checks_live)
+                                        out_reset === 1'b1 |-> in_ready === 1'b0 && out_valid === 1'b0)
+    else $error("a port takes or gives a cell while out_reset is high");
+
+  a_ready_low_in_core_reset : assert property (@(posedge clk) disable iff (!checks_live)
+                                               rst_n === 1'b0 |-> in_ready === 1'b0)
+    else $error("in_ready is high while rst_n is low");
+
+  a_bytes_on_last_cell : assert property (@(posedge clk) disable iff (!checks_live)
+                                          out_valid === 1'b1 && out_eop === 1'b0 |-> out_bytes === 6'd0)
+    else $error("out_bytes is not 0 on a cell other than the last");
+
+  // ---------------------------------------------------------------
+  // Helpers for the runs
+  // ---------------------------------------------------------------
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(tick);
+  endtask
+
+  function void finish_run();
+    finished = 1;
+    $display("%0d cycles, %0d cells in, %0d cells out, %0d frames cut, %0d cells checked against the 6-cycle bound, %0d replays against the 13-cycle bound",
+             cycle, model.cells_in, model.cells_out, model.cut_log.size(), model.first_bound_checks, model.replay_bound_checks);
+    $display("FIGURE cycles %0d", cycle);
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL: %0d errors in run %s", model.errors, test_name);
+      $error("%0d errors", model.errors);
+    end
+    $finish;
+  endfunction
+
+  task automatic wait_ready(int timeout);
+    int start;
+    start = cycle;
+    while (!(model.ready && !model.core_down && out_reset === 1'b0)) begin
+      @(tick);
+      if (cycle - start > timeout) begin
+        model.fail($sformatf("the core is not ready %0d cycles after reset", timeout));
+        return;
+      end
+    end
+  endtask
+
+  // Release both resets after length cycles from power-up.
+  task automatic power_up(int length);
+    rst_n_drive = 0;
+    aresetn_drive = 0;
+    wait_cycles(2);
+    model.checks_on = 1;
+    wait_cycles(length - 2);
+    rst_n_drive = 1;
+    aresetn_drive = 1;
+    wait_ready(CHAIN_BUILD_MAX + 20);
+  endtask
+
+  task automatic pulse_core_reset(int length);
+    rst_n_drive = 0;
+    wait_cycles(length);
+    rst_n_drive = 1;
+  endtask
+
+  task automatic pulse_axi_reset(int length);
+    aresetn_drive = 0;
+    wait_cycles(length);
+    aresetn_drive = 1;
+  endtask
+
+  task automatic wait_op(tb_axi_op op);
+    int start;
+    start = cycle;
+    while (!op.done && !op.aborted) begin
+      @(tick);
+      if (cycle - start > 400) begin
+        model.fail($sformatf("AXI transfer to 0x%03h did not finish", op.address));
+        return;
+      end
+    end
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF,
+                           logic [1:0] response = RESP_OKAY);
+    tb_axi_op op;
+    op = axi.write(address, data, strobe);
+    wait_op(op);
+    if (op.done && op.response !== response)
+      model.fail($sformatf("write to 0x%03h gives response %0d, expected %0d", address, op.response, response));
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    tb_axi_op op;
+    op = axi.read(address);
+    wait_op(op);
+    data = op.read_data;
+    response = op.response;
+  endtask
+
+  task automatic reg_check(logic [11:0] address, bit settled = 1);
+    logic [31:0] data;
+    logic [1:0]  response;
+    reg_read(address, data, response);
+    model.check_read(address, data, response, settled);
+  endtask
+
+  function rb_frame send(int cls, int length);
+    return source.push(cls, length);
+  endfunction
+
+  task automatic wait_taken(rb_frame f, int timeout = 3000);
+    int start;
+    start = cycle;
+    while (f.cells_taken < f.cells) begin
+      @(tick);
+      if (cycle - start > timeout) begin
+        model.fail($sformatf("%s was not taken within %0d cycles", f.name(), timeout));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_idle(int timeout = 4000);
+    int start;
+    start = cycle;
+    while (!(source.idle() && model.egress_idle())) begin
+      @(tick);
+      if (cycle - start > timeout) begin
+        model.fail($sformatf("the egress did not become idle within %0d cycles", timeout));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_partner(int timeout = 1000);
+    int start;
+    start = cycle;
+    while (!partner.idle()) begin
+      @(tick);
+      if (cycle - start > timeout) begin
+        model.fail("the link partner still has answers to send");
+        return;
+      end
+    end
+  endtask
+
+  function void send_event(logic [1:0] kind, int cls, logic [15:0] seq);
+    partner.raw.push_back(ack_word(kind, cls, seq));
+  endfunction
+
+  // Find the cycle in which a frame started, or -1.
+  function int start_cycle_of(int cls, logic [15:0] seq, bit replay, int after);
+    foreach (model.sop_log[i])
+      if (model.sop_log[i].cls == cls && model.sop_log[i].seq == seq && model.sop_log[i].replay == replay
+          && !model.sop_log[i].resume && model.sop_log[i].cycle >= after)
+        return model.sop_log[i].cycle;
+    return -1;
+  endfunction
+
+  // Use up the credits that the core holds, with the MAC side holding its buffer.
+  task automatic exhaust_credits();
+    int available;
+    rb_frame filler;
+    mac.mode = MAC_HOLD;
+    wait_idle();
+    available = model.capacity + int'(model.returns - model.outs);
+    if (available > 0) begin
+      filler = send(7, available * CELL_BYTES);
+      wait_idle();
+    end
+  endtask
+
+  // Give the core n credits back.
+  task automatic release_credits(int count);
+    mac.mode = MAC_MANUAL;
+    mac.release_count = count;
+    while (mac.release_count > 0)
+      @(tick);
+  endtask
+
+  // Replay every held frame once, acknowledge everything and close the run.
+  task automatic final_sweep();
+    logic [15:0] oldest[CLASS_COUNT];
+    $display("cycle %0d: final sweep", cycle);
+    source.auto_fill = 0;
+    mac.mode = MAC_DRAIN;
+    model.strict_order = 0;
+    nack_bound = 0;
+    wait_idle(6000);
+    wait_partner(2000);
+    partner.automatic_acks = 0;
+    wait_cycles(REPLACE_GAP + 8);
+
+    // read every held frame back from the banks
+    foreach (oldest[c]) begin
+      oldest[c] = model.arrived_ack[c];
+      if (model.arrived_ack[c] != model.next_seq[c])
+        send_event(KIND_NACK, c, model.arrived_ack[c]);
+    end
+    wait_cycles(20);
+    wait_idle(6000);
+    wait_cycles(REPLACE_GAP + 8);
+
+    // acknowledge everything
+    foreach (oldest[c])
+      if (model.arrived_ack[c] != model.next_seq[c])
+        send_event(KIND_ACK, c, model.next_seq[c] - 1);
+    wait_cycles(40);
+    model.final_check();
+    reg_check(REG_STATUS);
+    reg_check(REG_FREE_CELLS);
+    reg_check(REG_ACK_DROPPED);
+    reg_check(REG_ECC_SINGLE);
+    reg_check(REG_ECC_DOUBLE);
+    reg_check(REG_ID);
+    $display("peak of stored cells %0d", stored_peak);
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Register map
+  // ---------------------------------------------------------------
+
+  task automatic check_register_map();
+    logic [31:0] data;
+    logic [1:0]  response;
+    $display("cycle %0d: register map", cycle);
+    for (int a = 0; a <= 9; a++)
+      reg_check(12'(4 * a));
+
+    // write, strobes and clamping
+    reg_write(REG_EXPRESS, 32'hFFFF_FF5A);
+    reg_check(REG_EXPRESS);
+    reg_write(REG_EXPRESS, 32'h0000_00FF, 4'b0010);
+    reg_check(REG_EXPRESS);
+    reg_write(REG_EXPRESS, 32'h0000_00C3, 4'b0001);
+    reg_check(REG_EXPRESS);
+    reg_write(REG_FRAG_SIZE, 32'hFFFF_FFFE);
+    reg_check(REG_FRAG_SIZE);
+    reg_write(REG_CREDITS, 32'd63);
+    reg_check(REG_CREDITS);
+    reg_write(REG_CREDITS, 32'd2);
+    reg_check(REG_CREDITS);
+    reg_write(REG_CREDITS, 32'd16);
+    reg_check(REG_CREDITS);
+
+    // read-only registers keep their values
+    reg_read(REG_ID, data, response);
+    axi.write(REG_ID, 32'h0, 4'hF);
+    wait_cycles(10);
+    reg_check(REG_ID);
+    reg_check(REG_FREE_CELLS);
+
+    // unmapped addresses
+    reg_write(12'h028, 32'h1234_5678, 4'hF, RESP_SLVERR);
+    reg_check(12'h028);
+    reg_write(12'hFFC, 32'h1234_5678, 4'hF, RESP_SLVERR);
+    reg_check(12'hFFC);
+    reg_check(12'h800);
+
+    // a read and a write of one register in one cycle
+    begin
+      tb_axi_op write_op;
+      tb_axi_op read_op;
+      logic [31:0] old_value;
+      old_value = 32'(model.frag_size.value_now);
+      write_op = axi.write(REG_FRAG_SIZE, 32'h1, 4'hF);
+      read_op = axi.read(REG_FRAG_SIZE);
+      wait_op(write_op);
+      wait_op(read_op);
+      if (write_op.issue_cycle != read_op.issue_cycle)
+        model.fail("testbench: the read and the write did not start together");
+      if (read_op.read_data !== old_value)
+        model.fail($sformatf("a read beside a write of FRAG_SIZE returns %0d, expected the old value %0d", read_op.read_data, old_value));
+      reg_check(REG_FRAG_SIZE);
+    end
+    reg_write(REG_EXPRESS, 32'h0);
+    reg_write(REG_FRAG_SIZE, 32'h0);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Run 1: sustained workload
+  // ---------------------------------------------------------------
+
+  task automatic run_workload();
+    longint in_start;
+    longint out_start;
+    int     start;
+    int     window;
+    window = 4000;
+    cycle_limit = 9000;
+    power_up(8);
+    reg_write(REG_EXPRESS, 32'h03);
+    reg_write(REG_FRAG_SIZE, 32'h1);
+    source.auto_fill = 1;
+    mac.mode = MAC_DRAIN;
+    partner.automatic_acks = 1;
+    partner.ack_delay = 128;
+    partner.nack_delay = 16;
+    partner.nack_max_cells = 24;
+    wait_cycles(600);
+
+    // measure one cell in and one out on every cycle
+    start = cycle;
+    in_start = model.cells_in;
+    out_start = model.cells_out;
+    partner.nack_after.push_back(start + 1000);
+    partner.nack_after.push_back(start + 2500);
+    $display("FIGURE window_start_ns %0.3f", $realtime);
+    $display("cycle %0d: measured window of %0d cycles starts", cycle, window);
+    wait_cycles(window);
+    $display("FIGURE window_end_ns %0.3f", $realtime);
+    $display("FIGURE in_cells_per_kcycle %0d", (model.cells_in - in_start) * 1000 / window);
+    $display("FIGURE out_cells_per_kcycle %0d", (model.cells_out - out_start) * 1000 / window);
+    if (partner.nacks_sent != 2)
+      model.fail($sformatf("the link partner sent %0d NACKs in the window, not 2", partner.nacks_sent));
+    if (model.cells_in - in_start != window)
+      model.fail($sformatf("%0d cells entered in %0d cycles", model.cells_in - in_start, window));
+    if (model.cells_out - out_start != window)
+      model.fail($sformatf("%0d cells left in %0d cycles", model.cells_out - out_start, window));
+    final_sweep();
+  endtask
+
+
+  // ---------------------------------------------------------------
+  // Run 2: resets
+  // ---------------------------------------------------------------
+
+  // Assert a reset at an offset inside an AXI transfer: 0 core, 1 AXI, 2 both.
+  task automatic reset_in_transfer(int kind, int offset, logic [11:0] address, logic [31:0] value);
+    tb_axi_op write_op;
+    tb_axi_op read_op;
+    logic [31:0] data;
+    logic [1:0]  response;
+    write_op = axi.write(address, value, 4'hF);
+    read_op = axi.read(REG_CREDITS);
+    while (write_op.issue_cycle == 0 && !write_op.aborted)
+      @(tick);
+    while (cycle < write_op.issue_cycle + offset)
+      @(tick);
+    if (kind != 1)
+      mac.junk_in_reset = 1;
+    if (kind == 0)
+      pulse_core_reset(4);
+    else if (kind == 1)
+      pulse_axi_reset(8);
+    else begin
+      rst_n_drive = 0;
+      aresetn_drive = 0;
+      wait_cycles(4);
+      rst_n_drive = 1;
+      aresetn_drive = 1;
+    end
+
+    // access the registers in the first cycle after the reset
+    if (kind == 0) begin
+      wait_op(write_op);
+      wait_op(read_op);
+    end
+    reg_read(address, data, response);
+    wait_op(write_op);
+    wait_op(read_op);
+    if (kind == 0) begin
+      if (!write_op.done || write_op.response != RESP_OKAY)
+        model.fail($sformatf("a core reset at offset %0d of a write broke the AXI transfer", offset));
+      if (!read_op.done)
+        model.fail($sformatf("a core reset at offset %0d of a read broke the AXI transfer", offset));
+    end
+    model.check_read(address, data, response, 1);
+    if (kind != 1) begin
+      wait_ready(CHAIN_BUILD_MAX + 20);
+      mac.junk_in_reset = 0;
+      reg_check(REG_ACK_DROPPED);
+      reg_check(REG_ECC_SINGLE);
+    end
+    reg_check(REG_EXPRESS);
+    reg_check(REG_FRAG_SIZE);
+    reg_check(REG_CREDITS);
+    wait_cycles(40);
+  endtask
+
+  task automatic run_resets();
+    int start;
+    cycle_limit = 14000;
+    flip_check = 1;
+    power_up(4);
+    check_register_map();
+    reg_write(REG_EXPRESS, 32'h05);
+    reg_write(REG_FRAG_SIZE, 32'h2);
+    reg_write(REG_CREDITS, 32'd12);
+    source.auto_fill = 1;
+    source.max_cells = 40;
+    mac.mode = MAC_PERCENT;
+    mac.percent = 90;
+    axi.ready_percent = 70;
+    partner.automatic_acks = 1;
+    partner.ack_delay = 40;
+    wait_cycles(300);
+
+    // core reset alone in the middle of a frame
+    $display("cycle %0d: rst_n alone during traffic", cycle);
+    start = cycle;
+    while (source.index == 0 && cycle - start < 300)
+      @(tick);
+    mac.junk_in_reset = 1;
+    rst_n_drive = 0;
+    send_event(KIND_NACK, 0, 0);
+    send_event(KIND_ACK, 1, 5);
+    send_event(2'b11, 2, 0);
+    wait_cycles(4);
+    rst_n_drive = 1;
+    reg_check(REG_EXPRESS);
+    reg_check(REG_ACK_DROPPED);
+    wait_cycles(20);
+    send_event(KIND_NACK, 3, 0);
+    send_event(KIND_ACK, 4, 9);
+
+    // hold every credit to see those loaded at the fall of out_reset
+    mac.mode = MAC_HOLD;
+    wait_ready(CHAIN_BUILD_MAX + 20);
+    mac.junk_in_reset = 0;
+    if (model.ignored_events < 5)
+      model.fail("testbench: ACK/NACKs during the core reset were not sent");
+    reg_check(REG_FRAG_SIZE);
+    reg_check(REG_CREDITS);
+    reg_check(REG_ACK_DROPPED);
+    reg_check(REG_STATUS);
+    wait_cycles(80);
+    if (model.outs != model.capacity)
+      model.fail($sformatf("%0d cells left after the core reset with no credit returned, CREDITS is %0d", model.outs, model.capacity));
+    mac.mode = MAC_PERCENT;
+    wait_cycles(300);
+
+    // AXI reset alone, with a read in flight
+    $display("cycle %0d: s_axi_aresetn alone during traffic", cycle);
+    void'(axi.read(REG_ACK_DROPPED));
+    wait_cycles(3);
+    pulse_axi_reset(8);
+    reg_check(REG_EXPRESS);
+    reg_check(REG_FRAG_SIZE);
+    reg_check(REG_CREDITS);
+    reg_check(REG_INJECT);
+    wait_cycles(300);
+    source.auto_fill = 0;
+    wait_idle();
+    wait_partner();
+    reg_check(REG_ACK_DROPPED);
+    source.auto_fill = 1;
+
+    // both resets, overlapping in three ways
+    $display("cycle %0d: both resets", cycle);
+    for (int variant = 0; variant < 3; variant++) begin
+      reg_write(REG_EXPRESS, 32'h0A);
+      wait_cycles(100);
+      mac.junk_in_reset = 1;
+      if (variant == 0) begin
+        rst_n_drive = 0;
+        aresetn_drive = 0;
+        wait_cycles(4);
+        rst_n_drive = 1;
+        aresetn_drive = 1;
+      end
+      else if (variant == 1) begin
+        rst_n_drive = 0;
+        wait_cycles(3);
+        aresetn_drive = 0;
+        wait_cycles(1);
+        rst_n_drive = 1;
+        wait_cycles(3);
+        aresetn_drive = 1;
+      end
+      else begin
+        aresetn_drive = 0;
+        wait_cycles(3);
+        rst_n_drive = 0;
+        wait_cycles(1);
+        aresetn_drive = 1;
+        wait_cycles(3);
+        rst_n_drive = 1;
+      end
+      reg_check(REG_EXPRESS);
+      wait_ready(CHAIN_BUILD_MAX + 20);
+      mac.junk_in_reset = 0;
+      reg_check(REG_CREDITS);
+      wait_cycles(100);
+    end
+
+    // each reset in each cycle of an AXI transfer
+    $display("cycle %0d: resets inside AXI transfers", cycle);
+    for (int offset = 0; offset < 6; offset++)
+      reset_in_transfer(0, offset, REG_EXPRESS, (offset % 2) ? 32'h0F : 32'hF0);
+    for (int offset = 0; offset < 8; offset++)
+      reset_in_transfer(1, offset, REG_FRAG_SIZE, 32'h3);
+    for (int offset = 0; offset < 4; offset++)
+      reset_in_transfer(2, offset, REG_EXPRESS, 32'h33);
+    axi.ready_percent = 100;
+    final_sweep();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Run 3: SEC-DED through INJECT
+  // ---------------------------------------------------------------
+
+  task automatic run_ecc();
+    rb_frame single;
+    rb_frame double;
+    rb_frame clean;
+    rb_frame waiting;
+    longint  double_before;
+    cycle_limit = 6000;
+    power_up(8);
+    mac.mode = MAC_DRAIN;
+    reg_check(REG_INJECT);
+
+    // single-bit error, read back by a replay
+    $display("cycle %0d: single-bit error", cycle);
+    reg_write(REG_INJECT, 32'h1);
+    reg_check(REG_INJECT);
+    wait_cycles(10);
+    single = send(2, 3 * CELL_BYTES - 5);
+    wait_idle();
+    wait_cycles(10);
+    reg_check(REG_INJECT);
+    if (single.inject[0] != 1)
+      model.fail("testbench: the single-bit error was not armed on the first cell");
+    send_event(KIND_NACK, 2, single.seq);
+    wait_cycles(5);
+    wait_idle();
+    wait_cycles(10);
+    reg_check(REG_ECC_SINGLE);
+    reg_check(REG_ECC_DOUBLE);
+
+    // double-bit error
+    $display("cycle %0d: double-bit error", cycle);
+    reg_write(REG_INJECT, 32'h2);
+    wait_cycles(10);
+    double = send(5, 2 * CELL_BYTES);
+    wait_idle();
+    wait_cycles(10);
+    send_event(KIND_NACK, 5, double.seq);
+    wait_cycles(5);
+    wait_idle();
+    wait_cycles(10);
+    reg_check(REG_ECC_DOUBLE);
+    reg_check(REG_ECC_SINGLE);
+    if (model.ecc_double_seen != 1)
+      model.fail($sformatf("the replay of a cell with a double-bit error gave %0d cells with out_error", model.ecc_double_seen));
+
+    // read both again
+    wait_cycles(REPLACE_GAP);
+    send_event(KIND_NACK, 5, double.seq);
+    send_event(KIND_NACK, 2, single.seq);
+    wait_cycles(5);
+    wait_idle();
+    wait_cycles(10);
+    reg_check(REG_ECC_DOUBLE);
+    reg_check(REG_ECC_SINGLE);
+
+    // an AXI reset clears an armed error
+    $display("cycle %0d: INJECT cleared by the AXI reset", cycle);
+    reg_write(REG_INJECT, 32'h1);
+    wait_cycles(4);
+    pulse_axi_reset(8);
+    reg_check(REG_INJECT);
+    wait_cycles(10);
+    clean = send(3, CELL_BYTES);
+    wait_idle();
+    wait_cycles(REPLACE_GAP);
+    send_event(KIND_NACK, 3, clean.seq);
+    wait_cycles(5);
+    wait_idle();
+    wait_cycles(10);
+    reg_check(REG_ECC_SINGLE);
+
+    // a first transmission read from the bank carries the mark
+    $display("cycle %0d: double-bit error on a waiting frame", cycle);
+    exhaust_credits();
+    reg_write(REG_INJECT, 32'h2);
+    wait_cycles(10);
+    double_before = model.ecc_double_seen;
+    waiting = send(4, 2 * CELL_BYTES);
+    wait_taken(waiting);
+    wait_cycles(20);
+    mac.mode = MAC_DRAIN;
+    wait_idle();
+    wait_cycles(10);
+    if (model.ecc_double_seen != double_before + 1)
+      model.fail("a waiting cell with a double-bit error left from its bank without out_error");
+    reg_check(REG_ECC_DOUBLE);
+
+    // single-bit error on a waiting frame
+    exhaust_credits();
+    reg_write(REG_INJECT, 32'h1);
+    wait_cycles(10);
+    waiting = send(6, 4 * CELL_BYTES);
+    wait_taken(waiting);
+    wait_cycles(20);
+    mac.mode = MAC_DRAIN;
+    wait_idle();
+    wait_cycles(10);
+    reg_check(REG_ECC_SINGLE);
+
+    // the core reset clears the counters
+    $display("cycle %0d: counters after a core reset", cycle);
+    pulse_core_reset(4);
+    wait_ready(CHAIN_BUILD_MAX + 20);
+    reg_check(REG_ECC_SINGLE);
+    reg_check(REG_ECC_DOUBLE);
+    reg_check(REG_ACK_DROPPED);
+    reg_check(REG_FREE_CELLS);
+
+    // random frames read back once more
+    source.auto_fill = 1;
+    source.max_cells = 20;
+    partner.automatic_acks = 1;
+    partner.ack_delay = 200;
+    wait_cycles(600);
+    final_sweep();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Run 4: one-cell frames of one class, each acknowledged
+  // ---------------------------------------------------------------
+
+  task automatic run_one_class();
+    longint in_start;
+    longint out_start;
+    int     start;
+    int     window;
+    window = 1500;
+    cycle_limit = 4500;
+    power_up(8);
+    source.auto_fill = 1;
+    source.classes.delete();
+    source.classes.push_back(3);
+    source.max_cells = 1;
+    source.short_percent = 100;
+    mac.mode = MAC_DRAIN;
+    partner.automatic_acks = 1;
+    partner.per_frame = 1;
+    partner.spacing = 0;
+    partner.ack_delay = 32;
+    partner.nack_delay = 6;
+    partner.nack_max_cells = 1;
+    nack_bound = 1;
+    wait_cycles(300);
+    start = cycle;
+    in_start = model.cells_in;
+    out_start = model.cells_out;
+    partner.nack_after.push_back(start + 700);
+    wait_cycles(window);
+    $display("one class: %0d cells in and %0d out in %0d cycles, %0d NACKs", model.cells_in - in_start,
+             model.cells_out - out_start, window, partner.nacks_sent);
+    if (model.cells_in - in_start != window)
+      model.fail($sformatf("one-cell frames of one class: %0d cells entered in %0d cycles", model.cells_in - in_start, window));
+    if (model.cells_out - out_start != window)
+      model.fail($sformatf("one-cell frames of one class: %0d cells left in %0d cycles", model.cells_out - out_start, window));
+    if (partner.nacks_sent != 1)
+      model.fail("testbench: the NACK was not sent");
+    final_sweep();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Run 5: ACK/NACK rules
+  // ---------------------------------------------------------------
+
+  task automatic run_acks();
+    rb_frame frames0[$];
+    rb_frame frames1[$];
+    rb_frame f;
+    logic [15:0] base;
+    int count;
+    cycle_limit = 9000;
+    power_up(8);
+    check_register_map();
+    mac.mode = MAC_DRAIN;
+
+    // interleaved ACKs of two classes whose chains share a tail word
+    $display("cycle %0d: interleaved ACKs of classes 0 and 1", cycle);
+    frames0.push_back(send(0, 3 * CELL_BYTES));
+    frames0.push_back(send(0, 2 * CELL_BYTES - 10));
+    frames1.push_back(send(1, 2 * CELL_BYTES));
+    frames1.push_back(send(1, CELL_BYTES));
+    frames0.push_back(send(0, CELL_BYTES));
+    wait_idle();
+    send_event(KIND_ACK, 0, 0);
+    send_event(KIND_ACK, 1, 0);
+    wait_cycles(40);
+    reg_check(REG_FREE_CELLS);
+
+    // reuse every free cell with other classes
+    source.classes.delete();
+    for (int c = 2; c < CLASS_COUNT; c++)
+      source.classes.push_back(c);
+    source.auto_fill = 1;
+    partner.automatic_acks = 1;
+    partner.ack_delay = 30;
+    wait_cycles(1500);
+    source.auto_fill = 0;
+    wait_idle();
+    wait_partner();
+    partner.automatic_acks = 0;
+    wait_cycles(REPLACE_GAP + 4);
+
+    // read the older frames of classes 0 and 1 back
+    send_event(KIND_NACK, 0, 1);
+    send_event(KIND_NACK, 1, 1);
+    wait_cycles(5);
+    wait_idle();
+    wait_cycles(REPLACE_GAP + 4);
+    send_event(KIND_ACK, 0, 2);
+    send_event(KIND_ACK, 1, 1);
+    wait_cycles(40);
+
+    // many ACKs of two classes in alternate cycles
+    for (int i = 0; i < 40; i++)
+      f = send(i % 2, (1 + i % 3) * CELL_BYTES);
+    wait_idle();
+    wait_cycles(REPLACE_GAP + 4);
+    for (int i = 0; i < 20; i++) begin
+      send_event(KIND_ACK, 0, model.next_seq[0] - 20 + i);
+      send_event(KIND_ACK, 1, model.next_seq[1] - 20 + i);
+    end
+    wait_cycles(80);
+    reg_check(REG_ACK_DROPPED);
+    reg_check(REG_FREE_CELLS);
+
+    // ACK and NACK of one class in consecutive cycles
+    $display("cycle %0d: ACK and NACK in consecutive cycles", cycle);
+    base = model.next_seq[2];
+    for (int i = 0; i < 8; i++)
+      f = send(2, (2 + i) * CELL_BYTES - 7);
+    wait_idle();
+    wait_cycles(REPLACE_GAP + 4);
+    send_event(KIND_NACK, 2, base + 1);
+    send_event(KIND_ACK, 2, base + 1);
+    wait_cycles(60);
+    send_event(KIND_NACK, 2, base + 2);
+    send_event(KIND_ACK, 2, base + 4);
+    wait_cycles(60);
+    send_event(KIND_ACK, 2, base + 5);
+    send_event(KIND_NACK, 2, base + 4);
+    wait_cycles(60);
+    send_event(KIND_NACK, 2, base + 6);
+    send_event(KIND_NACK, 2, base + 6);
+    wait_cycles(5);
+    wait_idle();
+    wait_cycles(60);
+    count = 0;
+    foreach (model.sop_log[i])
+      if (model.sop_log[i].cls == 2 && model.sop_log[i].replay && model.sop_log[i].seq != base + 6
+          && model.sop_log[i].seq != base + 7)
+        count++;
+    if (count != 0)
+      model.fail($sformatf("class 2 replayed %0d frames that a following ACK covered", count));
+    reg_check(REG_ACK_DROPPED);
+
+    // ACK/NACKs outside the window, and unknown kinds
+    $display("cycle %0d: ACK/NACKs outside the window", cycle);
+    base = model.next_seq[3];
+    for (int i = 0; i < 4; i++)
+      f = send(3, CELL_BYTES + 3 * i);
+    wait_idle();
+    wait_cycles(REPLACE_GAP + 4);
+    send_event(KIND_ACK, 3, base + 9);
+    wait_cycles(REPLACE_GAP + 4);
+    send_event(KIND_ACK, 3, base + 1);
+    wait_cycles(REPLACE_GAP + 4);
+    send_event(KIND_ACK, 3, base);
+    wait_cycles(REPLACE_GAP + 4);
+    send_event(KIND_NACK, 3, base + 7);
+    wait_cycles(REPLACE_GAP + 4);
+    send_event(KIND_NACK, 3, base + 1);
+    wait_cycles(REPLACE_GAP + 4);
+    send_event(KIND_ACK, 6, model.next_seq[6] + 3);
+    send_event(2'b00, 4, 0);
+    send_event(2'b11, 5, 0);
+    wait_cycles(REPLACE_GAP + 4);
+    reg_check(REG_ACK_DROPPED);
+
+    // a NACK for the frame after the newest sent acknowledges the others
+    send_event(KIND_NACK, 3, model.next_seq[3]);
+    wait_cycles(40);
+    if (start_cycle_of(3, base + 3, 1, 0) >= 0)
+      model.fail("a NACK for the frame after the newest one sent replayed a frame");
+    reg_check(REG_ACK_DROPPED);
+    reg_check(REG_FREE_CELLS);
+    final_sweep();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Run 6: credit return
+  // ---------------------------------------------------------------
+
+  task automatic credit_window(string label, int window);
+    longint starved_before;
+    longint out_start;
+    longint given_start;
+    int     starved;
+    starved_before = mac_starved;
+    out_start = model.cells_out;
+    given_start = mac.credits_given;
+    wait_cycles(window);
+    starved = int'(mac_starved - starved_before);
+    $display("%s: %0d cells out and %0d credits returned in %0d cycles, MAC side empty when it could take a cell in %0d cycles",
+             label, model.cells_out - out_start, mac.credits_given - given_start, window, starved);
+    if (starved * 100 > window)
+      model.fail($sformatf("%s: the MAC side ran empty in %0d of %0d cycles while cells waited", label, starved, window));
+  endtask
+
+  always @(tick) begin
+    if (model.ready && out_reset === 1'b0 && mac.occupancy == 0 && model.unsent_first > 20
+        && (mac.mode == MAC_DRAIN || mac.mode == MAC_PERCENT || (mac.mode == MAC_BURSTS && mac.burst_on)))
+      mac_starved++;
+  end
+
+  task automatic run_credits();
+    int values[$];
+    cycle_limit = 9000;
+    power_up(8);
+    source.auto_fill = 1;
+    source.max_cells = 40;
+    partner.automatic_acks = 1;
+    partner.ack_delay = 64;
+    mac.mode = MAC_PERCENT;
+    mac.percent = 77;
+    wait_cycles(300);
+    credit_window("credits at 77%", 1800);
+    mac.mode = MAC_BURSTS;
+    mac.burst_min = 5;
+    mac.burst_max = 60;
+    credit_window("credits in bursts", 1500);
+
+    // CREDITS and its clamp, loaded when out_reset falls
+    values = {40, 3, 24, 63, 0, 8, 32};
+    foreach (values[i]) begin
+      reg_write(REG_CREDITS, 32'(values[i]));
+      reg_check(REG_CREDITS);
+      pulse_core_reset(4);
+      mac.mode = MAC_HOLD;
+      wait_ready(CHAIN_BUILD_MAX + 20);
+      wait_cycles(100);
+      if (model.outs != clamp_credits(values[i]))
+        model.fail($sformatf("CREDITS %0d: %0d cells left with no credit returned, expected %0d", values[i], model.outs, clamp_credits(values[i])));
+      mac.mode = MAC_PERCENT;
+      wait_cycles(150);
+    end
+    final_sweep();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Run 7: full storage, express frames and the order of service
+  // ---------------------------------------------------------------
+
+  task automatic run_full();
+    rb_frame bulk[$];
+    rb_frame express_frames[$];
+    rb_frame replayed;
+    rb_frame f;
+    int      taken;
+    int      cuts_before;
+    cycle_limit = 12000;
+    power_up(8);
+    reg_write(REG_EXPRESS, 32'h51);
+    mac.mode = MAC_HOLD;
+
+    // fill the storage with class 7 while no credit returns
+    $display("cycle %0d: storage filled with credits withheld", cycle);
+    for (int i = 0; i < 8; i++)
+      bulk.push_back(send(7, MAX_FRAME_CELLS * CELL_BYTES));
+    for (int i = 0; i < 3; i++)
+      express_frames.push_back(send(0, MAX_FRAME_CELLS * CELL_BYTES - 11));
+    wait_cycles(1500);
+    taken = 0;
+    foreach (bulk[i])
+      if (bulk[i].taken)
+        taken++;
+    $display("cycle %0d: %0d frames of 144 cells taken, %0d cells stored", cycle, taken, model.stored_upper());
+    if (in_ready === 1'b1)
+      model.fail("in_ready is high with the storage full");
+    if (taken < 6)
+      model.fail($sformatf("only %0d frames of 144 cells were taken into an empty storage", taken));
+
+    // return credits and acknowledge: nothing may deadlock
+    cuts_before = model.cut_log.size();
+    mac.mode = MAC_DRAIN;
+    partner.automatic_acks = 1;
+    partner.ack_delay = 16;
+    wait_idle(8000);
+    wait_partner();
+    if (model.cut_log.size() == cuts_before)
+      model.fail("no express frame cut a waiting class 7 frame");
+    partner.automatic_acks = 0;
+    wait_cycles(40);
+
+    // order of service among waiting frames
+    $display("cycle %0d: order of service", cycle);
+    replayed = send(6, CELL_BYTES);
+    wait_idle();
+    exhaust_credits();
+    f = send(5, 3 * CELL_BYTES);
+    f = send(5, CELL_BYTES);
+    f = send(2, 2 * CELL_BYTES);
+    f = send(2, CELL_BYTES);
+    f = send(6, 2 * CELL_BYTES);
+    f = send(1, CELL_BYTES);
+    f = send(4, CELL_BYTES);
+    f = send(3, 5 * CELL_BYTES);
+    wait_taken(f);
+    send_event(KIND_NACK, 6, replayed.seq);
+    wait_cycles(30);
+    model.strict_order = 1;
+    mac.mode = MAC_DRAIN;
+    wait_idle();
+    model.strict_order = 0;
+    final_sweep();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Run 8: preemption
+  // ---------------------------------------------------------------
+
+  function int expected_cut(int length, int frag, int first);
+    int cells;
+    cells = (length + CELL_BYTES - 1) / CELL_BYTES;
+    if (length < MIN_CUT_FRAME)
+      return -1;
+    for (int i = first; i < cells - 1; i++)
+      if (i + 1 >= 1 + frag && length - CELL_BYTES * (i + 1) >= MIN_CUT_REMAINDER)
+        return i;
+    return -1;
+  endfunction
+
+  function int cut_after(int cls, logic [15:0] seq, int after);
+    foreach (model.cut_log[i])
+      if (model.cut_log[i].cls == cls && model.cut_log[i].seq == seq && model.cut_log[i].cycle >= after)
+        return model.cut_log[i].index;
+    return -1;
+  endfunction
+
+  task automatic run_preempt();
+    int      sizes[$];
+    rb_frame p;
+    rb_frame e;
+    rb_frame f;
+    int      start;
+    int      expected;
+    int      latest;
+    int      got;
+    int      release_cycle;
+    logic [15:0] class5_first;
+    logic [15:0] base;
+    cycle_limit = 16000;
+    power_up(8);
+    reg_write(REG_EXPRESS, 32'h01);
+    mac.mode = MAC_DRAIN;
+
+    // cut positions for each FRAG_SIZE, with the express frame waiting
+    sizes = {74, 123, 124, 128, 251, 252, 300, 512, 1000};
+    for (int frag = 0; frag < 4; frag++) begin
+      reg_write(REG_FRAG_SIZE, 32'(frag));
+      wait_cycles(12);
+      foreach (sizes[k]) begin
+        exhaust_credits();
+        p = send(2, sizes[k]);
+        wait_taken(p);
+        wait_cycles(15);
+        start = cycle;
+        if (p.cells <= 2) begin
+          // let the express frame enter just after the first cell is chosen, so a cut after it is possible
+          release_credits(1);
+          wait_cycles(1);
+          e = send(0, CELL_BYTES);
+          wait_taken(e);
+          release_credits(8);
+          mac.mode = MAC_DRAIN;
+          wait_idle();
+          got = cut_after(2, p.seq, start);
+          expected = expected_cut(sizes[k], frag, 0);
+          $display("FRAG_SIZE %0d, %0d bytes: cut after cell %0d, legal first cut %0d", frag, sizes[k], got, expected);
+        end
+        else begin
+          release_credits(1);
+          while (p.cells_left < 1)
+            @(tick);
+          e = send(0, 2 * CELL_BYTES);
+          wait_taken(e);
+          wait_cycles(15);
+          mac.mode = MAC_DRAIN;
+          wait_idle();
+          // the cut falls at the first legal point from cell 1 on, or from cell 2 on when the express frame is seen a cell late
+          got = cut_after(2, p.seq, start);
+          expected = expected_cut(sizes[k], frag, 1);
+          latest = expected_cut(sizes[k], frag, 2);
+          $display("FRAG_SIZE %0d, %0d bytes: cut after cell %0d, expected %0d or %0d", frag, sizes[k], got, expected, latest);
+          if (got != expected && got != latest)
+            model.fail($sformatf("FRAG_SIZE %0d: a %0d-byte frame with an express frame waiting is cut after cell %0d, expected %0d or %0d",
+                                 frag, sizes[k], got, expected, latest));
+        end
+      end
+    end
+
+    // a NACK for the class of the cut frame
+    $display("cycle %0d: NACK for the class of the cut frame", cycle);
+    reg_write(REG_FRAG_SIZE, 32'h0);
+    wait_cycles(12);
+    class5_first = model.next_seq[5];
+    for (int i = 0; i < 3; i++)
+      f = send(5, CELL_BYTES);
+    wait_idle();
+    exhaust_credits();
+    p = send(5, 10 * CELL_BYTES);
+    wait_taken(p);
+    wait_cycles(15);
+    release_credits(1);
+    while (p.cells_left < 1)
+      @(tick);
+    e = send(0, 20 * CELL_BYTES);
+    wait_taken(e);
+    wait_cycles(15);
+    release_credits(3);
+    wait_cycles(30);
+    if (model.suspended == null)
+      model.fail("the class 5 frame is not cut while the express frame waits for credits");
+    reg_check(REG_STATUS);
+    send_event(KIND_NACK, 5, class5_first + 1);
+    wait_cycles(30);
+    start = cycle;
+    mac.mode = MAC_DRAIN;
+    wait_idle();
+    reg_check(REG_STATUS);
+    release_cycle = start_cycle_of(5, class5_first + 1, 1, start);
+    got = -1;
+    foreach (model.sop_log[i])
+      if (model.sop_log[i].resume && model.sop_log[i].cls == 5 && model.sop_log[i].cycle >= start)
+        got = model.sop_log[i].cycle;
+    if (got < 0 || release_cycle < 0 || release_cycle < got)
+      model.fail("the cut class 5 frame did not resume before its class started again at the NACKed frame");
+
+    // an ACK for frames that are being replayed
+    $display("cycle %0d: ACK during a replay", cycle);
+    base = model.next_seq[6];
+    for (int i = 0; i < 6; i++)
+      f = send(6, 20 * CELL_BYTES);
+    wait_idle();
+    wait_cycles(REPLACE_GAP + 4);
+    send_event(KIND_NACK, 6, base);
+    start = cycle;
+    while (start_cycle_of(6, base + 1, 1, start) < 0 && cycle - start < 500)
+      @(tick);
+    send_event(KIND_ACK, 6, base + 3);
+    wait_cycles(REPLACE_GAP + 4);
+    while (start_cycle_of(6, base + 4, 1, start) < 0 && cycle - start < 800)
+      @(tick);
+    send_event(KIND_ACK, 6, base + 4);
+    wait_idle();
+    if (start_cycle_of(6, base + 2, 1, start) >= 0 || start_cycle_of(6, base + 3, 1, start) >= 0)
+      model.fail("frames acknowledged during their class's replay were sent again");
+    if (start_cycle_of(6, base + 5, 1, start) < 0)
+      model.fail("the replay did not go on after the acknowledged frames");
+    final_sweep();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Run 9: rotating classes of one-cell frames
+  // ---------------------------------------------------------------
+
+  task automatic rotate_phase(int classes, int window);
+    longint in_start;
+    longint out_start;
+    source.classes.delete();
+    for (int c = 0; c < classes; c++)
+      source.classes.push_back(c);
+    source.rotate = 1;
+    wait_cycles(100);
+    in_start = model.cells_in;
+    out_start = model.cells_out;
+    partner.nack_after.push_back(cycle + window / 2);
+    wait_cycles(window);
+    $display("%0d classes in rotation: %0d cells in and %0d out in %0d cycles", classes, model.cells_in - in_start,
+             model.cells_out - out_start, window);
+    if (model.cells_in - in_start != window || model.cells_out - out_start != window)
+      model.fail($sformatf("%0d classes of one-cell frames in rotation do not move one cell a cycle", classes));
+  endtask
+
+  task automatic run_rotate();
+    cycle_limit = 5000;
+    power_up(8);
+    source.auto_fill = 1;
+    source.max_cells = 1;
+    source.short_percent = 100;
+    mac.mode = MAC_DRAIN;
+    partner.automatic_acks = 1;
+    partner.per_frame = 1;
+    partner.spacing = 0;
+    partner.ack_delay = 64;
+    partner.nack_delay = 8;
+    partner.nack_max_cells = 1;
+    rotate_phase(4, 1200);
+    rotate_phase(8, 1200);
+    final_sweep();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Run 10: latency bounds
+  // ---------------------------------------------------------------
+
+  task automatic run_latency();
+    rb_frame sent[$];
+    rb_frame f;
+    rb_frame busy;
+    longint  checks_before;
+    int      cells;
+    int      t;
+    int      got;
+    cycle_limit = 6000;
+    power_up(8);
+    reg_write(REG_EXPRESS, 32'h01);
+    mac.mode = MAC_DRAIN;
+
+    // frames into an idle egress
+    $display("cycle %0d: first transmission into an idle egress", cycle);
+    checks_before = model.first_bound_checks;
+    cells = 0;
+    for (int i = 0; i < 24; i++) begin
+      f = send(i % CLASS_COUNT, rng.range(1, 6 * CELL_BYTES));
+      sent.push_back(f);
+      cells += f.cells;
+      wait_idle();
+      wait_cycles(rng.range(0, 5));
+    end
+
+    // back to back
+    for (int i = 0; i < 12; i++) begin
+      f = send(rng.range(0, CLASS_COUNT - 1), rng.range(1, 8 * CELL_BYTES));
+      cells += f.cells;
+    end
+    wait_idle();
+    $display("%0d cells checked against the 6-cycle bound", model.first_bound_checks - checks_before);
+    if (model.first_bound_checks - checks_before != cells)
+      model.fail($sformatf("only %0d of %0d cells were seen against the 6-cycle bound", model.first_bound_checks - checks_before, cells));
+
+    // NACK into an idle egress, one for each class
+    $display("cycle %0d: replay from an idle egress", cycle);
+    checks_before = model.replay_bound_checks;
+    for (int c = 0; c < CLASS_COUNT; c++) begin
+      wait_cycles(REPLACE_GAP + 4);
+      send_event(KIND_NACK, c, sent[c].seq);
+      wait_cycles(5);
+      wait_idle();
+    end
+    if (model.replay_bound_checks - checks_before != CLASS_COUNT)
+      model.fail($sformatf("only %0d of %0d replays were seen against the 13-cycle bound", model.replay_bound_checks - checks_before, CLASS_COUNT));
+
+    // replay behind a preemptable frame on the egress: no gap
+    $display("cycle %0d: replay behind a busy egress", cycle);
+    wait_cycles(REPLACE_GAP + 4);
+    busy = send(3, 60 * CELL_BYTES);
+    while (busy.cells_left < 20)
+      @(tick);
+    send_event(KIND_NACK, 4, model.next_seq[4] - 1);
+    wait_idle();
+    got = start_cycle_of(4, model.next_seq[4] - 1, 1, busy.first_sop_cycle);
+    if (got != busy.last_eop_cycle + 1)
+      model.fail($sformatf("the replay behind a busy egress starts in cycle %0d, the frame on the egress ended in cycle %0d",
+                           got, busy.last_eop_cycle));
+
+    // express replay cuts a preemptable frame on the egress
+    $display("cycle %0d: express replay cuts a frame on the egress", cycle);
+    wait_cycles(REPLACE_GAP + 4);
+    busy = send(3, 60 * CELL_BYTES);
+    while (busy.cells_left < 20)
+      @(tick);
+    t = cycle + 2;
+    send_event(KIND_NACK, 0, model.next_seq[0] - 1);
+    wait_idle();
+    got = start_cycle_of(0, model.next_seq[0] - 1, 1, t);
+    if (got < 0 || got > t + REPLAY_LATENCY)
+      model.fail($sformatf("the express replay for the NACK in cycle %0d starts in cycle %0d, more than %0d cycles later",
+                           t, got, REPLAY_LATENCY));
+    if (cut_after(3, busy.seq, t) < 0)
+      model.fail("the express replay did not cut the preemptable frame on the egress");
+
+    // the egress is idle again
+    checks_before = model.first_bound_checks;
+    f = send(5, 4 * CELL_BYTES);
+    wait_idle();
+    if (model.first_bound_checks - checks_before != 4)
+      model.fail("the 6-cycle bound did not hold again once the egress was idle");
+    final_sweep();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Runs 11 and 12: random traffic with register changes
+  // ---------------------------------------------------------------
+
+  task automatic run_random();
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          segments;
+    cycle_limit = 9000;
+    power_up(8);
+    source.auto_fill = 1;
+    source.offer_percent = 90;
+    partner.automatic_acks = 1;
+    partner.nack_max_cells = 40;
+    segments = 6;
+    for (int s = 0; s < segments; s++) begin
+      reg_write(REG_EXPRESS, 32'(rng.range(0, 255)));
+      reg_write(REG_FRAG_SIZE, 32'(rng.range(0, 3)));
+      case (rng.range(0, 2))
+        0: mac.mode = MAC_DRAIN;
+        1: begin
+          mac.mode = MAC_PERCENT;
+          mac.percent = rng.range(50, 95);
+        end
+        default: mac.mode = MAC_BURSTS;
+      endcase
+      partner.ack_delay = rng.range(20, 150);
+      partner.nack_after.push_back(cycle + rng.range(50, 500));
+      $display("cycle %0d: segment %0d, EXPRESS 0x%02h, FRAG_SIZE %0d, MAC mode %0d", cycle, s,
+               model.express.value_now, model.frag_size.value_now, mac.mode);
+      for (int k = 0; k < 5; k++) begin
+        wait_cycles(rng.range(40, 160));
+        reg_read(12'(4 * rng.range(0, 9)), data, response);
+        if (rng.chance(20))
+          send_event(2'b11, rng.range(0, 7), 16'(rng.range(0, 65535)));
+      end
+      if (s == 3) begin
+        $display("cycle %0d: AXI reset during traffic", cycle);
+        pulse_axi_reset(8);
+      end
+    end
+    final_sweep();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Start, watchdog and choice of run
+  // ---------------------------------------------------------------
+
+  initial begin : watchdog
+    wait (model != null);
+    forever begin
+      @(tick);
+      if (cycle > cycle_limit && !finished) begin
+        model.fail($sformatf("watchdog: run %s passed %0d cycles", test_name, cycle_limit));
+        finish_run();
+      end
+    end
+  end
+
+  initial begin : main
+    rst_n = 1;
+    s_axi_aresetn = 1;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+    in_valid = 0;
+    in_data = '0;
+    in_sop = 0;
+    in_eop = 0;
+    in_bytes = '0;
+    in_class = '0;
+    out_credit = 0;
+    ack_valid = 0;
+    ack_data = '0;
+    s_axi_awvalid = 0;
+    s_axi_awaddr = '0;
+    s_axi_wvalid = 0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_bready = 0;
+    s_axi_arvalid = 0;
+    s_axi_araddr = '0;
+    s_axi_rready = 0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    $display("run %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
+
+    // assert both resets with an edge, which a two-state start would not give
+    #(period_ns * 0.1);
+    rst_n = 0;
+    s_axi_aresetn = 0;
+    rng = new(longint'(seed));
+    model = new;
+    model.trace = $test$plusargs("trace");
+    source = new(model, rng);
+    mac = new(rng);
+    partner = new(rng);
+    axi = new(model, rng);
+    case (test_name)
+      "workload":  run_workload();
+      "resets":    run_resets();
+      "ecc":       run_ecc();
+      "one_class": run_one_class();
+      "acks":      run_acks();
+      "credits":   run_credits();
+      "full":      run_full();
+      "preempt":   run_preempt();
+      "rotate":    run_rotate();
+      "latency":   run_latency();
+      "random":    run_random();
+      default: begin
+        $display("unknown run %s", test_name);
+        model.errors++;
+        finish_run();
+      end
+    endcase
+  end
+
+endmodule
