@@ -32,6 +32,7 @@ module top_ingress
   logic       frame_open_next;
   logic [1:0] grants;
   logic [1:0] grants_next;
+  logic       ready;
 
   assign handshake = in_valid & in_ready;
   assign first_taken = handshake & in_sop;
@@ -70,13 +71,16 @@ module top_ingress
     if (!rst_n) begin
       grants <= '0;
       frame_open <= 1'b0;
-      in_ready <= 1'b0;
+      ready <= 1'b0;
     end else begin
       grants <= grants_next;
       frame_open <= frame_open_next;
-      in_ready <= chains_ready & (frame_open_next | (grants_next != '0));
+      ready <= chains_ready & (frame_open_next | (grants_next != '0));
     end
   end
+
+  // drop ready from the reset's assertion, which the synchronizer passes on at once
+  assign in_ready = ready & rst_n;
 
   // check that the controller keeps its grants to three
   grants_bounded : assert property (@(posedge clk) disable iff (!rst_n) !(grant && !first_taken && (grants == 2'd3)));
