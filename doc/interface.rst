@@ -99,7 +99,8 @@ Ports
    * - ``out_error``
      - 1
      - out
-     - the cell's stored copy had an uncorrectable error
+     - the cell's stored copy had an uncorrectable error, and ``out_data`` holds it as
+       read
    * - ``out_reset``
      - 1
      - out
@@ -167,7 +168,9 @@ Every cell but the last carries 64 bytes. A cell is taken in each cycle in which
 ``in_valid`` and ``in_ready`` are both high. ``in_ready`` does not depend on
 ``in_valid`` in the same cycle.
 
-``in_ready`` is low during reset and while ``out_reset`` is high. Inside a frame it
+``in_ready`` is low during reset and while ``out_reset`` is high. No transfer on any
+port completes at a clock edge at which the reset of its domain is asserted, since the
+ready outputs fall as soon as the reset pin falls. Inside a frame it
 stays high. Before a frame's first cell it is high only when the block can store a
 whole frame of 144 cells and every class has room for another frame in its window of
 128. A frame whose first cell is taken is always stored whole.
@@ -203,7 +206,10 @@ Order on the egress:
   for sequence s the class starts again at s.
 * When several frames wait, the block serves an express replay first, then a waiting
   express frame, then the cut frame, then other frames by class number (class 0
-  first), and last a newly entering cell.
+  first), and last a newly entering cell. Among express classes the lower class number
+  goes first.
+* Whether a frame is express or preemptable, and the FRAG_SIZE that its cuts obey, are
+  fixed when its first cell is chosen.
 
 A cell that enters while its class has no unsent cell, with a credit in hand and no
 frame waiting, cut or replaying, leaves exactly 6 cycles after the cycle in which it was
@@ -238,10 +244,13 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - ACK and NACK of one class in consecutive cycles
-     - Applied in order of arrival. A NACK followed by an ACK for the same or a later
-       sequence does not replay. A later one with an earlier sequence falls outside the
-       window and is counted.
+   * - ACK and NACK of one class close together
+     - Applied in order of arrival. An ACK/NACK waits from the cycle after it arrives
+       until its loop cycle, and a newer one of its class in that time replaces it when
+       its sequence is later, or equal and it is an ACK; the other of the two is counted
+       in ACK_DROPPED. One with an earlier sequence than an ACK/NACK already applied
+       falls outside the window and is counted. A replayed frame whose first cell has
+       been chosen when a later ACK takes effect is finished.
    * - ACK for frames that are being replayed
      - Frames up to s are freed after the cell being read is sent. The class continues
        from frame s + 1 at the next frame boundary.
@@ -255,7 +264,8 @@ Where requests meet
        fall of ``out_reset``. INJECT applies to the next cell written to a bank after
        the write response.
    * - Credit return and a cell leaving in one cycle
-     - Both count. The credit may be used from the next cycle.
+     - Both count. A credit returned in cycle t can be spent on a cell committed in
+       cycle t + 2, which leaves in cycle t + 7 at the earliest.
    * - Read and write of one register in one cycle
      - The read returns the value before the write.
    * - ``rst_n`` alone during traffic
@@ -263,6 +273,8 @@ Where requests meet
        cycles and stays high until the free chains are built. The MAC side must empty
        its buffer and return no credit for old cells while ``out_reset`` is high.
        Register values are kept.
+   * - ACK/NACK while ``out_reset`` is high
+     - Ignored and not counted.
    * - ``s_axi_aresetn`` alone during traffic
      - Registers return to their reset values, and the core follows them as after a
        register write. Cells and frames are not affected.
@@ -308,8 +320,9 @@ reset.
      - INJECT
      - RW
      - 0
-     - 1:0 1 for a single-bit error, 2 or 3 for a double-bit error in the next cell
-       written to a bank; reads back as written until used, then 0
+     - 1:0 1 for a single-bit error, 2 or 3 for a double-bit error in the first cell
+       taken at least 2 cycles of ``clk`` after the write response; reads back as
+       written until used, then 0
    * - 0x014
      - STATUS
      - RO
@@ -334,4 +347,5 @@ reset.
      - FREE_CELLS
      - RO
      - 1,020
-     - cells that can be given to new frames
+     - cells that are neither stored nor held as the free chains' last two cells (1,020
+       when nothing is stored; cells reserved for granted frames still count as free)
