@@ -16,8 +16,10 @@ LAYOUT_CHECK = $(LAYOUT) --no-guess
 # Steps that need commands of laypnr's own
 LAYOUT_HOOKS = $(CURDIR)/tools/hooks
 
-# Pictures: OpenROAD draws a DEF without a display
+# Pictures: OpenROAD draws a DEF without a display, and ImageMagick shrinks a copy for the documents
+# to at most 1,600 pixels a side in 64 colours; $(1) is the picture, $(2) the copy
 DRAW = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+SHRINK = convert $(1) -resize '1600x1600>' -colors 64 -strip $(2)
 
 # Equivalence of a netlist with the RTL
 EQUIVALENCE = $(CURDIR)/tools/equiv.sh
