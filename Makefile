@@ -107,7 +107,7 @@ $(RESULTS)/3_global_place.odb: $(STAMPS)/global_place
 
 # Scan chains by location
 $(STAMPS)/scan_stitch: $(RESULTS)/3_global_place.odb FORCE
-	$(call stamp,$(STAMPS)/global_place $(COMMON)/setup.tcl $(COMMON)/pins.tcl $(COMMON)/scan_stitch.tcl)
+	$(call stamp,$(STAMPS)/global_place $(COMMON)/setup.tcl $(COMMON)/pins.tcl $(COMMON)/scan_stitch.tcl $(wildcard flow/$(LEVEL)/scan_pins.tcl))
 
 $(RESULTS)/4_scan_stitch.odb: $(STAMPS)/scan_stitch
 	$(call layout_stage,scan_stitch)
@@ -167,11 +167,14 @@ $(EQUIV)/verdict.txt: $(EQUIV)/stamps/equiv
 	@SYNTH_RTL="$(abspath $(RTL_FILES))" SYNTH_LIBRARY=$(abspath $(RTL_LIBRARY)) SYNTH_SDC=$(SDC_FILE) SYNTH_BOXES="$(BLOCKS)" \
 	  $(EQUIVALENCE) $(abspath $(EQUIV_NETLIST))
 
-# Picture of the placed level
+# Picture of the placed level, and a smaller copy for the documents
 picture: $(RESULTS)/5_place.odb
 	@$(LAYOUT) $(FLOW_DIR)/common/write_def.tcl 2>&1 | $(call progress,write_def)
 	@DEF=$(RESULTS)/picture.def IMAGE=$(RESULTS)/reports/$(LEVEL).png $(DRAW) $(FLOW_DIR)/common/picture.tcl > $(RESULTS)/logs/picture.log 2>&1
 	@echo "Picture in $(RESULTS)/reports/$(LEVEL).png"
+	@mkdir -p doc/images
+	@$(call SHRINK,$(RESULTS)/reports/$(LEVEL).png,doc/images/$(LEVEL)_placed.png)
+	@echo "Picture for the documents in doc/images/$(LEVEL)_placed.png"
 
 clean:
 	rm -rf $(RESULTS)

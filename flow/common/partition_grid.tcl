@@ -6,7 +6,8 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Shift the M5 straps as far as they go from the SRAMs' pin columns, whose pins are reached from M5
+# Shift the M5 straps as far as they go from the SRAMs' pin columns, whose pins are reached from M5; a
+# stripe's offset is that of its centre
 set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 5.4
@@ -22,7 +23,7 @@ set best_clearance -1
 for {set offset 0} {$offset < $strap_pitch} {set offset [expr {$offset + 0.048}]} {
   set clearance $strap_pitch
   foreach x $pin_columns {
-    set phase [expr {fmod(fmod($x - $core_left - $offset, $strap_pitch) + $strap_pitch, $strap_pitch)}]
+    set phase [expr {fmod(fmod($x - $core_left - $offset + $strap_width / 2, $strap_pitch) + $strap_pitch, $strap_pitch)}]
     set gap [expr {$phase <= $strap_pair ? 0 : min($phase - $strap_pair, $strap_pitch - $phase)}]
     set clearance [expr {min($clearance, $gap)}]
   }

@@ -12,4 +12,8 @@ foreach block $::env(BLOCKS) {
   read_lef $::env(ABSTRACTS)/$block/abstract/$block.lef
 }
 read_def $::env(DEF)
-save_image -resolution 0.1 $::env(IMAGE)
+
+# Draw the cells and macros at 0.1 um a pixel, leaving out the layers that carry only the supply straps
+# and the partitions' supply pins
+save_image -resolution 0.1 -display_option {Layers/M6 false} -display_option {Layers/M7 false} \
+  -display_option {Layers/M8 false} -display_option {Layers/M9 false} $::env(IMAGE)

@@ -89,3 +89,44 @@ proc port_bits {name} {
   }
   lsort -dictionary $bits
 }
+
+# Place a port on the free track of an edge nearest to a position, two tracks clear of the ports placed
+# this way before
+set taken_tracks {}
+set layer_tracks {}
+proc place_near {port edge layer_name position} {
+  global taken_tracks layer_tracks
+  if {![dict exists $layer_tracks $layer_name]} {
+    dict set layer_tracks $layer_name [free_tracks $layer_name]
+    dict set taken_tracks $layer_name {}
+  }
+  set taken [dict get $taken_tracks $layer_name]
+  set pitch [[[ord::get_db_tech] findLayer $layer_name] getPitch]
+  set wanted [ord::microns_to_dbu $position]
+  set best ""
+  foreach track [dict get $layer_tracks $layer_name] {
+    set clear 1
+    foreach used $taken {
+      if {abs($track - $used) < 2 * $pitch} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear && ($best eq "" || abs($track - $wanted) < abs($best - $wanted))} {
+      set best $track
+    }
+  }
+  if {$best eq ""} {
+    error "no free $layer_name track on the $edge edge for $port"
+  }
+  dict lappend taken_tracks $layer_name $best
+  set die [[ord::get_db_block] getDieArea]
+  set track [ord::dbu_to_microns $best]
+  switch $edge {
+    west  {set location [list 0 $track]}
+    east  {set location [list [ord::dbu_to_microns [$die xMax]] $track]}
+    south {set location [list $track 0]}
+    north {set location [list $track [ord::dbu_to_microns [$die yMax]]]}
+  }
+  place_pin -pin_name $port -layer $layer_name -location $location -force_to_die_boundary
+}

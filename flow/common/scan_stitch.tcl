@@ -109,6 +109,7 @@ proc output_net {iterm} {
 # Join each chain from its scan input to its scan output
 # Falling-edge flops go first in a chain, since a rising-edge flop ahead of one would overrun it
 set stale {}
+set chain_ends {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set members [lrange $ordered [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
   set falling {}
@@ -140,7 +141,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $output_port disconnect
   }
   $output_port connect $previous
+  lappend chain_ends [list [$input_port getName] [lindex $members 0] [$output_port getName] [lindex $members end]]
   puts "Chain $chain: [llength $members] flops, [llength $falling] on the falling edge"
+}
+
+# Move the chain ports where the level's own script puts them, now that their flops are known
+if {[file exists $::env(FLOW_DIR)/$level/scan_pins.tcl]} {
+  source $::env(FLOW_DIR)/$level/scan_pins.tcl
 }
 
 # Remove the tie cells and buffers that drove the scan outputs and now drive nothing

@@ -7,52 +7,66 @@ set core_margin 1.08
 set utilization 0.50
 set halo 2.0
 
-# Span the two middle slices and the channel between them, so that their request pins lie right below
-set slice [partition_master bank_slice]
-set slice_width [ord::dbu_to_microns [$slice getWidth]]
-set die_width [expr {2 * $slice_width + $slice_channel}]
-set core_width [expr {$die_width - 2 * $core_margin}]
+# Keep the outline this tall while its width fits over the slice row
+set planned_height 46.0
 
-# Find the descriptor SRAMs by master
+# Find the descriptor SRAMs by master and number them from their generate index
 set srams [macros_of fakeram7_128x64]
 if {[llength $srams] != 8} {
   error "the netlist has [llength $srams] descriptor SRAMs, not 8"
+}
+set sram_by_port {}
+foreach sram $srams {
+  if {![regexp {g_desc\\?\[(\d+)\\?\]} [$sram getName] -> port]} {
+    error "descriptor SRAM [$sram getName] is in no g_desc\[k\]"
+  }
+  dict set sram_by_port $port $sram
 }
 set sram_master [[lindex $srams 0] getMaster]
 set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
 set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
 set macro_area [expr {[llength $srams] * $sram_width * $sram_height}]
 
-# Size the height for the starting utilization, with rows under the SRAMs for the request logic
-set least_logic 10.0
-set height_least [expr {$sram_height + $halo + $least_logic}]
-set height_filled [expr {($macro_area + [standard_cell_area]) / ($utilization * $core_width)}]
-set core_height [expr {ceil(max($height_least, $height_filled) / $row_height) * $row_height}]
-puts [format "Core %.3f x %.3f um (%.3f um for %.0f%% utilization, %.3f um least)" \
-  $core_width $core_height $height_filled [expr {100 * $utilization}] $height_least]
+# Bound the width by the slice row below and by the middle slices, whose request pins lie right below
+set slice_width [ord::dbu_to_microns [[partition_master bank_slice] getWidth]]
+set width_most [expr {[slice_row_width $slice_width] - 2 * $core_margin}]
+set width_least [expr {[slice_pitch $slice_width] + $slice_width - 2 * $core_margin}]
+
+# Size the core for the starting utilization: the planned height and the width that follows, or the
+# widest outline and the height that follows
+set core_area [expr {($macro_area + [standard_cell_area]) / $utilization}]
+set core_height [expr {floor(($planned_height - 2 * $core_margin) / $row_height + 1e-6) * $row_height}]
+set width_filled [expr {$core_area / $core_height}]
+if {$width_filled > $width_most} {
+  set width_filled $width_most
+  set core_height [expr {ceil($core_area / $width_filled / $row_height) * $row_height}]
+}
+set core_width [expr {min(ceil(max($width_filled, $width_least) / $site_width), floor($width_most / $site_width)) * $site_width}]
+puts [format "Core %.3f x %.3f um (%.0f um2 for %.0f%% utilization, width %.3f to %.3f um)" \
+  $core_width $core_height $core_area [expr {100 * $utilization}] $width_least $width_most]
 
 initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_width [expr {$core_height + 2 * $core_margin}]] \
+  -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
-# Place the SRAMs along the north edge in four pairs, one pair for each two classes, since SRAM k holds
-# the descriptors of classes k and k xor 1; each pair faces a channel for those classes' acknowledge logic
+# Place the SRAMs in a row along the north edge, in four pairs; SRAM k holds descriptors of classes k
+# and k xor 1, so each pair faces a channel that holds those two classes' acknowledge logic
 set core_left $core_margin
 set core_top [expr {$core_margin + $core_height}]
-set group_width [expr {$core_width / 4}]
-set group_channel [expr {$group_width - 2 * $sram_width - 2 * $halo}]
+set pair_width [expr {$core_width / 4}]
+set pair_channel [expr {$pair_width - 2 * $sram_width - 2 * $halo}]
 set y [expr {floor(($core_top - $sram_height) / $row_height + 1e-6) * $row_height}]
-foreach sram $srams index {0 1 2 3 4 5 6 7} {
-  set group [expr {$index / 2}]
-  set group_left [expr {$core_left + $group * $group_width + $halo}]
-  if {$index % 2 == 0} {
-    set x $group_left
+dict for {port sram} $sram_by_port {
+  set pair_left [expr {$core_left + ($port / 2) * $pair_width + $halo}]
+  if {$port % 2 == 0} {
+    set x $pair_left
     set orientation MY
   } else {
-    set x [expr {$group_left + $sram_width + $group_channel}]
+    set x [expr {$pair_left + $sram_width + $pair_channel}]
     set orientation R0
   }
   set x [expr {floor($x / $site_width + 1e-6) * $site_width}]
   place_macro -macro_name [$sram getName] -location [list $x $y] -orientation $orientation
 }
+puts [format "Pairs of SRAMs %.3f um apart, %.3f um channel in each" $pair_width $pair_channel]
