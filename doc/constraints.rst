@@ -157,6 +157,10 @@ channels between slices.
      - 70% (west register across the slice to the east pins)
      - 10%
      - 20% (west pins to the west register)
+   * - write valid, slice k to slice k + 1
+     - 50% (valid register to the east pin)
+     - 10%
+     - 40% (west pin to the enable of the write data's clock gate)
    * - read stream, slice k to slice k + 1
      - 20% (east register to the east pins)
      - 10%
@@ -170,8 +174,11 @@ channels between slices.
      - 15%
      - 45% (south pins to the chase and walker registers)
 
-The write bus's 20% covers the enable of the clock gate in front of the west register
-as well as the register itself. The request share of 55% covers the farthest data
+The write valid enables the clock gate in front of the west data register. Once the
+tree is built, that gate's clock arrives ahead of the registers' mean, so the valid gets
+40% inside the receiving slice, where the data's 20% would leave its enable short by
+about 60 ps. The valid's register drives only the east pin, so the sending slice needs
+little of its 50%. The request share of 55% covers the farthest data
 SRAM, about 150 um south of the request pins, with five SRAMs on each address bit.
 
 Ports that meet the top's own logic get the shares below. The top's logic has the rest
@@ -183,12 +190,18 @@ of the period. Scan ports allow 50% for the top's port budget and 10% for its wi
    * - Ports
      - Side
      - Share outside the slice
-   * - ``wr_in_*``
+   * - ``wr_in_data``
      - west
      - 80%
-   * - ``wr_out_*``
+   * - ``wr_in_valid``
+     - west
+     - 60%
+   * - ``wr_out_data``
      - east
      - 30%
+   * - ``wr_out_valid``
+     - east
+     - 50%
    * - ``rd_in_*``
      - west
      - 30%

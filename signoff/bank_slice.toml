@@ -50,6 +50,14 @@ to_ns = "window_end_ns"
 
 # Port budgets, as derived in the constraints guide
 [[timing.port]]
+name = ["wr_in_valid"]
+input_pct = [0, 60]
+
+[[timing.port]]
+name = ["wr_out_valid"]
+output_pct = [0, 50]
+
+[[timing.port]]
 name = ["wr_in_*"]
 input_pct = [0, 80]
 

@@ -20,8 +20,14 @@ proc outside_share {direction share ports} {
 }
 
 # Write bus, west in and east out
-outside_share input 0.80 [get_ports {wr_in_valid wr_in_data[*]}]
-outside_share output 0.30 [get_ports {wr_out_valid wr_out_data[*]}]
+outside_share input 0.80 [get_ports {wr_in_data[*]}]
+outside_share output 0.30 [get_ports {wr_out_data[*]}]
+
+# Write valid, west in and east out
+# The valid enables the write data's clock gate, whose clock arrives ahead of the registers' once the
+# tree is built, so it gets a larger share inside the slice than the data.
+outside_share input 0.60 [get_ports wr_in_valid]
+outside_share output 0.50 [get_ports wr_out_valid]
 
 # Read stream, west in and east out
 outside_share input 0.30 [get_ports {rd_in_valid rd_in_data[*] rd_in_error}]
