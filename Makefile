@@ -183,3 +183,4 @@ FORCE:
 
 # Continuous integration steps
 -include .ci/ci.mk
+include model/model.mk
