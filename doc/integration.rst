@@ -40,6 +40,16 @@ each cell it frees. While ``out_reset`` is high it must empty its buffer and ret
 credit for cells received before, because the block loads its credits again when
 ``out_reset`` falls. Cells may leave with gaps inside a frame.
 
+Link partner
+------------
+
+The block has no replay timer. The receive side must repeat its latest ACK, or its NACK
+after a loss, while no new frame arrives, so that the last frames sent are freed or
+replayed.
+
+MAC merge sublayer
+------------------
+
 ``out_preempt`` marks cells of preemptable frames, which the MAC merge sublayer sends
 through its preemptable MAC. A cut frame's fragments are marked with
 ``out_frag_end``, ``out_frag_start`` and ``out_frag_count``, and the sublayer adds each

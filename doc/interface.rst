@@ -252,8 +252,8 @@ Where requests meet
        falls outside the window and is counted. A replayed frame whose first cell has
        been chosen when a later ACK takes effect is finished.
    * - ACK for frames that are being replayed
-     - Frames up to s are freed after the cell being read is sent. The class continues
-       from frame s + 1 at the next frame boundary.
+     - Frames up to s are freed once the last cell of the frame being read has been
+       read. The class continues from frame s + 1 at the next frame boundary.
    * - NACK for a class whose frame is cut and waiting
      - The cut frame is finished first, then the class starts again at s.
    * - NACK for a class whose frame is on the egress

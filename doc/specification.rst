@@ -256,7 +256,11 @@ controller keeps:
   written.
 
 Appending cell X to a chain whose tail pair is (P, Q) writes the word of P as (Q, X)
-and makes (Q, X) the tail pair, so each accepted cell costs one link write.
+and makes (Q, X) the tail pair, so each accepted cell costs one link write. The first
+two appends to an empty chain write no word. A splice that takes a class chain's last
+cells removes them from its tail pair, and an append in the same cycle works on the tail
+pair left after the splice, so a class never writes the word of a cell that is already on
+a free chain.
 
 Descriptors
 ~~~~~~~~~~~
@@ -288,7 +292,10 @@ the odd frames of class k XOR 1, 64 rows each (row = sequence bits 6 to 1), so a
 writes each of its SRAMs at most every other cycle. Each SRAM has a one-entry write
 buffer. Reads go first while the buffer has room. When the buffer is full and a second
 write arrives, the buffered write goes ahead of that cycle's read, which is held for a
-cycle. A buffered descriptor is forwarded to any read of its row.
+cycle. A buffered descriptor is forwarded to any read of its row. A read can be held in two
+cycles running, when the SRAM gets the descriptors of both its classes in consecutive
+cycles with the buffer full. Between the two classes of a pair the lookup that has waited
+longer goes first, so a lookup waits at most 3 cycles.
 
 With ``CLASSES`` below 8, the unused classes' SRAMs still hold the partner class's odd
 frames.
@@ -303,6 +310,8 @@ same cycle, descriptor s for the replay's first frame length. Each class has one
 ACK/NACK of the same class replaces the waiting one when its sequence is later, or
 equal and it is an ACK. Otherwise the newer one is dropped and counted, because it
 would fall outside the window once the waiting one is applied.
+
+A newer ACK/NACK is later when (new - waiting) modulo 2^16 lies from 1 to 2^15 - 1.
 
 In the loop cycle the controller compares s with the class's window, ``ack_seq`` <= s <
 ``sent_limit`` for an ACK and ``ack_seq`` <= s <= ``sent_limit`` for a NACK, modulo
@@ -324,7 +333,12 @@ safe against the egress:
   at the next frame boundary of that class's egress, so acknowledged frames are never
   sent again.
 * A NACK's rewind takes effect at the end of the frame of that class that is on the
-  egress or suspended, never inside it.
+  egress or suspended, never inside it. An ACK that takes effect while a rewind waits
+  moves the rewind to the new oldest frame when it passes it.
+
+The block has no replay timer. The link partner must repeat its latest ACK, or its NACK
+after a loss, while it sees no new frame, so that the last frames sent are freed or
+replayed.
 
 Free chains, walkers and pools
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -352,7 +366,10 @@ In slot n the controller chooses the bank for the cell in the west input registe
 among the slices that the read for slot n + 3 does not use and whose pool is not empty.
 Each class has its own rotating preference, so no class's cells gather in one slice.
 The read sequencer never chooses a read from slice j when the other slices' pools hold
-fewer than two pointers, so a write always finds a bank. This choice and the pool counts
+fewer than two pointers, so a write always finds a bank. The rule holds only while a
+frame is open at the west port or a grant is outstanding. With storage full and the
+ingress closed, the pools refill only from splices, and a read held by the rule could be
+the last read of the frame whose ACK waits to splice. This choice and the pool counts
 form the second loop that cannot be pipelined.
 
 Link SRAM port
@@ -368,7 +385,11 @@ Admission
 ~~~~~~~~~
 
 A frame's first cell is accepted only when at least 144 cells are free, counting cells
-already promised to frames in progress, and every class has a free descriptor. The
+already promised to frames in progress, and every class has a free descriptor. Free
+cells here leave out those that no walker can reach yet: each free chain's tail pair,
+and after a one-cell splice the cell before it. A large splice onto one chain is
+supplied by its walker at no more than one pointer a cycle, which the pools' depth
+covers. The
 controller grants frame starts to the west ingress one at a time, with at most three
 grants outstanding, and reserves 144 cells and one descriptor of every class for each.
 At a frame's last cell the unused part of its reservation is returned. Every accepted
