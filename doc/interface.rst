@@ -206,8 +206,9 @@ Order on the egress:
   for sequence s the class starts again at s.
 * When several frames wait, the block serves an express replay first, then a waiting
   express frame, then the cut frame, then other frames by class number (class 0
-  first), and last a newly entering cell. Among express classes the lower class number
-  goes first.
+  first), and last a newly entering cell. Among express classes of the same rank the
+  lower class number goes first. A replayed class goes on with its frames that had
+  never left, at the replay's rank, before another class starts.
 * Whether a frame is express or preemptable, and the FRAG_SIZE that its cuts obey, are
   fixed when its first cell is chosen.
 
@@ -245,12 +246,14 @@ Where requests meet
    * - Case
      - Outcome
    * - ACK and NACK of one class close together
-     - Applied in order of arrival. An ACK/NACK waits from the cycle after it arrives
-       until its loop cycle, and a newer one of its class in that time replaces it when
-       its sequence is later, or equal and it is an ACK; the other of the two is counted
-       in ACK_DROPPED. One with an earlier sequence than an ACK/NACK already applied
-       falls outside the window and is counted. A replayed frame whose first cell has
-       been chosen when a later ACK takes effect is finished.
+     - Applied in order of arrival, each in full. A NACK for s restarts the class at s.
+       A later ACK for s' >= s then frees the frames up to s' and moves the restart past
+       them, so the frames after s' that had left are sent again with ``out_replay``,
+       and a frame already chosen is finished. An ACK/NACK whose descriptor lookup is
+       held (at most 3 cycles) waits, and a newer one of its class replaces it when its
+       sequence is later, or equal and it is an ACK; the other is counted in
+       ACK_DROPPED. One with an earlier sequence than an ACK/NACK already applied falls
+       outside the window and is counted.
    * - ACK for frames that are being replayed
      - Frames up to s are freed once the last cell of the frame being read has been
        read. The class continues from frame s + 1 at the next frame boundary.
@@ -261,8 +264,8 @@ Where requests meet
    * - Register write during traffic
      - EXPRESS and FRAG_SIZE take effect for frames whose first cell leaves at least 8
        cycles of ``clk`` after the write response. CREDITS takes effect at the next
-       fall of ``out_reset``. INJECT applies to the next cell written to a bank after
-       the write response.
+       fall of ``out_reset``. INJECT applies to the first cell taken at or after the
+       edge that completes the write's data handshake.
    * - Credit return and a cell leaving in one cycle
      - Both count. A credit returned in cycle t can be spent on a cell committed in
        cycle t + 2, which leaves in cycle t + 7 at the earliest.
@@ -321,8 +324,8 @@ reset.
      - RW
      - 0
      - 1:0 1 for a single-bit error, 2 or 3 for a double-bit error in the first cell
-       taken at least 2 cycles of ``clk`` after the write response; reads back as
-       written until used, then 0
+       taken at or after the ``clk`` edge that completes the write's data handshake;
+       reads back as written until used, then 0
    * - 0x014
      - STATUS
      - RO

@@ -64,6 +64,7 @@ module top_egress
   logic [CELL_BITS-1:0] chosen_data;
   logic                 chosen_error;
   logic                 out_clk;
+  logic                 sending;
 
   // decide where the read cell goes
   // A buffer command without eg_valid drops the head: the controller discards read-ahead
@@ -138,11 +139,11 @@ module top_egress
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
+      sending <= 1'b0;
       out_reset <= 1'b1;
       suspended <= 1'b0;
     end else begin
-      out_valid <= eg_valid;
+      sending <= eg_valid;
       out_reset <= ~chains_ready;
       if (eg_valid & eg_frag_end) begin
         suspended <= 1'b1;
@@ -158,5 +159,8 @@ module top_egress
 
   // check that a bypass decision finds the ingress cell
   bypass_present : assert property (@(posedge clk) disable iff (!rst_n) !(eg_valid && !eg_from_buffer && !bypass_valid));
+
+  // drop the cell from the reset's assertion, which the synchronizer passes on at once
+  assign out_valid = sending & rst_n;
 
 endmodule

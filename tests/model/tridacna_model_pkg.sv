@@ -8,6 +8,8 @@ package tridacna_model_pkg;
   localparam int HANDOUT_CELLS     = 1020;
   localparam int CLASS_WINDOW      = 128;
   localparam int FIRST_LATENCY     = 6;
+  localparam int CREDIT_TO_OUT     = 7;
+  localparam int INJECT_DELAY      = 2;
   localparam int REPLAY_LATENCY    = 13;
   localparam int OUT_RESET_RISE    = 2;
   localparam int CHAIN_BUILD_MAX   = 300;
@@ -16,6 +18,9 @@ package tridacna_model_pkg;
   localparam int MIN_CUT_REMAINDER = 60;
   localparam int MIN_CUT_FRAME     = 124;
   localparam int CREDITS_RESET     = 16;
+
+  // The specification's injected double-bit error inverts data bits 0 and 1 in the bank.
+  localparam logic [511:0] DOUBLE_ERROR_BITS = 512'h3;
 
   // A same-class ACK/NACK this close to the previous one may find it still waiting.
   localparam int REPLACE_GAP       = 16;
@@ -164,7 +169,7 @@ package tridacna_model_pkg;
     int      next_index;
     bit      replay;
     bit      preempt;
-    int      frag_min;
+    bit      frag_options[4];
     int      frag_count;
     int      frag_cells;
     int      start_cycle;
@@ -297,13 +302,13 @@ package tridacna_model_pkg;
     logic [15:0] shown_send[CLASS_COUNT];
     logic [15:0] arrived_ack[CLASS_COUNT];
     logic [15:0] arrived_send[CLASS_COUNT];
-    logic [15:0] arrived_ack_before[CLASS_COUNT];
     rb_event     pending[CLASS_COUNT][$];
+    rb_event     last_event[CLASS_COUNT];
+    rb_frame     extra_replay[CLASS_COUNT];
+    int          extra_replay_until[CLASS_COUNT];
     bit          last_valid[CLASS_COUNT];
     int          last_cycle[CLASS_COUNT];
-    bit          last_nack[CLASS_COUNT];
     logic [15:0] last_seq[CLASS_COUNT];
-    bit          last_accepted[CLASS_COUNT];
     longint      cells_total[CLASS_COUNT];
     rb_frame     frames[int];
     int unsigned uid_count;
@@ -390,13 +395,13 @@ package tridacna_model_pkg;
         shown_send[c] = '0;
         arrived_ack[c] = '0;
         arrived_send[c] = '0;
-        arrived_ack_before[c] = '0;
         pending[c].delete();
+        last_event[c] = null;
+        extra_replay[c] = null;
+        extra_replay_until[c] = 0;
         last_valid[c] = 0;
         last_cycle[c] = 0;
-        last_nack[c] = 0;
         last_seq[c] = '0;
-        last_accepted[c] = 0;
         cells_total[c] = 0;
       end
       frames.delete();
@@ -432,6 +437,8 @@ package tridacna_model_pkg;
 
       // follow the core reset pin
       if (!rst_n_pin && !core_reset) begin
+        if (trace)
+          $display("cycle %0d: rst_n falls", cycle);
         core_reset = 1;
         core_down = 1;
         state_cleared = 0;
@@ -557,11 +564,16 @@ package tridacna_model_pkg;
       shown_send[c] = send;
     endfunction
 
-    // Commit leading events that leave the send position where it is.
+    // Commit leading events that leave the send position where it is. The newest one
+    // stays while a newer ACK/NACK could still replace it.
     function void settle_events(int c);
       logic [15:0] ack;
       logic [15:0] send;
+      bit          newest;
       while (pending[c].size() > 0) begin
+        newest = (pending[c][0] == last_event[c]);
+        if (newest && pending[c][0].cycle + REPLACE_GAP >= cycle)
+          break;
         ack = shown_ack[c];
         send = shown_send[c];
         apply_event(ack, send, pending[c][0]);
@@ -597,14 +609,6 @@ package tridacna_model_pkg;
       return total;
     endfunction
 
-    function longint stored_committed();
-      longint total;
-      total = 0;
-      foreach (shown_ack[c])
-        total += held_cells(c, shown_ack[c]);
-      return total;
-    endfunction
-
     function int held_frames(int c);
       return seq_offset(next_seq[c], arrived_ack[c]);
     endfunction
@@ -637,8 +641,9 @@ package tridacna_model_pkg;
       return 1;
     endfunction
 
+    // Credits that a cell taken in this cycle can spend in the next, when it is committed.
     function int credit_estimate();
-      return capacity + int'(returns - outs) - predicted.size();
+      return capacity + int'(returns_until(cycle - 1) - outs) - predicted.size();
     endfunction
 
     function longint returns_until(int at_cycle);
@@ -729,8 +734,8 @@ package tridacna_model_pkg;
       last_take_cycle = cycle;
 
       // arm the error of the INJECT register
-      if (inject_reg != 0 && cycle >= inject_from) begin
-        f.inject[index] = inject_reg;
+      if (inject_reg != 0 && cycle >= inject_from + INJECT_DELAY) begin
+        f.inject[index] = (inject_reg == 1) ? 1 : 2;
         inject_reg = 0;
         $display("cycle %0d: cell %0d of %s stored with injected error %0d", cycle, index, f.name(), f.inject[index]);
       end
@@ -757,7 +762,7 @@ package tridacna_model_pkg;
     // ---------------------------------------------------------------
 
     function void credit(bit out_credit, logic out_reset_pin);
-      if (ready && out_reset_pin === 1'b0 && out_credit) begin
+      if (ready && !core_reset && out_reset_pin === 1'b0 && out_credit) begin
         returns++;
         if (trace)
           $display("cycle %0d: credit %0d returned", cycle, returns);
@@ -768,6 +773,14 @@ package tridacna_model_pkg;
     // ACK and NACK
     // ---------------------------------------------------------------
 
+    // View of a class without its newest pending event
+    function void view_without_last(int c, output logic [15:0] ack, output logic [15:0] send);
+      ack = shown_ack[c];
+      send = shown_send[c];
+      for (int i = 0; i + 1 < pending[c].size(); i++)
+        apply_event(ack, send, pending[c][i]);
+    endfunction
+
     function void ack_event(logic [31:0] word);
       logic [1:0]  kind;
       int          c;
@@ -775,13 +788,22 @@ package tridacna_model_pkg;
       bit          nack;
       bit          accepted;
       bit          alone;
+      bit          close;
       bit          replaces;
+      bit          has_previous;
+      bit          previous_waits;
+      bit          supersede;
       int          gap;
       int          later;
       int          inorder_delta;
       int          alternative_delta;
       bit          idle_before;
+      logic [15:0] inorder_ack;
+      logic [15:0] inorder_send;
+      logic [15:0] other_ack;
+      logic [15:0] other_send;
       rb_event     e;
+      rb_event     previous;
       rb_latency_check check;
 
       if (!checks_on)
@@ -803,53 +825,83 @@ package tridacna_model_pkg;
       nack = (kind == KIND_NACK);
       idle_before = egress_idle();
       gap = last_valid[c] ? cycle - last_cycle[c] : 1000000;
+      close = (gap <= REPLACE_GAP);
       later = seq_offset(s, last_seq[c]);
       replaces = (later != 0 && later < 32768) || (later == 0 && !nack);
-
-      // A NACK followed at once by an ACK for the same or a later sequence does not replay.
-      if (gap <= 1 && replaces && last_nack[c] && last_accepted[c] && !nack
-          && pending[c].size() > 0 && pending[c][$].cycle == last_cycle[c]) begin
-        void'(pending[c].pop_back());
-        recompute_view(c);
-        foreach (latency_checks[i])
-          if (latency_checks[i].cls == c && latency_checks[i].start_cycle == last_cycle[c])
-            latency_checks[i].valid = 0;
-      end
-      accepted = window_accepts(c, s, nack);
-      inorder_delta = accepted ? 0 : 1;
-      alternative_delta = inorder_delta;
-
-      // a close previous event may still be waiting and be replaced
-      if (gap <= REPLACE_GAP) begin
-        alone = window_accepts_from(c, s, nack, arrived_ack_before[c]);
-        if (!replaces)
-          alternative_delta = 1;
-        else
-          alternative_delta = (last_accepted[c] ? 1 : 0) + (alone ? 0 : 1);
-        if (replaces && last_accepted[c] && (!alone || (gap > 1 && last_nack[c] && !nack)))
-          fail($sformatf("testbench: class %0d ACK/NACK %0d cycles after the previous one has two outcomes", c, gap));
-      end
-      dropped_min += (inorder_delta < alternative_delta) ? inorder_delta : alternative_delta;
-      dropped_max += (inorder_delta > alternative_delta) ? inorder_delta : alternative_delta;
-
-      arrived_ack_before[c] = arrived_ack[c];
-      last_valid[c] = 1;
-      last_cycle[c] = cycle;
-      last_nack[c] = nack;
-      last_seq[c] = s;
-      last_accepted[c] = accepted;
-      if (!accepted)
-        return;
-
-      // one that does not replace the waiting one has no effect of its own
-      if (gap <= 1 && !replaces)
-        return;
-
       e = new;
       e.nack = nack;
       e.seq = s;
       e.cycle = cycle;
+
+      // find whether the previous one of the class may still wait
+      previous = last_event[c];
+      has_previous = (previous != null);
+      previous_waits = 0;
+      if (close && has_previous && pending[c].size() > 0)
+        previous_waits = (pending[c][$] == previous);
+
+      // outcome in order of arrival
+      accepted = window_accepts(c, s, nack);
+      inorder_ack = arrived_ack[c];
+      inorder_send = arrived_send[c];
+      if (accepted)
+        apply_event(inorder_ack, inorder_send, e);
+      inorder_delta = accepted ? 0 : 1;
+      alternative_delta = inorder_delta;
+      supersede = 0;
+
+      // outcome when it meets the previous one still waiting
+      if (close) begin
+        other_ack = arrived_ack[c];
+        other_send = arrived_send[c];
+        if (replaces) begin
+          if (previous_waits)
+            view_without_last(c, other_ack, other_send);
+          alone = window_accepts_from(c, s, nack, other_ack);
+          if (alone)
+            apply_event(other_ack, other_send, e);
+          alternative_delta = (previous_waits ? 1 : 0) + (alone ? 0 : 1);
+        end
+        else begin
+          alternative_delta = 1;
+        end
+        if (other_ack != inorder_ack || other_send != inorder_send) begin
+          if (gap <= 1 && replaces && previous_waits && previous.nack && !nack && accepted && alone)
+            supersede = 1;
+          else
+            fail($sformatf("testbench: class %0d %s %0d cycles after the previous one has two outcomes", c, nack ? "NACK" : "ACK", gap));
+        end
+      end
+      dropped_min += (inorder_delta < alternative_delta) ? inorder_delta : alternative_delta;
+      dropped_max += (inorder_delta > alternative_delta) ? inorder_delta : alternative_delta;
+
+      last_valid[c] = 1;
+      last_cycle[c] = cycle;
+      last_seq[c] = s;
+      last_event[c] = null;
+      if (!accepted)
+        return;
+
+      // An ACK in the cycle after a NACK leaves the class as if it alone had come, except
+      // that the NACKed frame may have been chosen and is then sent once more.
+      if (supersede) begin
+        void'(pending[c].pop_back());
+        recompute_view(c);
+        if (frames.exists(frame_key(c, previous.seq)) && frames[frame_key(c, previous.seq)].left_before) begin
+          extra_replay[c] = frames[frame_key(c, previous.seq)];
+          extra_replay_until[c] = cycle + EVENT_DEADLINE;
+        end
+        foreach (latency_checks[i])
+          if (latency_checks[i].cls == c && latency_checks[i].start_cycle == previous.cycle)
+            latency_checks[i].valid = 0;
+      end
+
+      // skip a repeated NACK that changes nothing
+      if (arrived_ack[c] == inorder_ack && arrived_send[c] == inorder_send && nack)
+        return;
+
       pending[c].push_back(e);
+      last_event[c] = e;
       recompute_view(c);
       settle_events(c);
 
@@ -949,6 +1001,19 @@ package tridacna_model_pkg;
       end
     endfunction
 
+    // A frame start that is the NACKed frame sent once more before the ACK that followed
+    function bit extra_replay_due(int c, logic [15:0] q);
+      bit has_extra;
+      has_extra = (extra_replay[c] != null);
+      if (!has_extra)
+        return 0;
+      if (cycle > extra_replay_until[c]) begin
+        extra_replay[c] = null;
+        return 0;
+      end
+      return extra_replay[c].seq == q;
+    endfunction
+
     // Check the choice of the next frame when frames wait.
     function void check_priority(int c, bit resume);
       int expected;
@@ -957,15 +1022,12 @@ package tridacna_model_pkg;
       cut = (suspended != null);
       expected = -1;
       foreach (arrived_send[k])
-        if (expected < 0 && express_now(k) && class_replaying(k)) begin
+        if (expected < 0 && express_now(k) && class_has_work(k))
           expected = k;
-          rule = "an express replay";
-        end
-      foreach (arrived_send[k])
-        if (expected < 0 && express_now(k) && class_has_work(k)) begin
-          expected = k;
-          rule = "a waiting express frame";
-        end
+      if (expected >= 0 && class_replaying(expected))
+        rule = "an express replay";
+      else if (expected >= 0)
+        rule = "a waiting express frame";
       if (expected < 0 && cut) begin
         expected = suspended.frame.cls;
         rule = "the cut frame";
@@ -1013,6 +1075,9 @@ package tridacna_model_pkg;
       longint         limit;
       bit             on_egress;
       bit             waiting_cut;
+      bit             extra;
+      bit             fits;
+      int             frag_low;
 
       if (!checks_on)
         return;
@@ -1022,6 +1087,10 @@ package tridacna_model_pkg;
       cells_out++;
       last_out_cycle = cycle;
       c = int'(cls);
+      if (core_reset) begin
+        fail("out_valid is high while rst_n is low");
+        return;
+      end
       if (out_reset_pin === 1'b1 || (core_down && state_cleared)) begin
         fail("out_valid is high while out_reset is high");
         return;
@@ -1034,9 +1103,9 @@ package tridacna_model_pkg;
       // hold the credit discipline
       if (ready) begin
         outs++;
-        limit = capacity + returns_until(cycle - FIRST_LATENCY);
+        limit = capacity + returns_until(cycle - CREDIT_TO_OUT);
         if (outs > limit)
-          fail($sformatf("cell %0d leaves after reset against %0d credits (credits returned up to cycle %0d)", outs, limit, cycle - FIRST_LATENCY));
+          fail($sformatf("cell %0d leaves after reset against %0d credits (credits returned up to cycle %0d)", outs, limit, cycle - CREDIT_TO_OUT));
         if (outs > capacity + returns)
           fail($sformatf("cell %0d leaves with only %0d credits given", outs, capacity + returns));
       end
@@ -1051,12 +1120,19 @@ package tridacna_model_pkg;
           fail($sformatf("%s starts while %s is on the egress at cell %0d without a cut", $sformatf("class %0d seq %0d", c, seq), active.frame.name(), active.next_index));
           active = null;
         end
-        if (!frames.exists(frame_key(c, seq))) begin
+        extra = extra_replay_due(c, seq);
+        if (extra) begin
+          f = extra_replay[c];
+          extra_replay[c] = null;
+        end
+        else if (!frames.exists(frame_key(c, seq))) begin
           fail($sformatf("class %0d seq %0d leaves, which is no held frame (oldest held %0d, next %0d)", c, seq, shown_ack[c], next_seq[c]));
           expect_express_sop = 0;
           return;
         end
-        f = frames[frame_key(c, seq)];
+        else begin
+          f = frames[frame_key(c, seq)];
+        end
         if (expect_express_sop && preempt)
           fail($sformatf("%s follows a cut but is preemptable", f.name()));
         if (suspended != null) begin
@@ -1066,9 +1142,10 @@ package tridacna_model_pkg;
             fail($sformatf("%s starts while a frame of its class is cut", f.name()));
         end
         expect_express_sop = 0;
-        if (strict_order)
+        if (strict_order && !extra)
           check_priority(c, 0);
-        match_start(c, seq);
+        if (!extra)
+          match_start(c, seq);
         if (replay !== f.left_before)
           fail($sformatf("%s leaves with out_replay %0b, expected %0b", f.name(), replay, f.left_before));
         express.allowed(cycle, values);
@@ -1084,21 +1161,23 @@ package tridacna_model_pkg;
         tx.replay = f.left_before;
         tx.preempt = preempt;
         frag_size.allowed(cycle, values);
-        tx.frag_min = 3;
+        foreach (tx.frag_options[v])
+          tx.frag_options[v] = 0;
         foreach (values[i])
-          if (values[i] < tx.frag_min)
-            tx.frag_min = values[i];
+          tx.frag_options[values[i]] = 1;
         tx.frag_count = 0;
         tx.frag_cells = 0;
         tx.start_cycle = cycle;
         f.left_before = 1;
         if (f.first_sop_cycle < 0)
           f.first_sop_cycle = cycle;
-        shown_send[c] = seq + 1;
-        if (seq_offset(seq, sent_limit[c]) < 32768)
-          sent_limit[c] = seq + 1;
-        recompute_view(c);
-        settle_events(c);
+        if (!extra) begin
+          shown_send[c] = seq + 1;
+          if (seq_offset(seq, sent_limit[c]) < 32768)
+            sent_limit[c] = seq + 1;
+          recompute_view(c);
+          settle_events(c);
+        end
         void'(log_start(c, seq, tx.replay, preempt, 0));
         foreach (latency_checks[i])
           if (latency_checks[i].valid && !latency_checks[i].done && latency_checks[i].cls == c
@@ -1187,6 +1266,9 @@ package tridacna_model_pkg;
           fail($sformatf("cell %0d of %s has out_error on the bypass stream", index, f.name()));
         else
           ecc_double_seen++;
+        if (f.inject[index] == 2 && ((data ^ expected ^ DOUBLE_ERROR_BITS) & mask) != '0)
+          fail($sformatf("cell %0d of %s has out_error but not its stored data (first differing bits 0x%0h)", index, f.name(),
+                         ((data ^ expected ^ DOUBLE_ERROR_BITS) & mask) & 512'hFFFFFFFFFFFFFFFF));
       end
       else begin
         if (f.inject[index] == 2 && tx.replay)
@@ -1207,9 +1289,23 @@ package tridacna_model_pkg;
 
       // check a cut against the fragment rules
       if (frag_end) begin
-        if (!tx.preempt || index == f.cells - 1 || f.length < MIN_CUT_FRAME
-            || (tx.frag_cells + 1) < 1 + tx.frag_min || f.length - CELL_BYTES * (index + 1) < MIN_CUT_REMAINDER)
-          fail($sformatf("%s is cut after cell %0d, fragment of %0d cells, FRAG_SIZE %0d", f.name(), index, tx.frag_cells + 1, tx.frag_min));
+        fits = 0;
+        frag_low = -1;
+        foreach (tx.frag_options[v]) begin
+          if (tx.frag_options[v] && frag_low < 0)
+            frag_low = v;
+          if (tx.frag_options[v] && tx.frag_cells + 1 >= 1 + v)
+            fits = 1;
+        end
+
+        // keep only the FRAG_SIZE values that allow every cut so far
+        if (fits)
+          foreach (tx.frag_options[v])
+            if (tx.frag_cells + 1 < 1 + v)
+              tx.frag_options[v] = 0;
+        if (!tx.preempt || index == f.cells - 1 || f.length < MIN_CUT_FRAME || !fits
+            || f.length - CELL_BYTES * (index + 1) < MIN_CUT_REMAINDER)
+          fail($sformatf("%s is cut after cell %0d, fragment of %0d cells, FRAG_SIZE %0d", f.name(), index, tx.frag_cells + 1, frag_low));
         cut = new;
         cut.cycle = cycle;
         cut.cls = c;
@@ -1259,6 +1355,9 @@ package tridacna_model_pkg;
         end
       end
       latency_checks = keep;
+      foreach (pending[c])
+        if (pending[c].size() > 0)
+          settle_events(c);
       if (ready && !core_down && !egress_idle() && capacity + returns - outs > 0 && last_out_cycle != cycle)
         stall_cycles++;
       else
@@ -1277,6 +1376,8 @@ package tridacna_model_pkg;
     function void register_written(logic [11:0] address, logic [31:0] data, logic [3:0] strobe, int response_cycle);
       logic [31:0] old;
       logic [31:0] merged;
+      if (trace)
+        $display("cycle %0d: write response of 0x%03h, data 0x%08h, strobes %04b", response_cycle, address, data, strobe);
       case (address)
         REG_CREDITS:   old = 32'(credits_reg);
         REG_EXPRESS:   old = 32'(express.value_now);
@@ -1348,8 +1449,8 @@ package tridacna_model_pkg;
           if (settled && (data < dropped_min || data > dropped_max))
             fail($sformatf("ACK_DROPPED reads %0d, expected %0d to %0d", data, dropped_min, dropped_max));
         REG_FREE_CELLS:
-          if (settled && data != HANDOUT_CELLS - stored_committed())
-            fail($sformatf("FREE_CELLS reads %0d, expected %0d", data, HANDOUT_CELLS - stored_committed()));
+          if (settled && data != HANDOUT_CELLS - stored_upper())
+            fail($sformatf("FREE_CELLS reads %0d, expected %0d", data, HANDOUT_CELLS - stored_upper()));
         default: ;
       endcase
     endfunction

@@ -818,6 +818,8 @@ module tb_tridacna_rb;
     rb_frame double;
     rb_frame clean;
     rb_frame waiting;
+    rb_frame burst[$];
+    int      armed;
     longint  double_before;
     cycle_limit = 6000;
     power_up(8);
@@ -867,6 +869,33 @@ module tb_tridacna_rb;
     wait_cycles(10);
     reg_check(REG_ECC_DOUBLE);
     reg_check(REG_ECC_SINGLE);
+
+    // INJECT written while a one-cell frame enters on every cycle
+    $display("cycle %0d: INJECT during traffic", cycle);
+    wait_cycles(REPLACE_GAP);
+    burst.delete();
+    for (int i = 0; i < 48; i++)
+      burst.push_back(send(1, CELL_BYTES - i % 7));
+    wait_cycles(8);
+    reg_write(REG_INJECT, 32'h3);
+    wait_idle();
+    armed = -1;
+    foreach (burst[i])
+      if (burst[i].inject[0] != 0)
+        armed = i;
+    if (armed < 2 || armed == burst.size() - 1)
+      model.fail($sformatf("testbench: the error of INJECT did not fall inside the burst (frame %0d)", armed));
+    else
+      $display("the error of INJECT is in frame %0d of the burst, class 1 seq %0d", armed, burst[armed].seq);
+    wait_cycles(REPLACE_GAP);
+    double_before = model.ecc_double_seen;
+    send_event(KIND_NACK, 1, burst[0].seq);
+    wait_cycles(5);
+    wait_idle();
+    wait_cycles(10);
+    if (model.ecc_double_seen != double_before + 1)
+      model.fail($sformatf("INJECT written during traffic gave %0d cells with out_error on read-back, expected 1", model.ecc_double_seen - double_before));
+    reg_check(REG_ECC_DOUBLE);
 
     // an AXI reset clears an armed error
     $display("cycle %0d: INJECT cleared by the AXI reset", cycle);
@@ -982,6 +1011,7 @@ module tb_tridacna_rb;
     rb_frame f;
     logic [15:0] base;
     int count;
+    int start;
     cycle_limit = 9000;
     power_up(8);
     check_register_map();
@@ -1044,6 +1074,7 @@ module tb_tridacna_rb;
       f = send(2, (2 + i) * CELL_BYTES - 7);
     wait_idle();
     wait_cycles(REPLACE_GAP + 4);
+    start = cycle;
     send_event(KIND_NACK, 2, base + 1);
     send_event(KIND_ACK, 2, base + 1);
     wait_cycles(60);
@@ -1058,13 +1089,18 @@ module tb_tridacna_rb;
     wait_cycles(5);
     wait_idle();
     wait_cycles(60);
-    count = 0;
-    foreach (model.sop_log[i])
-      if (model.sop_log[i].cls == 2 && model.sop_log[i].replay && model.sop_log[i].seq != base + 6
-          && model.sop_log[i].seq != base + 7)
-        count++;
-    if (count != 0)
-      model.fail($sformatf("class 2 replayed %0d frames that a following ACK covered", count));
+
+    // count replays, at most one of each NACKed frame and none of the frames after it
+    for (int k = 1; k <= 5; k++) begin
+      count = 0;
+      foreach (model.sop_log[i])
+        if (model.sop_log[i].cls == 2 && model.sop_log[i].replay && !model.sop_log[i].resume
+            && model.sop_log[i].seq == base + k && model.sop_log[i].cycle >= start)
+          count++;
+      $display("class 2 seq %0d replayed %0d times", base + k, count);
+      if (count > ((k <= 2) ? 1 : 0))
+        model.fail($sformatf("class 2 seq %0d was replayed %0d times although an ACK followed its NACK at once", base + k, count));
+    end
     reg_check(REG_ACK_DROPPED);
 
     // ACK/NACKs outside the window, and unknown kinds
