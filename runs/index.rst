@@ -1,0 +1,67 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is at the SS corner in mode
+``func`` at 0.980 ns, with 5% derates, 10% on the SRAMs and 30 ps of setup uncertainty.
+Before the clock tree it uses ideal clocks and placement wire estimates, so it is an
+estimate, and the SRAMs have a typical view only. Hold, overflow and DRC are not measured
+before routing ("none" below). Area is the standard-cell area without taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 1
+     - bank_slice
+     - 977c5fa
+     - placement
+     - 0
+     - 0
+     - none
+     - none
+     - none
+     - 1,279
+     - `bank slice placement <001-bank-slice-placement.rst>`_
+   * - 2
+     - replay_ctrl
+     - e7cb2a1
+     - synthesis
+     - -1,220 (estimate)
+     - not kept
+     - none
+     - none
+     - none
+     - not kept
+     - `controller first synthesis <002-controller-synthesis.rst>`_
+   * - 3
+     - tridacna_rb
+     - 3e0439d
+     - placement
+     - 0
+     - 0
+     - none
+     - none
+     - none
+     - 1,926
+     - `top placement <003-top-placement.rst>`_
+   * - 4
+     - replay_ctrl
+     - 3e0439d
+     - placement
+     - -312.7
+     - -609.9
+     - none
+     - none
+     - none
+     - 7,430
+     - `controller placement <004-controller-placement.rst>`_
