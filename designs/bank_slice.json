@@ -14,8 +14,18 @@
     "rtl/sram_256x64.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.98, "target_ns": 0.98}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.98,
+      "target_ns": 0.98
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "tb_tridacna_rb",
     "files": [
@@ -24,8 +34,11 @@
       "rtl/ctrl_admission.sv",
       "rtl/ctrl_class.sv",
       "rtl/ctrl_desc_port.sv",
+      "rtl/ctrl_desc_write.sv",
       "rtl/ctrl_free_chains.sv",
+      "rtl/ctrl_ingress.sv",
       "rtl/ctrl_link_port.sv",
+      "rtl/ctrl_loop.sv",
       "rtl/ctrl_pools.sv",
       "rtl/ctrl_request_pipe.sv",
       "rtl/ctrl_sequencer.sv",
@@ -64,9 +77,24 @@
   },
   "spec": "doc/specification.rst",
   "model": "tests/model/tridacna_model_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/bank_slice/config.mk", "sdc": ["constraints/bank_slice/func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/bank_slice/config.mk",
+    "sdc": [
+      "constraints/bank_slice/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

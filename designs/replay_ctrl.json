@@ -3,23 +3,36 @@
   "files": [
     "rtl/tridacna_pkg.sv",
     "rtl/slice_ecc_pkg.sv",
+    "rtl/replay_ctrl.sv",
     "rtl/clock_gate.sv",
     "rtl/ctrl_ack_engine.sv",
     "rtl/ctrl_admission.sv",
     "rtl/ctrl_class.sv",
     "rtl/ctrl_desc_port.sv",
+    "rtl/ctrl_desc_write.sv",
     "rtl/ctrl_free_chains.sv",
+    "rtl/ctrl_ingress.sv",
     "rtl/ctrl_link_port.sv",
+    "rtl/ctrl_loop.sv",
     "rtl/ctrl_pools.sv",
     "rtl/ctrl_request_pipe.sv",
     "rtl/ctrl_sequencer.sv",
     "rtl/ctrl_walker.sv",
-    "rtl/replay_ctrl.sv",
     "rtl/sram_128x64.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.98, "target_ns": 0.98}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.98,
+      "target_ns": 0.98
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "tb_tridacna_rb",
     "files": [
@@ -64,9 +77,22 @@
   },
   "spec": "doc/specification.rst",
   "model": "tests/model/tridacna_model_pkg.sv",
-  "macros": ["fakeram7_128x64"],
+  "macros": [
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/replay_ctrl/config.mk", "sdc": ["constraints/replay_ctrl/func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/replay_ctrl/config.mk",
+    "sdc": [
+      "constraints/replay_ctrl/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -3,6 +3,7 @@
   "files": [
     "rtl/tridacna_pkg.sv",
     "rtl/slice_ecc_pkg.sv",
+    "rtl/tridacna_rb.sv",
     "rtl/bank_slice.sv",
     "rtl/clock_divider.sv",
     "rtl/clock_gate.sv",
@@ -10,8 +11,11 @@
     "rtl/ctrl_admission.sv",
     "rtl/ctrl_class.sv",
     "rtl/ctrl_desc_port.sv",
+    "rtl/ctrl_desc_write.sv",
     "rtl/ctrl_free_chains.sv",
+    "rtl/ctrl_ingress.sv",
     "rtl/ctrl_link_port.sv",
+    "rtl/ctrl_loop.sv",
     "rtl/ctrl_pools.sv",
     "rtl/ctrl_request_pipe.sv",
     "rtl/ctrl_sequencer.sv",
@@ -31,13 +35,28 @@
     "rtl/top_egress.sv",
     "rtl/top_event_counter.sv",
     "rtl/top_ingress.sv",
-    "rtl/top_register_file.sv",
-    "rtl/tridacna_rb.sv"
+    "rtl/top_register_file.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.98, "target_ns": 0.98}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "s_axi_aresetn", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.98,
+      "target_ns": 0.98
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "s_axi_aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tb_tridacna_rb",
     "files": [
@@ -73,7 +92,18 @@
     "replay_ctrl"
   ],
   "platform": "asap7",
-  "flow": {"config": "flow/tridacna_rb/config.mk", "sdc": ["constraints/tridacna_rb/func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/tridacna_rb/config.mk",
+    "sdc": [
+      "constraints/tridacna_rb/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -289,10 +289,12 @@ A descriptor is written once the class chain holds two cells after the frame's l
 cell, and the newest frames stay in registers until then. Descriptors alternate between
 two SRAMs by the low bit of the sequence number. SRAM k holds class k's even frames and
 the odd frames of class k XOR 1, 64 rows each (row = sequence bits 6 to 1), so a class
-writes each of its SRAMs at most every other cycle. Each SRAM has a one-entry write
-buffer. Reads go first while the buffer has room. When the buffer is full and a second
-write arrives, the buffered write goes ahead of that cycle's read, which is held for a
-cycle. A buffered descriptor is forwarded to any read of its row. A read can be held in two
+writes each of its SRAMs at most every other cycle. The eight SRAMs share a two-entry write buffer. A write goes to its SRAM in the
+next cycle unless a lookup reads that SRAM then. It then waits in the buffer and goes in
+the first cycle its SRAM is not read, one write a cycle, waiting writes first. When both
+entries wait and a third write arrives, the first entry's SRAM takes no read in that
+cycle. A buffered descriptor is forwarded to any read of its row. Acknowledge lookups
+take the SRAMs before the sequencer's length lookups. A read can be held in two
 cycles running, when the SRAM gets the descriptors of both its classes in consecutive
 cycles with the buffer full. Between the two classes of a pair the lookup that has waited
 longer goes first, so a lookup waits at most 3 cycles.

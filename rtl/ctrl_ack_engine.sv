@@ -14,20 +14,34 @@ module ctrl_ack_engine
 
   // class windows
   input  logic [CLASSES-1:0][SEQ_BITS-1:0]    ack_seq,
-  input  logic [CLASSES-1:0][SEQ_BITS-1:0]    desc_limit,
+  input  logic [CLASSES-1:0][7:0]             desc_limit,
 
   // descriptor reads, both granted or neither
   output logic                                lookup_req,
   output logic [1:0]                          lookup_read,
   output logic [1:0][2:0]                     lookup_port,
   output logic [1:0][6:0]                     lookup_row,
-  input  logic                                lookup_grant,
+  input  logic [7:0]                          port_free,
+  output logic                                lookup_grant,
   input  logic [7:0][63:0]                    port_data,
+  input  logic [7:0][1:0]                     port_source,
+  input  logic [2:0][63:0]                    forward_data,
 
   // loop cycle
-  output logic [CLASSES-1:0]                  loop_valid,
+  output logic                                loop_valid,
   output logic                                loop_nack,
   output logic [SEQ_BITS-1:0]                 loop_seq,
+  output logic [2:0][CLASSES-1:0]             loop_select,
+  output logic [CLASSES-1:0]                  lookup_select,
+  output logic [2:0]                          lookup_class,
+  output logic [7:0]                          lookup_rel_seq,
+  output logic [7:0]                          lookup_rel_end,
+  output logic [7:0]                          lookup_seq_low,
+  output logic [7:0]                          lookup_end_low,
+  output logic [7:0]                          loop_rel_seq,
+  output logic [7:0]                          loop_rel_end,
+  output logic                                loop_far,
+  output logic [SEQ_BITS-1:0]                 loop_next_seq,
   output logic                                loop_desc_valid,
   output logic [63:0]                         loop_desc,
   output logic                                loop_length_valid,
@@ -44,9 +58,10 @@ module ctrl_ack_engine
   logic [CLASSES-1:0]                entry_flight;
   logic [CLASSES-1:0]                entry_nack;
   logic [CLASSES-1:0][SEQ_BITS-1:0]  entry_seq;
-  logic [CLASSES-1:0]                avail_valid;
-  logic [CLASSES-1:0]                avail_nack;
-  logic [CLASSES-1:0][SEQ_BITS-1:0]  avail_seq;
+  logic [CLASSES-1:0][6:0]           entry_end_low;
+  logic [CLASSES-1:0][6:0]           next_end_low;
+  logic [6:0]                        arrival_end_low;
+  logic [6:0]                        stage2_end_low;
   logic [CLASSES-1:0]                next_valid;
   logic [CLASSES-1:0]                next_nack;
   logic [CLASSES-1:0][SEQ_BITS-1:0]  next_seq_q;
@@ -57,11 +72,24 @@ module ctrl_ack_engine
   logic                              in_nack;
   logic                              in_known;
   logic                              in_take;
+  logic                              direct;
+  logic                              arrival_valid;
+  logic [2:0]                        arrival_class;
+  logic                              arrival_nack;
+  logic [SEQ_BITS-1:0]               arrival_seq;
+  logic                              arrival_drop;
 
   logic [2:0]                        rotate;
   logic                              pick_valid;
   logic [2:0]                        pick;
-  logic                              picked;
+  logic [CLASSES-1:0]                pick_hot;
+
+  logic [2:0]                        issue_class;
+  logic                              issue_nack;
+  logic [SEQ_BITS-1:0]               issue_seq;
+  logic                              issued;
+  logic [SEQ_BITS-1:0]               stage1_oldest;
+  logic [7:0]                        stage1_described;
 
   logic                              stage1_valid;
   logic [2:0]                        stage1_class;
@@ -69,8 +97,16 @@ module ctrl_ack_engine
   logic [SEQ_BITS-1:0]               stage1_seq;
   logic [1:0]                        stage1_read;
   logic [1:0][2:0]                   stage1_port;
+  logic [SEQ_BITS-1:0]               stage1_rel;
+  logic [7:0]                        stage1_end_low;
+  logic [CLASSES-1:0]                stage1_select;
   logic                              stage2_valid;
   logic [2:0]                        stage2_class;
+  logic [2:0][CLASSES-1:0]           stage2_select;
+  logic [7:0]                        stage2_rel;
+  logic [7:0]                        stage2_rel_end;
+  logic                              stage2_far;
+  logic [SEQ_BITS-1:0]               stage2_next_seq;
   logic                              stage2_nack;
   logic [SEQ_BITS-1:0]               stage2_seq;
   logic [1:0]                        stage2_read;
@@ -82,6 +118,10 @@ module ctrl_ack_engine
   logic [2:0]                        drop_flags;
   logic                              drop_in;
   logic                              drop_held;
+  logic                              issued_direct;
+  logic                              arrival_beats_waiting;
+  logic                              arrival_beats_held;
+  logic                              waiting_beats_held;
 
   // decide whether a newer ACK/NACK supersedes an older one of its class
   function automatic logic supersedes(input logic new_nack, input logic [SEQ_BITS-1:0] new_seq, input logic [SEQ_BITS-1:0] old_seq);
@@ -103,62 +143,228 @@ module ctrl_ack_engine
   assign loop_class = stage2_class;
   assign loop_nack = stage2_nack;
   assign loop_seq = stage2_seq;
+  assign loop_select = stage2_select;
+  assign lookup_select = stage1_select;
+  assign lookup_class = stage1_class;
+  assign lookup_rel_seq = stage1_rel[7:0];
+  assign lookup_rel_end = stage1_rel[7:0] - {7'd0, stage1_nack};
+  assign lookup_seq_low = stage1_seq[7:0];
+  assign lookup_end_low = stage1_end_low;
+  assign loop_rel_seq = stage2_rel;
+  assign loop_rel_end = stage2_rel_end;
+  assign loop_far = stage2_far;
+  assign loop_next_seq = stage2_next_seq;
   assign loop_desc_valid = stage2_read[0];
-  assign loop_desc = port_data[stage2_port[0]];
+  assign loop_desc = (port_source[stage2_port[0]] == '0) ? port_data[stage2_port[0]] : forward_data[port_source[stage2_port[0]] - 2'd1];
   assign loop_length_valid = stage2_read[1];
-  assign loop_length = port_data[stage2_port[1]][13:0];
+  assign loop_length = (port_source[stage2_port[1]] == '0) ? port_data[stage2_port[1]][13:0] : forward_data[port_source[stage2_port[1]] - 2'd1][13:0];
   assign loop_hold = stage2_valid && !loop_apply && !loop_drop;
+  assign loop_valid = stage2_valid;
 
+  // pick a waiting entry in turn, one-hot, from the class after the last one picked
   always_comb begin
-    loop_valid = '0;
-    if (stage2_valid) begin
-      loop_valid[stage2_class] = 1'b1;
-    end
-  end
-
-  // keep one waiting entry a class behind the one in the lookup
-  always_comb begin
-    avail_valid = entry_valid;
-    avail_nack = entry_nack;
-    avail_seq = entry_seq;
-    drop_in = 1'b0;
-    if (in_take) begin
-      if (!in_known) begin
-        drop_in = 1'b1;
-      end else if (!avail_valid[in_class] || supersedes(in_nack, in_seq, avail_seq[in_class])) begin
-        drop_in = avail_valid[in_class];
-        avail_valid[in_class] = 1'b1;
-        avail_nack[in_class] = in_nack;
-        avail_seq[in_class] = in_seq;
-      end else begin
-        drop_in = 1'b1;
+    logic [CLASSES-1:0] ready;
+    logic               earlier;
+    ready = entry_valid & ~entry_flight;
+    pick_valid = |ready;
+    pick = '0;
+    for (int index = 0; index < CLASSES; index++) begin
+      // no ready entry from the turn up to this one
+      earlier = 1'b0;
+      for (int step = 1; step < CLASSES; step++) begin
+        for (int turn = 0; turn < CLASSES; turn++) begin
+          if ((rotate == 3'(turn)) && (step <= ((index - turn + CLASSES) % CLASSES)) && ready[(index - step + CLASSES) % CLASSES]) begin
+            earlier = 1'b1;
+          end
+        end
+      end
+      pick_hot[index] = ready[index] && !earlier;
+      if (pick_hot[index]) begin
+        pick = pick | 3'(index);
       end
     end
   end
 
-  // take the picked entry into the lookup and put a held one back
+  // send an arriving ACK/NACK straight to its lookup when nothing of its class waits
+  assign direct = in_take && in_known && !entry_valid[in_class] && !entry_flight[in_class] && !(arrival_valid && (arrival_class == in_class)) && !pick_valid;
+
+  // read the range end's descriptor and, for a NACK, the replayed frame's length in the other SRAM
+  // Both reads are made whether or not the descriptors are written yet; the loop takes only
+  // those that were written when the reads were made.
+  // A waiting entry keeps the low bits of its range end, so that its lookup needs no
+  // subtraction after the pick.
   always_comb begin
-    next_valid = avail_valid;
-    next_nack = avail_nack;
-    next_seq_q = avail_seq;
+    logic [6:0] end_low;
+    issue_class = pick_valid ? pick : in_class;
+    issue_nack = pick_valid ? (|(pick_hot & entry_nack)) : in_nack;
+    issue_seq = in_seq;
+    end_low = in_nack ? (in_seq[6:0] - 7'd1) : in_seq[6:0];
+    if (pick_valid) begin
+      issue_seq = '0;
+      end_low = '0;
+      for (int index = 0; index < CLASSES; index++) begin
+        if (pick_hot[index]) begin
+          issue_seq = issue_seq | entry_seq[index];
+          end_low = end_low | entry_end_low[index];
+        end
+      end
+    end
+    lookup_req = pick_valid || direct;
+    lookup_read = {issue_nack, 1'b1};
+    lookup_port[0] = issue_class ^ {2'b00, end_low[0]};
+    lookup_row[0] = {end_low[0], end_low[6:1]};
+    lookup_port[1] = issue_class ^ {2'b00, issue_seq[0]};
+    lookup_row[1] = {issue_seq[0], issue_seq[6:1]};
+  end
+
+  // take both SRAMs or neither
+  always_comb begin
+    logic [2:0] end_port;
+    logic [2:0] seq_port;
+    end_port = issue_class ^ {2'b00, !issue_seq[0]};
+    seq_port = issue_class ^ {2'b00, issue_seq[0]};
+    if (pick_valid) begin
+      // judge each waiting entry's ports beside the pick
+      lookup_grant = 1'b0;
+      for (int index = 0; index < CLASSES; index++) begin
+        logic [2:0] entry_end_port;
+        logic [2:0] entry_seq_port;
+        entry_end_port = 3'(index) ^ {2'b00, entry_end_low[index][0]};
+        entry_seq_port = 3'(index) ^ {2'b00, entry_seq[index][0]};
+        if (pick_hot[index] && port_free[entry_end_port] && (!entry_nack[index] || port_free[entry_seq_port])) begin
+          lookup_grant = 1'b1;
+        end
+      end
+    end else begin
+      lookup_grant = direct && (in_nack ? (port_free[end_port] && port_free[seq_port]) : port_free[seq_port]);
+    end
+  end
+
+  assign issued = lookup_req && lookup_grant;
+
+  // Judge which descriptors were written when the reads were made, from the class's window
+  // as it stood then, and place the sequence number in that window. Only the loop of the
+  // class changes its oldest unacknowledged frame, and the class's previous loop is done by
+  // the issue. An ACK/NACK in the window lies at most 2^7 frames past the oldest
+  // unacknowledged one, so the low 8 bits suffice; one outside the window is dropped in the
+  // loop whatever these say.
+  always_ff @(posedge clk) begin
+    stage1_oldest <= ack_seq[issue_class];
+    stage1_rel <= issue_seq - ack_seq[issue_class];
+    stage1_end_low <= issue_seq[7:0] - {7'd0, issue_nack};
+    stage1_described <= desc_limit[issue_class];
+  end
+
+  always_comb begin
+    logic [7:0] described;
+    logic [7:0] range_end;
+    described = stage1_described - stage1_oldest[7:0];
+    range_end = (stage1_nack ? (stage1_seq[7:0] - 8'd1) : stage1_seq[7:0]) - stage1_oldest[7:0];
+    stage1_read[0] = !(stage1_nack && (stage1_seq[7:0] == stage1_oldest[7:0])) && (range_end < described);
+    stage1_read[1] = stage1_nack && ((stage1_seq[7:0] - stage1_oldest[7:0]) < described);
+  end
+
+  // register an ACK/NACK that waits, and judge it against its class's entry in the next cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_valid <= 1'b0;
+      arrival_drop <= 1'b0;
+    end else begin
+      arrival_valid <= in_take && in_known && !issued_direct;
+      arrival_drop <= in_take && !in_known;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrival_class <= in_class;
+    arrival_nack <= in_nack;
+    arrival_seq <= in_seq;
+    arrival_end_low <= in_nack ? (in_seq[6:0] - 7'd1) : in_seq[6:0];
+  end
+
+  assign issued_direct = issued && !pick_valid;
+
+  // keep one waiting entry a class behind the one in the lookup, the latest of the waiting
+  // one, the arrival and the one the loop holds back
+  always_comb begin
+    logic       keep_waiting;
+    logic       arrival_here;
+    logic       held_here;
+    logic [2:0] held_class;
+    next_valid = entry_valid;
+    next_nack = entry_nack;
+    next_seq_q = entry_seq;
+    next_end_low = entry_end_low;
+    drop_in = arrival_drop;
     drop_held = 1'b0;
-    if (picked) begin
+    if (pick_valid && issued) begin
       next_valid[pick] = 1'b0;
     end
-    if (loop_hold) begin
-      if (!next_valid[stage2_class]) begin
-        next_valid[stage2_class] = 1'b1;
-        next_nack[stage2_class] = stage2_nack;
-        next_seq_q[stage2_class] = stage2_seq;
-      end else if (!supersedes(next_nack[stage2_class], next_seq_q[stage2_class], stage2_seq)) begin
-        drop_held = 1'b1;
-        next_nack[stage2_class] = stage2_nack;
-        next_seq_q[stage2_class] = stage2_seq;
-      end else begin
-        drop_held = 1'b1;
+    held_class = stage2_class;
+    for (int index = 0; index < CLASSES; index++) begin
+      keep_waiting = entry_valid[index] && !(issued && pick_hot[index]);
+      arrival_here = arrival_valid && (arrival_class == 3'(index));
+      held_here = loop_hold && (held_class == 3'(index));
+      if (arrival_here && held_here) begin
+        if (keep_waiting) begin
+          // three of one class: keep the latest, count the two others
+          drop_in = 1'b1;
+          drop_held = 1'b1;
+          if (arrival_beats_waiting && arrival_beats_held) begin
+            next_nack[index] = arrival_nack;
+            next_seq_q[index] = arrival_seq;
+            next_end_low[index] = arrival_end_low;
+          end else if (arrival_beats_waiting || !waiting_beats_held) begin
+            next_nack[index] = stage2_nack;
+            next_seq_q[index] = stage2_seq;
+            next_end_low[index] = stage2_end_low;
+          end
+        end else begin
+          next_valid[index] = 1'b1;
+          if (arrival_beats_held) begin
+            drop_held = 1'b1;
+            next_nack[index] = arrival_nack;
+            next_seq_q[index] = arrival_seq;
+            next_end_low[index] = arrival_end_low;
+          end else begin
+            drop_in = 1'b1;
+            next_nack[index] = stage2_nack;
+            next_seq_q[index] = stage2_seq;
+            next_end_low[index] = stage2_end_low;
+          end
+        end
+      end else if (arrival_here) begin
+        next_valid[index] = 1'b1;
+        if (!keep_waiting || arrival_beats_waiting) begin
+          drop_in = keep_waiting;
+          next_nack[index] = arrival_nack;
+          next_seq_q[index] = arrival_seq;
+          next_end_low[index] = arrival_end_low;
+        end else begin
+          drop_in = 1'b1;
+        end
+      end else if (held_here) begin
+        next_valid[index] = 1'b1;
+        if (!keep_waiting) begin
+          next_nack[index] = stage2_nack;
+          next_seq_q[index] = stage2_seq;
+          next_end_low[index] = stage2_end_low;
+        end else if (!waiting_beats_held) begin
+          drop_held = 1'b1;
+          next_nack[index] = stage2_nack;
+          next_seq_q[index] = stage2_seq;
+          next_end_low[index] = stage2_end_low;
+        end else begin
+          drop_held = 1'b1;
+        end
       end
     end
   end
+
+  // compare the three candidates of a class in parallel
+  assign arrival_beats_waiting = supersedes(arrival_nack, arrival_seq, entry_seq[arrival_class]);
+  assign arrival_beats_held = supersedes(arrival_nack, arrival_seq, stage2_seq);
+  assign waiting_beats_held = supersedes(entry_nack[stage2_class], entry_seq[stage2_class], stage2_seq);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -169,8 +375,8 @@ module ctrl_ack_engine
       if (stage2_valid) begin
         entry_flight[stage2_class] <= 1'b0;
       end
-      if (picked) begin
-        entry_flight[pick] <= 1'b1;
+      if (issued) begin
+        entry_flight[issue_class] <= 1'b1;
       end
     end
   end
@@ -178,40 +384,8 @@ module ctrl_ack_engine
   always_ff @(posedge clk) begin
     entry_nack <= next_nack;
     entry_seq <= next_seq_q;
+    entry_end_low <= next_end_low;
   end
-
-  // pick a waiting entry in turn
-  always_comb begin
-    logic [2:0] candidate;
-    pick_valid = 1'b0;
-    pick = rotate;
-    for (int step = CLASSES - 1; step >= 0; step--) begin
-      candidate = 3'((32'(rotate) + step) % CLASSES);
-      if (avail_valid[candidate] && !entry_flight[candidate]) begin
-        pick_valid = 1'b1;
-        pick = candidate;
-      end
-    end
-  end
-
-  // read the range end's descriptor and the replayed frame's length
-  always_comb begin
-    logic [SEQ_BITS-1:0] seq;
-    logic [SEQ_BITS-1:0] end_seq;
-    logic [SEQ_BITS-1:0] rel_described;
-    seq = avail_seq[pick];
-    end_seq = avail_nack[pick] ? (seq - 16'd1) : seq;
-    rel_described = desc_limit[pick] - ack_seq[pick];
-    lookup_req = pick_valid;
-    lookup_read[0] = !(avail_nack[pick] && (seq == ack_seq[pick])) && ((end_seq - ack_seq[pick]) < rel_described);
-    lookup_port[0] = pick ^ {2'b00, end_seq[0]};
-    lookup_row[0] = {end_seq[0], end_seq[6:1]};
-    lookup_read[1] = avail_nack[pick] && ((seq - ack_seq[pick]) < rel_described);
-    lookup_port[1] = pick ^ {2'b00, seq[0]};
-    lookup_row[1] = {seq[0], seq[6:1]};
-  end
-
-  assign picked = lookup_req && lookup_grant;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -219,26 +393,39 @@ module ctrl_ack_engine
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
     end else begin
-      if (lookup_req && lookup_grant) begin
+      if (pick_valid && issued) begin
         rotate <= 3'((32'(pick) + 1) % CLASSES);
       end
-      stage1_valid <= lookup_req && lookup_grant;
+      stage1_valid <= issued;
       stage2_valid <= stage1_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    stage1_class <= pick;
-    stage1_nack <= avail_nack[pick];
-    stage1_seq <= avail_seq[pick];
-    stage1_read <= lookup_read;
+    stage1_class <= issue_class;
+    for (int index = 0; index < CLASSES; index++) begin
+      stage1_select[index] <= (issue_class == 3'(index));
+    end
+    stage1_nack <= issue_nack;
+    stage1_seq <= issue_seq;
     stage1_port <= lookup_port;
     stage2_class <= stage1_class;
+    for (int copy = 0; copy < 3; copy++) begin
+      for (int index = 0; index < CLASSES; index++) begin
+        stage2_select[copy][index] <= (stage1_class == 3'(index));
+      end
+    end
+    stage2_rel <= stage1_rel[7:0];
+    stage2_rel_end <= lookup_rel_end;
+    stage2_far <= (stage1_rel[SEQ_BITS-1:8] != '0);
+    stage2_next_seq <= stage1_nack ? stage1_seq : (stage1_seq + 16'd1);
     stage2_nack <= stage1_nack;
     stage2_seq <= stage1_seq;
+    stage2_end_low <= stage1_nack ? (stage1_seq[6:0] - 7'd1) : stage1_seq[6:0];
     stage2_read <= stage1_read;
     stage2_port <= stage1_port;
   end
+
 
   // pulse once for each ACK/NACK dropped or replaced
   always_ff @(posedge clk) begin
@@ -261,7 +448,12 @@ module ctrl_ack_engine
     end
   end
 
-  // check that drops never pile up
+  // check that drops never pile up and that a class has one lookup at a time
   drops_bounded : assert property (@(posedge clk) disable iff (!rst_n) drops_pending < 4'd12);
+  for (genvar index = 0; index < CLASSES; index++) begin : g_check
+    end_low_kept : assert property (@(posedge clk) disable iff (!rst_n) !entry_valid[index] || (entry_end_low[index] == (entry_nack[index] ? (entry_seq[index][6:0] - 7'd1) : entry_seq[index][6:0])));
+  end
+  oldest_kept : assert property (@(posedge clk) disable iff (!rst_n) !stage1_valid || (stage1_oldest == ack_seq[stage1_class]));
+  one_lookup_a_class : assert property (@(posedge clk) disable iff (!rst_n) !issued || !entry_flight[issue_class]);
 
 endmodule

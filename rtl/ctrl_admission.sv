@@ -36,6 +36,7 @@ module ctrl_admission
   logic        grant;
   logic [1:0]  granted_after;
   logic        in_frame;
+  logic [10:0] returned;
 
   // count the frame's cells to return its unused reserve
   assign cells_now = cell_sop ? 8'd1 : (frame_cells + 8'd1);
@@ -59,13 +60,14 @@ module ctrl_admission
 
   assign frames_open = in_frame || (granted != '0);
 
-  // leave room for one more frame in every class window
+  // leave room for one more frame in every class window; a class holds at most the window,
+  // so the low 8 bits of its count suffice
   always_comb begin
-    logic [SEQ_BITS-1:0] held;
+    logic [7:0] held;
     rooms = 1'b1;
     for (int class_index = 0; class_index < CLASSES; class_index++) begin
-      held = next_seq[class_index] - ack_seq[class_index];
-      if ((held + {14'd0, granted}) > 16'(WINDOW - 1)) begin
+      held = next_seq[class_index][7:0] - ack_seq[class_index][7:0];
+      if (({1'b0, held} + {7'd0, granted}) > 9'(WINDOW - 1)) begin
         rooms = 1'b0;
       end
     end
@@ -73,7 +75,16 @@ module ctrl_admission
 
   // grant one frame start a cycle, at most three outstanding
   assign granted_after = granted - {1'b0, cell_valid & cell_sop};
-  assign grant = chains_ready && (granted_after != 2'd3) && (spare >= RESERVE) && rooms;
+  assign grant = chains_ready && !((granted == 2'd3) && !(cell_valid && cell_sop)) && (spare >= RESERVE) && rooms;
+
+  // give the unused reserve of a frame back in the cycle after its last cell
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      returned <= '0;
+    end else begin
+      returned <= (cell_valid && cell_eop) ? (RESERVE - {3'd0, cells_now}) : 11'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -82,7 +93,7 @@ module ctrl_admission
       ing_grant <= 1'b0;
     end else begin
       granted <= granted_after + {1'b0, grant};
-      spare <= spare - (grant ? RESERVE : 11'd0) + ((cell_valid && cell_eop) ? (RESERVE - {3'd0, cells_now}) : 11'd0) + (splice_go ? {1'b0, splice_cells} : 11'd0);
+      spare <= spare - (grant ? RESERVE : 11'd0) + returned + (splice_go ? {1'b0, splice_cells} : 11'd0);
       ing_grant <= grant;
     end
   end

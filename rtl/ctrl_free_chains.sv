@@ -21,12 +21,14 @@ module ctrl_free_chains
   input  logic [SLICES-1:0][2:0]              queue_count,
   output logic                                splice_room,
   input  logic                                splice_go,
+  output logic                                freed_valid,
+  output logic [9:0]                          freed_cells,
   output logic [SLICES-1:0][1:0]              splice_push,
   output logic [SLICES-1:0][1:0][INDEX_BITS-1:0] splice_addr,
   output logic [SLICES-1:0][1:0][20:0]        splice_data,
 
   // cells handed to the pools by each walker
-  input  logic [1:0][1:0]                     handed,
+  input  logic [1:0]                          handed,
 
   // tail pairs for the walkers
   output logic [1:0][PTR_BITS-1:0]            tail_first,
@@ -36,6 +38,7 @@ module ctrl_free_chains
   logic [INDEX_BITS:0]   build_step;
   logic                  chain_select;
   logic [1:0][10:0]      chain_cells;
+  logic [1:0]            handed_q;
   logic [PTR_BITS-1:0]   target_first;
   logic [PTR_BITS-1:0]   target_second;
   logic [1:0]            slice_first;
@@ -90,7 +93,15 @@ module ctrl_free_chains
   end
 
   // check room in the queues of the chosen chain's tail pair
-  assign chain_select = (chain_cells[1] < chain_cells[0]);
+  // splice onto the free chain that had fewer cells in the last cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chain_select <= 1'b0;
+    end else begin
+      chain_select <= (chain_cells[1] < chain_cells[0]);
+    end
+  end
+
   assign slice_first = tail_first[chain_select][PTR_BITS-1:INDEX_BITS];
   assign slice_second = tail_second[chain_select][PTR_BITS-1:INDEX_BITS];
 
@@ -100,7 +111,9 @@ module ctrl_free_chains
       if (slice_first == 2'(slice)) begin
         words[slice] = words[slice] + 3'd1;
       end
-      if (splice_first_two && (slice_second == 2'(slice))) begin
+      // count the second word whether or not the splice writes it, so that the room does not
+      // wait for the splice's length
+      if (slice_second == 2'(slice)) begin
         words[slice] = words[slice] + 3'd1;
       end
     end
@@ -125,17 +138,20 @@ module ctrl_free_chains
     end
   end
 
+  // the splice's cells are taken in every cycle and count only when it goes
   always_ff @(posedge clk) begin
-    if (splice_go) begin
-      pending_chain <= chain_select;
-      pending_two <= splice_first_two;
-      pending_first0 <= splice_first0;
-      pending_first1 <= splice_first1;
-      pending_last0 <= splice_last0;
-      pending_last1 <= splice_last1;
-      pending_cells <= splice_cells;
-    end
+    pending_chain <= chain_select;
+    pending_two <= splice_first_two;
+    pending_first0 <= splice_first0;
+    pending_first1 <= splice_first1;
+    pending_last0 <= splice_last0;
+    pending_last1 <= splice_last1;
+    pending_cells <= splice_cells;
   end
+
+  // give the freed cells to the admission a cycle after the loop
+  assign freed_valid = pending_valid;
+  assign freed_cells = pending_cells;
 
   assign target_first = tail_first[pending_chain];
   assign target_second = tail_second[pending_chain];
@@ -169,13 +185,17 @@ module ctrl_free_chains
   end
 
   // count the cells on each chain
+  // The cells handed out are known late, so they are taken off a cycle later; the count only
+  // chooses the chain of the next splice.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      handed_q <= '0;
       chain_cells[0] <= 11'(CELLS / 2);
       chain_cells[1] <= 11'(CELLS / 2);
     end else begin
+      handed_q <= handed;
       for (int chain = 0; chain < 2; chain++) begin
-        chain_cells[chain] <= chain_cells[chain] - {10'd0, handed[chain][0]} - {10'd0, handed[chain][1]} + ((pending_valid && (pending_chain == chain[0])) ? {1'b0, pending_cells} : 11'd0);
+        chain_cells[chain] <= chain_cells[chain] + ((pending_valid && (pending_chain == chain[0])) ? {1'b0, pending_cells} : 11'd0) - {10'd0, handed_q[chain]};
       end
     end
   end

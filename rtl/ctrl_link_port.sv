@@ -44,14 +44,22 @@ module ctrl_link_port
 
   logic [INDEX_BITS-1:0] queue_addr [DEPTH];
   logic [20:0]           queue_data [DEPTH];
+  logic [1:0]            head;
   logic [2:0]            count;
-  logic [INDEX_BITS-1:0] next_addr [DEPTH];
-  logic [20:0]           next_data [DEPTH];
   logic [2:0]            next_count;
+  logic [2:0]            pushed_count;
 
   logic                  full;
+  logic                  reads_open;
+  logic                  head_free;
+  logic                  head_forced;
+  logic [2:0]            count_free;
+  logic [2:0]            count_forced;
   logic                  write_head;
   logic                  read_any;
+  logic                  other_en;
+  logic                  other_we;
+  logic [INDEX_BITS-1:0] other_addr;
   logic [INDEX_BITS-1:0] read_addr;
   logic                  forward_hit;
   logic [20:0]           forward_data;
@@ -67,114 +75,110 @@ module ctrl_link_port
   assign queue_count = count;
   assign full = (count == 3'(DEPTH));
 
-  // grant the port
-  always_comb begin
-    chase_grant = 1'b0;
-    walk_grant = 2'b00;
-    write_head = 1'b0;
-    if (!build_en) begin
-      if (full) begin
-        write_head = 1'b1;
-      end else if (chase_req) begin
-        chase_grant = 1'b1;
-      end else if (walk_req[0]) begin
-        walk_grant[0] = 1'b1;
-      end else if (walk_req[1]) begin
-        walk_grant[1] = 1'b1;
-      end else if (count != '0) begin
-        write_head = 1'b1;
-      end
-    end
-  end
-
+  // grant the port: the chase first, unless the queue is full, then the walkers, then a
+  // queued write; the chase's request comes last in the cycle and decides last
+  assign reads_open = !build_en && !full;
+  assign chase_grant = chase_req && reads_open;
+  assign walk_grant[0] = walk_req[0] && !chase_req && reads_open;
+  assign walk_grant[1] = walk_req[1] && !walk_req[0] && !chase_req && reads_open;
   assign read_any = chase_grant | (|walk_grant);
 
-  always_comb begin
-    if (chase_grant) begin
-      read_addr = chase_addr;
-    end else if (walk_grant[0]) begin
-      read_addr = walk_addr[0];
-    end else begin
-      read_addr = walk_addr[1];
-    end
-  end
+  // the head's write when the port is free of reads, and when a read takes it
+  assign head_free = !build_en && (count != '0);
+  assign head_forced = !build_en && full;
+  assign write_head = (chase_req || (|walk_req)) ? head_forced : head_free;
 
-  // shift out the written head and append the new words
-  always_comb begin
-    logic [2:0] fill;
-    for (int index = 0; index < DEPTH; index++) begin
-      next_addr[index] = queue_addr[index];
-      next_data[index] = queue_data[index];
-    end
-    fill = count;
-    if (write_head) begin
-      for (int index = 0; index < DEPTH - 1; index++) begin
-        next_addr[index] = queue_addr[index + 1];
-        next_data[index] = queue_data[index + 1];
-      end
-      fill = count - 3'd1;
-    end
+  // Writes wait in a ring, so that the grant, which follows late read requests, moves only
+  // the head and the count. New words go behind the words already queued.
+  always_ff @(posedge clk) begin
+    logic [1:0] tail;
+    tail = head + count[1:0];
     if (append_push) begin
-      next_addr[fill[1:0]] = append_addr;
-      next_data[fill[1:0]] = append_data;
-      fill = fill + 3'd1;
+      queue_addr[tail] <= append_addr;
+      queue_data[tail] <= append_data;
+      tail = tail + 2'd1;
     end
     for (int index = 0; index < 2; index++) begin
       if (splice_push[index]) begin
-        next_addr[fill[1:0]] = splice_addr[index];
-        next_data[fill[1:0]] = splice_data[index];
-        fill = fill + 3'd1;
+        queue_addr[tail] <= splice_addr[index];
+        queue_data[tail] <= splice_data[index];
+        tail = tail + 2'd1;
       end
     end
-    next_count = fill;
   end
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < DEPTH; index++) begin
-      queue_addr[index] <= next_addr[index];
-      queue_data[index] <= next_data[index];
-    end
-  end
+  // count the pushes first, the write of the head last, because the grant comes late
+  assign pushed_count = count + {2'd0, append_push} + {2'd0, splice_push[0]} + {2'd0, splice_push[1]};
+  assign count_free = head_free ? (pushed_count - 3'd1) : pushed_count;
+  assign count_forced = head_forced ? (pushed_count - 3'd1) : pushed_count;
+  assign next_count = (chase_req || (|walk_req)) ? count_forced : count_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      head <= '0;
       count <= '0;
     end else begin
+      if (chase_req || (|walk_req)) begin
+        head <= head + {1'b0, head_forced};
+      end else begin
+        head <= head + {1'b0, head_free};
+      end
       count <= next_count;
     end
   end
 
   // register the request at the SRAM pins
+  // The read requests follow the slices' data late in the cycle, so the write or build is
+  // judged without them and the requests choose last.
+  always_comb begin
+    other_en = build_en || (count != '0);
+    other_we = build_en || (count != '0);
+    other_addr = build_en ? build_addr : queue_addr[head];
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lk_en <= 1'b0;
       lk_we <= 1'b0;
     end else begin
-      lk_en <= build_en | write_head | read_any;
-      lk_we <= build_en | write_head;
+      lk_en <= (reads_open && (chase_req || (|walk_req))) || other_en;
+      lk_we <= (reads_open && (chase_req || (|walk_req))) ? 1'b0 : other_we;
     end
   end
 
+  // keep a copy of the address for the forwarding compare, so that the pins' register
+  // drives the pins alone
   always_ff @(posedge clk) begin
+    if (reads_open && chase_req) begin
+      lk_addr <= chase_addr;
+      read_addr <= chase_addr;
+    end else if (reads_open && walk_req[0]) begin
+      lk_addr <= walk_addr[0];
+      read_addr <= walk_addr[0];
+    end else if (reads_open && walk_req[1]) begin
+      lk_addr <= walk_addr[1];
+      read_addr <= walk_addr[1];
+    end else if (other_en) begin
+      lk_addr <= other_addr;
+      read_addr <= other_addr;
+    end
     if (build_en) begin
-      lk_addr <= build_addr;
       lk_wdata <= {11'b0, build_data};
-    end else if (write_head) begin
-      lk_addr <= queue_addr[0];
-      lk_wdata <= {11'b0, queue_data[0]};
-    end else if (read_any) begin
-      lk_addr <= read_addr;
+    end else begin
+      lk_wdata <= {11'b0, queue_data[head]};
     end
   end
 
   // forward the newest queued word of the address read at the SRAM pins
   always_comb begin
+    logic [1:0] slot;
     forward_hit = 1'b0;
     forward_data = '0;
     for (int index = 0; index < DEPTH; index++) begin
-      if ((3'(index) < count) && (queue_addr[index] == lk_addr)) begin
+      slot = head + 2'(index);
+      if ((3'(index) < count) && (queue_addr[slot] == read_addr)) begin
         forward_hit = 1'b1;
-        forward_data = queue_data[index];
+        forward_data = queue_data[slot];
       end
     end
   end

@@ -7,10 +7,9 @@ module ctrl_pools
   input  logic                                clk,
   input  logic                                rst_n,
 
-  // cells offered by the two walkers
-  input  logic [1:0][1:0]                     offer_valid,
-  input  logic [1:0][1:0][PTR_BITS-1:0]       offer_cell,
-  output logic [1:0][1:0]                     offer_taken,
+  // cells handed out by the two walkers
+  input  logic [1:0]                          offer_valid,
+  input  logic [1:0][PTR_BITS-1:0]            offer_cell,
 
   // bank choice for the ingress cell
   input  logic                                choose,
@@ -33,57 +32,47 @@ module ctrl_pools
   logic [SLICES-1:0][3:0] count;
   logic [1:0]            preference [CLASSES];
 
-  logic [SLICES-1:0][1:0] push_count;
+  logic [SLICES-1:0][1:0] push;
   logic                   chosen_valid;
   logic [SLICES-1:0]      eligible;
-  logic [1:0]             start;
+  logic [INDEX_BITS-1:0]  head_index [SLICES];
+  logic [CLASSES-1:0]     class_valid;
+  logic [1:0]             class_slice [CLASSES];
   logic [SLICES-1:0]      pop;
   logic [5:0]             total;
 
-  // accept offers while a pool has room
+  // take the cells handed out, one from each walker, into their pools
   always_comb begin
-    logic [SLICES-1:0][3:0] room;
-    logic [1:0]             slice;
     for (int pool = 0; pool < SLICES; pool++) begin
-      room[pool] = 4'(DEPTH) - count[pool];
-      push_count[pool] = 2'd0;
+      for (int walker = 0; walker < 2; walker++) begin
+        push[pool][walker] = offer_valid[walker] && (offer_cell[walker][PTR_BITS-1:INDEX_BITS] == 2'(pool));
+      end
     end
-    offer_taken = '0;
-    for (int walker = 0; walker < 2; walker++) begin
-      for (int position = 0; position < 2; position++) begin
-        slice = offer_cell[walker][position][PTR_BITS-1:INDEX_BITS];
-        if (offer_valid[walker][position] && (room[slice] != '0) && (push_count[slice] != 2'd2)) begin
-          offer_taken[walker][position] = 1'b1;
-          room[slice] = room[slice] - 4'd1;
-          push_count[slice] = push_count[slice] + 2'd1;
+  end
+
+  // choose the first open slice from each class's preference ahead of the ingress class
+  always_comb begin
+    for (int pool = 0; pool < SLICES; pool++) begin
+      eligible[pool] = (count[pool] != '0) && !(exclude_valid && (exclude_slice == 2'(pool)));
+      head_index[pool] = entry[pool][head[pool]];
+    end
+    for (int class_index = 0; class_index < CLASSES; class_index++) begin
+      logic [1:0] candidate;
+      class_valid[class_index] = 1'b0;
+      class_slice[class_index] = preference[class_index];
+      for (int step = 3; step >= 0; step--) begin
+        candidate = preference[class_index] + 2'(step);
+        if (eligible[candidate]) begin
+          class_valid[class_index] = 1'b1;
+          class_slice[class_index] = candidate;
         end
       end
     end
   end
 
-  // choose the first open slice from the class's preference
-  always_comb begin
-    for (int pool = 0; pool < SLICES; pool++) begin
-      eligible[pool] = (count[pool] != '0) && !(exclude_valid && (exclude_slice == 2'(pool)));
-    end
-  end
-
-  assign start = preference[choose_class];
-
-  always_comb begin
-    logic [1:0] candidate;
-    chosen_valid = 1'b0;
-    chosen_slice = start;
-    for (int step = 3; step >= 0; step--) begin
-      candidate = start + 2'(step);
-      if (eligible[candidate]) begin
-        chosen_valid = 1'b1;
-        chosen_slice = candidate;
-      end
-    end
-  end
-
-  assign chosen_index = entry[chosen_slice][head[chosen_slice]];
+  assign chosen_valid = class_valid[choose_class];
+  assign chosen_slice = class_slice[choose_class];
+  assign chosen_index = head_index[chosen_slice];
 
   always_comb begin
     for (int pool = 0; pool < SLICES; pool++) begin
@@ -101,23 +90,24 @@ module ctrl_pools
     end
   end
 
-  // store accepted offers behind the pool's tail
+  // store the cells behind the pool's tail
   always_ff @(posedge clk) begin
     logic [2:0] tail;
     for (int pool = 0; pool < SLICES; pool++) begin
       tail = head[pool] + count[pool][2:0];
-      for (int walker = 0; walker < 2; walker++) begin
-        for (int position = 0; position < 2; position++) begin
-          if (offer_taken[walker][position] && (offer_cell[walker][position][PTR_BITS-1:INDEX_BITS] == 2'(pool))) begin
-            entry[pool][tail] <= offer_cell[walker][position][INDEX_BITS-1:0];
-            tail = tail + 3'd1;
-          end
-        end
+      if (push[pool][0]) begin
+        entry[pool][tail] <= offer_cell[0][INDEX_BITS-1:0];
+        tail = tail + 3'd1;
+      end
+      if (push[pool][1]) begin
+        entry[pool][tail] <= offer_cell[1][INDEX_BITS-1:0];
       end
     end
   end
 
+  // count the pushes and the pop, which follows the ingress and comes last
   always_ff @(posedge clk) begin
+    logic [3:0] pushed;
     if (!rst_n) begin
       for (int pool = 0; pool < SLICES; pool++) begin
         head[pool] <= '0;
@@ -125,8 +115,9 @@ module ctrl_pools
       end
     end else begin
       for (int pool = 0; pool < SLICES; pool++) begin
+        pushed = count[pool] + {3'b0, push[pool][0]} + {3'b0, push[pool][1]};
         head[pool] <= head[pool] + {2'b0, pop[pool]};
-        count[pool] <= count[pool] + {2'b0, push_count[pool]} - {3'b0, pop[pool]};
+        count[pool] <= pop[pool] ? (pushed - 4'd1) : pushed;
       end
     end
   end
@@ -143,7 +134,8 @@ module ctrl_pools
     end
     for (int pool = 0; pool < SLICES; pool++) begin
       read_allowed[pool] = (total - {2'b0, count[pool]}) >= 6'd2;
-      pool_room[pool] = (count[pool] != 4'(DEPTH));
+      // keep room for a cell from each walker
+      pool_room[pool] = (count[pool] <= 4'(DEPTH - 2));
     end
   end
 

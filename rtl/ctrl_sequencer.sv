@@ -21,20 +21,29 @@ module ctrl_sequencer
   input  logic [5:0]                             cell_bytes,
   input  logic [2:0]                             cell_class,
   input  logic [PTR_BITS-1:0]                    cell_ptr,
-  input  logic [SEQ_BITS-1:0]                    cell_seq,
+  input  logic [7:0]                             cell_seq,
+  input  logic [CLASSES-1:0]                     cell_hot,
+
+  // sequence numbers at the ingress by class
+  input  logic [CLASSES-1:0][SEQ_BITS-1:0]       class_next_seq,
+  input  logic [CLASSES-1:0][7:0]                class_frame_seq,
 
   // class chains
   input  logic [CLASSES-1:0][9:0]                run_count,
   input  logic [CLASSES-1:0]                     tail_valid,
   input  logic [CLASSES-1:0][PTR_BITS-1:0]       tail_ptr,
-  input  logic [CLASSES-1:0][SEQ_BITS-1:0]       desc_limit,
+  input  logic [CLASSES-1:0][7:0]                desc_limit,
+  input  logic [CLASSES-1:0][SEQ_BITS-1:0]       ack_seq,
+  input  logic [CLASSES-1:0][1:0]                oldest_valid,
+  input  logic [CLASSES-1:0][1:0][PTR_BITS-1:0]  oldest_cell,
+  input  logic [CLASSES-1:0][9:0]                oldest_run,
   input  logic [CLASSES-1:0][1:0]                young_valid,
   input  logic [CLASSES-1:0][1:0]                young_ended,
-  input  logic [CLASSES-1:0][1:0][7:0]           young_cells,
   input  logic [CLASSES-1:0][1:0][13:0]          young_length,
-  input  logic [CLASSES-1:0]                     desc_write,
-  input  logic [CLASSES-1:0][SEQ_BITS-1:0]       desc_seq,
-  input  logic [CLASSES-1:0][13:0]               desc_length,
+  input  logic                                   written_valid,
+  input  logic [2:0]                             written_class,
+  input  logic [7:0]                             written_seq,
+  input  logic [13:0]                            written_length,
 
   // acknowledge loop
   input  logic                                   loop_busy,
@@ -43,23 +52,25 @@ module ctrl_sequencer
   input  logic [SEQ_BITS-1:0]                    loop_seq,
   input  logic                                   cmd_valid,
   input  logic [2:0]                             cmd_class,
+  input  logic [CLASSES-1:0]                     cmd_select,
   input  logic                                   cmd_rewind,
-  input  logic [SEQ_BITS-1:0]                    cmd_ack_seq,
-  input  logic [SEQ_BITS-1:0]                    cmd_bound,
+  input  logic [7:0]                             cmd_ack_low,
+  input  logic [7:0]                             cmd_bound_rel,
   input  logic [SEQ_BITS-1:0]                    cmd_seq,
   input  logic [1:0]                             cmd_known,
   input  logic [PTR_BITS-1:0]                    cmd_first0,
   input  logic [PTR_BITS-1:0]                    cmd_first1,
-  input  logic [9:0]                             cmd_count,
+  input  logic [9:0]                             cmd_unsent,
   input  logic                                   cmd_length_valid,
   input  logic [13:0]                            cmd_length,
   output logic [CLASSES-1:0]                     busy,
-  output logic [CLASSES-1:0][SEQ_BITS-1:0]       busy_seq,
-  output logic [CLASSES-1:0][SEQ_BITS-1:0]       sent_limit,
+  output logic [CLASSES-1:0][7:0]             busy_seq,
+  output logic [CLASSES-1:0][7:0]             sent_limit,
 
   // link chase
   output logic                                   chase_req,
   output logic [PTR_BITS-1:0]                    chase_ptr,
+  output logic                                   chase_landing,
   input  logic                                   chase_grant,
   input  logic                                   chase_response_valid,
   input  logic [19:0]                            chase_response_data,
@@ -70,6 +81,8 @@ module ctrl_sequencer
   output logic [6:0]                             length_row,
   input  logic                                   length_grant,
   input  logic [7:0][63:0]                       port_data,
+  input  logic [7:0][1:0]                        port_source,
+  input  logic [2:0][63:0]                       forward_data,
 
   // banks
   input  logic [SLICES-1:0]                      read_allowed,
@@ -100,7 +113,7 @@ module ctrl_sequencer
     logic                eop;
     logic [5:0]          bytes;
     logic [2:0]          cls;
-    logic [SEQ_BITS-1:0] seq;
+    logic [7:0]         seq;
     logic                replay;
     logic                preempt;
     logic                frag_start;
@@ -116,8 +129,54 @@ module ctrl_sequencer
     meta_t meta;
   } command_t;
 
+  typedef struct packed {
+    logic [7:0][PTR_BITS-1:0] cells;
+    logic [2:0]               count;
+    logic [9:0]               unsent;
+    logic                     anchor_valid;
+    logic [PTR_BITS-1:0]      anchor;
+    logic                     chase_out;
+    logic                     fresh;
+    logic [PTR_BITS-1:0]      bank_cell;
+    logic                     tail;
+    logic                     chase;
+    logic [PTR_BITS-1:0]      chase_cell;
+  } source_t;
+
+  // what a read decision needs of one class, gathered so that a one-hot choice can select it
+  typedef struct packed {
+    logic [PTR_BITS-1:0] first;
+    logic [PTR_BITS-1:0] second;
+    logic [1:0]          known;
+    logic [9:0]          unsent;
+    logic                waiting;
+    logic                chase_out;
+    logic                filling;
+    logic                tail_valid;
+    logic [PTR_BITS-1:0] tail;
+  } class_cells_t;
+
+  typedef struct packed {
+    logic [7:0]         limit;
+    logic [7:0]         seq;
+    logic [7:0]          described;
+    logic                replay;
+    logic                express;
+    logic                rewind;
+    logic                length_valid;
+    logic [13:0]         length;
+    logic [1:0]          young_at;
+    logic [1:0]          young_valid;
+    logic [1:0]          young_ended;
+    logic [1:0][13:0]    young_length;
+  } class_frame_t;
+
   localparam int META_DEPTH = 5;
+  localparam logic [1:0] PICK_GO = 2'd0;
+  localparam logic [1:0] PICK_CUT = 2'd1;
+  localparam logic [1:0] PICK_CHOSEN = 2'd2;
   localparam int LENGTHS = 3;
+  localparam logic [1:0] LOOK_NONE = 2'd3;
   localparam logic [1:0] KNOWN_NONE = 2'd0;
   localparam logic [1:0] KNOWN_ONE = 2'd1;
   localparam logic [1:0] KNOWN_TWO = 2'd2;
@@ -127,22 +186,17 @@ module ctrl_sequencer
   logic [PTR_BITS-1:0]  position_first [CLASSES];
   logic [PTR_BITS-1:0]  position_second [CLASSES];
   logic [1:0]           position_known [CLASSES];
-  logic [SEQ_BITS-1:0]  position_seq [CLASSES];
-  logic [9:0]           sent_count [CLASSES];
-  logic [SEQ_BITS-1:0]  limit [CLASSES];
+  logic [7:0]          position_seq [CLASSES];
+  logic [9:0]           unsent_q [CLASSES];
+  logic [9:0]           unsent_next [CLASSES];
+  logic [7:0]          limit [CLASSES];
   logic [CLASSES-1:0]   fill_pending;
   logic [LENGTHS-1:0]   length_valid [CLASSES];
   logic [13:0]          length_value [CLASSES][LENGTHS];
 
   // rewinds waiting for the end of the class's frame on the egress
   logic [CLASSES-1:0]   rewind_valid;
-  logic [PTR_BITS-1:0]  rewind_first [CLASSES];
-  logic [PTR_BITS-1:0]  rewind_second [CLASSES];
   logic [1:0]           rewind_known [CLASSES];
-  logic [SEQ_BITS-1:0]  rewind_seq [CLASSES];
-  logic [9:0]           rewind_count [CLASSES];
-  logic [CLASSES-1:0]   rewind_length_valid;
-  logic [13:0]          rewind_length [CLASSES];
 
   // pointer window of the class being read
   logic                 window_valid;
@@ -166,16 +220,15 @@ module ctrl_sequencer
   logic                 look_wait2;
   logic [2:0]           look_class1;
   logic [2:0]           look_class2;
-  logic [SEQ_BITS-1:0]  look_seq1;
-  logic [SEQ_BITS-1:0]  look_seq2;
+  logic [7:0]           look_seq1;
+  logic [7:0]           look_seq2;
   logic [2:0]           look_port1;
   logic [2:0]           look_port2;
-  logic [2:0]           look_rotate;
 
   // frame on the read track
   logic                 reading_active;
   logic [2:0]           reading_class;
-  logic [SEQ_BITS-1:0]  reading_seq;
+  logic [7:0]          reading_seq;
   logic [7:0]           reading_cell;
   logic                 reading_length_known;
   logic [13:0]          reading_length;
@@ -188,7 +241,7 @@ module ctrl_sequencer
   // suspended frame
   logic                 suspended_valid;
   logic [2:0]           suspended_class;
-  logic [SEQ_BITS-1:0]  suspended_seq;
+  logic [7:0]          suspended_seq;
   logic [7:0]           suspended_cell;
   logic                 suspended_length_known;
   logic [13:0]          suspended_length;
@@ -200,7 +253,7 @@ module ctrl_sequencer
   logic                 track_read;
   logic                 bypass_active;
   logic [2:0]           bypass_class;
-  logic [SEQ_BITS-1:0]  bypass_seq;
+  logic [7:0]          bypass_seq;
   logic [7:0]           bypass_cells;
   logic                 bypass_preempt;
   logic [1:0]           bypass_add_frag;
@@ -209,11 +262,8 @@ module ctrl_sequencer
   // read-ahead behind a bypassed frame and its discard
   logic                 ahead_active;
   logic                 ahead_done;
-  logic [9:0]           saved_sent;
-  logic [SEQ_BITS-1:0]  saved_seq;
-  logic [SEQ_BITS-1:0]  saved_limit;
-  logic [LENGTHS-1:0]   saved_length_valid;
-  logic [13:0]          saved_length_value [LENGTHS];
+  logic [7:0]          saved_seq;
+  logic [7:0]          saved_limit;
   logic [2:0]           discard_count;
 
   // egress buffer, command metadata and credits
@@ -221,6 +271,7 @@ module ctrl_sequencer
   meta_t                meta_fifo [META_DEPTH];
   logic [2:0]           meta_count;
   command_t             stage [4];
+  logic [SEQ_BITS-1:0]  eg_seq_q;
   logic signed [9:0]    credit;
   logic                 ready_seen;
 
@@ -228,10 +279,15 @@ module ctrl_sequencer
   logic [9:0]           unsent [CLASSES];
   logic [CLASSES-1:0]   waiting;
   logic [CLASSES-1:0]   replaying;
+  logic [CLASSES-1:0]   idle_class;
+  logic [7:0]           described_ahead [CLASSES];
   logic [2:0]           outstanding;
   logic                 available;
-  logic signed [9:0]    room;
+  logic                 room_ok;
+  logic                 credit_ok;
   logic                 any_waiting;
+  logic                 rest_idle;
+  logic                 pop_sure;
 
   // egress decision
   logic                 do_discard;
@@ -243,20 +299,83 @@ module ctrl_sequencer
   logic                 commit;
   logic                 track_next;
   logic                 new_frame_ok;
+  logic                 bypass_going;
+  logic                 bypass_cut_ready;
+  logic                 pop_now;
+  logic                 start_open;
   logic [13:0]          cell_length;
   logic                 cell_rest_ok;
 
-  // frame selection
-  logic                 ahead_mode;
+  // frame selection a cycle ahead
+  logic [7:0]           express_q;
+  logic [8:0]           choice_busy;
+  logic [8:0]           choice_end;
+  logic [8:0]           choice_held;
+  logic                 next_valid_q;
+  logic [2:0]           next_class_q;
+  logic                 next_resume_q;
+  logic                 next_express_valid_q;
+  logic [2:0]           next_express_class_q;
+  logic                 reading_active_next;
   logic                 select_valid;
   logic [2:0]           select_class;
   logic                 select_resume;
   logic                 express_valid;
   logic [2:0]           express_class;
+  logic                 ahead_mode;
+
+  // frames that may be read in this cycle
+  logic                 go_known;
+  logic [13:0]          go_length;
+  logic                 go_young;
+  logic                 go_young_slot;
+  logic                 cut_known;
+  logic [13:0]          cut_length;
+  logic                 cut_young;
+  logic                 cut_young_slot;
+  logic                 new_known;
+  logic [13:0]          new_length;
+  logic                 new_young;
+  logic                 new_young_slot;
+  logic                 resume_known;
+  logic [13:0]          resume_length;
+  logic                 resume_young;
+  logic                 resume_young_slot;
 
   // read decision
+  logic [1:0]           frame_pick;
+  logic [CLASSES-1:0]   frame_hot;
+  logic [CLASSES-1:0]   frame_read;
+  logic [7:0]          position_seq_after [CLASSES];
+  class_cells_t [CLASSES-1:0] cells_view;
+  class_frame_t [CLASSES-1:0] frame_view;
+  class_cells_t         pick_cells [3];
+  class_frame_t         pick_frame [3];
+  logic [CLASSES-1:0]   reading_hot;
+  logic [CLASSES-1:0]   express_hot [2];
+  logic [CLASSES-1:0]   select_next_hot;
+  logic [CLASSES-1:0]   reading_next_hot;
+  logic [CLASSES-1:0]   main_hot [2];
+  logic                 chosen_valid;
+  logic                 switch_held;
+  logic [3:0]           pick_go;
+  logic [1:0]           at_young [CLASSES];
+  logic [7:0]          reading_seq_before;
+  logic                 go_last;
+  logic                 cut_last;
+  logic                 new_last;
+  logic                 resume_last;
+  logic                 suspended_slot;
+  logic                 suspended_young;
+  logic [2:0]           pick_class [4];
+  logic [3:0]           pick_switch;
+  logic [3:0]           pick_ok;
+  source_t              pick_source [4];
+  source_t              window_source;
+  source_t              source;
   logic                 chase_arrive;
   logic                 fill_arrive;
+  logic                 own_arrive;
   logic [PTR_BITS-1:0]  own_cell [6];
   logic [2:0]           own_count;
   logic                 frame_valid;
@@ -270,31 +389,26 @@ module ctrl_sequencer
   logic                 switch_block;
   logic [9:0]           old_beyond;
   logic                 old_chase_out;
-  logic [SEQ_BITS-1:0]  frame_seq;
+  logic [7:0]          frame_seq;
   logic [7:0]           frame_cell;
   logic                 frame_length_known;
   logic [13:0]          frame_length;
-  logic                 frame_young;
-  logic                 frame_young_slot;
   logic                 frame_replay;
   logic                 frame_preempt;
   logic [1:0]           frame_frag_count;
   logic [7:0]           frame_frag_cells;
   logic [1:0]           frame_add_frag;
   logic                 frame_frag_start;
-  logic                 frame_ready;
   logic [PTR_BITS-1:0]  source_cell [6];
   logic [2:0]           source_count;
   logic [9:0]           source_unsent;
   logic                 source_anchor_valid;
   logic [PTR_BITS-1:0]  source_anchor;
   logic                 source_chase_out;
-  logic [2:0]           source_class;
-  logic [9:0]           source_beyond;
-  logic                 tail_take;
   logic                 cut_legal;
+  logic                 cut_clash;
+  logic                 new_clash;
   logic                 patchable;
-  logic                 credit_ok;
   logic                 read_go;
   logic                 cell_last;
   logic [5:0]           cell_out_bytes;
@@ -307,17 +421,25 @@ module ctrl_sequencer
   logic [PTR_BITS-1:0]  rest_cell [6];
   logic [2:0]           rest_count;
   logic [9:0]           rest_unsent;
-  logic [9:0]           beyond;
   logic                 rest_anchor_valid;
   logic [PTR_BITS-1:0]  rest_anchor;
   logic                 append_here;
 
   // length lookup choice
   logic                 look_go;
+  logic [LENGTHS-1:0]   look_wanted [CLASSES];
+  logic [CLASSES-1:0]   next_hot;
+  logic [CLASSES-1:0]   rotate_hot;
+  logic [CLASSES-1:0]   look_hot;
+  logic [1:0]           look_depth;
+  logic [CLASSES-1:0]   flight_hot [2];
+  logic [1:0]           flight_depth [2];
   logic [2:0]           look_class;
-  logic [SEQ_BITS-1:0]  look_seq;
+  logic [7:0]           look_seq;
   logic                 look_arrive;
   logic [13:0]          look_length;
+  logic [LENGTHS:0]     written_at [CLASSES];
+  logic [LENGTHS:0]     look_at [CLASSES];
 
   // egress command and credits
   command_t             slot_command;
@@ -333,39 +455,63 @@ module ctrl_sequencer
   logic                 cmd_apply;
   logic                 cmd_defer;
   logic                 cmd_moves;
-  logic                 rewind_apply_now;
-  logic [2:0]           end_class;
-  logic                 end_now;
+  logic [CLASSES-1:0]   cmd_hit;
+  logic [CLASSES-1:0]   end_here;
+  logic [CLASSES-1:0]   rewind_apply;
+  logic                 rewind_window;
+  logic                 rewind_chase;
+  logic [CLASSES-1:0]   next_window_hot;
+  logic [CLASSES-1:0]   window_hot;
+  logic [CLASSES-1:0]   chase1_hot;
 
   // window write-back and cached lengths
   logic [2:0]           old_class;
   logic                 write_back;
+  logic                 keep_ahead;
+  logic [CLASSES-1:0]   first_load;
+  logic [CLASSES-1:0]   second_load;
+  logic [CLASSES-1:0]   fill_first;
+  logic [CLASSES-1:0]   stored_hot;
+  logic [CLASSES-1:0]   stored_fill;
+  logic [PTR_BITS-1:0]  stored_ptr;
+  logic [CLASSES-1:0]   fill_second;
+  logic [CLASSES-1:0]   leave_landing_first;
+  logic [CLASSES-1:0]   leave_landing_second;
+  logic [CLASSES-1:0]   landing_second;
+  logic [PTR_BITS-1:0]  first_source [CLASSES];
+  logic [PTR_BITS-1:0]  second_source [CLASSES];
   logic [PTR_BITS-1:0]  leave_first;
   logic [PTR_BITS-1:0]  leave_second;
   logic [1:0]           leave_known;
   logic                 leave_fill;
-  logic [SEQ_BITS-1:0]  position_seq_next [CLASSES];
+  logic [7:0]          position_seq_next [CLASSES];
   logic [CLASSES-1:0]   length_shift;
   logic [CLASSES-1:0]   length_reset;
   logic [CLASSES-1:0]   length_reset_valid;
   logic [13:0]          length_reset_value [CLASSES];
-  logic [SEQ_BITS-1:0]  desc_offset [CLASSES];
-  logic [SEQ_BITS-1:0]  look_offset [CLASSES];
+
+  // Sequence numbers of one class that are compared here all lie between its oldest
+  // unacknowledged frame and two frames past its newest descriptor, less than 2^7 apart,
+  // so their differences are taken on the low 8 bits.
+  function automatic logic [7:0] seq_offset(input logic [7:0] later, input logic [7:0] earlier);
+    return later[7:0] - earlier[7:0];
+  endfunction
 
   // derived counts
 
   always_comb begin
     for (int index = 0; index < CLASSES; index++) begin
-      logic [SEQ_BITS-1:0] ahead;
-      unsent[index] = run_count[index] - sent_count[index];
+      unsent[index] = unsent_q[index];
       waiting[index] = (unsent[index] != '0);
-      ahead = limit[index] - position_seq[index];
-      replaying[index] = (ahead != '0) && !ahead[SEQ_BITS-1];
+      replaying[index] = (limit[index][7:0] != position_seq[index][7:0]);
+      idle_class[index] = !waiting[index] && !busy[index];
+      described_ahead[index] = seq_offset(desc_limit[index], position_seq[index]);
     end
     any_waiting = |waiting;
     outstanding = buffered + {2'b0, slot_read[0]} + {2'b0, slot_read[1]} + {2'b0, slot_read[2]} + {2'b0, slot_read[3]};
     available = (buffered != '0) || slot_read[0];
-    room = credit + $signed({7'd0, outstanding});
+    room_ok = (credit + $signed({7'd0, outstanding})) > 0;
+    rest_idle = (outstanding == '0) && !any_waiting && !ahead_active && !reading_active;
   end
 
   // egress decision for this slot
@@ -373,77 +519,70 @@ module ctrl_sequencer
   assign cell_length = (cell_bytes == '0) ? 14'd64 : {8'd0, cell_bytes};
   assign cell_rest_ok = !cell_eop || (cell_length >= 14'd60);
 
+  // Judge the slot from the registers first, then take the ingress cell in the last gates,
+  // because the cell's fields arrive late in the cycle.
   always_comb begin
-    new_frame_ok = cell_valid && cell_sop && !waiting[cell_class] && !busy[cell_class] && (credit > 0) && !suspended_valid;
-    if (!bypass_run) begin
-      new_frame_ok = new_frame_ok && (outstanding == '0) && !any_waiting && !ahead_active && !reading_active;
-    end
+    logic idle_track;
+    // bypassed frame under way on the bypass track
+    bypass_going = chains_ready && (discard_count == '0) && !track_read && bypass_active;
+    bypass_cut_ready = bypass_preempt && available && meta_fifo[0].express_start && bypass_run && (bypass_cells >= {6'd0, bypass_add_frag} + 8'd1) && room_ok;
+    // read cells that the egress takes now
+    pop_now = chains_ready && (discard_count == '0) && available && room_ok && (track_read || !bypass_active);
+    // a new frame that the ingress may bypass
+    idle_track = track_read && (outstanding == '0) && !reading_active && !suspended_valid && !any_waiting;
+    start_open = chains_ready && (discard_count == '0) && !(available && room_ok) && ((!track_read && !bypass_active) || idle_track);
+    start_open = start_open && (credit > 0) && !suspended_valid && (bypass_run || rest_idle);
   end
 
+  assign new_frame_ok = cell_sop && (|(cell_hot & idle_class));
+  assign cut_bypass = bypass_going && cell_valid && bypass_cut_ready && cell_rest_ok;
+  assign fail_bypass = bypass_going && cell_valid && !room_ok;
+  assign bypass_start = start_open && new_frame_ok;
+  assign do_bypass = (bypass_going && cell_valid && room_ok && !(bypass_cut_ready && cell_rest_ok)) || bypass_start;
+  assign do_pop = pop_now || cut_bypass;
+  assign do_discard = chains_ready && (discard_count != '0) && available;
+  assign commit = (pop_now && !track_read) || cut_bypass;
+
   always_comb begin
-    do_discard = 1'b0;
-    do_pop = 1'b0;
-    do_bypass = 1'b0;
-    bypass_start = 1'b0;
-    cut_bypass = 1'b0;
-    fail_bypass = 1'b0;
-    commit = 1'b0;
     track_next = track_read;
     if (!chains_ready) begin
       track_next = 1'b0;
     end else if (discard_count != '0) begin
-      do_discard = available;
+      track_next = track_read;
     end else if (!track_read) begin
-      if (bypass_active) begin
-        if (cell_valid) begin
-          if (bypass_preempt && available && meta_fifo[0].express_start && bypass_run && (bypass_cells >= {6'd0, bypass_add_frag} + 8'd1) && cell_rest_ok && (room > 0)) begin
-            cut_bypass = 1'b1;
-            do_pop = 1'b1;
-            commit = 1'b1;
-            track_next = 1'b1;
-          end else if (room > 0) begin
-            do_bypass = 1'b1;
-          end else begin
-            fail_bypass = 1'b1;
-            track_next = 1'b1;
-          end
-        end
-      end else if (available && (room > 0)) begin
-        do_pop = 1'b1;
-        commit = 1'b1;
-        track_next = 1'b1;
-      end else if (new_frame_ok) begin
-        do_bypass = 1'b1;
-        bypass_start = 1'b1;
-      end
-    end else begin
-      if (available && (room > 0)) begin
-        do_pop = 1'b1;
-      end else if ((outstanding == '0) && !reading_active && !suspended_valid && !any_waiting) begin
-        track_next = 1'b0;
-        if (new_frame_ok) begin
-          do_bypass = 1'b1;
-          bypass_start = 1'b1;
-        end
+      track_next = commit || fail_bypass;
+    end else if (!(available && room_ok) && (outstanding == '0) && !reading_active && !suspended_valid && !any_waiting) begin
+      track_next = 1'b0;
+    end
+  end
+
+  // a pop that this slot makes whatever the ingress cell
+  always_comb begin
+    pop_sure = 1'b0;
+    if (chains_ready) begin
+      if (discard_count != '0) begin
+        pop_sure = available;
+      end else if (track_read || !bypass_active) begin
+        pop_sure = available && room_ok;
       end
     end
   end
 
-  // frame selection on the read track
+  // frame selection a cycle ahead
 
-  assign ahead_mode = !track_next;
-
-  always_comb begin
-    logic [CLASSES-1:0] eligible;
-    logic               found_replay;
-    logic               found_express;
-    logic               found_other;
-    logic [2:0]         replay_class;
-    logic [2:0]         express_any;
-    logic [2:0]         other_class;
-    for (int index = 0; index < CLASSES; index++) begin
-      eligible[index] = waiting[index] && !(suspended_valid && (suspended_class == 3'(index))) && !(bypass_active && (bypass_class == 3'(index))) && !(reading_active && (reading_class == 3'(index)));
-    end
+  // choose the frame for the next cycle from this cycle's registers, in three versions for
+  // the class read now: its frame ends with this read, it goes on, or the read is held
+  function automatic logic [8:0] choose(input logic [CLASSES-1:0] eligible, input logic [CLASSES-1:0] express, input logic [CLASSES-1:0] replay,
+                                        input logic resume_valid, input logic [2:0] resume_class);
+    logic       found_replay;
+    logic       found_express;
+    logic       found_other;
+    logic [2:0] replay_class;
+    logic [2:0] express_any;
+    logic [2:0] other_class;
+    logic       found_any;
+    logic [2:0] chosen_class;
+    logic       chosen_resume;
     found_replay = 1'b0;
     found_express = 1'b0;
     found_other = 1'b0;
@@ -451,11 +590,11 @@ module ctrl_sequencer
     express_any = '0;
     other_class = '0;
     for (int index = CLASSES - 1; index >= 0; index--) begin
-      if (eligible[index] && cfg_express[index] && replaying[index]) begin
+      if (eligible[index] && express[index] && replay[index]) begin
         found_replay = 1'b1;
         replay_class = 3'(index);
       end
-      if (eligible[index] && cfg_express[index]) begin
+      if (eligible[index] && express[index]) begin
         found_express = 1'b1;
         express_any = 3'(index);
       end
@@ -464,26 +603,116 @@ module ctrl_sequencer
         other_class = 3'(index);
       end
     end
-    express_valid = found_replay || found_express;
-    express_class = found_replay ? replay_class : express_any;
-    select_resume = 1'b0;
-    if (express_valid) begin
-      select_valid = 1'b1;
-      select_class = express_class;
-    end else if (suspended_valid) begin
-      select_valid = 1'b1;
-      select_class = suspended_class;
-      select_resume = 1'b1;
+    chosen_resume = 1'b0;
+    if (found_replay || found_express) begin
+      found_any = 1'b1;
+      chosen_class = found_replay ? replay_class : express_any;
+    end else if (resume_valid) begin
+      found_any = 1'b1;
+      chosen_class = resume_class;
+      chosen_resume = 1'b1;
     end else begin
-      select_valid = found_other;
-      select_class = other_class;
+      found_any = found_other;
+      chosen_class = other_class;
+    end
+    return {found_replay || found_express, found_replay ? replay_class : express_any, found_any, chosen_resume, chosen_class};
+  endfunction
+
+  always_comb begin
+    logic [CLASSES-1:0] common;
+    logic [CLASSES-1:0] more;
+    logic [CLASSES-1:0] replay_now;
+    logic [CLASSES-1:0] active_mask;
+    logic [2:0]         active_class;
+    logic               resume_kept;
+    active_class = reading_active ? reading_class : next_class_q;
+    resume_kept = suspended_valid && !(!reading_active && next_valid_q && next_resume_q);
+    for (int index = 0; index < CLASSES; index++) begin
+      // count a NACK in the loop as a replay, so that it is chosen as soon as it applies
+      common[index] = waiting[index] || (loop_busy && loop_nack && (loop_class == 3'(index)));
+      common[index] = common[index] && !(suspended_valid && (suspended_class == 3'(index))) && !(bypass_active && (bypass_class == 3'(index)));
+      more[index] = (unsent[index] > 10'd1) || (loop_busy && loop_nack && (loop_class == 3'(index)));
+      replay_now[index] = replaying[index] || (loop_busy && loop_nack && (loop_class == 3'(index)));
+      active_mask[index] = (active_class == 3'(index)) && (reading_active || next_valid_q);
+    end
+    choice_busy = choose(common & ~active_mask, express_q[CLASSES-1:0], replay_now, resume_kept, suspended_class);
+    choice_end = choose((common & ~active_mask) | (common & more & active_mask), express_q[CLASSES-1:0], replay_now, resume_kept, suspended_class);
+    choice_held = choose(common, express_q[CLASSES-1:0], replay_now, suspended_valid, suspended_class);
+  end
+
+  // EXPRESS decides the order and the cuts from a copy one cycle old, and each frame's mark
+  // from the register itself
+  always_ff @(posedge clk) begin
+    express_q <= cfg_express;
+  end
+
+  always_ff @(posedge clk) begin
+    logic [8:0] choice;
+    if (frame_end) begin
+      choice = choice_end;
+    end else if (reading_active_next) begin
+      choice = choice_busy;
+    end else begin
+      choice = choice_held;
+    end
+    if (!rst_n) begin
+      next_valid_q <= 1'b0;
+      next_express_valid_q <= 1'b0;
+    end else begin
+      next_valid_q <= choice[4];
+      next_express_valid_q <= choice[8];
+    end
+    next_class_q <= choice[2:0];
+    next_resume_q <= choice[3];
+    next_express_class_q <= choice[7:5];
+    next_hot <= select_next_hot;
+    for (int copy = 0; copy < 2; copy++) begin
+      for (int index = 0; index < CLASSES; index++) begin
+        express_hot[copy][index] <= (choice[7:5] == 3'(index));
+      end
     end
   end
+
+  // the class chosen for the next cycle, one-hot
+  always_comb begin
+    logic [2:0] chosen;
+    if (frame_end) begin
+      chosen = choice_end[2:0];
+    end else if (reading_active_next) begin
+      chosen = choice_busy[2:0];
+    end else begin
+      chosen = choice_held[2:0];
+    end
+    for (int index = 0; index < CLASSES; index++) begin
+      select_next_hot[index] = (chosen == 3'(index));
+    end
+  end
+
+  // take the chosen frames when they still may start
+  always_comb begin
+    logic [2:0] express_pick;
+    express_pick = next_express_class_q;
+    express_valid = next_express_valid_q && pick_frame[PICK_CUT].express && pick_cells[PICK_CUT].waiting && !(suspended_valid && (suspended_class == express_pick)) && !(bypass_active && (bypass_class == express_pick)) && !(reading_active && (reading_class == express_pick));
+    express_class = express_pick;
+    select_class = next_class_q;
+    select_resume = next_resume_q;
+    if (next_resume_q) begin
+      select_valid = next_valid_q && suspended_valid && (suspended_class == next_class_q);
+    end else begin
+      select_valid = next_valid_q && pick_cells[PICK_CHOSEN].waiting && !(suspended_valid && ((suspended_class == next_class_q) || !pick_frame[PICK_CHOSEN].express)) && !(bypass_active && (bypass_class == next_class_q)) && !(reading_active && (reading_class == next_class_q));
+    end
+  end
+
+  // Reads count as read-ahead while the egress is on its bypass track at the start of the
+  // cycle. In the cycle that moves it to the read track, the read-ahead rules hold one cycle
+  // longer and its frame ends are taken from the commit.
+  assign ahead_mode = !track_read;
 
   // pointer windows
 
   assign chase_arrive = chase2_valid && chase2_live && chase_response_valid;
   assign fill_arrive = chase_arrive && fill_pending[chase2_class];
+  assign own_arrive = chase_arrive && !fill_pending[chase2_class] && window_valid && (chase2_class == window_class);
 
   // line up the window with an arriving chase
   always_comb begin
@@ -494,7 +723,7 @@ module ctrl_sequencer
       own_cell[index] = window_cell[index];
     end
     own_count = window_count;
-    if (chase_arrive && !fill_pending[chase2_class] && window_valid && (chase2_class == window_class)) begin
+    if (own_arrive) begin
       own_cell[window_count] = chase_response_data[9:0];
       own_cell[window_count + 3'd1] = chase_response_data[19:10];
       own_count = window_count + 3'd2;
@@ -503,12 +732,133 @@ module ctrl_sequencer
 
   // read decision for slot t + 4
 
-  // the frame's length from its descriptor or from its class's newest frames
-  function automatic logic [7:0] cells_of(input logic [13:0] length);
-    logic [14:0] rounded;
-    rounded = {1'b0, length} + 15'd63;
-    return rounded[13:6];
+  // gather each class's state for the read decision
+  always_comb begin
+    for (int index = 0; index < CLASSES; index++) begin
+      cells_view[index].first = position_first[index];
+      cells_view[index].second = position_second[index];
+      cells_view[index].known = position_known[index];
+      cells_view[index].unsent = unsent[index];
+      cells_view[index].waiting = waiting[index];
+      cells_view[index].chase_out = chase1_valid && chase1_live && (chase1_class == 3'(index)) && fill_pending[index];
+      cells_view[index].filling = fill_arrive && (chase2_class == 3'(index));
+      cells_view[index].tail_valid = tail_valid[index];
+      cells_view[index].tail = tail_ptr[index];
+      frame_view[index].limit = limit[index];
+      frame_view[index].seq = position_seq[index];
+      frame_view[index].described = desc_limit[index];
+      frame_view[index].replay = replaying[index];
+      frame_view[index].express = express_q[index];
+      frame_view[index].rewind = rewind_valid[index];
+      // a descriptor written in the last cycle is in the cache from the next one
+      if (written_valid && (written_class == 3'(index)) && (written_seq[6:0] == position_seq[index][6:0])) begin
+        frame_view[index].length_valid = 1'b1;
+        frame_view[index].length = written_length;
+      end else begin
+        frame_view[index].length_valid = length_valid[index][0];
+        frame_view[index].length = length_value[index][0];
+      end
+      frame_view[index].young_at = at_young[index];
+      frame_view[index].young_valid = young_valid[index];
+      frame_view[index].young_ended = young_ended[index];
+      frame_view[index].young_length = young_length[index];
+    end
+  end
+
+  // Select the three classes that may be read from registered one-hot copies of their
+  // numbers, because a class number fans out to every per-class register that it selects.
+  function automatic class_cells_t cells_of(input logic [CLASSES-1:0] hot, input class_cells_t [CLASSES-1:0] views);
+    class_cells_t result;
+    result = '0;
+    for (int index = 0; index < CLASSES; index++) begin
+      if (hot[index]) begin
+        result = result | views[index];
+      end
+    end
+    return result;
   endfunction
+
+  function automatic class_frame_t frame_of(input logic [CLASSES-1:0] hot, input class_frame_t [CLASSES-1:0] views);
+    class_frame_t result;
+    result = '0;
+    for (int index = 0; index < CLASSES; index++) begin
+      if (hot[index]) begin
+        result = result | views[index];
+      end
+    end
+    return result;
+  endfunction
+
+  // The frame on the read track and the chosen new frame are never judged in the same cycle,
+  // so they share one selection: the reading class while a frame is read, else the chosen one.
+  always_comb begin
+    pick_cells[PICK_GO] = cells_of(main_hot[0], cells_view);
+    pick_cells[PICK_CUT] = cells_of(express_hot[0], cells_view);
+    pick_cells[PICK_CHOSEN] = pick_cells[PICK_GO];
+    pick_frame[PICK_GO] = frame_of(main_hot[1], frame_view);
+    pick_frame[PICK_CUT] = frame_of(express_hot[1], frame_view);
+    pick_frame[PICK_CHOSEN] = pick_frame[PICK_GO];
+  end
+
+  // judge the frames that may be read from their registers
+  // The frame at a class's send position has no descriptor yet when it is the first or the
+  // second frame past the class's newest descriptor.
+  always_comb begin
+    for (int index = 0; index < CLASSES; index++) begin
+      at_young[index][0] = (described_ahead[index] == 8'd0) && young_valid[index][0];
+      at_young[index][1] = (described_ahead[index] == 8'hff) && young_valid[index][1];
+    end
+  end
+
+  function automatic logic last_of(input logic [7:0] cell_number, input logic [13:0] length);
+    return (length[13:6] == cell_number) ? (length[5:0] != '0) : ((length[13:6] == (cell_number + 8'd1)) && (length[5:0] == '0));
+  endfunction
+
+  always_comb begin
+    // frame on the read track
+    go_young_slot = (pick_frame[PICK_GO].described == reading_seq_before[7:0]);
+    go_young = pick_frame[PICK_GO].young_valid[go_young_slot] && (go_young_slot || (pick_frame[PICK_GO].described == reading_seq[7:0]));
+    go_known = reading_length_known;
+    go_length = reading_length;
+    if (go_young && pick_frame[PICK_GO].young_ended[go_young_slot] && !reading_length_known) begin
+      go_known = 1'b1;
+      go_length = pick_frame[PICK_GO].young_length[go_young_slot];
+    end
+    go_last = go_known && last_of(reading_cell, go_length);
+
+    // express frame that may cut it
+    cut_young_slot = pick_frame[PICK_CUT].young_at[1];
+    cut_young = |pick_frame[PICK_CUT].young_at;
+    cut_known = pick_frame[PICK_CUT].length_valid;
+    cut_length = pick_frame[PICK_CUT].length;
+    if (cut_young && pick_frame[PICK_CUT].young_ended[cut_young_slot] && !cut_known) begin
+      cut_known = 1'b1;
+      cut_length = pick_frame[PICK_CUT].young_length[cut_young_slot];
+    end
+    cut_last = cut_known && last_of(8'd0, cut_length);
+
+    // chosen new frame
+    new_young_slot = pick_frame[PICK_CHOSEN].young_at[1];
+    new_young = |pick_frame[PICK_CHOSEN].young_at;
+    new_known = pick_frame[PICK_CHOSEN].length_valid;
+    new_length = pick_frame[PICK_CHOSEN].length;
+    if (new_young && pick_frame[PICK_CHOSEN].young_ended[new_young_slot] && !new_known) begin
+      new_known = 1'b1;
+      new_length = pick_frame[PICK_CHOSEN].young_length[new_young_slot];
+    end
+    new_last = new_known && last_of(8'd0, new_length);
+
+    // suspended frame, which is the chosen class's frame at its send position when it resumes
+    resume_young_slot = pick_frame[PICK_CHOSEN].young_at[1];
+    resume_young = |pick_frame[PICK_CHOSEN].young_at;
+    resume_known = suspended_length_known;
+    resume_length = suspended_length;
+    if (resume_young && pick_frame[PICK_CHOSEN].young_ended[resume_young_slot] && !resume_known) begin
+      resume_known = 1'b1;
+      resume_length = pick_frame[PICK_CHOSEN].young_length[resume_young_slot];
+    end
+    resume_last = resume_known && last_of(suspended_cell, resume_length);
+  end
 
   always_comb begin
     patchable = 1'b0;
@@ -524,61 +874,78 @@ module ctrl_sequencer
     end
   end
 
+  // hold a new frame of the class in the acknowledge loop unless the loop's ACK ends before it
   always_comb begin
-    logic [SEQ_BITS-1:0] young_offset;
-    logic [13:0]         sent_bytes;
-    logic                remaining_ok;
-    logic [SEQ_BITS-1:0] reading_offset;
-    logic [2:0]          start_class;
+    logic [7:0] cut_ahead;
+    logic [7:0] new_ahead;
+    cut_ahead = seq_offset(loop_seq[7:0], pick_frame[PICK_CUT].seq);
+    new_ahead = seq_offset(loop_seq[7:0], pick_frame[PICK_CHOSEN].seq);
+    cut_clash = loop_busy && (loop_class == express_class) && (loop_nack || !cut_ahead[7]);
+    new_clash = loop_busy && (loop_class == select_class) && (loop_nack || !new_ahead[7]);
+  end
 
-    start_class = select_class;
-    frame_valid = 1'b0;
+  // judge a cut of the preemptable frame on the read track
+  // The frame's length is taken from its register, which learns it a cycle after its last
+  // cell arrives, so a frame is not cut before its length is known.
+  always_comb begin
+    logic remaining_ok;
+    remaining_ok = reading_length_known && ((reading_length[13:6] > reading_cell) || ((reading_length[13:6] == reading_cell) && (reading_length[5:0] >= 6'd60)));
+    cut_legal = reading_active && reading_preempt && !suspended_valid && express_valid && !ahead_mode && !ahead_active && patchable && remaining_ok && (reading_frag_cells >= ({6'd0, reading_add_frag} + 8'd1));
+  end
+
+  // take the frame on the read track, a cut, the chosen new frame or the resume
+  always_comb begin
+    chosen_valid = !reading_active && select_valid;
+    if (ahead_mode && ahead_active && !((select_class == reading_class) && !select_resume && !(|(rewind_valid & reading_hot)))) begin
+      chosen_valid = 1'b0;
+    end
+    frame_valid = reading_active || chosen_valid;
+    if (reading_active) begin
+      frame_pick = cut_legal ? PICK_CUT : PICK_GO;
+    end else begin
+      frame_pick = PICK_CHOSEN;
+    end
+    frame_cut = reading_active && cut_legal;
+    frame_resume = !reading_active && select_resume;
+    frame_new = frame_cut || (!reading_active && !select_resume);
+  end
+
+  // the picked frame's class, one-hot
+  always_comb begin
+    frame_hot = (frame_pick == PICK_CUT) ? express_hot[1] : main_hot[1];
+  end
+
+  // describe the picked frame
+  always_comb begin
     frame_class = reading_class;
-    frame_new = 1'b0;
-    frame_resume = 1'b0;
-    frame_cut = 1'b0;
     frame_seq = reading_seq;
     frame_cell = reading_cell;
-    frame_length_known = reading_length_known;
-    frame_length = reading_length;
+    frame_length_known = go_known;
+    frame_length = go_length;
     frame_replay = reading_replay;
     frame_preempt = reading_preempt;
     frame_frag_count = reading_frag_count;
     frame_frag_cells = reading_frag_cells;
     frame_add_frag = reading_add_frag;
     frame_frag_start = 1'b0;
-    cut_legal = 1'b0;
-
-    // judge a cut of the preemptable frame on the read track
-    reading_offset = reading_seq - desc_limit[reading_class];
-    sent_bytes = {reading_cell[7:0], 6'd0};
-    remaining_ok = 1'b0;
-    if (reading_length_known) begin
-      remaining_ok = reading_length >= (sent_bytes + 14'd60);
-    end else if ((reading_offset <= 16'd1) && young_valid[reading_class][reading_offset[0]]) begin
-      if (young_ended[reading_class][reading_offset[0]]) begin
-        remaining_ok = young_length[reading_class][reading_offset[0]] >= (sent_bytes + 14'd60);
-      end else begin
-        remaining_ok = young_cells[reading_class][reading_offset[0]] > reading_cell;
-      end
-    end
-    cut_legal = reading_active && reading_preempt && !suspended_valid && express_valid && !ahead_mode && !ahead_active && patchable && remaining_ok && (reading_frag_cells >= ({6'd0, reading_add_frag} + 8'd1));
-
-    if (reading_active && !cut_legal) begin
-      frame_valid = 1'b1;
-    end else if (ahead_mode && ahead_active && !((select_class == reading_class) && !select_resume && select_valid && !rewind_valid[reading_class])) begin
-      frame_valid = 1'b0;
-    end else if (cut_legal || (!reading_active && select_valid)) begin
-      frame_valid = 1'b1;
-      frame_cut = cut_legal;
-      start_class = cut_legal ? express_class : select_class;
-      frame_class = start_class;
-      if (!cut_legal && select_resume) begin
-        frame_resume = 1'b1;
+    if (frame_pick == PICK_CUT) begin
+      frame_class = express_class;
+      frame_seq = pick_frame[PICK_CUT].seq;
+      frame_cell = 8'd0;
+      frame_length_known = cut_known;
+      frame_length = cut_length;
+      frame_replay = pick_frame[PICK_CUT].replay;
+      frame_preempt = 1'b0;
+      frame_frag_count = 2'd0;
+      frame_frag_cells = 8'd0;
+      frame_add_frag = cfg_add_frag;
+    end else if (frame_pick == PICK_CHOSEN) begin
+      frame_class = select_class;
+      if (select_resume) begin
         frame_seq = suspended_seq;
         frame_cell = suspended_cell;
-        frame_length_known = suspended_length_known;
-        frame_length = suspended_length;
+        frame_length_known = resume_known;
+        frame_length = resume_length;
         frame_replay = suspended_replay;
         frame_preempt = 1'b1;
         frame_frag_count = suspended_frag_count;
@@ -586,104 +953,178 @@ module ctrl_sequencer
         frame_add_frag = suspended_add_frag;
         frame_frag_start = 1'b1;
       end else begin
-        frame_new = 1'b1;
-        frame_seq = position_seq[start_class];
+        frame_seq = pick_frame[PICK_CHOSEN].seq;
         frame_cell = 8'd0;
-        frame_length_known = length_valid[start_class][0];
-        frame_length = length_value[start_class][0];
-        frame_replay = replaying[start_class];
-        frame_preempt = !cfg_express[start_class];
+        frame_length_known = new_known;
+        frame_length = new_length;
+        frame_replay = pick_frame[PICK_CHOSEN].replay;
+        // A frame that starts while another is cut was chosen as express; it keeps that
+        // mark even if EXPRESS changes in this very cycle.
+        frame_preempt = !suspended_valid && !cfg_express[select_class];
         frame_frag_count = 2'd0;
         frame_frag_cells = 8'd0;
         frame_add_frag = cfg_add_frag;
-        frame_frag_start = 1'b0;
       end
     end
-
-    // follow a frame that has no descriptor yet
-    young_offset = frame_seq - desc_limit[frame_class];
-    frame_young = (young_offset <= 16'd1) && young_valid[frame_class][young_offset[0]];
-    frame_young_slot = young_offset[0];
-    if (frame_young && young_ended[frame_class][frame_young_slot] && !frame_length_known) begin
-      frame_length_known = 1'b1;
-      frame_length = young_length[frame_class][frame_young_slot];
-    end
-    frame_ready = frame_length_known || frame_young;
   end
 
-  // choose where the frame's cells come from
+  // cells of each frame that may be read, from the window or from its class's send position
+
+  // The chase's cell is taken from the cells known before any arrival, since a chase is
+  // made from arriving cells only when they land in an empty window, from the slices' data.
+  function automatic source_t finish_source(input source_t start, input logic tail_ok, input logic [PTR_BITS-1:0] tail_cell, input logic next_valid,
+                                            input logic arriving, input logic [PTR_BITS-1:0] last_known);
+    source_t    result;
+    logic [9:0] beyond_now;
+    result = start;
+    beyond_now = start.unsent - {7'd0, start.count} - (start.chase_out ? 10'd2 : 10'd0);
+    // take the newest cell straight from the class's tail
+    result.tail = (beyond_now == 10'd1) && !start.chase_out && (start.count < 3'd4) && tail_ok;
+    if (result.tail) begin
+      result.cells[start.count] = tail_cell;
+      result.count = start.count + 3'd1;
+      if (start.count == '0) begin
+        result.bank_cell = tail_cell;
+      end
+    end
+    // chase the last known cell's word whether or not a cell is read, to keep the loop short
+    beyond_now = result.unsent - {7'd0, result.count} - (result.chase_out ? 10'd2 : 10'd0);
+    result.chase = next_valid && (beyond_now >= 10'd2) && !result.chase_out && (result.count <= 3'd2) && ((result.count != '0) || result.anchor_valid);
+    result.chase_cell = result.tail ? tail_cell : last_known;
+    // a chase from a pair landing in an empty window follows the pair's second cell
+    if (arriving) begin
+      result.chase_cell = '0;
+    end
+    return result;
+  endfunction
+
   always_comb begin
-    logic [1:0] known;
-    known = position_known[frame_class];
+    source_t start;
     old_chase_out = chase1_valid && chase1_live && (chase1_class == window_class) && !fill_pending[chase1_class];
     old_beyond = window_unsent - {7'd0, own_count} - (old_chase_out ? 10'd2 : 10'd0);
 
-    // keep the window until its class's first unsent cell is known or on its way
-    switch_block = frame_valid && window_valid && (window_class != frame_class) && (own_count == '0) && (old_beyond >= 10'd2) && !old_chase_out;
-    frame_go = frame_valid && !switch_block;
-    frame_switch = frame_go && !(window_valid && (window_class == frame_class));
+    // the window as it stands
+    start = '0;
     for (int index = 0; index < 6; index++) begin
-      source_cell[index] = own_cell[index];
+      start.cells[index] = own_cell[index];
     end
-    source_count = own_count;
-    source_unsent = window_unsent;
-    source_anchor_valid = window_anchor_valid;
-    source_anchor = window_anchor;
-    source_chase_out = old_chase_out;
-    if (frame_switch) begin
-      known = position_known[frame_class];
-      for (int index = 0; index < 6; index++) begin
-        source_cell[index] = '0;
-      end
-      source_count = '0;
-      source_anchor_valid = 1'b0;
-      source_anchor = position_first[frame_class];
-      source_unsent = unsent[frame_class];
-      source_chase_out = chase1_valid && chase1_live && (chase1_class == frame_class) && fill_pending[frame_class];
-      if (known == KNOWN_ANCHOR) begin
-        source_anchor_valid = 1'b1;
-      end else if (known != KNOWN_NONE) begin
-        source_cell[0] = position_first[frame_class];
-        source_cell[1] = position_second[frame_class];
-        source_count = (known == KNOWN_TWO) ? 3'd2 : 3'd1;
-        source_anchor = position_first[frame_class];
-      end
-      if (fill_arrive && (chase2_class == frame_class)) begin
-        source_cell[source_count] = chase_response_data[9:0];
-        source_cell[source_count + 3'd1] = chase_response_data[19:10];
-        source_count = source_count + 3'd2;
-      end
-      if ({7'd0, source_count} > source_unsent) begin
-        source_count = source_unsent[2:0];
-      end
-    end
+    start.count = own_count;
+    start.unsent = window_unsent;
+    start.anchor_valid = window_anchor_valid;
+    start.anchor = window_anchor;
+    start.chase_out = old_chase_out;
+    start.fresh = own_arrive && (window_count == '0);
+    start.bank_cell = window_cell[0];
+    window_source = finish_source(start, window_valid && tail_valid[window_class], tail_ptr[window_class], window_valid,
+                                  own_arrive, (window_count != '0) ? window_cell[2'(window_count - 3'd1)] : window_anchor);
 
-    // take the newest cell straight from the class's tail
-    source_class = frame_switch ? frame_class : window_class;
-    source_beyond = source_unsent - {7'd0, source_count} - (source_chase_out ? 10'd2 : 10'd0);
-    tail_take = (frame_switch || window_valid) && (source_beyond == 10'd1) && !source_chase_out && (source_count < 3'd4) && tail_valid[source_class];
-    if (tail_take) begin
-      source_cell[source_count] = tail_ptr[source_class];
-      source_count = source_count + 3'd1;
+    // each picked class's send position
+    pick_class[PICK_GO] = reading_class;
+    pick_class[PICK_CUT] = express_class;
+    pick_class[PICK_CHOSEN] = select_class;
+    pick_class[3] = select_class;
+    for (int pick = 0; pick < 2; pick++) begin
+      class_cells_t        view;
+      logic [PTR_BITS-1:0] last_known;
+      view = pick_cells[pick];
+      last_known = ((view.known == KNOWN_TWO) && (view.unsent >= 10'd2)) ? view.second : view.first;
+      pick_switch[pick] = !(window_valid && (window_class == pick_class[pick]));
+      start = '0;
+      start.anchor = view.first;
+      start.unsent = view.unsent;
+      start.chase_out = view.chase_out;
+      if (view.known == KNOWN_ANCHOR) begin
+        start.anchor_valid = 1'b1;
+      end else if (view.known != KNOWN_NONE) begin
+        start.cells[0] = view.first;
+        start.cells[1] = view.second;
+        start.count = (view.known == KNOWN_TWO) ? 3'd2 : 3'd1;
+      end
+      start.bank_cell = view.first;
+      if (view.filling) begin
+        start.fresh = (start.count == '0);
+        start.cells[start.count] = chase_response_data[9:0];
+        start.cells[start.count + 3'd1] = chase_response_data[19:10];
+        start.count = start.count + 3'd2;
+      end
+      if ({7'd0, start.count} > start.unsent) begin
+        start.count = start.unsent[2:0];
+      end
+      pick_source[pick] = finish_source(start, view.tail_valid, view.tail, 1'b1, view.filling, last_known);
+    end
+    pick_switch[PICK_CHOSEN] = !(window_valid && (window_class == select_class));
+    pick_source[PICK_CHOSEN] = pick_source[PICK_GO];
+    pick_switch[3] = pick_switch[PICK_CHOSEN];
+    pick_source[3] = pick_source[PICK_CHOSEN];
+  end
+
+  // judge each picked frame's read as if it went
+  always_comb begin
+    for (int pick = 0; pick < 3; pick++) begin
+      source_t candidate;
+      logic    bank_ok;
+      candidate = pick_switch[pick] ? pick_source[pick] : window_source;
+      // A cell that arrives from a chase in this cycle is checked against every slice, so
+      // that its pointer stays off the path of the decision.
+      if (candidate.fresh) begin
+        bank_ok = (&read_allowed) || !writes_possible;
+      end else begin
+        bank_ok = read_allowed[candidate.bank_cell[PTR_BITS-1:INDEX_BITS]] || !writes_possible;
+      end
+      pick_ok[pick] = (candidate.count != '0) && bank_ok;
+    end
+    pick_ok[PICK_GO] = pick_ok[PICK_GO] && (go_known || go_young);
+    pick_ok[PICK_CUT] = pick_ok[PICK_CUT] && (cut_known || cut_young) && !cut_clash;
+    if (select_resume) begin
+      pick_ok[PICK_CHOSEN] = pick_ok[PICK_CHOSEN] && (resume_known || resume_young);
+    end else begin
+      pick_ok[PICK_CHOSEN] = pick_ok[PICK_CHOSEN] && (new_known || new_young) && !new_clash;
+    end
+    pick_ok[3] = 1'b0;
+  end
+
+  // keep the window until its class's first unsent cell is known or on its way
+  assign switch_held = window_valid && (own_count == '0) && (old_beyond >= 10'd2) && !old_chase_out;
+
+  always_comb begin
+    for (int pick = 0; pick < 4; pick++) begin
+      pick_go[pick] = pick_ok[pick] && !(switch_held && pick_switch[pick]);
     end
   end
 
-  // read the frame's next cell when everything is in hand
-  // keep a credit for the ingress cell whether or not it is bypassed
-  assign credit_ok = (credit - $signed({9'd0, cell_valid})) > 0;
+  assign switch_block = frame_valid && switch_held && pick_switch[frame_pick];
+  assign frame_go = frame_valid && !switch_block;
+  assign frame_switch = frame_go && pick_switch[frame_pick];
+  assign source = frame_switch ? pick_source[frame_pick] : window_source;
 
   always_comb begin
-    logic                loop_clash;
-    logic [SEQ_BITS-1:0] ahead_of_loop;
-    ahead_of_loop = loop_seq - frame_seq;
-    loop_clash = loop_busy && (loop_class == frame_class) && frame_new && (loop_nack || !ahead_of_loop[SEQ_BITS-1]);
-    read_go = chains_ready && frame_go && frame_ready && (source_count != '0) && credit_ok && !fail_bypass && (discard_count == '0) && !loop_clash;
-    read_go = read_go && ((outstanding - {2'b0, do_pop | do_discard}) < 3'd4);
-    read_go = read_go && (read_allowed[source_cell[0][PTR_BITS-1:INDEX_BITS]] || !writes_possible);
-    read_go = read_go && !(commit && ahead_done && rewind_valid[reading_class]);
-    if (ahead_mode && !ahead_active && !frame_new) begin
-      read_go = 1'b0;
+    for (int index = 0; index < 6; index++) begin
+      source_cell[index] = source.cells[index];
     end
+  end
+
+  assign source_count = source.count;
+  assign source_unsent = source.unsent;
+  assign source_anchor_valid = source.anchor_valid;
+  assign source_anchor = source.anchor;
+  assign source_chase_out = source.chase_out;
+
+  // read the frame's next cell when everything is in hand
+  // keep a credit for the ingress cell whether or not it is bypassed
+  assign credit_ok = (credit > 10'sd1) || ((credit > 10'sd0) && !cell_valid);
+
+  always_comb begin
+    logic common;
+    logic picked_go;
+    common = chains_ready && credit_ok && !fail_bypass && (discard_count == '0);
+    common = common && ((outstanding < 3'd4) || pop_sure);
+    common = common && !(commit && ahead_done && (|(rewind_valid & reading_hot)));
+    if (reading_active) begin
+      picked_go = cut_legal ? pick_go[PICK_CUT] : (pick_go[PICK_GO] && !(ahead_mode && !ahead_active));
+    end else begin
+      picked_go = chosen_valid && pick_go[PICK_CHOSEN] && !(ahead_mode && !ahead_active && select_resume);
+    end
+    read_go = common && picked_go;
   end
 
   assign read_valid = read_go;
@@ -691,13 +1132,12 @@ module ctrl_sequencer
 
   // describe the cell for the egress
   always_comb begin
-    if (frame_length_known) begin
-      cell_last = (frame_cell == (cells_of(frame_length) - 8'd1));
-      cell_out_bytes = frame_length[5:0];
-    end else begin
-      cell_last = frame_young && young_ended[frame_class][frame_young_slot] && (frame_cell == (young_cells[frame_class][frame_young_slot] - 8'd1));
-      cell_out_bytes = young_length[frame_class][frame_young_slot][5:0];
-    end
+    case (frame_pick)
+      PICK_CUT:    cell_last = cut_last;
+      PICK_CHOSEN: cell_last = select_resume ? resume_last : new_last;
+      default:     cell_last = go_last;
+    endcase
+    cell_out_bytes = frame_length[5:0];
     read_meta.sop = (frame_cell == 8'd0);
     read_meta.eop = cell_last;
     read_meta.bytes = cell_last ? cell_out_bytes : 6'd0;
@@ -744,64 +1184,85 @@ module ctrl_sequencer
     end
   end
 
-  // chase the last known cell's word whether or not a cell is read, to keep the loop short
+  // A cut makes no chase in its first cycle, which keeps the cut's judgement off the link
+  // SRAM's request.
   always_comb begin
-    beyond = source_unsent - {7'd0, source_count} - (source_chase_out ? 10'd2 : 10'd0);
-    chase_req = next_window_valid && (beyond >= 10'd2) && !source_chase_out && (source_count <= 3'd2) && ((source_count != '0) || source_anchor_valid);
-    if (source_count != '0) begin
-      chase_ptr = source_cell[source_count - 3'd1];
+    source_t go_chase;
+    source_t chosen_chase;
+    go_chase = (pick_switch[PICK_GO] && !switch_held) ? pick_source[PICK_GO] : window_source;
+    chosen_chase = (chosen_valid && pick_switch[PICK_CHOSEN] && !switch_held) ? pick_source[PICK_CHOSEN] : window_source;
+    if (reading_active) begin
+      chase_req = go_chase.chase && !cut_legal;
+      chase_ptr = go_chase.chase_cell;
+      chase_landing = go_chase.fresh;
     end else begin
-      chase_ptr = source_anchor;
+      chase_req = chosen_chase.chase;
+      chase_ptr = chosen_chase.chase_cell;
+      chase_landing = chosen_chase.fresh;
     end
+    // a chase that follows a pair landing now takes the pair's second cell, which the
+    // controller joins to the request from the slices' data
+
   end
 
   // descriptor length lookups
 
-  function automatic logic described(input logic [SEQ_BITS-1:0] seq, input logic [SEQ_BITS-1:0] limit_seq);
-    logic [SEQ_BITS-1:0] ahead;
-    ahead = limit_seq - seq;
-    return (ahead != '0) && !ahead[SEQ_BITS-1];
-  endfunction
-
-  function automatic logic in_flight(input logic [2:0] cls, input logic [SEQ_BITS-1:0] seq);
-    return (look_wait1 && (look_class1 == cls) && (look_seq1 == seq)) || (look_wait2 && (look_class2 == cls) && (look_seq2 == seq));
-  endfunction
-
-  // look up waiting classes' next frames, nearest first and the window class first
+  // judge each class's lookups from its registers, leaving out the lookups in flight
   always_comb begin
-    logic               found;
-    logic [2:0]         candidate;
-    logic [SEQ_BITS-1:0] wanted;
-    found = 1'b0;
-    look_class = window_class;
-    look_seq = position_seq[window_class];
-    candidate = look_rotate;
-    wanted = position_seq[window_class];
-    for (int depth = 0; depth < LENGTHS; depth++) begin
-      wanted = position_seq[window_class] + 16'(depth);
-      if (!found && window_valid && waiting[window_class] && !length_valid[window_class][depth] && described(wanted, desc_limit[window_class]) && !in_flight(window_class, wanted)) begin
-        found = 1'b1;
-        look_class = window_class;
-        look_seq = wanted;
-      end
-      for (int step = 0; step < CLASSES; step++) begin
-        candidate = 3'((32'(look_rotate) + step) % CLASSES);
-        wanted = position_seq[candidate] + 16'(depth);
-        if (!found && waiting[candidate] && !length_valid[candidate][depth] && described(wanted, desc_limit[candidate]) && !in_flight(candidate, wanted)) begin
-          found = 1'b1;
-          look_class = candidate;
-          look_seq = wanted;
+    for (int index = 0; index < CLASSES; index++) begin
+      for (int depth = 0; depth < LENGTHS; depth++) begin
+        look_wanted[index][depth] = waiting[index] && !length_valid[index][depth] && (described_ahead[index] > 8'(depth)) && (described_ahead[index] <= 8'(WINDOW));
+        if (look_wait1 && flight_hot[0][index] && (flight_depth[0] == 2'(depth))) begin
+          look_wanted[index][depth] = 1'b0;
+        end
+        if (look_wait2 && flight_hot[1][index] && (flight_depth[1] == 2'(depth))) begin
+          look_wanted[index][depth] = 1'b0;
         end
       end
     end
-    look_go = found;
-    length_req = look_go;
-    length_port = look_class ^ {2'b00, look_seq[0]};
-    length_row = {look_seq[0], look_seq[6:1]};
   end
 
+  // look up the next frames of the window's class, of the class chosen next and of one
+  // class in turn, nearest first
+  always_comb begin
+    logic [CLASSES-1:0] candidate [3];
+    logic [CLASSES-1:0] wanted;
+    logic [7:0]         chosen_seq;
+    candidate[0] = window_valid ? window_hot : '0;
+    candidate[1] = (next_valid_q && !next_resume_q) ? next_hot : '0;
+    candidate[2] = rotate_hot;
+    look_go = 1'b0;
+    look_hot = window_hot;
+    look_depth = '0;
+    for (int depth = LENGTHS - 1; depth >= 0; depth--) begin
+      for (int index = 2; index >= 0; index--) begin
+        for (int class_index = 0; class_index < CLASSES; class_index++) begin
+          wanted[class_index] = look_wanted[class_index][depth];
+        end
+        if (|(candidate[index] & wanted)) begin
+          look_go = 1'b1;
+          look_hot = candidate[index];
+          look_depth = 2'(depth);
+        end
+      end
+    end
+    look_class = '0;
+    chosen_seq = '0;
+    for (int class_index = 0; class_index < CLASSES; class_index++) begin
+      if (look_hot[class_index]) begin
+        look_class = look_class | 3'(class_index);
+        chosen_seq = chosen_seq | position_seq[class_index];
+      end
+    end
+    look_seq = chosen_seq + {6'd0, look_depth};
+  end
+
+  assign length_req = look_go;
+  assign length_port = look_class ^ {2'b00, look_seq[0]};
+  assign length_row = {look_seq[0], look_seq[6:1]};
+
   assign look_arrive = look_wait2;
-  assign look_length = port_data[look_port2][13:0];
+  assign look_length = (port_source[look_port2] == '0) ? port_data[look_port2][13:0] : forward_data[port_source[look_port2] - 2'd1][13:0];
 
   // busy frames for the acknowledge loop
 
@@ -879,12 +1340,21 @@ module ctrl_sequencer
   assign eg_eop = stage[3].meta.eop;
   assign eg_bytes = stage[3].meta.bytes;
   assign eg_class = stage[3].meta.cls;
-  assign eg_seq = stage[3].meta.seq;
+  assign eg_seq = eg_seq_q;
   assign eg_replay = stage[3].meta.replay;
   assign eg_preempt = stage[3].meta.preempt;
   assign eg_frag_start = stage[3].meta.frag_start;
   assign eg_frag_end = stage[3].meta.frag_end;
   assign eg_frag_count = stage[3].meta.frag_count;
+
+  // The commands carry the low 8 bits of the sequence number, and the last stage takes the
+  // upper bits from its class's next one: a frame on the egress lies less than 2^8 frames
+  // behind it.
+  always_ff @(posedge clk) begin
+    logic [SEQ_BITS-1:0] next;
+    next = class_next_seq[stage[2].meta.cls];
+    eg_seq_q <= {next[SEQ_BITS-1:8] - {7'd0, (stage[2].meta.seq > next[7:0])}, stage[2].meta.seq};
+  end
 
   // metadata of committed reads, in buffer order
 
@@ -927,19 +1397,26 @@ module ctrl_sequencer
 
   assign credit_load = (cfg_credits < 6'd8) ? 6'd8 : ((cfg_credits > 6'd32) ? 6'd32 : cfg_credits);
 
+  // count the slot's credit changes from sums made ahead of the late signals: the returned
+  // credit, the bypass and the read each take one multiplexer at the end
   always_comb begin
-    credit_next = credit;
-    if (chains_ready && ready_seen && credit_return && (credit < 10'sd255)) begin
-      credit_next = credit_next + 10'sd1;
+    logic signed [9:0] base;
+    logic signed [9:0] step [4];
+    logic              returned;
+    base = fail_bypass ? (credit + $signed({7'd0, outstanding})) : credit;
+    returned = chains_ready && ready_seen && credit_return && (credit < 10'sd255);
+    for (int index = 0; index < 4; index++) begin
+      step[index] = credit + 10'(index) - 10'sd2;
     end
-    if (do_bypass) begin
-      credit_next = credit_next - 10'sd1;
-    end
-    if (read_go) begin
-      credit_next = credit_next - 10'sd1;
-    end
+    // a failed bypass neither bypasses nor reads
     if (fail_bypass) begin
-      credit_next = credit_next + $signed({7'd0, outstanding});
+      credit_next = returned ? (base + 10'sd1) : base;
+    end else begin
+      case ({do_bypass, read_go})
+        2'b00:   credit_next = returned ? step[3] : step[2];
+        2'b11:   credit_next = returned ? step[1] : step[0];
+        default: credit_next = returned ? step[2] : step[1];
+      endcase
     end
   end
 
@@ -1055,27 +1532,26 @@ module ctrl_sequencer
       suspended_replay <= reading_replay;
       suspended_frag_count <= reading_frag_count + 2'd1;
       suspended_add_frag <= reading_add_frag;
-    end else if (suspended_valid && !suspended_length_known && desc_write[suspended_class] && (desc_seq[suspended_class] == suspended_seq)) begin
-      suspended_length_known <= 1'b1;
-      suspended_length <= desc_length[suspended_class];
     end else if (suspended_valid && !suspended_length_known) begin
-      if (((suspended_seq - desc_limit[suspended_class]) <= 16'd1) && young_valid[suspended_class][suspended_seq[0] ^ desc_limit[suspended_class][0]] && young_ended[suspended_class][suspended_seq[0] ^ desc_limit[suspended_class][0]]) begin
+      if (suspended_young && young_ended[suspended_class][suspended_slot]) begin
         suspended_length_known <= 1'b1;
-        suspended_length <= young_length[suspended_class][suspended_seq[0] ^ desc_limit[suspended_class][0]];
+        suspended_length <= young_length[suspended_class][suspended_slot];
       end
     end
   end
 
+  // learn the suspended frame's length when its last cell arrives
+  assign suspended_slot = at_young[suspended_class][1];
+  assign suspended_young = |at_young[suspended_class];
+
   // keep the read-ahead class's counts from the read-ahead's start
+  // A read-ahead always starts the chosen new frame, so its class's counts are followed until
+  // the read-ahead is active.
+  // The cached lengths are dropped at a restore and looked up again.
   always_ff @(posedge clk) begin
-    if (ahead_mode && read_go && !ahead_active) begin
-      saved_sent <= sent_count[frame_class];
-      saved_seq <= position_seq[frame_class];
-      saved_limit <= limit[frame_class];
-      saved_length_valid <= length_valid[frame_class];
-      for (int depth = 0; depth < LENGTHS; depth++) begin
-        saved_length_value[depth] <= length_value[frame_class][depth];
-      end
+    if (!ahead_active) begin
+      saved_seq <= pick_frame[PICK_CHOSEN].seq;
+      saved_limit <= pick_frame[PICK_CHOSEN].limit;
     end
   end
 
@@ -1083,27 +1559,52 @@ module ctrl_sequencer
 
   // take the frame's length as soon as its last cell has arrived
   always_comb begin
-    logic [SEQ_BITS-1:0] offset;
-    offset = reading_seq - desc_limit[reading_class];
-    reading_live_known = reading_length_known;
-    reading_live_length = reading_length;
-    if (!reading_length_known && (offset <= 16'd1) && young_valid[reading_class][offset[0]] && young_ended[reading_class][offset[0]]) begin
-      reading_live_known = 1'b1;
-      reading_live_length = young_length[reading_class][offset[0]];
-    end
-    if (!reading_length_known && desc_write[reading_class] && (desc_seq[reading_class] == reading_seq)) begin
-      reading_live_known = 1'b1;
-      reading_live_length = desc_length[reading_class];
+    reading_live_known = go_known;
+    reading_live_length = go_length;
+  end
+
+  always_comb begin
+    reading_active_next = reading_active;
+    if (fail_bypass) begin
+      reading_active_next = 1'b1;
+    end else if (read_go) begin
+      reading_active_next = !cell_last;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reading_active <= 1'b0;
-    end else if (fail_bypass) begin
-      reading_active <= 1'b1;
+    end else begin
+      reading_active <= reading_active_next;
+    end
+  end
+
+  // keep one-hot copies of the reading class and of the class judged next beside them
+  always_comb begin
+    reading_next_hot = reading_hot;
+    if (fail_bypass) begin
+      for (int index = 0; index < CLASSES; index++) begin
+        reading_next_hot[index] = (bypass_class == 3'(index));
+      end
     end else if (read_go) begin
-      reading_active <= !cell_last;
+      for (int index = 0; index < CLASSES; index++) begin
+        reading_next_hot[index] = (frame_class == 3'(index));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reading_hot <= CLASSES'(1);
+      for (int copy = 0; copy < 2; copy++) begin
+        main_hot[copy] <= CLASSES'(1);
+      end
+    end else begin
+      reading_hot <= reading_next_hot;
+      for (int copy = 0; copy < 2; copy++) begin
+        main_hot[copy] <= reading_active_next ? reading_next_hot : select_next_hot;
+      end
     end
   end
 
@@ -1111,6 +1612,7 @@ module ctrl_sequencer
     if (!rst_n) begin
       reading_class <= '0;
       reading_seq <= '0;
+      reading_seq_before <= '1;
       reading_cell <= '0;
       reading_length_known <= 1'b0;
       reading_length <= '0;
@@ -1122,6 +1624,7 @@ module ctrl_sequencer
     end else if (fail_bypass) begin
       reading_class <= bypass_class;
       reading_seq <= bypass_seq;
+      reading_seq_before <= bypass_seq - 8'd1;
       reading_cell <= bypass_cells;
       reading_length_known <= cell_eop;
       reading_length <= {bypass_cells[7:0], 6'd0} + cell_length;
@@ -1133,6 +1636,7 @@ module ctrl_sequencer
     end else if (read_go) begin
       reading_class <= frame_class;
       reading_seq <= frame_seq;
+      reading_seq_before <= frame_seq - 8'd1;
       reading_cell <= frame_cell + 8'd1;
       reading_length_known <= frame_length_known;
       reading_length <= frame_length;
@@ -1141,10 +1645,6 @@ module ctrl_sequencer
       reading_frag_count <= frame_frag_count;
       reading_frag_cells <= frame_frag_cells + 8'd1;
       reading_add_frag <= frame_add_frag;
-      if (!frame_length_known && desc_write[frame_class] && (desc_seq[frame_class] == frame_seq)) begin
-        reading_length_known <= 1'b1;
-        reading_length <= desc_length[frame_class];
-      end
     end else if (reading_active) begin
       reading_length_known <= reading_live_known;
       reading_length <= reading_live_length;
@@ -1155,32 +1655,32 @@ module ctrl_sequencer
 
   // apply a position change now or at the end of the class's frame
   always_comb begin
-    logic [SEQ_BITS-1:0] rel_pos;
-    logic [SEQ_BITS-1:0] rel_bound;
+    logic [7:0] rel_pos;
+    logic       cmd_busy;
+    logic       cmd_starts;
     cmd_here = cmd_valid;
-    cmd_defer = cmd_here && cmd_rewind && (busy[cmd_class] || (bypass_start && (cell_class == cmd_class)));
-    rel_pos = position_seq[cmd_class] - cmd_ack_seq;
-    rel_bound = cmd_bound - cmd_ack_seq;
-    cmd_moves = cmd_here && !cmd_rewind && !busy[cmd_class] && (rel_pos <= rel_bound) && !(bypass_start && (cell_class == cmd_class));
+    cmd_busy = |(busy & cmd_select);
+    cmd_starts = bypass_start && (|(cell_hot & cmd_select));
+    cmd_defer = cmd_here && cmd_rewind && (cmd_busy || cmd_starts);
+    rel_pos = position_seq[cmd_class][7:0] - cmd_ack_low;
+    cmd_moves = cmd_here && !cmd_rewind && !cmd_busy && (rel_pos <= cmd_bound_rel) && !cmd_starts;
     cmd_apply = (cmd_here && cmd_rewind && !cmd_defer) || cmd_moves;
+    for (int index = 0; index < CLASSES; index++) begin
+      cmd_hit[index] = cmd_apply && cmd_select[index];
+    end
   end
 
-  // end of a class's frame on the egress
+  // end of a class's frame on the egress, where its waiting rewind applies
   always_comb begin
-    end_now = 1'b0;
-    end_class = reading_class;
-    if (frame_end && !ahead_mode) begin
-      end_now = 1'b1;
-      end_class = frame_class;
-    end else if (commit && ahead_done) begin
-      end_now = 1'b1;
-      end_class = reading_class;
-    end else if (do_bypass && cell_eop) begin
-      end_now = 1'b1;
-      end_class = cell_class;
+    for (int index = 0; index < CLASSES; index++) begin
+      end_here[index] = (frame_end && (!ahead_mode || commit) && frame_hot[index]) || (commit && ahead_done && reading_hot[index]) || (do_bypass && cell_eop && cell_hot[index]);
+      rewind_apply[index] = end_here[index] && rewind_valid[index];
     end
-    rewind_apply_now = end_now && rewind_valid[end_class];
+    rewind_window = |(rewind_apply & next_window_hot);
+    rewind_chase = |(rewind_apply & chase1_hot);
   end
+
+  assign next_window_hot = frame_go ? frame_hot : window_hot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1192,10 +1692,10 @@ module ctrl_sequencer
       if (fail_discard) begin
         window_valid <= 1'b0;
       end
-      if (cmd_apply && (cmd_class == next_window_class)) begin
+      if (|(cmd_hit & next_window_hot)) begin
         window_valid <= 1'b0;
       end
-      if (rewind_apply_now && (end_class == next_window_class)) begin
+      if (rewind_window) begin
         window_valid <= 1'b0;
       end
       chase1_valid <= chase_req && chase_grant;
@@ -1207,15 +1707,17 @@ module ctrl_sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       chase1_class <= '0;
+      chase1_hot <= CLASSES'(1);
       chase1_live <= 1'b0;
       chase2_class <= '0;
       chase2_live <= 1'b0;
     end else begin
       chase1_class <= next_window_class;
-      chase1_live <= !(fail_discard || (cmd_apply && (cmd_class == next_window_class)) || (rewind_apply_now && (end_class == next_window_class)));
+      chase1_hot <= next_window_hot;
+      chase1_live <= !(fail_discard || (|(cmd_hit & next_window_hot)) || rewind_window);
       chase2_class <= chase1_class;
       chase2_live <= chase1_live;
-      if ((fail_discard && !fill_pending[chase1_class]) || (cmd_apply && (cmd_class == chase1_class)) || (rewind_apply_now && (end_class == chase1_class))) begin
+      if ((fail_discard && !fill_pending[chase1_class]) || (|(cmd_hit & chase1_hot)) || rewind_chase) begin
         chase2_live <= 1'b0;
       end
       if (write_back && (chase1_class == old_class) && (own_count >= 3'd2)) begin
@@ -1237,11 +1739,13 @@ module ctrl_sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       window_class <= '0;
+      window_hot <= CLASSES'(1);
       window_count <= '0;
       window_anchor_valid <= 1'b0;
       window_unsent <= '0;
     end else begin
       window_class <= next_window_class;
+      window_hot <= next_window_hot;
       window_count <= rest_count;
       window_anchor_valid <= rest_anchor_valid || (do_bypass && (cell_class == next_window_class));
       window_unsent <= rest_unsent + {9'd0, append_here};
@@ -1254,8 +1758,9 @@ module ctrl_sequencer
   always_comb begin
     logic [PTR_BITS-1:0] cells [2];
     logic [1:0]          count;
-    cells[0] = own_cell[0];
-    cells[1] = own_cell[1];
+    // a chase landing in a window of fewer than two cells is written back as it lands
+    cells[0] = window_cell[0];
+    cells[1] = window_cell[1];
     count = (own_count >= 3'd2) ? 2'd2 : own_count[1:0];
     if ((count != 2'd2) && !old_chase_out && (old_beyond == 10'd1)) begin
       cells[count[0]] = tail_ptr[window_class];
@@ -1285,30 +1790,24 @@ module ctrl_sequencer
     if (!rst_n) begin
       for (int index = 0; index < CLASSES; index++) begin
         position_known[index] <= KNOWN_NONE;
-        sent_count[index] <= '0;
         limit[index] <= '0;
       end
       fill_pending <= '0;
       rewind_valid <= '0;
     end else begin
       for (int index = 0; index < CLASSES; index++) begin
-        // fill the first unsent cells as cells arrive
-        if (cell_valid && !do_bypass && (cell_class == 3'(index)) && !(window_valid && (window_class == 3'(index)))) begin
-          if (unsent[index] == '0) begin
-            position_first[index] <= cell_ptr;
-            position_known[index] <= KNOWN_ONE;
-          end else if ((unsent[index] == 10'd1) && (position_known[index] == KNOWN_ONE)) begin
-            position_second[index] <= cell_ptr;
-            position_known[index] <= KNOWN_TWO;
-          end
+        // fill the first unsent cells from the cell stored in the last cycle
+        if (stored_fill[index] && (unsent[index] == 10'd1)) begin
+          position_known[index] <= KNOWN_ONE;
+        end else if (stored_fill[index] && (unsent[index] == 10'd2) && (position_known[index] == KNOWN_ONE)) begin
+          position_known[index] <= KNOWN_TWO;
         end
 
         // count cells sent by bypass
-        if (do_bypass && (cell_class == 3'(index))) begin
+        if (do_bypass && cell_hot[index]) begin
           position_known[index] <= KNOWN_NONE;
-          sent_count[index] <= sent_count[index] + 10'd1;
-          if (cell_sop && (cell_seq == limit[index])) begin
-            limit[index] <= cell_seq + 16'd1;
+          if (cell_sop && (class_next_seq[index][7:0] == limit[index])) begin
+            limit[index] <= class_next_seq[index][7:0] + 8'd1;
           end
         end
       end
@@ -1316,12 +1815,7 @@ module ctrl_sequencer
       // take a chase that was in flight when its class left the window
       if (fill_arrive) begin
         fill_pending[chase2_class] <= 1'b0;
-        if (position_known[chase2_class] == KNOWN_ANCHOR) begin
-          position_first[chase2_class] <= chase_response_data[9:0];
-          position_second[chase2_class] <= chase_response_data[19:10];
-          position_known[chase2_class] <= KNOWN_TWO;
-        end else if (position_known[chase2_class] == KNOWN_ONE) begin
-          position_second[chase2_class] <= chase_response_data[9:0];
+        if ((position_known[chase2_class] == KNOWN_ANCHOR) || (position_known[chase2_class] == KNOWN_ONE)) begin
           position_known[chase2_class] <= KNOWN_TWO;
         end
       end
@@ -1331,81 +1825,198 @@ module ctrl_sequencer
 
       // write the window back when another class takes it
       if (write_back) begin
-        position_first[old_class] <= leave_first;
-        position_second[old_class] <= leave_second;
         position_known[old_class] <= leave_known;
         fill_pending[old_class] <= leave_fill;
       end
 
       // keep the read-ahead's class as it was until the egress takes it
-      if (ahead_mode && read_go && frame_new && !ahead_active && !write_back && window_valid) begin
-        position_first[frame_class] <= leave_first;
-        position_second[frame_class] <= leave_second;
+      if (keep_ahead) begin
         position_known[frame_class] <= leave_known;
         fill_pending[frame_class] <= leave_fill;
       end
 
       // count cells read
-      if (read_go) begin
-        sent_count[frame_class] <= sent_count[frame_class] + 10'd1;
-        if (frame_new && (frame_seq == limit[frame_class])) begin
-          limit[frame_class] <= frame_seq + 16'd1;
+      // A frame is always read from its class's send position, so the frame after it is the
+      // class's next one.
+      for (int index = 0; index < CLASSES; index++) begin
+        if (frame_read[index]) begin
+          if (frame_new && !replaying[index]) begin
+            limit[index] <= position_seq_after[index];
+          end
         end
       end
 
       // restore the read-ahead's class when its cells are dropped
       if (fail_discard && ahead_active) begin
-        sent_count[reading_class] <= saved_sent;
         limit[reading_class] <= saved_limit;
       end
 
       // apply a pending rewind at the end of the class's frame
-      if (rewind_apply_now) begin
-        rewind_valid[end_class] <= 1'b0;
-        position_first[end_class] <= rewind_first[end_class];
-        position_second[end_class] <= rewind_second[end_class];
-        position_known[end_class] <= rewind_known[end_class];
-        sent_count[end_class] <= rewind_count[end_class];
-        fill_pending[end_class] <= 1'b0;
+      for (int index = 0; index < CLASSES; index++) begin
+        if (rewind_apply[index]) begin
+          rewind_valid[index] <= 1'b0;
+          position_known[index] <= rewind_known[index];
+          fill_pending[index] <= 1'b0;
+        end
       end
 
       // move the position for an ACK past it or a NACK
-      if (cmd_apply) begin
-        position_first[cmd_class] <= cmd_first0;
-        position_second[cmd_class] <= cmd_first1;
-        position_known[cmd_class] <= cmd_known;
-        sent_count[cmd_class] <= cmd_count;
-        fill_pending[cmd_class] <= 1'b0;
+      for (int index = 0; index < CLASSES; index++) begin
+        if (cmd_hit[index]) begin
+          position_known[index] <= cmd_known;
+          fill_pending[index] <= 1'b0;
+        end
       end
 
       // keep a rewind for a class with a frame on the egress
-      if (cmd_defer) begin
-        rewind_valid[cmd_class] <= 1'b1;
-      end else if (cmd_here && !cmd_rewind && rewind_valid[cmd_class] && ((rewind_seq[cmd_class] - cmd_ack_seq) <= (cmd_bound - cmd_ack_seq))) begin
-        rewind_valid[cmd_class] <= 1'b1;
+      for (int index = 0; index < CLASSES; index++) begin
+        if (cmd_defer && cmd_select[index]) begin
+          rewind_valid[index] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // count each class's unsent cells: an ingress cell that is not bypassed adds one and a read
+  // takes one; a restore gives back the dropped reads, all of the read-ahead's class; a rewind
+  // or a position move counts from the new position's cell, the latest rule last, and these
+  // three count the cycle's cell as unsent even when it is bypassed
+  always_comb begin
+    logic [9:0] cmd_unsent_in;
+    logic [9:0] restored;
+    cmd_unsent_in = cmd_unsent + 10'd1;
+    restored = '0;
+    for (int index = 0; index < CLASSES; index++) begin
+      if (reading_hot[index]) begin
+        restored = restored | unsent_q[index];
+      end
+    end
+    restored = restored + {7'd0, outstanding};
+    for (int index = 0; index < CLASSES; index++) begin
+      logic       cell_in;
+      logic [9:0] held;
+      cell_in = cell_hot[index] && !do_bypass;
+      held = run_count[index] - oldest_run[index];
+      unsent_next[index] = unsent_q[index];
+      if (fail_discard && ahead_active && reading_hot[index]) begin
+        unsent_next[index] = cell_hot[index] ? (restored + 10'd1) : restored;
+      end else if (frame_read[index] && !cell_in) begin
+        unsent_next[index] = unsent_q[index] - 10'd1;
+      end else if (!frame_read[index] && cell_in) begin
+        unsent_next[index] = unsent_q[index] + 10'd1;
+      end
+      if (rewind_apply[index]) begin
+        unsent_next[index] = cell_hot[index] ? (held + 10'd1) : held;
+      end
+      if (cmd_hit[index]) begin
+        unsent_next[index] = cell_hot[index] ? cmd_unsent_in : cmd_unsent;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    logic [SEQ_BITS-1:0] rel_rewind;
-    rel_rewind = rewind_seq[cmd_class] - cmd_ack_seq;
-    if (cmd_defer || (cmd_here && !cmd_rewind && rewind_valid[cmd_class] && (rel_rewind <= (cmd_bound - cmd_ack_seq)))) begin
-      rewind_first[cmd_class] <= cmd_first0;
-      rewind_second[cmd_class] <= cmd_first1;
-      rewind_known[cmd_class] <= cmd_known;
-      rewind_seq[cmd_class] <= cmd_seq;
-      rewind_count[cmd_class] <= cmd_count;
-      rewind_length_valid[cmd_class] <= cmd_rewind && cmd_length_valid;
-      rewind_length[cmd_class] <= cmd_length;
+    for (int index = 0; index < CLASSES; index++) begin
+      if (!rst_n) begin
+        unsent_q[index] <= '0;
+      end else begin
+        unsent_q[index] <= unsent_next[index];
+      end
     end
-    if (cmd_defer && desc_write[cmd_class] && (desc_seq[cmd_class] == cmd_seq)) begin
-      rewind_length_valid[cmd_class] <= 1'b1;
-      rewind_length[cmd_class] <= desc_length[cmd_class];
+  end
+
+  // A class out of the window takes a stored cell as one of its first unsent cells in the
+  // cycle after the cell arrives, when its count of unsent cells includes it. Until then its
+  // newest cell is taken from its tail.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stored_hot <= '0;
+    end else begin
+      stored_hot <= do_bypass ? '0 : cell_hot;
+    end
+    stored_ptr <= cell_ptr;
+  end
+
+  always_comb begin
+    for (int index = 0; index < CLASSES; index++) begin
+      stored_fill[index] = stored_hot[index] && !(window_valid && (window_class == 3'(index)));
+    end
+  end
+
+  // load the first unsent cells, the latest rule first; a fill's cells come late from the
+  // link SRAM and pass only the last multiplexer
+  assign keep_ahead = ahead_mode && read_go && frame_new && !ahead_active && !write_back && window_valid;
+
+  always_comb begin
+    for (int index = 0; index < CLASSES; index++) begin
+      logic owned;
+      logic cell_here;
+      owned = 1'b1;
+      first_load[index] = 1'b1;
+      second_load[index] = 1'b1;
+      first_source[index] = stored_ptr;
+      second_source[index] = stored_ptr;
+      fill_first[index] = 1'b0;
+      fill_second[index] = 1'b0;
+      leave_landing_first[index] = 1'b0;
+      leave_landing_second[index] = 1'b0;
+      cell_here = stored_fill[index];
+      if (cmd_hit[index]) begin
+        first_source[index] = cmd_first0;
+        second_source[index] = cmd_first1;
+      end else if (rewind_apply[index]) begin
+        first_source[index] = oldest_cell[index][0];
+        second_source[index] = oldest_cell[index][1];
+      end else if ((keep_ahead && (frame_class == 3'(index))) || (write_back && (old_class == 3'(index)))) begin
+        first_source[index] = leave_first;
+        second_source[index] = leave_second;
+        // the window's first cells are those of a chase landing now
+        leave_landing_first[index] = own_arrive && (window_count == '0);
+        leave_landing_second[index] = own_arrive && (window_count <= 3'd1);
+      end else begin
+        owned = 1'b0;
+        first_load[index] = cell_here && (unsent[index] == 10'd1);
+        second_load[index] = cell_here && (unsent[index] == 10'd2) && (position_known[index] == KNOWN_ONE);
+      end
+      landing_second[index] = leave_landing_second[index] ? (window_count == '0) : (position_known[index] == KNOWN_ANCHOR);
+      if (!owned && fill_arrive && (chase2_class == 3'(index))) begin
+        fill_first[index] = (position_known[index] == KNOWN_ANCHOR);
+        fill_second[index] = (position_known[index] == KNOWN_ANCHOR) || (position_known[index] == KNOWN_ONE);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < CLASSES; index++) begin
+      if (fill_first[index] || leave_landing_first[index]) begin
+        position_first[index] <= chase_response_data[9:0];
+      end else if (first_load[index]) begin
+        position_first[index] <= first_source[index];
+      end
+      if (fill_second[index] || leave_landing_second[index]) begin
+        position_second[index] <= landing_second[index] ? chase_response_data[19:10] : chase_response_data[9:0];
+      end else if (second_load[index]) begin
+        position_second[index] <= second_source[index];
+      end
+    end
+  end
+
+  // A waiting rewind goes back to the class's oldest unacknowledged frame, which every later
+  // ACK or NACK of the class moves on with it, so the class's own registers describe it. Its
+  // cached lengths are dropped and looked up again.
+  always_comb begin
+    for (int index = 0; index < CLASSES; index++) begin
+      rewind_known[index] = oldest_valid[index][0] ? (oldest_valid[index][1] ? KNOWN_TWO : KNOWN_ONE) : KNOWN_NONE;
     end
   end
 
   // frame at each class's send position and its cached lengths
+
+  always_comb begin
+    for (int index = 0; index < CLASSES; index++) begin
+      frame_read[index] = read_go && frame_hot[index];
+      position_seq_after[index] = position_seq[index] + 8'd1;
+    end
+  end
 
   always_comb begin
     for (int index = 0; index < CLASSES; index++) begin
@@ -1414,44 +2025,62 @@ module ctrl_sequencer
       length_reset[index] = 1'b0;
       length_reset_valid[index] = 1'b0;
       length_reset_value[index] = cmd_length;
-      if (do_bypass && (cell_class == 3'(index))) begin
-        position_seq_next[index] = cell_eop ? (cell_seq + 16'd1) : cell_seq;
+      if (do_bypass && cell_hot[index]) begin
+        if (cell_eop) begin
+          position_seq_next[index] = cell_sop ? (class_next_seq[index][7:0] + 8'd1) : class_next_seq[index][7:0];
+        end else begin
+          position_seq_next[index] = cell_sop ? class_next_seq[index][7:0] : class_frame_seq[index];
+        end
         length_shift[index] = cell_eop;
       end
     end
-    if (read_go && cell_last) begin
-      position_seq_next[frame_class] = frame_seq + 16'd1;
-      length_shift[frame_class] = 1'b1;
+    for (int index = 0; index < CLASSES; index++) begin
+      if (frame_read[index] && cell_last) begin
+        position_seq_next[index] = position_seq_after[index];
+        length_shift[index] = 1'b1;
+      end
     end
     if (fail_discard && ahead_active) begin
       position_seq_next[reading_class] = saved_seq;
       length_reset[reading_class] = 1'b1;
-      length_reset_valid[reading_class] = saved_length_valid[0];
-      length_reset_value[reading_class] = saved_length_value[0];
+      length_reset_valid[reading_class] = 1'b0;
     end
-    if (rewind_apply_now) begin
-      position_seq_next[end_class] = rewind_seq[end_class];
-      length_reset[end_class] = 1'b1;
-      length_reset_valid[end_class] = rewind_length_valid[end_class];
-      length_reset_value[end_class] = rewind_length[end_class];
-    end
-    if (cmd_apply) begin
-      position_seq_next[cmd_class] = cmd_seq;
-      length_reset[cmd_class] = 1'b1;
-      length_reset_valid[cmd_class] = cmd_rewind && cmd_length_valid;
-      length_reset_value[cmd_class] = cmd_length;
-    end
-  end
-
-  // place arriving lengths by their distance from the current send position
-  always_comb begin
     for (int index = 0; index < CLASSES; index++) begin
-      desc_offset[index] = desc_seq[index] - position_seq[index];
-      look_offset[index] = look_seq2 - position_seq[index];
+      if (rewind_apply[index]) begin
+        position_seq_next[index] = ack_seq[index][7:0];
+        length_reset[index] = 1'b1;
+        length_reset_valid[index] = 1'b0;
+      end
+    end
+    for (int index = 0; index < CLASSES; index++) begin
+      if (cmd_hit[index]) begin
+        position_seq_next[index] = cmd_seq[7:0];
+        length_reset[index] = 1'b1;
+        length_reset_valid[index] = cmd_rewind && cmd_length_valid;
+        length_reset_value[index] = cmd_length;
+      end
     end
   end
 
-  // cache the lengths of the next frames as descriptors are written or read
+  // place a descriptor written in the last cycle or read now by its distance from the send
+  // position, for the position as it is and as it moves on by one frame in this cycle; a
+  // written descriptor lies from three frames behind the send position to 127 ahead, so 7 bits
+  // tell the nearest apart
+  always_comb begin
+    logic [6:0] written_offset;
+    logic [7:0] look_offset;
+    written_offset = written_seq[6:0] - position_seq[written_class][6:0];
+    look_offset = look_seq2 - position_seq[look_class2];
+    for (int index = 0; index < CLASSES; index++) begin
+      for (int depth = 0; depth <= LENGTHS; depth++) begin
+        written_at[index][depth] = written_valid && (written_class == 3'(index)) && (written_offset == 7'(depth));
+        look_at[index][depth] = look_arrive && (look_class2 == 3'(index)) && (look_offset == 8'(depth));
+      end
+    end
+  end
+
+  // cache the lengths of the next frames as descriptors are written or read, placed by
+  // their distance from the current send position
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int index = 0; index < CLASSES; index++) begin
@@ -1471,18 +2100,12 @@ module ctrl_sequencer
           end
           length_valid[index][LENGTHS-1] <= 1'b0;
         end
-        if (fail_discard && ahead_active && (reading_class == 3'(index))) begin
-          length_valid[index] <= saved_length_valid;
-          for (int depth = 0; depth < LENGTHS; depth++) begin
-            length_value[index][depth] <= saved_length_value[depth];
-          end
-        end
         for (int depth = 0; depth < LENGTHS; depth++) begin
-          if (!length_reset[index] && desc_write[index] && (desc_offset[index] == (16'(depth) + {15'd0, length_shift[index]}))) begin
+          if (!length_reset[index] && (length_shift[index] ? written_at[index][depth + 1] : written_at[index][depth])) begin
             length_valid[index][depth] <= 1'b1;
-            length_value[index][depth] <= desc_length[index];
+            length_value[index][depth] <= written_length;
           end
-          if (!length_reset[index] && look_arrive && (look_class2 == 3'(index)) && (look_offset[index] == (16'(depth) + {15'd0, length_shift[index]}))) begin
+          if (!length_reset[index] && (length_shift[index] ? look_at[index][depth + 1] : look_at[index][depth])) begin
             length_valid[index][depth] <= 1'b1;
             length_value[index][depth] <= look_length;
           end
@@ -1493,17 +2116,36 @@ module ctrl_sequencer
 
   // length lookup tracking
 
+  // Follow each lookup in flight by its depth in its class's cache, as the send position moves
+  // on; a cache reset leaves it at no depth, and its length is then placed by its sequence
+  // number alone when it arrives.
+  function automatic logic [1:0] moved(input logic [1:0] depth, input logic shift, input logic reset);
+    logic [1:0] result;
+    result = depth;
+    if (reset || (shift && (depth == '0))) begin
+      result = LOOK_NONE;
+    end else if (shift && (depth != LOOK_NONE)) begin
+      result = depth - 2'd1;
+    end
+    return result;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    flight_hot[0] <= look_hot;
+    flight_hot[1] <= flight_hot[0];
+    flight_depth[0] <= moved(look_depth, |(look_hot & length_shift), |(look_hot & length_reset));
+    flight_depth[1] <= moved(flight_depth[0], |(flight_hot[0] & length_shift), |(flight_hot[0] & length_reset));
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       look_wait1 <= 1'b0;
       look_wait2 <= 1'b0;
-      look_rotate <= '0;
+      rotate_hot <= CLASSES'(1);
     end else begin
       look_wait1 <= look_go && length_grant;
       look_wait2 <= look_wait1;
-      if (look_go && length_grant) begin
-        look_rotate <= 3'((32'(look_class) + 1) % CLASSES);
-      end
+      rotate_hot <= {rotate_hot[CLASSES-2:0], rotate_hot[CLASSES-1]};
     end
   end
 
@@ -1517,8 +2159,8 @@ module ctrl_sequencer
       look_port2 <= '0;
     end else begin
       look_class1 <= look_class;
-    look_seq1 <= look_seq;
-    look_port1 <= length_port;
+      look_seq1 <= look_seq;
+      look_port1 <= length_port;
       look_class2 <= look_class1;
       look_seq2 <= look_seq1;
       look_port2 <= look_port1;
@@ -1534,5 +2176,12 @@ module ctrl_sequencer
   window_bounded : assert property (@(posedge clk) disable iff (!rst_n) rest_count <= 3'd4);
   one_cut_at_a_time : assert property (@(posedge clk) disable iff (!rst_n) !(cut_bypass || cut_now) || !suspended_valid);
   cell_known : assert property (@(posedge clk) disable iff (!rst_n) !(frame_go && (source_unsent != '0) && (source_count == '0) && !source_anchor_valid && !source_chase_out && !fill_pending[frame_class]) || (source_unsent == 10'd1));
+  suspended_at_position : assert property (@(posedge clk) disable iff (!rst_n) !suspended_valid || (suspended_seq == position_seq[suspended_class]));
+  egress_near_ingress : assert property (@(posedge clk) disable iff (!rst_n) !stage[2].valid || ((class_next_seq[stage[2].meta.cls][7:0] - stage[2].meta.seq) <= 8'd160));
+  read_at_position : assert property (@(posedge clk) disable iff (!rst_n) !read_go || (frame_seq == position_seq[frame_class]));
+  window_chase_known : assert property (@(posedge clk) disable iff (!rst_n) !(window_source.chase && own_arrive) || window_source.fresh);
+  go_chase_known : assert property (@(posedge clk) disable iff (!rst_n) !(pick_source[PICK_GO].chase && pick_cells[PICK_GO].filling) || pick_source[PICK_GO].fresh);
+  flight_depth_kept : assert property (@(posedge clk) disable iff (!rst_n) !(look_wait1 && (flight_depth[0] != LOOK_NONE)) || ((look_seq1 - position_seq[look_class1]) == {6'd0, flight_depth[0]}));
+  pop_sure_pops : assert property (@(posedge clk) disable iff (!rst_n) !pop_sure || do_pop || do_discard);
 
 endmodule

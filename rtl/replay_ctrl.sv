@@ -71,6 +71,18 @@ module replay_ctrl
 
   logic                                  test_enable;
 
+  // reset copies
+  logic [CLASSES-1:0]                    class_rst_n;
+  logic [PORTS-1:0]                      port_rst_n;
+  logic [SLICES-1:0]                     slice_rst_n;
+  logic [1:0]                            walker_rst_n;
+  logic                                  free_rst_n;
+  logic                                  pools_rst_n;
+  logic                                  ack_rst_n;
+  logic                                  sequencer_rst_n;
+  logic                                  request_rst_n;
+  logic                                  glue_rst_n;
+
   // chains, walkers and pools
   logic                                  build_en;
   logic [INDEX_BITS-1:0]                 build_addr;
@@ -86,9 +98,8 @@ module replay_ctrl
   logic [1:0]                            walk_grant;
   logic [1:0]                            walk_response_valid;
   logic [1:0][19:0]                      walk_response_data;
-  logic [1:0][1:0]                       offer_valid;
-  logic [1:0][1:0][PTR_BITS-1:0]         offer_cell;
-  logic [1:0][1:0]                       offer_taken;
+  logic [1:0]                            offer_valid;
+  logic [1:0][PTR_BITS-1:0]              offer_cell;
   logic [SLICES-1:0]                     pool_room;
   logic [SLICES-1:0]                     read_allowed;
   logic                                  pools_primed;
@@ -116,45 +127,63 @@ module replay_ctrl
 
   // classes
   logic [CLASSES-1:0]                    class_cell;
-  logic [CLASSES-1:0]                    class_append_valid;
-  logic [CLASSES-1:0][PTR_BITS-1:0]      class_append_ptr;
-  logic [CLASSES-1:0][19:0]              class_append_word;
+  logic                                  append_valid;
+  logic [PTR_BITS-1:0]                   append_ptr;
+  logic [19:0]                           append_word;
   logic [CLASSES-1:0][SEQ_BITS-1:0]      next_seq;
-  logic [CLASSES-1:0][SEQ_BITS-1:0]      frame_seq;
+  logic [CLASSES-1:0][7:0]               frame_seq;
   logic [CLASSES-1:0][SEQ_BITS-1:0]      ack_seq;
-  logic [CLASSES-1:0][SEQ_BITS-1:0]      desc_limit;
+  logic [CLASSES-1:0][7:0]               desc_limit;
   logic [CLASSES-1:0][9:0]               run_count;
-  logic [CLASSES-1:0]                    tail_valid;
-  logic [CLASSES-1:0][PTR_BITS-1:0]      tail_ptr;
+  logic [CLASSES-1:0][1:0]               tail_valid;
+  logic [CLASSES-1:0][1:0][PTR_BITS-1:0] tail_cell;
+  logic [CLASSES-1:0]                    tail_valid_last;
+  logic [CLASSES-1:0][PTR_BITS-1:0]      tail_last;
   logic [CLASSES-1:0][1:0]               young_valid;
   logic [CLASSES-1:0][1:0]               young_ended;
-  logic [CLASSES-1:0][1:0][7:0]          young_cells;
+  logic [CLASSES-1:0][1:0]               young_after;
   logic [CLASSES-1:0][1:0][13:0]         young_length;
-  logic [CLASSES-1:0]                    desc_write;
-  logic [CLASSES-1:0][SEQ_BITS-1:0]      desc_seq;
-  logic [CLASSES-1:0][63:0]              desc_data;
-  logic [CLASSES-1:0][13:0]              desc_length;
-  logic [CLASSES-1:0]                    class_apply;
-  logic [CLASSES-1:0]                    class_drop;
-  logic [CLASSES-1:0]                    class_splice_go;
-  logic [CLASSES-1:0]                    class_first_two;
-  logic [CLASSES-1:0][PTR_BITS-1:0]      class_first0;
-  logic [CLASSES-1:0][PTR_BITS-1:0]      class_first1;
-  logic [CLASSES-1:0][PTR_BITS-1:0]      class_last0;
-  logic [CLASSES-1:0][PTR_BITS-1:0]      class_last1;
-  logic [CLASSES-1:0][9:0]               class_splice_cells;
-  logic [CLASSES-1:0][SEQ_BITS-1:0]      class_cmd_bound;
-  logic [CLASSES-1:0][SEQ_BITS-1:0]      class_cmd_seq;
-  logic [CLASSES-1:0][1:0]               class_cmd_known;
-  logic [CLASSES-1:0][PTR_BITS-1:0]      class_cmd_first0;
-  logic [CLASSES-1:0][PTR_BITS-1:0]      class_cmd_first1;
-  logic [CLASSES-1:0][9:0]               class_cmd_count;
-  logic [CLASSES-1:0]                    class_cmd_length_valid;
-  logic [CLASSES-1:0][13:0]              class_cmd_length;
+  logic [CLASSES-1:0][1:0][PTR_BITS-1:0] young_last0;
+  logic [CLASSES-1:0][1:0][PTR_BITS-1:0] young_last1;
+  logic [CLASSES-1:0][1:0][PTR_BITS-1:0] young_next0;
+  logic [CLASSES-1:0][1:0][9:0]          young_run_end;
+  logic [CLASSES-1:0][1:0]               oldest_valid;
+  logic [CLASSES-1:0][1:0][PTR_BITS-1:0] oldest_cell;
+  logic [CLASSES-1:0][9:0]               oldest_run;
+  logic [CLASSES-1:0][9:0]               run_after;
+  logic [9:0]                            cell_run_after;
+  logic                                  cell_completes;
+  logic [1:0]                            cell_young_valid;
+  logic [1:0]                            cell_young_ended;
+  logic [1:0]                            cell_young_after;
+  logic [1:0][13:0]                      cell_young_length;
+  logic [1:0][PTR_BITS-1:0]              cell_young_last0;
+  logic [1:0][PTR_BITS-1:0]              cell_young_last1;
+  logic [1:0][PTR_BITS-1:0]              cell_young_next0;
+  logic [1:0][9:0]                       cell_young_run_end;
+  logic [1:0]                            cell_oldest_valid;
+  logic [1:0][PTR_BITS-1:0]              cell_oldest_cell;
+  logic [9:0]                            cell_oldest_run;
+  logic [1:0]                            cell_young_take_next0;
+  logic [1:0]                            cell_young_take_last1;
+  logic [1:0]                            cell_oldest_take;
+  logic [1:0][PTR_BITS-1:0]              load_young_last1;
+  logic [1:0][PTR_BITS-1:0]              load_young_next0;
+  logic [1:0][PTR_BITS-1:0]              load_oldest_cell;
+  logic [CLASSES-1:0]                    lookup_select;
+  logic [2:0]                            lookup_class;
+  logic [7:0]                            lookup_rel_seq;
+  logic [7:0]                            lookup_rel_end;
+  logic [7:0]                            lookup_seq_low;
+  logic [7:0]                            lookup_end_low;
+  logic                                  desc_write;
+  logic [2:0]                            desc_class;
+  logic [7:0]                            desc_seq;
+  logic [63:0]                           desc_data;
   logic [CLASSES-1:0]                    busy;
-  logic [CLASSES-1:0][SEQ_BITS-1:0]      busy_seq;
-  logic [CLASSES-1:0][SEQ_BITS-1:0]      sent_limit;
-  logic [SEQ_BITS-1:0]                   cell_seq;
+  logic [CLASSES-1:0][7:0]               busy_seq;
+  logic [CLASSES-1:0][7:0]               sent_limit;
+  logic [7:0]                            cell_seq;
 
   // acknowledge loop
   logic                                  lookup_req;
@@ -162,7 +191,7 @@ module replay_ctrl
   logic [1:0][2:0]                       lookup_port;
   logic [1:0][6:0]                       lookup_row;
   logic                                  lookup_grant;
-  logic [CLASSES-1:0]                    loop_valid;
+  logic                                  loop_valid;
   logic                                  loop_nack;
   logic [SEQ_BITS-1:0]                   loop_seq;
   logic                                  loop_desc_valid;
@@ -174,6 +203,8 @@ module replay_ctrl
   logic                                  loop_busy;
   logic [2:0]                            loop_class;
   logic                                  splice_room;
+  logic                                  freed_valid;
+  logic [9:0]                            freed_cells;
   logic                                  splice_go;
   logic                                  splice_first_two;
   logic [PTR_BITS-1:0]                   splice_first0;
@@ -181,23 +212,44 @@ module replay_ctrl
   logic [PTR_BITS-1:0]                   splice_last0;
   logic [PTR_BITS-1:0]                   splice_last1;
   logic [9:0]                            splice_cells;
+  logic                                  splice_young;
+  logic                                  splice_end_slot;
+  logic [SEQ_BITS-1:0]                   splice_seq;
+  logic [1:0]                            splice_next_valid;
+  logic [1:0][PTR_BITS-1:0]              splice_next;
+  logic [9:0]                            splice_run_end;
   logic                                  cmd_valid;
   logic                                  cmd_rewind;
   logic [2:0]                            cmd_class;
-  logic [SEQ_BITS-1:0]                   cmd_ack_seq;
-  logic [SEQ_BITS-1:0]                   cmd_bound;
+  logic [7:0]                            cmd_ack_low;
+  logic [7:0]                            cmd_bound_rel;
+  logic [2:0][CLASSES-1:0]               loop_select;
+  logic [7:0]                            loop_rel_seq;
+  logic [7:0]                            loop_rel_end;
+  logic                                  loop_far;
+  logic [SEQ_BITS-1:0]                   loop_next_seq;
   logic [SEQ_BITS-1:0]                   cmd_seq;
   logic [1:0]                            cmd_known;
   logic [PTR_BITS-1:0]                   cmd_first0;
   logic [PTR_BITS-1:0]                   cmd_first1;
-  logic [9:0]                            cmd_count;
+  logic [9:0]                            cmd_unsent;
   logic                                  cmd_length_valid;
   logic [13:0]                           cmd_length;
 
   // descriptor ports
   logic [PORTS-1:0]                      port_write;
+  logic [6:0]                            port_write_row;
+  logic [63:0]                           write_pins;
+  logic [1:0]                            held_valid;
+  logic [1:0][2:0]                       held_port;
+  logic [1:0][6:0]                       held_row;
+  logic [1:0]                            held_go;
+  logic [2:0][63:0]                      forward_data;
+  logic [PORTS-1:0][1:0]                 port_source;
   logic                                  write_valid_q;
   logic [2:0]                            write_port_q;
+  logic [2:0]                            write_class_q;
+  logic [7:0]                            write_seq_q;
   logic [6:0]                            write_row_q;
   logic [63:0]                           write_data_q;
   logic [PORTS-1:0]                      port_open;
@@ -212,6 +264,12 @@ module replay_ctrl
   // sequencer, requests and admission
   logic                                  chase_req;
   logic [PTR_BITS-1:0]                   chase_ptr;
+  logic                                  chase_landing;
+  logic [SLICES-1:0]                     chase_landing_slice;
+  logic [INDEX_BITS-1:0]                 chase_landing_index;
+  logic [1:0]                            walk_follow;
+  logic [1:0][SLICES-1:0]                walk_landing_slice;
+  logic [1:0][INDEX_BITS-1:0]            walk_landing_index;
   logic                                  chase_grant;
   logic                                  chase_response_valid;
   logic [19:0]                           chase_response_data;
@@ -227,11 +285,28 @@ module replay_ctrl
   assign test_enable = scan_en | test_mode;
   assign scan_out = '0;
 
+  // copy the core reset, one register for each group of flops
+  // A registered copy reaches the controller's thousands of flops within a cycle. The flops
+  // behind chains_ready, ing_grant and cfg_inject_taken keep the port, so that these outputs
+  // follow the reset as the interface times them; every other flop is reset one cycle later.
+  always_ff @(posedge clk) begin
+    class_rst_n <= {CLASSES{rst_n}};
+    port_rst_n <= {PORTS{rst_n}};
+    slice_rst_n <= {SLICES{rst_n}};
+    walker_rst_n <= {2{rst_n}};
+    free_rst_n <= rst_n;
+    pools_rst_n <= rst_n;
+    ack_rst_n <= rst_n;
+    sequencer_rst_n <= rst_n;
+    request_rst_n <= rst_n;
+    glue_rst_n <= rst_n;
+  end
+
   // free chains after reset
 
   ctrl_free_chains u_free (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (free_rst_n),
     .build_en         (build_en),
     .build_addr       (build_addr),
     .build_data       (build_data),
@@ -245,10 +320,12 @@ module replay_ctrl
     .queue_count      (lk_queue_count),
     .splice_room      (splice_room),
     .splice_go        (splice_go),
+    .freed_valid      (freed_valid),
+    .freed_cells      (freed_cells),
     .splice_push      (splice_push),
     .splice_addr      (splice_addr),
     .splice_data      (splice_data),
-    .handed           (offer_taken),
+    .handed           (offer_valid),
     .tail_first       (tail_first),
     .tail_second      (tail_second)
   );
@@ -275,7 +352,7 @@ module replay_ctrl
   for (genvar walker = 0; walker < 2; walker++) begin : g_walker
     ctrl_walker u_walker (
       .clk          (clk),
-      .rst_n        (rst_n),
+      .rst_n        (walker_rst_n[walker]),
       .start        (walker_start),
       .start_first  ({2'd0, 8'(walker)}),
       .start_second ({2'd1, 8'(walker)}),
@@ -283,13 +360,13 @@ module replay_ctrl
       .tail_second  (tail_second[walker]),
       .read_req     (walk_req[walker]),
       .read_cell    (walk_cell[walker]),
+      .read_follow  (walk_follow[walker]),
       .read_grant   (walk_grant[walker]),
       .response_valid    (walk_response_valid[walker]),
       .response_data     (walk_response_data[walker]),
       .pool_room    (pool_room),
       .offer_valid  (offer_valid[walker]),
-      .offer_cell   (offer_cell[walker]),
-      .offer_taken  (offer_taken[walker])
+      .offer_cell   (offer_cell[walker])
     );
   end
 
@@ -299,10 +376,9 @@ module replay_ctrl
     .CLASSES (CLASSES)
   ) u_pools (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (pools_rst_n),
     .offer_valid   (offer_valid),
     .offer_cell    (offer_cell),
-    .offer_taken   (offer_taken),
     .choose        (ing_valid),
     .choose_class  (ing_class),
     .exclude_valid (slot_read[3]),
@@ -320,41 +396,39 @@ module replay_ctrl
 
   // register the append's link word on its way to the queue
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!glue_rst_n) begin
       append_q_valid <= 1'b0;
     end else begin
-      append_q_valid <= |class_append_valid;
+      append_q_valid <= append_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int index = 0; index < CLASSES; index++) begin
-      if (class_append_valid[index]) begin
-        append_q_ptr <= class_append_ptr[index];
-        append_q_word <= class_append_word[index];
-      end
+    if (append_valid) begin
+      append_q_ptr <= append_ptr;
+      append_q_word <= append_word;
     end
   end
 
   assign append_q_data = {^append_q_word, append_q_word};
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_link
-    assign lk_chase_req[slice] = chase_req && (chase_ptr[PTR_BITS-1:INDEX_BITS] == 2'(slice));
+    assign lk_chase_req[slice] = chase_req && (chase_landing ? chase_landing_slice[slice] : (chase_ptr[PTR_BITS-1:INDEX_BITS] == 2'(slice)));
     assign lk_append_push[slice] = append_q_valid && (append_q_ptr[PTR_BITS-1:INDEX_BITS] == 2'(slice));
     for (genvar walker = 0; walker < 2; walker++) begin : g_walk
-      assign lk_walk_req[slice][walker] = walk_req[walker] && (walk_cell[walker][PTR_BITS-1:INDEX_BITS] == 2'(slice));
+      assign lk_walk_req[slice][walker] = walk_req[walker] && (walk_follow[walker] ? walk_landing_slice[walker][slice] : (walk_cell[walker][PTR_BITS-1:INDEX_BITS] == 2'(slice)));
     end
 
     ctrl_link_port u_port (
       .clk          (clk),
-      .rst_n        (rst_n),
+      .rst_n        (slice_rst_n[slice]),
       .build_en     (build_en),
       .build_addr   (build_addr),
       .build_data   (build_data[slice]),
       .chase_req    (lk_chase_req[slice]),
-      .chase_addr   (chase_ptr[INDEX_BITS-1:0]),
+      .chase_addr   (chase_landing ? chase_landing_index : chase_ptr[INDEX_BITS-1:0]),
       .walk_req     (lk_walk_req[slice]),
-      .walk_addr    ({walk_cell[1][INDEX_BITS-1:0], walk_cell[0][INDEX_BITS-1:0]}),
+      .walk_addr    ({walk_follow[1] ? walk_landing_index[1] : walk_cell[1][INDEX_BITS-1:0], walk_follow[0] ? walk_landing_index[0] : walk_cell[0][INDEX_BITS-1:0]}),
       .chase_grant  (lk_chase_grant[slice]),
       .walk_grant   (lk_walk_grant[slice]),
       .append_push  (lk_append_push[slice]),
@@ -373,6 +447,36 @@ module replay_ctrl
       .lk_wdata     (sl_lk_wdata[slice*32 +: 32]),
       .lk_rdata     (sl_lk_rdata[slice*32 +: 32])
     );
+  end
+
+  // A read that follows a pair landing now takes the pair's second cell straight from the
+  // slices' data, which comes late in the cycle: each slice's word is decoded on its own and
+  // the results are joined last.
+  always_comb begin
+    chase_landing_slice = '0;
+    chase_landing_index = '0;
+    walk_landing_slice = '0;
+    walk_landing_index = '0;
+    for (int source = 0; source < SLICES; source++) begin
+      for (int target = 0; target < SLICES; target++) begin
+        if (lk_response_chase[source] && (lk_response_data[source][19:18] == 2'(target))) begin
+          chase_landing_slice[target] = 1'b1;
+        end
+        for (int walker = 0; walker < 2; walker++) begin
+          if (lk_response_walk[source][walker] && (lk_response_data[source][19:18] == 2'(target))) begin
+            walk_landing_slice[walker][target] = 1'b1;
+          end
+        end
+      end
+      if (lk_response_chase[source]) begin
+        chase_landing_index = chase_landing_index | lk_response_data[source][17:10];
+      end
+      for (int walker = 0; walker < 2; walker++) begin
+        if (lk_response_walk[source][walker]) begin
+          walk_landing_index[walker] = walk_landing_index[walker] | lk_response_data[source][17:10];
+        end
+      end
+    end
   end
 
   // route read data back to the chase and the walkers
@@ -399,122 +503,204 @@ module replay_ctrl
 
   // classes
 
+  // follow the ingress cell's class once, and keep the result in that class's registers
+  ctrl_ingress #(
+    .CLASSES (CLASSES)
+  ) u_ingress (
+    .cell_valid            (ing_valid),
+    .cell_hot              (class_cell),
+    .cell_sop              (ing_sop),
+    .cell_eop              (ing_eop),
+    .cell_bytes            (ing_bytes),
+    .cell_ptr              (cell_ptr),
+    .next_seq              (next_seq),
+    .frame_seq             (frame_seq),
+    .desc_limit            (desc_limit),
+    .run_count             (run_count),
+    .run_after             (run_after),
+    .tail_valid            (tail_valid),
+    .tail_cell             (tail_cell),
+    .young_valid           (young_valid),
+    .young_ended           (young_ended),
+    .young_after           (young_after),
+    .young_length          (young_length),
+    .young_last0           (young_last0),
+    .young_last1           (young_last1),
+    .young_next0           (young_next0),
+    .young_run_end         (young_run_end),
+    .oldest_valid          (oldest_valid),
+    .oldest_cell           (oldest_cell),
+    .oldest_run            (oldest_run),
+    .cell_seq              (cell_seq),
+    .cell_run_after        (cell_run_after),
+    .append_valid          (append_valid),
+    .append_ptr            (append_ptr),
+    .append_word           (append_word),
+    .desc_write            (desc_write),
+    .desc_class            (desc_class),
+    .desc_seq              (desc_seq),
+    .desc_data             (desc_data),
+    .cell_completes        (cell_completes),
+    .cell_young_valid      (cell_young_valid),
+    .cell_young_ended      (cell_young_ended),
+    .cell_young_after      (cell_young_after),
+    .cell_young_length     (cell_young_length),
+    .cell_young_last0      (cell_young_last0),
+    .cell_young_last1      (cell_young_last1),
+    .cell_young_next0      (cell_young_next0),
+    .cell_young_run_end    (cell_young_run_end),
+    .cell_young_take_next0 (cell_young_take_next0),
+    .cell_young_take_last1 (cell_young_take_last1),
+    .cell_oldest_take      (cell_oldest_take),
+    .cell_oldest_valid     (cell_oldest_valid),
+    .cell_oldest_cell      (cell_oldest_cell),
+    .cell_oldest_run       (cell_oldest_run),
+    .load_young_last1      (load_young_last1),
+    .load_young_next0      (load_young_next0),
+    .load_oldest_cell      (load_oldest_cell)
+  );
+
   for (genvar index = 0; index < CLASSES; index++) begin : g_class
     assign class_cell[index] = ing_valid && (ing_class == 3'(index));
+    assign tail_valid_last[index] = tail_valid[index][1];
+    assign tail_last[index] = tail_cell[index][1];
 
     ctrl_class u_class (
-      .clk               (clk),
-      .rst_n             (rst_n),
-      .test_enable       (test_enable),
-      .cell_valid        (class_cell[index]),
-      .cell_sop          (ing_sop),
-      .cell_eop          (ing_eop),
-      .cell_bytes        (ing_bytes),
-      .cell_ptr          (cell_ptr),
-      .append_valid      (class_append_valid[index]),
-      .append_ptr        (class_append_ptr[index]),
-      .append_word       (class_append_word[index]),
-      .next_seq          (next_seq[index]),
-      .frame_seq         (frame_seq[index]),
-      .ack_seq           (ack_seq[index]),
-      .desc_limit        (desc_limit[index]),
-      .run_count         (run_count[index]),
-      .tail_valid        (tail_valid[index]),
-      .tail_ptr          (tail_ptr[index]),
-      .young_valid       (young_valid[index]),
-      .young_ended       (young_ended[index]),
-      .young_cells       (young_cells[index]),
-      .young_length      (young_length[index]),
-      .desc_write        (desc_write[index]),
-      .desc_seq          (desc_seq[index]),
-      .desc_data         (desc_data[index]),
-      .loop_valid        (loop_valid[index]),
-      .loop_nack         (loop_nack),
-      .loop_seq          (loop_seq),
-      .loop_desc_valid   (loop_desc_valid),
-      .loop_desc         (loop_desc),
-      .loop_length_valid (loop_length_valid),
-      .loop_length       (loop_length),
-      .sent_limit        (sent_limit[index]),
-      .busy              (busy[index]),
-      .busy_seq          (busy_seq[index]),
-      .splice_room       (splice_room),
-      .loop_apply        (class_apply[index]),
-      .loop_drop         (class_drop[index]),
-      .splice_go         (class_splice_go[index]),
-      .splice_first_two  (class_first_two[index]),
-      .splice_first0     (class_first0[index]),
-      .splice_first1     (class_first1[index]),
-      .splice_last0      (class_last0[index]),
-      .splice_last1      (class_last1[index]),
-      .splice_cells      (class_splice_cells[index]),
-      .cmd_bound         (class_cmd_bound[index]),
-      .cmd_seq           (class_cmd_seq[index]),
-      .cmd_known         (class_cmd_known[index]),
-      .cmd_first0        (class_cmd_first0[index]),
-      .cmd_first1        (class_cmd_first1[index]),
-      .cmd_count         (class_cmd_count[index]),
-      .cmd_length_valid  (class_cmd_length_valid[index]),
-      .cmd_length        (class_cmd_length[index])
+      .clk                   (clk),
+      .rst_n                 (class_rst_n[index]),
+      .cell_valid            (class_cell[index]),
+      .cell_sop              (ing_sop),
+      .cell_ptr              (cell_ptr),
+      .cell_completes        (cell_completes),
+      .cell_young_valid      (cell_young_valid),
+      .cell_young_ended      (cell_young_ended),
+      .cell_young_after      (cell_young_after),
+      .cell_young_length     (cell_young_length),
+      .cell_young_last0      (cell_young_last0),
+      .cell_young_last1      (load_young_last1),
+      .cell_young_next0      (load_young_next0),
+      .cell_young_run_end    (cell_young_run_end),
+      .cell_oldest_valid     (cell_oldest_valid),
+      .cell_oldest_cell      (load_oldest_cell),
+      .cell_oldest_run       (cell_oldest_run),
+      .next_seq              (next_seq[index]),
+      .frame_seq             (frame_seq[index]),
+      .ack_seq               (ack_seq[index]),
+      .desc_limit            (desc_limit[index]),
+      .run_count             (run_count[index]),
+      .run_after             (run_after[index]),
+      .tail_valid            (tail_valid[index]),
+      .tail_cell             (tail_cell[index]),
+      .young_valid           (young_valid[index]),
+      .young_ended           (young_ended[index]),
+      .young_after           (young_after[index]),
+      .young_length          (young_length[index]),
+      .young_last0           (young_last0[index]),
+      .young_last1           (young_last1[index]),
+      .young_next0           (young_next0[index]),
+      .young_run_end         (young_run_end[index]),
+      .oldest_valid          (oldest_valid[index]),
+      .oldest_cell           (oldest_cell[index]),
+      .oldest_run            (oldest_run[index]),
+      .splice                (splice_go && (loop_class == 3'(index))),
+      .splice_young          (splice_young),
+      .splice_end_slot       (splice_end_slot),
+      .splice_seq            (splice_seq),
+      .splice_next_valid     (splice_next_valid),
+      .splice_next           (splice_next),
+      .splice_run_end        (splice_run_end)
     );
-
-    assign desc_length[index] = desc_data[index][13:0];
   end
 
-  assign cell_seq = ing_sop ? next_seq[ing_class] : frame_seq[ing_class];
-
-  // take the looping class's splice
-  always_comb begin
-    loop_apply = |class_apply;
-    loop_drop = |class_drop;
-    splice_go = |class_splice_go;
-    splice_first_two = 1'b0;
-    splice_first0 = '0;
-    splice_first1 = '0;
-    splice_last0 = '0;
-    splice_last1 = '0;
-    splice_cells = '0;
-    for (int index = 0; index < CLASSES; index++) begin
-      if (loop_valid[index]) begin
-        splice_first_two = class_first_two[index];
-        splice_first0 = class_first0[index];
-        splice_first1 = class_first1[index];
-        splice_last0 = class_last0[index];
-        splice_last1 = class_last1[index];
-        splice_cells = class_splice_cells[index];
-      end
-    end
-  end
-
-  // give the new send position to the sequencer in the loop cycle
-  always_comb begin
-    cmd_valid = loop_apply;
-    cmd_rewind = loop_nack;
-    cmd_class = '0;
-    cmd_ack_seq = '0;
-    cmd_bound = '0;
-    cmd_seq = '0;
-    cmd_known = '0;
-    cmd_first0 = '0;
-    cmd_first1 = '0;
-    cmd_count = '0;
-    cmd_length_valid = 1'b0;
-    cmd_length = '0;
-    for (int index = 0; index < CLASSES; index++) begin
-      if (loop_valid[index]) begin
-        cmd_class = 3'(index);
-        cmd_ack_seq = ack_seq[index];
-        cmd_bound = class_cmd_bound[index];
-        cmd_seq = class_cmd_seq[index];
-        cmd_known = class_cmd_known[index];
-        cmd_first0 = class_cmd_first0[index];
-        cmd_first1 = class_cmd_first1[index];
-        cmd_count = class_cmd_count[index];
-        cmd_length_valid = class_cmd_length_valid[index];
-        cmd_length = class_cmd_length[index];
-      end
-    end
-  end
+  // acknowledge loop of the class in the loop cycle
+  ctrl_loop #(
+    .CLASSES (CLASSES)
+  ) u_loop (
+    .clk               (clk),
+    .rst_n             (ack_rst_n),
+    .loop_valid        (loop_valid),
+    .loop_class        (loop_class),
+    .loop_select       (loop_select),
+    .lookup_select     (lookup_select),
+    .lookup_class      (lookup_class),
+    .lookup_rel_seq    (lookup_rel_seq),
+    .lookup_rel_end    (lookup_rel_end),
+    .lookup_seq_low    (lookup_seq_low),
+    .lookup_end_low    (lookup_end_low),
+    .loop_nack         (loop_nack),
+    .loop_rel_seq      (loop_rel_seq),
+    .loop_rel_end      (loop_rel_end),
+    .loop_far          (loop_far),
+    .loop_next_seq     (loop_next_seq),
+    .loop_desc_valid   (loop_desc_valid),
+    .loop_desc         (loop_desc),
+    .loop_length_valid (loop_length_valid),
+    .loop_length       (loop_length),
+    .loop_apply        (loop_apply),
+    .loop_drop         (loop_drop),
+    .ack_seq           (ack_seq),
+    .desc_limit        (desc_limit),
+    .run_count         (run_count),
+    .young_valid       (young_valid),
+    .young_ended       (young_ended),
+    .young_after       (young_after),
+    .young_length      (young_length),
+    .young_last0       (young_last0),
+    .young_last1       (young_last1),
+    .young_next0       (young_next0),
+    .young_run_end     (young_run_end),
+    .oldest_valid      (oldest_valid),
+    .oldest_cell       (oldest_cell),
+    .oldest_run        (oldest_run),
+    .cell_run_after    (cell_run_after),
+    .cell_completes    (cell_completes),
+    .cell_young_valid  (cell_young_valid),
+    .cell_young_ended  (cell_young_ended),
+    .cell_young_after  (cell_young_after),
+    .cell_young_length (cell_young_length),
+    .cell_young_last0  (cell_young_last0),
+    .cell_young_last1  (cell_young_last1),
+    .cell_young_next0  (cell_young_next0),
+    .cell_young_run_end (cell_young_run_end),
+    .cell_oldest_valid (cell_oldest_valid),
+    .cell_oldest_cell  (cell_oldest_cell),
+    .cell_oldest_run   (cell_oldest_run),
+    .cell_young_take_next0 (cell_young_take_next0),
+    .cell_young_take_last1 (cell_young_take_last1),
+    .cell_oldest_take  (cell_oldest_take),
+    .sent_limit        (sent_limit),
+    .busy              (busy),
+    .busy_seq          (busy_seq),
+    .cell_valid        (ing_valid),
+    .cell_class        (ing_class),
+    .cell_ptr          (cell_ptr),
+    .splice_room       (splice_room),
+    .splice_go         (splice_go),
+    .splice_first_two  (splice_first_two),
+    .splice_first0     (splice_first0),
+    .splice_first1     (splice_first1),
+    .splice_last0      (splice_last0),
+    .splice_last1      (splice_last1),
+    .splice_cells      (splice_cells),
+    .splice_young      (splice_young),
+    .splice_end_slot   (splice_end_slot),
+    .splice_seq        (splice_seq),
+    .splice_next_valid (splice_next_valid),
+    .splice_next       (splice_next),
+    .splice_run_end    (splice_run_end),
+    .cmd_valid         (cmd_valid),
+    .cmd_rewind        (cmd_rewind),
+    .cmd_class         (cmd_class),
+    .cmd_ack_low       (cmd_ack_low),
+    .cmd_bound_rel     (cmd_bound_rel),
+    .cmd_seq           (cmd_seq),
+    .cmd_known         (cmd_known),
+    .cmd_first0        (cmd_first0),
+    .cmd_first1        (cmd_first1),
+    .cmd_unsent        (cmd_unsent),
+    .cmd_length_valid  (cmd_length_valid),
+    .cmd_length        (cmd_length)
+  );
 
   // ACK/NACK entries and lookups
 
@@ -522,7 +708,7 @@ module replay_ctrl
     .CLASSES (CLASSES)
   ) u_ack (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (ack_rst_n),
     .chains_ready      (ready_q),
     .ack_valid         (ack_valid),
     .ack_data          (ack_data),
@@ -532,11 +718,25 @@ module replay_ctrl
     .lookup_read       (lookup_read),
     .lookup_port       (lookup_port),
     .lookup_row        (lookup_row),
+    .port_free         (port_open),
     .lookup_grant      (lookup_grant),
     .port_data         (port_data),
+    .port_source       (port_source),
+    .forward_data      (forward_data),
     .loop_valid        (loop_valid),
     .loop_nack         (loop_nack),
     .loop_seq          (loop_seq),
+    .loop_select       (loop_select),
+    .lookup_select     (lookup_select),
+    .lookup_class      (lookup_class),
+    .lookup_rel_seq    (lookup_rel_seq),
+    .lookup_rel_end    (lookup_rel_end),
+    .lookup_seq_low    (lookup_seq_low),
+    .lookup_end_low    (lookup_end_low),
+    .loop_rel_seq      (loop_rel_seq),
+    .loop_rel_end      (loop_rel_end),
+    .loop_far          (loop_far),
+    .loop_next_seq     (loop_next_seq),
     .loop_desc_valid   (loop_desc_valid),
     .loop_desc         (loop_desc),
     .loop_length_valid (loop_length_valid),
@@ -552,67 +752,78 @@ module replay_ctrl
 
   // register the descriptor write, at most one a cycle, on its way to its SRAM
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!glue_rst_n) begin
       write_valid_q <= 1'b0;
     end else begin
-      write_valid_q <= |desc_write;
+      write_valid_q <= desc_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int index = 0; index < CLASSES; index++) begin
-      if (desc_write[index]) begin
-        write_port_q <= 3'(index) ^ {2'b00, desc_seq[index][0]};
-        write_row_q <= {desc_seq[index][0], desc_seq[index][6:1]};
-        write_data_q <= desc_data[index];
-      end
+    if (desc_write) begin
+      write_port_q <= desc_class ^ {2'b00, desc_seq[0]};
+      write_class_q <= desc_class;
+      write_seq_q <= desc_seq;
+      write_row_q <= {desc_seq[0], desc_seq[6:1]};
+      write_data_q <= desc_data;
     end
   end
 
+  // give reads to the acknowledge lookup first, then to the sequencer's length lookup
+  // The sequencer's choice of a length comes late in the cycle, so it takes what the
+  // acknowledge lookup leaves.
   always_comb begin
-    for (int port = 0; port < PORTS; port++) begin
-      port_write[port] = write_valid_q && (write_port_q == 3'(port));
-    end
-  end
-
-  // give reads to the sequencer first, then to the acknowledge lookup
-  always_comb begin
-    logic [PORTS-1:0] taken;
-    taken = '0;
     port_read = '0;
     port_read_row = '0;
-    length_grant = length_req && port_open[length_port];
-    if (length_grant) begin
-      taken[length_port] = 1'b1;
-      port_read[length_port] = 1'b1;
-      port_read_row[length_port] = length_row;
-    end
-    lookup_grant = lookup_req;
-    for (int index = 0; index < 2; index++) begin
-      if (lookup_read[index] && (!port_open[lookup_port[index]] || taken[lookup_port[index]])) begin
-        lookup_grant = 1'b0;
-      end
-    end
     for (int index = 0; index < 2; index++) begin
       if (lookup_grant && lookup_read[index]) begin
         port_read[lookup_port[index]] = 1'b1;
         port_read_row[lookup_port[index]] = lookup_row[index];
       end
     end
+    length_grant = length_req && port_open[length_port] && !port_read[length_port];
+    if (length_grant) begin
+      port_read[length_port] = 1'b1;
+      port_read_row[length_port] = length_row;
+    end
   end
+
+  ctrl_desc_write #(
+    .PORTS (PORTS)
+  ) u_desc_write (
+    .clk         (clk),
+    .rst_n       (glue_rst_n),
+    .test_enable (test_enable),
+    .write_valid (write_valid_q),
+    .write_port  (write_port_q),
+    .write_row   (write_row_q),
+    .write_data  (write_data_q),
+    .read_open   (port_open),
+    .read_en     (port_read),
+    .issue       (port_write),
+    .issue_row   (port_write_row),
+    .write_pins  (write_pins),
+    .held_valid  (held_valid),
+    .held_port   (held_port),
+    .held_row    (held_row),
+    .held_go     (held_go),
+    .forward_data (forward_data)
+  );
 
   for (genvar port = 0; port < PORTS; port++) begin : g_desc
     ctrl_desc_port u_port (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .test_enable (test_enable),
-      .write_valid (port_write[port]),
-      .write_row   (write_row_q),
-      .write_data  (write_data_q),
-      .read_open   (port_open[port]),
-      .read_en     (port_read[port]),
-      .read_row    (port_read_row[port]),
-      .read_data   (port_data[port])
+      .clk        (clk),
+      .rst_n      (port_rst_n[port]),
+      .read_en    (port_read[port]),
+      .read_row   (port_read_row[port]),
+      .write_en   (port_write[port]),
+      .write_row  (port_write_row),
+      .write_pins (write_pins),
+      .held       ({held_valid[1] && (held_port[1] == 3'(port)), held_valid[0] && (held_port[0] == 3'(port))}),
+      .held_row   (held_row),
+      .held_go    (held_go),
+      .read_data  (port_data[port]),
+      .read_source (port_source[port])
     );
   end
 
@@ -627,8 +838,8 @@ module replay_ctrl
     .cell_valid   (ing_valid),
     .cell_sop     (ing_sop),
     .cell_eop     (ing_eop),
-    .splice_go    (splice_go),
-    .splice_cells (splice_cells),
+    .splice_go    (freed_valid),
+    .splice_cells (freed_cells),
     .next_seq     (next_seq),
     .ack_seq      (ack_seq),
     .ing_grant    (ing_grant),
@@ -641,7 +852,7 @@ module replay_ctrl
     .CLASSES (CLASSES)
   ) u_sequencer (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (sequencer_rst_n),
     .chains_ready     (ready_q),
     .cfg_express      (cfg_express),
     .cfg_add_frag     (cfg_add_frag),
@@ -654,31 +865,39 @@ module replay_ctrl
     .cell_class       (ing_class),
     .cell_ptr         (cell_ptr),
     .cell_seq         (cell_seq),
+    .cell_hot         (class_cell),
+    .class_next_seq   (next_seq),
+    .class_frame_seq  (frame_seq),
     .run_count        (run_count),
-    .tail_valid       (tail_valid),
-    .tail_ptr         (tail_ptr),
+    .tail_valid       (tail_valid_last),
+    .tail_ptr         (tail_last),
     .desc_limit       (desc_limit),
+    .ack_seq          (ack_seq),
+    .oldest_valid     (oldest_valid),
+    .oldest_cell      (oldest_cell),
+    .oldest_run       (oldest_run),
     .young_valid      (young_valid),
     .young_ended      (young_ended),
-    .young_cells      (young_cells),
     .young_length     (young_length),
-    .desc_write       (desc_write),
-    .desc_seq         (desc_seq),
-    .desc_length      (desc_length),
+    .written_valid    (write_valid_q),
+    .written_class    (write_class_q),
+    .written_seq      (write_seq_q),
+    .written_length   (write_data_q[13:0]),
     .loop_busy        (loop_busy),
     .loop_class       (loop_class),
     .loop_nack        (loop_nack),
     .loop_seq         (loop_seq),
     .cmd_valid        (cmd_valid),
     .cmd_class        (cmd_class),
+    .cmd_select       (loop_select[2]),
     .cmd_rewind       (cmd_rewind),
-    .cmd_ack_seq      (cmd_ack_seq),
-    .cmd_bound        (cmd_bound),
+    .cmd_ack_low      (cmd_ack_low),
+    .cmd_bound_rel    (cmd_bound_rel),
     .cmd_seq          (cmd_seq),
     .cmd_known        (cmd_known),
     .cmd_first0       (cmd_first0),
     .cmd_first1       (cmd_first1),
-    .cmd_count        (cmd_count),
+    .cmd_unsent       (cmd_unsent),
     .cmd_length_valid (cmd_length_valid),
     .cmd_length       (cmd_length),
     .busy             (busy),
@@ -686,6 +905,7 @@ module replay_ctrl
     .sent_limit       (sent_limit),
     .chase_req        (chase_req),
     .chase_ptr        (chase_ptr),
+    .chase_landing    (chase_landing),
     .chase_grant      (chase_grant),
     .chase_response_valid  (chase_response_valid),
     .chase_response_data   (chase_response_data),
@@ -694,6 +914,8 @@ module replay_ctrl
     .length_row       (length_row),
     .length_grant     (length_grant),
     .port_data        (port_data),
+    .port_source      (port_source),
+    .forward_data     (forward_data),
     .read_allowed     (read_allowed),
     .writes_possible  (frames_open),
     .slot_read        (slot_read),
@@ -735,7 +957,7 @@ module replay_ctrl
 
   ctrl_request_pipe u_requests (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (request_rst_n),
     .write_valid  (ing_valid),
     .write_ptr    (cell_ptr),
     .write_inject (cell_inject),
