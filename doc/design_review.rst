@@ -22,7 +22,7 @@ column names the test or run that covers it. Testbench runs are named by their
        both hit one single-port SRAM.
      - high
      - The bank choice of slot n excludes the slice read for slot n + 3.
-     - pipeline model (one access a cycle); RTL assertion in each slice; ``rotating``
+     - pipeline model (one access a cycle); RTL assertion in each slice; ``rotate``
    * - R2
      - Class 0 holds cells 10 to 12 in frame 0 and 13 in frame 1, class 1 holds 40 and
        41. ACK(0,0) then ACK(1,0) leave word(11) = (12, 13), and a walker hands out the
@@ -30,13 +30,13 @@ column names the test or run that covers it. Testbench runs are named by their
      - high
      - Descriptors hold a frame's last two cells and the next frame's first two. A
        splice rewrites both words at the old tail. Walkers never read past a tail.
-     - pipeline model (every cell on one chain); ``ack_order``
+     - pipeline model (every cell on one chain); ``acks``
    * - R3
      - One walker at one cell a cycle loses a quarter of its reads to busy link SRAMs,
        and the pools run dry after about 230 cycles.
      - high
-     - Two free chains with a walker each, splices alternating, walker reads ahead of
-       queued link writes.
+     - Two free chains with a walker each, each splice onto the chain with fewer cells,
+       walker reads ahead of queued link writes.
      - ``workload`` (both figures 1000); pipeline model
    * - R4
      - One class sends one-cell frames back to back, each ACKed. Its one descriptor
@@ -44,7 +44,7 @@ column names the test or run that covers it. Testbench runs are named by their
      - high
      - Descriptors alternate between two SRAMs by the sequence number's low bit, reads
        first, a one-entry write buffer.
-     - ``one_cell``
+     - ``one_class``
    * - R5
      - With a ready/valid egress held one cycle in four, bypassed cells must be dropped
        and read again about 9 cycles later, so 3 cells leave in 12 cycles.
@@ -57,21 +57,21 @@ column names the test or run that covers it. Testbench runs are named by their
      - high
      - A frame starts only with 144 cells free, counting promised cells, and a free
        descriptor in every class.
-     - ``full_storage``
+     - ``full``
    * - R7
      - A preemptable frame of 74 bytes cut after its first cell leaves a final fragment
        of 10 bytes, which the MAC merge sublayer drops.
      - medium
      - Cut only where the fragment holds 64 x (1 + addFragSize) bytes and 60 bytes of
        the frame remain.
-     - ``preemption`` (74, 123, 124 and 128 bytes, each FRAG_SIZE)
+     - ``preempt`` (74, 123, 124 and 128 bytes, each FRAG_SIZE)
    * - R8
      - A NACK for class 5's frame 38 arrives while its frame 40 is cut. The resumed cell
        would be frame 38's first, and the partner would merge it into frame 40.
      - medium
      - A cut frame keeps its own resume position. The rewind takes effect after its
        last cell.
-     - ``preemption``
+     - ``preempt``
    * - R9
      - A divider cleared by ``rst_n`` cuts a runt pulse into the AXI domain, and the
        register master may run on the opposite phase.
@@ -99,7 +99,7 @@ column names the test or run that covers it. Testbench runs are named by their
      - medium
      - Each class has its own rotating bank preference. The pipeline model checks one
        slice's worst sustained load.
-     - ``rotating``; pipeline model
+     - ``rotate``; pipeline model
    * - R13
      - Scan capture clocks the AXI flops with ``clk``, and no mode times the hold from
        core flops to AXI flops.
@@ -139,7 +139,7 @@ column names the test or run that covers it. Testbench runs are named by their
      - high
      - A splice that includes a frame still being read or cut waits for its last cell.
        An ACK that passes the send position moves it to the new oldest frame.
-     - ``preemption``; message model
+     - ``preempt``; message model
    * - R19
      - With reads chosen 3 slots ahead, a replay cannot follow a bypassed frame's last
        cell without empty slots, and an express replay can cut a frame before its final
@@ -147,7 +147,7 @@ column names the test or run that covers it. Testbench runs are named by their
      - high
      - The egress unit reads up to 4 cells ahead into a buffer and switches at the
        bypassed frame's end, where its last cell is already known.
-     - ``workload``; ``latency``; ``preemption``
+     - ``workload``; ``latency``; ``preempt``
    * - R20
      - One ACK for the eighth of eight 10-cell frames frees 80 cells, but the
        descriptor gives one frame's length. The free count loses 70 cells each time and
@@ -155,15 +155,16 @@ column names the test or run that covers it. Testbench runs are named by their
      - high
      - Each descriptor holds the class's running cell count. The difference of two
        counts gives the cells freed.
-     - ``ack_order`` (cumulative ACKs, FREE_CELLS)
+     - ``acks`` (cumulative ACKs, FREE_CELLS)
    * - R21
      - Classes 0 and 1 start frames in consecutive cycles, both writing descriptors to
        SRAM 0 while ACK lookups read it. The second write finds the one-entry buffer
        full and is lost.
      - high
-     - A full buffer's write goes ahead of the read, which waits a cycle, and a buffered
-       descriptor is forwarded to reads of its row.
-     - pipeline model; ``one_cell``
+     - The SRAMs share a two-entry write buffer. When it is full, its oldest write goes
+       ahead of that SRAM's read, which waits, and a buffered descriptor is forwarded to
+       reads of its row.
+     - pipeline model; ``one_class``
    * - R22
      - Resets released near a ``clk`` edge leave the block's divider and the register
        master's in opposite phase. Timing analysis assumes equal phase.

@@ -347,8 +347,8 @@ Free chains, walkers and pools
 
 After reset the controller builds the two free chains, one link write in each slice
 each cycle: free chain 0 holds the cells with even index and free chain 1 those with
-odd index, in the order of index and then slice. Splices alternate between the two free
-chains.
+odd index, in the order of index and then slice. A splice goes onto the free chain that holds
+fewer cells, since strict alternation let one walker run dry.
 
 A splice of cells s1 to sk onto a free chain whose tail pair is (T1, T2) writes the
 word of T1 as (T2, s1), the word of T2 as (s1, s2) when k is at least 2, and makes
