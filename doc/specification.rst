@@ -428,6 +428,13 @@ buffer. The egress switches to them at the bypassed frame's end, or at a legal c
 an express read, without a gap. An ingress cell that finds no slot is sent later from
 its bank.
 
+Read-ahead stays within one class. It crosses that class's frame ends, and stops at a
+frame end that has a rewind pending. A read takes its credit when it is chosen, so a
+bypassed frame can meet a full MAC buffer while read-ahead cells wait behind it. The
+controller then drops those cells (a buffer command without ``eg_valid``), takes their
+credits back, restores the read-ahead class's send position, and finishes the bypassed
+frame from its bank. No cut is made while read-ahead cells wait.
+
 Verification
 ------------
 
