@@ -65,3 +65,36 @@ before routing ("none" below). Area is the standard-cell area without taps.
      - none
      - 7,430
      - `controller placement <004-controller-placement.rst>`_
+   * - 5
+     - bank_slice
+     - 2b75683
+     - placement
+     - 0
+     - 0
+     - none
+     - none
+     - none
+     - 1,279
+     - `full pass at 2b75683 <005-full-pass-placement.rst>`_
+   * - 6
+     - replay_ctrl
+     - 2b75683
+     - placement
+     - -35.4
+     - -4.44
+     - none
+     - none
+     - none
+     - 5,843
+     - `full pass at 2b75683 <005-full-pass-placement.rst>`_
+   * - 7
+     - tridacna_rb
+     - 2b75683
+     - placement
+     - 0
+     - 0
+     - none
+     - none
+     - none
+     - 1,924
+     - `full pass at 2b75683 <005-full-pass-placement.rst>`_
