@@ -48,6 +48,38 @@ Levels
 The sizing parameter is ``CLASSES`` (4 to 8, default 8). The eight descriptor SRAMs
 stay whatever its value, and throughput does not depend on it.
 
+The first full synthesis and placement (run 5 to 7 in runs/) gave other sizes than the
+estimates, because the slice's data path is mostly SRAM and wiring, while the
+controller's per-class state, queues and caches take more logic than planned:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Cells at synthesis
+     - Cells placed
+   * - bank_slice (each of 4)
+     - 20,000
+     - 6,316
+     - 7,204
+   * - replay_ctrl
+     - 19,000
+     - 36,832
+     - 42,570
+   * - tridacna_rb (own logic)
+     - 13,000
+     - 7,500
+     - 9,041
+   * - whole design
+     - 112,000
+     - 69,596
+     - 80,427
+
+``CLASSES`` is already at its largest value, 8, and a smaller value would only lower the
+count, so it stays at 8 and the planned size is corrected to about 80,000 placed cells
+(52,000 unique planned, 50,576 unique placed). No logic is added to reach a size.
+
 The kit's SRAMs are single-port, with one access per cycle and read data valid about
 220 ps after the clock edge. They have a typical timing view only and are timed with a
 10% derate at every corner. Each is used behind a wrapper module (``sram_*``).
