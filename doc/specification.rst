@@ -78,7 +78,7 @@ controller's per-class state, queues and caches take more logic than planned:
 
 ``CLASSES`` is already at its largest value, 8, and a smaller value would only lower the
 count, so it stays at 8 and the planned size is corrected to about 80,000 placed cells
-(52,000 unique planned, 50,576 unique placed). No logic is added to reach a size.
+(52,000 unique planned, 58,815 unique placed). No logic is added to reach a size.
 
 The kit's SRAMs are single-port, with one access per cycle and read data valid about
 220 ps after the clock edge. They have a typical timing view only and are timed with a
