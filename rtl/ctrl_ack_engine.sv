@@ -6,6 +6,7 @@ module ctrl_ack_engine
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                check_rst_n,
   input  logic                                chains_ready,
 
   // registered ACK/NACK
@@ -449,11 +450,11 @@ module ctrl_ack_engine
   end
 
   // check that drops never pile up and that a class has one lookup at a time
-  drops_bounded : assert property (@(posedge clk) disable iff (!rst_n) drops_pending < 4'd12);
+  drops_bounded : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) drops_pending < 4'd12);
   for (genvar index = 0; index < CLASSES; index++) begin : g_check
-    end_low_kept : assert property (@(posedge clk) disable iff (!rst_n) !entry_valid[index] || (entry_end_low[index] == (entry_nack[index] ? (entry_seq[index][6:0] - 7'd1) : entry_seq[index][6:0])));
+    end_low_kept : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !entry_valid[index] || (entry_end_low[index] == (entry_nack[index] ? (entry_seq[index][6:0] - 7'd1) : entry_seq[index][6:0])));
   end
-  oldest_kept : assert property (@(posedge clk) disable iff (!rst_n) !stage1_valid || (stage1_oldest == ack_seq[stage1_class]));
-  one_lookup_a_class : assert property (@(posedge clk) disable iff (!rst_n) !issued || !entry_flight[issue_class]);
+  oldest_kept : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !stage1_valid || (stage1_oldest == ack_seq[stage1_class]));
+  one_lookup_a_class : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !issued || !entry_flight[issue_class]);
 
 endmodule

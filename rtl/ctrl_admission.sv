@@ -22,7 +22,8 @@ module ctrl_admission
   input  logic [CLASSES-1:0][SEQ_BITS-1:0]  ack_seq,
 
   output logic                              ing_grant,
-  output logic                              frames_open
+  output logic                              frames_open,
+  output logic [10:0]                       free_cells
 );
 
   localparam logic [10:0] RESERVE = 11'(MAX_FRAME_CELLS);
@@ -98,7 +99,19 @@ module ctrl_admission
     end
   end
 
+  // count the cells that are not stored
+  // Reserved cells of granted frames still count as free, so a cell leaves the count when it
+  // enters and comes back with the splice that frees it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_cells <= USABLE;
+    end else begin
+      free_cells <= free_cells - {10'd0, cell_valid} + (splice_go ? {1'b0, splice_cells} : 11'd0);
+    end
+  end
+
   // check the reserve and the grants
+  free_bounded : assert property (@(posedge clk) disable iff (!rst_n) free_cells <= USABLE);
   spare_bounded : assert property (@(posedge clk) disable iff (!rst_n) spare <= USABLE);
   first_cell_granted : assert property (@(posedge clk) disable iff (!rst_n) !(cell_valid && cell_sop) || (granted != '0));
 

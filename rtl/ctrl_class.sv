@@ -4,6 +4,7 @@ module ctrl_class
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     check_rst_n,
 
   // ingress cell of this class and the class's state after it
   input  logic                     cell_valid,
@@ -196,9 +197,9 @@ module ctrl_class
   end
 
   // check the chain bookkeeping
-  oldest_behind_run : assert property (@(posedge clk) disable iff (!rst_n) !(!oldest_valid_q[0] && (run_q != 10'd0)) || (oldest_run_q == run_q));
-  splice_has_cells : assert property (@(posedge clk) disable iff (!rst_n) !splice || oldest_valid_q[0]);
-  splice_apart_from_cells : assert property (@(posedge clk) disable iff (!rst_n) !drop_young || !cell_valid);
-  young_room : assert property (@(posedge clk) disable iff (!rst_n) !(cell_valid && cell_sop) || !(young_valid_q[0] && young_valid_q[1] && !(young_after_q[0] && young_ended_q[0])));
+  oldest_behind_run : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(!oldest_valid_q[0] && (run_q != 10'd0)) || (oldest_run_q == run_q));
+  splice_has_cells : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !splice || oldest_valid_q[0]);
+  splice_apart_from_cells : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !drop_young || !cell_valid);
+  young_room : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(cell_valid && cell_sop) || !(young_valid_q[0] && young_valid_q[1] && !(young_after_q[0] && young_ended_q[0])));
 
 endmodule

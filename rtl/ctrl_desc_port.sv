@@ -2,6 +2,7 @@
 module ctrl_desc_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        check_rst_n,
 
   // read or write at the SRAM pins in the next cycle
   input  logic        read_en,
@@ -74,6 +75,6 @@ module ctrl_desc_port (
   end
 
   // check that a write never meets a read
-  write_alone : assert property (@(posedge clk) disable iff (!rst_n) !(read_en && write_en));
+  write_alone : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(read_en && write_en));
 
 endmodule

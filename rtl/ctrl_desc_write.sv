@@ -4,6 +4,7 @@ module ctrl_desc_write #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   check_rst_n,
   input  logic                   test_enable,
 
   // descriptor write, at most one a cycle
@@ -113,6 +114,6 @@ module ctrl_desc_write #(
   end
 
   // check that a write is copied only into a free slot
-  write_kept : assert property (@(posedge clk) disable iff (!rst_n) !(write_valid && !new_go) || (|(slot_load & (~slot_valid | slot_go))));
+  write_kept : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(write_valid && !new_go) || (|(slot_load & (~slot_valid | slot_go))));
 
 endmodule

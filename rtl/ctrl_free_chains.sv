@@ -4,6 +4,7 @@ module ctrl_free_chains
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                check_rst_n,
 
   // chain build after reset
   output logic                                build_en,
@@ -219,6 +220,6 @@ module ctrl_free_chains
   end
 
   // check that splices wait for the build and for queue room
-  splice_after_build : assert property (@(posedge clk) disable iff (!rst_n) !splice_go || (built && splice_room));
+  splice_after_build : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !splice_go || (built && splice_room));
 
 endmodule

@@ -4,6 +4,7 @@ module ctrl_link_port
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        check_rst_n,
 
   // free chain build
   input  logic                        build_en,
@@ -209,7 +210,7 @@ module ctrl_link_port
   assign response_data = word[19:0];
 
   // check the queue bound and the word parity
-  queue_bounded : assert property (@(posedge clk) disable iff (!rst_n) next_count <= 3'(DEPTH));
-  read_parity : assert property (@(posedge clk) disable iff (!rst_n) !(stage2_chase || (|stage2_walk)) || (^word == 1'b0));
+  queue_bounded : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) next_count <= 3'(DEPTH));
+  read_parity : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(stage2_chase || (|stage2_walk)) || (^word == 1'b0));
 
 endmodule

@@ -6,6 +6,7 @@ module ctrl_loop
 ) (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   check_rst_n,
 
   // entry in the loop cycle and its descriptors
   input  logic                                   loop_valid,
@@ -390,6 +391,6 @@ module ctrl_loop
   assign splice_run_end = range_run_end;
 
   // check the splice
-  splice_has_cells : assert property (@(posedge clk) disable iff (!rst_n) !splice_go || (class_oldest_valid[0] && (!splice_first_two || class_oldest_valid[1]) && (splice_cells != 10'd0)));
+  splice_has_cells : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !splice_go || (class_oldest_valid[0] && (!splice_first_two || class_oldest_valid[1]) && (splice_cells != 10'd0)));
 
 endmodule

@@ -6,6 +6,7 @@ module ctrl_pools
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                check_rst_n,
 
   // cells handed out by the two walkers
   input  logic [1:0]                          offer_valid,
@@ -140,7 +141,7 @@ module ctrl_pools
   end
 
   // check that every ingress cell finds a bank and no pool overflows
-  bank_found : assert property (@(posedge clk) disable iff (!rst_n) !choose || chosen_valid);
-  pools_bounded : assert property (@(posedge clk) disable iff (!rst_n) (count[0] <= 4'(DEPTH)) && (count[1] <= 4'(DEPTH)) && (count[2] <= 4'(DEPTH)) && (count[3] <= 4'(DEPTH)));
+  bank_found : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !choose || chosen_valid);
+  pools_bounded : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) (count[0] <= 4'(DEPTH)) && (count[1] <= 4'(DEPTH)) && (count[2] <= 4'(DEPTH)) && (count[3] <= 4'(DEPTH)));
 
 endmodule

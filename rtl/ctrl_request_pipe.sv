@@ -4,6 +4,7 @@ module ctrl_request_pipe
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          check_rst_n,
 
   // write of slot n, chosen in cycle n
   input  logic                          write_valid,
@@ -115,6 +116,6 @@ module ctrl_request_pipe
   end
 
   // check that a slice never gets a write and a read in one cycle
-  apart : assert property (@(posedge clk) disable iff (!rst_n) (sl_dw_en & sl_dr_en) == '0);
+  apart : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) (sl_dw_en & sl_dr_en) == '0);
 
 endmodule

@@ -6,6 +6,7 @@ module ctrl_sequencer
 ) (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   check_rst_n,
   input  logic                                   chains_ready,
 
   // configuration and credits
@@ -311,6 +312,7 @@ module ctrl_sequencer
   logic [8:0]           choice_busy;
   logic [8:0]           choice_end;
   logic [8:0]           choice_held;
+  logic [8:0]           choice_cut_end;
   logic                 next_valid_q;
   logic [2:0]           next_class_q;
   logic                 next_resume_q;
@@ -623,6 +625,8 @@ module ctrl_sequencer
     logic [CLASSES-1:0] more;
     logic [CLASSES-1:0] replay_now;
     logic [CLASSES-1:0] active_mask;
+    logic [CLASSES-1:0] cut_mask;
+    logic [CLASSES-1:0] reading_mask;
     logic [2:0]         active_class;
     logic               resume_kept;
     active_class = reading_active ? reading_class : next_class_q;
@@ -634,10 +638,14 @@ module ctrl_sequencer
       more[index] = (unsent[index] > 10'd1) || (loop_busy && loop_nack && (loop_class == 3'(index)));
       replay_now[index] = replaying[index] || (loop_busy && loop_nack && (loop_class == 3'(index)));
       active_mask[index] = (active_class == 3'(index)) && (reading_active || next_valid_q);
+      cut_mask[index] = (next_express_class_q == 3'(index));
+      reading_mask[index] = reading_active && (reading_class == 3'(index));
     end
     choice_busy = choose(common & ~active_mask, express_q[CLASSES-1:0], replay_now, resume_kept, suspended_class);
     choice_end = choose((common & ~active_mask) | (common & more & active_mask), express_q[CLASSES-1:0], replay_now, resume_kept, suspended_class);
     choice_held = choose(common, express_q[CLASSES-1:0], replay_now, suspended_valid, suspended_class);
+    // a cut whose express frame ends at once leaves the cut frame to resume
+    choice_cut_end = choose((common & ~cut_mask & ~reading_mask) | (common & more & cut_mask), express_q[CLASSES-1:0], replay_now, 1'b1, reading_class);
   end
 
   // EXPRESS decides the order and the cuts from a copy one cycle old, and each frame's mark
@@ -649,7 +657,7 @@ module ctrl_sequencer
   always_ff @(posedge clk) begin
     logic [8:0] choice;
     if (frame_end) begin
-      choice = choice_end;
+      choice = frame_cut ? choice_cut_end : choice_end;
     end else if (reading_active_next) begin
       choice = choice_busy;
     end else begin
@@ -677,7 +685,7 @@ module ctrl_sequencer
   always_comb begin
     logic [2:0] chosen;
     if (frame_end) begin
-      chosen = choice_end[2:0];
+      chosen = frame_cut ? choice_cut_end[2:0] : choice_end[2:0];
     end else if (reading_active_next) begin
       chosen = choice_busy[2:0];
     end else begin
@@ -2169,19 +2177,19 @@ module ctrl_sequencer
 
   // checks
 
-  buffer_bounded : assert property (@(posedge clk) disable iff (!rst_n) (buffered + {2'b0, slot_read[0]}) <= 3'd5 && buffered <= 3'd4);
-  pop_only_available : assert property (@(posedge clk) disable iff (!rst_n) !(do_pop || do_discard) || available);
-  meta_matches_reads : assert property (@(posedge clk) disable iff (!rst_n) meta_count == outstanding);
-  outstanding_bounded : assert property (@(posedge clk) disable iff (!rst_n) outstanding <= 3'd4);
-  window_bounded : assert property (@(posedge clk) disable iff (!rst_n) rest_count <= 3'd4);
-  one_cut_at_a_time : assert property (@(posedge clk) disable iff (!rst_n) !(cut_bypass || cut_now) || !suspended_valid);
-  cell_known : assert property (@(posedge clk) disable iff (!rst_n) !(frame_go && (source_unsent != '0) && (source_count == '0) && !source_anchor_valid && !source_chase_out && !fill_pending[frame_class]) || (source_unsent == 10'd1));
-  suspended_at_position : assert property (@(posedge clk) disable iff (!rst_n) !suspended_valid || (suspended_seq == position_seq[suspended_class]));
-  egress_near_ingress : assert property (@(posedge clk) disable iff (!rst_n) !stage[2].valid || ((class_next_seq[stage[2].meta.cls][7:0] - stage[2].meta.seq) <= 8'd160));
-  read_at_position : assert property (@(posedge clk) disable iff (!rst_n) !read_go || (frame_seq == position_seq[frame_class]));
-  window_chase_known : assert property (@(posedge clk) disable iff (!rst_n) !(window_source.chase && own_arrive) || window_source.fresh);
-  go_chase_known : assert property (@(posedge clk) disable iff (!rst_n) !(pick_source[PICK_GO].chase && pick_cells[PICK_GO].filling) || pick_source[PICK_GO].fresh);
-  flight_depth_kept : assert property (@(posedge clk) disable iff (!rst_n) !(look_wait1 && (flight_depth[0] != LOOK_NONE)) || ((look_seq1 - position_seq[look_class1]) == {6'd0, flight_depth[0]}));
-  pop_sure_pops : assert property (@(posedge clk) disable iff (!rst_n) !pop_sure || do_pop || do_discard);
+  buffer_bounded : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) (buffered + {2'b0, slot_read[0]}) <= 3'd5 && buffered <= 3'd4);
+  pop_only_available : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(do_pop || do_discard) || available);
+  meta_matches_reads : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) meta_count == outstanding);
+  outstanding_bounded : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) outstanding <= 3'd4);
+  window_bounded : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) rest_count <= 3'd4);
+  one_cut_at_a_time : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(cut_bypass || cut_now) || !suspended_valid);
+  cell_known : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(frame_go && (source_unsent != '0) && (source_count == '0) && !source_anchor_valid && !source_chase_out && !fill_pending[frame_class]) || (source_unsent == 10'd1));
+  suspended_at_position : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !suspended_valid || (suspended_seq == position_seq[suspended_class]));
+  egress_near_ingress : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !stage[2].valid || ((class_next_seq[stage[2].meta.cls][7:0] - stage[2].meta.seq) <= 8'd160));
+  read_at_position : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !read_go || (frame_seq == position_seq[frame_class]));
+  window_chase_known : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(window_source.chase && own_arrive) || window_source.fresh);
+  go_chase_known : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(pick_source[PICK_GO].chase && pick_cells[PICK_GO].filling) || pick_source[PICK_GO].fresh);
+  flight_depth_kept : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(look_wait1 && (flight_depth[0] != LOOK_NONE)) || ((look_seq1 - position_seq[look_class1]) == {6'd0, flight_depth[0]}));
+  pop_sure_pops : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !pop_sure || do_pop || do_discard);
 
 endmodule

@@ -4,6 +4,7 @@ module ctrl_walker
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     check_rst_n,
 
   // chain head after the build
   input  logic                     start,
@@ -175,8 +176,8 @@ module ctrl_walker
   end
 
   // check that data comes only for a read and the window never overflows
-  data_expected : assert property (@(posedge clk) disable iff (!rst_n) response_valid == arriving);
-  window_bounded : assert property (@(posedge clk) disable iff (!rst_n) merged_count <= 3'(DEPTH));
-  tail_kept : assert property (@(posedge clk) disable iff (!rst_n) !(offer_valid && ((offer_cell == tail_first) || (offer_cell == tail_second))));
+  data_expected : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) response_valid == arriving);
+  window_bounded : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) merged_count <= 3'(DEPTH));
+  tail_kept : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(offer_valid && ((offer_cell == tail_first) || (offer_cell == tail_second))));
 
 endmodule

@@ -37,6 +37,7 @@ module replay_ctrl
   // status and events
   output logic                         chains_ready,
   output logic                         ack_dropped,
+  output logic [10:0]                  free_cells,
 
   // data requests, slice k in bits of slice k
   output logic [SLICES-1:0]            sl_dw_en,
@@ -289,6 +290,8 @@ module replay_ctrl
   // A registered copy reaches the controller's thousands of flops within a cycle. The flops
   // behind chains_ready, ing_grant and cfg_inject_taken keep the port, so that these outputs
   // follow the reset as the interface times them; every other flop is reset one cycle later.
+  // The checks in the groups also take the port reset, since a copy holds its power-up value
+  // until the first edge.
   always_ff @(posedge clk) begin
     class_rst_n <= {CLASSES{rst_n}};
     port_rst_n <= {PORTS{rst_n}};
@@ -307,6 +310,7 @@ module replay_ctrl
   ctrl_free_chains u_free (
     .clk              (clk),
     .rst_n            (free_rst_n),
+    .check_rst_n      (rst_n),
     .build_en         (build_en),
     .build_addr       (build_addr),
     .build_data       (build_data),
@@ -353,6 +357,7 @@ module replay_ctrl
     ctrl_walker u_walker (
       .clk          (clk),
       .rst_n        (walker_rst_n[walker]),
+      .check_rst_n  (rst_n),
       .start        (walker_start),
       .start_first  ({2'd0, 8'(walker)}),
       .start_second ({2'd1, 8'(walker)}),
@@ -377,6 +382,7 @@ module replay_ctrl
   ) u_pools (
     .clk           (clk),
     .rst_n         (pools_rst_n),
+    .check_rst_n   (rst_n),
     .offer_valid   (offer_valid),
     .offer_cell    (offer_cell),
     .choose        (ing_valid),
@@ -422,6 +428,7 @@ module replay_ctrl
     ctrl_link_port u_port (
       .clk          (clk),
       .rst_n        (slice_rst_n[slice]),
+      .check_rst_n  (rst_n),
       .build_en     (build_en),
       .build_addr   (build_addr),
       .build_data   (build_data[slice]),
@@ -568,6 +575,7 @@ module replay_ctrl
     ctrl_class u_class (
       .clk                   (clk),
       .rst_n                 (class_rst_n[index]),
+      .check_rst_n           (rst_n),
       .cell_valid            (class_cell[index]),
       .cell_sop              (ing_sop),
       .cell_ptr              (cell_ptr),
@@ -618,6 +626,7 @@ module replay_ctrl
   ) u_loop (
     .clk               (clk),
     .rst_n             (ack_rst_n),
+    .check_rst_n       (rst_n),
     .loop_valid        (loop_valid),
     .loop_class        (loop_class),
     .loop_select       (loop_select),
@@ -709,6 +718,7 @@ module replay_ctrl
   ) u_ack (
     .clk               (clk),
     .rst_n             (ack_rst_n),
+    .check_rst_n       (rst_n),
     .chains_ready      (ready_q),
     .ack_valid         (ack_valid),
     .ack_data          (ack_data),
@@ -793,6 +803,7 @@ module replay_ctrl
   ) u_desc_write (
     .clk         (clk),
     .rst_n       (glue_rst_n),
+    .check_rst_n (rst_n),
     .test_enable (test_enable),
     .write_valid (write_valid_q),
     .write_port  (write_port_q),
@@ -814,6 +825,7 @@ module replay_ctrl
     ctrl_desc_port u_port (
       .clk        (clk),
       .rst_n      (port_rst_n[port]),
+      .check_rst_n (rst_n),
       .read_en    (port_read[port]),
       .read_row   (port_read_row[port]),
       .write_en   (port_write[port]),
@@ -843,7 +855,8 @@ module replay_ctrl
     .next_seq     (next_seq),
     .ack_seq      (ack_seq),
     .ing_grant    (ing_grant),
-    .frames_open  (frames_open)
+    .frames_open  (frames_open),
+    .free_cells   (free_cells)
   );
 
   // read sequencer and egress
@@ -853,6 +866,7 @@ module replay_ctrl
   ) u_sequencer (
     .clk              (clk),
     .rst_n            (sequencer_rst_n),
+    .check_rst_n      (rst_n),
     .chains_ready     (ready_q),
     .cfg_express      (cfg_express),
     .cfg_add_frag     (cfg_add_frag),
@@ -958,6 +972,7 @@ module replay_ctrl
   ctrl_request_pipe u_requests (
     .clk          (clk),
     .rst_n        (request_rst_n),
+    .check_rst_n  (rst_n),
     .write_valid  (ing_valid),
     .write_ptr    (cell_ptr),
     .write_inject (cell_inject),

@@ -20,6 +20,7 @@ module top_register_file (
   input  logic [31:0] ecc_double_count,
   input  logic [31:0] ack_dropped_count,
   input  logic        inject_taken_toggle,
+  input  logic [10:0] free_cells,
 
   // configuration to the controller
   output logic [7:0]  cfg_express,
@@ -130,6 +131,7 @@ module top_register_file (
       ADDRESS_ECC_SINGLE:  read_data = ecc_single_count;
       ADDRESS_ECC_DOUBLE:  read_data = ecc_double_count;
       ADDRESS_ACK_DROPPED: read_data = ack_dropped_count;
+      ADDRESS_FREE_CELLS:  read_data = {21'b0, free_cells};
       default:             read_data = '0;
     endcase
   end

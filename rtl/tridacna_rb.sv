@@ -132,6 +132,7 @@ module tridacna_rb
   logic [31:0]                  ecc_double_count;
   logic [31:0]                  ack_dropped_count;
   logic                         inject_taken_toggle;
+  logic [10:0]                  free_cells;
   logic                         write_enable;
   logic [11:0]                  write_address;
   logic [31:0]                  write_data;
@@ -244,6 +245,7 @@ module tridacna_rb
     .cfg_inject_taken (cfg_inject_taken),
     .chains_ready     (chains_ready),
     .ack_dropped      (ack_dropped),
+    .free_cells       (free_cells),
     .sl_dw_en         (sl_dw_en),
     .sl_dw_index      (sl_dw_index),
     .sl_dw_inject     (sl_dw_inject),
@@ -499,6 +501,7 @@ module tridacna_rb
     .ecc_double_count    (ecc_double_count),
     .ack_dropped_count   (ack_dropped_count),
     .inject_taken_toggle (inject_taken_toggle),
+    .free_cells          (free_cells),
     .cfg_express         (cfg_express),
     .cfg_add_frag        (cfg_add_frag),
     .cfg_credits         (cfg_credits),
