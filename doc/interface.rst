@@ -253,7 +253,8 @@ Where requests meet
        held (at most 3 cycles) waits, and a newer one of its class replaces it when its
        sequence is later, or equal and it is an ACK; the other is counted in
        ACK_DROPPED. One with an earlier sequence than an ACK/NACK already applied falls
-       outside the window and is counted.
+       outside the window and is counted. A second NACK for the same s, applied after the
+       first, restarts the class at s again.
    * - ACK for frames that are being replayed
      - Frames up to s are freed once the last cell of the frame being read has been
        read. The class continues from frame s + 1 at the next frame boundary.
