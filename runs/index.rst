@@ -98,3 +98,25 @@ before routing ("none" below). Area is the standard-cell area without taps.
      - none
      - 1,924
      - `full pass at 2b75683 <005-full-pass-placement.rst>`_
+   * - 8
+     - replay_ctrl
+     - 98227b0
+     - placement
+     - -78.5
+     - -37.6
+     - none
+     - none
+     - none
+     - 5,860
+     - `controller after the free-cell count <008-controller-free-cells.rst>`_
+   * - 9
+     - tridacna_rb
+     - 98227b0
+     - placement
+     - 0
+     - 0
+     - none
+     - none
+     - none
+     - 1,930
+     - `controller after the free-cell count <008-controller-free-cells.rst>`_
