@@ -9,7 +9,6 @@ package tridacna_model_pkg;
   localparam int CLASS_WINDOW      = 128;
   localparam int FIRST_LATENCY     = 6;
   localparam int CREDIT_TO_OUT     = 7;
-  localparam int INJECT_DELAY      = 2;
   localparam int REPLAY_LATENCY    = 13;
   localparam int OUT_RESET_RISE    = 2;
   localparam int CHAIN_BUILD_MAX   = 300;
@@ -161,6 +160,9 @@ package tridacna_model_pkg;
     bit          nack;
     logic [15:0] seq;
     int          cycle;
+    bit          optional;
+    rb_event     follows;
+    int          starts_held;
   endclass
 
   // A frame on the egress, or cut and waiting
@@ -272,7 +274,6 @@ package tridacna_model_pkg;
     rb_setting frag_size;
     int     credits_reg;
     int     inject_reg;
-    int     inject_from;
 
     // resets
     bit     core_reset;
@@ -304,8 +305,6 @@ package tridacna_model_pkg;
     logic [15:0] arrived_send[CLASS_COUNT];
     rb_event     pending[CLASS_COUNT][$];
     rb_event     last_event[CLASS_COUNT];
-    rb_frame     extra_replay[CLASS_COUNT];
-    int          extra_replay_until[CLASS_COUNT];
     bit          last_valid[CLASS_COUNT];
     int          last_cycle[CLASS_COUNT];
     logic [15:0] last_seq[CLASS_COUNT];
@@ -315,6 +314,8 @@ package tridacna_model_pkg;
 
     // ingress
     rb_frame ingress_open;
+    rb_frame last_take_frame;
+    int      last_take_index;
     int      last_take_cycle;
     longint  cells_in;
     longint  unsent_first;
@@ -323,6 +324,7 @@ package tridacna_model_pkg;
     // egress
     rb_transmission active;
     rb_transmission suspended;
+    int      replay_run;
     bit      expect_express_sop;
     int      last_out_cycle;
     longint  cells_out;
@@ -354,7 +356,6 @@ package tridacna_model_pkg;
       frag_size = new(0);
       credits_reg = CREDITS_RESET;
       inject_reg = 0;
-      inject_from = 0;
       core_reset = 1;
       core_down = 1;
       state_cleared = 1;
@@ -397,8 +398,6 @@ package tridacna_model_pkg;
         arrived_send[c] = '0;
         pending[c].delete();
         last_event[c] = null;
-        extra_replay[c] = null;
-        extra_replay_until[c] = 0;
         last_valid[c] = 0;
         last_cycle[c] = 0;
         last_seq[c] = '0;
@@ -406,11 +405,14 @@ package tridacna_model_pkg;
       end
       frames.delete();
       ingress_open = null;
+      last_take_frame = null;
+      last_take_index = 0;
       last_take_cycle = -100;
       unsent_first = 0;
       predicted.delete();
       active = null;
       suspended = null;
+      replay_run = -1;
       expect_express_sop = 0;
       last_out_cycle = cycle;
       stall_reported = 0;
@@ -571,6 +573,11 @@ package tridacna_model_pkg;
       logic [15:0] send;
       bit          newest;
       while (pending[c].size() > 0) begin
+        // drop an optional event that no frame start has shown
+        if (pending[c][0].optional && pending[c][0].cycle + EVENT_DEADLINE < cycle) begin
+          drop_event(c, 0);
+          continue;
+        end
         newest = (pending[c][0] == last_event[c]);
         if (newest && pending[c][0].cycle + REPLACE_GAP >= cycle)
           break;
@@ -731,14 +738,11 @@ package tridacna_model_pkg;
       f.cells_taken++;
       unsent_first++;
       cells_in++;
+      last_take_frame = f;
+      last_take_index = index;
       last_take_cycle = cycle;
-
-      // arm the error of the INJECT register
-      if (inject_reg != 0 && cycle >= inject_from + INJECT_DELAY) begin
-        f.inject[index] = (inject_reg == 1) ? 1 : 2;
-        inject_reg = 0;
-        $display("cycle %0d: cell %0d of %s stored with injected error %0d", cycle, index, f.name(), f.inject[index]);
-      end
+      if (inject_reg != 0)
+        arm_inject(f, index);
 
       if (bypass) begin
         p = new;
@@ -755,6 +759,13 @@ package tridacna_model_pkg;
 
       if (index == f.cells - 1)
         ingress_open = null;
+    endfunction
+
+    // Store the error of the INJECT register in a cell.
+    function void arm_inject(rb_frame f, int index);
+      f.inject[index] = (inject_reg == 1) ? 1 : 2;
+      inject_reg = 0;
+      $display("cycle %0d: cell %0d of %s stored with injected error %0d", cycle, index, f.name(), f.inject[index]);
     endfunction
 
     // ---------------------------------------------------------------
@@ -832,6 +843,9 @@ package tridacna_model_pkg;
       e.nack = nack;
       e.seq = s;
       e.cycle = cycle;
+      e.optional = 0;
+      e.follows = null;
+      e.starts_held = 0;
 
       // find whether the previous one of the class may still wait
       previous = last_event[c];
@@ -866,7 +880,7 @@ package tridacna_model_pkg;
           alternative_delta = 1;
         end
         if (other_ack != inorder_ack || other_send != inorder_send) begin
-          if (gap <= 1 && replaces && previous_waits && previous.nack && !nack && accepted && alone)
+          if (replaces && previous_waits && previous.nack && !nack && accepted && alone)
             supersede = 1;
           else
             fail($sformatf("testbench: class %0d %s %0d cycles after the previous one has two outcomes", c, nack ? "NACK" : "ACK", gap));
@@ -882,23 +896,24 @@ package tridacna_model_pkg;
       if (!accepted)
         return;
 
-      // An ACK in the cycle after a NACK leaves the class as if it alone had come, except
-      // that the NACKed frame may have been chosen and is then sent once more.
+      // An ACK close behind a NACK is applied after it, or replaces it while it waits. The
+      // NACK stays as optional, and the ACK lets at most the frame already chosen go first.
       if (supersede) begin
-        void'(pending[c].pop_back());
-        recompute_view(c);
-        if (frames.exists(frame_key(c, previous.seq)) && frames[frame_key(c, previous.seq)].left_before) begin
-          extra_replay[c] = frames[frame_key(c, previous.seq)];
-          extra_replay_until[c] = cycle + EVENT_DEADLINE;
-        end
+        previous.optional = 1;
+        e.follows = previous;
         foreach (latency_checks[i])
           if (latency_checks[i].cls == c && latency_checks[i].start_cycle == previous.cycle)
             latency_checks[i].valid = 0;
       end
 
-      // skip a repeated NACK that changes nothing
-      if (arrived_ack[c] == inorder_ack && arrived_send[c] == inorder_send && nack)
-        return;
+      // keep a repeated NACK behind a waiting one, since it restarts the class again once
+      // the first has been applied
+      if (arrived_ack[c] == inorder_ack && arrived_send[c] == inorder_send && nack) begin
+        if (!(previous_waits && previous.nack && previous.seq == s))
+          return;
+        e.optional = 1;
+        e.follows = previous;
+      end
 
       pending[c].push_back(e);
       last_event[c] = e;
@@ -964,54 +979,100 @@ package tridacna_model_pkg;
     // Egress
     // ---------------------------------------------------------------
 
+    // Find how many leading events of a list a frame start has applied, or -1.
+    function int match_prefix(int c, logic [15:0] q, ref rb_event events[$], inout string options);
+      logic [15:0] ack;
+      logic [15:0] send;
+      int          n;
+      int          i;
+      ack = shown_ack[c];
+      send = shown_send[c];
+      n = events.size();
+      if (send == q && !(n > 0 && events[0].cycle < cycle - EVENT_DEADLINE))
+        return 0;
+      for (i = 0; i < n; i++) begin
+        apply_event(ack, send, events[i]);
+        options = {options, $sformatf(" or %0d", send)};
+        if (send == q && !(i + 1 < n && events[i + 1].cycle < cycle - EVENT_DEADLINE))
+          return i + 1;
+      end
+      return -1;
+    endfunction
+
+    // Drop an optional event, which was replaced or had no effect.
+    function void drop_event(int c, int index);
+      rb_event gone;
+      gone = pending[c][index];
+      pending[c].delete(index);
+      foreach (pending[c][i])
+        if (pending[c][i].follows == gone)
+          pending[c][i].follows = null;
+      if (trace)
+        $display("cycle %0d: class %0d goes on without the %s for seq %0d in cycle %0d", cycle, c,
+                 gone.nack ? "NACK" : "ACK", gone.seq, gone.cycle);
+      recompute_view(c);
+    endfunction
+
     // Match a frame start against the class's send position.
     function void match_start(int c, logic [15:0] q);
       logic [15:0] ack;
       logic [15:0] send;
       int          n;
-      int          i;
       int          matched;
       string       options;
-      ack = shown_ack[c];
-      send = shown_send[c];
+      rb_event     others[$];
+      rb_event     held;
+      bit          has_follows;
       n = pending[c].size();
-      matched = -1;
-      options = $sformatf("%0d", send);
-      if (send == q && !(n > 0 && pending[c][0].cycle < cycle - EVENT_DEADLINE))
-        matched = 0;
-      i = 0;
-      while (matched < 0 && i < n) begin
-        apply_event(ack, send, pending[c][i]);
-        i++;
-        options = {options, $sformatf(" or %0d", send)};
-        if (send == q && !(i < n && pending[c][i].cycle < cycle - EVENT_DEADLINE))
-          matched = i;
+      options = $sformatf("%0d", shown_send[c]);
+      matched = match_prefix(c, q, pending[c], options);
+
+      // try the outcome in which an optional event was dropped
+      for (int j = 0; j < n && matched < 0; j++) begin
+        if (!pending[c][j].optional)
+          continue;
+        others = pending[c];
+        others.delete(j);
+        matched = match_prefix(c, q, others, options);
+        if (matched >= 0)
+          drop_event(c, j);
       end
+      n = pending[c].size();
+
       if (matched < 0 && shown_send[c] == q && n > 0) begin
         fail($sformatf("class %0d starts seq %0d as if the %s for seq %0d in cycle %0d, %0d cycles ago, had not arrived",
                        c, q, pending[c][0].nack ? "NACK" : "ACK", pending[c][0].seq, pending[c][0].cycle, cycle - pending[c][0].cycle));
         commit_events(c, n);
+        return;
       end
-      else if (matched < 0) begin
+      if (matched < 0) begin
         fail($sformatf("class %0d starts seq %0d where the send order gives %s", c, q, options));
         commit_events(c, n);
+        return;
       end
-      else begin
-        commit_events(c, matched);
-      end
-    endfunction
+      commit_events(c, matched);
 
-    // A frame start that is the NACKed frame sent once more before the ACK that followed
-    function bit extra_replay_due(int c, logic [15:0] q);
-      bit has_extra;
-      has_extra = (extra_replay[c] != null);
-      if (!has_extra)
-        return 0;
-      if (cycle > extra_replay_until[c]) begin
-        extra_replay[c] = null;
-        return 0;
-      end
-      return extra_replay[c].seq == q;
+      // An event close behind one that is applied now lets only the frame already chosen
+      // go first. Its predecessor came just before it, so it is applied once this one leads.
+      if (pending[c].size() == 0)
+        return;
+      held = pending[c][0];
+      has_follows = (held.follows != null);
+      if (!has_follows)
+        return;
+      held.starts_held++;
+      if (held.starts_held == 1)
+        return;
+      ack = shown_ack[c];
+      send = shown_send[c];
+      apply_event(ack, send, held);
+      if (send == q)
+        commit_events(c, 1);
+      else if (held.optional)
+        drop_event(c, 0);
+      else
+        fail($sformatf("class %0d starts seq %0d, but the ACK for seq %0d in cycle %0d, applied after the NACK before it, lets only the frame already chosen leave first",
+                       c, q, held.seq, held.cycle));
     endfunction
 
     // Check the choice of the next frame when frames wait.
@@ -1021,13 +1082,18 @@ package tridacna_model_pkg;
       bit cut;
       cut = (suspended != null);
       expected = -1;
+
+      // rank express replays with the never-sent frames that follow them in their class
       foreach (arrived_send[k])
-        if (expected < 0 && express_now(k) && class_has_work(k))
+        if (expected < 0 && express_now(k) && class_has_work(k) && (class_replaying(k) || k == replay_run)) begin
           expected = k;
-      if (expected >= 0 && class_replaying(expected))
-        rule = "an express replay";
-      else if (expected >= 0)
-        rule = "a waiting express frame";
+          rule = "an express replay";
+        end
+      foreach (arrived_send[k])
+        if (expected < 0 && express_now(k) && class_has_work(k)) begin
+          expected = k;
+          rule = "a waiting express frame";
+        end
       if (expected < 0 && cut) begin
         expected = suspended.frame.cls;
         rule = "the cut frame";
@@ -1075,7 +1141,6 @@ package tridacna_model_pkg;
       longint         limit;
       bit             on_egress;
       bit             waiting_cut;
-      bit             extra;
       bit             fits;
       int             frag_low;
 
@@ -1120,12 +1185,7 @@ package tridacna_model_pkg;
           fail($sformatf("%s starts while %s is on the egress at cell %0d without a cut", $sformatf("class %0d seq %0d", c, seq), active.frame.name(), active.next_index));
           active = null;
         end
-        extra = extra_replay_due(c, seq);
-        if (extra) begin
-          f = extra_replay[c];
-          extra_replay[c] = null;
-        end
-        else if (!frames.exists(frame_key(c, seq))) begin
+        if (!frames.exists(frame_key(c, seq))) begin
           fail($sformatf("class %0d seq %0d leaves, which is no held frame (oldest held %0d, next %0d)", c, seq, shown_ack[c], next_seq[c]));
           expect_express_sop = 0;
           return;
@@ -1142,10 +1202,9 @@ package tridacna_model_pkg;
             fail($sformatf("%s starts while a frame of its class is cut", f.name()));
         end
         expect_express_sop = 0;
-        if (strict_order && !extra)
+        if (strict_order)
           check_priority(c, 0);
-        if (!extra)
-          match_start(c, seq);
+        match_start(c, seq);
         if (replay !== f.left_before)
           fail($sformatf("%s leaves with out_replay %0b, expected %0b", f.name(), replay, f.left_before));
         express.allowed(cycle, values);
@@ -1171,14 +1230,16 @@ package tridacna_model_pkg;
         f.left_before = 1;
         if (f.first_sop_cycle < 0)
           f.first_sop_cycle = cycle;
-        if (!extra) begin
-          shown_send[c] = seq + 1;
-          if (seq_offset(seq, sent_limit[c]) < 32768)
-            sent_limit[c] = seq + 1;
-          recompute_view(c);
-          settle_events(c);
-        end
+        shown_send[c] = seq + 1;
+        if (seq_offset(seq, sent_limit[c]) < 32768)
+          sent_limit[c] = seq + 1;
+        recompute_view(c);
+        settle_events(c);
         void'(log_start(c, seq, tx.replay, preempt, 0));
+        if (tx.replay)
+          replay_run = c;
+        else if (c != replay_run)
+          replay_run = -1;
         foreach (latency_checks[i])
           if (latency_checks[i].valid && !latency_checks[i].done && latency_checks[i].cls == c
               && latency_checks[i].seq == seq && latency_checks[i].replay == tx.replay) begin
@@ -1201,6 +1262,8 @@ package tridacna_model_pkg;
         active.frag_count++;
         active.frag_cells = 0;
         void'(log_start(active.frame.cls, active.frame.seq, active.replay, active.preempt, 1));
+        if (active.frame.cls != replay_run)
+          replay_run = -1;
       end
       else begin
         if (active == null) begin
@@ -1382,7 +1445,6 @@ package tridacna_model_pkg;
         REG_CREDITS:   old = 32'(credits_reg);
         REG_EXPRESS:   old = 32'(express.value_now);
         REG_FRAG_SIZE: old = 32'(frag_size.value_now);
-        REG_INJECT:    old = 32'(inject_reg);
         default:       old = '0;
       endcase
       merged = old;
@@ -1393,12 +1455,23 @@ package tridacna_model_pkg;
         REG_CREDITS:   credits_reg = int'(merged[5:0]);
         REG_EXPRESS:   express.set(response_cycle, int'(merged[7:0]), CONFIG_SETTLE);
         REG_FRAG_SIZE: frag_size.set(response_cycle, int'(merged[1:0]), CONFIG_SETTLE);
-        REG_INJECT: begin
-          inject_reg = int'(merged[1:0]);
-          inject_from = response_cycle;
-        end
         default: ;
       endcase
+    endfunction
+
+    // Take INJECT at the clk edge that completes its data handshake. A cell taken at that
+    // edge was handed to the model earlier in the same cycle, so it is armed here.
+    function void inject_written(logic [31:0] data, logic [3:0] strobe, int handshake_cycle);
+      bit same_edge;
+      same_edge = (last_take_frame != null);
+      same_edge = same_edge && last_take_cycle == handshake_cycle;
+      if (!strobe[0])
+        return;
+      inject_reg = int'(data[1:0]);
+      if (trace)
+        $display("cycle %0d: INJECT %0d taken with its data handshake", handshake_cycle, inject_reg);
+      if (inject_reg != 0 && same_edge)
+        arm_inject(last_take_frame, last_take_index);
     endfunction
 
     function bit mapped(logic [11:0] address);

@@ -510,8 +510,11 @@ package tb_agents_pkg;
       if (write_op != null) begin
         if (awvalid && awready === 1'b1)
           awvalid = 0;
-        if (wvalid && wready === 1'b1)
+        if (wvalid && wready === 1'b1) begin
           wvalid = 0;
+          if (write_op.address == REG_INJECT)
+            model.inject_written(write_op.data, write_op.strobe, cycle);
+        end
         if (bvalid === 1'b1 && !bready) begin
           b_waiting = 1;
           b_held = bresp;

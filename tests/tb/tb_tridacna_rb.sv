@@ -1010,8 +1010,11 @@ module tb_tridacna_rb;
     rb_frame frames1[$];
     rb_frame f;
     logic [15:0] base;
+    logic [15:0] pair_low[4];
+    logic [15:0] pair_high[4];
+    int pair_limit[4];
+    int pair_start[5];
     int count;
-    int start;
     cycle_limit = 9000;
     power_up(8);
     check_register_map();
@@ -1074,32 +1077,44 @@ module tb_tridacna_rb;
       f = send(2, (2 + i) * CELL_BYTES - 7);
     wait_idle();
     wait_cycles(REPLACE_GAP + 4);
-    start = cycle;
+    pair_start[0] = cycle;
     send_event(KIND_NACK, 2, base + 1);
     send_event(KIND_ACK, 2, base + 1);
     wait_cycles(60);
+    wait_idle();
+    pair_start[1] = cycle;
     send_event(KIND_NACK, 2, base + 2);
     send_event(KIND_ACK, 2, base + 4);
     wait_cycles(60);
+    wait_idle();
+    pair_start[2] = cycle;
     send_event(KIND_ACK, 2, base + 5);
     send_event(KIND_NACK, 2, base + 4);
     wait_cycles(60);
+    wait_idle();
+    pair_start[3] = cycle;
     send_event(KIND_NACK, 2, base + 6);
     send_event(KIND_NACK, 2, base + 6);
     wait_cycles(5);
     wait_idle();
     wait_cycles(60);
+    pair_start[4] = cycle;
 
-    // count replays, at most one of each NACKed frame and none of the frames after it
-    for (int k = 1; k <= 5; k++) begin
+    // count the starts of the frames up to each ACK after it came, the frame already chosen at most
+    pair_low = '{base + 1, base + 2, base, base + 6};
+    pair_high = '{base + 1, base + 4, base + 5, base + 6};
+    pair_limit = '{1, 1, 0, 2};
+    for (int p = 0; p < 4; p++) begin
       count = 0;
       foreach (model.sop_log[i])
-        if (model.sop_log[i].cls == 2 && model.sop_log[i].replay && !model.sop_log[i].resume
-            && model.sop_log[i].seq == base + k && model.sop_log[i].cycle >= start)
+        if (model.sop_log[i].cls == 2 && !model.sop_log[i].resume
+            && seq_offset(model.sop_log[i].seq, pair_low[p]) <= seq_offset(pair_high[p], pair_low[p])
+            && model.sop_log[i].cycle >= pair_start[p] && model.sop_log[i].cycle < pair_start[p + 1])
           count++;
-      $display("class 2 seq %0d replayed %0d times", base + k, count);
-      if (count > ((k <= 2) ? 1 : 0))
-        model.fail($sformatf("class 2 seq %0d was replayed %0d times although an ACK followed its NACK at once", base + k, count));
+      $display("class 2 seq %0d to %0d started %0d times after pair %0d", pair_low[p], pair_high[p], count, p + 1);
+      if (count > pair_limit[p])
+        model.fail($sformatf("class 2 seq %0d to %0d started %0d times after pair %0d, at most %0d allowed",
+                             pair_low[p], pair_high[p], count, p + 1, pair_limit[p]));
     end
     reg_check(REG_ACK_DROPPED);
 
