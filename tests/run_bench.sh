@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/tb/verilator
+build=${BENCH_BUILD:-build/tb/verilator}
 period_ns=0.98
 runs=tests/tb/runs.txt
 threads=4
