@@ -1,0 +1,118 @@
+# Project checks after sign-off
+
+ifndef LAYOUT
+include tools/tools.mk
+endif
+include tools/simulate.mk
+
+SHELL := /bin/bash
+CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+CHECKS_BUILD ?= build/checks
+CHECK_LEVELS = bank_slice replay_ctrl tridacna_rb
+CHECK_PARTITIONS = bank_slice replay_ctrl
+
+# Layouts and netlists
+# CHECK_FROM=placement takes the netlist of the scan-stitched database and the DEF of the placed one
+# in place of the final files, and the router writes both into the checks' folder.
+CHECK_FROM ?= final
+ifeq ($(CHECK_FROM),final)
+check_netlist = build/flow/$(1)/final.v
+check_def = build/flow/$(1)/final.def
+else
+check_netlist = $(CHECKS_BUILD)/layout/$(1)/4_scan_stitch.v
+check_def = $(CHECKS_BUILD)/layout/$(1)/5_place.def
+endif
+CHECK_NETLIST_bank_slice ?= $(call check_netlist,bank_slice)
+CHECK_NETLIST_replay_ctrl ?= $(call check_netlist,replay_ctrl)
+CHECK_NETLIST_tridacna_rb ?= $(call check_netlist,tridacna_rb)
+CHECK_DEF_bank_slice ?= $(call check_def,bank_slice)
+CHECK_DEF_replay_ctrl ?= $(call check_def,replay_ctrl)
+CHECK_DEF_tridacna_rb ?= $(call check_def,tridacna_rb)
+CHECK_NETLIST_EXPORTS = $(if $(filter-out final,$(CHECK_FROM)),$(foreach level,$(CHECK_LEVELS),$(CHECK_NETLIST_$(level))))
+CHECK_DEF_EXPORTS = $(if $(filter-out final,$(CHECK_FROM)),$(foreach level,$(CHECK_LEVELS),$(CHECK_DEF_$(level))))
+
+# Top netlist for the four-state check
+XPROP_NETLIST ?= $(CHECK_NETLIST_tridacna_rb)
+
+# Kit cell models
+# The kit ships models of its RVT cells only, so each model is copied with the names of the LVT and
+# SLVT cells, which behave alike.
+KIT_MODELS = $(CHECKS_BUILD)/models
+KIT_MODEL_SOURCES = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+KIT_MODEL_FILES = $(foreach vt,R L SL,$(patsubst %.v,$(KIT_MODELS)/%_$(vt).v,$(notdir $(KIT_MODEL_SOURCES))))
+CHECK_LIBRARIES = $(KIT_MODEL_FILES) $(wildcard rtl/macros/*.v)
+library_options = $(addprefix --library ,$(CHECK_LIBRARIES))
+
+# Views and reports for the targets
+CHECK_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef) \
+  $(foreach block,$(CHECK_PARTITIONS),build/flow/$(block)/abstract/$(block).lef)
+CHECK_SYNTH_bank_slice ?= build/flow/bank_slice/synth/bank_slice.v
+CHECK_SYNTH_replay_ctrl ?= build/flow/replay_ctrl/synth/replay_ctrl.v
+SIGNOFF_REPORTS ?= build/signoff
+BENCH_LOGS ?= build/signoff/tridacna_rb/bench
+
+.PHONY: checks check-scan check-xprop check-targets check-bad-cases check-layouts $(addprefix check-scan-,$(CHECK_LEVELS))
+
+checks:
+	@status=0; \
+	for target in check-scan check-xprop check-targets; do \
+	  $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$target || status=1; \
+	done; \
+	exit $$status
+
+# Copy each kit model for the three threshold classes
+$(KIT_MODELS)/%_R.v $(KIT_MODELS)/%_L.v $(KIT_MODELS)/%_SL.v: $(PLATFORM_DIR)/verilog/stdcell/%.v
+	@mkdir -p $(KIT_MODELS)
+	@for vt in R L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $< > $(KIT_MODELS)/$*_$$vt.v; done
+
+# Write the netlist and the DEF of a database
+$(CHECKS_BUILD)/layout/%/4_scan_stitch.v: build/flow/%/4_scan_stitch.odb
+	@echo "$*: netlist of the scan-stitched layout"
+	@mkdir -p $(@D)
+	@LAYOUT_DB=$< NETLIST_OUT=$@ DEF_OUT= $(LAYOUT) checks/export_layout.tcl > $(@D)/export_netlist.log 2>&1 || \
+	  { tail -n 5 $(@D)/export_netlist.log; exit 1; }
+
+$(CHECKS_BUILD)/layout/%/5_place.def: build/flow/%/5_place.odb
+	@echo "$*: DEF of the placed layout"
+	@mkdir -p $(@D)
+	@LAYOUT_DB=$< DEF_OUT=$@ NETLIST_OUT= $(LAYOUT) checks/export_layout.tcl > $(@D)/export_def.log 2>&1 || \
+	  { tail -n 5 $(@D)/export_def.log; exit 1; }
+
+check-layouts: $(CHECK_NETLIST_EXPORTS) $(CHECK_DEF_EXPORTS)
+
+# Shift through every chain of each level, the top with the partitions' netlists
+check-scan:
+	@status=0; \
+	for level in $(CHECK_LEVELS); do \
+	  $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) check-scan-$$level || status=1; \
+	done; \
+	exit $$status
+
+check-scan-bank_slice check-scan-replay_ctrl: check-scan-%: $(KIT_MODEL_FILES) $(CHECK_NETLIST_EXPORTS)
+	@SIMULATE="$(SIMULATE)" python3 checks/scan_shift.py --top $* --netlist $(CHECK_NETLIST_$*) \
+	  $(library_options) --build $(CHECKS_BUILD)/scan/$*
+
+check-scan-tridacna_rb: $(KIT_MODEL_FILES) $(CHECK_NETLIST_EXPORTS)
+	@SIMULATE="$(SIMULATE)" python3 checks/scan_shift.py --top tridacna_rb --netlist $(CHECK_NETLIST_tridacna_rb) \
+	  $(foreach block,$(CHECK_PARTITIONS),--netlist $(CHECK_NETLIST_$(block))) \
+	  $(library_options) --build $(CHECKS_BUILD)/scan/tridacna_rb
+
+# Reset the top from unknown state with both resets at their shortest, then idle
+check-xprop: $(KIT_MODEL_FILES) $(CHECK_NETLIST_EXPORTS)
+	@SIMULATE="$(SIMULATE)" python3 checks/xprop.py --top tridacna_rb --netlist $(XPROP_NETLIST) \
+	  $(foreach block,$(CHECK_PARTITIONS),--netlist $(CHECK_NETLIST_$(block))) \
+	  --reset rst_n:4 --reset s_axi_aresetn:8 --idle 400 \
+	  $(library_options) --build $(CHECKS_BUILD)/xprop/tridacna_rb
+
+# Check the layouts and the sign-off reports against the targets
+check-targets: $(CHECK_DEF_EXPORTS)
+	@python3 checks/targets.py $(foreach level,$(CHECK_LEVELS),--def $(level)=$(CHECK_DEF_$(level))) \
+	  $(foreach block,$(CHECK_PARTITIONS),--synth $(block)=$(CHECK_SYNTH_$(block))) \
+	  $(addprefix --lef ,$(CHECK_LEFS)) --signoff $(SIGNOFF_REPORTS) --bench $(BENCH_LOGS)
+
+# Run each check on small bad inputs, which must fail
+check-bad-cases: $(KIT_MODEL_FILES)
+	@SIMULATE="$(SIMULATE)" KIT_MODELS="$(KIT_MODEL_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  checks/tests/bad_cases.sh $(CHECKS_BUILD)/bad_cases

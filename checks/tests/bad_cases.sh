@@ -1,0 +1,92 @@
+#!/bin/bash
+# Bad cases of the project's checks
+set -u
+cd "$(dirname "$0")/../.."
+
+build=${1:-build/checks/bad_cases}
+cases=checks/tests
+mkdir -p "$build"
+libraries=()
+for model in ${KIT_MODELS:-}; do
+  libraries+=(--library "$model")
+done
+if [ ${#libraries[@]} -eq 0 ]; then
+  echo "no kit models given (KIT_MODELS is empty)"
+  echo "FAIL bad cases: the simulation cases cannot run"
+  exit 1
+fi
+
+# Run one case and compare its verdict with the expected one
+passed=0
+failed=0
+expect() {
+  local expected=$1 name=$2
+  shift 2
+  local log="$build/$name.log"
+  "$@" > "$log" 2>&1
+  local status=$?
+  local verdict
+  verdict=$(grep -E '^(PASS|FAIL) ' "$log" | tail -n 1)
+  local agrees=0
+  if [ "$expected" = PASS ] && [ $status -eq 0 ]; then
+    agrees=1
+  elif [ "$expected" = FAIL ] && [ $status -ne 0 ]; then
+    agrees=1
+  fi
+  if [[ "$verdict" == "$expected "* ]] && [ $agrees -eq 1 ]; then
+    passed=$((passed + 1))
+    printf '%-28s %s as expected: %s\n' "$name" "$expected" "${verdict#* }"
+  else
+    failed=$((failed + 1))
+    printf '%-28s expected %s, got exit %d: %s (%s)\n' "$name" "$expected" "$status" "${verdict:-no verdict}" "$log"
+  fi
+}
+
+# Scan shift
+scan() {
+  local top=$1 netlist=$2 name=$3
+  python3 checks/scan_shift.py --top "$top" --netlist "$netlist" "${libraries[@]}" --build "$build/$name"
+}
+python3 "$cases/long_chain.py" 301 > "$build/scan_long.v"
+python3 "$cases/long_chain.py" 300 > "$build/scan_longest.v"
+expect PASS scan_good scan scan_small "$cases/scan_good.v" scan_good
+expect PASS scan_longest scan scan_long "$build/scan_longest.v" scan_longest
+expect FAIL scan_stuck scan scan_small "$cases/scan_stuck.v" scan_stuck
+expect FAIL scan_short scan scan_small "$cases/scan_short.v" scan_short
+expect FAIL scan_broken scan scan_small "$cases/scan_broken.v" scan_broken
+expect FAIL scan_long scan scan_long "$build/scan_long.v" scan_long
+expect FAIL scan_missing_netlist scan scan_small "$build/no_such_netlist.v" scan_missing_netlist
+expect FAIL scan_no_simulator env SIMULATE= python3 checks/scan_shift.py --top scan_small \
+  --netlist "$cases/scan_good.v" "${libraries[@]}" --build "$build/scan_no_simulator"
+
+# Four-state reset
+xprop() {
+  local netlist=$1 name=$2
+  python3 checks/xprop.py --top xprop_small --netlist "$netlist" "${libraries[@]}" \
+    --reset rst_n:4 --reset s_axi_aresetn:8 --idle 40 --build "$build/$name"
+}
+expect PASS xprop_good xprop "$cases/xprop_good.v" xprop_good
+expect FAIL xprop_no_reset xprop "$cases/xprop_no_reset.v" xprop_no_reset
+
+# Targets, each fault alone in a small design
+targets() {
+  local fault=$1
+  local folder="$build/targets_$fault"
+  rm -rf "$folder"
+  python3 "$cases/targets_case.py" "$folder" --fault "$fault" || return 1
+  python3 checks/targets.py --def tridacna_rb="$folder/tridacna_rb.def" --def bank_slice="$folder/bank_slice.def" \
+    --def replay_ctrl="$folder/replay_ctrl.def" --synth bank_slice="$folder/bank_slice.v" \
+    --synth replay_ctrl="$folder/replay_ctrl.v" --lef "$folder/cells.lef" --signoff "$folder/signoff" \
+    --bench "$folder/bench" --placed-cells 1250
+}
+expect PASS targets_good targets none
+for fault in cells slvt utilization channel aspect ir no_ir latency; do
+  expect FAIL "targets_$fault" targets "$fault"
+done
+
+echo "$passed cases as expected, $failed not"
+if [ $failed -ne 0 ]; then
+  echo "FAIL bad cases: $failed of $((passed + failed)) cases gave another verdict"
+  exit 1
+fi
+echo "PASS bad cases: $passed of $passed cases gave the expected verdict"
