@@ -184,3 +184,4 @@ FORCE:
 # Continuous integration steps
 -include .ci/ci.mk
 include model/model.mk
+include checks/checks.mk

@@ -5,13 +5,13 @@ CI_FLOW = $(CI_BUILD)/flow
 CI_THREADS = 4
 CI_LEVELS = bank_slice replay_ctrl tridacna_rb
 CI_STEPS = lock $(addprefix design-,$(CI_LEVELS)) place equiv $(addprefix early-,$(CI_LEVELS)) \
-  floorplan floorplan-test
+  floorplan floorplan-test checks-test
 
 SIGNOFF = signoff
 FLOORPLAN_CHECK = openroad -no_splash -exit -threads $(CI_THREADS) scripts/check_floorplan.tcl
 BAD_FLOORPLAN = tests/cases/floorplan_bad
 
-.PHONY: ci ci-lock ci-equiv ci-floorplan ci-floorplan-test floorplan-check floorplan-check-test
+.PHONY: ci ci-lock ci-equiv ci-floorplan ci-floorplan-test floorplan-check floorplan-check-test ci-checks-test
 
 # Run every step in a make of its own, so that one failure stops none of the others
 ci:
@@ -99,3 +99,7 @@ floorplan-check-test:
 	  done; \
 	done; \
 	exit $$status
+
+# The project's own checks must fail on each of their bad cases
+ci-checks-test:
+	$(MAKE) --no-print-directory check-bad-cases CHECKS_BUILD=$(CI_BUILD)/checks
