@@ -21,20 +21,20 @@ sdc = ["constraints/bank_slice/capture.sdc"]
 # SRAMs
 [[macro]]
 name = "fakeram_256x128"
-model = ["rtl/macros/fakeram_256x128.v"]
+model = ["rtl/macros/sram_array.v", "rtl/macros/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["rtl/macros/fakeram_256x64.v"]
+model = ["rtl/macros/sram_array.v", "rtl/macros/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["rtl/macros/fakeram7_256x32.v"]
+model = ["rtl/macros/sram_array.v", "rtl/macros/fakeram7_256x32.v"]
 
 # The controller's SRAM, for the top's testbench
 [[macro]]
 name = "fakeram7_128x64"
-model = ["rtl/macros/fakeram7_128x64.v"]
+model = ["rtl/macros/sram_array.v", "rtl/macros/fakeram7_128x64.v"]
 
 # Scan
 [[inserted]]

@@ -34,19 +34,19 @@ lib = { slow = "build/flow/replay_ctrl/abstract/replay_ctrl_slow.lib", typical =
 # SRAMs inside the partitions
 [[macro]]
 name = "fakeram_256x128"
-model = ["rtl/macros/fakeram_256x128.v"]
+model = ["rtl/macros/sram_array.v", "rtl/macros/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["rtl/macros/fakeram_256x64.v"]
+model = ["rtl/macros/sram_array.v", "rtl/macros/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["rtl/macros/fakeram7_256x32.v"]
+model = ["rtl/macros/sram_array.v", "rtl/macros/fakeram7_256x32.v"]
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["rtl/macros/fakeram7_128x64.v"]
+model = ["rtl/macros/sram_array.v", "rtl/macros/fakeram7_128x64.v"]
 
 # Scan
 [[inserted]]

@@ -1,24 +1,24 @@
-// Descriptor SRAM behavioural model
+// Behavioural model of the descriptor SRAM fakeram7_128x64
 module fakeram7_128x64 (
-   output reg [63:0] rd_out,
-   input      [6:0]  addr_in,
-   input             we_in,
-   input      [63:0] wd_in,
-   input             clk,
-   input             ce_in
+   output [63:0]  rd_out,
+   input  [6:0]   addr_in,
+   input          we_in,
+   input  [63:0]  wd_in,
+   input          clk,
+   input          ce_in
 );
 
-  reg [63:0] mem [0:127];
-
-  // access one word each enabled cycle
-  always @(posedge clk) begin
-    if (ce_in) begin
-      if (we_in) begin
-        mem[addr_in] <= wd_in;
-      end else begin
-        rd_out <= mem[addr_in];
-      end
-    end
-  end
+   sram_array #(
+      .WORDS        (128),
+      .BITS         (64),
+      .ADDRESS_BITS (7)
+   ) u_array (
+      .rd_out  (rd_out),
+      .addr_in (addr_in),
+      .we_in   (we_in),
+      .wd_in   (wd_in),
+      .clk     (clk),
+      .ce_in   (ce_in)
+   );
 
 endmodule

@@ -1,32 +1,24 @@
 // Behavioural model of the fakeram_256x64 SRAM
 module fakeram_256x64 (
-   rd_out,
-   addr_in,
-   we_in,
-   wd_in,
-   clk,
-   ce_in
+   output [63:0]  rd_out,
+   input  [7:0]   addr_in,
+   input          we_in,
+   input  [63:0]  wd_in,
+   input          clk,
+   input          ce_in
 );
 
-   output reg [63:0]  rd_out;
-   input      [7:0]   addr_in;
-   input              we_in;
-   input      [63:0]  wd_in;
-   input              clk;
-   input              ce_in;
-
-   reg        [63:0]  mem [0:255];
-
-   // write or read one word a cycle
-   // A write leaves rd_out as it was, and so does a cycle with ce_in low.
-   always @(posedge clk) begin
-      if (ce_in) begin
-         if (we_in) begin
-            mem[addr_in] <= wd_in;
-         end else begin
-            rd_out <= mem[addr_in];
-         end
-      end
-   end
+   sram_array #(
+      .WORDS        (256),
+      .BITS         (64),
+      .ADDRESS_BITS (8)
+   ) u_array (
+      .rd_out  (rd_out),
+      .addr_in (addr_in),
+      .we_in   (we_in),
+      .wd_in   (wd_in),
+      .clk     (clk),
+      .ce_in   (ce_in)
+   );
 
 endmodule
