@@ -1,4 +1,4 @@
-include = "signoff/tridacna_rb.limits.toml"
+include = ["signoff/tridacna_rb.limits.toml", "signoff/tridacna_rb.bumps.toml"]
 design = "designs/tridacna_rb.json"
 
 [files]
@@ -72,16 +72,3 @@ reason = "the tester holds both resets released through scan shift and capture"
 [power]
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
-
-# Bumps on a 50 um grid over the block, VDD and VSS in alternate columns, fed on the M9 strap under each
-[power.sources]
-VDD = [["M9", 25.0, 25.0], ["M9", 25.0, 75.0], ["M9", 25.0, 125.0], ["M9", 25.0, 175.0], ["M9", 25.0, 225.0],
-       ["M9", 125.0, 25.0], ["M9", 125.0, 75.0], ["M9", 125.0, 125.0], ["M9", 125.0, 175.0], ["M9", 125.0, 225.0],
-       ["M9", 225.0, 25.0], ["M9", 225.0, 75.0], ["M9", 225.0, 125.0], ["M9", 225.0, 175.0], ["M9", 225.0, 225.0],
-       ["M9", 325.0, 25.0], ["M9", 325.0, 75.0], ["M9", 325.0, 125.0], ["M9", 325.0, 175.0], ["M9", 325.0, 225.0],
-       ["M9", 425.0, 25.0], ["M9", 425.0, 75.0], ["M9", 425.0, 125.0], ["M9", 425.0, 175.0], ["M9", 425.0, 225.0]]
-VSS = [["M9", 75.0, 25.0], ["M9", 75.0, 75.0], ["M9", 75.0, 125.0], ["M9", 75.0, 175.0], ["M9", 75.0, 225.0],
-       ["M9", 175.0, 25.0], ["M9", 175.0, 75.0], ["M9", 175.0, 125.0], ["M9", 175.0, 175.0], ["M9", 175.0, 225.0],
-       ["M9", 275.0, 25.0], ["M9", 275.0, 75.0], ["M9", 275.0, 125.0], ["M9", 275.0, 175.0], ["M9", 275.0, 225.0],
-       ["M9", 375.0, 25.0], ["M9", 375.0, 75.0], ["M9", 375.0, 125.0], ["M9", 375.0, 175.0], ["M9", 375.0, 225.0],
-       ["M9", 475.0, 25.0], ["M9", 475.0, 75.0], ["M9", 475.0, 125.0], ["M9", 475.0, 175.0], ["M9", 475.0, 225.0]]

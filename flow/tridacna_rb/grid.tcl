@@ -82,7 +82,14 @@ puts [format "M7 straps from %.3f um, %.3f um clear of the partitions' supply pi
 # M7 straps cross the partitions' M6 supply pins and carry them up to the M8 and M9 mesh
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+
+# Centre each VDD and VSS pair of M9 straps on a column of the chip's bumps, which stand on a 50 um
+# grid from 25 um, so that both straps of a pair lie under every 16 um bump of the column; a stripe's
+# offset is that of its centre
+set bump_column 25.0
+set m9_width 1.6
+set m9_offset [expr {fmod($bump_column - $m9_width - $core_left, 25.0)}]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_width -pitch 25.0 -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
