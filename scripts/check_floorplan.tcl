@@ -353,7 +353,9 @@ proc next_link {net} {
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SI" && [scan_flop $inst]} {
-          lappend flops $inst
+          lappend flops [list flop $inst]
+        } elseif {[[$inst getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]]} {
+          lappend flops [list partition $iterm]
         } elseif {[$iterm isInputSignal] && [pass_through $inst]} {
           lappend further [output_of $inst]
         }
@@ -367,10 +369,10 @@ proc next_link {net} {
     set nets $further
   }
   if {[llength $flops] > 1} {
-    return [list branch [lindex $flops 0]]
+    return [list branch [lindex $flops 0 1]]
   }
   if {[llength $flops]} {
-    return [list flop [lindex $flops 0]]
+    return [lindex $flops 0]
   }
   if {[llength $ports]} {
     return [list port [lindex $ports 0]]
@@ -388,13 +390,29 @@ if {$stage eq "floorplan"} {
   }
   set lengths {}
   set bad {}
+  set crossings {}
   foreach bterm [$block getBTerms] {
     if {![string match scan_in* [$bterm getName]]} {
       continue
     }
     set count 0
     set link [next_link [$bterm getNet]]
-    while {[lindex $link 0] eq "flop"} {
+    while {[lindex $link 0] in {flop partition}} {
+      # Leave a partition on the scan output of the same number, since its own level checks its chains
+      if {[lindex $link 0] eq "partition"} {
+        set iterm [lindex $link 1]
+        set partition [$iterm getInst]
+        set exit_name [regsub {^scan_in} [[$iterm getMTerm] getName] scan_out]
+        set exit [$partition findITerm $exit_name]
+        if {$exit eq "NULL" || [$exit getNet] eq "NULL"} {
+          lappend bad "[$bterm getName] enters [$partition getName] and leaves by no $exit_name"
+          set link {}
+          break
+        }
+        dict incr crossings [$partition getName]
+        set link [next_link [$exit getNet]]
+        continue
+      }
       set flop [lindex $link 1]
       if {[dict get $flops [$flop getName]]} {
         lappend bad "[$flop getName] twice"
@@ -421,17 +439,18 @@ if {$stage eq "floorplan"} {
     lappend bad "no scan input"
   }
   report scan_chains [expr {![llength $bad]}] [expr {[llength $bad] ? [join [lrange $bad 0 9] {, }] :
-    "[llength $lengths] chains of at most [tcl::mathfunc::max {*}$lengths] flops, [dict size $flops] scan flops in all"}]
+    "[llength $lengths] chains of at most [tcl::mathfunc::max {*}$lengths] flops, [dict size $flops] scan flops in all, [tcl::mathop::+ 0 {*}[dict values $crossings]] through partitions"}]
 }
 
 # Check the layers of pins, supply wires and signal wires
 set top_supply_level [[$tech findLayer [dict get $target top_supply_layer]] getRoutingLevel]
 set bad {}
 foreach bterm [$block getBTerms] {
+  set pin_level [expr {[$bterm getSigType] in {POWER GROUND} ? $top_supply_level : $top_level}]
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set layer [$box getTechLayer]
-      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $pin_level} {
         lappend bad "pin [$bterm getName] on [$layer getName]"
       }
     }
