@@ -98,7 +98,8 @@ module ctrl_ack_engine
   logic [SEQ_BITS-1:0]               stage1_seq;
   logic [1:0]                        stage1_read;
   logic [1:0][2:0]                   stage1_port;
-  logic [SEQ_BITS-1:0]               stage1_rel;
+  logic [SEQ_BITS-1:0]               stage1_ahead;
+  logic [7:0]                        stage1_rel;
   logic [7:0]                        stage1_end_low;
   logic [CLASSES-1:0]                stage1_select;
   logic                              stage2_valid;
@@ -147,8 +148,8 @@ module ctrl_ack_engine
   assign loop_select = stage2_select;
   assign lookup_select = stage1_select;
   assign lookup_class = stage1_class;
-  assign lookup_rel_seq = stage1_rel[7:0];
-  assign lookup_rel_end = stage1_rel[7:0] - {7'd0, stage1_nack};
+  assign lookup_rel_seq = stage1_rel;
+  assign lookup_rel_end = stage1_rel - {7'd0, stage1_nack};
   assign lookup_seq_low = stage1_seq[7:0];
   assign lookup_end_low = stage1_end_low;
   assign loop_rel_seq = stage2_rel;
@@ -249,12 +250,16 @@ module ctrl_ack_engine
   // the issue. An ACK/NACK in the window lies at most 2^7 frames past the oldest
   // unacknowledged one, so the low 8 bits suffice; one outside the window is dropped in the
   // loop whatever these say.
+  // The place in the window is taken in the lookup cycle from registers, since the class of
+  // an arriving ACK/NACK comes late from the port.
   always_ff @(posedge clk) begin
     stage1_oldest <= ack_seq[issue_class];
-    stage1_rel <= issue_seq - ack_seq[issue_class];
     stage1_end_low <= issue_seq[7:0] - {7'd0, issue_nack};
     stage1_described <= desc_limit[issue_class];
   end
+
+  assign stage1_ahead = stage1_seq - stage1_oldest;
+  assign stage1_rel = stage1_ahead[7:0];
 
   always_comb begin
     logic [7:0] described;
@@ -416,9 +421,9 @@ module ctrl_ack_engine
         stage2_select[copy][index] <= (stage1_class == 3'(index));
       end
     end
-    stage2_rel <= stage1_rel[7:0];
+    stage2_rel <= stage1_rel;
     stage2_rel_end <= lookup_rel_end;
-    stage2_far <= (stage1_rel[SEQ_BITS-1:8] != '0);
+    stage2_far <= (stage1_ahead[SEQ_BITS-1:8] != '0);
     stage2_next_seq <= stage1_nack ? stage1_seq : (stage1_seq + 16'd1);
     stage2_nack <= stage1_nack;
     stage2_seq <= stage1_seq;

@@ -1,7 +1,9 @@
 // Free chain build and acknowledge splices
 module ctrl_free_chains
   import tridacna_pkg::*;
-(
+#(
+  parameter int CLASSES = 8
+) (
   input  logic                                clk,
   input  logic                                rst_n,
   input  logic                                check_rst_n,
@@ -20,8 +22,19 @@ module ctrl_free_chains
   input  logic [PTR_BITS-1:0]                 splice_last1,
   input  logic [9:0]                          splice_cells,
   input  logic [SLICES-1:0][2:0]              queue_count,
+  input  logic [SLICES-1:0]                   append_push,
   output logic                                splice_room,
   input  logic                                splice_go,
+
+  // a splice that waits for the last read of a frame in its range
+  input  logic                                splice_wait,
+  input  logic [2:0]                          wait_class,
+  input  logic [7:0]                          wait_ack_low,
+  input  logic [7:0]                          wait_rel_end,
+  input  logic [CLASSES-1:0]                  busy,
+  input  logic [CLASSES-1:0][7:0]             busy_seq,
+  output logic                                wait_room,
+
   output logic                                freed_valid,
   output logic [9:0]                          freed_cells,
   output logic [SLICES-1:0][1:0]              splice_push,
@@ -47,6 +60,22 @@ module ctrl_free_chains
   logic [19:0]           word_first;
   logic [19:0]           word_second;
   logic [SLICES-1:0][2:0] words;
+  logic [SLICES-1:0][2:0] pending_words;
+  logic [PTR_BITS-1:0]   next_first;
+  logic [PTR_BITS-1:0]   next_second;
+  logic                  queue_room;
+  logic                  release_go;
+  logic                  waiting_valid;
+  logic [2:0]            waiting_class;
+  logic [7:0]            waiting_ack_low;
+  logic [7:0]            waiting_rel_end;
+  logic                  waiting_two;
+  logic [PTR_BITS-1:0]   waiting_first0;
+  logic [PTR_BITS-1:0]   waiting_first1;
+  logic [PTR_BITS-1:0]   waiting_last0;
+  logic [PTR_BITS-1:0]   waiting_last1;
+  logic [9:0]            waiting_cells;
+  logic                  waiting_busy;
   logic                  pending_valid;
   logic                  pending_chain;
   logic                  pending_two;
@@ -103,11 +132,23 @@ module ctrl_free_chains
     end
   end
 
-  assign slice_first = tail_first[chain_select][PTR_BITS-1:INDEX_BITS];
-  assign slice_second = tail_second[chain_select][PTR_BITS-1:INDEX_BITS];
+  // A splice in the cycle after another one goes onto the tail pair that the other one
+  // leaves, and its words queue behind the other one's words.
+  always_comb begin
+    next_first = tail_first[chain_select];
+    next_second = tail_second[chain_select];
+    if (pending_valid && (pending_chain == chain_select)) begin
+      next_first = pending_two ? pending_last0 : target_second;
+      next_second = pending_two ? pending_last1 : pending_first0;
+    end
+  end
+
+  assign slice_first = next_first[PTR_BITS-1:INDEX_BITS];
+  assign slice_second = next_second[PTR_BITS-1:INDEX_BITS];
 
   always_comb begin
     for (int slice = 0; slice < SLICES; slice++) begin
+      pending_words[slice] = {2'd0, append_push[slice]} + {2'd0, splice_push[slice][0]} + {2'd0, splice_push[slice][1]};
       words[slice] = 3'd0;
       if (slice_first == 2'(slice)) begin
         words[slice] = words[slice] + 3'd1;
@@ -120,13 +161,54 @@ module ctrl_free_chains
     end
   end
 
-  // keep two entries free for the appends of this cycle and the next
+  // keep an entry free for the next cycle's append, even if no queued word is written
   always_comb begin
-    splice_room = built && !pending_valid;
+    queue_room = built;
     for (int slice = 0; slice < SLICES; slice++) begin
-      if ((queue_count[slice] + words[slice]) > 3'd2) begin
-        splice_room = 1'b0;
+      if (({1'b0, queue_count[slice]} + {1'b0, pending_words[slice]} + {1'b0, words[slice]}) > 4'd3) begin
+        queue_room = 1'b0;
       end
+    end
+  end
+
+  // release the waiting splice once no frame of its range is on the egress, ahead of the loop
+  always_comb begin
+    logic       class_busy;
+    logic [7:0] class_seq;
+    class_busy = 1'b0;
+    class_seq = '0;
+    for (int index = 0; index < CLASSES; index++) begin
+      if (waiting_class == 3'(index)) begin
+        class_busy = busy[index];
+        class_seq = busy_seq[index];
+      end
+    end
+    waiting_busy = class_busy && ((class_seq - waiting_ack_low) <= waiting_rel_end);
+  end
+
+  assign release_go = waiting_valid && !waiting_busy && queue_room;
+  assign splice_room = queue_room && !release_go;
+  assign wait_room = !waiting_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting_valid <= 1'b0;
+    end else begin
+      waiting_valid <= (waiting_valid && !release_go) || (splice_go && splice_wait);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (splice_go && splice_wait) begin
+      waiting_class <= wait_class;
+      waiting_ack_low <= wait_ack_low;
+      waiting_rel_end <= wait_rel_end;
+      waiting_two <= splice_first_two;
+      waiting_first0 <= splice_first0;
+      waiting_first1 <= splice_first1;
+      waiting_last0 <= splice_last0;
+      waiting_last1 <= splice_last1;
+      waiting_cells <= splice_cells;
     end
   end
 
@@ -135,22 +217,31 @@ module ctrl_free_chains
     if (!rst_n) begin
       pending_valid <= 1'b0;
     end else begin
-      pending_valid <= splice_go;
+      pending_valid <= release_go || (splice_go && !splice_wait);
     end
   end
 
   // the splice's cells are taken in every cycle and count only when it goes
   always_ff @(posedge clk) begin
     pending_chain <= chain_select;
-    pending_two <= splice_first_two;
-    pending_first0 <= splice_first0;
-    pending_first1 <= splice_first1;
-    pending_last0 <= splice_last0;
-    pending_last1 <= splice_last1;
-    pending_cells <= splice_cells;
+    if (release_go) begin
+      pending_two <= waiting_two;
+      pending_first0 <= waiting_first0;
+      pending_first1 <= waiting_first1;
+      pending_last0 <= waiting_last0;
+      pending_last1 <= waiting_last1;
+      pending_cells <= waiting_cells;
+    end else begin
+      pending_two <= splice_first_two;
+      pending_first0 <= splice_first0;
+      pending_first1 <= splice_first1;
+      pending_last0 <= splice_last0;
+      pending_last1 <= splice_last1;
+      pending_cells <= splice_cells;
+    end
   end
 
-  // give the freed cells to the admission a cycle after the loop
+  // give the freed cells to the admission as the splice writes its words
   assign freed_valid = pending_valid;
   assign freed_cells = pending_cells;
 
@@ -219,7 +310,8 @@ module ctrl_free_chains
     end
   end
 
-  // check that splices wait for the build and for queue room
-  splice_after_build : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !splice_go || (built && splice_room));
+  // check that splices wait for the build and for queue room, and that one splice waits at a time
+  splice_after_build : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(splice_go && !splice_wait) || (built && splice_room));
+  one_splice_waits : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(splice_go && splice_wait) || !waiting_valid);
 
 endmodule

@@ -76,7 +76,9 @@ module ctrl_loop
 
   // splice onto a free chain
   input  logic                                   splice_room,
+  input  logic                                   wait_room,
   output logic                                   splice_go,
+  output logic                                   splice_wait,
   output logic                                   splice_first_two,
   output logic [PTR_BITS-1:0]                    splice_first0,
   output logic [PTR_BITS-1:0]                    splice_first1,
@@ -174,7 +176,7 @@ module ctrl_loop
   logic [PTR_BITS-1:0] range_next0;
   logic [PTR_BITS-1:0] range_next1;
   logic [9:0]          range_run_end;
-  logic                rule_hold;
+  logic                rule_wait;
   logic                length_ok;
   logic                known_conflict;
   logic [9:0]          cmd_count;
@@ -327,18 +329,21 @@ module ctrl_loop
     end
   end
 
-  // hold a splice over a frame on the egress
-  assign rule_hold = class_busy && (rel_busy <= rel_end);
+  // let a splice over a frame on the egress wait for that frame's last read
+  // The ACK/NACK itself takes effect now, and the send position follows as a rewind to
+  // the new oldest frame, which the read sequencer applies at the end of the class's frame.
+  assign rule_wait = class_busy && (rel_busy <= rel_end);
 
   // find the replayed frame's length
+  // An ACK's rewind gives none, and the read sequencer looks that frame's length up again.
   always_comb begin
     cmd_length_valid = 1'b0;
     cmd_length = loop_length;
     length_ok = 1'b1;
-    if (seq_described) begin
+    if (loop_nack && seq_described) begin
       cmd_length_valid = loop_length_valid;
       length_ok = loop_length_valid;
-    end else if (seq_near && class_young_valid[seq_slot]) begin
+    end else if (loop_nack && seq_near && class_young_valid[seq_slot]) begin
       cmd_length_valid = class_young_ended[seq_slot];
       cmd_length = class_young_length[seq_slot];
     end
@@ -347,7 +352,7 @@ module ctrl_loop
   // give the new send position
   always_comb begin
     cmd_valid = loop_apply;
-    cmd_rewind = loop_nack;
+    cmd_rewind = loop_nack || (frees && rule_wait);
     cmd_class = loop_class;
     cmd_ack_low = class_ack;
     cmd_bound_rel = loop_rel_seq;
@@ -369,12 +374,13 @@ module ctrl_loop
   // hold while an append of this class changes the chain's short end
   assign known_conflict = class_cell && ((cmd_known != 2'd2) || (frees && source_young));
 
-  assign hold = (frees && (!source_ok || rule_hold || !splice_room)) || (loop_nack && !length_ok) || known_conflict;
+  assign hold = (frees && (!source_ok || (rule_wait ? !wait_room : !splice_room))) || (loop_nack && !length_ok) || known_conflict;
   assign loop_drop = loop_valid && !in_window;
   assign loop_apply = loop_valid && in_window && !hold;
 
   // splice the acknowledged range
   assign splice_go = loop_apply && frees;
+  assign splice_wait = rule_wait;
   assign splice_cells = range_run_end - class_oldest_run;
   assign splice_first_two = (range_run_end != class_oldest_run_next);
   assign splice_first0 = class_oldest[0];

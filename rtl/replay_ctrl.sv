@@ -204,6 +204,8 @@ module replay_ctrl
   logic                                  loop_busy;
   logic [2:0]                            loop_class;
   logic                                  splice_room;
+  logic                                  wait_room;
+  logic                                  splice_wait;
   logic                                  freed_valid;
   logic [9:0]                            freed_cells;
   logic                                  splice_go;
@@ -307,7 +309,9 @@ module replay_ctrl
 
   // free chains after reset
 
-  ctrl_free_chains u_free (
+  ctrl_free_chains #(
+    .CLASSES (CLASSES)
+  ) u_free (
     .clk              (clk),
     .rst_n            (free_rst_n),
     .check_rst_n      (rst_n),
@@ -322,8 +326,16 @@ module replay_ctrl
     .splice_last1     (splice_last1),
     .splice_cells     (splice_cells),
     .queue_count      (lk_queue_count),
+    .append_push      (lk_append_push),
     .splice_room      (splice_room),
     .splice_go        (splice_go),
+    .splice_wait      (splice_wait),
+    .wait_class       (loop_class),
+    .wait_ack_low     (cmd_ack_low),
+    .wait_rel_end     (loop_rel_end),
+    .busy             (busy),
+    .busy_seq         (busy_seq),
+    .wait_room        (wait_room),
     .freed_valid      (freed_valid),
     .freed_cells      (freed_cells),
     .splice_push      (splice_push),
@@ -684,7 +696,9 @@ module replay_ctrl
     .cell_class        (ing_class),
     .cell_ptr          (cell_ptr),
     .splice_room       (splice_room),
+    .wait_room         (wait_room),
     .splice_go         (splice_go),
+    .splice_wait       (splice_wait),
     .splice_first_two  (splice_first_two),
     .splice_first0     (splice_first0),
     .splice_first1     (splice_first1),
