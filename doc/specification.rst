@@ -329,7 +329,21 @@ cycle. A buffered descriptor is forwarded to any read of its row. Acknowledge lo
 take the SRAMs before the sequencer's length lookups. A read can be held in two
 cycles running, when the SRAM gets the descriptors of both its classes in consecutive
 cycles with the buffer full. Between the two classes of a pair the lookup that has waited
-longer goes first, so a lookup waits at most 3 cycles.
+longer goes first, so a lookup waits at most 3 cycles. This bound is not met when one
+class writes a descriptor in every cycle. The buffer then stays full, its first entry
+alternates between the class's two SRAMs, and one of them is closed to reads in every
+cycle, so a lookup that reads both waits until the writes pause.
+
+The read sequencer keeps the lengths of each class's next three frames from its send
+position. It takes them from the descriptors as they are written and otherwise looks them
+up, one lookup a cycle. The class in the read window goes first, then the class chosen
+next, then one class in turn, and nearer frames go before farther ones. A lookup is
+chosen in one cycle from registers and requested in the next. A request that finds its
+SRAM taken is made once more in the following cycle, and is otherwise chosen again. The
+length is in the sequencer three cycles after the granted request. The choice counts a
+class's descriptors as they stood one cycle earlier, which only holds back a lookup by a
+cycle. A class makes no lookup in the cycle after the acknowledge loop moves or rewinds
+its send position.
 
 With ``CLASSES`` below 8, the unused classes' SRAMs still hold the partner class's odd
 frames.
@@ -360,12 +374,15 @@ and marks the frames from s to ``sent_limit`` - 1 as replays.
 The loop cannot be pipelined and stays inside one class's logic. Three rules keep it
 safe against the egress:
 
-* A splice that includes a frame whose cells are still being read, or that is
-  suspended, waits until that frame's last cell has been read. The ACK then takes
-  effect in full.
+* An ACK or NACK whose range includes a frame that is being read, or that is suspended,
+  takes effect in the class at once, but its splice waits until that frame's last cell
+  has been read. One splice can wait at a time, and a second ACK or NACK of this kind is
+  held in the loop and tried again.
 * An ACK that passes the send position moves the send position to the new oldest frame
   at the next frame boundary of that class's egress, so acknowledged frames are never
-  sent again.
+  sent again. When the ACK's range includes a frame of the class that is on the egress,
+  the loop gives the read sequencer this move as a rewind to the new oldest frame, which
+  waits for the end of that frame like a NACK's rewind.
 * A NACK's rewind takes effect at the end of the frame of that class that is on the
   egress or suspended, never inside it. An ACK that takes effect while a rewind waits
   moves the rewind to the new oldest frame when it passes it.
@@ -386,6 +403,13 @@ A splice of cells s1 to sk onto a free chain whose tail pair is (T1, T2) writes 
 word of T1 as (T2, s1), the word of T2 as (s1, s2) when k is at least 2, and makes
 (s(k-1), sk) the new tail pair, or (T2, s1) when k is 1, whose word then waits. The
 words inside the range are already right from the class chain.
+
+The controller registers a splice in the loop cycle and writes its words in the next
+cycle, so splices of different classes can follow each other in consecutive cycles. A
+splice that follows another onto the same free chain goes onto the tail pair that the
+other one leaves. A splice that waits for a frame's last read (section Acknowledge loop)
+is kept with its cells and goes ahead of the loop's splice once no frame of its range is
+on the egress.
 
 Each free chain has a walker that holds the chain's first two cells. When the second of
 them is not in the tail pair, the walker hands both to the pools and reads the second
@@ -413,7 +437,11 @@ Each slice's link SRAM sees at most one access a cycle. Chase reads of the read
 sequencer come first, then walker reads, then queued link writes. Link writes wait in a
 four-entry queue for each slice and are forwarded to any read of the same address. A
 full queue's oldest write goes ahead of the reads for a cycle. An acknowledge splice
-waits while the queues it writes to have no room for its words and the next append.
+goes only when each queue it writes to can take its words and still keep an entry for
+the next cycle's append, even if no queued word is written in between. The count is made
+of the words already queued, the words that the previous splice and the last cycle's
+append push in this cycle, and one word for each cell of the tail pair whatever the
+splice's length.
 
 Admission
 ~~~~~~~~~

@@ -149,6 +149,8 @@ module ctrl_link_port
 
   // keep a copy of the address for the forwarding compare, so that the pins' register
   // drives the pins alone
+  // An idle port takes the head's address, which it doesn't use, so that the address
+  // registers need no enable, which the chase's late request would pass through.
   always_ff @(posedge clk) begin
     if (reads_open && chase_req) begin
       lk_addr <= chase_addr;
@@ -159,7 +161,7 @@ module ctrl_link_port
     end else if (reads_open && walk_req[1]) begin
       lk_addr <= walk_addr[1];
       read_addr <= walk_addr[1];
-    end else if (other_en) begin
+    end else begin
       lk_addr <= other_addr;
       read_addr <= other_addr;
     end

@@ -177,7 +177,8 @@ module ctrl_sequencer
   localparam logic [1:0] PICK_CUT = 2'd1;
   localparam logic [1:0] PICK_CHOSEN = 2'd2;
   localparam int LENGTHS = 3;
-  localparam logic [1:0] LOOK_NONE = 2'd3;
+  localparam int DEPTH_BITS = $clog2(LENGTHS + 1);
+  localparam logic [DEPTH_BITS-1:0] LOOK_NONE = '1;
   localparam logic [1:0] KNOWN_NONE = 2'd0;
   localparam logic [1:0] KNOWN_ONE = 2'd1;
   localparam logic [1:0] KNOWN_TWO = 2'd2;
@@ -217,6 +218,12 @@ module ctrl_sequencer
   logic [2:0]           chase2_class;
 
   // length lookups in flight
+  logic                 look_request;
+  logic                 look_retry;
+  logic                 look_hold;
+  logic [2:0]           look_request_class;
+  logic [7:0]           look_request_seq;
+  logic [2:0]           look_request_port;
   logic                 look_wait1;
   logic                 look_wait2;
   logic [2:0]           look_class1;
@@ -281,7 +288,6 @@ module ctrl_sequencer
   logic [CLASSES-1:0]   waiting;
   logic [CLASSES-1:0]   replaying;
   logic [CLASSES-1:0]   idle_class;
-  logic [7:0]           described_ahead [CLASSES];
   logic [2:0]           outstanding;
   logic                 available;
   logic                 room_ok;
@@ -430,12 +436,17 @@ module ctrl_sequencer
   // length lookup choice
   logic                 look_go;
   logic [LENGTHS-1:0]   look_wanted [CLASSES];
+  logic [LENGTHS-1:0]   lookable [CLASSES];
+  logic [LENGTHS-1:0]   lookable_next [CLASSES];
+  logic [CLASSES-1:0]   lookable_known;
+  logic [CLASSES-1:0]   lookable_known_next;
   logic [CLASSES-1:0]   next_hot;
   logic [CLASSES-1:0]   rotate_hot;
   logic [CLASSES-1:0]   look_hot;
-  logic [1:0]           look_depth;
-  logic [CLASSES-1:0]   flight_hot [2];
-  logic [1:0]           flight_depth [2];
+  logic [DEPTH_BITS-1:0] look_depth;
+  logic [CLASSES-1:0]   flight_hot [3];
+  logic [DEPTH_BITS-1:0] flight_depth [3];
+  logic [2:0]           flight_valid;
   logic [2:0]           look_class;
   logic [7:0]           look_seq;
   logic                 look_arrive;
@@ -507,7 +518,6 @@ module ctrl_sequencer
       waiting[index] = (unsent[index] != '0);
       replaying[index] = (limit[index][7:0] != position_seq[index][7:0]);
       idle_class[index] = !waiting[index] && !busy[index];
-      described_ahead[index] = seq_offset(desc_limit[index], position_seq[index]);
     end
     any_waiting = |waiting;
     outstanding = buffered + {2'b0, slot_read[0]} + {2'b0, slot_read[1]} + {2'b0, slot_read[2]} + {2'b0, slot_read[3]};
@@ -813,8 +823,8 @@ module ctrl_sequencer
   // second frame past the class's newest descriptor.
   always_comb begin
     for (int index = 0; index < CLASSES; index++) begin
-      at_young[index][0] = (described_ahead[index] == 8'd0) && young_valid[index][0];
-      at_young[index][1] = (described_ahead[index] == 8'hff) && young_valid[index][1];
+      at_young[index][0] = (position_seq[index] == desc_limit[index]) && young_valid[index][0];
+      at_young[index][1] = (position_seq[index] == (desc_limit[index] + 8'd1)) && young_valid[index][1];
     end
   end
 
@@ -1215,16 +1225,59 @@ module ctrl_sequencer
 
   // descriptor length lookups
 
+  // Judge which of each class's next frames have descriptors a cycle ahead, for the send
+  // position that the class takes at the clock edge, so that the choice starts from registers.
+  // The count of descriptors is then a cycle old, which only holds a lookup back by a cycle.
+  // After a restore, a rewind or a position move no lookup is made for one cycle, which keeps
+  // their late choice off a subtraction. A bypass, whose position move is not followed here,
+  // leaves its class with no unsent cell in the next cycle, so no lookup either.
+  function automatic logic [LENGTHS-1:0] described_from(input logic [7:0] limit_seq, input logic [7:0] seq, input int step);
+    logic [7:0]         ahead;
+    logic [LENGTHS-1:0] result;
+    ahead = limit_seq - seq;
+    for (int depth = 0; depth < LENGTHS; depth++) begin
+      result[depth] = (ahead > 8'(depth + step)) && (ahead <= 8'(WINDOW + step));
+    end
+    return result;
+  endfunction
+
+  always_comb begin
+    for (int index = 0; index < CLASSES; index++) begin
+      lookable_next[index] = described_from(desc_limit[index], position_seq[index], 0);
+      lookable_known_next[index] = 1'b1;
+      if (frame_read[index] && cell_last) begin
+        lookable_next[index] = described_from(desc_limit[index], position_seq[index], 1);
+        lookable_known_next[index] = 1'b1;
+      end
+      if (fail_discard && ahead_active && reading_hot[index]) begin
+        lookable_known_next[index] = 1'b0;
+      end
+      if (rewind_apply[index] || cmd_hit[index]) begin
+        lookable_known_next[index] = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookable_known <= '0;
+    end else begin
+      lookable_known <= lookable_known_next;
+    end
+    for (int index = 0; index < CLASSES; index++) begin
+      lookable[index] <= lookable_next[index];
+    end
+  end
+
   // judge each class's lookups from its registers, leaving out the lookups in flight
   always_comb begin
     for (int index = 0; index < CLASSES; index++) begin
       for (int depth = 0; depth < LENGTHS; depth++) begin
-        look_wanted[index][depth] = waiting[index] && !length_valid[index][depth] && (described_ahead[index] > 8'(depth)) && (described_ahead[index] <= 8'(WINDOW));
-        if (look_wait1 && flight_hot[0][index] && (flight_depth[0] == 2'(depth))) begin
-          look_wanted[index][depth] = 1'b0;
-        end
-        if (look_wait2 && flight_hot[1][index] && (flight_depth[1] == 2'(depth))) begin
-          look_wanted[index][depth] = 1'b0;
+        look_wanted[index][depth] = waiting[index] && !length_valid[index][depth] && lookable_known[index] && lookable[index][depth];
+        for (int flight = 0; flight < 3; flight++) begin
+          if (flight_valid[flight] && flight_hot[flight][index] && (flight_depth[flight] == DEPTH_BITS'(depth))) begin
+            look_wanted[index][depth] = 1'b0;
+          end
         end
       end
     end
@@ -1250,7 +1303,7 @@ module ctrl_sequencer
         if (|(candidate[index] & wanted)) begin
           look_go = 1'b1;
           look_hot = candidate[index];
-          look_depth = 2'(depth);
+          look_depth = DEPTH_BITS'(depth);
         end
       end
     end
@@ -1262,12 +1315,35 @@ module ctrl_sequencer
         chosen_seq = chosen_seq | position_seq[class_index];
       end
     end
-    look_seq = chosen_seq + {6'd0, look_depth};
+    look_seq = chosen_seq + 8'(look_depth);
   end
 
-  assign length_req = look_go;
-  assign length_port = look_class ^ {2'b00, look_seq[0]};
-  assign length_row = {look_seq[0], look_seq[6:1]};
+  // Request the lookup chosen in the last cycle, so that the choice stays off the path to the
+  // descriptor SRAMs' pins. A request that is not granted is kept for one more cycle, because
+  // the descriptor writes can close a class's two ports in turn, in step with the choice.
+  assign look_hold = look_request && !length_grant && !look_retry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      look_request <= 1'b0;
+      look_retry <= 1'b0;
+    end else begin
+      look_request <= look_go || look_hold;
+      look_retry <= look_hold;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!look_hold) begin
+      look_request_class <= look_class;
+      look_request_seq <= look_seq;
+      look_request_port <= look_class ^ {2'b00, look_seq[0]};
+      length_row <= {look_seq[0], look_seq[6:1]};
+    end
+  end
+
+  assign length_req = look_request;
+  assign length_port = look_request_port;
 
   assign look_arrive = look_wait2;
   assign look_length = (port_source[look_port2] == '0) ? port_data[look_port2][13:0] : forward_data[port_source[look_port2] - 2'd1][13:0];
@@ -2127,23 +2203,31 @@ module ctrl_sequencer
   // Follow each lookup in flight by its depth in its class's cache, as the send position moves
   // on; a cache reset leaves it at no depth, and its length is then placed by its sequence
   // number alone when it arrives.
-  function automatic logic [1:0] moved(input logic [1:0] depth, input logic shift, input logic reset);
-    logic [1:0] result;
+  function automatic logic [DEPTH_BITS-1:0] moved(input logic [DEPTH_BITS-1:0] depth, input logic shift, input logic reset);
+    logic [DEPTH_BITS-1:0] result;
     result = depth;
     if (reset || (shift && (depth == '0))) begin
       result = LOOK_NONE;
     end else if (shift && (depth != LOOK_NONE)) begin
-      result = depth - 2'd1;
+      result = depth - DEPTH_BITS'(1);
     end
     return result;
   endfunction
 
   always_ff @(posedge clk) begin
-    flight_hot[0] <= look_hot;
-    flight_hot[1] <= flight_hot[0];
-    flight_depth[0] <= moved(look_depth, |(look_hot & length_shift), |(look_hot & length_reset));
-    flight_depth[1] <= moved(flight_depth[0], |(flight_hot[0] & length_shift), |(flight_hot[0] & length_reset));
+    if (look_hold) begin
+      flight_depth[0] <= moved(flight_depth[0], |(flight_hot[0] & length_shift), |(flight_hot[0] & length_reset));
+    end else begin
+      flight_hot[0] <= look_hot;
+      flight_depth[0] <= moved(look_depth, |(look_hot & length_shift), |(look_hot & length_reset));
+    end
+    for (int flight = 1; flight < 3; flight++) begin
+      flight_hot[flight] <= flight_hot[flight - 1];
+      flight_depth[flight] <= moved(flight_depth[flight - 1], |(flight_hot[flight - 1] & length_shift), |(flight_hot[flight - 1] & length_reset));
+    end
   end
+
+  assign flight_valid = {look_wait2, look_wait1, look_request};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -2151,7 +2235,7 @@ module ctrl_sequencer
       look_wait2 <= 1'b0;
       rotate_hot <= CLASSES'(1);
     end else begin
-      look_wait1 <= look_go && length_grant;
+      look_wait1 <= look_request && length_grant;
       look_wait2 <= look_wait1;
       rotate_hot <= {rotate_hot[CLASSES-2:0], rotate_hot[CLASSES-1]};
     end
@@ -2166,9 +2250,9 @@ module ctrl_sequencer
       look_seq2 <= '0;
       look_port2 <= '0;
     end else begin
-      look_class1 <= look_class;
-      look_seq1 <= look_seq;
-      look_port1 <= length_port;
+      look_class1 <= look_request_class;
+      look_seq1 <= look_request_seq;
+      look_port1 <= look_request_port;
       look_class2 <= look_class1;
       look_seq2 <= look_seq1;
       look_port2 <= look_port1;
@@ -2189,7 +2273,7 @@ module ctrl_sequencer
   read_at_position : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !read_go || (frame_seq == position_seq[frame_class]));
   window_chase_known : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(window_source.chase && own_arrive) || window_source.fresh);
   go_chase_known : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(pick_source[PICK_GO].chase && pick_cells[PICK_GO].filling) || pick_source[PICK_GO].fresh);
-  flight_depth_kept : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(look_wait1 && (flight_depth[0] != LOOK_NONE)) || ((look_seq1 - position_seq[look_class1]) == {6'd0, flight_depth[0]}));
+  flight_depth_kept : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(look_wait1 && (flight_depth[1] != LOOK_NONE)) || ((look_seq1 - position_seq[look_class1]) == 8'(flight_depth[1])));
   pop_sure_pops : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !pop_sure || do_pop || do_discard);
 
 endmodule
