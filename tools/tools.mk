@@ -16,6 +16,9 @@ LAYOUT_CHECK = $(LAYOUT) --no-guess
 # Steps that need commands of laypnr's own
 LAYOUT_HOOKS = $(CURDIR)/tools/hooks
 
+# GDS: KLayout's Python module merges the final DEF with the cells' layouts
+MERGE_GDS = $(or $(PYTHON_EXE),/opt/eda/bin/python3)
+
 # Pictures: OpenROAD draws a DEF without a display, and ImageMagick shrinks a copy for the documents
 # to at most 1,600 pixels a side in 64 colours; $(1) is the picture, $(2) the copy
 DRAW = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
