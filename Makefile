@@ -35,14 +35,20 @@ export NETLIST = $(RESULTS)/synth/$(LEVEL).v
 export SYNCHRONIZERS = $(RESULTS)/synth/synchronizers.txt
 export ABSTRACTS = $(abspath $(FLOW_BUILD))
 
-.PHONY: all synth floorplan global-place place abstract place-check ci-place equiv picture clean FORCE
+.PHONY: all synth floorplan global-place place cts route eco final gds abstract views place-check ci-place equiv picture clean FORCE
 all: place
 
 synth: $(NETLIST)
 floorplan: $(RESULTS)/1_floorplan.odb
 global-place: $(RESULTS)/4_scan_stitch.odb
 place: $(RESULTS)/5_place.odb
+cts: $(RESULTS)/6_cts.odb
+route: $(RESULTS)/8_detail_route.odb
+eco: $(RESULTS)/9_eco.odb
+final: $(RESULTS)/final.odb
+gds: $(RESULTS)/final.gds
 abstract: $(RESULTS)/abstract/$(LEVEL).lef
+views: $(RESULTS)/views/$(LEVEL).lef
 
 # Write the hash of a stage's inputs, and touch the stamp only when the hash changes,
 # so that a stage reruns for new content and never for a new date
@@ -63,7 +69,8 @@ define layout_stage
 	@mkdir -p $(RESULTS)/logs
 	@echo "$(LEVEL): $(1)"
 	@rm -f $@
-	@$(LAYOUT) $(FLOW_DIR)/common/$(1).tcl 2>&1 | $(call progress,$(1))
+	@start=$$SECONDS; $(LAYOUT) $(FLOW_DIR)/common/$(1).tcl 2>&1 | $(call progress,$(1)); \
+	  echo "$(LEVEL): $(1) done in $$((SECONDS - start)) s"
 endef
 
 # Synthesis
@@ -78,11 +85,15 @@ $(NETLIST): $(STAMPS)/synth
 	  $(SYNTHESIZE) $(LEVEL) 2>&1 | $(call progress,synth)
 	@cat $(RESULTS)/synth/threshold.txt
 
-# Floorplan, taps, grid and pins; the top places the partitions' abstracts, and the controller
-# reads the bank slice's to line up its request pins
-BLOCK_VIEWS = $(foreach block,$(BLOCKS) $(NEIGHBOURS),$(abspath $(FLOW_BUILD))/$(block)/abstract/$(block).lef)
+# Floorplan, taps, grid and pins; the top places the partitions' views, those of the routed
+# partitions or, with PARTITION_VIEWS=abstract, the placed ones for an early run, and the controller
+# reads the bank slice's placed abstract to line up its request pins
+export PARTITION_VIEWS ?= views
+BLOCK_VIEWS = $(foreach block,$(BLOCKS),$(abspath $(FLOW_BUILD))/$(block)/$(PARTITION_VIEWS)/$(block).lef) \
+  $(foreach block,$(NEIGHBOURS),$(abspath $(FLOW_BUILD))/$(block)/abstract/$(block).lef)
 $(BLOCK_VIEWS): FORCE
-	@unset RTL_FILES SDC; MAKEFLAGS= $(MAKE) --no-print-directory abstract LEVEL=$(notdir $(basename $@)) FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS)
+	@unset RTL_FILES SDC; MAKEFLAGS= $(MAKE) --no-print-directory $(notdir $(patsubst %/,%,$(dir $@))) \
+	  LEVEL=$(notdir $(basename $@)) FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS)
 
 $(STAMPS)/floorplan: $(NETLIST) $(BLOCK_VIEWS) FORCE
 	$(call stamp,$(NETLIST) $(SDC_FILES) $(BLOCK_VIEWS) $(BLOCK_VIEWS:.lef=_slow.lib) $(COMMON)/setup.tcl $(COMMON)/floorplan.tcl $(COMMON)/pins.tcl $(COMMON)/partition_row.tcl \
@@ -120,17 +131,77 @@ $(RESULTS)/5_place.odb: $(STAMPS)/place
 	$(call layout_stage,place)
 	@cat $(RESULTS)/reports/place_summary.txt
 
-# Abstract of a placed partition, one session for each corner
+# Clock tree, with setup and hold repaired at the slow and fast corners
+$(STAMPS)/cts: $(RESULTS)/5_place.odb FORCE
+	$(call stamp,$(STAMPS)/place $(COMMON)/setup.tcl $(COMMON)/cts.tcl $(wildcard tools/hooks/clock_tree.tcl))
+
+$(RESULTS)/6_cts.odb: $(STAMPS)/cts
+	$(call layout_stage,cts)
+
+# Global routing, with repair on the routed wires
+$(STAMPS)/global_route: $(RESULTS)/6_cts.odb FORCE
+	$(call stamp,$(STAMPS)/cts $(COMMON)/setup.tcl $(COMMON)/global_route.tcl)
+
+$(RESULTS)/7_global_route.odb: $(STAMPS)/global_route
+	$(call layout_stage,global_route)
+
+# Detailed routing, which stops on any violation
+$(STAMPS)/detail_route: $(RESULTS)/7_global_route.odb FORCE
+	$(call stamp,$(STAMPS)/global_route $(COMMON)/setup.tcl $(COMMON)/detail_route.tcl)
+
+$(RESULTS)/8_detail_route.odb: $(STAMPS)/detail_route
+	$(call layout_stage,detail_route)
+
+# Timing ECO on the routed design, which changes nothing where timing is met
+$(STAMPS)/eco: $(RESULTS)/8_detail_route.odb FORCE
+	$(call stamp,$(STAMPS)/detail_route $(COMMON)/setup.tcl $(COMMON)/eco.tcl)
+
+$(RESULTS)/9_eco.odb: $(STAMPS)/eco
+	$(call layout_stage,eco)
+
+# Fill, final database, netlist and parasitics
+$(STAMPS)/final: $(RESULTS)/9_eco.odb FORCE
+	$(call stamp,$(STAMPS)/eco $(COMMON)/setup.tcl $(COMMON)/final.tcl)
+
+$(RESULTS)/final.odb: $(STAMPS)/final
+	$(call layout_stage,final)
+
+# GDS from the final DEF and the cells' layouts; the top takes in the partitions' GDS
+BLOCK_GDS = $(foreach block,$(BLOCKS),$(abspath $(FLOW_BUILD))/$(block)/final.gds)
+$(BLOCK_GDS): FORCE
+	@unset RTL_FILES SDC; MAKEFLAGS= $(MAKE) --no-print-directory gds LEVEL=$(notdir $(patsubst %/,%,$(dir $@))) \
+	  FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS)
+
+$(STAMPS)/gds: $(RESULTS)/final.odb $(BLOCK_GDS) FORCE
+	$(call stamp,$(STAMPS)/final $(BLOCK_GDS) $(COMMON)/gds.py)
+
+$(RESULTS)/final.gds: $(STAMPS)/gds
+	@echo "$(LEVEL): GDS"
+	@rm -f $@
+	@$(MERGE_GDS) $(FLOW_DIR)/common/gds.py 2>&1 | $(call progress,gds)
+
+# Abstract of a partition, one session for each corner: from the placement into abstract/, or from
+# the routed partition into views/
+define write_views
+	@mkdir -p $(RESULTS)/$(2) $(RESULTS)/logs
+	@rm -f $@
+	@for corner in slow typical fast; do \
+	  echo "$(LEVEL): $(2), $$corner corner"; \
+	  VIEW_SOURCE=$(1) CORNER=$$corner $(LAYOUT) $(FLOW_DIR)/common/abstract.tcl 2>&1 | $(call progress,$(2)_$$corner); \
+	done
+endef
+
 $(STAMPS)/abstract: $(RESULTS)/5_place.odb FORCE
 	$(call stamp,$(STAMPS)/place $(COMMON)/setup.tcl $(COMMON)/abstract.tcl)
 
 $(RESULTS)/abstract/$(LEVEL).lef: $(STAMPS)/abstract
-	@mkdir -p $(RESULTS)/abstract $(RESULTS)/logs
-	@rm -f $@
-	@for corner in slow typical fast; do \
-	  echo "$(LEVEL): abstract, $$corner corner"; \
-	  CORNER=$$corner $(LAYOUT) $(FLOW_DIR)/common/abstract.tcl 2>&1 | $(call progress,abstract_$$corner); \
-	done
+	$(call write_views,place,abstract)
+
+$(STAMPS)/views: $(RESULTS)/final.odb FORCE
+	$(call stamp,$(STAMPS)/final $(COMMON)/setup.tcl $(COMMON)/abstract.tcl)
+
+$(RESULTS)/views/$(LEVEL).lef: $(STAMPS)/views
+	$(call write_views,final,views)
 
 # Checks on the globally placed design, for CI: constraints, macros and supplies
 place-check: $(RESULTS)/4_scan_stitch.odb
@@ -185,3 +256,4 @@ FORCE:
 -include .ci/ci.mk
 include model/model.mk
 include checks/checks.mk
+include signoff/signoff.mk

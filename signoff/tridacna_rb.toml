@@ -21,15 +21,15 @@ sdc = ["constraints/tridacna_rb/capture.sdc"]
 # Hardened partitions
 [[macro]]
 name = "bank_slice"
-lef = "build/flow/bank_slice/abstract/bank_slice.lef"
+lef = "build/flow/bank_slice/views/bank_slice.lef"
 gds = "build/flow/bank_slice/final.gds"
-lib = { slow = "build/flow/bank_slice/abstract/bank_slice_slow.lib", typical = "build/flow/bank_slice/abstract/bank_slice_typical.lib", fast = "build/flow/bank_slice/abstract/bank_slice_fast.lib" }
+lib = { slow = "build/flow/bank_slice/views/bank_slice_slow.lib", typical = "build/flow/bank_slice/views/bank_slice_typical.lib", fast = "build/flow/bank_slice/views/bank_slice_fast.lib" }
 
 [[macro]]
 name = "replay_ctrl"
-lef = "build/flow/replay_ctrl/abstract/replay_ctrl.lef"
+lef = "build/flow/replay_ctrl/views/replay_ctrl.lef"
 gds = "build/flow/replay_ctrl/final.gds"
-lib = { slow = "build/flow/replay_ctrl/abstract/replay_ctrl_slow.lib", typical = "build/flow/replay_ctrl/abstract/replay_ctrl_typical.lib", fast = "build/flow/replay_ctrl/abstract/replay_ctrl_fast.lib" }
+lib = { slow = "build/flow/replay_ctrl/views/replay_ctrl_slow.lib", typical = "build/flow/replay_ctrl/views/replay_ctrl_typical.lib", fast = "build/flow/replay_ctrl/views/replay_ctrl_fast.lib" }
 
 # SRAMs inside the partitions
 [[macro]]

@@ -1,4 +1,4 @@
-# Pin placement helpers
+# Pin placement procedures
 
 # Track positions of a layer across the die that keep one pitch clear of every supply shape on it
 proc free_tracks {layer_name} {

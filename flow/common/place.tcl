@@ -4,6 +4,15 @@ source $::env(FLOW_DIR)/common/setup.tcl
 load_stage 4_scan_stitch
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
+# Put a buffer at every port, so that no port meets logic directly; buffer_ports passes by the ports
+# under case analysis, which get theirs one at a time
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+foreach port {scan_en test_mode} {
+  if {[llength [get_ports -quiet $port]]} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $port -buffer_name input_$port
+  }
+}
+
 # Repair slew, load and fanout, which also gives scan_en its buffer tree
 estimate_parasitics -placement
 run_hook repair_design

@@ -9,33 +9,44 @@ file mkdir $reports
 # Cells that no step may add or resize to
 set dont_use_cells $::env(DONT_USE_CELLS)
 
-# Read technology, cells and macros for one corner
-proc read_libraries {{corner slow}} {
-  set tag [dict get {slow SS typical TT fast FF} $corner]
-  set lib_dir $::platform/lib/NLDM
-
+# Read technology, cells and macros for one corner, or for several in one session, each as a timing
+# corner of its own name
+proc read_libraries {{corners slow}} {
   read_lef $::platform/lef/asap7_tech_1x_201209.lef
   foreach vt {R L SL} {
     read_lef $::platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
-  foreach vt {RVT LVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-  }
-
-  # SRAMs have one typical view for every corner
   foreach macro $::env(SRAM_CELLS) {
     read_lef $::platform/lef/$macro.lef
-    read_liberty $lib_dir/$macro.lib
+  }
+  foreach block $::env(BLOCKS) {
+    read_lef $::env(ABSTRACTS)/$block/$::env(PARTITION_VIEWS)/$block.lef
   }
 
-  # Partition abstracts, for the top
-  foreach block $::env(BLOCKS) {
-    read_lef $::env(ABSTRACTS)/$block/abstract/$block.lef
-    read_liberty $::env(ABSTRACTS)/$block/abstract/${block}_$corner.lib
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    set tag [dict get {slow SS typical TT fast FF} $corner]
+    set lib_dir $::platform/lib/NLDM
+    foreach vt {RVT LVT SLVT} {
+      read_liberty {*}$scene $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+      read_liberty {*}$scene $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+      read_liberty {*}$scene $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+      read_liberty {*}$scene $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+      read_liberty {*}$scene $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
+
+    # SRAMs have one typical view for every corner
+    foreach macro $::env(SRAM_CELLS) {
+      read_liberty {*}$scene $lib_dir/$macro.lib
+    }
+
+    # Partition views, for the top
+    foreach block $::env(BLOCKS) {
+      read_liberty {*}$scene $::env(ABSTRACTS)/$block/$::env(PARTITION_VIEWS)/${block}_$corner.lib
+    }
   }
 }
 
@@ -44,15 +55,47 @@ proc read_constraints {{sdc ""}} {
   if {$sdc eq ""} {
     set sdc $::env(SDC_FILE)
   }
-  set ::clock_tree_built 0
+  if {![info exists ::clock_tree_built]} {
+    set ::clock_tree_built 0
+  }
   read_sdc $sdc
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $::platform/setRC.tcl
+
+  # Estimate clock wires on M5, where the trunks run
+  set_wire_rc -clock -layer M5
   set_dont_use $::dont_use_cells
 }
 
+# Find the parasitics of the wires: estimated from the placement or the global routes, or extracted
+# and handed to the timer through a SPEF file
+proc find_parasitics {kind} {
+  switch $kind {
+    placement {estimate_parasitics -placement}
+    global_routing {estimate_parasitics -global_routing}
+    extracted {
+      extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+      write_spef $::results/extracted.spef
+      read_spef $::results/extracted.spef
+    }
+  }
+}
+
+# Time the design on its wires: read the constraints again once the wires have parasitics, so that
+# the port budgets count from the registers' mean clock arrival on those wires, time the scan paths,
+# and find the parasitics once more, since a load set after them is timed wrongly until then
+proc time_wires {kind} {
+  find_parasitics $kind
+  read_constraints
+  time_scan_paths
+  find_parasitics $kind
+}
+
 # Open the database of an earlier stage
-proc load_stage {name {corner slow}} {
-  read_libraries $corner
+proc load_stage {name {corners slow}} {
+  read_libraries $corners
   read_db $::results/$name.odb
   read_constraints
 }
@@ -83,12 +126,12 @@ proc macros_of {masters} {
   lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}
 }
 
-# Area of the standard cells in square microns
+# Area of the standard cells in square microns, fill left out
 proc standard_cell_area {} {
   set area 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock]} {
+    if {![$master isBlock] && [$master getType] ne "CORE_SPACER"} {
       set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     }
   }
@@ -126,4 +169,87 @@ proc report_cell_counts {file} {
   set slvt_share [expr {100.0 * [dict get $counts SLVT] / max($cells, 1)}]
   puts [format "Cells %d, SLVT %.1f%%, taps %d" $cells $slvt_share $physical]
   return $slvt_share
+}
+
+# Time the scan paths too: the functional SDC holds scan_en low by case analysis, so free it for
+# repair, or shift paths would get no hold repair; the port itself is constant in every mode, so its
+# own paths are left out
+proc time_scan_paths {} {
+  if {[llength [get_ports -quiet scan_en]]} {
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
+  }
+}
+
+# Area of the standard cells and macros over the core, in percent
+proc utilization {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  set macro_area 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+  }
+  expr {100 * ([standard_cell_area] + $macro_area) / $core_area}
+}
+
+# Write a stage's paths, limits and summary, and print the summary in one line; extra is a dict
+# of further figures, such as overflow or router violations
+proc report_stage {stage {extra {}}} {
+  set reports $::reports
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew capacitance fanout} \
+    > $reports/${stage}_setup.txt
+  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -fields {slew capacitance fanout} \
+    > $reports/${stage}_hold.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_limits.txt
+  report_clock_skew > $reports/${stage}_skew.txt
+
+  set figures [dict create]
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    dict set figures setup_wns_ps_$corner [expr {min([sta::worst_slack -max -scene $corner], 0)}]
+    dict set figures setup_tns_ps_$corner [sta::total_negative_slack -max -scene $corner]
+    dict set figures hold_wns_ps_$corner [expr {min([sta::worst_slack -min -scene $corner], 0)}]
+    dict set figures hold_tns_ps_$corner [sta::total_negative_slack -min -scene $corner]
+  }
+  set slew_violations [sta::max_slew_violation_count]
+  set capacitance_violations [sta::max_capacitance_violation_count]
+  dict set figures slew_violations $slew_violations
+  dict set figures capacitance_violations $capacitance_violations
+  dict set figures cell_um2 [standard_cell_area]
+  dict set figures utilization_pct [utilization]
+  set figures [dict merge $figures $extra]
+
+  set channel [open $reports/${stage}_summary.txt w]
+  set line {}
+  dict for {name value} $figures {
+    set text [expr {$value == round($value) ? [format %.0f $value] : [format %.2f $value]}]
+    puts $channel "$name $text"
+    lappend line "$name $text"
+  }
+  close $channel
+  puts "[string totitle [string map {_ " "} $stage]]: [join $line {, }]"
+}
+
+# Count the violations in a router's report; a missing report counts as a failure
+proc router_violations {file} {
+  if {![file exists $file]} {
+    error "no router report $file"
+  }
+  set channel [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
+# Keep 15 ps more hold in hand at the SRAMs' clock pins for repair, on top of the constraints' 8 ps:
+# sign-off times the SRAMs' clock buffers and input wires about 10 ps worse at the fast corner than
+# the router does
+proc hold_margin_at_srams {} {
+  foreach sram [macros_of $::env(SRAM_CELLS)] {
+    set_clock_uncertainty -hold 23 [get_pins [$sram getName]/clk]
+  }
 }

@@ -1,0 +1,145 @@
+# Timing ECO on the routed design
+
+source $::env(FLOW_DIR)/common/setup.tcl
+set ::clock_tree_built 1
+load_stage 8_detail_route {slow fast}
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set block [ord::get_db_block]
+
+# Count the misses on the extracted wires
+proc misses {} {
+  set count 0
+  foreach scene [sta::scenes] {
+    foreach side {-max -min} {
+      if {[sta::worst_slack $side -scene [$scene name]] < 0} {
+        incr count
+      }
+    }
+  }
+  expr {$count + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+
+time_wires extracted
+if {[misses] == 0} {
+  puts "ECO: nothing to repair"
+  report_stage eco [dict create router_violations 0]
+  save_stage 9_eco
+  exit
+}
+
+# Note each cell's master and place, to find the nets that the repair touches
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+proc nets_of {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+set before [cell_states]
+set nets_before [dict create]
+foreach inst [$block getInsts] {
+  dict set nets_before [$inst getName] [nets_of $inst]
+}
+
+# Repair slew, setup and hold on the extracted wires
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 10
+hold_margin_at_srams
+repair_timing -hold -hold_margin 5 -max_buffer_percent 60
+
+# Mend the ends that hold repair leaves under its margin, where one more of its buffers would break
+# setup: a small SLVT buffer before the pin adds about 8 ps at the fast corner and 17 ps at the slow
+# one; it is taken out again where setup keeps less than 8 ps by the estimate of its wires, which
+# routing can make 10 ps slower
+with_output_to_variable ends {
+  report_checks -path_delay min -scene fast -slack_max 5 -group_path_count 1000 -endpoint_path_count 1 -format end
+}
+set mended 0
+foreach {line pin} [regexp -all -inline -line {^(\S+) \(\S+\)\s+\S+\s+\S+\s+\S+} $ends] {
+  if {[get_property [get_pins $pin] slack_max] < 20} {
+    continue
+  }
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $pin -buffer_name hold_mend -net_name hold_mend]
+  estimate_parasitics -placement
+  if {[get_property [get_pins $pin] slack_max] < 8} {
+    remove_buffers [get_name $buffer]
+  } else {
+    incr mended
+  }
+}
+puts "ECO: $mended hold ends mended by a buffer each"
+
+# Legalize the new and resized cells alone
+set after [cell_states]
+set changed {}
+dict for {name state} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+    lappend changed $name
+  }
+}
+dict for {name state} $before {
+  if {![dict exists $after $name]} {
+    lappend changed $name
+  }
+}
+set changed_names [dict create]
+foreach name $changed {
+  dict set changed_names $name 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $changed_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Take the wires off every net whose pins changed or moved, so that the router routes them anew
+set touched {}
+foreach name $changed {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    lappend touched {*}[nets_of $inst]
+  }
+  if {[dict exists $nets_before $name]} {
+    lappend touched {*}[dict get $nets_before $name]
+  }
+}
+set touched [lsort -unique $touched]
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO: [llength $changed] cells changed, [llength $touched] nets to route again"
+global_route -end_incremental
+
+# Route the changed nets
+lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $reports/eco_drc.rpt -verbose 1
+save_stage 9_eco
+set violations [router_violations $reports/eco_drc.rpt]
+
+time_wires extracted
+report_stage eco [dict create router_violations $violations changed_cells [llength $changed]]
+if {$violations} {
+  error "$violations router violations are left, listed in $reports/eco_drc.rpt"
+}
