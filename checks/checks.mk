@@ -53,11 +53,11 @@ CHECK_SYNTH_replay_ctrl ?= build/flow/replay_ctrl/synth/replay_ctrl.v
 SIGNOFF_REPORTS ?= build/signoff
 BENCH_LOGS ?= build/signoff/tridacna_rb/bench
 
-.PHONY: checks check-scan check-xprop check-targets check-bad-cases check-layouts $(addprefix check-scan-,$(CHECK_LEVELS))
+.PHONY: checks check-flat check-scan check-xprop check-targets check-bad-cases check-layouts $(addprefix check-scan-,$(CHECK_LEVELS))
 
 checks:
 	@status=0; \
-	for target in check-scan check-xprop check-targets; do \
+	for target in check-scan check-xprop check-targets check-flat; do \
 	  $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$target || status=1; \
 	done; \
 	exit $$status
@@ -116,3 +116,29 @@ check-targets: $(CHECK_DEF_EXPORTS)
 check-bad-cases: $(KIT_MODEL_FILES)
 	@SIMULATE="$(SIMULATE)" KIT_MODELS="$(KIT_MODEL_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  checks/tests/bad_cases.sh $(CHECKS_BUILD)/bad_cases
+
+# Time the whole design flat, from every level's final netlist and parasitics, in each mode and corner
+FLAT_MODES = func shift capture
+FLAT_CORNERS = slow fast
+FLAT_BUILD = $(CHECKS_BUILD)/flat
+FLAT_FLOW ?= build/flow
+check-flat:
+	@mkdir -p $(FLAT_BUILD)
+	@status=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    echo "flat timing: $$mode, $$corner corner"; \
+	    rm -f $(FLAT_BUILD)/$${mode}_$$corner.txt; \
+	    MODE=$$mode CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) FLAT_REPORT=$(FLAT_BUILD)/$${mode}_$$corner \
+	      FLAT_NETLISTS="$(foreach level,$(CHECK_LEVELS),$(FLAT_FLOW)/$(level)/final.v)" \
+	      FLAT_SPEF_tridacna_rb=$(FLAT_FLOW)/tridacna_rb/final_$$corner.spef \
+	      FLAT_SPEF_bank_slice=$(FLAT_FLOW)/bank_slice/final_$$corner.spef \
+	      FLAT_SPEF_replay_ctrl=$(FLAT_FLOW)/replay_ctrl/final_$$corner.spef \
+	      $(LAYOUT) checks/flat_timing.tcl > $(FLAT_BUILD)/$${mode}_$$corner.log 2>&1 || \
+	      { tail -n 5 $(FLAT_BUILD)/$${mode}_$$corner.log; rm -f $(FLAT_BUILD)/$${mode}_$$corner.txt; }; \
+	    if [ -f $(FLAT_BUILD)/$${mode}_$$corner.txt ]; then cat $(FLAT_BUILD)/$${mode}_$$corner.txt; \
+	    else echo "FAIL flat timing $$mode $$corner: no result"; status=1; fi; \
+	    grep -q '^PASS' $(FLAT_BUILD)/$${mode}_$$corner.txt 2>/dev/null || status=1; \
+	  done; \
+	done; \
+	exit $$status

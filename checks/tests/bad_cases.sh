@@ -84,6 +84,10 @@ for fault in cells slvt utilization channel aspect ir no_ir latency; do
   expect FAIL "targets_$fault" targets "$fault"
 done
 
+# Flat timing with no final layouts to read
+expect FAIL flat_missing_layouts make --no-print-directory check-flat FLAT_FLOW="$build/no_such_flow" \
+  FLAT_MODES=func FLAT_CORNERS=slow CHECKS_BUILD="$build/flat_missing_layouts"
+
 echo "$passed cases as expected, $failed not"
 if [ $failed -ne 0 ]; then
   echo "FAIL bad cases: $failed of $((passed + failed)) cases gave another verdict"
