@@ -212,9 +212,13 @@ Order on the egress:
 * Whether a frame is express or preemptable, and the FRAG_SIZE that its cuts obey, are
   fixed when its first cell is chosen.
 
-A cell that enters while its class has no unsent cell, with a credit in hand and no
-frame waiting, cut or replaying, leaves exactly 6 cycles after the cycle in which it was
-taken (``out_valid`` in cycle t + 6 for a handshake in cycle t).
+A cell that enters while its class has no unsent cell, with a credit in hand, no frame
+waiting, cut or replaying, and no cell waiting in the egress's bypass line, leaves
+exactly 6 cycles after the cycle in which it was taken (``out_valid`` in cycle t + 6 for
+a handshake in cycle t). After a replay of 1 or 2 cells the block keeps the output busy
+by sending the entering cells from that line with a lag k of up to 2 cycles, so each
+leaves 6 + k cycles after it was taken. Each cycle without an entering cell takes the lag
+down by one.
 
 ACK and NACK
 ------------

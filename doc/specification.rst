@@ -480,7 +480,7 @@ from its class's send position.
 
 A slot is committed only against a credit. The credit count starts at the CREDITS
 register's value when ``out_reset`` falls, drops by one at each committed slot (a
-bypass decision or a read), and rises by one for each cycle with ``out_credit`` high.
+bypass cell sent or a read), and rises by one for each cycle with ``out_credit`` high.
 
 The egress unit holds a read-ahead buffer of 4 cells. While the egress carries a
 bypassed frame and a read is wanted, the sequencer reads up to 4 cells ahead into that
@@ -488,12 +488,53 @@ buffer. The egress switches to them at the bypassed frame's end, or at a legal c
 an express read, without a gap. An ingress cell that finds no slot is sent later from
 its bank.
 
+Such a cell reaches the egress from its bank 6 slots after its own slot at the earliest,
+so a switch to L read-ahead cells (L under 6) would leave the egress idle for 6 - L
+slots while a cell enters in every cycle. The egress unit therefore holds a line of 2
+bypass cells. At a commit to at most 2 read-ahead cells that are all in hand, with
+nothing else waiting, a new frame that starts in the commit's slot enters the line, and
+so do the bypass cells behind it while the buffer drains. The egress then returns to the
+bypass track with a lag equal to the number of cells in the line. In each slot it sends
+the line's oldest cell and the arriving bypass cell enters the line, and each slot
+without an ingress cell shortens the lag by one. A commit to 3 or 4 read-ahead cells
+still leaves the egress idle for 6 - L slots, since a deeper line would take the top
+level's flops past the length of its scan chains.
+
+.. list-table:: Egress command fields for the line
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - ``eg_line``
+     - the slot's bypass cell enters the line
+   * - ``eg_lag``
+     - lag k (0 to 2) of a bypass command: for k above 0 the line's k-th newest cell is
+       sent instead of the slot's cell
+
+Line cells are bypass cells. Their classes count them as sent when they enter the line,
+and they leave in their order of arrival, before any frame that is read behind them. A
+line cell takes its credit when it is sent. When the credits run out while the line
+holds cells, the bypassed frame goes on from its bank as it does without a lag, behind
+the line's cells. No read is made while the buffer drains ahead of the line, and no cut
+is made while the line holds cells. A frame read ahead behind a lagged frame waits until
+the line is empty, and the ingress cells of those slots go to their banks. After such a
+replay of L cells behind a lag of k, the egress idles for 6 - k - L slots when k + L is
+under 6.
+
+A cell that waits in the line leaves 6 + k cycles after it was taken, for a lag of k.
+The first-transmission bound therefore also requires that no cell waits in the line.
+The replay bound into an idle egress is unchanged, since the egress is not idle while
+the line holds cells.
+
 Read-ahead stays within one class. It crosses that class's frame ends, and stops at a
-frame end that has a rewind pending. A read takes its credit when it is chosen, so a
-bypassed frame can meet a full MAC buffer while read-ahead cells wait behind it. The
-controller then drops those cells (a buffer command without ``eg_valid``), takes their
-credits back, restores the read-ahead class's send position, and finishes the bypassed
-frame from its bank. No cut is made while read-ahead cells wait.
+frame end that has a rewind pending. A rewind waits for the end of its class's frame on
+the egress, and one that arrives in the cycle of that end takes effect at that end, from
+the position that the acknowledge loop gives with it. A read takes its credit when it is
+chosen, so a bypassed frame can meet a full MAC buffer while read-ahead cells wait
+behind it. The controller then drops those cells (a buffer command without
+``eg_valid``), takes their credits back, restores the read-ahead class's send position,
+and finishes the bypassed frame from its bank. No cut is made while read-ahead cells
+wait.
 
 Verification
 ------------

@@ -106,7 +106,9 @@ module ctrl_sequencer
   output logic                                   eg_preempt,
   output logic                                   eg_frag_start,
   output logic                                   eg_frag_end,
-  output logic [1:0]                             eg_frag_count
+  output logic [1:0]                             eg_frag_count,
+  output logic                                   eg_line,
+  output logic [1:0]                             eg_lag
 );
 
   typedef struct packed {
@@ -125,9 +127,20 @@ module ctrl_sequencer
   } meta_t;
 
   typedef struct packed {
-    logic  valid;
-    logic  from_buffer;
-    meta_t meta;
+    logic                sop;
+    logic                eop;
+    logic [5:0]          bytes;
+    logic [2:0]          cls;
+    logic [7:0]          seq;
+    logic                preempt;
+  } line_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic       from_buffer;
+    logic       line;
+    logic [1:0] lag;
+    meta_t      meta;
   } command_t;
 
   typedef struct packed {
@@ -173,6 +186,7 @@ module ctrl_sequencer
   } class_frame_t;
 
   localparam int META_DEPTH = 5;
+  localparam int LINE = 2;
   localparam logic [1:0] PICK_GO = 2'd0;
   localparam logic [1:0] PICK_CUT = 2'd1;
   localparam logic [1:0] PICK_CHOSEN = 2'd2;
@@ -283,6 +297,14 @@ module ctrl_sequencer
   logic signed [9:0]    credit;
   logic                 ready_seen;
 
+  // bypass cells waiting in the egress unit's line
+  line_t                line_cell [LINE];
+  line_t                lagged_cell;
+  logic [1:0]           lag;
+  logic [1:0]           lag_next;
+  logic                 line_wait;
+  logic                 line_wait_next;
+
   // class counts
   logic [9:0]           unsent [CLASSES];
   logic [CLASSES-1:0]   waiting;
@@ -310,6 +332,15 @@ module ctrl_sequencer
   logic                 bypass_cut_ready;
   logic                 pop_now;
   logic                 start_open;
+  logic                 bypass_now;
+  logic                 line_open;
+  logic                 line_fits;
+  logic                 line_start;
+  logic                 line_going;
+  logic                 line_push;
+  logic                 lag_send;
+  logic                 send_now;
+  logic                 send_bypass;
   logic [13:0]          cell_length;
   logic                 cell_rest_ok;
 
@@ -457,6 +488,7 @@ module ctrl_sequencer
   // egress command and credits
   command_t             slot_command;
   meta_t                bypass_meta;
+  meta_t                lagged_meta;
   logic signed [9:0]    credit_next;
   logic [5:0]           credit_load;
   logic                 fail_discard;
@@ -471,6 +503,13 @@ module ctrl_sequencer
   logic [CLASSES-1:0]   cmd_hit;
   logic [CLASSES-1:0]   end_here;
   logic [CLASSES-1:0]   rewind_apply;
+  logic [CLASSES-1:0]   rewind_command;
+  logic [7:0]           rewind_seq [CLASSES];
+  logic [9:0]           rewind_unsent [CLASSES];
+  logic [9:0]           rewind_unsent_in [CLASSES];
+  logic [PTR_BITS-1:0]  rewind_first [CLASSES];
+  logic [PTR_BITS-1:0]  rewind_second [CLASSES];
+  logic [1:0]           rewind_position_known [CLASSES];
   logic                 rewind_window;
   logic                 rewind_chase;
   logic [CLASSES-1:0]   next_window_hot;
@@ -537,9 +576,9 @@ module ctrl_sequencer
     logic idle_track;
     // bypassed frame under way on the bypass track
     bypass_going = chains_ready && (discard_count == '0) && !track_read && bypass_active;
-    bypass_cut_ready = bypass_preempt && available && meta_fifo[0].express_start && bypass_run && (bypass_cells >= {6'd0, bypass_add_frag} + 8'd1) && room_ok;
-    // read cells that the egress takes now
-    pop_now = chains_ready && (discard_count == '0) && available && room_ok && (track_read || !bypass_active);
+    bypass_cut_ready = bypass_preempt && available && meta_fifo[0].express_start && bypass_run && (bypass_cells >= {6'd0, bypass_add_frag} + 8'd1) && room_ok && (lag == '0);
+    // read cells that the egress takes now, once the line is empty or while it waits behind them
+    pop_now = chains_ready && (discard_count == '0) && available && room_ok && (track_read || !bypass_active) && ((lag == '0) || line_wait);
     // a new frame that the ingress may bypass
     idle_track = track_read && (outstanding == '0) && !reading_active && !suspended_valid && !any_waiting;
     start_open = chains_ready && (discard_count == '0) && !(available && room_ok) && ((!track_read && !bypass_active) || idle_track);
@@ -549,11 +588,38 @@ module ctrl_sequencer
   assign new_frame_ok = cell_sop && (|(cell_hot & idle_class));
   assign cut_bypass = bypass_going && cell_valid && bypass_cut_ready && cell_rest_ok;
   assign fail_bypass = bypass_going && cell_valid && !room_ok;
-  assign bypass_start = start_open && new_frame_ok;
-  assign do_bypass = (bypass_going && cell_valid && room_ok && !(bypass_cut_ready && cell_rest_ok)) || bypass_start;
+  assign bypass_now = (bypass_going && cell_valid && room_ok && !(bypass_cut_ready && cell_rest_ok)) || (start_open && new_frame_ok);
   assign do_pop = pop_now || cut_bypass;
   assign do_discard = chains_ready && (discard_count != '0) && available;
   assign commit = (pop_now && !track_read) || cut_bypass;
+
+  // open the line at a commit to a short read-ahead
+  // The ingress cells of the slots that the buffer's cells take would reach the egress from
+  // their banks only 6 slots later, so a new frame that starts in the commit's slot and the
+  // cells behind it wait in the line instead, and the bypass track lags by the line's count.
+  // The line opens only when every buffer cell is in hand and the line can take a cell for
+  // each of them, so that no cell of a frame in the line is left to its bank.
+  assign line_fits = (outstanding <= 3'(LINE)) && (slot_read[3:1] == '0);
+  assign line_open = pop_now && !track_read && (lag == '0) && ahead_done && !any_waiting && !suspended_valid && !reading_active && (credit > 0) && line_fits && cell_valid && new_frame_ok;
+  assign line_start = line_open || (line_wait && !bypass_active && cell_valid && new_frame_ok && (bypass_run || !any_waiting) && !suspended_valid && (lag < 2'(LINE)));
+  assign line_going = line_wait && bypass_active && cell_valid && (lag < 2'(LINE));
+
+  // send the slot's cell at once or a line cell at the lag
+  assign bypass_start = (start_open && new_frame_ok) || line_start;
+  assign do_bypass = bypass_now || line_start || line_going;
+  assign send_now = bypass_now && (lag == '0);
+  assign line_push = do_bypass && !send_now;
+  assign lag_send = (lag != '0) && !line_wait && chains_ready && (discard_count == '0) && room_ok;
+  assign send_bypass = send_now || lag_send;
+
+  always_comb begin
+    lag_next = lag + {1'b0, line_push} - {1'b0, lag_send};
+    line_wait_next = (line_open || line_wait) && (outstanding != {2'b0, do_pop});
+    if (!chains_ready) begin
+      lag_next = '0;
+      line_wait_next = 1'b0;
+    end
+  end
 
   always_comb begin
     track_next = track_read;
@@ -566,6 +632,10 @@ module ctrl_sequencer
     end else if (!(available && room_ok) && (outstanding == '0) && !reading_active && !suspended_valid && !any_waiting) begin
       track_next = 1'b0;
     end
+    // return to the bypass track when the buffer ahead of the line has drained
+    if ((line_open || line_wait) && !line_wait_next) begin
+      track_next = 1'b0;
+    end
   end
 
   // a pop that this slot makes whatever the ingress cell
@@ -574,7 +644,7 @@ module ctrl_sequencer
     if (chains_ready) begin
       if (discard_count != '0) begin
         pop_sure = available;
-      end else if (track_read || !bypass_active) begin
+      end else if ((track_read || !bypass_active) && ((lag == '0) || line_wait)) begin
         pop_sure = available && room_ok;
       end
     end
@@ -908,7 +978,7 @@ module ctrl_sequencer
   always_comb begin
     logic remaining_ok;
     remaining_ok = reading_length_known && ((reading_length[13:6] > reading_cell) || ((reading_length[13:6] == reading_cell) && (reading_length[5:0] >= 6'd60)));
-    cut_legal = reading_active && reading_preempt && !suspended_valid && express_valid && !ahead_mode && !ahead_active && patchable && remaining_ok && (reading_frag_cells >= ({6'd0, reading_add_frag} + 8'd1));
+    cut_legal = reading_active && reading_preempt && !suspended_valid && express_valid && !ahead_mode && !ahead_active && patchable && remaining_ok && (reading_frag_cells >= ({6'd0, reading_add_frag} + 8'd1)) && (lag == '0);
   end
 
   // take the frame on the read track, a cut, the chosen new frame or the resume
@@ -1129,7 +1199,7 @@ module ctrl_sequencer
 
   // read the frame's next cell when everything is in hand
   // keep a credit for the ingress cell whether or not it is bypassed
-  assign credit_ok = (credit > 10'sd1) || ((credit > 10'sd0) && !cell_valid);
+  assign credit_ok = (credit > 10'sd1) || ((credit > 10'sd0) && !cell_valid && (lag == '0));
 
   always_comb begin
     logic common;
@@ -1137,6 +1207,8 @@ module ctrl_sequencer
     common = chains_ready && credit_ok && !fail_bypass && (discard_count == '0);
     common = common && ((outstanding < 3'd4) || pop_sure);
     common = common && !(commit && ahead_done && (|(rewind_valid & reading_hot)));
+    // read nothing while the buffer drains ahead of the line
+    common = common && !line_wait;
     if (reading_active) begin
       picked_go = cut_legal ? pick_go[PICK_CUT] : (pick_go[PICK_GO] && !(ahead_mode && !ahead_active));
     end else begin
@@ -1385,9 +1457,17 @@ module ctrl_sequencer
     bypass_meta.frag_count = 2'd0;
     bypass_meta.last_read = 1'b0;
     bypass_meta.express_start = 1'b0;
-    slot_command.valid = do_bypass || do_pop;
+    slot_command.valid = send_bypass || do_pop;
     slot_command.from_buffer = do_pop || do_discard;
-    slot_command.meta = do_bypass ? bypass_meta : meta_fifo[0];
+    slot_command.line = line_push;
+    slot_command.lag = lag;
+    if (send_now) begin
+      slot_command.meta = bypass_meta;
+    end else if (lag_send) begin
+      slot_command.meta = lagged_meta;
+    end else begin
+      slot_command.meta = meta_fifo[0];
+    end
     if (do_pop && cut_now && meta_fifo[0].last_read) begin
       slot_command.meta.frag_end = 1'b1;
     end
@@ -1430,6 +1510,50 @@ module ctrl_sequencer
   assign eg_frag_start = stage[3].meta.frag_start;
   assign eg_frag_end = stage[3].meta.frag_end;
   assign eg_frag_count = stage[3].meta.frag_count;
+  assign eg_line = stage[3].line;
+  assign eg_lag = stage[3].lag;
+
+  // cells waiting in the line
+
+  always_comb begin
+    lagged_cell = line_cell[0];
+    for (int index = 1; index < LINE; index++) begin
+      if (lag == 2'(index + 1)) begin
+        lagged_cell = line_cell[index];
+      end
+    end
+    lagged_meta = '0;
+    lagged_meta.sop = lagged_cell.sop;
+    lagged_meta.eop = lagged_cell.eop;
+    lagged_meta.bytes = lagged_cell.bytes;
+    lagged_meta.cls = lagged_cell.cls;
+    lagged_meta.seq = lagged_cell.seq;
+    lagged_meta.preempt = lagged_cell.preempt;
+  end
+
+  always_ff @(posedge clk) begin
+    if (line_push) begin
+      line_cell[0].sop <= bypass_meta.sop;
+      line_cell[0].eop <= bypass_meta.eop;
+      line_cell[0].bytes <= bypass_meta.bytes;
+      line_cell[0].cls <= bypass_meta.cls;
+      line_cell[0].seq <= bypass_meta.seq;
+      line_cell[0].preempt <= bypass_meta.preempt;
+      for (int index = 1; index < LINE; index++) begin
+        line_cell[index] <= line_cell[index - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lag <= '0;
+      line_wait <= 1'b0;
+    end else begin
+      lag <= lag_next;
+      line_wait <= line_wait_next;
+    end
+  end
 
   // The commands carry the low 8 bits of the sequence number, and the last stage takes the
   // upper bits from its class's next one: a frame on the egress lies less than 2^8 frames
@@ -1496,7 +1620,7 @@ module ctrl_sequencer
     if (fail_bypass) begin
       credit_next = returned ? (base + 10'sd1) : base;
     end else begin
-      case ({do_bypass, read_go})
+      case ({send_bypass, read_go})
         2'b00:   credit_next = returned ? step[3] : step[2];
         2'b11:   credit_next = returned ? step[1] : step[0];
         default: credit_next = returned ? step[2] : step[1];
@@ -1751,6 +1875,7 @@ module ctrl_sequencer
     cmd_apply = (cmd_here && cmd_rewind && !cmd_defer) || cmd_moves;
     for (int index = 0; index < CLASSES; index++) begin
       cmd_hit[index] = cmd_apply && cmd_select[index];
+      rewind_command[index] = cmd_here && cmd_rewind && cmd_select[index];
     end
   end
 
@@ -1758,7 +1883,7 @@ module ctrl_sequencer
   always_comb begin
     for (int index = 0; index < CLASSES; index++) begin
       end_here[index] = (frame_end && (!ahead_mode || commit) && frame_hot[index]) || (commit && ahead_done && reading_hot[index]) || (do_bypass && cell_eop && cell_hot[index]);
-      rewind_apply[index] = end_here[index] && rewind_valid[index];
+      rewind_apply[index] = end_here[index] && (rewind_valid[index] || rewind_command[index]);
     end
     rewind_window = |(rewind_apply & next_window_hot);
     rewind_chase = |(rewind_apply & chase1_hot);
@@ -1939,7 +2064,7 @@ module ctrl_sequencer
       for (int index = 0; index < CLASSES; index++) begin
         if (rewind_apply[index]) begin
           rewind_valid[index] <= 1'b0;
-          position_known[index] <= rewind_known[index];
+          position_known[index] <= rewind_position_known[index];
           fill_pending[index] <= 1'b0;
         end
       end
@@ -1954,7 +2079,7 @@ module ctrl_sequencer
 
       // keep a rewind for a class with a frame on the egress
       for (int index = 0; index < CLASSES; index++) begin
-        if (cmd_defer && cmd_select[index]) begin
+        if (cmd_defer && cmd_select[index] && !rewind_apply[index]) begin
           rewind_valid[index] <= 1'b1;
         end
       end
@@ -1981,6 +2106,8 @@ module ctrl_sequencer
       logic [9:0] held;
       cell_in = cell_hot[index] && !do_bypass;
       held = run_count[index] - oldest_run[index];
+      rewind_unsent[index] = rewind_command[index] ? cmd_unsent : held;
+      rewind_unsent_in[index] = rewind_command[index] ? cmd_unsent_in : (held + 10'd1);
       unsent_next[index] = unsent_q[index];
       if (fail_discard && ahead_active && reading_hot[index]) begin
         unsent_next[index] = cell_hot[index] ? (restored + 10'd1) : restored;
@@ -1990,7 +2117,7 @@ module ctrl_sequencer
         unsent_next[index] = unsent_q[index] + 10'd1;
       end
       if (rewind_apply[index]) begin
-        unsent_next[index] = cell_hot[index] ? (held + 10'd1) : held;
+        unsent_next[index] = cell_hot[index] ? rewind_unsent_in[index] : rewind_unsent[index];
       end
       if (cmd_hit[index]) begin
         unsent_next[index] = cell_hot[index] ? cmd_unsent_in : cmd_unsent;
@@ -2048,8 +2175,8 @@ module ctrl_sequencer
         first_source[index] = cmd_first0;
         second_source[index] = cmd_first1;
       end else if (rewind_apply[index]) begin
-        first_source[index] = oldest_cell[index][0];
-        second_source[index] = oldest_cell[index][1];
+        first_source[index] = rewind_first[index];
+        second_source[index] = rewind_second[index];
       end else if ((keep_ahead && (frame_class == 3'(index))) || (write_back && (old_class == 3'(index)))) begin
         first_source[index] = leave_first;
         second_source[index] = leave_second;
@@ -2087,9 +2214,16 @@ module ctrl_sequencer
   // A waiting rewind goes back to the class's oldest unacknowledged frame, which every later
   // ACK or NACK of the class moves on with it, so the class's own registers describe it. Its
   // cached lengths are dropped and looked up again.
+  // A rewind that arrives as its class's frame ends on the egress applies at that end from the
+  // command's position, since the class's registers take the command only at the clock edge.
+  // A rewind that applies at once overrides these values.
   always_comb begin
     for (int index = 0; index < CLASSES; index++) begin
       rewind_known[index] = oldest_valid[index][0] ? (oldest_valid[index][1] ? KNOWN_TWO : KNOWN_ONE) : KNOWN_NONE;
+      rewind_seq[index] = rewind_command[index] ? cmd_seq[7:0] : ack_seq[index][7:0];
+      rewind_first[index] = rewind_command[index] ? cmd_first0 : oldest_cell[index][0];
+      rewind_second[index] = rewind_command[index] ? cmd_first1 : oldest_cell[index][1];
+      rewind_position_known[index] = rewind_command[index] ? cmd_known : rewind_known[index];
     end
   end
 
@@ -2131,9 +2265,9 @@ module ctrl_sequencer
     end
     for (int index = 0; index < CLASSES; index++) begin
       if (rewind_apply[index]) begin
-        position_seq_next[index] = ack_seq[index][7:0];
+        position_seq_next[index] = rewind_seq[index];
         length_reset[index] = 1'b1;
-        length_reset_valid[index] = 1'b0;
+        length_reset_valid[index] = rewind_command[index] && cmd_length_valid;
       end
     end
     for (int index = 0; index < CLASSES; index++) begin
@@ -2274,6 +2408,10 @@ module ctrl_sequencer
   window_chase_known : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(window_source.chase && own_arrive) || window_source.fresh);
   go_chase_known : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(pick_source[PICK_GO].chase && pick_cells[PICK_GO].filling) || pick_source[PICK_GO].fresh);
   flight_depth_kept : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(look_wait1 && (flight_depth[1] != LOOK_NONE)) || ((look_seq1 - position_seq[look_class1]) == 8'(flight_depth[1])));
+  read_in_window : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(read_go && (frame_cell == 8'd0)) || !seq_offset(frame_seq, ack_seq[frame_class][7:0])[7]);
+  lag_bounded : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) lag <= 2'(LINE));
+  line_frame_whole : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(line_wait && bypass_active && cell_valid && (lag == 2'(LINE))));
+  line_before_buffer : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !((lag != '0) && !line_wait && do_pop));
   pop_sure_pops : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !pop_sure || do_pop || do_discard);
 
 endmodule

@@ -65,7 +65,9 @@ module replay_ctrl
   output logic                         eg_preempt,
   output logic                         eg_frag_start,
   output logic                         eg_frag_end,
-  output logic [1:0]                   eg_frag_count
+  output logic [1:0]                   eg_frag_count,
+  output logic                         eg_line,
+  output logic [1:0]                   eg_lag
 );
 
   localparam int PORTS = 8;
@@ -960,7 +962,9 @@ module replay_ctrl
     .eg_preempt       (eg_preempt),
     .eg_frag_start    (eg_frag_start),
     .eg_frag_end      (eg_frag_end),
-    .eg_frag_count    (eg_frag_count)
+    .eg_frag_count    (eg_frag_count),
+    .eg_line          (eg_line),
+    .eg_lag           (eg_lag)
   );
 
   // slice requests and error injection

@@ -27,6 +27,8 @@ module top_egress
   input  logic                 eg_frag_start,
   input  logic                 eg_frag_end,
   input  logic [1:0]           eg_frag_count,
+  input  logic                 eg_line,
+  input  logic [1:0]           eg_lag,
 
   output logic                 out_valid,
   output logic [CELL_BITS-1:0] out_data,
@@ -47,6 +49,7 @@ module top_egress
 );
 
   localparam int DEPTH = 4;
+  localparam int LINE = 2;
 
   logic [CELL_BITS-1:0] entry_data [DEPTH];
   logic [DEPTH-1:0]     entry_error;
@@ -64,6 +67,9 @@ module top_egress
   logic [CELL_BITS-1:0] chosen_data;
   logic                 chosen_error;
   logic                 out_clk;
+  logic                 line_clk;
+  logic [CELL_BITS-1:0] line_data [LINE];
+  logic [CELL_BITS-1:0] lagged_data;
   logic                 sending;
 
   // decide where the read cell goes
@@ -108,10 +114,36 @@ module top_egress
     end
   end
 
+  // hold the bypass cells that wait in the line
+  // A command with eg_line shifts its slot's bypass cell into the line, and a bypass command
+  // with a lag of k above 0 sends the line's k-th newest cell instead of the slot's cell.
+  clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (eg_line & bypass_valid),
+    .test_enable (test_enable),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    line_data[0] <= bypass_data;
+    for (int index = 1; index < LINE; index++) begin
+      line_data[index] <= line_data[index - 1];
+    end
+  end
+
+  always_comb begin
+    lagged_data = bypass_data;
+    for (int index = 0; index < LINE; index++) begin
+      if (eg_lag == 2'(index + 1)) begin
+        lagged_data = line_data[index];
+      end
+    end
+  end
+
   // choose the bypass cell, the buffer's head or the arriving read cell
   assign buffer_data = empty ? read_data : entry_data[head];
   assign buffer_error = empty ? read_error : entry_error[head];
-  assign chosen_data = eg_from_buffer ? buffer_data : bypass_data;
+  assign chosen_data = eg_from_buffer ? buffer_data : lagged_data;
   assign chosen_error = eg_from_buffer & buffer_error;
 
   // register the cell at the east edge
@@ -157,8 +189,12 @@ module top_egress
   buffer_not_overrun : assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && (count == 3'(DEPTH))));
   buffer_not_underrun : assert property (@(posedge clk) disable iff (!rst_n) !(direct && !read_valid));
 
+  // check the lag against the line
+  lag_in_line : assert property (@(posedge clk) disable iff (!rst_n) !(eg_valid && !eg_from_buffer && (eg_lag > 2'(LINE))));
+  line_present : assert property (@(posedge clk) disable iff (!rst_n) !(eg_line && !bypass_valid));
+
   // check that a bypass decision finds the ingress cell
-  bypass_present : assert property (@(posedge clk) disable iff (!rst_n) !(eg_valid && !eg_from_buffer && !bypass_valid));
+  bypass_present : assert property (@(posedge clk) disable iff (!rst_n) !(eg_valid && !eg_from_buffer && (eg_lag == 2'd0) && !bypass_valid));
 
   // drop the cell from the reset's assertion, which the synchronizer passes on at once
   assign out_valid = sending & rst_n;

@@ -115,6 +115,8 @@ module tridacna_rb
   logic                         eg_frag_start;
   logic                         eg_frag_end;
   logic [1:0]                   eg_frag_count;
+  logic                         eg_line;
+  logic [1:0]                   eg_lag;
 
   // slice row
   logic [SLICES-1:0]            slice_wr_valid;
@@ -267,7 +269,9 @@ module tridacna_rb
     .eg_preempt       (eg_preempt),
     .eg_frag_start    (eg_frag_start),
     .eg_frag_end      (eg_frag_end),
-    .eg_frag_count    (eg_frag_count)
+    .eg_frag_count    (eg_frag_count),
+    .eg_line          (eg_line),
+    .eg_lag           (eg_lag)
   );
 
   // chain the slices from west to east
@@ -419,6 +423,8 @@ module tridacna_rb
     .eg_frag_start  (eg_frag_start),
     .eg_frag_end    (eg_frag_end),
     .eg_frag_count  (eg_frag_count),
+    .eg_line        (eg_line),
+    .eg_lag         (eg_lag),
     .out_valid      (out_valid),
     .out_data       (out_data),
     .out_sop        (out_sop),
