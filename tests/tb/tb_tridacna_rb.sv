@@ -727,10 +727,14 @@ module tb_tridacna_rb;
     send_event(KIND_NACK, 3, 0);
     send_event(KIND_ACK, 4, 9);
 
+    // stop the junk credits well before out_reset falls
+    // The MAC model sets out_credit a cycle after it samples out_reset, so junk chosen in the
+    // last cycle of out_reset would be a real credit in the first cycle after its fall.
+    mac.junk_in_reset = 0;
+
     // hold every credit to see those loaded at the fall of out_reset
     mac.mode = MAC_HOLD;
     wait_ready(CHAIN_BUILD_MAX + 20);
-    mac.junk_in_reset = 0;
     if (model.ignored_events < 5)
       model.fail("testbench: ACK/NACKs during the core reset were not sent");
     reg_check(REG_FRAG_SIZE);
