@@ -99,10 +99,49 @@ foreach entry $sram_clocks {
 set ::clock_tree_built 1
 time_wires placement
 
+# Clock the registers that capture late inputs behind one more buffer, where the paths that they
+# launch and their hold have room. Such an input may arrive as late as its port budget lets it and
+# then crosses the level, which leaves repair nothing to shorten. The clock check holds these
+# registers within 5% of the period of the mean arrival, so only those clocked no later than about
+# the mean are moved, by about 15 ps. A buffer drives at most six registers, since more would
+# break the clock slew limit.
+set mean_arrival [mean_clock_arrival clk slow]
+with_output_to_variable ends {
+  report_checks -path_delay max -scene slow -from [all_inputs] -to [get_clocks clk] -slack_max 15 \
+    -group_path_count 1000 -endpoint_path_count 1 -format end
+}
+set late_clocks [dict create]
+foreach {line pin} [regexp -all -inline -line {^(\S+) \(\S+\)\s+\S+\s+\S+\s+\S+} $ends] {
+  set inst [get_name [get_cells -of_objects [get_pins $pin]]]
+  set clock_pin [get_pins -quiet $inst/CLK]
+  set outputs [get_pins -quiet -of_objects [get_cells $inst] -filter "direction == output"]
+  if {![llength $clock_pin] || ![llength $outputs]} {
+    continue
+  }
+  set launch_slack [tcl::mathfunc::min {*}[lmap output $outputs {get_property $output slack_max}]]
+  set hold_slack [get_property [get_pins $pin] slack_min]
+  set arrival [get_property $clock_pin arrival_max_rise]
+  if {$launch_slack < 30 || $hold_slack < 25 || $arrival - $mean_arrival > 20} {
+    continue
+  }
+  set net [get_name [get_nets -of_objects $clock_pin]]
+  if {![dict exists $late_clocks $net] || $clock_pin ni [dict get $late_clocks $net]} {
+    dict lappend late_clocks $net $clock_pin
+  }
+}
+dict for {net pins} $late_clocks {
+  for {set first 0} {$first < [llength $pins]} {incr first 6} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [lrange $pins $first [expr {$first + 5}]] \
+      -buffer_name clkbuf_late -net_name clknet_late
+  }
+  puts "Clock of [llength $pins] registers on $net delayed"
+}
+
 # Repair slew and load on the new nets, then setup at both corners
 # Hold waits for the global routes, because the estimates from the placement make the clock nets
 # slower than they are, and hold buffers added for them cost setup on the input buses.
 repair_design
+run_hook repair
 repair_timing -setup -setup_margin 10
 
 # Legalize

@@ -6,14 +6,16 @@ load_stage 8_detail_route {slow fast}
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set block [ord::get_db_block]
 
-# Count the misses on the extracted wires
+# Count the misses on the extracted wires; setup counts as missed under the 10 ps that repair keeps
+# in hand, since sign-off reads the paths from the inputs across the level up to 10 ps slower
 proc misses {} {
   set count 0
   foreach scene [sta::scenes] {
-    foreach side {-max -min} {
-      if {[sta::worst_slack $side -scene [$scene name]] < 0} {
-        incr count
-      }
+    if {[sta::worst_slack -max -scene [$scene name]] < 10} {
+      incr count
+    }
+    if {[sta::worst_slack -min -scene [$scene name]] < 0} {
+      incr count
     }
   }
   expr {$count + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
@@ -54,6 +56,7 @@ foreach inst [$block getInsts] {
 # Repair slew, setup and hold on the extracted wires
 global_route -start_incremental
 repair_design
+run_hook repair
 repair_timing -setup -setup_margin 10
 hold_margin_at_srams
 repair_timing -hold -hold_margin 5 -max_buffer_percent 60

@@ -18,6 +18,7 @@ puts "Global route without overflow"
 time_wires global_routing
 global_route -start_incremental
 repair_design
+run_hook repair
 repair_timing -setup -setup_margin 10
 
 # Repair hold with nothing in hand but at the SRAMs, since the ECO adds the margin on the extracted

@@ -15,7 +15,7 @@ foreach port {scan_en test_mode} {
 
 # Repair slew, load and fanout, which also gives scan_en its buffer tree
 estimate_parasitics -placement
-run_hook repair_design
+run_hook repair
 repair_design
 
 # Repair setup on the placed wires
