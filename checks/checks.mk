@@ -117,11 +117,13 @@ check-bad-cases: $(KIT_MODEL_FILES)
 	@SIMULATE="$(SIMULATE)" KIT_MODELS="$(KIT_MODEL_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  checks/tests/bad_cases.sh $(CHECKS_BUILD)/bad_cases
 
-# Time the whole design flat, from every level's final netlist and parasitics, in each mode and corner
+# Time the whole design flat, from every level's final netlist and the parasitics that the sign-off
+# extracted from its layout, in each mode and corner
 FLAT_MODES = func shift capture
 FLAT_CORNERS = slow fast
 FLAT_BUILD = $(CHECKS_BUILD)/flat
-FLAT_FLOW ?= build/flow
+FLAT_RUNS ?= $(SIGNOFF_REPORTS)
+flat_spef = $(FLAT_RUNS)/$(1)/parasitics/$$(case $$corner in slow) echo SS;; fast) echo FF;; *) echo TT;; esac).spef
 check-flat:
 	@mkdir -p $(FLAT_BUILD)
 	@status=0; \
@@ -130,10 +132,10 @@ check-flat:
 	    echo "flat timing: $$mode, $$corner corner"; \
 	    rm -f $(FLAT_BUILD)/$${mode}_$$corner.txt; \
 	    MODE=$$mode CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) FLAT_REPORT=$(FLAT_BUILD)/$${mode}_$$corner \
-	      FLAT_NETLISTS="$(foreach level,$(CHECK_LEVELS),$(FLAT_FLOW)/$(level)/final.v)" \
-	      FLAT_SPEF_tridacna_rb=$(FLAT_FLOW)/tridacna_rb/final_$$corner.spef \
-	      FLAT_SPEF_bank_slice=$(FLAT_FLOW)/bank_slice/final_$$corner.spef \
-	      FLAT_SPEF_replay_ctrl=$(FLAT_FLOW)/replay_ctrl/final_$$corner.spef \
+	      FLAT_NETLISTS="$(foreach level,$(CHECK_LEVELS),$(FLAT_RUNS)/$(level)/layout/final.v)" \
+	      FLAT_SPEF_tridacna_rb=$(call flat_spef,tridacna_rb) \
+	      FLAT_SPEF_bank_slice=$(call flat_spef,bank_slice) \
+	      FLAT_SPEF_replay_ctrl=$(call flat_spef,replay_ctrl) \
 	      $(LAYOUT) checks/flat_timing.tcl > $(FLAT_BUILD)/$${mode}_$$corner.log 2>&1 || \
 	      { tail -n 5 $(FLAT_BUILD)/$${mode}_$$corner.log; rm -f $(FLAT_BUILD)/$${mode}_$$corner.txt; }; \
 	    if [ -f $(FLAT_BUILD)/$${mode}_$$corner.txt ]; then cat $(FLAT_BUILD)/$${mode}_$$corner.txt; \
