@@ -15,7 +15,7 @@ TOP = "tridacna_rb"
 PARTITIONS = {"bank_slice": 4, "replay_ctrl": 1}
 
 # Limits
-PLACED_CELLS = 80000
+PLACED_CELLS = 112000
 PLACED_CELLS_TOLERANCE = 0.10
 SLVT_SHARE_MAX = 32.0
 STARTING_UTILIZATION = {"bank_slice": 52.0, "replay_ctrl": 50.0}

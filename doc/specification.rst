@@ -48,9 +48,10 @@ Levels
 The sizing parameter is ``CLASSES`` (4 to 8, default 8). The eight descriptor SRAMs
 stay whatever its value, and throughput does not depend on it.
 
-The first full synthesis and placement (run 5 to 7 in runs/) gave other sizes than the
-estimates, because the slice's data path is mostly SRAM and wiring, while the
-controller's per-class state, queues and caches take more logic than planned:
+The first full pass (runs 10 to 12 in runs/) gave other sizes than the estimates at each
+level, because the slice's data path is mostly SRAM and wiring, while the controller's
+per-class state, queues and caches take more logic than planned. Placed cells are counted in
+the final layout, after the clock tree, hold repair and routing, without taps and fill:
 
 .. list-table::
    :header-rows: 1
@@ -62,23 +63,24 @@ controller's per-class state, queues and caches take more logic than planned:
    * - bank_slice (each of 4)
      - 20,000
      - 6,316
-     - 7,204
+     - 12,918
    * - replay_ctrl
      - 19,000
-     - 36,832
-     - 42,570
+     - 37,093
+     - 44,769
    * - tridacna_rb (own logic)
      - 13,000
-     - 7,500
-     - 9,041
+     - 9,587
+     - 22,729
    * - whole design
      - 112,000
-     - 69,596
-     - 80,427
+     - 71,944
+     - 119,170
 
-``CLASSES`` is already at its largest value, 8, and a smaller value would only lower the
-count, so it stays at 8 and the planned size is corrected to about 80,000 placed cells
-(52,000 unique planned, 58,815 unique placed). No logic is added to reach a size.
+Before the clock tree the design placed at about 80,000 cells. Hold buffers on the SRAM
+inputs and the port and clock buffers then added some 39,000 (review case R14), so the whole
+design ends 6% above the planned 112,000 placed cells. ``CLASSES`` stays at 8, its largest value,
+and the planned size stands. No logic is added to reach a size.
 
 The kit's SRAMs are single-port, with one access per cycle and read data valid about
 220 ps after the clock edge. They have a typical timing view only and are timed with a
