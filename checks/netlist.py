@@ -1,5 +1,6 @@
 # Gate-level netlist reader
 
+import os
 import re
 
 TOKEN = re.compile(
@@ -267,3 +268,14 @@ def read(paths):
     for path in paths:
         modules.update(parse(path))
     return modules
+
+
+# Top module of a level, read with the partitions' netlists after every file is found
+def read_top(paths, libraries, top):
+    for path in paths + libraries:
+        if not os.path.isfile(path):
+            raise NetlistError(f"missing file {path}")
+    modules = read(paths)
+    if top not in modules:
+        raise NetlistError(f"no module {top} in the netlists")
+    return modules, modules[top]

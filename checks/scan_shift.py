@@ -265,16 +265,10 @@ def main():
     arguments = parser.parse_args()
 
     print(f"scan shift: reading {', '.join(arguments.netlist)}")
-    for path in arguments.netlist + arguments.library:
-        if not os.path.isfile(path):
-            fail(f"missing file {path}")
     try:
-        modules = netlist.read(arguments.netlist)
+        modules, module = netlist.read_top(arguments.netlist, arguments.library, arguments.top)
     except netlist.NetlistError as error:
         fail(str(error))
-    if arguments.top not in modules:
-        fail(f"no module {arguments.top} in the netlists")
-    module = modules[arguments.top]
     for port in ("clk", "scan_en", "test_mode", "scan_in", "scan_out"):
         if port not in module.directions:
             fail(f"{arguments.top} has no port {port}")
