@@ -35,7 +35,7 @@ export NETLIST = $(RESULTS)/synth/$(LEVEL).v
 export SYNCHRONIZERS = $(RESULTS)/synth/synchronizers.txt
 export ABSTRACTS = $(abspath $(FLOW_BUILD))
 
-.PHONY: all synth floorplan global-place place cts route eco final gds abstract views place-check ci-place equiv picture clean FORCE
+.PHONY: all synth floorplan global-place place cts route eco final gds abstract views place-check ci-place equiv picture picture-final clean FORCE
 all: place
 
 synth: $(NETLIST)
@@ -246,6 +246,15 @@ picture: $(RESULTS)/5_place.odb
 	@mkdir -p doc/images
 	@$(call SHRINK,$(RESULTS)/reports/$(LEVEL).png,doc/images/$(LEVEL)_placed.png)
 	@echo "Picture for the documents in doc/images/$(LEVEL)_placed.png"
+
+# Picture of the routed level, and a smaller copy for the documents
+picture-final: $(RESULTS)/final.odb
+	@DEF=$(RESULTS)/final.def IMAGE=$(RESULTS)/reports/$(LEVEL)_final.png $(DRAW) $(FLOW_DIR)/common/picture.tcl \
+	  > $(RESULTS)/logs/picture_final.log 2>&1
+	@echo "Picture in $(RESULTS)/reports/$(LEVEL)_final.png"
+	@mkdir -p doc/images
+	@$(call SHRINK,$(RESULTS)/reports/$(LEVEL)_final.png,doc/images/$(LEVEL)_routed.png)
+	@echo "Picture for the documents in doc/images/$(LEVEL)_routed.png"
 
 clean:
 	rm -rf $(RESULTS)

@@ -9,7 +9,7 @@ foreach macro $::env(SRAM_CELLS) {
   read_lef $platform/lef/$macro.lef
 }
 foreach block $::env(BLOCKS) {
-  read_lef $::env(ABSTRACTS)/$block/abstract/$block.lef
+  read_lef $::env(ABSTRACTS)/$block/$::env(PARTITION_VIEWS)/$block.lef
 }
 read_def $::env(DEF)
 
