@@ -4,18 +4,20 @@ Design review
 The plan was reviewed against the requirements before design work, by working concrete
 cases through it step by step. A second reading of the plan added the cases R18 to R23.
 Each fault below has a failing case, and the plan was changed to remove it. The last
-column names the test or run that covers it. Testbench runs are named by their
+columns name the test or run that covers it and its result in the runs of the
+first full pass. Testbench runs are named by their
 ``+test`` plusarg, and the protocol models are run by ``make model``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 38 7 30 20
+   :widths: 5 34 7 27 15 12
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - R1
      - The write of slot n and the read for slot n + D reach a slice's SRAMs in the
        same cycle. A bank choice that checks the write against the read of slot n lets
@@ -23,6 +25,7 @@ column names the test or run that covers it. Testbench runs are named by their
      - high
      - The bank choice of slot n excludes the slice read for slot n + 3.
      - pipeline model (one access a cycle); RTL assertion in each slice; ``rotate``
+     - model passes; ``rotate`` fails for another cause (listed)
    * - R2
      - Class 0 holds cells 10 to 12 in frame 0 and 13 in frame 1, class 1 holds 40 and
        41. ACK(0,0) then ACK(1,0) leave word(11) = (12, 13), and a walker hands out the
@@ -31,6 +34,7 @@ column names the test or run that covers it. Testbench runs are named by their
      - Descriptors hold a frame's last two cells and the next frame's first two. A
        splice rewrites both words at the old tail. Walkers never read past a tail.
      - pipeline model (every cell on one chain); ``acks``
+     - passes
    * - R3
      - One walker at one cell a cycle loses a quarter of its reads to busy link SRAMs,
        and the pools run dry after about 230 cycles.
@@ -38,6 +42,7 @@ column names the test or run that covers it. Testbench runs are named by their
      - Two free chains with a walker each, each splice onto the chain with fewer cells,
        walker reads ahead of queued link writes.
      - ``workload`` (both figures 1000); pipeline model
+     - passes
    * - R4
      - One class sends one-cell frames back to back, each ACKed. Its one descriptor
        SRAM is written every cycle, ACK lookups starve and ``in_ready`` drops.
@@ -45,12 +50,14 @@ column names the test or run that covers it. Testbench runs are named by their
      - Descriptors alternate between two SRAMs by the sequence number's low bit, reads
        first, a one-entry write buffer.
      - ``one_class``
+     - fails (listed)
    * - R5
      - With a ready/valid egress held one cycle in four, bypassed cells must be dropped
        and read again about 9 cycles later, so 3 cells leave in 12 cycles.
      - high
      - The egress is credit based. A slot is committed only against a credit.
      - ``credits``
+     - passes
    * - R6
      - Storage full of class-7 frames, one ACK frees 144 cells, and an express frame of
        144 cells preempts and cannot be stored whole. Nothing can be acknowledged again.
@@ -58,6 +65,7 @@ column names the test or run that covers it. Testbench runs are named by their
      - A frame starts only with 144 cells free, counting promised cells, and a free
        descriptor in every class.
      - ``full``
+     - passes
    * - R7
      - A preemptable frame of 74 bytes cut after its first cell leaves a final fragment
        of 10 bytes, which the MAC merge sublayer drops.
@@ -65,6 +73,7 @@ column names the test or run that covers it. Testbench runs are named by their
      - Cut only where the fragment holds 64 x (1 + addFragSize) bytes and 60 bytes of
        the frame remain.
      - ``preempt`` (74, 123, 124 and 128 bytes, each FRAG_SIZE)
+     - passes
    * - R8
      - A NACK for class 5's frame 38 arrives while its frame 40 is cut. The resumed cell
        would be frame 38's first, and the partner would merge it into frame 40.
@@ -72,6 +81,7 @@ column names the test or run that covers it. Testbench runs are named by their
      - A cut frame keeps its own resume position. The rewind takes effect after its
        last cell.
      - ``preempt``
+     - passes
    * - R9
      - A divider cleared by ``rst_n`` cuts a runt pulse into the AXI domain, and the
        register master may run on the opposite phase.
@@ -79,6 +89,7 @@ column names the test or run that covers it. Testbench runs are named by their
      - The divider is cleared only while both resets are asserted. Its phase is given
        on ``axi_phase``, and ``s_axi_*`` is timed against ``axi_clk``.
      - ``resets``; four-state simulation
+     - passes
    * - R10
      - A NACK's first cell is known in the loop, but its successor needs a link read two
        cycles later, leaving a hole inside the replayed frame.
@@ -86,6 +97,7 @@ column names the test or run that covers it. Testbench runs are named by their
      - Send positions and oldest frames are kept as two pointers, and descriptors give
        the next frame's first two cells.
      - ``workload``; ``latency``
+     - passes
    * - R11
      - After a NACK at full input the replayed window stays queued ahead of new cells,
        so the bounds cannot hold unconditionally.
@@ -93,6 +105,7 @@ column names the test or run that covers it. Testbench runs are named by their
      - The bounds carry their conditions, and the workload's ACK delay and NACK count
        keep storage well under its size.
      - ``latency``; ``workload``
+     - passes
    * - R12
      - Four classes of one-cell frames in rotation with a rotating bank choice put every
        cell of one class in slice 0, whose link SRAM then needs 1.5 accesses a cycle.
@@ -100,12 +113,14 @@ column names the test or run that covers it. Testbench runs are named by their
      - Each class has its own rotating bank preference. The pipeline model checks one
        slice's worst sustained load.
      - ``rotate``; pipeline model
+     - model passes; ``rotate`` fails (listed)
    * - R13
      - Scan capture clocks the AXI flops with ``clk``, and no mode times the hold from
        core flops to AXI flops.
      - medium
      - A third mode, ``capture``, at 200 MHz, timed at SS and FF.
      - sign-off timing in ``capture`` at every level
+     - passes at every level (runs 10 to 12)
    * - R14
      - Hold buffers on about 3,250 SRAM inputs add some 16,000 cells, so a netlist sized
        to 112,000 places near 130,000.
@@ -113,6 +128,7 @@ column names the test or run that covers it. Testbench runs are named by their
      - Cells are counted at synthesis and after placement, and the planned size is
        corrected where ``CLASSES`` cannot reach it.
      - cell count of every placed level
+     - 119,170 placed cells against 112,000 (runs 10 to 12)
    * - R15
      - The controller spans only the middle slices, and about 200 request wires to the
        outer slices run some 60 um sideways.
@@ -120,18 +136,21 @@ column names the test or run that covers it. Testbench runs are named by their
      - They run through the north top-logic strips. The link loop to the outer slices
        is budgeted with that length.
      - placed timing of the link loop at each slice; floorplan check
+     - the controller misses by 9 ps (run 11, listed)
    * - R16
      - The first-transmission path has six stages, not five, so an added register breaks
        the bound.
      - low
      - The count is corrected, and credits remove the egress skid register.
      - ``latency``
+     - passes
    * - R17
      - The free chains take about 256 cycles to build after a core reset, and a cell
        offered in the first cycle after reset has no pointer.
      - low
      - ``in_ready`` stays low until the chains are built.
      - ``resets``
+     - passes
    * - R18
      - Class 2 replays frame 5 twice after a repeated NACK. The ACK for the first copy
        frees frame 5 while its second copy is read, and a later splice redirects the
@@ -140,6 +159,7 @@ column names the test or run that covers it. Testbench runs are named by their
      - A splice that includes a frame still being read or cut waits for its last cell.
        An ACK that passes the send position moves it to the new oldest frame.
      - ``preempt``; message model
+     - passes
    * - R19
      - With reads chosen 3 slots ahead, a replay cannot follow a bypassed frame's last
        cell without empty slots, and an express replay can cut a frame before its final
@@ -148,6 +168,7 @@ column names the test or run that covers it. Testbench runs are named by their
      - The egress unit reads up to 4 cells ahead into a buffer and switches at the
        bypassed frame's end, where its last cell is already known.
      - ``workload``; ``latency``; ``preempt``
+     - passes
    * - R20
      - One ACK for the eighth of eight 10-cell frames frees 80 cells, but the
        descriptor gives one frame's length. The free count loses 70 cells each time and
@@ -156,6 +177,7 @@ column names the test or run that covers it. Testbench runs are named by their
      - Each descriptor holds the class's running cell count. The difference of two
        counts gives the cells freed.
      - ``acks`` (cumulative ACKs, FREE_CELLS)
+     - passes
    * - R21
      - Classes 0 and 1 start frames in consecutive cycles, both writing descriptors to
        SRAM 0 while ACK lookups read it. The second write finds the one-entry buffer
@@ -165,12 +187,14 @@ column names the test or run that covers it. Testbench runs are named by their
        ahead of that SRAM's read, which waits, and a buffered descriptor is forwarded to
        reads of its row.
      - pipeline model; ``one_class``
+     - model passes; ``one_class`` fails for another cause (listed)
    * - R22
      - Resets released near a ``clk`` edge leave the block's divider and the register
        master's in opposite phase. Timing analysis assumes equal phase.
      - medium
      - The north output ``axi_phase`` gives the phase, registered on ``clk``.
      - ``resets``
+     - passes
    * - R23
      - ``rst_n`` alone during traffic leaves 12 cells in the MAC buffer. The block
        restarts with 16 credits and counts 12 more as the MAC drains, so 28 credits
@@ -179,3 +203,4 @@ column names the test or run that covers it. Testbench runs are named by their
      - ``out_reset`` is high from the core reset until the chains are built. The MAC
        side empties its buffer meanwhile, and ``out_credit`` is ignored.
      - ``resets``
+     - passes

@@ -5,7 +5,9 @@ Each row is one run of the flow that decided something. Timing is at the SS corn
 ``func`` at 0.980 ns, with 5% derates, 10% on the SRAMs and 30 ps of setup uncertainty.
 Before the clock tree it uses ideal clocks and placement wire estimates, so it is an
 estimate, and the SRAMs have a typical view only. Hold, overflow and DRC are not measured
-before routing ("none" below). Area is the standard-cell area without taps.
+before routing ("none" below). Sign-off runs time the routed layout with propagated clocks
+and extracted parasitics; their hold column is the worst hold slack (ps) at the fast corner,
+and DRC counts the kit deck's markers. Area is the standard-cell area without taps.
 
 .. list-table::
    :header-rows: 1
@@ -120,3 +122,36 @@ before routing ("none" below). Area is the standard-cell area without taps.
      - none
      - 1,930
      - `controller after the free-cell count <008-controller-free-cells.rst>`_
+   * - 10
+     - bank_slice
+     - 0f3961d
+     - sign-off
+     - +0.9
+     - 0
+     - +1.0
+     - 0
+     - 0
+     - 1,715
+     - `first full pass to GDS and sign-off <010-first-full-pass.rst>`_
+   * - 11
+     - replay_ctrl
+     - 0f3961d
+     - sign-off
+     - -9.0
+     - -0.18
+     - +8.9
+     - 0
+     - 0
+     - 6,149
+     - `first full pass to GDS and sign-off <010-first-full-pass.rst>`_
+   * - 12
+     - tridacna_rb
+     - 0f3961d
+     - sign-off
+     - +92.6
+     - 0
+     - +5.8
+     - 0
+     - 0, 0N
+     - 3,165
+     - `first full pass to GDS and sign-off <010-first-full-pass.rst>`_
