@@ -33,7 +33,8 @@ which make's content stamps kept, so the runs read the layouts that those builds
      - 22
      - bench, coverage, mutants, gatesim, ir, levels, record
 
-Every open item is in ``signoff/pending``. The testbench items are open at every level,
+Every open item is in ``signoff/pending``, and runs/010-signoff/ holds each check's verdict line
+and failing items from the three logs. The testbench items are open at every level,
 because the runs ``one_class`` and ``rotate`` fail on the RTL, and coverage, mutants and the
 gate-level runs are judged only once every run passes. The gate-level runs of the other ten
 runs pass on the synthesized and the final netlists from three random starts and from all
