@@ -41,3 +41,9 @@ handoff:
 	  cp constraints/$$level/*.sdc $(HANDOFF)/$$level/sdc/; \
 	  echo "$$level: hand-off views in $(HANDOFF)/$$level"; \
 	done
+
+# Write the top's IR feed points under the bumps from its final DEF; the file is committed
+.PHONY: bump-sources
+bump-sources:
+	$(MAKE) --no-print-directory final LEVEL=tridacna_rb THREADS=$(SIGNOFF_THREADS)
+	python3 signoff/bump_sources.py build/flow/tridacna_rb/final.def signoff/tridacna_rb.bumps.toml
