@@ -47,7 +47,7 @@ library_options = $(addprefix --library ,$(CHECK_LIBRARIES))
 # Views and reports for the targets
 CHECK_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef) \
-  $(foreach block,$(CHECK_PARTITIONS),build/flow/$(block)/abstract/$(block).lef)
+  $(foreach block,$(CHECK_PARTITIONS),build/flow/$(block)/views/$(block).lef)
 CHECK_SYNTH_bank_slice ?= build/flow/bank_slice/synth/bank_slice.v
 CHECK_SYNTH_replay_ctrl ?= build/flow/replay_ctrl/synth/replay_ctrl.v
 SIGNOFF_REPORTS ?= build/signoff
