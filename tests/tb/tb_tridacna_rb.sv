@@ -322,7 +322,7 @@ module tb_tridacna_rb;
     else $error("out_bytes is not 0 on a cell other than the last");
 
   // ---------------------------------------------------------------
-  // Helpers for the runs
+  // Common tasks of the runs
   // ---------------------------------------------------------------
 
   task automatic wait_cycles(int count);
