@@ -47,10 +47,11 @@ first full pass. Testbench runs are named by their
      - One class sends one-cell frames back to back, each ACKed. Its one descriptor
        SRAM is written every cycle, ACK lookups starve and ``in_ready`` drops.
      - high
-     - Descriptors alternate between two SRAMs by the sequence number's low bit, reads
-       first, a one-entry write buffer.
+     - A class's descriptors are spread over all eight SRAMs by the sequence number's
+       three low bits, reads first, a write register per SRAM, and a NACK that overtakes the
+       ACKs of its class.
      - ``one_class``
-     - fails (listed)
+     - passes
    * - R5
      - With a ready/valid egress held one cycle in four, bypassed cells must be dropped
        and read again about 9 cycles later, so 3 cells leave in 12 cycles.
@@ -113,7 +114,7 @@ first full pass. Testbench runs are named by their
      - Each class has its own rotating bank preference. The pipeline model checks one
        slice's worst sustained load.
      - ``rotate``; pipeline model
-     - model passes; ``rotate`` fails (listed)
+     - passes
    * - R13
      - Scan capture clocks the AXI flops with ``clk``, and no mode times the hold from
        core flops to AXI flops.

@@ -239,7 +239,10 @@ A NACK that reaches an idle egress, with nothing of higher priority waiting, has
 replayed frame's first cell out within 13 cycles (``out_valid`` in cycle t + 13 at the
 latest for ``ack_valid`` in cycle t). When the egress is busy, the replay follows the
 frame on the egress without a gap, or cuts it if the replay is express and the frame
-is preemptable.
+is preemptable. Cells that enter from cycle t + 3 on wait behind the replay. So when the
+egress carries cells that went straight through from the west port, the last of them
+leaves in cycle t + 8 and the egress may stand idle for up to 4 cycles before the
+replay's first cell.
 
 Where requests meet
 -------------------

@@ -320,46 +320,57 @@ A descriptor of 64 bits describes one frame:
      - the class's running cell count after the frame's last cell, modulo 1,024
 
 A descriptor is written once the class chain holds two cells after the frame's last
-cell, and the newest frames stay in registers until then. Descriptors alternate between
-two SRAMs by the low bit of the sequence number. SRAM k holds class k's even frames and
-the odd frames of class k XOR 1, 64 rows each (row = sequence bits 6 to 1), so a class
-writes each of its SRAMs at most every other cycle. The eight SRAMs share a two-entry write buffer. A write goes to its SRAM in the
-next cycle unless a lookup reads that SRAM then. It then waits in the buffer and goes in
-the first cycle its SRAM is not read, one write a cycle, waiting writes first. When both
-entries wait and a third write arrives, the first entry's SRAM takes no read in that
-cycle. A buffered descriptor is forwarded to any read of its row. Acknowledge lookups
-take the SRAMs before the sequencer's length lookups. A read can be held in two
-cycles running, when the SRAM gets the descriptors of both its classes in consecutive
-cycles with the buffer full. Between the two classes of a pair the lookup that has waited
-longer goes first, so a lookup waits at most 3 cycles. This bound is not met when one
-class writes a descriptor in every cycle. The buffer then stays full, its first entry
-alternates between the class's two SRAMs, and one of them is closed to reads in every
-cycle, so a lookup that reads both waits until the writes pause.
+cell, and the newest frames stay in registers until then. A class's descriptors are
+spread over all eight SRAMs by the three low bits of the sequence number: descriptor s of
+class c lies in SRAM c XOR s[2:0], row {s[2:0], s[6:3]}, so each SRAM holds 16 frames of
+every class and consecutive frames of a class lie in different SRAMs. One class that ends
+a frame in every cycle thus writes each SRAM every eighth cycle, and its lookups, which
+also run in sequence order, find the SRAMs that its writes leave free.
 
-The read sequencer keeps the lengths of each class's next three frames from its send
+Each SRAM has its own write register. Reads go first. A write goes to its SRAM in the
+next cycle unless a read takes that SRAM then, and then waits in a shared two-entry
+buffer. Every waiting write whose SRAM is not read goes in the same cycle as the new one,
+so writes to different SRAMs drain together and writes to one SRAM keep their order. When
+both entries wait and a third write arrives, the first entry's SRAM takes no read in that
+cycle. A buffered descriptor is forwarded to any read of its row. Acknowledge lookups take
+the SRAMs before the sequencer's length lookups.
+
+The read sequencer keeps the lengths of each class's next eight frames from its send
 position. It takes them from the descriptors as they are written and otherwise looks them
-up, one lookup a cycle. The class in the read window goes first, then the class chosen
+up, one new lookup a cycle. The class in the read window goes first, then the class chosen
 next, then one class in turn, and nearer frames go before farther ones. A lookup is
-chosen in one cycle from registers and requested in the next. A request that finds its
-SRAM taken is made once more in the following cycle, and is otherwise chosen again. The
-length is in the sequencer three cycles after the granted request. The choice counts a
-class's descriptors as they stood one cycle earlier, which only holds back a lookup by a
-cycle. A class makes no lookup in the cycle after the acknowledge loop moves or rewinds
-its send position.
+chosen in one cycle from registers and requested in the next. The length is in the
+sequencer three cycles after the granted request. A request that finds its SRAM taken
+moves to a spare lane, which asks again in the following cycles beside the next new
+request, so a lookup that an ACK's read delays is made up at once. With the spare lane
+busy, a refused request is made once more in the following cycle and is otherwise chosen
+again. The choice counts a class's descriptors as they stood one cycle earlier, which only
+holds back a lookup by a cycle. A class makes no lookup in the cycle after the acknowledge
+loop moves or rewinds its send position.
 
-With ``CLASSES`` below 8, the unused classes' SRAMs still hold the partner class's odd
-frames.
+With ``CLASSES`` below 8, the unused classes' rows stay empty.
 
 Acknowledge loop
 ~~~~~~~~~~~~~~~~
 
 An ACK or NACK is registered at the north port and then looks up its descriptors: an
 ACK for sequence s reads descriptor s, and a NACK for s reads descriptor s - 1 (none
-when s is the oldest unacknowledged frame) and, in the other SRAM of the pair in the
-same cycle, descriptor s for the replay's first frame length. Each class has one waiting entry. A newer
-ACK/NACK of the same class replaces the waiting one when its sequence is later, or
-equal and it is an ACK. Otherwise the newer one is dropped and counted, because it
-would fall outside the window once the waiting one is applied.
+when s is the oldest unacknowledged frame) and, in the same cycle, descriptor s for the
+replay's first frame length. A NACK also reads descriptors s + 1 to s + 5 from the SRAMs
+that are free in that cycle, and gives their lengths to the read sequencer with the
+rewind, so that the replay goes on at one frame a cycle while the sequencer's own lookups
+start. Each class has one waiting entry and one lookup in flight, and the entries take
+turns. A newer ACK/NACK of the same class replaces the waiting one when its sequence is
+later, or equal and it is an ACK. Otherwise the newer one is dropped and counted, because
+it would fall outside the window once the waiting one is applied.
+
+A NACK that is later than everything of its class in the engine (the waiting entry, a
+lookup in flight and an entry that the loop holds back) does not wait for its turn. It goes
+to its lookup in the cycle it arrives, ends the lookup of its class that started one cycle
+earlier, and takes the place of the others, each of which is counted as dropped. A loop of
+its class in that same cycle is seen by the NACK's lookup stage, which reads the class's
+oldest frame one cycle later. A replay behind a stream of ACKs of its class thus keeps the
+13-cycle bound.
 
 A newer ACK/NACK is later when (new - waiting) modulo 2^16 lies from 1 to 2^15 - 1.
 

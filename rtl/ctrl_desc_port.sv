@@ -3,22 +3,25 @@ module ctrl_desc_port (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        check_rst_n,
+  input  logic        test_enable,
 
   // read or write at the SRAM pins in the next cycle
   input  logic        read_en,
   input  logic [6:0]  read_row,
   input  logic        write_en,
   input  logic [6:0]  write_row,
-  input  logic [63:0] write_pins,
+  input  logic [63:0] write_data,
 
   // buffered writes of this port and whether they go to the pins now
   input  logic [1:0]       held,
   input  logic [1:0][6:0]  held_row,
   input  logic [1:0]       held_go,
 
-  // read data two cycles after the read, and where a buffered descriptor replaces it
+  // read data two cycles after the read, where a buffered descriptor replaces it, and the
+  // data at the write pins, which replaces it when the source is the pins
   output logic [63:0] read_data,
-  output logic [1:0]  read_source
+  output logic [1:0]  read_source,
+  output logic [63:0] pins_data
 );
 
   localparam logic [1:0] SOURCE_SRAM = 2'd0;
@@ -28,6 +31,8 @@ module ctrl_desc_port (
   logic        sram_we;
   logic [6:0]  sram_addr;
   logic [1:0]  source;
+  logic [63:0] write_pins;
+  logic        write_clk;
 
   // register the access at the SRAM pins
   always_ff @(posedge clk) begin
@@ -43,6 +48,21 @@ module ctrl_desc_port (
   always_ff @(posedge clk) begin
     sram_addr <= read_en ? read_row : write_row;
   end
+
+  // The port's own write register holds a written descriptor from the cycle after its write
+  // until the next write, so a read of its row at the pins in that cycle takes it from here.
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_en),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_pins <= write_data;
+  end
+
+  assign pins_data = write_pins;
 
   sram_128x64 u_sram (
     .clk     (clk),

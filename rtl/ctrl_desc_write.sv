@@ -17,17 +17,17 @@ module ctrl_desc_write #(
   output logic [PORTS-1:0]       read_open,
   input  logic [PORTS-1:0]       read_en,
 
-  // write to the SRAM pins, data at the pins in the next cycle
+  // writes to the SRAMs, each port's data at its pins in the next cycle
   output logic [PORTS-1:0]       issue,
-  output logic [6:0]             issue_row,
-  output logic [63:0]            write_pins,
+  output logic [PORTS-1:0][6:0]  issue_row,
+  output logic [PORTS-1:0][63:0] issue_data,
 
-  // buffered writes, for forwarding to reads: the pins' data, then each slot's
+  // buffered writes, for forwarding to reads: each slot's port, row, data and whether it goes now
   output logic [1:0]             held_valid,
   output logic [1:0][2:0]        held_port,
   output logic [1:0][6:0]        held_row,
   output logic [1:0]             held_go,
-  output logic [2:0][63:0]       forward_data
+  output logic [1:0][63:0]       forward_data
 );
 
   logic [1:0]        slot_valid;
@@ -38,14 +38,12 @@ module ctrl_desc_write #(
   logic              new_go;
   logic [1:0]        slot_load;
   logic [1:0]        slot_clk;
-  logic [63:0]       pins_q;
 
   assign held_valid = slot_valid;
   assign held_port = slot_port;
   assign held_row = slot_row;
   assign held_go = slot_go;
-  assign write_pins = pins_q;
-  assign forward_data = {slot_data[1], slot_data[0], pins_q};
+  assign forward_data = slot_data;
 
   // A write that finds its port read waits in a slot. A write that finds both slots taken
   // forces the first slot out by closing its port to reads.
@@ -55,20 +53,28 @@ module ctrl_desc_write #(
     end
   end
 
-  // one write a cycle goes to the pins, the slots first, each when its port is not read
+  // Every port has its own write register, so each write whose port is not read goes, the
+  // slots first: the waiting writes and the new one go in the same cycle when their ports
+  // differ. Writes to one port keep their order, since a read of that port holds them all.
   always_comb begin
     slot_go[0] = slot_valid[0] && !read_en[slot_port[0]];
-    slot_go[1] = slot_valid[1] && !read_en[slot_port[1]] && !slot_go[0];
-    new_go = write_valid && !read_en[write_port] && !(|slot_go);
+    slot_go[1] = slot_valid[1] && !read_en[slot_port[1]] && !(slot_go[0] && (slot_port[0] == slot_port[1]));
+    new_go = write_valid && !read_en[write_port] && !(slot_go[0] && (slot_port[0] == write_port)) &&
+             !(slot_go[1] && (slot_port[1] == write_port));
     for (int port = 0; port < PORTS; port++) begin
-      issue[port] = !read_en[port] && ((slot_valid[0] && (slot_port[0] == 3'(port))) || (!slot_go[0] && slot_valid[1] && (slot_port[1] == 3'(port))) || (!(|slot_go) && write_valid && (write_port == 3'(port))));
-    end
-    if (slot_go[0]) begin
-      issue_row = slot_row[0];
-    end else if (slot_go[1]) begin
-      issue_row = slot_row[1];
-    end else begin
-      issue_row = write_row;
+      if (slot_go[0] && (slot_port[0] == 3'(port))) begin
+        issue[port] = 1'b1;
+        issue_row[port] = slot_row[0];
+        issue_data[port] = slot_data[0];
+      end else if (slot_go[1] && (slot_port[1] == 3'(port))) begin
+        issue[port] = 1'b1;
+        issue_row[port] = slot_row[1];
+        issue_data[port] = slot_data[1];
+      end else begin
+        issue[port] = new_go && (write_port == 3'(port));
+        issue_row[port] = write_row;
+        issue_data[port] = write_data;
+      end
     end
   end
 
@@ -98,18 +104,6 @@ module ctrl_desc_write #(
       slot_port[slot] <= write_port;
       slot_row[slot] <= write_row;
       slot_data[slot] <= write_data;
-    end
-  end
-
-  // The pin register holds the written descriptor in the cycle after its write, which is when
-  // a read of its row at the same time takes it.
-  always_ff @(posedge clk) begin
-    if (slot_go[0]) begin
-      pins_q <= slot_data[0];
-    end else if (slot_go[1]) begin
-      pins_q <= slot_data[1];
-    end else begin
-      pins_q <= write_data;
     end
   end
 

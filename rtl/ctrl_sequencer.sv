@@ -64,6 +64,8 @@ module ctrl_sequencer
   input  logic [9:0]                             cmd_unsent,
   input  logic                                   cmd_length_valid,
   input  logic [13:0]                            cmd_length,
+  input  logic [4:0]                             cmd_more_valid,
+  input  logic [4:0][13:0]                       cmd_more_length,
   output logic [CLASSES-1:0]                     busy,
   output logic [CLASSES-1:0][7:0]             busy_seq,
   output logic [CLASSES-1:0][7:0]             sent_limit,
@@ -81,9 +83,14 @@ module ctrl_sequencer
   output logic [2:0]                             length_port,
   output logic [6:0]                             length_row,
   input  logic                                   length_grant,
+  output logic                                   spare_req,
+  output logic [2:0]                             spare_port,
+  output logic [6:0]                             spare_row,
+  input  logic                                   spare_grant,
   input  logic [7:0][63:0]                       port_data,
   input  logic [7:0][1:0]                        port_source,
-  input  logic [2:0][63:0]                       forward_data,
+  input  logic [7:0][63:0]                       port_pins,
+  input  logic [1:0][63:0]                       forward_data,
 
   // banks
   input  logic [SLICES-1:0]                      read_allowed,
@@ -190,7 +197,7 @@ module ctrl_sequencer
   localparam logic [1:0] PICK_GO = 2'd0;
   localparam logic [1:0] PICK_CUT = 2'd1;
   localparam logic [1:0] PICK_CHOSEN = 2'd2;
-  localparam int LENGTHS = 3;
+  localparam int LENGTHS = 8;
   localparam int DEPTH_BITS = $clog2(LENGTHS + 1);
   localparam logic [DEPTH_BITS-1:0] LOOK_NONE = '1;
   localparam logic [1:0] KNOWN_NONE = 2'd0;
@@ -246,6 +253,17 @@ module ctrl_sequencer
   logic [7:0]           look_seq2;
   logic [2:0]           look_port1;
   logic [2:0]           look_port2;
+  logic                 spare_take;
+  logic [2:0]           spare_class;
+  logic [7:0]           spare_seq;
+  logic                 spare_wait1;
+  logic                 spare_wait2;
+  logic [2:0]           spare_class1;
+  logic [2:0]           spare_class2;
+  logic [7:0]           spare_seq1;
+  logic [7:0]           spare_seq2;
+  logic [2:0]           spare_port1;
+  logic [2:0]           spare_port2;
 
   // frame on the read track
   logic                 reading_active;
@@ -475,15 +493,18 @@ module ctrl_sequencer
   logic [CLASSES-1:0]   rotate_hot;
   logic [CLASSES-1:0]   look_hot;
   logic [DEPTH_BITS-1:0] look_depth;
-  logic [CLASSES-1:0]   flight_hot [3];
-  logic [DEPTH_BITS-1:0] flight_depth [3];
-  logic [2:0]           flight_valid;
+  logic [CLASSES-1:0]   flight_hot [6];
+  logic [DEPTH_BITS-1:0] flight_depth [6];
+  logic [5:0]           flight_valid;
   logic [2:0]           look_class;
   logic [7:0]           look_seq;
   logic                 look_arrive;
   logic [13:0]          look_length;
+  logic                 spare_arrive;
+  logic [13:0]          spare_length;
   logic [LENGTHS:0]     written_at [CLASSES];
   logic [LENGTHS:0]     look_at [CLASSES];
+  logic [LENGTHS:0]     spare_at [CLASSES];
 
   // egress command and credits
   command_t             slot_command;
@@ -540,6 +561,7 @@ module ctrl_sequencer
   logic [CLASSES-1:0]   length_shift;
   logic [CLASSES-1:0]   length_reset;
   logic [CLASSES-1:0]   length_reset_valid;
+  logic [4:0]           length_reset_more [CLASSES];
   logic [13:0]          length_reset_value [CLASSES];
 
   // Sequence numbers of one class that are compared here all lie between its oldest
@@ -1346,7 +1368,7 @@ module ctrl_sequencer
     for (int index = 0; index < CLASSES; index++) begin
       for (int depth = 0; depth < LENGTHS; depth++) begin
         look_wanted[index][depth] = waiting[index] && !length_valid[index][depth] && lookable_known[index] && lookable[index][depth];
-        for (int flight = 0; flight < 3; flight++) begin
+        for (int flight = 0; flight < 6; flight++) begin
           if (flight_valid[flight] && flight_hot[flight][index] && (flight_depth[flight] == DEPTH_BITS'(depth))) begin
             look_wanted[index][depth] = 1'b0;
           end
@@ -1391,9 +1413,28 @@ module ctrl_sequencer
   end
 
   // Request the lookup chosen in the last cycle, so that the choice stays off the path to the
-  // descriptor SRAMs' pins. A request that is not granted is kept for one more cycle, because
-  // the descriptor writes can close a class's two ports in turn, in step with the choice.
-  assign look_hold = look_request && !length_grant && !look_retry;
+  // descriptor SRAMs' pins. A request that is not granted moves to the spare lane, which asks
+  // again in the next cycles beside the next choice, so that a lookup lost to an ACK's read is
+  // made up at once. With the spare lane taken, the request is kept for one more cycle.
+  assign spare_take = look_request && !length_grant && (!spare_req || spare_grant);
+  assign look_hold = look_request && !length_grant && !spare_take && !look_retry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spare_req <= 1'b0;
+    end else begin
+      spare_req <= spare_take || (spare_req && !spare_grant);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (spare_take) begin
+      spare_class <= look_request_class;
+      spare_seq <= look_request_seq;
+      spare_port <= look_request_port;
+      spare_row <= length_row;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1409,8 +1450,8 @@ module ctrl_sequencer
     if (!look_hold) begin
       look_request_class <= look_class;
       look_request_seq <= look_seq;
-      look_request_port <= look_class ^ {2'b00, look_seq[0]};
-      length_row <= {look_seq[0], look_seq[6:1]};
+      look_request_port <= look_class ^ look_seq[2:0];
+      length_row <= {look_seq[2:0], look_seq[6:3]};
     end
   end
 
@@ -1418,7 +1459,11 @@ module ctrl_sequencer
   assign length_port = look_request_port;
 
   assign look_arrive = look_wait2;
-  assign look_length = (port_source[look_port2] == '0) ? port_data[look_port2][13:0] : forward_data[port_source[look_port2] - 2'd1][13:0];
+  assign spare_arrive = spare_wait2;
+  assign spare_length = (port_source[spare_port2] == 2'd0) ? port_data[spare_port2][13:0] :
+                        (port_source[spare_port2] == 2'd1) ? port_pins[spare_port2][13:0] : forward_data[port_source[spare_port2][0]][13:0];
+  assign look_length = (port_source[look_port2] == 2'd0) ? port_data[look_port2][13:0] :
+                       (port_source[look_port2] == 2'd1) ? port_pins[look_port2][13:0] : forward_data[port_source[look_port2][0]][13:0];
 
   // busy frames for the acknowledge loop
 
@@ -2242,6 +2287,7 @@ module ctrl_sequencer
       length_shift[index] = 1'b0;
       length_reset[index] = 1'b0;
       length_reset_valid[index] = 1'b0;
+      length_reset_more[index] = '0;
       length_reset_value[index] = cmd_length;
       if (do_bypass && cell_hot[index]) begin
         if (cell_eop) begin
@@ -2268,6 +2314,7 @@ module ctrl_sequencer
         position_seq_next[index] = rewind_seq[index];
         length_reset[index] = 1'b1;
         length_reset_valid[index] = rewind_command[index] && cmd_length_valid;
+        length_reset_more[index] = (rewind_command[index] && cmd_length_valid) ? cmd_more_valid : '0;
       end
     end
     for (int index = 0; index < CLASSES; index++) begin
@@ -2275,6 +2322,7 @@ module ctrl_sequencer
         position_seq_next[index] = cmd_seq[7:0];
         length_reset[index] = 1'b1;
         length_reset_valid[index] = cmd_rewind && cmd_length_valid;
+        length_reset_more[index] = (cmd_rewind && cmd_length_valid) ? cmd_more_valid : '0;
         length_reset_value[index] = cmd_length;
       end
     end
@@ -2287,12 +2335,15 @@ module ctrl_sequencer
   always_comb begin
     logic [6:0] written_offset;
     logic [7:0] look_offset;
+    logic [7:0] spare_offset;
     written_offset = written_seq[6:0] - position_seq[written_class][6:0];
     look_offset = look_seq2 - position_seq[look_class2];
+    spare_offset = spare_seq2 - position_seq[spare_class2];
     for (int index = 0; index < CLASSES; index++) begin
       for (int depth = 0; depth <= LENGTHS; depth++) begin
         written_at[index][depth] = written_valid && (written_class == 3'(index)) && (written_offset == 7'(depth));
         look_at[index][depth] = look_arrive && (look_class2 == 3'(index)) && (look_offset == 8'(depth));
+        spare_at[index][depth] = spare_arrive && (spare_class2 == 3'(index)) && (spare_offset == 8'(depth));
       end
     end
   end
@@ -2309,8 +2360,11 @@ module ctrl_sequencer
       for (int index = 0; index < CLASSES; index++) begin
         position_seq[index] <= position_seq_next[index];
         if (length_reset[index]) begin
-          length_valid[index] <= {{(LENGTHS-1){1'b0}}, length_reset_valid[index]};
+          length_valid[index] <= {{(LENGTHS-6){1'b0}}, length_reset_more[index], length_reset_valid[index]};
           length_value[index][0] <= length_reset_value[index];
+          for (int more = 0; more < 5; more++) begin
+            length_value[index][more + 1] <= cmd_more_length[more];
+          end
         end else if (length_shift[index]) begin
           for (int depth = 0; depth < LENGTHS - 1; depth++) begin
             length_valid[index][depth] <= length_valid[index][depth + 1];
@@ -2326,6 +2380,10 @@ module ctrl_sequencer
           if (!length_reset[index] && (length_shift[index] ? look_at[index][depth + 1] : look_at[index][depth])) begin
             length_valid[index][depth] <= 1'b1;
             length_value[index][depth] <= look_length;
+          end
+          if (!length_reset[index] && (length_shift[index] ? spare_at[index][depth + 1] : spare_at[index][depth])) begin
+            length_valid[index][depth] <= 1'b1;
+            length_value[index][depth] <= spare_length;
           end
         end
       end
@@ -2359,18 +2417,32 @@ module ctrl_sequencer
       flight_hot[flight] <= flight_hot[flight - 1];
       flight_depth[flight] <= moved(flight_depth[flight - 1], |(flight_hot[flight - 1] & length_shift), |(flight_hot[flight - 1] & length_reset));
     end
+    if (spare_take) begin
+      flight_hot[3] <= flight_hot[0];
+      flight_depth[3] <= moved(flight_depth[0], |(flight_hot[0] & length_shift), |(flight_hot[0] & length_reset));
+    end else begin
+      flight_depth[3] <= moved(flight_depth[3], |(flight_hot[3] & length_shift), |(flight_hot[3] & length_reset));
+    end
+    for (int flight = 4; flight < 6; flight++) begin
+      flight_hot[flight] <= flight_hot[flight - 1];
+      flight_depth[flight] <= moved(flight_depth[flight - 1], |(flight_hot[flight - 1] & length_shift), |(flight_hot[flight - 1] & length_reset));
+    end
   end
 
-  assign flight_valid = {look_wait2, look_wait1, look_request};
+  assign flight_valid = {spare_wait2, spare_wait1, spare_req, look_wait2, look_wait1, look_request};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       look_wait1 <= 1'b0;
       look_wait2 <= 1'b0;
+      spare_wait1 <= 1'b0;
+      spare_wait2 <= 1'b0;
       rotate_hot <= CLASSES'(1);
     end else begin
       look_wait1 <= look_request && length_grant;
       look_wait2 <= look_wait1;
+      spare_wait1 <= spare_req && spare_grant;
+      spare_wait2 <= spare_wait1;
       rotate_hot <= {rotate_hot[CLASSES-2:0], rotate_hot[CLASSES-1]};
     end
   end
@@ -2393,6 +2465,15 @@ module ctrl_sequencer
     end
   end
 
+  always_ff @(posedge clk) begin
+    spare_class1 <= spare_class;
+    spare_seq1 <= spare_seq;
+    spare_port1 <= spare_port;
+    spare_class2 <= spare_class1;
+    spare_seq2 <= spare_seq1;
+    spare_port2 <= spare_port1;
+  end
+
   // checks
 
   buffer_bounded : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) (buffered + {2'b0, slot_read[0]}) <= 3'd5 && buffered <= 3'd4);
@@ -2407,6 +2488,7 @@ module ctrl_sequencer
   read_at_position : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !read_go || (frame_seq == position_seq[frame_class]));
   window_chase_known : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(window_source.chase && own_arrive) || window_source.fresh);
   go_chase_known : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(pick_source[PICK_GO].chase && pick_cells[PICK_GO].filling) || pick_source[PICK_GO].fresh);
+  spare_depth_kept : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(spare_wait1 && (flight_depth[4] != LOOK_NONE)) || ((spare_seq1 - position_seq[spare_class1]) == 8'(flight_depth[4])));
   flight_depth_kept : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(look_wait1 && (flight_depth[1] != LOOK_NONE)) || ((look_seq1 - position_seq[look_class1]) == 8'(flight_depth[1])));
   read_in_window : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(read_go && (frame_cell == 8'd0)) || !seq_offset(frame_seq, ack_seq[frame_class][7:0])[7]);
   lag_bounded : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) lag <= 2'(LINE));

@@ -190,9 +190,11 @@ module replay_ctrl
 
   // acknowledge loop
   logic                                  lookup_req;
-  logic [1:0]                            lookup_read;
-  logic [1:0][2:0]                       lookup_port;
-  logic [1:0][6:0]                       lookup_row;
+  logic [6:0]                            lookup_read;
+  logic [6:0][2:0]                       lookup_port;
+  logic [6:0][6:0]                       lookup_row;
+  logic [4:0]                            loop_more_valid;
+  logic [4:0][13:0]                      loop_more_length;
   logic                                  lookup_grant;
   logic                                  loop_valid;
   logic                                  loop_nack;
@@ -243,13 +245,14 @@ module replay_ctrl
 
   // descriptor ports
   logic [PORTS-1:0]                      port_write;
-  logic [6:0]                            port_write_row;
-  logic [63:0]                           write_pins;
+  logic [PORTS-1:0][6:0]                 port_write_row;
+  logic [PORTS-1:0][63:0]                port_write_data;
+  logic [PORTS-1:0][63:0]                port_pins;
   logic [1:0]                            held_valid;
   logic [1:0][2:0]                       held_port;
   logic [1:0][6:0]                       held_row;
   logic [1:0]                            held_go;
-  logic [2:0][63:0]                      forward_data;
+  logic [1:0][63:0]                      forward_data;
   logic [PORTS-1:0][1:0]                 port_source;
   logic                                  write_valid_q;
   logic [2:0]                            write_port_q;
@@ -265,6 +268,10 @@ module replay_ctrl
   logic [2:0]                            length_port;
   logic [6:0]                            length_row;
   logic                                  length_grant;
+  logic                                  spare_req;
+  logic [2:0]                            spare_port;
+  logic [6:0]                            spare_row;
+  logic                                  spare_grant;
 
   // sequencer, requests and admission
   logic                                  chase_req;
@@ -748,6 +755,7 @@ module replay_ctrl
     .lookup_grant      (lookup_grant),
     .port_data         (port_data),
     .port_source       (port_source),
+    .port_pins         (port_pins),
     .forward_data      (forward_data),
     .loop_valid        (loop_valid),
     .loop_nack         (loop_nack),
@@ -767,6 +775,8 @@ module replay_ctrl
     .loop_desc         (loop_desc),
     .loop_length_valid (loop_length_valid),
     .loop_length       (loop_length),
+    .loop_more_valid   (loop_more_valid),
+    .loop_more_length  (loop_more_length),
     .loop_apply        (loop_apply),
     .loop_drop         (loop_drop),
     .loop_busy         (loop_busy),
@@ -787,25 +797,30 @@ module replay_ctrl
 
   always_ff @(posedge clk) begin
     if (desc_write) begin
-      write_port_q <= desc_class ^ {2'b00, desc_seq[0]};
+      write_port_q <= desc_class ^ desc_seq[2:0];
       write_class_q <= desc_class;
       write_seq_q <= desc_seq;
-      write_row_q <= {desc_seq[0], desc_seq[6:1]};
+      write_row_q <= {desc_seq[2:0], desc_seq[6:3]};
       write_data_q <= desc_data;
     end
   end
 
-  // give reads to the acknowledge lookup first, then to the sequencer's length lookup
+  // give reads to the acknowledge lookup first, then to the sequencer's spare and new lookups
   // The sequencer's choice of a length comes late in the cycle, so it takes what the
   // acknowledge lookup leaves.
   always_comb begin
     port_read = '0;
     port_read_row = '0;
-    for (int index = 0; index < 2; index++) begin
+    for (int index = 0; index < 7; index++) begin
       if (lookup_grant && lookup_read[index]) begin
         port_read[lookup_port[index]] = 1'b1;
         port_read_row[lookup_port[index]] = lookup_row[index];
       end
+    end
+    spare_grant = spare_req && port_open[spare_port] && !port_read[spare_port];
+    if (spare_grant) begin
+      port_read[spare_port] = 1'b1;
+      port_read_row[spare_port] = spare_row;
     end
     length_grant = length_req && port_open[length_port] && !port_read[length_port];
     if (length_grant) begin
@@ -829,7 +844,7 @@ module replay_ctrl
     .read_en     (port_read),
     .issue       (port_write),
     .issue_row   (port_write_row),
-    .write_pins  (write_pins),
+    .issue_data  (port_write_data),
     .held_valid  (held_valid),
     .held_port   (held_port),
     .held_row    (held_row),
@@ -842,16 +857,18 @@ module replay_ctrl
       .clk        (clk),
       .rst_n      (port_rst_n[port]),
       .check_rst_n (rst_n),
+      .test_enable (test_enable),
       .read_en    (port_read[port]),
       .read_row   (port_read_row[port]),
       .write_en   (port_write[port]),
-      .write_row  (port_write_row),
-      .write_pins (write_pins),
+      .write_row  (port_write_row[port]),
+      .write_data (port_write_data[port]),
       .held       ({held_valid[1] && (held_port[1] == 3'(port)), held_valid[0] && (held_port[0] == 3'(port))}),
       .held_row   (held_row),
       .held_go    (held_go),
       .read_data  (port_data[port]),
-      .read_source (port_source[port])
+      .read_source (port_source[port]),
+      .pins_data  (port_pins[port])
     );
   end
 
@@ -930,6 +947,8 @@ module replay_ctrl
     .cmd_unsent       (cmd_unsent),
     .cmd_length_valid (cmd_length_valid),
     .cmd_length       (cmd_length),
+    .cmd_more_valid   (loop_more_valid),
+    .cmd_more_length  (loop_more_length),
     .busy             (busy),
     .busy_seq         (busy_seq),
     .sent_limit       (sent_limit),
@@ -942,9 +961,14 @@ module replay_ctrl
     .length_req       (length_req),
     .length_port      (length_port),
     .length_row       (length_row),
+    .spare_req        (spare_req),
+    .spare_port       (spare_port),
+    .spare_row        (spare_row),
+    .spare_grant      (spare_grant),
     .length_grant     (length_grant),
     .port_data        (port_data),
     .port_source      (port_source),
+    .port_pins        (port_pins),
     .forward_data     (forward_data),
     .read_allowed     (read_allowed),
     .writes_possible  (frames_open),

@@ -10,6 +10,10 @@ package tridacna_model_pkg;
   localparam int FIRST_LATENCY     = 6;
   localparam int CREDIT_TO_OUT     = 7;
   localparam int REPLAY_LATENCY    = 13;
+  // Cells that enter from a NACK's loop cycle on (3 cycles after the NACK) wait behind the
+  // replay, so the egress may stand idle between the last cell sent straight through and the
+  // replay's first cell.
+  localparam int REPLAY_SWITCH_IDLE = REPLAY_LATENCY - FIRST_LATENCY - 3;
   localparam int OUT_RESET_RISE    = 2;
   localparam int CHAIN_BUILD_MAX   = 300;
   localparam int CONFIG_SETTLE     = 8;

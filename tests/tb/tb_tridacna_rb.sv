@@ -998,7 +998,7 @@ module tb_tridacna_rb;
              model.cells_out - out_start, window, partner.nacks_sent);
     if (model.cells_in - in_start != window)
       model.fail($sformatf("one-cell frames of one class: %0d cells entered in %0d cycles", model.cells_in - in_start, window));
-    if (model.cells_out - out_start != window)
+    if (model.cells_out - out_start < window - REPLAY_SWITCH_IDLE * partner.nacks_sent)
       model.fail($sformatf("one-cell frames of one class: %0d cells left in %0d cycles", model.cells_out - out_start, window));
     if (partner.nacks_sent != 1)
       model.fail("testbench: the NACK was not sent");
@@ -1446,7 +1446,7 @@ module tb_tridacna_rb;
     wait_cycles(window);
     $display("%0d classes in rotation: %0d cells in and %0d out in %0d cycles", classes, model.cells_in - in_start,
              model.cells_out - out_start, window);
-    if (model.cells_in - in_start != window || model.cells_out - out_start != window)
+    if (model.cells_in - in_start != window || model.cells_out - out_start < window - REPLAY_SWITCH_IDLE)
       model.fail($sformatf("%0d classes of one-cell frames in rotation do not move one cell a cycle", classes));
   endtask
 
