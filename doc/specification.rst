@@ -356,21 +356,13 @@ Acknowledge loop
 An ACK or NACK is registered at the north port and then looks up its descriptors: an
 ACK for sequence s reads descriptor s, and a NACK for s reads descriptor s - 1 (none
 when s is the oldest unacknowledged frame) and, in the same cycle, descriptor s for the
-replay's first frame length. A NACK also reads descriptors s + 1 to s + 5 from the SRAMs
-that are free in that cycle, and gives their lengths to the read sequencer with the
-rewind, so that the replay goes on at one frame a cycle while the sequencer's own lookups
-start. Each class has one waiting entry and one lookup in flight, and the entries take
-turns. A newer ACK/NACK of the same class replaces the waiting one when its sequence is
+replay's first frame length. A NACK that waited for its turn also reads descriptors
+s + 1 to s + 5 from the SRAMs that are free in that cycle, and gives their lengths to the
+read sequencer with the rewind, so that the replay goes on at one frame a cycle while the
+sequencer's own lookups start. Each class has one waiting entry and one lookup in flight,
+and the entries take turns, so a class starts a lookup at most every third cycle. A newer ACK/NACK of the same class replaces the waiting one when its sequence is
 later, or equal and it is an ACK. Otherwise the newer one is dropped and counted, because
 it would fall outside the window once the waiting one is applied.
-
-A NACK that is later than everything of its class in the engine (the waiting entry, a
-lookup in flight and an entry that the loop holds back) does not wait for its turn. It goes
-to its lookup in the cycle it arrives, ends the lookup of its class that started one cycle
-earlier, and takes the place of the others, each of which is counted as dropped. A loop of
-its class in that same cycle is seen by the NACK's lookup stage, which reads the class's
-oldest frame one cycle later. A replay behind a stream of ACKs of its class thus keeps the
-13-cycle bound.
 
 A newer ACK/NACK is later when (new - waiting) modulo 2^16 lies from 1 to 2^15 - 1.
 

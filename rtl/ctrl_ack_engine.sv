@@ -120,19 +120,12 @@ module ctrl_ack_engine
   logic                              loop_hold;
 
   logic [3:0]                        drops_pending;
-  logic [2:0]                        drops_new;
-  logic [4:0]                        drop_flags;
+  logic [1:0]                        drops_new;
+  logic [2:0]                        drop_flags;
   logic                              drop_in;
   logic                              drop_held;
   logic                              issued_direct;
-  logic                              rush;
-  logic                              rush_issued;
   logic                              pick_issued;
-  logic                              taken_in;
-  logic                              stage1_rushed;
-  logic [SEQ_BITS-1:0]               stage1_base;
-  logic                              drop_waiting;
-  logic                              drop_killed;
   logic                              arrival_beats_waiting;
   logic                              arrival_beats_held;
   logic                              waiting_beats_held;
@@ -207,17 +200,6 @@ module ctrl_ack_engine
     end
   end
 
-  // A NACK that supersedes everything of its class in the engine goes to its lookup at once,
-  // ahead of the turn: it ends the lookup of its class that is one cycle old and takes the
-  // place of the waiting entry and the arrival. A loop of its class in this cycle is seen
-  // by its lookup stage, which reads the class's oldest frame a cycle later. So a replay after
-  // a stream of ACKs keeps the 13-cycle bound.
-  assign rush = in_take && in_known && in_nack &&
-                (!entry_valid[in_class] || supersedes(1'b1, in_seq, entry_seq[in_class])) &&
-                (!(arrival_valid && (arrival_class == in_class)) || supersedes(1'b1, in_seq, arrival_seq)) &&
-                (!(stage1_valid && (stage1_class == in_class)) || supersedes(1'b1, in_seq, stage1_seq)) &&
-                (!(stage2_valid && (stage2_class == in_class)) || supersedes(1'b1, in_seq, stage2_seq));
-
   // send an arriving ACK/NACK straight to its lookup when nothing of its class waits
   assign direct = in_take && in_known && !entry_valid[in_class] && !entry_flight[in_class] && !(arrival_valid && (arrival_class == in_class)) && !pick_valid;
 
@@ -228,11 +210,11 @@ module ctrl_ack_engine
   // subtraction after the pick.
   always_comb begin
     logic [6:0] end_low;
-    issue_class = (pick_valid && !rush) ? pick : in_class;
-    issue_nack = (pick_valid && !rush) ? (|(pick_hot & entry_nack)) : in_nack;
+    issue_class = pick_valid ? pick : in_class;
+    issue_nack = pick_valid ? (|(pick_hot & entry_nack)) : in_nack;
     issue_seq = in_seq;
     end_low = in_nack ? (in_seq[6:0] - 7'd1) : in_seq[6:0];
-    if (pick_valid && !rush) begin
+    if (pick_valid) begin
       issue_seq = '0;
       end_low = '0;
       for (int index = 0; index < CLASSES; index++) begin
@@ -242,21 +224,22 @@ module ctrl_ack_engine
         end
       end
     end
-    lookup_req = pick_valid || direct || rush;
+    lookup_req = pick_valid || direct;
     lookup_read[1:0] = {issue_nack, 1'b1};
     lookup_port[0] = issue_class ^ end_low[2:0];
     lookup_row[0] = {end_low[2:0], end_low[6:3]};
     lookup_port[1] = issue_class ^ issue_seq[2:0];
     lookup_row[1] = {issue_seq[2:0], issue_seq[6:3]};
 
-    // A NACK also reads the lengths of the five frames after the replayed one from the ports
-    // that are free, so that the replay runs on while the read sequencer's own lookups start.
+    // A waiting NACK also reads the lengths of the five frames after the replayed one from the
+    // ports that are free, so that the replay runs on while the read sequencer's own lookups
+    // start. An arriving NACK goes without them, which keeps them off the path from the port.
     for (int more = 1; more <= 5; more++) begin
       logic [6:0] more_seq;
       more_seq = issue_seq[6:0] + 7'(more);
       lookup_port[more + 1] = issue_class ^ more_seq[2:0];
       lookup_row[more + 1] = {more_seq[2:0], more_seq[6:3]};
-      lookup_read[more + 1] = issue_nack && port_free[issue_class ^ more_seq[2:0]];
+      lookup_read[more + 1] = pick_valid && issue_nack && port_free[issue_class ^ more_seq[2:0]];
     end
   end
 
@@ -266,9 +249,7 @@ module ctrl_ack_engine
     logic [2:0] seq_port;
     end_port = issue_class ^ (issue_seq[2:0] - 3'd1);
     seq_port = issue_class ^ issue_seq[2:0];
-    if (rush) begin
-      lookup_grant = port_free[end_port] && port_free[seq_port];
-    end else if (pick_valid) begin
+    if (pick_valid) begin
       // judge each waiting entry's ports beside the pick
       lookup_grant = 1'b0;
       for (int index = 0; index < CLASSES; index++) begin
@@ -286,9 +267,7 @@ module ctrl_ack_engine
   end
 
   assign issued = lookup_req && lookup_grant;
-  assign rush_issued = rush && lookup_grant;
-  assign pick_issued = pick_valid && issued && !rush;
-  assign taken_in = issued && (rush || !pick_valid);
+  assign pick_issued = pick_valid && issued;
 
   // Judge which descriptors were written when the reads were made, from the class's window
   // as it stood then, and place the sequence number in that window. Only the loop of the
@@ -304,25 +283,18 @@ module ctrl_ack_engine
     stage1_described <= desc_limit[issue_class];
   end
 
-  // A NACK rushed in the loop cycle of its own class takes the class's oldest frame in its
-  // lookup stage, after that loop.
-  always_ff @(posedge clk) begin
-    stage1_rushed <= rush_issued && stage2_valid && (stage2_class == in_class);
-  end
-
-  assign stage1_base = stage1_rushed ? ack_seq[stage1_class] : stage1_oldest;
-  assign stage1_ahead = stage1_seq - stage1_base;
+  assign stage1_ahead = stage1_seq - stage1_oldest;
   assign stage1_rel = stage1_ahead[7:0];
 
   always_comb begin
     logic [7:0] described;
     logic [7:0] range_end;
-    described = stage1_described - stage1_base[7:0];
-    range_end = (stage1_nack ? (stage1_seq[7:0] - 8'd1) : stage1_seq[7:0]) - stage1_base[7:0];
-    stage1_read[0] = !(stage1_nack && (stage1_seq[7:0] == stage1_base[7:0])) && (range_end < described);
-    stage1_read[1] = stage1_nack && ((stage1_seq[7:0] - stage1_base[7:0]) < described);
+    described = stage1_described - stage1_oldest[7:0];
+    range_end = (stage1_nack ? (stage1_seq[7:0] - 8'd1) : stage1_seq[7:0]) - stage1_oldest[7:0];
+    stage1_read[0] = !(stage1_nack && (stage1_seq[7:0] == stage1_oldest[7:0])) && (range_end < described);
+    stage1_read[1] = stage1_nack && ((stage1_seq[7:0] - stage1_oldest[7:0]) < described);
     for (int more = 1; more <= 5; more++) begin
-      stage1_read[more + 1] = stage1_nack && stage1_asked[more + 1] && ((stage1_seq[7:0] + 8'(more) - stage1_base[7:0]) < described);
+      stage1_read[more + 1] = stage1_nack && stage1_asked[more + 1] && ((stage1_seq[7:0] + 8'(more) - stage1_oldest[7:0]) < described);
     end
   end
 
@@ -332,7 +304,7 @@ module ctrl_ack_engine
       arrival_valid <= 1'b0;
       arrival_drop <= 1'b0;
     end else begin
-      arrival_valid <= in_take && in_known && !taken_in;
+      arrival_valid <= in_take && in_known && !issued_direct;
       arrival_drop <= in_take && !in_known;
     end
   end
@@ -344,7 +316,7 @@ module ctrl_ack_engine
     arrival_end_low <= in_nack ? (in_seq[6:0] - 7'd1) : in_seq[6:0];
   end
 
-  assign issued_direct = taken_in;
+  assign issued_direct = issued && !pick_valid;
 
   // keep one waiting entry a class behind the one in the lookup, the latest of the waiting
   // one, the arrival and the one the loop holds back
@@ -359,8 +331,6 @@ module ctrl_ack_engine
     next_end_low = entry_end_low;
     drop_in = arrival_drop;
     drop_held = 1'b0;
-    drop_waiting = 1'b0;
-    drop_killed = 1'b0;
     if (pick_issued) begin
       next_valid[pick] = 1'b0;
     end
@@ -369,14 +339,7 @@ module ctrl_ack_engine
       keep_waiting = entry_valid[index] && !(pick_issued && pick_hot[index]);
       arrival_here = arrival_valid && (arrival_class == 3'(index));
       held_here = loop_hold && (held_class == 3'(index));
-      if (rush_issued && (in_class == 3'(index))) begin
-        // the rushed NACK supersedes the rest of its class
-        next_valid[index] = 1'b0;
-        drop_waiting = keep_waiting;
-        drop_in = drop_in || arrival_here;
-        drop_held = drop_held || held_here;
-        drop_killed = stage1_valid && (stage1_class == 3'(index));
-      end else if (arrival_here && held_here) begin
+      if (arrival_here && held_here) begin
         if (keep_waiting) begin
           // three of one class: keep the latest, count the two others
           drop_in = 1'b1;
@@ -468,7 +431,7 @@ module ctrl_ack_engine
         rotate <= 3'((32'(pick) + 1) % CLASSES);
       end
       stage1_valid <= issued;
-      stage2_valid <= stage1_valid && !(rush_issued && (stage1_class == in_class));
+      stage2_valid <= stage1_valid;
     end
   end
 
@@ -504,11 +467,11 @@ module ctrl_ack_engine
     if (!rst_n) begin
       drop_flags <= '0;
     end else begin
-      drop_flags <= {drop_killed, drop_waiting, drop_in, drop_held, stage2_valid && loop_drop};
+      drop_flags <= {drop_in, drop_held, stage2_valid && loop_drop};
     end
   end
 
-  assign drops_new = 3'(drop_flags[4]) + 3'(drop_flags[3]) + 3'(drop_flags[2]) + 3'(drop_flags[1]) + 3'(drop_flags[0]);
+  assign drops_new = {1'b0, drop_flags[2]} + {1'b0, drop_flags[1]} + {1'b0, drop_flags[0]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -516,7 +479,7 @@ module ctrl_ack_engine
       ack_dropped <= 1'b0;
     end else begin
       ack_dropped <= (drops_pending != '0) || (drops_new != '0);
-      drops_pending <= drops_pending + {1'b0, drops_new} - {3'b000, (drops_pending != '0) || (drops_new != '0)};
+      drops_pending <= drops_pending + {2'b00, drops_new} - {3'b000, (drops_pending != '0) || (drops_new != '0)};
     end
   end
 
@@ -525,7 +488,7 @@ module ctrl_ack_engine
   for (genvar index = 0; index < CLASSES; index++) begin : g_check
     end_low_kept : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !entry_valid[index] || (entry_end_low[index] == (entry_nack[index] ? (entry_seq[index][6:0] - 7'd1) : entry_seq[index][6:0])));
   end
-  oldest_kept : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !stage1_valid || (stage1_base == ack_seq[stage1_class]));
-  one_lookup_a_class : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !issued || !entry_flight[issue_class] || rush);
+  oldest_kept : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !stage1_valid || (stage1_oldest == ack_seq[stage1_class]));
+  one_lookup_a_class : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !issued || !entry_flight[issue_class]);
 
 endmodule
