@@ -48,9 +48,10 @@ first full pass. Testbench runs are named by their
        SRAM is written every cycle, ACK lookups starve and ``in_ready`` drops.
      - high
      - A class's descriptors are spread over all eight SRAMs by the sequence number's
-       three low bits, reads first, a write register per SRAM.
+       three low bits, reads first, a write register per SRAM, and a NACK that goes to its
+       lookup ahead of the ACKs of its class.
      - ``one_class``
-     - fails (listed): cells in and out pass, the replay starts after 17 cycles
+     - passes
    * - R5
      - With a ready/valid egress held one cycle in four, bypassed cells must be dropped
        and read again about 9 cycles later, so 3 cells leave in 12 cycles.
@@ -113,7 +114,7 @@ first full pass. Testbench runs are named by their
      - Each class has its own rotating bank preference. The pipeline model checks one
        slice's worst sustained load.
      - ``rotate``; pipeline model
-     - model passes; ``rotate`` fails (listed): 1,195 of 1,200 cells out with four classes
+     - passes
    * - R13
      - Scan capture clocks the AXI flops with ``clk``, and no mode times the hold from
        core flops to AXI flops.

@@ -327,7 +327,8 @@ every class and consecutive frames of a class lie in different SRAMs. One class 
 a frame in every cycle thus writes each SRAM every eighth cycle, and its lookups, which
 also run in sequence order, find the SRAMs that its writes leave free.
 
-Each SRAM has its own write register. Reads go first. A write goes to its SRAM in the
+Each SRAM has its own write register, which loads whenever a write may go to that SRAM, so
+that its clock gate's enable comes from registers. Reads go first. A write goes to its SRAM in the
 next cycle unless a read takes that SRAM then, and then waits in a shared two-entry
 buffer. Every waiting write whose SRAM is not read goes in the same cycle as the new one,
 so writes to different SRAMs drain together and writes to one SRAM keep their order. When
@@ -335,7 +336,7 @@ both entries wait and a third write arrives, the first entry's SRAM takes no rea
 cycle. A buffered descriptor is forwarded to any read of its row. Acknowledge lookups take
 the SRAMs before the sequencer's length lookups.
 
-The read sequencer keeps the lengths of each class's next eight frames from its send
+The read sequencer keeps the lengths of each class's next six frames from its send
 position. It takes them from the descriptors as they are written and otherwise looks them
 up, one new lookup a cycle. The class in the read window goes first, then the class chosen
 next, then one class in turn, and nearer frames go before farther ones. A lookup is
@@ -356,13 +357,22 @@ Acknowledge loop
 An ACK or NACK is registered at the north port and then looks up its descriptors: an
 ACK for sequence s reads descriptor s, and a NACK for s reads descriptor s - 1 (none
 when s is the oldest unacknowledged frame) and, in the same cycle, descriptor s for the
-replay's first frame length. A NACK that waited for its turn also reads descriptors
-s + 1 to s + 5 from the SRAMs that are free in that cycle, and gives their lengths to the
-read sequencer with the rewind, so that the replay goes on at one frame a cycle while the
-sequencer's own lookups start. Each class has one waiting entry and one lookup in flight,
-and the entries take turns, so a class starts a lookup at most every third cycle. A newer ACK/NACK of the same class replaces the waiting one when its sequence is
+replay's first frame length. A NACK also reads descriptors s + 1 to s + 5 from the SRAMs
+that are free in that cycle, and gives their lengths to the read sequencer with the rewind,
+so that the replay goes on at one frame a cycle while the sequencer's own lookups start.
+Each class has one waiting entry and one lookup in flight, and the entries take turns, so
+an ACK of a class starts its lookup at most every third cycle. A newer ACK/NACK of the same class replaces the waiting one when its sequence is
 later, or equal and it is an ACK. Otherwise the newer one is dropped and counted, because
 it would fall outside the window once the waiting one is applied.
+
+A NACK does not wait for its turn. Its lookup is made in the cycle it arrives, ahead of any
+waiting entry, and it goes on when it is later than every ACK/NACK that has arrived for its
+class. It then ends the lookup of its class that started one cycle earlier, and replaces the
+waiting entry, the arrival and an entry that the loop holds back, each counted as dropped. A
+loop of its class in that same cycle is seen by its lookup stage, which reads the class's
+oldest frame one cycle later. So a replay behind a stream of ACKs of its class keeps the
+13-cycle bound. A NACK that is not later than all of them waits like any other arrival, and
+the waiting entry that its lookup displaced goes one cycle later.
 
 A newer ACK/NACK is later when (new - waiting) modulo 2^16 lies from 1 to 2^15 - 1.
 

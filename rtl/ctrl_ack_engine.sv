@@ -120,12 +120,24 @@ module ctrl_ack_engine
   logic                              loop_hold;
 
   logic [3:0]                        drops_pending;
-  logic [1:0]                        drops_new;
-  logic [2:0]                        drop_flags;
+  logic [2:0]                        drops_new;
+  logic [4:0]                        drop_flags;
   logic                              drop_in;
   logic                              drop_held;
   logic                              issued_direct;
   logic                              pick_issued;
+  logic                              rush;
+  logic                              rush_ok;
+  logic [CLASSES-1:0]                rush_class_ok;
+  logic                              arrival_issued;
+  logic                              accepted_in;
+  logic                              rush_issued;
+  logic [CLASSES-1:0]                latest_known;
+  logic [CLASSES-1:0][SEQ_BITS-1:0]  latest_seq;
+  logic                              stage1_rushed;
+  logic [SEQ_BITS-1:0]               stage1_base;
+  logic                              drop_waiting;
+  logic                              drop_killed;
   logic                              arrival_beats_waiting;
   logic                              arrival_beats_held;
   logic                              waiting_beats_held;
@@ -200,6 +212,40 @@ module ctrl_ack_engine
     end
   end
 
+  // A NACK goes to its lookup as it arrives, ahead of the turn, so that a replay behind a stream
+  // of ACKs of its class keeps the 13-cycle bound. Its reads are made at once; whether it goes
+  // on comes from a comparison with the latest sequence that has arrived for its class, which
+  // only registers take. When it is later than all of them, it ends the lookup of its class
+  // that is one cycle old and replaces the waiting entry, the arrival and an entry that the
+  // loop holds back, each counted as dropped. Otherwise it waits like any arrival, and the
+  // turn it took is lost for one cycle.
+  assign rush = in_take && in_known && in_nack;
+
+  always_comb begin
+    for (int index = 0; index < CLASSES; index++) begin
+      rush_class_ok[index] = !latest_known[index] || supersedes(1'b1, in_seq, latest_seq[index]);
+    end
+  end
+
+  assign rush_ok = rush_class_ok[in_class];
+
+  // keep the latest sequence that has arrived for each class
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      latest_known <= '0;
+    end else if (in_take && in_known) begin
+      latest_known[in_class] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < CLASSES; index++) begin
+      if (in_take && in_known && (in_class == 3'(index)) && rush_class_ok[index]) begin
+        latest_seq[index] <= in_seq;
+      end
+    end
+  end
+
   // send an arriving ACK/NACK straight to its lookup when nothing of its class waits
   assign direct = in_take && in_known && !entry_valid[in_class] && !entry_flight[in_class] && !(arrival_valid && (arrival_class == in_class)) && !pick_valid;
 
@@ -210,11 +256,11 @@ module ctrl_ack_engine
   // subtraction after the pick.
   always_comb begin
     logic [6:0] end_low;
-    issue_class = pick_valid ? pick : in_class;
-    issue_nack = pick_valid ? (|(pick_hot & entry_nack)) : in_nack;
+    issue_class = (pick_valid && !rush) ? pick : in_class;
+    issue_nack = (pick_valid && !rush) ? (|(pick_hot & entry_nack)) : in_nack;
     issue_seq = in_seq;
     end_low = in_nack ? (in_seq[6:0] - 7'd1) : in_seq[6:0];
-    if (pick_valid) begin
+    if (pick_valid && !rush) begin
       issue_seq = '0;
       end_low = '0;
       for (int index = 0; index < CLASSES; index++) begin
@@ -224,7 +270,7 @@ module ctrl_ack_engine
         end
       end
     end
-    lookup_req = pick_valid || direct;
+    lookup_req = pick_valid || direct || rush;
     lookup_read[1:0] = {issue_nack, 1'b1};
     lookup_port[0] = issue_class ^ end_low[2:0];
     lookup_row[0] = {end_low[2:0], end_low[6:3]};
@@ -239,7 +285,7 @@ module ctrl_ack_engine
       more_seq = issue_seq[6:0] + 7'(more);
       lookup_port[more + 1] = issue_class ^ more_seq[2:0];
       lookup_row[more + 1] = {more_seq[2:0], more_seq[6:3]};
-      lookup_read[more + 1] = pick_valid && issue_nack && port_free[issue_class ^ more_seq[2:0]];
+      lookup_read[more + 1] = issue_nack && port_free[issue_class ^ more_seq[2:0]];
     end
   end
 
@@ -249,7 +295,9 @@ module ctrl_ack_engine
     logic [2:0] seq_port;
     end_port = issue_class ^ (issue_seq[2:0] - 3'd1);
     seq_port = issue_class ^ issue_seq[2:0];
-    if (pick_valid) begin
+    if (rush) begin
+      lookup_grant = port_free[end_port] && port_free[seq_port];
+    end else if (pick_valid) begin
       // judge each waiting entry's ports beside the pick
       lookup_grant = 1'b0;
       for (int index = 0; index < CLASSES; index++) begin
@@ -267,7 +315,10 @@ module ctrl_ack_engine
   end
 
   assign issued = lookup_req && lookup_grant;
-  assign pick_issued = pick_valid && issued;
+  assign pick_issued = pick_valid && !rush && issued;
+  assign arrival_issued = issued && (rush || !pick_valid);
+  assign rush_issued = rush && issued && rush_ok;
+  assign accepted_in = arrival_issued && (rush_ok || direct);
 
   // Judge which descriptors were written when the reads were made, from the class's window
   // as it stood then, and place the sequence number in that window. Only the loop of the
@@ -283,18 +334,25 @@ module ctrl_ack_engine
     stage1_described <= desc_limit[issue_class];
   end
 
-  assign stage1_ahead = stage1_seq - stage1_oldest;
+  // A NACK that goes on in the loop cycle of its own class takes the class's oldest frame in
+  // its lookup stage, after that loop.
+  always_ff @(posedge clk) begin
+    stage1_rushed <= rush_issued && stage2_valid && (stage2_class == in_class);
+  end
+
+  assign stage1_base = stage1_rushed ? ack_seq[stage1_class] : stage1_oldest;
+  assign stage1_ahead = stage1_seq - stage1_base;
   assign stage1_rel = stage1_ahead[7:0];
 
   always_comb begin
     logic [7:0] described;
     logic [7:0] range_end;
-    described = stage1_described - stage1_oldest[7:0];
-    range_end = (stage1_nack ? (stage1_seq[7:0] - 8'd1) : stage1_seq[7:0]) - stage1_oldest[7:0];
-    stage1_read[0] = !(stage1_nack && (stage1_seq[7:0] == stage1_oldest[7:0])) && (range_end < described);
-    stage1_read[1] = stage1_nack && ((stage1_seq[7:0] - stage1_oldest[7:0]) < described);
+    described = stage1_described - stage1_base[7:0];
+    range_end = (stage1_nack ? (stage1_seq[7:0] - 8'd1) : stage1_seq[7:0]) - stage1_base[7:0];
+    stage1_read[0] = !(stage1_nack && (stage1_seq[7:0] == stage1_base[7:0])) && (range_end < described);
+    stage1_read[1] = stage1_nack && ((stage1_seq[7:0] - stage1_base[7:0]) < described);
     for (int more = 1; more <= 5; more++) begin
-      stage1_read[more + 1] = stage1_nack && stage1_asked[more + 1] && ((stage1_seq[7:0] + 8'(more) - stage1_oldest[7:0]) < described);
+      stage1_read[more + 1] = stage1_nack && stage1_asked[more + 1] && ((stage1_seq[7:0] + 8'(more) - stage1_base[7:0]) < described);
     end
   end
 
@@ -304,7 +362,7 @@ module ctrl_ack_engine
       arrival_valid <= 1'b0;
       arrival_drop <= 1'b0;
     end else begin
-      arrival_valid <= in_take && in_known && !issued_direct;
+      arrival_valid <= in_take && in_known && !accepted_in;
       arrival_drop <= in_take && !in_known;
     end
   end
@@ -316,7 +374,7 @@ module ctrl_ack_engine
     arrival_end_low <= in_nack ? (in_seq[6:0] - 7'd1) : in_seq[6:0];
   end
 
-  assign issued_direct = issued && !pick_valid;
+  assign issued_direct = accepted_in;
 
   // keep one waiting entry a class behind the one in the lookup, the latest of the waiting
   // one, the arrival and the one the loop holds back
@@ -331,6 +389,8 @@ module ctrl_ack_engine
     next_end_low = entry_end_low;
     drop_in = arrival_drop;
     drop_held = 1'b0;
+    drop_waiting = 1'b0;
+    drop_killed = 1'b0;
     if (pick_issued) begin
       next_valid[pick] = 1'b0;
     end
@@ -339,7 +399,14 @@ module ctrl_ack_engine
       keep_waiting = entry_valid[index] && !(pick_issued && pick_hot[index]);
       arrival_here = arrival_valid && (arrival_class == 3'(index));
       held_here = loop_hold && (held_class == 3'(index));
-      if (arrival_here && held_here) begin
+      if (rush_issued && (in_class == 3'(index))) begin
+        // the NACK replaces the rest of its class
+        next_valid[index] = 1'b0;
+        drop_waiting = keep_waiting;
+        drop_in = drop_in || arrival_here;
+        drop_held = drop_held || held_here;
+        drop_killed = stage1_valid && (stage1_class == 3'(index));
+      end else if (arrival_here && held_here) begin
         if (keep_waiting) begin
           // three of one class: keep the latest, count the two others
           drop_in = 1'b1;
@@ -409,7 +476,7 @@ module ctrl_ack_engine
       if (stage2_valid) begin
         entry_flight[stage2_class] <= 1'b0;
       end
-      if (issued) begin
+      if (pick_issued || accepted_in) begin
         entry_flight[issue_class] <= 1'b1;
       end
     end
@@ -430,8 +497,8 @@ module ctrl_ack_engine
       if (pick_issued) begin
         rotate <= 3'((32'(pick) + 1) % CLASSES);
       end
-      stage1_valid <= issued;
-      stage2_valid <= stage1_valid;
+      stage1_valid <= pick_issued || accepted_in;
+      stage2_valid <= stage1_valid && !(rush_issued && (stage1_class == in_class));
     end
   end
 
@@ -467,11 +534,11 @@ module ctrl_ack_engine
     if (!rst_n) begin
       drop_flags <= '0;
     end else begin
-      drop_flags <= {drop_in, drop_held, stage2_valid && loop_drop};
+      drop_flags <= {drop_killed, drop_waiting, drop_in, drop_held, stage2_valid && loop_drop};
     end
   end
 
-  assign drops_new = {1'b0, drop_flags[2]} + {1'b0, drop_flags[1]} + {1'b0, drop_flags[0]};
+  assign drops_new = 3'(drop_flags[4]) + 3'(drop_flags[3]) + 3'(drop_flags[2]) + 3'(drop_flags[1]) + 3'(drop_flags[0]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -479,7 +546,7 @@ module ctrl_ack_engine
       ack_dropped <= 1'b0;
     end else begin
       ack_dropped <= (drops_pending != '0) || (drops_new != '0);
-      drops_pending <= drops_pending + {2'b00, drops_new} - {3'b000, (drops_pending != '0) || (drops_new != '0)};
+      drops_pending <= drops_pending + {1'b0, drops_new} - {3'b000, (drops_pending != '0) || (drops_new != '0)};
     end
   end
 
@@ -488,7 +555,7 @@ module ctrl_ack_engine
   for (genvar index = 0; index < CLASSES; index++) begin : g_check
     end_low_kept : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !entry_valid[index] || (entry_end_low[index] == (entry_nack[index] ? (entry_seq[index][6:0] - 7'd1) : entry_seq[index][6:0])));
   end
-  oldest_kept : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !stage1_valid || (stage1_oldest == ack_seq[stage1_class]));
-  one_lookup_a_class : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !issued || !entry_flight[issue_class]);
+  oldest_kept : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !stage1_valid || (stage1_base == ack_seq[stage1_class]));
+  one_lookup_a_class : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(pick_issued || accepted_in) || !entry_flight[issue_class] || rush_issued);
 
 endmodule

@@ -9,6 +9,7 @@ module ctrl_desc_port (
   input  logic        read_en,
   input  logic [6:0]  read_row,
   input  logic        write_en,
+  input  logic        write_candidate,
   input  logic [6:0]  write_row,
   input  logic [63:0] write_data,
 
@@ -49,11 +50,13 @@ module ctrl_desc_port (
     sram_addr <= read_en ? read_row : write_row;
   end
 
-  // The port's own write register holds a written descriptor from the cycle after its write
-  // until the next write, so a read of its row at the pins in that cycle takes it from here.
+  // The port's own write register holds a written descriptor in the cycle after its write, when
+  // the SRAM takes it and a read of its row at the pins takes it from here. It loads whenever a
+  // write may go to this port, so that its clock gate's enable comes from registers and not
+  // from this cycle's reads.
   clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (write_en),
+    .enable      (write_candidate),
     .test_enable (test_enable),
     .gated_clk   (write_clk)
   );

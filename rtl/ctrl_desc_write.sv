@@ -19,6 +19,7 @@ module ctrl_desc_write #(
 
   // writes to the SRAMs, each port's data at its pins in the next cycle
   output logic [PORTS-1:0]       issue,
+  output logic [PORTS-1:0]       candidate,
   output logic [PORTS-1:0][6:0]  issue_row,
   output logic [PORTS-1:0][63:0] issue_data,
 
@@ -50,6 +51,14 @@ module ctrl_desc_write #(
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
       read_open[port] = !((&slot_valid) && write_valid && (slot_port[0] == 3'(port)));
+    end
+  end
+
+  // mark the ports that a write may go to in this cycle, from the registers alone
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      candidate[port] = (slot_valid[0] && (slot_port[0] == 3'(port))) || (slot_valid[1] && (slot_port[1] == 3'(port))) ||
+                        (write_valid && (write_port == 3'(port)));
     end
   end
 

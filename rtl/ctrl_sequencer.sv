@@ -197,7 +197,7 @@ module ctrl_sequencer
   localparam logic [1:0] PICK_GO = 2'd0;
   localparam logic [1:0] PICK_CUT = 2'd1;
   localparam logic [1:0] PICK_CHOSEN = 2'd2;
-  localparam int LENGTHS = 8;
+  localparam int LENGTHS = 6;
   localparam int DEPTH_BITS = $clog2(LENGTHS + 1);
   localparam logic [DEPTH_BITS-1:0] LOOK_NONE = '1;
   localparam logic [1:0] KNOWN_NONE = 2'd0;

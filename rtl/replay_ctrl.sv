@@ -245,6 +245,7 @@ module replay_ctrl
 
   // descriptor ports
   logic [PORTS-1:0]                      port_write;
+  logic [PORTS-1:0]                      port_candidate;
   logic [PORTS-1:0][6:0]                 port_write_row;
   logic [PORTS-1:0][63:0]                port_write_data;
   logic [PORTS-1:0][63:0]                port_pins;
@@ -843,6 +844,7 @@ module replay_ctrl
     .read_open   (port_open),
     .read_en     (port_read),
     .issue       (port_write),
+    .candidate   (port_candidate),
     .issue_row   (port_write_row),
     .issue_data  (port_write_data),
     .held_valid  (held_valid),
@@ -861,6 +863,7 @@ module replay_ctrl
       .read_en    (port_read[port]),
       .read_row   (port_read_row[port]),
       .write_en   (port_write[port]),
+      .write_candidate (port_candidate[port]),
       .write_row  (port_write_row[port]),
       .write_data (port_write_data[port]),
       .held       ({held_valid[1] && (held_port[1] == 3'(port)), held_valid[0] && (held_port[0] == 3'(port))}),
