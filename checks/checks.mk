@@ -53,11 +53,11 @@ CHECK_SYNTH_replay_ctrl ?= build/flow/replay_ctrl/synth/replay_ctrl.v
 SIGNOFF_REPORTS ?= build/signoff
 BENCH_LOGS ?= build/signoff/tridacna_rb/bench
 
-.PHONY: checks check-flat check-scan check-xprop check-targets check-bad-cases check-layouts $(addprefix check-scan-,$(CHECK_LEVELS))
+.PHONY: checks check-flat check-ir check-scan check-xprop check-targets check-bad-cases check-bad-cases-layouts check-layouts $(addprefix check-scan-,$(CHECK_LEVELS))
 
 checks:
 	@status=0; \
-	for target in check-scan check-xprop check-targets check-flat; do \
+	for target in check-scan check-xprop check-targets check-flat check-ir; do \
 	  $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$target || status=1; \
 	done; \
 	exit $$status
@@ -117,6 +117,11 @@ check-bad-cases: $(KIT_MODEL_FILES)
 	@SIMULATE="$(SIMULATE)" KIT_MODELS="$(KIT_MODEL_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  checks/tests/bad_cases.sh $(CHECKS_BUILD)/bad_cases
 
+# Bad cases that also need the sign-off's layouts
+check-bad-cases-layouts: $(KIT_MODEL_FILES)
+	@LAYOUT_CASES=1 SIMULATE="$(SIMULATE)" KIT_MODELS="$(KIT_MODEL_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  checks/tests/bad_cases.sh $(CHECKS_BUILD)/bad_cases
+
 # Time the whole design flat, from every level's final netlist and the parasitics that the sign-off
 # extracted from its layout, in each mode and corner
 FLAT_MODES = func shift capture
@@ -144,3 +149,24 @@ check-flat:
 	  done; \
 	done; \
 	exit $$status
+
+# Static IR drop of the top, with each partition's current spread over its supply pins as its cells draw
+# it, from the sign-off's layout and power reports
+IR_BUILD = $(CHECKS_BUILD)/ir
+IR_LAYOUT ?= $(SIGNOFF_REPORTS)/tridacna_rb/layout/final.def
+IR_SOURCES ?= signoff/tridacna_rb.bumps.toml
+IR_LIMITS ?= signoff/tridacna_rb.limits.toml
+IR_LIMIT ?=
+# Supply of the kit's typical corner
+IR_VOLTS ?= 0.70
+IR_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef $(CHECK_LEFS)
+check-ir:
+	@LAYOUT="$(LAYOUT)" python3 checks/top_ir.py --layout $(IR_LAYOUT) $(addprefix --lef ,$(IR_LEFS)) \
+	  --top-power $(SIGNOFF_REPORTS)/tridacna_rb/power/instances.tsv \
+	  $(foreach block,$(CHECK_PARTITIONS),--partition-def $(block)=$(CHECK_DEF_$(block)) \
+	    --partition-power $(block)=$(SIGNOFF_REPORTS)/$(block)/power/instances.tsv \
+	    --partition-abstract $(block)=build/flow/$(block)/views/$(block).lef \
+	    --partition-limits $(block)=signoff/$(block).limits.toml \
+	    --partition-report $(block)=$(SIGNOFF_REPORTS)/$(block)/report.json) \
+	  --sources $(IR_SOURCES) --limits $(IR_LIMITS) $(if $(IR_LIMIT),--limit $(IR_LIMIT)) --volts $(IR_VOLTS) \
+	  --resistances $(PLATFORM_DIR)/setRC.tcl --build $(IR_BUILD)

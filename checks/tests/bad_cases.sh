@@ -85,8 +85,21 @@ for fault in cells slvt utilization channel aspect ir no_ir latency; do
 done
 
 # Flat timing with no final layouts to read
-expect FAIL flat_missing_layouts make --no-print-directory check-flat FLAT_FLOW="$build/no_such_flow" \
+expect FAIL flat_missing_layouts make --no-print-directory check-flat FLAT_RUNS="$build/no_such_runs" \
   FLAT_MODES=func FLAT_CORNERS=slow CHECKS_BUILD="$build/flat_missing_layouts"
+
+# Top IR drop, which needs the sign-off's layout of the top: run with LAYOUT_CASES=1 after a sign-off
+if [ "${LAYOUT_CASES:-0}" = 1 ]; then
+  grep -v '^VSS = ' signoff/tridacna_rb.bumps.toml > "$build/ir_no_vss_sources.toml"
+  expect PASS ir_high_limit make --no-print-directory check-ir IR_LIMIT=50 CHECKS_BUILD="$build/ir_high_limit"
+  expect FAIL ir_low_limit make --no-print-directory check-ir IR_LIMIT=0.1 CHECKS_BUILD="$build/ir_low_limit"
+  expect FAIL ir_no_vss_sources make --no-print-directory check-ir IR_SOURCES="$build/ir_no_vss_sources.toml" \
+    CHECKS_BUILD="$build/ir_no_vss_sources"
+  expect FAIL ir_missing_layout make --no-print-directory check-ir IR_LAYOUT="$build/no_such_layout.def" \
+    CHECKS_BUILD="$build/ir_missing_layout"
+else
+  echo "ir cases not run: they need the top's sign-off layout (LAYOUT_CASES=1)"
+fi
 
 echo "$passed cases as expected, $failed not"
 if [ $failed -ne 0 ]; then
