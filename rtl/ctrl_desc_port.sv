@@ -41,8 +41,8 @@ module ctrl_desc_port (
       sram_ce <= 1'b0;
       sram_we <= 1'b0;
     end else begin
-      sram_ce <= read_en | write_en;
-      sram_we <= write_en;
+      sram_ce <= read_en | write_candidate;
+      sram_we <= write_candidate && !read_en;
     end
   end
 

@@ -70,17 +70,20 @@ module ctrl_desc_write #(
     slot_go[1] = slot_valid[1] && !read_en[slot_port[1]] && !(slot_go[0] && (slot_port[0] == slot_port[1]));
     new_go = write_valid && !read_en[write_port] && !(slot_go[0] && (slot_port[0] == write_port)) &&
              !(slot_go[1] && (slot_port[1] == write_port));
+  end
+
+  // Take each port's write from the registers alone: the first slot, then the second, then the
+  // new write. A port that is not read takes its write, so its reads are the only late input.
+  always_comb begin
     for (int port = 0; port < PORTS; port++) begin
-      if (slot_go[0] && (slot_port[0] == 3'(port))) begin
-        issue[port] = 1'b1;
+      issue[port] = candidate[port] && !read_en[port];
+      if (slot_valid[0] && (slot_port[0] == 3'(port))) begin
         issue_row[port] = slot_row[0];
         issue_data[port] = slot_data[0];
-      end else if (slot_go[1] && (slot_port[1] == 3'(port))) begin
-        issue[port] = 1'b1;
+      end else if (slot_valid[1] && (slot_port[1] == 3'(port))) begin
         issue_row[port] = slot_row[1];
         issue_data[port] = slot_data[1];
       end else begin
-        issue[port] = new_go && (write_port == 3'(port));
         issue_row[port] = write_row;
         issue_data[port] = write_data;
       end
@@ -114,6 +117,11 @@ module ctrl_desc_write #(
       slot_row[slot] <= write_row;
       slot_data[slot] <= write_data;
     end
+  end
+
+  // check that each port's write is the one that goes
+  for (genvar port = 0; port < PORTS; port++) begin : g_check
+    issue_matches_go : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) issue[port] == ((slot_go[0] && (slot_port[0] == 3'(port))) || (slot_go[1] && (slot_port[1] == 3'(port))) || (new_go && (write_port == 3'(port)))));
   end
 
   // check that a write is copied only into a free slot
