@@ -6,6 +6,74 @@ load_stage 8_detail_route {slow fast}
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set block [ord::get_db_block]
 
+# Bring the SLVT share under the specification's 32% with cells that keep this much setup slack (ps)
+set slvt_target 30.0
+set slvt_margin 25.0
+
+# Swap SLVT cells with the most setup slack to LVT, in batches, until the SLVT share is down to the
+# target; LVT has the same footprint, so the wires stay. A batch that costs the worst slack is undone.
+proc recover_slvt {target_share margin} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  for {set round 0} {$round < 20} {incr round} {
+    set logic 0
+    set candidates {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+        continue
+      }
+      incr logic
+      if {![string match *_ASAP7_75t_SL [$master getName]]} {
+        continue
+      }
+      set slack 1e9
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set pin_slack [get_property [sta::db_to_sta_pin $iterm] slack_max]
+          set slack [expr {min($slack, $pin_slack)}]
+        }
+      }
+      lappend candidates [list $slack $inst]
+    }
+    set slvt [llength $candidates]
+    set share [expr {100.0 * $slvt / max($logic, 1)}]
+    if {$share <= $target_share} {
+      break
+    }
+    set wanted [expr {int(ceil($slvt - $target_share * $logic / 100.0))}]
+    set batch {}
+    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+      lassign $candidate slack inst
+      if {$slack < $margin || [llength $batch] >= min($wanted, 2000)} {
+        break
+      }
+      lappend batch $inst
+    }
+    if {$batch eq {}} {
+      break
+    }
+    set worst_before [sta::worst_slack -max]
+    set swapped {}
+    foreach inst $batch {
+      set master [$inst getMaster]
+      set lvt [$db findMaster [regsub {_SL$} [$master getName] {_L}]]
+      if {$lvt ne "NULL" && [$inst swapMaster $lvt]} {
+        lappend swapped [list $inst $master]
+      }
+    }
+    if {[sta::worst_slack -max] < min($worst_before, $margin) - 0.5} {
+      foreach pair $swapped {
+        lassign $pair inst master
+        $inst swapMaster $master
+      }
+      puts [format "SLVT recovery: a batch of %d cells cost setup, undone" [llength $swapped]]
+      break
+    }
+    puts [format "SLVT recovery: %d cells to LVT, share %.1f%%" [llength $swapped] [expr {100.0 * ($slvt - [llength $swapped]) / max($logic, 1)}]]
+  }
+}
+
 # Count the misses on the extracted wires; setup counts as missed under the 10 ps that repair keeps
 # in hand, since sign-off reads the paths from the inputs across the level up to 10 ps slower
 proc misses {} {
@@ -24,6 +92,7 @@ proc misses {} {
 time_wires extracted
 if {[misses] == 0} {
   puts "ECO: nothing to repair"
+  recover_slvt $slvt_target $slvt_margin
   report_stage eco [dict create router_violations 0]
   save_stage 9_eco
   exit
@@ -142,6 +211,8 @@ save_stage 9_eco
 set violations [router_violations $reports/eco_drc.rpt]
 
 time_wires extracted
+recover_slvt $slvt_target $slvt_margin
+save_stage 9_eco
 report_stage eco [dict create router_violations $violations changed_cells [llength $changed]]
 if {$violations} {
   error "$violations router violations are left, listed in $reports/eco_drc.rpt"

@@ -81,7 +81,9 @@ puts [format "M7 straps from %.3f um, %.3f um clear of the partitions' supply pi
 
 # M7 straps cross the partitions' M6 supply pins and carry them up to the M8 and M9 mesh
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+# Lay the M8 pairs 6 um apart at the widest strap the rules allow, since M8 carries no signal and
+# a pitch of 25 um left the controller's top edge on its M7 straps alone (7% static drop)
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 
 # Centre each VDD and VSS pair of M9 straps on a column of the chip's bumps, which stand on a 50 um
 # grid from 25 um, so that both straps of a pair lie under every 16 um bump of the column; a stripe's
