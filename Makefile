@@ -133,14 +133,14 @@ $(RESULTS)/5_place.odb: $(STAMPS)/place
 
 # Clock tree, with setup and hold repaired at the slow and fast corners
 $(STAMPS)/cts: $(RESULTS)/5_place.odb FORCE
-	$(call stamp,$(STAMPS)/place $(COMMON)/setup.tcl $(COMMON)/cts.tcl $(wildcard tools/hooks/clock_tree.tcl tools/hooks/repair.tcl flow/$(LEVEL)/clock_tree.tcl flow/$(LEVEL)/repair.tcl),$(KEEP_PORT_BUFFERS) $(SETUP_AREA_PRICE) $(INPUT_HOLD_MARGIN))
+	$(call stamp,$(STAMPS)/place $(COMMON)/setup.tcl $(COMMON)/cts.tcl $(wildcard tools/hooks/clock_tree.tcl tools/hooks/repair.tcl flow/$(LEVEL)/clock_tree.tcl flow/$(LEVEL)/repair.tcl),$(KEEP_PORT_BUFFERS) $(SETUP_AREA_PRICE) $(if $(wildcard flow/$(LEVEL)/repair.tcl),$(INPUT_HOLD_MARGIN)))
 
 $(RESULTS)/6_cts.odb: $(STAMPS)/cts
 	$(call layout_stage,cts)
 
 # Global routing, with repair on the routed wires
 $(STAMPS)/global_route: $(RESULTS)/6_cts.odb FORCE
-	$(call stamp,$(STAMPS)/cts $(COMMON)/setup.tcl $(COMMON)/global_route.tcl $(wildcard tools/hooks/repair.tcl flow/$(LEVEL)/repair.tcl),$(KEEP_PORT_BUFFERS) $(SETUP_AREA_PRICE) $(INPUT_HOLD_MARGIN))
+	$(call stamp,$(STAMPS)/cts $(COMMON)/setup.tcl $(COMMON)/global_route.tcl $(wildcard tools/hooks/repair.tcl flow/$(LEVEL)/repair.tcl),$(KEEP_PORT_BUFFERS) $(SETUP_AREA_PRICE) $(if $(wildcard flow/$(LEVEL)/repair.tcl),$(INPUT_HOLD_MARGIN)))
 
 $(RESULTS)/7_global_route.odb: $(STAMPS)/global_route
 	$(call layout_stage,global_route)
@@ -154,7 +154,7 @@ $(RESULTS)/8_detail_route.odb: $(STAMPS)/detail_route
 
 # Timing ECO on the routed design, which changes nothing where timing is met
 $(STAMPS)/eco: $(RESULTS)/8_detail_route.odb FORCE
-	$(call stamp,$(STAMPS)/detail_route $(COMMON)/setup.tcl $(COMMON)/eco.tcl $(wildcard tools/hooks/repair.tcl flow/$(LEVEL)/repair.tcl),$(KEEP_PORT_BUFFERS) $(SETUP_AREA_PRICE) $(INPUT_HOLD_MARGIN))
+	$(call stamp,$(STAMPS)/detail_route $(COMMON)/setup.tcl $(COMMON)/eco.tcl $(wildcard tools/hooks/repair.tcl flow/$(LEVEL)/repair.tcl),$(KEEP_PORT_BUFFERS) $(SETUP_AREA_PRICE) $(if $(wildcard flow/$(LEVEL)/repair.tcl),$(INPUT_HOLD_MARGIN)))
 
 $(RESULTS)/9_eco.odb: $(STAMPS)/eco
 	$(call layout_stage,eco)
