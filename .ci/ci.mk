@@ -39,7 +39,7 @@ ci-lock:
 
 # Design description and testbench of each level
 ci-design-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(CI_THREADS)
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage -j $(CI_THREADS)
 
 # Equivalence of the bank slice's scan-stitched netlist with the RTL
 ci-equiv:

@@ -155,3 +155,58 @@ and DRC counts the kit deck's markers. Area is the standard-cell area without ta
      - 0, 0N
      - 3,165
      - `first full pass to GDS and sign-off <010-first-full-pass.rst>`_
+   * - 13
+     - replay_ctrl
+     - 1e5bed7
+     - placement
+     - -176.6
+     - -234.8
+     - none
+     - none
+     - none
+     - not read
+     - `descriptor bandwidth and the controller's timing <013-descriptor-bandwidth.rst>`_
+   * - 14
+     - replay_ctrl
+     - e88e59d
+     - ECO
+     - -43.3
+     - not read
+     - 0
+     - 0
+     - none
+     - not read
+     - `descriptor bandwidth and the controller's timing <013-descriptor-bandwidth.rst>`_
+   * - 15
+     - replay_ctrl
+     - 5aad8fa
+     - placement
+     - -31.2
+     - -1.44
+     - none
+     - none
+     - none
+     - not read
+     - `descriptor bandwidth and the controller's timing <013-descriptor-bandwidth.rst>`_
+   * - 16
+     - replay_ctrl
+     - a04ea7e
+     - ECO
+     - -20.8
+     - -0.43
+     - 0
+     - 0
+     - none
+     - 7,903
+     - `descriptor bandwidth and the controller's timing <013-descriptor-bandwidth.rst>`_
+   * - 17
+     - replay_ctrl
+     - 5e45ef7
+     - ECO
+     - -21.2
+     - -0.54
+     - 0
+     - 0
+     - none
+     - 7,903
+     - `descriptor bandwidth and the controller's timing <013-descriptor-bandwidth.rst>`_
