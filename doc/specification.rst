@@ -48,10 +48,10 @@ Levels
 The sizing parameter is ``CLASSES`` (4 to 8, default 8). The eight descriptor SRAMs
 stay whatever its value, and throughput does not depend on it.
 
-The first full pass (runs 10 to 12 in runs/) gave other sizes than the estimates at each
-level, because the slice's data path is mostly SRAM and wiring, while the controller's
-per-class state, queues and caches take more logic than planned. Placed cells are counted in
-the final layout, after the clock tree, hold repair and routing, without taps and fill:
+The layouts of runs 18 to 20 (runs/) give other sizes than the estimates at each level,
+because the slice's data path is mostly SRAM and wiring, while the controller's per-class
+state, queues and caches take more logic than planned. Placed cells are counted in the final
+layout, after the clock tree, hold repair and routing, without taps and fill:
 
 .. list-table::
    :header-rows: 1
@@ -66,21 +66,24 @@ the final layout, after the clock tree, hold repair and routing, without taps an
      - 12,918
    * - replay_ctrl
      - 19,000
-     - 37,093
-     - 44,769
+     - 45,994
+     - 58,424
    * - tridacna_rb (own logic)
      - 13,000
-     - 9,587
-     - 22,729
+     - 9,592
+     - 21,306
    * - whole design
      - 112,000
-     - 71,944
-     - 119,170
+     - 80,850
+     - 131,402
 
-Before the clock tree the design placed at about 80,000 cells. Hold buffers on the SRAM
-inputs and the port and clock buffers then added some 39,000 (review case R14), so the whole
-design ends 6% above the planned 112,000 placed cells. ``CLASSES`` stays at 8, its largest value,
-and the planned size stands. No logic is added to reach a size.
+Hold buffers on the SRAM inputs and the port and clock buffers add about a third to the cells
+at synthesis (review case R14). The descriptor SRAMs' write registers, the read sequencer's
+six lengths a class with its spare lookup lane and a NACK's five extra length reads, which one
+class's one-cell frames need for a cell a cycle, took the controller from 37,101 cells at
+synthesis and 44,769 placed (runs 10 to 12) to the figures above, and the whole design to
+17% above the planned 112,000 placed cells. ``CLASSES`` stays at 8, its largest value. No
+logic is added to reach a size.
 
 The kit's SRAMs are single-port, with one access per cycle and read data valid about
 220 ps after the clock edge. They have a typical timing view only and are timed with a

@@ -1152,6 +1152,49 @@ module tb_tridacna_rb;
       model.fail("a NACK for the frame after the newest one sent replayed a frame");
     reg_check(REG_ACK_DROPPED);
     reg_check(REG_FREE_CELLS);
+
+    // judge the window of class 7 in bit 4
+    // The frame count brings the next sequence number to 16 modulo 32, so that the window's
+    // limit differs from the oldest frame in bit 4 with 16 to 47 frames outstanding.
+    $display("cycle %0d: window edges of class 7", cycle);
+    count = 16 + (32 - int'(model.next_seq[7] % 32)) % 32;
+    for (int i = 0; i < count; i++)
+      f = send(7, CELL_BYTES);
+    wait_idle();
+    wait_cycles(REPLACE_GAP + 4);
+    send_event(KIND_ACK, 7, model.next_seq[7] - 1);
+    wait_cycles(REPLACE_GAP + 4);
+    reg_check(REG_ACK_DROPPED);
+    reg_check(REG_FREE_CELLS);
+
+    // acknowledge frames never sent
+    send_event(KIND_ACK, 7, model.next_seq[7] + 2);
+    wait_cycles(REPLACE_GAP + 4);
+    send_event(KIND_NACK, 7, model.next_seq[7] + 1);
+    wait_cycles(REPLACE_GAP + 4);
+    reg_check(REG_ACK_DROPPED);
+    reg_check(REG_FREE_CELLS);
+
+    // hold a NACK behind an entering frame
+    // The NACK names the frame after one that is still entering while credits are withheld.
+    // The loop holds it until that frame has ended and is described, so it must come back
+    // from its waiting entry with the right range end.
+    $display("cycle %0d: NACK while its class streams in", cycle);
+    exhaust_credits();
+    base = model.next_seq[4];
+    frames0.delete();
+    for (int i = 0; i < 3; i++)
+      frames0.push_back(send(4, 40 * CELL_BYTES));
+    release_credits(2);
+    while (frames0[0].cells_taken < 12)
+      @(tick);
+    send_event(KIND_NACK, 4, base + 1);
+    wait_cycles(80);
+    mac.mode = MAC_DRAIN;
+    wait_idle();
+    wait_cycles(REPLACE_GAP + 4);
+    reg_check(REG_ACK_DROPPED);
+    reg_check(REG_FREE_CELLS);
     final_sweep();
   endtask
 
@@ -1223,9 +1266,11 @@ module tb_tridacna_rb;
     rb_frame bulk[$];
     rb_frame express_frames[$];
     rb_frame replayed;
+    rb_frame stalled;
     rb_frame f;
     int      taken;
     int      cuts_before;
+    int      count;
     cycle_limit = 12000;
     power_up(8);
     reg_write(REG_EXPRESS, 32'h51);
@@ -1280,6 +1325,45 @@ module tb_tridacna_rb;
     mac.mode = MAC_DRAIN;
     wait_idle();
     model.strict_order = 0;
+
+    // acknowledge a stalled frame with the storage full
+    // Class 1 is brought to a sequence number of 8 modulo 16 with all its frames
+    // acknowledged. The stalled frame's cells are the only free ones once the ACK frees them,
+    // so a splice released before the frame's last read lets the next frame overwrite them.
+    // A one-cell frame follows the stalled one, since an ACK for a class's newest frame while
+    // that frame waits for credits leaves its last cell unsent.
+    $display("cycle %0d: ACK during a stalled frame with the storage full", cycle);
+    count = (24 - int'(model.next_seq[1] % 16)) % 16;
+    for (int i = 0; i < count; i++)
+      f = send(1, CELL_BYTES);
+    wait_idle();
+    wait_cycles(REPLACE_GAP + 4);
+    if (model.arrived_ack[1] != model.next_seq[1])
+      send_event(KIND_ACK, 1, model.next_seq[1] - 1);
+    wait_cycles(REPLACE_GAP + 4);
+    exhaust_credits();
+    stalled = send(1, MAX_FRAME_CELLS * CELL_BYTES);
+    f = send(1, CELL_BYTES);
+    release_credits(4);
+    wait_taken(f);
+
+    // fill the storage behind it
+    // A frame is granted only with a full frame's cells to spare, so the last one starts at
+    // 876 cells stored and leaves 10 cells free.
+    count = 876 - int'(model.stored_upper());
+    while (count > 0) begin
+      f = send(7, ((count > MAX_FRAME_CELLS) ? MAX_FRAME_CELLS : count) * CELL_BYTES);
+      count -= MAX_FRAME_CELLS;
+    end
+    f = send(7, 134 * CELL_BYTES);
+    wait_taken(f);
+    $display("cycle %0d: %0d cells stored", cycle, model.stored_upper());
+    f = send(2, MAX_FRAME_CELLS * CELL_BYTES);
+    wait_cycles(10);
+    send_event(KIND_ACK, 1, stalled.seq);
+    wait_cycles(200);
+    mac.mode = MAC_DRAIN;
+    wait_idle();
     final_sweep();
   endtask
 
