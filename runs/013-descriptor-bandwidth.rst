@@ -63,3 +63,11 @@ loop from ``sl_lk_rdata`` into the link ports, now across a controller of 373.7 
 
 The controller grew from 37,101 cells at synthesis (run 11) to 45,994, and from 44,769
 to 58,424 cells after routing.
+
+The placement density changes where the link ports stand. Trial runs of the flow, whose
+settings were not kept, placed the controller of run 11 at other target densities. At 0.7
+instead of 0.6 the address registers of link ports 0 and 1 moved 11 to 15 um towards slice 0's
+pins, and a timing-only sign-off of that layout read +5.7 ps where run 11 read -9.0 ps. After detailed routing the flow read +1.5 ps at 0.6, -0.2 ps at 0.65, +14.0 ps at 0.7,
++16.7 ps at 0.75 (32.5% SLVT, over the limit) and -15.7 ps at 0.8, so the effect is not steady.
+On the controller of run 17 a density of 0.7 routed at -17.3 ps with 35.2% SLVT cells, which the
+ECO's swap could not bring down without losing setup, so the controller keeps 0.6.
