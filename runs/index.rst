@@ -210,3 +210,47 @@ and DRC counts the kit deck's markers. Area is the standard-cell area without ta
      - none
      - 7,903
      - `descriptor bandwidth and the controller's timing <013-descriptor-bandwidth.rst>`_
+   * - 18
+     - bank_slice
+     - ddbe7b0
+     - sign-off
+     - +0.9
+     - 0
+     - +1.0
+     - 0
+     - 0
+     - 1,715
+     - `second full pass <018-second-full-pass.rst>`_
+   * - 19
+     - replay_ctrl
+     - 114032c
+     - sign-off
+     - -27.0
+     - -1.04
+     - +8.2
+     - 0
+     - 0
+     - 7,903
+     - `second full pass <018-second-full-pass.rst>`_
+   * - 20
+     - tridacna_rb
+     - ddbe7b0
+     - sign-off
+     - +66.5
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - not read
+     - `second full pass <018-second-full-pass.rst>`_
+   * - 21
+     - tridacna_rb
+     - ddbe7b0
+     - power and ir
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - `second full pass <018-second-full-pass.rst>`_

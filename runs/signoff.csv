@@ -16,3 +16,20 @@ bank_slice,setup_slack_ns,0.000865
 bank_slice,synth_cells,6316
 bank_slice,timed_endpoints,14862
 bank_slice,wire_length_um,198669
+replay_ctrl,bench_cycles,5308
+replay_ctrl,bench_in_cells_per_kcycle,1000
+replay_ctrl,bench_out_cells_per_kcycle,1000
+replay_ctrl,bench_window_end_ns,4802.24
+replay_ctrl,bench_window_start_ns,882.245
+replay_ctrl,cell_area_um2,7847.69
+replay_ctrl,core_area_um2,18163.5
+replay_ctrl,die_area_um2,19080.4
+replay_ctrl,excepted_endpoints,0
+replay_ctrl,exceptions,6
+replay_ctrl,hold_slack_ns,0.008159
+replay_ctrl,period_ns,0.98
+replay_ctrl,power_mw,45.0061
+replay_ctrl,setup_slack_ns,-0.026973
+replay_ctrl,synth_cells,45986
+replay_ctrl,timed_endpoints,45549
+replay_ctrl,wire_length_um,570026
