@@ -25,7 +25,7 @@ first full pass. Testbench runs are named by their
      - high
      - The bank choice of slot n excludes the slice read for slot n + 3.
      - pipeline model (one access a cycle); RTL assertion in each slice; ``rotate``
-     - model passes; ``rotate`` fails for another cause (listed)
+     - passes
    * - R2
      - Class 0 holds cells 10 to 12 in frame 0 and 13 in frame 1, class 1 holds 40 and
        41. ACK(0,0) then ACK(1,0) leave word(11) = (12, 13), and a walker hands out the
@@ -129,7 +129,7 @@ first full pass. Testbench runs are named by their
      - Cells are counted at synthesis and after placement, and the planned size is
        corrected where ``CLASSES`` cannot reach it.
      - cell count of every placed level
-     - 119,170 placed cells against 112,000 (runs 10 to 12)
+     - 131,402 placed cells against 112,000, 17% over (runs 18 to 20, listed)
    * - R15
      - The controller spans only the middle slices, and about 200 request wires to the
        outer slices run some 60 um sideways.
@@ -137,7 +137,8 @@ first full pass. Testbench runs are named by their
      - They run through the north top-logic strips. The link loop to the outer slices
        is budgeted with that length.
      - placed timing of the link loop at each slice; floorplan check
-     - the controller misses by 9 ps (run 11, listed)
+     - the controller misses by 27 ps at its own level (run 19, listed); flat timing of the
+       whole design meets (+13.1 ps)
    * - R16
      - The first-transmission path has six stages, not five, so an added register breaks
        the bound.
@@ -188,7 +189,7 @@ first full pass. Testbench runs are named by their
        ahead of that SRAM's read, which waits, and a buffered descriptor is forwarded to
        reads of its row.
      - pipeline model; ``one_class``
-     - model passes; ``one_class`` fails for another cause (listed)
+     - passes
    * - R22
      - Resets released near a ``clk`` edge leave the block's divider and the register
        master's in opposite phase. Timing analysis assumes equal phase.
