@@ -35,8 +35,15 @@ clean checkout of its commit with ``--record``. The excerpts are in ``018-signof
      - ddbe7b0
      - SIGNOFF FAIL (power and ir alone)
      - ir: 4.97% on VDD and 3.99% on VSS at the controller, against 2%
+   * - 22
+     - tridacna_rb
+     - 3b99ea4
+     - SIGNOFF OPEN, 25 passed
+     - mutants (24 of 30 caught), ir (4.97% and 3.99%, a ``tool:`` row), levels
 
-Run 20 ran while runs 18 and 19 rewrote their folders, so its power and IR analysis found no
+Run 22 repeated the whole run of the top on the same layout once the pending list named the
+top's drop as a ``tool:`` row, and its verdict stands for the top. Run 20 ran while runs 18 and 19
+rewrote their folders, so its power and IR analysis found no
 partition's power and counted the top's own 9.6 mW alone (0.45% and 0.61%). Run 21 repeated
 those two checks on the same layout once both partition runs were in place, with 32.0 mW for
 each slice and 45.0 mW for the controller (183 mW in all). The analysis gives each partition's

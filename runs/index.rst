@@ -254,3 +254,14 @@ and DRC counts the kit deck's markers. Area is the standard-cell area without ta
      - none
      - none
      - `second full pass <018-second-full-pass.rst>`_
+   * - 22
+     - tridacna_rb
+     - 3b99ea4
+     - sign-off
+     - +66.5
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - not read
+     - `second full pass <018-second-full-pass.rst>`_

@@ -33,3 +33,21 @@ replay_ctrl,setup_slack_ns,-0.026973
 replay_ctrl,synth_cells,45986
 replay_ctrl,timed_endpoints,45549
 replay_ctrl,wire_length_um,570026
+tridacna_rb,bench_cycles,5308
+tridacna_rb,bench_in_cells_per_kcycle,1000
+tridacna_rb,bench_out_cells_per_kcycle,1000
+tridacna_rb,bench_window_end_ns,4802.24
+tridacna_rb,bench_window_start_ns,882.245
+tridacna_rb,cell_area_um2,3084.22
+tridacna_rb,core_area_um2,119508
+tridacna_rb,die_area_um2,121125
+tridacna_rb,excepted_endpoints,36
+tridacna_rb,exceptions,8
+tridacna_rb,hold_slack_ns,0.00806
+tridacna_rb,max_delays_ns,2.99
+tridacna_rb,period_ns,0.98
+tridacna_rb,power_mw,182.755
+tridacna_rb,setup_slack_ns,0.066541
+tridacna_rb,synth_cells,9587
+tridacna_rb,timed_endpoints,40995
+tridacna_rb,wire_length_um,187396
