@@ -53,7 +53,7 @@ CHECK_SYNTH_replay_ctrl ?= build/flow/replay_ctrl/synth/replay_ctrl.v
 SIGNOFF_REPORTS ?= build/signoff
 BENCH_LOGS ?= build/signoff/tridacna_rb/bench
 
-.PHONY: checks check-flat check-ir check-scan check-xprop check-targets check-bad-cases check-bad-cases-layouts check-layouts $(addprefix check-scan-,$(CHECK_LEVELS))
+.PHONY: checks check-flat check-ir b0-gap size-breakdown hold-need check-scan check-xprop check-targets check-bad-cases check-bad-cases-layouts check-layouts $(addprefix check-scan-,$(CHECK_LEVELS))
 
 checks:
 	@status=0; \
@@ -149,6 +149,58 @@ check-flat:
 	  done; \
 	done; \
 	exit $$status
+
+# Setup of each level alone and of the whole design at the B0 period, on the A0 layouts at the slow
+# corner in the functional mode, with the failing ends grouped by the register banks and ports of
+# their worst paths
+B0_PERIOD ?= 941
+B0_BUILD = $(CHECKS_BUILD)/b0
+B0_LEVELS = $(CHECK_LEVELS) flat
+b0-gap:
+	@mkdir -p $(B0_BUILD)
+	@status=0; \
+	for level in $(B0_LEVELS); do \
+	  echo "B0 gap: $$level at $(B0_PERIOD) ps"; \
+	  rm -f $(B0_BUILD)/$$level.txt; \
+	  GAP_LEVEL=$$level GAP_PERIOD=$(B0_PERIOD) GAP_REPORT=$(abspath $(B0_BUILD))/$$level PLATFORM_DIR=$(PLATFORM_DIR) \
+	    FLAT_RUNS=$(FLAT_RUNS) GAP_VIEWS=build/flow \
+	    FLAT_NETLISTS="$(foreach level,$(CHECK_LEVELS),$(FLAT_RUNS)/$(level)/layout/final.v)" \
+	    FLAT_SPEF_tridacna_rb=$(FLAT_RUNS)/tridacna_rb/parasitics/SS.spef \
+	    FLAT_SPEF_bank_slice=$(FLAT_RUNS)/bank_slice/parasitics/SS.spef \
+	    FLAT_SPEF_replay_ctrl=$(FLAT_RUNS)/replay_ctrl/parasitics/SS.spef \
+	    $(LAYOUT) checks/b0_gap.tcl > $(B0_BUILD)/$$level.log 2>&1 || \
+	    { tail -n 5 $(B0_BUILD)/$$level.log; rm -f $(B0_BUILD)/$$level.txt; }; \
+	  if grep -q '^B0 gap .*WNS -\?[0-9.]\+ ps, TNS -\?[0-9.]\+ ns, [0-9]\+ failing ends' $(B0_BUILD)/$$level.txt 2>/dev/null; then \
+	    cat $(B0_BUILD)/$$level.txt; head -n 6 $(B0_BUILD)/$$level.classes.txt; \
+	  else echo "FAIL B0 gap $$level: no result"; status=1; fi; \
+	done; \
+	exit $$status
+
+# Placed cells of each level by cause, from the synthesized netlist and every stage's database
+size-breakdown:
+	@LAYOUT="$(LAYOUT)" python3 checks/size_breakdown.py --flow build/flow --build $(CHECKS_BUILD)/size
+
+# Hold slack behind every hold buffer, at each level alone and flat at both corners, and the buffers
+# that neither needs
+HOLD_BUILD = $(CHECKS_BUILD)/hold
+hold-need: size-breakdown
+	@mkdir -p $(HOLD_BUILD)
+	@for level in $(CHECK_LEVELS) flat; do \
+	  for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    echo "hold: $$level, $$mode, $$corner corner"; \
+	    HOLD_LEVEL=$$level HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_REPORT=$(HOLD_BUILD)/$${level}_$${mode}_$$corner.txt HOLD_VIEWS=build/flow \
+	      FLAT_RUNS=$(FLAT_RUNS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	      FLAT_NETLISTS="$(foreach level,$(CHECK_LEVELS),$(FLAT_RUNS)/$(level)/layout/final.v)" \
+	      FLAT_SPEF_tridacna_rb=$(call flat_spef,tridacna_rb) \
+	      FLAT_SPEF_bank_slice=$(call flat_spef,bank_slice) \
+	      FLAT_SPEF_replay_ctrl=$(call flat_spef,replay_ctrl) \
+	      $(LAYOUT) checks/hold_need.tcl > $(HOLD_BUILD)/$${level}_$${mode}_$$corner.log 2>&1 || \
+	      { tail -n 5 $(HOLD_BUILD)/$${level}_$${mode}_$$corner.log; rm -f $(HOLD_BUILD)/$${level}_$${mode}_$$corner.txt; }; \
+	  done; \
+	  done; \
+	done
+	@python3 checks/hold_need.py --build $(CHECKS_BUILD)
 
 # Static IR drop of the top, with each partition's current spread over its supply pins as its cells draw
 # it, from the sign-off's layout and power reports

@@ -88,6 +88,12 @@ done
 expect FAIL flat_missing_layouts make --no-print-directory check-flat FLAT_RUNS="$build/no_such_runs" \
   FLAT_MODES=func FLAT_CORNERS=slow CHECKS_BUILD="$build/flat_missing_layouts"
 
+# Size breakdown and B0 gap with no layouts to read
+expect FAIL size_missing_layouts env LAYOUT="${LAYOUT:-true}" python3 checks/size_breakdown.py --flow "$build/no_such_flow" \
+  --build "$build/size_missing_layouts"
+expect FAIL b0_missing_layouts make --no-print-directory b0-gap FLAT_RUNS="$build/no_such_runs" B0_LEVELS=flat \
+  CHECKS_BUILD="$build/b0_missing_layouts"
+
 # Top IR drop, which needs the sign-off's layout of the top: run with LAYOUT_CASES=1 after a sign-off
 if [ "${LAYOUT_CASES:-0}" = 1 ]; then
   grep -v '^VSS = ' signoff/tridacna_rb.bumps.toml > "$build/ir_no_vss_sources.toml"
