@@ -93,3 +93,7 @@ use, meets across the levels, where the slices' link words arrive earlier than t
 allows. The scan shift passes on 8, 32 and 80 chains (18,044 flops at the top, the longest
 280), and the four-state reset check passes. The targets check meets 16 of 17 targets and misses
 the placed cells: 131,402 against 112,000 and a bound of 123,200.
+
+The placed cells of these layouts by cause, the hold repair of each level, the gap to the B0
+clock and the evidence for the top's IR row are in `placed size, hold repair and the B0 gap
+<018-size-hold-b0.rst>`_.
