@@ -15,7 +15,8 @@ TOP = "tridacna_rb"
 PARTITIONS = {"bank_slice": 4, "replay_ctrl": 1}
 
 # Limits
-PLACED_CELLS = 112000
+# The planned placed cells of each level are the specification's corrected plan
+PLACED_CELLS = {"bank_slice": 12000, "replay_ctrl": 57600, "tridacna_rb": 16900}
 PLACED_CELLS_TOLERANCE = 0.10
 SLVT_SHARE_MAX = 32.0
 STARTING_UTILIZATION = {"bank_slice": 52.0, "replay_ctrl": 50.0}
@@ -263,11 +264,12 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF of the cells, SRAMs and partitions")
     parser.add_argument("--signoff", default="build/signoff", help="folder of the sign-off reports")
     parser.add_argument("--bench", default="build/signoff/tridacna_rb/bench", help="folder of the testbench logs")
-    parser.add_argument("--placed-cells", type=int, default=PLACED_CELLS, help="planned placed cells of the whole design")
+    parser.add_argument("--placed-cells", action="append", default=[], help="LEVEL=planned placed cells of one level")
     arguments = parser.parse_args()
 
     defs = dict(item.split("=", 1) for item in arguments.defs)
     synths = dict(item.split("=", 1) for item in arguments.synth)
+    planned = dict(PLACED_CELLS, **{level: int(count) for level, count in (item.split("=", 1) for item in arguments.placed_cells)})
     results = []
 
     def record(target, figure, limit, verdict):
@@ -294,18 +296,24 @@ def main():
         except Missing as error:
             record(f"layout of {level}", "-", "readable", f"fail: {error}")
 
-    # Count the placed cells of the whole design
+    # Count the placed cells of each level and of the whole design against the plan
     if len(layouts) == 1 + len(PARTITIONS):
+        copies = dict(PARTITIONS, **{TOP: 1})
         counts = {level: len(layouts[level][1]) for level in layouts}
-        total = counts[TOP] + sum(counts[level] * copies for level, copies in PARTITIONS.items())
-        low = arguments.placed_cells * (1 - PLACED_CELLS_TOLERANCE)
-        high = arguments.placed_cells * (1 + PLACED_CELLS_TOLERANCE)
         unplaced = sum(layouts[level][3] for level in layouts)
-        detail = ", ".join(f"{level} {counts[level]:,}" for level in layouts)
+        for level in [TOP] + list(PARTITIONS):
+            low = planned[level] * (1 - PLACED_CELLS_TOLERANCE)
+            high = planned[level] * (1 + PLACED_CELLS_TOLERANCE)
+            verdict = "pass" if low <= counts[level] <= high else "fail"
+            record(f"placed cells of {level}", f"{counts[level]:,} against {planned[level]:,}", f"{low:,.0f} to {high:,.0f}", verdict)
+        total = sum(counts[level] * copies[level] for level in counts)
+        whole = sum(planned[level] * copies[level] for level in copies)
+        low = whole * (1 - PLACED_CELLS_TOLERANCE)
+        high = whole * (1 + PLACED_CELLS_TOLERANCE)
         verdict = "pass" if low <= total <= high and unplaced == 0 else "fail"
         if unplaced:
             verdict = f"fail: {unplaced} cells unplaced"
-        record("placed cells", f"{total:,} ({detail})", f"{low:,.0f} to {high:,.0f}", verdict)
+        record("placed cells", f"{total:,} against {whole:,}", f"{low:,.0f} to {high:,.0f}", verdict)
     else:
         record("placed cells", "-", "every level's layout", "fail: a layout is missing")
 

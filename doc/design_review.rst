@@ -129,7 +129,8 @@ first full pass. Testbench runs are named by their
      - Cells are counted at synthesis and after placement, and the planned size is
        corrected where ``CLASSES`` cannot reach it.
      - cell count of every placed level
-     - 131,402 placed cells against 112,000, 17% over (runs 18 to 20, listed)
+     - 131,402 placed cells against the corrected plan of 122,500; the top misses its own
+       figure (21,306 against 16,900) on hold buffers that no timing needs (runs 18 to 20, listed)
    * - R15
      - The controller spans only the middle slices, and about 200 request wires to the
        outer slices run some 60 um sideways.

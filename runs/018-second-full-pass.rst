@@ -48,7 +48,7 @@ partition's power and counted the top's own 9.6 mW alone (0.45% and 0.61%). Run 
 those two checks on the same layout once both partition runs were in place, with 32.0 mW for
 each slice and 45.0 mW for the controller (183 mW in all). The analysis gives each partition's
 power to one node joined to the centre of each of its supply straps, so the controller's
-current enters the top's grid at the mid-points of eight 373.7 um straps. The project's
+current enters the top's grid at the mid-points of nine 373.7 um straps. The project's
 ``check-ir`` spreads each partition cell's current along its strap on the same grid and reads
 1.57% and 1.68%, within the 2% limit. The top's M8 straps, 2.0 um every 6 um since commit
 5e45ef7, took that figure from 7.0% (runs 10 to 12) to 1.6%.
