@@ -34,6 +34,7 @@ def read_chains(path):
     if not os.path.isfile(path):
         raise Missing(f"missing cell list {path}; run make size-breakdown first")
     parent = {}
+    areas = {}
     with open(path) as handle:
         for line in handle:
             fields = line.rstrip("\n").split("\t")
@@ -41,7 +42,8 @@ def read_chains(path):
             if len(fields) > 5 and name.startswith("hold"):
                 driver = fields[5].partition(":")[0].rsplit("/", 1)[0].replace("\\", "")
                 parent[name] = driver if driver.startswith("hold") else None
-    return parent
+                areas[name] = float(fields[4])
+    return parent, areas
 
 
 def recoverable(level, parent, checks, margin):
@@ -94,7 +96,7 @@ def main():
 
     try:
         for level, prefixes in COPIES.items():
-            parent = read_chains(os.path.join(arguments.build, "size", level, "final.tsv"))
+            parent, areas = read_chains(os.path.join(arguments.build, "size", level, "final.tsv"))
             checks = []
             for mode in MODES:
                 for corner in CORNERS:
@@ -108,8 +110,9 @@ def main():
                   f"and {spare_flat[median]:.1f} ps flat, worst of every mode and corner")
             for margin in margins:
                 removed = recoverable(level, parent, checks, margin)
-                print(f"hold: {level}: {len(removed):,} of {len(parent):,} could go while every timing keeps {margin:.0f} ps "
-                      f"(alone and flat, 3 modes, FF and SS)")
+                area = sum(areas[name] for name in removed)
+                print(f"hold: {level}: {len(removed):,} of {len(parent):,} ({area:,.1f} of {sum(areas.values()):,.1f} um2) could go "
+                      f"while every timing keeps {margin:.0f} ps (alone and flat, 3 modes, FF and SS)")
     except Missing as error:
         print(f"FAIL hold: {error}")
         sys.exit(1)
