@@ -158,14 +158,9 @@ three or four buffers more than any timing needs. The slice's input-port buffers
 exception: its own sign-off needs them, since each input's earliest change is due at the
 registers' mean clock arrival, while the whole design has 47 ps or more to spare there.
 
-The margins do not explain the excess. The top's repair log at global routing starts from
--67.6 ps on 2,620 ends and stops at +10.1 ps by its own count::
-
-   [INFO RSZ-0046] Found 2620 endpoints with hold violations.
-       0 |       0 |       0 |            0 |    +0.0% | -67.628 | -66949.514 | u_axi.s_axi_rdata\[30\]$_SDFFE_PP0P_/SI
-   final |     564 |    9012 |            0 |    +0.9% |  10.052 |   0.000 | u_egress.g_entry\[2\].data\[18\]$_DFF_P_/SI
-   [INFO RSZ-0032] Inserted 9012 hold buffers.
-
+The margins do not explain the excess. The top's repair at global routing starts from -67.6 ps
+on 2,620 ends (the worst at a scan input of the AXI read registers) and stops after 9,012 buffers
+at +10.1 ps by its own count (``tools/logs/top_hold_repair.txt``).
 Yet ``7_global_route.odb``, timed afterwards on the same global-route estimates with both
 corners loaded, shows a median of 56.7 ps behind the top's hold buffers (12.9 ps at least), and
 the extracted layout 69.0 ps. Repair buffers far past its own target. The cause was not found in
