@@ -53,7 +53,7 @@ level differs from its estimate, so the plan is corrected from them. Placed cell
 the final layout, after the clock tree, hold repair and routing, without taps, end caps and fill.
 The corrected plan is each level's placed cells less the hold buffers that no timing needs with
 5 ps of hold kept (run record "Placed size, hold repair and the B0 gap"), rounded to a hundred.
-It is met within 10% at each level and for the whole design.
+Each level and the whole design must place within 10% of it (the targets check).
 
 .. list-table::
    :header-rows: 1
