@@ -170,9 +170,9 @@ channels between slices.
      - 15%
      - 55% (north pins to the SRAM pins, SRAM setup)
    * - link read data, slice to controller
-     - 40% (link SRAM read, about 240 ps with its derate, to the north pins)
-     - 15%
-     - 45% (south pins to the chase and walker registers)
+     - 42% (link SRAM read, about 240 ps with its derate, to the north pins)
+     - 5%
+     - 53% (south pins to the link ports' address registers)
 
 The write valid enables the clock gate in front of the west data register. Once the
 tree is built, that gate's clock arrives ahead of the registers' mean, so the valid gets
@@ -180,6 +180,19 @@ tree is built, that gate's clock arrives ahead of the registers' mean, so the va
 about 60 ps. The valid's register drives only the east pin, so the sending slice needs
 little of its 50%. The request share of 55% covers the farthest data
 SRAM, about 150 um south of the request pins, with five SRAMs on each address bit.
+
+The link read data closes the controller's two-cycle loop through a slice's link SRAM,
+which cannot be pipelined. The slice's word leaves the SRAM pins late, because the SRAM's
+clock buffer comes about 80 ps after the slice's mean arrival, and it must then reach the
+address registers of all four link ports, which span the whole 376 um controller. The
+wire between the partitions is the 10.8 um channel straight up, so its 15% was moved to
+the controller. The slice's share follows from its routed database (run 23): its link word
+needs 387 ps from the clock reference with the uncertainty, which is 39.5% of 0.980 ns
+and 41.1% of 0.941 ns, so 42% leaves 25 ps and 9 ps. The controller's share is the rest,
+53%, which leaves 5% (47 ps at 0.941 ns) for the channel. The controller's registers are
+clocked about 60 ps after the slice's at the slow corner, so the flat path has that much
+more than the channel's share. This was reasoned from the two levels' mean arrivals, not
+timed flat again.
 
 Ports that meet the top's own logic get the shares below. The top's logic has the rest
 of the period. Scan ports allow 50% for the top's port budget and 10% for its wire.
@@ -213,7 +226,7 @@ of the period. Scan ports allow 50% for the top's port budget and 10% for its wi
      - 45%
    * - ``lk_rdata``
      - north
-     - 60%
+     - 58%
    * - ``ecc_single``, ``ecc_double``
      - north
      - 50%
@@ -250,7 +263,7 @@ of the period. Scan ports allow 50% for the top's port budget and 10% for its wi
      - 70%
    * - ``sl_lk_rdata``
      - slices
-     - 55%
+     - 47%
    * - ``eg_*``
      - east egress unit
      - 60%

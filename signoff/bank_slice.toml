@@ -79,7 +79,7 @@ input_pct = [0, 45]
 
 [[timing.port]]
 name = ["lk_rdata"]
-output_pct = [0, 60]
+output_pct = [0, 58]
 
 [[timing.port]]
 name = ["rst_n"]

@@ -63,7 +63,7 @@ output_pct = [0, 70]
 
 [[timing.port]]
 name = ["sl_lk_rdata"]
-input_pct = [0, 55]
+input_pct = [0, 47]
 
 [[timing.port]]
 name = ["eg_*"]

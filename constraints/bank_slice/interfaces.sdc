@@ -36,7 +36,7 @@ outside_share output 0.80 [get_ports {rd_out_valid rd_out_data[*] rd_out_error}]
 # Requests from the controller, north
 outside_share input 0.45 [get_ports {dw_en dw_index[*] dw_inject[*] dr_en dr_index[*]}]
 outside_share input 0.45 [get_ports {lk_en lk_we lk_addr[*] lk_wdata[*]}]
-outside_share output 0.60 [get_ports {lk_rdata[*]}]
+outside_share output 0.58 [get_ports {lk_rdata[*]}]
 
 # Correction events, north
 outside_share output 0.50 [get_ports {ecc_single ecc_double}]

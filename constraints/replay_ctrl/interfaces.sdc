@@ -37,7 +37,9 @@ outside_share output 0.50 [get_ports {cfg_inject_taken chains_ready ack_dropped 
 # Requests to the slices, south
 outside_share output 0.70 [get_ports {sl_dw_en[*] sl_dw_index[*] sl_dw_inject[*] sl_dr_en[*] sl_dr_index[*]}]
 outside_share output 0.70 [get_ports {sl_lk_en[*] sl_lk_we[*] sl_lk_addr[*] sl_lk_wdata[*]}]
-outside_share input 0.55 [get_ports {sl_lk_rdata[*]}]
+# The link word leaves the slice's SRAM late and reaches every link port across the controller, so
+# the controller takes what the short wire between the partitions does not need
+outside_share input 0.47 [get_ports {sl_lk_rdata[*]}]
 
 # Egress command to the east top logic
 outside_share output 0.60 [get_ports {eg_*}]
