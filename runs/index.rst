@@ -265,3 +265,14 @@ and DRC counts the kit deck's markers. Area is the standard-cell area without ta
      - 0
      - not read
      - `second full pass <018-second-full-pass.rst>`_
+   * - 23
+     - replay_ctrl
+     - e0c3211
+     - sign-off (slack)
+     - -12.9
+     - not read
+     - +8.2
+     - 0
+     - not run
+     - 7,903
+     - `link loop <023-link-loop.rst>`_
