@@ -1195,7 +1195,58 @@ module tb_tridacna_rb;
     wait_cycles(REPLACE_GAP + 4);
     reg_check(REG_ACK_DROPPED);
     reg_check(REG_FREE_CELLS);
+    stalled_newest_acks();
     final_sweep();
+  endtask
+
+  // ACK of a class's newest frame while that frame waits for credits
+  // The ACK takes the frame's tail pair off the class chain at once, and its splice waits for
+  // the frame's last read. The frames stall with 5 to 10 cells unread, more than the read
+  // sequencer learns ahead, so that its link reads meet the frame's end in both phases. In
+  // the second pass a frame of the same class enters while the splice waits, and the link
+  // word that its first cell writes leads the read to the stalled frame's last cell.
+  task automatic stalled_newest_acks();
+    rb_frame stalled;
+    rb_frame behind;
+    int      start;
+    string   follower;
+    for (int entering = 0; entering < 2; entering++) begin
+      follower = entering ? "a frame of its class entering" : "nothing behind it";
+      $display("cycle %0d: ACK of the newest frame stalled for credits, %s", cycle, follower);
+      for (int unread = 5; unread <= 10; unread++) begin
+        for (int cells = unread + 1; cells <= unread + 2; cells++) begin
+          exhaust_credits();
+          stalled = send(5, cells * CELL_BYTES - 9);
+          release_credits(cells - unread);
+          wait_taken(stalled);
+          wait_cycles(12);
+          send_event(KIND_ACK, 5, stalled.seq);
+          wait_cycles(20);
+          if (entering) begin
+            behind = send(5, (1 + cells % 3) * CELL_BYTES);
+            wait_taken(behind);
+            wait_cycles(8);
+          end
+
+          // return the credits: the stalled frame must end, and its class go on
+          start = cycle;
+          mac.mode = MAC_DRAIN;
+          wait_idle(400);
+          if (stalled.cells_left != stalled.cells)
+            model.fail($sformatf("%s, stalled with %0d cells unread and acknowledged, sent %0d of its cells",
+                                 stalled.name(), unread, stalled.cells_left));
+          $display("cycle %0d: %0d cells, %0d unread, ended in %0d cycles", cycle, cells, unread, cycle - start);
+
+          // acknowledge the class's frames and the credit filler
+          wait_cycles(REPLACE_GAP + 4);
+          send_event(KIND_ACK, 5, model.next_seq[5] - 1);
+          send_event(KIND_ACK, 7, model.next_seq[7] - 1);
+          wait_cycles(REPLACE_GAP + 4);
+        end
+      end
+    end
+    reg_check(REG_ACK_DROPPED);
+    reg_check(REG_FREE_CELLS);
   endtask
 
   // ---------------------------------------------------------------
@@ -1330,8 +1381,7 @@ module tb_tridacna_rb;
     // Class 1 is brought to a sequence number of 8 modulo 16 with all its frames
     // acknowledged. The stalled frame's cells are the only free ones once the ACK frees them,
     // so a splice released before the frame's last read lets the next frame overwrite them.
-    // A one-cell frame follows the stalled one, since an ACK for a class's newest frame while
-    // that frame waits for credits leaves its last cell unsent.
+    // The stalled frame is its class's newest, so the ACK takes its tail pair off the chain.
     $display("cycle %0d: ACK during a stalled frame with the storage full", cycle);
     count = (24 - int'(model.next_seq[1] % 16)) % 16;
     for (int i = 0; i < count; i++)
@@ -1343,9 +1393,8 @@ module tb_tridacna_rb;
     wait_cycles(REPLACE_GAP + 4);
     exhaust_credits();
     stalled = send(1, MAX_FRAME_CELLS * CELL_BYTES);
-    f = send(1, CELL_BYTES);
     release_credits(4);
-    wait_taken(f);
+    wait_taken(stalled);
 
     // fill the storage behind it
     // A frame is granted only with a full frame's cells to spare, so the last one starts at
