@@ -51,6 +51,8 @@ module ctrl_class
   // splice of an acknowledged range from the acknowledge loop
   input  logic                     splice,
   input  logic                     splice_young,
+  input  logic                     splice_wait,
+  input  logic                     splice_release,
   input  logic                     splice_end_slot,
   input  logic [SEQ_BITS-1:0]      splice_seq,
   input  logic [1:0]               splice_next_valid,
@@ -72,6 +74,8 @@ module ctrl_class
   logic [7:0]               desc_limit_q;
   logic [9:0]               run_q;
   logic [1:0]               tail_valid_q;
+  logic [1:0]               tail_seen_q;
+  logic                     tail_keep;
   logic [1:0][PTR_BITS-1:0] tail_q;
   logic [1:0]               oldest_valid_q;
   logic [1:0][PTR_BITS-1:0] oldest_q;
@@ -84,7 +88,7 @@ module ctrl_class
   assign desc_limit = desc_limit_q;
   assign run_count = run_q;
   assign run_after = run_q + 10'd1;
-  assign tail_valid = tail_valid_q;
+  assign tail_valid = tail_seen_q;
   assign tail_cell = tail_q;
   assign young_valid = young_valid_q;
   assign young_ended = young_ended_q;
@@ -173,6 +177,24 @@ module ctrl_class
     end
   end
 
+  // keep a dropped tail pair for the read and the next append while its splice waits
+  // A frame on the egress reads its last cell from the tail, and when the next cell arrives its
+  // append writes the second-to-last cell's word, which that read may follow. The waiting splice
+  // ends the hold on its release, before the free chain can write these words.
+  assign tail_keep = splice_wait && !splice_next_valid[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail_seen_q <= '0;
+    end else if (cell_valid) begin
+      tail_seen_q <= {1'b1, tail_valid_q[1]};
+    end else if (drop_young) begin
+      tail_seen_q <= {splice_next_valid[0] || (tail_keep && tail_valid_q[1]), tail_keep && tail_valid_q[0]};
+    end else if (splice_release) begin
+      tail_seen_q <= tail_valid_q;
+    end
+  end
+
   // keep the oldest frame's first cells, loaded at appends and splices
   always_ff @(posedge clk) begin
     if (splice) begin
@@ -199,6 +221,7 @@ module ctrl_class
   // check the chain bookkeeping
   oldest_behind_run : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(!oldest_valid_q[0] && (run_q != 10'd0)) || (oldest_run_q == run_q));
   splice_has_cells : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !splice || oldest_valid_q[0]);
+  tail_seen_kept : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) (tail_valid_q == '0) || (tail_seen_q == tail_valid_q));
   splice_apart_from_cells : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !drop_young || !cell_valid);
   young_room : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(cell_valid && cell_sop) || !(young_valid_q[0] && young_valid_q[1] && !(young_after_q[0] && young_ended_q[0])));
 

@@ -34,6 +34,7 @@ module ctrl_free_chains
   input  logic [CLASSES-1:0]                  busy,
   input  logic [CLASSES-1:0][7:0]             busy_seq,
   output logic                                wait_room,
+  output logic                                wait_release,
 
   output logic                                freed_valid,
   output logic [9:0]                          freed_cells,
@@ -189,6 +190,7 @@ module ctrl_free_chains
   assign release_go = waiting_valid && !waiting_busy && queue_room;
   assign splice_room = queue_room && !release_go;
   assign wait_room = !waiting_valid;
+  assign wait_release = release_go;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -210,6 +210,7 @@ module replay_ctrl
   logic                                  splice_room;
   logic                                  wait_room;
   logic                                  splice_wait;
+  logic                                  splice_release;
   logic                                  freed_valid;
   logic [9:0]                            freed_cells;
   logic                                  splice_go;
@@ -346,6 +347,7 @@ module replay_ctrl
     .busy             (busy),
     .busy_seq         (busy_seq),
     .wait_room        (wait_room),
+    .wait_release     (splice_release),
     .freed_valid      (freed_valid),
     .freed_cells      (freed_cells),
     .splice_push      (splice_push),
@@ -634,6 +636,8 @@ module replay_ctrl
       .oldest_run            (oldest_run[index]),
       .splice                (splice_go && (loop_class == 3'(index))),
       .splice_young          (splice_young),
+      .splice_wait           (splice_wait),
+      .splice_release        (splice_release),
       .splice_end_slot       (splice_end_slot),
       .splice_seq            (splice_seq),
       .splice_next_valid     (splice_next_valid),
