@@ -3,10 +3,12 @@ Design review
 
 The plan was reviewed against the requirements before design work, by working concrete
 cases through it step by step. A second reading of the plan added the cases R18 to R23.
-Each fault below has a failing case, and the plan was changed to remove it. The last
-columns name the test or run that covers it and its result in the runs of the
-first full pass. Testbench runs are named by their
-``+test`` plusarg, and the protocol models are run by ``make model``.
+Each fault below has a failing case, and the plan was changed to remove it. The testbench
+found R24 and R25 in the RTL after the second full pass, and the RTL and the specification
+were changed for them. The last columns name the test or run that covers each fault and its
+result in the runs of the first full pass, or for R24 and R25 in the testbench runs of the
+changed RTL. Testbench runs are named by their ``+test`` plusarg, and the protocol models
+are run by ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -205,4 +207,26 @@ first full pass. Testbench runs are named by their
      - ``out_reset`` is high from the core reset until the chains are built. The MAC
        side empties its buffer meanwhile, and ``out_credit`` is ignored.
      - ``resets``
+     - passes
+   * - R24
+     - Class 5's only frame, 7 cells long, stalls for credits with 6 cells unread, and
+       an ACK for it arrives. The ACK removes the class's tail pair at once, since its
+       splice waits for the last read. The sequencer takes the last cell only from the
+       tail pair, the word of the cell before it is not written, and the egress stops one
+       cell before the frame's end.
+     - high
+     - The class keeps a copy of the removed pair for the sequencer until the waiting
+       splice is released.
+     - ``acks`` (ACK of the newest frame stalled for credits, nothing behind it);
+       ``full``
+     - passes
+   * - R25
+     - As in R24, and a frame of class 5 enters while the splice waits. Its first cell
+       writes no word for the stalled frame's second-to-last cell, whose word still comes
+       from an earlier chain. The chase of that cell sends a wrong last cell.
+     - high
+     - The first cell's append writes that word from the kept copy, as the last cell and
+       the new cell.
+     - ``acks`` (ACK of the newest frame stalled for credits, a frame of its class
+       entering)
      - passes

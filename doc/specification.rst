@@ -299,6 +299,15 @@ cells removes them from its tail pair, and an append in the same cycle works on 
 pair left after the splice, so a class never writes the word of a cell that is already on
 a free chain.
 
+A splice that waits for a frame's last read (section Acknowledge loop) and takes the
+class's newest cells also removes them from the tail pair at once. Because the read
+sequencer takes a frame's last cell from the tail pair, and the word of the cell before it
+is not yet written, the class keeps a copy of the removed pair (P, Q) until the splice is
+released. The sequencer reads Q from the copy. A cell X that arrives meanwhile writes the
+word of P as (Q, X), as if the chain had not been cut, and the tail pair becomes X alone,
+so the next append writes no word for Q. The release ends the copy before the free chain
+writes any word of these cells.
+
 Descriptors
 ~~~~~~~~~~~
 
