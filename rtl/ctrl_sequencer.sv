@@ -368,6 +368,7 @@ module ctrl_sequencer
   logic [8:0]           choice_end;
   logic [8:0]           choice_held;
   logic [8:0]           choice_cut_end;
+  logic [8:0]           choice_bypass_cut;
   logic                 next_valid_q;
   logic [2:0]           next_class_q;
   logic                 next_resume_q;
@@ -748,6 +749,8 @@ module ctrl_sequencer
     choice_held = choose(common, express_q[CLASSES-1:0], replay_now, suspended_valid, suspended_class);
     // a cut whose express frame ends at once leaves the cut frame to resume
     choice_cut_end = choose((common & ~cut_mask & ~reading_mask) | (common & more & cut_mask), express_q[CLASSES-1:0], replay_now, 1'b1, reading_class);
+    // so does a cut of the bypassed frame in the cycle of the read-ahead's last read
+    choice_bypass_cut = choose((common & ~active_mask) | (common & more & active_mask), express_q[CLASSES-1:0], replay_now, 1'b1, bypass_class);
   end
 
   // EXPRESS decides the order and the cuts from a copy one cycle old, and each frame's mark
@@ -759,7 +762,7 @@ module ctrl_sequencer
   always_ff @(posedge clk) begin
     logic [8:0] choice;
     if (frame_end) begin
-      choice = frame_cut ? choice_cut_end : choice_end;
+      choice = frame_cut ? choice_cut_end : (cut_bypass ? choice_bypass_cut : choice_end);
     end else if (reading_active_next) begin
       choice = choice_busy;
     end else begin
@@ -787,7 +790,7 @@ module ctrl_sequencer
   always_comb begin
     logic [2:0] chosen;
     if (frame_end) begin
-      chosen = frame_cut ? choice_cut_end[2:0] : choice_end[2:0];
+      chosen = frame_cut ? choice_cut_end[2:0] : (cut_bypass ? choice_bypass_cut[2:0] : choice_end[2:0]);
     end else if (reading_active_next) begin
       chosen = choice_busy[2:0];
     end else begin
@@ -1227,7 +1230,8 @@ module ctrl_sequencer
     logic common;
     logic picked_go;
     common = chains_ready && credit_ok && !fail_bypass && (discard_count == '0);
-    common = common && ((outstanding < 3'd4) || pop_sure);
+    // a cut of the bypassed frame pops the buffer in this slot
+    common = common && ((outstanding < 3'd4) || pop_sure || cut_bypass);
     common = common && !(commit && ahead_done && (|(rewind_valid & reading_hot)));
     // read nothing while the buffer drains ahead of the line
     common = common && !line_wait;
@@ -1296,17 +1300,19 @@ module ctrl_sequencer
     end
   end
 
-  // A cut makes no chase in its first cycle, which keeps the cut's judgement off the link
-  // SRAM's request.
+  // A cut chases the express frame's second cell in its first cycle, since the cut and the
+  // read after it use up the two cells that its class holds.
   always_comb begin
     source_t go_chase;
+    source_t cut_chase;
     source_t chosen_chase;
     go_chase = (pick_switch[PICK_GO] && !switch_held) ? pick_source[PICK_GO] : window_source;
+    cut_chase = (pick_switch[PICK_CUT] && !switch_held) ? pick_source[PICK_CUT] : window_source;
     chosen_chase = (chosen_valid && pick_switch[PICK_CHOSEN] && !switch_held) ? pick_source[PICK_CHOSEN] : window_source;
     if (reading_active) begin
-      chase_req = go_chase.chase && !cut_legal;
-      chase_ptr = go_chase.chase_cell;
-      chase_landing = go_chase.fresh;
+      chase_req = cut_legal ? cut_chase.chase : go_chase.chase;
+      chase_ptr = cut_legal ? cut_chase.chase_cell : go_chase.chase_cell;
+      chase_landing = cut_legal ? cut_chase.fresh : go_chase.fresh;
     end else begin
       chase_req = chosen_chase.chase;
       chase_ptr = chosen_chase.chase_cell;
