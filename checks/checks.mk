@@ -53,11 +53,11 @@ CHECK_SYNTH_replay_ctrl ?= build/flow/replay_ctrl/synth/replay_ctrl.v
 SIGNOFF_REPORTS ?= build/signoff
 BENCH_LOGS ?= build/signoff/tridacna_rb/bench
 
-.PHONY: checks check-flat check-ir check-scan check-xprop check-targets check-bad-cases check-bad-cases-layouts check-layouts $(addprefix check-scan-,$(CHECK_LEVELS))
+.PHONY: checks check-flat check-ir check-scan check-xprop check-targets check-workload-seeds check-bad-cases check-bad-cases-layouts check-layouts $(addprefix check-scan-,$(CHECK_LEVELS))
 
 checks:
 	@status=0; \
-	for target in check-scan check-xprop check-targets check-flat check-ir; do \
+	for target in check-scan check-xprop check-targets check-flat check-ir check-workload-seeds; do \
 	  $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$target || status=1; \
 	done; \
 	exit $$status
@@ -111,6 +111,11 @@ check-targets: $(CHECK_DEF_EXPORTS)
 	@python3 checks/targets.py $(foreach level,$(CHECK_LEVELS),--def $(level)=$(CHECK_DEF_$(level))) \
 	  $(foreach block,$(CHECK_PARTITIONS),--synth $(block)=$(CHECK_SYNTH_$(block))) \
 	  $(addprefix --lef ,$(CHECK_LEFS)) --signoff $(SIGNOFF_REPORTS) --bench $(BENCH_LOGS)
+
+# Run the testbench's workload on each seed, which must send and take a cell in every cycle
+WORKLOAD_SEEDS ?= 1 $(shell seq 21 40)
+check-workload-seeds:
+	@bash tests/workload_sweep.sh --seeds "$(WORKLOAD_SEEDS)"
 
 # Run each check on small bad inputs, which must fail
 check-bad-cases: $(KIT_MODEL_FILES)

@@ -21,6 +21,11 @@ if ! verilator --binary --timing -Wno-fatal -j "$threads" --top-module tb_tridac
   exit 1
 fi
 
+# stop after the build when asked, for scripts that run the bench themselves
+if [ "${1:-}" = --build-only ]; then
+  exit 0
+fi
+
 # run each plusargs entry, as the sign-off runs it
 failed=0
 passed=0

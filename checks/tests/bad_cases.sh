@@ -84,6 +84,19 @@ for fault in cells slvt utilization channel aspect ir no_ir latency; do
   expect FAIL "targets_$fault" targets "$fault"
 done
 
+# Workload seeds, with a stand-in for the testbench
+sweep() {
+  local fault=$1 name=$2
+  WORKLOAD_STUB=$fault bash tests/workload_sweep.sh --bench checks/tests/workload_stub.sh --seeds "1 21" \
+    --logs "$build/$name"
+}
+expect PASS sweep_good sweep none sweep_good
+for fault in low_in low_out no_count crash; do
+  expect FAIL "sweep_$fault" sweep "$fault" "sweep_$fault"
+done
+expect FAIL sweep_no_bench bash tests/workload_sweep.sh --bench "$build/no_such_bench" --seeds 1 \
+  --logs "$build/sweep_no_bench"
+
 # Flat timing with no final layouts to read
 expect FAIL flat_missing_layouts make --no-print-directory check-flat FLAT_RUNS="$build/no_such_runs" \
   FLAT_MODES=func FLAT_CORNERS=slow CHECKS_BUILD="$build/flat_missing_layouts"
