@@ -206,3 +206,15 @@ first full pass. Testbench runs are named by their
        side empties its buffer meanwhile, and ``out_credit`` is ignored.
      - ``resets``
      - passes
+   * - R24
+     - At full input, the workload on seeds 21 to 40 leaves egress slots empty: a cut on
+       the read track makes no link chase in its first cycle, a cut of a bypassed frame
+       with 4 cells read ahead holds back the read of its slot, a short read-ahead
+       followed by a new frame idles for 6 - L slots, a waiting rewind drops its NACK's
+       lengths, and admission holds the ingress when 542 cells are held.
+     - medium
+     - The cut chases its express frame at once and frees its buffer entry for the
+       slot's read. The short read-ahead, the waiting rewind and admission are
+       unchanged (tests/README.rst, Known misses).
+     - ``check-workload-seeds`` (seeds 1 and 21 to 40)
+     - fails on 12 of 21 seeds

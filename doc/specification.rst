@@ -494,7 +494,9 @@ may cut a preemptable frame at a cell boundary. A cut is allowed only where the 
 sent so far holds at least 64 x (1 + addFragSize) bytes and at least 60 bytes of the
 frame remain (64 with the CRC), so frames under 124 bytes are never cut. At most one
 preemptable frame is suspended at a time, and it keeps its own resume position apart
-from its class's send position.
+from its class's send position. The read sequencer chases the express frame's link words
+from the cut's first cycle, and a cut of a bypassed frame frees its buffer entry for the
+read that the sequencer makes in the same slot, so neither cut leaves a slot empty.
 
 A slot is committed only against a credit. The credit count starts at the CREDITS
 register's value when ``out_reset`` falls, drops by one at each committed slot (a
@@ -547,7 +549,9 @@ the line holds cells.
 Read-ahead stays within one class. It crosses that class's frame ends, and stops at a
 frame end that has a rewind pending. A rewind waits for the end of its class's frame on
 the egress, and one that arrives in the cycle of that end takes effect at that end, from
-the position that the acknowledge loop gives with it. A read takes its credit when it is
+the position that the acknowledge loop gives with it. A rewind that has waited drops the lengths that its
+NACK read, so its replay starts once the first length has been looked up again, up to 5
+slots after that end. A read takes its credit when it is
 chosen, so a bypassed frame can meet a full MAC buffer while read-ahead cells wait
 behind it. The controller then drops those cells (a buffer command without
 ``eg_valid``), takes their credits back, restores the read-ahead class's send position,
