@@ -33,6 +33,9 @@ module ctrl_link_port
   output logic [1:0]                  response_walk,
   output logic [19:0]                 response_data,
 
+  // SRAM word read with odd parity, two cycles after the data
+  output logic                        parity_error,
+
   // link SRAM pins
   output logic                        lk_en,
   output logic                        lk_we,
@@ -63,15 +66,17 @@ module ctrl_link_port
   logic [INDEX_BITS-1:0] other_addr;
   logic [INDEX_BITS-1:0] read_addr;
   logic                  forward_hit;
-  logic [20:0]           forward_data;
+  logic [19:0]           forward_data;
 
   logic                  stage1_chase;
   logic [1:0]            stage1_walk;
   logic                  stage2_chase;
   logic [1:0]            stage2_walk;
   logic                  stage2_hit;
-  logic [20:0]           stage2_data;
-  logic [20:0]           word;
+  logic [19:0]           stage2_data;
+  logic [19:0]           word;
+  logic                  check_valid;
+  logic [20:0]           check_word;
 
   assign queue_count = count;
   assign full = (count == 3'(DEPTH));
@@ -181,7 +186,7 @@ module ctrl_link_port
       slot = head + 2'(index);
       if ((3'(index) < count) && (queue_addr[slot] == read_addr)) begin
         forward_hit = 1'b1;
-        forward_data = queue_data[slot];
+        forward_data = queue_data[slot][19:0];
       end
     end
   end
@@ -206,13 +211,30 @@ module ctrl_link_port
     stage2_data <= forward_data;
   end
 
-  assign word = stage2_hit ? stage2_data : lk_rdata[20:0];
+  assign word = stage2_hit ? stage2_data : lk_rdata[19:0];
   assign response_chase = stage2_chase;
   assign response_walk = stage2_walk;
-  assign response_data = word[19:0];
+  assign response_data = word;
 
-  // check the queue bound and the word parity
+  // check the parity of each word that the SRAM returns
+  // The word is registered straight from the pins and checked a cycle later, because the
+  // link loop from these pins to the address registers has no slack for a parity tree. A
+  // forwarded read is not checked, since its word never left the queue.
+  always_ff @(posedge clk) begin
+    check_word <= lk_rdata[20:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_valid <= 1'b0;
+      parity_error <= 1'b0;
+    end else begin
+      check_valid <= (stage2_chase || (|stage2_walk)) && !stage2_hit;
+      parity_error <= check_valid && (^check_word);
+    end
+  end
+
+  // check the queue bound
   queue_bounded : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) next_count <= 3'(DEPTH));
-  read_parity : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(stage2_chase || (|stage2_walk)) || (^word == 1'b0));
 
 endmodule

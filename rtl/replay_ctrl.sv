@@ -33,11 +33,14 @@ module replay_ctrl
   input  logic                         cfg_inject_valid,
   input  logic [1:0]                   cfg_inject_kind,
   output logic                         cfg_inject_taken,
+  input  logic                         cfg_parity_inject_valid,
+  output logic                         cfg_parity_inject_taken,
 
   // status and events
   output logic                         chains_ready,
   output logic                         ack_dropped,
   output logic [10:0]                  free_cells,
+  output logic [SLICES-1:0]            lk_parity_error,
 
   // data requests, slice k in bits of slice k
   output logic [SLICES-1:0]            sl_dw_en,
@@ -127,6 +130,8 @@ module replay_ctrl
   logic [PTR_BITS-1:0]                   append_q_ptr;
   logic [19:0]                           append_q_word;
   logic [20:0]                           append_q_data;
+  logic                                  parity_inject_armed;
+  logic                                  parity_inject_take;
 
   // classes
   logic [CLASSES-1:0]                    class_cell;
@@ -300,7 +305,7 @@ module replay_ctrl
 
   // copy the core reset, one register for each group of flops
   // A registered copy reaches the controller's thousands of flops within a cycle. The flops
-  // behind chains_ready, ing_grant and cfg_inject_taken keep the port, so that these outputs
+  // behind chains_ready, ing_grant and the inject takes keep the port, so that these outputs
   // follow the reset as the interface times them; every other flop is reset one cycle later.
   // The checks in the groups also take the port reset, since a copy holds its power-up value
   // until the first edge.
@@ -438,7 +443,23 @@ module replay_ctrl
     end
   end
 
-  assign append_q_data = {^append_q_word, append_q_word};
+  // invert the parity of the next appended word, once for each register write
+  assign parity_inject_take = append_q_valid && cfg_parity_inject_valid && parity_inject_armed;
+  assign append_q_data = {(^append_q_word) ^ parity_inject_take, append_q_word};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      parity_inject_armed <= 1'b1;
+      cfg_parity_inject_taken <= 1'b0;
+    end else begin
+      cfg_parity_inject_taken <= parity_inject_take;
+      if (parity_inject_take) begin
+        parity_inject_armed <= 1'b0;
+      end else if (!cfg_parity_inject_valid) begin
+        parity_inject_armed <= 1'b1;
+      end
+    end
+  end
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_link
     assign lk_chase_req[slice] = chase_req && (chase_landing ? chase_landing_slice[slice] : (chase_ptr[PTR_BITS-1:INDEX_BITS] == 2'(slice)));
@@ -470,6 +491,7 @@ module replay_ctrl
       .response_chase    (lk_response_chase[slice]),
       .response_walk     (lk_response_walk[slice]),
       .response_data     (lk_response_data[slice]),
+      .parity_error      (lk_parity_error[slice]),
       .lk_en        (sl_lk_en[slice]),
       .lk_we        (sl_lk_we[slice]),
       .lk_addr      (sl_lk_addr[slice*INDEX_BITS +: INDEX_BITS]),

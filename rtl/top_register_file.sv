@@ -21,13 +21,18 @@ module top_register_file (
   input  logic [31:0] ack_dropped_count,
   input  logic        inject_taken_toggle,
   input  logic [10:0] free_cells,
+  input  logic [15:0] link_parity_count,
+  input  logic        link_parity_sticky,
+  input  logic        parity_inject_taken_toggle,
 
   // configuration to the controller
   output logic [7:0]  cfg_express,
   output logic [1:0]  cfg_add_frag,
   output logic [5:0]  cfg_credits,
   output logic        cfg_inject_valid,
-  output logic [1:0]  cfg_inject_kind
+  output logic [1:0]  cfg_inject_kind,
+  output logic        cfg_parity_inject_valid,
+  output logic        link_parity_clear
 );
 
   // register addresses
@@ -41,6 +46,7 @@ module top_register_file (
   localparam logic [11:0] ADDRESS_ECC_DOUBLE  = 12'h01C;
   localparam logic [11:0] ADDRESS_ACK_DROPPED = 12'h020;
   localparam logic [11:0] ADDRESS_FREE_CELLS  = 12'h024;
+  localparam logic [11:0] ADDRESS_LINK_PARITY = 12'h028;
 
   localparam logic [31:0] BLOCK_ID        = 32'h5452_4230;
   localparam logic [5:0]  CREDITS_RESET   = 6'd16;
@@ -53,12 +59,16 @@ module top_register_file (
   logic [1:0] inject;
   logic       inject_seen;
   logic       inject_used;
+  logic       parity_inject;
+  logic       parity_inject_seen;
+  logic       parity_inject_used;
+  logic       parity_write;
   logic [5:0] credits_written;
   logic       write_low_byte;
 
   // reject addresses past the last register and those between words
-  assign write_error = (write_address > ADDRESS_FREE_CELLS) | (write_address[1:0] != 2'b00);
-  assign read_error = (read_address > ADDRESS_FREE_CELLS) | (read_address[1:0] != 2'b00);
+  assign write_error = (write_address > ADDRESS_LINK_PARITY) | (write_address[1:0] != 2'b00);
+  assign read_error = (read_address > ADDRESS_LINK_PARITY) | (read_address[1:0] != 2'b00);
 
   // clamp a credit count into its range
   always_comb begin
@@ -112,12 +122,40 @@ module top_register_file (
     end
   end
 
+  // hold a link parity injection until the controller takes it, as above
+  assign parity_write = write_low_byte && (write_address == ADDRESS_LINK_PARITY);
+  assign parity_inject_used = (parity_inject_taken_toggle != parity_inject_seen);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      parity_inject <= 1'b0;
+      parity_inject_seen <= parity_inject_taken_toggle;
+    end else begin
+      parity_inject_seen <= parity_inject_taken_toggle;
+      if (parity_write) begin
+        parity_inject <= write_data[0];
+      end else if (parity_inject_used) begin
+        parity_inject <= 1'b0;
+      end
+    end
+  end
+
+  // clear the link parity flag for one cycle on a write of 1
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_parity_clear <= 1'b0;
+    end else begin
+      link_parity_clear <= parity_write && write_data[1];
+    end
+  end
+
   // drive the configuration
   assign cfg_credits = credits;
   assign cfg_express = express;
   assign cfg_add_frag = add_frag;
   assign cfg_inject_valid = (inject != '0) & ~inject_used;
   assign cfg_inject_kind = inject;
+  assign cfg_parity_inject_valid = parity_inject & ~parity_inject_used;
 
   // select the read data
   always_comb begin
@@ -132,6 +170,7 @@ module top_register_file (
       ADDRESS_ECC_DOUBLE:  read_data = ecc_double_count;
       ADDRESS_ACK_DROPPED: read_data = ack_dropped_count;
       ADDRESS_FREE_CELLS:  read_data = {21'b0, free_cells};
+      ADDRESS_LINK_PARITY: read_data = {link_parity_count, 14'b0, link_parity_sticky, parity_inject};
       default:             read_data = '0;
     endcase
   end

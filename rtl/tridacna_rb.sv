@@ -91,8 +91,11 @@ module tridacna_rb
   logic                         cfg_inject_valid;
   logic [1:0]                   cfg_inject_kind;
   logic                         cfg_inject_taken;
+  logic                         cfg_parity_inject_valid;
+  logic                         cfg_parity_inject_taken;
   logic                         chains_ready;
   logic                         ack_dropped;
+  logic [SLICES-1:0]            lk_parity_error;
   logic [SLICES-1:0]            sl_dw_en;
   logic [SLICES*INDEX_BITS-1:0] sl_dw_index;
   logic [SLICES*2-1:0]          sl_dw_inject;
@@ -134,6 +137,10 @@ module tridacna_rb
   logic [31:0]                  ecc_double_count;
   logic [31:0]                  ack_dropped_count;
   logic                         inject_taken_toggle;
+  logic [15:0]                  link_parity_count;
+  logic                         link_parity_sticky;
+  logic                         link_parity_clear;
+  logic                         parity_inject_taken_toggle;
   logic [10:0]                  free_cells;
   logic                         write_enable;
   logic [11:0]                  write_address;
@@ -245,9 +252,12 @@ module tridacna_rb
     .cfg_inject_valid (cfg_inject_valid),
     .cfg_inject_kind  (cfg_inject_kind),
     .cfg_inject_taken (cfg_inject_taken),
+    .cfg_parity_inject_valid (cfg_parity_inject_valid),
+    .cfg_parity_inject_taken (cfg_parity_inject_taken),
     .chains_ready     (chains_ready),
     .ack_dropped      (ack_dropped),
     .free_cells       (free_cells),
+    .lk_parity_error  (lk_parity_error),
     .sl_dw_en         (sl_dw_en),
     .sl_dw_index      (sl_dw_index),
     .sl_dw_inject     (sl_dw_inject),
@@ -451,10 +461,16 @@ module tridacna_rb
     .ecc_double          (slice_ecc_double),
     .ack_dropped         (ack_dropped),
     .inject_taken        (cfg_inject_taken),
+    .link_parity_error   (lk_parity_error),
+    .link_parity_clear   (link_parity_clear),
+    .parity_inject_taken (cfg_parity_inject_taken),
     .ecc_single_count    (ecc_single_count),
     .ecc_double_count    (ecc_double_count),
     .ack_dropped_count   (ack_dropped_count),
-    .inject_taken_toggle (inject_taken_toggle)
+    .inject_taken_toggle (inject_taken_toggle),
+    .link_parity_count   (link_parity_count),
+    .link_parity_sticky  (link_parity_sticky),
+    .parity_inject_taken_toggle (parity_inject_taken_toggle)
   );
 
   // serve the registers on axi_clk
@@ -508,11 +524,16 @@ module tridacna_rb
     .ack_dropped_count   (ack_dropped_count),
     .inject_taken_toggle (inject_taken_toggle),
     .free_cells          (free_cells),
+    .link_parity_count   (link_parity_count),
+    .link_parity_sticky  (link_parity_sticky),
+    .parity_inject_taken_toggle (parity_inject_taken_toggle),
     .cfg_express         (cfg_express),
     .cfg_add_frag        (cfg_add_frag),
     .cfg_credits         (cfg_credits),
     .cfg_inject_valid    (cfg_inject_valid),
-    .cfg_inject_kind     (cfg_inject_kind)
+    .cfg_inject_kind     (cfg_inject_kind),
+    .cfg_parity_inject_valid (cfg_parity_inject_valid),
+    .link_parity_clear   (link_parity_clear)
   );
 
 endmodule

@@ -44,6 +44,8 @@ package tridacna_model_pkg;
   localparam logic [11:0] REG_ECC_DOUBLE  = 12'h01C;
   localparam logic [11:0] REG_ACK_DROPPED = 12'h020;
   localparam logic [11:0] REG_FREE_CELLS  = 12'h024;
+  localparam logic [11:0] REG_LINK_PARITY = 12'h028;
+  localparam int          LINK_PARITY_MAX = 65535;
 
   localparam logic [31:0] ID_VALUE    = 32'h54524230;
   localparam logic [1:0]  RESP_OKAY   = 2'b00;
@@ -279,6 +281,11 @@ package tridacna_model_pkg;
     int     credits_reg;
     int     inject_reg;
 
+    // LINK_PARITY: the injection is 0, 1, or 2 once an append may have taken it
+    int     link_inject;
+    bit     link_error;
+    longint link_errors;
+
     // resets
     bit     core_reset;
     bit     core_down;
@@ -360,6 +367,9 @@ package tridacna_model_pkg;
       frag_size = new(0);
       credits_reg = CREDITS_RESET;
       inject_reg = 0;
+      link_inject = 0;
+      link_error = 0;
+      link_errors = 0;
       core_reset = 1;
       core_down = 1;
       state_cleared = 1;
@@ -426,6 +436,8 @@ package tridacna_model_pkg;
       ecc_single_min = 0;
       ecc_single_max = 0;
       ecc_double_seen = 0;
+      link_error = 0;
+      link_errors = 0;
       latency_checks.delete();
       capacity = 0;
       outs = 0;
@@ -465,6 +477,7 @@ package tridacna_model_pkg;
         frag_size.set(cycle, 0, AXI_RESET_SETTLE);
         credits_reg = CREDITS_RESET;
         inject_reg = 0;
+        link_inject = 0;
       end
       if (aresetn_pin)
         axi_reset = 0;
@@ -747,6 +760,8 @@ package tridacna_model_pkg;
       last_take_cycle = cycle;
       if (inject_reg != 0)
         arm_inject(f, index);
+      if (link_inject == 1)
+        link_inject = 2;
 
       if (bypass) begin
         p = new;
@@ -1478,8 +1493,38 @@ package tridacna_model_pkg;
         arm_inject(last_take_frame, last_take_index);
     endfunction
 
+    // Take LINK_PARITY at the clk edge that completes its data handshake. The append of a
+    // cell taken at that edge may already use the injection.
+    function void link_parity_written(logic [31:0] data, logic [3:0] strobe, int handshake_cycle);
+      bit same_edge;
+      same_edge = (last_take_frame != null) && last_take_cycle == handshake_cycle;
+      if (!strobe[0])
+        return;
+      if (!data[0])
+        link_inject = 0;
+      else if (same_edge)
+        link_inject = 2;
+      else
+        link_inject = 1;
+      if (data[1])
+        link_error = 0;
+      if (trace)
+        $display("cycle %0d: LINK_PARITY written with 0x%02h", handshake_cycle, data[7:0]);
+    endfunction
+
+    // Count link words that the testbench knows were read with a parity error.
+    function void link_parity_read(int words, bit injection_used);
+      if (words > 0)
+        link_error = 1;
+      link_errors = link_errors + words;
+      if (link_errors > LINK_PARITY_MAX)
+        link_errors = LINK_PARITY_MAX;
+      if (injection_used)
+        link_inject = 0;
+    endfunction
+
     function bit mapped(logic [11:0] address);
-      return address[1:0] == 2'b00 && address <= REG_FREE_CELLS;
+      return address[1:0] == 2'b00 && address <= REG_LINK_PARITY;
     endfunction
 
     // Check a read response; volatile registers only when settled is set.
@@ -1528,6 +1573,11 @@ package tridacna_model_pkg;
         REG_FREE_CELLS:
           if (settled && data != HANDOUT_CELLS - stored_upper())
             fail($sformatf("FREE_CELLS reads %0d, expected %0d", data, HANDOUT_CELLS - stored_upper()));
+        REG_LINK_PARITY:
+          if (settled && (data[31:16] != 16'(link_errors) || data[15:2] != '0 || data[1] != link_error
+                          || (link_inject != 2 && data[0] != link_inject[0])))
+            fail($sformatf("LINK_PARITY reads 0x%08h, expected count %0d, error %0b, inject %s", data, link_errors,
+                           link_error, (link_inject == 2) ? "0 or 1" : $sformatf("%0d", link_inject)));
         default: ;
       endcase
     endfunction

@@ -514,6 +514,8 @@ package tb_agents_pkg;
           wvalid = 0;
           if (write_op.address == REG_INJECT)
             model.inject_written(write_op.data, write_op.strobe, cycle);
+          if (write_op.address == REG_LINK_PARITY)
+            model.link_parity_written(write_op.data, write_op.strobe, cycle);
         end
         if (bvalid === 1'b1 && !bready) begin
           b_waiting = 1;

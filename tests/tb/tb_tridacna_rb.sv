@@ -524,6 +524,7 @@ module tb_tridacna_rb;
     reg_check(REG_ACK_DROPPED);
     reg_check(REG_ECC_SINGLE);
     reg_check(REG_ECC_DOUBLE);
+    reg_check(REG_LINK_PARITY);
     reg_check(REG_ID);
     $display("peak of stored cells %0d", stored_peak);
     finish_run();
@@ -537,7 +538,7 @@ module tb_tridacna_rb;
     logic [31:0] data;
     logic [1:0]  response;
     $display("cycle %0d: register map", cycle);
-    for (int a = 0; a <= 9; a++)
+    for (int a = 0; a <= 10; a++)
       reg_check(12'(4 * a));
 
     // write, strobes and clamping
@@ -564,8 +565,8 @@ module tb_tridacna_rb;
     reg_check(REG_FREE_CELLS);
 
     // unmapped addresses
-    reg_write(12'h028, 32'h1234_5678, 4'hF, RESP_SLVERR);
-    reg_check(12'h028);
+    reg_write(12'h02C, 32'h1234_5678, 4'hF, RESP_SLVERR);
+    reg_check(12'h02C);
     reg_write(12'hFFC, 32'h1234_5678, 4'hF, RESP_SLVERR);
     reg_check(12'hFFC);
     reg_check(12'h800);
@@ -691,12 +692,75 @@ module tb_tridacna_rb;
     wait_cycles(40);
   endtask
 
+  // Inject a link parity error into the word of the first cell of a two-cell frame. A
+  // replay of the one-cell frame before it chases that word, and a replay of the two-cell
+  // frame chases the word of its second cell, which the next append writes.
+  task automatic link_parity_phase();
+    rb_frame first;
+    rb_frame held;
+    rb_frame behind;
+    $display("cycle %0d: link parity error read back by a replay", cycle);
+    mac.mode = MAC_DRAIN;
+    reg_check(REG_LINK_PARITY);
+
+    // arm the injection with both frames stored, before the next append
+    first = send(3, CELL_BYTES);
+    held = send(3, 2 * CELL_BYTES);
+    wait_idle();
+    wait_cycles(10);
+    reg_write(REG_LINK_PARITY, 32'h1);
+    wait_cycles(10);
+    reg_check(REG_LINK_PARITY);
+    behind = send(3, 4 * CELL_BYTES - 9);
+    wait_idle();
+    wait_cycles(10);
+    model.link_parity_read(0, 1);
+    reg_check(REG_LINK_PARITY);
+
+    // replay from the one-cell frame, which reads the word once
+    send_event(KIND_NACK, 3, first.seq);
+    wait_cycles(5);
+    wait_idle();
+    wait_cycles(10);
+    model.link_parity_read(1, 0);
+    reg_check(REG_LINK_PARITY);
+
+    // clear the flag, and see the stored word counted again by a second replay
+    $display("cycle %0d: LINK_PARITY flag cleared, word read again", cycle);
+    reg_write(REG_LINK_PARITY, 32'h2);
+    reg_check(REG_LINK_PARITY);
+    wait_cycles(REPLACE_GAP);
+    send_event(KIND_NACK, 3, first.seq);
+    wait_cycles(5);
+    wait_idle();
+    wait_cycles(10);
+    model.link_parity_read(1, 0);
+    reg_check(REG_LINK_PARITY);
+
+    // replay from the two-cell frame, whose chased word the injection must have left alone
+    wait_cycles(REPLACE_GAP);
+    send_event(KIND_NACK, 3, held.seq);
+    wait_cycles(5);
+    wait_idle();
+    wait_cycles(10);
+    reg_check(REG_LINK_PARITY);
+    reg_check(REG_ECC_SINGLE);
+    reg_check(REG_ECC_DOUBLE);
+
+    // a core reset clears the count and writes every link word again
+    $display("cycle %0d: LINK_PARITY after a core reset", cycle);
+    pulse_core_reset(4);
+    wait_ready(CHAIN_BUILD_MAX + 20);
+    reg_check(REG_LINK_PARITY);
+  endtask
+
   task automatic run_resets();
     int start;
     cycle_limit = 14000;
     flip_check = 1;
     power_up(4);
     check_register_map();
+    link_parity_phase();
     reg_write(REG_EXPRESS, 32'h05);
     reg_write(REG_FRAG_SIZE, 32'h2);
     reg_write(REG_CREDITS, 32'd12);
@@ -756,6 +820,7 @@ module tb_tridacna_rb;
     reg_check(REG_FRAG_SIZE);
     reg_check(REG_CREDITS);
     reg_check(REG_INJECT);
+    reg_check(REG_LINK_PARITY);
     wait_cycles(300);
     source.auto_fill = 0;
     wait_idle();
