@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work, by working concrete
-cases through it step by step. A second reading of the plan added the cases R18 to R23.
+cases through it step by step. A second reading of the plan added the cases R18 to R23, and
+the hardware check of the link words' parity added R24.
 Each fault below has a failing case, and the plan was changed to remove it. The last
 columns name the test or run that covers it and its result in the runs of the
 first full pass. Testbench runs are named by their
@@ -206,3 +207,17 @@ first full pass. Testbench runs are named by their
        side empties its buffer meanwhile, and ``out_credit`` is ignored.
      - ``resets``
      - passes
+   * - R24
+     - An upset inverts one pointer bit of a stored link word. A replay or a walker follows
+       it into another chain and a live cell is handed out again, with nothing seen at the
+       ports, because the word's parity is read only by a simulation assertion. A parity
+       tree on ``sl_lk_rdata`` would lengthen the link loop, which already misses setup.
+     - medium
+     - Each link port registers the SRAM's word and checks its parity a cycle later, off
+       the loop. LINK_PARITY counts the errors, flags them, and injects one through an
+       append's word. The error is detected, not corrected, and the interface asks for a
+       core reset after one.
+     - ``resets`` (link parity phase: two replays read the injected word, the flag is
+       cleared between them, the next append's word is clean, a core reset clears the
+       count); LINK_PARITY read at the end of every run
+     - passes in ``tests/run_bench.sh``; no full pass has run on this RTL

@@ -244,6 +244,27 @@ egress carries cells that went straight through from the west port, the last of 
 leaves in cycle t + 8 and the egress may stand idle for up to 4 cycles before the
 replay's first cell.
 
+Link word parity
+----------------
+
+The block checks the parity of every link word that it reads from a slice's link SRAM. A word
+with a parity error adds one to COUNT in LINK_PARITY and sets ERROR. Cells keep flowing, because
+the block uses the word as read, and the word counts again at each later read until it is
+written again. A real error can misdirect a chain, so you should reset the core (``rst_n``)
+after ERROR is set outside a test, since the free-chain build that follows writes every link
+word again. A core reset also clears ERROR and COUNT.
+
+INJECT of LINK_PARITY (bit 0) tests this path. It inverts the parity of the next link word
+that an append writes. Appending a cell writes the word of the cell two places before it on its
+class chain, so the first two cells into an empty class write none, and the injection waits for
+the next cell that does. A reader of a chain (a replay, a frame sent from the banks, or a free
+chain's walker once the frame is acknowledged) holds two cells at a time and reads the word of
+the second one for the next two. A replay therefore reads the word of every second cell,
+starting with the second cell of the frame that it starts at. For example, after a
+one-cell frame and a two-cell frame of an empty class, a write of 1 to bit 0 of LINK_PARITY and
+a third frame of that class, the word of the two-cell frame's first cell carries the error. A
+NACK of the one-cell frame reads it once, and a NACK of the two-cell frame does not read it.
+
 Where requests meet
 -------------------
 
@@ -273,12 +294,16 @@ Where requests meet
      - EXPRESS and FRAG_SIZE take effect for frames whose first cell leaves at least 8
        cycles of ``clk`` after the write response. CREDITS takes effect at the next
        fall of ``out_reset``. INJECT applies to the first cell taken at or after the
-       edge that completes the write's data handshake.
+       edge that completes the write's data handshake. INJECT of LINK_PARITY applies to the
+       first link word that an append writes at or after that edge.
    * - Credit return and a cell leaving in one cycle
      - Both count. A credit returned in cycle t can be spent on a cell committed in
        cycle t + 2, which leaves in cycle t + 7 at the earliest.
    * - Read and write of one register in one cycle
      - The read returns the value before the write.
+   * - Link parity error and a write of 1 to ERROR close together
+     - An error counted in the first ``clk`` cycle of the clear, or later, leaves ERROR set.
+       COUNT counts it in every case.
    * - ``rst_n`` alone during traffic
      - Frames held, cells in flight and credits are lost. ``out_reset`` rises within 2
        cycles and stays high until the free chains are built. The MAC side must empty
@@ -288,15 +313,17 @@ Where requests meet
      - Ignored and not counted.
    * - ``s_axi_aresetn`` alone during traffic
      - Registers return to their reset values, and the core follows them as after a
-       register write. Cells and frames are not affected.
+       register write. The counters and ERROR and COUNT of LINK_PARITY keep their values.
+       Cells and frames are not affected.
 
 Registers
 ---------
 
 All registers are 32 bits wide at word addresses. Reads of unmapped or misaligned
 addresses return 0 with SLVERR, and writes to them are ignored with SLVERR. Writes to
-read-only registers are ignored with OKAY. Write strobes are honoured per byte. Counters count in the core domain, wrap at 2^32, and are cleared by the core
-reset.
+read-only registers are ignored with OKAY. Write strobes are honoured per byte. Counters
+count in the core domain and are cleared by the core reset. They wrap at 2^32, except COUNT
+of LINK_PARITY, which holds at 65,535.
 
 .. list-table::
    :header-rows: 1
@@ -360,3 +387,13 @@ reset.
      - 1,020
      - cells that are neither stored nor held as the free chains' last two cells (1,020
        when nothing is stored; cells reserved for granted frames still count as free)
+   * - 0x028
+     - LINK_PARITY
+     - RW, W1C, RO
+     - 0
+     - 0 INJECT (RW): 1 inverts the parity of the next link word that an append writes;
+       reads back as written until used, then 0; cleared by the AXI reset.
+       1 ERROR (W1C): set when a link word is read with a parity error; a write of 1
+       clears it, a write of 0 leaves it.
+       31:16 COUNT (RO): link words read with a parity error, holding at 65,535.
+       ERROR and COUNT are cleared by the core reset and kept through the AXI reset.

@@ -461,6 +461,31 @@ of the words already queued, the words that the previous splice and the last cyc
 append push in this cycle, and one word for each cell of the tail pair whatever the
 splice's length.
 
+Link word parity
+~~~~~~~~~~~~~~~~
+
+The parity of every word that a link SRAM returns is checked in hardware, in the link port of
+its slice. The port registers bits 20 to 0 straight from ``sl_lk_rdata`` in the cycle the read
+data arrives and checks the parity one cycle later. This adds one flop input to each bit of the
+link loop and no logic, because the loop from ``sl_lk_rdata`` to the ports' address registers
+cannot be pipelined and has no slack. A read that the queue forwards is not checked, since its
+word never left the controller.
+
+A word with odd parity gives a one-cycle pulse on the slice's bit of ``lk_parity_error``, two
+cycles after its read data. The top registers the four bits, adds them to a 16-bit count that
+holds at 65,535, and sets an error flag, both in the LINK_PARITY register. The controller goes
+on with the word as read. It neither corrects nor drops it, so a real error in a pointer bit can
+join chains wrongly, and only a core reset, which writes every link word again, is a safe
+recovery. The word keeps its error in the SRAM until it is written again, and every read of it
+counts.
+
+Bit 0 of LINK_PARITY inverts the parity bit of the next word that an append writes, once for
+each register write, as INJECT does for cell data. The request crosses to the controller as
+``cfg_parity_inject_valid``, and the controller answers with a pulse on
+``cfg_parity_inject_taken`` when an append takes it, as for INJECT. The word carries the
+inverted bit in the queue and in the SRAM. Splices and the free-chain build are never
+altered.
+
 Admission
 ~~~~~~~~~
 
