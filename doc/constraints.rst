@@ -242,8 +242,8 @@ of the period. Scan ports allow 50% for the top's port budget and 10% for its wi
    * - ``credit_return``
      - east top logic
      - 40%
-   * - ``cfg_*``, ``chains_ready``, ``ack_dropped``
-     - register file
+   * - ``cfg_*``, ``chains_ready``, ``ack_dropped``, ``free_cells``, ``lk_parity_error``
+     - register file and its event counters
      - 50%
    * - ``sl_dw_*``, ``sl_dr_*``, ``sl_lk_en``, ``sl_lk_we``, ``sl_lk_addr``, ``sl_lk_wdata``
      - slices

@@ -15,7 +15,10 @@ set targets {
   }
   replay_ctrl {
     utilization 0.50 top_layer M6 top_supply_layer M6 macros_face_centre 0 clock_middle {north south}
-    sides {south {sl_*}}
+    sides {
+      south {sl_*} west {ing_* cfg_* chains_ready ack_dropped free_cells* lk_parity_error*}
+      east {eg_* credit_return}
+    }
   }
   tridacna_rb {
     utilization {} top_layer M7 top_supply_layer M9 macros_face_centre 0 clock_middle {}

@@ -91,16 +91,15 @@ reason = "bits 29 to 19 of an ACK/NACK word are reserved, and the controller rea
 
 [[allow]]
 what = "unread_input"
-names = ["sl_lk_rdata[20]", "sl_lk_rdata[21]", "sl_lk_rdata[22]", "sl_lk_rdata[23]",
-         "sl_lk_rdata[24]", "sl_lk_rdata[25]", "sl_lk_rdata[26]", "sl_lk_rdata[27]",
-         "sl_lk_rdata[28]", "sl_lk_rdata[29]", "sl_lk_rdata[30]", "sl_lk_rdata[31]",
-         "sl_lk_rdata[52]", "sl_lk_rdata[53]", "sl_lk_rdata[54]", "sl_lk_rdata[55]",
-         "sl_lk_rdata[56]", "sl_lk_rdata[57]", "sl_lk_rdata[58]", "sl_lk_rdata[59]",
-         "sl_lk_rdata[60]", "sl_lk_rdata[61]", "sl_lk_rdata[62]", "sl_lk_rdata[63]",
-         "sl_lk_rdata[84]", "sl_lk_rdata[85]", "sl_lk_rdata[86]", "sl_lk_rdata[87]",
-         "sl_lk_rdata[88]", "sl_lk_rdata[89]", "sl_lk_rdata[90]", "sl_lk_rdata[91]",
-         "sl_lk_rdata[92]", "sl_lk_rdata[93]", "sl_lk_rdata[94]", "sl_lk_rdata[95]",
-         "sl_lk_rdata[116]", "sl_lk_rdata[117]", "sl_lk_rdata[118]", "sl_lk_rdata[119]",
+names = ["sl_lk_rdata[21]", "sl_lk_rdata[22]", "sl_lk_rdata[23]", "sl_lk_rdata[24]",
+         "sl_lk_rdata[25]", "sl_lk_rdata[26]", "sl_lk_rdata[27]", "sl_lk_rdata[28]",
+         "sl_lk_rdata[29]", "sl_lk_rdata[30]", "sl_lk_rdata[31]", "sl_lk_rdata[53]",
+         "sl_lk_rdata[54]", "sl_lk_rdata[55]", "sl_lk_rdata[56]", "sl_lk_rdata[57]",
+         "sl_lk_rdata[58]", "sl_lk_rdata[59]", "sl_lk_rdata[60]", "sl_lk_rdata[61]",
+         "sl_lk_rdata[62]", "sl_lk_rdata[63]", "sl_lk_rdata[85]", "sl_lk_rdata[86]",
+         "sl_lk_rdata[87]", "sl_lk_rdata[88]", "sl_lk_rdata[89]", "sl_lk_rdata[90]",
+         "sl_lk_rdata[91]", "sl_lk_rdata[92]", "sl_lk_rdata[93]", "sl_lk_rdata[94]",
+         "sl_lk_rdata[95]", "sl_lk_rdata[117]", "sl_lk_rdata[118]", "sl_lk_rdata[119]",
          "sl_lk_rdata[120]", "sl_lk_rdata[121]", "sl_lk_rdata[122]", "sl_lk_rdata[123]",
          "sl_lk_rdata[124]", "sl_lk_rdata[125]", "sl_lk_rdata[126]", "sl_lk_rdata[127]"]
-reason = "a link word holds two 10-bit cell pointers in bits 19 to 0; bit 20, its parity, is read only by a simulation assertion, and bits 31 to 21 are written as zero"
+reason = "a link word holds two 10-bit cell pointers and their parity in bits 20 to 0, and bits 31 to 21 are written as zero"

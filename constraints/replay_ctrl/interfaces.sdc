@@ -31,8 +31,9 @@ outside_share input 0.40 [get_ports credit_return]
 
 # Configuration, status and events
 outside_share input 0.50 \
-  [get_ports {cfg_express[*] cfg_add_frag[*] cfg_credits[*] cfg_inject_valid cfg_inject_kind[*]}]
-outside_share output 0.50 [get_ports {cfg_inject_taken chains_ready ack_dropped free_cells[*]}]
+  [get_ports {cfg_express[*] cfg_add_frag[*] cfg_credits[*] cfg_inject_valid cfg_inject_kind[*] cfg_parity_inject_valid}]
+outside_share output 0.50 \
+  [get_ports {cfg_inject_taken cfg_parity_inject_taken chains_ready ack_dropped free_cells[*] lk_parity_error[*]}]
 
 # Requests to the slices, south
 outside_share output 0.70 [get_ports {sl_dw_en[*] sl_dw_index[*] sl_dw_inject[*] sl_dr_en[*] sl_dr_index[*]}]

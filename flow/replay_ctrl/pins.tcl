@@ -106,7 +106,8 @@ set_io_pin_constraint -pin_names [port_names {ack_valid ack_data* rst_n}] -regio
 
 # Keep ingress commands and the register file's ports west, toward the ingress register and the
 # register file, and egress commands and credits east, toward the egress unit
-set_io_pin_constraint -pin_names [port_names {ing_* cfg_* chains_ready ack_dropped free_cells*}] -region left:*
+set_io_pin_constraint -pin_names [port_names {ing_* cfg_* chains_ready ack_dropped free_cells* lk_parity_error*}] \
+  -region left:*
 set_io_pin_constraint -pin_names [port_names {eg_* credit_return}] -region right:*
 
 # Spread the scan ports along the north edge in the order of their chains, which are cut from bands
