@@ -4,9 +4,10 @@ Design review
 The plan was reviewed against the requirements before design work, by working concrete
 cases through it step by step. A second reading of the plan added the cases R18 to R23.
 Each fault below has a failing case, and the plan was changed to remove it. The testbench
-found R24 and R25 in the RTL after the second full pass, and the RTL and the specification
-were changed for them. The last columns name the test or run that covers each fault and its
-result in the runs of the first full pass, or for R24 and R25 in the testbench runs of the
+found R24 to R26 in the RTL after the second full pass, and the link words' parity, read
+until then only by a simulation assertion, added R27; the RTL and the specification were
+changed for them. The last columns name the test or run that covers each fault and its
+result in the runs of the first full pass, or for R24 to R27 in the testbench runs of the
 changed RTL. Testbench runs are named by their ``+test`` plusarg, and the protocol models
 are run by ``make model``.
 
@@ -243,3 +244,17 @@ are run by ``make model``.
        unchanged (tests/README.rst, Known misses).
      - ``check-workload-seeds`` (seeds 1 and 21 to 40)
      - fails on 12 of 21 seeds
+   * - R27
+     - An upset inverts one pointer bit of a stored link word. A replay or a walker follows
+       it into another chain and a live cell is handed out again, with nothing seen at the
+       ports, because the word's parity is read only by a simulation assertion. A parity
+       tree on ``sl_lk_rdata`` would lengthen the link loop, which already misses setup.
+     - medium
+     - Each link port registers the SRAM's word and checks its parity a cycle later, off
+       the loop. LINK_PARITY counts the errors, flags them, and injects one through an
+       append's word. The error is detected, not corrected, and the interface asks for a
+       core reset after one.
+     - ``resets`` (link parity phase: two replays read the injected word, the flag is
+       cleared between them, the next append's word is clean, a core reset clears the
+       count); LINK_PARITY read at the end of every run
+     - passes in ``tests/run_bench.sh``; no full pass has run on this RTL
