@@ -39,7 +39,11 @@ module bank_slice
 
   // correction events, north
   output logic                         ecc_single,
-  output logic                         ecc_double
+  output logic                         ecc_double,
+
+  // injection position from the register file, north
+  input  logic [2:0]                   cfg_inject_word,
+  input  logic [6:0]                   cfg_inject_bit
 );
 
   logic [CELL_BITS-1:0]                  store_data;
@@ -66,6 +70,8 @@ module bank_slice
     .wr_out_valid (wr_out_valid),
     .wr_out_data  (wr_out_data),
     .inject       (dw_inject),
+    .inject_word  (cfg_inject_word),
+    .inject_bit   (cfg_inject_bit),
     .store_data   (store_data),
     .store_check  (store_check)
   );

@@ -3,6 +3,7 @@ package slice_ecc_pkg;
 
   localparam int WORD_BITS  = 64;
   localparam int CHECK_BITS = 8;
+  localparam int CODE_BITS  = WORD_BITS + CHECK_BITS;
   localparam int WORDS      = 8;
 
   // build the Hsiao columns of the data bits

@@ -27,7 +27,11 @@ module top_register_file (
   output logic [1:0]  cfg_add_frag,
   output logic [5:0]  cfg_credits,
   output logic        cfg_inject_valid,
-  output logic [1:0]  cfg_inject_kind
+  output logic [1:0]  cfg_inject_kind,
+
+  // injection position to the slices
+  output logic [2:0]  cfg_inject_word,
+  output logic [6:0]  cfg_inject_bit
 );
 
   // register addresses
@@ -53,6 +57,8 @@ module top_register_file (
   logic [1:0] inject;
   logic       inject_seen;
   logic       inject_used;
+  logic [2:0] inject_word;
+  logic [6:0] inject_bit;
   logic [5:0] credits_written;
   logic       write_low_byte;
 
@@ -112,12 +118,29 @@ module top_register_file (
     end
   end
 
+  // hold the injection position, which a take leaves as written
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inject_word <= '0;
+      inject_bit <= '0;
+    end else begin
+      if (write_enable && write_strobe[1] && (write_address == ADDRESS_INJECT)) begin
+        inject_word <= write_data[10:8];
+      end
+      if (write_enable && write_strobe[2] && (write_address == ADDRESS_INJECT)) begin
+        inject_bit <= write_data[22:16];
+      end
+    end
+  end
+
   // drive the configuration
   assign cfg_credits = credits;
   assign cfg_express = express;
   assign cfg_add_frag = add_frag;
   assign cfg_inject_valid = (inject != '0) & ~inject_used;
   assign cfg_inject_kind = inject;
+  assign cfg_inject_word = inject_word;
+  assign cfg_inject_bit = inject_bit;
 
   // select the read data
   always_comb begin
@@ -126,7 +149,7 @@ module top_register_file (
       ADDRESS_CREDITS:     read_data = {26'b0, credits};
       ADDRESS_EXPRESS:     read_data = {24'b0, express};
       ADDRESS_FRAG_SIZE:   read_data = {30'b0, add_frag};
-      ADDRESS_INJECT:      read_data = {30'b0, inject};
+      ADDRESS_INJECT:      read_data = {9'b0, inject_bit, 5'b0, inject_word, 6'b0, inject};
       ADDRESS_STATUS:      read_data = {30'b0, suspended, core_ready};
       ADDRESS_ECC_SINGLE:  read_data = ecc_single_count;
       ADDRESS_ECC_DOUBLE:  read_data = ecc_double_count;

@@ -91,6 +91,8 @@ module tridacna_rb
   logic                         cfg_inject_valid;
   logic [1:0]                   cfg_inject_kind;
   logic                         cfg_inject_taken;
+  logic [2:0]                   cfg_inject_word;
+  logic [6:0]                   cfg_inject_bit;
   logic                         chains_ready;
   logic                         ack_dropped;
   logic [SLICES-1:0]            sl_dw_en;
@@ -304,7 +306,9 @@ module tridacna_rb
     .lk_wdata     (sl_lk_wdata[32*0 +: 32]),
     .lk_rdata     (sl_lk_rdata[32*0 +: 32]),
     .ecc_single   (slice_ecc_single[0]),
-    .ecc_double   (slice_ecc_double[0])
+    .ecc_double   (slice_ecc_double[0]),
+    .cfg_inject_word (cfg_inject_word),
+    .cfg_inject_bit  (cfg_inject_bit)
   );
 
   bank_slice u_slice1 (
@@ -335,7 +339,9 @@ module tridacna_rb
     .lk_wdata     (sl_lk_wdata[32*1 +: 32]),
     .lk_rdata     (sl_lk_rdata[32*1 +: 32]),
     .ecc_single   (slice_ecc_single[1]),
-    .ecc_double   (slice_ecc_double[1])
+    .ecc_double   (slice_ecc_double[1]),
+    .cfg_inject_word (cfg_inject_word),
+    .cfg_inject_bit  (cfg_inject_bit)
   );
 
   bank_slice u_slice2 (
@@ -366,7 +372,9 @@ module tridacna_rb
     .lk_wdata     (sl_lk_wdata[32*2 +: 32]),
     .lk_rdata     (sl_lk_rdata[32*2 +: 32]),
     .ecc_single   (slice_ecc_single[2]),
-    .ecc_double   (slice_ecc_double[2])
+    .ecc_double   (slice_ecc_double[2]),
+    .cfg_inject_word (cfg_inject_word),
+    .cfg_inject_bit  (cfg_inject_bit)
   );
 
   bank_slice u_slice3 (
@@ -397,7 +405,9 @@ module tridacna_rb
     .lk_wdata     (sl_lk_wdata[32*3 +: 32]),
     .lk_rdata     (sl_lk_rdata[32*3 +: 32]),
     .ecc_single   (slice_ecc_single[3]),
-    .ecc_double   (slice_ecc_double[3])
+    .ecc_double   (slice_ecc_double[3]),
+    .cfg_inject_word (cfg_inject_word),
+    .cfg_inject_bit  (cfg_inject_bit)
   );
 
   // send cells at the east port
@@ -512,7 +522,9 @@ module tridacna_rb
     .cfg_add_frag        (cfg_add_frag),
     .cfg_credits         (cfg_credits),
     .cfg_inject_valid    (cfg_inject_valid),
-    .cfg_inject_kind     (cfg_inject_kind)
+    .cfg_inject_kind     (cfg_inject_kind),
+    .cfg_inject_word     (cfg_inject_word),
+    .cfg_inject_bit      (cfg_inject_bit)
   );
 
 endmodule

@@ -82,6 +82,10 @@ name = ["lk_rdata"]
 output_pct = [0, 60]
 
 [[timing.port]]
+name = ["cfg_inject_word", "cfg_inject_bit"]
+input_pct = [0, 70]
+
+[[timing.port]]
 name = ["rst_n"]
 input_pct = [0, 40]
 

@@ -22,11 +22,11 @@ set die [[ord::get_db_block] getDieArea]
 set middle [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]]
 place_pin -pin_name clk -layer M5 -location [list $middle [ord::dbu_to_microns [$die yMax]]] -force_to_die_boundary
 
-# Keep requests, scan and reset on the north edge over the centre column
+# Keep requests, configuration, scan and reset on the north edge over the centre column
 set centre_left [ord::dbu_to_microns [[[lindex [macros_of fakeram_256x128] 0] getBBox] xMax]]
 set centre_right [expr {[ord::dbu_to_microns [$die xMax]] - $centre_left}]
 set north_ports {}
-foreach name {dw_* dr_* lk_* ecc_* scan_* test_mode rst_n} {
+foreach name {dw_* dr_* lk_* ecc_* cfg_* scan_* test_mode rst_n} {
   foreach port [get_ports $name] {
     lappend north_ports [get_full_name $port]
   }
