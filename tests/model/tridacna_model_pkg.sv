@@ -22,8 +22,10 @@ package tridacna_model_pkg;
   localparam int MIN_CUT_FRAME     = 124;
   localparam int CREDITS_RESET     = 16;
 
-  // The specification's injected double-bit error inverts data bits 0 and 1 in the bank.
-  localparam logic [511:0] DOUBLE_ERROR_BITS = 512'h3;
+  // INJECT selects code bit BIT of word WORD, data bits 0 to 63 and then check bits 0 to 7,
+  // and a double-bit error also inverts the next code bit up, from check bit 7 round to data
+  // bit 0. A BIT of 72 or more selects no bit.
+  localparam int CODE_BITS = 72;
 
   // A same-class ACK/NACK this close to the previous one may find it still waiting.
   localparam int REPLACE_GAP       = 16;
@@ -65,6 +67,21 @@ package tridacna_model_pkg;
       d[32*w +: 32] = x;
     end
     return d;
+  endfunction
+
+  // data bits of a cell that an injected error inverts in the bank
+  function automatic logic [511:0] injected_data_bits(int word, int code_bit, bit double_error);
+    logic [511:0] flip;
+    int           second;
+    flip = '0;
+    if (code_bit >= CODE_BITS)
+      return flip;
+    if (code_bit < 64)
+      flip[64 * word + code_bit] = 1'b1;
+    second = (code_bit + 1) % CODE_BITS;
+    if (double_error && second < 64)
+      flip[64 * word + second] = 1'b1;
+    return flip;
   endfunction
 
   function automatic logic [511:0] byte_mask(int valid_bytes);
@@ -120,6 +137,7 @@ package tridacna_model_pkg;
     int          last_eop_cycle;
     longint      cum_before;
     int          inject[];
+    logic [511:0] flip[];
 
     function new(int unsigned uid, int cls, int length);
       this.uid = uid;
@@ -136,8 +154,11 @@ package tridacna_model_pkg;
       last_eop_cycle = -1;
       cum_before = 0;
       inject = new[cells];
-      foreach (inject[i])
+      flip = new[cells];
+      foreach (inject[i]) begin
         inject[i] = 0;
+        flip[i] = '0;
+      end
     endfunction
 
     function logic [511:0] data(int index);
@@ -277,7 +298,9 @@ package tridacna_model_pkg;
     rb_setting express;
     rb_setting frag_size;
     int     credits_reg;
-    int     inject_reg;
+    int     inject_kind;
+    int     inject_word;
+    int     inject_bit;
 
     // resets
     bit     core_reset;
@@ -359,7 +382,9 @@ package tridacna_model_pkg;
       express = new(0);
       frag_size = new(0);
       credits_reg = CREDITS_RESET;
-      inject_reg = 0;
+      inject_kind = 0;
+      inject_word = 0;
+      inject_bit = 0;
       core_reset = 1;
       core_down = 1;
       state_cleared = 1;
@@ -464,7 +489,9 @@ package tridacna_model_pkg;
         express.set(cycle, 0, AXI_RESET_SETTLE);
         frag_size.set(cycle, 0, AXI_RESET_SETTLE);
         credits_reg = CREDITS_RESET;
-        inject_reg = 0;
+        inject_kind = 0;
+        inject_word = 0;
+        inject_bit = 0;
       end
       if (aresetn_pin)
         axi_reset = 0;
@@ -745,7 +772,7 @@ package tridacna_model_pkg;
       last_take_frame = f;
       last_take_index = index;
       last_take_cycle = cycle;
-      if (inject_reg != 0)
+      if (inject_kind != 0)
         arm_inject(f, index);
 
       if (bypass) begin
@@ -767,9 +794,24 @@ package tridacna_model_pkg;
 
     // Store the error of the INJECT register in a cell.
     function void arm_inject(rb_frame f, int index);
-      f.inject[index] = (inject_reg == 1) ? 1 : 2;
-      inject_reg = 0;
-      $display("cycle %0d: cell %0d of %s stored with injected error %0d", cycle, index, f.name(), f.inject[index]);
+      if (inject_bit < CODE_BITS)
+        f.inject[index] = (inject_kind == 1) ? 1 : 2;
+      else
+        f.inject[index] = 0;
+      f.flip[index] = injected_data_bits(inject_word, inject_bit, inject_kind != 1);
+      inject_kind = 0;
+      $display("cycle %0d: cell %0d of %s stored with injected error %0d at word %0d bit %0d", cycle, index, f.name(),
+               f.inject[index], inject_word, inject_bit);
+    endfunction
+
+    // INJECT as it reads back
+    function logic [31:0] inject_value();
+      logic [31:0] value;
+      value = '0;
+      value[1:0] = 2'(inject_kind);
+      value[10:8] = 3'(inject_word);
+      value[22:16] = 7'(inject_bit);
+      return value;
     endfunction
 
     // ---------------------------------------------------------------
@@ -1328,20 +1370,21 @@ package tridacna_model_pkg;
       mask = f.valid_mask(index);
       if (error === 1'b1) begin
         if (f.inject[index] != 2)
-          fail($sformatf("cell %0d of %s has out_error but was stored without error", index, f.name()));
+          fail($sformatf("cell %0d of %s has out_error but was stored with %s", index, f.name(),
+                         (f.inject[index] == 1) ? "a single-bit error" : "no error"));
         else if (from_bypass)
           fail($sformatf("cell %0d of %s has out_error on the bypass stream", index, f.name()));
         else
           ecc_double_seen++;
-        if (f.inject[index] == 2 && ((data ^ expected ^ DOUBLE_ERROR_BITS) & mask) != '0)
-          fail($sformatf("cell %0d of %s has out_error but not its stored data (first differing bits 0x%0h)", index, f.name(),
-                         ((data ^ expected ^ DOUBLE_ERROR_BITS) & mask) & 512'hFFFFFFFFFFFFFFFF));
+        if (f.inject[index] == 2 && ((data ^ expected ^ f.flip[index]) & mask) != '0)
+          fail($sformatf("cell %0d of %s has out_error but not its stored data (differing bits 0x%0h)", index, f.name(),
+                         (data ^ expected ^ f.flip[index]) & mask));
       end
       else begin
         if (f.inject[index] == 2 && tx.replay)
           fail($sformatf("cell %0d of %s is read back with a double-bit error but without out_error", index, f.name()));
         if (((data ^ expected) & mask) != '0)
-          fail($sformatf("cell %0d of %s has wrong data (first differing bits 0x%0h)", index, f.name(), ((data ^ expected) & mask) & 512'hFFFFFFFFFFFFFFFF));
+          fail($sformatf("cell %0d of %s has wrong data (differing bits 0x%0h)", index, f.name(), (data ^ expected) & mask));
       end
       if (f.inject[index] == 1 && !from_bypass) begin
         ecc_single_max++;
@@ -1469,12 +1512,17 @@ package tridacna_model_pkg;
       bit same_edge;
       same_edge = (last_take_frame != null);
       same_edge = same_edge && last_take_cycle == handshake_cycle;
+      if (strobe[1])
+        inject_word = int'(data[10:8]);
+      if (strobe[2])
+        inject_bit = int'(data[22:16]);
       if (!strobe[0])
         return;
-      inject_reg = int'(data[1:0]);
+      inject_kind = int'(data[1:0]);
       if (trace)
-        $display("cycle %0d: INJECT %0d taken with its data handshake", handshake_cycle, inject_reg);
-      if (inject_reg != 0 && same_edge)
+        $display("cycle %0d: INJECT kind %0d word %0d bit %0d taken with its data handshake", handshake_cycle, inject_kind,
+                 inject_word, inject_bit);
+      if (inject_kind != 0 && same_edge)
         arm_inject(last_take_frame, last_take_index);
     endfunction
 
@@ -1511,8 +1559,8 @@ package tridacna_model_pkg;
           if (data != 32'(frag_size.value_now))
             fail($sformatf("FRAG_SIZE reads 0x%08h, expected %0d", data, frag_size.value_now));
         REG_INJECT:
-          if (settled && data != 32'(inject_reg))
-            fail($sformatf("INJECT reads 0x%08h, expected %0d", data, inject_reg));
+          if (settled && data != inject_value())
+            fail($sformatf("INJECT reads 0x%08h, expected 0x%08h", data, inject_value()));
         REG_STATUS:
           if (settled && data != {30'd0, cut, core_ready})
             fail($sformatf("STATUS reads 0x%08h, expected ready %0b cut %0b", data, core_ready, cut));

@@ -120,6 +120,8 @@ module tb_tridacna_rb;
   // Run settings and agents
   // ---------------------------------------------------------------
 
+  localparam int SLICE_COUNT = 4;
+
   string        test_name = "workload";
   int           seed = 1;
   real          period_ns = 0.98;
@@ -817,6 +819,104 @@ module tb_tridacna_rb;
   // Run 3: SEC-DED through INJECT
   // ---------------------------------------------------------------
 
+  function automatic logic [31:0] inject_setting(int kind, int word, int code_bit);
+    logic [31:0] value;
+    value = '0;
+    value[1:0] = 2'(kind);
+    value[10:8] = 3'(word);
+    value[22:16] = 7'(code_bit);
+    return value;
+  endfunction
+
+  // Poll INJECT until the error is used, before the position may change.
+  task automatic wait_inject_used();
+    logic [31:0] data;
+    logic [1:0]  response;
+    for (int poll = 0; poll < 8; poll++) begin
+      reg_read(REG_INJECT, data, response);
+      if (data[1:0] == 2'b00) begin
+        model.check_read(REG_INJECT, data, response, 1);
+        return;
+      end
+    end
+    model.fail($sformatf("INJECT still reads 0x%08h after its cell was taken", data));
+  endtask
+
+  // Store the errors of a list of INJECT values, each in copies one-cell frames of one class in a
+  // row, with the credits held so that every cell is read from its bank once. Then check that every
+  // single-bit error was counted and every double-bit error marked and counted.
+  task automatic inject_batch(int cls, logic [31:0] values[$], int copies);
+    rb_frame     marked;
+    logic [31:0] single_before;
+    logic [31:0] single_after;
+    logic [1:0]  response;
+    longint      double_before;
+    int          singles;
+    int          doubles;
+    singles = 0;
+    doubles = 0;
+    exhaust_credits();
+    reg_read(REG_ECC_SINGLE, single_before, response);
+    double_before = model.ecc_double_seen;
+    foreach (values[v]) begin
+      for (int copy = 0; copy < copies; copy++) begin
+        reg_write(REG_INJECT, values[v]);
+        marked = send(cls, CELL_BYTES);
+        wait_taken(marked);
+        if (marked.inject[0] == 0 && values[v][22:16] < 7'(CODE_BITS))
+          model.fail($sformatf("testbench: INJECT 0x%08h was not armed on %s", values[v], marked.name()));
+        if (marked.inject[0] == 1)
+          singles++;
+        if (marked.inject[0] == 2)
+          doubles++;
+      end
+      wait_inject_used();
+    end
+
+    // read every cell from its bank
+    mac.mode = MAC_DRAIN;
+    wait_idle();
+    wait_cycles(10);
+    reg_read(REG_ECC_SINGLE, single_after, response);
+    if (single_after - single_before != 32'(singles))
+      model.fail($sformatf("ECC_SINGLE counted %0d cells for %0d single-bit errors read from the banks", single_after - single_before, singles));
+    if (model.ecc_double_seen - double_before != longint'(doubles))
+      model.fail($sformatf("%0d cells left with out_error for %0d double-bit errors read from the banks", model.ecc_double_seen - double_before, doubles));
+    reg_check(REG_ECC_DOUBLE);
+
+    // free the batch and the credit filler
+    send_event(KIND_ACK, cls, model.next_seq[cls] - 1);
+    send_event(KIND_ACK, 7, model.next_seq[7] - 1);
+    wait_partner();
+    wait_cycles(20);
+  endtask
+
+  // Inject at every code bit of every word, single and double. The four copies of each error go
+  // to four one-cell frames of one class in a row, which the bank choice's rotation spreads over
+  // the four slices, since no read is made while the credits are held.
+  task automatic sweep_positions();
+    logic [31:0] values[$];
+    int          batch;
+    int          total;
+    batch = 0;
+    total = 0;
+    for (int kind = 1; kind <= 2; kind++) begin
+      for (int word = 0; word < 8; word++) begin
+        $display("cycle %0d: %s errors at every code bit of word %0d", cycle, (kind == 1) ? "single-bit" : "double-bit", word);
+        for (int code_bit = 0; code_bit < CODE_BITS; code_bit++) begin
+          values.push_back(inject_setting(kind, word, code_bit));
+          if (values.size() == 24) begin
+            inject_batch(batch % 7, values, SLICE_COUNT);
+            total += values.size();
+            values.delete();
+            batch++;
+          end
+        end
+      end
+    end
+    $display("cycle %0d: %0d positions injected, each in %0d cells", cycle, total, SLICE_COUNT);
+  endtask
+
   task automatic run_ecc();
     rb_frame single;
     rb_frame double;
@@ -825,7 +925,8 @@ module tb_tridacna_rb;
     rb_frame burst[$];
     int      armed;
     longint  double_before;
-    cycle_limit = 6000;
+    logic [31:0] no_bit[$];
+    cycle_limit = 90000;
     power_up(8);
     mac.mode = MAC_DRAIN;
     reg_check(REG_INJECT);
@@ -901,9 +1002,9 @@ module tb_tridacna_rb;
       model.fail($sformatf("INJECT written during traffic gave %0d cells with out_error on read-back, expected 1", model.ecc_double_seen - double_before));
     reg_check(REG_ECC_DOUBLE);
 
-    // an AXI reset clears an armed error
+    // an AXI reset clears an armed error and its position
     $display("cycle %0d: INJECT cleared by the AXI reset", cycle);
-    reg_write(REG_INJECT, 32'h1);
+    reg_write(REG_INJECT, inject_setting(1, 5, 33));
     wait_cycles(4);
     pulse_axi_reset(8);
     reg_check(REG_INJECT);
@@ -953,6 +1054,24 @@ module tb_tridacna_rb;
     reg_check(REG_ECC_DOUBLE);
     reg_check(REG_ACK_DROPPED);
     reg_check(REG_FREE_CELLS);
+
+    // every code bit of every word in every slice
+    sweep_positions();
+    reg_check(REG_ECC_SINGLE);
+    reg_check(REG_ECC_DOUBLE);
+    reg_check(REG_FREE_CELLS);
+
+    // the position's strobes, and a BIT past the last code bit
+    $display("cycle %0d: INJECT position fields", cycle);
+    reg_write(REG_INJECT, 32'hFFFF_FFFC, 4'b0110);
+    reg_check(REG_INJECT);
+    reg_write(REG_INJECT, inject_setting(0, 2, 5), 4'b0010);
+    reg_check(REG_INJECT);
+    no_bit.delete();
+    no_bit.push_back(inject_setting(2, 2, 72));
+    no_bit.push_back(inject_setting(1, 6, 127));
+    no_bit.push_back(inject_setting(3, 0, 100));
+    inject_batch(3, no_bit, 1);
 
     // random frames read back once more
     source.auto_fill = 1;
