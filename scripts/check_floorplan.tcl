@@ -11,7 +11,7 @@ puts "Checking $level at the $stage stage: $def_file"
 set targets {
   bank_slice {
     utilization 0.52 top_layer M6 top_supply_layer M6 macros_face_centre 1 clock_middle {north}
-    sides {west {wr_in_* rd_in_*} east {wr_out_* rd_out_*} north {dw_* dr_* lk_* ecc_* clk}}
+    sides {west {wr_in_* rd_in_*} east {wr_out_* rd_out_*} north {dw_* dr_* lk_* ecc_* cfg_* clk}}
   }
   replay_ctrl {
     utilization 0.50 top_layer M6 top_supply_layer M6 macros_face_centre 0 clock_middle {north south}
