@@ -182,7 +182,10 @@ little of its 50%. The request share of 55% covers the farthest data
 SRAM, about 150 um south of the request pins, with five SRAMs on each address bit.
 
 Ports that meet the top's own logic get the shares below. The top's logic has the rest
-of the period. Scan ports allow 50% for the top's port budget and 10% for its wire.
+of the period. Scan ports allow 50% for the top's port budget and 10% for its wire. The
+injection position runs from the register file, near the AXI pins over the west strip, to
+all four slices, up to about 400 um to the north pins of ``u_slice3``. It ends at a register
+just behind the slice's pins, so the slice keeps 30% and the top gets 70%.
 
 .. list-table:: Bank slice ports
    :header-rows: 1
@@ -217,6 +220,9 @@ of the period. Scan ports allow 50% for the top's port budget and 10% for its wi
    * - ``ecc_single``, ``ecc_double``
      - north
      - 50%
+   * - ``cfg_inject_word``, ``cfg_inject_bit``
+     - north
+     - 70%
    * - ``rst_n`` (synchronized in the top)
      - north
      - 40%

@@ -3,6 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work, by working concrete
 cases through it step by step. A second reading of the plan added the cases R18 to R23.
+Case R24 came from the bank slice's mutants, not from a reading of the plan.
 Each fault below has a failing case, and the plan was changed to remove it. The last
 columns name the test or run that covers it and its result in the runs of the
 first full pass. Testbench runs are named by their
@@ -206,3 +207,14 @@ first full pass. Testbench runs are named by their
        side empties its buffer meanwhile, and ``out_credit`` is ignored.
      - ``resets``
      - passes
+   * - R24
+     - INJECT inverts only data bits 0 and 1 of word 0. A corrector that flips the wrong
+       data bit for any other syndrome, or counts a check-bit error as uncorrectable,
+       passes every test, and 11 of the bank slice's 30 drawn mutants survive (run 18).
+     - medium
+     - INJECT selects the word and the code bit, check bits included, and a double-bit
+       error inverts that bit and the next. The slices take the position from the
+       register file and the error's kind with each write request.
+     - ``ecc`` (each of the 72 code bits of each of the 8 words, single and double, in four
+       cells that the bank choice spreads over the slices); mutants of the bank slice
+     - passes; bank slice mutants 30 of 30 and 17 of 20 (run 24)

@@ -273,7 +273,7 @@ Where requests meet
      - EXPRESS and FRAG_SIZE take effect for frames whose first cell leaves at least 8
        cycles of ``clk`` after the write response. CREDITS takes effect at the next
        fall of ``out_reset``. INJECT applies to the first cell taken at or after the
-       edge that completes the write's data handshake.
+       edge that completes the write's data handshake (section Error injection).
    * - Credit return and a cell leaving in one cycle
      - Both count. A credit returned in cycle t can be spent on a cell committed in
        cycle t + 2, which leaves in cycle t + 7 at the earliest.
@@ -331,9 +331,8 @@ reset.
      - INJECT
      - RW
      - 0
-     - 1:0 1 for a single-bit error, 2 or 3 for a double-bit error in the first cell
-       taken at or after the ``clk`` edge that completes the write's data handshake;
-       reads back as written until used, then 0
+     - 1:0 KIND, 10:8 WORD, 22:16 BIT: an error stored with the next cell (section
+       Error injection)
    * - 0x014
      - STATUS
      - RO
@@ -360,3 +359,81 @@ reset.
      - 1,020
      - cells that are neither stored nor held as the free chains' last two cells (1,020
        when nothing is stored; cells reserved for granted frames still count as free)
+
+Error injection
+---------------
+
+INJECT stores a test error in the bank copy of one cell, so that you can check the SEC-DED
+logic through the ports. A slice keeps each 64-bit word of a cell with its 8 check bits,
+72 code bits in all. Word w holds data bits 64w + 63 to 64w and check bits 8w + 7 to 8w.
+Code bit b of the word is data bit 64w + b for b up to 63, and check bit 8w + b - 64 for b
+from 64 to 71.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Reset
+     - Meaning
+   * - 1:0
+     - KIND
+     - 0
+     - 0 no error, 1 a single-bit error, 2 or 3 a double-bit error; reads back as
+       written until a cell takes it, then 0
+   * - 10:8
+     - WORD
+     - 0
+     - the word of the cell that takes the error
+   * - 22:16
+     - BIT
+     - 0
+     - the code bit of that word; 72 to 127 select no bit
+   * - other
+     - none
+     - 0
+     - read as 0, ignored on writes
+
+A single-bit error inverts code bit BIT of word WORD. A double-bit error inverts that bit
+and the next one up, code bit BIT + 1 modulo 72, so check bit 7 pairs with data bit 0 of
+the same word. At the reset values the errors are data bit 0 and data bits 0 and 1 of word 0.
+
+A nonzero KIND applies to the first cell taken at the west port at or after the ``clk``
+edge that completes the write's data handshake. Only the copy written to a bank is changed.
+The copy that goes straight to the egress is sent as it came in. The cell keeps its error
+in the bank until it is freed, and each read from the bank (a first transmission of a cell
+that waited, or a replay) shows it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Error read from the bank
+     - ``out_data``
+     - ``out_error``
+     - Counter
+   * - single-bit, in any data or check bit
+     - the cell as it came in
+     - low
+     - ECC_SINGLE counts the cell
+   * - double-bit
+     - the stored copy, with the error's data bits inverted (none when both are check
+       bits)
+     - high on the cell
+     - ECC_DOUBLE counts the cell
+   * - none, BIT of 72 or more
+     - the cell as it came in
+     - low
+     - neither
+
+Each counter counts cells, once for every read. A cell sent from the bypass stream is
+never counted.
+
+Bytes 1 and 2 of a write change WORD and BIT only where their strobes are set, and byte 0
+changes KIND. WORD and BIT keep their values when a cell takes the error. The slice applies
+them when it writes the cell to its bank, up to 5 cycles of ``clk`` after the cell was
+taken, so write INJECT only while KIND reads 0. A read that returns KIND 0 after a cell took
+the error is answered no earlier than that cell's write to its bank, so you can write the
+position of the next error from then on. A write while KIND is nonzero replaces the waiting
+error, but an error that a cell took in the 5 cycles before the write may then be stored at
+the new position. The AXI reset clears all three fields, which drops an error that no cell
+has taken.

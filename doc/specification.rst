@@ -243,9 +243,20 @@ in the 256x64 SRAM, with SEC-DED (72,64) on each 64-bit word (word w is data bit
 and checks and corrects on the read side. A single-bit error is corrected and reported
 on ``ecc_single``, a double-bit error on ``ecc_double`` and marks the cell with
 ``out_error``. The INJECT register makes the next cell written to a bank carry a
-single-bit error (data bit 0 inverted) or a double-bit error (data bits 0 and 1
-inverted) in the bank only, so the testbench reaches the check logic through the ports
+single-bit or double-bit error at a code bit that it selects in one word, in the bank only,
+so the testbench reaches the check and correct logic of every code bit through the ports
 alone. The copy on the bypass stream is never altered.
+
+The error's kind travels with the cell's write request. The controller gives it to the
+first cell in the west input register after the register write, and steps it through its
+request pipeline to the slice that stores the cell (``dw_inject``). The position (WORD and
+BIT) changes only by a register write, so the register file sends it straight to every
+slice (``cfg_inject_word``, ``cfg_inject_bit``), where it is registered behind the north
+pins. The write stage decodes it into the code bits to invert and inverts them between the
+encoder and the SRAMs. The slice's copy follows the register one cycle later, in time for
+the first cell that a write of INJECT can mark. The interface specification (section Error
+injection) says when a new position may be written, so that it never meets an error that
+is still on its way to a bank.
 
 Storage management
 ------------------

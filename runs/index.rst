@@ -265,3 +265,36 @@ and DRC counts the kit deck's markers. Area is the standard-cell area without ta
      - 0
      - not read
      - `second full pass <018-second-full-pass.rst>`_
+   * - 23
+     - bank_slice
+     - 38c9743
+     - GDS (flow)
+     - +0.2
+     - 0
+     - -0.3
+     - 0
+     - none
+     - not read
+     - `error injection at every code bit <023-injection-position.rst>`_
+   * - 24
+     - bank_slice
+     - bf68c55
+     - mutants alone
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - `error injection at every code bit <023-injection-position.rst>`_
+   * - 25
+     - tridacna_rb
+     - bf68c55
+     - mutants alone
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - `error injection at every code bit <023-injection-position.rst>`_

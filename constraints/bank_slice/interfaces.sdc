@@ -43,7 +43,7 @@ outside_share output 0.50 [get_ports {ecc_single ecc_double}]
 
 # Injection position from the register file, north
 # The position enters a register just behind the pins, so most of the period is left to
-# the top, whose register file stands in the west strip.
+# the top's wire from the register file near the west strip.
 outside_share input 0.70 [get_ports {cfg_inject_word[*] cfg_inject_bit[*]}]
 
 # Synchronized core reset
