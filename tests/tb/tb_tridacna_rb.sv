@@ -842,8 +842,8 @@ module tb_tridacna_rb;
     model.fail($sformatf("INJECT still reads 0x%08h after its cell was taken", data));
   endtask
 
-  // Store the errors of a list of INJECT values, each in copies one-cell frames of one class in a
-  // row, with the credits held so that every cell is read from its bank once. Then check that every
+  // Store the error of each INJECT value in that many one-cell frames of one class in a row, with
+  // the credits held so that every cell is read from its bank once. Then check that every
   // single-bit error was counted and every double-bit error marked and counted.
   task automatic inject_batch(int cls, logic [31:0] values[$], int copies);
     rb_frame     marked;
@@ -905,7 +905,9 @@ module tb_tridacna_rb;
         $display("cycle %0d: %s errors at every code bit of word %0d", cycle, (kind == 1) ? "single-bit" : "double-bit", word);
         for (int code_bit = 0; code_bit < CODE_BITS; code_bit++) begin
           values.push_back(inject_setting(kind, word, code_bit));
-          if (values.size() == 24) begin
+
+          // keep a batch of 96 frames inside one class's window of 128
+          if (values.size() == 24 || kind == 2 && word == 7 && code_bit == CODE_BITS - 1) begin
             inject_batch(batch % 7, values, SLICE_COUNT);
             total += values.size();
             values.delete();
