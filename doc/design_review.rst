@@ -5,9 +5,9 @@ The plan was reviewed against the requirements before design work, by working co
 cases through it step by step. A second reading of the plan added the cases R18 to R23.
 Each fault below has a failing case, and the plan was changed to remove it. The testbench
 found R24 to R26 in the RTL after the second full pass, and the link words' parity, read
-until then only by a simulation assertion, added R27; the RTL and the specification were
+until then only by a simulation assertion, added R27, and the bank slice's mutants R28; the RTL and the specification were
 changed for them. The last columns name the test or run that covers each fault and its
-result in the runs of the first full pass, or for R24 to R27 in the testbench runs of the
+result in the runs of the first full pass, or for R24 to R28 in the testbench runs of the
 changed RTL. Testbench runs are named by their ``+test`` plusarg, and the protocol models
 are run by ``make model``.
 
@@ -258,3 +258,14 @@ are run by ``make model``.
        cleared between them, the next append's word is clean, a core reset clears the
        count); LINK_PARITY read at the end of every run
      - passes in ``tests/run_bench.sh``; no full pass has run on this RTL
+   * - R28
+     - INJECT inverts only data bits 0 and 1 of word 0. A corrector that flips the wrong
+       data bit for any other syndrome, or counts a check-bit error as uncorrectable,
+       passes every test, and 11 of the bank slice's 30 drawn mutants survive (run 18).
+     - medium
+     - INJECT selects the word and the code bit, check bits included, and a double-bit
+       error inverts that bit and the next. The slices take the position from the
+       register file and the error's kind with each write request.
+     - ``ecc`` (each of the 72 code bits of each of the 8 words, single and double, in four
+       cells that the bank choice spreads over the slices); mutants of the bank slice
+     - passes; bank slice mutants 30 of 30 and 17 of 20 (run 25)

@@ -93,6 +93,8 @@ module tridacna_rb
   logic                         cfg_inject_taken;
   logic                         cfg_parity_inject_valid;
   logic                         cfg_parity_inject_taken;
+  logic [2:0]                   cfg_inject_word;
+  logic [6:0]                   cfg_inject_bit;
   logic                         chains_ready;
   logic                         ack_dropped;
   logic [SLICES-1:0]            lk_parity_error;
@@ -314,7 +316,9 @@ module tridacna_rb
     .lk_wdata     (sl_lk_wdata[32*0 +: 32]),
     .lk_rdata     (sl_lk_rdata[32*0 +: 32]),
     .ecc_single   (slice_ecc_single[0]),
-    .ecc_double   (slice_ecc_double[0])
+    .ecc_double   (slice_ecc_double[0]),
+    .cfg_inject_word (cfg_inject_word),
+    .cfg_inject_bit  (cfg_inject_bit)
   );
 
   bank_slice u_slice1 (
@@ -345,7 +349,9 @@ module tridacna_rb
     .lk_wdata     (sl_lk_wdata[32*1 +: 32]),
     .lk_rdata     (sl_lk_rdata[32*1 +: 32]),
     .ecc_single   (slice_ecc_single[1]),
-    .ecc_double   (slice_ecc_double[1])
+    .ecc_double   (slice_ecc_double[1]),
+    .cfg_inject_word (cfg_inject_word),
+    .cfg_inject_bit  (cfg_inject_bit)
   );
 
   bank_slice u_slice2 (
@@ -376,7 +382,9 @@ module tridacna_rb
     .lk_wdata     (sl_lk_wdata[32*2 +: 32]),
     .lk_rdata     (sl_lk_rdata[32*2 +: 32]),
     .ecc_single   (slice_ecc_single[2]),
-    .ecc_double   (slice_ecc_double[2])
+    .ecc_double   (slice_ecc_double[2]),
+    .cfg_inject_word (cfg_inject_word),
+    .cfg_inject_bit  (cfg_inject_bit)
   );
 
   bank_slice u_slice3 (
@@ -407,7 +415,9 @@ module tridacna_rb
     .lk_wdata     (sl_lk_wdata[32*3 +: 32]),
     .lk_rdata     (sl_lk_rdata[32*3 +: 32]),
     .ecc_single   (slice_ecc_single[3]),
-    .ecc_double   (slice_ecc_double[3])
+    .ecc_double   (slice_ecc_double[3]),
+    .cfg_inject_word (cfg_inject_word),
+    .cfg_inject_bit  (cfg_inject_bit)
   );
 
   // send cells at the east port
@@ -533,7 +543,9 @@ module tridacna_rb
     .cfg_inject_valid    (cfg_inject_valid),
     .cfg_inject_kind     (cfg_inject_kind),
     .cfg_parity_inject_valid (cfg_parity_inject_valid),
-    .link_parity_clear   (link_parity_clear)
+    .link_parity_clear   (link_parity_clear),
+    .cfg_inject_word     (cfg_inject_word),
+    .cfg_inject_bit      (cfg_inject_bit)
   );
 
 endmodule

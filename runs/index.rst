@@ -276,3 +276,36 @@ and DRC counts the kit deck's markers. Area is the standard-cell area without ta
      - not run
      - 7,903
      - `link loop <023-link-loop.rst>`_
+   * - 24
+     - bank_slice
+     - 38c9743
+     - GDS (flow)
+     - +0.2
+     - 0
+     - -0.3
+     - 0
+     - none
+     - not read
+     - `error injection at every code bit <024-injection-position.rst>`_
+   * - 25
+     - bank_slice
+     - bf68c55
+     - mutants alone
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - `error injection at every code bit <024-injection-position.rst>`_
+   * - 26
+     - tridacna_rb
+     - bf68c55
+     - mutants alone
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - `error injection at every code bit <024-injection-position.rst>`_
