@@ -221,6 +221,17 @@ module ctrl_sequencer
   logic [CLASSES-1:0]   rewind_valid;
   logic [1:0]           rewind_known [CLASSES];
 
+  // lengths of a waiting rewind's NACK, one slot for all classes
+  logic                 kept_take;
+  logic                 kept_valid;
+  logic [2:0]           kept_class;
+  logic [7:0]           kept_seq;
+  logic                 kept_length_valid;
+  logic [13:0]          kept_length;
+  logic [4:0]           kept_more_valid;
+  logic [4:0][13:0]     kept_more_length;
+  logic [CLASSES-1:0]   kept_use;
+
   // pointer window of the class being read
   logic                 window_valid;
   logic [2:0]           window_class;
@@ -2264,7 +2275,8 @@ module ctrl_sequencer
 
   // A waiting rewind goes back to the class's oldest unacknowledged frame, which every later
   // ACK or NACK of the class moves on with it, so the class's own registers describe it. Its
-  // cached lengths are dropped and looked up again.
+  // cached lengths are those that its NACK read, while the kept slot holds them, and are
+  // otherwise looked up again.
   // A rewind that arrives as its class's frame ends on the egress applies at that end from the
   // command's position, since the class's registers take the command only at the clock edge.
   // A rewind that applies at once overrides these values.
@@ -2275,6 +2287,41 @@ module ctrl_sequencer
       rewind_first[index] = rewind_command[index] ? cmd_first0 : oldest_cell[index][0];
       rewind_second[index] = rewind_command[index] ? cmd_first1 : oldest_cell[index][1];
       rewind_position_known[index] = rewind_command[index] ? cmd_known : rewind_known[index];
+    end
+  end
+
+  // NACK lengths for a waiting rewind
+  // The slot takes the lengths of every NACK in the loop's second stage, with an enable
+  // from the loop's registers only, so the acknowledge decision stays off its inputs. It is
+  // kept while the NACK's class waits with a rewind, and until then no NACK of another class
+  // replaces it. The rewind takes the lengths only if their sequence number is still the
+  // class's oldest, because a later ACK or NACK of the class moves the rewind on.
+  assign kept_take = loop_busy && loop_nack && !(kept_valid && rewind_valid[kept_class] && (kept_class != loop_class));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kept_valid <= 1'b0;
+    end else if (kept_take) begin
+      kept_valid <= 1'b1;
+    end else if (kept_valid && (!rewind_valid[kept_class] || rewind_apply[kept_class])) begin
+      kept_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (kept_take) begin
+      kept_class <= loop_class;
+      kept_seq <= cmd_seq[7:0];
+      kept_length_valid <= cmd_length_valid;
+      kept_length <= cmd_length;
+      kept_more_valid <= cmd_more_valid;
+      kept_more_length <= cmd_more_length;
+    end
+  end
+
+  always_comb begin
+    for (int index = 0; index < CLASSES; index++) begin
+      kept_use[index] = kept_valid && (kept_class == 3'(index)) && rewind_valid[index] && (kept_seq == ack_seq[index][7:0]);
     end
   end
 
@@ -2294,7 +2341,7 @@ module ctrl_sequencer
       length_reset[index] = 1'b0;
       length_reset_valid[index] = 1'b0;
       length_reset_more[index] = '0;
-      length_reset_value[index] = cmd_length;
+      length_reset_value[index] = kept_use[index] ? kept_length : cmd_length;
       if (do_bypass && cell_hot[index]) begin
         if (cell_eop) begin
           position_seq_next[index] = cell_sop ? (class_next_seq[index][7:0] + 8'd1) : class_next_seq[index][7:0];
@@ -2319,17 +2366,21 @@ module ctrl_sequencer
       if (rewind_apply[index]) begin
         position_seq_next[index] = rewind_seq[index];
         length_reset[index] = 1'b1;
-        length_reset_valid[index] = rewind_command[index] && cmd_length_valid;
-        length_reset_more[index] = (rewind_command[index] && cmd_length_valid) ? cmd_more_valid : '0;
+        if (rewind_command[index]) begin
+          length_reset_valid[index] = cmd_length_valid && !kept_use[index];
+          length_reset_more[index] = (cmd_length_valid && !kept_use[index]) ? cmd_more_valid : '0;
+        end else begin
+          length_reset_valid[index] = kept_use[index] && kept_length_valid;
+          length_reset_more[index] = (kept_use[index] && kept_length_valid) ? kept_more_valid : '0;
+        end
       end
     end
     for (int index = 0; index < CLASSES; index++) begin
       if (cmd_hit[index]) begin
         position_seq_next[index] = cmd_seq[7:0];
         length_reset[index] = 1'b1;
-        length_reset_valid[index] = cmd_rewind && cmd_length_valid;
-        length_reset_more[index] = (cmd_rewind && cmd_length_valid) ? cmd_more_valid : '0;
-        length_reset_value[index] = cmd_length;
+        length_reset_valid[index] = cmd_rewind && cmd_length_valid && !kept_use[index];
+        length_reset_more[index] = (cmd_rewind && cmd_length_valid && !kept_use[index]) ? cmd_more_valid : '0;
       end
     end
   end
@@ -2369,7 +2420,7 @@ module ctrl_sequencer
           length_valid[index] <= {{(LENGTHS-6){1'b0}}, length_reset_more[index], length_reset_valid[index]};
           length_value[index][0] <= length_reset_value[index];
           for (int more = 0; more < 5; more++) begin
-            length_value[index][more + 1] <= cmd_more_length[more];
+            length_value[index][more + 1] <= kept_use[index] ? kept_more_length[more] : cmd_more_length[more];
           end
         end else if (length_shift[index]) begin
           for (int depth = 0; depth < LENGTHS - 1; depth++) begin
