@@ -214,7 +214,8 @@ first full pass. Testbench runs are named by their
        lengths, and admission holds the ingress when 542 cells are held.
      - medium
      - The cut chases its express frame at once and frees its buffer entry for the
-       slot's read. The short read-ahead, the waiting rewind and admission are
-       unchanged (tests/README.rst, Known misses).
+       slot's read. A waiting rewind takes its NACK's lengths from a slot that the
+       classes share. The short read-ahead and admission are unchanged
+       (tests/README.rst, Known misses).
      - ``check-workload-seeds`` (seeds 1 and 21 to 40)
-     - fails on 12 of 21 seeds
+     - fails on 11 of 21 seeds

@@ -549,9 +549,11 @@ the line holds cells.
 Read-ahead stays within one class. It crosses that class's frame ends, and stops at a
 frame end that has a rewind pending. A rewind waits for the end of its class's frame on
 the egress, and one that arrives in the cycle of that end takes effect at that end, from
-the position that the acknowledge loop gives with it. A rewind that has waited drops the lengths that its
-NACK read, so its replay starts once the first length has been looked up again, up to 5
-slots after that end. A read takes its credit when it is
+the position that the acknowledge loop gives with it. A rewind that has waited takes the lengths
+that its NACK read from a slot that all classes share, so its replay starts at that end. The
+slot keeps the lengths of one waiting NACK. A rewind looks its first length up again, up to 5
+slots after that end, when a NACK of another class held the slot first or an ACK has moved the
+rewind on to a later frame. A read takes its credit when it is
 chosen, so a bypassed frame can meet a full MAC buffer while read-ahead cells wait
 behind it. The controller then drops those cells (a buffer command without
 ``eg_valid``), takes their credits back, restores the read-ahead class's send position,
