@@ -2294,8 +2294,10 @@ module ctrl_sequencer
   // The slot takes the lengths of every NACK in the loop's second stage, with an enable
   // from the loop's registers only, so the acknowledge decision stays off its inputs. It is
   // kept while the NACK's class waits with a rewind, and until then no NACK of another class
-  // replaces it. The rewind takes the lengths only if their sequence number is still the
-  // class's oldest, because a later ACK or NACK of the class moves the rewind on.
+  // replaces it. It is freed a cycle after the rewind applies, from the class's own register,
+  // which keeps the read decision off it. The rewind takes the lengths only if their sequence
+  // number is still the class's oldest, because a later ACK or NACK of the class moves the
+  // rewind on.
   assign kept_take = loop_busy && loop_nack && !(kept_valid && rewind_valid[kept_class] && (kept_class != loop_class));
 
   always_ff @(posedge clk) begin
@@ -2303,7 +2305,7 @@ module ctrl_sequencer
       kept_valid <= 1'b0;
     end else if (kept_take) begin
       kept_valid <= 1'b1;
-    end else if (kept_valid && (!rewind_valid[kept_class] || rewind_apply[kept_class])) begin
+    end else if (!rewind_valid[kept_class]) begin
       kept_valid <= 1'b0;
     end
   end
