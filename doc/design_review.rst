@@ -240,10 +240,11 @@ are run by ``make model``.
        lengths, and admission holds the ingress when 542 cells are held.
      - medium
      - The cut chases its express frame at once and frees its buffer entry for the
-       slot's read. The short read-ahead, the waiting rewind and admission are
-       unchanged (tests/README.rst, Known misses).
+       slot's read. A waiting rewind takes its NACK's lengths from a slot that the
+       classes share. The short read-ahead and admission are unchanged
+       (tests/README.rst, Known misses).
      - ``check-workload-seeds`` (seeds 1 and 21 to 40)
-     - fails on 12 of 21 seeds
+     - fails on 11 of 21 seeds
    * - R27
      - An upset inverts one pointer bit of a stored link word. A replay or a walker follows
        it into another chain and a live cell is handed out again, with nothing seen at the
