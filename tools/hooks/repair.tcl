@@ -11,3 +11,9 @@ if {[info exists ::env(KEEP_PORT_BUFFERS)] && $::env(KEEP_PORT_BUFFERS) eq "1"} 
 if {[info exists ::env(SETUP_AREA_PRICE)] && $::env(SETUP_AREA_PRICE) ne ""} {
   set_opt_config -area_per_period $::env(SETUP_AREA_PRICE)
 }
+
+# Pad only the ends that miss the hold margin, where the level asks for it; laypnr's hold repair
+# otherwise goes on padding ends that already meet the margin until they keep about 1% of the period
+if {[info exists ::env(HOLD_MISSED_ONLY)] && $::env(HOLD_MISSED_ONLY) eq "1"} {
+  lappend ::hold_repair_options -hold_missed_only
+}
