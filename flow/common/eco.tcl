@@ -125,10 +125,11 @@ foreach inst [$block getInsts] {
 # Repair slew, setup and hold on the extracted wires
 global_route -start_incremental
 repair_design
+set hold_repair_options {}
 run_hook repair
 repair_timing -setup -setup_margin 10
 hold_margin_at_srams
-repair_timing -hold -hold_margin 5 -max_buffer_percent 60
+repair_timing -hold -hold_margin 5 -max_buffer_percent 60 {*}$hold_repair_options
 
 # Mend the ends that hold repair leaves under its margin, where one more of its buffers would break
 # setup: a small SLVT buffer before the pin adds about 8 ps at the fast corner and 17 ps at the slow

@@ -18,6 +18,7 @@ puts "Global route without overflow"
 time_wires global_routing
 global_route -start_incremental
 repair_design
+set hold_repair_options {}
 run_hook repair
 repair_timing -setup -setup_margin 10
 
@@ -25,7 +26,7 @@ repair_timing -setup -setup_margin 10
 # wires, and more here leaves the input buses short of setup once routed. The buffer limit is
 # raised, because every input bus bit arrives at the registers' mean clock arrival and needs padding.
 hold_margin_at_srams
-repair_timing -hold -hold_margin 0 -max_buffer_percent 60
+repair_timing -hold -hold_margin 0 -max_buffer_percent 60 {*}$hold_repair_options
 
 # Legalize the changed cells and update their routes
 detailed_placement

@@ -245,11 +245,15 @@ proc router_violations {file} {
   return $count
 }
 
-# Keep 15 ps more hold in hand at the SRAMs' clock pins for repair, on top of the constraints' 8 ps:
-# sign-off times the SRAMs' clock buffers and input wires about 10 ps worse at the fast corner than
-# the router does
+# Keep more hold in hand at the SRAMs' clock pins for repair, on top of the constraints' 8 ps:
+# SRAM_HOLD_MARGIN of the level, or 15 ps, since sign-off was once seen to time the SRAMs' clock
+# buffers and input wires about 10 ps worse at the fast corner than the router does
 proc hold_margin_at_srams {} {
+  set extra 15
+  if {[info exists ::env(SRAM_HOLD_MARGIN)] && $::env(SRAM_HOLD_MARGIN) ne ""} {
+    set extra $::env(SRAM_HOLD_MARGIN)
+  }
   foreach sram [macros_of $::env(SRAM_CELLS)] {
-    set_clock_uncertainty -hold 23 [get_pins [$sram getName]/clk]
+    set_clock_uncertainty -hold [expr {8 + $extra}] [get_pins [$sram getName]/clk]
   }
 }
