@@ -89,8 +89,14 @@ proc misses {} {
   expr {$count + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
 }
 
+# Count the misses under the level's repair hook, so that an input that the extracted wires leave
+# short of a margin that the hook sets is repaired here, then read the real budgets for the reports
 time_wires extracted
-if {[misses] == 0} {
+set hold_repair_options {}
+run_hook repair
+set missed [misses]
+time_wires extracted
+if {$missed == 0} {
   puts "ECO: nothing to repair"
   recover_slvt $slvt_target $slvt_margin
   report_stage eco [dict create router_violations 0]
