@@ -265,3 +265,25 @@ and DRC counts the kit deck's markers. Area is the standard-cell area without ta
      - 0
      - not read
      - `second full pass <018-second-full-pass.rst>`_
+   * - 23
+     - tridacna_rb
+     - a9bdf77
+     - slack and electrical
+     - +24.9
+     - 0
+     - +6.5
+     - 0
+     - not read
+     - 2,739
+     - `top hold repair <023-top-hold-repair.rst>`_
+   * - 24
+     - bank_slice
+     - a9bdf77
+     - slack and electrical, SRAM margin 5 ps
+     - -9.8
+     - -0.11
+     - -1.3
+     - 0
+     - not read
+     - 1,679
+     - `top hold repair <023-top-hold-repair.rst>`_
