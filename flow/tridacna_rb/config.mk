@@ -12,11 +12,11 @@ LAYOUT_HOOKS = $(CURDIR)/flow/tridacna_rb
 
 # Hold in ps that repair keeps in hand on the input paths
 # The flat timing counts the clk inputs' budgets from the whole design's mean clock arrival, which
-# is 13.7 ps earlier at the fast corner than the top's own. The other 5 ps cover the sign-off's
-# extraction, which reads the closest input ends up to 3 ps worse than the global routes.
+# is 13.7 ps earlier at the fast corner than the top's own. The other 5 ps are kept for extraction,
+# and the ECO repairs an input that the extracted wires still leave short of the margin.
 export INPUT_HOLD_MARGIN = 19
 
 # Let hold repair pad only the ends that miss its margin
 # Otherwise it goes on padding every end that already meets the margin until it keeps about 10 ps,
-# which took 4,100 of the top's 9,000 hold buffers at global routing.
+# which took about 4,300 of the top's 9,000 hold buffers at global routing.
 export HOLD_MISSED_ONLY = 1
