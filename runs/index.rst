@@ -309,3 +309,25 @@ and DRC counts the kit deck's markers. Area is the standard-cell area without ta
      - none
      - none
      - `error injection at every code bit <024-injection-position.rst>`_
+   * - 27
+     - tridacna_rb
+     - a9bdf77
+     - slack and electrical
+     - +24.9
+     - 0
+     - +6.5
+     - 0
+     - not read
+     - 2,739
+     - `top hold repair <027-top-hold-repair.rst>`_
+   * - 28
+     - bank_slice
+     - a9bdf77
+     - slack and electrical, SRAM margin 5 ps
+     - -9.8
+     - -0.11
+     - -1.3
+     - 0
+     - not read
+     - 1,679
+     - `top hold repair <027-top-hold-repair.rst>`_

@@ -89,8 +89,14 @@ proc misses {} {
   expr {$count + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
 }
 
+# Count the misses under the level's repair hook, so that an input that the extracted wires leave
+# short of a margin that the hook sets is repaired here, then read the real budgets for the reports
 time_wires extracted
-if {[misses] == 0} {
+set hold_repair_options {}
+run_hook repair
+set missed [misses]
+time_wires extracted
+if {$missed == 0} {
   puts "ECO: nothing to repair"
   recover_slvt $slvt_target $slvt_margin
   report_stage eco [dict create router_violations 0]
@@ -125,10 +131,11 @@ foreach inst [$block getInsts] {
 # Repair slew, setup and hold on the extracted wires
 global_route -start_incremental
 repair_design
+set hold_repair_options {}
 run_hook repair
 repair_timing -setup -setup_margin 10
 hold_margin_at_srams
-repair_timing -hold -hold_margin 5 -max_buffer_percent 60
+repair_timing -hold -hold_margin 5 -max_buffer_percent 60 {*}$hold_repair_options
 
 # Mend the ends that hold repair leaves under its margin, where one more of its buffers would break
 # setup: a small SLVT buffer before the pin adds about 8 ps at the fast corner and 17 ps at the slow
