@@ -194,6 +194,18 @@ clocked about 60 ps after the slice's at the slow corner, so the flat path has t
 more than the channel's share. This was reasoned from the two levels' mean arrivals, not
 timed flat again.
 
+The ingress cell and the ACK/NACK word come from the top's input registers, which stand
+beside the controller's west and north pins. Their paths end deep in the controller: an
+ACK reaches the class lookups, the descriptor SRAMs' addresses and the read sequencer's
+flight state in the same cycle. Flat timing of the layouts of runs 19 and 22 at the slow
+corner has them at the controller's pins 196 ps (``ack_valid``), 232 ps (``ack_data``) and
+210 ps (``ing_valid``) after the controller's mean clock arrival. The top's registers are
+clocked about 60 ps after the controller's, their clock-to-output takes about 95 ps, and
+the rest is the inverter and the short wire to the pin. The shares were therefore cut from
+30% to 25% (245 ps at 0.980 ns, 235 ps at 0.941 ns), which gives the controller 49 ps more
+and leaves the top 13 ps over the slowest pin at A0. The top's own sign-off times these
+paths against the controller's view, so the top repairs them if its side grows.
+
 Ports that meet the top's own logic get the shares below. The top's logic has the rest
 of the period. Scan ports allow 50% for the top's port budget and 10% for its wire. The
 injection position runs from the register file, near the AXI pins over the west strip, to
@@ -251,13 +263,13 @@ just behind the slice's pins, so the slice keeps 30% and the top gets 70%.
      - Share outside the controller
    * - ``ing_valid``, ``ing_sop``, ``ing_eop``, ``ing_bytes``, ``ing_class``
      - west input register
-     - 30%
+     - 25%
    * - ``ing_grant``
      - west top logic
      - 50%
    * - ``ack_valid``, ``ack_data``
      - ACK input register
-     - 30%
+     - 25%
    * - ``credit_return``
      - east top logic
      - 40%

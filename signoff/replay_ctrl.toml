@@ -51,7 +51,7 @@ to_ns = "window_end_ns"
 # Port budgets, as derived in the constraints guide
 [[timing.port]]
 name = ["ing_valid", "ing_sop", "ing_eop", "ing_bytes", "ing_class", "ack_valid", "ack_data"]
-input_pct = [0, 30]
+input_pct = [0, 25]
 
 [[timing.port]]
 name = ["credit_return", "rst_n"]

@@ -20,11 +20,11 @@ proc outside_share {direction share ports} {
 }
 
 # Ingress cell from the west input register
-outside_share input 0.30 [get_ports {ing_valid ing_sop ing_eop ing_bytes[*] ing_class[*]}]
+outside_share input 0.25 [get_ports {ing_valid ing_sop ing_eop ing_bytes[*] ing_class[*]}]
 outside_share output 0.50 [get_ports ing_grant]
 
 # ACK/NACK from the north input register
-outside_share input 0.30 [get_ports {ack_valid ack_data[*]}]
+outside_share input 0.25 [get_ports {ack_valid ack_data[*]}]
 
 # Credit return from the east top logic
 outside_share input 0.40 [get_ports credit_return]
