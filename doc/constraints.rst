@@ -154,9 +154,9 @@ channels between slices.
      - Top wire
      - Receiving partition
    * - write bus, slice k to slice k + 1
-     - 70% (west register across the slice to the east pins)
+     - 45% (west register across the slice to the east pins)
      - 10%
-     - 20% (west pins to the west register)
+     - 45% (west pins to the west register)
    * - write valid, slice k to slice k + 1
      - 50% (valid register to the east pin)
      - 10%
@@ -173,6 +173,14 @@ channels between slices.
      - 42% (link SRAM read, about 240 ps with its derate, to the north pins)
      - 5%
      - 53% (south pins to the link ports' address registers)
+
+The write bus first gave the sending slice 70% and the receiving slice 20%. Flat timing of
+the layouts of runs 18 to 22 at the slow corner shows the word at the next slice's west
+pins 252 to 330 ps after the sending register's clock (slice 2 to slice 3), and at slice
+0's pins about 260 ps after its mean arrival from the top's ingress register. The
+receiving slice, whose input registers need hold buffers behind the pins, met its 20% by
+under 1 ps. The split is now 45%, 10% and 45%, which leaves the sending side more than
+100 ps over what it uses.
 
 The write valid enables the clock gate in front of the west data register. Once the
 tree is built, that gate's clock arrives ahead of the registers' mean, so the valid gets
@@ -220,13 +228,13 @@ just behind the slice's pins, so the slice keeps 30% and the top gets 70%.
      - Share outside the slice
    * - ``wr_in_data``
      - west
-     - 80%
+     - 55%
    * - ``wr_in_valid``
      - west
      - 60%
    * - ``wr_out_data``
      - east
-     - 30%
+     - 55%
    * - ``wr_out_valid``
      - east
      - 50%

@@ -59,11 +59,11 @@ output_pct = [0, 50]
 
 [[timing.port]]
 name = ["wr_in_*"]
-input_pct = [0, 80]
+input_pct = [0, 55]
 
 [[timing.port]]
 name = ["wr_out_*"]
-output_pct = [0, 30]
+output_pct = [0, 55]
 
 [[timing.port]]
 name = ["rd_in_*"]

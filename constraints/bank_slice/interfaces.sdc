@@ -20,8 +20,8 @@ proc outside_share {direction share ports} {
 }
 
 # Write bus, west in and east out
-outside_share input 0.80 [get_ports {wr_in_data[*]}]
-outside_share output 0.30 [get_ports {wr_out_data[*]}]
+outside_share input 0.55 [get_ports {wr_in_data[*]}]
+outside_share output 0.55 [get_ports {wr_out_data[*]}]
 
 # Write valid, west in and east out
 # The valid enables the write data's clock gate, whose clock arrives ahead of the registers' once the
