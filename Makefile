@@ -266,3 +266,4 @@ FORCE:
 include model/model.mk
 include checks/checks.mk
 include signoff/signoff.mk
+include eco/eco.mk

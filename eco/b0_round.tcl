@@ -1,0 +1,274 @@
+# B0 timing ECO round
+
+source $::env(FLOW_DIR)/common/setup.tcl
+set ::clock_tree_built 1
+set round $::env(ECO_ROUND)
+set stage eco_b0_$round
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set slvt_limit $::env(ECO_SLVT_LIMIT)
+
+# Open the routed database that the round starts from, with the parasitics extracted from it
+read_libraries {slow fast}
+if {$round == 1} {
+  read_db $results/a0/final.odb
+  set spef_files [dict create slow $results/a0/final_slow.spef fast $results/a0/final_fast.spef]
+} else {
+  set previous eco_b0_[expr {$round - 1}]
+  read_db $results/$previous.odb
+  set spef_files [dict create slow $results/$previous.spef fast $results/$previous.spef]
+}
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set block [ord::get_db_block]
+
+# Read each corner's parasitics, then the constraints, and the parasitics once more, since the port
+# budgets count from the registers' clock arrival on these wires
+proc read_corner_parasitics {spef_files} {
+  dict for {corner spef} $spef_files {
+    read_spef -corner $corner $spef
+  }
+}
+read_corner_parasitics $spef_files
+read_constraints
+time_scan_paths
+read_corner_parasitics $spef_files
+
+# Count logic cells and SLVT cells, leaving out macros, taps and fill
+proc slvt_cells {} {
+  set logic 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+      continue
+    }
+    incr logic
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  list $slvt $logic
+}
+proc slvt_share {} {
+  lassign [slvt_cells] slvt logic
+  expr {100.0 * $slvt / max($logic, 1)}
+}
+
+# Worst slacks as they are, beside the stage report's misses
+proc round_figures {} {
+  dict create slvt_pct [slvt_share] setup_slack_ps_slow [sta::worst_slack -max -scene slow] \
+    hold_slack_ps_slow [sta::worst_slack -min -scene slow] hold_slack_ps_fast [sta::worst_slack -min -scene fast]
+}
+
+# Report the round's start: setup at the slow corner, hold at both
+remove_fillers
+report_stage ${stage}_start [round_figures]
+
+# Skip the round where the design already meets the B0 margins
+proc misses {setup_margin} {
+  set count 0
+  if {[sta::worst_slack -max -scene slow] < $setup_margin} {
+    incr count
+  }
+  foreach scene {slow fast} {
+    if {[sta::worst_slack -min -scene $scene] < 0} {
+      incr count
+    }
+  }
+  expr {$count + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+if {[misses $setup_margin] == 0} {
+  puts "ECO round $round: nothing to repair"
+  save_stage $stage
+  write_def $results/$stage.def
+  file copy -force [dict get $spef_files slow] $results/$stage.spef
+  report_stage $stage [dict merge [round_figures] [dict create router_violations 0 changed_cells 0]]
+  exit
+}
+
+# Note each cell's master and place, and the nets on its pins
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+proc changed_since {before} {
+  set after [cell_states]
+  set changed {}
+  dict for {name state} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+      lappend changed $name
+    }
+  }
+  dict for {name state} $before {
+    if {![dict exists $after $name]} {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+proc nets_of {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+set before [cell_states]
+set nets_before [dict create]
+foreach inst [$block getInsts] {
+  dict set nets_before [$inst getName] [nets_of $inst]
+}
+
+# Freeze the clock tree: its nets and the cells that drive them stay as they are
+set clock_nets {}
+set clock_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  lappend clock_nets [get_nets [$net getName]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend clock_cells [get_cells [[$iterm getInst] getName]]
+    }
+  }
+}
+set_dont_touch $clock_nets
+set_dont_touch $clock_cells
+puts "ECO round $round: [llength $clock_nets] clock nets and [llength $clock_cells] clock cells held"
+
+# Note the worst hold at each corner, with the SRAMs' own margin
+hold_margin_at_srams
+proc worst_hold {} {
+  expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}
+}
+set hold_start [worst_hold]
+
+# Repair slew and load, then setup at the slow corner by sizing, threshold swaps, buffering and moves;
+# pins stay on their nets and logic keeps its form, and the repair's last steps, which may change the
+# clock tree, are left out
+global_route -start_incremental
+repair_design
+run_hook repair
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_last_gasp
+
+# Hold the SLVT share to the limit: cells that the repair made SLVT go back to their former master,
+# those with the most setup slack first, and new SLVT cells become LVT
+set slvt_before_guard [slvt_share]
+if {$slvt_before_guard > $slvt_limit} {
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_SL $master]} {
+      continue
+    }
+    if {[dict exists $before $name]} {
+      set former [lindex [dict get $before $name] 0]
+      if {[string match *_ASAP7_75t_SL $former]} {
+        continue
+      }
+    } else {
+      set former [regsub {_SL$} $master {_L}]
+    }
+    set slack 1e9
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set slack [expr {min($slack, [get_property [sta::db_to_sta_pin $iterm] slack_max])}]
+      }
+    }
+    lappend candidates [list $slack $inst $former]
+  }
+  lassign [slvt_cells] slvt logic
+  set reverted 0
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    if {100.0 * $slvt / $logic <= $slvt_limit} {
+      break
+    }
+    lassign $candidate slack inst former
+    set master [[ord::get_db] findMaster $former]
+    if {$master ne "NULL" && [$inst swapMaster $master]} {
+      incr slvt -1
+      incr reverted
+    }
+  }
+  puts [format "ECO round %d: SLVT %.2f%% after setup repair, %d cells off SLVT, now %.2f%%" \
+    $round $slvt_before_guard $reverted [slvt_share]]
+}
+
+# Repair hold at the slow and fast corners only at ends that setup repair left worse than the round's
+# start or under the margin, since padding the ends that met before would spend the limit on touched
+# instances without a gain at sign-off
+set hold_target [expr {min($hold_margin, $hold_start)}]
+if {[worst_hold] < $hold_target} {
+  repair_timing -hold -hold_margin $hold_target -max_buffer_percent 60
+}
+
+# Legalize the new and changed cells alone, with every other cell locked
+set changed [changed_since $before]
+set changed_names [dict create]
+foreach name $changed {
+  dict set changed_names $name 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $changed_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Take the wires off every net whose pins changed or moved, so that the router routes them anew
+set changed [changed_since $before]
+set touched {}
+foreach name $changed {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    lappend touched {*}[nets_of $inst]
+  }
+  if {[dict exists $nets_before $name]} {
+    lappend touched {*}[dict get $nets_before $name]
+  }
+}
+set touched [lsort -unique $touched]
+set rerouted 0
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "ECO round $round: [llength $changed] cells changed, $rerouted nets to route again"
+global_route -end_incremental
+
+# Route the changed nets
+lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $reports/${stage}_drc.rpt -verbose 1
+
+# Save before extraction, which drops the router's patches
+unset_dont_touch $clock_nets
+unset_dont_touch $clock_cells
+save_stage $stage
+write_def $results/$stage.def
+set violations [router_violations $reports/${stage}_drc.rpt]
+
+# Time the round's result on its extracted wires
+time_wires extracted
+file rename -force $results/extracted.spef $results/$stage.spef
+report_stage $stage [dict merge [round_figures] [dict create router_violations $violations changed_cells [llength $changed]]]
+if {$violations} {
+  error "$violations router violations are left, listed in $reports/${stage}_drc.rpt"
+}

@@ -1,0 +1,72 @@
+# B0 timing ECO on the routed A0 databases
+
+B0_BUILD ?= build/flow_b0
+B0_RESULTS = $(abspath $(B0_BUILD))/$(LEVEL)
+B0_SDC = constraints/$(LEVEL)/b0/func.sdc
+A0_RESULTS = $(RESULTS)
+
+# Rounds and margins in ps; the SLVT guard stays under the specification's 32% to leave room for the
+# hold buffers that follow it
+ECO_ROUNDS ?= 2
+export ECO_SETUP_MARGIN ?= 10
+export ECO_HOLD_MARGIN ?= 5
+export ECO_SLVT_LIMIT ?= 31.9
+ECO_TOUCH_LIMIT = 3
+
+# Setup repair may spend 20% of area on 1% of the period, since the ECO pays in touched instances
+# rather than in area; at the lower default price it takes its steps back on the bank slice
+ECO_AREA_PRICE = 20
+
+# Repair and routing results follow the thread count, so the stage always runs on the same number
+ECO_THREADS = 4
+
+B0_ENV = RESULTS=$(B0_RESULTS) SDC_FILE=$(abspath $(B0_SDC)) ABSTRACTS=$(abspath $(B0_BUILD)) PARTITION_VIEWS=views
+B0_PARTITIONS = bank_slice replay_ctrl
+
+define b0_progress
+tee $(B0_RESULTS)/logs/$(1).log | { grep --line-buffered -E '^([A-Z][a-z]|\[ERROR|ERROR)' || true; }
+endef
+
+.PHONY: eco-b0
+eco-b0: override THREADS = $(ECO_THREADS)
+eco-b0: override SETUP_AREA_PRICE = $(ECO_AREA_PRICE)
+eco-b0:
+	@for file in final.odb final.def final_slow.spef final_fast.spef; do \
+	  test -f $(A0_RESULTS)/$$file || { echo "$(LEVEL): no A0 database file $(A0_RESULTS)/$$file (make gds LEVEL=$(LEVEL))"; exit 1; }; \
+	done
+	@for block in $(BLOCKS); do \
+	  test -f $(abspath $(B0_BUILD))/$$block/views/$$block.lef || \
+	    { echo "$(LEVEL): no B0 views of $$block (make eco-b0 LEVEL=$$block)"; exit 1; }; \
+	done
+
+	@# Copy the A0 database, its DEF and parasitics
+	@rm -rf $(B0_RESULTS)
+	@mkdir -p $(B0_RESULTS)/a0 $(B0_RESULTS)/logs
+	@cp -a $(addprefix $(A0_RESULTS)/,final.odb final.def final.v final_slow.spef final_typical.spef final_fast.spef) $(B0_RESULTS)/a0/
+
+	@# Run the rounds, each on the database of the one before
+	@for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  echo "$(LEVEL): B0 ECO round $$round"; \
+	  start=$$SECONDS; \
+	  $(B0_ENV) ECO_ROUND=$$round $(LAYOUT) $(CURDIR)/eco/b0_round.tcl 2>&1 | $(call b0_progress,eco_b0_$$round); \
+	  echo "$(LEVEL): B0 ECO round $$round done in $$((SECONDS - start)) s"; \
+	done
+
+	@# Fill, final database, netlist and parasitics, as in A0
+	@echo "$(LEVEL): B0 final"
+	@cp $(B0_RESULTS)/eco_b0_$(ECO_ROUNDS).odb $(B0_RESULTS)/9_eco.odb
+	@$(B0_ENV) $(LAYOUT) $(FLOW_DIR)/common/final.tcl 2>&1 | $(call b0_progress,final)
+
+	@# Count the touched instances against the limit
+	@python3 eco/count_touched.py --level $(LEVEL) --start $(B0_RESULTS)/a0/final.def \
+	  $(foreach round,$(shell seq 1 $(ECO_ROUNDS)),--step round_$(round)=$(B0_RESULTS)/eco_b0_$(round).def) \
+	  --step final=$(B0_RESULTS)/final.def --limit $(ECO_TOUCH_LIMIT) --out $(B0_RESULTS)/touched \
+	  | tee $(B0_RESULTS)/logs/count_touched.log
+
+	@# GDS, and a partition's views for each corner
+	@echo "$(LEVEL): B0 GDS"
+	@$(B0_ENV) $(MERGE_GDS) $(FLOW_DIR)/common/gds.py 2>&1 | $(call b0_progress,gds)
+	@$(if $(filter $(B0_PARTITIONS),$(LEVEL)),for corner in slow typical fast; do \
+	  echo "$(LEVEL): B0 views at the $$corner corner"; \
+	  $(B0_ENV) VIEW_SOURCE=final CORNER=$$corner $(LAYOUT) $(FLOW_DIR)/common/abstract.tcl 2>&1 | $(call b0_progress,views_$$corner); \
+	done)
