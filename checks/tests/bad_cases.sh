@@ -84,6 +84,22 @@ for fault in cells slvt utilization channel aspect ir no_ir latency; do
   expect FAIL "targets_$fault" targets "$fault"
 done
 
+# Touched instances of an ECO, each fault alone in a small layout
+touched() {
+  local fault=$1
+  local folder="$build/touched_$fault"
+  rm -rf "$folder"
+  python3 "$cases/touched_case.py" "$folder" --fault "$fault" || return 1
+  python3 eco/count_touched.py --level small --start "$folder/start.def" --step round_1="$folder/round_1.def" \
+    --step round_2="$folder/round_2.def" --limit 3 --out "$folder/touched"
+}
+expect PASS touched_good touched none
+for fault in over macro unread; do
+  expect FAIL "touched_$fault" touched "$fault"
+done
+expect FAIL touched_missing_round python3 eco/count_touched.py --level small --start "$build/touched_none/start.def" \
+  --step round_1="$build/no_such_round.def" --limit 3 --out "$build/touched_missing_round"
+
 # Flat timing with no final layouts to read
 expect FAIL flat_missing_layouts make --no-print-directory check-flat FLAT_RUNS="$build/no_such_runs" \
   FLAT_MODES=func FLAT_CORNERS=slow CHECKS_BUILD="$build/flat_missing_layouts"
