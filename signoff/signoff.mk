@@ -47,3 +47,31 @@ handoff:
 bump-sources:
 	$(MAKE) --no-print-directory final LEVEL=tridacna_rb THREADS=$(SIGNOFF_THREADS)
 	python3 signoff/bump_sources.py build/flow/tridacna_rb/final.def signoff/tridacna_rb.bumps.toml
+
+# B0: each level built to its A0 GDS and views as for the sign-off, the ECO rounds on a copy of its
+# routed database, the sign-off command on the partitions and then the top, and the flat timing of the
+# whole design in the B0 functional mode and both test modes
+SIGNOFF_B0_BUILD = build/signoff_b0
+CHECKS_B0_BUILD = build/checks_b0
+.PHONY: signoff-b0
+signoff-b0:
+	@status=0; \
+	mkdir -p $(SIGNOFF_B0_BUILD); \
+	for level in $(SIGNOFF_PARTITIONS) tridacna_rb; do \
+	  rm -f $(SIGNOFF_B0_BUILD)/$$level.verdict; \
+	  $(MAKE) --no-print-directory gds LEVEL=$$level THREADS=$(SIGNOFF_THREADS) || { status=1; continue; }; \
+	  case " $(SIGNOFF_PARTITIONS) " in *" $$level "*) \
+	    $(MAKE) --no-print-directory views LEVEL=$$level THREADS=$(SIGNOFF_THREADS) || { status=1; continue; };; esac; \
+	  $(MAKE) --no-print-directory eco-b0 LEVEL=$$level || { status=1; continue; }; \
+	  signoff run signoff/$${level}_b0.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_B0_BUILD)/$$level 2>&1 \
+	    | tee $(SIGNOFF_B0_BUILD)/$$level.log || status=1; \
+	  tail -n 1 $(SIGNOFF_B0_BUILD)/$$level.log > $(SIGNOFF_B0_BUILD)/$$level.verdict; \
+	done; \
+	mkdir -p $(CHECKS_B0_BUILD)/flat/b0; \
+	$(MAKE) --no-print-directory check-flat FLAT_RUNS=$(SIGNOFF_B0_BUILD) FLAT_MODES="b0/func shift capture" \
+	  CHECKS_BUILD=$(CHECKS_B0_BUILD) || status=1; \
+	echo "B0 sign-off verdicts:"; \
+	for level in $(SIGNOFF_PARTITIONS) tridacna_rb; do \
+	  cat $(SIGNOFF_B0_BUILD)/$$level.verdict 2>/dev/null || echo "$$level: no B0 sign-off run"; \
+	done; \
+	exit $$status
