@@ -129,6 +129,40 @@ phase from ``axi_phase``. After both resets, ``axi_clk`` first rises with the fo
 rising edge of ``clk`` after the later release (two synchronizer stages, the toggle,
 then the gate).
 
+Revision B0
+~~~~~~~~~~~
+
+B0 runs ``clk`` at 0.941 ns in ``func``, so ``axi_clk`` runs at 1.882 ns. The test modes keep
+5.0 ns, and the uncertainty, the derates, the port shares, the SLVT limit and the static drop
+limits are those of A0. B0 is reached only by timing ECO rounds on the routed A0 database of
+each level at netlist freeze. A round may resize a cell, swap its threshold voltage, add or
+remove a buffer and move a cell, while the outline, the pins, the macros and the clock tree stay
+as they are in A0.
+
+Each level may touch at most 3% of its instances at netlist freeze. The instances that count are
+the standard cells of the level's own A0 database, which are the logic cells, buffers, inverters,
+registers, clock gates and clock buffers. Taps, end caps, fill and decap cells are left out. SRAMs
+and partitions are not counted because they must not change at all, and the cells inside a
+partition count at that partition's own level. An instance counts once in every round that
+resizes, swaps, adds, moves or removes it, and the counts of the rounds add up. Fill is placed
+again after the last round and is not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances at netlist freeze
+     - Most instances touched
+   * - bank_slice
+     - 12,918 (run 18)
+     - 387
+   * - replay_ctrl
+     - 58,424 (run 19)
+     - 1,752
+   * - tridacna_rb
+     - 21,306 (run 20)
+     - 639
+
 Resets
 ------
 
