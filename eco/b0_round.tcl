@@ -143,12 +143,20 @@ set_dont_touch $clock_nets
 set_dont_touch $clock_cells
 puts "ECO round $round: [llength $clock_nets] clock nets and [llength $clock_cells] clock cells held"
 
-# Note the worst hold at each corner, with the SRAMs' own margin
+# Note the hold slack of every end under the margin at either corner, with the SRAMs' own margin
 hold_margin_at_srams
-proc worst_hold {} {
-  expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}
+proc hold_ends {margin} {
+  set ends [dict create]
+  foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    set name [get_full_name [get_property $path_end endpoint]]
+    set slack [get_property $path_end slack]
+    if {![dict exists $ends $name] || $slack < [dict get $ends $name]} {
+      dict set ends $name $slack
+    }
+  }
+  return $ends
 }
-set hold_start [worst_hold]
+set hold_start [hold_ends $hold_margin]
 
 # Repair slew and load, then setup at the slow corner by sizing, threshold swaps, buffering and moves;
 # pins stay on their nets and logic keeps its form, and the repair's last steps, which may change the
@@ -157,6 +165,81 @@ global_route -start_incremental
 repair_design
 run_hook repair
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_last_gasp
+
+# Swap the cells on each path that still misses to the next faster threshold voltage, one at a time
+# and the worst path first, and keep a swap only where the path's end gains 0.5 ps and the hold of
+# every end behind the cell stays at the margin or where it was; a round swaps at most ECO_SWAP_SHARE
+# percent of the cells
+proc faster_master {name} {
+  switch -glob $name {
+    *_ASAP7_75t_R {return [regsub {_R$} $name {_L}]}
+    *_ASAP7_75t_L {return [regsub {_L$} $name {_SL}]}
+  }
+  return ""
+}
+proc output_hold {inst} {
+  set slack 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set slack [expr {min($slack, [get_property [sta::db_to_sta_pin $iterm] slack_min])}]
+    }
+  }
+  return $slack
+}
+set held [dict create]
+foreach cell $clock_cells {
+  dict set held [get_full_name $cell] 1
+}
+set paths {}
+foreach path_end [find_timing_paths -path_delay max -sort_by_slack -slack_max 0 -group_path_count 2000 -endpoint_path_count 1] {
+  set cells {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[llength [get_ports -quiet [get_full_name $pin]]]} {
+      continue
+    }
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {$name ni $cells && ![dict exists $held $name]} {
+      lappend cells $name
+    }
+  }
+  lappend paths [list [get_full_name [get_property $path_end endpoint]] $cells]
+}
+lassign [slvt_cells] slvt logic
+set swaps 0
+set swap_limit [expr {int($logic * $::env(ECO_SWAP_SHARE) / 100.0)}]
+foreach path $paths {
+  lassign $path end cells
+  if {$swaps >= $swap_limit} {
+    break
+  }
+  set end_pin [expr {[llength [get_ports -quiet $end]] ? [get_ports $end] : [get_pins $end]}]
+  foreach name $cells {
+    set end_slack [get_property $end_pin slack_max]
+    if {$end_slack >= 0 || $swaps >= $swap_limit} {
+      break
+    }
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
+    set faster [faster_master [$master getName]]
+    if {$faster eq "" || ([string match *_SL $faster] && 100.0 * ($slvt + 1) / $logic > $slvt_limit)} {
+      continue
+    }
+    set hold_before [output_hold $inst]
+    if {![$inst swapMaster [[ord::get_db] findMaster $faster]]} {
+      continue
+    }
+    if {[get_property $end_pin slack_max] < $end_slack + 0.5 || [output_hold $inst] < min($hold_margin, $hold_before)} {
+      $inst swapMaster $master
+      continue
+    }
+    incr swaps
+    if {[string match *_SL $faster]} {
+      incr slvt
+    }
+  }
+}
+puts "ECO round $round: $swaps cells on [llength $paths] missing paths swapped to a faster threshold voltage"
 
 # Hold the SLVT share to the limit: cells that the repair made SLVT go back to their former master,
 # those with the most setup slack first, and new SLVT cells become LVT
@@ -202,13 +285,38 @@ if {$slvt_before_guard > $slvt_limit} {
     $round $slvt_before_guard $reverted [slvt_share]]
 }
 
-# Repair hold at the slow and fast corners only at ends that setup repair left worse than the round's
-# start or under the margin, since padding the ends that met before would spend the limit on touched
-# instances without a gain at sign-off
-set hold_target [expr {min($hold_margin, $hold_start)}]
-if {[worst_hold] < $hold_target} {
-  repair_timing -hold -hold_margin $hold_target -max_buffer_percent 60
+# Mend hold only at the ends that fell under the margin and under their own slack at the start of the
+# round, with a small buffer before the pin that is kept where setup keeps its margin; the ends that
+# were under the margin in A0 and met at sign-off stay as they are, since padding every end under the
+# margin would spend the instance limit for nothing
+set worse {}
+dict for {name slack} [hold_ends $hold_margin] {
+  set start [expr {[dict exists $hold_start $name] ? [dict get $hold_start $name] : $hold_margin}]
+  if {$slack < min($hold_margin, $start) - 0.5} {
+    lappend worse [list $name $slack [expr {min($hold_margin, $start)}]]
+  }
 }
+set mended 0
+foreach end $worse {
+  lassign $end name slack target
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    puts "ECO round $round: hold at $name fell to [format %.1f $slack] ps and is left, since it is a port"
+    continue
+  }
+  set setup_before [get_property $pin slack_max]
+  set buffer [get_name [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name hold_b0 -net_name hold_b0]]
+  if {$buffer eq ""} {
+    error "no buffer was inserted before $name"
+  }
+  if {[get_property $pin slack_min] < $target || [get_property $pin slack_max] < min($setup_margin, $setup_before)} {
+    remove_buffers $buffer
+    puts "ECO round $round: hold at $name fell to [format %.1f $slack] ps, and a buffer does not mend it"
+  } else {
+    incr mended
+  }
+}
+puts "ECO round $round: [llength $worse] ends fell under the hold margin, $mended mended by a buffer each"
 
 # Legalize the new and changed cells alone, with every other cell locked
 set changed [changed_since $before]

@@ -11,6 +11,7 @@ ECO_ROUNDS ?= 2
 export ECO_SETUP_MARGIN ?= 10
 export ECO_HOLD_MARGIN ?= 5
 export ECO_SLVT_LIMIT ?= 31.9
+export ECO_SWAP_SHARE ?= 0.5
 ECO_TOUCH_LIMIT = 3
 
 # Setup repair may spend 20% of area on 1% of the period, since the ECO pays in touched instances
