@@ -169,7 +169,8 @@ repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloni
 # Swap the cells on each path that still misses to the next faster threshold voltage, one at a time
 # and the worst path first, and keep a swap only where the path's end gains 0.5 ps and the hold of
 # every end behind the cell stays at the margin or where it was; a round swaps at most ECO_SWAP_SHARE
-# percent of the cells
+# percent of the cells. Registers and clock gates keep their masters, because another threshold
+# voltage changes the load on the clock nets and moves the clock arrival of their neighbours.
 proc faster_master {name} {
   switch -glob $name {
     *_ASAP7_75t_R {return [regsub {_R$} $name {_L}]}
@@ -189,6 +190,13 @@ proc output_hold {inst} {
 set held [dict create]
 foreach cell $clock_cells {
   dict set held [get_full_name $cell] 1
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    foreach iterm [$net getITerms] {
+      dict set held [[$iterm getInst] getName] 1
+    }
+  }
 }
 set paths {}
 foreach path_end [find_timing_paths -path_delay max -sort_by_slack -slack_max 0 -group_path_count 2000 -endpoint_path_count 1] {
@@ -292,7 +300,7 @@ if {$slvt_before_guard > $slvt_limit} {
 set worse {}
 dict for {name slack} [hold_ends $hold_margin] {
   set start [expr {[dict exists $hold_start $name] ? [dict get $hold_start $name] : $hold_margin}]
-  if {$slack < min($hold_margin, $start) - 0.5} {
+  if {$slack < min($hold_margin, $start) - 0.1} {
     lappend worse [list $name $slack [expr {min($hold_margin, $start)}]]
   }
 }
@@ -337,10 +345,24 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Take the wires off every net whose pins changed or moved, so that the router routes them anew
+# Take the wires off every net whose pins changed or moved, so that the router routes them anew; a
+# threshold swap in place keeps the footprint and its pins, so its wires stay
+proc swapped_in_place {before name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL" || ![dict exists $before $name]} {
+    return 0
+  }
+  lassign [dict get $before $name] master x y orient
+  set base {^(.*)_ASAP7_75t_(R|L|SL)$}
+  expr {[list $x $y $orient] eq [list {*}[$inst getLocation] [$inst getOrient]]
+    && [regsub $base $master {\1}] eq [regsub $base [[$inst getMaster] getName] {\1}]}
+}
 set changed [changed_since $before]
 set touched {}
 foreach name $changed {
+  if {[swapped_in_place $before $name]} {
+    continue
+  }
   set inst [$block findInst $name]
   if {$inst ne "NULL"} {
     lappend touched {*}[nets_of $inst]
