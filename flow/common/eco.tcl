@@ -6,16 +6,23 @@ load_stage 8_detail_route {slow fast}
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set block [ord::get_db_block]
 
-# Bring the SLVT share under the specification's 32% with cells that keep this much setup slack (ps)
+# Bring the SLVT share under the specification's 32% with cells that keep this much setup slack (ps);
+# a level can ask for a lower share
 set slvt_target 30.0
+if {[info exists ::env(SLVT_TARGET)] && $::env(SLVT_TARGET) ne ""} {
+  set slvt_target $::env(SLVT_TARGET)
+}
 set slvt_margin 25.0
 
 # Swap SLVT cells with the most setup slack to LVT, in batches, until the SLVT share is down to the
-# target; LVT has the same footprint, so the wires stay. A batch that costs the worst slack is undone.
+# target; LVT has the same footprint, so the wires stay. A batch that costs the worst slack is undone
+# and tried again at half the size, since a path through several swapped cells can lose more than
+# each cell's own slack.
 proc recover_slvt {target_share margin} {
   set block [ord::get_db_block]
   set db [ord::get_db]
-  for {set round 0} {$round < 20} {incr round} {
+  set batch_size 2000
+  for {set round 0} {$round < 40 && $batch_size >= 50} {incr round} {
     set logic 0
     set candidates {}
     foreach inst [$block getInsts] {
@@ -45,7 +52,7 @@ proc recover_slvt {target_share margin} {
     set batch {}
     foreach candidate [lsort -real -decreasing -index 0 $candidates] {
       lassign $candidate slack inst
-      if {$slack < $margin || [llength $batch] >= min($wanted, 2000)} {
+      if {$slack < $margin || [llength $batch] >= min($wanted, $batch_size)} {
         break
       }
       lappend batch $inst
@@ -68,7 +75,8 @@ proc recover_slvt {target_share margin} {
         $inst swapMaster $master
       }
       puts [format "SLVT recovery: a batch of %d cells cost setup, undone" [llength $swapped]]
-      break
+      set batch_size [expr {$batch_size / 2}]
+      continue
     }
     puts [format "SLVT recovery: %d cells to LVT, share %.1f%%" [llength $swapped] [expr {100.0 * ($slvt - [llength $swapped]) / max($logic, 1)}]]
   }

@@ -10,3 +10,12 @@ NEIGHBOURS = bank_slice
 # Repair keeps the port buffers, and may spend 10% of area on 1% of the period
 KEEP_PORT_BUFFERS = 1
 SETUP_AREA_PRICE = 10
+
+# Hold repair pads only the ends that miss, with 5 ps at the SRAM pins, which the flat timing of
+# run 27 shows enough
+HOLD_MISSED_ONLY = 1
+SRAM_HOLD_MARGIN = 5
+
+# The ECO brings SLVT down to 28%, below the specification's 32%, so that the B0 ECO has room for
+# its own swaps
+SLVT_TARGET = 28
