@@ -159,24 +159,24 @@ check-flat:
 # corner in the functional mode, with the failing ends grouped by the register banks and ports of
 # their worst paths
 B0_PERIOD ?= 941
-B0_BUILD = $(CHECKS_BUILD)/b0
+B0_GAP_BUILD = $(CHECKS_BUILD)/b0
 B0_LEVELS = $(CHECK_LEVELS) flat
 b0-gap:
-	@mkdir -p $(B0_BUILD)
+	@mkdir -p $(B0_GAP_BUILD)
 	@status=0; \
 	for level in $(B0_LEVELS); do \
 	  echo "B0 gap: $$level at $(B0_PERIOD) ps"; \
-	  rm -f $(B0_BUILD)/$$level.txt; \
-	  GAP_LEVEL=$$level GAP_PERIOD=$(B0_PERIOD) GAP_REPORT=$(abspath $(B0_BUILD))/$$level PLATFORM_DIR=$(PLATFORM_DIR) \
+	  rm -f $(B0_GAP_BUILD)/$$level.txt; \
+	  GAP_LEVEL=$$level GAP_PERIOD=$(B0_PERIOD) GAP_REPORT=$(abspath $(B0_GAP_BUILD))/$$level PLATFORM_DIR=$(PLATFORM_DIR) \
 	    FLAT_RUNS=$(FLAT_RUNS) GAP_VIEWS=build/flow \
 	    FLAT_NETLISTS="$(foreach level,$(CHECK_LEVELS),$(FLAT_RUNS)/$(level)/layout/final.v)" \
 	    FLAT_SPEF_tridacna_rb=$(FLAT_RUNS)/tridacna_rb/parasitics/SS.spef \
 	    FLAT_SPEF_bank_slice=$(FLAT_RUNS)/bank_slice/parasitics/SS.spef \
 	    FLAT_SPEF_replay_ctrl=$(FLAT_RUNS)/replay_ctrl/parasitics/SS.spef \
-	    $(LAYOUT) checks/b0_gap.tcl > $(B0_BUILD)/$$level.log 2>&1 || \
-	    { tail -n 5 $(B0_BUILD)/$$level.log; rm -f $(B0_BUILD)/$$level.txt; }; \
-	  if grep -q '^B0 gap .*WNS -\?[0-9.]\+ ps, TNS -\?[0-9.]\+ ns, [0-9]\+ failing ends' $(B0_BUILD)/$$level.txt 2>/dev/null; then \
-	    cat $(B0_BUILD)/$$level.txt; head -n 6 $(B0_BUILD)/$$level.classes.txt; \
+	    $(LAYOUT) checks/b0_gap.tcl > $(B0_GAP_BUILD)/$$level.log 2>&1 || \
+	    { tail -n 5 $(B0_GAP_BUILD)/$$level.log; rm -f $(B0_GAP_BUILD)/$$level.txt; }; \
+	  if grep -q '^B0 gap .*WNS -\?[0-9.]\+ ps, TNS -\?[0-9.]\+ ns, [0-9]\+ failing ends' $(B0_GAP_BUILD)/$$level.txt 2>/dev/null; then \
+	    cat $(B0_GAP_BUILD)/$$level.txt; head -n 6 $(B0_GAP_BUILD)/$$level.classes.txt; \
 	  else echo "FAIL B0 gap $$level: no result"; status=1; fi; \
 	done; \
 	exit $$status

@@ -26,21 +26,41 @@ signoff:
 	echo "Sign-off verdicts:"; cat $(foreach level,$(SIGNOFF_PARTITIONS) tridacna_rb,$(SIGNOFF_BUILD)/$(level).verdict); \
 	exit $$status
 
-# Collect the hand-off views of each level: GDS, LEF and Liberty of the partitions, netlist,
-# parasitics of each corner and the constraints of each mode
+# Hand-off of both revisions: for each level its GDS, LEF and Liberty views at each corner (the top's
+# too), netlist, parasitics of each corner and the constraints of each mode, with a manifest. A0
+# comes from the flow's databases, B0 from the ECO's; each view is written in a session of its own
 HANDOFF = build/handoff
-.PHONY: handoff
-handoff:
-	@for level in $(SIGNOFF_PARTITIONS) tridacna_rb; do \
-	  $(MAKE) --no-print-directory gds LEVEL=$$level THREADS=$(SIGNOFF_THREADS) || exit 1; \
-	  case " $(SIGNOFF_PARTITIONS) " in *" $$level "*) \
-	    $(MAKE) --no-print-directory views LEVEL=$$level THREADS=$(SIGNOFF_THREADS) || exit 1;; esac; \
-	  mkdir -p $(HANDOFF)/$$level/sdc; \
-	  cp build/flow/$$level/final.gds build/flow/$$level/final.v build/flow/$$level/final_*.spef $(HANDOFF)/$$level/; \
-	  if [ -d build/flow/$$level/views ]; then cp build/flow/$$level/views/* $(HANDOFF)/$$level/; fi; \
-	  cp constraints/$$level/*.sdc $(HANDOFF)/$$level/sdc/; \
-	  echo "$$level: hand-off views in $(HANDOFF)/$$level"; \
+HANDOFF_LEVELS = $(SIGNOFF_PARTITIONS) tridacna_rb
+.PHONY: handoff handoff-a0 handoff-b0
+handoff: handoff-a0 handoff-b0
+
+handoff-a0:
+	@set -e; for level in $(HANDOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory gds views LEVEL=$$level THREADS=$(SIGNOFF_THREADS); \
+	  python3 scripts/handoff.py --revision A0 --level $$level --results build/flow/$$level \
+	    --constraints constraints/$$level --modes func shift capture --signoff $(SIGNOFF_BUILD)/$$level \
+	    --out $(HANDOFF)/a0/$$level; \
 	done
+
+handoff-b0:
+	@set -e; for level in $(HANDOFF_LEVELS); do \
+	  test -f $(B0_BUILD)/$$level/final.odb || $(MAKE) --no-print-directory eco-b0 LEVEL=$$level; \
+	  if [ ! -f $(B0_BUILD)/$$level/views/$$level.lef ]; then \
+	    for corner in slow typical fast; do \
+	      echo "$$level: B0 views at the $$corner corner"; \
+	      $(MAKE) --no-print-directory b0-view LEVEL=$$level CORNER=$$corner; \
+	    done; \
+	  fi; \
+	  python3 scripts/handoff.py --revision B0 --level $$level --results $(B0_BUILD)/$$level \
+	    --constraints constraints/$$level --modes b0/func shift capture --signoff $(SIGNOFF_B0_BUILD)/$$level \
+	    --out $(HANDOFF)/b0/$$level; \
+	done
+
+# One corner's view of a B0 database, for the top, whose ECO writes none
+.PHONY: b0-view
+b0-view:
+	@$(B0_ENV) VIEW_SOURCE=final CORNER=$(CORNER) $(LAYOUT) $(FLOW_DIR)/common/abstract.tcl \
+	  > $(B0_BUILD)/$(LEVEL)/logs/views_$(CORNER).log 2>&1
 
 # Write the top's IR feed points under the bumps from its final DEF; the file is committed
 .PHONY: bump-sources
