@@ -142,7 +142,7 @@ dict for {net pins} $late_clocks {
 # slower than they are, and hold buffers added for them cost setup on the input buses.
 repair_design
 run_hook repair
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin $setup_margin
 
 # Legalize
 detailed_placement

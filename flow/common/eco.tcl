@@ -82,12 +82,12 @@ proc recover_slvt {target_share margin} {
   }
 }
 
-# Count the misses on the extracted wires; setup counts as missed under the 10 ps that repair keeps
+# Count the misses on the extracted wires; setup counts as missed under the margin that repair keeps
 # in hand, since sign-off reads the paths from the inputs across the level up to 10 ps slower
 proc misses {} {
   set count 0
   foreach scene [sta::scenes] {
-    if {[sta::worst_slack -max -scene [$scene name]] < 10} {
+    if {[sta::worst_slack -max -scene [$scene name]] < $::setup_margin} {
       incr count
     }
     if {[sta::worst_slack -min -scene [$scene name]] < 0} {
@@ -141,7 +141,7 @@ global_route -start_incremental
 repair_design
 set hold_repair_options {}
 run_hook repair
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin $setup_margin
 hold_margin_at_srams
 repair_timing -hold -hold_margin 5 -max_buffer_percent 60 {*}$hold_repair_options
 

@@ -20,7 +20,7 @@ global_route -start_incremental
 repair_design
 set hold_repair_options {}
 run_hook repair
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin $setup_margin
 
 # Repair hold with nothing in hand but at the SRAMs, since the ECO adds the margin on the extracted
 # wires, and more here leaves the input buses short of setup once routed. The buffer limit is

@@ -9,6 +9,12 @@ file mkdir $reports
 # Cells that no step may add or resize to
 set dont_use_cells $::env(DONT_USE_CELLS)
 
+# Setup slack (ps) that the repairs after placement keep in hand, 10 unless the level asks for more
+set setup_margin 10
+if {[info exists ::env(SETUP_MARGIN)] && $::env(SETUP_MARGIN) ne ""} {
+  set setup_margin $::env(SETUP_MARGIN)
+}
+
 # Read technology, cells and macros for one corner, or for several in one session, each as a timing
 # corner of its own name
 proc read_libraries {{corners slow}} {
