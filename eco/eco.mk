@@ -71,3 +71,9 @@ eco-b0:
 	  echo "$(LEVEL): B0 views at the $$corner corner"; \
 	  $(B0_ENV) VIEW_SOURCE=final CORNER=$$corner $(LAYOUT) $(FLOW_DIR)/common/abstract.tcl 2>&1 | $(call b0_progress,views_$$corner); \
 	done)
+
+# Write each level's B0 sign-off configuration from its A0 one, with the touched-cell goal taken from
+# the A0 layouts at netlist freeze; the files are committed
+.PHONY: b0-configs
+b0-configs:
+	@python3 scripts/b0_configs.py --flow build/flow
