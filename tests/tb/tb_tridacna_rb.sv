@@ -810,6 +810,7 @@ module tb_tridacna_rb;
     for (int offset = 0; offset < 4; offset++)
       reset_in_transfer(2, offset, REG_EXPRESS, 32'h33);
     axi.ready_percent = 100;
+    nack_after_core_reset(5);
     final_sweep();
   endtask
 
@@ -1304,6 +1305,7 @@ module tb_tridacna_rb;
       model.fail("no express frame cut a waiting class 7 frame");
     partner.automatic_acks = 0;
     wait_cycles(40);
+    fill_every_cell(4);
 
     // order of service among waiting frames
     $display("cycle %0d: order of service", cycle);
@@ -1683,6 +1685,79 @@ module tb_tridacna_rb;
       end
     end
     final_sweep();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Controller corner cases, called from the runs above
+  // ---------------------------------------------------------------
+
+  // Fill every cell with credits withheld, then let the frames drain
+  // A 144-cell frame that starts at 876 cells stored takes the last free cell, so the pools
+  // are empty and no frame start is granted while the frames are read out.
+  task automatic fill_every_cell(int cls);
+    rb_frame f;
+    int      count;
+    $display("cycle %0d: every cell filled, then read out", cycle);
+    exhaust_credits();
+    count = 876 - int'(model.stored_upper());
+    while (count > 0) begin
+      f = send(cls, ((count > MAX_FRAME_CELLS) ? MAX_FRAME_CELLS : count) * CELL_BYTES);
+      count -= MAX_FRAME_CELLS;
+    end
+    f = send(cls, MAX_FRAME_CELLS * CELL_BYTES - 21);
+    wait_taken(f);
+    wait_cycles(20);
+    $display("cycle %0d: %0d cells stored", cycle, model.stored_upper());
+    if (model.stored_upper() != HANDOUT_CELLS)
+      model.fail($sformatf("testbench: %0d cells stored, not every cell", model.stored_upper()));
+    reg_check(REG_FREE_CELLS);
+    mac.mode = MAC_DRAIN;
+    wait_idle(3000);
+
+    // free them again
+    wait_cycles(REPLACE_GAP + 4);
+    for (int c = 0; c < CLASS_COUNT; c++)
+      if (model.arrived_ack[c] != model.next_seq[c])
+        send_event(KIND_ACK, c, model.next_seq[c] - 1);
+    wait_cycles(40);
+    reg_check(REG_FREE_CELLS);
+  endtask
+
+  // NACK a class that holds no frame since a core reset, then send it frames
+  // The class's frames were acknowledged before the reset, so its oldest frame's running count
+  // is left from before. The NACK names frame 0, which is inside the window, so it is accepted
+  // and must leave the class with no cell to send.
+  task automatic nack_after_core_reset(int cls);
+    rb_frame f;
+    $display("cycle %0d: NACK of class %0d with no frame held since a core reset", cycle, cls);
+    source.auto_fill = 0;
+    mac.mode = MAC_DRAIN;
+    wait_idle();
+    f = send(cls, 3 * CELL_BYTES);
+    wait_idle();
+    wait_partner();
+    wait_cycles(REPLACE_GAP + 4);
+    if (model.arrived_ack[cls] != model.next_seq[cls])
+      send_event(KIND_ACK, cls, model.next_seq[cls] - 1);
+    wait_cycles(REPLACE_GAP + 4);
+    pulse_core_reset(4);
+    wait_ready(CHAIN_BUILD_MAX + 20);
+    send_event(KIND_NACK, cls, model.next_seq[cls]);
+    wait_cycles(40);
+    reg_check(REG_ACK_DROPPED);
+    reg_check(REG_FREE_CELLS);
+
+    // frames of the class that go straight through, then frames read from the banks
+    for (int i = 0; i < 3; i++)
+      f = send(cls, (3 - i) * CELL_BYTES - 9 * i);
+    wait_idle();
+    exhaust_credits();
+    for (int i = 0; i < 3; i++)
+      f = send(cls, (2 + i) * CELL_BYTES - 5);
+    wait_taken(f);
+    wait_cycles(20);
+    mac.mode = MAC_DRAIN;
+    wait_idle();
   endtask
 
   // ---------------------------------------------------------------
