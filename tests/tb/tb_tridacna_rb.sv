@@ -1617,6 +1617,7 @@ module tb_tridacna_rb;
     if (got != busy.last_eop_cycle + 1)
       model.fail($sformatf("the replay behind a busy egress starts in cycle %0d, the frame on the egress ended in cycle %0d",
                            got, busy.last_eop_cycle));
+    replay_into_line();
 
     // express replay cuts a preemptable frame on the egress
     $display("cycle %0d: express replay cuts a frame on the egress", cycle);
@@ -1693,10 +1694,15 @@ module tb_tridacna_rb;
 
   // Fill every cell with credits withheld, then let the frames drain
   // A 144-cell frame that starts at 876 cells stored takes the last free cell, so the pools
-  // are empty and no frame start is granted while the frames are read out.
+  // are empty and no frame start is granted while the frames are read out. They must still
+  // leave at one a cycle, apart from the credit loop at the start and a few frame ends.
+  localparam int FULL_DRAIN_SLACK = 32;
+
   task automatic fill_every_cell(int cls);
     rb_frame f;
     int      count;
+    int      start;
+    longint  out_start;
     $display("cycle %0d: every cell filled, then read out", cycle);
     exhaust_credits();
     count = 876 - int'(model.stored_upper());
@@ -1712,7 +1718,13 @@ module tb_tridacna_rb;
       model.fail($sformatf("testbench: %0d cells stored, not every cell", model.stored_upper()));
     reg_check(REG_FREE_CELLS);
     mac.mode = MAC_DRAIN;
+    start = cycle;
+    out_start = model.cells_out;
     wait_idle(3000);
+    $display("cycle %0d: %0d cells read out in %0d cycles", cycle, model.cells_out - out_start, cycle - start);
+    if (cycle - start > int'(model.cells_out - out_start) + FULL_DRAIN_SLACK)
+      model.fail($sformatf("%0d stored cells took %0d cycles to leave with credits returned on every cycle",
+                           model.cells_out - out_start, cycle - start));
 
     // free them again
     wait_cycles(REPLACE_GAP + 4);
@@ -1758,6 +1770,37 @@ module tb_tridacna_rb;
     wait_cycles(20);
     mac.mode = MAC_DRAIN;
     wait_idle();
+  endtask
+
+  // Replay 2 to 4 cells read ahead behind a bypassed frame, with a new frame right behind it
+  // The new frame's first cell enters in the slot of the commit to the read-ahead cells. Only
+  // a commit to at most 2 cells may take it into the bypass line; with 3 or 4 its cells wait
+  // in their banks.
+  task automatic replay_into_line();
+    rb_frame lost;
+    rb_frame busy;
+    rb_frame behind;
+    int      got;
+    for (int cells = 2; cells <= 4; cells++) begin
+      $display("cycle %0d: replay of %0d cells behind a bypassed frame, a frame behind both", cycle, cells);
+      lost = send(4, cells * CELL_BYTES - 3);
+      wait_idle();
+      wait_cycles(REPLACE_GAP + 4);
+      busy = send(3, 24 * CELL_BYTES);
+      behind = send(5, 10 * CELL_BYTES - 1);
+      while (busy.cells_left < 8)
+        @(tick);
+      send_event(KIND_NACK, 4, lost.seq);
+      wait_idle();
+      got = start_cycle_of(4, lost.seq, 1, busy.first_sop_cycle);
+      if (got != busy.last_eop_cycle + 1)
+        model.fail($sformatf("the replay of %0d cells starts in cycle %0d, the bypassed frame ended in cycle %0d",
+                             cells, got, busy.last_eop_cycle));
+      if (behind.first_sop_cycle < got + cells)
+        model.fail($sformatf("the frame behind a replay of %0d cells started in cycle %0d, before the replay ended",
+                             cells, behind.first_sop_cycle));
+      wait_cycles(REPLACE_GAP + 4);
+    end
   endtask
 
   // ---------------------------------------------------------------
