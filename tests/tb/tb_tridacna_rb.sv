@@ -1196,6 +1196,7 @@ module tb_tridacna_rb;
     wait_cycles(REPLACE_GAP + 4);
     reg_check(REG_ACK_DROPPED);
     reg_check(REG_FREE_CELLS);
+    ack_rewind_each_class();
     final_sweep();
   endtask
 
@@ -1799,6 +1800,42 @@ module tb_tridacna_rb;
       if (behind.first_sop_cycle < got + cells)
         model.fail($sformatf("the frame behind a replay of %0d cells started in cycle %0d, before the replay ended",
                              cells, behind.first_sop_cycle));
+      wait_cycles(REPLACE_GAP + 4);
+    end
+  endtask
+
+  // ACK during each class's replay, then read the frames after it with their lengths looked up
+  // The ACK's range holds the frame on the egress, so the class rewinds to the frame after the
+  // range at that frame's end, and the read sequencer looks up the lengths of its next six
+  // frames again. Two more frames follow, so that all six are described. All their lengths
+  // differ, so a length that is not placed at its depth shows in out_eop and out_bytes.
+  task automatic ack_rewind_each_class();
+    rb_frame     f;
+    logic [15:0] base;
+    int          start;
+    for (int c = 0; c < CLASS_COUNT; c++) begin
+      $display("cycle %0d: ACK during a replay of class %0d, lengths looked up again", cycle, c);
+      base = model.next_seq[c];
+      f = send(c, 40 * CELL_BYTES);
+      f = send(c, CELL_BYTES - c);
+      f = send(c, CELL_BYTES - 2 * c - 1);
+      for (int i = 0; i < 8; i++)
+        f = send(c, ((i == 0) ? 24 : 8 + i) * CELL_BYTES - 8 * c - i - 1);
+      wait_idle();
+      wait_cycles(REPLACE_GAP + 4);
+      send_event(KIND_NACK, c, base);
+      start = cycle;
+      wait_cycles(REPLACE_GAP + 1);
+      while (start_cycle_of(c, base, 1, start) < 0 && cycle - start < 200)
+        @(tick);
+      send_event(KIND_ACK, c, base + 2);
+      wait_idle();
+      if (start_cycle_of(c, base + 1, 1, start) >= 0 || start_cycle_of(c, base + 2, 1, start) >= 0)
+        model.fail($sformatf("class %0d frames acknowledged during their replay were sent again", c));
+      if (start_cycle_of(c, base + 8, 1, start) < 0)
+        model.fail($sformatf("class %0d did not go on after the frames acknowledged during its replay", c));
+      wait_cycles(REPLACE_GAP + 4);
+      send_event(KIND_ACK, c, model.next_seq[c] - 1);
       wait_cycles(REPLACE_GAP + 4);
     end
   endtask
