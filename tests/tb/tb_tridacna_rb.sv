@@ -877,6 +877,7 @@ module tb_tridacna_rb;
     for (int offset = 0; offset < 4; offset++)
       reset_in_transfer(2, offset, REG_EXPRESS, 32'h33);
     axi.ready_percent = 100;
+    nack_after_core_reset(5);
     final_sweep();
   endtask
 
@@ -1382,6 +1383,7 @@ module tb_tridacna_rb;
     reg_check(REG_ACK_DROPPED);
     reg_check(REG_FREE_CELLS);
     stalled_newest_acks();
+    ack_rewind_each_class();
     final_sweep();
   endtask
 
@@ -1541,6 +1543,7 @@ module tb_tridacna_rb;
       model.fail("no express frame cut a waiting class 7 frame");
     partner.automatic_acks = 0;
     wait_cycles(40);
+    fill_every_cell(4);
 
     // order of service among waiting frames
     $display("cycle %0d: order of service", cycle);
@@ -1850,6 +1853,7 @@ module tb_tridacna_rb;
     if (got != busy.last_eop_cycle + 1)
       model.fail($sformatf("the replay behind a busy egress starts in cycle %0d, the frame on the egress ended in cycle %0d",
                            got, busy.last_eop_cycle));
+    replay_into_line();
 
     // express replay cuts a preemptable frame on the egress
     $display("cycle %0d: express replay cuts a frame on the egress", cycle);
@@ -1918,6 +1922,157 @@ module tb_tridacna_rb;
       end
     end
     final_sweep();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Controller corner cases, called from the runs above
+  // ---------------------------------------------------------------
+
+  // Fill every cell with credits withheld, then let the frames drain
+  // A 144-cell frame that starts at 876 cells stored takes the last free cell, so the pools
+  // are empty and no frame start is granted while the frames are read out. They must still
+  // leave at one a cycle, apart from the credit loop at the start and a few frame ends.
+  localparam int FULL_DRAIN_SLACK = 32;
+
+  task automatic fill_every_cell(int cls);
+    rb_frame f;
+    int      count;
+    int      start;
+    longint  out_start;
+    $display("cycle %0d: every cell filled, then read out", cycle);
+    exhaust_credits();
+    count = 876 - int'(model.stored_upper());
+    while (count > 0) begin
+      f = send(cls, ((count > MAX_FRAME_CELLS) ? MAX_FRAME_CELLS : count) * CELL_BYTES);
+      count -= MAX_FRAME_CELLS;
+    end
+    f = send(cls, MAX_FRAME_CELLS * CELL_BYTES - 21);
+    wait_taken(f);
+    wait_cycles(20);
+    $display("cycle %0d: %0d cells stored", cycle, model.stored_upper());
+    if (model.stored_upper() != HANDOUT_CELLS)
+      model.fail($sformatf("testbench: %0d cells stored, not every cell", model.stored_upper()));
+    reg_check(REG_FREE_CELLS);
+    mac.mode = MAC_DRAIN;
+    start = cycle;
+    out_start = model.cells_out;
+    wait_idle(3000);
+    $display("cycle %0d: %0d cells read out in %0d cycles", cycle, model.cells_out - out_start, cycle - start);
+    if (cycle - start > int'(model.cells_out - out_start) + FULL_DRAIN_SLACK)
+      model.fail($sformatf("%0d stored cells took %0d cycles to leave with credits returned on every cycle",
+                           model.cells_out - out_start, cycle - start));
+
+    // free them again
+    wait_cycles(REPLACE_GAP + 4);
+    for (int c = 0; c < CLASS_COUNT; c++)
+      if (model.arrived_ack[c] != model.next_seq[c])
+        send_event(KIND_ACK, c, model.next_seq[c] - 1);
+    wait_cycles(40);
+    reg_check(REG_FREE_CELLS);
+  endtask
+
+  // NACK a class that holds no frame since a core reset, then send it frames
+  // The class's frames were acknowledged before the reset, so its oldest frame's running count
+  // is left from before. The NACK names frame 0, which is inside the window, so it is accepted
+  // and must leave the class with no cell to send.
+  task automatic nack_after_core_reset(int cls);
+    rb_frame f;
+    $display("cycle %0d: NACK of class %0d with no frame held since a core reset", cycle, cls);
+    source.auto_fill = 0;
+    mac.mode = MAC_DRAIN;
+    wait_idle();
+    f = send(cls, 3 * CELL_BYTES);
+    wait_idle();
+    wait_partner();
+    wait_cycles(REPLACE_GAP + 4);
+    if (model.arrived_ack[cls] != model.next_seq[cls])
+      send_event(KIND_ACK, cls, model.next_seq[cls] - 1);
+    wait_cycles(REPLACE_GAP + 4);
+    pulse_core_reset(4);
+    wait_ready(CHAIN_BUILD_MAX + 20);
+    send_event(KIND_NACK, cls, model.next_seq[cls]);
+    wait_cycles(40);
+    reg_check(REG_ACK_DROPPED);
+    reg_check(REG_FREE_CELLS);
+
+    // frames of the class that go straight through, then frames read from the banks
+    for (int i = 0; i < 3; i++)
+      f = send(cls, (3 - i) * CELL_BYTES - 9 * i);
+    wait_idle();
+    exhaust_credits();
+    for (int i = 0; i < 3; i++)
+      f = send(cls, (2 + i) * CELL_BYTES - 5);
+    wait_taken(f);
+    wait_cycles(20);
+    mac.mode = MAC_DRAIN;
+    wait_idle();
+  endtask
+
+  // Replay 2 to 4 cells read ahead behind a bypassed frame, with a new frame right behind it
+  // The new frame's first cell enters in the slot of the commit to the read-ahead cells. Only
+  // a commit to at most 2 cells may take it into the bypass line; with 3 or 4 its cells wait
+  // in their banks.
+  task automatic replay_into_line();
+    rb_frame lost;
+    rb_frame busy;
+    rb_frame behind;
+    int      got;
+    for (int cells = 2; cells <= 4; cells++) begin
+      $display("cycle %0d: replay of %0d cells behind a bypassed frame, a frame behind both", cycle, cells);
+      lost = send(4, cells * CELL_BYTES - 3);
+      wait_idle();
+      wait_cycles(REPLACE_GAP + 4);
+      busy = send(3, 24 * CELL_BYTES);
+      behind = send(5, 10 * CELL_BYTES - 1);
+      while (busy.cells_left < 8)
+        @(tick);
+      send_event(KIND_NACK, 4, lost.seq);
+      wait_idle();
+      got = start_cycle_of(4, lost.seq, 1, busy.first_sop_cycle);
+      if (got != busy.last_eop_cycle + 1)
+        model.fail($sformatf("the replay of %0d cells starts in cycle %0d, the bypassed frame ended in cycle %0d",
+                             cells, got, busy.last_eop_cycle));
+      if (behind.first_sop_cycle < got + cells)
+        model.fail($sformatf("the frame behind a replay of %0d cells started in cycle %0d, before the replay ended",
+                             cells, behind.first_sop_cycle));
+      wait_cycles(REPLACE_GAP + 4);
+    end
+  endtask
+
+  // ACK during each class's replay, then read the frames after it with their lengths looked up
+  // The ACK's range holds the frame on the egress, so the class rewinds to the frame after the
+  // range at that frame's end, and the read sequencer looks up the lengths of its next six
+  // frames again. Two more frames follow, so that all six are described. All their lengths
+  // differ, so a length that is not placed at its depth shows in out_eop and out_bytes.
+  task automatic ack_rewind_each_class();
+    rb_frame     f;
+    logic [15:0] base;
+    int          start;
+    for (int c = 0; c < CLASS_COUNT; c++) begin
+      $display("cycle %0d: ACK during a replay of class %0d, lengths looked up again", cycle, c);
+      base = model.next_seq[c];
+      f = send(c, 40 * CELL_BYTES);
+      f = send(c, CELL_BYTES - c);
+      f = send(c, CELL_BYTES - 2 * c - 1);
+      for (int i = 0; i < 8; i++)
+        f = send(c, ((i == 0) ? 24 : 8 + i) * CELL_BYTES - 8 * c - i - 1);
+      wait_idle();
+      wait_cycles(REPLACE_GAP + 4);
+      send_event(KIND_NACK, c, base);
+      start = cycle;
+      wait_cycles(REPLACE_GAP + 1);
+      while (start_cycle_of(c, base, 1, start) < 0 && cycle - start < 200)
+        @(tick);
+      send_event(KIND_ACK, c, base + 2);
+      wait_idle();
+      if (start_cycle_of(c, base + 1, 1, start) >= 0 || start_cycle_of(c, base + 2, 1, start) >= 0)
+        model.fail($sformatf("class %0d frames acknowledged during their replay were sent again", c));
+      if (start_cycle_of(c, base + 8, 1, start) < 0)
+        model.fail($sformatf("class %0d did not go on after the frames acknowledged during its replay", c));
+      wait_cycles(REPLACE_GAP + 4);
+      send_event(KIND_ACK, c, model.next_seq[c] - 1);
+      wait_cycles(REPLACE_GAP + 4);
+    end
   endtask
 
   // ---------------------------------------------------------------
