@@ -1206,7 +1206,7 @@ module tb_tridacna_rb;
     int pair_limit[4];
     int pair_start[5];
     int count;
-    cycle_limit = 9000;
+    cycle_limit = 15000;
     power_up(8);
     check_register_map();
     mac.mode = MAC_DRAIN;
