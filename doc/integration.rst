@@ -6,6 +6,16 @@ on its west side and the MAC merge sublayer on its east side, with the receive p
 ACK/NACK decoder and the register master to the north. It shares the switch core
 clock.
 
+Revisions
+---------
+
+The block ships in two revisions of one netlist. Revision A0 runs ``clk`` at 1.02 GHz
+(0.980 ns) and revision B0 at 1.0625 GHz (0.941 ns). B0 is A0's routed layout after
+timing ECO rounds (sizes, threshold swaps, buffers and the moves that legalize them),
+with the outline, pins, SRAMs and clock tree of A0, so a floorplan, pin plan and power
+plan made for A0 serve B0 unchanged. Both revisions have the same ports, registers and
+behaviour. ``axi_clk`` is ``clk`` divided by 2 in both (1.960 ns and 1.882 ns).
+
 Clocking
 --------
 
@@ -62,3 +72,74 @@ The chip's bumps stand on a 50 um grid over the block, VDD and VSS alternating, 
 feed the top's grid on M9. The block's grid runs on M8 and M9 at the top and joins the
 partitions' supply pins on M6. The 3% static drop is shared out as 1% inside a partition
 and 2% in the top grid.
+
+Port budgets
+------------
+
+Each port's budget is a share of the ``clk`` period (of ``axi_clk`` for the AXI4-Lite
+ports) left to the logic outside the block, counted from the mean clock arrival at the
+block's registers. Inputs may change from that arrival on (hold at 0). The shares are the
+same in both revisions, so B0's budgets in picoseconds are 4% shorter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Side
+     - Share outside the block
+     - A0 (ps)
+     - B0 (ps)
+   * - ``in_*`` (inputs), ``in_ready``
+     - west
+     - 40%
+     - 392
+     - 376
+   * - ``out_*``, ``out_credit``
+     - east
+     - 45%
+     - 441
+     - 423
+   * - ``ack_valid``, ``ack_data``
+     - north
+     - 55%
+     - 539
+     - 518
+   * - ``s_axi_*``
+     - north
+     - 50% of ``axi_clk``
+     - 980
+     - 941
+   * - ``scan_*``, ``test_mode``, ``axi_phase``
+     - north
+     - 50%
+     - 490
+     - 471
+
+In the test modes every port gets 50% of the 5.0 ns shift and capture clock. The raw
+resets ``rst_n`` and ``s_axi_aresetn`` are bounded only to half a period from their pins
+to their synchronizers.
+
+Views
+-----
+
+``make handoff`` writes each revision's views under ``build/handoff/a0/`` and
+``build/handoff/b0/``, one folder for each level (``bank_slice``, ``replay_ctrl`` and
+``tridacna_rb``). Each folder holds the GDS, the routed DEF, the netlist, the SPEF of the
+slow, typical and fast corners, the LEF abstract, a Liberty timing view at each of those
+corners, written from constraints without a driving cell and one corner to a session, and
+the SDC of each mode (``func``, ``shift`` and ``capture``, B0's ``func`` in ``sdc/b0/``)
+with the files that they read. ``manifest.json`` names the commit, each file's SHA-256 and
+the sign-off run whose inputs the files are. You must give the Liberty views the same
+derates (5% OCV) that you use for the rest of the chip, because the views carry none.
+None of these files is in the repository, so build them from the release commit.
+
+B0 timing ECO
+-------------
+
+The B0 rounds run on a copy of each level's routed A0 database (``make eco-b0
+LEVEL=L``, partitions first, then the top over the partitions' B0 views). Each round
+repairs setup at 0.941 ns at the slow corner, keeps hold at the slow and fast corners,
+and routes the touched nets again. ``eco/count_touched.py`` lists every instance that a
+round resized, swapped, added, moved or removed, and holds the sum of the rounds to 3%
+of the level's logic cells at netlist freeze. The lists of the release are committed in
+``eco/touched/``, one file for each level and round.

@@ -7,8 +7,10 @@ A0_RESULTS = $(RESULTS)
 
 # Rounds and margins in ps; the SLVT guard stays under the specification's 32% to leave room for the
 # hold buffers that follow it
-ECO_ROUNDS ?= 2
-export ECO_SETUP_MARGIN ?= 10
+# Three rounds aiming 25 ps past the clock: on the netlist-freeze layouts a fourth round and a
+# 10 ps aim both ended about 2 ps short on the same port paths, with more instances touched
+ECO_ROUNDS ?= 3
+export ECO_SETUP_MARGIN ?= 25
 export ECO_HOLD_MARGIN ?= 5
 export ECO_SLVT_LIMIT ?= 31.9
 export ECO_SWAP_SHARE ?= 0.5
