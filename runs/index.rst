@@ -331,3 +331,69 @@ and DRC counts the kit deck's markers. Area is the standard-cell area without ta
      - not read
      - 1,679
      - `top hold repair <027-top-hold-repair.rst>`_
+   * - 29
+     - replay_ctrl
+     - not committed
+     - final
+     - -21.5
+     - -1.04
+     - +7.3
+     - 0
+     - none
+     - 7,937
+     - `controller setup margin <029-controller-margin.rst>`_
+   * - 30
+     - replay_ctrl
+     - not committed
+     - final
+     - -65.0
+     - -18.0
+     - +8.4
+     - 0
+     - none
+     - 8,290
+     - `controller setup margin <029-controller-margin.rst>`_
+   * - 31
+     - replay_ctrl
+     - not committed
+     - ECO (final stopped)
+     - -41.5
+     - -2.12
+     - 0
+     - 0
+     - none
+     - 8,286
+     - `controller setup margin <029-controller-margin.rst>`_
+   * - 32
+     - replay_ctrl
+     - not committed
+     - final
+     - -20.6
+     - -0.44
+     - +7.1
+     - 0
+     - none
+     - 8,007
+     - `controller setup margin <029-controller-margin.rst>`_
+   * - 33
+     - replay_ctrl
+     - not kept
+     - final
+     - -20.6
+     - -0.44
+     - +7.1
+     - 0
+     - none
+     - 8,007
+     - `controller setup margin <029-controller-margin.rst>`_
+   * - 34
+     - replay_ctrl
+     - not kept
+     - sign-off (slack)
+     - -20.2
+     - -0.23
+     - +7.1
+     - 0
+     - not run
+     - 8,007
+     - `controller setup margin <029-controller-margin.rst>`_
