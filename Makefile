@@ -28,7 +28,7 @@ SDC_FILES = $(sort $(SDC) $(wildcard $(dir $(SDC))*.sdc))
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*
 
 export LEVEL RESULTS PLATFORM_DIR SRAM_CELLS BLOCKS SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY
-export DONT_USE_CELLS THREADS LAYOUT_HOOKS KEEP_PORT_BUFFERS SETUP_AREA_PRICE HOLD_MISSED_ONLY SRAM_HOLD_MARGIN SLVT_TARGET SETUP_MARGIN
+export DONT_USE_CELLS THREADS LAYOUT_HOOKS KEEP_PORT_BUFFERS SETUP_AREA_PRICE HOLD_MISSED_ONLY SRAM_HOLD_MARGIN SLVT_TARGET SETUP_MARGIN HOLD_MARGIN
 export FLOW_DIR = $(CURDIR)/flow
 export SDC_FILE = $(abspath $(SDC))
 export NETLIST = $(RESULTS)/synth/$(LEVEL).v
@@ -92,7 +92,7 @@ export PARTITION_VIEWS ?= views
 BLOCK_VIEWS = $(foreach block,$(BLOCKS),$(abspath $(FLOW_BUILD))/$(block)/$(PARTITION_VIEWS)/$(block).lef) \
   $(foreach block,$(NEIGHBOURS),$(abspath $(FLOW_BUILD))/$(block)/abstract/$(block).lef)
 $(BLOCK_VIEWS): FORCE
-	@unset RTL_FILES SDC KEEP_PORT_BUFFERS SETUP_AREA_PRICE HOLD_MISSED_ONLY SRAM_HOLD_MARGIN INPUT_HOLD_MARGIN SLVT_TARGET SETUP_MARGIN; MAKEFLAGS= $(MAKE) --no-print-directory $(notdir $(patsubst %/,%,$(dir $@))) \
+	@unset RTL_FILES SDC KEEP_PORT_BUFFERS SETUP_AREA_PRICE HOLD_MISSED_ONLY SRAM_HOLD_MARGIN INPUT_HOLD_MARGIN SLVT_TARGET SETUP_MARGIN HOLD_MARGIN; MAKEFLAGS= $(MAKE) --no-print-directory $(notdir $(patsubst %/,%,$(dir $@))) \
 	  LEVEL=$(notdir $(basename $@)) FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS)
 
 $(STAMPS)/floorplan: $(NETLIST) $(BLOCK_VIEWS) FORCE
@@ -154,7 +154,7 @@ $(RESULTS)/8_detail_route.odb: $(STAMPS)/detail_route
 
 # Timing ECO on the routed design, which changes nothing where timing is met
 $(STAMPS)/eco: $(RESULTS)/8_detail_route.odb FORCE
-	$(call stamp,$(STAMPS)/detail_route $(COMMON)/setup.tcl $(COMMON)/eco.tcl $(wildcard tools/hooks/repair.tcl flow/$(LEVEL)/repair.tcl),$(KEEP_PORT_BUFFERS) $(SETUP_AREA_PRICE) $(if $(wildcard flow/$(LEVEL)/repair.tcl),$(INPUT_HOLD_MARGIN)) $(HOLD_MISSED_ONLY) $(SRAM_HOLD_MARGIN) $(SLVT_TARGET) $(SETUP_MARGIN))
+	$(call stamp,$(STAMPS)/detail_route $(COMMON)/setup.tcl $(COMMON)/eco.tcl $(wildcard tools/hooks/repair.tcl flow/$(LEVEL)/repair.tcl),$(KEEP_PORT_BUFFERS) $(SETUP_AREA_PRICE) $(if $(wildcard flow/$(LEVEL)/repair.tcl),$(INPUT_HOLD_MARGIN)) $(HOLD_MISSED_ONLY) $(SRAM_HOLD_MARGIN) $(SLVT_TARGET) $(SETUP_MARGIN) $(HOLD_MARGIN))
 
 $(RESULTS)/9_eco.odb: $(STAMPS)/eco
 	$(call layout_stage,eco)
@@ -169,7 +169,7 @@ $(RESULTS)/final.odb: $(STAMPS)/final
 # GDS from the final DEF and the cells' layouts; the top takes in the partitions' GDS
 BLOCK_GDS = $(foreach block,$(BLOCKS),$(abspath $(FLOW_BUILD))/$(block)/final.gds)
 $(BLOCK_GDS): FORCE
-	@unset RTL_FILES SDC KEEP_PORT_BUFFERS SETUP_AREA_PRICE HOLD_MISSED_ONLY SRAM_HOLD_MARGIN INPUT_HOLD_MARGIN SLVT_TARGET SETUP_MARGIN; MAKEFLAGS= $(MAKE) --no-print-directory gds LEVEL=$(notdir $(patsubst %/,%,$(dir $@))) \
+	@unset RTL_FILES SDC KEEP_PORT_BUFFERS SETUP_AREA_PRICE HOLD_MISSED_ONLY SRAM_HOLD_MARGIN INPUT_HOLD_MARGIN SLVT_TARGET SETUP_MARGIN HOLD_MARGIN; MAKEFLAGS= $(MAKE) --no-print-directory gds LEVEL=$(notdir $(patsubst %/,%,$(dir $@))) \
 	  FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS)
 
 $(STAMPS)/gds: $(RESULTS)/final.odb $(BLOCK_GDS) FORCE

@@ -29,14 +29,19 @@ foreach sram [concat $data_srams $check_sram $link_sram] {
 # Stack two data SRAMs in each outer column, one row apart
 set core_height [expr {ceil((2 * $data_height + $row_height) / $row_height) * $row_height}]
 
-# Size the width for the starting utilization, but leave the centre column room for the check and
-# link SRAMs and three routing channels beside them, each at least this wide
+# Keep the width of the outline at RTL freeze, which was sized for the starting utilization, since
+# the outline is a goal of the sign-off; the centre column must still leave the check and link
+# SRAMs three routing channels beside them, each at least this wide
+set core_width 87.750
 set least_channel 6.0
 set width_least [expr {2 * $data_width + $check_width + $link_width + 3 * $least_channel}]
+if {$core_width < $width_least} {
+  error [format "the core is %.3f um wide, under the %.3f um that the SRAMs and channels need" $core_width $width_least]
+}
 set width_filled [expr {($macro_area + [standard_cell_area]) / ($utilization * $core_height)}]
-set core_width [expr {ceil(max($width_least, $width_filled) / $site_width) * $site_width}]
-puts [format "Core %.3f x %.3f um (%.3f um for %.0f%% utilization, %.3f um least)" \
-  $core_width $core_height $width_filled [expr {100 * $utilization}] $width_least]
+puts [format "Core %.3f x %.3f um (%.3f um for %.0f%% utilization, %.1f%% here, %.3f um least)" \
+  $core_width $core_height $width_filled [expr {100 * $utilization}] \
+  [expr {100 * ($macro_area + [standard_cell_area]) / ($core_width * $core_height)}] $width_least]
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

@@ -143,7 +143,7 @@ set hold_repair_options {}
 run_hook repair
 repair_timing -setup -setup_margin $setup_margin
 hold_margin_at_srams
-repair_timing -hold -hold_margin 5 -max_buffer_percent 60 {*}$hold_repair_options
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60 {*}$hold_repair_options
 
 # Mend the ends that hold repair leaves under its margin, where one more of its buffers would break
 # setup: a small SLVT buffer before the pin adds about 8 ps at the fast corner and 17 ps at the slow

@@ -9,6 +9,12 @@ file mkdir $reports
 # Cells that no step may add or resize to
 set dont_use_cells $::env(DONT_USE_CELLS)
 
+# Hold slack (ps) that the ECO keeps in hand, 5 unless the level asks for more
+set hold_margin 5
+if {[info exists ::env(HOLD_MARGIN)] && $::env(HOLD_MARGIN) ne ""} {
+  set hold_margin $::env(HOLD_MARGIN)
+}
+
 # Setup slack (ps) that the repairs after placement keep in hand, 10 unless the level asks for more
 set setup_margin 10
 if {[info exists ::env(SETUP_MARGIN)] && $::env(SETUP_MARGIN) ne ""} {

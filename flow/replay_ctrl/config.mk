@@ -19,3 +19,6 @@ SRAM_HOLD_MARGIN = 5
 # The ECO brings SLVT down to 28%, below the specification's 32%, so that the B0 ECO has room for
 # its own swaps
 SLVT_TARGET = 28
+
+# The ECO keeps 10 ps of hold, since sign-off read two scan ends 6 ps worse than the flow's 5 ps
+HOLD_MARGIN = 10
