@@ -1538,7 +1538,7 @@ module tb_tridacna_rb;
   endtask
 
   task automatic run_rotate();
-    cycle_limit = 5000;
+    cycle_limit = 6000;
     power_up(8);
     source.auto_fill = 1;
     source.max_cells = 1;
@@ -1552,6 +1552,7 @@ module tb_tridacna_rb;
     partner.nack_max_cells = 1;
     rotate_phase(4, 1200);
     rotate_phase(8, 1200);
+    nack_rounds_under_writes(16);
     final_sweep();
   endtask
 
@@ -1838,6 +1839,28 @@ module tb_tridacna_rb;
       send_event(KIND_ACK, c, model.next_seq[c] - 1);
       wait_cycles(REPLACE_GAP + 4);
     end
+  endtask
+
+  // NACK every class in consecutive cycles while one-cell frames write a descriptor in every cycle
+  // Each NACK's lookup reads up to seven descriptor SRAMs, so the writes of the streaming
+  // frames back up in the write buffer and close SRAMs to reads, and a NACK whose lookup finds
+  // its SRAMs taken waits for its turn.
+  task automatic nack_rounds_under_writes(int rounds);
+    logic [15:0] seq;
+    int          cls;
+    $display("cycle %0d: NACKs of every class while descriptors are written", cycle);
+    partner.automatic_acks = 0;
+    wait_cycles(REPLACE_GAP + 4);
+    for (int round = 0; round < rounds; round++) begin
+      for (int c = 0; c < CLASS_COUNT; c++) begin
+        cls = (c + round) % CLASS_COUNT;
+        seq = model.arrived_ack[cls];
+        if (seq_offset(model.sent_limit[cls], seq) >= 2)
+          send_event(KIND_NACK, cls, seq);
+      end
+      wait_cycles(REPLACE_GAP + 24 + round % 5);
+    end
+    partner.automatic_acks = 1;
   endtask
 
   // ---------------------------------------------------------------
