@@ -41,9 +41,14 @@ if {$width_filled > $width_most} {
   set width_filled $width_most
   set core_height [expr {ceil($core_area / $width_filled / $row_height) * $row_height}]
 }
+
+# Grow no taller than the outline at RTL freeze, which the sign-off's area goal holds; later logic
+# raises the utilization instead
+set core_height [expr {min($core_height, 48.6)}]
 set core_width [expr {min(ceil(max($width_filled, $width_least) / $site_width), floor($width_most / $site_width)) * $site_width}]
-puts [format "Core %.3f x %.3f um (%.0f um2 for %.0f%% utilization, width %.3f to %.3f um)" \
-  $core_width $core_height $core_area [expr {100 * $utilization}] $width_least $width_most]
+puts [format "Core %.3f x %.3f um (%.0f um2 for %.0f%% utilization, %.1f%% here, width %.3f to %.3f um)" \
+  $core_width $core_height $core_area [expr {100 * $utilization}] \
+  [expr {100 * ($macro_area + [standard_cell_area]) / ($core_width * $core_height)}] $width_least $width_most]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \
