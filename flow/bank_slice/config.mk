@@ -5,3 +5,7 @@ BLOCKS =
 SIGNAL_LAYERS = M2-M6
 CLOCK_LAYERS = M4-M6
 PLACE_DENSITY = 0.60
+
+# The ECO keeps 8 ps of hold, since sign-off read the inject input into the check SRAM 0.7 ps under
+# zero at the fast corner after the flow's 5 ps
+HOLD_MARGIN = 8
