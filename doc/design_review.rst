@@ -3,13 +3,14 @@ Design review
 
 The plan was reviewed against the requirements before design work, by working concrete
 cases through it step by step. A second reading of the plan added the cases R18 to R23.
-Each fault below has a failing case, and the plan was changed to remove it. The testbench
-found R24 to R26 in the RTL after the second full pass, and the link words' parity, read
-until then only by a simulation assertion, added R27, and the bank slice's mutants R28; the RTL and the specification were
-changed for them. The last columns name the test or run that covers each fault and its
-result in the runs of the first full pass, or for R24 to R28 in the testbench runs of the
-changed RTL. Testbench runs are named by their ``+test`` plusarg, and the protocol models
-are run by ``make model``.
+Each fault below has a failing case, and the plan was changed to remove it. After the
+second full pass the testbench found R24 to R26 in the RTL, the link words' parity, read
+until then only by a simulation assertion, added R27, the bank slice's mutants R28 and the
+controller's timing R29, and the RTL, the constraints and the specification were changed
+for them. The last columns name the test or run that covers each fault and its result in
+the runs of the first full pass, or for R24 to R29 in the runs of the third full pass.
+Testbench runs are named by their ``+test`` plusarg, and the protocol models are run by
+``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -270,3 +271,16 @@ are run by ``make model``.
      - ``ecc`` (each of the 72 code bits of each of the 8 words, single and double, in four
        cells that the bank choice spreads over the slices); mutants of the bank slice
      - passes; bank slice mutants 30 of 30 and 17 of 20 (run 25)
+   * - R29
+     - The controller's link loop (a slice's link word into the link ports' address
+       registers, two cycles through the link SRAM, which cannot be pipelined) and its ACK
+       paths miss 0.980 ns at the controller's own level, because the port budgets gave
+       the channel and the top more of the period than the layouts use.
+     - high
+     - The link read data's period is shared 42%, 5% and 53% between slice, channel and
+       controller, the ACK/NACK word's and the ingress cell's input shares are 25%, and the
+       write bus is shared 45%, 10% and 45%, each from flat timing of the layouts
+       (constraints guide, Port budgets). Regions for the link ports were tried and made
+       placement worse.
+     - the controller's and the slices' own sign-off runs (slack), the flat timing check
+     - see the third full pass in runs/

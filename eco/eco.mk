@@ -5,13 +5,14 @@ B0_RESULTS = $(abspath $(B0_BUILD))/$(LEVEL)
 B0_SDC = constraints/$(LEVEL)/b0/func.sdc
 A0_RESULTS = $(RESULTS)
 
-# Rounds and margins in ps; the SLVT guard stays under the specification's 32% to leave room for the
-# hold buffers that follow it
-# Three rounds aiming 25 ps past the clock: on the netlist-freeze layouts a fourth round and a
-# 10 ps aim both ended about 2 ps short on the same port paths, with more instances touched
+# Rounds and margins in ps. Three rounds aim 25 ps past the clock: on the netlist-freeze layouts a
+# fourth round and a 10 ps aim both ended about 2 ps short on the same port paths. Hold keeps 8 ps,
+# as A0's bank slice does, since sign-off read the inject input into the check SRAM 0.5 ps under
+# zero after 5 ps. The SLVT guard stays under the specification's 32% to leave room for the hold
+# buffers that follow it.
 ECO_ROUNDS ?= 3
 export ECO_SETUP_MARGIN ?= 25
-export ECO_HOLD_MARGIN ?= 5
+export ECO_HOLD_MARGIN ?= 8
 export ECO_SLVT_LIMIT ?= 31.9
 export ECO_SWAP_SHARE ?= 0.5
 ECO_TOUCH_LIMIT = 3

@@ -1,3 +1,3 @@
 instance	actions	master_before	master_after	moved_um
-_09440_	swapped	AND2x2_ASAP7_75t_L	AND2x2_ASAP7_75t_SL	0.000
-u_write.write_data\[421\]$_DFF_P_	swapped	SDFHx1_ASAP7_75t_L	SDFHx1_ASAP7_75t_SL	0.000
+_10055_	swapped	FAx1_ASAP7_75t_R	FAx1_ASAP7_75t_L	0.000
+hold13726	swapped	BUFx2_ASAP7_75t_L	BUFx2_ASAP7_75t_SL	0.000

@@ -1,6 +1,8 @@
 instance	actions	master_before	master_after	moved_um
-_071022_	resized	INVx2_ASAP7_75t_SL	INVx1_ASAP7_75t_SL	0.000
-rebuffer10161	resized	INVx8_ASAP7_75t_SL	INVx11_ASAP7_75t_SL	0.000
-rebuffer43589	resized	INVx4_ASAP7_75t_SL	INVx3_ASAP7_75t_SL	0.000
-remap15791	resized,moved	AND3x1_ASAP7_75t_SL	AND3x4_ASAP7_75t_SL	1.620
-u_sequencer.length_value\[3\]\[5\]\[1\]$_DFFE_PP_	resized	SDFHx2_ASAP7_75t_L	SDFHx1_ASAP7_75t_SL	0.000
+_056683_	swapped	AND2x2_ASAP7_75t_L	AND2x2_ASAP7_75t_SL	0.000
+_077201_	swapped	AO32x1_ASAP7_75t_L	AO32x1_ASAP7_75t_SL	0.000
+_077218_	swapped	AOI22x1_ASAP7_75t_L	AOI22x1_ASAP7_75t_SL	0.000
+_077448_	swapped	AO221x1_ASAP7_75t_L	AO221x1_ASAP7_75t_SL	0.000
+g_desc\[7\].u_port.sram_addr\[3\]$_DFF_P_	swapped	SDFHx2_ASAP7_75t_L	SDFHx2_ASAP7_75t_SL	0.000
+remap26844	swapped	NAND2x1_ASAP7_75t_L	NAND2x1_ASAP7_75t_SL	0.000
+u_sequencer.look_request_seq\[7\]$_DFFE_PP_	swapped	SDFHx1_ASAP7_75t_R	SDFHx1_ASAP7_75t_L	0.000
