@@ -39,6 +39,11 @@ def b0_text(level, text, count):
     text = text.replace(f"constraints/{level}/func.sdc", f"constraints/{level}/b0/func.sdc")
     text = re.sub(r'"build/flow/(?!\w+/synth/)', '"build/flow_b0/', text)
 
+    # measure power on the workload run at the B0 period
+    if "\n[power]\n" not in text:
+        raise ValueError(f"signoff/{level}.toml has no [power] table")
+    text = text.replace("\n[power]\n", '\n[power]\nworkload = "+test=workload +seed=1 +period_ns=0.941"\n', 1)
+
     # the top reads its partitions' B0 runs
     for block in PARTITIONS:
         text = re.sub(rf'(lef = "build/flow_b0/{block}/views/{block}.lef"\n)',
