@@ -4,18 +4,18 @@ bank_slice,bench_in_cells_per_kcycle,1000
 bank_slice,bench_out_cells_per_kcycle,1000
 bank_slice,bench_window_end_ns,4802.24
 bank_slice,bench_window_start_ns,882.245
-bank_slice,cell_area_um2,1924.55
+bank_slice,cell_area_um2,1950.32
 bank_slice,core_area_um2,8461.07
 bank_slice,die_area_um2,15342.2
 bank_slice,excepted_endpoints,0
 bank_slice,exceptions,6
-bank_slice,hold_slack_ns,-0.000686
+bank_slice,hold_slack_ns,4.7e-05
 bank_slice,period_ns,0.98
-bank_slice,power_mw,32.7606
-bank_slice,setup_slack_ns,0.020856
+bank_slice,power_mw,32.8922
+bank_slice,setup_slack_ns,0.015901
 bank_slice,synth_cells,7088
 bank_slice,timed_endpoints,14922
-bank_slice,wire_length_um,220394
+bank_slice,wire_length_um,221624
 replay_ctrl,bench_cycles,5308
 replay_ctrl,bench_in_cells_per_kcycle,1000
 replay_ctrl,bench_out_cells_per_kcycle,1000
