@@ -16,23 +16,41 @@ bank_slice,setup_slack_ns,0.015901
 bank_slice,synth_cells,7088
 bank_slice,timed_endpoints,14922
 bank_slice,wire_length_um,221624
-replay_ctrl,bench_cycles,5308
+bank_slice_b0,bench_cycles,5316
+bank_slice_b0,bench_in_cells_per_kcycle,1000
+bank_slice_b0,bench_out_cells_per_kcycle,1000
+bank_slice_b0,bench_window_end_ns,4802.24
+bank_slice_b0,bench_window_start_ns,882.245
+bank_slice_b0,cell_area_um2,1949.16
+bank_slice_b0,cells_touched,371
+bank_slice_b0,core_area_um2,8461.07
+bank_slice_b0,die_area_um2,15342.2
+bank_slice_b0,excepted_endpoints,0
+bank_slice_b0,exceptions,6
+bank_slice_b0,hold_slack_ns,-0.000497
+bank_slice_b0,period_ns,0.941
+bank_slice_b0,power_mw,33.8719
+bank_slice_b0,setup_slack_ns,0.018844
+bank_slice_b0,synth_cells,7088
+bank_slice_b0,timed_endpoints,14922
+bank_slice_b0,wire_length_um,222007
+replay_ctrl,bench_cycles,5316
 replay_ctrl,bench_in_cells_per_kcycle,1000
 replay_ctrl,bench_out_cells_per_kcycle,1000
 replay_ctrl,bench_window_end_ns,4802.24
 replay_ctrl,bench_window_start_ns,882.245
-replay_ctrl,cell_area_um2,7847.69
-replay_ctrl,core_area_um2,18163.5
-replay_ctrl,die_area_um2,19080.4
+replay_ctrl,cell_area_um2,8207.39
+replay_ctrl,core_area_um2,18365.3
+replay_ctrl,die_area_um2,19283.4
 replay_ctrl,excepted_endpoints,0
 replay_ctrl,exceptions,6
-replay_ctrl,hold_slack_ns,0.008159
+replay_ctrl,hold_slack_ns,0.003484
 replay_ctrl,period_ns,0.98
-replay_ctrl,power_mw,45.0061
-replay_ctrl,setup_slack_ns,-0.026973
-replay_ctrl,synth_cells,45986
-replay_ctrl,timed_endpoints,45549
-replay_ctrl,wire_length_um,570026
+replay_ctrl,power_mw,45.4319
+replay_ctrl,setup_slack_ns,0.011822
+replay_ctrl,synth_cells,47968
+replay_ctrl,timed_endpoints,46836
+replay_ctrl,wire_length_um,579560
 tridacna_rb,bench_cycles,5308
 tridacna_rb,bench_in_cells_per_kcycle,1000
 tridacna_rb,bench_out_cells_per_kcycle,1000
