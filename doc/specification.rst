@@ -64,6 +64,7 @@ Each level and the whole design must place within 10% of it (the targets check).
      - Cells at synthesis
      - Cells placed
      - Reason
+     - Cells at netlist freeze (synthesis, placed)
    * - bank_slice (each of 4)
      - 20,000
      - 12,000
@@ -72,6 +73,8 @@ Each level and the whole design must place within 10% of it (the targets check).
      - The data path is mostly SRAM and wiring. A buffer on each of the 2,170 port bits
        (2,166 cells) and hold buffers on the SRAM inputs (2,351) more than double the
        synthesized logic.
+     - 7,088 and 15,407 (INJECT's position logic, 772 cells at synthesis, and the hold buffers
+       on its paths into the SRAMs)
    * - replay_ctrl
      - 19,000
      - 57,600
@@ -80,6 +83,8 @@ Each level and the whole design must place within 10% of it (the targets check).
      - The per-class state, the descriptor SRAMs' write registers and the read sequencer's
        length lanes take 45,986 cells at synthesis. Setup repair of the link loop and the
        sequencer adds 14,628 cells and takes out 4,636.
+     - 47,968 and 60,501 (the parity check, the kept tail pairs and the waiting rewind's
+       lengths)
    * - tridacna_rb (own logic)
      - 13,000
      - 16,900
@@ -87,14 +92,19 @@ Each level and the whole design must place within 10% of it (the targets check).
      - 21,306
      - Port buffers (1,349) and the hold buffers that the timing needs on the input and
        partition paths. About 4,400 of the layout's 9,052 hold buffers are needed by no timing.
+     - 9,725 and 18,497
    * - whole design
      - 112,000
      - 122,500
      - 80,837
      - 131,402
      -
+     - 86,045 and 140,626
 
-``CLASSES`` stays at 8, its largest value. No logic is added or cut to reach a size.
+``CLASSES`` stays at 8, its largest value. No logic is added or cut to reach a size. The last
+column is the netlist freeze of the third full pass (runs 39 to 41): the controller and the top
+stay within 10% of the corrected plan, while the bank slice (28% over) and the whole design (15%
+over) do not, and the ``targets`` check lists them.
 
 The kit's SRAMs are single-port, with one access per cycle and read data valid about
 220 ps after the clock edge. They have a typical timing view only and are timed with a
