@@ -7,7 +7,9 @@ Before the clock tree it uses ideal clocks and placement wire estimates, so it i
 estimate, and the SRAMs have a typical view only. Hold, overflow and DRC are not measured
 before routing ("none" below). Sign-off runs time the routed layout with propagated clocks
 and extracted parasitics; their hold column is the worst hold slack (ps) at the fast corner,
-and DRC counts the kit deck's markers. Area is the standard-cell area without taps.
+and DRC counts the kit deck's markers. Area is the standard-cell area without taps. The B0
+gap is the worst setup slack (ps) of the routed A0 layout at 0.941 ns, from ``make b0-gap``
+(level alone; "none" where it was not measured), and for a B0 run its own setup slack.
 
 .. list-table::
    :header-rows: 1
@@ -22,6 +24,7 @@ and DRC counts the kit deck's markers. Area is the standard-cell area without ta
      - Overflow
      - DRC
      - Cell area (um2)
+     - B0 gap
      - Record
    * - 1
      - bank_slice
@@ -33,6 +36,7 @@ and DRC counts the kit deck's markers. Area is the standard-cell area without ta
      - none
      - none
      - 1,279
+     - none
      - `bank slice placement <001-bank-slice-placement.rst>`_
    * - 2
      - replay_ctrl
@@ -44,6 +48,7 @@ and DRC counts the kit deck's markers. Area is the standard-cell area without ta
      - none
      - none
      - not kept
+     - none
      - `controller first synthesis <002-controller-synthesis.rst>`_
    * - 3
      - tridacna_rb
@@ -55,6 +60,7 @@ and DRC counts the kit deck's markers. Area is the standard-cell area without ta
      - none
      - none
      - 1,926
+     - none
      - `top placement <003-top-placement.rst>`_
    * - 4
      - replay_ctrl
@@ -66,6 +72,7 @@ and DRC counts the kit deck's markers. Area is the standard-cell area without ta
      - none
      - none
      - 7,430
+     - none
      - `controller placement <004-controller-placement.rst>`_
    * - 5
      - bank_slice
@@ -77,6 +84,7 @@ and DRC counts the kit deck's markers. Area is the standard-cell area without ta
      - none
      - none
      - 1,279
+     - none
      - `full pass at 2b75683 <005-full-pass-placement.rst>`_
    * - 6
      - replay_ctrl
@@ -88,6 +96,7 @@ and DRC counts the kit deck's markers. Area is the standard-cell area without ta
      - none
      - none
      - 5,843
+     - none
      - `full pass at 2b75683 <005-full-pass-placement.rst>`_
    * - 7
      - tridacna_rb
@@ -99,6 +108,7 @@ and DRC counts the kit deck's markers. Area is the standard-cell area without ta
      - none
      - none
      - 1,924
+     - none
      - `full pass at 2b75683 <005-full-pass-placement.rst>`_
    * - 8
      - replay_ctrl
@@ -110,6 +120,7 @@ and DRC counts the kit deck's markers. Area is the standard-cell area without ta
      - none
      - none
      - 5,860
+     - none
      - `controller after the free-cell count <008-controller-free-cells.rst>`_
    * - 9
      - tridacna_rb
@@ -121,6 +132,7 @@ and DRC counts the kit deck's markers. Area is the standard-cell area without ta
      - none
      - none
      - 1,930
+     - none
      - `controller after the free-cell count <008-controller-free-cells.rst>`_
    * - 10
      - bank_slice
@@ -132,6 +144,7 @@ and DRC counts the kit deck's markers. Area is the standard-cell area without ta
      - 0
      - 0
      - 1,715
+     - none
      - `first full pass to GDS and sign-off <010-first-full-pass.rst>`_
    * - 11
      - replay_ctrl
@@ -143,6 +156,7 @@ and DRC counts the kit deck's markers. Area is the standard-cell area without ta
      - 0
      - 0
      - 6,149
+     - none
      - `first full pass to GDS and sign-off <010-first-full-pass.rst>`_
    * - 12
      - tridacna_rb
@@ -154,6 +168,7 @@ and DRC counts the kit deck's markers. Area is the standard-cell area without ta
      - 0
      - 0, 0N
      - 3,165
+     - none
      - `first full pass to GDS and sign-off <010-first-full-pass.rst>`_
    * - 13
      - replay_ctrl
@@ -165,6 +180,7 @@ and DRC counts the kit deck's markers. Area is the standard-cell area without ta
      - none
      - none
      - not read
+     - none
      - `descriptor bandwidth and the controller's timing <013-descriptor-bandwidth.rst>`_
    * - 14
      - replay_ctrl
@@ -176,6 +192,7 @@ and DRC counts the kit deck's markers. Area is the standard-cell area without ta
      - 0
      - none
      - not read
+     - none
      - `descriptor bandwidth and the controller's timing <013-descriptor-bandwidth.rst>`_
    * - 15
      - replay_ctrl
@@ -187,6 +204,7 @@ and DRC counts the kit deck's markers. Area is the standard-cell area without ta
      - none
      - none
      - not read
+     - none
      - `descriptor bandwidth and the controller's timing <013-descriptor-bandwidth.rst>`_
    * - 16
      - replay_ctrl
@@ -198,6 +216,7 @@ and DRC counts the kit deck's markers. Area is the standard-cell area without ta
      - 0
      - none
      - 7,903
+     - none
      - `descriptor bandwidth and the controller's timing <013-descriptor-bandwidth.rst>`_
    * - 17
      - replay_ctrl
@@ -209,6 +228,7 @@ and DRC counts the kit deck's markers. Area is the standard-cell area without ta
      - 0
      - none
      - 7,903
+     - none
      - `descriptor bandwidth and the controller's timing <013-descriptor-bandwidth.rst>`_
    * - 18
      - bank_slice
@@ -220,6 +240,7 @@ and DRC counts the kit deck's markers. Area is the standard-cell area without ta
      - 0
      - 0
      - 1,715
+     - -13.8
      - `second full pass <018-second-full-pass.rst>`_
    * - 19
      - replay_ctrl
@@ -231,6 +252,7 @@ and DRC counts the kit deck's markers. Area is the standard-cell area without ta
      - 0
      - 0
      - 7,903
+     - -44.5
      - `second full pass <018-second-full-pass.rst>`_
    * - 20
      - tridacna_rb
@@ -242,11 +264,13 @@ and DRC counts the kit deck's markers. Area is the standard-cell area without ta
      - 0
      - 0
      - not read
+     - +27.3
      - `second full pass <018-second-full-pass.rst>`_
    * - 21
      - tridacna_rb
      - ddbe7b0
      - power and ir
+     - none
      - none
      - none
      - none
@@ -264,6 +288,7 @@ and DRC counts the kit deck's markers. Area is the standard-cell area without ta
      - 0
      - 0
      - not read
+     - +27.3
      - `second full pass <018-second-full-pass.rst>`_
    * - 23
      - replay_ctrl
@@ -275,6 +300,7 @@ and DRC counts the kit deck's markers. Area is the standard-cell area without ta
      - 0
      - not run
      - 7,903
+     - none
      - `link loop <023-link-loop.rst>`_
    * - 24
      - bank_slice
@@ -286,11 +312,13 @@ and DRC counts the kit deck's markers. Area is the standard-cell area without ta
      - 0
      - none
      - not read
+     - none
      - `error injection at every code bit <024-injection-position.rst>`_
    * - 25
      - bank_slice
      - bf68c55
      - mutants alone
+     - none
      - none
      - none
      - none
@@ -308,6 +336,7 @@ and DRC counts the kit deck's markers. Area is the standard-cell area without ta
      - none
      - none
      - none
+     - none
      - `error injection at every code bit <024-injection-position.rst>`_
    * - 27
      - tridacna_rb
@@ -319,6 +348,7 @@ and DRC counts the kit deck's markers. Area is the standard-cell area without ta
      - 0
      - not read
      - 2,739
+     - none
      - `top hold repair <027-top-hold-repair.rst>`_
    * - 28
      - bank_slice
@@ -330,6 +360,7 @@ and DRC counts the kit deck's markers. Area is the standard-cell area without ta
      - 0
      - not read
      - 1,679
+     - none
      - `top hold repair <027-top-hold-repair.rst>`_
    * - 29
      - replay_ctrl
@@ -341,6 +372,7 @@ and DRC counts the kit deck's markers. Area is the standard-cell area without ta
      - 0
      - none
      - 7,937
+     - none
      - `controller setup margin <029-controller-margin.rst>`_
    * - 30
      - replay_ctrl
@@ -352,6 +384,7 @@ and DRC counts the kit deck's markers. Area is the standard-cell area without ta
      - 0
      - none
      - 8,290
+     - none
      - `controller setup margin <029-controller-margin.rst>`_
    * - 31
      - replay_ctrl
@@ -363,6 +396,7 @@ and DRC counts the kit deck's markers. Area is the standard-cell area without ta
      - 0
      - none
      - 8,286
+     - none
      - `controller setup margin <029-controller-margin.rst>`_
    * - 32
      - replay_ctrl
@@ -374,6 +408,7 @@ and DRC counts the kit deck's markers. Area is the standard-cell area without ta
      - 0
      - none
      - 8,007
+     - none
      - `controller setup margin <029-controller-margin.rst>`_
    * - 33
      - replay_ctrl
@@ -385,6 +420,7 @@ and DRC counts the kit deck's markers. Area is the standard-cell area without ta
      - 0
      - none
      - 8,007
+     - none
      - `controller setup margin <029-controller-margin.rst>`_
    * - 34
      - replay_ctrl
@@ -396,4 +432,125 @@ and DRC counts the kit deck's markers. Area is the standard-cell area without ta
      - 0
      - not run
      - 8,007
+     - none
      - `controller setup margin <029-controller-margin.rst>`_
+   * - 35
+     - bank_slice
+     - ef495fe
+     - sign-off, SIGNOFF FAIL (goals)
+     - met
+     - 0
+     - met
+     - 0
+     - 0
+     - not kept
+     - none
+     - `third full pass <035-third-full-pass.rst>`_
+   * - 36
+     - replay_ctrl
+     - ef495fe
+     - sign-off, stopped after slack
+     - met
+     - 0
+     - -1.2
+     - 0
+     - not run
+     - not kept
+     - none
+     - `third full pass <035-third-full-pass.rst>`_
+   * - 37
+     - replay_ctrl
+     - 1153608
+     - global route
+     - -165.3
+     - -129.6
+     - none
+     - 0
+     - none
+     - 8,123
+     - none
+     - `third full pass <035-third-full-pass.rst>`_
+   * - 38
+     - bank_slice
+     - 1153608
+     - sign-off, SIGNOFF FAIL (slack)
+     - +20.9
+     - 0
+     - -0.7
+     - 0
+     - 0
+     - 1,925
+     - none
+     - `third full pass <035-third-full-pass.rst>`_
+   * - 39
+     - bank_slice
+     - d5b161a
+     - sign-off, SIGNOFF PASS
+     - +15.9
+     - 0
+     - +0.05
+     - 0
+     - 0
+     - 1,950
+     - -6.1
+     - `third full pass <035-third-full-pass.rst>`_
+   * - 40
+     - replay_ctrl
+     - d5b161a
+     - sign-off, SIGNOFF PASS
+     - +11.8
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 8,207
+     - -22.4
+     - `third full pass <035-third-full-pass.rst>`_
+   * - 41
+     - tridacna_rb
+     - d5b161a
+     - sign-off, SIGNOFF OPEN (ir, tool)
+     - +106.2
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 2,894
+     - +81.8
+     - `third full pass <035-third-full-pass.rst>`_
+   * - 42
+     - bank_slice B0
+     - 6c3be40
+     - B0 sign-off
+     - +18.8
+     - 0
+     - -0.5
+     - 0
+     - 0
+     - 1,949
+     - +18.8
+     - `third full pass <035-third-full-pass.rst>`_
+   * - 43
+     - replay_ctrl B0
+     - 6c3be40
+     - B0 sign-off
+     - -5.5
+     - -0.011
+     - +3.3
+     - 0
+     - 0
+     - 8,208
+     - -5.5
+     - `third full pass <035-third-full-pass.rst>`_
+   * - 44
+     - tridacna_rb B0
+     - 6c3be40
+     - B0 sign-off
+     - +88.6
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 2,894
+     - +88.6
+     - `third full pass <035-third-full-pass.rst>`_

@@ -51,21 +51,57 @@ replay_ctrl,setup_slack_ns,0.011822
 replay_ctrl,synth_cells,47968
 replay_ctrl,timed_endpoints,46836
 replay_ctrl,wire_length_um,579560
-tridacna_rb,bench_cycles,5308
+replay_ctrl_b0,bench_cycles,5316
+replay_ctrl_b0,bench_in_cells_per_kcycle,1000
+replay_ctrl_b0,bench_out_cells_per_kcycle,1000
+replay_ctrl_b0,bench_window_end_ns,4802.24
+replay_ctrl_b0,bench_window_start_ns,882.245
+replay_ctrl_b0,cell_area_um2,8207.75
+replay_ctrl_b0,cells_touched,111
+replay_ctrl_b0,core_area_um2,18365.3
+replay_ctrl_b0,die_area_um2,19283.4
+replay_ctrl_b0,excepted_endpoints,0
+replay_ctrl_b0,exceptions,6
+replay_ctrl_b0,hold_slack_ns,0.003258
+replay_ctrl_b0,period_ns,0.941
+replay_ctrl_b0,power_mw,46.925
+replay_ctrl_b0,setup_slack_ns,-0.005532
+replay_ctrl_b0,synth_cells,47968
+replay_ctrl_b0,timed_endpoints,46836
+replay_ctrl_b0,wire_length_um,579359
+tridacna_rb,bench_cycles,5316
 tridacna_rb,bench_in_cells_per_kcycle,1000
 tridacna_rb,bench_out_cells_per_kcycle,1000
 tridacna_rb,bench_window_end_ns,4802.24
 tridacna_rb,bench_window_start_ns,882.245
-tridacna_rb,cell_area_um2,3084.22
-tridacna_rb,core_area_um2,119508
-tridacna_rb,die_area_um2,121125
+tridacna_rb,cell_area_um2,2894.03
+tridacna_rb,core_area_um2,120063
+tridacna_rb,die_area_um2,121684
 tridacna_rb,excepted_endpoints,36
 tridacna_rb,exceptions,8
-tridacna_rb,hold_slack_ns,0.00806
+tridacna_rb,hold_slack_ns,0.00503
 tridacna_rb,max_delays_ns,2.99
 tridacna_rb,period_ns,0.98
-tridacna_rb,power_mw,182.755
-tridacna_rb,setup_slack_ns,0.066541
-tridacna_rb,synth_cells,9587
-tridacna_rb,timed_endpoints,40995
-tridacna_rb,wire_length_um,187396
+tridacna_rb,power_mw,185.908
+tridacna_rb,setup_slack_ns,0.106192
+tridacna_rb,synth_cells,9725
+tridacna_rb,timed_endpoints,41346
+tridacna_rb,wire_length_um,187280
+tridacna_rb_b0,bench_cycles,5316
+tridacna_rb_b0,bench_in_cells_per_kcycle,1000
+tridacna_rb_b0,bench_out_cells_per_kcycle,1000
+tridacna_rb_b0,bench_window_end_ns,4802.24
+tridacna_rb_b0,bench_window_start_ns,882.245
+tridacna_rb_b0,cell_area_um2,2894.03
+tridacna_rb_b0,core_area_um2,120063
+tridacna_rb_b0,die_area_um2,121684
+tridacna_rb_b0,excepted_endpoints,36
+tridacna_rb_b0,exceptions,8
+tridacna_rb_b0,hold_slack_ns,0.00503
+tridacna_rb_b0,max_delays_ns,2.97
+tridacna_rb_b0,period_ns,0.941
+tridacna_rb_b0,power_mw,191.679
+tridacna_rb_b0,setup_slack_ns,0.088642
+tridacna_rb_b0,synth_cells,9725
+tridacna_rb_b0,timed_endpoints,41346
+tridacna_rb_b0,wire_length_um,187280
