@@ -194,7 +194,8 @@ slice's extraction (RCX-0577). The lists of touched instances are in ``eco/touch
      - 0.3%
 
 The bank slice's B0 run (42) meets setup by 18.8 ps and misses hold at FF by 0.5 ps on the
-inject input into the check SRAM. A round resized a cell on that path, and the rounds mend
+inject input into the check SRAM. The pending rows for that end were written after the run, so its verdict
+reads SIGNOFF FAIL; with them the same layout would read OPEN, and it was not run again. A round resized a cell on that path, and the rounds mend
 hold only where the flow's own timing sees it fall, which reads that SRAM input 5 to 8 ps
 better than sign-off does. The controller's worst B0 paths run from ``ack_data`` through
 about 20 gates, all SLVT already, into the sequencer's flight depth, the ACK engine and the
