@@ -7,7 +7,7 @@ the read track's chase at a cut, the waiting rewind's NACK lengths, INJECT's wor
 position, the hardware check of the link words' parity, and the bench phases for the top's
 mutants. Netlist freeze is at commit d5b161a, the last change to the RTL, constraints and
 flow; later commits change only the testbench's run lengths, the B0 stage and records. Runs 42
-to 44 are the B0 sign-off runs at 0.941 ns on the ECO rounds of those layouts. Each run was
+to 45 are the B0 sign-off runs at 0.941 ns on the ECO rounds of those layouts. Each run was
 made in the main checkout with ``--record``; excerpts are in ``035-signoff/``.
 
 What changed before the layouts
@@ -86,6 +86,11 @@ that the goal allows.
      - d5b161a, rounds of 6c3be40
      - SIGNOFF OPEN, 28 passed
      - slack: setup -5.5 ps at SS on 6 ends, ``ack_data`` into the sequencer
+   * - 45
+     - bank_slice (B0)
+     - d5b161a, rounds of 6c3be40
+     - SIGNOFF OPEN, 28 passed
+     - slack: the same hold end as run 42, now under its pending rows
    * - 44
      - tridacna_rb (B0)
      - d5b161a, rounds of 6c3be40
@@ -195,7 +200,8 @@ slice's extraction (RCX-0577). The lists of touched instances are in ``eco/touch
 
 The bank slice's B0 run (42) meets setup by 18.8 ps and misses hold at FF by 0.5 ps on the
 inject input into the check SRAM. The pending rows for that end were written after the run, so its verdict
-reads SIGNOFF FAIL; with them the same layout would read OPEN, and it was not run again. A round resized a cell on that path, and the rounds mend
+reads SIGNOFF FAIL. Run 45 repeated it on the same layout with the rows in place and reads
+SIGNOFF OPEN, 28 passed, open on slack alone. A round resized a cell on that path, and the rounds mend
 hold only where the flow's own timing sees it fall, which reads that SRAM input 5 to 8 ps
 better than sign-off does. The controller's worst B0 paths run from ``ack_data`` through
 about 20 gates, all SLVT already, into the sequencer's flight depth, the ACK engine and the

@@ -554,3 +554,15 @@ gap is the worst setup slack (ps) of the routed A0 layout at 0.941 ns, from ``ma
      - 2,894
      - +88.6
      - `third full pass <035-third-full-pass.rst>`_
+   * - 45
+     - bank_slice B0
+     - 6c3be40
+     - B0 sign-off, SIGNOFF OPEN (slack)
+     - +18.8
+     - 0
+     - -0.5
+     - 0
+     - 0
+     - 1,949
+     - +18.8
+     - `third full pass <035-third-full-pass.rst>`_
