@@ -158,6 +158,20 @@ proc hold_ends {margin} {
 }
 set hold_start [hold_ends $hold_margin]
 
+# Judge every round against the first round's figures, which are the A0 database's: an end that a
+# round's routing moved under its A0 slack is then mended in the next round, which would otherwise
+# start from the fallen value and see no fall
+set hold_start_file $results/eco_b0_hold_start.txt
+if {$round == 1} {
+  set channel [open $hold_start_file w]
+  puts $channel $hold_start
+  close $channel
+} else {
+  set channel [open $hold_start_file]
+  set hold_start [read $channel]
+  close $channel
+}
+
 # Repair slew and load, then setup at the slow corner by sizing, threshold swaps, buffering and moves;
 # pins stay on their nets and logic keeps its form, and the repair's last steps, which may change the
 # clock tree, are left out
@@ -166,11 +180,14 @@ repair_design
 run_hook repair
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_last_gasp
 
-# Swap the cells on each path that still misses to the next faster threshold voltage, one at a time
-# and the worst path first, and keep a swap only where the path's end gains 0.5 ps and the hold of
-# every end behind the cell stays at the margin or where it was; a round swaps at most ECO_SWAP_SHARE
-# percent of the cells. Registers and clock gates keep their masters, because another threshold
-# voltage changes the load on the clock nets and moves the clock arrival of their neighbours.
+# Swap the cells on each path under the swap margin to the next faster threshold voltage, one at a
+# time and the worst path first, and keep a swap only where the path's end gains 0.5 ps and the hold
+# of every end behind the cell stays at the margin or where it was; a round swaps at most
+# ECO_SWAP_SHARE percent of the cells. The register that captures the path is tried first, for its
+# setup time. Clock gates and the registers that launch a path keep their masters, because a swap
+# there changes the clock-to-output of every path behind them at once. The capture register's clock
+# pin takes 0.03 fF more as SLVT than as RVT (the kit's Liberty at SS), under 0.2% of a leaf net's
+# load, so its neighbours' clock arrival does not move.
 proc faster_master {name} {
   switch -glob $name {
     *_ASAP7_75t_R {return [regsub {_R$} $name {_L}]}
@@ -198,9 +215,17 @@ foreach net [$block getNets] {
     }
   }
 }
+set swap_margin $::env(ECO_AIM)
 set paths {}
-foreach path_end [find_timing_paths -path_delay max -sort_by_slack -slack_max 0 -group_path_count 2000 -endpoint_path_count 1] {
+foreach path_end [find_timing_paths -path_delay max -sort_by_slack -slack_max $swap_margin -group_path_count 2000 -endpoint_path_count 1] {
   set cells {}
+  set end_point [get_property $path_end endpoint]
+  if {![llength [get_ports -quiet [get_full_name $end_point]]]} {
+    set capture [get_cells -of_objects $end_point]
+    if {[get_property [get_lib_cells -of_objects $capture] is_sequential]} {
+      lappend cells [get_full_name $capture]
+    }
+  }
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
     if {[llength [get_ports -quiet [get_full_name $pin]]]} {
@@ -224,7 +249,7 @@ foreach path $paths {
   set end_pin [expr {[llength [get_ports -quiet $end]] ? [get_ports $end] : [get_pins $end]}]
   foreach name $cells {
     set end_slack [get_property $end_pin slack_max]
-    if {$end_slack >= 0 || $swaps >= $swap_limit} {
+    if {$end_slack >= $swap_margin || $swaps >= $swap_limit} {
       break
     }
     set inst [$block findInst $name]
@@ -387,6 +412,10 @@ global_route -end_incremental
 lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $reports/${stage}_drc.rpt -verbose 1
+
+# Repair setup again on the routed and extracted wires, where the tool set has a step for it
+run_hook eco_routed
+set changed [changed_since $before]
 
 # Save before extraction, which drops the router's patches
 unset_dont_touch $clock_nets

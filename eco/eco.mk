@@ -15,6 +15,12 @@ export ECO_SETUP_MARGIN ?= 25
 export ECO_HOLD_MARGIN ?= 8
 export ECO_SLVT_LIMIT ?= 31.9
 export ECO_SWAP_SHARE ?= 0.5
+
+# Threshold swaps and the repair on routed wires aim at zero setup slack, or past it where a level
+# needs more: the controller's sequencer lengths read about 1 ps worse in flat timing than at its own
+# level, and sign-off read them up to 2.7 ps worse than the flow's extraction
+ECO_AIM_replay_ctrl = 5
+export ECO_AIM ?= $(or $(ECO_AIM_$(LEVEL)),0)
 ECO_TOUCH_LIMIT = 3
 
 # Setup repair may spend 20% of area on 1% of the period, since the ECO pays in touched instances
