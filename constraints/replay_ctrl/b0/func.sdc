@@ -11,3 +11,8 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 source $sdc_dir/interfaces.sdc
+
+# The ACK word reaches the controller's pins 197 ps after its registers' mean clock arrival in flat
+# timing of the B0 layouts, which is 21.0% of 0.941 ns; a share of 23% leaves the top 19 ps over
+# that pin and gives the controller 19 ps more (constraints guide, Partition budgets)
+outside_share input 0.23 [get_ports {ack_data[*]}]
