@@ -214,6 +214,16 @@ the rest is the inverter and the short wire to the pin. The shares were therefor
 and leaves the top 13 ps over the slowest pin at A0. The top's own sign-off times these
 paths against the controller's view, so the top repairs them if its side grows.
 
+At B0 the top's side of these paths takes the same time in ps, so their share of the shorter
+period grows, while a share left at 25% would give the controller 10 ps less than at A0. Flat
+timing of the B0 layouts at the slow corner (runs 43 to 45, and again on runs 46 to 48) has the
+pins 140 ps (``ack_valid``), 197 ps (``ack_data``) and 133 to 163 ps (the ingress inputs) after
+the controller's mean clock arrival, which is 14.8%, 21.0% and 14.1 to 17.3% of 0.941 ns. The controller's B0 constraints therefore give ``ack_data`` a share of 23% (216 ps),
+which leaves the top 19 ps over its slowest pin and gives the controller 19 ps more than at 25%.
+The other inputs keep A0's shares, which their pins meet with 7% or more to spare. The B0
+sign-off configuration of the controller has the same budget, and the top's B0 sign-off times
+these paths against the controller's B0 view as at A0.
+
 Ports that meet the top's own logic get the shares below. The top's logic has the rest
 of the period. Scan ports allow 50% for the top's port budget and 10% for its wire. The
 injection position runs from the register file, near the AXI pins over the west strip, to

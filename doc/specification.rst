@@ -154,8 +154,10 @@ Revision B0
 ~~~~~~~~~~~
 
 B0 runs ``clk`` at 0.941 ns in ``func``, so ``axi_clk`` runs at 1.882 ns. The test modes keep
-5.0 ns, and the uncertainty, the derates, the port shares, the SLVT limit and the static drop
-limits are those of A0. B0 is reached only by timing ECO rounds on the routed A0 database of
+5.0 ns, and the uncertainty, the derates, the top's port shares, the SLVT limit and the static
+drop limits are those of A0. The budgets between the levels follow the B0 layouts, as A0's follow
+A0's: the controller's ACK word gets 23% in place of 25% (constraints guide, Partition budgets).
+B0 is reached only by timing ECO rounds on the routed A0 database of
 each level at netlist freeze. A round may resize a cell, swap its threshold voltage, add or
 remove a buffer and move a cell, while the outline, the pins, the macros and the clock tree stay
 as they are in A0.

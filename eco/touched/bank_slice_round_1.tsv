@@ -143,6 +143,7 @@ hold17626	swapped	BUFx2_ASAP7_75t_R	BUFx2_ASAP7_75t_L	0.000
 hold17632	swapped	BUFx2_ASAP7_75t_R	BUFx2_ASAP7_75t_L	0.000
 hold4687	swapped	BUFx2_ASAP7_75t_R	BUFx2_ASAP7_75t_L	0.000
 hold4724	resized	BUFx4_ASAP7_75t_R	BUFx2_ASAP7_75t_R	0.000
+hold4725	resized	BUFx4_ASAP7_75t_R	BUFx2_ASAP7_75t_R	0.000
 hold4855	swapped	BUFx2_ASAP7_75t_R	BUFx2_ASAP7_75t_L	0.000
 hold4857	resized	BUFx4_ASAP7_75t_R	BUFx2_ASAP7_75t_R	0.000
 hold4866	resized	BUFx4_ASAP7_75t_R	BUFx2_ASAP7_75t_R	0.000
@@ -161,6 +162,7 @@ hold5813	resized	BUFx4_ASAP7_75t_R	BUFx2_ASAP7_75t_R	0.000
 hold5877	resized	BUFx4_ASAP7_75t_R	BUFx2_ASAP7_75t_R	0.000
 hold5879	resized	BUFx4_ASAP7_75t_R	BUFx2_ASAP7_75t_R	0.000
 hold5893	swapped	BUFx2_ASAP7_75t_R	BUFx2_ASAP7_75t_L	0.000
+hold5896	resized	BUFx4_ASAP7_75t_R	BUFx2_ASAP7_75t_R	0.000
 hold5903	resized	BUFx4_ASAP7_75t_R	BUFx2_ASAP7_75t_R	0.000
 hold5907	resized,moved	BUFx4_ASAP7_75t_R	BUFx2_ASAP7_75t_R	0.054
 hold5916	resized	BUFx4_ASAP7_75t_R	BUFx3_ASAP7_75t_R	0.000
@@ -289,6 +291,7 @@ u_write.write_data\[29\]$_DFF_P_	swapped	SDFHx1_ASAP7_75t_R	SDFHx1_ASAP7_75t_L	0
 u_write.write_data\[362\]$_DFF_P_	swapped	SDFHx1_ASAP7_75t_R	SDFHx1_ASAP7_75t_L	0.000
 u_write.write_data\[366\]$_DFF_P_	swapped	SDFHx1_ASAP7_75t_R	SDFHx1_ASAP7_75t_L	0.000
 u_write.write_data\[402\]$_DFF_P_	swapped	SDFHx1_ASAP7_75t_R	SDFHx1_ASAP7_75t_L	0.000
+u_write.write_data\[408\]$_DFF_P_	swapped	SDFHx1_ASAP7_75t_R	SDFHx1_ASAP7_75t_L	0.000
 u_write.write_data\[426\]$_DFF_P_	swapped	SDFHx1_ASAP7_75t_R	SDFHx1_ASAP7_75t_L	0.000
 u_write.write_data\[430\]$_DFF_P_	swapped	SDFHx1_ASAP7_75t_R	SDFHx1_ASAP7_75t_L	0.000
 u_write.write_data\[448\]$_DFF_P_	swapped	SDFHx1_ASAP7_75t_R	SDFHx1_ASAP7_75t_L	0.000
