@@ -21,19 +21,19 @@ bank_slice_b0,bench_in_cells_per_kcycle,1000
 bank_slice_b0,bench_out_cells_per_kcycle,1000
 bank_slice_b0,bench_window_end_ns,4802.24
 bank_slice_b0,bench_window_start_ns,882.245
-bank_slice_b0,cell_area_um2,1949.16
-bank_slice_b0,cells_touched,371
+bank_slice_b0,cell_area_um2,1949.59
+bank_slice_b0,cells_touched,382
 bank_slice_b0,core_area_um2,8461.07
 bank_slice_b0,die_area_um2,15342.2
 bank_slice_b0,excepted_endpoints,0
 bank_slice_b0,exceptions,6
-bank_slice_b0,hold_slack_ns,-0.000497
+bank_slice_b0,hold_slack_ns,0.007036
 bank_slice_b0,period_ns,0.941
-bank_slice_b0,power_mw,33.8719
-bank_slice_b0,setup_slack_ns,0.018844
+bank_slice_b0,power_mw,33.8762
+bank_slice_b0,setup_slack_ns,0.017453
 bank_slice_b0,synth_cells,7088
 bank_slice_b0,timed_endpoints,14922
-bank_slice_b0,wire_length_um,222007
+bank_slice_b0,wire_length_um,222074
 replay_ctrl,bench_cycles,5316
 replay_ctrl,bench_in_cells_per_kcycle,1000
 replay_ctrl,bench_out_cells_per_kcycle,1000
@@ -56,19 +56,19 @@ replay_ctrl_b0,bench_in_cells_per_kcycle,1000
 replay_ctrl_b0,bench_out_cells_per_kcycle,1000
 replay_ctrl_b0,bench_window_end_ns,4802.24
 replay_ctrl_b0,bench_window_start_ns,882.245
-replay_ctrl_b0,cell_area_um2,8207.75
-replay_ctrl_b0,cells_touched,111
+replay_ctrl_b0,cell_area_um2,8208.44
+replay_ctrl_b0,cells_touched,549
 replay_ctrl_b0,core_area_um2,18365.3
 replay_ctrl_b0,die_area_um2,19283.4
 replay_ctrl_b0,excepted_endpoints,0
 replay_ctrl_b0,exceptions,6
-replay_ctrl_b0,hold_slack_ns,0.003258
+replay_ctrl_b0,hold_slack_ns,0.004058
 replay_ctrl_b0,period_ns,0.941
-replay_ctrl_b0,power_mw,46.925
-replay_ctrl_b0,setup_slack_ns,-0.005532
+replay_ctrl_b0,power_mw,46.933
+replay_ctrl_b0,setup_slack_ns,0.001322
 replay_ctrl_b0,synth_cells,47968
 replay_ctrl_b0,timed_endpoints,46836
-replay_ctrl_b0,wire_length_um,579359
+replay_ctrl_b0,wire_length_um,579480
 tridacna_rb,bench_cycles,5316
 tridacna_rb,bench_in_cells_per_kcycle,1000
 tridacna_rb,bench_out_cells_per_kcycle,1000
@@ -92,16 +92,16 @@ tridacna_rb_b0,bench_in_cells_per_kcycle,1000
 tridacna_rb_b0,bench_out_cells_per_kcycle,1000
 tridacna_rb_b0,bench_window_end_ns,4802.24
 tridacna_rb_b0,bench_window_start_ns,882.245
-tridacna_rb_b0,cell_area_um2,2894.03
+tridacna_rb_b0,cell_area_um2,2902.63
 tridacna_rb_b0,core_area_um2,120063
 tridacna_rb_b0,die_area_um2,121684
 tridacna_rb_b0,excepted_endpoints,36
 tridacna_rb_b0,exceptions,8
-tridacna_rb_b0,hold_slack_ns,0.00503
+tridacna_rb_b0,hold_slack_ns,0.006979
 tridacna_rb_b0,max_delays_ns,2.97
 tridacna_rb_b0,period_ns,0.941
-tridacna_rb_b0,power_mw,191.679
-tridacna_rb_b0,setup_slack_ns,0.088642
+tridacna_rb_b0,power_mw,191.705
+tridacna_rb_b0,setup_slack_ns,0.035837
 tridacna_rb_b0,synth_cells,9725
 tridacna_rb_b0,timed_endpoints,41346
-tridacna_rb_b0,wire_length_um,187280
+tridacna_rb_b0,wire_length_um,187375

@@ -1,0 +1,149 @@
+B0 closure
+==========
+
+Runs 46 to 48 are the B0 sign-off runs at 0.941 ns on new ECO rounds of the netlist-freeze
+layouts (commit d5b161a), made in the main checkout at commit d20fa40 with ``--record``;
+excerpts are in ``046-signoff/``. The A0 layouts, the A0 scripts and the A0 sign-off runs 39
+to 41 are unchanged. The rounds before them (runs 42 to 45, third full pass record) left the
+controller 5.5 ps short of setup on six ``ack_data`` ends and the bank slice 0.5 ps short of
+hold at its inject input into the check SRAM.
+
+What changed
+------------
+
+Four changes, each at a cause read from the paths of runs 42 to 45:
+
+* **The ACK word's budget.** Flat timing of the B0 layouts of runs 43 to 45 met the six
+  ``ack_data`` ends that the controller's own run missed, with 62.8 ps to spare: the top's
+  side of the path (its ACK register, an inverter and the short wire north) takes 197 ps
+  after the controller's mean clock arrival, 21.0% of 0.941 ns, where the controller's
+  constraints allowed it 25% (235 ps). A share derived at A0 in ps grows as a share of the
+  shorter period, so the B0 constraints give ``ack_data`` 23% (constraints guide, Partition
+  budgets), which leaves the top 19 ps over its slowest pin. The top's B0 run times these
+  paths against the controller's B0 view, as at A0.
+* **Hold against the A0 figures.** A round mended hold only at ends that fell during that
+  round, before its routing. The bank slice's inject input into the check SRAM fell in
+  round 1's routing, and round 2 started from the fallen value, so no round saw it. The
+  first round now writes the A0 hold slacks, and every round judges against them.
+* **Capture registers.** The controller's worst paths then ran from ``main_hot`` to
+  ``length_value`` in its read sequencer, 24 to 26 gates that were SLVT already, with the
+  capture register clocked 43 ps before the launching one. A round's threshold swaps now try
+  the capturing register first; launching registers and clock gates keep their masters.
+  Three rounds with this and the two changes above ended at -2.0 ps by the flow's timing.
+* **Repair on the routed wires.** After its detailed route each round now calls the
+  ``eco_routed`` hook, which repairs setup again on the extracted wires and takes back a
+  step that loses (tools/README.rst). The routed repair aims at 0 ps, and at 5 ps on the
+  controller, whose sequencer lengths read about 1 ps worse in flat timing than at its own
+  level. Its hold repair is left off: on the bank slice it padded every SRAM input under the
+  round's extra SRAM uncertainty and took the touched instances to 607 (3.94%).
+
+Rounds
+------
+
+``make eco-b0`` on each level, three rounds, 4 threads. Setup at the slow corner and hold at
+the fast corner, in ps, by the flow's extracted timing; the bank slice's hold includes the
+15 ps of extra uncertainty that its rounds keep at the SRAM clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup at 0.941 ns before (WNS, TNS)
+     - After rounds 1, 2, 3
+     - Hold after
+     - Touched per round (resized, swapped, added, moved)
+     - Sum against 3%
+     - SLVT after
+   * - bank_slice
+     - -25.1, -0.552 ns
+     - +4.9, +3.8, +9.6
+     - -0.8 (+14.2 without the SRAM margin)
+     - 298 (116, 166, 0, 45); 48 (4, 37, 5, 3); 7 (1, 5, 1, 0)
+     - 353, 2.29% of 15,407
+     - 14.7%
+   * - replay_ctrl
+     - -16.7, -0.175 ns
+     - +3.6, +3.3, +4.0
+     - +8.8
+     - 451 (249, 129, 5, 140); 1 (0, 1, 0, 0); 37 (14, 4, 3, 17)
+     - 489, 0.81% of 60,501
+     - 28.1%
+   * - tridacna_rb
+     - met
+     - met, nothing to repair
+     - met
+     - 0; 0; 0
+     - 0 of 18,615
+     - 0.3%
+
+The lists are in ``eco/touched/``. The top's B0 layout equals its A0 layout of run 41, which
+the rounds of run 44 did not: that run started from a copy of the top taken before the A0 top
+was built again for run 41.
+
+Sign-off
+--------
+
+.. list-table:: B0 sign-off, worst slack in ps
+   :header-rows: 1
+
+   * - Level (run)
+     - Verdict
+     - Setup ``func`` SS / FF
+     - Hold ``func`` SS / FF
+     - Shift and capture setup SS / hold FF
+     - Touched (sign-off's count, goal)
+     - Power at TT
+   * - bank_slice (46)
+     - SIGNOFF PASS, 29 passed
+     - +17.5 / +57.3
+     - +24.0 / +7.0
+     - +854.6 / +7.0
+     - 382 (at most 462)
+     - 33.9 mW
+   * - replay_ctrl (47)
+     - SIGNOFF PASS, 29 passed
+     - +1.3 / +113.0
+     - +12.2 / +4.1
+     - +1,251.1 / +4.1
+     - 549 (at most 1,815)
+     - 46.9 mW
+   * - tridacna_rb (48)
+     - SIGNOFF OPEN, 27 passed; open: ir, frozen, goals (``tool:`` rows)
+     - +35.8 / +209.9
+     - +32.6 / +7.0
+     - +1,821.3 / +7.0
+     - 0 by ``eco/count_touched.py``; the frozen check stops on an unchanged top
+     - 191.7 mW (whole design)
+
+The sign-off's count of touched cells counts a cell that was both resized and moved twice,
+so it reads more than ``eco/count_touched.py``.
+
+The top's worst B0 setup path runs from its ``ack_valid`` input port (55% of the period
+outside the block) into the enables of its ACK register. Its ``levels`` check passes, since
+both partitions' runs say PASS on the same GDS and RTL. Its ``ir`` check reads 5.22% on VDD and
+3.92% on VSS at the controller's lumped node, the same as run 44, and the A0 analysis run again
+alone (``signoff run signoff/tridacna_rb.toml --only ir``) on the run-41 layout read 5.06% and
+3.80% as run 41 did. The ``frozen`` check still stops with "frozen.start is the final layout
+itself", and the touched-cell goal has no figure without it.
+
+Flat timing of the B0 layouts (``make check-flat FLAT_RUNS=build/signoff_b0 FLAT_MODES="b0/func
+shift capture" CHECKS_BUILD=build/checks_b0``) passes every mode and corner: setup +1.8 ps at SS
+in ``b0/func`` at ``u_ctrl/u_sequencer.length_value[1][5][13]``, which missed by 0.7 ps on the
+layouts of runs 42 to 44, hold +4.0 ps at FF on the scan inputs of the controller's descriptor write slots, and
+the test modes' setup +1,856.2 ps. ``check-ir`` with the B0 runs' power (``make check-ir
+SIGNOFF_REPORTS=build/signoff_b0`` with the partitions' B0 DEFs) reads 1.62% on VDD and 1.74%
+on VSS against 2%.
+
+What stays open
+---------------
+
+* The top's ``ir``, ``frozen`` and touched-cell goal items are ``tool:`` rows at B0, and
+  ``ir`` at A0, so neither revision is signed off as a whole.
+* The controller's B0 setup slack is thin: +1.3 ps at its own level and +1.8 ps flat, on the
+  sequencer lengths, whose capture registers are clocked about 43 ps before the launching
+  ``main_hot`` registers by the frozen A0 clock tree.
+* The bank slice used 353 of its 462 instances (2.29%); a change to its B0 rounds has little
+  room left under the 3% limit.
+* Not run: ``make signoff-b0`` as one command from a clean checkout before these runs; the
+  levels were built with ``make eco-b0`` and each ``signoff run`` was started by hand from the
+  main checkout in the same order.
