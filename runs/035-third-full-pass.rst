@@ -102,7 +102,11 @@ A0 timing by mode and corner
 ----------------------------
 
 Worst slack in ps from the sign-off's own timing, with extracted parasitics and 5% OCV.
-Shift and capture run at 5.0 ns.
+Shift and capture run at 5.0 ns. The setup figures at FF and in the test modes of runs 39 and 40
+are those of their ``report.json``, which a clean checkout's ``make signoff`` gave again to the
+last digit (run record "B0 closure"); an earlier version of this table had other figures there.
+Run 41 judged an older layout of the top than the one that its inputs name and that the
+committed files build (run record "B0 closure"); run 52 is the sign-off of that layout.
 
 .. list-table::
    :header-rows: 1
@@ -113,14 +117,14 @@ Shift and capture run at 5.0 ns.
      - Setup shift, capture SS
      - Hold shift, capture FF
    * - bank_slice (39)
-     - +15.9 / +157.7
+     - +15.9 / +74.3
      - +24.0 / +0.05
-     - +1,252.2, +1,252.2
+     - +854.7, +854.7
      - +0.05, +0.05
    * - replay_ctrl (40)
-     - +11.8 / +200.2
+     - +11.8 / +124.2
      - +12.5 / +3.5
-     - +1,745.9, +1,745.9
+     - +1,245.1, +1,245.1
      - +3.5, +3.5
    * - tridacna_rb (41)
      - +106.2 / +244.7

@@ -3,7 +3,9 @@ B0 closure
 
 Runs 46 to 48 are the B0 sign-off runs at 0.941 ns on new ECO rounds of the netlist-freeze
 layouts (commit d5b161a), made in the main checkout at commit d20fa40 with ``--record``;
-excerpts are in ``046-signoff/``. The A0 layouts, the A0 scripts and the A0 sign-off runs 39
+excerpts are in ``046-signoff/``. Runs 49 to 51 are the A0 sign-off runs of a clean checkout,
+and run 52 the top's A0 sign-off again (section "A clean checkout, and the top's A0 sign-off
+again"). The A0 layouts, the A0 scripts and the A0 sign-off runs 39
 to 41 are unchanged. The rounds before them (runs 42 to 45, third full pass record) left the
 controller 5.5 ps short of setup on six ``ack_data`` ends and the bank slice 0.5 ps short of
 hold at its inject input into the check SRAM.
@@ -133,6 +135,62 @@ layouts of runs 42 to 44, hold +4.0 ps at FF on the scan inputs of the controlle
 the test modes' setup +1,856.2 ps. ``check-ir`` with the B0 runs' power (``make check-ir
 SIGNOFF_REPORTS=build/signoff_b0`` with the partitions' B0 DEFs) reads 1.62% on VDD and 1.74%
 on VSS against 2%.
+
+A clean checkout, and the top's A0 sign-off again
+-------------------------------------------------
+
+A clone of commit d20fa40 with an empty build folder ran ``make signoff`` and then ``make
+signoff-b0``. Synthesis and layout gave final DEF files and partition views that are equal,
+byte for byte (SHA-256), to those of the main checkout at every level; the GDS files differ in
+their bytes and were not compared further. Its A0 sign-off runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Verdict
+     - What it showed
+   * - 49
+     - bank_slice
+     - SIGNOFF PASS, 29 passed
+     - every figure equal to run 39's, but the RTL simulation's time
+   * - 50
+     - replay_ctrl
+     - SIGNOFF PASS, 29 passed
+     - every figure equal to run 40's, but the RTL simulation's time
+   * - 51
+     - tridacna_rb
+     - SIGNOFF FAIL, 28 passed; open: ir; failed: record
+     - setup +53.4 ps at SS, against +106.2 ps recorded by run 41; hold +7.0 ps at FF
+       against +5.0 ps
+
+Run 41 judged another layout of the top than the one that its report names. Its export of the
+layout, written at 20:34, had 1,047,575 components and 111,607,694 bytes, and its report counts
+18,497 placed cells, 2,894.0 um2 of cells and 152,364 vias. The top's ECO and final stages ran
+again at 20:37, while the run went on, and wrote the DEF whose hash the report lists at its end:
+1,047,415 components, 111,630,474 bytes, 18,615 placed cells, 2,902.6 um2 and 152,792 vias. That
+later layout is the one that the committed files build, and the B0 rounds of run 48 start from
+it; run 44 had started from a copy of the earlier one. The worst A0 setup path of the later
+layout is the top's ``ack_valid`` input port into the enables of its ACK register, which has
+45% of the period inside the block (55% outside): +53.4 ps at 0.980 ns and +35.8 ps at 0.941
+ns. Run 52 is the top's A0 sign-off of that layout in the main checkout, with ``--record``:
+SIGNOFF OPEN, 28 passed, open only on ``ir`` (the ``tool:`` row, 5.06% and 3.80% as before), with
+setup +53.4 ps (SS) and +227.4 ps (FF) in ``func``, hold +32.6 ps (SS) and +7.0 ps (FF), test
+modes' setup +1,821.3 ps, 18,615 placed cells and 185.9 mW for the whole design, the same
+figures as run 51. Flat timing of the A0 layouts with this top (``make check-flat``) passes
+every mode: setup +25.7 ps at SS in ``func``, hold +3.5 ps at FF (+3.3 ps with the earlier top).
+
+The project's checks in the clean checkout (``make signoff`` ends with ``make checks``): scan
+shift through every chain, four-state reset and ``check-ir`` (1.57% and 1.69%) pass; flat timing
+of the A0 layouts passes every mode, with setup +25.7 ps at SS in ``func`` and hold +3.5 ps at
+FF; ``targets`` misses 5 of 20 items and ``check-workload-seeds`` 11 of 21 seeds, as in the main
+checkout.
+
+In the clean checkout, ``make signoff-b0`` then ran the B0 rounds on those layouts. The bank
+slice's B0 layout equals run 46's byte for byte, and its B0 run (29 passed) failed only its
+``record`` item, against the touched count of run 42 (382 against 371), which that commit's
+``runs/signoff.csv`` still held.
 
 What stays open
 ---------------

@@ -602,3 +602,51 @@ gap is the worst setup slack (ps) of the routed A0 layout at 0.941 ns, from ``ma
      - 2,903
      - +35.8
      - `B0 closure <046-b0-closure.rst>`_
+   * - 49
+     - bank_slice (clean checkout)
+     - d20fa40
+     - sign-off, SIGNOFF PASS
+     - +15.9
+     - 0
+     - +0.05
+     - 0
+     - 0
+     - 1,950
+     - none
+     - `B0 closure <046-b0-closure.rst>`_
+   * - 50
+     - replay_ctrl (clean checkout)
+     - d20fa40
+     - sign-off, SIGNOFF PASS
+     - +11.8
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 8,207
+     - none
+     - `B0 closure <046-b0-closure.rst>`_
+   * - 51
+     - tridacna_rb (clean checkout)
+     - d20fa40
+     - sign-off, SIGNOFF FAIL (record against run 41), open: ir
+     - +53.4
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 2,903
+     - none
+     - `B0 closure <046-b0-closure.rst>`_
+   * - 52
+     - tridacna_rb
+     - 4b51bfc
+     - sign-off, SIGNOFF OPEN (ir: tool row)
+     - +53.4
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 2,903
+     - +35.8 (run 48)
+     - `B0 closure <046-b0-closure.rst>`_

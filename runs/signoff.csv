@@ -74,19 +74,19 @@ tridacna_rb,bench_in_cells_per_kcycle,1000
 tridacna_rb,bench_out_cells_per_kcycle,1000
 tridacna_rb,bench_window_end_ns,4802.24
 tridacna_rb,bench_window_start_ns,882.245
-tridacna_rb,cell_area_um2,2894.03
+tridacna_rb,cell_area_um2,2902.63
 tridacna_rb,core_area_um2,120063
 tridacna_rb,die_area_um2,121684
 tridacna_rb,excepted_endpoints,36
 tridacna_rb,exceptions,8
-tridacna_rb,hold_slack_ns,0.00503
+tridacna_rb,hold_slack_ns,0.006979
 tridacna_rb,max_delays_ns,2.99
 tridacna_rb,period_ns,0.98
-tridacna_rb,power_mw,185.908
-tridacna_rb,setup_slack_ns,0.106192
+tridacna_rb,power_mw,185.909
+tridacna_rb,setup_slack_ns,0.053387
 tridacna_rb,synth_cells,9725
 tridacna_rb,timed_endpoints,41346
-tridacna_rb,wire_length_um,187280
+tridacna_rb,wire_length_um,187375
 tridacna_rb_b0,bench_cycles,5316
 tridacna_rb_b0,bench_in_cells_per_kcycle,1000
 tridacna_rb_b0,bench_out_cells_per_kcycle,1000
