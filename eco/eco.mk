@@ -18,9 +18,11 @@ export ECO_SWAP_SHARE ?= 0.5
 
 # Threshold swaps and the repair on routed wires aim at zero setup slack, or past it where a level
 # needs more: the controller's sequencer lengths read about 1 ps worse in flat timing than at its own
-# level, and sign-off read them up to 2.7 ps worse than the flow's extraction
+# level, and sign-off read them up to 2.7 ps worse than the flow's extraction. The aim is passed to
+# each round on its command line, not exported, so that a make that calls make for each level (make
+# signoff-b0) gives each level its own.
 ECO_AIM_replay_ctrl = 5
-export ECO_AIM ?= $(or $(ECO_AIM_$(LEVEL)),0)
+ECO_AIM = $(or $(ECO_AIM_$(LEVEL)),0)
 ECO_TOUCH_LIMIT = 3
 
 # Setup repair may spend 20% of area on 1% of the period, since the ECO pays in touched instances
@@ -30,7 +32,8 @@ ECO_AREA_PRICE = 20
 # Repair and routing results follow the thread count, so the stage always runs on the same number
 ECO_THREADS = 4
 
-B0_ENV = RESULTS=$(B0_RESULTS) SDC_FILE=$(abspath $(B0_SDC)) ABSTRACTS=$(abspath $(B0_BUILD)) PARTITION_VIEWS=views
+B0_ENV = RESULTS=$(B0_RESULTS) SDC_FILE=$(abspath $(B0_SDC)) ABSTRACTS=$(abspath $(B0_BUILD)) PARTITION_VIEWS=views \
+  ECO_AIM=$(ECO_AIM)
 B0_PARTITIONS = bank_slice replay_ctrl
 
 define b0_progress
