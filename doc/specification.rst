@@ -92,19 +92,19 @@ Each level and the whole design must place within 10% of it (the targets check).
      - 21,306
      - Port buffers (1,349) and the hold buffers that the timing needs on the input and
        partition paths. About 4,400 of the layout's 9,052 hold buffers are needed by no timing.
-     - 9,725 and 18,497
+     - 9,725 and 18,615
    * - whole design
      - 112,000
      - 122,500
      - 80,837
      - 131,402
      -
-     - 86,045 and 140,626
+     - 86,045 and 140,744
 
 ``CLASSES`` stays at 8, its largest value. No logic is added or cut to reach a size. The last
-column is the netlist freeze of the third full pass (runs 39 to 41): the controller and the top
-stay within 10% of the corrected plan, while the bank slice (28% over) and the whole design (15%
-over) do not, and the ``targets`` check lists them.
+column is the netlist freeze of the third full pass (runs 39, 40 and 52): the controller stays
+within 10% of the corrected plan, while the bank slice (28% over), the top (10.1% over) and the
+whole design (15% over) do not, and the ``targets`` check lists them.
 
 The kit's SRAMs are single-port, with one access per cycle and read data valid about
 220 ps after the clock edge. They have a typical timing view only and are timed with a

@@ -126,7 +126,7 @@ committed files build (run record "B0 closure"); run 52 is the sign-off of that 
      - +12.5 / +3.5
      - +1,245.1, +1,245.1
      - +3.5, +3.5
-   * - tridacna_rb (41)
+   * - tridacna_rb (41; run 52: +53.4 / +227.4, +32.6 / +7.0)
      - +106.2 / +244.7
      - +31.7 / +5.0
      - +1,821.4, +1,821.4
@@ -155,7 +155,7 @@ committed files build (run record "B0 closure"); run 52 is the sign-off of that 
      - 0.46%
    * - tridacna_rb
      - 517.4 x 235.2 (121,684 um2)
-     - 18,497
+     - 18,497 (run 41's earlier layout; 18,615 in run 52)
      - 0.3%
      - 185.9 mW (whole design)
      - 5.06% and 3.80% by the command's model, 1.57% and 1.69% by ``check-ir``
