@@ -4,9 +4,9 @@ B0 closure
 Runs 46 to 48 are the B0 sign-off runs at 0.941 ns on new ECO rounds of the netlist-freeze
 layouts (commit d5b161a), made in the main checkout at commit d20fa40 with ``--record``;
 excerpts are in ``046-signoff/``. Runs 49 to 51 are the A0 sign-off runs of a clean checkout,
-and run 52 the top's A0 sign-off again (section "A clean checkout, and the top's A0 sign-off
-again"). The A0 layouts, the A0 scripts and the A0 sign-off runs 39
-to 41 are unchanged. The rounds before them (runs 42 to 45, third full pass record) left the
+run 52 the top's A0 sign-off again, and runs 53 to 55 the B0 sign-off runs of a clean checkout
+(section "A clean checkout, and the top's A0 sign-off again"). The A0 layouts and scripts are unchanged; the top's A0 sign-off was made again
+because run 41 had judged an older layout of the top. The rounds before them (runs 42 to 45, third full pass record) left the
 controller 5.5 ps short of setup on six ``ack_data`` ends and the bank slice 0.5 ps short of
 hold at its inject input into the check SRAM.
 
@@ -124,8 +124,8 @@ The top's worst B0 setup path runs from its ``ack_valid`` input port (55% of the
 outside the block) into the enables of its ACK register. Its ``levels`` check passes, since
 both partitions' runs say PASS on the same GDS and RTL. Its ``ir`` check reads 5.22% on VDD and
 3.92% on VSS at the controller's lumped node, the same as run 44, and the A0 analysis run again
-alone (``signoff run signoff/tridacna_rb.toml --only ir``) on the run-41 layout read 5.06% and
-3.80% as run 41 did. The ``frozen`` check still stops with "frozen.start is the final layout
+alone (``signoff run signoff/tridacna_rb.toml --only ir``) on the layout of run 52 read 5.06% and
+3.80%, as runs 41 and 52 did. The ``frozen`` check still stops with "frozen.start is the final layout
 itself", and the touched-cell goal has no figure without it.
 
 Flat timing of the B0 layouts (``make check-flat FLAT_RUNS=build/signoff_b0 FLAT_MODES="b0/func
@@ -190,7 +190,38 @@ checkout.
 In the clean checkout, ``make signoff-b0`` then ran the B0 rounds on those layouts. The bank
 slice's B0 layout equals run 46's byte for byte, and its B0 run (29 passed) failed only its
 ``record`` item, against the touched count of run 42 (382 against 371), which that commit's
-``runs/signoff.csv`` still held.
+``runs/signoff.csv`` still held. The controller's B0 layout differed from run 47's: its rounds
+swapped no cell in round 1 where run 47's swapped 2, because ``make signoff-b0`` calls make for
+each level and the exported default of ``ECO_AIM`` took the calling make's level, so the
+controller's rounds aimed at 0 ps, not 5 ps. That run was stopped. Commit d8d45d0 passes the aim
+to each round on its command line; with it, the controller's and the top's rounds called through
+a calling make as ``make signoff-b0`` calls them gave B0 layouts and views equal to those of runs
+47 and 48 byte for byte. A second ``make signoff-b0`` in the clean checkout, at d8d45d0, then
+ran to its end (exit 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Verdict
+     - What it showed
+   * - 53
+     - bank_slice B0
+     - SIGNOFF PASS, 30 passed
+     - every figure equal to run 46's, but the RTL simulation's time; its ``record`` item
+       now compares with run 46 and passes
+   * - 54
+     - replay_ctrl B0
+     - SIGNOFF PASS, 30 passed
+     - every figure equal to run 47's, but the RTL simulation's time
+   * - 55
+     - tridacna_rb B0
+     - SIGNOFF OPEN, 28 passed; open: ir, frozen, goals (``tool:`` rows)
+     - as run 48, with its ``record`` item passing
+
+Its flat timing of the B0 layouts passes every mode and corner with the figures above (setup
++1.8 ps, hold +4.0 ps).
 
 What stays open
 ---------------
@@ -202,6 +233,9 @@ What stays open
   ``main_hot`` registers by the frozen A0 clock tree.
 * The bank slice used 353 of its 462 instances (2.29%); a change to its B0 rounds has little
   room left under the 3% limit.
-* Not run: ``make signoff-b0`` as one command from a clean checkout before these runs; the
-  levels were built with ``make eco-b0`` and each ``signoff run`` was started by hand from the
-  main checkout in the same order.
+* ``targets`` (placed cells of the bank slice, the top and the whole design over the corrected
+  plan, and the IR items) and ``check-workload-seeds`` (11 of 21 seeds) fail as in the third
+  full pass record. The seeds need an RTL round (a deeper bypass line), which would move the
+  netlist freeze; the sizes were not worked on after it.
+* Runs 46 to 48 were started by hand in the main checkout after ``make eco-b0`` on each level;
+  ``make signoff-b0`` ran as one command only in the clean checkout (runs 53 to 55).

@@ -650,3 +650,39 @@ gap is the worst setup slack (ps) of the routed A0 layout at 0.941 ns, from ``ma
      - 2,903
      - +35.8 (run 48)
      - `B0 closure <046-b0-closure.rst>`_
+   * - 53
+     - bank_slice B0 (clean checkout)
+     - d8d45d0
+     - B0 sign-off, SIGNOFF PASS
+     - +17.5
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 1,950
+     - +17.5
+     - `B0 closure <046-b0-closure.rst>`_
+   * - 54
+     - replay_ctrl B0 (clean checkout)
+     - d8d45d0
+     - B0 sign-off, SIGNOFF PASS
+     - +1.3
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 8,208
+     - +1.3
+     - `B0 closure <046-b0-closure.rst>`_
+   * - 55
+     - tridacna_rb B0 (clean checkout)
+     - d8d45d0
+     - B0 sign-off, SIGNOFF OPEN (ir, frozen, goals: tool rows)
+     - +35.8
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 2,903
+     - +35.8
+     - `B0 closure <046-b0-closure.rst>`_
