@@ -316,6 +316,8 @@ module ctrl_sequencer
   logic [7:0]          saved_seq;
   logic [7:0]          saved_limit;
   logic [2:0]           discard_count;
+  logic                 ahead_follow;
+  logic                 ahead_express;
 
   // egress buffer, command metadata and credits
   logic [2:0]           buffered;
@@ -1047,10 +1049,10 @@ module ctrl_sequencer
     frame_length_known = go_known;
     frame_length = go_length;
     frame_replay = reading_replay;
-    frame_preempt = reading_preempt;
+    frame_preempt = ahead_follow ? !ahead_express : reading_preempt;
     frame_frag_count = reading_frag_count;
     frame_frag_cells = reading_frag_cells;
-    frame_add_frag = reading_add_frag;
+    frame_add_frag = ahead_follow ? cfg_add_frag : reading_add_frag;
     frame_frag_start = 1'b0;
     if (frame_pick == PICK_CUT) begin
       frame_class = express_class;
@@ -1628,11 +1630,22 @@ module ctrl_sequencer
 
   // metadata of committed reads, in buffer order
 
+  // Read-ahead cells take EXPRESS and FRAG_SIZE anew in every cycle until the egress switches
+  // to them, because they can wait behind a bypassed frame of up to 144 cells. Their frame's
+  // rank is fixed from the cycle of that switch, so a cut of the bypassed frame and the cells
+  // that leave agree. All of them belong to the reading class.
+  assign ahead_follow = !track_read && ahead_active && !do_pop && !fail_bypass;
+  assign ahead_express = |(reading_hot & cfg_express);
+
   always_ff @(posedge clk) begin
     logic [2:0] fill;
     meta_t      shifted [META_DEPTH];
     for (int index = 0; index < META_DEPTH; index++) begin
       shifted[index] = meta_fifo[index];
+      if (ahead_follow) begin
+        shifted[index].preempt = !ahead_express;
+        shifted[index].express_start = meta_fifo[index].sop && ahead_express;
+      end
     end
     fill = meta_count;
     if (do_pop || do_discard) begin
@@ -1915,9 +1928,15 @@ module ctrl_sequencer
       reading_frag_count <= frame_frag_count;
       reading_frag_cells <= frame_frag_cells + 8'd1;
       reading_add_frag <= frame_add_frag;
-    end else if (reading_active) begin
-      reading_length_known <= reading_live_known;
-      reading_length <= reading_live_length;
+    end else begin
+      if (reading_active) begin
+        reading_length_known <= reading_live_known;
+        reading_length <= reading_live_length;
+      end
+      if (ahead_follow) begin
+        reading_preempt <= !ahead_express;
+        reading_add_frag <= cfg_add_frag;
+      end
     end
   end
 
