@@ -36,6 +36,7 @@ module top_axi_slave (
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
   logic write_ready;
+  logic write_taken;
   logic write_response;
   logic read_ready;
   logic read_enable;
@@ -43,7 +44,9 @@ module top_axi_slave (
 
   // take a write when address and data are both offered
   // Ready is raised for one cycle after both valids are seen, so it never
-  // depends on a valid in the same cycle.
+  // depends on a valid in the same cycle. The response waits one cycle after the write,
+  // so that the core has used the new EXPRESS and FRAG_SIZE for 2 cycles of clk before
+  // the master sees it.
   assign write_enable = s_axi_awvalid & s_axi_wvalid & write_ready;
   assign write_address = s_axi_awaddr;
   assign write_data = s_axi_wdata;
@@ -52,13 +55,17 @@ module top_axi_slave (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ready <= 1'b0;
+      write_taken <= 1'b0;
       write_response <= 1'b0;
       s_axi_bresp <= RESP_OKAY;
     end else begin
-      write_ready <= s_axi_awvalid & s_axi_wvalid & ~write_ready & ~write_response;
+      write_ready <= s_axi_awvalid & s_axi_wvalid & ~write_ready & ~write_taken & ~write_response;
+      write_taken <= write_enable;
       if (write_enable) begin
-        write_response <= 1'b1;
         s_axi_bresp <= write_error ? RESP_SLVERR : RESP_OKAY;
+      end
+      if (write_taken) begin
+        write_response <= 1'b1;
       end else if (s_axi_bready) begin
         write_response <= 1'b0;
       end
