@@ -260,8 +260,9 @@ module tb_tridacna_rb;
     model.finished.delete();
     partner.step(cycle);
 
-    // register master on the edges of axi_clk
-    if (axi_phase === 1'b1)
+    // register master on the edges of axi_clk, and in every cycle of an AXI reset, since
+    // axi_clk stops while both resets are asserted
+    if (axi_phase === 1'b1 || !aresetn_drive)
       axi.clock_edge(cycle, aresetn_drive, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready,
                s_axi_rvalid, s_axi_rdata, s_axi_rresp);
 
@@ -870,11 +871,11 @@ module tb_tridacna_rb;
 
     // each reset in each cycle of an AXI transfer
     $display("cycle %0d: resets inside AXI transfers", cycle);
-    for (int offset = 0; offset < 6; offset++)
-      reset_in_transfer(0, offset, REG_EXPRESS, (offset % 2) ? 32'h0F : 32'hF0);
     for (int offset = 0; offset < 8; offset++)
+      reset_in_transfer(0, offset, REG_EXPRESS, (offset % 2) ? 32'h0F : 32'hF0);
+    for (int offset = 0; offset < 10; offset++)
       reset_in_transfer(1, offset, REG_FRAG_SIZE, 32'h3);
-    for (int offset = 0; offset < 4; offset++)
+    for (int offset = 0; offset < 6; offset++)
       reset_in_transfer(2, offset, REG_EXPRESS, 32'h33);
     axi.ready_percent = 100;
     nack_after_core_reset(5);
@@ -1747,6 +1748,8 @@ module tb_tridacna_rb;
       model.fail("frames acknowledged during their class's replay were sent again");
     if (start_cycle_of(6, base + 5, 1, start) < 0)
       model.fail("the replay did not go on after the acknowledged frames");
+    express_behind_bypass();
+    frag_size_behind_bypass();
     final_sweep();
   endtask
 
@@ -2038,6 +2041,105 @@ module tb_tridacna_rb;
                              cells, behind.first_sop_cycle));
       wait_cycles(REPLACE_GAP + 4);
     end
+  endtask
+
+  // Write EXPRESS while a replay waits in the read-ahead buffer behind a bypassed frame
+  // Class 4 turns express behind a preemptable frame of class 3, then preemptable behind an
+  // express frame of class 0. A replay that leaves 8 cycles or more after the write response
+  // must carry the new rank. In the first turn it may cut the bypassed frame as soon as it is
+  // express. In the second it must follow the bypassed frame without a gap, which shows that
+  // it was read ahead.
+  task automatic express_behind_bypass();
+    rb_frame   lost;
+    rb_frame   busy;
+    tb_axi_op  op;
+    int        got;
+    int        cut;
+    bit        preempt;
+    for (int turn = 0; turn < 2; turn++) begin
+      $display("cycle %0d: EXPRESS written while a replay of class 4 waits behind a bypassed frame, turn %0d", cycle, turn);
+      reg_write(REG_EXPRESS, (turn == 0) ? 32'h01 : 32'h11);
+      wait_cycles(12);
+      lost = send(4, 3 * CELL_BYTES - 5);
+      wait_idle();
+      wait_cycles(REPLACE_GAP + 4);
+      busy = send((turn == 0) ? 3 : 0, 60 * CELL_BYTES);
+      while (busy.cells_left < 8)
+        @(tick);
+      send_event(KIND_NACK, 4, lost.seq);
+      wait_cycles(30);
+      op = axi.write(REG_EXPRESS, (turn == 0) ? 32'h11 : 32'h01, 4'hF);
+      wait_op(op);
+      wait_idle();
+
+      // find the replay and check its rank
+      got = start_cycle_of(4, lost.seq, 1, busy.first_sop_cycle);
+      cut = cut_after(busy.cls, busy.seq, busy.first_sop_cycle);
+      preempt = 1;
+      foreach (model.sop_log[i])
+        if (model.sop_log[i].cycle == got && model.sop_log[i].cls == 4 && !model.sop_log[i].resume)
+          preempt = model.sop_log[i].preempt;
+      $display("replay starts in cycle %0d, %0d cycles after the write response, with out_preempt %0b; bypassed frame %s",
+               got, got - op.response_cycle, preempt, (cut >= 0) ? $sformatf("cut after cell %0d", cut) : "not cut");
+      if (got < 0)
+        model.fail("the replay of class 4 behind a bypassed frame did not start");
+      else if (got >= op.response_cycle + 8 && preempt != (turn == 1))
+        model.fail($sformatf("the replay read ahead behind a bypassed frame leaves with out_preempt %0b, %0d cycles after EXPRESS was written",
+                             preempt, got - op.response_cycle));
+      else if (got < op.response_cycle + 8 && !(turn == 0 && cut >= 0))
+        model.fail($sformatf("testbench: the replay of class 4 starts in cycle %0d, less than 8 cycles after the write response in cycle %0d",
+                             got, op.response_cycle));
+      if (turn == 1 && got != busy.last_eop_cycle + 1)
+        model.fail($sformatf("testbench: the replay starts in cycle %0d, not right after the bypassed frame's end in cycle %0d",
+                             got, busy.last_eop_cycle));
+      wait_cycles(REPLACE_GAP + 4);
+    end
+  endtask
+
+  // Write FRAG_SIZE while a replay waits in the read-ahead buffer behind a bypassed frame
+  // The replay of class 4 holds a two-cell frame that cannot be cut and a ten-cell frame,
+  // of which two cells are read ahead. An express replay of class 0 waits behind them, so
+  // the ten-cell frame is cut as soon as FRAG_SIZE 3, written while it waited, allows.
+  task automatic frag_size_behind_bypass();
+    rb_frame   express_lost;
+    rb_frame   short_lost;
+    rb_frame   long_lost;
+    rb_frame   busy;
+    tb_axi_op  op;
+    int        got;
+    int        cut;
+    $display("cycle %0d: FRAG_SIZE written while a replay of class 4 waits behind a bypassed frame", cycle);
+    reg_write(REG_EXPRESS, 32'h01);
+    reg_write(REG_FRAG_SIZE, 32'h0);
+    wait_cycles(12);
+    express_lost = send(0, 3 * CELL_BYTES);
+    short_lost = send(4, CELL_BYTES + 6);
+    long_lost = send(4, 10 * CELL_BYTES);
+    wait_idle();
+    wait_cycles(REPLACE_GAP + 4);
+    busy = send(3, 60 * CELL_BYTES);
+    while (busy.cells_left < 8)
+      @(tick);
+    send_event(KIND_NACK, 4, short_lost.seq);
+    wait_cycles(30);
+    send_event(KIND_NACK, 0, express_lost.seq);
+    op = axi.write(REG_FRAG_SIZE, 32'h3, 4'hF);
+    wait_op(op);
+    wait_idle();
+    got = start_cycle_of(4, long_lost.seq, 1, busy.first_sop_cycle);
+    cut = cut_after(4, long_lost.seq, busy.first_sop_cycle);
+    $display("ten-cell frame starts in cycle %0d, %0d cycles after the write response, cut after cell %0d",
+             got, got - op.response_cycle, cut);
+    if (got < op.response_cycle + 8 || got != busy.last_eop_cycle + 3)
+      model.fail($sformatf("testbench: the ten-cell frame starts in cycle %0d, not right behind the two-cell frame at the bypassed frame's end in cycle %0d",
+                           got, busy.last_eop_cycle));
+    else if (cut < 0)
+      model.fail("testbench: the ten-cell frame was not cut by the express replay");
+    else if (cut < expected_cut(long_lost.length, 3, 0))
+      model.fail($sformatf("the frame read ahead under FRAG_SIZE 0 is cut after cell %0d, FRAG_SIZE 3 allows cell %0d first",
+                           cut, expected_cut(long_lost.length, 3, 0)));
+    reg_write(REG_FRAG_SIZE, 32'h0);
+    wait_cycles(REPLACE_GAP + 4);
   endtask
 
   // ACK during each class's replay, then read the frames after it with their lengths looked up
