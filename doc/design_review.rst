@@ -5,9 +5,9 @@ The plan was reviewed against the requirements before design work, by working co
 cases through it step by step. A second reading of the plan added the cases R18 to R23.
 Each fault below has a failing case, and the plan was changed to remove it. After the
 second full pass the testbench found R24 to R26 in the RTL, the link words' parity, read
-until then only by a simulation assertion, added R27, the bank slice's mutants R28 and the
-controller's timing R29, and the RTL, the constraints and the specification were changed
-for them. The last columns name the test or run that covers each fault and its result in
+until then only by a simulation assertion, added R27, the bank slice's mutants R28, the
+controller's timing R29 and the random run's seeds 48 and 55 R30, and the RTL, the
+constraints and the specification were changed for them. The last columns name the test or run that covers each fault and its result in
 the runs of the first full pass, or for R24 to R29 in the runs of the third full pass.
 Testbench runs are named by their ``+test`` plusarg, and the protocol models are run by
 ``make model``.
@@ -284,3 +284,19 @@ Testbench runs are named by their ``+test`` plusarg, and the protocol models are
        placement worse.
      - the controller's and the slices' own sign-off runs (slack), the flat timing check
      - see the third full pass in runs/
+   * - R30
+     - A write of EXPRESS changes a class's rank while a replay of that class waits in the
+       read-ahead buffer behind a bypassed frame. The replay took its rank and FRAG_SIZE
+       when its first cell was read, and leaves 60 cycles after the write response with the
+       old rank (``random``, seed 48). A cut, and a frame that starts while another is cut,
+       take their rank from a copy of EXPRESS one cycle old, so such a frame leaves exactly
+       8 cycles after the write response with the old rank (``random``, seed 55).
+     - medium
+     - Read-ahead cells take EXPRESS and FRAG_SIZE again in every cycle until the egress
+       switches to them. The write response follows the write by one cycle of ``axi_clk``,
+       so a frame that leaves 8 cycles after the response took its values at least one
+       cycle after the new ones reached the controller (specification, Rank and
+       FRAG_SIZE).
+     - ``preempt`` (EXPRESS and FRAG_SIZE written while replays wait behind a bypassed
+       frame); ``random`` on seeds 11 to 60
+     - passes in ``tests/run_bench.sh``; no full pass has run on this RTL

@@ -158,7 +158,9 @@ The AXI4-Lite slave (north, ``axi_clk``, 50% of its period) has 12-bit addresses
 ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp``, ``s_axi_arvalid``,
 ``s_axi_arready``, ``s_axi_araddr``, ``s_axi_rvalid``, ``s_axi_rready``,
 ``s_axi_rdata`` and ``s_axi_rresp``. It takes a write when address and data are both
-valid, and holds one write response and one read response at a time.
+valid, and holds one write response and one read response at a time. A register takes
+the written value at the edge of ``axi_clk`` that takes the write, and the write response
+follows one cycle of ``axi_clk`` later.
 
 Cells in
 --------
@@ -210,7 +212,8 @@ Order on the egress:
   lower class number goes first. A replayed class goes on with its frames that had
   never left, at the replay's rank, before another class starts.
 * Whether a frame is express or preemptable, and the FRAG_SIZE that its cuts obey, are
-  fixed when its first cell is chosen.
+  the same for all its cells. How they follow a register write is given in section Where
+  requests meet.
 
 A cell that enters while its class has no unsent cell, with a credit in hand, no frame
 waiting, cut or replaying, and no cell waiting in the egress's bypass line, leaves
@@ -291,9 +294,11 @@ Where requests meet
    * - NACK for a class whose frame is on the egress
      - The frame is finished, then the class starts again at s.
    * - Register write during traffic
-     - EXPRESS and FRAG_SIZE take effect for frames whose first cell leaves at least 8
-       cycles of ``clk`` after the write response. CREDITS takes effect at the next
-       fall of ``out_reset``. INJECT applies to the first cell taken at or after the
+     - EXPRESS and FRAG_SIZE take effect for every frame whose first cell leaves at least
+       8 cycles of ``clk`` after the write response, a frame that waited behind a bypassed
+       frame included. A frame whose first cell leaves earlier takes the old or the new
+       value, for its rank and for its cuts. CREDITS takes effect at the next fall of
+       ``out_reset``. INJECT applies to the first cell taken at or after the
        edge that completes the write's data handshake (section Error injection). INJECT of LINK_PARITY applies to the
        first link word that an append writes at or after that edge.
    * - Credit return and a cell leaving in one cycle

@@ -662,6 +662,44 @@ behind it. The controller then drops those cells (a buffer command without
 and finishes the bypassed frame from its bank. No cut is made while read-ahead cells
 wait.
 
+Rank and FRAG_SIZE
+~~~~~~~~~~~~~~~~~~
+
+A frame's rank (express or preemptable) and the FRAG_SIZE of its cuts are taken when its
+first cell is chosen and hold for the whole frame. A new frame on the read track and a
+bypassed frame take both from the register file's outputs in the cycle of that choice. A cut,
+and a frame that starts while another is cut, are chosen as express from the controller's copy
+of EXPRESS, which is one cycle older, because the choice must not wait for the register
+file's late outputs. Cells read ahead behind a bypassed frame can wait as long as that frame
+lasts, up to 144 cycles, so they do not keep the values of their read. While the egress stays
+on its bypass track and no cell leaves the buffer, they take the values of the cycle again,
+together with the first cell's mark for a cut of the bypassed frame. From the switch to them
+on, the values are fixed.
+
+The interface specification (Where requests meet) gives the new values to every frame whose
+first cell leaves at least 8 cycles after the write response. A register takes the write at
+an edge of ``axi_clk`` and the controller sees it from the next cycle, say cycle x. The slave
+gives the response one cycle of ``axi_clk`` later, so its handshake completes at the end of
+cycle x + 3 at the earliest, and such a frame leaves in cycle x + 11 or later. A first cell
+that leaves in cycle t took the values of these cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - First cell
+     - Values taken in cycle
+   * - bypassed, also through the line
+     - t - 5 to t - 7
+   * - read on the read track, or at the switch to read-ahead cells
+     - t - 9
+   * - read ahead, with 0 to 3 cells ahead of it in the buffer
+     - t - 6 to t - 9
+   * - a cut, or a start while another frame is cut
+     - t - 10
+
+Every choice therefore takes the values of cycle x + 1 or later, which leaves one cycle of
+margin.
+
 Verification
 ------------
 
