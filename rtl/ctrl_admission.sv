@@ -34,9 +34,15 @@ module ctrl_admission
   logic [7:0]  frame_cells;
   logic [7:0]  cells_now;
   logic        rooms;
+  logic        room_whole;
+  logic        room_first;
+  logic        room_after;
+  logic        room;
   logic        grant;
   logic [1:0]  granted_after;
   logic        in_frame;
+  logic        frame_ends;
+  logic [10:0] unused_after;
   logic [10:0] returned;
 
   // count the frame's cells to return its unused reserve
@@ -74,18 +80,23 @@ module ctrl_admission
     end
   end
 
+  // give the unused reserve of a frame back in the cycle of its last cell
+  assign frame_ends = cell_valid && cell_eop;
+  assign unused_after = RESERVE - 11'd1 - {3'd0, frame_cells};
+  assign returned = !frame_ends ? 11'd0 : (cell_sop ? RESERVE - 11'd1 : unused_after);
+
+  // find room for a whole frame, with the reserve that a last cell returns
+  // Compare the spare before the ingress cell is known and let the cell only select the
+  // result, to keep the path from the cell to the grant short. With a last cell,
+  // spare + returned >= 144 is the same as spare >= cells_now.
+  assign room_whole = spare >= RESERVE;
+  assign room_first = spare != '0;
+  assign room_after = spare > {3'd0, frame_cells};
+  assign room = !frame_ends ? room_whole : (cell_sop ? room_first : room_after);
+
   // grant one frame start a cycle, at most three outstanding
   assign granted_after = granted - {1'b0, cell_valid & cell_sop};
-  assign grant = chains_ready && !((granted == 2'd3) && !(cell_valid && cell_sop)) && (spare >= RESERVE) && rooms;
-
-  // give the unused reserve of a frame back in the cycle after its last cell
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      returned <= '0;
-    end else begin
-      returned <= (cell_valid && cell_eop) ? (RESERVE - {3'd0, cells_now}) : 11'd0;
-    end
-  end
+  assign grant = chains_ready && !((granted == 2'd3) && !(cell_valid && cell_sop)) && room && rooms;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -114,5 +125,13 @@ module ctrl_admission
   free_bounded : assert property (@(posedge clk) disable iff (!rst_n) free_cells <= USABLE);
   spare_bounded : assert property (@(posedge clk) disable iff (!rst_n) spare <= USABLE);
   first_cell_granted : assert property (@(posedge clk) disable iff (!rst_n) !(cell_valid && cell_sop) || (granted != '0));
+
+  // check that the spare is the free cells less the open and granted frames' reserves
+  // Every open or granted frame then has room for all of its cells, and the grant never
+  // takes the spare below zero.
+  spare_exact : assert property (@(posedge clk) disable iff (!rst_n)
+    12'(free_cells) == 12'(spare) + (in_frame ? 12'(RESERVE) - 12'(frame_cells) : 12'd0) + 12'(RESERVE) * 12'(granted));
+  grant_covered : assert property (@(posedge clk) disable iff (!rst_n)
+    !grant || (12'(spare) + 12'(returned) >= 12'(RESERVE)));
 
 endmodule
