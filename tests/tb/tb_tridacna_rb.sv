@@ -1544,6 +1544,7 @@ module tb_tridacna_rb;
     partner.automatic_acks = 0;
     wait_cycles(40);
     fill_every_cell(4);
+    short_frames_at_fill();
 
     // order of service among waiting frames
     $display("cycle %0d: order of service", cycle);
@@ -1964,6 +1965,60 @@ module tb_tridacna_rb;
                            model.cells_out - out_start, cycle - start));
 
     // free them again
+    wait_cycles(REPLACE_GAP + 4);
+    for (int c = 0; c < CLASS_COUNT; c++)
+      if (model.arrived_ack[c] != model.next_seq[c])
+        send_event(KIND_ACK, c, model.next_seq[c] - 1);
+    wait_cycles(40);
+    reg_check(REG_FREE_CELLS);
+  endtask
+
+  // Hold about 540 cells, then offer one-cell frames back to back behind a frame
+  // At the frame's end two one-cell frames are granted, and the third grant needs the frame's
+  // unused reserve in the cycle of its last cell. One-cell frames enter on every cycle while
+  // the admission finds at most 588 cells stored (1,020 less three whole frames), and the
+  // phase ends at 580.
+  localparam int HELD_FILL = 520;
+  localparam int HELD_SHORT_FRAMES = 40;
+
+  task automatic short_frames_at_fill();
+    rb_frame f;
+    rb_frame lead;
+    int      count;
+    int      refused;
+    int      start;
+    $display("cycle %0d: one-cell frames back to back with %0d cells stored", cycle, HELD_FILL);
+    exhaust_credits();
+    count = HELD_FILL - int'(model.stored_upper());
+    while (count > 0) begin
+      f = send(7, ((count > MAX_FRAME_CELLS) ? MAX_FRAME_CELLS : count) * CELL_BYTES);
+      count -= MAX_FRAME_CELLS;
+    end
+    wait_taken(f);
+    wait_cycles(8);
+
+    // count the cycles in which a cell is offered and not taken
+    lead = send(3, 20 * CELL_BYTES - 7);
+    for (int i = 0; i < HELD_SHORT_FRAMES; i++)
+      f = send((i % 2 == 0) ? 2 : 5, 1 + i);
+    while (lead.cells_taken == 0)
+      @(tick);
+    refused = 0;
+    start = cycle;
+    while (f.cells_taken < f.cells && cycle - start < 400) begin
+      @(tick);
+      if (in_valid === 1'b1 && in_ready !== 1'b1)
+        refused++;
+    end
+    $display("cycle %0d: %0d cells stored, a cell refused in %0d cycles", cycle, model.stored_upper(), refused);
+    if (model.stored_upper() > 588)
+      model.fail($sformatf("testbench: the phase ends with %0d cells stored, past the 588 that allow one-cell frames at full rate", model.stored_upper()));
+    if (refused > 0)
+      model.fail($sformatf("in_ready fell in %0d cycles of one-cell frames with %0d cells stored", refused, model.stored_upper()));
+
+    // send and free them again
+    mac.mode = MAC_DRAIN;
+    wait_idle();
     wait_cycles(REPLACE_GAP + 4);
     for (int c = 0; c < CLASS_COUNT; c++)
       if (model.arrived_ack[c] != model.next_seq[c])
