@@ -1510,7 +1510,7 @@ module tb_tridacna_rb;
     int      taken;
     int      cuts_before;
     int      count;
-    cycle_limit = 12000;
+    cycle_limit = 15000;
     power_up(8);
     reg_write(REG_EXPRESS, 32'h51);
     mac.mode = MAC_HOLD;
@@ -1545,6 +1545,7 @@ module tb_tridacna_rb;
     wait_cycles(40);
     fill_every_cell(4);
     short_frames_at_fill();
+    refill_under_reads(3);
 
     // order of service among waiting frames
     $display("cycle %0d: order of service", cycle);
@@ -2018,6 +2019,59 @@ module tb_tridacna_rb;
 
     // send and free them again
     mac.mode = MAC_DRAIN;
+    wait_idle();
+    wait_cycles(REPLACE_GAP + 4);
+    for (int c = 0; c < CLASS_COUNT; c++)
+      if (model.arrived_ack[c] != model.next_seq[c])
+        send_event(KIND_ACK, c, model.next_seq[c] - 1);
+    wait_cycles(40);
+    reg_check(REG_FREE_CELLS);
+  endtask
+
+  // Fill the last free cells again and again while stored frames are read out
+  // Each frame that fills the storage starts at 876 cells stored, so no frame start can be
+  // granted behind it, and only its own open state keeps the reads off a slice whose pool
+  // holds the free cells that its last cells need. Each round frees the oldest frame once it
+  // has left and sends another 144-cell frame into its cells, which moves the reads against
+  // the last writes. The odd cells of the fill go to another class, so that every round frees
+  // exactly one frame's cells.
+  localparam int REFILL_ROUNDS = 8;
+
+  task automatic refill_under_reads(int cls);
+    rb_frame frames[$];
+    rb_frame f;
+    int      count;
+    $display("cycle %0d: the last free cells filled %0d times while stored frames are read", cycle, REFILL_ROUNDS);
+    exhaust_credits();
+    count = 876 - int'(model.stored_upper());
+    if (count % MAX_FRAME_CELLS != 0)
+      f = send(5, (count % MAX_FRAME_CELLS) * CELL_BYTES);
+    for (int i = 0; i < count / MAX_FRAME_CELLS; i++)
+      frames.push_back(send(cls, MAX_FRAME_CELLS * CELL_BYTES));
+    wait_taken(frames[$]);
+    wait_cycles(8);
+    f = send(cls, MAX_FRAME_CELLS * CELL_BYTES);
+    frames.push_back(f);
+    while (f.cells_taken == 0)
+      @(tick);
+    mac.mode = MAC_DRAIN;
+    wait_taken(f);
+
+    // free the oldest frame once it has left and fill its cells again
+    for (int round = 0; round < REFILL_ROUNDS; round++) begin
+      while (frames[0].cells_left < frames[0].cells)
+        @(tick);
+      send_event(KIND_ACK, cls, frames[0].seq);
+      void'(frames.pop_front());
+      f = send(cls, MAX_FRAME_CELLS * CELL_BYTES);
+      frames.push_back(f);
+      wait_taken(f);
+      if (model.stored_upper() != HANDOUT_CELLS)
+        model.fail($sformatf("testbench: round %0d ends with %0d cells stored, not every cell", round, model.stored_upper()));
+    end
+    $display("cycle %0d: %0d cells stored, %0d cells out", cycle, model.stored_upper(), model.cells_out);
+
+    // send and free them again
     wait_idle();
     wait_cycles(REPLACE_GAP + 4);
     for (int c = 0; c < CLASS_COUNT; c++)
