@@ -6,9 +6,10 @@ cases through it step by step. A second reading of the plan added the cases R18 
 Each fault below has a failing case, and the plan was changed to remove it. After the
 second full pass the testbench found R24 to R26 in the RTL, the link words' parity, read
 until then only by a simulation assertion, added R27, the bank slice's mutants R28 and the
-controller's timing R29, and the RTL, the constraints and the specification were changed
-for them. The last columns name the test or run that covers each fault and its result in
-the runs of the first full pass, or for R24 to R29 in the runs of the third full pass.
+controller's timing R29, the workload's seed sweep R30, and the RTL, the constraints and the
+specification were changed for them. The last columns name the test or run that covers each
+fault and its result in the runs of the first full pass, for R24 to R29 in the runs of the
+third full pass, and for R30 in ``tests/run_bench.sh`` and the seed sweep.
 Testbench runs are named by their ``+test`` plusarg, and the protocol models are run by
 ``make model``.
 
@@ -238,14 +239,13 @@ Testbench runs are named by their ``+test`` plusarg, and the protocol models are
        the read track makes no link chase in its first cycle, a cut of a bypassed frame
        with 4 cells read ahead holds back the read of its slot, a short read-ahead
        followed by a new frame idles for 6 - L slots, a waiting rewind drops its NACK's
-       lengths, and admission holds the ingress when 542 cells are held.
+       lengths, and admission holds the ingress when 542 cells are held (R30).
      - medium
      - The cut chases its express frame at once and frees its buffer entry for the
        slot's read. A waiting rewind takes its NACK's lengths from a slot that the
-       classes share. The short read-ahead and admission are unchanged
-       (tests/README.rst, Known misses).
+       classes share. The short read-ahead is unchanged (tests/README.rst, Known misses).
      - ``check-workload-seeds`` (seeds 1 and 21 to 40)
-     - fails on 11 of 21 seeds
+     - fails on 10 of 21 seeds (``tests/workload_sweep.sh`` after R30)
    * - R27
      - An upset inverts one pointer bit of a stored link word. A replay or a walker follows
        it into another chain and a live cell is handed out again, with nothing seen at the
@@ -284,3 +284,16 @@ Testbench runs are named by their ``+test`` plusarg, and the protocol models are
        placement worse.
      - the controller's and the slices' own sign-off runs (slack), the flat timing check
      - see the third full pass in runs/
+   * - R30
+     - A 44-cell frame ends with 542 cells held and two one-cell frames granted. Its unused
+       reservation comes back a cycle after its last cell, so the third grant, which must be
+       made in the cycle that the controller sees that cell, finds room for only two whole
+       frames. ``in_ready`` falls for 2 cycles (workload, seed 31), and one-cell frames back
+       to back need five reservations at a time, which holds them to 300 cells stored.
+     - medium
+     - The reservation comes back in the cycle of the last cell, and that cycle's grant uses
+       it. One-cell frames then run at full rate up to 588 cells stored (specification,
+       section Admission).
+     - ``full`` (20-cell frame and 40 one-cell frames behind it with 520 cells held);
+       ``check-workload-seeds`` (seed 31); RTL assertions on the spare
+     - passes in ``tests/run_bench.sh``, seed 31 passes; no full pass has run on this RTL

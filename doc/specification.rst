@@ -569,14 +569,38 @@ Admission
 A frame's first cell is accepted only when at least 144 cells are free, counting cells
 already promised to frames in progress, and every class has a free descriptor. Free
 cells here leave out those that no walker can reach yet: each free chain's tail pair,
-and after a one-cell splice the cell before it. A large splice onto one chain is
-supplied by its walker at no more than one pointer a cycle, which the pools' depth
-covers. The
-controller grants frame starts to the west ingress one at a time, with at most three
+and after a one-cell splice the cell before it, so 1,020 cells are free with nothing
+stored. A large splice onto one chain is supplied by its walker at no more than one
+pointer a cycle, which the pools' depth covers.
+
+The controller grants frame starts to the west ingress one at a time, with at most three
 grants outstanding, and reserves 144 cells and one descriptor of every class for each.
-At a frame's last cell the unused part of its reservation is returned. Every accepted
-frame can therefore be stored whole, and preemption can never leave two frames waiting
-on each other.
+A frame's cells are counted against its own reservation as they enter. The unused part
+(144 less the frame's cells) is returned in the cycle in which the controller sees the
+frame's last cell, and a grant in that same cycle may use it.
+
+The controller keeps a spare count, which is the free cells less 144 for each granted
+frame and less what the frame in progress has not yet used of its reservation. A grant is
+given only when the spare, with the cells returned in that cycle, is at least 144, and the
+grant takes 144 from it. Splices only add to the free cells, so the spare never falls below
+zero, and the free cells always cover the rest of the frame in progress and a whole frame
+for every grant, whatever lengths these frames turn out to have. Every accepted frame can
+therefore be stored whole, and preemption can never leave two frames waiting on each
+other. Assertions in the controller check the spare against the free cells in every cycle.
+
+A grant raises ``in_ready`` two cycles after the controller makes it, and the controller
+sees a cell one cycle after it is taken. One-cell frames at one a cycle therefore need three
+grants at a time: those of the two cycles before and the one being made, since the frame
+whose last cell is seen in that cycle has already returned its reservation. Such frames
+enter on every cycle while the controller finds at most 1,020 - 3 x 144 = 588 cells stored
+when it grants, and longer frames need fewer grants at a time. Above 588 cells stored, a
+run of one-cell frames loses ingress slots, and only a shorter loop from the grant to
+``in_ready`` and back would avoid that.
+
+The reservation returned at a last cell brings the ingress cell's valid, first-cell and
+last-cell flags into the grant and into the spare's adder. The spare is compared with 144,
+with 1 and with the frame's cell count, all from registers, and the flags only select among
+the results, so the added path is a few gates long.
 
 Egress
 ------
