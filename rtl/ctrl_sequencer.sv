@@ -250,6 +250,25 @@ module ctrl_sequencer
   logic [2:0]           chase2_class;
 
   // length lookups in flight
+  typedef struct packed {
+    logic [2:0]            cls;
+    logic [7:0]            seq;
+    logic [2:0]            port;
+    logic [6:0]            row;
+    logic [CLASSES-1:0]    hot;
+    logic [DEPTH_BITS-1:0] depth;
+  } lookup_t;
+
+  lookup_t              request_chosen;
+  lookup_t              request_kept;
+  lookup_t              request;
+  lookup_t              request_moved;
+  lookup_t              spare_kept;
+  lookup_t              spare;
+  lookup_t              spare_moved;
+  logic                 spare_taken;
+  logic [CLASSES-1:0]   trail_hot [4];
+  logic [DEPTH_BITS-1:0] trail_depth [4];
   logic                 look_request;
   logic                 look_retry;
   logic                 look_hold;
@@ -519,6 +538,8 @@ module ctrl_sequencer
   logic [LENGTHS:0]     written_at [CLASSES];
   logic [LENGTHS:0]     look_at [CLASSES];
   logic [LENGTHS:0]     spare_at [CLASSES];
+  logic [LENGTHS:0]     placed_valid [CLASSES];
+  logic [13:0]          placed_value [CLASSES][LENGTHS+1];
 
   // egress command and credits
   command_t             slot_command;
@@ -1447,15 +1468,6 @@ module ctrl_sequencer
   end
 
   always_ff @(posedge clk) begin
-    if (spare_take) begin
-      spare_class <= look_request_class;
-      spare_seq <= look_request_seq;
-      spare_port <= look_request_port;
-      spare_row <= length_row;
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (!rst_n) begin
       look_request <= 1'b0;
       look_retry <= 1'b0;
@@ -1465,17 +1477,17 @@ module ctrl_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!look_hold) begin
-      look_request_class <= look_class;
-      look_request_seq <= look_seq;
-      look_request_port <= look_class ^ look_seq[2:0];
-      length_row <= {look_seq[2:0], look_seq[6:3]};
-    end
-  end
-
+  assign look_request_class = request.cls;
+  assign look_request_seq = request.seq;
+  assign look_request_port = request.port;
   assign length_req = look_request;
-  assign length_port = look_request_port;
+  assign length_port = request.port;
+  assign length_row = request.row;
+
+  assign spare_class = spare.cls;
+  assign spare_seq = spare.seq;
+  assign spare_port = spare.port;
+  assign spare_row = spare.row;
 
   assign look_arrive = look_wait2;
   assign spare_arrive = spare_wait2;
@@ -2426,6 +2438,34 @@ module ctrl_sequencer
     end
   end
 
+  // Place each arriving length on the cache as it stands, one entry past its last one included,
+  // so that a shift or a reset, which come late from the read decision, only pick among the
+  // results at the last multiplexer. An entry past the last keeps the last entry's length.
+  always_comb begin
+    for (int index = 0; index < CLASSES; index++) begin
+      for (int depth = 0; depth < LENGTHS; depth++) begin
+        placed_valid[index][depth] = length_valid[index][depth];
+        placed_value[index][depth] = length_value[index][depth];
+      end
+      placed_valid[index][LENGTHS] = 1'b0;
+      placed_value[index][LENGTHS] = length_value[index][LENGTHS-1];
+      for (int depth = 0; depth <= LENGTHS; depth++) begin
+        if (written_at[index][depth]) begin
+          placed_valid[index][depth] = 1'b1;
+          placed_value[index][depth] = written_length;
+        end
+        if (look_at[index][depth]) begin
+          placed_valid[index][depth] = 1'b1;
+          placed_value[index][depth] = look_length;
+        end
+        if (spare_at[index][depth]) begin
+          placed_valid[index][depth] = 1'b1;
+          placed_value[index][depth] = spare_length;
+        end
+      end
+    end
+  end
+
   // cache the lengths of the next frames as descriptors are written or read, placed by
   // their distance from the current send position
   always_ff @(posedge clk) begin
@@ -2444,24 +2484,14 @@ module ctrl_sequencer
             length_value[index][more + 1] <= kept_use[index] ? kept_more_length[more] : cmd_more_length[more];
           end
         end else if (length_shift[index]) begin
-          for (int depth = 0; depth < LENGTHS - 1; depth++) begin
-            length_valid[index][depth] <= length_valid[index][depth + 1];
-            length_value[index][depth] <= length_value[index][depth + 1];
+          length_valid[index] <= placed_valid[index][LENGTHS:1];
+          for (int depth = 0; depth < LENGTHS; depth++) begin
+            length_value[index][depth] <= placed_value[index][depth + 1];
           end
-          length_valid[index][LENGTHS-1] <= 1'b0;
-        end
-        for (int depth = 0; depth < LENGTHS; depth++) begin
-          if (!length_reset[index] && (length_shift[index] ? written_at[index][depth + 1] : written_at[index][depth])) begin
-            length_valid[index][depth] <= 1'b1;
-            length_value[index][depth] <= written_length;
-          end
-          if (!length_reset[index] && (length_shift[index] ? look_at[index][depth + 1] : look_at[index][depth])) begin
-            length_valid[index][depth] <= 1'b1;
-            length_value[index][depth] <= look_length;
-          end
-          if (!length_reset[index] && (length_shift[index] ? spare_at[index][depth + 1] : spare_at[index][depth])) begin
-            length_valid[index][depth] <= 1'b1;
-            length_value[index][depth] <= spare_length;
+        end else begin
+          length_valid[index] <= placed_valid[index][LENGTHS-1:0];
+          for (int depth = 0; depth < LENGTHS; depth++) begin
+            length_value[index][depth] <= placed_value[index][depth];
           end
         end
       end
@@ -2484,26 +2514,58 @@ module ctrl_sequencer
     return result;
   endfunction
 
+  // Register the request chosen now and the request as it stands, and pick between them a
+  // cycle later by look_retry, which is the hold registered. A hold or a spare take comes late
+  // from the ACK's reads of the descriptor SRAMs, so each reaches one register this way rather
+  // than every field of a request. A spare take copies the request as it stands.
+  always_comb begin
+    request = look_retry ? request_kept : request_chosen;
+    request_moved = request;
+    request_moved.depth = moved(request.depth, |(request.hot & length_shift), |(request.hot & length_reset));
+    spare = spare_taken ? request_kept : spare_kept;
+    spare_moved = spare;
+    spare_moved.depth = moved(spare.depth, |(spare.hot & length_shift), |(spare.hot & length_reset));
+  end
+
   always_ff @(posedge clk) begin
-    if (look_hold) begin
-      flight_depth[0] <= moved(flight_depth[0], |(flight_hot[0] & length_shift), |(flight_hot[0] & length_reset));
+    request_chosen.cls <= look_class;
+    request_chosen.seq <= look_seq;
+    request_chosen.port <= look_class ^ look_seq[2:0];
+    request_chosen.row <= {look_seq[2:0], look_seq[6:3]};
+    request_chosen.hot <= look_hot;
+    request_chosen.depth <= moved(look_depth, |(look_hot & length_shift), |(look_hot & length_reset));
+    request_kept <= request_moved;
+    spare_kept <= spare_moved;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spare_taken <= 1'b0;
     end else begin
-      flight_hot[0] <= look_hot;
-      flight_depth[0] <= moved(look_depth, |(look_hot & length_shift), |(look_hot & length_reset));
+      spare_taken <= spare_take;
     end
-    for (int flight = 1; flight < 3; flight++) begin
-      flight_hot[flight] <= flight_hot[flight - 1];
-      flight_depth[flight] <= moved(flight_depth[flight - 1], |(flight_hot[flight - 1] & length_shift), |(flight_hot[flight - 1] & length_reset));
+  end
+
+  // follow the lookups granted one and two cycles ago
+  always_ff @(posedge clk) begin
+    for (int step = 0; step < 2; step++) begin
+      trail_hot[step] <= flight_hot[step];
+      trail_depth[step] <= moved(flight_depth[step], |(flight_hot[step] & length_shift), |(flight_hot[step] & length_reset));
+      trail_hot[step + 2] <= flight_hot[step + 3];
+      trail_depth[step + 2] <= moved(flight_depth[step + 3], |(flight_hot[step + 3] & length_shift), |(flight_hot[step + 3] & length_reset));
     end
-    if (spare_take) begin
-      flight_hot[3] <= flight_hot[0];
-      flight_depth[3] <= moved(flight_depth[0], |(flight_hot[0] & length_shift), |(flight_hot[0] & length_reset));
-    end else begin
-      flight_depth[3] <= moved(flight_depth[3], |(flight_hot[3] & length_shift), |(flight_hot[3] & length_reset));
-    end
-    for (int flight = 4; flight < 6; flight++) begin
-      flight_hot[flight] <= flight_hot[flight - 1];
-      flight_depth[flight] <= moved(flight_depth[flight - 1], |(flight_hot[flight - 1] & length_shift), |(flight_hot[flight - 1] & length_reset));
+  end
+
+  always_comb begin
+    flight_hot[0] = request.hot;
+    flight_depth[0] = request.depth;
+    flight_hot[3] = spare.hot;
+    flight_depth[3] = spare.depth;
+    for (int step = 0; step < 2; step++) begin
+      flight_hot[step + 1] = trail_hot[step];
+      flight_depth[step + 1] = trail_depth[step];
+      flight_hot[step + 4] = trail_hot[step + 2];
+      flight_depth[step + 4] = trail_depth[step + 2];
     end
   end
 
