@@ -170,6 +170,7 @@ module ctrl_sequencer
     logic [PTR_BITS-1:0] second;
     logic [1:0]          known;
     logic [9:0]          unsent;
+    logic [2:0]          near;
     logic                waiting;
     logic                chase_out;
     logic                filling;
@@ -212,6 +213,8 @@ module ctrl_sequencer
   logic [7:0]          position_seq [CLASSES];
   logic [9:0]           unsent_q [CLASSES];
   logic [9:0]           unsent_next [CLASSES];
+  logic [2:0]           unsent_near [CLASSES];
+  logic [2:0]           unsent_near_next [CLASSES];
   logic [7:0]          limit [CLASSES];
   logic [CLASSES-1:0]   fill_pending;
   logic [LENGTHS-1:0]   length_valid [CLASSES];
@@ -886,7 +889,8 @@ module ctrl_sequencer
       cells_view[index].second = position_second[index];
       cells_view[index].known = position_known[index];
       cells_view[index].unsent = unsent[index];
-      cells_view[index].waiting = waiting[index];
+      cells_view[index].near = unsent_near[index];
+      cells_view[index].waiting = (unsent_near[index] != '0);
       cells_view[index].chase_out = chase1_valid && chase1_live && (chase1_class == 3'(index)) && fill_pending[index];
       cells_view[index].filling = fill_arrive && (chase2_class == 3'(index));
       cells_view[index].tail_valid = tail_valid[index];
@@ -1174,11 +1178,11 @@ module ctrl_sequencer
       class_cells_t        view;
       logic [PTR_BITS-1:0] last_known;
       view = pick_cells[pick];
-      last_known = ((view.known == KNOWN_TWO) && (view.unsent >= 10'd2)) ? view.second : view.first;
+      last_known = ((view.known == KNOWN_TWO) && (view.near >= 3'd2)) ? view.second : view.first;
       pick_switch[pick] = !(window_valid && (window_class == pick_class[pick]));
       start = '0;
       start.anchor = view.first;
-      start.unsent = view.unsent;
+      start.unsent = {7'd0, view.near};
       start.chase_out = view.chase_out;
       if (view.known == KNOWN_ANCHOR) begin
         start.anchor_valid = 1'b1;
@@ -1198,6 +1202,7 @@ module ctrl_sequencer
         start.count = start.unsent[2:0];
       end
       pick_source[pick] = finish_source(start, view.tail_valid, view.tail, 1'b1, view.filling, last_known);
+      pick_source[pick].unsent = view.unsent;
     end
     pick_switch[PICK_CHOSEN] = !(window_valid && (window_class == select_class));
     pick_source[PICK_CHOSEN] = pick_source[PICK_GO];
@@ -2179,6 +2184,12 @@ module ctrl_sequencer
     end
   end
 
+  // The read decision compares a class's unsent cells only with counts of up to six, so a copy
+  // that stops at 7 keeps the wide count and its subtractions off the decision's path.
+  function automatic logic [2:0] near_of(input logic [9:0] count);
+    return (count > 10'd7) ? 3'd7 : count[2:0];
+  endfunction
+
   // count each class's unsent cells: an ingress cell that is not bypassed adds one and a read
   // takes one; a restore gives back the dropped reads, all of the read-ahead's class; a rewind
   // or a position move counts from the new position's cell, the latest rule last, and these
@@ -2202,18 +2213,24 @@ module ctrl_sequencer
       rewind_unsent[index] = rewind_command[index] ? cmd_unsent : held;
       rewind_unsent_in[index] = rewind_command[index] ? cmd_unsent_in : (held + 10'd1);
       unsent_next[index] = unsent_q[index];
+      unsent_near_next[index] = unsent_near[index];
       if (fail_discard && ahead_active && reading_hot[index]) begin
         unsent_next[index] = cell_hot[index] ? (restored + 10'd1) : restored;
+        unsent_near_next[index] = cell_hot[index] ? near_of(restored + 10'd1) : near_of(restored);
       end else if (frame_read[index] && !cell_in) begin
         unsent_next[index] = unsent_q[index] - 10'd1;
+        unsent_near_next[index] = near_of(unsent_q[index] - 10'd1);
       end else if (!frame_read[index] && cell_in) begin
         unsent_next[index] = unsent_q[index] + 10'd1;
+        unsent_near_next[index] = near_of(unsent_q[index] + 10'd1);
       end
       if (rewind_apply[index]) begin
         unsent_next[index] = cell_hot[index] ? rewind_unsent_in[index] : rewind_unsent[index];
+        unsent_near_next[index] = cell_hot[index] ? near_of(rewind_unsent_in[index]) : near_of(rewind_unsent[index]);
       end
       if (cmd_hit[index]) begin
         unsent_next[index] = cell_hot[index] ? cmd_unsent_in : cmd_unsent;
+        unsent_near_next[index] = cell_hot[index] ? near_of(cmd_unsent_in) : near_of(cmd_unsent);
       end
     end
   end
@@ -2222,8 +2239,10 @@ module ctrl_sequencer
     for (int index = 0; index < CLASSES; index++) begin
       if (!rst_n) begin
         unsent_q[index] <= '0;
+        unsent_near[index] <= '0;
       end else begin
         unsent_q[index] <= unsent_next[index];
+        unsent_near[index] <= unsent_near_next[index];
       end
     end
   end
