@@ -5,10 +5,11 @@ The plan was reviewed against the requirements before design work, by working co
 cases through it step by step. A second reading of the plan added the cases R18 to R23.
 Each fault below has a failing case, and the plan was changed to remove it. After the
 second full pass the testbench found R24 to R26 in the RTL, the link words' parity, read
-until then only by a simulation assertion, added R27, the bank slice's mutants R28 and the
-controller's timing R29, and the RTL, the constraints and the specification were changed
-for them. The last columns name the test or run that covers each fault and its result in
-the runs of the first full pass, or for R24 to R29 in the runs of the third full pass.
+until then only by a simulation assertion, added R27, the bank slice's mutants R28, the
+controller's timing R29 and the workload's seed sweep R30, and the RTL, the constraints and
+the specification were changed for them. The last columns name the test or run that covers
+each fault and its result in the runs of the first full pass, or for R24 to R30 in the runs
+of the third full pass or later.
 Testbench runs are named by their ``+test`` plusarg, and the protocol models are run by
 ``make model``.
 
@@ -284,3 +285,20 @@ Testbench runs are named by their ``+test`` plusarg, and the protocol models are
        placement worse.
      - the controller's and the slices' own sign-off runs (slack), the flat timing check
      - see the third full pass in runs/
+   * - R30
+     - At full input a replay of L = 3 to 5 cells is read ahead behind a bypassed frame and a
+       new frame starts in the slot of the commit, at a frame end on the read track, or at a
+       lagged frame's last line cell. The new frame's cells come from their banks 6 slots
+       after their own, the line holds 2 cells, and the egress idles for up to 6 - L slots
+       (workload, seeds 21, 23, 24, 28 and 34 to 38).
+     - medium
+     - The line holds 5 cells, the longest read-ahead that leaves a gap (4 committed reads
+       and the frame's last read in the commit's slot). It opens in each of these slots when
+       the committed reads reach the egress in consecutive slots, and behind a lagged frame
+       when lag and read-ahead fit the line. The top takes 21 scan chains. A lag and
+       read-ahead of 6 cells or more, and an express read-ahead that cuts a bypassed frame,
+       still leave slots empty (Tridacna-RB tests, Known misses).
+     - ``latency`` (replays of 2 to 5 cells behind a bypassed frame and of 3 cells behind a
+       lag, each followed at once by a new frame); ``check-workload-seeds``
+     - ``latency`` passes and fails on the RTL with the 2-cell line; the sweep fails on 3 of 21
+       seeds (31, 34 and 39)

@@ -612,15 +612,25 @@ its bank.
 
 Such a cell reaches the egress from its bank 6 slots after its own slot at the earliest,
 so a switch to L read-ahead cells (L under 6) would leave the egress idle for 6 - L
-slots while a cell enters in every cycle. The egress unit therefore holds a line of 2
-bypass cells. At a commit to at most 2 read-ahead cells that are all in hand, with
-nothing else waiting, a new frame that starts in the commit's slot enters the line, and
-so do the bypass cells behind it while the buffer drains. The egress then returns to the
-bypass track with a lag equal to the number of cells in the line. In each slot it sends
-the line's oldest cell and the arriving bypass cell enters the line, and each slot
-without an ingress cell shortens the lag by one. A commit to 3 or 4 read-ahead cells
-still leaves the egress idle for 6 - L slots, since a deeper line would take the top
-level's flops past the length of its scan chains.
+slots while a cell enters in every cycle. The egress unit therefore holds a line of 5
+bypass cells. The buffer holds at most 4 committed reads, and a frame's last cell can
+still be read in the commit's slot behind them, so the longest read-ahead that leaves a
+gap has 5 cells. With nothing else waiting, a new frame that starts in one of these slots
+enters the line:
+
+* a commit to read-ahead cells whose frame is read to its end, or whose last cell is read
+  in that slot behind 4 committed cells;
+* the end of a frame on the read track, on the same terms;
+* the slot of a lagged frame's last line cell, with read-ahead cells waiting, when the lag
+  and the read-ahead together hold at most 5 cells and more credits are in hand than the
+  lag.
+
+The committed reads must reach the egress in consecutive slots, so that the line takes
+one cell for each of them. The bypass cells behind the new frame enter the line while the
+buffer drains. The egress then returns to the bypass track with a lag equal to the number
+of cells in the line. In each slot it sends the line's oldest cell and the arriving
+bypass cell enters the line, and each slot without an ingress cell shortens the lag by
+one. At full input the lag stays until the ingress pauses.
 
 .. list-table:: Egress command fields for the line
    :header-rows: 1
@@ -630,7 +640,7 @@ level's flops past the length of its scan chains.
    * - ``eg_line``
      - the slot's bypass cell enters the line
    * - ``eg_lag``
-     - lag k (0 to 2) of a bypass command: for k above 0 the line's k-th newest cell is
+     - lag k (0 to 5) of a bypass command: for k above 0 the line's k-th newest cell is
        sent instead of the slot's cell
 
 Line cells are bypass cells. Their classes count them as sent when they enter the line,
@@ -638,10 +648,13 @@ and they leave in their order of arrival, before any frame that is read behind t
 line cell takes its credit when it is sent. When the credits run out while the line
 holds cells, the bypassed frame goes on from its bank as it does without a lag, behind
 the line's cells. No read is made while the buffer drains ahead of the line, and no cut
-is made while the line holds cells. A frame read ahead behind a lagged frame waits until
-the line is empty, and the ingress cells of those slots go to their banks. After such a
-replay of L cells behind a lag of k, the egress idles for 6 - k - L slots when k + L is
-under 6.
+is made while the line holds cells. A frame read ahead behind a lagged frame leaves
+after the line's cells. When a new frame starts at the lagged frame's last line cell and
+the lag k and the read-ahead L together exceed the line, the new frame's cells go to
+their banks. Because read-ahead stays within one class (below), the new frame's first
+read is made after the commit, and the egress idles for 5 - L slots. An express frame of
+L cells read ahead that cuts a bypassed frame leaves the rest of the cut frame to its
+banks, and the egress idles for 6 - L slots before the cut frame resumes.
 
 A cell that waits in the line leaves 6 + k cycles after it was taken, for a lag of k.
 The first-transmission bound therefore also requires that no cell waits in the line.
