@@ -626,9 +626,14 @@ enters the line:
   lag.
 
 The committed reads must reach the egress in consecutive slots, so that the line takes
-one cell for each of them. The bypass cells behind the new frame enter the line while the
-buffer drains. The egress then returns to the bypass track with a lag equal to the number
-of cells in the line. In each slot it sends the line's oldest cell and the arriving
+one cell for each of them. A last read behind 4 committed cells opens the line only when
+the read sequencer knows, apart from its read decision, that the read goes. The cell must
+be the first one of the class's pointer window, or the class's newest cell with no link
+chase of the class on its way. Otherwise the new frame's cells go to their banks and the
+egress idles for one slot.
+
+The bypass cells behind the new frame enter the line while the buffer drains. The egress
+then returns to the bypass track with a lag equal to the number of cells in the line. In each slot it sends the line's oldest cell and the arriving
 bypass cell enters the line, and each slot without an ingress cell shortens the lag by
 one. At full input the lag stays until the ingress pauses.
 

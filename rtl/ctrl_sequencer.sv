@@ -334,6 +334,8 @@ module ctrl_sequencer
   logic                 line_wait;
   logic                 line_wait_next;
   logic [2:0]           line_ahead;
+  logic                 line_clear;
+  logic                 line_clear_next;
 
   // class counts
   logic [9:0]           unsent [CLASSES];
@@ -356,6 +358,7 @@ module ctrl_sequencer
   logic                 cut_bypass;
   logic                 fail_bypass;
   logic                 commit;
+  logic                 pop_commit;
   logic                 track_next;
   logic                 new_frame_ok;
   logic                 bypass_going;
@@ -367,6 +370,8 @@ module ctrl_sequencer
   logic                 line_fits;
   logic                 line_last;
   logic                 line_last_fits;
+  logic                 line_last_read;
+  logic                 line_cell_ok;
   logic                 line_behind;
   logic                 line_start;
   logic                 line_going;
@@ -616,7 +621,7 @@ module ctrl_sequencer
     bypass_going = chains_ready && (discard_count == '0) && !track_read && bypass_active;
     bypass_cut_ready = bypass_preempt && available && meta_fifo[0].express_start && bypass_run && (bypass_cells >= {6'd0, bypass_add_frag} + 8'd1) && room_ok && (lag == '0);
     // read cells that the egress takes now, once the line is empty or while it waits behind them
-    pop_now = chains_ready && (discard_count == '0) && available && room_ok && (track_read || !bypass_active) && ((lag == '0) || (line_wait && (line_ahead == '0)));
+    pop_now = chains_ready && (discard_count == '0) && available && room_ok && (track_read || !bypass_active) && line_clear;
     // a new frame that the ingress may bypass
     idle_track = track_read && (outstanding == '0) && !reading_active && !suspended_valid && !any_waiting;
     start_open = chains_ready && (discard_count == '0) && !(available && room_ok) && ((!track_read && !bypass_active) || idle_track);
@@ -629,7 +634,11 @@ module ctrl_sequencer
   assign bypass_now = (bypass_going && cell_valid && room_ok && !(bypass_cut_ready && cell_rest_ok)) || (start_open && new_frame_ok);
   assign do_pop = pop_now || cut_bypass;
   assign do_discard = chains_ready && (discard_count != '0) && available;
-  assign commit = (pop_now && !track_read) || cut_bypass || line_behind;
+  // The read decision takes the commit without the line's own. That one comes with no frame on
+  // the read track and the read-ahead done, where a waiting rewind of the read-ahead's class
+  // already holds the read.
+  assign pop_commit = (pop_now && !track_read) || cut_bypass;
+  assign commit = pop_commit || line_behind;
 
   // open the line at a commit to a short read-ahead
   // The ingress cells of the slots that the buffer's cells take would reach the egress from
@@ -651,8 +660,9 @@ module ctrl_sequencer
 
   // A frame whose last cell is read in this slot behind 4 committed cells ends in the fifth
   // slot from now, one slot before a new frame's cells come from their banks, so the line also
-  // opens then, for a line of 5 cells. Only the registered part is judged here, and the read
-  // itself is taken in the last gate.
+  // opens then, for a line of 5 cells. The read is judged apart from the read decision, from
+  // the window, the class's tail and the frame's length, so that the line stays off the late
+  // inputs of that decision. A last read that these can't vouch for leaves the line shut.
   always_comb begin
     line_last = reading_active && !suspended_valid && (rewind_valid == '0) && line_last_fits;
     for (int index = 0; index < CLASSES; index++) begin
@@ -660,6 +670,15 @@ module ctrl_sequencer
         line_last = 1'b0;
       end
     end
+    // the window's first cell, or the class's tail with the window empty and no chase due
+    if (window_count != '0) begin
+      line_cell_ok = read_allowed[window_cell[0][PTR_BITS-1:INDEX_BITS]] || !writes_possible;
+    end else begin
+      line_cell_ok = (window_unsent == 10'd1) && tail_valid[window_class] && !(chase1_valid && chase1_live && (chase1_class == window_class)) && !(chase2_valid && chase2_live && (chase2_class == window_class))
+                     && (read_allowed[tail_ptr[window_class][PTR_BITS-1:INDEX_BITS]] || !writes_possible);
+    end
+    line_last_read = (credit > 10'sd1) && !line_wait && (track_read || ahead_active) && window_valid && (window_class == reading_class) && line_cell_ok
+                     && go_last;
   end
 
   // A new frame that starts behind a lagged frame's last line cells with a read-ahead waiting
@@ -670,7 +689,7 @@ module ctrl_sequencer
                        && cell_valid && new_frame_ok;
 
   assign line_open = (pop_now && (lag == '0) && (credit > 0) && cell_valid && new_frame_ok
-                      && ((((ahead_done && !track_read) || (track_read && (rewind_valid == '0))) && !any_waiting && !suspended_valid && !reading_active && line_fits) || (line_last && frame_end)))
+                      && ((((ahead_done && !track_read) || (track_read && (rewind_valid == '0))) && !any_waiting && !suspended_valid && !reading_active && line_fits) || (line_last && line_last_read)))
                      || line_behind;
   assign line_start = line_open || (line_wait && !bypass_active && cell_valid && new_frame_ok && (bypass_run || !any_waiting) && !suspended_valid && (lag < 3'(LINE)));
   assign line_going = line_wait && bypass_active && cell_valid && (lag < 3'(LINE));
@@ -690,6 +709,13 @@ module ctrl_sequencer
       lag_next = '0;
       line_wait_next = 1'b0;
     end
+  end
+
+  // keep the buffer's pop gate in a register, so that the line count stays off the pop
+  always_comb begin
+    logic ahead_gone;
+    ahead_gone = line_behind ? (lag == 3'd1) : ((line_ahead == '0) || (lag_send && (line_ahead == 3'd1)));
+    line_clear_next = (lag_next == '0) || (line_wait_next && ahead_gone) || !chains_ready;
   end
 
   always_comb begin
@@ -715,7 +741,7 @@ module ctrl_sequencer
     if (chains_ready) begin
       if (discard_count != '0) begin
         pop_sure = available;
-      end else if ((track_read || !bypass_active) && ((lag == '0) || (line_wait && (line_ahead == '0)))) begin
+      end else if ((track_read || !bypass_active) && line_clear) begin
         pop_sure = available && room_ok;
       end
     end
@@ -1280,7 +1306,7 @@ module ctrl_sequencer
     common = chains_ready && credit_ok && !fail_bypass && (discard_count == '0);
     // a cut of the bypassed frame pops the buffer in this slot
     common = common && ((outstanding < 3'd4) || pop_sure || cut_bypass);
-    common = common && !(commit && ahead_done && (|(rewind_valid & reading_hot)));
+    common = common && !(pop_commit && ahead_done && (|(rewind_valid & reading_hot)));
     // read nothing while the buffer drains ahead of the line
     common = common && !line_wait;
     if (reading_active) begin
@@ -1649,9 +1675,11 @@ module ctrl_sequencer
       lag <= '0;
       line_wait <= 1'b0;
       line_ahead <= '0;
+      line_clear <= 1'b1;
     end else begin
       lag <= lag_next;
       line_wait <= line_wait_next;
+      line_clear <= line_clear_next;
       if (!chains_ready) begin
         line_ahead <= '0;
       end else if (line_behind) begin
@@ -2598,6 +2626,8 @@ module ctrl_sequencer
   lag_bounded : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) lag <= 3'(LINE));
   line_frame_whole : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(line_wait && bypass_active && cell_valid && (lag == 3'(LINE))));
   line_before_buffer : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !((lag != '0) && (!line_wait || (line_ahead != '0)) && do_pop));
+  line_clear_kept : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) line_clear == ((lag == '0) || (line_wait && (line_ahead == '0))));
+  line_last_ends : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(line_open && line_last) || frame_end);
   line_ahead_sent : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !((line_ahead != '0) && !lag_send));
   pop_sure_pops : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !pop_sure || do_pop || do_discard);
 
