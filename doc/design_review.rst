@@ -6,10 +6,12 @@ cases through it step by step. A second reading of the plan added the cases R18 
 Each fault below has a failing case, and the plan was changed to remove it. After the
 second full pass the testbench found R24 to R26 in the RTL, the link words' parity, read
 until then only by a simulation assertion, added R27, the bank slice's mutants R28 and the
-controller's timing R29, the random run's seeds 48 and 55 R30, the workload's seed 31 R31, and the RTL, the constraints and the
-specification were changed for them. The last columns name the test or run that covers each
-fault and its result in the runs of the first full pass, for R24 to R29 in the runs of the
-third full pass, and for R30 and R31 in ``tests/run_bench.sh`` and the seed sweep.
+controller's timing R29. After the netlist freeze the random run found R30 (seeds 48 and 55)
+and the seed sweep R31 (seed 31). The RTL, the constraints and the specification were changed
+for them. The last columns name the test or run that covers each fault and its result, for
+R1 to R23 in the runs of the first full pass unless a row names others, and for R24 to R29
+in the runs of the third full pass. R26's result is the seed sweep's on the current RTL, and
+R30's and R31's are the testbench's, with the fourth full pass in runs/ for the sign-off.
 Testbench runs are named by their ``+test`` plusarg, and the protocol models are run by
 ``make model``.
 
@@ -235,17 +237,19 @@ Testbench runs are named by their ``+test`` plusarg, and the protocol models are
        entering)
      - passes
    * - R26
-     - At full input, the workload on seeds 21 to 40 leaves egress slots empty: a cut on
-       the read track makes no link chase in its first cycle, a cut of a bypassed frame
-       with 4 cells read ahead holds back the read of its slot, a short read-ahead
-       followed by a new frame idles for 6 - L slots, a waiting rewind drops its NACK's
-       lengths, and admission holds the ingress when 542 cells are held (R31).
+     - At full input, the workload on seeds 21 to 40 leaves egress slots empty. A cut on the
+       read track makes no link chase in its first cycle, a cut of a bypassed frame with 4
+       cells read ahead holds back the read of its slot, a waiting rewind drops its NACK's
+       lengths, admission holds the ingress when 542 cells are held (R31), and a switch to a
+       short read-ahead with a new frame behind it idles the egress for 6 - L slots.
      - medium
-     - The cut chases its express frame at once and frees its buffer entry for the
-       slot's read. A waiting rewind takes its NACK's lengths from a slot that the
-       classes share. The short read-ahead is unchanged (tests/README.rst, Known misses).
+     - The cut chases its express frame at once and frees its buffer entry for the slot's
+       read. A waiting rewind takes its NACK's lengths from a slot that the classes share.
+       Admission returns a frame's reservation in the cycle of its last cell (R31). A switch
+       to 3 or 4 read-ahead cells still idles the egress behind the 2-cell line (tests guide,
+       Known misses).
      - ``check-workload-seeds`` (seeds 1 and 21 to 40)
-     - fails on 10 of 21 seeds (``tests/workload_sweep.sh`` after R31)
+     - fails on 11 of 21 seeds, all on the short read-ahead (``tests/workload_sweep.sh``)
    * - R27
      - An upset inverts one pointer bit of a stored link word. A replay or a walker follows
        it into another chain and a live cell is handed out again, with nothing seen at the
@@ -259,7 +263,7 @@ Testbench runs are named by their ``+test`` plusarg, and the protocol models are
      - ``resets`` (link parity phase: two replays read the injected word, the flag is
        cleared between them, the next append's word is clean, a core reset clears the
        count); LINK_PARITY read at the end of every run
-     - passes in ``tests/run_bench.sh``; no full pass has run on this RTL
+     - passes
    * - R28
      - INJECT inverts only data bits 0 and 1 of word 0. A corrector that flips the wrong
        data bit for any other syndrome, or counts a check-bit error as uncorrectable,
@@ -299,7 +303,8 @@ Testbench runs are named by their ``+test`` plusarg, and the protocol models are
        FRAG_SIZE).
      - ``preempt`` (EXPRESS and FRAG_SIZE written while replays wait behind a bypassed
        frame); ``random`` on seeds 11 to 60
-     - passes in ``tests/run_bench.sh``; no full pass has run on this RTL
+     - passes in ``tests/run_bench.sh`` and on seeds 11 to 60; see the fourth full pass in
+       runs/
    * - R31
      - A 44-cell frame ends with 542 cells held and two one-cell frames granted. Its unused
        reservation comes back a cycle after its last cell, so the third grant, which must be
@@ -312,4 +317,5 @@ Testbench runs are named by their ``+test`` plusarg, and the protocol models are
        section Admission).
      - ``full`` (20-cell frame and 40 one-cell frames behind it with 520 cells held);
        ``check-workload-seeds`` (seed 31); RTL assertions on the spare
-     - passes in ``tests/run_bench.sh``, seed 31 passes; no full pass has run on this RTL
+     - passes in ``tests/run_bench.sh``, and seed 31 passes in the seed sweep; see the fourth
+       full pass in runs/
