@@ -643,8 +643,9 @@ so do the bypass cells behind it while the buffer drains. The egress then return
 bypass track with a lag equal to the number of cells in the line. In each slot it sends
 the line's oldest cell and the arriving bypass cell enters the line, and each slot
 without an ingress cell shortens the lag by one. A commit to 3 or 4 read-ahead cells
-still leaves the egress idle for 6 - L slots, since a deeper line would take the top
-level's flops past the length of its scan chains.
+still leaves the egress idle for 6 - L slots. A deeper line would close most of these slots,
+but a line of 5 cells missed the core clock in the controller's layouts, so the line holds
+2 cells (tests guide, Known misses).
 
 .. list-table:: Egress command fields for the line
    :header-rows: 1
