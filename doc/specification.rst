@@ -83,8 +83,9 @@ Each level and the whole design must place within 10% of it (the targets check).
      - The per-class state, the descriptor SRAMs' write registers and the read sequencer's
        length lanes take 45,986 cells at synthesis. Setup repair of the link loop and the
        sequencer adds 14,628 cells and takes out 4,636.
-     - 47,968 and 60,501 (the parity check, the kept tail pairs and the waiting rewind's
-       lengths)
+     - 47,048 and 57,335 (the parity check, the kept tail pairs and the waiting rewind's
+       lengths; the read sequencer's timing change of the fourth full pass took 3,150 placed
+       cells out)
    * - tridacna_rb (own logic)
      - 13,000
      - 16,900
@@ -92,19 +93,19 @@ Each level and the whole design must place within 10% of it (the targets check).
      - 21,306
      - Port buffers (1,349) and the hold buffers that the timing needs on the input and
        partition paths. About 4,400 of the layout's 9,052 hold buffers are needed by no timing.
-     - 9,725 and 18,615
+     - 9,735 and 17,215
    * - whole design
      - 112,000
      - 122,500
      - 80,837
      - 131,402
      -
-     - 86,045 and 140,744
+     - 85,135 and 136,178
 
 ``CLASSES`` stays at 8, its largest value. No logic is added or cut to reach a size. The last
-column is the netlist freeze of the third full pass (runs 39, 40 and 52): the controller stays
-within 10% of the corrected plan, while the bank slice (28% over), the top (10.1% over) and the
-whole design (15% over) do not, and the ``targets`` check lists them.
+column is the netlist freeze of the fourth full pass (runs 61 to 63): the controller (0.5% under)
+and the top (1.9% over) stay within 10% of the corrected plan, while the bank slice (28% over)
+and the whole design (11.2% over) do not, and the ``targets`` check lists them.
 
 The kit's SRAMs are single-port, with one access per cycle and read data valid about
 220 ps after the clock edge. They have a typical timing view only and are timed with a
