@@ -1934,6 +1934,16 @@ module tb_tridacna_rb;
   // Controller corner cases, called from the runs above
   // ---------------------------------------------------------------
 
+  // Acknowledge every stored frame and check that all cells are free again
+  task automatic release_stored();
+    wait_cycles(REPLACE_GAP + 4);
+    for (int c = 0; c < CLASS_COUNT; c++)
+      if (model.arrived_ack[c] != model.next_seq[c])
+        send_event(KIND_ACK, c, model.next_seq[c] - 1);
+    wait_cycles(40);
+    reg_check(REG_FREE_CELLS);
+  endtask
+
   // Fill every cell with credits withheld, then let the frames drain
   // A 144-cell frame that starts at 876 cells stored takes the last free cell, so the pools
   // are empty and no frame start is granted while the frames are read out. They must still
@@ -1969,12 +1979,7 @@ module tb_tridacna_rb;
                            model.cells_out - out_start, cycle - start));
 
     // free them again
-    wait_cycles(REPLACE_GAP + 4);
-    for (int c = 0; c < CLASS_COUNT; c++)
-      if (model.arrived_ack[c] != model.next_seq[c])
-        send_event(KIND_ACK, c, model.next_seq[c] - 1);
-    wait_cycles(40);
-    reg_check(REG_FREE_CELLS);
+    release_stored();
   endtask
 
   // Hold about 540 cells, then offer one-cell frames back to back behind a frame
@@ -2023,12 +2028,7 @@ module tb_tridacna_rb;
     // send and free them again
     mac.mode = MAC_DRAIN;
     wait_idle();
-    wait_cycles(REPLACE_GAP + 4);
-    for (int c = 0; c < CLASS_COUNT; c++)
-      if (model.arrived_ack[c] != model.next_seq[c])
-        send_event(KIND_ACK, c, model.next_seq[c] - 1);
-    wait_cycles(40);
-    reg_check(REG_FREE_CELLS);
+    release_stored();
   endtask
 
   // Fill the last free cells again and again while stored frames are read out
@@ -2076,12 +2076,7 @@ module tb_tridacna_rb;
 
     // send and free them again
     wait_idle();
-    wait_cycles(REPLACE_GAP + 4);
-    for (int c = 0; c < CLASS_COUNT; c++)
-      if (model.arrived_ack[c] != model.next_seq[c])
-        send_event(KIND_ACK, c, model.next_seq[c] - 1);
-    wait_cycles(40);
-    reg_check(REG_FREE_CELLS);
+    release_stored();
   endtask
 
   // NACK a class that holds no frame since a core reset, then send it frames
