@@ -686,3 +686,135 @@ gap is the worst setup slack (ps) of the routed A0 layout at 0.941 ns, from ``ma
      - 2,903
      - +35.8
      - `B0 closure <046-b0-closure.rst>`_
+   * - 56
+     - replay_ctrl
+     - 3d97b42 (changes not taken)
+     - final (trial)
+     - -54.1
+     - -18.6
+     - met
+     - 0
+     - none
+     - 8,190
+     - none
+     - `fourth full pass <056-fourth-full-pass.rst>`_
+   * - 57
+     - replay_ctrl
+     - 998e12d (changes not taken)
+     - final (trial)
+     - -69.1
+     - -40.2
+     - met
+     - 0
+     - none
+     - 8,252
+     - none
+     - `fourth full pass <056-fourth-full-pass.rst>`_
+   * - 58
+     - replay_ctrl
+     - 5849d3c
+     - ECO (trial); the flow stops at 32.0% SLVT
+     - met
+     - 0
+     - met
+     - 0
+     - none
+     - 8,192
+     - none
+     - `fourth full pass <056-fourth-full-pass.rst>`_
+   * - 59
+     - replay_ctrl
+     - 9defe25
+     - final (trial)
+     - +4.5
+     - 0
+     - met
+     - 0
+     - none
+     - 8,278
+     - -34.5
+     - `fourth full pass <056-fourth-full-pass.rst>`_
+   * - 60
+     - replay_ctrl
+     - 89a8c14
+     - final (trial)
+     - -1.3
+     - -0.002
+     - met
+     - 0
+     - none
+     - 7,905
+     - -18.9
+     - `fourth full pass <056-fourth-full-pass.rst>`_
+   * - 61
+     - bank_slice
+     - 89a8c14
+     - sign-off, SIGNOFF PASS
+     - +15.9
+     - 0
+     - +0.05
+     - 0
+     - 0
+     - 1,950
+     - -6.1
+     - `fourth full pass <056-fourth-full-pass.rst>`_
+   * - 62
+     - replay_ctrl
+     - 89a8c14
+     - sign-off, SIGNOFF PASS
+     - +12.9
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 7,849
+     - -16.9
+     - `fourth full pass <056-fourth-full-pass.rst>`_
+   * - 63
+     - tridacna_rb
+     - 89a8c14
+     - sign-off, SIGNOFF OPEN (ir: tool row)
+     - +28.6
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 2,800
+     - +10.5
+     - `fourth full pass <056-fourth-full-pass.rst>`_
+   * - 64
+     - bank_slice B0
+     - 89a8c14
+     - B0 sign-off, SIGNOFF PASS
+     - +17.5
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 1,950
+     - +17.5
+     - `fourth full pass <056-fourth-full-pass.rst>`_
+   * - 65
+     - replay_ctrl B0
+     - 89a8c14
+     - B0 sign-off, SIGNOFF PASS
+     - +12.0
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 7,869
+     - +12.0
+     - `fourth full pass <056-fourth-full-pass.rst>`_
+   * - 66
+     - tridacna_rb B0
+     - 89a8c14
+     - B0 sign-off, SIGNOFF OPEN (ir: tool row)
+     - +38.0
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 2,799
+     - +38.0
+     - `fourth full pass <056-fourth-full-pass.rst>`_
