@@ -8,6 +8,17 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 include tools/tools.mk
+
+# Clear the level settings that a calling make exports for its own level, so that a level built
+# from make signoff or make handoff gets the same settings as one built alone
+KEEP_PORT_BUFFERS :=
+SETUP_AREA_PRICE :=
+HOLD_MISSED_ONLY :=
+SRAM_HOLD_MARGIN :=
+INPUT_HOLD_MARGIN :=
+SLVT_TARGET :=
+SETUP_MARGIN :=
+HOLD_MARGIN :=
 include flow/$(LEVEL)/config.mk
 
 FLOW_BUILD ?= build/flow
