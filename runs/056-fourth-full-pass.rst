@@ -257,6 +257,20 @@ design's (136,178 against 134,750) and the two IR items miss. ``check-workload-s
 11 of 21 seeds (21, 24, 27 to 29, 32, 34, 36, 37, 39 and 40), all on the short read-ahead
 behind a bypassed frame with the 2-cell line.
 
+A level built by a calling make
+-------------------------------
+
+``make handoff`` in the same clone, after these runs, built the top's ECO and final stages
+again and wrote another top DEF than the one that run 63 judged. ``make handoff`` and ``make
+signoff`` call make for each level from a make whose level is the bank slice, which exported
+the bank slice's ``HOLD_MARGIN`` of 8 ps, and the top's settings name no hold margin, so the
+top's ECO kept 8 ps of hold instead of the 5 ps that it keeps when it is built alone. The
+Makefile now clears the level settings before it reads the level's own. With it, ``make gds
+LEVEL=tridacna_rb`` gave run 63's DEF again (equal by SHA-256), and ``make handoff`` then built
+nothing again at any level. The top's GDS bytes differ from run 63's GDS, written from the
+same DEF, so the hand-off's manifest does not pair the top's A0 files with run 63. Whether the
+earlier freeze's top (run 41 against run 52) came from the same leak was not checked.
+
 What stays open
 ---------------
 
