@@ -6,6 +6,11 @@ SIGNAL_LAYERS = M2-M7
 CLOCK_LAYERS = M4-M7
 PLACE_DENSITY = 0.60
 
+# Keep each port's buffer through repair
+# Placement's setup repair took the buffer off out_credit, and only a hold buffer, which later
+# layouts need not add, stood between the port and its logic.
+export KEEP_PORT_BUFFERS = 1
+
 # The top's hooks, which run the tool set's own first
 export TOOL_HOOKS := $(LAYOUT_HOOKS)
 LAYOUT_HOOKS = $(CURDIR)/flow/tridacna_rb
