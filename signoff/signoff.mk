@@ -1,6 +1,10 @@
 # Sign-off of every level, from a clean checkout to GDS
 
 SIGNOFF_THREADS ?= 8
+
+# Extra options of each sign-off run, such as --record, which writes the run's figures to
+# runs/signoff.csv
+SIGNOFF_FLAGS ?=
 SIGNOFF_PARTITIONS = bank_slice replay_ctrl
 SIGNOFF_BUILD = build/signoff
 
@@ -12,7 +16,7 @@ signoff-level:
 	$(MAKE) --no-print-directory gds LEVEL=$(SIGNOFF_LEVEL) THREADS=$(SIGNOFF_THREADS)
 	$(if $(filter $(SIGNOFF_PARTITIONS),$(SIGNOFF_LEVEL)),$(MAKE) --no-print-directory views LEVEL=$(SIGNOFF_LEVEL) THREADS=$(SIGNOFF_THREADS))
 	@mkdir -p $(SIGNOFF_BUILD)
-	@status=0; signoff run signoff/$(SIGNOFF_LEVEL).toml -j $(SIGNOFF_THREADS) 2>&1 | tee $(SIGNOFF_BUILD)/$(SIGNOFF_LEVEL).log || status=$$?; \
+	@status=0; signoff run signoff/$(SIGNOFF_LEVEL).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_BUILD)/$(SIGNOFF_LEVEL).log || status=$$?; \
 	  tail -n 1 $(SIGNOFF_BUILD)/$(SIGNOFF_LEVEL).log > $(SIGNOFF_BUILD)/$(SIGNOFF_LEVEL).verdict; \
 	  exit $$status
 
@@ -83,7 +87,7 @@ signoff-b0:
 	  case " $(SIGNOFF_PARTITIONS) " in *" $$level "*) \
 	    $(MAKE) --no-print-directory views LEVEL=$$level THREADS=$(SIGNOFF_THREADS) || { status=1; continue; };; esac; \
 	  $(MAKE) --no-print-directory eco-b0 LEVEL=$$level || { status=1; continue; }; \
-	  signoff run signoff/$${level}_b0.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_B0_BUILD)/$$level 2>&1 \
+	  signoff run signoff/$${level}_b0.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_B0_BUILD)/$$level $(SIGNOFF_FLAGS) 2>&1 \
 	    | tee $(SIGNOFF_B0_BUILD)/$$level.log || status=1; \
 	  tail -n 1 $(SIGNOFF_B0_BUILD)/$$level.log > $(SIGNOFF_B0_BUILD)/$$level.verdict; \
 	done; \
