@@ -1207,7 +1207,7 @@ module tb_tridacna_rb;
     int pair_limit[4];
     int pair_start[5];
     int count;
-    cycle_limit = 15000;
+    cycle_limit = 22000;
     power_up(8);
     check_register_map();
     mac.mode = MAC_DRAIN;
@@ -1385,6 +1385,7 @@ module tb_tridacna_rb;
     reg_check(REG_FREE_CELLS);
     stalled_newest_acks();
     ack_rewind_each_class();
+    waiting_pairs_each_turn();
     final_sweep();
   endtask
 
@@ -1778,7 +1779,7 @@ module tb_tridacna_rb;
   endtask
 
   task automatic run_rotate();
-    cycle_limit = 6000;
+    cycle_limit = 30000;
     power_up(8);
     source.auto_fill = 1;
     source.max_cells = 1;
@@ -1793,6 +1794,7 @@ module tb_tridacna_rb;
     rotate_phase(4, 1200);
     rotate_phase(8, 1200);
     nack_rounds_under_writes(16);
+    nack_entries_under_writes();
     final_sweep();
   endtask
 
@@ -1883,6 +1885,7 @@ module tb_tridacna_rb;
     wait_idle();
     if (model.first_bound_checks - checks_before != 4)
       model.fail("the 6-cycle bound did not hold again once the egress was idle");
+    waiting_rewind_each_class();
     final_sweep();
   endtask
 
@@ -2282,6 +2285,76 @@ module tb_tridacna_rb;
     end
   endtask
 
+  // Make the waiting ACKs of two neighbouring classes ready together, at every turn of the pick
+  // Of two ACKs of a class two cycles apart, the second waits behind the first one's lookup.
+  // A NACK of the class picked last takes the lookup in the cycle in which the first waiting
+  // ACK becomes ready, so that the pick finds both ready in the next cycle. Their sequence
+  // numbers differ in a bit that the second lacks, and FREE_CELLS shows whether each class
+  // freed the frames of its own ACK.
+  task automatic waiting_pairs_each_turn();
+    int          last;
+    int          first;
+    int          second;
+    bit          found;
+    logic [15:0] first_base;
+    logic [15:0] second_base;
+    logic [15:0] first_seq;
+    logic [15:0] second_seq;
+    rb_frame     f;
+    $display("cycle %0d: two waiting ACKs ready together at each turn of the pick", cycle);
+    partner.automatic_acks = 0;
+    mac.mode = MAC_DRAIN;
+    for (int turn = 0; turn < CLASS_COUNT; turn++) begin
+      last = (turn + CLASS_COUNT - 1) % CLASS_COUNT;
+      for (int offset = 0; offset < CLASS_COUNT - 2; offset++) begin
+        first = (turn + offset) % CLASS_COUNT;
+        second = (first + 1) % CLASS_COUNT;
+
+        // store four one-cell frames of each class
+        first_base = model.next_seq[first];
+        second_base = model.next_seq[second];
+        for (int i = 0; i < 4; i++) begin
+          f = send(first, CELL_BYTES - i);
+          f = send(second, CELL_BYTES - 3 * i - 1);
+        end
+        wait_idle();
+        wait_cycles(REPLACE_GAP + 4);
+
+        // pick a waiting ACK of the class before the turn
+        send_event(KIND_ACK, last, model.next_seq[last] - 1);
+        send_event(KIND_ACK, last, model.next_seq[last] - 1);
+        wait_cycles(REPLACE_GAP + 4);
+
+        // choose ACKs whose sequence numbers differ in a bit that the second one lacks
+        found = 0;
+        for (int i = 1; i <= 3 && !found; i++)
+          for (int j = 1; j <= 3 && !found; j++)
+            if (((first_base + 16'(i)) & ~(second_base + 16'(j))) != '0) begin
+              first_seq = first_base + 16'(i);
+              second_seq = second_base + 16'(j);
+              found = 1;
+            end
+        if (!found)
+          model.fail($sformatf("testbench: no pair of ACKs for classes %0d and %0d", first, second));
+
+        send_event(KIND_ACK, first, first_base);
+        send_event(KIND_ACK, second, second_base);
+        send_event(KIND_ACK, first, first_seq);
+        send_event(KIND_ACK, second, second_seq);
+        send_event(KIND_NACK, last, model.next_seq[last]);
+        wait_cycles(REPLACE_GAP + 4);
+        reg_check(REG_FREE_CELLS);
+
+        // acknowledge the rest
+        send_event(KIND_ACK, first, model.next_seq[first] - 1);
+        send_event(KIND_ACK, second, model.next_seq[second] - 1);
+        wait_cycles(REPLACE_GAP + 4);
+      end
+    end
+    reg_check(REG_ACK_DROPPED);
+    reg_check(REG_FREE_CELLS);
+  endtask
+
   // NACK every class in consecutive cycles while one-cell frames write a descriptor in every cycle
   // Each NACK's lookup reads up to seven descriptor SRAMs, so the writes of the streaming
   // frames back up in the write buffer and close SRAMs to reads, and a NACK whose lookup finds
@@ -2302,6 +2375,104 @@ module tb_tridacna_rb;
       wait_cycles(REPLACE_GAP + 24 + round % 5);
     end
     partner.automatic_acks = 1;
+  endtask
+
+  // Pick three waiting NACKs in a row while one class writes a descriptor in every cycle
+  // A waiting NACK's lookup reads up to seven descriptor SRAMs. The lookups of classes 1 and 2
+  // fill both entries of the write buffer, so in the next cycle the SRAM of the first entry is
+  // closed to reads while the waiting NACK of class 4 is picked. Its sequence number, outside
+  // the window, and the cycle in which the NACKs come step through every SRAM, and a replay of
+  // the streaming class reads back every length that the buffer held.
+  task automatic nack_entries_under_writes();
+    logic [15:0] seq;
+    logic [15:0] oldest;
+    $display("cycle %0d: NACKs waiting in turn while descriptors are written", cycle);
+    source.auto_fill = 0;
+    wait_idle();
+    wait_partner(2000);
+    partner.automatic_acks = 0;
+    source.classes.delete();
+    source.classes.push_back(7);
+    wait_cycles(REPLACE_GAP + 4);
+    for (int low = 0; low < 8; low++) begin
+      for (int delay = 0; delay < 8; delay++) begin
+        source.auto_fill = 1;
+        oldest = model.next_seq[7];
+        wait_cycles(24 + delay);
+
+        // turn the pick to class 1
+        send_event(KIND_ACK, 0, model.next_seq[0] - 1);
+        send_event(KIND_ACK, 0, model.next_seq[0] - 1);
+        wait_cycles(REPLACE_GAP + 4);
+
+        // wait behind class 4's own lookup, then behind the NACKs of classes 1 and 2
+        seq = model.next_seq[4] - 16'(8 + low);
+        send_event(KIND_ACK, 4, seq);
+        send_event(KIND_NACK, 4, seq);
+        wait_cycles(3);
+        send_event(KIND_NACK, 1, model.next_seq[1] - 1);
+        send_event(KIND_NACK, 2, model.next_seq[2] - 1);
+        send_event(KIND_NACK, 1, model.next_seq[1] - 1);
+        wait_cycles(REPLACE_GAP + 4);
+
+        // read the streamed frames back and free them
+        source.auto_fill = 0;
+        wait_idle();
+        wait_cycles(REPLACE_GAP + 4);
+        send_event(KIND_NACK, 7, oldest);
+        wait_cycles(REPLACE_GAP + 4);
+        wait_idle();
+        wait_cycles(REPLACE_GAP + 4);
+        send_event(KIND_ACK, 7, model.next_seq[7] - 1);
+        wait_cycles(REPLACE_GAP + 4);
+      end
+    end
+    reg_check(REG_ACK_DROPPED);
+    reg_check(REG_FREE_CELLS);
+    partner.automatic_acks = 1;
+  endtask
+
+  // NACK a class's frame while the class's next frame is on the egress, then another class
+  // The rewind waits for the end of the frame on the egress with the lengths that its NACK
+  // read, kept in the slot that all classes share. A NACK of another class that comes
+  // meanwhile, here outside its window, must leave the slot alone, so the replay must start as
+  // soon after the frame's end as it does without that NACK.
+  task automatic waiting_rewind_each_class();
+    rb_frame first;
+    rb_frame busy;
+    int      other;
+    int      ended;
+    int      gap[2];
+    for (int c = 0; c < CLASS_COUNT; c++) begin
+      other = (c + 2) % CLASS_COUNT;
+      for (int with_other = 0; with_other < 2; with_other++) begin
+        wait_cycles(REPLACE_GAP + 4);
+        first = send(c, 2 * CELL_BYTES - c);
+        wait_idle();
+        busy = send(c, 40 * CELL_BYTES);
+        while (busy.cells_left < 10)
+          @(tick);
+
+        // NACK the first frame while the second is on the egress
+        send_event(KIND_NACK, c, first.seq);
+        if (with_other) begin
+          wait_cycles(4);
+          send_event(KIND_NACK, other, model.next_seq[other] + 1);
+        end
+        while (busy.last_eop_cycle < 0)
+          @(tick);
+        ended = busy.last_eop_cycle;
+        wait_idle();
+        gap[with_other] = start_cycle_of(c, first.seq, 1, busy.first_sop_cycle) - ended;
+        wait_cycles(REPLACE_GAP + 4);
+        send_event(KIND_ACK, c, model.next_seq[c] - 1);
+      end
+      $display("cycle %0d: class %0d replays %0d cycles after its frame's end, %0d with a NACK of class %0d waiting",
+               cycle, c, gap[0], gap[1], other);
+      if (gap[0] <= 0 || gap[1] > gap[0])
+        model.fail($sformatf("the waiting rewind of class %0d replays %0d cycles after its frame's end alone and %0d with a NACK of class %0d",
+                             c, gap[0], gap[1], other));
+    end
   endtask
 
   // ---------------------------------------------------------------
