@@ -2116,16 +2116,18 @@ module tb_tridacna_rb;
     wait_idle();
   endtask
 
-  // Replay 2 to 4 cells read ahead behind a bypassed frame, with a new frame right behind it
-  // The new frame's first cell enters in the slot of the commit to the read-ahead cells. Only
-  // a commit to at most 2 cells may take it into the bypass line; with 3 or 4 its cells wait
-  // in their banks.
+  // Replay 2 to 5 cells read ahead behind a bypassed frame, with a new frame right behind it
+  // The new frame's first cell enters in the slot of the commit to the read-ahead cells. Its
+  // cells wait in the bypass line while the replay leaves, so the new frame follows the replay
+  // without an idle slot. Then a replay of 3 cells waits behind a frame that the line still
+  // delays by one slot, and the frame that starts at that frame's end enters the line too.
   task automatic replay_into_line();
     rb_frame lost;
     rb_frame busy;
     rb_frame behind;
+    rb_frame after;
     int      got;
-    for (int cells = 2; cells <= 4; cells++) begin
+    for (int cells = 2; cells <= 5; cells++) begin
       $display("cycle %0d: replay of %0d cells behind a bypassed frame, a frame behind both", cycle, cells);
       lost = send(4, cells * CELL_BYTES - 3);
       wait_idle();
@@ -2140,11 +2142,41 @@ module tb_tridacna_rb;
       if (got != busy.last_eop_cycle + 1)
         model.fail($sformatf("the replay of %0d cells starts in cycle %0d, the bypassed frame ended in cycle %0d",
                              cells, got, busy.last_eop_cycle));
-      if (behind.first_sop_cycle < got + cells)
-        model.fail($sformatf("the frame behind a replay of %0d cells started in cycle %0d, before the replay ended",
-                             cells, behind.first_sop_cycle));
+      if (behind.first_sop_cycle != got + cells)
+        model.fail($sformatf("the frame behind a replay of %0d cells started in cycle %0d, the replay ended in cycle %0d",
+                             cells, behind.first_sop_cycle, got + cells - 1));
       wait_cycles(REPLACE_GAP + 4);
     end
+
+    // a replay behind a lagged frame
+    $display("cycle %0d: replay of 3 cells behind a lagged frame, a frame behind both", cycle);
+    lost = send(6, 3 * CELL_BYTES - 7);
+    wait_idle();
+    wait_cycles(REPLACE_GAP + 4);
+    lost = send(4, CELL_BYTES - 5);
+    wait_idle();
+    wait_cycles(REPLACE_GAP + 4);
+    busy = send(3, 24 * CELL_BYTES);
+    behind = send(5, 30 * CELL_BYTES);
+    after = send(2, 6 * CELL_BYTES - 2);
+    while (busy.cells_left < 8)
+      @(tick);
+    send_event(KIND_NACK, 4, lost.seq);
+    while (behind.cells_left < 8)
+      @(tick);
+    send_event(KIND_NACK, 6, model.next_seq[6] - 1);
+    wait_idle();
+    got = start_cycle_of(6, model.next_seq[6] - 1, 1, behind.first_sop_cycle);
+    if (behind.first_sop_cycle != busy.last_eop_cycle + 2)
+      model.fail($sformatf("the frame behind a replay of 1 cell started in cycle %0d, the bypassed frame ended in cycle %0d",
+                           behind.first_sop_cycle, busy.last_eop_cycle));
+    if (got != behind.last_eop_cycle + 1)
+      model.fail($sformatf("the replay behind a lagged frame starts in cycle %0d, the lagged frame ended in cycle %0d",
+                           got, behind.last_eop_cycle));
+    if (after.first_sop_cycle != got + 3)
+      model.fail($sformatf("the frame behind a replay of 3 cells and a lagged frame started in cycle %0d, the replay ended in cycle %0d",
+                           after.first_sop_cycle, got + 2));
+    wait_cycles(REPLACE_GAP + 4);
   endtask
 
   // Write EXPRESS while a replay waits in the read-ahead buffer behind a bypassed frame
