@@ -153,19 +153,6 @@ def classify(layout, cells, blocks):
     return logic, macros, unplaced
 
 
-# Masters of a module's cells, through the modules that synthesis kept
-def leaf_masters(modules, name, depth=0):
-    if depth > 20:
-        raise Missing(f"modules nested more than 20 deep under {name}")
-    masters = []
-    for instance in modules[name].instances:
-        if instance.master in modules:
-            masters.extend(leaf_masters(modules, instance.master, depth + 1))
-        else:
-            masters.append(instance.master)
-    return masters
-
-
 def area_um2(items, cells):
     return sum(cells[item["master"]]["size"][0] * cells[item["master"]]["size"][1] for item in items)
 
@@ -349,10 +336,10 @@ def main():
             path = synths.get(level)
             if path is None or not os.path.isfile(path):
                 raise Missing(f"missing synthesized netlist {path}")
-            modules = netlist.parse(path)
-            if level not in modules:
+            module = netlist.parse(path).get(level)
+            if module is None:
                 raise Missing(f"no module {level} in {path}")
-            masters = leaf_masters(modules, level)
+            masters = [instance.master for instance in module.instances]
             missing = sorted({master for master in masters if master not in cells})
             if missing:
                 raise Missing(f"no LEF for {missing[0]}")

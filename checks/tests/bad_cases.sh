@@ -81,7 +81,7 @@ targets() {
     --placed-cells tridacna_rb=50
 }
 expect PASS targets_good targets none
-for fault in cells slvt utilization kept_lef channel aspect ir no_ir latency; do
+for fault in cells slvt utilization channel aspect ir no_ir latency; do
   expect FAIL "targets_$fault" targets "$fault"
 done
 

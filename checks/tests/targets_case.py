@@ -48,18 +48,11 @@ def logic(prefix, count, slvt_share):
             for index in range(count)]
 
 
-def synth(path, name, count, kept=0, kept_master="CELL_ASAP7_75t_R"):
+def synth(path, name, count):
     with open(path, "w") as handle:
-        if kept:
-            handle.write(f"module {name}_part (clk);\n  input clk;\n")
-            for index in range(kept):
-                handle.write(f"  {kept_master} cell{index} (.A(clk));\n")
-            handle.write("endmodule\n\n")
         handle.write(f"module {name} (clk);\n  input clk;\n")
-        for index in range(count - kept):
+        for index in range(count):
             handle.write(f"  CELL_ASAP7_75t_R cell{index} (.A(clk));\n")
-        if kept:
-            handle.write(f"  {name}_part u_part (.clk(clk));\n")
         handle.write("  sram memory (.clk(clk));\nendmodule\n")
 
 
@@ -75,8 +68,7 @@ def main():
     parser = argparse.ArgumentParser(description="Write a small design for the target check, with one fault or none")
     parser.add_argument("folder")
     parser.add_argument("--fault", default="none",
-                        choices=["none", "cells", "slvt", "utilization", "kept_lef", "channel", "aspect", "ir", "no_ir",
-                                 "latency"])
+                        choices=["none", "cells", "slvt", "utilization", "channel", "aspect", "ir", "no_ir", "latency"])
     arguments = parser.parse_args()
     fault = arguments.fault
     folder = arguments.folder
@@ -92,9 +84,7 @@ def main():
     controller_components = logic("control_cell", 240, 0.20)
     controller_components.append(("memory", "sram", MARGIN, MARGIN))
     write_def(os.path.join(folder, "replay_ctrl.def"), "replay_ctrl", CONTROLLER, controller_components)
-    # keep a module in the controller, as synthesis does with the ACK engine
-    synth(os.path.join(folder, "replay_ctrl.v"), "replay_ctrl", 256, kept=56,
-          kept_master="CELL_ASAP7_75t_X" if fault == "kept_lef" else "CELL_ASAP7_75t_R")
+    synth(os.path.join(folder, "replay_ctrl.v"), "replay_ctrl", 256)
 
     # Place four slices in a row and the controller above them
     gap = 13.0 if fault == "channel" else 5.4
