@@ -19,7 +19,6 @@ INPUT_HOLD_MARGIN :=
 SLVT_TARGET :=
 SETUP_MARGIN :=
 HOLD_MARGIN :=
-SYNTH_KEEP_MODULES :=
 include flow/$(LEVEL)/config.mk
 
 FLOW_BUILD ?= build/flow
@@ -40,7 +39,7 @@ SDC_FILES = $(sort $(SDC) $(wildcard $(dir $(SDC))*.sdc))
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*
 
 export LEVEL RESULTS PLATFORM_DIR SRAM_CELLS BLOCKS SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY
-export SYNTH_KEEP_MODULES DONT_USE_CELLS THREADS LAYOUT_HOOKS KEEP_PORT_BUFFERS SETUP_AREA_PRICE HOLD_MISSED_ONLY SRAM_HOLD_MARGIN SLVT_TARGET SETUP_MARGIN HOLD_MARGIN
+export DONT_USE_CELLS THREADS LAYOUT_HOOKS KEEP_PORT_BUFFERS SETUP_AREA_PRICE HOLD_MISSED_ONLY SRAM_HOLD_MARGIN SLVT_TARGET SETUP_MARGIN HOLD_MARGIN
 export FLOW_DIR = $(CURDIR)/flow
 export SDC_FILE = $(abspath $(SDC))
 export NETLIST = $(RESULTS)/synth/$(LEVEL).v
@@ -87,7 +86,7 @@ endef
 
 # Synthesis
 $(STAMPS)/synth: FORCE
-	$(call stamp,$(RTL_FILES) $(wildcard $(RTL_LIBRARY)/*.sv) $(SDC_FILES) tools/synth.tcl,$(SYNTH_VERSION) $(LEVEL) $(SRAM_CELLS) $(BLOCKS) $(DONT_USE_CELLS) $(SYNTH_KEEP_MODULES))
+	$(call stamp,$(RTL_FILES) $(wildcard $(RTL_LIBRARY)/*.sv) $(SDC_FILES) tools/synth.tcl,$(SYNTH_VERSION) $(LEVEL) $(SRAM_CELLS) $(BLOCKS) $(DONT_USE_CELLS))
 
 $(NETLIST): $(STAMPS)/synth
 	@mkdir -p $(RESULTS)/synth $(RESULTS)/logs
@@ -104,7 +103,7 @@ export PARTITION_VIEWS ?= views
 BLOCK_VIEWS = $(foreach block,$(BLOCKS),$(abspath $(FLOW_BUILD))/$(block)/$(PARTITION_VIEWS)/$(block).lef) \
   $(foreach block,$(NEIGHBOURS),$(abspath $(FLOW_BUILD))/$(block)/abstract/$(block).lef)
 $(BLOCK_VIEWS): FORCE
-	@unset RTL_FILES SDC KEEP_PORT_BUFFERS SETUP_AREA_PRICE HOLD_MISSED_ONLY SRAM_HOLD_MARGIN INPUT_HOLD_MARGIN SLVT_TARGET SETUP_MARGIN HOLD_MARGIN SYNTH_KEEP_MODULES; MAKEFLAGS= $(MAKE) --no-print-directory $(notdir $(patsubst %/,%,$(dir $@))) \
+	@unset RTL_FILES SDC KEEP_PORT_BUFFERS SETUP_AREA_PRICE HOLD_MISSED_ONLY SRAM_HOLD_MARGIN INPUT_HOLD_MARGIN SLVT_TARGET SETUP_MARGIN HOLD_MARGIN; MAKEFLAGS= $(MAKE) --no-print-directory $(notdir $(patsubst %/,%,$(dir $@))) \
 	  LEVEL=$(notdir $(basename $@)) FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS)
 
 $(STAMPS)/floorplan: $(NETLIST) $(BLOCK_VIEWS) FORCE
@@ -181,7 +180,7 @@ $(RESULTS)/final.odb: $(STAMPS)/final
 # GDS from the final DEF and the cells' layouts; the top takes in the partitions' GDS
 BLOCK_GDS = $(foreach block,$(BLOCKS),$(abspath $(FLOW_BUILD))/$(block)/final.gds)
 $(BLOCK_GDS): FORCE
-	@unset RTL_FILES SDC KEEP_PORT_BUFFERS SETUP_AREA_PRICE HOLD_MISSED_ONLY SRAM_HOLD_MARGIN INPUT_HOLD_MARGIN SLVT_TARGET SETUP_MARGIN HOLD_MARGIN SYNTH_KEEP_MODULES; MAKEFLAGS= $(MAKE) --no-print-directory gds LEVEL=$(notdir $(patsubst %/,%,$(dir $@))) \
+	@unset RTL_FILES SDC KEEP_PORT_BUFFERS SETUP_AREA_PRICE HOLD_MISSED_ONLY SRAM_HOLD_MARGIN INPUT_HOLD_MARGIN SLVT_TARGET SETUP_MARGIN HOLD_MARGIN; MAKEFLAGS= $(MAKE) --no-print-directory gds LEVEL=$(notdir $(patsubst %/,%,$(dir $@))) \
 	  FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS)
 
 $(STAMPS)/gds: $(RESULTS)/final.odb $(BLOCK_GDS) FORCE
@@ -242,7 +241,7 @@ $(EQUIV)/netlist/$(LEVEL).v: $(EQUIV)/stamps/write_netlist
 
 $(EQUIV)/stamps/equiv: $(EQUIV_NETLIST) FORCE
 	@mkdir -p $(EQUIV)/stamps
-	$(call stamp,$(EQUIV_NETLIST) $(RTL_FILES) $(wildcard $(RTL_LIBRARY)/*.sv) $(SDC_FILES) $(EQUIVALENCE_FILES),$(SYNTH_VERSION) $(EQUIVALENCE_VERSION) $(LEVEL) $(SRAM_CELLS) $(BLOCKS) $(DONT_USE_CELLS) $(SYNTH_KEEP_MODULES))
+	$(call stamp,$(EQUIV_NETLIST) $(RTL_FILES) $(wildcard $(RTL_LIBRARY)/*.sv) $(SDC_FILES) $(EQUIVALENCE_FILES),$(SYNTH_VERSION) $(EQUIVALENCE_VERSION) $(LEVEL) $(SRAM_CELLS) $(BLOCKS) $(DONT_USE_CELLS))
 
 $(EQUIV)/verdict.txt: $(EQUIV)/stamps/equiv
 	@echo "$(LEVEL): equivalence"
