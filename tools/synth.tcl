@@ -39,11 +39,6 @@ set_design_rules -same_polarity
 
 # Keep synchronizers as modules, so that scan can leave their flops out
 set_keep_hierarchy *synchronizer*
-
-# Keep the level's listed modules
-if {[info exists env(SYNTH_KEEP_MODULES)] && [llength $env(SYNTH_KEEP_MODULES)] > 0} {
-  set_keep_hierarchy {*}$env(SYNTH_KEEP_MODULES)
-}
 link_design
 set synchronizers {}
 foreach cell [get_cells -hierarchical -quiet -filter "is_hierarchical == true"] {
