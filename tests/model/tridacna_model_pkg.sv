@@ -33,6 +33,15 @@ package tridacna_model_pkg;
   // An ACK/NACK older than this must show at the class's next frame start.
   localparam int EVENT_DEADLINE    = 300;
 
+  // A read chosen in cycle m - 4 leaves in cycle m + 5, and a replay's first read is chosen
+  // 4 cycles after its NACK at the earliest. An ACK takes effect in its loop cycle, 3 cycles
+  // after it arrives and up to 3 more while its lookup is held. Up to 4 cells read ahead
+  // behind a bypassed frame may leave later than 9 cycles after their read.
+  localparam int READ_TO_OUT       = 9;
+  localparam int REPLAY_FIRST_READ = REPLAY_LATENCY - READ_TO_OUT;
+  localparam int ACK_APPLY_MAX     = 6;
+  localparam int READ_AHEAD_CELLS  = 4;
+
   localparam int STALL_LIMIT       = 400;
 
   // register map
@@ -190,6 +199,7 @@ package tridacna_model_pkg;
     bit          optional;
     rb_event     follows;
     int          starts_held;
+    longint      replay_base;
   endclass
 
   // A frame on the egress, or cut and waiting
@@ -343,6 +353,7 @@ package tridacna_model_pkg;
     int          last_cycle[CLASS_COUNT];
     logic [15:0] last_seq[CLASS_COUNT];
     longint      cells_total[CLASS_COUNT];
+    longint      class_cells_out[CLASS_COUNT];
     rb_frame     frames[int];
     int unsigned uid_count;
 
@@ -441,6 +452,7 @@ package tridacna_model_pkg;
         last_cycle[c] = 0;
         last_seq[c] = '0;
         cells_total[c] = 0;
+        class_cells_out[c] = 0;
       end
       frames.delete();
       ingress_open = null;
@@ -624,6 +636,8 @@ package tridacna_model_pkg;
         end
         newest = (pending[c][0] == last_event[c]);
         if (newest && pending[c][0].cycle + REPLACE_GAP >= cycle)
+          break;
+        if (holds_chosen_frames(c) && pending[c][0].cycle + EVENT_DEADLINE >= cycle)
           break;
         ack = shown_ack[c];
         send = shown_send[c];
@@ -907,6 +921,7 @@ package tridacna_model_pkg;
       e.optional = 0;
       e.follows = null;
       e.starts_held = 0;
+      e.replay_base = 0;
 
       // find whether the previous one of the class may still wait
       previous = last_event[c];
@@ -958,7 +973,7 @@ package tridacna_model_pkg;
         return;
 
       // An ACK close behind a NACK is applied after it, or replaces it while it waits. The
-      // NACK stays as optional, and the ACK lets at most the frame already chosen go first.
+      // NACK stays as optional, and the ACK lets the frames already chosen go first.
       if (supersede) begin
         previous.optional = 1;
         e.follows = previous;
@@ -1088,6 +1103,14 @@ package tridacna_model_pkg;
       options = $sformatf("%0d", shown_send[c]);
       matched = match_prefix(c, q, pending[c], options);
 
+      // take a restart after the range of an ACK that let chosen frames go first
+      if (matched < 0 && holds_chosen_frames(c) && q == pending[c][0].seq + 1) begin
+        if (trace)
+          $display("cycle %0d: class %0d starts again at seq %0d after the ACK in cycle %0d", cycle, c, q, pending[c][0].cycle);
+        commit_events(c, 1);
+        return;
+      end
+
       // try the outcome in which an optional event was dropped
       for (int j = 0; j < n && matched < 0; j++) begin
         if (!pending[c][j].optional)
@@ -1113,8 +1136,8 @@ package tridacna_model_pkg;
       end
       commit_events(c, matched);
 
-      // An event close behind one that is applied now lets only the frame already chosen
-      // go first. Its predecessor came just before it, so it is applied once this one leads.
+      // An event close behind one that is applied now lets the frames already chosen go
+      // first. Its predecessor came just before it, so it is applied once this one leads.
       if (pending[c].size() == 0)
         return;
       held = pending[c][0];
@@ -1122,18 +1145,51 @@ package tridacna_model_pkg;
       if (!has_follows)
         return;
       held.starts_held++;
-      if (held.starts_held == 1)
+      if (held.starts_held == 1) begin
+        held.replay_base = class_cells_out[c] - 1;
         return;
+      end
       ack = shown_ack[c];
       send = shown_send[c];
       apply_event(ack, send, held);
+      if (!held.nack && chosen_before_ack(c, q, held))
+        return;
       if (send == q)
         commit_events(c, 1);
       else if (held.optional)
         drop_event(c, 0);
       else
-        fail($sformatf("class %0d starts seq %0d, but the ACK for seq %0d in cycle %0d, applied after the NACK before it, lets only the frame already chosen leave first",
-                       c, q, held.seq, held.cycle));
+        fail($sformatf("class %0d starts seq %0d, which the ACK for seq %0d in cycle %0d, applied after the NACK in cycle %0d, frees before the replay could have chosen it",
+                       c, q, held.seq, held.cycle, held.follows.cycle));
+    endfunction
+
+    // The class's oldest pending event is an ACK that followed a NACK and has seen the
+    // NACK's replay start. The frames chosen before it took effect may pass its range, and
+    // its rewind can then still restart the class after that range.
+    function bit holds_chosen_frames(int c);
+      rb_event e;
+      if (pending[c].size() == 0)
+        return 0;
+      e = pending[c][0];
+      return !e.nack && e.follows != null && e.starts_held >= 1;
+    endfunction
+
+    // Tell whether a frame start of a replay can have been chosen before an ACK took effect.
+    // The replay's reads are chosen one a cycle from its NACK's first read on, and a read
+    // that is not read ahead leaves exactly READ_TO_OUT cycles after it was chosen.
+    function bit chosen_before_ack(int c, logic [15:0] q, rb_event ack);
+      longint ahead;
+      int     apply_limit;
+      ahead = class_cells_out[c] - 1 - ack.replay_base;
+      apply_limit = ack.cycle + ACK_APPLY_MAX;
+      if (ack.follows.cycle + REPLAY_FIRST_READ + ahead >= apply_limit)
+        return 0;
+      if (ahead >= READ_AHEAD_CELLS && cycle - READ_TO_OUT >= apply_limit)
+        return 0;
+      if (trace)
+        $display("cycle %0d: class %0d seq %0d, %0d cells into the replay, may have been chosen before the ACK for seq %0d",
+                 cycle, c, q, ahead, ack.seq);
+      return 1;
     endfunction
 
     // Check the choice of the next frame when frames wait.
@@ -1213,6 +1269,8 @@ package tridacna_model_pkg;
       cells_out++;
       last_out_cycle = cycle;
       c = int'(cls);
+      if (!$isunknown(cls))
+        class_cells_out[c]++;
       if (core_reset) begin
         fail("out_valid is high while rst_n is low");
         return;

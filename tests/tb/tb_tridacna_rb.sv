@@ -122,6 +122,9 @@ module tb_tridacna_rb;
 
   localparam int SLICE_COUNT = 4;
 
+  // cells of the NACKed frame in the acks run's late ACKs
+  localparam int LATE_ACK_FIRST_CELLS[2] = '{1, 6};
+
   string        test_name = "workload";
   int           seed = 1;
   real          period_ns = 0.98;
@@ -1386,6 +1389,7 @@ module tb_tridacna_rb;
     stalled_newest_acks();
     ack_rewind_each_class();
     waiting_pairs_each_turn();
+    late_acks_after_nack();
     final_sweep();
   endtask
 
@@ -2283,6 +2287,64 @@ module tb_tridacna_rb;
       send_event(KIND_ACK, c, model.next_seq[c] - 1);
       wait_cycles(REPLACE_GAP + 4);
     end
+  endtask
+
+  // ACK the frame after a NACKed one while the replay chooses its frames
+  // The ACK comes 1 to 16 cycles after the NACK, behind a NACKed frame of 1 or 6 cells and
+  // one-cell frames after it, so the replay has chosen the ACKed frame before the ACK takes
+  // effect at some delays and not at others. Both cases must occur.
+  task automatic late_acks_after_nack();
+    rb_frame     f;
+    logic [15:0] base;
+    int          cls;
+    int          nack_cycle;
+    int          chosen;
+    int          skipped;
+    bit          again;
+    $display("cycle %0d: ACK of the next frame 1 to 16 cycles after a NACK", cycle);
+    partner.automatic_acks = 0;
+    mac.mode = MAC_DRAIN;
+    chosen = 0;
+    skipped = 0;
+    foreach (LATE_ACK_FIRST_CELLS[k])
+      for (int delay = 1; delay <= REPLACE_GAP; delay++) begin
+        cls = (5 + delay + k) % CLASS_COUNT;
+        base = model.next_seq[cls];
+
+        // store the NACKed frame and five one-cell frames behind it
+        f = send(cls, LATE_ACK_FIRST_CELLS[k] * CELL_BYTES - delay);
+        for (int i = 0; i < 5; i++)
+          f = send(cls, CELL_BYTES - 2 * i - k);
+        wait_idle();
+        wait_cycles(REPLACE_GAP + 4);
+
+        // send the NACK and, delay cycles after it, the ACK
+        send_event(KIND_NACK, cls, base);
+        wait_cycles(delay);
+        send_event(KIND_ACK, cls, base + 1);
+        wait_cycles(5);
+        nack_cycle = model.last_cycle[cls] - delay;
+        wait_idle();
+
+        // tell whether the ACKed frame was sent again
+        again = (start_cycle_of(cls, base + 1, 1, nack_cycle) >= 0);
+        $display("cycle %0d: class %0d ACK %0d cycles after the NACK, seq %0d %s", cycle, cls, delay,
+                 base + 1, again ? "sent again" : "skipped");
+        if (again)
+          chosen++;
+        else
+          skipped++;
+        if (start_cycle_of(cls, base + 5, 1, nack_cycle) < 0)
+          model.fail($sformatf("class %0d did not go on after the ACK %0d cycles behind its NACK", cls, delay));
+        wait_cycles(REPLACE_GAP + 4);
+        send_event(KIND_ACK, cls, model.next_seq[cls] - 1);
+        wait_cycles(REPLACE_GAP + 4);
+      end
+    $display("ACKed frame sent again after %0d pairs and skipped after %0d", chosen, skipped);
+    if (chosen == 0 || skipped == 0)
+      model.fail("testbench: the late ACKs met the replay's choice on one side only");
+    reg_check(REG_ACK_DROPPED);
+    reg_check(REG_FREE_CELLS);
   endtask
 
   // Make the waiting ACKs of two neighbouring classes ready together, at every turn of the pick
