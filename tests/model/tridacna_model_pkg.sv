@@ -1178,9 +1178,9 @@ package tridacna_model_pkg;
     // The replay's reads are chosen one a cycle from its NACK's first read on, and a read
     // that is not read ahead leaves exactly READ_TO_OUT cycles after it was chosen.
     function bit chosen_before_ack(int c, logic [15:0] q, rb_event ack);
-      longint ahead;
-      int     apply_limit;
-      ahead = class_cells_out[c] - 1 - ack.replay_base;
+      int ahead;
+      int apply_limit;
+      ahead = int'(class_cells_out[c] - 1 - ack.replay_base);
       apply_limit = ack.cycle + ACK_APPLY_MAX;
       if (ack.follows.cycle + REPLAY_FIRST_READ + ahead >= apply_limit)
         return 0;
