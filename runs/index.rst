@@ -818,3 +818,171 @@ gap is the worst setup slack (ps) of the routed A0 layout at 0.941 ns, from ``ma
      - 2,799
      - +38.0
      - `fourth full pass <056-fourth-full-pass.rst>`_
+   * - 67
+     - bank_slice
+     - 0bf62af
+     - final (trial), sign-off slack and electrical checks
+     - +14.0
+     - 0
+     - +6.4
+     - 0
+     - none
+     - 1,933
+     - none
+     - `fifth full pass <067-fifth-full-pass.rst>`_
+   * - 68
+     - bank_slice
+     - 0bf62af with 10 ps at the SRAMs (not taken)
+     - final (trial)
+     - met
+     - 0
+     - met
+     - 0
+     - none
+     - 1,993
+     - none
+     - `fifth full pass <067-fifth-full-pass.rst>`_
+   * - 69
+     - bank_slice
+     - 0bf62af with 8 ps at the SRAMs (not taken)
+     - final (trial)
+     - met
+     - 0
+     - met
+     - 0
+     - none
+     - 1,945
+     - none
+     - `fifth full pass <067-fifth-full-pass.rst>`_
+   * - 70
+     - tridacna_rb
+     - 0bf62af
+     - final (trial), sign-off slack and electrical checks; electrical fails on ``out_credit``'s port buffer
+     - +31.5
+     - 0
+     - +4.7
+     - 0
+     - none
+     - 2,957
+     - none
+     - `fifth full pass <067-fifth-full-pass.rst>`_
+   * - 71
+     - tridacna_rb
+     - 21563c8
+     - final (trial), sign-off slack and electrical checks
+     - +49.8
+     - 0
+     - +6.3
+     - 0
+     - none
+     - 2,959
+     - none
+     - `fifth full pass <067-fifth-full-pass.rst>`_
+   * - 72
+     - replay_ctrl
+     - 3a65c7a with the ACK engine kept (changes not taken)
+     - final (trial)
+     - -27.3
+     - -6.66
+     - met
+     - 0
+     - none
+     - none
+     - none
+     - `fifth full pass <067-fifth-full-pass.rst>`_
+   * - 73
+     - replay_ctrl
+     - 3a65c7a (changes not taken)
+     - final (trial), sign-off slack and electrical checks
+     - +13.1
+     - 0
+     - +8.3
+     - 0
+     - none
+     - 8,139
+     - none
+     - `fifth full pass <067-fifth-full-pass.rst>`_
+   * - 74
+     - tridacna_rb
+     - 3a65c7a (changes not taken)
+     - final (trial)
+     - met
+     - 0
+     - met
+     - 0
+     - none
+     - none
+     - none
+     - `fifth full pass <067-fifth-full-pass.rst>`_
+   * - 75
+     - bank_slice
+     - c6c11ae
+     - sign-off (``make signoff``), SIGNOFF PASS
+     - +14.0
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 1,864
+     - -8.8
+     - `fifth full pass <067-fifth-full-pass.rst>`_
+   * - 76
+     - replay_ctrl
+     - c6c11ae
+     - sign-off (``make signoff``), SIGNOFF PASS
+     - +12.9
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 7,849
+     - -16.9
+     - `fifth full pass <067-fifth-full-pass.rst>`_
+   * - 77
+     - tridacna_rb
+     - c6c11ae
+     - sign-off (``make signoff``), SIGNOFF OPEN (ir: ``tool:`` row)
+     - +49.8
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 2,804
+     - +31.8
+     - `fifth full pass <067-fifth-full-pass.rst>`_
+   * - 78
+     - bank_slice B0
+     - c6c11ae
+     - B0 sign-off (``make signoff-b0``), SIGNOFF PASS
+     - +18.6
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 1,867
+     - +18.6
+     - `fifth full pass <067-fifth-full-pass.rst>`_
+   * - 79
+     - replay_ctrl B0
+     - c6c11ae
+     - B0 sign-off (``make signoff-b0``), SIGNOFF PASS
+     - +12.0
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 7,869
+     - +12.0
+     - `fifth full pass <067-fifth-full-pass.rst>`_
+   * - 80
+     - tridacna_rb B0
+     - c6c11ae
+     - B0 sign-off (``make signoff-b0``), SIGNOFF OPEN (ir, frozen, goals: ``tool:`` rows)
+     - +32.2
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 2,804
+     - +32.2
+     - `fifth full pass <067-fifth-full-pass.rst>`_

@@ -4,36 +4,36 @@ bank_slice,bench_in_cells_per_kcycle,1000
 bank_slice,bench_out_cells_per_kcycle,1000
 bank_slice,bench_window_end_ns,4806.16
 bank_slice,bench_window_start_ns,886.165
-bank_slice,cell_area_um2,1950.32
+bank_slice,cell_area_um2,1863.98
 bank_slice,core_area_um2,8461.07
 bank_slice,die_area_um2,15342.2
 bank_slice,excepted_endpoints,0
 bank_slice,exceptions,6
-bank_slice,hold_slack_ns,4.7e-05
+bank_slice,hold_slack_ns,0.006359
 bank_slice,period_ns,0.98
-bank_slice,power_mw,32.8972
-bank_slice,setup_slack_ns,0.015901
+bank_slice,power_mw,32.5919
+bank_slice,setup_slack_ns,0.014036
 bank_slice,synth_cells,7088
 bank_slice,timed_endpoints,14922
-bank_slice,wire_length_um,221624
+bank_slice,wire_length_um,218059
 bank_slice_b0,bench_cycles,5320
 bank_slice_b0,bench_in_cells_per_kcycle,1000
 bank_slice_b0,bench_out_cells_per_kcycle,1000
 bank_slice_b0,bench_window_end_ns,4806.16
 bank_slice_b0,bench_window_start_ns,886.165
-bank_slice_b0,cell_area_um2,1949.59
-bank_slice_b0,cells_touched,382
+bank_slice_b0,cell_area_um2,1867.16
+bank_slice_b0,cells_touched,312
 bank_slice_b0,core_area_um2,8461.07
 bank_slice_b0,die_area_um2,15342.2
 bank_slice_b0,excepted_endpoints,0
 bank_slice_b0,exceptions,6
-bank_slice_b0,hold_slack_ns,0.007036
+bank_slice_b0,hold_slack_ns,0.006782
 bank_slice_b0,period_ns,0.941
-bank_slice_b0,power_mw,33.8816
-bank_slice_b0,setup_slack_ns,0.017453
+bank_slice_b0,power_mw,33.5748
+bank_slice_b0,setup_slack_ns,0.018564
 bank_slice_b0,synth_cells,7088
 bank_slice_b0,timed_endpoints,14922
-bank_slice_b0,wire_length_um,222074
+bank_slice_b0,wire_length_um,218259
 replay_ctrl,bench_cycles,5320
 replay_ctrl,bench_in_cells_per_kcycle,1000
 replay_ctrl,bench_out_cells_per_kcycle,1000
@@ -74,35 +74,34 @@ tridacna_rb,bench_in_cells_per_kcycle,1000
 tridacna_rb,bench_out_cells_per_kcycle,1000
 tridacna_rb,bench_window_end_ns,4806.16
 tridacna_rb,bench_window_start_ns,886.165
-tridacna_rb,cell_area_um2,2799.55
+tridacna_rb,cell_area_um2,2804.43
 tridacna_rb,core_area_um2,120063
 tridacna_rb,die_area_um2,121684
 tridacna_rb,excepted_endpoints,36
 tridacna_rb,exceptions,8
-tridacna_rb,hold_slack_ns,0.003641
+tridacna_rb,hold_slack_ns,0.00634
 tridacna_rb,max_delays_ns,2.99
 tridacna_rb,period_ns,0.98
-tridacna_rb,power_mw,185.366
-tridacna_rb,setup_slack_ns,0.02861
+tridacna_rb,power_mw,184.164
+tridacna_rb,setup_slack_ns,0.049774
 tridacna_rb,synth_cells,9735
 tridacna_rb,timed_endpoints,41352
-tridacna_rb,wire_length_um,186951
+tridacna_rb,wire_length_um,186882
 tridacna_rb_b0,bench_cycles,5320
 tridacna_rb_b0,bench_in_cells_per_kcycle,1000
 tridacna_rb_b0,bench_out_cells_per_kcycle,1000
 tridacna_rb_b0,bench_window_end_ns,4806.16
 tridacna_rb_b0,bench_window_start_ns,886.165
-tridacna_rb_b0,cell_area_um2,2799.46
-tridacna_rb_b0,cells_touched,3
+tridacna_rb_b0,cell_area_um2,2804.43
 tridacna_rb_b0,core_area_um2,120063
 tridacna_rb_b0,die_area_um2,121684
 tridacna_rb_b0,excepted_endpoints,36
 tridacna_rb_b0,exceptions,8
-tridacna_rb_b0,hold_slack_ns,0.003641
+tridacna_rb_b0,hold_slack_ns,0.00634
 tridacna_rb_b0,max_delays_ns,2.97
 tridacna_rb_b0,period_ns,0.941
-tridacna_rb_b0,power_mw,191.18
-tridacna_rb_b0,setup_slack_ns,0.03799
+tridacna_rb_b0,power_mw,189.974
+tridacna_rb_b0,setup_slack_ns,0.032224
 tridacna_rb_b0,synth_cells,9735
 tridacna_rb_b0,timed_endpoints,41352
-tridacna_rb_b0,wire_length_um,186951
+tridacna_rb_b0,wire_length_um,186882
