@@ -222,8 +222,8 @@ the controller's mean clock arrival, which is 14.8%, 21.0% and 14.1 to 17.3% of 
 which leaves the top 19 ps over its slowest pin and gives the controller 19 ps more than at 25%.
 The other inputs keep A0's shares, which their pins meet with 7% or more to spare. The B0
 sign-off configuration of the controller has the same budget, and the top's B0 sign-off times
-these paths against the controller's B0 view as at A0. Flat timing of the B0 layouts of the fourth full
-pass (runs 64 to 66) meets every mode with these budgets, with 11.6 ps of setup in hand.
+these paths against the controller's B0 view as at A0. Flat timing of the B0 layouts of the fifth full
+pass (runs 78 to 80) meets every mode with these budgets, with 11.6 ps of setup in hand.
 
 Ports that meet the top's own logic get the shares below. The top's logic has the rest
 of the period. Scan ports allow 50% for the top's port budget and 10% for its wire. The

@@ -141,9 +141,10 @@ LEVEL=L``, partitions first, then the top over the partitions' B0 views). Each r
 repairs setup at 0.941 ns at the slow corner, keeps hold at the slow and fast corners,
 and routes the touched nets again. ``eco/count_touched.py`` lists every instance that a
 round resized, swapped, added, moved or removed, and holds the sum of the rounds to 3%
-of the level's logic cells at netlist freeze. The lists of the fourth full pass (runs 64 to
-66) are committed in ``eco/touched/``, one file for each level and round: 353 instances of the
-bank slice (2.29%), 1,232 of the controller (2.15%) and 3 of the top (0.02%), which missed
-0.941 ns by 0.4 ps on one end over the controller's B0 view before its first round. The block's ports keep A0's shares; inside it, the controller's ACK word
+of the level's logic cells at netlist freeze. The lists of the fifth full pass (runs 78 to
+80) are committed in ``eco/touched/``, one file for each level and round: 276 instances of the
+bank slice (1.90%), 1,232 of the controller (2.15%) and none of the top, which meets 0.941 ns
+over the partitions' B0 views by 30.0 ps before its first round, so that its B0 layout is its
+A0 layout. The block's ports keep A0's shares; inside it, the controller's ACK word
 has a budget of 23% of the period at B0 in place of 25% (constraints guide, Partition
 budgets).

@@ -73,8 +73,9 @@ Each level and the whole design must place within 10% of it (the targets check).
      - The data path is mostly SRAM and wiring. A buffer on each of the 2,170 port bits
        (2,166 cells) and hold buffers on the SRAM inputs (2,351) more than double the
        synthesized logic.
-     - 7,088 and 15,407 (INJECT's position logic, 772 cells at synthesis, and the hold buffers
-       on its paths into the SRAMs)
+     - 7,088 and 14,534 (INJECT's position logic, 772 cells at synthesis, and the hold buffers
+       on its paths into the SRAMs; hold repair now pads only the ends that miss, with 5 ps at
+       the SRAMs, where the fourth full pass placed 15,407)
    * - replay_ctrl
      - 19,000
      - 57,600
@@ -93,19 +94,21 @@ Each level and the whole design must place within 10% of it (the targets check).
      - 21,306
      - Port buffers (1,349) and the hold buffers that the timing needs on the input and
        partition paths. About 4,400 of the layout's 9,052 hold buffers are needed by no timing.
-     - 9,735 and 17,215
+     - 9,735 and 17,216
    * - whole design
      - 112,000
      - 122,500
      - 80,837
      - 131,402
      -
-     - 85,135 and 136,178
+     - 85,135 and 132,687
 
 ``CLASSES`` stays at 8, its largest value. No logic is added or cut to reach a size. The last
-column is the netlist freeze of the fourth full pass (runs 61 to 63): the controller (0.5% under)
-and the top (1.9% over) stay within 10% of the corrected plan, while the bank slice (28% over)
-and the whole design (11.2% over) do not, and the ``targets`` check lists them.
+column is the netlist freeze in the layouts of the fifth full pass (runs 75 to 77): the
+controller (0.5% under), the top (1.9% over) and the whole design (8.3% over) stay within 10%
+of the corrected plan, while the bank slice (21.1% over) does not, and the ``targets`` check
+lists it. Even with every hold buffer that no timing needs taken out, the slice would place
+13,685 cells (run record "Fifth full pass").
 
 The kit's SRAMs are single-port, with one access per cycle and read data valid about
 220 ps after the clock edge. They have a typical timing view only and are timed with a
