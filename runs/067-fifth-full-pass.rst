@@ -3,7 +3,7 @@ Fifth full pass
 
 The RTL is that of the netlist freeze, commit 89a8c14. Runs 67 to 71 change the hold repair of
 the bank slice and the top's port buffers, runs 72 to 74 try the 5-cell egress line a third
-time, and runs 75 to 80 are the A0 and B0 sign-off runs of the layouts that commit 76ea291
+time, and runs 75 to 80 are the A0 and B0 sign-off runs of the layouts that commit c6c11ae
 builds, made by ``make signoff`` and ``make signoff-b0``.
 
 Hold repair of the bank slice
@@ -21,10 +21,10 @@ more at the fast corner, alone and flat, and the inject input's, which starts at
 The slice now pads only the ends that miss (``HOLD_MISSED_ONLY = 1``) and keeps 5 ps at its
 SRAMs, as the controller does (``SRAM_HOLD_MARGIN = 5``). The B0 rounds read the same setting,
 so they keep the A0 margin at the SRAMs. A first B0 trial on run 67 with the earlier 15 ps in
-the rounds added 135 hold buffers at the SRAMs' data inputs in its second and third rounds and
+the rounds added 135 hold buffers on paths into the SRAMs in its second and third rounds and
 touched 438 instances, 3.01%. Runs 68 and 69 rebuilt the slice with 10 and 8 ps at the SRAMs:
 
-.. list-table:: Bank slice from its clock tree on, by the flow's timing and the sign-off's slack check
+.. list-table:: Bank slice rebuilt from global routing on, by the flow's timing and the sign-off's slack check
    :header-rows: 1
 
    * - Run
@@ -62,8 +62,9 @@ Runs 68 and 69 start the B0 rounds 24 to 27 ps further from 0.941 ns than run 67
 less than 2 ps in hand, so the margin is 5 ps. On the layouts of runs 75 to 77, ``hold-need``
 still counts 849 of the slice's 3,704 hold buffers as needed by no timing with 5 ps kept (1,684
 of 4,550 on the fourth full pass's layouts). Taking all of them out would leave 13,685 cells,
-still over 13,200, so hold repair alone cannot bring the slice to its plan. Of its cells, 7,088 come from synthesis, 2,179 are port buffers, 1,550
-come from setup repair and 3,704 are hold buffers (``make size-breakdown``).
+still over 13,200, so hold repair alone cannot bring the slice to its plan. Of its cells, 7,088
+come from synthesis, 2,179 are port buffers, 1,550 come from setup repair and 3,704 are hold
+buffers (``make size-breakdown``).
 
 Port buffers of the top
 -----------------------
@@ -116,8 +117,8 @@ whole controller's timing, and the ACK engine's netlist differed with and withou
 read sequencer's restructuring of the freeze took its length and lookup paths off the critical
 set. Its B0 rounds end 3.9 ps short on ``u_sequencer.main_hot`` to ``position_first`` and
 ``length_value`` and on ``ack_valid`` to ``spare_taken``, where the freeze's rounds end at
--1.5 ps and its sign-off passes. The line adds 4,079 cells to the top (21,295 against at most
-18,590), and the sweep still loses a cell on seeds 32, 34, 37 and 39 (17 of 21 pass, against
+-1.5 ps and its sign-off passes. The line adds about 4,080 cells to the top (21,295 against at
+most 18,590), and the sweep still loses a cell on seeds 32, 34, 37 and 39 (17 of 21 pass, against
 10 without it). It was not taken, and its commits stay in the history through a merge that
 takes none of their changes (76ea291).
 
