@@ -247,7 +247,8 @@ Testbench runs are named by their ``+test`` plusarg, and the protocol models are
        read. A waiting rewind takes its NACK's lengths from a slot that the classes share.
        Admission returns a frame's reservation in the cycle of its last cell (R31). A switch
        to 3 or 4 read-ahead cells still idles the egress behind the 2-cell line (tests guide,
-       Known misses).
+       Known misses). A 5-cell line was tried three times and not taken (run records "Fourth
+       full pass" and "Fifth full pass").
      - ``check-workload-seeds`` (seeds 1 and 21 to 40)
      - fails on 11 of 21 seeds, all on the short read-ahead (``tests/workload_sweep.sh``)
    * - R27
