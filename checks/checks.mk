@@ -57,7 +57,7 @@ BENCH_LOGS ?= build/signoff/tridacna_rb/bench
 
 checks:
 	@status=0; \
-	for target in check-scan check-xprop check-targets check-flat check-ir check-workload-seeds; do \
+	for target in check-scan check-xprop check-ir check-targets check-flat check-workload-seeds; do \
 	  $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$target || status=1; \
 	done; \
 	exit $$status
@@ -106,11 +106,13 @@ check-xprop: $(KIT_MODEL_FILES) $(CHECK_NETLIST_EXPORTS)
 	  --reset rst_n:4 --reset s_axi_aresetn:8 --idle 400 \
 	  $(library_options) --build $(CHECKS_BUILD)/xprop/tridacna_rb
 
-# Check the layouts and the sign-off reports against the targets
+# Check the layouts and the sign-off reports against the targets; the IR items read the top's drops
+# that check-ir leaves, so that check runs first
 check-targets: $(CHECK_DEF_EXPORTS)
 	@python3 checks/targets.py $(foreach level,$(CHECK_LEVELS),--def $(level)=$(CHECK_DEF_$(level))) \
 	  $(foreach block,$(CHECK_PARTITIONS),--synth $(block)=$(CHECK_SYNTH_$(block))) \
-	  $(addprefix --lef ,$(CHECK_LEFS)) --signoff $(SIGNOFF_REPORTS) --bench $(BENCH_LOGS)
+	  $(addprefix --lef ,$(CHECK_LEFS)) --signoff $(SIGNOFF_REPORTS) --bench $(BENCH_LOGS) \
+	  --top-ir $(IR_BUILD)/drops.tsv
 
 # Run the testbench's workload on each seed, which must send and take a cell in every cycle
 WORKLOAD_SEEDS ?= 1 $(shell seq 21 40)
@@ -227,3 +229,4 @@ check-ir:
 	    --partition-report $(block)=$(SIGNOFF_REPORTS)/$(block)/report.json) \
 	  --sources $(IR_SOURCES) --limits $(IR_LIMITS) $(if $(IR_LIMIT),--limit $(IR_LIMIT)) --volts $(IR_VOLTS) \
 	  --resistances $(PLATFORM_DIR)/setRC.tcl --build $(IR_BUILD)
+

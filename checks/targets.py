@@ -25,6 +25,7 @@ CHANNEL_MAX_UM = 12.0
 ASPECT_RATIO = 2.2
 ASPECT_RATIO_TOLERANCE = 0.02
 IR_DROP_MAX_PCT = 3.0
+SUPPLY_NETS = ("VDD", "VSS")
 FIRST_BOUND_CYCLES = 6
 REPLAY_BOUND_CYCLES = 13
 
@@ -231,6 +232,26 @@ def ir_drops(report_path):
     return drops
 
 
+# Worst drop of each supply net that check-ir found on the top, with the partitions' current spread
+def top_ir_drops(path):
+    if not os.path.isfile(path):
+        raise Missing(f"missing check-ir result {path} (check-ir did not run or did not solve both nets)")
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or not lines[0].startswith("net\tdrop_pct\t"):
+        raise Missing(f"{path} has no header line")
+    drops = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        try:
+            drops[fields[0]] = float(fields[1])
+        except (IndexError, ValueError):
+            raise Missing(f"cannot read line {number} of {path}: {line[:60]}")
+    if not drops:
+        raise Missing(f"{path} lists no supply net")
+    return drops
+
+
 # Latency checks and misses in the testbench logs
 def bench_latency(folder):
     logs = sorted(glob.glob(os.path.join(folder, "*test=*.log")))
@@ -264,6 +285,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF of the cells, SRAMs and partitions")
     parser.add_argument("--signoff", default="build/signoff", help="folder of the sign-off reports")
     parser.add_argument("--bench", default="build/signoff/tridacna_rb/bench", help="folder of the testbench logs")
+    parser.add_argument("--top-ir", default="build/checks/ir/drops.tsv", help="worst drops of the top from check-ir")
     parser.add_argument("--placed-cells", action="append", default=[], help="LEVEL=planned placed cells of one level")
     arguments = parser.parse_args()
 
@@ -375,18 +397,21 @@ def main():
         record("outline aspect ratio", f"{ratio:.3f} ({width:.3f} x {height:.3f} um)",
                f"{ASPECT_RATIO} +/- {ASPECT_RATIO_TOLERANCE}", verdict)
 
-    # Add the worst partition's static drop to the top's on each rail
+    # Add the worst partition's static drop, from its sign-off, to the top's from check-ir on each rail
     try:
-        top_drops = ir_drops(os.path.join(arguments.signoff, TOP, "report.json"))
+        top_drops = top_ir_drops(arguments.top_ir)
         partition_drops = {level: ir_drops(os.path.join(arguments.signoff, level, "report.json")) for level in PARTITIONS}
-        for net, drop in sorted(top_drops.items()):
+        for net in SUPPLY_NETS:
+            if net not in top_drops:
+                raise Missing(f"check-ir gives no drop on {net}")
+            drop = top_drops[net]
             worst_level = max(PARTITIONS, key=lambda level: partition_drops[level].get(net, -1.0))
             if net not in partition_drops[worst_level]:
                 raise Missing(f"no partition reports a drop on {net}")
             worst = partition_drops[worst_level][net]
             total = drop + worst
             verdict = "pass" if total <= IR_DROP_MAX_PCT else "fail"
-            record(f"static IR drop on {net}", f"{total:.2f}% ({worst_level} {worst:.2f}%, top {drop:.2f}%)",
+            record(f"static IR drop on {net}", f"{total:.2f}% ({worst_level} {worst:.2f}%, top {drop:.2f}% by check-ir)",
                    f"at most {IR_DROP_MAX_PCT:.0f}%", verdict)
     except (Missing, ValueError) as error:
         record("static IR drop", "-", f"at most {IR_DROP_MAX_PCT:.0f}% per rail", f"fail: {error}")

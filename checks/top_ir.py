@@ -12,6 +12,8 @@ import sys
 import tomllib
 
 NETS = ("VDD", "VSS")
+# Worst drop of each net, which the targets check reads
+DROPS_FILE = "drops.tsv"
 STRAP_LAYER = "M6"
 BIN_WIDTH = 10.8
 TAP_WIDTH = 0.144
@@ -296,6 +298,7 @@ def judge(options):
     if options.limit is not None:
         limit = options.limit
     verdicts = []
+    worsts = []
     for net in NETS:
         path = os.path.join(options.build, f"{net}.voltage.csv")
         lines = read_text(path, f"voltage file of {net}").splitlines()
@@ -316,9 +319,16 @@ def judge(options):
         drop, instance, x, y = worst
         percent = 100.0 * drop / options.volts
         verdicts.append((net, percent))
+        worsts.append(f"{net}\t{percent:.4f}\t{drop * 1000.0:.2f}\t{instance}\t{x:.3f}\t{y:.3f}\n")
         print(f"{net}: worst drop {drop * 1000.0:.1f} mV ({percent:.2f}%) at {instance} ({x:.1f}, {y:.1f}) um")
-    failed = [f"{net} {percent:.2f}%" for net, percent in verdicts if percent > limit]
+
     figures = ", ".join(f"{net} {percent:.2f}%" for net, percent in verdicts)
+
+    # Leave each net's worst drop for the targets check, whatever the verdict
+    with open(os.path.join(options.build, DROPS_FILE), "w") as output:
+        output.write("net\tdrop_pct\tdrop_mv\tinstance\tx_um\ty_um\n")
+        output.writelines(worsts)
+    failed = [f"{net} {percent:.2f}%" for net, percent in verdicts if percent > limit]
     if failed:
         print(f"FAIL top IR drop: {', '.join(failed)} over the limit of {limit}%")
         return 1
@@ -348,6 +358,10 @@ def main():
 
     try:
         print("top IR drop: spreading the partitions' current")
+        for stale in [f"{net}.voltage.csv" for net in NETS] + [DROPS_FILE]:
+            stale = os.path.join(options.build, stale)
+            if os.path.exists(stale):
+                os.remove(stale)
         prepare(options)
 
         # Solve both nets in the router
@@ -355,10 +369,6 @@ def main():
         if not command:
             raise CheckError("no router given (LAYOUT is empty)")
         log = os.path.join(options.build, "top_ir.log")
-        for net in NETS:
-            stale = os.path.join(options.build, f"{net}.voltage.csv")
-            if os.path.exists(stale):
-                os.remove(stale)
         read_text(options.resistances, "layer resistances")
         environment = dict(os.environ, IR_BUILD=os.path.abspath(options.build),
                            IR_RESISTANCES=os.path.abspath(options.resistances), IR_VOLTS=str(options.volts),

@@ -77,11 +77,11 @@ targets() {
   python3 checks/targets.py --def tridacna_rb="$folder/tridacna_rb.def" --def bank_slice="$folder/bank_slice.def" \
     --def replay_ctrl="$folder/replay_ctrl.def" --synth bank_slice="$folder/bank_slice.v" \
     --synth replay_ctrl="$folder/replay_ctrl.v" --lef "$folder/cells.lef" --signoff "$folder/signoff" \
-    --bench "$folder/bench" --placed-cells bank_slice=240 --placed-cells replay_ctrl=240 \
-    --placed-cells tridacna_rb=50
+    --bench "$folder/bench" --top-ir "$folder/ir/drops.tsv" --placed-cells bank_slice=240 \
+    --placed-cells replay_ctrl=240 --placed-cells tridacna_rb=50
 }
 expect PASS targets_good targets none
-for fault in cells slvt utilization channel aspect ir no_ir latency; do
+for fault in cells slvt utilization channel aspect ir_vdd ir_vss no_ir no_top_ir latency; do
   expect FAIL "targets_$fault" targets "$fault"
 done
 

@@ -68,7 +68,8 @@ def main():
     parser = argparse.ArgumentParser(description="Write a small design for the target check, with one fault or none")
     parser.add_argument("folder")
     parser.add_argument("--fault", default="none",
-                        choices=["none", "cells", "slvt", "utilization", "channel", "aspect", "ir", "no_ir", "latency"])
+                        choices=["none", "cells", "slvt", "utilization", "channel", "aspect", "ir_vdd", "ir_vss",
+                                 "no_ir", "no_top_ir", "latency"])
     arguments = parser.parse_args()
     fault = arguments.fault
     folder = arguments.folder
@@ -99,9 +100,18 @@ def main():
     # Write the sign-off reports and a testbench log
     reports = os.path.join(folder, "signoff")
     if fault != "no_ir":
-        report(reports, "tridacna_rb", {"VDD": 2.5 if fault == "ir" else 1.6, "VSS": 1.5})
+        # The top's own report carries the sign-off's lumped figure, which the targets do not read
+        report(reports, "tridacna_rb", {"VDD": 5.0, "VSS": 3.8})
         report(reports, "bank_slice", {"VDD": 0.8, "VSS": 0.7})
         report(reports, "replay_ctrl", {"VDD": 1.0, "VSS": 0.6})
+
+    # Write check-ir's result: within the top's share of 2%, or over it on one net
+    if fault != "no_top_ir":
+        os.makedirs(os.path.join(folder, "ir"), exist_ok=True)
+        with open(os.path.join(folder, "ir", "drops.tsv"), "w") as handle:
+            handle.write("net\tdrop_pct\tdrop_mv\tinstance\tx_um\ty_um\n")
+            handle.write(f"VDD\t{2.1 if fault == 'ir_vdd' else 1.6:.4f}\t11.20\ttap_1\t20.000\t140.000\n")
+            handle.write(f"VSS\t{2.5 if fault == 'ir_vss' else 1.7:.4f}\t11.90\ttap_2\t30.000\t140.000\n")
     bench = os.path.join(folder, "bench")
     os.makedirs(bench, exist_ok=True)
     with open(os.path.join(bench, "run.test=latency,seed=10.log"), "w") as handle:
