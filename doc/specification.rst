@@ -55,6 +55,14 @@ The corrected plan is each level's placed cells less the hold buffers that no ti
 5 ps of hold kept (run record "Placed size, hold repair and the B0 gap"), rounded to a hundred.
 Each level and the whole design must place within 10% of it (the targets check).
 
+The bank slice's plan was corrected again at netlist freeze 89a8c14 by the same rule, because
+INJECT's word and code-bit position logic (772 cells at synthesis) came after the first
+correction, and its paths into the SRAMs need hold buffers. The freeze's layouts of the fifth
+full pass (run 75) place 14,534 cells in each slice, and ``make hold-need`` on them finds 849
+hold buffers that no timing needs with 5 ps kept (alone and flat, three modes, FF and SS):
+14,534 - 849 = 13,685, or 13,700. The controller (57,335 placed, 125 such buffers) and the top
+(17,216 placed, 1,345 such buffers) stay within 10% of their first correction, which stands.
+
 .. list-table::
    :header-rows: 1
 
@@ -65,17 +73,20 @@ Each level and the whole design must place within 10% of it (the targets check).
      - Cells placed
      - Reason
      - Cells at netlist freeze (synthesis, placed)
+     - Hold buffers that no timing needs at freeze, 5 ps kept (recoverable)
    * - bank_slice (each of 4)
      - 20,000
-     - 12,000
+     - 13,700 at netlist freeze 89a8c14; 12,000 before (runs 18 to 20)
      - 6,316
      - 12,918
      - The data path is mostly SRAM and wiring. A buffer on each of the 2,170 port bits
        (2,166 cells) and hold buffers on the SRAM inputs (2,351) more than double the
-       synthesized logic.
+       synthesized logic. The plan of 13,700 adds INJECT's position logic and the hold buffers
+       that its paths into the SRAMs need.
      - 7,088 and 14,534 (INJECT's position logic, 772 cells at synthesis, and the hold buffers
        on its paths into the SRAMs; hold repair now pads only the ends that miss, with 5 ps at
        the SRAMs, where the fourth full pass placed 15,407)
+     - 849 of 3,704
    * - replay_ctrl
      - 19,000
      - 57,600
@@ -87,28 +98,34 @@ Each level and the whole design must place within 10% of it (the targets check).
      - 47,048 and 57,335 (the parity check, the kept tail pairs and the waiting rewind's
        lengths; the read sequencer's timing change of the fourth full pass took 3,150 placed
        cells out)
+     - 125 of 399
    * - tridacna_rb (own logic)
      - 13,000
      - 16,900
      - 9,587
      - 21,306
      - Port buffers (1,349) and the hold buffers that the timing needs on the input and
-       partition paths. About 4,400 of the layout's 9,052 hold buffers are needed by no timing.
+       partition paths. About 4,400 of that layout's 9,052 hold buffers were needed by no
+       timing.
      - 9,735 and 17,216
+     - 1,345 of 4,750
    * - whole design
      - 112,000
-     - 122,500
+     - 129,300 at netlist freeze 89a8c14; 122,500 before
      - 80,837
      - 131,402
      -
      - 85,135 and 132,687
+     - 4,866 (4 x 849 + 125 + 1,345)
 
-``CLASSES`` stays at 8, its largest value. No logic is added or cut to reach a size. The last
-column is the netlist freeze in the layouts of the fifth full pass (runs 75 to 77): the
-controller (0.5% under), the top (1.9% over) and the whole design (8.3% over) stay within 10%
-of the corrected plan, while the bank slice (21.1% over) does not, and the ``targets`` check
-lists it. Even with every hold buffer that no timing needs taken out, the slice would place
-13,685 cells (run record "Fifth full pass").
+``CLASSES`` stays at 8, its largest value. No logic is added or cut to reach a size. The
+columns from "Cells at synthesis" to "Reason" are the layouts of runs 18 to 20; the last two
+columns are the netlist freeze in the layouts of the fifth full pass (runs 75 to 77), with the
+recoverable hold buffers from ``make hold-need`` on those layouts (the top's 4,400 above is the
+earlier layout's figure). Every level and the whole design stay within 10% of the plan: the
+bank slice 6.1% over 13,700, the controller 0.5% under, the top 1.9% over and the whole design
+2.6% over 129,300. The recoverable hold buffers stay in the layouts of this freeze and are
+listed, not taken out.
 
 The kit's SRAMs are single-port, with one access per cycle and read data valid about
 220 ps after the clock edge. They have a typical timing view only and are timed with a
