@@ -228,5 +228,11 @@ check-ir:
 	    --partition-limits $(block)=signoff/$(block).limits.toml \
 	    --partition-report $(block)=$(SIGNOFF_REPORTS)/$(block)/report.json) \
 	  --sources $(IR_SOURCES) --limits $(IR_LIMITS) $(if $(IR_LIMIT),--limit $(IR_LIMIT)) --volts $(IR_VOLTS) \
-	  --resistances $(PLATFORM_DIR)/setRC.tcl --build $(IR_BUILD)
+	  --resistances $(PLATFORM_DIR)/setRC.tcl --build $(IR_BUILD) $(IR_OPTIONS)
 
+# The same grid with the current that the sign-off's solution sends into the centre of each
+# partition strap, its lumped model, for comparison with its figure; it gives the drop, no verdict
+.PHONY: ir-lumped
+ir-lumped:
+	@$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) check-ir IR_BUILD=$(CHECKS_BUILD)/ir_lumped \
+	  IR_OPTIONS="--lumped $(SIGNOFF_REPORTS)/tridacna_rb/ir"

@@ -207,6 +207,29 @@ def spread_partition(name, files, sizes):
     return size, straps, result, total
 
 
+def strap_currents(path):
+    """Sum the current of the sign-off's strap segments at each M6 point of its solution."""
+    lines = read_text(path, "sign-off current file").splitlines()
+    if not lines or not lines[0].startswith("Node0 Layer,"):
+        raise CheckError(f"{path} has no header line")
+    found = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split(",")
+        if len(fields) != 7:
+            raise CheckError(f"cannot read line {number} of {path}: {line[:80]}")
+        if fields[0] != STRAP_LAYER or fields[3] != STRAP_LAYER:
+            continue
+        try:
+            amps = abs(float(fields[6]))
+            ends = [(round(float(fields[1]), 3), round(float(fields[2]), 3)),
+                    (round(float(fields[4]), 3), round(float(fields[5]), 3))]
+        except ValueError:
+            raise CheckError(f"cannot read line {number} of {path}: {line[:80]}")
+        for end in ends:
+            found[end] = found.get(end, 0.0) + amps
+    return found
+
+
 def prepare(options):
     """Write the taps, the other cells' powers and the feed points for the router."""
     partitions = {}
@@ -228,6 +251,8 @@ def prepare(options):
     if not instances:
         raise CheckError(f"no instance of {', '.join(partitions)} in {options.layout}")
     os.makedirs(options.build, exist_ok=True)
+    lumped = {net: strap_currents(os.path.join(options.lumped, f"{net}.current.csv")) for net in NETS} \
+        if options.lumped else None
     heights = {net: set() for net in NETS}
     total = 0.0
     with open(os.path.join(options.build, "taps.tsv"), "w") as output, \
@@ -246,7 +271,26 @@ def prepare(options):
                 for number, (tap_x, tap_y, height, tap_watts) in enumerate(taps[net]):
                     top_x, top_y = to_top((tap_x, tap_y), size, (x, y), orientation)
                     heights[net].add(round(height, 4))
-                    output.write(f"{net}\t{instance}\t{number}\t{top_x:.4f}\t{top_y:.4f}\t{tap_watts:.6e}\n")
+                    if not options.lumped:
+                        output.write(f"{net}\t{instance}\t{number}\t{top_x:.4f}\t{top_y:.4f}\t{tap_watts:.6e}\n")
+                centres = []
+                if options.lumped:
+                    # The sign-off command's model: the current that its own solution sends into the
+                    # centre of each strap, and nowhere else
+                    for number, (x1, y1, x2, y2) in enumerate(straps[net]):
+                        corner1 = to_top((x1, y1), size, (x, y), orientation)
+                        corner2 = to_top((x2, y2), size, (x, y), orientation)
+                        centre = ((corner1[0] + corner2[0]) / 2, (corner1[1] + corner2[1]) / 2)
+                        amps = lumped[net].get((round(centre[0], 3), round(centre[1], 3)))
+                        if amps is None:
+                            raise CheckError(f"no current at the centre {centre} of a {net} strap of {instance} "
+                                             f"in the sign-off's current file")
+                        output.write(f"{net}\t{instance}\t{number}\t{centre[0]:.4f}\t{centre[1]:.4f}\t"
+                                     f"{amps * options.volts:.6e}\n")
+                        centres.append(amps)
+                    print(f"{instance} {net}: {sum(centres) * 1000.0:.3f} mA at the centres of {len(centres)} "
+                          f"straps in the sign-off's solution, {watts * 1000.0 / options.volts:.3f} mA "
+                          f"from its power")
     for net in NETS:
         if len(heights[net]) != 1:
             raise CheckError(f"the {net} straps of the partitions differ in width: {sorted(heights[net])}")
@@ -323,6 +367,9 @@ def judge(options):
         print(f"{net}: worst drop {drop * 1000.0:.1f} mV ({percent:.2f}%) at {instance} ({x:.1f}, {y:.1f}) um")
 
     figures = ", ".join(f"{net} {percent:.2f}%" for net, percent in verdicts)
+    if options.lumped:
+        print(f"top IR drop with each partition's power at its strap centres: {figures}; no verdict")
+        return 0
 
     # Leave each net's worst drop for the targets check, whatever the verdict
     with open(os.path.join(options.build, DROPS_FILE), "w") as output:
@@ -352,6 +399,9 @@ def main():
     parser.add_argument("--limit", type=float, help="drop limit in percent in place of the limits file's")
     parser.add_argument("--volts", type=float, required=True, help="supply voltage")
     parser.add_argument("--resistances", required=True, help="the kit's layer resistances (setRC.tcl)")
+    parser.add_argument("--lumped", metavar="DIR",
+                        help="the sign-off's IR folder: put at the centre of each partition strap the current that its "
+                             "solution sends there, in place of the spread taps, and report the drop without a verdict")
     parser.add_argument("--script", default="checks/top_ir.tcl")
     parser.add_argument("--build", required=True)
     options = parser.parse_args()
