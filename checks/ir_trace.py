@@ -9,6 +9,9 @@ import sys
 import tomllib
 import zlib
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from top_ir import CheckError as TraceError, read_text  # noqa: E402
+
 NETS = ("VDD", "VSS")
 STRAP_LAYER = "M6"
 CROSSING_LAYER = "M7"
@@ -17,15 +20,8 @@ PIXELS_PER_UM = 2
 ZOOM_PIXELS_PER_UM = 8
 
 
-class TraceError(Exception):
-    pass
-
-
 def read_lines(path, what):
-    if not os.path.isfile(path):
-        raise TraceError(f"missing {what} {path}")
-    with open(path) as handle:
-        lines = handle.read().splitlines()
+    lines = read_text(path, what).splitlines()
     if len(lines) < 2:
         raise TraceError(f"{path} holds no data")
     return lines
