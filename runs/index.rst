@@ -986,3 +986,75 @@ gap is the worst setup slack (ps) of the routed A0 layout at 0.941 ns, from ``ma
      - 2,804
      - +32.2
      - `fifth full pass <067-fifth-full-pass.rst>`_
+   * - 81
+     - bank_slice
+     - c4a3827
+     - release 1.0 sign-off (``make signoff``), SIGNOFF PASS
+     - +14.0
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 1,864
+     - -8.8
+     - `release 1.0 <081-release-1.0.rst>`_
+   * - 82
+     - replay_ctrl
+     - c4a3827
+     - release 1.0 sign-off (``make signoff``), SIGNOFF PASS
+     - +12.9
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 7,849
+     - -16.9
+     - `release 1.0 <081-release-1.0.rst>`_
+   * - 83
+     - tridacna_rb
+     - c4a3827
+     - release 1.0 sign-off (``make signoff``), SIGNOFF OPEN (ir: ``tool:`` row)
+     - +49.8
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 2,804
+     - +31.8
+     - `release 1.0 <081-release-1.0.rst>`_
+   * - 84
+     - bank_slice B0
+     - c4a3827
+     - release 1.0 B0 sign-off (``make signoff-b0``), SIGNOFF PASS
+     - +18.6
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 1,867
+     - +18.6
+     - `release 1.0 <081-release-1.0.rst>`_
+   * - 85
+     - replay_ctrl B0
+     - c4a3827
+     - release 1.0 B0 sign-off (``make signoff-b0``), SIGNOFF PASS
+     - +12.0
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 7,869
+     - +12.0
+     - `release 1.0 <081-release-1.0.rst>`_
+   * - 86
+     - tridacna_rb B0
+     - c4a3827
+     - release 1.0 B0 sign-off (``make signoff-b0``), SIGNOFF OPEN (ir, frozen, goals: ``tool:`` rows)
+     - +32.2
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 2,804
+     - +32.2
+     - `release 1.0 <081-release-1.0.rst>`_
