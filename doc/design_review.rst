@@ -136,8 +136,12 @@ Testbench runs are named by their ``+test`` plusarg, and the protocol models are
      - Cells are counted at synthesis and after placement, and the planned size is
        corrected where ``CLASSES`` cannot reach it.
      - cell count of every placed level
-     - 131,402 placed cells against the corrected plan of 122,500; the top misses its own
-       figure (21,306 against 16,900) on hold buffers that no timing needs (runs 18 to 20, listed)
+     - at netlist freeze 89a8c14, 132,687 placed cells against the corrected plan of 129,300,
+       every level within 10% of its own figure (runs 75 to 77 and the release runs 81 to 83,
+       which place the same layouts); the bank slice's plan was corrected to 13,700 for
+       INJECT's position logic, and the hold buffers that no timing needs are listed
+       (specification, Levels); earlier, 131,402 against 122,500, with the top over its own
+       figure (runs 18 to 20)
    * - R15
      - The controller spans only the middle slices, and about 200 request wires to the
        outer slices run some 60 um sideways.
