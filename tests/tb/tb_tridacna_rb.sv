@@ -147,6 +147,18 @@ module tb_tridacna_rb;
   bit           checks_live = 0;
   event         tick;
 
+  // rate windows
+  bit           rate_on = 0;
+  bit           rate_spec = 0;
+  int           rate_cycles = 0;
+  int           rate_offered = 0;
+  int           rate_taken = 0;
+  int           rate_out = 0;
+  int           rate_credits = 0;
+  int           rate_refused_at[$];
+  int           rate_empty_at[$];
+  string        rate_summary = "";
+
   rb_model      model;
   tb_random     rng;
   tb_source     source;
@@ -226,6 +238,23 @@ module tb_tridacna_rb;
     axi_phase_was = axi_phase;
   endfunction
 
+  // Count one cycle of a rate window at the pins.
+  function void count_rate(bit taken);
+    rate_cycles++;
+    if (in_valid === 1'b1)
+      rate_offered++;
+    if (taken)
+      rate_taken++;
+    else if (in_valid === 1'b1)
+      rate_refused_at.push_back(cycle);
+    if (out_valid === 1'b1)
+      rate_out++;
+    else
+      rate_empty_at.push_back(cycle);
+    if (out_credit === 1'b1)
+      rate_credits++;
+  endfunction
+
   function void sample();
     bit taken;
     model.cycle = cycle;
@@ -252,6 +281,8 @@ module tb_tridacna_rb;
     // ingress
     model.check_in_ready(in_ready);
     taken = in_valid && in_ready === 1'b1 && !model.core_reset && !model.core_down;
+    if (rate_on)
+      count_rate(taken);
     if (taken)
       model.ingress_take(source.frame, source.index);
     source.step(taken);
@@ -340,6 +371,8 @@ module tb_tridacna_rb;
     $display("%0d cycles, %0d cells in, %0d cells out, %0d frames cut, %0d cells checked against the 6-cycle bound, %0d replays against the 13-cycle bound",
              cycle, model.cells_in, model.cells_out, model.cut_log.size(), model.first_bound_checks, model.replay_bound_checks);
     $display("FIGURE cycles %0d", cycle);
+    if (rate_summary != "")
+      $display("%s", rate_summary);
     if (model.errors == 0) begin
       $display("BENCH PASS");
     end
@@ -2538,6 +2571,134 @@ module tb_tridacna_rb;
   endtask
 
   // ---------------------------------------------------------------
+  // Rate phases: one cell in and one out on every cycle
+  // ---------------------------------------------------------------
+
+  // The MAC side keeps a backlog of at least 16 cells in its buffer and drains one a cycle, so
+  // that it returns a credit in every cycle of a window while the egress loses fewer slots than
+  // that. CREDITS at 32 leaves 16 credits to the credit loop, which needs 8 from a commit to the
+  // credit's reuse.
+  localparam int RATE_BACKLOG = 16;
+  localparam int RATE_WINDOW = 200;
+
+  int rate_window_end = 0;
+
+  task automatic rate_power_up();
+    rate_spec = $test$plusargs("rate_spec");
+    power_up(8);
+    reg_write(REG_CREDITS, 32'd32);
+    pulse_core_reset(4);
+    wait_ready(CHAIN_BUILD_MAX + 20);
+  endtask
+
+  // Hold the MAC side's buffer until it holds the backlog, then drain it one cell a cycle.
+  task automatic mac_backlog();
+    mac.mode = MAC_HOLD;
+    while (mac.occupancy < RATE_BACKLOG)
+      @(tick);
+    mac.mode = MAC_DRAIN;
+  endtask
+
+  task automatic rate_open(string label);
+    rate_on = 1;
+    rate_window_end = rate_cycles + RATE_WINDOW;
+    $display("cycle %0d: %s, window of %0d cycles opens", cycle, label, RATE_WINDOW);
+  endtask
+
+  task automatic rate_close();
+    while (rate_cycles < rate_window_end)
+      @(tick);
+    rate_on = 0;
+    $display("cycle %0d: window closes, %0d cycles, %0d cells taken, %0d out so far", cycle, rate_cycles, rate_taken,
+             rate_out);
+  endtask
+
+  function string cycle_list(int cycles[$]);
+    string text;
+    text = "";
+    foreach (cycles[i])
+      if (i < 24)
+        text = {text, $sformatf(" %0d", cycles[i])};
+    if (cycles.size() > 24)
+      text = {text, " ..."};
+    return text;
+  endfunction
+
+  // Judge the windows against one cell in and one out per cycle, less the allowed losses.
+  function void rate_verdict(string name, int allowed_in, int allowed_out, string allowance);
+    rate_summary = $sformatf("RATE %s: %0d cycles, %0d cells offered, %0d taken, %0d out, %0d credits returned, %s",
+                             name, rate_cycles, rate_offered, rate_taken, rate_out, rate_credits, allowance);
+    $display("%s", rate_summary);
+    $display("FIGURE rate_cycles %0d", rate_cycles);
+    $display("FIGURE rate_cells_taken %0d", rate_taken);
+    $display("FIGURE rate_cells_out %0d", rate_out);
+    if (rate_refused_at.size() > 0)
+      $display("ingress slots lost in cycles%s", cycle_list(rate_refused_at));
+    if (rate_empty_at.size() > 0)
+      $display("egress slots empty in cycles%s", cycle_list(rate_empty_at));
+    if (rate_offered != rate_cycles)
+      model.fail($sformatf("testbench: a cell was offered in %0d of the %0d cycles of the windows", rate_offered, rate_cycles));
+    if (rate_credits != rate_cycles)
+      model.fail($sformatf("testbench: a credit was returned in %0d of the %0d cycles of the windows", rate_credits, rate_cycles));
+    if (rate_taken + allowed_in < rate_cycles)
+      model.fail($sformatf("%s: %0d cells taken in %0d cycles with a cell offered in every cycle, %0d slots lost, %0d allowed",
+                           name, rate_taken, rate_cycles, rate_cycles - rate_taken, allowed_in));
+    if (rate_out + allowed_out < rate_cycles)
+      model.fail($sformatf("%s: %0d cells out in %0d cycles with a credit returned in every cycle, %0d slots empty, %0d allowed",
+                           name, rate_out, rate_cycles, rate_cycles - rate_out, allowed_out));
+  endfunction
+
+  // Replays of 3 and 4 cells read ahead behind a bypassed frame, with frames entering on every cycle
+  // The frame behind the bypassed one starts in the slot of the commit to the read-ahead cells,
+  // so its cells go to their banks and reach the egress only 6 slots after their own.
+  task automatic run_rate_readahead();
+    rb_frame lost;
+    rb_frame busy;
+    rb_frame f;
+    int      got;
+    int      allowed;
+    cycle_limit = 6000;
+    rate_power_up();
+    mac.mode = MAC_DRAIN;
+    allowed = 0;
+    for (int cells = 3; cells <= 4; cells++) begin
+      lost = send(4, cells * CELL_BYTES - 3);
+      wait_idle();
+      wait_cycles(REPLACE_GAP + 4);
+
+      // send a bypassed frame and 10-cell frames of another class behind it, back to back
+      busy = send(3, 40 * CELL_BYTES);
+      for (int i = 0; i < RATE_WINDOW / 10 + 8; i++)
+        f = send(5, 10 * CELL_BYTES - i);
+      while (busy.cells_left < 1)
+        @(tick);
+      mac_backlog();
+      while (busy.cells_left < 24)
+        @(tick);
+
+      // replay the stored frame behind the bypassed one
+      rate_open($sformatf("replay of %0d cells read ahead behind a bypassed frame", cells));
+      send_event(KIND_NACK, 4, lost.seq);
+      rate_close();
+      got = start_cycle_of(4, lost.seq, 1, busy.first_sop_cycle);
+      $display("cycle %0d: the replay of %0d cells starts in cycle %0d, the bypassed frame ended in cycle %0d", cycle, cells,
+               got, busy.last_eop_cycle);
+      if (got != busy.last_eop_cycle + 1)
+        model.fail($sformatf("testbench: the replay of %0d cells does not follow the bypassed frame", cells));
+      if (rate_spec)
+        allowed += 6 - cells;
+
+      // stop the offers and free the frames
+      source.queue.delete();
+      wait_idle();
+      release_stored();
+    end
+    rate_verdict("rate_readahead", 0, allowed, rate_spec ? $sformatf("%0d empty egress slots allowed (6 - L for L = 3 and 4)", allowed)
+                                                          : "no slot allowed");
+    final_sweep();
+  endtask
+
+  // ---------------------------------------------------------------
   // Start, watchdog and choice of run
   // ---------------------------------------------------------------
 
@@ -2603,6 +2764,7 @@ module tb_tridacna_rb;
       "rotate":    run_rotate();
       "latency":   run_latency();
       "random":    run_random();
+      "rate_readahead": run_rate_readahead();
       default: begin
         $display("unknown run %s", test_name);
         model.errors++;
