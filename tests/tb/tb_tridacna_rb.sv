@@ -2698,6 +2698,46 @@ module tb_tridacna_rb;
     final_sweep();
   endtask
 
+  // One-cell frames on every cycle with more than 588 cells stored
+  // Frames of 144 cells fill the storage to 640 cells with credits withheld, so that most of them
+  // wait for the egress. The admission then finds room for two frame starts at a time, where
+  // one-cell frames need three. The window ends below 876 cells stored, so every frame start
+  // finds 144 cells free.
+  task automatic run_rate_fill();
+    rb_frame f;
+    int      fill;
+    int      count;
+    cycle_limit = 8000;
+    rate_power_up();
+    fill = 640;
+    void'($value$plusargs("rate_fill=%d", fill));
+
+    // store the frames while the MAC side holds its buffer
+    $display("cycle %0d: %0d cells stored with credits withheld", cycle, fill);
+    mac.mode = MAC_HOLD;
+    count = fill;
+    while (count > 0) begin
+      f = send(7, ((count > MAX_FRAME_CELLS) ? MAX_FRAME_CELLS : count) * CELL_BYTES);
+      count -= MAX_FRAME_CELLS;
+    end
+    wait_taken(f);
+    wait_cycles(40);
+
+    // offer one-cell frames of classes 0 to 6 in turn and drain the MAC side's buffer
+    for (int i = 0; i < RATE_WINDOW + 40; i++)
+      f = send(i % 7, CELL_BYTES - i % CELL_BYTES);
+    mac.mode = MAC_DRAIN;
+    wait_cycles(24);
+    rate_open($sformatf("one-cell frames with %0d cells stored", model.stored_upper()));
+    rate_close();
+    $display("cycle %0d: %0d cells stored", cycle, model.stored_upper());
+    if (int'(model.stored_upper()) > HANDOUT_CELLS - MAX_FRAME_CELLS)
+      model.fail($sformatf("testbench: the window ends with %0d cells stored, fewer than 144 free", model.stored_upper()));
+    source.queue.delete();
+    rate_verdict("rate_fill", 0, 0, "no slot allowed");
+    final_sweep();
+  endtask
+
   // ---------------------------------------------------------------
   // Start, watchdog and choice of run
   // ---------------------------------------------------------------
@@ -2765,6 +2805,7 @@ module tb_tridacna_rb;
       "latency":   run_latency();
       "random":    run_random();
       "rate_readahead": run_rate_readahead();
+      "rate_fill": run_rate_fill();
       default: begin
         $display("unknown run %s", test_name);
         model.errors++;
