@@ -2738,6 +2738,68 @@ module tb_tridacna_rb;
     final_sweep();
   endtask
 
+  // Waiting rewinds of two classes at full load
+  // Class 1's frame of 80 cells leaves from its banks and is cut by class 0's express frame of 20
+  // cells, while class 1 frames enter behind them on every cycle. A NACK of class 1's cut frame
+  // waits for its end and takes the shared slot. A NACK of class 0's older frame then waits for
+  // the express frame's end and finds the slot taken, so its replay looks its first length up
+  // again. With +rewind_alone only class 0's NACK is sent, and it finds the slot free.
+  task automatic run_rate_rewind();
+    rb_frame older;
+    rb_frame cut;
+    rb_frame express;
+    rb_frame f;
+    bit      alone;
+    int      ended;
+    int      got;
+    cycle_limit = 6000;
+    rate_power_up();
+    alone = $test$plusargs("rewind_alone");
+    reg_write(REG_EXPRESS, 32'h01);
+    mac.mode = MAC_DRAIN;
+
+    // store the express class's older frame
+    older = send(0, 2 * CELL_BYTES - 5);
+    wait_idle();
+    wait_cycles(REPLACE_GAP + 4);
+
+    // queue the frames behind a MAC buffer that holds every credit
+    exhaust_credits();
+    cut = send(1, 80 * CELL_BYTES);
+    express = send(0, 20 * CELL_BYTES);
+    for (int i = 0; i < RATE_WINDOW / 10 + 12; i++)
+      f = send(1, 10 * CELL_BYTES - i);
+
+    // drain the MAC side once the long frame is entering, so it leaves from its banks
+    while (cut.cells_taken < 8)
+      @(tick);
+    mac.mode = MAC_DRAIN;
+    while (express.cells_left < 2)
+      @(tick);
+
+    // NACK both classes while the express frame is on the egress
+    rate_open(alone ? "NACK of the express class alone" : "NACKs of the cut class and the express class");
+    if (!alone)
+      send_event(KIND_NACK, 1, cut.seq);
+    wait_cycles(2);
+    send_event(KIND_NACK, 0, older.seq);
+    wait_cycles(60);
+    if (express.first_sop_cycle < 0 || cut_after(1, cut.seq, cut.first_sop_cycle) < 0)
+      model.fail("testbench: the express frame did not cut the frame of class 1");
+    ended = -1;
+    foreach (model.sop_log[i])
+      if (ended < 0 && model.sop_log[i].cls == 1 && model.sop_log[i].resume && model.sop_log[i].cycle > express.first_sop_cycle)
+        ended = model.sop_log[i].cycle - 1;
+    got = start_cycle_of(0, older.seq, 1, express.first_sop_cycle);
+    $display("cycle %0d: the express frame ends in cycle %0d, its class replays from cycle %0d", cycle, ended, got);
+    rate_close();
+
+    source.queue.delete();
+    rate_verdict("rate_rewind", 0, rate_spec ? 5 : 0, rate_spec ? "5 empty egress slots allowed (a rewind that looks its length up again)"
+                                                                : "no slot allowed");
+    final_sweep();
+  endtask
+
   // ---------------------------------------------------------------
   // Start, watchdog and choice of run
   // ---------------------------------------------------------------
@@ -2806,6 +2868,7 @@ module tb_tridacna_rb;
       "random":    run_random();
       "rate_readahead": run_rate_readahead();
       "rate_fill": run_rate_fill();
+      "rate_rewind": run_rate_rewind();
       default: begin
         $display("unknown run %s", test_name);
         model.errors++;
