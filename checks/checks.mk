@@ -53,7 +53,7 @@ CHECK_SYNTH_replay_ctrl ?= build/flow/replay_ctrl/synth/replay_ctrl.v
 SIGNOFF_REPORTS ?= build/signoff
 BENCH_LOGS ?= build/signoff/tridacna_rb/bench
 
-.PHONY: checks check-flat check-ir b0-gap size-breakdown hold-need check-scan check-xprop check-targets check-workload-seeds check-bad-cases check-bad-cases-layouts check-layouts $(addprefix check-scan-,$(CHECK_LEVELS))
+.PHONY: checks check-flat check-ir b0-gap size-breakdown hold-need check-scan check-xprop check-targets check-workload-seeds check-rate-phases check-bad-cases check-bad-cases-layouts check-layouts $(addprefix check-scan-,$(CHECK_LEVELS))
 
 checks:
 	@status=0; \
@@ -118,6 +118,11 @@ check-targets: $(CHECK_DEF_EXPORTS)
 WORKLOAD_SEEDS ?= 1 $(shell seq 21 40)
 check-workload-seeds:
 	@bash tests/workload_sweep.sh --seeds "$(WORKLOAD_SEEDS)"
+
+# Run the testbench's rate phases, each of which must take and send a cell in every cycle of its
+# windows; left out of checks while they stand as known misses
+check-rate-phases:
+	@bash tests/rate_phases.sh
 
 # Run each check on small bad inputs, which must fail
 check-bad-cases: $(KIT_MODEL_FILES)

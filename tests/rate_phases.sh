@@ -1,0 +1,95 @@
+#!/bin/bash
+# Rate phases of the testbench
+set -u
+cd "$(dirname "$0")/.."
+
+usage() {
+  cat <<'TEXT'
+Usage: tests/rate_phases.sh [--bench FILE] [--runs FILE] [--logs DIR]
+
+Runs each line of the run list (tests/tb/rate_runs.txt) and fails unless every run ends with
+its RATE summary followed by BENCH PASS. Without --bench the testbench is built by
+tests/run_bench.sh in BENCH_BUILD (build/tb/verilator).
+TEXT
+}
+
+build=${BENCH_BUILD:-build/tb/verilator}
+bench=""
+runs=tests/tb/rate_runs.txt
+logs=""
+period_ns=0.98
+
+while [ $# -gt 0 ]; do
+  case $1 in
+    --bench) bench=$2; shift 2 ;;
+    --runs) runs=$2; shift 2 ;;
+    --logs) logs=$2; shift 2 ;;
+    -h|--help) usage; exit 0 ;;
+    *) usage; echo "FAIL rate phases: unknown option $1"; exit 1 ;;
+  esac
+done
+
+if [ ! -f "$runs" ]; then
+  echo "FAIL rate phases: no run list at $runs"
+  exit 1
+fi
+
+# build the testbench unless one is given
+if [ -z "$bench" ]; then
+  if ! BENCH_BUILD=$build bash tests/run_bench.sh --build-only; then
+    echo "FAIL rate phases: the testbench does not build"
+    exit 1
+  fi
+  bench=$build/tb_tridacna_rb
+fi
+if [ ! -x "$bench" ]; then
+  echo "FAIL rate phases: no testbench at $bench"
+  exit 1
+fi
+logs=${logs:-$build/rate_phases}
+mkdir -p "$logs"
+
+# run each line and read its summary, which must come right before the verdict
+total=0
+missed=()
+while read -r plusargs; do
+  [ -z "$plusargs" ] && continue
+  total=$((total + 1))
+  name=$(echo "$plusargs" | sed -e 's/^+//' -e 's/ +/,/g')
+  log=$logs/$name.log
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  timeout 300 "$bench" $plusargs +period_ns=$period_ns > "$log" 2>&1
+  status=$?
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  ending=$(grep -B 1 -E '^BENCH (PASS|FAIL)' "$log" | tail -n 2)
+  summary=$(echo "$ending" | head -n 1 | sed -n 's/^RATE //p')
+  verdict=$(echo "$ending" | tail -n 1 | grep -E '^BENCH (PASS|FAIL)')
+  problem=""
+  if [ -z "$verdict" ]; then
+    problem="no verdict"
+  elif [ -z "$summary" ]; then
+    problem="no RATE summary before the verdict"
+  elif [ "$verdict" != "BENCH PASS" ]; then
+    problem="$verdict"
+  fi
+  if [ "$status" -ne 0 ] && [ -z "$problem" ]; then
+    problem="exit $status"
+  fi
+  printf '%-44s %-5s %6.2f s  %s\n' "$name" "$([ -z "$problem" ] && echo pass || echo FAIL)" "$seconds" "${summary:-no summary}"
+  if [ -n "$problem" ]; then
+    echo "    $problem, exit $status ($log)"
+    grep -m 3 '^ERROR' "$log" | sed 's/^/    /'
+    missed+=("$name")
+  fi
+done < "$runs"
+
+if [ "$total" -eq 0 ]; then
+  echo "FAIL rate phases: no run in $runs"
+  exit 1
+fi
+if [ ${#missed[@]} -ne 0 ]; then
+  echo "FAIL rate phases: ${#missed[@]} of $total runs miss their rate or their summary (${missed[*]}, logs in $logs)"
+  exit 1
+fi
+echo "PASS rate phases: $total of $total runs meet the rate that their windows check"
