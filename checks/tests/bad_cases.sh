@@ -98,6 +98,19 @@ done
 expect FAIL sweep_no_bench bash tests/workload_sweep.sh --bench "$build/no_such_bench" --seeds 1 \
   --logs "$build/sweep_no_bench"
 
+# Rate phases, with a stand-in for the testbench
+rate() {
+  local fault=$1 name=$2
+  RATE_STUB=$fault bash tests/rate_phases.sh --bench checks/tests/rate_stub.sh --logs "$build/$name"
+}
+expect PASS rate_good rate none rate_good
+for fault in miss no_summary early_summary crash; do
+  expect FAIL "rate_$fault" rate "$fault" "rate_$fault"
+done
+expect FAIL rate_no_bench bash tests/rate_phases.sh --bench "$build/no_such_bench" --logs "$build/rate_no_bench"
+expect FAIL rate_no_runs bash tests/rate_phases.sh --bench checks/tests/rate_stub.sh --runs "$build/no_such_runs.txt" \
+  --logs "$build/rate_no_runs"
+
 # Touched instances of an ECO, each fault alone in a small layout
 touched() {
   local fault=$1
