@@ -119,6 +119,13 @@ WORKLOAD_SEEDS ?= 1 $(shell seq 21 40)
 check-workload-seeds:
 	@bash tests/workload_sweep.sh --seeds "$(WORKLOAD_SEEDS)"
 
+# Run the workload once on 200 further seeds at a netlist freeze; nothing is tuned on them, so
+# they stay out of checks and are reported as they come out
+FREEZE_SEEDS = $(shell seq 101 300)
+.PHONY: check-freeze-seeds
+check-freeze-seeds:
+	@bash tests/workload_sweep.sh --seeds "$(FREEZE_SEEDS)" --logs $(CHECKS_BUILD)/freeze_seeds
+
 # Run the testbench's rate phases, each of which must take and send a cell in every cycle of its
 # windows; left out of checks while they stand as known misses
 check-rate-phases:
