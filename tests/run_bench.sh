@@ -8,9 +8,10 @@ period_ns=0.98
 runs=tests/tb/runs.txt
 threads=4
 
-# take the kit cells from tests/tb/kit_cells.v instead of the kit's models
+# take the kit cells from tests/tb/kit_cells.v instead of the kit's models, and add the
+# lost-slot probe, which reads the RTL by name and so is left out of netlist builds
 mkdir -p "$build"
-{ echo tests/tb/kit_cells.v; grep -v 'FLOW_HOME' tests/tb/files.f; } > "$build/files.f"
+{ echo tests/tb/kit_cells.v; grep -v 'FLOW_HOME' tests/tb/files.f; echo tests/tb/tb_slot_probe.sv; } > "$build/files.f"
 
 # build once
 echo "building the testbench in $build"

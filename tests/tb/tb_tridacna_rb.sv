@@ -159,6 +159,11 @@ module tb_tridacna_rb;
   int           rate_empty_at[$];
   string        rate_summary = "";
 
+  // lost slots of the measured windows, for the lost-slot probe
+  bit           measure_on = 0;
+  int           lost_out_at[$];
+  int           lost_in_at[$];
+
   rb_model      model;
   tb_random     rng;
   tb_source     source;
@@ -255,6 +260,14 @@ module tb_tridacna_rb;
       rate_credits++;
   endfunction
 
+  // Note the empty egress slots and refused ingress slots of a measured window.
+  function void note_lost(bit taken);
+    if (in_valid === 1'b1 && !taken)
+      lost_in_at.push_back(cycle);
+    if (out_valid !== 1'b1)
+      lost_out_at.push_back(cycle);
+  endfunction
+
   function void sample();
     bit taken;
     model.cycle = cycle;
@@ -283,6 +296,8 @@ module tb_tridacna_rb;
     taken = in_valid && in_ready === 1'b1 && !model.core_reset && !model.core_down;
     if (rate_on)
       count_rate(taken);
+    if (rate_on || measure_on)
+      note_lost(taken);
     if (taken)
       model.ingress_take(source.frame, source.index);
     source.step(taken);
@@ -660,7 +675,9 @@ module tb_tridacna_rb;
     partner.nack_after.push_back(start + 2500);
     $display("FIGURE window_start_ns %0.3f", $realtime);
     $display("cycle %0d: measured window of %0d cycles starts", cycle, window);
+    measure_on = 1;
     wait_cycles(window);
+    measure_on = 0;
     $display("FIGURE window_end_ns %0.3f", $realtime);
     $display("FIGURE in_cells_per_kcycle %0d", (model.cells_in - in_start) * 1000 / window);
     $display("FIGURE out_cells_per_kcycle %0d", (model.cells_out - out_start) * 1000 / window);
