@@ -35,17 +35,8 @@ if [ ! -f "$runs" ]; then
 fi
 
 # build the testbench unless one is given
-if [ -z "$bench" ]; then
-  if ! BENCH_BUILD=$build bash tests/run_bench.sh --build-only; then
-    echo "FAIL rate phases: the testbench does not build"
-    exit 1
-  fi
-  bench=$build/tb_tridacna_rb
-fi
-if [ ! -x "$bench" ]; then
-  echo "FAIL rate phases: no testbench at $bench"
-  exit 1
-fi
+source tests/bench_ready.sh
+bench_ready "rate phases"
 logs=${logs:-$build/rate_phases}
 mkdir -p "$logs"
 

@@ -30,17 +30,8 @@ while [ $# -gt 0 ]; do
 done
 
 # build the testbench unless one is given
-if [ -z "$bench" ]; then
-  if ! BENCH_BUILD=$build bash tests/run_bench.sh --build-only; then
-    echo "FAIL workload seeds: the testbench does not build"
-    exit 1
-  fi
-  bench=$build/tb_tridacna_rb
-fi
-if [ ! -x "$bench" ]; then
-  echo "FAIL workload seeds: no testbench at $bench"
-  exit 1
-fi
+source tests/bench_ready.sh
+bench_ready "workload seeds"
 logs=${logs:-$build/workload_sweep}
 mkdir -p "$logs"
 
