@@ -324,3 +324,37 @@ Testbench runs are named by their ``+test`` plusarg, and the protocol models are
        ``check-workload-seeds`` (seed 31); RTL assertions on the spare
      - passes in ``tests/run_bench.sh``, and seed 31 passes in the seed sweep; see the fourth
        full pass in runs/
+   * - R32
+     - A bypassed frame ends and the egress switches to 3 or 4 read-ahead cells of another
+       class while a new frame starts at the ingress in the commit's slot. Its cells go to
+       their banks, whose path is 6 slots, and the egress idles for 6 - L slots (workload
+       seeds 21, 24, 27, 29, 34 and 40, ``rate_readahead``). An express frame of 3 cells
+       that cuts the bypassed frame leaves 3 slots empty the same way (seeds 32, 37, 39),
+       and a new frame behind a frame read from its banks leaves 1 (seed 28).
+     - high
+     - A cell that goes to its bank is read in the cycle after its own slot, for a bank
+       path of 5 slots, and a line of 4 cells opens at every commit of up to 4 cells, at
+       a cut and behind a lag, so every wait of 1 to 4 slots is held in the line and every
+       longer one in the banks (specification, Egress and Rate at full load).
+     - ``rate_readahead``; ``check-workload-seeds``
+     - pending
+   * - R33
+     - One-cell frames back to back at 600 cells stored. Every grant reserves 144 cells
+       for 3 cycles, so only 2 grants fit and every third frame start is refused
+       (``rate_fill``: 105 of 200 taken).
+     - high
+     - The grant becomes a start permission for one cycle, given when 147 cells are free,
+       since frames enter one after another and only the 3 cells in flight are unseen.
+       One-cell frames run at full rate up to 873 cells stored (specification, Admission).
+     - ``rate_fill``; controller assertions on the permission and the free count
+     - pending
+   * - R34
+     - Two classes' NACKs wait for their frames' ends at once. The second finds the shared
+       slot of NACK lengths held, and its express replay cuts the resumed frame before its
+       first length is known. The read port stops for 4 slots (``rate_rewind``: 196 of
+       200 sent).
+     - medium
+     - Two slots keep waiting NACKs' lengths, and a cut waits for the express frame's first
+       length while the frame on the read track goes on (specification, Egress).
+     - ``rate_rewind``
+     - pending

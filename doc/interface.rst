@@ -218,10 +218,14 @@ Order on the egress:
 A cell that enters while its class has no unsent cell, with a credit in hand, no frame
 waiting, cut or replaying, and no cell waiting in the egress's bypass line, leaves
 exactly 6 cycles after the cycle in which it was taken (``out_valid`` in cycle t + 6 for
-a handshake in cycle t). After a replay of 1 or 2 cells the block keeps the output busy
-by sending the entering cells from that line with a lag k of up to 2 cycles, so each
-leaves 6 + k cycles after it was taken. Each cycle without an entering cell takes the lag
-down by one.
+a handshake in cycle t). After a replay or an express frame of up to 4 cells the block keeps
+the output busy by sending the entering cells from that line with a lag k of up to 4
+cycles, so each leaves 6 + k cycles after it was taken. Each cycle without an entering cell
+takes the lag down by one.
+
+While a cell is offered and a credit returns in every cycle, a cell is taken and a cell
+leaves in every cycle, replay included, as long as at most 873 cells are stored when a
+frame is to start. Above that, a frame's first cell waits until ACKs free cells.
 
 ACK and NACK
 ------------
@@ -390,7 +394,7 @@ of LINK_PARITY, which holds at 65,535.
      - RO
      - 1,020
      - cells that are neither stored nor held as the free chains' last two cells (1,020
-       when nothing is stored; cells reserved for granted frames still count as free)
+       when nothing is stored)
    * - 0x028
      - LINK_PARITY
      - RW, W1C, RO

@@ -541,7 +541,8 @@ among the slices that the read for slot n + 3 does not use and whose pool is not
 Each class has its own rotating preference, so no class's cells gather in one slice.
 The read sequencer never chooses a read from slice j when the other slices' pools hold
 fewer than two pointers, so a write always finds a bank. The rule holds only while a
-frame is open at the west port or a grant is outstanding. With storage full and the
+frame is open at the west port or a start permission of the last three cycles can still
+bring a first cell. With storage full and the
 ingress closed, the pools refill only from splices, and a read held by the rule could be
 the last read of the frame whose ACK waits to splice. This choice and the pool counts
 form the second loop that cannot be pipelined.
@@ -587,41 +588,34 @@ altered.
 Admission
 ~~~~~~~~~
 
-A frame's first cell is accepted only when at least 144 cells are free, counting cells
-already promised to frames in progress, and every class has a free descriptor. Free
-cells here leave out those that no walker can reach yet: each free chain's tail pair,
-and after a one-cell splice the cell before it, so 1,020 cells are free with nothing
-stored. A large splice onto one chain is supplied by its walker at no more than one
-pointer a cycle, which the pools' depth covers.
+A frame's first cell is accepted only when at least 144 cells are free and every class has
+a free descriptor. Free cells here leave out those that no walker can reach yet: each free
+chain's tail pair, and after a one-cell splice the cell before it, so 1,020 cells are free
+with nothing stored. A large splice onto one chain is supplied by its walker at no more than
+one pointer a cycle, which the pools' depth covers.
 
-The controller grants frame starts to the west ingress one at a time, with at most three
-grants outstanding, and reserves 144 cells and one descriptor of every class for each.
-A frame's cells are counted against its own reservation as they enter. The unused part
-(144 less the frame's cells) is returned in the cycle in which the controller sees the
-frame's last cell, and a grant in that same cycle may use it.
+Frames enter the west port one after another, so only one frame is ever in progress, and a
+frame can start only after the previous one has ended. A frame that finds 144 free cells at
+its first cell can therefore always be stored whole, since no other frame takes cells until
+it ends and splices only add free cells. Preemption can never leave two frames waiting on
+each other.
 
-The controller keeps a spare count, which is the free cells less 144 for each granted
-frame and less what the frame in progress has not yet used of its reservation. A grant is
-given only when the spare, with the cells returned in that cycle, is at least 144, and the
-grant takes 144 from it. Splices only add to the free cells, so the spare never falls below
-zero, and the free cells always cover the rest of the frame in progress and a whole frame
-for every grant, whatever lengths these frames turn out to have. Every accepted frame can
-therefore be stored whole, and preemption can never leave two frames waiting on each
-other. Assertions in the controller check the spare against the free cells in every cycle.
+The controller gives the west ingress a start permission (``ing_grant``) in every cycle in
+which it may let a frame start two cycles later. A permission is not counted or kept. It
+raises ``in_ready`` for a first cell in exactly one cycle, and a frame start that misses
+that cycle waits for a later permission. The controller sees a cell one cycle after it is
+taken, so when it decides in cycle t for a first cell in cycle t + 2, the cells taken in
+cycles t - 1, t and t + 1 are not yet in its free count. It gives the permission when
 
-A grant raises ``in_ready`` two cycles after the controller makes it, and the controller
-sees a cell one cycle after it is taken. One-cell frames at one a cycle therefore need three
-grants at a time: those of the two cycles before and the one being made, since the frame
-whose last cell is seen in that cycle has already returned its reservation. Such frames
-enter on every cycle while the controller finds at most 1,020 - 3 x 144 = 588 cells stored
-when it grants, and longer frames need fewer grants at a time. Above 588 cells stored, a
-run of one-cell frames loses ingress slots, and only a shorter loop from the grant to
-``in_ready`` and back would avoid that.
+* the free count of cycle t is at least 144 + 3 = 147, and
+* every class's window holds at least 3 + 1 free descriptors.
 
-The reservation returned at a last cell brings the ingress cell's valid, first-cell and
-last-cell flags into the grant and into the spare's adder. The spare is compared with 144,
-with 1 and with the frame's cell count, all from registers, and the flags only select among
-the results, so the added path is a few gates long.
+Both are compared from registers, so the permission has no path from the ingress cell.
+One-cell frames enter in every cycle while at most 1,020 - 147 = 873 cells are stored,
+and a frame of any length starts in the cycle after the previous one ends under the same
+condition. Above 873 cells stored, a frame start waits until splices free enough cells.
+Assertions in the controller check in every cycle that a first cell is taken only with a
+permission and that 144 cells were free for it.
 
 Egress
 ------
@@ -655,18 +649,41 @@ buffer. The egress switches to them at the bypassed frame's end, or at a legal c
 an express read, without a gap. An ingress cell that finds no slot is sent later from
 its bank.
 
-Such a cell reaches the egress from its bank 6 slots after its own slot at the earliest,
-so a switch to L read-ahead cells (L under 6) would leave the egress idle for 6 - L
-slots while a cell enters in every cycle. The egress unit therefore holds a line of 2
-bypass cells. At a commit to at most 2 read-ahead cells that are all in hand, with
-nothing else waiting, a new frame that starts in the commit's slot enters the line, and
-so do the bypass cells behind it while the buffer drains. The egress then returns to the
-bypass track with a lag equal to the number of cells in the line. In each slot it sends
-the line's oldest cell and the arriving bypass cell enters the line, and each slot
-without an ingress cell shortens the lag by one. A commit to 3 or 4 read-ahead cells
-still leaves the egress idle for 6 - L slots. A deeper line would close most of these slots,
-but a line of 5 cells missed the core clock in the controller's layouts, so the line holds
-2 cells (tests guide, Known misses).
+Such a cell can be read in the cycle after its own slot, from its class's tail. In slot n
+the frame choice for the next cycle takes the class of the west input register's cell when
+the cell starts a frame, is not bypassed and no other frame can be chosen, so the first read
+of a new frame is made in cycle n + 1 for slot n + 5. A cell that goes to its bank therefore
+reaches the egress 5 slots after its own at the earliest. The choice takes the cell's class
+only in its last multiplexer, so the ingress cell's late fields pass a single gate.
+
+The egress unit also holds a line of 4 bypass cells, which carries the ingress cells over
+the slots that read cells take when the bank path is too long for them. The bypass track
+then lags by k slots (0 to 4). In each slot the egress sends the line's oldest cell and the
+slot's bypass cell enters the line, and each slot without an ingress cell shortens the lag by
+one. The line opens at a commit to L read cells, where the egress leaves its bypass track or
+a frame on its read track ends, when
+
+* every committed cell is in hand or in flight and they reach the egress in consecutive
+  slots, and no further read of their frame follows,
+* no other frame waits and no frame is suspended,
+* the cells already in the line and the committed cells together number at most 4
+  (k + L up to 4), and
+* the ingress cell of the commit's slot starts a new frame, or continues the frame that an
+  express read cuts at that slot.
+
+That cell and the cells behind it then enter the line while the committed cells leave, and
+the egress returns to its bypass track with a lag of k + L. A frame that an express frame cuts
+this way goes on from the line, with ``out_frag_start`` on its first cell after the express
+frame, and is not suspended. The sequencer reads ahead behind a lagged frame as it does
+behind any bypassed frame, and the line's cells leave before the buffer's. No cut is made
+while the line holds cells.
+
+When k + L is 5 or more, or the committed frame goes on from its banks, the ingress cells of
+the commit's slot and after go to their banks. The first of them is needed k + L slots after
+its own slot or later and reaches the egress after 5, so no slot is left empty. Every
+combination of lag, committed cells and ingress cell is therefore covered either by the line
+or by the bank path, and the egress sends a cell in every slot in which it holds a credit and
+a cell has entered (section Rate at full load).
 
 .. list-table:: Egress command fields for the line
    :header-rows: 1
@@ -676,18 +693,14 @@ but a line of 5 cells missed the core clock in the controller's layouts, so the 
    * - ``eg_line``
      - the slot's bypass cell enters the line
    * - ``eg_lag``
-     - lag k (0 to 2) of a bypass command: for k above 0 the line's k-th newest cell is
+     - lag k (0 to 4) of a bypass command: for k above 0 the line's k-th newest cell is
        sent instead of the slot's cell
 
 Line cells are bypass cells. Their classes count them as sent when they enter the line,
 and they leave in their order of arrival, before any frame that is read behind them. A
 line cell takes its credit when it is sent. When the credits run out while the line
 holds cells, the bypassed frame goes on from its bank as it does without a lag, behind
-the line's cells. No read is made while the buffer drains ahead of the line, and no cut
-is made while the line holds cells. A frame read ahead behind a lagged frame waits until
-the line is empty, and the ingress cells of those slots go to their banks. After such a
-replay of L cells behind a lag of k, the egress idles for 6 - k - L slots when k + L is
-under 6.
+the line's cells.
 
 A cell that waits in the line leaves 6 + k cycles after it was taken, for a lag of k.
 The first-transmission bound therefore also requires that no cell waits in the line.
@@ -697,16 +710,92 @@ the line holds cells.
 Read-ahead stays within one class. It crosses that class's frame ends, and stops at a
 frame end that has a rewind pending. A rewind waits for the end of its class's frame on
 the egress, and one that arrives in the cycle of that end takes effect at that end, from
-the position that the acknowledge loop gives with it. A rewind that has waited takes the lengths
-that its NACK read from a slot that all classes share, so its replay starts at that end. The
-slot keeps the lengths of one waiting NACK. A rewind looks its first length up again, up to 5
-slots after that end, when a NACK of another class held the slot first or an ACK has moved the
-rewind on to a later frame. A read takes its credit when it is
-chosen, so a bypassed frame can meet a full MAC buffer while read-ahead cells wait
-behind it. The controller then drops those cells (a buffer command without
-``eg_valid``), takes their credits back, restores the read-ahead class's send position,
-and finishes the bypassed frame from its bank. No cut is made while read-ahead cells
-wait.
+the position that the acknowledge loop gives with it. A rewind that has waited takes the
+lengths that its NACK read from one of two slots that all classes share, so its replay
+starts at that end. A NACK that must wait takes a free slot. With both slots held, or when
+an ACK has moved the rewind on to a later frame, the rewind looks its first length up
+again after that end. A cut of the frame on the read track waits until the express frame's
+first length is known, and the frame on the read track goes on meanwhile, so a lookup
+never holds the read port while a frame can be read.
+
+A read takes its credit when it is chosen, so a bypassed frame can meet a full MAC buffer
+while read-ahead cells wait behind it. The controller then drops those cells (a buffer
+command without ``eg_valid``), takes their credits back, restores the read-ahead class's
+send position, and finishes the bypassed frame from its bank. No cut is made while
+read-ahead cells wait.
+
+Rate at full load
+~~~~~~~~~~~~~~~~~
+
+At full load a cell is offered in every cycle and a credit returns in every cycle. The
+block must then take a cell and send a cell in every cycle, replay included, while
+storage remains. Every replayed cell takes an egress slot that an entering cell cannot
+have, so the egress falls behind the ingress by the replayed cells and stays behind until
+the ingress pauses. The entering cells wait for that time in the line or in their banks.
+
+An entering cell that cannot go out in its own slot must wait some number of slots d. The
+line covers d from 1 to 4 and the bank path covers d of 5 or more. A switch from the bypass
+track to L committed cells behind a lag of k needs d = k + L for the cells that enter from
+the commit's slot on, and every later cell of that stream needs the same d. Only two cases
+remain, and each is closed at its cause:
+
+* The committed frame goes on past the buffer, or another frame waits behind it. Then the
+  entering cells are needed after all of those cells, which the read port issues at one a
+  cycle behind the committed ones, so d is at least 5.
+* A new frame starts while a frame is read from its banks. The line opens if that frame's
+  remaining reads are all issued and number at most 4; otherwise d is at least 5.
+
+Admission takes a frame start in every cycle up to 873 cells stored (section Admission),
+and a waiting rewind never holds the read port (section Egress). What stays outside the
+rate is the MAC side's own pauses: a slot without a credit, and a slot without an offered
+cell, whose absence the line and the banks carry forward.
+
+The bounds keep their definitions. The 6-cycle first-transmission bound holds with no
+frame waiting and an empty line, where neither mechanism acts. The 13-cycle replay bound
+holds into an idle egress, which neither mechanism changes. A read still takes its credit
+when it is chosen and a line cell when it is sent, so the credit count and its drop at a
+full MAC buffer work as before. Preemption is unchanged except that a cut frame whose rest
+enters the line is not suspended, which can only shorten the express frame's wait. The line
+and the bank path both keep each class's cells in order, since a class's cells enter the
+line in order and leave it in order, and a cell in its bank is read from its class's send
+position.
+
+.. list-table:: Paths that the full-load changes touch, against release 1.0's setup slack
+   :header-rows: 1
+
+   * - Change
+     - Path
+     - Added logic
+     - Slack at 0.980 / 0.941 ns (release 1.0)
+   * - frame choice takes the ingress cell's class
+     - ingress cell's pins to the frame choice registers
+     - one 2:1 multiplexer on 3 bits and the valid, behind the cell's 25% input share
+     - controller +12.9 / +12.0 ps; the input share leaves the path short
+   * - line of 4
+     - lag, line opening and ``line_fits`` in the egress decision; ``eg_lag`` to the
+       east output register
+     - a 3-bit lag and one adder of lag and committed cells from registers; a 5:1 in place
+       of a 3:1 multiplexer on 512 bits in the top
+     - controller +12.9 / +12.0 ps; top +49.8 / +32.2 ps
+   * - two kept NACK slots
+     - NACK lengths to the rewind's cached lengths
+     - one class compare and a 2:1 multiplexer, from registers
+     - off the read decision
+   * - cut waits for its length
+     - cut judgement to the frame pick
+     - one AND of a registered length flag
+     - controller +12.9 / +12.0 ps
+   * - start permission
+     - free count to ``ing_grant``
+     - a compare with a constant, in place of the spare's adder and compares
+     - shorter than before
+
+Release 1.0's worst controller path runs from the ingress cell's class pins to a class's send
+position through 18 gates, about 25 ps each at SS (run 82, func, SS). The frame choice's new
+input from the same pins passes about 6, so it ends with several hundred ps in hand. The other
+changes add at most two gates to paths that start at registers. The layouts decide, at
+placement of the controller and the top at SS with scan, clock gates, derating and
+uncertainty, before any full run.
 
 Rank and FRAG_SIZE
 ~~~~~~~~~~~~~~~~~~
@@ -735,7 +824,7 @@ that leaves in cycle t took the values of these cycles:
    * - First cell
      - Values taken in cycle
    * - bypassed, also through the line
-     - t - 5 to t - 7
+     - t - 5 to t - 9
    * - read on the read track, or at the switch to read-ahead cells
      - t - 9
    * - read ahead, with 0 to 3 cells ahead of it in the buffer
