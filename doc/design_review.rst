@@ -12,6 +12,9 @@ for them. The last columns name the test or run that covers each fault and its r
 R1 to R23 in the runs of the first full pass unless a row names others, and for R24 to R29
 in the runs of the third full pass. R26's result is the seed sweep's on the current RTL, and
 R30's and R31's are the testbench's, with the fourth full pass in runs/ for the sign-off.
+R32 to R34 are the losses at full load that the rate runs and the lost-slot record of run 87
+found in release 1.0. A review of the plan that removes them, made from the requirements and
+the changed specification alone, found R35 to R39 in that plan.
 Testbench runs are named by their ``+test`` plusarg, and the protocol models are run by
 ``make model``.
 
@@ -357,4 +360,55 @@ Testbench runs are named by their ``+test`` plusarg, and the protocol models are
      - Two slots keep waiting NACKs' lengths, and a cut waits for the express frame's first
        length while the frame on the read track goes on (specification, Egress).
      - ``rate_rewind``
+     - pending
+   * - R35
+     - One-cell frames of class 0 go straight through at full load, and a NACK for an older
+       frame of class 1 arrives. The replay outranks the bypass cell from the cycle its rewind
+       applies, but its first read reaches the egress 4 slots later, so the egress idles for
+       up to 4 slots at every such NACK (the interface allowed this).
+     - high
+     - A waiting or replaying frame takes its place in the order of service only once its
+       first cells are in hand; until then new frames go on and the replay is read ahead
+       behind them (specification, Egress; interface, ACK and NACK).
+     - ``rate_nack_busy``
+     - pending
+   * - R36
+     - Only class 0 sends, and a NACK for one of its own frames arrives while its frame is
+       bypassed. Read-ahead stops at a frame end with a rewind pending, so the replay's first
+       read is made after that end and slots e + 1 to e + 4 are empty.
+     - high
+     - A rewind that waits for its class's bypassed frame is read ahead from the class's
+       oldest unacknowledged frame while that frame goes on (specification, Egress).
+     - ``rate_one_class``
+     - pending
+   * - R37
+     - A NACK replays two one-cell frames, both read ahead, behind a bypassed frame, and a new
+       frame starts in the commit's slot. "No other frame waits" fails for the second frame,
+       so the new frame goes to its bank and 3 slots are empty. With no ingress cell in the
+       commit's slot, no rule opens the line and a one-slot pause costs 4.
+     - high
+     - L counts every committed cell across the read-ahead class's frames, and the line
+       opens at the first new frame's cell while the committed cells leave (specification,
+       Egress).
+     - ``rate_two_frames``; ``rate_pause``
+     - pending
+   * - R38
+     - Two classes' one-cell replays wait at one bypassed frame's end. Read-ahead held one
+       class, so the second replay's first read is made after the end and 3 slots are empty.
+     - medium
+     - Read-ahead goes on into the next waiting frame in the order of service, up to 4 cells
+       (specification, Egress and Rate at full load).
+     - ``rate_two_classes``
+     - pending
+   * - R39
+     - After one short replay into the line at full load the lag stays at 1, and "no cut
+       while the line holds cells" keeps an express replay from cutting a 100-cell
+       preemptable frame for the whole frame. Also, the plan did not say whether a frame on
+       a lagged track ends when its last cell enters the line or leaves it; with the leaving
+       time, a NACK of a class that sends frames back to back never applies.
+     - high
+     - An express frame may cut a lagged frame after the line's cells. On a lagged track a
+       frame ends, a commit is made and a rewind applies in the slot in which the frame's last
+       cell enters the line (specification, Egress).
+     - ``express_lag``; ``rewind_lag``
      - pending

@@ -242,14 +242,13 @@ frees the frames before s and sends the class again from frame s, with ``out_rep
 on every cell of each frame that had left before. The frames that follow and had never
 left are sent after them with ``out_replay`` low.
 
-A NACK that reaches an idle egress, with nothing of higher priority waiting, has the
+A NACK that reaches an idle egress, with nothing of higher priority waiting and no frame
+entering before cycle t + 4, has the
 replayed frame's first cell out within 13 cycles (``out_valid`` in cycle t + 13 at the
 latest for ``ack_valid`` in cycle t). When the egress is busy, the replay follows the
 frame on the egress without a gap, or cuts it if the replay is express and the frame
-is preemptable. Cells that enter from cycle t + 3 on wait behind the replay. So when the
-egress carries cells that went straight through from the west port, the last of them
-leaves in cycle t + 8 and the egress may stand idle for up to 4 cycles before the
-replay's first cell.
+is preemptable. Frames that enter before the replay's first cells are in hand go on
+ahead of it, so the egress does not stand idle while the replay is read.
 
 Link word parity
 ----------------

@@ -311,9 +311,10 @@ slices.
 
 The first-transmission bound holds for a cell whose class has no unsent cell, that
 finds a credit, with no frame waiting, suspended or replaying on the egress. The
-replay bound holds when the egress is idle at the NACK and nothing of higher priority
-is waiting. Otherwise the replay starts at the first frame boundary of the egress after
-its first cells have been read ahead (section Egress).
+replay bound holds when the egress is idle at the NACK, nothing of higher priority is
+waiting and no frame starts at the west port before the replay's first read (cycle t + 4 for
+a NACK in cycle t). Otherwise the replay starts at the first frame boundary of the egress at
+which its first cells are in hand (section Egress).
 
 A slice stores each cell as 512 data bits in the four 256x128 SRAMs and 64 check bits
 in the 256x64 SRAM, with SEC-DED (72,64) on each 64-bit word (word w is data bits
@@ -630,8 +631,11 @@ known. Order of service:
 4. other waiting and replaying frames, by class number (class 0 first);
 5. the bypass cell.
 
-A frame on the egress is finished before another starts, except that an express frame
-may cut a preemptable frame at a cell boundary. A cut is allowed only where the fragment
+A waiting or replaying frame takes its place in this order once its first cells are in hand
+or their reads are issued in time for the next slot. Until then the egress goes on with new
+frames from the west port, and the sequencer reads the frame ahead behind them. A frame on
+the egress is finished before another starts, except that an express frame may cut a
+preemptable frame at a cell boundary. A cut is allowed only where the fragment
 sent so far holds at least 64 x (1 + addFragSize) bytes and at least 60 bytes of the
 frame remain (64 with the CRC), so frames under 124 bytes are never cut. At most one
 preemptable frame is suspended at a time, and it keeps its own resume position apart
@@ -664,19 +668,30 @@ one. The line opens at a commit to L read cells, where the egress leaves its byp
 a frame on its read track ends, when
 
 * every committed cell is in hand or in flight and they reach the egress in consecutive
-  slots, and no further read of their frame follows,
-* no other frame waits and no frame is suspended,
+  slots, and no further read follows them,
+* no other frame waits whose reads are not issued, and no frame is suspended, and
 * the cells already in the line and the committed cells together number at most 4
-  (k + L up to 4), and
-* the ingress cell of the commit's slot starts a new frame, or continues the frame that an
-  express read cuts at that slot.
+  (k + L up to 4).
 
-That cell and the cells behind it then enter the line while the committed cells leave, and
-the egress returns to its bypass track with a lag of k + L. A frame that an express frame cuts
-this way goes on from the line, with ``out_frag_start`` on its first cell after the express
-frame, and is not suspended. The sequencer reads ahead behind a lagged frame as it does
-behind any bypassed frame, and the line's cells leave before the buffer's. No cut is made
-while the line holds cells.
+L counts every committed cell, of one frame or of several frames of the read-ahead class.
+The ingress cell of the commit's slot then enters the line if it starts a new frame, or
+continues the frame that an express read cuts at that slot, and so do the cells behind it
+while the committed cells leave. When the commit's slot has no ingress cell, the first cell
+that starts a frame while the committed cells leave enters the line, with a lag of the cells
+still to leave. The egress returns to its bypass track with a lag of k + L. A frame that an
+express frame cuts this way goes on from the line, with ``out_frag_start`` on its first cell
+after the express frame, and is not suspended.
+
+On a lagged track a frame ends, a commit is made and a waiting rewind takes effect in the slot
+in which the frame's last cell enters the line, and the committed cells leave after the line's
+k cells. A class's frame in the line counts as on the egress only until its last cell has
+entered. The sequencer reads ahead behind a lagged frame as it does behind any bypassed
+frame, and the line's cells leave before the buffer's.
+
+An express frame may cut a lagged frame. The line's k cells leave first, then the express
+frame's L cells, and the cut falls after the line's last cell, whose fragment must meet the
+cut rules. The cut frame's cells from the cut's slot enter the line when k + L is at most 4,
+and otherwise go to their banks and the frame is suspended.
 
 When k + L is 5 or more, or the committed frame goes on from its banks, the ingress cells of
 the commit's slot and after go to their banks. The first of them is needed k + L slots after
@@ -707,22 +722,26 @@ The first-transmission bound therefore also requires that no cell waits in the l
 The replay bound into an idle egress is unchanged, since the egress is not idle while
 the line holds cells.
 
-Read-ahead stays within one class. It crosses that class's frame ends, and stops at a
-frame end that has a rewind pending. A rewind waits for the end of its class's frame on
+Read-ahead crosses frame ends, and stops at a frame end that has a rewind pending. When the
+read-ahead class has nothing left to read, read-ahead goes on to the next waiting frame in the
+order of service, up to 4 cells in all, and the buffer keeps their order. A rewind that waits
+for the end of its class's bypassed frame is read ahead from the class's oldest
+unacknowledged frame while that frame goes on, so that its replay starts at that end. A rewind waits for the end of its class's frame on
 the egress, and one that arrives in the cycle of that end takes effect at that end, from
 the position that the acknowledge loop gives with it. A rewind that has waited takes the
 lengths that its NACK read from one of two slots that all classes share, so its replay
 starts at that end. A NACK that must wait takes a free slot. With both slots held, or when
 an ACK has moved the rewind on to a later frame, the rewind looks its first length up
-again after that end. A cut of the frame on the read track waits until the express frame's
+again after that end, and the egress goes on with new frames until the replay's first cells
+are in hand. A cut of the frame on the read track waits until the express frame's
 first length is known, and the frame on the read track goes on meanwhile, so a lookup
 never holds the read port while a frame can be read.
 
 A read takes its credit when it is chosen, so a bypassed frame can meet a full MAC buffer
 while read-ahead cells wait behind it. The controller then drops those cells (a buffer
 command without ``eg_valid``), takes their credits back, restores the read-ahead class's
-send position, and finishes the bypassed frame from its bank. No cut is made while
-read-ahead cells wait.
+send position, and finishes the bypassed frame from its bank. No cut is made while the
+controller drops read-ahead cells.
 
 Rate at full load
 ~~~~~~~~~~~~~~~~~
@@ -739,23 +758,28 @@ track to L committed cells behind a lag of k needs d = k + L for the cells that 
 the commit's slot on, and every later cell of that stream needs the same d. Only two cases
 remain, and each is closed at its cause:
 
-* The committed frame goes on past the buffer, or another frame waits behind it. Then the
-  entering cells are needed after all of those cells, which the read port issues at one a
-  cycle behind the committed ones, so d is at least 5.
+* The committed frame goes on past the buffer, or another frame waits behind it. Read-ahead
+  goes on into the next waiting frame, so the read port issues all of those cells at one a
+  cycle behind the committed ones, and the entering cells are needed after them, so d is at
+  least 5.
 * A new frame starts while a frame is read from its banks. The line opens if that frame's
   remaining reads are all issued and number at most 4; otherwise d is at least 5.
 
-Admission takes a frame start in every cycle up to 873 cells stored (section Admission),
-and a waiting rewind never holds the read port (section Egress). What stays outside the
+A waiting or replaying frame holds back new frames only once its first cells are in hand, and
+a rewind of the bypassed class is read ahead while its frame goes on, so a NACK never leaves
+slots empty while its replay's first reads are made. Admission takes a frame start in every
+cycle up to 873 cells stored (section Admission), and a waiting rewind never holds the read
+port (section Egress). What stays outside the
 rate is the MAC side's own pauses: a slot without a credit, and a slot without an offered
 cell, whose absence the line and the banks carry forward.
 
-The bounds keep their definitions. The 6-cycle first-transmission bound holds with no
+The bounds keep their definitions, with the condition that no frame starts at the west port
+before the replay's first read. The 6-cycle first-transmission bound holds with no
 frame waiting and an empty line, where neither mechanism acts. The 13-cycle replay bound
 holds into an idle egress, which neither mechanism changes. A read still takes its credit
 when it is chosen and a line cell when it is sent, so the credit count and its drop at a
-full MAC buffer work as before. Preemption is unchanged except that a cut frame whose rest
-enters the line is not suspended, which can only shorten the express frame's wait. The line
+full MAC buffer work as before. Preemption works at every lag, and a cut frame whose rest
+enters the line is not suspended. The line
 and the bank path both keep each class's cells in order, since a class's cells enter the
 line in order and leave it in order, and a cell in its bank is read from its class's send
 position.
@@ -774,8 +798,9 @@ position.
    * - line of 4
      - lag, line opening and ``line_fits`` in the egress decision; ``eg_lag`` to the
        east output register
-     - a 3-bit lag and one adder of lag and committed cells from registers; a 5:1 in place
-       of a 3:1 multiplexer on 512 bits in the top
+     - a 3-bit lag and one adder of lag and committed cells from registers; in the top, 2 more
+       line entries (1,024 flops) and a 5:1 in place of a 3:1 multiplexer on 512 bits in
+       front of the choice among line, buffer and read stream
      - controller +12.9 / +12.0 ps; top +49.8 / +32.2 ps
    * - two kept NACK slots
      - NACK lengths to the rewind's cached lengths
