@@ -224,16 +224,24 @@ module ctrl_sequencer
   logic [CLASSES-1:0]   rewind_valid;
   logic [1:0]           rewind_known [CLASSES];
 
-  // lengths of a waiting rewind's NACK, one slot for all classes
-  logic                 kept_take;
-  logic                 kept_valid;
-  logic [2:0]           kept_class;
-  logic [7:0]           kept_seq;
-  logic                 kept_length_valid;
-  logic [13:0]          kept_length;
-  logic [4:0]           kept_more_valid;
-  logic [4:0][13:0]     kept_more_length;
+  // lengths of waiting rewinds' NACKs, two slots for all classes
+  localparam int KEPT = 2;
+  logic [KEPT-1:0]      kept_take;
+  logic [KEPT-1:0]      kept_valid;
+  logic [KEPT-1:0]      kept_held;
+  logic [KEPT-1:0]      kept_same;
+  logic [2:0]           kept_class [KEPT];
+  logic [7:0]           kept_seq [KEPT];
+  logic [KEPT-1:0]      kept_length_valid;
+  logic [13:0]          kept_length [KEPT];
+  logic [4:0]           kept_more_valid [KEPT];
+  logic [4:0][13:0]     kept_more_length [KEPT];
   logic [CLASSES-1:0]   kept_use;
+  logic [CLASSES-1:0]   kept_second;
+  logic [13:0]          kept_length_of [CLASSES];
+  logic                 kept_length_valid_of [CLASSES];
+  logic [4:0]           kept_more_valid_of [CLASSES];
+  logic [4:0][13:0]     kept_more_length_of [CLASSES];
 
   // pointer window of the class being read
   logic                 window_valid;
@@ -1037,11 +1045,14 @@ module ctrl_sequencer
 
   // judge a cut of the preemptable frame on the read track
   // The frame's length is taken from its register, which learns it a cycle after its last
-  // cell arrives, so a frame is not cut before its length is known.
+  // cell arrives, so a frame is not cut before its length is known. The cut also waits for
+  // the express frame's first length, and the frame on the read track goes on meanwhile, so
+  // that a lookup never stops the read port.
   always_comb begin
     logic remaining_ok;
     remaining_ok = reading_length_known && ((reading_length[13:6] > reading_cell) || ((reading_length[13:6] == reading_cell) && (reading_length[5:0] >= 6'd60)));
-    cut_legal = reading_active && reading_preempt && !suspended_valid && express_valid && !ahead_mode && !ahead_active && patchable && remaining_ok && (reading_frag_cells >= ({6'd0, reading_add_frag} + 8'd1)) && (lag == '0);
+    cut_legal = reading_active && reading_preempt && !suspended_valid && express_valid && !ahead_mode && !ahead_active && patchable && remaining_ok && (reading_frag_cells >= ({6'd0, reading_add_frag} + 8'd1)) && (lag == '0)
+                && (cut_known || cut_young) && !cut_clash;
   end
 
   // take the frame on the read track, a cut, the chosen new frame or the resume
@@ -2340,40 +2351,71 @@ module ctrl_sequencer
     end
   end
 
-  // NACK lengths for a waiting rewind
-  // The slot takes the lengths of every NACK in the loop's second stage, with an enable
-  // from the loop's registers only, so the acknowledge decision stays off its inputs. It is
-  // kept while the NACK's class waits with a rewind, and until then no NACK of another class
-  // replaces it. It is freed a cycle after the rewind applies, from the class's own register,
-  // which keeps the read decision off it. The rewind takes the lengths only if their sequence
-  // number is still the class's oldest, because a later ACK or NACK of the class moves the
-  // rewind on.
-  assign kept_take = loop_busy && loop_nack && !(kept_valid && rewind_valid[kept_class] && (kept_class != loop_class));
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      kept_valid <= 1'b0;
-    end else if (kept_take) begin
-      kept_valid <= 1'b1;
-    end else if (!rewind_valid[kept_class]) begin
-      kept_valid <= 1'b0;
+  // NACK lengths for waiting rewinds
+  // A slot takes the lengths of a NACK in the loop's second stage, with an enable from the
+  // loop's registers only, so the acknowledge decision stays off its inputs. A slot is held
+  // while its class waits with a rewind. A NACK goes to the slot of its own class if one holds
+  // it, else to the first slot not held, so two classes can wait with their lengths at once.
+  // A slot is freed a cycle after its rewind applies, from the class's own register, which
+  // keeps the read decision off it. The rewind takes the lengths only if their sequence number
+  // is still the class's oldest, because a later ACK or NACK of the class moves the rewind on.
+  always_comb begin
+    for (int slot = 0; slot < KEPT; slot++) begin
+      kept_held[slot] = kept_valid[slot] && rewind_valid[kept_class[slot]];
+      kept_same[slot] = kept_valid[slot] && (kept_class[slot] == loop_class);
+    end
+    kept_take = '0;
+    if (loop_busy && loop_nack) begin
+      if (kept_same[0]) begin
+        kept_take[0] = 1'b1;
+      end else if (kept_same[1]) begin
+        kept_take[1] = 1'b1;
+      end else if (!kept_held[0]) begin
+        kept_take[0] = 1'b1;
+      end else if (!kept_held[1]) begin
+        kept_take[1] = 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (kept_take) begin
-      kept_class <= loop_class;
-      kept_seq <= cmd_seq[7:0];
-      kept_length_valid <= cmd_length_valid;
-      kept_length <= cmd_length;
-      kept_more_valid <= cmd_more_valid;
-      kept_more_length <= cmd_more_length;
+    for (int slot = 0; slot < KEPT; slot++) begin
+      if (!rst_n) begin
+        kept_valid[slot] <= 1'b0;
+      end else if (kept_take[slot]) begin
+        kept_valid[slot] <= 1'b1;
+      end else if (!rewind_valid[kept_class[slot]]) begin
+        kept_valid[slot] <= 1'b0;
+      end
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < KEPT; slot++) begin
+      if (kept_take[slot]) begin
+        kept_class[slot] <= loop_class;
+        kept_seq[slot] <= cmd_seq[7:0];
+        kept_length_valid[slot] <= cmd_length_valid;
+        kept_length[slot] <= cmd_length;
+        kept_more_valid[slot] <= cmd_more_valid;
+        kept_more_length[slot] <= cmd_more_length;
+      end
+    end
+  end
+
+  // pick each class's slot
   always_comb begin
     for (int index = 0; index < CLASSES; index++) begin
-      kept_use[index] = kept_valid && (kept_class == 3'(index)) && rewind_valid[index] && (kept_seq == ack_seq[index][7:0]);
+      logic first_hit;
+      logic second_hit;
+      first_hit = kept_valid[0] && (kept_class[0] == 3'(index)) && (kept_seq[0] == ack_seq[index][7:0]);
+      second_hit = kept_valid[1] && (kept_class[1] == 3'(index)) && (kept_seq[1] == ack_seq[index][7:0]);
+      kept_use[index] = rewind_valid[index] && (first_hit || second_hit);
+      kept_second[index] = !first_hit;
+      kept_length_of[index] = kept_second[index] ? kept_length[1] : kept_length[0];
+      kept_length_valid_of[index] = kept_second[index] ? kept_length_valid[1] : kept_length_valid[0];
+      kept_more_valid_of[index] = kept_second[index] ? kept_more_valid[1] : kept_more_valid[0];
+      kept_more_length_of[index] = kept_second[index] ? kept_more_length[1] : kept_more_length[0];
     end
   end
 
@@ -2393,7 +2435,7 @@ module ctrl_sequencer
       length_reset[index] = 1'b0;
       length_reset_valid[index] = 1'b0;
       length_reset_more[index] = '0;
-      length_reset_value[index] = kept_use[index] ? kept_length : cmd_length;
+      length_reset_value[index] = kept_use[index] ? kept_length_of[index] : cmd_length;
       if (do_bypass && cell_hot[index]) begin
         if (cell_eop) begin
           position_seq_next[index] = cell_sop ? (class_next_seq[index][7:0] + 8'd1) : class_next_seq[index][7:0];
@@ -2422,8 +2464,8 @@ module ctrl_sequencer
           length_reset_valid[index] = cmd_length_valid && !kept_use[index];
           length_reset_more[index] = (cmd_length_valid && !kept_use[index]) ? cmd_more_valid : '0;
         end else begin
-          length_reset_valid[index] = kept_use[index] && kept_length_valid;
-          length_reset_more[index] = (kept_use[index] && kept_length_valid) ? kept_more_valid : '0;
+          length_reset_valid[index] = kept_use[index] && kept_length_valid_of[index];
+          length_reset_more[index] = (kept_use[index] && kept_length_valid_of[index]) ? kept_more_valid_of[index] : '0;
         end
       end
     end
@@ -2500,7 +2542,7 @@ module ctrl_sequencer
           length_valid[index] <= {{(LENGTHS-6){1'b0}}, length_reset_more[index], length_reset_valid[index]};
           length_value[index][0] <= length_reset_value[index];
           for (int more = 0; more < 5; more++) begin
-            length_value[index][more + 1] <= kept_use[index] ? kept_more_length[more] : cmd_more_length[more];
+            length_value[index][more + 1] <= kept_use[index] ? kept_more_length_of[index][more] : cmd_more_length[more];
           end
         end else if (length_shift[index]) begin
           length_valid[index] <= placed_valid[index][LENGTHS:1];

@@ -64,9 +64,10 @@ module tb_slot_probe;
     int suspended_class;
     int rewind_valid;
     int rewind_apply;
-    bit kept_valid;
-    int kept_class;
-    bit kept_take;
+    int kept_valid;
+    int kept_class0;
+    int kept_class1;
+    int kept_take;
     int kept_use;
     int discard_count;
     bit next_valid_q;
@@ -200,9 +201,10 @@ module tb_slot_probe;
     s.suspended_class = int'(`SQ.suspended_class);
     s.rewind_valid = int'(`SQ.rewind_valid);
     s.rewind_apply = int'(`SQ.rewind_apply);
-    s.kept_valid = `SQ.kept_valid;
-    s.kept_class = int'(`SQ.kept_class);
-    s.kept_take = `SQ.kept_take;
+    s.kept_valid = int'(`SQ.kept_valid);
+    s.kept_class0 = int'(`SQ.kept_class[0]);
+    s.kept_class1 = int'(`SQ.kept_class[1]);
+    s.kept_take = int'(`SQ.kept_take);
     s.kept_use = int'(`SQ.kept_use);
     s.discard_count = int'(`SQ.discard_count);
     s.next_valid_q = `SQ.next_valid_q;
@@ -393,7 +395,7 @@ module tb_slot_probe;
     end
     if (applied >= 0) begin
       if (apply_kept_by[applied] >= 0)
-        return $sformatf("waiting rewind without the shared slot (held by c%0d)", apply_kept_by[applied]);
+        return $sformatf("waiting rewind without a kept slot (held by c%0d and c%0d)", apply_kept_by[applied] / 8, apply_kept_by[applied] % 8);
       if (apply_waited[applied] >= 0)
         return "rewind that waited for a frame's end";
       return "rewind at a frame's end";
@@ -528,11 +530,11 @@ module tb_slot_probe;
         commits[now] = c;
       end
 
-      // follow waiting rewinds and the shared slot of their lengths
+      // follow waiting rewinds and the kept slots of their lengths
       for (int index = 0; index < 8; index++) begin
         if (((s.rewind_valid >> index) & 1) && rewind_wait_from[index] < 0) begin
           rewind_wait_from[index] = now;
-          rewind_kept_by[index] = (s.kept_valid && s.kept_class != index) ? s.kept_class : -1;
+          rewind_kept_by[index] = (s.kept_valid == 3 && s.kept_class0 != index && s.kept_class1 != index) ? 8 * s.kept_class0 + s.kept_class1 : -1;
         end
         if ((s.rewind_apply >> index) & 1) begin
           applies[now] = index;
@@ -540,8 +542,8 @@ module tb_slot_probe;
           apply_kept_by[now] = rewind_kept_by[index];
           $display("SLOT rewind of c%0d applied in slot %0d%s%s", index, now,
                    rewind_wait_from[index] >= 0 ? $sformatf(" after waiting from %0d", rewind_wait_from[index]) : "",
-                   rewind_kept_by[index] >= 0 ? $sformatf(", shared slot held by c%0d", rewind_kept_by[index])
-                                              : (((s.kept_use >> index) & 1) ? ", lengths from the shared slot" : ""));
+                   rewind_kept_by[index] >= 0 ? $sformatf(", kept slots held by c%0d and c%0d", rewind_kept_by[index] / 8, rewind_kept_by[index] % 8)
+                                              : (((s.kept_use >> index) & 1) ? ", lengths from a kept slot" : ""));
         end
         if (!((s.rewind_valid >> index) & 1) && !((s.rewind_apply >> index) & 1) && rewind_wait_from[index] >= 0
             && !((slot_at(now - 1).rewind_apply >> index) & 1)) begin
