@@ -1,4 +1,4 @@
-// Frame admission grants
+// Frame start permission
 module ctrl_admission
   import tridacna_pkg::*;
 #(
@@ -26,35 +26,20 @@ module ctrl_admission
   output logic [10:0]                       free_cells
 );
 
-  localparam logic [10:0] RESERVE = 11'(MAX_FRAME_CELLS);
   localparam logic [10:0] USABLE = 11'(CELLS - 4);
 
-  logic [10:0] spare;
-  logic [1:0]  granted;
-  logic [7:0]  frame_cells;
-  logic [7:0]  cells_now;
-  logic        rooms;
-  logic        room_whole;
-  logic        room_first;
-  logic        room_after;
-  logic        room;
-  logic        grant;
-  logic [1:0]  granted_after;
-  logic        in_frame;
-  logic        frame_ends;
-  logic [10:0] unused_after;
-  logic [10:0] returned;
+  // A permission of cycle t lets a first cell in at t + 2. The cells taken at t - 1, t and t + 1
+  // are not yet in the free count, and next_seq counts a frame only after the controller sees
+  // its first cell, so room is kept for three unseen cells and frames besides the new frame.
+  localparam int          UNSEEN = 3;
+  localparam logic [10:0] START_CELLS = 11'(MAX_FRAME_CELLS + UNSEEN);
+  localparam logic [7:0]  START_HELD = 8'(WINDOW - UNSEEN - 1);
 
-  // count the frame's cells to return its unused reserve
-  assign cells_now = cell_sop ? 8'd1 : (frame_cells + 8'd1);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      frame_cells <= '0;
-    end else if (cell_valid) begin
-      frame_cells <= cells_now;
-    end
-  end
+  logic       in_frame;
+  logic       room;
+  logic       rooms;
+  logic       grant;
+  logic [1:0] permitted;
 
   // follow the frame at the ingress
   always_ff @(posedge clk) begin
@@ -65,54 +50,7 @@ module ctrl_admission
     end
   end
 
-  assign frames_open = in_frame || (granted != '0);
-
-  // leave room for one more frame in every class window; a class holds at most the window,
-  // so the low 8 bits of its count suffice
-  always_comb begin
-    logic [7:0] held;
-    rooms = 1'b1;
-    for (int class_index = 0; class_index < CLASSES; class_index++) begin
-      held = next_seq[class_index][7:0] - ack_seq[class_index][7:0];
-      if (({1'b0, held} + {7'd0, granted}) > 9'(WINDOW - 1)) begin
-        rooms = 1'b0;
-      end
-    end
-  end
-
-  // give the unused reserve of a frame back in the cycle of its last cell
-  assign frame_ends = cell_valid && cell_eop;
-  assign unused_after = RESERVE - 11'd1 - {3'd0, frame_cells};
-  assign returned = !frame_ends ? 11'd0 : (cell_sop ? RESERVE - 11'd1 : unused_after);
-
-  // find room for a whole frame, with the reserve that a last cell returns
-  // Compare the spare before the ingress cell is known and let the cell only select the
-  // result, to keep the path from the cell to the grant short. With a last cell,
-  // spare + returned >= 144 is the same as spare >= cells_now.
-  assign room_whole = spare >= RESERVE;
-  assign room_first = spare != '0;
-  assign room_after = spare > {3'd0, frame_cells};
-  assign room = !frame_ends ? room_whole : (cell_sop ? room_first : room_after);
-
-  // grant one frame start a cycle, at most three outstanding
-  assign granted_after = granted - {1'b0, cell_valid & cell_sop};
-  assign grant = chains_ready && !((granted == 2'd3) && !(cell_valid && cell_sop)) && room && rooms;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      granted <= '0;
-      spare <= USABLE;
-      ing_grant <= 1'b0;
-    end else begin
-      granted <= granted_after + {1'b0, grant};
-      spare <= spare - (grant ? RESERVE : 11'd0) + returned + (splice_go ? {1'b0, splice_cells} : 11'd0);
-      ing_grant <= grant;
-    end
-  end
-
   // count the cells that are not stored
-  // Reserved cells of granted frames still count as free, so a cell leaves the count when it
-  // enters and comes back with the splice that frees it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_cells <= USABLE;
@@ -121,17 +59,43 @@ module ctrl_admission
     end
   end
 
-  // check the reserve and the grants
-  free_bounded : assert property (@(posedge clk) disable iff (!rst_n) free_cells <= USABLE);
-  spare_bounded : assert property (@(posedge clk) disable iff (!rst_n) spare <= USABLE);
-  first_cell_granted : assert property (@(posedge clk) disable iff (!rst_n) !(cell_valid && cell_sop) || (granted != '0));
+  // find room in every class window; a class holds at most the window, so the low 8 bits of
+  // its count suffice
+  always_comb begin
+    logic [7:0] held;
+    rooms = 1'b1;
+    for (int class_index = 0; class_index < CLASSES; class_index++) begin
+      held = next_seq[class_index][7:0] - ack_seq[class_index][7:0];
+      if (held > START_HELD) begin
+        rooms = 1'b0;
+      end
+    end
+  end
 
-  // check that the spare is the free cells less the open and granted frames' reserves
-  // Every open or granted frame then has room for all of its cells, and the grant never
-  // takes the spare below zero.
-  spare_exact : assert property (@(posedge clk) disable iff (!rst_n)
-    12'(free_cells) == 12'(spare) + (in_frame ? 12'(RESERVE) - 12'(frame_cells) : 12'd0) + 12'(RESERVE) * 12'(granted));
-  grant_covered : assert property (@(posedge clk) disable iff (!rst_n)
-    !grant || (12'(spare) + 12'(returned) >= 12'(RESERVE)));
+  // permit a frame start two cycles later
+  assign room = free_cells >= START_CELLS;
+  assign grant = chains_ready && room && rooms;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ing_grant <= 1'b0;
+      permitted <= '0;
+    end else begin
+      ing_grant <= grant;
+      permitted <= {permitted[0], ing_grant};
+    end
+  end
+
+  // keep writes possible until the last permission's first cell is seen
+  assign frames_open = in_frame || ing_grant || (permitted != '0);
+
+  // check the free count and the frame starts
+  // A first cell reaches the controller three cycles after its permission, and every cell
+  // taken before it is counted by then.
+  free_bounded : assert property (@(posedge clk) disable iff (!rst_n) free_cells <= USABLE);
+  first_cell_permitted : assert property (@(posedge clk) disable iff (!rst_n)
+    !(cell_valid && cell_sop) || permitted[1]);
+  first_cell_room : assert property (@(posedge clk) disable iff (!rst_n)
+    !(cell_valid && cell_sop) || (free_cells >= 11'(MAX_FRAME_CELLS)));
 
 endmodule

@@ -26,16 +26,12 @@ module top_ingress
 );
 
   logic       handshake;
-  logic       first_taken;
   logic       cell_clk;
   logic       frame_open;
   logic       frame_open_next;
-  logic [1:0] grants;
-  logic [1:0] grants_next;
   logic       ready;
 
   assign handshake = in_valid & in_ready;
-  assign first_taken = handshake & in_sop;
 
   // register the accepted cell
   clock_gate u_cell_gate (
@@ -61,28 +57,21 @@ module top_ingress
     end
   end
 
-  // count frame starts granted and not yet taken
-  assign grants_next = grants + {1'b0, grant} - {1'b0, first_taken};
-
   // follow the frame on the port
   assign frame_open_next = handshake ? ~in_eop : frame_open;
 
+  // open for a first cell only in the cycle after a permission
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      grants <= '0;
       frame_open <= 1'b0;
       ready <= 1'b0;
     end else begin
-      grants <= grants_next;
       frame_open <= frame_open_next;
-      ready <= chains_ready & (frame_open_next | (grants_next != '0));
+      ready <= chains_ready & (frame_open_next | grant);
     end
   end
 
   // drop ready from the reset's assertion, which the synchronizer passes on at once
   assign in_ready = ready & rst_n;
-
-  // check that the controller keeps its grants to three
-  grants_bounded : assert property (@(posedge clk) disable iff (!rst_n) !(grant && !first_taken && (grants == 2'd3)));
 
 endmodule

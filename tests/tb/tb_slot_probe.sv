@@ -90,19 +90,15 @@ module tb_slot_probe;
     bit cut_young;
     int express_class;
     int express_seq;
-    int grants_next;
+    bit permission;
     bit open_next;
     bit loop_busy;
     bit loop_nack;
     int loop_class;
     bit grant;
-    int granted;
-    int spare;
     int free_cells;
     bit room;
     bit rooms;
-    bit frame_ends;
-    int ingress_grants;
     bit ingress_open;
   } slot_t;
 
@@ -226,19 +222,15 @@ module tb_slot_probe;
     s.cut_young = `SQ.cut_young;
     s.express_class = int'(`SQ.express_class);
     s.express_seq = int'(`SQ.pick_frame[1].seq);
-    s.grants_next = int'(`IG.grants_next);
+    s.permission = `IG.grant;
     s.open_next = `IG.frame_open_next;
     s.loop_busy = `SQ.loop_busy;
     s.loop_nack = `SQ.loop_nack;
     s.loop_class = int'(`SQ.loop_class);
     s.grant = `AD.grant;
-    s.granted = int'(`AD.granted);
-    s.spare = int'(`AD.spare);
     s.free_cells = int'(`AD.free_cells);
     s.room = `AD.room;
     s.rooms = `AD.rooms;
-    s.frame_ends = `AD.frame_ends;
-    s.ingress_grants = int'(`IG.grants);
     s.ingress_open = `IG.frame_open;
     return s;
   endfunction
@@ -421,25 +413,23 @@ module tb_slot_probe;
   endfunction
 
   // name the cause of an ingress slot refused in port cycle at
-  // in_ready is registered from the ingress's grant count of the cycle before, which counts the
-  // controller's grant of two cycles earlier.
+  // in_ready is registered from the permission that the ingress sees in the cycle before, which
+  // the controller decided two cycles earlier.
   function automatic string ingress_cause(int at, output string detail);
     slot_t g;
     slot_t p;
     g = slot_at(at - 2);
     p = slot_at(at - 1);
-    detail = $sformatf("grant decision in %0d: grant %0d, granted %0d, spare %0d, free %0d (%0d stored), frame_ends %0d, sop %0d",
-                       at - 2, g.grant, g.granted, g.spare, g.free_cells, 1020 - g.free_cells, g.frame_ends, g.cell_valid && g.cell_sop);
-    if (p.grants_next != 0 || p.open_next)
-      return "unexplained (a grant or an open frame was in hand)";
+    detail = $sformatf("permission decision in %0d: permission %0d, free %0d (%0d stored), windows %0d, sop %0d",
+                       at - 2, g.grant, g.free_cells, 1020 - g.free_cells, g.rooms, g.cell_valid && g.cell_sop);
+    if (p.permission || p.open_next)
+      return "unexplained (a permission or an open frame was in hand)";
     if (g.grant)
-      return "unexplained (a grant was made)";
+      return "unexplained (a permission was given)";
     if (!g.rooms)
       return "admission, class window";
-    if (g.granted == 3 && !(g.cell_valid && g.cell_sop))
-      return "admission, three grants outstanding";
     if (!g.room)
-      return $sformatf("admission, spare below 144 with %0d grants outstanding", g.granted);
+      return "admission, fewer than 147 cells free";
     return "unexplained";
   endfunction
 
