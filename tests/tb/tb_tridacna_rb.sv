@@ -1566,7 +1566,7 @@ module tb_tridacna_rb;
     int      taken;
     int      cuts_before;
     int      count;
-    cycle_limit = 15000;
+    cycle_limit = 17000;
     power_up(8);
     reg_write(REG_EXPRESS, 32'h51);
     mac.mode = MAC_HOLD;
@@ -1644,8 +1644,8 @@ module tb_tridacna_rb;
     wait_taken(stalled);
 
     // fill the storage behind it
-    // A frame is granted only with a full frame's cells to spare, so the last one starts at
-    // 876 cells stored and leaves 10 cells free.
+    // The frames enter back to back, so the last one starts with exactly 144 cells free, at 876
+    // cells stored, and leaves 10 free.
     count = 876 - int'(model.stored_upper());
     while (count > 0) begin
       f = send(7, ((count > MAX_FRAME_CELLS) ? MAX_FRAME_CELLS : count) * CELL_BYTES);
@@ -2002,9 +2002,10 @@ module tb_tridacna_rb;
   endtask
 
   // Fill every cell with credits withheld, then let the frames drain
-  // A 144-cell frame that starts at 876 cells stored takes the last free cell, so the pools
-  // are empty and no frame start is granted while the frames are read out. They must still
-  // leave at one a cycle, apart from the credit loop at the start and a few frame ends.
+  // A 144-cell frame that starts at 876 cells stored, right behind the frame before it, takes
+  // the last free cell, so the pools are empty and no frame start is permitted while the frames
+  // are read out. They must still leave at one a cycle, apart from the credit loop at the start
+  // and a few frame ends.
   localparam int FULL_DRAIN_SLACK = 32;
 
   task automatic fill_every_cell(int cls);
@@ -2039,13 +2040,13 @@ module tb_tridacna_rb;
     release_stored();
   endtask
 
-  // Hold about 540 cells, then offer one-cell frames back to back behind a frame
-  // At the frame's end two one-cell frames are granted, and the third grant needs the frame's
-  // unused reserve in the cycle of its last cell. One-cell frames enter on every cycle while
-  // the admission finds at most 588 cells stored (1,020 less three whole frames), and the
-  // phase ends at 580.
-  localparam int HELD_FILL = 520;
+  // Hold 817 cells, then offer one-cell frames back to back behind a frame
+  // Behind a frame the admission's free count lags by the 3 cells in flight, so a frame start
+  // is permitted with up to 876 cells stored. The last one-cell frame starts at exactly 876 and
+  // must still be taken in the cycle it is offered.
+  localparam int HELD_FILL = 817;
   localparam int HELD_SHORT_FRAMES = 40;
+  localparam int HELD_LAST_START = HANDOUT_CELLS - MAX_FRAME_CELLS;
 
   task automatic short_frames_at_fill();
     rb_frame f;
@@ -2077,8 +2078,9 @@ module tb_tridacna_rb;
         refused++;
     end
     $display("cycle %0d: %0d cells stored, a cell refused in %0d cycles", cycle, model.stored_upper(), refused);
-    if (model.stored_upper() > 588)
-      model.fail($sformatf("testbench: the phase ends with %0d cells stored, past the 588 that allow one-cell frames at full rate", model.stored_upper()));
+    if (model.stored_upper() != HELD_LAST_START + 1)
+      model.fail($sformatf("testbench: the phase ends with %0d cells stored, where its last frame should start at %0d",
+                           model.stored_upper(), HELD_LAST_START));
     if (refused > 0)
       model.fail($sformatf("in_ready fell in %0d cycles of one-cell frames with %0d cells stored", refused, model.stored_upper()));
 
@@ -2089,40 +2091,52 @@ module tb_tridacna_rb;
   endtask
 
   // Fill the last free cells again and again while stored frames are read out
-  // Each frame that fills the storage starts at 876 cells stored, so no frame start can be
-  // granted behind it, and only its own open state keeps the reads off a slice whose pool
-  // holds the free cells that its last cells need. Each round frees the oldest frame once it
-  // has left and sends another 144-cell frame into its cells, which moves the reads against
-  // the last writes. The odd cells of the fill go to another class, so that every round frees
-  // exactly one frame's cells.
+  // Each 144-cell frame that fills the storage starts at 876 cells stored, right behind a
+  // 3-cell frame, so no frame start can be permitted behind it, and only its own open state
+  // keeps the reads off a slice whose pool holds the free cells that its last cells need. Each
+  // round frees the oldest 144-cell frame and the oldest 3-cell frame once they have left, and
+  // sends another pair into their cells, which moves the reads against the last writes. The 147
+  // cells of a pair are exactly what a frame start needs at an idle port, and the 144-cell frame
+  // then starts with the 3-cell frame's cells still unseen by the admission. The odd cells of
+  // the fill go to another class, so that every round frees exactly one pair's cells.
   localparam int REFILL_ROUNDS = 8;
+  localparam int REFILL_LEAD_CLASS = 1;
+  localparam int REFILL_LEAD_CELLS = 3;
 
   task automatic refill_under_reads(int cls);
     rb_frame frames[$];
+    rb_frame leads[$];
     rb_frame f;
     int      count;
     $display("cycle %0d: the last free cells filled %0d times while stored frames are read", cycle, REFILL_ROUNDS);
     exhaust_credits();
-    count = 876 - int'(model.stored_upper());
+
+    // fill up to the last frame back to back
+    count = HELD_LAST_START - int'(model.stored_upper()) - REFILL_ROUNDS * REFILL_LEAD_CELLS;
+    for (int round = 0; round < REFILL_ROUNDS; round++)
+      leads.push_back(send(REFILL_LEAD_CLASS, REFILL_LEAD_CELLS * CELL_BYTES));
     if (count % MAX_FRAME_CELLS != 0)
       f = send(5, (count % MAX_FRAME_CELLS) * CELL_BYTES);
     for (int i = 0; i < count / MAX_FRAME_CELLS; i++)
       frames.push_back(send(cls, MAX_FRAME_CELLS * CELL_BYTES));
-    wait_taken(frames[$]);
-    wait_cycles(8);
     f = send(cls, MAX_FRAME_CELLS * CELL_BYTES);
     frames.push_back(f);
     while (f.cells_taken == 0)
       @(tick);
     mac.mode = MAC_DRAIN;
     wait_taken(f);
+    if (model.stored_upper() != HANDOUT_CELLS)
+      model.fail($sformatf("testbench: the fill ends with %0d cells stored, not every cell", model.stored_upper()));
 
-    // free the oldest frame once it has left and fill its cells again
+    // free the oldest pair once it has left and fill its cells again
     for (int round = 0; round < REFILL_ROUNDS; round++) begin
-      while (frames[0].cells_left < frames[0].cells)
+      while (frames[0].cells_left < frames[0].cells || leads[0].cells_left < leads[0].cells)
         @(tick);
+      send_event(KIND_ACK, REFILL_LEAD_CLASS, leads[0].seq);
       send_event(KIND_ACK, cls, frames[0].seq);
+      void'(leads.pop_front());
       void'(frames.pop_front());
+      leads.push_back(send(REFILL_LEAD_CLASS, REFILL_LEAD_CELLS * CELL_BYTES));
       f = send(cls, MAX_FRAME_CELLS * CELL_BYTES);
       frames.push_back(f);
       wait_taken(f);
