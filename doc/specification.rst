@@ -612,6 +612,11 @@ cycles t - 1, t and t + 1 are not yet in its free count. It gives the permission
 * every class's window holds at least 3 + 1 free descriptors.
 
 Both are compared from registers, so the permission has no path from the ingress cell.
+``ing_grant`` is registered, so it is high in cycle t + 1 and ``in_ready`` in cycle t + 2.
+The margin of 3 cells holds even when no cell is in flight, so a frame starts with 147 free
+cells after the port has been idle, and with 144 to 146 only right behind a frame that is
+still entering. Acknowledging one 144-cell frame at full storage therefore does not by itself
+let the next frame in.
 One-cell frames enter in every cycle while at most 1,020 - 147 = 873 cells are stored,
 and a frame of any length starts in the cycle after the previous one ends under the same
 condition. Above 873 cells stored, a frame start waits until splices free enough cells.
