@@ -416,6 +416,7 @@ module ctrl_sequencer
   logic                 express_valid;
   logic [2:0]           express_class;
   logic                 ahead_mode;
+  logic                 take_ingress;
 
   // frames that may be read in this cycle
   logic                 go_known;
@@ -790,6 +791,14 @@ module ctrl_sequencer
     choice_bypass_cut = choose((common & ~active_mask) | (common & more & active_mask), express_q[CLASSES-1:0], replay_now, 1'b1, bypass_class);
   end
 
+  // A first cell that goes to its bank in this slot is not yet in its class's counts, so with
+  // nothing else to choose the choice takes its class at the last multiplexer, and the read of
+  // the next cycle takes the cell from its class's tail. A bypassed cell chosen this way finds
+  // its class not waiting and costs only the slot that the choice would have cost anyway. A
+  // waiting rewind can apply at a frame end in this slot, so it keeps the choice as it is, to
+  // leave the replay its place in the order of service.
+  assign take_ingress = cell_valid && cell_sop && !(|rewind_valid);
+
   // EXPRESS decides the order and the cuts from a copy one cycle old, and each frame's mark
   // from the register itself
   always_ff @(posedge clk) begin
@@ -804,6 +813,9 @@ module ctrl_sequencer
       choice = choice_busy;
     end else begin
       choice = choice_held;
+    end
+    if (!choice[4] && take_ingress) begin
+      choice[4:0] = {2'b10, cell_class};
     end
     if (!rst_n) begin
       next_valid_q <= 1'b0;
@@ -826,15 +838,22 @@ module ctrl_sequencer
   // the class chosen for the next cycle, one-hot
   always_comb begin
     logic [2:0] chosen;
+    logic       found;
     if (frame_end) begin
       chosen = frame_cut ? choice_cut_end[2:0] : (cut_bypass ? choice_bypass_cut[2:0] : choice_end[2:0]);
+      found = frame_cut ? choice_cut_end[4] : (cut_bypass ? choice_bypass_cut[4] : choice_end[4]);
     end else if (reading_active_next) begin
       chosen = choice_busy[2:0];
+      found = choice_busy[4];
     end else begin
       chosen = choice_held[2:0];
+      found = choice_held[4];
     end
     for (int index = 0; index < CLASSES; index++) begin
       select_next_hot[index] = (chosen == 3'(index));
+    end
+    if (!found && take_ingress) begin
+      select_next_hot = cell_hot;
     end
   end
 
