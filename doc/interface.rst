@@ -148,7 +148,7 @@ Ports
      - in
      - scan shift enable, test mode (0 in normal operation)
    * - ``scan_in``, ``scan_out``
-     - 80, 80
+     - 83, 83
      - in, out
      - scan chains
 

@@ -115,7 +115,7 @@ module ctrl_sequencer
   output logic                                   eg_frag_end,
   output logic [1:0]                             eg_frag_count,
   output logic                                   eg_line,
-  output logic [1:0]                             eg_lag
+  output logic [2:0]                             eg_lag
 );
 
   typedef struct packed {
@@ -146,7 +146,7 @@ module ctrl_sequencer
     logic       valid;
     logic       from_buffer;
     logic       line;
-    logic [1:0] lag;
+    logic [2:0] lag;
     meta_t      meta;
   } command_t;
 
@@ -194,7 +194,7 @@ module ctrl_sequencer
   } class_frame_t;
 
   localparam int META_DEPTH = 5;
-  localparam int LINE = 2;
+  localparam int LINE = 4;
   localparam logic [1:0] PICK_GO = 2'd0;
   localparam logic [1:0] PICK_CUT = 2'd1;
   localparam logic [1:0] PICK_CHOSEN = 2'd2;
@@ -353,10 +353,13 @@ module ctrl_sequencer
   // bypass cells waiting in the egress unit's line
   line_t                line_cell [LINE];
   line_t                lagged_cell;
-  logic [1:0]           lag;
-  logic [1:0]           lag_next;
+  logic [2:0]           lag;
+  logic [2:0]           lag_next;
   logic                 line_wait;
   logic                 line_wait_next;
+  logic [2:0]           line_ahead;
+  logic                 line_clear;
+  logic                 line_clear_next;
 
   // class counts
   logic [9:0]           unsent [CLASSES];
@@ -379,6 +382,8 @@ module ctrl_sequencer
   logic                 cut_bypass;
   logic                 fail_bypass;
   logic                 commit;
+  logic                 pop_commit;
+  logic                 behind_commit;
   logic                 track_next;
   logic                 new_frame_ok;
   logic                 bypass_going;
@@ -388,6 +393,7 @@ module ctrl_sequencer
   logic                 bypass_now;
   logic                 line_open;
   logic                 line_fits;
+  logic                 line_behind;
   logic                 line_start;
   logic                 line_going;
   logic                 line_push;
@@ -639,7 +645,7 @@ module ctrl_sequencer
     bypass_going = chains_ready && (discard_count == '0) && !track_read && bypass_active;
     bypass_cut_ready = bypass_preempt && available && meta_fifo[0].express_start && bypass_run && (bypass_cells >= {6'd0, bypass_add_frag} + 8'd1) && room_ok && (lag == '0);
     // read cells that the egress takes now, once the line is empty or while it waits behind them
-    pop_now = chains_ready && (discard_count == '0) && available && room_ok && (track_read || !bypass_active) && ((lag == '0) || line_wait);
+    pop_now = chains_ready && (discard_count == '0) && available && room_ok && (track_read || !bypass_active) && line_clear;
     // a new frame that the ingress may bypass
     idle_track = track_read && (outstanding == '0) && !reading_active && !suspended_valid && !any_waiting;
     start_open = chains_ready && (discard_count == '0) && !(available && room_ok) && ((!track_read && !bypass_active) || idle_track);
@@ -652,34 +658,64 @@ module ctrl_sequencer
   assign bypass_now = (bypass_going && cell_valid && room_ok && !(bypass_cut_ready && cell_rest_ok)) || (start_open && new_frame_ok);
   assign do_pop = pop_now || cut_bypass;
   assign do_discard = chains_ready && (discard_count != '0) && available;
-  assign commit = (pop_now && !track_read) || cut_bypass;
 
-  // open the line at a commit to a short read-ahead
-  // The ingress cells of the slots that the buffer's cells take would reach the egress from
-  // their banks only 6 slots later, so a new frame that starts in the commit's slot and the
+  // Switch to a finished read-ahead as soon as the bypassed frame's last cell is in the line, so
+  // that the line's cells and then the buffer's leave while the read port goes on with the next
+  // frame. This commit comes from registers alone.
+  assign behind_commit = chains_ready && (discard_count == '0) && (lag != '0) && !line_wait && !bypass_active && !track_read && available && ahead_done;
+  assign pop_commit = (pop_now && !track_read) || cut_bypass;
+  assign commit = pop_commit || behind_commit;
+
+  // open the line at a commit to a short read-ahead or at a frame end on the read track
+  // The ingress cells of the slots that the committed cells take would reach the egress from
+  // their banks only 5 slots later, so a new frame that starts in the commit's slot and the
   // cells behind it wait in the line instead, and the bypass track lags by the line's count.
-  // The line opens only when every buffer cell is in hand and the line can take a cell for
-  // each of them, so that no cell of a frame in the line is left to its bank.
-  assign line_fits = (outstanding <= 3'(LINE)) && (slot_read[3:1] == '0);
-  assign line_open = pop_now && !track_read && (lag == '0) && ahead_done && !any_waiting && !suspended_valid && !reading_active && (credit > 0) && line_fits && cell_valid && new_frame_ok;
-  assign line_start = line_open || (line_wait && !bypass_active && cell_valid && new_frame_ok && (bypass_run || !any_waiting) && !suspended_valid && (lag < 2'(LINE)));
-  assign line_going = line_wait && bypass_active && cell_valid && (lag < 2'(LINE));
+  // The line opens only when the committed reads reach the egress in consecutive slots and
+  // the line can take a cell for each of them and for the cells already in it, so that no cell
+  // of a frame in the line is left to its bank.
+  always_comb begin
+    logic [2:0] by_first;
+    logic [2:0] by_second;
+    logic [2:0] by_third;
+    by_first = buffered + {2'b0, slot_read[0]};
+    by_second = by_first + {2'b0, slot_read[1]};
+    by_third = by_second + {2'b0, slot_read[2]};
+    line_fits = ((by_first != '0) || (slot_read[3:1] == '0)) && ((by_second >= 3'd2) || (slot_read[3:2] == '0)) && ((by_third >= 3'd3) || !slot_read[3]);
+  end
+
+  // A new frame that starts behind a lagged frame's last line cells enters the line as well,
+  // and the old cells leave first, then the buffer's, then the new ones.
+  assign line_behind = behind_commit && !any_waiting && !suspended_valid && !reading_active && line_fits && (({1'b0, lag} + {1'b0, outstanding}) <= 4'(LINE))
+                       && (credit > $signed({7'd0, lag})) && cell_valid && new_frame_ok;
+
+  assign line_open = (pop_now && (lag == '0) && (credit > 0) && cell_valid && new_frame_ok && !any_waiting && !suspended_valid && !reading_active && line_fits
+                      && ((ahead_done && !track_read) || (track_read && (rewind_valid == '0))))
+                     || line_behind;
+  assign line_start = line_open || (line_wait && !bypass_active && cell_valid && new_frame_ok && (bypass_run || !any_waiting) && !suspended_valid && (lag < 3'(LINE)));
+  assign line_going = line_wait && bypass_active && cell_valid && (lag < 3'(LINE));
 
   // send the slot's cell at once or a line cell at the lag
   assign bypass_start = (start_open && new_frame_ok) || line_start;
   assign do_bypass = bypass_now || line_start || line_going;
   assign send_now = bypass_now && (lag == '0);
   assign line_push = do_bypass && !send_now;
-  assign lag_send = (lag != '0) && !line_wait && chains_ready && (discard_count == '0) && room_ok;
+  assign lag_send = (lag != '0) && (!line_wait || (line_ahead != '0)) && chains_ready && (discard_count == '0) && room_ok;
   assign send_bypass = send_now || lag_send;
 
   always_comb begin
-    lag_next = lag + {1'b0, line_push} - {1'b0, lag_send};
+    lag_next = lag + {2'b0, line_push} - {2'b0, lag_send};
     line_wait_next = (line_open || line_wait) && (outstanding != {2'b0, do_pop});
     if (!chains_ready) begin
       lag_next = '0;
       line_wait_next = 1'b0;
     end
+  end
+
+  // keep the buffer's pop gate in a register, so that the line count stays off the pop
+  always_comb begin
+    logic ahead_gone;
+    ahead_gone = line_behind ? (lag == 3'd1) : ((line_ahead == '0) || (lag_send && (line_ahead == 3'd1)));
+    line_clear_next = (lag_next == '0) || (line_wait_next && ahead_gone) || !chains_ready;
   end
 
   always_comb begin
@@ -705,7 +741,7 @@ module ctrl_sequencer
     if (chains_ready) begin
       if (discard_count != '0) begin
         pop_sure = available;
-      end else if ((track_read || !bypass_active) && ((lag == '0) || line_wait)) begin
+      end else if ((track_read || !bypass_active) && line_clear) begin
         pop_sure = available && room_ok;
       end
     end
@@ -1618,7 +1654,7 @@ module ctrl_sequencer
   always_comb begin
     lagged_cell = line_cell[0];
     for (int index = 1; index < LINE; index++) begin
-      if (lag == 2'(index + 1)) begin
+      if (lag == 3'(index + 1)) begin
         lagged_cell = line_cell[index];
       end
     end
@@ -1649,9 +1685,19 @@ module ctrl_sequencer
     if (!rst_n) begin
       lag <= '0;
       line_wait <= 1'b0;
+      line_ahead <= '0;
+      line_clear <= 1'b1;
     end else begin
       lag <= lag_next;
       line_wait <= line_wait_next;
+      line_clear <= line_clear_next;
+      if (!chains_ready) begin
+        line_ahead <= '0;
+      end else if (line_behind) begin
+        line_ahead <= lag - 3'd1;
+      end else if (lag_send && (line_ahead != '0)) begin
+        line_ahead <= line_ahead - 3'd1;
+      end
     end
   end
 
@@ -2669,9 +2715,12 @@ module ctrl_sequencer
   spare_depth_kept : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(spare_wait1 && (flight_depth[4] != LOOK_NONE)) || ((spare_seq1 - position_seq[spare_class1]) == 8'(flight_depth[4])));
   flight_depth_kept : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(look_wait1 && (flight_depth[1] != LOOK_NONE)) || ((look_seq1 - position_seq[look_class1]) == 8'(flight_depth[1])));
   read_in_window : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(read_go && (frame_cell == 8'd0)) || !seq_offset(frame_seq, ack_seq[frame_class][7:0])[7]);
-  lag_bounded : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) lag <= 2'(LINE));
-  line_frame_whole : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(line_wait && bypass_active && cell_valid && (lag == 2'(LINE))));
-  line_before_buffer : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !((lag != '0) && !line_wait && do_pop));
+  lag_bounded : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) lag <= 3'(LINE));
+  line_frame_whole : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(line_wait && bypass_active && cell_valid && (lag == 3'(LINE))));
+  line_before_buffer : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !((lag != '0) && (!line_wait || (line_ahead != '0)) && do_pop));
+  line_clear_kept : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) line_clear == ((lag == '0) || (line_wait && (line_ahead == '0))));
+  line_ahead_sent : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !((line_ahead != '0) && !lag_send));
+  line_cell_kept : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(((lag != '0) || line_wait) && bypass_active && cell_valid && !line_push && !fail_bypass));
   pop_sure_pops : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !pop_sure || do_pop || do_discard);
 
 endmodule

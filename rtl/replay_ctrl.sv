@@ -70,7 +70,7 @@ module replay_ctrl
   output logic                         eg_frag_end,
   output logic [1:0]                   eg_frag_count,
   output logic                         eg_line,
-  output logic [1:0]                   eg_lag
+  output logic [2:0]                   eg_lag
 );
 
   localparam int PORTS = 8;

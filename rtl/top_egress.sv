@@ -28,7 +28,7 @@ module top_egress
   input  logic                 eg_frag_end,
   input  logic [1:0]           eg_frag_count,
   input  logic                 eg_line,
-  input  logic [1:0]           eg_lag,
+  input  logic [2:0]           eg_lag,
 
   output logic                 out_valid,
   output logic [CELL_BITS-1:0] out_data,
@@ -49,7 +49,7 @@ module top_egress
 );
 
   localparam int DEPTH = 4;
-  localparam int LINE = 2;
+  localparam int LINE = 4;
 
   logic [CELL_BITS-1:0] entry_data [DEPTH];
   logic [DEPTH-1:0]     entry_error;
@@ -134,7 +134,7 @@ module top_egress
   always_comb begin
     lagged_data = bypass_data;
     for (int index = 0; index < LINE; index++) begin
-      if (eg_lag == 2'(index + 1)) begin
+      if (eg_lag == 3'(index + 1)) begin
         lagged_data = line_data[index];
       end
     end
@@ -190,11 +190,11 @@ module top_egress
   buffer_not_underrun : assert property (@(posedge clk) disable iff (!rst_n) !(direct && !read_valid));
 
   // check the lag against the line
-  lag_in_line : assert property (@(posedge clk) disable iff (!rst_n) !(eg_valid && !eg_from_buffer && (eg_lag > 2'(LINE))));
+  lag_in_line : assert property (@(posedge clk) disable iff (!rst_n) !(eg_valid && !eg_from_buffer && (eg_lag > 3'(LINE))));
   line_present : assert property (@(posedge clk) disable iff (!rst_n) !(eg_line && !bypass_valid));
 
   // check that a bypass decision finds the ingress cell
-  bypass_present : assert property (@(posedge clk) disable iff (!rst_n) !(eg_valid && !eg_from_buffer && (eg_lag == 2'd0) && !bypass_valid));
+  bypass_present : assert property (@(posedge clk) disable iff (!rst_n) !(eg_valid && !eg_from_buffer && (eg_lag == 3'd0) && !bypass_valid));
 
   // drop the cell from the reset's assertion, which the synchronizer passes on at once
   assign out_valid = sending & rst_n;

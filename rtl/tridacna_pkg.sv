@@ -18,7 +18,7 @@ package tridacna_pkg;
   // scan chains by level
   localparam int SLICE_CHAINS = 8;
   localparam int CTRL_CHAINS  = 32;
-  localparam int TOP_CHAINS   = 16;
+  localparam int TOP_CHAINS   = 19;
   localparam int ALL_CHAINS   = TOP_CHAINS + SLICES * SLICE_CHAINS + CTRL_CHAINS;
 
   // ACK/NACK kinds in ack_data[31:30]

@@ -121,7 +121,7 @@ module tridacna_rb
   logic                         eg_frag_end;
   logic [1:0]                   eg_frag_count;
   logic                         eg_line;
-  logic [1:0]                   eg_lag;
+  logic [2:0]                   eg_lag;
 
   // slice row
   logic [SLICES-1:0]            slice_wr_valid;
