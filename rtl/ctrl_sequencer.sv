@@ -140,6 +140,8 @@ module ctrl_sequencer
     logic [2:0]          cls;
     logic [7:0]          seq;
     logic                preempt;
+    logic                frag_start;
+    logic [1:0]          frag_count;
   } line_t;
 
   typedef struct packed {
@@ -328,6 +330,8 @@ module ctrl_sequencer
   logic [2:0]           bypass_class;
   logic [7:0]          bypass_seq;
   logic [7:0]           bypass_cells;
+  logic [7:0]           bypass_frag_cells;
+  logic [1:0]           bypass_frag_count;
   logic                 bypass_preempt;
   logic [1:0]           bypass_add_frag;
   logic                 bypass_run;
@@ -394,6 +398,8 @@ module ctrl_sequencer
   logic                 line_open;
   logic                 line_fits;
   logic                 line_behind;
+  logic                 line_cut;
+  logic                 line_new;
   logic                 line_start;
   logic                 line_going;
   logic                 line_push;
@@ -643,7 +649,7 @@ module ctrl_sequencer
     logic idle_track;
     // bypassed frame under way on the bypass track
     bypass_going = chains_ready && (discard_count == '0) && !track_read && bypass_active;
-    bypass_cut_ready = bypass_preempt && available && meta_fifo[0].express_start && bypass_run && (bypass_cells >= {6'd0, bypass_add_frag} + 8'd1) && room_ok && (lag == '0);
+    bypass_cut_ready = bypass_preempt && available && meta_fifo[0].express_start && bypass_run && (bypass_frag_cells >= {6'd0, bypass_add_frag} + 8'd1) && room_ok && (lag == '0);
     // read cells that the egress takes now, once the line is empty or while it waits behind them
     pop_now = chains_ready && (discard_count == '0) && available && room_ok && (track_read || !bypass_active) && line_clear;
     // a new frame that the ingress may bypass
@@ -688,15 +694,20 @@ module ctrl_sequencer
   assign line_behind = behind_commit && !any_waiting && !suspended_valid && !reading_active && line_fits && (({1'b0, lag} + {1'b0, outstanding}) <= 4'(LINE))
                        && (credit > $signed({7'd0, lag})) && cell_valid && new_frame_ok;
 
-  assign line_open = (pop_now && (lag == '0) && (credit > 0) && cell_valid && new_frame_ok && !any_waiting && !suspended_valid && !reading_active && line_fits
-                      && ((ahead_done && !track_read) || (track_read && (rewind_valid == '0))))
-                     || line_behind;
-  assign line_start = line_open || (line_wait && !bypass_active && cell_valid && new_frame_ok && (bypass_run || !any_waiting) && !suspended_valid && (lag < 3'(LINE)));
+  // A cut of the bypassed frame by a finished express read-ahead takes the cut frame's rest into
+  // the line in the same way, from the cell of the cut's slot on, and the frame is not suspended.
+  assign line_cut = cut_bypass && ahead_done && (credit > 0) && !any_waiting && !reading_active && line_fits;
+
+  assign line_new = (pop_now && (lag == '0) && (credit > 0) && cell_valid && new_frame_ok && !any_waiting && !suspended_valid && !reading_active && line_fits
+                     && ((ahead_done && !track_read) || (track_read && (rewind_valid == '0))))
+                    || line_behind;
+  assign line_open = line_new || line_cut;
+  assign line_start = line_new || (line_wait && !bypass_active && cell_valid && new_frame_ok && (bypass_run || !any_waiting) && !suspended_valid && (lag < 3'(LINE)));
   assign line_going = line_wait && bypass_active && cell_valid && (lag < 3'(LINE));
 
   // send the slot's cell at once or a line cell at the lag
   assign bypass_start = (start_open && new_frame_ok) || line_start;
-  assign do_bypass = bypass_now || line_start || line_going;
+  assign do_bypass = bypass_now || line_start || line_going || line_cut;
   assign send_now = bypass_now && (lag == '0);
   assign line_push = do_bypass && !send_now;
   assign lag_send = (lag != '0) && (!line_wait || (line_ahead != '0)) && chains_ready && (discard_count == '0) && room_ok;
@@ -1588,9 +1599,9 @@ module ctrl_sequencer
     bypass_meta.seq = cell_seq;
     bypass_meta.replay = 1'b0;
     bypass_meta.preempt = bypass_start ? !cfg_express[cell_class] : bypass_preempt;
-    bypass_meta.frag_start = 1'b0;
+    bypass_meta.frag_start = line_cut;
     bypass_meta.frag_end = 1'b0;
-    bypass_meta.frag_count = 2'd0;
+    bypass_meta.frag_count = (bypass_start || !bypass_preempt) ? 2'd0 : (bypass_frag_count + {1'b0, line_cut});
     bypass_meta.last_read = 1'b0;
     bypass_meta.express_start = 1'b0;
     slot_command.valid = send_bypass || do_pop;
@@ -1665,6 +1676,8 @@ module ctrl_sequencer
     lagged_meta.cls = lagged_cell.cls;
     lagged_meta.seq = lagged_cell.seq;
     lagged_meta.preempt = lagged_cell.preempt;
+    lagged_meta.frag_start = lagged_cell.frag_start;
+    lagged_meta.frag_count = lagged_cell.frag_count;
   end
 
   always_ff @(posedge clk) begin
@@ -1675,6 +1688,8 @@ module ctrl_sequencer
       line_cell[0].cls <= bypass_meta.cls;
       line_cell[0].seq <= bypass_meta.seq;
       line_cell[0].preempt <= bypass_meta.preempt;
+      line_cell[0].frag_start <= bypass_meta.frag_start;
+      line_cell[0].frag_count <= bypass_meta.frag_count;
       for (int index = 1; index < LINE; index++) begin
         line_cell[index] <= line_cell[index - 1];
       end
@@ -1823,7 +1838,7 @@ module ctrl_sequencer
         bypass_active <= !cell_eop;
       end else if (do_bypass && cell_eop) begin
         bypass_active <= 1'b0;
-      end else if (cut_bypass || fail_bypass) begin
+      end else if ((cut_bypass && !line_cut) || fail_bypass) begin
         bypass_active <= 1'b0;
       end
 
@@ -1843,7 +1858,7 @@ module ctrl_sequencer
       end
 
       // suspend a preemptable frame at a cut
-      if (cut_bypass || cut_now) begin
+      if ((cut_bypass && !line_cut) || cut_now) begin
         suspended_valid <= 1'b1;
       end else if (frame_resume && read_go) begin
         suspended_valid <= 1'b0;
@@ -1856,16 +1871,25 @@ module ctrl_sequencer
       bypass_class <= '0;
       bypass_seq <= '0;
       bypass_cells <= '0;
+      bypass_frag_cells <= '0;
+      bypass_frag_count <= '0;
       bypass_preempt <= 1'b0;
       bypass_add_frag <= '0;
     end else if (bypass_start) begin
       bypass_class <= cell_class;
       bypass_seq <= cell_seq;
       bypass_cells <= 8'd1;
+      bypass_frag_cells <= 8'd1;
+      bypass_frag_count <= 2'd0;
       bypass_preempt <= !cfg_express[cell_class];
       bypass_add_frag <= cfg_add_frag;
+    end else if (line_cut) begin
+      bypass_cells <= bypass_cells + 8'd1;
+      bypass_frag_cells <= 8'd1;
+      bypass_frag_count <= bypass_frag_count + 2'd1;
     end else if (do_bypass) begin
       bypass_cells <= bypass_cells + 8'd1;
+      bypass_frag_cells <= bypass_frag_cells + 8'd1;
     end
   end
 
@@ -1886,7 +1910,7 @@ module ctrl_sequencer
       suspended_length_known <= cell_eop;
       suspended_length <= {bypass_cells[7:0], 6'd0} + cell_length;
       suspended_replay <= 1'b0;
-      suspended_frag_count <= 2'd1;
+      suspended_frag_count <= bypass_frag_count + 2'd1;
       suspended_add_frag <= bypass_add_frag;
     end else if (cut_now) begin
       suspended_class <= reading_class;
@@ -1995,8 +2019,8 @@ module ctrl_sequencer
       reading_length <= {bypass_cells[7:0], 6'd0} + cell_length;
       reading_replay <= 1'b0;
       reading_preempt <= bypass_preempt;
-      reading_frag_count <= 2'd0;
-      reading_frag_cells <= bypass_cells;
+      reading_frag_count <= bypass_frag_count;
+      reading_frag_cells <= bypass_frag_cells;
       reading_add_frag <= bypass_add_frag;
     end else if (read_go) begin
       reading_class <= frame_class;
