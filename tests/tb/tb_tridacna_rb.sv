@@ -1916,6 +1916,7 @@ module tb_tridacna_rb;
       model.fail($sformatf("the replay behind a busy egress starts in cycle %0d, the frame on the egress ended in cycle %0d",
                            got, busy.last_eop_cycle));
     replay_into_line();
+    cut_into_line();
 
     // express replay cuts a preemptable frame on the egress
     $display("cycle %0d: express replay cuts a frame on the egress", cycle);
@@ -2173,16 +2174,19 @@ module tb_tridacna_rb;
     wait_idle();
   endtask
 
-  // Replay 2 to 4 cells read ahead behind a bypassed frame, with a new frame right behind it
-  // The new frame's first cell enters in the slot of the commit to the read-ahead cells. Only
-  // a commit to at most 2 cells may take it into the bypass line; with 3 or 4 its cells wait
-  // in their banks.
+  // Replay 2 to 5 cells read ahead behind a bypassed frame, with a new frame right behind it
+  // The new frame's first cell enters in the slot of the commit to the read-ahead cells. Behind
+  // up to 4 replayed cells its cells wait in the bypass line, and behind 5 they come from their
+  // banks, so the new frame follows the replay without an idle slot. Then replays of 3 and 4
+  // cells wait behind a frame that the line still delays by one slot, and the frame that starts
+  // at that frame's end enters the line behind 3 and comes from its banks behind 4.
   task automatic replay_into_line();
     rb_frame lost;
     rb_frame busy;
     rb_frame behind;
+    rb_frame after;
     int      got;
-    for (int cells = 2; cells <= 4; cells++) begin
+    for (int cells = 2; cells <= 5; cells++) begin
       $display("cycle %0d: replay of %0d cells behind a bypassed frame, a frame behind both", cycle, cells);
       lost = send(4, cells * CELL_BYTES - 3);
       wait_idle();
@@ -2197,9 +2201,79 @@ module tb_tridacna_rb;
       if (got != busy.last_eop_cycle + 1)
         model.fail($sformatf("the replay of %0d cells starts in cycle %0d, the bypassed frame ended in cycle %0d",
                              cells, got, busy.last_eop_cycle));
-      if (behind.first_sop_cycle < got + cells)
-        model.fail($sformatf("the frame behind a replay of %0d cells started in cycle %0d, before the replay ended",
-                             cells, behind.first_sop_cycle));
+      if (behind.first_sop_cycle != got + cells)
+        model.fail($sformatf("the frame behind a replay of %0d cells started in cycle %0d, the replay ended in cycle %0d",
+                             cells, behind.first_sop_cycle, got + cells - 1));
+      wait_cycles(REPLACE_GAP + 4);
+    end
+
+    // a replay behind a lagged frame
+    for (int cells = 3; cells <= 4; cells++) begin
+      $display("cycle %0d: replay of %0d cells behind a lagged frame, a frame behind both", cycle, cells);
+      lost = send(6, cells * CELL_BYTES - 7);
+      wait_idle();
+      wait_cycles(REPLACE_GAP + 4);
+      lost = send(4, CELL_BYTES - 5);
+      wait_idle();
+      wait_cycles(REPLACE_GAP + 4);
+      busy = send(3, 24 * CELL_BYTES);
+      behind = send(5, 30 * CELL_BYTES);
+      after = send(2, 6 * CELL_BYTES - 2);
+      while (busy.cells_left < 8)
+        @(tick);
+      send_event(KIND_NACK, 4, lost.seq);
+      while (behind.cells_left < 8)
+        @(tick);
+      send_event(KIND_NACK, 6, model.next_seq[6] - 1);
+      wait_idle();
+      got = start_cycle_of(6, model.next_seq[6] - 1, 1, behind.first_sop_cycle);
+      if (behind.first_sop_cycle != busy.last_eop_cycle + 2)
+        model.fail($sformatf("the frame behind a replay of 1 cell started in cycle %0d, the bypassed frame ended in cycle %0d",
+                             behind.first_sop_cycle, busy.last_eop_cycle));
+      if (got != behind.last_eop_cycle + 1)
+        model.fail($sformatf("the replay behind a lagged frame starts in cycle %0d, the lagged frame ended in cycle %0d",
+                             got, behind.last_eop_cycle));
+      if (after.first_sop_cycle != got + cells)
+        model.fail($sformatf("the frame behind a replay of %0d cells and a lagged frame started in cycle %0d, the replay ended in cycle %0d",
+                             cells, after.first_sop_cycle, got + cells - 1));
+      wait_cycles(REPLACE_GAP + 4);
+    end
+  endtask
+
+  // Find the cycle in which a cut frame resumed, or -1.
+  function int resume_cycle_of(int cls, logic [15:0] seq, int after);
+    foreach (model.sop_log[i])
+      if (model.sop_log[i].cls == cls && model.sop_log[i].seq == seq && model.sop_log[i].resume && model.sop_log[i].cycle >= after)
+        return model.sop_log[i].cycle;
+    return -1;
+  endfunction
+
+  // Cut a bypassed frame with an express replay of 1 to 5 cells read ahead behind it
+  // The rest of the cut frame waits in the bypass line behind up to 4 replayed cells, and
+  // behind 5 it is suspended and read from its banks. Either way it resumes right after the
+  // replay's last cell.
+  task automatic cut_into_line();
+    rb_frame lost;
+    rb_frame busy;
+    int      got;
+    int      resumed;
+    for (int cells = 1; cells <= 5; cells++) begin
+      $display("cycle %0d: express replay of %0d cells read ahead, cutting a bypassed frame", cycle, cells);
+      lost = send(0, cells * CELL_BYTES - 3);
+      wait_idle();
+      wait_cycles(REPLACE_GAP + 4);
+      busy = send(3, 48 * CELL_BYTES);
+      while (busy.cells_left < 8)
+        @(tick);
+      send_event(KIND_NACK, 0, lost.seq);
+      wait_idle();
+      got = start_cycle_of(0, lost.seq, 1, busy.first_sop_cycle);
+      resumed = resume_cycle_of(3, busy.seq, busy.first_sop_cycle);
+      if (got < 0 || cut_after(3, busy.seq, busy.first_sop_cycle) < 0)
+        model.fail($sformatf("the express replay of %0d cells did not cut the bypassed frame", cells));
+      else if (resumed != got + cells)
+        model.fail($sformatf("the frame cut by an express replay of %0d cells resumed in cycle %0d, the replay ended in cycle %0d",
+                             cells, resumed, got + cells - 1));
       wait_cycles(REPLACE_GAP + 4);
     end
   endtask
