@@ -405,7 +405,7 @@ module tb_slot_probe;
         slot_t earlier;
         earlier = slot_at(at - back);
         if (earlier.cell_valid && earlier.cell_sop && !earlier.do_bypass && earlier.track_read)
-          return $sformatf("read track: new frame c%0d s%0d entered in slot %0d as the frame read from its banks ended, first read 2 slots later",
+          return $sformatf("read track: new frame c%0d s%0d entered in slot %0d as the frame read from its banks ended",
                            earlier.cell_class, earlier.cell_seq, at - back);
       end
     end
