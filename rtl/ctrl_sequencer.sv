@@ -115,7 +115,7 @@ module ctrl_sequencer
   output logic                                   eg_frag_end,
   output logic [1:0]                             eg_frag_count,
   output logic                                   eg_line,
-  output logic [1:0]                             eg_lag
+  output logic [2:0]                             eg_lag
 );
 
   typedef struct packed {
@@ -140,13 +140,15 @@ module ctrl_sequencer
     logic [2:0]          cls;
     logic [7:0]          seq;
     logic                preempt;
+    logic                frag_start;
+    logic [1:0]          frag_count;
   } line_t;
 
   typedef struct packed {
     logic       valid;
     logic       from_buffer;
     logic       line;
-    logic [1:0] lag;
+    logic [2:0] lag;
     meta_t      meta;
   } command_t;
 
@@ -194,7 +196,7 @@ module ctrl_sequencer
   } class_frame_t;
 
   localparam int META_DEPTH = 5;
-  localparam int LINE = 2;
+  localparam int LINE = 4;
   localparam logic [1:0] PICK_GO = 2'd0;
   localparam logic [1:0] PICK_CUT = 2'd1;
   localparam logic [1:0] PICK_CHOSEN = 2'd2;
@@ -336,6 +338,8 @@ module ctrl_sequencer
   logic [2:0]           bypass_class;
   logic [7:0]          bypass_seq;
   logic [7:0]           bypass_cells;
+  logic [7:0]           bypass_frag_cells;
+  logic [1:0]           bypass_frag_count;
   logic                 bypass_preempt;
   logic [1:0]           bypass_add_frag;
   logic                 bypass_run;
@@ -361,10 +365,13 @@ module ctrl_sequencer
   // bypass cells waiting in the egress unit's line
   line_t                line_cell [LINE];
   line_t                lagged_cell;
-  logic [1:0]           lag;
-  logic [1:0]           lag_next;
+  logic [2:0]           lag;
+  logic [2:0]           lag_next;
   logic                 line_wait;
   logic                 line_wait_next;
+  logic [2:0]           line_ahead;
+  logic                 line_clear;
+  logic                 line_clear_next;
 
   // class counts
   logic [9:0]           unsent [CLASSES];
@@ -387,6 +394,8 @@ module ctrl_sequencer
   logic                 cut_bypass;
   logic                 fail_bypass;
   logic                 commit;
+  logic                 pop_commit;
+  logic                 behind_commit;
   logic                 track_next;
   logic                 new_frame_ok;
   logic                 bypass_going;
@@ -396,6 +405,9 @@ module ctrl_sequencer
   logic                 bypass_now;
   logic                 line_open;
   logic                 line_fits;
+  logic                 line_behind;
+  logic                 line_cut;
+  logic                 line_new;
   logic                 line_start;
   logic                 line_going;
   logic                 line_push;
@@ -424,6 +436,7 @@ module ctrl_sequencer
   logic                 express_valid;
   logic [2:0]           express_class;
   logic                 ahead_mode;
+  logic                 take_ingress;
 
   // frames that may be read in this cycle
   logic                 go_known;
@@ -644,9 +657,9 @@ module ctrl_sequencer
     logic idle_track;
     // bypassed frame under way on the bypass track
     bypass_going = chains_ready && (discard_count == '0) && !track_read && bypass_active;
-    bypass_cut_ready = bypass_preempt && available && meta_fifo[0].express_start && bypass_run && (bypass_cells >= {6'd0, bypass_add_frag} + 8'd1) && room_ok && (lag == '0);
+    bypass_cut_ready = bypass_preempt && available && meta_fifo[0].express_start && bypass_run && (bypass_frag_cells >= {6'd0, bypass_add_frag} + 8'd1) && room_ok && (lag == '0);
     // read cells that the egress takes now, once the line is empty or while it waits behind them
-    pop_now = chains_ready && (discard_count == '0) && available && room_ok && (track_read || !bypass_active) && ((lag == '0) || line_wait);
+    pop_now = chains_ready && (discard_count == '0) && available && room_ok && (track_read || !bypass_active) && line_clear;
     // a new frame that the ingress may bypass
     idle_track = track_read && (outstanding == '0) && !reading_active && !suspended_valid && !any_waiting;
     start_open = chains_ready && (discard_count == '0) && !(available && room_ok) && ((!track_read && !bypass_active) || idle_track);
@@ -659,34 +672,69 @@ module ctrl_sequencer
   assign bypass_now = (bypass_going && cell_valid && room_ok && !(bypass_cut_ready && cell_rest_ok)) || (start_open && new_frame_ok);
   assign do_pop = pop_now || cut_bypass;
   assign do_discard = chains_ready && (discard_count != '0) && available;
-  assign commit = (pop_now && !track_read) || cut_bypass;
 
-  // open the line at a commit to a short read-ahead
-  // The ingress cells of the slots that the buffer's cells take would reach the egress from
-  // their banks only 6 slots later, so a new frame that starts in the commit's slot and the
+  // Switch to a finished read-ahead as soon as the bypassed frame's last cell is in the line, so
+  // that the line's cells and then the buffer's leave while the read port goes on with the next
+  // frame. This commit comes from registers alone.
+  assign behind_commit = chains_ready && (discard_count == '0) && (lag != '0) && !line_wait && !bypass_active && !track_read && available && ahead_done;
+  assign pop_commit = (pop_now && !track_read) || cut_bypass;
+  assign commit = pop_commit || behind_commit;
+
+  // open the line at a commit to a short read-ahead or at a frame end on the read track
+  // The ingress cells of the slots that the committed cells take would reach the egress from
+  // their banks only 5 slots later, so a new frame that starts in the commit's slot and the
   // cells behind it wait in the line instead, and the bypass track lags by the line's count.
-  // The line opens only when every buffer cell is in hand and the line can take a cell for
-  // each of them, so that no cell of a frame in the line is left to its bank.
-  assign line_fits = (outstanding <= 3'(LINE)) && (slot_read[3:1] == '0);
-  assign line_open = pop_now && !track_read && (lag == '0) && ahead_done && !any_waiting && !suspended_valid && !reading_active && (credit > 0) && line_fits && cell_valid && new_frame_ok;
-  assign line_start = line_open || (line_wait && !bypass_active && cell_valid && new_frame_ok && (bypass_run || !any_waiting) && !suspended_valid && (lag < 2'(LINE)));
-  assign line_going = line_wait && bypass_active && cell_valid && (lag < 2'(LINE));
+  // The line opens only when the committed reads reach the egress in consecutive slots and
+  // the line can take a cell for each of them and for the cells already in it, so that no cell
+  // of a frame in the line is left to its bank.
+  always_comb begin
+    logic [2:0] by_first;
+    logic [2:0] by_second;
+    logic [2:0] by_third;
+    by_first = buffered + {2'b0, slot_read[0]};
+    by_second = by_first + {2'b0, slot_read[1]};
+    by_third = by_second + {2'b0, slot_read[2]};
+    line_fits = ((by_first != '0) || (slot_read[3:1] == '0)) && ((by_second >= 3'd2) || (slot_read[3:2] == '0)) && ((by_third >= 3'd3) || !slot_read[3]);
+  end
+
+  // A new frame that starts behind a lagged frame's last line cells enters the line as well,
+  // and the old cells leave first, then the buffer's, then the new ones.
+  assign line_behind = behind_commit && !any_waiting && !suspended_valid && !reading_active && line_fits && (({1'b0, lag} + {1'b0, outstanding}) <= 4'(LINE))
+                       && (credit > $signed({7'd0, lag})) && cell_valid && new_frame_ok;
+
+  // A cut of the bypassed frame by a finished express read-ahead takes the cut frame's rest into
+  // the line in the same way, from the cell of the cut's slot on, and the frame is not suspended.
+  assign line_cut = cut_bypass && ahead_done && (credit > 0) && !any_waiting && !reading_active && line_fits;
+
+  assign line_new = (pop_now && (lag == '0) && (credit > 0) && cell_valid && new_frame_ok && !any_waiting && !suspended_valid && !reading_active && line_fits
+                     && ((ahead_done && !track_read) || (track_read && (rewind_valid == '0))))
+                    || line_behind;
+  assign line_open = line_new || line_cut;
+  assign line_start = line_new || (line_wait && !bypass_active && cell_valid && new_frame_ok && (bypass_run || !any_waiting) && !suspended_valid && (lag < 3'(LINE)));
+  assign line_going = line_wait && bypass_active && cell_valid && (lag < 3'(LINE));
 
   // send the slot's cell at once or a line cell at the lag
   assign bypass_start = (start_open && new_frame_ok) || line_start;
-  assign do_bypass = bypass_now || line_start || line_going;
+  assign do_bypass = bypass_now || line_start || line_going || line_cut;
   assign send_now = bypass_now && (lag == '0);
   assign line_push = do_bypass && !send_now;
-  assign lag_send = (lag != '0) && !line_wait && chains_ready && (discard_count == '0) && room_ok;
+  assign lag_send = (lag != '0) && (!line_wait || (line_ahead != '0)) && chains_ready && (discard_count == '0) && room_ok;
   assign send_bypass = send_now || lag_send;
 
   always_comb begin
-    lag_next = lag + {1'b0, line_push} - {1'b0, lag_send};
+    lag_next = lag + {2'b0, line_push} - {2'b0, lag_send};
     line_wait_next = (line_open || line_wait) && (outstanding != {2'b0, do_pop});
     if (!chains_ready) begin
       lag_next = '0;
       line_wait_next = 1'b0;
     end
+  end
+
+  // keep the buffer's pop gate in a register, so that the line count stays off the pop
+  always_comb begin
+    logic ahead_gone;
+    ahead_gone = line_behind ? (lag == 3'd1) : ((line_ahead == '0) || (lag_send && (line_ahead == 3'd1)));
+    line_clear_next = (lag_next == '0) || (line_wait_next && ahead_gone) || !chains_ready;
   end
 
   always_comb begin
@@ -712,7 +760,7 @@ module ctrl_sequencer
     if (chains_ready) begin
       if (discard_count != '0) begin
         pop_sure = available;
-      end else if ((track_read || !bypass_active) && ((lag == '0) || line_wait)) begin
+      end else if ((track_read || !bypass_active) && line_clear) begin
         pop_sure = available && room_ok;
       end
     end
@@ -798,6 +846,14 @@ module ctrl_sequencer
     choice_bypass_cut = choose((common & ~active_mask) | (common & more & active_mask), express_q[CLASSES-1:0], replay_now, 1'b1, bypass_class);
   end
 
+  // A first cell that goes to its bank in this slot is not yet in its class's counts, so with
+  // nothing else to choose the choice takes its class at the last multiplexer, and the read of
+  // the next cycle takes the cell from its class's tail. A bypassed cell chosen this way finds
+  // its class not waiting and costs only the slot that the choice would have cost anyway. A
+  // waiting rewind can apply at a frame end in this slot, so it keeps the choice as it is, to
+  // leave the replay its place in the order of service.
+  assign take_ingress = cell_valid && cell_sop && !(|rewind_valid);
+
   // EXPRESS decides the order and the cuts from a copy one cycle old, and each frame's mark
   // from the register itself
   always_ff @(posedge clk) begin
@@ -812,6 +868,9 @@ module ctrl_sequencer
       choice = choice_busy;
     end else begin
       choice = choice_held;
+    end
+    if (!choice[4] && take_ingress) begin
+      choice[4:0] = {2'b10, cell_class};
     end
     if (!rst_n) begin
       next_valid_q <= 1'b0;
@@ -834,15 +893,22 @@ module ctrl_sequencer
   // the class chosen for the next cycle, one-hot
   always_comb begin
     logic [2:0] chosen;
+    logic       found;
     if (frame_end) begin
       chosen = frame_cut ? choice_cut_end[2:0] : (cut_bypass ? choice_bypass_cut[2:0] : choice_end[2:0]);
+      found = frame_cut ? choice_cut_end[4] : (cut_bypass ? choice_bypass_cut[4] : choice_end[4]);
     end else if (reading_active_next) begin
       chosen = choice_busy[2:0];
+      found = choice_busy[4];
     end else begin
       chosen = choice_held[2:0];
+      found = choice_held[4];
     end
     for (int index = 0; index < CLASSES; index++) begin
       select_next_hot[index] = (chosen == 3'(index));
+    end
+    if (!found && take_ingress) begin
+      select_next_hot = cell_hot;
     end
   end
 
@@ -1544,9 +1610,9 @@ module ctrl_sequencer
     bypass_meta.seq = cell_seq;
     bypass_meta.replay = 1'b0;
     bypass_meta.preempt = bypass_start ? !cfg_express[cell_class] : bypass_preempt;
-    bypass_meta.frag_start = 1'b0;
+    bypass_meta.frag_start = line_cut;
     bypass_meta.frag_end = 1'b0;
-    bypass_meta.frag_count = 2'd0;
+    bypass_meta.frag_count = (bypass_start || !bypass_preempt) ? 2'd0 : (bypass_frag_count + {1'b0, line_cut});
     bypass_meta.last_read = 1'b0;
     bypass_meta.express_start = 1'b0;
     slot_command.valid = send_bypass || do_pop;
@@ -1610,7 +1676,7 @@ module ctrl_sequencer
   always_comb begin
     lagged_cell = line_cell[0];
     for (int index = 1; index < LINE; index++) begin
-      if (lag == 2'(index + 1)) begin
+      if (lag == 3'(index + 1)) begin
         lagged_cell = line_cell[index];
       end
     end
@@ -1621,6 +1687,8 @@ module ctrl_sequencer
     lagged_meta.cls = lagged_cell.cls;
     lagged_meta.seq = lagged_cell.seq;
     lagged_meta.preempt = lagged_cell.preempt;
+    lagged_meta.frag_start = lagged_cell.frag_start;
+    lagged_meta.frag_count = lagged_cell.frag_count;
   end
 
   always_ff @(posedge clk) begin
@@ -1631,6 +1699,8 @@ module ctrl_sequencer
       line_cell[0].cls <= bypass_meta.cls;
       line_cell[0].seq <= bypass_meta.seq;
       line_cell[0].preempt <= bypass_meta.preempt;
+      line_cell[0].frag_start <= bypass_meta.frag_start;
+      line_cell[0].frag_count <= bypass_meta.frag_count;
       for (int index = 1; index < LINE; index++) begin
         line_cell[index] <= line_cell[index - 1];
       end
@@ -1641,9 +1711,19 @@ module ctrl_sequencer
     if (!rst_n) begin
       lag <= '0;
       line_wait <= 1'b0;
+      line_ahead <= '0;
+      line_clear <= 1'b1;
     end else begin
       lag <= lag_next;
       line_wait <= line_wait_next;
+      line_clear <= line_clear_next;
+      if (!chains_ready) begin
+        line_ahead <= '0;
+      end else if (line_behind) begin
+        line_ahead <= lag - 3'd1;
+      end else if (lag_send && (line_ahead != '0)) begin
+        line_ahead <= line_ahead - 3'd1;
+      end
     end
   end
 
@@ -1769,7 +1849,7 @@ module ctrl_sequencer
         bypass_active <= !cell_eop;
       end else if (do_bypass && cell_eop) begin
         bypass_active <= 1'b0;
-      end else if (cut_bypass || fail_bypass) begin
+      end else if ((cut_bypass && !line_cut) || fail_bypass) begin
         bypass_active <= 1'b0;
       end
 
@@ -1789,7 +1869,7 @@ module ctrl_sequencer
       end
 
       // suspend a preemptable frame at a cut
-      if (cut_bypass || cut_now) begin
+      if ((cut_bypass && !line_cut) || cut_now) begin
         suspended_valid <= 1'b1;
       end else if (frame_resume && read_go) begin
         suspended_valid <= 1'b0;
@@ -1802,16 +1882,25 @@ module ctrl_sequencer
       bypass_class <= '0;
       bypass_seq <= '0;
       bypass_cells <= '0;
+      bypass_frag_cells <= '0;
+      bypass_frag_count <= '0;
       bypass_preempt <= 1'b0;
       bypass_add_frag <= '0;
     end else if (bypass_start) begin
       bypass_class <= cell_class;
       bypass_seq <= cell_seq;
       bypass_cells <= 8'd1;
+      bypass_frag_cells <= 8'd1;
+      bypass_frag_count <= 2'd0;
       bypass_preempt <= !cfg_express[cell_class];
       bypass_add_frag <= cfg_add_frag;
+    end else if (line_cut) begin
+      bypass_cells <= bypass_cells + 8'd1;
+      bypass_frag_cells <= 8'd1;
+      bypass_frag_count <= bypass_frag_count + 2'd1;
     end else if (do_bypass) begin
       bypass_cells <= bypass_cells + 8'd1;
+      bypass_frag_cells <= bypass_frag_cells + 8'd1;
     end
   end
 
@@ -1832,7 +1921,7 @@ module ctrl_sequencer
       suspended_length_known <= cell_eop;
       suspended_length <= {bypass_cells[7:0], 6'd0} + cell_length;
       suspended_replay <= 1'b0;
-      suspended_frag_count <= 2'd1;
+      suspended_frag_count <= bypass_frag_count + 2'd1;
       suspended_add_frag <= bypass_add_frag;
     end else if (cut_now) begin
       suspended_class <= reading_class;
@@ -1941,8 +2030,8 @@ module ctrl_sequencer
       reading_length <= {bypass_cells[7:0], 6'd0} + cell_length;
       reading_replay <= 1'b0;
       reading_preempt <= bypass_preempt;
-      reading_frag_count <= 2'd0;
-      reading_frag_cells <= bypass_cells;
+      reading_frag_count <= bypass_frag_count;
+      reading_frag_cells <= bypass_frag_cells;
       reading_add_frag <= bypass_add_frag;
     end else if (read_go) begin
       reading_class <= frame_class;
@@ -2692,9 +2781,12 @@ module ctrl_sequencer
   spare_depth_kept : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(spare_wait1 && (flight_depth[4] != LOOK_NONE)) || ((spare_seq1 - position_seq[spare_class1]) == 8'(flight_depth[4])));
   flight_depth_kept : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(look_wait1 && (flight_depth[1] != LOOK_NONE)) || ((look_seq1 - position_seq[look_class1]) == 8'(flight_depth[1])));
   read_in_window : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(read_go && (frame_cell == 8'd0)) || !seq_offset(frame_seq, ack_seq[frame_class][7:0])[7]);
-  lag_bounded : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) lag <= 2'(LINE));
-  line_frame_whole : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(line_wait && bypass_active && cell_valid && (lag == 2'(LINE))));
-  line_before_buffer : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !((lag != '0) && !line_wait && do_pop));
+  lag_bounded : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) lag <= 3'(LINE));
+  line_frame_whole : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(line_wait && bypass_active && cell_valid && (lag == 3'(LINE))));
+  line_before_buffer : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !((lag != '0) && (!line_wait || (line_ahead != '0)) && do_pop));
+  line_clear_kept : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) line_clear == ((lag == '0) || (line_wait && (line_ahead == '0))));
+  line_ahead_sent : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !((line_ahead != '0) && !lag_send));
+  line_cell_kept : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(((lag != '0) || line_wait) && bypass_active && cell_valid && !line_push && !fail_bypass));
   pop_sure_pops : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !pop_sure || do_pop || do_discard);
 
 endmodule
