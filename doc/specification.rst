@@ -660,10 +660,13 @@ its bank.
 
 Such a cell can be read in the cycle after its own slot, from its class's tail. In slot n
 the frame choice for the next cycle takes the class of the west input register's cell when
-the cell starts a frame, is not bypassed and no other frame can be chosen, so the first read
+the cell starts a frame, no other frame can be chosen and no rewind waits, so the first read
 of a new frame is made in cycle n + 1 for slot n + 5. A cell that goes to its bank therefore
 reaches the egress 5 slots after its own at the earliest. The choice takes the cell's class
-only in its last multiplexer, so the ingress cell's late fields pass a single gate.
+only in its last multiplexer, so the ingress cell's late fields pass a single gate. It does
+not wait for the bypass decision, since a bypassed cell leaves its class with nothing to
+read and the choice then costs nothing. While a rewind waits, the choice is made a cycle
+later as before, so that a replay that applies at a frame end keeps its place.
 
 The egress unit also holds a line of 4 bypass cells, which carries the ingress cells over
 the slots that read cells take when the bank path is too long for them. The bypass track
@@ -676,7 +679,8 @@ a frame on its read track ends, when
   slots, and no further read follows them,
 * no other frame waits whose reads are not issued, and no frame is suspended, and
 * the cells already in the line and the committed cells together number at most 4
-  (k + L up to 4).
+  (k + L up to 4), and a credit is in hand (more than k credits behind a lag), and
+* at the end of a frame on the read track, no rewind waits in any class.
 
 L counts every committed cell, of one frame or of several frames of the read-ahead class.
 The ingress cell of the commit's slot then enters the line if it starts a new frame, or
@@ -685,7 +689,8 @@ while the committed cells leave. When the commit's slot has no ingress cell, the
 that starts a frame while the committed cells leave enters the line, with a lag of the cells
 still to leave. The egress returns to its bypass track with a lag of k + L. A frame that an
 express frame cuts this way goes on from the line, with ``out_frag_start`` on its first cell
-after the express frame, and is not suspended.
+after the express frame, and is not suspended. It keeps its fragment count, and a later cut
+of its rest follows the same rules.
 
 On a lagged track a frame ends, a commit is made and a waiting rewind takes effect in the slot
 in which the frame's last cell enters the line, and the committed cells leave after the line's
@@ -700,7 +705,9 @@ and otherwise go to their banks and the frame is suspended.
 
 When k + L is 5 or more, or the committed frame goes on from its banks, the ingress cells of
 the commit's slot and after go to their banks. The first of them is needed k + L slots after
-its own slot or later and reaches the egress after 5, so no slot is left empty. Every
+its own slot or later and reaches the egress 5 slots after it at the earliest, so no slot is
+left empty. Behind a lag this needs the commit in the slot of the bypassed frame's last cell,
+which the sequencer makes from registers whether or not the line opens. Every
 combination of lag, committed cells and ingress cell is therefore covered either by the line
 or by the bank path, and the egress sends a cell in every slot in which it holds a credit and
 a cell has entered (section Rate at full load).
