@@ -8,7 +8,7 @@ usage() {
 Usage: tests/rate_phases.sh [--bench FILE] [--runs FILE] [--logs DIR]
 
 Runs each line of the run list (tests/tb/rate_runs.txt) and fails unless every run ends with
-its RATE summary followed by BENCH PASS. Without --bench the testbench is built by
+its RATE or LATENCY summary followed by BENCH PASS. Without --bench the testbench is built by
 tests/run_bench.sh in BENCH_BUILD (build/tb/verilator).
 TEXT
 }
@@ -54,13 +54,13 @@ while read -r plusargs; do
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   ending=$(grep -B 1 -E '^BENCH (PASS|FAIL)' "$log" | tail -n 2)
-  summary=$(echo "$ending" | head -n 1 | sed -n 's/^RATE //p')
+  summary=$(echo "$ending" | head -n 1 | sed -n -E 's/^(RATE|LATENCY) //p')
   verdict=$(echo "$ending" | tail -n 1 | grep -E '^BENCH (PASS|FAIL)')
   problem=""
   if [ -z "$verdict" ]; then
     problem="no verdict"
   elif [ -z "$summary" ]; then
-    problem="no RATE summary before the verdict"
+    problem="no RATE or LATENCY summary before the verdict"
   elif [ "$verdict" != "BENCH PASS" ]; then
     problem="$verdict"
   fi
@@ -80,7 +80,7 @@ if [ "$total" -eq 0 ]; then
   exit 1
 fi
 if [ ${#missed[@]} -ne 0 ]; then
-  echo "FAIL rate phases: ${#missed[@]} of $total runs miss their rate or their summary (${missed[*]}, logs in $logs)"
+  echo "FAIL rate phases: ${#missed[@]} of $total runs miss their rate, latency or summary (${missed[*]}, logs in $logs)"
   exit 1
 fi
-echo "PASS rate phases: $total of $total runs meet the rate that their windows check"
+echo "PASS rate phases: $total of $total runs meet the rate or latency that they check"

@@ -2600,6 +2600,44 @@ module tb_tridacna_rb;
 
   int rate_window_end = 0;
 
+  // cycle in which each watched frame's last cell was taken, and its first end at the port,
+  // which a replay of the frame leaves as it was
+  rb_frame watched[$];
+  int      watched_taken[$];
+  int      watched_end[$];
+
+  initial begin : end_watch
+    forever begin
+      @(tick);
+      foreach (watched[i]) begin
+        if (watched_taken[i] < 0 && watched[i].cells_taken == watched[i].cells)
+          watched_taken[i] = cycle;
+        if (watched_end[i] < 0 && watched[i].last_eop_cycle >= 0)
+          watched_end[i] = watched[i].last_eop_cycle;
+      end
+    end
+  end
+
+  function void watch(rb_frame f);
+    watched.push_back(f);
+    watched_taken.push_back(-1);
+    watched_end.push_back(-1);
+  endfunction
+
+  function int first_end(rb_frame f);
+    foreach (watched[i])
+      if (watched[i] == f)
+        return watched_end[i];
+    return -1;
+  endfunction
+
+  function int last_taken(rb_frame f);
+    foreach (watched[i])
+      if (watched[i] == f)
+        return watched_taken[i];
+    return -1;
+  endfunction
+
   task automatic rate_power_up();
     rate_spec = $test$plusargs("rate_spec");
     power_up(8);
@@ -2616,10 +2654,19 @@ module tb_tridacna_rb;
     mac.mode = MAC_DRAIN;
   endtask
 
-  task automatic rate_open(string label);
+  // Fill the MAC side's buffer up to the backlog again before a window. The credit of the cycle
+  // in which a hold ends is already low, so the window opens two cycles later.
+  task automatic mac_top_up();
+    if (mac.occupancy < RATE_BACKLOG)
+      mac_backlog();
+    wait_cycles(2);
+  endtask
+
+  task automatic rate_open(string label, int window = RATE_WINDOW);
     rate_on = 1;
-    rate_window_end = rate_cycles + RATE_WINDOW;
-    $display("cycle %0d: %s, window of %0d cycles opens", cycle, label, RATE_WINDOW);
+    rate_window_end = rate_cycles + window;
+    $display("cycle %0d: %s, window of %0d cycles opens with %0d cells in the MAC buffer", cycle, label, window,
+             mac.occupancy);
   endtask
 
   task automatic rate_close();
@@ -2641,11 +2688,9 @@ module tb_tridacna_rb;
     return text;
   endfunction
 
-  // Judge the windows against one cell in and one out per cycle, less the allowed losses.
-  function void rate_verdict(string name, int allowed_in, int allowed_out, string allowance);
-    rate_summary = $sformatf("RATE %s: %0d cycles, %0d cells offered, %0d taken, %0d out, %0d credits returned, %s",
-                             name, rate_cycles, rate_offered, rate_taken, rate_out, rate_credits, allowance);
-    $display("%s", rate_summary);
+  // Print the window's counts and check that the source and the MAC side kept to full load.
+  // A phase that leaves out offers on purpose names them as pauses.
+  function void rate_counts(int pauses);
     $display("FIGURE rate_cycles %0d", rate_cycles);
     $display("FIGURE rate_cells_taken %0d", rate_taken);
     $display("FIGURE rate_cells_out %0d", rate_out);
@@ -2653,16 +2698,48 @@ module tb_tridacna_rb;
       $display("ingress slots lost in cycles%s", cycle_list(rate_refused_at));
     if (rate_empty_at.size() > 0)
       $display("egress slots empty in cycles%s", cycle_list(rate_empty_at));
-    if (rate_offered != rate_cycles)
-      model.fail($sformatf("testbench: a cell was offered in %0d of the %0d cycles of the windows", rate_offered, rate_cycles));
+    if (rate_offered + pauses != rate_cycles)
+      model.fail($sformatf("testbench: a cell was offered in %0d of the %0d cycles of the windows, %0d pauses planned",
+                           rate_offered, rate_cycles, pauses));
     if (rate_credits != rate_cycles)
       model.fail($sformatf("testbench: a credit was returned in %0d of the %0d cycles of the windows", rate_credits, rate_cycles));
-    if (rate_taken + allowed_in < rate_cycles)
-      model.fail($sformatf("%s: %0d cells taken in %0d cycles with a cell offered in every cycle, %0d slots lost, %0d allowed",
-                           name, rate_taken, rate_cycles, rate_cycles - rate_taken, allowed_in));
+  endfunction
+
+  // Judge the windows against one cell in and one out per cycle, less the allowed losses.
+  function void rate_verdict(string name, int allowed_in, int allowed_out, string allowance, int pauses = 0);
+    rate_summary = $sformatf("RATE %s: %0d cycles, %0d cells offered, %0d taken, %0d out, %0d credits returned, %s",
+                             name, rate_cycles, rate_offered, rate_taken, rate_out, rate_credits, allowance);
+    $display("%s", rate_summary);
+    rate_counts(pauses);
+    if (rate_taken + allowed_in < rate_offered)
+      model.fail($sformatf("%s: %0d cells taken in %0d cycles with a cell offered in %0d, %0d slots lost, %0d allowed",
+                           name, rate_taken, rate_cycles, rate_offered, rate_offered - rate_taken, allowed_in));
     if (rate_out + allowed_out < rate_cycles)
       model.fail($sformatf("%s: %0d cells out in %0d cycles with a credit returned in every cycle, %0d slots empty, %0d allowed",
                            name, rate_out, rate_cycles, rate_cycles - rate_out, allowed_out));
+  endfunction
+
+  // Judge a latency against its allowance; the window's counts are printed but not judged.
+  function void latency_verdict(string name, string what, int figure, int allowed, string basis);
+    void'($value$plusargs("latency_allow=%d", allowed));
+    if (figure < 0)
+      rate_summary = $sformatf("LATENCY %s: %s not seen, %0d cycles allowed (%s)", name, what, allowed, basis);
+    else
+      rate_summary = $sformatf("LATENCY %s: %s %0d cycles, %0d allowed (%s)", name, what, figure, allowed, basis);
+    $display("%s", rate_summary);
+    $display("FIGURE latency_cycles %0d", figure);
+    $display("window: %0d cycles, %0d cells offered, %0d taken, %0d out", rate_cycles, rate_offered, rate_taken, rate_out);
+    rate_counts(0);
+    if (figure < 0)
+      model.fail($sformatf("%s: %s not seen", name, what));
+    else if (figure > allowed)
+      model.fail($sformatf("%s: %s %0d cycles, %0d allowed", name, what, figure, allowed));
+  endfunction
+
+  // Put an ACK/NACK word in the link partner's queue and return the cycle in which it is at the pins.
+  function int send_at(logic [1:0] kind, int cls, logic [15:0] seq);
+    send_event(kind, cls, seq);
+    return cycle + 1 + partner.raw.size();
   endfunction
 
   // Replays of 3 and 4 cells read ahead behind a bypassed frame, with frames entering on every cycle
@@ -2761,22 +2838,36 @@ module tb_tridacna_rb;
   // waits for its end and takes the shared slot. A NACK of class 0's older frame then waits for
   // the express frame's end and finds the slot taken, so its replay looks its first length up
   // again. With +rewind_alone only class 0's NACK is sent, and it finds the slot free.
-  task automatic run_rate_rewind();
+  // The phase rewind_kept is the same case judged on when class 0's replay starts. With its
+  // lengths kept, the rewind's first read is chosen in the cycle after the express frame's end and
+  // leaves 9 cycles after its choice, and the frame's last cell leaves at least 5 cycles after its
+  // own slot, so the replay's first cell leaves at most 5 cycles after that last cell.
+  // The phase rate_rewind_moved sends class 0's NACK alone, for the older of two frames, and 6
+  // cycles later an ACK of that frame, which moves the waiting rewind on to the other one. That
+  // rewind looks its first length up after the express frame's end, and its express replay then
+  // cuts the resumed frame of class 1, which must go on leaving meanwhile.
+  task automatic run_rate_rewind(string name);
     rb_frame older;
+    rb_frame newer;
     rb_frame cut;
     rb_frame express;
     rb_frame f;
     bit      alone;
+    bit      moved;
     int      ended;
     int      got;
+    int      nack_at;
     cycle_limit = 6000;
     rate_power_up();
     alone = $test$plusargs("rewind_alone");
+    moved = (name == "rate_rewind_moved");
     reg_write(REG_EXPRESS, 32'h01);
     mac.mode = MAC_DRAIN;
 
-    // store the express class's older frame
+    // store the express class's older frames
     older = send(0, 2 * CELL_BYTES - 5);
+    if (moved)
+      newer = send(0, 2 * CELL_BYTES - 6);
     wait_idle();
     wait_cycles(REPLACE_GAP + 4);
 
@@ -2784,6 +2875,7 @@ module tb_tridacna_rb;
     exhaust_credits();
     cut = send(1, 80 * CELL_BYTES);
     express = send(0, 20 * CELL_BYTES);
+    watch(express);
     for (int i = 0; i < RATE_WINDOW / 10 + 12; i++)
       f = send(1, 10 * CELL_BYTES - i);
 
@@ -2791,29 +2883,397 @@ module tb_tridacna_rb;
     while (cut.cells_taken < 8)
       @(tick);
     mac.mode = MAC_DRAIN;
-    while (express.cells_left < 2)
-      @(tick);
+    if (moved) begin
+      while (express.first_sop_cycle < 0)
+        @(tick);
+    end
+    else begin
+      while (express.cells_left < 2)
+        @(tick);
+    end
 
     // NACK both classes while the express frame is on the egress
-    rate_open(alone ? "NACK of the express class alone" : "NACKs of the cut class and the express class");
-    if (!alone)
-      send_event(KIND_NACK, 1, cut.seq);
-    wait_cycles(2);
-    send_event(KIND_NACK, 0, older.seq);
-    wait_cycles(60);
+    if (moved) begin
+      rate_open("NACK of the express class, then an ACK that moves its rewind on");
+      nack_at = send_at(KIND_NACK, 0, older.seq);
+      wait_cycles(6);
+      void'(send_at(KIND_ACK, 0, older.seq));
+      wait_cycles(60);
+    end
+    else begin
+      rate_open(alone ? "NACK of the express class alone" : "NACKs of the cut class and the express class");
+      if (!alone)
+        send_event(KIND_NACK, 1, cut.seq);
+      wait_cycles(2);
+      nack_at = send_at(KIND_NACK, 0, older.seq);
+      wait_cycles(60);
+    end
     if (express.first_sop_cycle < 0 || cut_after(1, cut.seq, cut.first_sop_cycle) < 0)
       model.fail("testbench: the express frame did not cut the frame of class 1");
-    ended = -1;
-    foreach (model.sop_log[i])
-      if (ended < 0 && model.sop_log[i].cls == 1 && model.sop_log[i].resume && model.sop_log[i].cycle > express.first_sop_cycle)
-        ended = model.sop_log[i].cycle - 1;
-    got = start_cycle_of(0, older.seq, 1, express.first_sop_cycle);
+    ended = first_end(express);
+    got = start_cycle_of(0, moved ? newer.seq : older.seq, 1, express.first_sop_cycle);
     $display("cycle %0d: the express frame ends in cycle %0d, its class replays from cycle %0d", cycle, ended, got);
+    if (moved) begin
+      if (cut_after(1, cut.seq, ended) >= 0)
+        $display("the replay of seq %0d cuts the resumed frame of class 1", newer.seq);
+      else
+        $display("the replay of seq %0d does not cut the resumed frame of class 1", newer.seq);
+      if (got < 0)
+        model.fail("rate_rewind_moved: the replay of the frame after the ACK did not start in the window");
+    end
     rate_close();
 
     source.queue.delete();
-    rate_verdict("rate_rewind", 0, rate_spec ? 5 : 0, rate_spec ? "5 empty egress slots allowed (a rewind that looks its length up again)"
-                                                                : "no slot allowed");
+    if (name == "rewind_kept")
+      latency_verdict(name, "class 0 replay after the express frame's end", (got < 0 || ended < 0) ? -1 : got - ended, 5,
+                      "kept lengths, first read in the cycle after the end");
+    else if (moved)
+      rate_verdict(name, 0, 0, "no slot allowed");
+    else
+      rate_verdict(name, 0, rate_spec ? 5 : 0, rate_spec ? "5 empty egress slots allowed (a rewind that looks its length up again)"
+                                                         : "no slot allowed");
+    final_sweep();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Directed phases for the plan's review cases
+  // ---------------------------------------------------------------
+
+  // Stream frames of one class and size back to back, watching each frame's first end.
+  function void stream(int cls, int cells, int count, ref rb_frame frames[$]);
+    rb_frame f;
+    for (int i = 0; i < count; i++) begin
+      f = send(cls, cells * CELL_BYTES - i % 8);
+      frames.push_back(f);
+      watch(f);
+    end
+  endfunction
+
+  // Find the newest frame of a list whose first cell has left.
+  function int newest_started(rb_frame frames[$]);
+    int found;
+    found = -1;
+    foreach (frames[i])
+      if (frames[i].first_sop_cycle >= 0)
+        found = i;
+    return found;
+  endfunction
+
+  // Count the starts of a frame with out_replay after a cycle.
+  function int replay_starts(int cls, logic [15:0] seq, int after);
+    int count;
+    count = 0;
+    foreach (model.sop_log[i])
+      if (model.sop_log[i].cls == cls && model.sop_log[i].seq == seq && model.sop_log[i].replay
+          && !model.sop_log[i].resume && model.sop_log[i].cycle >= after)
+        count++;
+    return count;
+  endfunction
+
+  // Wait until a frame's first cell is taken and return that cycle.
+  task automatic wait_first_taken(rb_frame f, output int taken_at);
+    while (f.cells_taken < 1)
+      @(tick);
+    taken_at = cycle;
+  endtask
+
+  // NACK of a class that is not on the egress, while one-cell frames of class 0 go straight through
+  // The rewind applies in its loop cycle, and the cells that enter meanwhile must go on leaving
+  // while the replay's first read is on its way.
+  task automatic run_rate_nack_busy();
+    rb_frame lost;
+    rb_frame frames[$];
+    int      nack_at;
+    int      got;
+    cycle_limit = 6000;
+    rate_power_up();
+    mac.mode = MAC_DRAIN;
+
+    // one earlier one-cell frame of class 1
+    lost = send(1, CELL_BYTES - 7);
+    wait_idle();
+    wait_cycles(REPLACE_GAP + 4);
+
+    // one-cell frames of class 0 in every cycle, acknowledged as they leave
+    partner.automatic_acks = 1;
+    partner.ack_delay = 32;
+    for (int i = 0; i < RATE_WINDOW + 120; i++)
+      frames.push_back(send(0, CELL_BYTES - i % CELL_BYTES));
+    mac_backlog();
+    wait_cycles(20);
+    mac_top_up();
+
+    // NACK the class 1 frame 40 cycles into the window
+    rate_open("NACK of class 1 behind one-cell frames of class 0");
+    wait_cycles(40);
+    nack_at = send_at(KIND_NACK, 1, lost.seq);
+    rate_close();
+    got = start_cycle_of(1, lost.seq, 1, nack_at);
+    $display("cycle %0d: NACK in cycle %0d, replay out in cycle %0d, %0d cycles later", cycle, nack_at, got, got - nack_at);
+    if (replay_starts(1, lost.seq, nack_at) != 1)
+      model.fail($sformatf("the class 1 frame leaves %0d times with out_replay after its NACK, not once",
+                           replay_starts(1, lost.seq, nack_at)));
+
+    source.queue.delete();
+    rate_verdict("rate_nack_busy", 0, rate_spec ? REPLAY_SWITCH_IDLE : 0,
+                 rate_spec ? $sformatf("%0d empty egress slots allowed (a replay behind cells sent straight through)", REPLAY_SWITCH_IDLE)
+                           : "no slot allowed");
+    final_sweep();
+  endtask
+
+  // NACK of the class that alone sends, for a frame 3 frames back, at full load
+  // The rewind waits for the end of the class's frame on the egress, and its replay must follow
+  // that end without a gap.
+  task automatic run_rate_one_class();
+    rb_frame frames[$];
+    int      on_egress;
+    int      nack_at;
+    int      got;
+    int      ended;
+    cycle_limit = 6000;
+    rate_power_up();
+    mac.mode = MAC_DRAIN;
+
+    // 3-cell frames of class 0 back to back
+    stream(0, 3, RATE_WINDOW / 3 + 40, frames);
+    mac_backlog();
+    wait_cycles(20);
+    mac_top_up();
+
+    // NACK the frame 3 frames before the one on the egress
+    rate_open("NACK of class 0 for a frame 3 frames back");
+    wait_cycles(40);
+    on_egress = newest_started(frames);
+    nack_at = send_at(KIND_NACK, 0, frames[on_egress - 3].seq);
+    rate_close();
+
+    // find the frame end at which the rewind applies
+    got = start_cycle_of(0, frames[on_egress - 3].seq, 1, nack_at);
+    ended = -1;
+    foreach (frames[i])
+      if (ended < 0 && last_taken(frames[i]) + 1 >= nack_at + 3)
+        ended = first_end(frames[i]);
+    $display("cycle %0d: NACK for seq %0d in cycle %0d; the class's frame on the egress ends in cycle %0d, replay out in cycle %0d",
+             cycle, frames[on_egress - 3].seq, nack_at, ended, got);
+    if (got < 0)
+      model.fail("rate_one_class: the replay of class 0 did not start in the window");
+
+    source.queue.delete();
+    rate_verdict("rate_one_class", 0, 0, "no slot allowed");
+    final_sweep();
+  endtask
+
+  // Replays read ahead behind a bypassed 8-cell frame of class 5, with frames of class 5 back to back
+  // Without a pause two one-cell frames of class 2 are replayed and the next frame starts in the
+  // commit's slot. With a pause one two-cell frame is replayed, no cell is offered in the commit's
+  // slot and the next frame starts one slot later. With two classes the one-cell frames of classes
+  // 2 and 3 are NACKed in consecutive cycles.
+  task automatic run_rate_behind_bypass(string name, bit pause, bit two_classes);
+    rb_frame lost[$];
+    rb_frame frames[$];
+    rb_frame rest[$];
+    rb_frame frame_a;
+    rb_frame frame_b;
+    int      nack_at;
+    int      got[2];
+    int      ended;
+    string   label;
+    cycle_limit = 6000;
+    rate_power_up();
+    mac.mode = MAC_DRAIN;
+    if (two_classes)
+      label = "two classes";
+    else if (pause)
+      label = "no cell in the commit's slot";
+    else
+      label = "two one-cell frames";
+
+    // the frames to replay, sent earlier
+    if (two_classes) begin
+      lost.push_back(send(2, CELL_BYTES - 11));
+      lost.push_back(send(3, CELL_BYTES - 12));
+    end
+    else if (pause) begin
+      lost.push_back(send(2, 2 * CELL_BYTES - 11));
+    end
+    else begin
+      lost.push_back(send(2, CELL_BYTES - 11));
+      lost.push_back(send(2, CELL_BYTES - 12));
+    end
+    wait_idle();
+    wait_cycles(REPLACE_GAP + 4);
+
+    // 8-cell frames of class 5 back to back; the last of the first batch is frame A
+    stream(5, 8, 12, frames);
+    frame_a = frames[frames.size() - 1];
+    if (!pause)
+      stream(5, 8, RATE_WINDOW / 8 + 8, rest);
+    mac_backlog();
+    while (frames[7].cells_taken < 1)
+      @(tick);
+    mac_top_up();
+
+    // NACK as the frame before A enters, so that the replay is in hand at A's end and not at the
+    // end of the frame before
+    rate_open({"replay behind a bypassed 8-cell frame, ", label});
+    while (frames[frames.size() - 2].cells_taken < 1)
+      @(tick);
+    nack_at = send_at(KIND_NACK, lost[0].cls, lost[0].seq);
+    if (two_classes)
+      void'(send_at(KIND_NACK, lost[1].cls, lost[1].seq));
+
+    // leave the commit's slot without a cell: queue the next frames once A has entered
+    if (pause) begin
+      while (frame_a.cells_taken < frame_a.cells)
+        @(tick);
+      stream(5, 8, RATE_WINDOW / 8 + 8, rest);
+    end
+    rate_close();
+
+    frame_b = rest[0];
+    ended = first_end(frame_a);
+    foreach (got[i])
+      got[i] = (i < lost.size()) ? start_cycle_of(lost[i].cls, lost[i].seq, 1, nack_at) : -1;
+    $display("cycle %0d: NACK in cycle %0d, frame A taken up to cycle %0d and out up to cycle %0d, replays out in cycles %0d and %0d, next frame taken from cycle %0d",
+             cycle, nack_at, last_taken(frame_a), ended, got[0], got[1], last_taken(frame_b) - frame_b.cells + 1);
+    foreach (lost[i])
+      if (got[i] < 0)
+        model.fail($sformatf("%s: the replay of class %0d did not start in the window", name, lost[i].cls));
+    if (got[0] >= 0 && got[0] < ended)
+      model.fail($sformatf("testbench: the replay starts in cycle %0d, before frame A's end in cycle %0d", got[0], ended));
+
+    source.queue.delete();
+    rate_verdict(name, 0, pause ? 1 : 0, pause ? "1 empty egress slot allowed (the pause)" : "no slot allowed", pause ? 1 : 0);
+    final_sweep();
+  endtask
+
+  // Express replay against a preemptable 100-cell frame on a lagged bypass track
+  // A one-cell replay of class 3 at a frame end of class 4 opens the line with the next frame
+  // behind it, and the lag stays while a cell enters in every cycle. The express replay of class
+  // 1 must then cut the frame on the egress within one fragment. The allowance is the 13-cycle
+  // replay bound, plus the line's 4 cells at most that leave before the cut, plus the one cell
+  // that completes a fragment of 64 x (1 + FRAG_SIZE) bytes with FRAG_SIZE 0.
+  task automatic run_express_lag();
+    rb_frame short_lost;
+    rb_frame express_lost;
+    rb_frame frames[$];
+    int      taken_at;
+    int      nack_at;
+    int      lag;
+    int      got;
+    int      cut;
+    cycle_limit = 6000;
+    rate_power_up();
+    reg_write(REG_EXPRESS, 32'h02);
+    reg_write(REG_FRAG_SIZE, 32'h0);
+    mac.mode = MAC_DRAIN;
+
+    // the replays' frames, sent earlier
+    short_lost = send(3, CELL_BYTES - 9);
+    express_lost = send(1, 2 * CELL_BYTES - 5);
+    wait_idle();
+    wait_cycles(REPLACE_GAP + 4);
+
+    // 100-cell frames of class 4 back to back
+    stream(4, 100, 4, frames);
+    mac_backlog();
+    while (frames[0].cells_taken < 40)
+      @(tick);
+    mac_top_up();
+
+    // open a lag with the one-cell replay at the first frame's end
+    rate_open("lag set up, then an express replay against a 100-cell frame", 240);
+    void'(send_at(KIND_NACK, 3, short_lost.seq));
+    wait_first_taken(frames[1], taken_at);
+    while (frames[1].first_sop_cycle < 0)
+      @(tick);
+    lag = frames[1].first_sop_cycle - taken_at - FIRST_LATENCY;
+    $display("cycle %0d: the next frame leaves %0d cycles after its first cell entered, lag %0d", cycle, frames[1].first_sop_cycle - taken_at, lag);
+    if (lag < 1)
+      model.fail("testbench: the one-cell replay left no lag on the bypass track");
+
+    // NACK the express frame in the middle of the lagged frame
+    while (frames[1].cells_taken < 40)
+      @(tick);
+    nack_at = send_at(KIND_NACK, 1, express_lost.seq);
+    rate_close();
+    got = start_cycle_of(1, express_lost.seq, 1, nack_at);
+    cut = cut_after(4, frames[1].seq, nack_at);
+    $display("cycle %0d: express NACK in cycle %0d, replay out in cycle %0d; the lagged frame %s", cycle, nack_at, got,
+             (cut >= 0) ? $sformatf("is cut after cell %0d", cut) : "is not cut");
+    if (got >= 0 && cut < 0)
+      model.fail("express_lag: the express replay did not cut the frame on the egress");
+
+    source.queue.delete();
+    latency_verdict("express_lag", $sformatf("lag %0d, express replay from the NACK", lag), (got < 0) ? -1 : got - nack_at,
+                    REPLAY_LATENCY + 4 + 1, "13-cycle replay bound, 4 line cells, one fragment at FRAG_SIZE 0");
+    final_sweep();
+  endtask
+
+  // Rewind of the class that alone sends, on a lagged bypass track
+  // After the lag is set up, only class 0 sends 4-cell frames, and a NACK for a frame 20 frames
+  // back waits for the end of the class's frame on the egress, which is the slot in which that
+  // frame's last cell enters. The replay's first cell must leave at most 5 cycles after that
+  // frame's last cell: the rewind applies at the end with its lengths kept, its first read is
+  // chosen in the next cycle and leaves 9 cycles after its choice, and the frame's last cell
+  // leaves at least 5 cycles after its own slot.
+  task automatic run_rewind_lag();
+    rb_frame short_lost;
+    rb_frame opener;
+    rb_frame frames[$];
+    int      taken_at;
+    int      nack_at;
+    int      lag;
+    int      on_egress;
+    int      got;
+    int      ended;
+    cycle_limit = 6000;
+    rate_power_up();
+    mac.mode = MAC_DRAIN;
+
+    // the one-cell frame whose replay opens the lag
+    short_lost = send(3, CELL_BYTES - 9);
+    wait_idle();
+    wait_cycles(REPLACE_GAP + 4);
+
+    // a class 0 frame of 40 cells, then 4-cell frames of class 0 back to back
+    opener = send(0, 40 * CELL_BYTES);
+    stream(0, 4, 70, frames);
+    mac_backlog();
+    while (opener.cells_taken < 20)
+      @(tick);
+    mac_top_up();
+    rate_open("lag set up, then a NACK of class 0 for a frame 20 frames back", 240);
+    void'(send_at(KIND_NACK, 3, short_lost.seq));
+    wait_first_taken(frames[0], taken_at);
+    while (frames[0].first_sop_cycle < 0)
+      @(tick);
+    lag = frames[0].first_sop_cycle - taken_at - FIRST_LATENCY;
+    $display("cycle %0d: the first 4-cell frame leaves %0d cycles after its first cell entered, lag %0d", cycle,
+             frames[0].first_sop_cycle - taken_at, lag);
+    if (lag < 1)
+      model.fail("testbench: the one-cell replay left no lag on the bypass track");
+
+    // NACK the frame 20 frames before the one on the egress
+    while (newest_started(frames) < 24)
+      @(tick);
+    on_egress = newest_started(frames);
+    nack_at = send_at(KIND_NACK, 0, frames[on_egress - 20].seq);
+    rate_close();
+
+    // the rewind applies at the end of the first frame whose last cell enters from the loop cycle
+    // on, 3 cycles after the NACK, in the slot after the one in which it is taken
+    got = start_cycle_of(0, frames[on_egress - 20].seq, 1, nack_at);
+    ended = -1;
+    foreach (frames[i])
+      if (ended < 0 && last_taken(frames[i]) + 1 >= nack_at + 3)
+        ended = first_end(frames[i]);
+    $display("cycle %0d: NACK for seq %0d in cycle %0d, the frame on the egress ends in cycle %0d, replay out in cycle %0d (%0d cycles after the NACK)",
+             cycle, frames[on_egress - 20].seq, nack_at, ended, got, got - nack_at);
+
+    source.queue.delete();
+    latency_verdict("rewind_lag", $sformatf("lag %0d, replay after its frame's end", lag), (got < 0 || ended < 0) ? -1 : got - ended, 5,
+                    "kept lengths, first read in the cycle after the end");
     final_sweep();
   endtask
 
@@ -2885,7 +3345,16 @@ module tb_tridacna_rb;
       "random":    run_random();
       "rate_readahead": run_rate_readahead();
       "rate_fill": run_rate_fill();
-      "rate_rewind": run_rate_rewind();
+      "rate_rewind": run_rate_rewind("rate_rewind");
+      "rewind_kept": run_rate_rewind("rewind_kept");
+      "rate_rewind_moved": run_rate_rewind("rate_rewind_moved");
+      "rate_nack_busy": run_rate_nack_busy();
+      "rate_one_class": run_rate_one_class();
+      "rate_two_frames": run_rate_behind_bypass("rate_two_frames", 0, 0);
+      "rate_pause": run_rate_behind_bypass("rate_pause", 1, 0);
+      "rate_two_classes": run_rate_behind_bypass("rate_two_classes", 0, 1);
+      "express_lag": run_express_lag();
+      "rewind_lag": run_rewind_lag();
       default: begin
         $display("unknown run %s", test_name);
         model.errors++;
