@@ -16,6 +16,11 @@ SETUP_AREA_PRICE = 10
 HOLD_MISSED_ONLY = 1
 SRAM_HOLD_MARGIN = 5
 
+# Repairs keep 20 ps of setup in hand, since the 4-cell egress line's read decision left the
+# routed layout 28 ps short of B0 with the default 10 ps; with 20 ps it starts B0 18 ps short,
+# which its ECO rounds close
+SETUP_MARGIN = 20
+
 # The ECO brings SLVT down to 28%, below the specification's 32%, so that the B0 ECO has room for
 # its own swaps
 SLVT_TARGET = 28
