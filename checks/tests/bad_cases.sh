@@ -104,7 +104,7 @@ rate() {
   RATE_STUB=$fault bash tests/rate_phases.sh --bench checks/tests/rate_stub.sh --logs "$build/$name"
 }
 expect PASS rate_good rate none rate_good
-for fault in miss no_summary early_summary crash; do
+for fault in miss no_summary early_summary crash latency_miss latency_early; do
   expect FAIL "rate_$fault" rate "$fault" "rate_$fault"
 done
 expect FAIL rate_no_bench bash tests/rate_phases.sh --bench "$build/no_such_bench" --logs "$build/rate_no_bench"
