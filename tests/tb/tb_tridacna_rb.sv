@@ -3231,8 +3231,71 @@ module tb_tridacna_rb;
       model.fail($sformatf("testbench: the replay starts in cycle %0d, before frame A's end in cycle %0d", got[0], ended));
 
     source.queue.delete();
-    rate_verdict(name, 0, pause ? 1 : 0, pause ? "1 empty egress slot allowed (the pause)" : "no slot allowed", pause ? 1 : 0);
+    if (pause) begin
+      pause_behind_lag();
+      rate_verdict(name, 0, 2, "2 empty egress slots allowed (the two pauses)", 2);
+    end
+    else begin
+      rate_verdict(name, 0, 0, "no slot allowed");
+    end
     final_sweep();
+  endtask
+
+  // Second window of rate_pause: the same pause behind a lag of 2
+  // A two-cell replay of class 3 at a frame end opens the line with the next frame behind it. A
+  // two-cell replay of class 2 is then read ahead behind the lagged frame A, no cell is offered in
+  // the commit's slot, and the next frame starts one slot later, while the line's last old cell
+  // and both replayed cells are still to leave, so it must enter the line at a lag of 3.
+  task automatic pause_behind_lag();
+    rb_frame opener;
+    rb_frame lost;
+    rb_frame frames[$];
+    rb_frame rest[$];
+    rb_frame frame_a;
+    int      taken_at;
+    int      lag;
+    int      nack_at;
+    int      got;
+    wait_idle();
+    release_stored();
+
+    // the replays' frames, sent earlier
+    opener = send(3, 2 * CELL_BYTES - 13);
+    lost = send(2, 2 * CELL_BYTES - 14);
+    wait_idle();
+    wait_cycles(REPLACE_GAP + 4);
+
+    // 8-cell frames of class 5 back to back, lagged by 2 from the end of frame 4 on
+    stream(5, 8, 16, frames);
+    frame_a = frames[frames.size() - 1];
+    mac_backlog();
+    while (frames[3].cells_taken < 1)
+      @(tick);
+    void'(send_at(KIND_NACK, opener.cls, opener.seq));
+    wait_first_taken(frames[5], taken_at);
+    while (frames[5].first_sop_cycle < 0)
+      @(tick);
+    lag = frames[5].first_sop_cycle - taken_at - FIRST_LATENCY;
+    $display("cycle %0d: frame 5 leaves %0d cycles after its first cell entered, lag %0d", cycle, frames[5].first_sop_cycle - taken_at, lag);
+    if (lag != 2)
+      model.fail($sformatf("testbench: the two-cell replay left a lag of %0d on the bypass track, not 2", lag));
+
+    // replay behind the lagged frame A, with no cell in the commit's slot
+    rate_open("replay behind a lagged 8-cell frame, no cell in the commit's slot");
+    while (frames[frames.size() - 2].cells_taken < 1)
+      @(tick);
+    nack_at = send_at(KIND_NACK, lost.cls, lost.seq);
+    while (frame_a.cells_taken < frame_a.cells)
+      @(tick);
+    stream(5, 8, RATE_WINDOW / 8 + 8, rest);
+    rate_close();
+
+    got = start_cycle_of(lost.cls, lost.seq, 1, nack_at);
+    $display("cycle %0d: NACK in cycle %0d, frame A taken up to cycle %0d and out up to cycle %0d, replay out in cycle %0d, next frame taken from cycle %0d",
+             cycle, nack_at, last_taken(frame_a), first_end(frame_a), got, last_taken(rest[0]) - rest[0].cells + 1);
+    if (got < 0)
+      model.fail("rate_pause: the replay of class 2 behind the lag did not start in the window");
+    source.queue.delete();
   endtask
 
   // Express replay against a preemptable 100-cell frame on a lagged bypass track
@@ -3241,24 +3304,34 @@ module tb_tridacna_rb;
   // 1 must then cut the frame on the egress within one fragment. The allowance is the 13-cycle
   // replay bound, plus the line's 4 cells at most that leave before the cut, plus the one cell
   // that completes a fragment of 64 x (1 + FRAG_SIZE) bytes with FRAG_SIZE 0.
+  // The first cut leaves a lag of 3. A one-cell express replay of class 2 then cuts the same
+  // frame with its rest in the line (k + L = 4), and a two-cell express replay of class 6 cuts
+  // the next frame at a lag of 4, which suspends it (k + L = 6). Both must cut, and the model
+  // checks the fragments and their order.
   task automatic run_express_lag();
     rb_frame short_lost;
     rb_frame express_lost;
+    rb_frame express_one;
+    rb_frame express_two;
     rb_frame frames[$];
     int      taken_at;
     int      nack_at;
     int      lag;
     int      got;
     int      cut;
+    int      later_at[2];
+    int      later_cut[2];
     cycle_limit = 6000;
     rate_power_up();
-    reg_write(REG_EXPRESS, 32'h02);
+    reg_write(REG_EXPRESS, 32'h46);
     reg_write(REG_FRAG_SIZE, 32'h0);
     mac.mode = MAC_DRAIN;
 
     // the replays' frames, sent earlier
     short_lost = send(3, CELL_BYTES - 9);
     express_lost = send(1, 2 * CELL_BYTES - 5);
+    express_one = send(2, CELL_BYTES - 3);
+    express_two = send(6, 2 * CELL_BYTES - 7);
     wait_idle();
     wait_cycles(REPLACE_GAP + 4);
 
@@ -3284,6 +3357,14 @@ module tb_tridacna_rb;
     while (frames[1].cells_taken < 40)
       @(tick);
     nack_at = send_at(KIND_NACK, 1, express_lost.seq);
+
+    // cut again at larger lags, once into the line and once with a suspension
+    while (frames[1].cells_taken < 75)
+      @(tick);
+    later_at[0] = send_at(KIND_NACK, express_one.cls, express_one.seq);
+    while (frames[2].cells_taken < 30)
+      @(tick);
+    later_at[1] = send_at(KIND_NACK, express_two.cls, express_two.seq);
     rate_close();
     got = start_cycle_of(1, express_lost.seq, 1, nack_at);
     cut = cut_after(4, frames[1].seq, nack_at);
@@ -3291,6 +3372,16 @@ module tb_tridacna_rb;
              (cut >= 0) ? $sformatf("is cut after cell %0d", cut) : "is not cut");
     if (got >= 0 && cut < 0)
       model.fail("express_lag: the express replay did not cut the frame on the egress");
+    later_cut[0] = cut_after(4, frames[1].seq, later_at[0]);
+    later_cut[1] = cut_after(4, frames[2].seq, later_at[1]);
+    foreach (later_at[i]) begin
+      rb_frame later;
+      later = (i == 0) ? express_one : express_two;
+      $display("cycle %0d: express NACK of class %0d in cycle %0d, replay out in cycle %0d, cut after cell %0d", cycle,
+               later.cls, later_at[i], start_cycle_of(later.cls, later.seq, 1, later_at[i]), later_cut[i]);
+      if (later_cut[i] < 0)
+        model.fail($sformatf("express_lag: the express replay of class %0d did not cut the lagged frame", later.cls));
+    end
 
     source.queue.delete();
     latency_verdict("express_lag", $sformatf("lag %0d, express replay from the NACK", lag), (got < 0) ? -1 : got - nack_at,
