@@ -3233,7 +3233,7 @@ module tb_tridacna_rb;
     source.queue.delete();
     if (pause) begin
       pause_behind_lag();
-      rate_verdict(name, 0, 2, "2 empty egress slots allowed (the two pauses)", 2);
+      rate_verdict(name, 0, 1, "1 empty egress slot allowed (the first pause)", 2);
     end
     else begin
       rate_verdict(name, 0, 0, "no slot allowed");
@@ -3245,7 +3245,9 @@ module tb_tridacna_rb;
   // A two-cell replay of class 3 at a frame end opens the line with the next frame behind it. A
   // two-cell replay of class 2 is then read ahead behind the lagged frame A, no cell is offered in
   // the commit's slot, and the next frame starts one slot later, while the line's last old cell
-  // and both replayed cells are still to leave, so it must enter the line at a lag of 3.
+  // and both replayed cells are still to leave, so it must enter the line at a lag of 3. The
+  // line's cells and the replayed cells carry the pause, so no egress slot of this window may
+  // be empty.
   task automatic pause_behind_lag();
     rb_frame opener;
     rb_frame lost;
@@ -3256,6 +3258,8 @@ module tb_tridacna_rb;
     int      lag;
     int      nack_at;
     int      got;
+    int      cycles_before;
+    int      out_before;
     wait_idle();
     release_stored();
 
@@ -3281,6 +3285,8 @@ module tb_tridacna_rb;
       model.fail($sformatf("testbench: the two-cell replay left a lag of %0d on the bypass track, not 2", lag));
 
     // replay behind the lagged frame A, with no cell in the commit's slot
+    cycles_before = rate_cycles;
+    out_before = rate_out;
     rate_open("replay behind a lagged 8-cell frame, no cell in the commit's slot");
     while (frames[frames.size() - 2].cells_taken < 1)
       @(tick);
@@ -3295,6 +3301,9 @@ module tb_tridacna_rb;
              cycle, nack_at, last_taken(frame_a), first_end(frame_a), got, last_taken(rest[0]) - rest[0].cells + 1);
     if (got < 0)
       model.fail("rate_pause: the replay of class 2 behind the lag did not start in the window");
+    if (rate_out - out_before < rate_cycles - cycles_before)
+      model.fail($sformatf("rate_pause: %0d cells out in the %0d cycles of the window behind the lag, no slot allowed",
+                           rate_out - out_before, rate_cycles - cycles_before));
     source.queue.delete();
   endtask
 
