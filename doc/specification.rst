@@ -686,11 +686,12 @@ L counts every committed cell, of one frame or of several frames of the read-ahe
 The ingress cell of the commit's slot then enters the line if it starts a new frame, or
 continues the frame that an express read cuts at that slot, and so do the cells behind it
 while the committed cells leave. When the commit's slot has no ingress cell, the first cell
-that starts a frame while the committed cells leave enters the line, with a lag of the cells
-still to leave. The egress returns to its bypass track with a lag of k + L. A frame that an
-express frame cuts this way goes on from the line, with ``out_frag_start`` on its first cell
-after the express frame, and is not suspended. It keeps its fragment count, and a later cut
-of its rest follows the same rules.
+that starts a frame while the line's older cells or the committed cells leave enters the line,
+with a lag of all the cells still to leave, if the rules above still hold in its slot. The
+egress returns to its bypass track with a lag of k + L. A frame that an express frame cuts this
+way goes on from the line, with ``out_frag_start`` on its first cell after the express frame,
+and is not suspended. It keeps its fragment count, and a later cut of its rest follows the same
+rules.
 
 On a lagged track a frame ends, a commit is made and a waiting rewind takes effect in the slot
 in which the frame's last cell enters the line, and the committed cells leave after the line's
@@ -700,8 +701,9 @@ frame, and the line's cells leave before the buffer's.
 
 An express frame may cut a lagged frame. The line's k cells leave first, then the express
 frame's L cells, and the cut falls after the line's last cell, whose fragment must meet the
-cut rules. The cut frame's cells from the cut's slot enter the line when k + L is at most 4,
-and otherwise go to their banks and the frame is suspended.
+cut rules. The cut frame's cells from the cut's slot enter the line when the line opens for
+them by the rules above, which include k + L at most 4, and otherwise go to their banks and
+the frame is suspended.
 
 When k + L is 5 or more, or the committed frame goes on from its banks, the ingress cells of
 the commit's slot and after go to their banks. The first of them is needed k + L slots after
