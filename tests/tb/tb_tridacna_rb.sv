@@ -1864,7 +1864,7 @@ module tb_tridacna_rb;
     int      cells;
     int      t;
     int      got;
-    cycle_limit = 6000;
+    cycle_limit = 7000;
     power_up(8);
     reg_write(REG_EXPRESS, 32'h01);
     mac.mode = MAC_DRAIN;
@@ -1917,6 +1917,7 @@ module tb_tridacna_rb;
                            got, busy.last_eop_cycle));
     replay_into_line();
     cut_into_line();
+    cut_behind_lag();
 
     // express replay cuts a preemptable frame on the egress
     $display("cycle %0d: express replay cuts a frame on the egress", cycle);
@@ -2266,6 +2267,50 @@ module tb_tridacna_rb;
   // The rest of the cut frame waits in the bypass line behind up to 4 replayed cells, and
   // behind 5 it is suspended and read from its banks. Either way it resumes right after the
   // replay's last cell.
+  // Express replays that cut a frame on a lagged bypass track
+  // A replay of k cells of class 4 at a bypassed frame's end puts the next frame, of class 5, into
+  // the line at a lag of k. An express replay of L cells of class 0 then cuts that frame: the
+  // line's k cells leave first, then the express cells, and the cut frame must resume right after
+  // them. With k = 2 and L = 1 its rest goes on from the line, and with k = 4 and L = 2 it is
+  // suspended and resumes from its banks.
+  task automatic cut_behind_lag();
+    rb_frame opener;
+    rb_frame lost;
+    rb_frame busy;
+    rb_frame behind;
+    int      got;
+    int      resumed;
+    int      lags[2] = '{2, 4};
+    int      express[2] = '{1, 2};
+    foreach (lags[i]) begin
+      $display("cycle %0d: express replay of %0d cells cutting a frame at a lag of %0d", cycle, express[i], lags[i]);
+      opener = send(4, lags[i] * CELL_BYTES - 5);
+      lost = send(0, express[i] * CELL_BYTES - 3);
+      wait_idle();
+      wait_cycles(REPLACE_GAP + 4);
+      busy = send(3, 24 * CELL_BYTES);
+      behind = send(5, 40 * CELL_BYTES);
+      while (busy.cells_left < 8)
+        @(tick);
+      send_event(KIND_NACK, 4, opener.seq);
+      while (behind.cells_left < 8)
+        @(tick);
+      send_event(KIND_NACK, 0, lost.seq);
+      wait_idle();
+      got = start_cycle_of(0, lost.seq, 1, behind.first_sop_cycle);
+      resumed = resume_cycle_of(5, behind.seq, behind.first_sop_cycle);
+      if (behind.first_sop_cycle != busy.last_eop_cycle + lags[i] + 1)
+        model.fail($sformatf("testbench: the frame behind a replay of %0d cells started in cycle %0d, the bypassed frame ended in cycle %0d",
+                             lags[i], behind.first_sop_cycle, busy.last_eop_cycle));
+      if (got < 0 || cut_after(5, behind.seq, behind.first_sop_cycle) < 0)
+        model.fail($sformatf("the express replay of %0d cells did not cut the frame at a lag of %0d", express[i], lags[i]));
+      else if (resumed != got + express[i])
+        model.fail($sformatf("the frame cut at a lag of %0d resumed in cycle %0d, the express replay ended in cycle %0d",
+                             lags[i], resumed, got + express[i] - 1));
+      wait_cycles(REPLACE_GAP + 4);
+    end
+  endtask
+
   task automatic cut_into_line();
     rb_frame lost;
     rb_frame busy;
@@ -3231,8 +3276,80 @@ module tb_tridacna_rb;
       model.fail($sformatf("testbench: the replay starts in cycle %0d, before frame A's end in cycle %0d", got[0], ended));
 
     source.queue.delete();
-    rate_verdict(name, 0, pause ? 1 : 0, pause ? "1 empty egress slot allowed (the pause)" : "no slot allowed", pause ? 1 : 0);
+    if (pause) begin
+      pause_behind_lag();
+      rate_verdict(name, 0, 1, "1 empty egress slot allowed (the first pause)", 2);
+    end
+    else begin
+      rate_verdict(name, 0, 0, "no slot allowed");
+    end
     final_sweep();
+  endtask
+
+  // Second window of rate_pause: the same pause behind a lag of 2
+  // A two-cell replay of class 3 at a frame end opens the line with the next frame behind it. A
+  // two-cell replay of class 2 is then read ahead behind the lagged frame A, no cell is offered in
+  // the commit's slot, and the next frame starts one slot later, while the line's last old cell
+  // and both replayed cells are still to leave, so it must enter the line at a lag of 3. The
+  // line's cells and the replayed cells carry the pause, so no egress slot of this window may
+  // be empty.
+  task automatic pause_behind_lag();
+    rb_frame opener;
+    rb_frame lost;
+    rb_frame frames[$];
+    rb_frame rest[$];
+    rb_frame frame_a;
+    int      taken_at;
+    int      lag;
+    int      nack_at;
+    int      got;
+    int      cycles_before;
+    int      out_before;
+    wait_idle();
+    release_stored();
+
+    // the replays' frames, sent earlier
+    opener = send(3, 2 * CELL_BYTES - 13);
+    lost = send(2, 2 * CELL_BYTES - 14);
+    wait_idle();
+    wait_cycles(REPLACE_GAP + 4);
+
+    // 8-cell frames of class 5 back to back, lagged by 2 from the end of frame 4 on
+    stream(5, 8, 16, frames);
+    frame_a = frames[frames.size() - 1];
+    mac_backlog();
+    while (frames[3].cells_taken < 1)
+      @(tick);
+    void'(send_at(KIND_NACK, opener.cls, opener.seq));
+    wait_first_taken(frames[5], taken_at);
+    while (frames[5].first_sop_cycle < 0)
+      @(tick);
+    lag = frames[5].first_sop_cycle - taken_at - FIRST_LATENCY;
+    $display("cycle %0d: frame 5 leaves %0d cycles after its first cell entered, lag %0d", cycle, frames[5].first_sop_cycle - taken_at, lag);
+    if (lag != 2)
+      model.fail($sformatf("testbench: the two-cell replay left a lag of %0d on the bypass track, not 2", lag));
+
+    // replay behind the lagged frame A, with no cell in the commit's slot
+    cycles_before = rate_cycles;
+    out_before = rate_out;
+    rate_open("replay behind a lagged 8-cell frame, no cell in the commit's slot");
+    while (frames[frames.size() - 2].cells_taken < 1)
+      @(tick);
+    nack_at = send_at(KIND_NACK, lost.cls, lost.seq);
+    while (frame_a.cells_taken < frame_a.cells)
+      @(tick);
+    stream(5, 8, RATE_WINDOW / 8 + 8, rest);
+    rate_close();
+
+    got = start_cycle_of(lost.cls, lost.seq, 1, nack_at);
+    $display("cycle %0d: NACK in cycle %0d, frame A taken up to cycle %0d and out up to cycle %0d, replay out in cycle %0d, next frame taken from cycle %0d",
+             cycle, nack_at, last_taken(frame_a), first_end(frame_a), got, last_taken(rest[0]) - rest[0].cells + 1);
+    if (got < 0)
+      model.fail("rate_pause: the replay of class 2 behind the lag did not start in the window");
+    if (rate_out - out_before < rate_cycles - cycles_before)
+      model.fail($sformatf("rate_pause: %0d cells out in the %0d cycles of the window behind the lag, no slot allowed",
+                           rate_out - out_before, rate_cycles - cycles_before));
+    source.queue.delete();
   endtask
 
   // Express replay against a preemptable 100-cell frame on a lagged bypass track
@@ -3241,24 +3358,34 @@ module tb_tridacna_rb;
   // 1 must then cut the frame on the egress within one fragment. The allowance is the 13-cycle
   // replay bound, plus the line's 4 cells at most that leave before the cut, plus the one cell
   // that completes a fragment of 64 x (1 + FRAG_SIZE) bytes with FRAG_SIZE 0.
+  // The first cut leaves a lag of 3. A one-cell express replay of class 2 then cuts the same
+  // frame with its rest in the line (k + L = 4), and a two-cell express replay of class 6 cuts
+  // the next frame at a lag of 4, which suspends it (k + L = 6). Both must cut, and the model
+  // checks the fragments and their order.
   task automatic run_express_lag();
     rb_frame short_lost;
     rb_frame express_lost;
+    rb_frame express_one;
+    rb_frame express_two;
     rb_frame frames[$];
     int      taken_at;
     int      nack_at;
     int      lag;
     int      got;
     int      cut;
+    int      later_at[2];
+    int      later_cut[2];
     cycle_limit = 6000;
     rate_power_up();
-    reg_write(REG_EXPRESS, 32'h02);
+    reg_write(REG_EXPRESS, 32'h46);
     reg_write(REG_FRAG_SIZE, 32'h0);
     mac.mode = MAC_DRAIN;
 
     // the replays' frames, sent earlier
     short_lost = send(3, CELL_BYTES - 9);
     express_lost = send(1, 2 * CELL_BYTES - 5);
+    express_one = send(2, CELL_BYTES - 3);
+    express_two = send(6, 2 * CELL_BYTES - 7);
     wait_idle();
     wait_cycles(REPLACE_GAP + 4);
 
@@ -3284,6 +3411,14 @@ module tb_tridacna_rb;
     while (frames[1].cells_taken < 40)
       @(tick);
     nack_at = send_at(KIND_NACK, 1, express_lost.seq);
+
+    // cut again at larger lags, once into the line and once with a suspension
+    while (frames[1].cells_taken < 75)
+      @(tick);
+    later_at[0] = send_at(KIND_NACK, express_one.cls, express_one.seq);
+    while (frames[2].cells_taken < 30)
+      @(tick);
+    later_at[1] = send_at(KIND_NACK, express_two.cls, express_two.seq);
     rate_close();
     got = start_cycle_of(1, express_lost.seq, 1, nack_at);
     cut = cut_after(4, frames[1].seq, nack_at);
@@ -3291,6 +3426,16 @@ module tb_tridacna_rb;
              (cut >= 0) ? $sformatf("is cut after cell %0d", cut) : "is not cut");
     if (got >= 0 && cut < 0)
       model.fail("express_lag: the express replay did not cut the frame on the egress");
+    later_cut[0] = cut_after(4, frames[1].seq, later_at[0]);
+    later_cut[1] = cut_after(4, frames[2].seq, later_at[1]);
+    foreach (later_at[i]) begin
+      rb_frame later;
+      later = (i == 0) ? express_one : express_two;
+      $display("cycle %0d: express NACK of class %0d in cycle %0d, replay out in cycle %0d, cut after cell %0d", cycle,
+               later.cls, later_at[i], start_cycle_of(later.cls, later.seq, 1, later_at[i]), later_cut[i]);
+      if (later_cut[i] < 0)
+        model.fail($sformatf("express_lag: the express replay of class %0d did not cut the lagged frame", later.cls));
+    end
 
     source.queue.delete();
     latency_verdict("express_lag", $sformatf("lag %0d, express replay from the NACK", lag), (got < 0) ? -1 : got - nack_at,
