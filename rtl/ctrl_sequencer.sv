@@ -349,6 +349,17 @@ module ctrl_sequencer
   logic                 ahead_done;
   logic [7:0]          saved_seq;
   logic [7:0]          saved_limit;
+  logic                 ahead_second;
+  logic                 ahead_switch;
+  logic                 ahead_switch_go;
+  logic [CLASSES-1:0]   first_hot;
+  logic [7:0]           first_seq;
+  logic [7:0]           first_saved_seq;
+  logic [7:0]           first_saved_limit;
+  logic [PTR_BITS-1:0]  first_saved_cell [2];
+  logic [1:0]           first_saved_known;
+  logic [2:0]           second_count;
+  logic                 first_restore;
   logic [2:0]           discard_count;
   logic                 ahead_follow;
   logic                 ahead_express;
@@ -657,7 +668,7 @@ module ctrl_sequencer
     logic idle_track;
     // bypassed frame under way on the bypass track
     bypass_going = chains_ready && (discard_count == '0) && !track_read && bypass_active;
-    bypass_cut_ready = bypass_preempt && available && meta_fifo[0].express_start && bypass_run && (bypass_frag_cells >= {6'd0, bypass_add_frag} + 8'd1) && room_ok && (lag == '0);
+    bypass_cut_ready = bypass_preempt && available && meta_fifo[0].express_start && !ahead_second && bypass_run && (bypass_frag_cells >= {6'd0, bypass_add_frag} + 8'd1) && room_ok && (lag == '0);
     // read cells that the egress takes now, once the line is empty or while it waits behind them
     pop_now = chains_ready && (discard_count == '0) && available && room_ok && (track_read || !bypass_active) && line_clear;
     // a new frame that the ingress may bypass
@@ -1121,10 +1132,17 @@ module ctrl_sequencer
                 && (cut_known || cut_young) && !cut_clash;
   end
 
+  // Read-ahead goes on into the next waiting frame of another class once the read-ahead class
+  // has nothing left, once only. The first class must be preemptable, because its cells must not
+  // cut the bypassed frame with a preemptable frame queued behind them.
+  assign ahead_switch = ahead_mode && ahead_active && !ahead_second && !reading_active && !(|(reading_hot & waiting)) && !(|(reading_hot & rewind_valid))
+                        && !(|(reading_hot & fill_pending)) && !(|(reading_hot & express_q[CLASSES-1:0])) && (select_class != reading_class) && !select_resume;
+  assign ahead_switch_go = read_go && ahead_switch;
+
   // take the frame on the read track, a cut, the chosen new frame or the resume
   always_comb begin
     chosen_valid = !reading_active && select_valid;
-    if (ahead_mode && ahead_active && !((select_class == reading_class) && !select_resume && !(|(rewind_valid & reading_hot)))) begin
+    if (ahead_mode && ahead_active && !((select_class == reading_class) && !select_resume && !(|(rewind_valid & reading_hot))) && !ahead_switch) begin
       chosen_valid = 1'b0;
     end
     frame_valid = reading_active || chosen_valid;
@@ -1349,6 +1367,7 @@ module ctrl_sequencer
     // a cut of the bypassed frame pops the buffer in this slot
     common = common && ((outstanding < 3'd4) || pop_sure || cut_bypass);
     common = common && !(commit && ahead_done && (|(rewind_valid & reading_hot)));
+    common = common && !(commit && ahead_second && (|(rewind_valid & first_hot)));
     // read nothing while the buffer drains ahead of the line
     common = common && !line_wait;
     if (reading_active) begin
@@ -1465,7 +1484,7 @@ module ctrl_sequencer
         lookable_next[index] = described_from(desc_limit[index], position_seq[index], 1);
         lookable_known_next[index] = 1'b1;
       end
-      if (fail_discard && ahead_active && reading_hot[index]) begin
+      if ((fail_discard && ahead_active && reading_hot[index]) || (first_restore && first_hot[index])) begin
         lookable_known_next[index] = 1'b0;
       end
       if (rewind_apply[index] || cmd_hit[index]) begin
@@ -1587,6 +1606,10 @@ module ctrl_sequencer
       if ((reading_active || ahead_active) && (reading_class == 3'(index))) begin
         busy[index] = 1'b1;
         busy_seq[index] = reading_seq;
+      end
+      if (ahead_second && first_hot[index]) begin
+        busy[index] = 1'b1;
+        busy_seq[index] = first_seq;
       end
       if (suspended_valid && (suspended_class == 3'(index))) begin
         busy[index] = 1'b1;
@@ -1741,7 +1764,7 @@ module ctrl_sequencer
   // Read-ahead cells take EXPRESS and FRAG_SIZE anew in every cycle until the egress switches
   // to them, because they can wait behind a bypassed frame of up to 144 cells. Their frame's
   // rank is fixed from the cycle of that switch, so a cut of the bypassed frame and the cells
-  // that leave agree. All of them belong to the reading class.
+  // that leave agree. Each cell takes the rank of its own class.
   assign ahead_follow = !track_read && ahead_active && !do_pop && !fail_bypass;
   assign ahead_express = |(reading_hot & cfg_express);
 
@@ -1751,8 +1774,8 @@ module ctrl_sequencer
     for (int index = 0; index < META_DEPTH; index++) begin
       shifted[index] = meta_fifo[index];
       if (ahead_follow) begin
-        shifted[index].preempt = !ahead_express;
-        shifted[index].express_start = meta_fifo[index].sop && ahead_express;
+        shifted[index].preempt = !cfg_express[meta_fifo[index].cls];
+        shifted[index].express_start = meta_fifo[index].sop && cfg_express[meta_fifo[index].cls];
       end
     end
     fill = meta_count;
@@ -1839,6 +1862,8 @@ module ctrl_sequencer
       discard_count <= '0;
       ahead_active <= 1'b0;
       ahead_done <= 1'b0;
+      ahead_second <= 1'b0;
+      second_count <= '0;
       suspended_valid <= 1'b0;
     end else begin
       track_read <= track_next;
@@ -1863,9 +1888,17 @@ module ctrl_sequencer
       if (fail_discard || commit) begin
         ahead_active <= 1'b0;
         ahead_done <= 1'b0;
+        ahead_second <= 1'b0;
+        second_count <= '0;
       end else if (ahead_mode && read_go) begin
         ahead_active <= 1'b1;
         ahead_done <= frame_end;
+        if (ahead_switch_go) begin
+          ahead_second <= 1'b1;
+          second_count <= 3'd1;
+        end else if (ahead_second) begin
+          second_count <= second_count + 3'd1;
+        end
       end
 
       // suspend a preemptable frame at a cut
@@ -1949,11 +1982,41 @@ module ctrl_sequencer
   // the read-ahead is active.
   // The cached lengths are dropped at a restore and looked up again.
   always_ff @(posedge clk) begin
-    if (!ahead_active) begin
+    if (!ahead_active || ahead_switch_go) begin
       saved_seq <= pick_frame[PICK_CHOSEN].seq;
       saved_limit <= pick_frame[PICK_CHOSEN].limit;
     end
   end
+
+  // keep the first class's counts and first cells when read-ahead moves on to a second class,
+  // whose window write-back then overwrites the first class's send position
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_hot <= '0;
+    end else if (ahead_switch_go) begin
+      first_hot <= reading_hot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ahead_switch_go) begin
+      first_seq <= reading_seq;
+      first_saved_seq <= saved_seq;
+      first_saved_limit <= saved_limit;
+      first_saved_cell[0] <= '0;
+      first_saved_cell[1] <= '0;
+      first_saved_known <= '0;
+      for (int index = 0; index < CLASSES; index++) begin
+        if (reading_hot[index]) begin
+          first_saved_cell[0] <= position_first[index];
+          first_saved_cell[1] <= position_second[index];
+          first_saved_known <= position_known[index];
+        end
+      end
+    end
+  end
+
+  assign first_restore = fail_discard && ahead_active && ahead_second;
 
   // frame on the read track
 
@@ -2080,7 +2143,8 @@ module ctrl_sequencer
   // end of a class's frame on the egress, where its waiting rewind applies
   always_comb begin
     for (int index = 0; index < CLASSES; index++) begin
-      end_here[index] = (frame_end && (!ahead_mode || commit) && frame_hot[index]) || (commit && ahead_done && reading_hot[index]) || (do_bypass && cell_eop && cell_hot[index]);
+      end_here[index] = (frame_end && (!ahead_mode || commit) && frame_hot[index]) || (commit && ahead_done && reading_hot[index]) || (do_bypass && cell_eop && cell_hot[index])
+                        || (commit && ahead_second && first_hot[index]);
       rewind_apply[index] = end_here[index] && (rewind_valid[index] || rewind_command[index]);
     end
     rewind_window = |(rewind_apply & next_window_hot);
@@ -2257,6 +2321,13 @@ module ctrl_sequencer
       if (fail_discard && ahead_active) begin
         limit[reading_class] <= saved_limit;
       end
+      for (int index = 0; index < CLASSES; index++) begin
+        if (first_restore && first_hot[index]) begin
+          limit[index] <= first_saved_limit;
+          position_known[index] <= first_saved_known;
+          fill_pending[index] <= 1'b0;
+        end
+      end
 
       // apply a pending rewind at the end of the class's frame
       for (int index = 0; index < CLASSES; index++) begin
@@ -2304,7 +2375,7 @@ module ctrl_sequencer
         restored = restored | unsent_q[index];
       end
     end
-    restored = restored + {7'd0, outstanding};
+    restored = restored + (ahead_second ? {7'd0, second_count} : {7'd0, outstanding});
     for (int index = 0; index < CLASSES; index++) begin
       logic       cell_in;
       logic [9:0] held;
@@ -2317,6 +2388,9 @@ module ctrl_sequencer
       if (fail_discard && ahead_active && reading_hot[index]) begin
         unsent_next[index] = cell_hot[index] ? (restored + 10'd1) : restored;
         unsent_near_next[index] = cell_hot[index] ? near_of(restored + 10'd1) : near_of(restored);
+      end else if (first_restore && first_hot[index]) begin
+        unsent_next[index] = unsent_q[index] + {7'd0, outstanding - second_count};
+        unsent_near_next[index] = near_of(unsent_q[index] + {7'd0, outstanding - second_count});
       end else if (frame_read[index] && !cell_in) begin
         unsent_next[index] = unsent_q[index] - 10'd1;
         unsent_near_next[index] = near_of(unsent_q[index] - 10'd1);
@@ -2389,6 +2463,9 @@ module ctrl_sequencer
       end else if (rewind_apply[index]) begin
         first_source[index] = rewind_first[index];
         second_source[index] = rewind_second[index];
+      end else if (first_restore && first_hot[index]) begin
+        first_source[index] = first_saved_cell[0];
+        second_source[index] = first_saved_cell[1];
       end else if ((keep_ahead && (frame_class == 3'(index))) || (write_back && (old_class == 3'(index)))) begin
         first_source[index] = leave_first;
         second_source[index] = leave_second;
@@ -2544,6 +2621,13 @@ module ctrl_sequencer
       position_seq_next[reading_class] = saved_seq;
       length_reset[reading_class] = 1'b1;
       length_reset_valid[reading_class] = 1'b0;
+    end
+    for (int index = 0; index < CLASSES; index++) begin
+      if (first_restore && first_hot[index]) begin
+        position_seq_next[index] = first_saved_seq;
+        length_reset[index] = 1'b1;
+        length_reset_valid[index] = 1'b0;
+      end
     end
     for (int index = 0; index < CLASSES; index++) begin
       if (rewind_apply[index]) begin
@@ -2787,6 +2871,8 @@ module ctrl_sequencer
   line_clear_kept : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) line_clear == ((lag == '0) || (line_wait && (line_ahead == '0))));
   line_ahead_sent : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !((line_ahead != '0) && !lag_send));
   line_cell_kept : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(((lag != '0) || line_wait) && bypass_active && cell_valid && !line_push && !fail_bypass));
+  ahead_two_classes : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(ahead_mode && ahead_active && read_go && (frame_class != reading_class)) || (ahead_switch && !ahead_second));
+  ahead_second_counted : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !ahead_second || ((second_count != '0) && (second_count <= outstanding) && !(|(first_hot & reading_hot))));
   pop_sure_pops : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !pop_sure || do_pop || do_discard);
 
 endmodule
