@@ -1934,6 +1934,7 @@ module ctrl_sequencer
         early_hot <= early_go;
       end
 
+      // suspend a preemptable frame at a cut
       if ((cut_bypass && !line_cut) || cut_now) begin
         suspended_valid <= 1'b1;
       end else if (frame_resume && read_go) begin
