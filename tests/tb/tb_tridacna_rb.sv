@@ -1551,12 +1551,22 @@ module tb_tridacna_rb;
       wait_cycles(150);
     end
     credit_discards();
+
+    // the same classes' replays at full load with 32 credits, judged for empty slots
+    partner.automatic_acks = 1;
+    wait_idle();
+    wait_partner();
+    wait_cycles(100);
+    partner.automatic_acks = 0;
+    cycle_limit = cycle + 2000;
+    one_class_rewind("credits");
     final_sweep();
   endtask
 
   // A bypassed frame that runs out of credits with read-ahead cells behind it drops them and
   // goes on from its bank. The first case reads ahead a rewind of the bypassed frame's own class,
-  // the second the one-cell replays of two other classes, so both classes' positions come back.
+  // the second the replays of a two-cell and a one-cell frame of two other classes, so both
+  // classes' positions come back.
   task automatic credit_discards();
     rb_frame older[$];
     rb_frame bypassed;
@@ -1577,7 +1587,7 @@ module tb_tridacna_rb;
           older.push_back(send(0, CELL_BYTES - i));
       end
       else begin
-        older.push_back(send(2, CELL_BYTES - 5));
+        older.push_back(send(2, 2 * CELL_BYTES - 5));
         older.push_back(send(3, CELL_BYTES - 6));
       end
       wait_idle();
@@ -3181,13 +3191,18 @@ module tb_tridacna_rb;
   // The rewind waits for the end of the class's frame on the egress, and its replay must follow
   // that end without a gap.
   task automatic run_rate_one_class();
+    cycle_limit = 6000;
+    rate_power_up();
+    one_class_rewind("rate_one_class");
+    final_sweep();
+  endtask
+
+  task automatic one_class_rewind(string name);
     rb_frame frames[$];
     int      on_egress;
     int      nack_at;
     int      got;
     int      ended;
-    cycle_limit = 6000;
-    rate_power_up();
     mac.mode = MAC_DRAIN;
 
     // 3-cell frames of class 0 back to back
@@ -3212,11 +3227,10 @@ module tb_tridacna_rb;
     $display("cycle %0d: NACK for seq %0d in cycle %0d; the class's frame on the egress ends in cycle %0d, replay out in cycle %0d",
              cycle, frames[on_egress - 3].seq, nack_at, ended, got);
     if (got < 0)
-      model.fail("rate_one_class: the replay of class 0 did not start in the window");
+      model.fail($sformatf("%s: the replay of class 0 did not start in the window", name));
 
     source.queue.delete();
-    rate_verdict("rate_one_class", 0, 0, "no slot allowed");
-    final_sweep();
+    rate_verdict(name, 0, 0, "no slot allowed");
   endtask
 
   // Replays read ahead behind a bypassed 8-cell frame of class 5, with frames of class 5 back to back
