@@ -379,9 +379,8 @@ Testbench runs are named by their ``+test`` plusarg, and the protocol models are
      - high
      - A rewind that waits for its class's bypassed frame is read ahead from the class's
        oldest unacknowledged frame while that frame goes on (specification, Egress).
-     - ``rate_one_class``; ``credits`` (a dropped read-ahead of the class's own rewind)
-     - passes, 200 of 200 cells; the replay starts at the first frame end of its class with
-       its first cells in hand
+     - ``rate_one_class``
+     - pending
    * - R37
      - A NACK replays two one-cell frames, both read ahead, behind a bypassed frame, and a new
        frame starts in the commit's slot. "No other frame waits" fails for the second frame,
@@ -399,8 +398,8 @@ Testbench runs are named by their ``+test`` plusarg, and the protocol models are
      - medium
      - Read-ahead goes on into the next waiting frame in the order of service, up to 4 cells
        (specification, Egress and Rate at full load).
-     - ``rate_two_classes``; ``credits`` (a dropped read-ahead of two classes)
-     - passes, 200 of 200 cells; read-ahead moves on to one more class at most
+     - ``rate_two_classes``
+     - pending
    * - R39
      - After one short replay into the line at full load the lag stays at 1, and "no cut
        while the line holds cells" keeps an express replay from cutting a 100-cell

@@ -501,11 +501,8 @@ safe against the egress:
   the loop gives the read sequencer this move as a rewind to the new oldest frame, which
   waits for the end of that frame like a NACK's rewind.
 * A NACK's rewind takes effect at the end of the frame of that class that is on the
-  egress or suspended, never inside it. The one exception is a frame on the bypass track,
-  whose rewind moves the class's send position while the frame goes on, so that the replay
-  is read ahead, and the egress still sends the replay only after that frame (section
-  Egress). An ACK that takes effect while a rewind waits moves the rewind to the new oldest
-  frame when it passes it.
+  egress or suspended, never inside it. An ACK that takes effect while a rewind waits
+  moves the rewind to the new oldest frame when it passes it.
 
 The block has no replay timer. The link partner must repeat its latest ACK, or its NACK
 after a loss, while it sees no new frame, so that the last frames sent are freed or
@@ -740,25 +737,10 @@ The replay bound into an idle egress is unchanged, since the egress is not idle 
 the line holds cells.
 
 Read-ahead crosses frame ends, and stops at a frame end that has a rewind pending. When the
-read-ahead class has nothing left to read, read-ahead goes on into the next waiting frame of
-another class in the order of service, up to 4 cells in all, and the buffer keeps their order.
-It moves on in this way once, so the buffer holds the cells of two classes at most, and only
-from a preemptable class (by the controller's copy of EXPRESS). The first class then counts
-as busy on the egress with its last frame read, and a bypassed frame is not cut while the
-buffer holds two classes.
-
-A rewind that waits for the end of its class's bypassed frame takes effect in the class while
-that frame goes on, as soon as nothing is read ahead, and the class is then read ahead from
-its oldest unacknowledged frame. Until the egress commits to these cells, the frame on the
-egress still finishes first, and the class's next frames are still bypassed, so the replay
-starts at the first end of a bypassed frame of its class at which its first cells are in
-hand. Each bypassed cell of the class meanwhile counts as unsent, since the replay sends it
-again. The acknowledge loop sees the replay's frame that is read, or else its send position,
-as the class's frame on the egress, because it is older than the bypassed frame. A later
-rewind of the class takes effect in the same way, outside a frame that is read ahead, and
-a bypassed frame of such a class is not cut.
-
-A rewind waits for the end of its class's frame on
+read-ahead class has nothing left to read, read-ahead goes on to the next waiting frame in the
+order of service, up to 4 cells in all, and the buffer keeps their order. A rewind that waits
+for the end of its class's bypassed frame is read ahead from the class's oldest
+unacknowledged frame while that frame goes on, so that its replay starts at that end. A rewind waits for the end of its class's frame on
 the egress, and one that arrives in the cycle of that end takes effect at that end, from
 the position that the acknowledge loop gives with it. A rewind that has waited takes the
 lengths that its NACK read from one of two slots that all classes share, so its replay
@@ -771,11 +753,9 @@ never holds the read port while a frame can be read.
 
 A read takes its credit when it is chosen, so a bypassed frame can meet a full MAC buffer
 while read-ahead cells wait behind it. The controller then drops those cells (a buffer
-command without ``eg_valid``), takes their credits back, restores the send position of each
-class read ahead, and finishes the bypassed frame from its bank. When the bypassed frame's own
-class took its rewind while the frame went on, the class returns to that frame and its rewind
-waits again for the frame's end, where it looks its first length up again. No cut is made
-while the controller drops read-ahead cells.
+command without ``eg_valid``), takes their credits back, restores the read-ahead class's
+send position, and finishes the bypassed frame from its bank. No cut is made while the
+controller drops read-ahead cells.
 
 Rate at full load
 ~~~~~~~~~~~~~~~~~

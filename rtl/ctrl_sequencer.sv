@@ -350,29 +350,6 @@ module ctrl_sequencer
   logic                 ahead_done;
   logic [7:0]          saved_seq;
   logic [7:0]          saved_limit;
-  logic                 ahead_second;
-  logic                 ahead_switch;
-  logic                 ahead_switch_go;
-  logic [CLASSES-1:0]   first_hot;
-  logic [7:0]           first_seq;
-  logic [7:0]           first_saved_seq;
-  logic [7:0]           first_saved_limit;
-  logic [PTR_BITS-1:0]  first_saved_cell [2];
-  logic [1:0]           first_saved_known;
-  logic [2:0]           second_count;
-  logic                 first_restore;
-
-  // a waiting rewind of the bypassed class, applied while its frame goes on
-  logic                 early_valid;
-  logic [CLASSES-1:0]   early_hot;
-  logic [CLASSES-1:0]   early_go;
-  logic [CLASSES-1:0]   early_reset;
-  logic                 early_cell;
-  logic                 early_restore;
-  logic [CLASSES-1:0]   bypass_hot;
-  logic [9:0]           early_unsent;
-  logic [9:0]           early_unsent_next;
-  logic                 early_moved;
   logic [2:0]           discard_count;
   logic                 ahead_follow;
   logic                 ahead_express;
@@ -664,7 +641,7 @@ module ctrl_sequencer
       unsent[index] = unsent_q[index];
       waiting[index] = (unsent[index] != '0);
       replaying[index] = (limit[index][7:0] != position_seq[index][7:0]);
-      idle_class[index] = (!waiting[index] && !busy[index]) || (early_valid && early_hot[index]);
+      idle_class[index] = !waiting[index] && !busy[index];
     end
     any_waiting = |waiting;
     outstanding = buffered + {2'b0, slot_read[0]} + {2'b0, slot_read[1]} + {2'b0, slot_read[2]} + {2'b0, slot_read[3]};
@@ -684,7 +661,7 @@ module ctrl_sequencer
     logic idle_track;
     // bypassed frame under way on the bypass track
     bypass_going = chains_ready && (discard_count == '0) && !track_read && bypass_active;
-    bypass_cut_ready = bypass_preempt && available && meta_fifo[0].express_start && !ahead_second && !early_valid && bypass_run && (bypass_frag_cells >= {6'd0, bypass_add_frag} + 8'd1) && room_ok;
+    bypass_cut_ready = bypass_preempt && available && meta_fifo[0].express_start && bypass_run && (bypass_frag_cells >= {6'd0, bypass_add_frag} + 8'd1) && room_ok;
     // read cells that the egress takes now, once the line is empty or while it waits behind them
     pop_now = chains_ready && (discard_count == '0) && available && room_ok && (track_read || !bypass_active) && line_clear;
     // a new frame that the ingress may bypass
@@ -866,7 +843,7 @@ module ctrl_sequencer
     for (int index = 0; index < CLASSES; index++) begin
       // count a NACK in the loop as a replay, so that it is chosen as soon as it applies
       common[index] = waiting[index] || (loop_busy && loop_nack && (loop_class == 3'(index)));
-      common[index] = common[index] && !(suspended_valid && (suspended_class == 3'(index))) && !(bypass_active && (bypass_class == 3'(index)) && !(early_valid && early_hot[index]));
+      common[index] = common[index] && !(suspended_valid && (suspended_class == 3'(index))) && !(bypass_active && (bypass_class == 3'(index)));
       more[index] = (unsent[index] > 10'd1) || (loop_busy && loop_nack && (loop_class == 3'(index)));
       replay_now[index] = replaying[index] || (loop_busy && loop_nack && (loop_class == 3'(index)));
       active_mask[index] = (active_class == 3'(index)) && (reading_active || next_valid_q);
@@ -959,8 +936,7 @@ module ctrl_sequencer
     if (next_resume_q) begin
       select_valid = next_valid_q && suspended_valid && (suspended_class == next_class_q);
     end else begin
-      select_valid = next_valid_q && pick_cells[PICK_CHOSEN].waiting && !(suspended_valid && ((suspended_class == next_class_q) || !pick_frame[PICK_CHOSEN].express))
-                     && !(bypass_active && (bypass_class == next_class_q) && !(early_valid && (|(early_hot & main_hot[0])))) && !(reading_active && (reading_class == next_class_q));
+      select_valid = next_valid_q && pick_cells[PICK_CHOSEN].waiting && !(suspended_valid && ((suspended_class == next_class_q) || !pick_frame[PICK_CHOSEN].express)) && !(bypass_active && (bypass_class == next_class_q)) && !(reading_active && (reading_class == next_class_q));
     end
   end
 
@@ -1158,21 +1134,10 @@ module ctrl_sequencer
                 && (cut_known || cut_young) && !cut_clash;
   end
 
-  // Read-ahead goes on into the next waiting frame of another class once the read-ahead class
-  // has nothing left, once only. The first class must be preemptable, because its cells must not
-  // cut the bypassed frame with a preemptable frame queued behind them.
-  assign ahead_switch = ahead_mode && ahead_active && !ahead_second && !reading_active && !(|(reading_hot & waiting)) && !(|(reading_hot & rewind_valid))
-                        && !(|(reading_hot & fill_pending)) && !(|(reading_hot & express_q[CLASSES-1:0])) && !(early_valid && (|(early_hot & reading_hot)))
-                        && (select_class != reading_class) && !select_resume;
-  assign ahead_switch_go = read_go && ahead_switch;
-
   // take the frame on the read track, a cut, the chosen new frame or the resume
   always_comb begin
     chosen_valid = !reading_active && select_valid;
-    if (ahead_mode && ahead_active && !((select_class == reading_class) && !select_resume && !(|(rewind_valid & reading_hot))) && !ahead_switch) begin
-      chosen_valid = 1'b0;
-    end
-    if (ahead_mode && pick_frame[PICK_CHOSEN].rewind) begin
+    if (ahead_mode && ahead_active && !((select_class == reading_class) && !select_resume && !(|(rewind_valid & reading_hot)))) begin
       chosen_valid = 1'b0;
     end
     frame_valid = reading_active || chosen_valid;
@@ -1397,7 +1362,6 @@ module ctrl_sequencer
     // a cut of the bypassed frame pops the buffer in this slot
     common = common && ((outstanding < 3'd4) || pop_sure || cut_pop);
     common = common && !(commit && ahead_done && (|(rewind_valid & reading_hot)));
-    common = common && !(commit && ahead_second && (|(rewind_valid & first_hot)));
     // read nothing while the buffer drains ahead of the line
     common = common && !line_wait;
     if (reading_active) begin
@@ -1440,7 +1404,7 @@ module ctrl_sequencer
 
   assign next_window_class = frame_go ? frame_class : window_class;
   assign next_window_valid = frame_go || window_valid;
-  assign append_here = cell_valid && (!do_bypass || early_cell) && (cell_class == next_window_class);
+  assign append_here = cell_valid && !do_bypass && (cell_class == next_window_class);
 
   always_comb begin
     for (int index = 0; index < 6; index++) begin
@@ -1514,10 +1478,10 @@ module ctrl_sequencer
         lookable_next[index] = described_from(desc_limit[index], position_seq[index], 1);
         lookable_known_next[index] = 1'b1;
       end
-      if ((fail_discard && ahead_active && reading_hot[index]) || (first_restore && first_hot[index])) begin
+      if (fail_discard && ahead_active && reading_hot[index]) begin
         lookable_known_next[index] = 1'b0;
       end
-      if (rewind_apply[index] || cmd_hit[index] || early_reset[index]) begin
+      if (rewind_apply[index] || cmd_hit[index]) begin
         lookable_known_next[index] = 1'b0;
       end
     end
@@ -1637,10 +1601,6 @@ module ctrl_sequencer
         busy[index] = 1'b1;
         busy_seq[index] = reading_seq;
       end
-      if (ahead_second && first_hot[index]) begin
-        busy[index] = 1'b1;
-        busy_seq[index] = first_seq;
-      end
       if (suspended_valid && (suspended_class == 3'(index))) begin
         busy[index] = 1'b1;
         busy_seq[index] = suspended_seq;
@@ -1648,10 +1608,6 @@ module ctrl_sequencer
       if (bypass_active && (bypass_class == 3'(index))) begin
         busy[index] = 1'b1;
         busy_seq[index] = bypass_seq;
-        // the early class's replay is older than its bypassed frame
-        if (early_valid && early_hot[index]) begin
-          busy_seq[index] = (ahead_active && reading_hot[index]) ? reading_seq : position_seq[index];
-        end
       end
       sent_limit[index] = limit[index];
     end
@@ -1812,7 +1768,7 @@ module ctrl_sequencer
   // Read-ahead cells take EXPRESS and FRAG_SIZE anew in every cycle until the egress switches
   // to them, because they can wait behind a bypassed frame of up to 144 cells. Their frame's
   // rank is fixed from the cycle of that switch, so a cut of the bypassed frame and the cells
-  // that leave agree. Each cell takes the rank of its own class.
+  // that leave agree. All of them belong to the reading class.
   assign ahead_follow = !track_read && ahead_active && !do_pop && !fail_bypass;
   assign ahead_express = |(reading_hot & cfg_express);
 
@@ -1822,8 +1778,8 @@ module ctrl_sequencer
     for (int index = 0; index < META_DEPTH; index++) begin
       shifted[index] = meta_fifo[index];
       if (ahead_follow) begin
-        shifted[index].preempt = !cfg_express[meta_fifo[index].cls];
-        shifted[index].express_start = meta_fifo[index].sop && cfg_express[meta_fifo[index].cls];
+        shifted[index].preempt = !ahead_express;
+        shifted[index].express_start = meta_fifo[index].sop && ahead_express;
       end
     end
     fill = meta_count;
@@ -1910,10 +1866,6 @@ module ctrl_sequencer
       discard_count <= '0;
       ahead_active <= 1'b0;
       ahead_done <= 1'b0;
-      ahead_second <= 1'b0;
-      second_count <= '0;
-      early_valid <= 1'b0;
-      early_hot <= '0;
       suspended_valid <= 1'b0;
     end else begin
       track_read <= track_next;
@@ -1938,27 +1890,9 @@ module ctrl_sequencer
       if (fail_discard || commit) begin
         ahead_active <= 1'b0;
         ahead_done <= 1'b0;
-        ahead_second <= 1'b0;
-        second_count <= '0;
       end else if (ahead_mode && read_go) begin
         ahead_active <= 1'b1;
         ahead_done <= frame_end;
-        if (ahead_switch_go) begin
-          ahead_second <= 1'b1;
-          second_count <= 3'd1;
-        end else if (ahead_second) begin
-          second_count <= second_count + 3'd1;
-        end
-      end
-
-      // A waiting rewind of the bypassed class applies while its frame goes on, so that the replay
-      // is read ahead, and the class's next frames are still bypassed until the egress commits to
-      // the replay. A failed bypass of its frame returns the class to its frame and the rewind.
-      if (commit || fail_bypass) begin
-        early_valid <= 1'b0;
-      end else if (|early_go) begin
-        early_valid <= 1'b1;
-        early_hot <= early_go;
       end
 
       // suspend a preemptable frame at a cut
@@ -2042,75 +1976,11 @@ module ctrl_sequencer
   // the read-ahead is active.
   // The cached lengths are dropped at a restore and looked up again.
   always_ff @(posedge clk) begin
-    if (!ahead_active || ahead_switch_go) begin
+    if (!ahead_active) begin
       saved_seq <= pick_frame[PICK_CHOSEN].seq;
       saved_limit <= pick_frame[PICK_CHOSEN].limit;
     end
   end
-
-  // keep the first class's counts and first cells when read-ahead moves on to a second class,
-  // whose window write-back then overwrites the first class's send position
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      first_hot <= '0;
-    end else if (ahead_switch_go) begin
-      first_hot <= reading_hot;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ahead_switch_go) begin
-      first_seq <= reading_seq;
-      first_saved_seq <= saved_seq;
-      first_saved_limit <= saved_limit;
-      first_saved_cell[0] <= '0;
-      first_saved_cell[1] <= '0;
-      first_saved_known <= '0;
-      for (int index = 0; index < CLASSES; index++) begin
-        if (reading_hot[index]) begin
-          first_saved_cell[0] <= position_first[index];
-          first_saved_cell[1] <= position_second[index];
-          first_saved_known <= position_known[index];
-        end
-      end
-    end
-  end
-
-  assign first_restore = fail_discard && ahead_active && ahead_second;
-
-  always_comb begin
-    for (int index = 0; index < CLASSES; index++) begin
-      bypass_hot[index] = (bypass_class == 3'(index));
-    end
-  end
-
-  // apply the bypassed class's waiting rewind once nothing is read ahead, and a later one of the
-  // same class once its read-ahead is not inside a frame
-  always_comb begin
-    logic first_ok;
-    first_ok = chains_ready && bypass_active && !track_read && !early_valid && !ahead_active && (outstanding == '0) && !reading_active && !suspended_valid
-               && (discard_count == '0) && !line_wait;
-    for (int index = 0; index < CLASSES; index++) begin
-      early_go[index] = rewind_valid[index] && (early_valid ? (early_hot[index] && !(reading_active && reading_hot[index])) : (first_ok && bypass_hot[index]));
-    end
-  end
-
-  // the early class's count for its check
-  always_comb begin
-    early_unsent = '0;
-    early_unsent_next = '0;
-    for (int index = 0; index < CLASSES; index++) begin
-      if (early_hot[index]) begin
-        early_unsent = early_unsent | unsent_q[index];
-        early_unsent_next = early_unsent_next | unsent_next[index];
-      end
-    end
-    early_moved = (|(early_hot & (frame_read | rewind_apply | cmd_hit | early_reset))) || fail_discard;
-  end
-
-  assign early_cell = early_valid && (|(cell_hot & early_hot));
-  assign early_restore = fail_bypass && early_valid && (|(early_hot & bypass_hot));
-  assign early_reset = early_restore ? early_hot : '0;
 
   // frame on the read track
 
@@ -2237,12 +2107,11 @@ module ctrl_sequencer
   // end of a class's frame on the egress, where its waiting rewind applies
   always_comb begin
     for (int index = 0; index < CLASSES; index++) begin
-      end_here[index] = (frame_end && (!ahead_mode || commit) && frame_hot[index]) || (commit && ahead_done && reading_hot[index]) || (do_bypass && cell_eop && cell_hot[index] && !(early_valid && early_hot[index]))
-                        || (commit && ahead_second && first_hot[index]);
-      rewind_apply[index] = (end_here[index] && (rewind_valid[index] || rewind_command[index])) || early_go[index];
+      end_here[index] = (frame_end && (!ahead_mode || commit) && frame_hot[index]) || (commit && ahead_done && reading_hot[index]) || (do_bypass && cell_eop && cell_hot[index]);
+      rewind_apply[index] = end_here[index] && (rewind_valid[index] || rewind_command[index]);
     end
-    rewind_window = |((rewind_apply | early_reset) & next_window_hot);
-    rewind_chase = |((rewind_apply | early_reset) & chase1_hot);
+    rewind_window = |(rewind_apply & next_window_hot);
+    rewind_chase = |(rewind_apply & chase1_hot);
   end
 
   assign next_window_hot = frame_go ? frame_hot : window_hot;
@@ -2296,7 +2165,7 @@ module ctrl_sequencer
       window_cell[index] <= rest_cell[index];
     end
     window_anchor <= rest_anchor;
-    if (do_bypass && !early_cell && (cell_class == next_window_class)) begin
+    if (do_bypass && (cell_class == next_window_class)) begin
       window_anchor <= cell_ptr;
     end
   end
@@ -2312,7 +2181,7 @@ module ctrl_sequencer
       window_class <= next_window_class;
       window_hot <= next_window_hot;
       window_count <= rest_count;
-      window_anchor_valid <= rest_anchor_valid || (do_bypass && !early_cell && (cell_class == next_window_class));
+      window_anchor_valid <= rest_anchor_valid || (do_bypass && (cell_class == next_window_class));
       window_unsent <= rest_unsent + {9'd0, append_here};
     end
   end
@@ -2331,7 +2200,7 @@ module ctrl_sequencer
       cells[count[0]] = tail_ptr[window_class];
       count = count + 2'd1;
     end
-    if ((count != 2'd2) && cell_valid && (!do_bypass || early_cell) && (cell_class == window_class) && ({8'd0, count} == window_unsent)) begin
+    if ((count != 2'd2) && cell_valid && !do_bypass && (cell_class == window_class) && ({8'd0, count} == window_unsent)) begin
       cells[count[0]] = cell_ptr;
       count = count + 2'd1;
     end
@@ -2370,9 +2239,7 @@ module ctrl_sequencer
 
         // count cells sent by bypass
         if (do_bypass && cell_hot[index]) begin
-          if (!(early_valid && early_hot[index])) begin
-            position_known[index] <= KNOWN_NONE;
-          end
+          position_known[index] <= KNOWN_NONE;
           if (cell_sop && (class_next_seq[index][7:0] == limit[index])) begin
             limit[index] <= class_next_seq[index][7:0] + 8'd1;
           end
@@ -2414,15 +2281,8 @@ module ctrl_sequencer
       end
 
       // restore the read-ahead's class when its cells are dropped
-      if (fail_discard && ahead_active && !(early_valid && (|(early_hot & reading_hot)))) begin
+      if (fail_discard && ahead_active) begin
         limit[reading_class] <= saved_limit;
-      end
-      for (int index = 0; index < CLASSES; index++) begin
-        if (first_restore && first_hot[index]) begin
-          limit[index] <= first_saved_limit;
-          position_known[index] <= first_saved_known;
-          fill_pending[index] <= 1'b0;
-        end
       end
 
       // apply a pending rewind at the end of the class's frame
@@ -2448,15 +2308,6 @@ module ctrl_sequencer
           rewind_valid[index] <= 1'b1;
         end
       end
-
-      // return the early class to its failed frame and wait again with its rewind
-      for (int index = 0; index < CLASSES; index++) begin
-        if (early_reset[index]) begin
-          rewind_valid[index] <= 1'b1;
-          position_known[index] <= KNOWN_NONE;
-          fill_pending[index] <= 1'b0;
-        end
-      end
     end
   end
 
@@ -2480,11 +2331,11 @@ module ctrl_sequencer
         restored = restored | unsent_q[index];
       end
     end
-    restored = restored + (ahead_second ? {7'd0, second_count} : {7'd0, outstanding});
+    restored = restored + {7'd0, outstanding};
     for (int index = 0; index < CLASSES; index++) begin
       logic       cell_in;
       logic [9:0] held;
-      cell_in = cell_hot[index] && (!do_bypass || (early_valid && early_hot[index]));
+      cell_in = cell_hot[index] && !do_bypass;
       held = run_count[index] - oldest_run[index];
       rewind_unsent[index] = rewind_command[index] ? cmd_unsent : held;
       rewind_unsent_in[index] = rewind_command[index] ? cmd_unsent_in : (held + 10'd1);
@@ -2493,9 +2344,6 @@ module ctrl_sequencer
       if (fail_discard && ahead_active && reading_hot[index]) begin
         unsent_next[index] = cell_hot[index] ? (restored + 10'd1) : restored;
         unsent_near_next[index] = cell_hot[index] ? near_of(restored + 10'd1) : near_of(restored);
-      end else if (first_restore && first_hot[index]) begin
-        unsent_next[index] = unsent_q[index] + {7'd0, outstanding - second_count};
-        unsent_near_next[index] = near_of(unsent_q[index] + {7'd0, outstanding - second_count});
       end else if (frame_read[index] && !cell_in) begin
         unsent_next[index] = unsent_q[index] - 10'd1;
         unsent_near_next[index] = near_of(unsent_q[index] - 10'd1);
@@ -2510,10 +2358,6 @@ module ctrl_sequencer
       if (cmd_hit[index]) begin
         unsent_next[index] = cell_hot[index] ? cmd_unsent_in : cmd_unsent;
         unsent_near_next[index] = cell_hot[index] ? near_of(cmd_unsent_in) : near_of(cmd_unsent);
-      end
-      if (early_reset[index]) begin
-        unsent_next[index] = cell_hot[index] ? 10'd1 : 10'd0;
-        unsent_near_next[index] = cell_hot[index] ? 3'd1 : 3'd0;
       end
     end
   end
@@ -2537,7 +2381,7 @@ module ctrl_sequencer
     if (!rst_n) begin
       stored_hot <= '0;
     end else begin
-      stored_hot <= do_bypass ? (early_valid ? (cell_hot & early_hot) : '0) : cell_hot;
+      stored_hot <= do_bypass ? '0 : cell_hot;
     end
     stored_ptr <= cell_ptr;
   end
@@ -2572,9 +2416,6 @@ module ctrl_sequencer
       end else if (rewind_apply[index]) begin
         first_source[index] = rewind_first[index];
         second_source[index] = rewind_second[index];
-      end else if (first_restore && first_hot[index]) begin
-        first_source[index] = first_saved_cell[0];
-        second_source[index] = first_saved_cell[1];
       end else if ((keep_ahead && (frame_class == 3'(index))) || (write_back && (old_class == 3'(index)))) begin
         first_source[index] = leave_first;
         second_source[index] = leave_second;
@@ -2711,7 +2552,7 @@ module ctrl_sequencer
       length_reset_valid[index] = 1'b0;
       length_reset_more[index] = '0;
       length_reset_value[index] = kept_use[index] ? kept_length_of[index] : cmd_length;
-      if (do_bypass && cell_hot[index] && !(early_valid && early_hot[index])) begin
+      if (do_bypass && cell_hot[index]) begin
         if (cell_eop) begin
           position_seq_next[index] = cell_sop ? (class_next_seq[index][7:0] + 8'd1) : class_next_seq[index][7:0];
         end else begin
@@ -2732,13 +2573,6 @@ module ctrl_sequencer
       length_reset_valid[reading_class] = 1'b0;
     end
     for (int index = 0; index < CLASSES; index++) begin
-      if (first_restore && first_hot[index]) begin
-        position_seq_next[index] = first_saved_seq;
-        length_reset[index] = 1'b1;
-        length_reset_valid[index] = 1'b0;
-      end
-    end
-    for (int index = 0; index < CLASSES; index++) begin
       if (rewind_apply[index]) begin
         position_seq_next[index] = rewind_seq[index];
         length_reset[index] = 1'b1;
@@ -2749,14 +2583,6 @@ module ctrl_sequencer
           length_reset_valid[index] = kept_use[index] && kept_length_valid_of[index];
           length_reset_more[index] = (kept_use[index] && kept_length_valid_of[index]) ? kept_more_valid_of[index] : '0;
         end
-      end
-    end
-    for (int index = 0; index < CLASSES; index++) begin
-      if (early_reset[index]) begin
-        position_seq_next[index] = bypass_seq;
-        length_reset[index] = 1'b1;
-        length_reset_valid[index] = 1'b0;
-        length_reset_more[index] = '0;
       end
     end
     for (int index = 0; index < CLASSES; index++) begin
@@ -2988,10 +2814,6 @@ module ctrl_sequencer
   line_clear_kept : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) line_clear == ((lag == '0) || (line_wait && (line_ahead == '0))));
   line_ahead_sent : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !((line_ahead != '0) && !lag_send));
   line_cell_kept : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(((lag != '0) || line_wait) && bypass_active && cell_valid && !line_push && !fail_bypass && !cut_bypass));
-  ahead_two_classes : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(ahead_mode && ahead_active && read_go && (frame_class != reading_class)) || (ahead_switch && !ahead_second));
-  ahead_second_counted : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !ahead_second || ((second_count != '0) && (second_count <= outstanding) && !(|(first_hot & reading_hot))));
-  early_on_bypass_track : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !early_valid || (!track_read && ($countones(early_hot) == 1)));
-  early_counts_bypass : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(early_cell && do_bypass && !early_moved) || (early_unsent_next == (early_unsent + 10'd1)));
   pop_sure_pops : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !pop_sure || do_pop || do_discard);
 
 endmodule

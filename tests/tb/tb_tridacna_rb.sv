@@ -1550,85 +1550,7 @@ module tb_tridacna_rb;
       mac.mode = MAC_PERCENT;
       wait_cycles(150);
     end
-    credit_discards();
-
-    // the same classes' replays at full load with 32 credits, judged for empty slots
-    partner.automatic_acks = 1;
-    wait_idle();
-    wait_partner();
-    wait_cycles(100);
-    partner.automatic_acks = 0;
-    cycle_limit = cycle + 2000;
-    one_class_rewind("credits");
     final_sweep();
-  endtask
-
-  // A bypassed frame that runs out of credits with read-ahead cells behind it drops them and
-  // goes on from its bank. The first case reads ahead a rewind of the bypassed frame's own class,
-  // the second the replays of a two-cell and a one-cell frame of two other classes, so both
-  // classes' positions come back.
-  task automatic credit_discards();
-    rb_frame older[$];
-    rb_frame bypassed;
-    int      nack_at;
-    int      got;
-    cycle_limit = cycle + 4000;
-    source.auto_fill = 0;
-    mac.mode = MAC_DRAIN;
-    wait_idle();
-    wait_partner();
-    wait_cycles(100);
-    partner.automatic_acks = 0;
-    for (int pass = 0; pass < 2; pass++) begin
-      older.delete();
-      mac.mode = MAC_DRAIN;
-      if (pass == 0) begin
-        for (int i = 0; i < 4; i++)
-          older.push_back(send(0, CELL_BYTES - i));
-      end
-      else begin
-        older.push_back(send(2, 2 * CELL_BYTES - 5));
-        older.push_back(send(3, CELL_BYTES - 6));
-      end
-      wait_idle();
-
-      // leave the core 24 credits and none to come
-      exhaust_credits();
-      release_credits(24);
-      bypassed = send(pass == 0 ? 0 : 5, 40 * CELL_BYTES);
-      watch(bypassed);
-      while (bypassed.cells_taken < 4)
-        @(tick);
-      if (pass == 0) begin
-        $display("cycle %0d: NACK of class 0 while its 40-cell frame is bypassed with 24 credits", cycle);
-        nack_at = send_at(KIND_NACK, 0, older[1].seq);
-      end
-      else begin
-        $display("cycle %0d: NACKs of classes 2 and 3 while a 40-cell frame of class 5 is bypassed with 24 credits", cycle);
-        nack_at = send_at(KIND_NACK, 2, older[0].seq);
-        void'(send_at(KIND_NACK, 3, older[1].seq));
-      end
-
-      // return the credits once the frame has stalled
-      while (bypassed.cells_taken < bypassed.cells)
-        @(tick);
-      wait_cycles(30);
-      mac.mode = MAC_DRAIN;
-      wait_idle();
-      if (pass == 0) begin
-        got = start_cycle_of(0, older[1].seq, 1, nack_at);
-        if (got < 0 || got < first_end(bypassed))
-          model.fail($sformatf("credits: the class 0 replay starts in cycle %0d, not after its bypassed frame's end in cycle %0d",
-                               got, first_end(bypassed)));
-      end
-      else begin
-        foreach (older[i])
-          if (start_cycle_of(older[i].cls, older[i].seq, 1, nack_at) < 0)
-            model.fail($sformatf("credits: class %0d was not replayed after its NACK", older[i].cls));
-      end
-      $display("cycle %0d: discard case %0d done", cycle, pass + 1);
-    end
-    partner.automatic_acks = 1;
   endtask
 
   // ---------------------------------------------------------------
@@ -3236,18 +3158,13 @@ module tb_tridacna_rb;
   // The rewind waits for the end of the class's frame on the egress, and its replay must follow
   // that end without a gap.
   task automatic run_rate_one_class();
-    cycle_limit = 6000;
-    rate_power_up();
-    one_class_rewind("rate_one_class");
-    final_sweep();
-  endtask
-
-  task automatic one_class_rewind(string name);
     rb_frame frames[$];
     int      on_egress;
     int      nack_at;
     int      got;
     int      ended;
+    cycle_limit = 6000;
+    rate_power_up();
     mac.mode = MAC_DRAIN;
 
     // 3-cell frames of class 0 back to back
@@ -3272,10 +3189,11 @@ module tb_tridacna_rb;
     $display("cycle %0d: NACK for seq %0d in cycle %0d; the class's frame on the egress ends in cycle %0d, replay out in cycle %0d",
              cycle, frames[on_egress - 3].seq, nack_at, ended, got);
     if (got < 0)
-      model.fail($sformatf("%s: the replay of class 0 did not start in the window", name));
+      model.fail("rate_one_class: the replay of class 0 did not start in the window");
 
     source.queue.delete();
-    rate_verdict(name, 0, 0, "no slot allowed");
+    rate_verdict("rate_one_class", 0, 0, "no slot allowed");
+    final_sweep();
   endtask
 
   // Replays read ahead behind a bypassed 8-cell frame of class 5, with frames of class 5 back to back
