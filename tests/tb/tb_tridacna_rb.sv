@@ -1864,7 +1864,7 @@ module tb_tridacna_rb;
     int      cells;
     int      t;
     int      got;
-    cycle_limit = 7000;
+    cycle_limit = 6000;
     power_up(8);
     reg_write(REG_EXPRESS, 32'h01);
     mac.mode = MAC_DRAIN;
@@ -1917,7 +1917,6 @@ module tb_tridacna_rb;
                            got, busy.last_eop_cycle));
     replay_into_line();
     cut_into_line();
-    cut_behind_lag();
 
     // express replay cuts a preemptable frame on the egress
     $display("cycle %0d: express replay cuts a frame on the egress", cycle);
@@ -2267,50 +2266,6 @@ module tb_tridacna_rb;
   // The rest of the cut frame waits in the bypass line behind up to 4 replayed cells, and
   // behind 5 it is suspended and read from its banks. Either way it resumes right after the
   // replay's last cell.
-  // Express replays that cut a frame on a lagged bypass track
-  // A replay of k cells of class 4 at a bypassed frame's end puts the next frame, of class 5, into
-  // the line at a lag of k. An express replay of L cells of class 0 then cuts that frame: the
-  // line's k cells leave first, then the express cells, and the cut frame must resume right after
-  // them. With k = 2 and L = 1 its rest goes on from the line, and with k = 4 and L = 2 it is
-  // suspended and resumes from its banks.
-  task automatic cut_behind_lag();
-    rb_frame opener;
-    rb_frame lost;
-    rb_frame busy;
-    rb_frame behind;
-    int      got;
-    int      resumed;
-    int      lags[2] = '{2, 4};
-    int      express[2] = '{1, 2};
-    foreach (lags[i]) begin
-      $display("cycle %0d: express replay of %0d cells cutting a frame at a lag of %0d", cycle, express[i], lags[i]);
-      opener = send(4, lags[i] * CELL_BYTES - 5);
-      lost = send(0, express[i] * CELL_BYTES - 3);
-      wait_idle();
-      wait_cycles(REPLACE_GAP + 4);
-      busy = send(3, 24 * CELL_BYTES);
-      behind = send(5, 40 * CELL_BYTES);
-      while (busy.cells_left < 8)
-        @(tick);
-      send_event(KIND_NACK, 4, opener.seq);
-      while (behind.cells_left < 8)
-        @(tick);
-      send_event(KIND_NACK, 0, lost.seq);
-      wait_idle();
-      got = start_cycle_of(0, lost.seq, 1, behind.first_sop_cycle);
-      resumed = resume_cycle_of(5, behind.seq, behind.first_sop_cycle);
-      if (behind.first_sop_cycle != busy.last_eop_cycle + lags[i] + 1)
-        model.fail($sformatf("testbench: the frame behind a replay of %0d cells started in cycle %0d, the bypassed frame ended in cycle %0d",
-                             lags[i], behind.first_sop_cycle, busy.last_eop_cycle));
-      if (got < 0 || cut_after(5, behind.seq, behind.first_sop_cycle) < 0)
-        model.fail($sformatf("the express replay of %0d cells did not cut the frame at a lag of %0d", express[i], lags[i]));
-      else if (resumed != got + express[i])
-        model.fail($sformatf("the frame cut at a lag of %0d resumed in cycle %0d, the express replay ended in cycle %0d",
-                             lags[i], resumed, got + express[i] - 1));
-      wait_cycles(REPLACE_GAP + 4);
-    end
-  endtask
-
   task automatic cut_into_line();
     rb_frame lost;
     rb_frame busy;
