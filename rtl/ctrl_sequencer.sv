@@ -141,7 +141,6 @@ module ctrl_sequencer
     logic [7:0]          seq;
     logic                preempt;
     logic                frag_start;
-    logic                frag_end;
     logic [1:0]          frag_count;
   } line_t;
 
@@ -393,12 +392,10 @@ module ctrl_sequencer
   logic                 do_bypass;
   logic                 bypass_start;
   logic                 cut_bypass;
-  logic                 cut_pop;
   logic                 fail_bypass;
   logic                 commit;
   logic                 pop_commit;
   logic                 behind_commit;
-  logic                 behind_late;
   logic                 track_next;
   logic                 new_frame_ok;
   logic                 bypass_going;
@@ -410,7 +407,6 @@ module ctrl_sequencer
   logic                 line_fits;
   logic                 line_behind;
   logic                 line_cut;
-  logic                 line_cut_lagged;
   logic                 line_new;
   logic                 line_start;
   logic                 line_going;
@@ -661,7 +657,7 @@ module ctrl_sequencer
     logic idle_track;
     // bypassed frame under way on the bypass track
     bypass_going = chains_ready && (discard_count == '0) && !track_read && bypass_active;
-    bypass_cut_ready = bypass_preempt && available && meta_fifo[0].express_start && bypass_run && (bypass_frag_cells >= {6'd0, bypass_add_frag} + 8'd1) && room_ok;
+    bypass_cut_ready = bypass_preempt && available && meta_fifo[0].express_start && bypass_run && (bypass_frag_cells >= {6'd0, bypass_add_frag} + 8'd1) && room_ok && (lag == '0);
     // read cells that the egress takes now, once the line is empty or while it waits behind them
     pop_now = chains_ready && (discard_count == '0) && available && room_ok && (track_read || !bypass_active) && line_clear;
     // a new frame that the ingress may bypass
@@ -674,10 +670,7 @@ module ctrl_sequencer
   assign cut_bypass = bypass_going && cell_valid && bypass_cut_ready && cell_rest_ok;
   assign fail_bypass = bypass_going && cell_valid && !room_ok;
   assign bypass_now = (bypass_going && cell_valid && room_ok && !(bypass_cut_ready && cell_rest_ok)) || (start_open && new_frame_ok);
-  // A cut behind a lag sends the line's cells first, so the express frame's first cell leaves
-  // only once the line ahead of it has drained.
-  assign cut_pop = cut_bypass && (lag == '0);
-  assign do_pop = pop_now || cut_pop;
+  assign do_pop = pop_now || cut_bypass;
   assign do_discard = chains_ready && (discard_count != '0) && available;
 
   // Switch to a finished read-ahead as soon as the bypassed frame's last cell is in the line, so
@@ -705,19 +698,13 @@ module ctrl_sequencer
   end
 
   // A new frame that starts behind a lagged frame's last line cells enters the line as well,
-  // and the old cells leave first, then the buffer's, then the new ones. When the commit's slot
-  // has no ingress cell, the first new frame that starts while the old cells still leave ahead
-  // of the buffer takes the line in the same way.
-  assign behind_late = chains_ready && (discard_count == '0) && (lag != '0) && !line_wait && !bypass_active && track_read && available;
-  assign line_behind = (behind_commit || behind_late) && !any_waiting && !suspended_valid && !reading_active && line_fits && (({1'b0, lag} + {1'b0, outstanding}) <= 4'(LINE))
+  // and the old cells leave first, then the buffer's, then the new ones.
+  assign line_behind = behind_commit && !any_waiting && !suspended_valid && !reading_active && line_fits && (({1'b0, lag} + {1'b0, outstanding}) <= 4'(LINE))
                        && (credit > $signed({7'd0, lag})) && cell_valid && new_frame_ok;
 
   // A cut of the bypassed frame by a finished express read-ahead takes the cut frame's rest into
   // the line in the same way, from the cell of the cut's slot on, and the frame is not suspended.
-  // Behind a lag the rest waits for the line's cells and the express cells together.
-  assign line_cut = cut_bypass && ahead_done && (credit > $signed({7'd0, lag})) && !any_waiting && !reading_active && line_fits
-                    && (({1'b0, lag} + {1'b0, outstanding}) <= 4'(LINE));
-  assign line_cut_lagged = line_cut && (lag != '0);
+  assign line_cut = cut_bypass && ahead_done && (credit > 0) && !any_waiting && !reading_active && line_fits;
 
   assign line_new = (pop_now && (lag == '0) && (credit > 0) && cell_valid && new_frame_ok && !any_waiting && !suspended_valid && !reading_active && line_fits
                      && ((ahead_done && !track_read) || (track_read && (rewind_valid == '0))))
@@ -746,7 +733,7 @@ module ctrl_sequencer
   // keep the buffer's pop gate in a register, so that the line count stays off the pop
   always_comb begin
     logic ahead_gone;
-    ahead_gone = (line_behind || line_cut_lagged) ? (lag == 3'd1) : ((line_ahead == '0) || (lag_send && (line_ahead == 3'd1)));
+    ahead_gone = line_behind ? (lag == 3'd1) : ((line_ahead == '0) || (lag_send && (line_ahead == 3'd1)));
     line_clear_next = (lag_next == '0) || (line_wait_next && ahead_gone) || !chains_ready;
   end
 
@@ -1360,7 +1347,7 @@ module ctrl_sequencer
     logic picked_go;
     common = chains_ready && credit_ok && !fail_bypass && (discard_count == '0);
     // a cut of the bypassed frame pops the buffer in this slot
-    common = common && ((outstanding < 3'd4) || pop_sure || cut_pop);
+    common = common && ((outstanding < 3'd4) || pop_sure || cut_bypass);
     common = common && !(commit && ahead_done && (|(rewind_valid & reading_hot)));
     // read nothing while the buffer drains ahead of the line
     common = common && !line_wait;
@@ -1663,12 +1650,8 @@ module ctrl_sequencer
           stage[index].meta.frag_end <= 1'b1;
         end
       end
-      if (cut_pop) begin
+      if (cut_bypass) begin
         stage[1].meta.frag_end <= 1'b1;
-      end
-      // behind a lag of 1 the cut frame's last line cell leaves in the cut's own slot
-      if (cut_bypass && (lag == 3'd1)) begin
-        stage[0].meta.frag_end <= 1'b1;
       end
     end
   end
@@ -1705,7 +1688,6 @@ module ctrl_sequencer
     lagged_meta.seq = lagged_cell.seq;
     lagged_meta.preempt = lagged_cell.preempt;
     lagged_meta.frag_start = lagged_cell.frag_start;
-    lagged_meta.frag_end = lagged_cell.frag_end;
     lagged_meta.frag_count = lagged_cell.frag_count;
   end
 
@@ -1718,18 +1700,9 @@ module ctrl_sequencer
       line_cell[0].seq <= bypass_meta.seq;
       line_cell[0].preempt <= bypass_meta.preempt;
       line_cell[0].frag_start <= bypass_meta.frag_start;
-      line_cell[0].frag_end <= 1'b0;
       line_cell[0].frag_count <= bypass_meta.frag_count;
       for (int index = 1; index < LINE; index++) begin
         line_cell[index] <= line_cell[index - 1];
-      end
-    end
-    // mark the cut frame's newest line cell as its fragment's last
-    if (cut_bypass && (lag > 3'd1)) begin
-      if (line_push) begin
-        line_cell[1].frag_end <= 1'b1;
-      end else begin
-        line_cell[0].frag_end <= 1'b1;
       end
     end
   end
@@ -1746,7 +1719,7 @@ module ctrl_sequencer
       line_clear <= line_clear_next;
       if (!chains_ready) begin
         line_ahead <= '0;
-      end else if (line_behind || line_cut_lagged) begin
+      end else if (line_behind) begin
         line_ahead <= lag - 3'd1;
       end else if (lag_send && (line_ahead != '0)) begin
         line_ahead <= line_ahead - 3'd1;
@@ -2813,7 +2786,7 @@ module ctrl_sequencer
   line_before_buffer : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !((lag != '0) && (!line_wait || (line_ahead != '0)) && do_pop));
   line_clear_kept : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) line_clear == ((lag == '0) || (line_wait && (line_ahead == '0))));
   line_ahead_sent : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !((line_ahead != '0) && !lag_send));
-  line_cell_kept : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(((lag != '0) || line_wait) && bypass_active && cell_valid && !line_push && !fail_bypass && !cut_bypass));
+  line_cell_kept : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(((lag != '0) || line_wait) && bypass_active && cell_valid && !line_push && !fail_bypass));
   pop_sure_pops : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !pop_sure || do_pop || do_discard);
 
 endmodule
