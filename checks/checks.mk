@@ -57,7 +57,7 @@ BENCH_LOGS ?= build/signoff/tridacna_rb/bench
 
 checks:
 	@status=0; \
-	for target in check-scan check-xprop check-ir check-targets check-flat check-workload-seeds; do \
+	for target in check-scan check-xprop check-ir check-targets check-flat check-workload-seeds check-rate-phases; do \
 	  $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$target || status=1; \
 	done; \
 	exit $$status
@@ -127,7 +127,7 @@ check-freeze-seeds:
 	@bash tests/workload_sweep.sh --seeds "$(FREEZE_SEEDS)" --logs $(CHECKS_BUILD)/freeze_seeds
 
 # Run the testbench's rate phases, each of which must take and send a cell in every cycle of its
-# windows; left out of checks while they stand as known misses
+# windows or meet its latency
 check-rate-phases:
 	@bash tests/rate_phases.sh
 

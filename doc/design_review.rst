@@ -340,7 +340,9 @@ Testbench runs are named by their ``+test`` plusarg, and the protocol models are
        a cut and behind a lag, so every wait of 1 to 4 slots is held in the line and every
        longer one in the banks (specification, Egress and Rate at full load).
      - ``rate_readahead``; ``check-workload-seeds``
-     - pending
+     - passes: 400 of 400 cells, and 21 of
+       21 seeds (``tests/rate_phases.sh``,
+       ``tests/workload_sweep.sh``)
    * - R33
      - One-cell frames back to back at 600 cells stored. Every grant reserves 144 cells
        for 3 cycles, so only 2 grants fit and every third frame start is refused
@@ -349,8 +351,9 @@ Testbench runs are named by their ``+test`` plusarg, and the protocol models are
      - The grant becomes a start permission for one cycle, given when 147 cells are free,
        since frames enter one after another and only the 3 cells in flight are unseen.
        One-cell frames run at full rate up to 873 cells stored (specification, Admission).
-     - ``rate_fill``; controller assertions on the permission and the free count
-     - pending
+     - ``rate_fill``; the ``full`` run's one-cell frames up to 876 cells stored; controller
+       assertions on the permission and the free count
+     - passes: 200 of 200 frame starts
    * - R34
      - Two classes' NACKs wait for their frames' ends at once. The second finds the shared
        slot of NACK lengths held, and its express replay cuts the resumed frame before its
@@ -359,8 +362,9 @@ Testbench runs are named by their ``+test`` plusarg, and the protocol models are
      - medium
      - Two slots keep waiting NACKs' lengths, and a cut waits for the express frame's first
        length while the frame on the read track goes on (specification, Egress).
-     - ``rate_rewind``
-     - pending
+     - ``rate_rewind``; ``rewind_kept`` (kept slots); ``rate_rewind_moved`` (cut that waits)
+     - passes: 200 of 200, 2 of 5 cycles,
+       200 of 200
    * - R35
      - One-cell frames of class 0 go straight through at full load, and a NACK for an older
        frame of class 1 arrives. The replay outranks the bypass cell from the cycle its rewind
@@ -371,16 +375,22 @@ Testbench runs are named by their ``+test`` plusarg, and the protocol models are
        first cells are in hand; until then new frames go on and the replay is read ahead
        behind them (specification, Egress; interface, ACK and NACK).
      - ``rate_nack_busy``
-     - pending
+     - passes, on the RTL of release 1.0
+       too, which already held new frames
+       back only once the replay was read
    * - R36
      - Only class 0 sends, and a NACK for one of its own frames arrives while its frame is
        bypassed. Read-ahead stops at a frame end with a rewind pending, so the replay's first
        read is made after that end and slots e + 1 to e + 4 are empty.
      - high
      - A rewind that waits for its class's bypassed frame is read ahead from the class's
-       oldest unacknowledged frame while that frame goes on (specification, Egress).
+       oldest unacknowledged frame while that frame goes on (specification, Rate at full load,
+       which lists the case as open).
      - ``rate_one_class``
-     - pending
+     - open: 195 of 200. The fix was built
+       and passes every run, but left the
+       controller 32.2 ps short of B0, so
+       it is not in the netlist
    * - R37
      - A NACK replays two one-cell frames, both read ahead, behind a bypassed frame, and a new
        frame starts in the commit's slot. "No other frame waits" fails for the second frame,
@@ -390,16 +400,21 @@ Testbench runs are named by their ``+test`` plusarg, and the protocol models are
      - L counts every committed cell across the read-ahead class's frames, and the line
        opens at the first new frame's cell while the committed cells leave (specification,
        Egress).
-     - ``rate_two_frames``; ``rate_pause``
-     - pending
+     - ``rate_two_frames``; ``rate_pause`` (a pause at lag 0, and a second window
+       behind a lag of 2)
+     - two frames and the pause at lag 0
+       pass; behind a lag of 2 open: 398
+       of 400 with 1 allowed. The fix was
+       built but cost the controller its
+       routing, and is not in the netlist
    * - R38
      - Two classes' one-cell replays wait at one bypassed frame's end. Read-ahead held one
        class, so the second replay's first read is made after the end and 3 slots are empty.
      - medium
      - Read-ahead goes on into the next waiting frame in the order of service, up to 4 cells
-       (specification, Egress and Rate at full load).
+       (specification, Rate at full load, which lists the case as open).
      - ``rate_two_classes``
-     - pending
+     - open: 196 of 200, as R36
    * - R39
      - After one short replay into the line at full load the lag stays at 1, and "no cut
        while the line holds cells" keeps an express replay from cutting a 100-cell
@@ -407,8 +422,11 @@ Testbench runs are named by their ``+test`` plusarg, and the protocol models are
        a lagged track ends when its last cell enters the line or leaves it; with the leaving
        time, a NACK of a class that sends frames back to back never applies.
      - high
-     - An express frame may cut a lagged frame after the line's cells. On a lagged track a
-       frame ends, a commit is made and a rewind applies in the slot in which the frame's last
-       cell enters the line (specification, Egress).
-     - ``express_lag``; ``rewind_lag``
-     - pending
+     - On a lagged track a frame ends, a commit is made and a rewind applies in the slot in
+       which the frame's last cell enters the line (specification, Egress). An express frame
+       may cut a lagged frame after the line's cells (specification, Rate at full load, which
+       lists the case as open).
+     - ``express_lag`` (cuts at lags 1, 3 and 4); ``rewind_lag``
+     - frame ends: pass (5 of 5 cycles).
+       Cuts at a lag: open, 66 cycles
+       against 18, as R37

@@ -685,10 +685,9 @@ a frame on its read track ends, when
 L counts every committed cell, of one frame or of several frames of the read-ahead class.
 The ingress cell of the commit's slot then enters the line if it starts a new frame, or
 continues the frame that an express read cuts at that slot, and so do the cells behind it
-while the committed cells leave. When the commit's slot has no ingress cell, the first cell
-that starts a frame while the line's older cells or the committed cells leave enters the line,
-with a lag of all the cells still to leave, if the rules above still hold in its slot. The
-egress returns to its bypass track with a lag of k + L. A frame that an express frame cuts this
+while the committed cells leave. When the commit's slot has no ingress cell and the line was
+empty, the first cell that starts a frame while the committed cells leave enters the line, with
+a lag of the cells still to leave, if the rules above still hold in its slot. The egress returns to its bypass track with a lag of k + L. A frame that an express frame cuts this
 way goes on from the line, with ``out_frag_start`` on its first cell after the express frame,
 and is not suspended. It keeps its fragment count, and a later cut of its rest follows the same
 rules.
@@ -699,11 +698,8 @@ k cells. A class's frame in the line counts as on the egress only until its last
 entered. The sequencer reads ahead behind a lagged frame as it does behind any bypassed
 frame, and the line's cells leave before the buffer's.
 
-An express frame may cut a lagged frame. The line's k cells leave first, then the express
-frame's L cells, and the cut falls after the line's last cell, whose fragment must meet the
-cut rules. The cut frame's cells from the cut's slot enter the line when the line opens for
-them by the rules above, which include k + L at most 4, and otherwise go to their banks and
-the frame is suspended.
+No cut is made while the line holds cells, so an express frame waits for the end of a lagged
+frame (section Rate at full load lists this as open).
 
 When k + L is 5 or more, or the committed frame goes on from its banks, the ingress cells of
 the commit's slot and after go to their banks. The first of them is needed k + L slots after
@@ -736,11 +732,8 @@ The first-transmission bound therefore also requires that no cell waits in the l
 The replay bound into an idle egress is unchanged, since the egress is not idle while
 the line holds cells.
 
-Read-ahead crosses frame ends, and stops at a frame end that has a rewind pending. When the
-read-ahead class has nothing left to read, read-ahead goes on to the next waiting frame in the
-order of service, up to 4 cells in all, and the buffer keeps their order. A rewind that waits
-for the end of its class's bypassed frame is read ahead from the class's oldest
-unacknowledged frame while that frame goes on, so that its replay starts at that end. A rewind waits for the end of its class's frame on
+Read-ahead stays within one class. It crosses that class's frame ends, and stops at a frame
+end that has a rewind pending. A rewind waits for the end of its class's frame on
 the egress, and one that arrives in the cycle of that end takes effect at that end, from
 the position that the acknowledge loop gives with it. A rewind that has waited takes the
 lengths that its NACK read from one of two slots that all classes share, so its replay
@@ -772,27 +765,45 @@ track to L committed cells behind a lag of k needs d = k + L for the cells that 
 the commit's slot on, and every later cell of that stream needs the same d. Only two cases
 remain, and each is closed at its cause:
 
-* The committed frame goes on past the buffer, or another frame waits behind it. Read-ahead
-  goes on into the next waiting frame, so the read port issues all of those cells at one a
-  cycle behind the committed ones, and the entering cells are needed after them, so d is at
-  least 5.
+* The committed frame goes on past the buffer. The read port issues its cells at one a cycle
+  behind the committed ones, and the entering cells are needed after them, so d is at least 5.
 * A new frame starts while a frame is read from its banks. The line opens if that frame's
   remaining reads are all issued and number at most 4; otherwise d is at least 5.
 
-A waiting or replaying frame holds back new frames only once its first cells are in hand, and
-a rewind of the bypassed class is read ahead while its frame goes on, so a NACK never leaves
-slots empty while its replay's first reads are made. Admission takes a frame start in every
-cycle up to 873 cells stored (section Admission), and a waiting rewind never holds the read
-port (section Egress). What stays outside the
-rate is the MAC side's own pauses: a slot without a credit, and a slot without an offered
-cell, whose absence the line and the banks carry forward.
+A waiting or replaying frame holds back new frames only once its first cells are in hand.
+Admission takes a frame start in every cycle up to 873 cells stored (section Admission), and a
+waiting rewind never holds the read port (section Egress). What stays outside the rate is the
+MAC side's own pauses: a slot without a credit, and a slot without an offered cell, whose
+absence the line and the banks carry forward.
+
+Three cases still leave egress slots empty at full load, because the mechanisms that remove
+them cost the controller its B0 timing or were not built:
+
+* Another class's frame waits behind a short read-ahead at a bypassed frame's end. Read-ahead
+  stays within one class, so the second frame's first read is made after that end and
+  4 - L slots stay empty (design review, R38).
+* A NACK arrives for the class whose frame is bypassed. Its rewind waits for that frame's end
+  and its replay is not read ahead behind it, so up to 4 slots stay empty at that end (design
+  review, R36).
+* The MAC side pauses in a commit's slot while the line holds cells. The next frame goes to its
+  banks, and 2 slots stay empty at a lag of 2 (design review, R37).
+
+Read-ahead into the next waiting class and the early rewind of the bypassed class were built
+and pass every run, but they left the controller's routed layout 32.2 ps short of B0. A cut of a
+lagged frame, and the line's entry after an empty commit slot behind a lag, were built and pass
+every run too, but with them the controller's global routing missed 0.980 ns by 178.7 ps with a
+quarter of its area over the routing capacity. None of these is part of this netlist.
+
+The line's cells wait behind no cut, so an express frame that arrives while the bypass track
+lags waits for the end of the lagged frame, which can hold 144 cells. This costs the express
+frame latency, not the egress its rate (design review, R39).
 
 The bounds keep their definitions, with the condition that no frame starts at the west port
 before the replay's first read. The 6-cycle first-transmission bound holds with no
 frame waiting and an empty line, where neither mechanism acts. The 13-cycle replay bound
 holds into an idle egress, which neither mechanism changes. A read still takes its credit
 when it is chosen and a line cell when it is sent, so the credit count and its drop at a
-full MAC buffer work as before. Preemption works at every lag, and a cut frame whose rest
+full MAC buffer work as before. Preemption works as before at lag 0, and a cut frame whose rest
 enters the line is not suspended. The line
 and the bank path both keep each class's cells in order, since a class's cells enter the
 line in order and leave it in order, and a cell in its bank is read from its class's send
