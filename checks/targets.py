@@ -16,8 +16,8 @@ PARTITIONS = {"bank_slice": 4, "replay_ctrl": 1}
 
 # Limits
 # The planned placed cells of each level are the specification's corrected plan (the bank slice's at
-# netlist freeze 89a8c14)
-PLACED_CELLS = {"bank_slice": 13700, "replay_ctrl": 57600, "tridacna_rb": 16900}
+# netlist freeze 89a8c14, the top's with the egress line of 4 cells)
+PLACED_CELLS = {"bank_slice": 13700, "replay_ctrl": 57600, "tridacna_rb": 20400}
 PLACED_CELLS_TOLERANCE = 0.10
 SLVT_SHARE_MAX = 32.0
 STARTING_UTILIZATION = {"bank_slice": 52.0, "replay_ctrl": 50.0}

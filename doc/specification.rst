@@ -72,8 +72,9 @@ hold buffers that no timing needs with 5 ps kept (alone and flat, three modes, F
      - Cells at synthesis
      - Cells placed
      - Reason
-     - Cells at netlist freeze (synthesis, placed)
-     - Hold buffers that no timing needs at freeze, 5 ps kept (recoverable)
+     - Cells at netlist freeze 89a8c14 (synthesis, placed)
+     - Hold buffers that no timing needs at that freeze, 5 ps kept (recoverable)
+     - Cells at release 1.1's netlist freeze (synthesis, placed)
    * - bank_slice (each of 4)
      - 20,000
      - 13,700 at netlist freeze 89a8c14; 12,000 before (runs 18 to 20)
@@ -87,6 +88,7 @@ hold buffers that no timing needs with 5 ps kept (alone and flat, three modes, F
        on its paths into the SRAMs; hold repair now pads only the ends that miss, with 5 ps at
        the SRAMs, where the fourth full pass placed 15,407)
      - 849 of 3,704
+     - 7,088 and 14,534 (unchanged)
    * - replay_ctrl
      - 19,000
      - 57,600
@@ -99,9 +101,12 @@ hold buffers that no timing needs with 5 ps kept (alone and flat, three modes, F
        lengths; the read sequencer's timing change of the fourth full pass took 3,150 placed
        cells out)
      - 125 of 399
+     - 48,431 and 62,621 (the start permission, two kept NACK slots, the bank path's early
+       frame choice, the line of 4 cells with its opening rules and the cut rests; repairs keep
+       20 ps of setup for B0, which adds buffers and sizes)
    * - tridacna_rb (own logic)
      - 13,000
-     - 16,900
+     - 20,400 at release 1.1's netlist freeze; 16,900 before
      - 9,587
      - 21,306
      - Port buffers (1,349) and the hold buffers that the timing needs on the input and
@@ -109,14 +114,18 @@ hold buffers that no timing needs with 5 ps kept (alone and flat, three modes, F
        timing.
      - 9,735 and 17,216
      - 1,345 of 4,750
+     - 12,802 and 20,716 (the line's two more 512-bit entries, 1,024 flops, its 5:1 data
+       multiplexer, the start permission at the ingress, and their buffers)
    * - whole design
      - 112,000
-     - 129,300 at netlist freeze 89a8c14; 122,500 before
+     - 132,800 at release 1.1's netlist freeze; 129,300 at netlist freeze 89a8c14; 122,500
+       before
      - 80,837
      - 131,402
      -
      - 85,135 and 132,687
      - 4,866 (4 x 849 + 125 + 1,345)
+     - 89,585 and 141,473
 
 ``CLASSES`` stays at 8, its largest value. No logic is added or cut to reach a size. The
 columns from "Cells at synthesis" to "Reason" are the layouts of runs 18 to 20; the last two
@@ -126,6 +135,14 @@ earlier layout's figure). Every level and the whole design stay within 10% of th
 bank slice 6.1% over 13,700, the controller 0.5% under, the top 1.9% over and the whole design
 2.6% over 129,300. The recoverable hold buffers stay in the layouts of this freeze and are
 listed, not taken out.
+
+Release 1.1's netlist freeze adds the logic that takes a cell in and out in every cycle at full
+load (sections Admission and Egress). The top's plan takes its new logic, 3,500 placed cells
+(17,216 to 20,716 in the freeze layouts), so it is 16,900 + 3,500 = 20,400, and the whole
+design's plan moves with it to 132,800. The controller's growth of 5,286 placed cells stays
+within 10% of its plan, which stands, and the bank slice is unchanged. With these plans the
+bank slice is 6.1% over, the controller 8.7% over, the top 1.5% over and the whole design 6.5%
+over. The recoverable hold buffers were not counted again for this freeze.
 
 The kit's SRAMs are single-port, with one access per cycle and read data valid about
 220 ps after the clock edge. They have a typical timing view only and are timed with a
