@@ -1058,3 +1058,75 @@ gap is the worst setup slack (ps) of the routed A0 layout at 0.941 ns, from ``ma
      - 2,804
      - +32.2
      - `release 1.0 <081-release-1.0.rst>`_
+   * - 88
+     - replay_ctrl
+     - 2924acd
+     - placement (judgement of the full-load changes)
+     - -3.5
+     - -0.004
+     - none
+     - none
+     - none
+     - none
+     - none
+     - `full load <088-full-load.rst>`_
+   * - 89
+     - tridacna_rb
+     - 2924acd
+     - placement (judgement of the full-load changes)
+     - +60.1
+     - 0
+     - none
+     - none
+     - none
+     - none
+     - none
+     - `full load <088-full-load.rst>`_
+   * - 90
+     - replay_ctrl
+     - 2924acd
+     - final (trial), 10 ps of setup kept, B0 rounds
+     - +0.2
+     - 0
+     - met
+     - 0
+     - none
+     - 8,444
+     - -28.2 (rounds end -18.6)
+     - `full load <088-full-load.rst>`_
+   * - 91
+     - replay_ctrl
+     - 2924acd
+     - final (trial), 20 ps of setup kept, B0 rounds
+     - +18.6
+     - 0
+     - met
+     - 0
+     - none
+     - 8,440
+     - -18.4 (rounds close)
+     - `full load <088-full-load.rst>`_
+   * - 92
+     - replay_ctrl
+     - 045555c (trial merge, changes not taken)
+     - final (trial), B0 rounds
+     - +5.9
+     - 0
+     - met
+     - 0
+     - none
+     - none
+     - -32.2 (rounds end -30.8)
+     - `full load <088-full-load.rst>`_
+   * - 93
+     - replay_ctrl
+     - 4f36103 (changes not taken)
+     - global route (trial)
+     - -178.7
+     - -258.21
+     - none
+     - none
+     - none
+     - none
+     - none
+     - `full load <088-full-load.rst>`_
