@@ -132,7 +132,7 @@ with the files that they read. ``manifest.json`` names the commit, each file's S
 the sign-off run whose inputs the files are. You must give the Liberty views the same
 derates (5% OCV) that you use for the rest of the chip, because the views carry none.
 None of these files is in the repository, so build them from the release commit. The
-manifests of release 1.0's build (runs 81 to 86) are in runs/081-signoff/handoff, so you can
+manifests of release 1.1's build (runs 94 to 99) are in runs/094-signoff/handoff, so you can
 compare each file's SHA-256 with them.
 
 B0 timing ECO
@@ -143,10 +143,9 @@ LEVEL=L``, partitions first, then the top over the partitions' B0 views). Each r
 repairs setup at 0.941 ns at the slow corner, keeps hold at the slow and fast corners,
 and routes the touched nets again. ``eco/count_touched.py`` lists every instance that a
 round resized, swapped, added, moved or removed, and holds the sum of the rounds to 3%
-of the level's logic cells at netlist freeze. The lists of the fifth full pass (runs 78 to
-80), which release 1.0's B0 rounds (runs 84 to 86) give again, are committed in ``eco/touched/``, one file for each level and round: 276 instances of the
-bank slice (1.90%), 1,232 of the controller (2.15%) and none of the top, which meets 0.941 ns
-over the partitions' B0 views by 30.0 ps before its first round, so that its B0 layout is its
-A0 layout. The block's ports keep A0's shares; inside it, the controller's ACK word
+of the level's logic cells at netlist freeze. The lists of release 1.1's B0 build (runs 97 to
+99) are committed in ``eco/touched/``, one file for each level and round: 276 instances of the
+bank slice (1.90%), 806 of the controller (1.29%) and 17 of the top (0.08%), which starts its
+first round 4.8 ps short of 0.941 ns over the partitions' B0 views. The block's ports keep A0's shares; inside it, the controller's ACK word
 has a budget of 23% of the period at B0 in place of 25% (constraints guide, Partition
 budgets).
