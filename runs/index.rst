@@ -1130,3 +1130,75 @@ gap is the worst setup slack (ps) of the routed A0 layout at 0.941 ns, from ``ma
      - none
      - none
      - `full load <088-full-load.rst>`_
+   * - 94
+     - bank_slice
+     - 3600dae
+     - release 1.1 sign-off (``make signoff``), SIGNOFF PASS
+     - +14.0
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 1,864
+     - -8.8
+     - `release 1.1 <094-release-1.1.rst>`_
+   * - 95
+     - replay_ctrl
+     - 3600dae
+     - release 1.1 sign-off (``make signoff``), SIGNOFF PASS
+     - +17.6
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 8,384
+     - -21.6
+     - `release 1.1 <094-release-1.1.rst>`_
+   * - 96
+     - tridacna_rb
+     - 3600dae
+     - release 1.1 sign-off (``make signoff``), SIGNOFF OPEN (ir: ``tool:`` row)
+     - +18.0
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 3,314
+     - -0.2
+     - `release 1.1 <094-release-1.1.rst>`_
+   * - 97
+     - bank_slice B0
+     - 3600dae
+     - release 1.1 B0 sign-off (``make signoff-b0``), SIGNOFF PASS
+     - +18.6
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 1,867
+     - +18.6
+     - `release 1.1 <094-release-1.1.rst>`_
+   * - 98
+     - replay_ctrl B0
+     - 3600dae
+     - release 1.1 B0 sign-off (``make signoff-b0``), SIGNOFF PASS
+     - +6.0
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 8,397
+     - +6.0
+     - `release 1.1 <094-release-1.1.rst>`_
+   * - 99
+     - tridacna_rb B0
+     - 3600dae
+     - release 1.1 B0 sign-off (``make signoff-b0``), SIGNOFF OPEN (ir: ``tool:`` row)
+     - +36.0
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 3,314
+     - +36.0
+     - `release 1.1 <094-release-1.1.rst>`_

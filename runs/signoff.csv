@@ -39,69 +39,70 @@ replay_ctrl,bench_in_cells_per_kcycle,1000
 replay_ctrl,bench_out_cells_per_kcycle,1000
 replay_ctrl,bench_window_end_ns,4806.16
 replay_ctrl,bench_window_start_ns,886.165
-replay_ctrl,cell_area_um2,7849.26
+replay_ctrl,cell_area_um2,8383.75
 replay_ctrl,core_area_um2,18365.3
 replay_ctrl,die_area_um2,19283.4
 replay_ctrl,excepted_endpoints,0
 replay_ctrl,exceptions,6
-replay_ctrl,hold_slack_ns,0.006688
+replay_ctrl,hold_slack_ns,0.006088
 replay_ctrl,period_ns,0.98
-replay_ctrl,power_mw,45.0777
-replay_ctrl,setup_slack_ns,0.01291
-replay_ctrl,synth_cells,47048
-replay_ctrl,timed_endpoints,47112
-replay_ctrl,wire_length_um,581117
+replay_ctrl,power_mw,45.6522
+replay_ctrl,setup_slack_ns,0.017611
+replay_ctrl,synth_cells,48431
+replay_ctrl,timed_endpoints,48039
+replay_ctrl,wire_length_um,613221
 replay_ctrl_b0,bench_cycles,5320
 replay_ctrl_b0,bench_in_cells_per_kcycle,1000
 replay_ctrl_b0,bench_out_cells_per_kcycle,1000
 replay_ctrl_b0,bench_window_end_ns,4806.16
 replay_ctrl_b0,bench_window_start_ns,886.165
-replay_ctrl_b0,cell_area_um2,7869.37
-replay_ctrl_b0,cells_touched,1419
+replay_ctrl_b0,cell_area_um2,8397.18
+replay_ctrl_b0,cells_touched,906
 replay_ctrl_b0,core_area_um2,18365.3
 replay_ctrl_b0,die_area_um2,19283.4
 replay_ctrl_b0,excepted_endpoints,0
 replay_ctrl_b0,exceptions,6
-replay_ctrl_b0,hold_slack_ns,0.005158
+replay_ctrl_b0,hold_slack_ns,0.005637
 replay_ctrl_b0,period_ns,0.941
-replay_ctrl_b0,power_mw,46.6038
-replay_ctrl_b0,setup_slack_ns,0.011955
-replay_ctrl_b0,synth_cells,47048
-replay_ctrl_b0,timed_endpoints,47112
-replay_ctrl_b0,wire_length_um,581218
+replay_ctrl_b0,power_mw,47.1708
+replay_ctrl_b0,setup_slack_ns,0.005984
+replay_ctrl_b0,synth_cells,48431
+replay_ctrl_b0,timed_endpoints,48039
+replay_ctrl_b0,wire_length_um,612241
 tridacna_rb,bench_cycles,5320
 tridacna_rb,bench_in_cells_per_kcycle,1000
 tridacna_rb,bench_out_cells_per_kcycle,1000
 tridacna_rb,bench_window_end_ns,4806.16
 tridacna_rb,bench_window_start_ns,886.165
-tridacna_rb,cell_area_um2,2804.43
+tridacna_rb,cell_area_um2,3313.89
 tridacna_rb,core_area_um2,120063
 tridacna_rb,die_area_um2,121684
 tridacna_rb,excepted_endpoints,36
 tridacna_rb,exceptions,8
-tridacna_rb,hold_slack_ns,0.00634
+tridacna_rb,hold_slack_ns,0.006335
 tridacna_rb,max_delays_ns,2.99
 tridacna_rb,period_ns,0.98
-tridacna_rb,power_mw,184.164
-tridacna_rb,setup_slack_ns,0.049774
-tridacna_rb,synth_cells,9735
-tridacna_rb,timed_endpoints,41352
-tridacna_rb,wire_length_um,186882
+tridacna_rb,power_mw,185.897
+tridacna_rb,setup_slack_ns,0.01804
+tridacna_rb,synth_cells,12802
+tridacna_rb,timed_endpoints,47493
+tridacna_rb,wire_length_um,200681
 tridacna_rb_b0,bench_cycles,5320
 tridacna_rb_b0,bench_in_cells_per_kcycle,1000
 tridacna_rb_b0,bench_out_cells_per_kcycle,1000
 tridacna_rb_b0,bench_window_end_ns,4806.16
 tridacna_rb_b0,bench_window_start_ns,886.165
-tridacna_rb_b0,cell_area_um2,2804.43
+tridacna_rb_b0,cell_area_um2,3314.15
 tridacna_rb_b0,core_area_um2,120063
 tridacna_rb_b0,die_area_um2,121684
 tridacna_rb_b0,excepted_endpoints,36
 tridacna_rb_b0,exceptions,8
-tridacna_rb_b0,hold_slack_ns,0.00634
+tridacna_rb_b0,hold_slack_ns,0.006335
 tridacna_rb_b0,max_delays_ns,2.97
 tridacna_rb_b0,period_ns,0.941
-tridacna_rb_b0,power_mw,189.974
-tridacna_rb_b0,setup_slack_ns,0.032224
-tridacna_rb_b0,synth_cells,9735
-tridacna_rb_b0,timed_endpoints,41352
-tridacna_rb_b0,wire_length_um,186882
+tridacna_rb_b0,power_mw,191.745
+tridacna_rb_b0,setup_slack_ns,0.036036
+tridacna_rb_b0,synth_cells,12802
+tridacna_rb_b0,timed_endpoints,47493
+tridacna_rb_b0,wire_length_um,200684
+tridacna_rb_b0,cells_touched,18
