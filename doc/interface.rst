@@ -237,10 +237,11 @@ unacknowledged frame up to the newest frame whose first cell has left, and a NAC
 when s is the frame after that. An ACK/NACK outside the window is dropped and counted in
 ACK_DROPPED.
 
-An accepted ACK frees the frames up to s, which are never sent again. An accepted NACK
-frees the frames before s and sends the class again from frame s, with ``out_replay``
-on every cell of each frame that had left before. The frames that follow and had never
-left are sent after them with ``out_replay`` low.
+An accepted ACK frees the frames up to s, and an accepted NACK the frames before s. Freed
+frames are never sent again after the frames already chosen (section Where requests meet). A
+NACK also sends the class again from frame s, with ``out_replay`` on every cell of each frame
+that had left before. The frames that follow and had never left are sent after them with
+``out_replay`` low.
 
 A NACK that reaches an idle egress, with nothing of higher priority waiting and no frame
 entering before cycle t + 4, has the
@@ -282,13 +283,27 @@ Where requests meet
    * - ACK and NACK of one class close together
      - Applied in order of arrival, each in full. A NACK for s restarts the class at s.
        A later ACK for s' >= s then frees the frames up to s' and moves the restart past
-       them, so the frames after s' that had left are sent again with ``out_replay``,
-       and a frame already chosen is finished. An ACK/NACK whose descriptor lookup is
-       held (at most 3 cycles) waits, and a newer one of its class replaces it when its
-       sequence is later, or equal and it is an ACK; the other is counted in
-       ACK_DROPPED. One with an earlier sequence than an ACK/NACK already applied falls
-       outside the window and is counted. A second NACK for the same s, applied after the
-       first, restarts the class at s again.
+       them, so the frames after s' that had left are sent again with ``out_replay``.
+       A frame counts as chosen from its first read, which can be made ahead, behind
+       another frame on the egress. The frames of the class whose first read was made
+       before the ACK/NACK takes effect (its next frames, within the 4 cells that are
+       read ahead) are finished first, also when they leave after other classes' frames.
+       They leave intact, because the splice that frees them waits for their last read.
+       For example, after a NACK of frame 0 while another class's 40-cell frame is on the
+       egress and an ACK of frame 1 one cycle later, frame 0 still leaves after that
+       frame and frame 1 does not. An ACK/NACK whose descriptor lookup is held waits, and
+       a newer one of its class replaces it when its sequence is later, or equal and it
+       is an ACK; the other is counted in ACK_DROPPED. A lookup is held for up to 3
+       cycles, and for longer in two cases. NACKs that arrive in consecutive cycles, of
+       any class, each take the lookup ahead of a waiting entry, which then waits for as
+       long as they arrive. An entry that the acknowledge loop holds back while another
+       splice waits for a frame's last read waits until that read. The replacement rule
+       holds for the whole wait, so a later arrival replaces the entry even when it lies
+       far outside the window. One with an earlier sequence than an ACK/NACK already
+       applied falls outside the window and is counted. A second NACK for the same s,
+       applied after the first, restarts the class at s again, after the frames already
+       read ahead. A NACK for the frame after the newest sent, while that frame is
+       chosen, sends that frame twice.
    * - ACK for frames that are being replayed
      - Frames up to s are freed once the last cell of the frame being read has been
        read. The class continues from frame s + 1 at the next frame boundary.
