@@ -46,9 +46,12 @@ MAC side
 
 The egress is credit based. The MAC side must buffer as many cells as the credits it
 gives (CREDITS, 16 after reset, 8 to 32), and return one credit on ``out_credit`` for
-each cell it frees. While ``out_reset`` is high it must empty its buffer and return no
-credit for cells received before, because the block loads its credits again when
-``out_reset`` falls. Cells may leave with gaps inside a frame.
+each cell it frees. Set CREDITS to 13 or more if the port must send one cell in every
+cycle after a replay, because a credit that a read takes comes back about 12 cycles later
+when the MAC side frees each cell at once (interface specification, Cells out). While
+``out_reset`` is high it must empty its buffer and return no credit for cells received
+before, because the block loads its credits again when ``out_reset`` falls. Cells may leave
+with gaps inside a frame.
 
 Link partner
 ------------

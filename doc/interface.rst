@@ -224,8 +224,11 @@ cycles, so each leaves 6 + k cycles after it was taken. Each cycle without an en
 takes the lag down by one.
 
 While a cell is offered and a credit returns in every cycle, a cell is taken and a cell
-leaves in every cycle, replay included, as long as at most 873 cells are stored when a
-frame is to start. Above that, a frame's first cell waits until ACKs free cells.
+leaves in every cycle, replay included, as long as CREDITS is at least 13 and at most 873
+cells are stored when a frame is to start. Above 873, a frame's first cell waits until ACKs
+free cells. A read takes its credit 4 cycles before its slot, so a credit spent on a read
+comes back about 12 cycles later, and after a replay the egress sends read cells for as long
+as the load lasts. With CREDITS below 13 it then sends fewer cells than it takes.
 
 ACK and NACK
 ------------
@@ -366,7 +369,9 @@ of LINK_PARITY, which holds at 65,535.
      - RW
      - 16
      - 5:0 credits loaded when ``out_reset`` falls; a written value below 8 or above 32
-       is clamped to that range (the field holds 6 bits, so writing 64 gives 8)
+       is clamped to that range (the field holds 6 bits, so writing 64 gives 8). A write
+       whose data handshake completes 2 or more cycles of ``clk`` before the fall is
+       loaded at that fall, and a later write waits for the next fall.
    * - 0x008
      - EXPRESS
      - RW
