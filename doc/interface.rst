@@ -501,4 +501,5 @@ the error is answered no earlier than that cell's write to its bank, so you can 
 position of the next error from then on. A write while KIND is nonzero replaces the waiting
 error, but an error that a cell took in the 5 cycles before the write may then be stored at
 the new position. The AXI reset clears all three fields, which drops an error that no cell
-has taken.
+has taken. An error that a cell took in the 5 cycles before an AXI reset may then be stored
+at word 0, bit 0, as after a write.

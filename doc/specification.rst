@@ -46,7 +46,8 @@ Levels
      - 19,000
 
 The sizing parameter is ``CLASSES`` (4 to 8, default 8). The eight descriptor SRAMs
-stay whatever its value, and throughput does not depend on it.
+stay whatever its value, and throughput does not depend on it. An ACK/NACK of a class that
+the build does not have is dropped and counted like one of unknown kind.
 
 The estimates above are the first plan. The layouts of runs 18 to 20 (runs/) showed that each
 level differs from its estimate, so the plan is corrected from them. Placed cells are counted in
@@ -185,7 +186,7 @@ one domain therefore never cuts a pulse into the other or moves the phase of
 registered on ``clk``: it is high in the ``clk`` cycle that ends with a rising edge of
 ``axi_clk``. The register master must run on a clock of the same phase and takes that
 phase from ``axi_phase``. After both resets, ``axi_clk`` first rises with the fourth
-rising edge of ``clk`` after the later release (two synchronizer stages, the toggle,
+rising edge of ``clk`` after the earlier release (two synchronizer stages, the toggle,
 then the gate).
 
 Revision B0
