@@ -780,8 +780,8 @@ the ingress pauses. The entering cells wait for that time in the line or in thei
 An entering cell that cannot go out in its own slot must wait some number of slots d. The
 line covers d from 1 to 4 and the bank path covers d of 5 or more. A switch from the bypass
 track to L committed cells behind a lag of k needs d = k + L for the cells that enter from
-the commit's slot on, and every later cell of that stream needs the same d. Only two cases
-remain, and each is closed at its cause:
+the commit's slot on, and every later cell of that stream needs the same d. Two cases
+remain:
 
 * The committed frame goes on past the buffer. The read port issues its cells at one a cycle
   behind the committed ones, and the entering cells are needed after them, so d is at least 5.
@@ -791,20 +791,51 @@ remain, and each is closed at its cause:
 A waiting or replaying frame holds back new frames only once its first cells are in hand.
 Admission takes a frame start in every cycle up to 873 cells stored (section Admission), and a
 waiting rewind never holds the read port (section Egress). What stays outside the rate is the
-MAC side's own pauses: a slot without a credit, and a slot without an offered cell, whose
-absence the line and the banks carry forward.
+MAC side's own pauses (a slot without a credit, and a slot without an offered cell, whose
+absence the line and the banks carry forward) and CREDITS below 13, with which the credits
+run out on the read track (interface specification, Cells out).
 
-Three cases still leave egress slots empty at full load, because the mechanisms that remove
-them cost the controller its B0 timing or were not built:
+The causes below still leave egress slots empty at full load. They are the directed rate runs
+that miss (tests guide, Known misses) and the causes that the lost-slot probe names on the
+held-out workload seeds 101 to 300, where 24 of 200 seeds send one or two cells fewer than they
+take in 4,000 cycles (run record "Release 1.1"). The probe counts episodes, not the slots of
+each cause, and the list is not known to be complete. Where a frame end switches to k line
+cells and L committed cells with k + L below 5 and no line opens behind them, the next cells
+come from their banks 5 slots after the end at the earliest, so at least 5 - k - L slots stay
+empty.
 
-* Another class's frame waits behind a short read-ahead at a bypassed frame's end. Read-ahead
-  stays within one class, so the second frame's first read is made after that end and
-  4 - L slots stay empty (design review, R38).
-* A NACK arrives for the class whose frame is bypassed. Its rewind waits for that frame's end
-  and its replay is not read ahead behind it, so up to 4 slots stay empty at that end (design
-  review, R36).
-* The MAC side pauses in a commit's slot while the line holds cells. The next frame goes to its
-  banks, and 2 slots stay empty at a lag of 2 (design review, R37).
+.. list-table:: Known causes of empty egress slots at full load
+   :header-rows: 1
+
+   * - Cause
+     - Slots it costs
+     - Seen in
+   * - A short switch at a bypassed frame's end whose line does not open, because another
+       class's frame waits behind the read-ahead (read-ahead stays within one class, design
+       review R38), a rewind waits, or the switch is made behind a lag
+     - 5 - k - L at each such switch when the next reads follow at once (4 in
+       rate_two_classes, with L = 1); no bound is known when they wait
+     - rate_two_classes, 196 of 200; 11 episodes on the held-out seeds
+   * - A NACK for the class whose frame is bypassed. Its rewind waits for that frame's end,
+       and its replay is not read ahead behind it (design review, R36)
+     - 5 - k at that end when the replay's reads follow at once (5 in rate_one_class); no
+       bound is known when they wait
+     - rate_one_class, 195 of 200; 6 episodes on the held-out seeds
+   * - A commit's slot without an offered cell while the line holds cells, after which the
+       next frame goes to its banks (design review, R37), and other switches with no new
+       frame at the commit or behind a lag of 1 or 2
+     - 2 at a lag of 2 in rate_pause; no bound is known
+     - rate_pause, 398 of 400 with 1 allowed; 3 episodes on the held-out seeds
+   * - Ingress cells on the bank path, behind a frame sent from its banks or as a new frame
+       of a class with cells waiting, that reach the egress late (not traced to a rule)
+     - no bound is known
+     - 4 and 5 episodes on the held-out seeds
+   * - A chosen frame held by the acknowledge loop, which the probe does not explain
+     - no bound is known
+     - 1 episode on the held-out seeds (seed 213)
+   * - Not known: an empty slot with one class, no NACK and no pause, at CREDITS 16
+     - no bound is known
+     - one slot, not traced
 
 Read-ahead into the next waiting class and the early rewind of the bypassed class were built
 and pass every run, but they left the controller's routed layout 32.2 ps short of B0. A cut of a
