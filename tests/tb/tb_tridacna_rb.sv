@@ -3466,6 +3466,100 @@ module tb_tridacna_rb;
   endtask
 
   // ---------------------------------------------------------------
+  // Directed runs: ACK/NACK meetings in the acknowledge loop
+  // ---------------------------------------------------------------
+
+  // An ACK/NACK is registered, looks up its descriptors and reaches its loop cycle 3 cycles
+  // after it is at the pins, when its class has nothing waiting.
+  localparam int ACK_LOOP_CYCLES = 3;
+
+  // Put an ACK/NACK word at the pins in a given cycle.
+  task automatic event_in_cycle(logic [1:0] kind, int cls, logic [15:0] seq, int at_cycle);
+    while (cycle + 2 + partner.raw.size() < at_cycle)
+      @(tick);
+    if (cycle + 2 + partner.raw.size() != at_cycle)
+      model.fail($sformatf("testbench: an ACK/NACK planned for cycle %0d reaches the pins in cycle %0d", at_cycle,
+                           cycle + 2 + partner.raw.size()));
+    send_event(kind, cls, seq);
+  endtask
+
+  // Acknowledge every frame of a class that has entered.
+  task automatic acknowledge_class(int cls);
+    wait_cycles(REPLACE_GAP + 4);
+    if (model.arrived_ack[cls] != model.next_seq[cls])
+      send_event(KIND_ACK, cls, model.next_seq[cls] - 1);
+    wait_cycles(REPLACE_GAP + 4);
+  endtask
+
+  // ACK of the NACKed oldest frame while the NACK's rewind waits for a bypassed frame's end
+  // The NACK comes while the class's next frame of 36 cells enters and leaves straight through,
+  // so its rewind waits for that frame's end, the slot after its last cell is taken. The ACK
+  // arrives in each cycle from 10 cycles before that last cell is taken to the cycle in which
+  // it leaves. A read
+  // leaves 9 cycles after its choice, so a replay of the acknowledged frame whose first cell
+  // leaves 13 or more cycles after the ACK was chosen after the ACK's loop cycle, and sends a
+  // freed frame again.
+  task automatic run_rewind_ack();
+    rb_frame oldest;
+    rb_frame busy;
+    int      first_taken;
+    int      last_in;
+    int      nack_at;
+    int      ack_at;
+    int      again_at;
+    int      busy_again_at;
+    int      moved;
+    int      kept;
+    cycle_limit = 9000;
+    power_up(8);
+    mac.mode = MAC_DRAIN;
+    moved = 0;
+    kept = 0;
+    for (int offset = -10; offset <= FIRST_LATENCY; offset++) begin
+      oldest = send(3, 2 * CELL_BYTES - 5);
+      wait_idle();
+      wait_cycles(REPLACE_GAP + 4);
+
+      // NACK the oldest frame one cycle before the bypassed frame's first cell leaves
+      busy = send(3, 36 * CELL_BYTES - 9);
+      while (busy.cells_taken == 0)
+        @(tick);
+      first_taken = cycle;
+      last_in = first_taken + busy.cells - 1;
+      nack_at = first_taken + FIRST_LATENCY - 1;
+      event_in_cycle(KIND_NACK, 3, oldest.seq, nack_at);
+
+      // ACK the NACKed frame around the bypassed frame's end
+      ack_at = last_in + offset;
+      event_in_cycle(KIND_ACK, 3, oldest.seq, ack_at);
+      wait_idle();
+      again_at = start_cycle_of(3, oldest.seq, 1, nack_at);
+      busy_again_at = start_cycle_of(3, busy.seq, 1, busy.first_sop_cycle + 1);
+      $display("cycle %0d: ACK in cycle %0d, %0d cycles from the last cell in, seq %0d %s, seq %0d replayed from cycle %0d",
+               cycle, ack_at, offset, oldest.seq,
+               (again_at < 0) ? "not sent again" : $sformatf("sent again from cycle %0d (ACK + %0d)", again_at, again_at - ack_at),
+               busy.seq, busy_again_at);
+      if (again_at < 0)
+        moved++;
+      else
+        kept++;
+      if (again_at >= ack_at + ACK_LOOP_CYCLES + 1 + READ_TO_OUT)
+        model.fail($sformatf("class 3 seq %0d, freed by the ACK in cycle %0d, is sent again from cycle %0d, %0d cycles after the ACK",
+                             oldest.seq, ack_at, again_at, again_at - ack_at));
+      if (busy_again_at < 0)
+        model.fail($sformatf("class 3 seq %0d is not sent again after the NACK in cycle %0d and the ACK in cycle %0d",
+                             busy.seq, nack_at, ack_at));
+      acknowledge_class(3);
+    end
+    $display("the rewind moved past the ACKed frame %0d times and replayed it %0d times", moved, kept);
+    if (moved == 0 || kept == 0)
+      model.fail("testbench: the ACKs met the waiting rewind on one side only");
+    reg_check(REG_ACK_DROPPED);
+    reg_check(REG_FREE_CELLS);
+    final_sweep();
+  endtask
+
+  // ---------------------------------------------------------------
   // Start, watchdog and choice of run
   // ---------------------------------------------------------------
 
@@ -3543,6 +3637,7 @@ module tb_tridacna_rb;
       "rate_two_classes": run_rate_behind_bypass("rate_two_classes", 0, 1);
       "express_lag": run_express_lag();
       "rewind_lag": run_rewind_lag();
+      "rewind_ack": run_rewind_ack();
       default: begin
         $display("unknown run %s", test_name);
         model.errors++;
