@@ -3473,6 +3473,17 @@ module tb_tridacna_rb;
   // after it is at the pins, when its class has nothing waiting.
   localparam int ACK_LOOP_CYCLES = 3;
 
+  // Count the starts of a frame from a cycle on, resumes left out.
+  function int starts_from(int cls, logic [15:0] seq, int after);
+    int count;
+    count = 0;
+    foreach (model.sop_log[i])
+      if (model.sop_log[i].cls == cls && model.sop_log[i].seq == seq && !model.sop_log[i].resume
+          && model.sop_log[i].cycle >= after)
+        count++;
+    return count;
+  endfunction
+
   // Put an ACK/NACK word at the pins in a given cycle.
   task automatic event_in_cycle(logic [1:0] kind, int cls, logic [15:0] seq, int at_cycle);
     while (cycle + 2 + partner.raw.size() < at_cycle)
@@ -3559,6 +3570,54 @@ module tb_tridacna_rb;
     final_sweep();
   endtask
 
+  // ACK of the NACKed frame 1 to 4 cycles after the NACK, into an idle egress
+  // Five frames of 1, 2 or 3 cells have left. The ACK frees the first replayed frame and moves
+  // the replay on to the next one, so every frame from the NACKed one on starts at most once
+  // after the NACK, and every one after it exactly once.
+  task automatic run_ack_after_nack();
+    rb_frame     f;
+    logic [15:0] base;
+    int          nack_at;
+    int          count;
+    cycle_limit = 6000;
+    power_up(8);
+    mac.mode = MAC_DRAIN;
+    for (int cells = 1; cells <= 3; cells++) begin
+      for (int delay = 1; delay <= 4; delay++) begin
+        base = model.next_seq[2];
+        for (int i = 0; i < 5; i++)
+          f = send(2, cells * CELL_BYTES - 3 * i - delay);
+        wait_idle();
+        wait_cycles(REPLACE_GAP + 4);
+
+        // NACK the second frame, then ACK it
+        nack_at = cycle + 2;
+        send_event(KIND_NACK, 2, base + 1);
+        wait_cycles(delay);
+        send_event(KIND_ACK, 2, base + 1);
+        wait_cycles(5);
+        wait_idle();
+
+        // count the starts of each frame after the NACK
+        for (int k = 1; k < 5; k++) begin
+          count = starts_from(2, base + 16'(k), nack_at);
+          $display("cycle %0d: %0d-cell frames, ACK %0d cycles after the NACK, seq %0d started %0d times", cycle, cells,
+                   delay, base + 16'(k), count);
+          if (count > 1)
+            model.fail($sformatf("class 2 seq %0d is sent %0d times after the NACK in cycle %0d and the ACK %0d cycles later",
+                                 base + 16'(k), count, nack_at, delay));
+          if (k > 1 && count == 0)
+            model.fail($sformatf("class 2 seq %0d is not sent again after the NACK in cycle %0d and the ACK %0d cycles later",
+                                 base + 16'(k), nack_at, delay));
+        end
+        acknowledge_class(2);
+      end
+    end
+    reg_check(REG_ACK_DROPPED);
+    reg_check(REG_FREE_CELLS);
+    final_sweep();
+  endtask
+
   // ---------------------------------------------------------------
   // Start, watchdog and choice of run
   // ---------------------------------------------------------------
@@ -3638,6 +3697,7 @@ module tb_tridacna_rb;
       "express_lag": run_express_lag();
       "rewind_lag": run_rewind_lag();
       "rewind_ack": run_rewind_ack();
+      "ack_after_nack": run_ack_after_nack();
       default: begin
         $display("unknown run %s", test_name);
         model.errors++;
