@@ -3618,6 +3618,62 @@ module tb_tridacna_rb;
     final_sweep();
   endtask
 
+  // Replay of an express class while credits return on half the cycles
+  // With EXPRESS at 0x06, class 6's 40-cell frame stalls on the egress without credits, and
+  // frames of classes 5, 3, 7, 1, 0, 2, 5, 3 and 1 wait, class 2's a one-cell frame that has
+  // never left. NACKs of the frames that classes 4 and 2 sent last come 5 cycles apart. Class
+  // 2's replay must cut class 6's frame and go on with class 2's new frame before class 1.
+  task automatic run_express_credits();
+    rb_frame busy;
+    rb_frame lost4;
+    rb_frame lost2;
+    rb_frame f;
+    int      order[9] = '{5, 3, 7, 1, 0, 2, 5, 3, 1};
+    cycle_limit = 12000;
+    power_up(8);
+    reg_write(REG_EXPRESS, 32'h06);
+    for (int round = 0; round < 8; round++) begin
+      $display("cycle %0d: round %0d of the express replay with credits on half the cycles", cycle, round);
+      mac.mode = MAC_DRAIN;
+      lost4 = send(4, 3 * CELL_BYTES - round);
+      lost2 = send(2, 2 * CELL_BYTES - round);
+      wait_idle();
+      wait_cycles(REPLACE_GAP + 4);
+
+      // stall class 6's frame on the egress with the others waiting behind it
+      exhaust_credits();
+      busy = send(6, 40 * CELL_BYTES);
+      release_credits(6 + round);
+      while (busy.cells_left < 6 + round)
+        @(tick);
+      foreach (order[i])
+        f = send(order[i], ((order[i] == 2) ? 1 : 2) * CELL_BYTES - i);
+      wait_taken(f);
+      wait_cycles(8);
+
+      send_event(KIND_NACK, 4, lost4.seq);
+      wait_cycles(5);
+      send_event(KIND_NACK, 2, lost2.seq);
+      wait_cycles(30);
+
+      // return credits on half the cycles and check the order of service
+      model.strict_order = 1;
+      mac.percent = 50;
+      mac.mode = MAC_PERCENT;
+      wait_idle();
+      model.strict_order = 0;
+      mac.mode = MAC_DRAIN;
+      for (int c = 0; c < CLASS_COUNT; c++)
+        if (model.arrived_ack[c] != model.next_seq[c])
+          send_event(KIND_ACK, c, model.next_seq[c] - 1);
+      wait_cycles(REPLACE_GAP + 8);
+    end
+    reg_write(REG_EXPRESS, 32'h00);
+    reg_check(REG_ACK_DROPPED);
+    reg_check(REG_FREE_CELLS);
+    final_sweep();
+  endtask
+
   // ---------------------------------------------------------------
   // Start, watchdog and choice of run
   // ---------------------------------------------------------------
@@ -3698,6 +3754,7 @@ module tb_tridacna_rb;
       "rewind_lag": run_rewind_lag();
       "rewind_ack": run_rewind_ack();
       "ack_after_nack": run_ack_after_nack();
+      "express_credits": run_express_credits();
       default: begin
         $display("unknown run %s", test_name);
         model.errors++;
