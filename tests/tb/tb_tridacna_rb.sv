@@ -3674,6 +3674,52 @@ module tb_tridacna_rb;
     final_sweep();
   endtask
 
+  // A NACK far outside the window, then a valid NACK and a second stray one behind it
+  // The first stray NACK, 13,295 frames past the oldest, is dropped. The second, 38,164 past
+  // the oldest, is later than the first but not later than the valid NACK, so it must wait
+  // and be dropped, and the valid NACK must replay the class's three frames. The partner
+  // repeats its NACK when no replay comes, so the sweep goes on.
+  task automatic run_stray_nack();
+    rb_frame     f;
+    logic [15:0] oldest;
+    int          nack_at;
+    int          replay_at;
+    cycle_limit = 8000;
+    power_up(8);
+    mac.mode = MAC_DRAIN;
+    for (int c = 0; c < CLASS_COUNT; c++) begin
+      oldest = model.next_seq[c];
+      send_event(KIND_NACK, c, oldest + 16'd13295);
+      wait_cycles(REPLACE_GAP + 4);
+      for (int i = 0; i < 3; i++)
+        f = send(c, (1 + i) * CELL_BYTES - c);
+      wait_idle();
+      wait_cycles(REPLACE_GAP + 4);
+
+      // the valid NACK, and 1 to 3 cycles behind it the second stray one
+      nack_at = cycle + 2;
+      send_event(KIND_NACK, c, oldest);
+      wait_cycles(1 + c % 3);
+      send_event(KIND_NACK, c, oldest + 16'd38164);
+      replay_at = -1;
+      for (int wait_count = 0; wait_count < 60 && replay_at < 0; wait_count++) begin
+        @(tick);
+        replay_at = start_cycle_of(c, oldest, 1, nack_at);
+      end
+      $display("cycle %0d: class %0d NACK of seq %0d in cycle %0d, second stray NACK %0d cycles later, %s", cycle, c,
+               oldest, nack_at, 1 + c % 3, (replay_at < 0) ? "no replay" : $sformatf("replay from cycle %0d", replay_at));
+      if (replay_at < 0) begin
+        model.fail($sformatf("class %0d seq %0d is not replayed after its NACK in cycle %0d", c, oldest, nack_at));
+        send_event(KIND_NACK, c, oldest);
+      end
+      wait_idle();
+      reg_check(REG_ACK_DROPPED);
+      acknowledge_class(c);
+    end
+    reg_check(REG_FREE_CELLS);
+    final_sweep();
+  endtask
+
   // ---------------------------------------------------------------
   // Start, watchdog and choice of run
   // ---------------------------------------------------------------
@@ -3755,6 +3801,7 @@ module tb_tridacna_rb;
       "rewind_ack": run_rewind_ack();
       "ack_after_nack": run_ack_after_nack();
       "express_credits": run_express_credits();
+      "stray_nack": run_stray_nack();
       default: begin
         $display("unknown run %s", test_name);
         model.errors++;
