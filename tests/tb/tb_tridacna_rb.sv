@@ -3720,6 +3720,49 @@ module tb_tridacna_rb;
     final_sweep();
   endtask
 
+  // ACK/NACK far outside every window 0 to 3 cycles before out_reset falls
+  // The chain build after a core reset takes a fixed number of cycles, measured once, so each
+  // ACK/NACK is placed by it. Those that arrive while out_reset is high must not be counted.
+  task automatic run_reset_ack();
+    rb_frame     f;
+    int          build;
+    int          fall;
+    logic [1:0]  kind;
+    cycle_limit = 9000;
+    power_up(8);
+    mac.mode = MAC_DRAIN;
+    for (int i = 0; i < 4; i++)
+      f = send(5, (1 + i) * CELL_BYTES);
+    wait_idle();
+
+    // measure the chain build
+    pulse_core_reset(4);
+    wait_ready(CHAIN_BUILD_MAX + 20);
+    build = model.out_reset_fall_cycle - model.rst_rise_cycle;
+    $display("cycle %0d: out_reset falls %0d cycles after rst_n rises", cycle, build);
+
+    for (int nack = 0; nack < 2; nack++) begin
+      kind = (nack == 1) ? KIND_NACK : KIND_ACK;
+      for (int lead = 3; lead >= 0; lead--) begin
+        f = send(5, 2 * CELL_BYTES);
+        wait_idle();
+        wait_cycles(REPLACE_GAP + 4);
+        pulse_core_reset(4);
+        fall = cycle + 1 + build;
+        event_in_cycle(kind, 5, 16'h9000 + 16'(lead), fall - lead);
+        wait_ready(CHAIN_BUILD_MAX + 20);
+        if (model.out_reset_fall_cycle != fall)
+          model.fail($sformatf("testbench: out_reset fell in cycle %0d, expected %0d", model.out_reset_fall_cycle, fall));
+        wait_cycles(REPLACE_GAP + 4);
+        $display("cycle %0d: %s %0d cycles before out_reset fell", cycle, (nack == 1) ? "NACK" : "ACK", lead);
+        reg_check(REG_ACK_DROPPED);
+      end
+    end
+    f = send(5, 3 * CELL_BYTES);
+    wait_idle();
+    final_sweep();
+  endtask
+
   // ---------------------------------------------------------------
   // Start, watchdog and choice of run
   // ---------------------------------------------------------------
@@ -3802,6 +3845,7 @@ module tb_tridacna_rb;
       "ack_after_nack": run_ack_after_nack();
       "express_credits": run_express_credits();
       "stray_nack": run_stray_nack();
+      "reset_ack": run_reset_ack();
       default: begin
         $display("unknown run %s", test_name);
         model.errors++;
