@@ -3466,6 +3466,304 @@ module tb_tridacna_rb;
   endtask
 
   // ---------------------------------------------------------------
+  // Directed runs: ACK/NACK meetings in the acknowledge loop
+  // ---------------------------------------------------------------
+
+  // An ACK/NACK is registered, looks up its descriptors and reaches its loop cycle 3 cycles
+  // after it is at the pins, when its class has nothing waiting.
+  localparam int ACK_LOOP_CYCLES = 3;
+
+  // Count the starts of a frame from a cycle on, resumes left out.
+  function int starts_from(int cls, logic [15:0] seq, int after);
+    int count;
+    count = 0;
+    foreach (model.sop_log[i])
+      if (model.sop_log[i].cls == cls && model.sop_log[i].seq == seq && !model.sop_log[i].resume
+          && model.sop_log[i].cycle >= after)
+        count++;
+    return count;
+  endfunction
+
+  // Put an ACK/NACK word at the pins in a given cycle.
+  task automatic event_in_cycle(logic [1:0] kind, int cls, logic [15:0] seq, int at_cycle);
+    while (cycle + 2 + partner.raw.size() < at_cycle)
+      @(tick);
+    if (cycle + 2 + partner.raw.size() != at_cycle)
+      model.fail($sformatf("testbench: an ACK/NACK planned for cycle %0d reaches the pins in cycle %0d", at_cycle,
+                           cycle + 2 + partner.raw.size()));
+    send_event(kind, cls, seq);
+  endtask
+
+  // Acknowledge every frame of a class that has entered.
+  task automatic acknowledge_class(int cls);
+    wait_cycles(REPLACE_GAP + 4);
+    if (model.arrived_ack[cls] != model.next_seq[cls])
+      send_event(KIND_ACK, cls, model.next_seq[cls] - 1);
+    wait_cycles(REPLACE_GAP + 4);
+  endtask
+
+  // ACK of the NACKed oldest frame while the NACK's rewind waits for a bypassed frame's end
+  // The NACK comes while the class's next frame of 36 cells enters and leaves straight through,
+  // so its rewind waits for that frame's end, the slot after its last cell is taken. The ACK
+  // arrives in each cycle from 10 cycles before that last cell is taken to the cycle in which
+  // it leaves. A read
+  // leaves 9 cycles after its choice, so a replay of the acknowledged frame whose first cell
+  // leaves 13 or more cycles after the ACK was chosen after the ACK's loop cycle, and sends a
+  // freed frame again.
+  task automatic run_rewind_ack();
+    rb_frame oldest;
+    rb_frame busy;
+    int      first_taken;
+    int      last_in;
+    int      nack_at;
+    int      ack_at;
+    int      again_at;
+    int      busy_again_at;
+    int      moved;
+    int      kept;
+    cycle_limit = 9000;
+    power_up(8);
+    mac.mode = MAC_DRAIN;
+    moved = 0;
+    kept = 0;
+    for (int offset = -10; offset <= FIRST_LATENCY; offset++) begin
+      oldest = send(3, 2 * CELL_BYTES - 5);
+      wait_idle();
+      wait_cycles(REPLACE_GAP + 4);
+
+      // NACK the oldest frame one cycle before the bypassed frame's first cell leaves
+      busy = send(3, 36 * CELL_BYTES - 9);
+      while (busy.cells_taken == 0)
+        @(tick);
+      first_taken = cycle;
+      last_in = first_taken + busy.cells - 1;
+      nack_at = first_taken + FIRST_LATENCY - 1;
+      event_in_cycle(KIND_NACK, 3, oldest.seq, nack_at);
+
+      // ACK the NACKed frame around the bypassed frame's end
+      ack_at = last_in + offset;
+      event_in_cycle(KIND_ACK, 3, oldest.seq, ack_at);
+      wait_idle();
+      again_at = start_cycle_of(3, oldest.seq, 1, nack_at);
+      busy_again_at = start_cycle_of(3, busy.seq, 1, busy.first_sop_cycle + 1);
+      $display("cycle %0d: ACK in cycle %0d, %0d cycles from the last cell in, seq %0d %s, seq %0d replayed from cycle %0d",
+               cycle, ack_at, offset, oldest.seq,
+               (again_at < 0) ? "not sent again" : $sformatf("sent again from cycle %0d (ACK + %0d)", again_at, again_at - ack_at),
+               busy.seq, busy_again_at);
+      if (again_at < 0)
+        moved++;
+      else
+        kept++;
+      if (again_at >= ack_at + ACK_LOOP_CYCLES + 1 + READ_TO_OUT)
+        model.fail($sformatf("class 3 seq %0d, freed by the ACK in cycle %0d, is sent again from cycle %0d, %0d cycles after the ACK",
+                             oldest.seq, ack_at, again_at, again_at - ack_at));
+      if (busy_again_at < 0)
+        model.fail($sformatf("class 3 seq %0d is not sent again after the NACK in cycle %0d and the ACK in cycle %0d",
+                             busy.seq, nack_at, ack_at));
+      acknowledge_class(3);
+    end
+    $display("the rewind moved past the ACKed frame %0d times and replayed it %0d times", moved, kept);
+    if (moved == 0 || kept == 0)
+      model.fail("testbench: the ACKs met the waiting rewind on one side only");
+    reg_check(REG_ACK_DROPPED);
+    reg_check(REG_FREE_CELLS);
+    final_sweep();
+  endtask
+
+  // ACK of the NACKed frame 1 to 4 cycles after the NACK, into an idle egress
+  // Five frames of 1, 2 or 3 cells have left. The ACK frees the first replayed frame and moves
+  // the replay on to the next one, so every frame from the NACKed one on starts at most once
+  // after the NACK, and every one after it exactly once.
+  task automatic run_ack_after_nack();
+    rb_frame     f;
+    logic [15:0] base;
+    int          nack_at;
+    int          count;
+    cycle_limit = 6000;
+    power_up(8);
+    mac.mode = MAC_DRAIN;
+    for (int cells = 1; cells <= 3; cells++) begin
+      for (int delay = 1; delay <= 4; delay++) begin
+        base = model.next_seq[2];
+        for (int i = 0; i < 5; i++)
+          f = send(2, cells * CELL_BYTES - 3 * i - delay);
+        wait_idle();
+        wait_cycles(REPLACE_GAP + 4);
+
+        // NACK the second frame, then ACK it
+        nack_at = cycle + 2;
+        send_event(KIND_NACK, 2, base + 1);
+        wait_cycles(delay);
+        send_event(KIND_ACK, 2, base + 1);
+        wait_cycles(5);
+        wait_idle();
+
+        // count the starts of each frame after the NACK
+        for (int k = 1; k < 5; k++) begin
+          count = starts_from(2, base + 16'(k), nack_at);
+          $display("cycle %0d: %0d-cell frames, ACK %0d cycles after the NACK, seq %0d started %0d times", cycle, cells,
+                   delay, base + 16'(k), count);
+          if (count > 1)
+            model.fail($sformatf("class 2 seq %0d is sent %0d times after the NACK in cycle %0d and the ACK %0d cycles later",
+                                 base + 16'(k), count, nack_at, delay));
+          if (k > 1 && count == 0)
+            model.fail($sformatf("class 2 seq %0d is not sent again after the NACK in cycle %0d and the ACK %0d cycles later",
+                                 base + 16'(k), nack_at, delay));
+        end
+        acknowledge_class(2);
+      end
+    end
+    reg_check(REG_ACK_DROPPED);
+    reg_check(REG_FREE_CELLS);
+    final_sweep();
+  endtask
+
+  // Replay of an express class while credits return on half the cycles
+  // With EXPRESS at 0x06, class 6's 40-cell frame stalls on the egress without credits, and
+  // frames of classes 5, 3, 7, 1, 0, 2, 5, 3 and 1 wait, class 2's a one-cell frame that has
+  // never left. NACKs of the frames that classes 4 and 2 sent last come 5 cycles apart. Class
+  // 2's replay must cut class 6's frame and go on with class 2's new frame before class 1.
+  task automatic run_express_credits();
+    rb_frame busy;
+    rb_frame lost4;
+    rb_frame lost2;
+    rb_frame f;
+    int      order[9] = '{5, 3, 7, 1, 0, 2, 5, 3, 1};
+    cycle_limit = 12000;
+    power_up(8);
+    reg_write(REG_EXPRESS, 32'h06);
+    for (int round = 0; round < 8; round++) begin
+      $display("cycle %0d: round %0d of the express replay with credits on half the cycles", cycle, round);
+      mac.mode = MAC_DRAIN;
+      lost4 = send(4, 3 * CELL_BYTES - round);
+      lost2 = send(2, 2 * CELL_BYTES - round);
+      wait_idle();
+      wait_cycles(REPLACE_GAP + 4);
+
+      // stall class 6's frame on the egress with the others waiting behind it
+      exhaust_credits();
+      busy = send(6, 40 * CELL_BYTES);
+      release_credits(6 + round);
+      while (busy.cells_left < 6 + round)
+        @(tick);
+      foreach (order[i])
+        f = send(order[i], ((order[i] == 2) ? 1 : 2) * CELL_BYTES - i);
+      wait_taken(f);
+      wait_cycles(8);
+
+      send_event(KIND_NACK, 4, lost4.seq);
+      wait_cycles(5);
+      send_event(KIND_NACK, 2, lost2.seq);
+      wait_cycles(30);
+
+      // return credits on half the cycles and check the order of service
+      model.strict_order = 1;
+      mac.percent = 50;
+      mac.mode = MAC_PERCENT;
+      wait_idle();
+      model.strict_order = 0;
+      mac.mode = MAC_DRAIN;
+      for (int c = 0; c < CLASS_COUNT; c++)
+        if (model.arrived_ack[c] != model.next_seq[c])
+          send_event(KIND_ACK, c, model.next_seq[c] - 1);
+      wait_cycles(REPLACE_GAP + 8);
+    end
+    reg_write(REG_EXPRESS, 32'h00);
+    reg_check(REG_ACK_DROPPED);
+    reg_check(REG_FREE_CELLS);
+    final_sweep();
+  endtask
+
+  // A NACK far outside the window, then a valid NACK and a second stray one behind it
+  // The first stray NACK, 13,295 frames past the oldest, is dropped. The second, 38,164 past
+  // the oldest, is later than the first but not later than the valid NACK, so it must wait
+  // and be dropped, and the valid NACK must replay the class's three frames. The partner
+  // repeats its NACK when no replay comes, so the sweep goes on.
+  task automatic run_stray_nack();
+    rb_frame     f;
+    logic [15:0] oldest;
+    int          nack_at;
+    int          replay_at;
+    cycle_limit = 8000;
+    power_up(8);
+    mac.mode = MAC_DRAIN;
+    for (int c = 0; c < CLASS_COUNT; c++) begin
+      oldest = model.next_seq[c];
+      send_event(KIND_NACK, c, oldest + 16'd13295);
+      wait_cycles(REPLACE_GAP + 4);
+      for (int i = 0; i < 3; i++)
+        f = send(c, (1 + i) * CELL_BYTES - c);
+      wait_idle();
+      wait_cycles(REPLACE_GAP + 4);
+
+      // the valid NACK, and 1 to 3 cycles behind it the second stray one
+      nack_at = cycle + 2;
+      send_event(KIND_NACK, c, oldest);
+      wait_cycles(1 + c % 3);
+      send_event(KIND_NACK, c, oldest + 16'd38164);
+      replay_at = -1;
+      for (int wait_count = 0; wait_count < 60 && replay_at < 0; wait_count++) begin
+        @(tick);
+        replay_at = start_cycle_of(c, oldest, 1, nack_at);
+      end
+      $display("cycle %0d: class %0d NACK of seq %0d in cycle %0d, second stray NACK %0d cycles later, %s", cycle, c,
+               oldest, nack_at, 1 + c % 3, (replay_at < 0) ? "no replay" : $sformatf("replay from cycle %0d", replay_at));
+      if (replay_at < 0) begin
+        model.fail($sformatf("class %0d seq %0d is not replayed after its NACK in cycle %0d", c, oldest, nack_at));
+        send_event(KIND_NACK, c, oldest);
+      end
+      wait_idle();
+      reg_check(REG_ACK_DROPPED);
+      acknowledge_class(c);
+    end
+    reg_check(REG_FREE_CELLS);
+    final_sweep();
+  endtask
+
+  // ACK/NACK far outside every window 0 to 3 cycles before out_reset falls
+  // The chain build after a core reset takes a fixed number of cycles, measured once, so each
+  // ACK/NACK is placed by it. Those that arrive while out_reset is high must not be counted.
+  task automatic run_reset_ack();
+    rb_frame     f;
+    int          build;
+    int          fall;
+    logic [1:0]  kind;
+    cycle_limit = 9000;
+    power_up(8);
+    mac.mode = MAC_DRAIN;
+    for (int i = 0; i < 4; i++)
+      f = send(5, (1 + i) * CELL_BYTES);
+    wait_idle();
+
+    // measure the chain build
+    pulse_core_reset(4);
+    wait_ready(CHAIN_BUILD_MAX + 20);
+    build = model.out_reset_fall_cycle - model.rst_rise_cycle;
+    $display("cycle %0d: out_reset falls %0d cycles after rst_n rises", cycle, build);
+
+    for (int nack = 0; nack < 2; nack++) begin
+      kind = (nack == 1) ? KIND_NACK : KIND_ACK;
+      for (int lead = 3; lead >= 0; lead--) begin
+        f = send(5, 2 * CELL_BYTES);
+        wait_idle();
+        wait_cycles(REPLACE_GAP + 4);
+        pulse_core_reset(4);
+        fall = cycle + 1 + build;
+        event_in_cycle(kind, 5, 16'h9000 + 16'(lead), fall - lead);
+        wait_ready(CHAIN_BUILD_MAX + 20);
+        if (model.out_reset_fall_cycle != fall)
+          model.fail($sformatf("testbench: out_reset fell in cycle %0d, expected %0d", model.out_reset_fall_cycle, fall));
+        wait_cycles(REPLACE_GAP + 4);
+        $display("cycle %0d: %s %0d cycles before out_reset fell", cycle, (nack == 1) ? "NACK" : "ACK", lead);
+        reg_check(REG_ACK_DROPPED);
+      end
+    end
+    f = send(5, 3 * CELL_BYTES);
+    wait_idle();
+    final_sweep();
+  endtask
+
+  // ---------------------------------------------------------------
   // Start, watchdog and choice of run
   // ---------------------------------------------------------------
 
@@ -3543,6 +3841,11 @@ module tb_tridacna_rb;
       "rate_two_classes": run_rate_behind_bypass("rate_two_classes", 0, 1);
       "express_lag": run_express_lag();
       "rewind_lag": run_rewind_lag();
+      "rewind_ack": run_rewind_ack();
+      "ack_after_nack": run_ack_after_nack();
+      "express_credits": run_express_credits();
+      "stray_nack": run_stray_nack();
+      "reset_ack": run_reset_ack();
       default: begin
         $display("unknown run %s", test_name);
         model.errors++;
