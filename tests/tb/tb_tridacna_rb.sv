@@ -3618,6 +3618,85 @@ module tb_tridacna_rb;
     final_sweep();
   endtask
 
+  // ACK of every frame up to s - 1, and NACK of s 1 to 4 cycles later
+  // The newest frame s has one cell, so neither s - 1 nor s has its descriptor written when the
+  // ACK frees s - 1. The ACK comes 20 cycles after s has left, or in the cycle after. Every
+  // descriptor row of the class first holds a one-cell frame's length, so that a row read
+  // before it is written again gives a wrong length. A three-cell frame follows the replay,
+  // held for credits so that it is read from the banks, and must leave whole, for a
+  // preemptable and an express class. An egress that stops is reset so that the sweep goes on.
+  task automatic run_ack_nack_gap();
+    rb_frame f;
+    rb_frame older;
+    rb_frame newest;
+    rb_frame next;
+    int      taken_at;
+    bit      whole;
+    cycle_limit = 12000;
+    power_up(8);
+    mac.mode = MAC_DRAIN;
+
+    // write every descriptor row of class 0
+    for (int batch = 0; batch < 3; batch++) begin
+      for (int i = 0; i < 48; i++)
+        f = send(0, CELL_BYTES - (i + batch) % 40);
+      wait_idle();
+      acknowledge_class(0);
+    end
+
+    for (int express = 0; express < 2; express++) begin
+      reg_write(REG_EXPRESS, (express == 1) ? 32'h01 : 32'h00);
+      wait_cycles(CONFIG_SETTLE + 4);
+      for (int right_after = 0; right_after < 2; right_after++) begin
+        for (int gap = 1; gap <= 4; gap++) begin
+          f = send(0, 2 * CELL_BYTES - gap);
+          older = send(0, 2 * CELL_BYTES - 7);
+          newest = send(0, CELL_BYTES - 11 - gap);
+          while (newest.cells_taken == 0)
+            @(tick);
+          taken_at = cycle;
+          if (right_after == 1) begin
+            event_in_cycle(KIND_ACK, 0, older.seq, taken_at + FIRST_LATENCY + 1);
+          end
+          else begin
+            wait_idle();
+            wait_cycles(REPLACE_GAP + 4);
+            send_event(KIND_ACK, 0, older.seq);
+          end
+
+          // NACK the newest frame behind the ACK
+          wait_cycles(gap);
+          send_event(KIND_NACK, 0, newest.seq);
+          wait_cycles(REPLACE_GAP + 4);
+          wait_idle(400);
+
+          // the next frame of the class waits for credits, so it is read from the banks
+          exhaust_credits();
+          next = send(0, 3 * CELL_BYTES - 5 - gap);
+          wait_taken(next);
+          wait_cycles(8);
+          mac.mode = MAC_DRAIN;
+          wait_idle(400);
+          whole = next.cells_left == next.cells && next.last_eop_cycle >= 0 && source.idle() && model.egress_idle();
+          $display("cycle %0d: %s class, ACK %s, NACK %0d cycles behind it, seq %0d %s", cycle,
+                   (express == 1) ? "express" : "preemptable", (right_after == 1) ? "right after the newest frame" : "20 cycles after the newest frame",
+                   gap, next.seq, whole ? $sformatf("ended in cycle %0d", next.last_eop_cycle) : "not sent whole");
+          if (!whole) begin
+            model.fail($sformatf("%s is not sent whole after the NACK %0d cycles behind an ACK, and the egress stops", next.name(), gap));
+            pulse_core_reset(4);
+            wait_ready(CHAIN_BUILD_MAX + 20);
+            continue;
+          end
+          acknowledge_class(0);
+        end
+      end
+    end
+    reg_write(REG_EXPRESS, 32'h00);
+    reg_check(REG_ACK_DROPPED);
+    reg_check(REG_FREE_CELLS);
+    final_sweep();
+  endtask
+
   // Replay of an express class while credits return on half the cycles
   // With EXPRESS at 0x06, class 6's 40-cell frame stalls on the egress without credits, and
   // frames of classes 5, 3, 7, 1, 0, 2, 5, 3 and 1 wait, class 2's a one-cell frame that has
@@ -3843,6 +3922,7 @@ module tb_tridacna_rb;
       "rewind_lag": run_rewind_lag();
       "rewind_ack": run_rewind_ack();
       "ack_after_nack": run_ack_after_nack();
+      "ack_nack_gap": run_ack_nack_gap();
       "express_credits": run_express_credits();
       "stray_nack": run_stray_nack();
       "reset_ack": run_reset_ack();
