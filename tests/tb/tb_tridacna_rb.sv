@@ -2676,6 +2676,75 @@ module tb_tridacna_rb;
   endtask
 
   // ---------------------------------------------------------------
+  // Free-chain walkers and pools at full storage
+  // ---------------------------------------------------------------
+
+  // Fill the storage up to every cell with frames of one class, the last one starting at 876
+  // cells stored right behind the frame before it.
+  task automatic fill_to_full(int cls);
+    rb_frame f;
+    int      count;
+    count = 876 - int'(model.stored_upper());
+    while (count > 0) begin
+      f = send(cls, ((count > MAX_FRAME_CELLS) ? MAX_FRAME_CELLS : count) * CELL_BYTES);
+      count -= MAX_FRAME_CELLS;
+    end
+    f = send(cls, MAX_FRAME_CELLS * CELL_BYTES);
+    wait_taken(f);
+    wait_cycles(20);
+    $display("cycle %0d: %0d cells stored", cycle, model.stored_upper());
+    if (model.stored_upper() != HANDOUT_CELLS)
+      model.fail($sformatf("testbench: %0d cells stored, not every cell", model.stored_upper()));
+  endtask
+
+  // Free 151 cells with one ACK at full storage while a 144-cell frame waits to enter
+  // With every cell stored, both free chains are down to their tail pairs, so the splice goes
+  // onto free chain 0 and its walker alone can reach the freed cells. The frame starts as soon
+  // as the admission counts them, and the waiting frames are read from their banks against
+  // credits returned on 80% of cycles, so that the reads' link chases take the link port from
+  // the walker.
+  // Each round offers the frame a few cycles later, so the credits and chases fall differently.
+  localparam int STORE_ROUNDS = 8;
+  localparam int STORE_FREED[2] = '{MAX_FRAME_CELLS, 7};
+
+  task automatic run_full_store_bank();
+    rb_frame freed[$];
+    rb_frame late;
+    cycle_limit = 30000;
+    power_up(8);
+    for (int round = 0; round < STORE_ROUNDS; round++) begin
+      $display("cycle %0d: round %0d, %0d cells of class 2 sent and left", cycle, round, STORE_FREED[0] + STORE_FREED[1]);
+      freed.delete();
+      mac.mode = MAC_DRAIN;
+      foreach (STORE_FREED[i])
+        freed.push_back(send(2, STORE_FREED[i] * CELL_BYTES));
+      wait_idle();
+      wait_cycles(REPLACE_GAP + 4);
+
+      // store the remaining cells with credits withheld
+      exhaust_credits();
+      fill_to_full(4);
+
+      // free the class 2 frames in one splice and offer the frame behind the ACK
+      send_event(KIND_ACK, 2, freed[1].seq);
+      mac.mode = MAC_PERCENT;
+      mac.percent = 80;
+      wait_cycles(2 * round);
+      late = send(5, MAX_FRAME_CELLS * CELL_BYTES);
+      $display("cycle %0d: ACK of class 2 seq %0d, a 144-cell frame of class 5 offered %0d cycles later", cycle,
+               freed[1].seq, 2 * round);
+      wait_taken(late);
+      $display("cycle %0d: the class 5 frame is taken, %0d cells stored", cycle, model.stored_upper());
+
+      // send and free everything again
+      mac.mode = MAC_DRAIN;
+      wait_idle();
+      release_stored();
+    end
+    final_sweep();
+  endtask
+
+  // ---------------------------------------------------------------
   // Rate phases: one cell in and one out on every cycle
   // ---------------------------------------------------------------
 
@@ -3543,6 +3612,7 @@ module tb_tridacna_rb;
       "rate_two_classes": run_rate_behind_bypass("rate_two_classes", 0, 1);
       "express_lag": run_express_lag();
       "rewind_lag": run_rewind_lag();
+      "full_store_bank": run_full_store_bank();
       default: begin
         $display("unknown run %s", test_name);
         model.errors++;
