@@ -2744,6 +2744,81 @@ module tb_tridacna_rb;
     final_sweep();
   endtask
 
+  // Leave free chain 0's walker holding only cells of slice 2 while pool 2 is full
+  // Each class's bank preference starts at its number modulo 4 and moves on by a slice with
+  // each cell, so the last of its opening frames is stored in slice 2 and leaves the preference
+  // at slice 3. The other opening frames are freed at once. With every cell stored, the last
+  // ones are freed one by one, and each splice goes onto free chain 0, which then holds no
+  // more cells than free chain 1. Its walker hands the chain's old tail pair and six slice-2
+  // cells to the pools and keeps two more slice-2 cells as the new tail pair. One ACK then
+  // frees two 144-cell frames onto the same chain, whose walker hands their cells until four
+  // slice-2 cells fill its window ahead of the pair whose word it cannot read. One-cell frames
+  // of classes 0, 1, 2 and 7 take the free cells of slices 0, 1 and 3 but one, and the ingress
+  // stops with the start permission given in every cycle. The waiting frames must still leave
+  // once credits return.
+  localparam int DEADLOCK_OPENERS[CLASS_COUNT] = '{3, 2, 1, 4, 3, 2, 1, 4};
+  localparam int DEADLOCK_TAKERS[4] = '{0, 1, 2, 7};
+  localparam int DEADLOCK_TAKES[4] = '{3, 3, 3, 2};
+
+  task automatic run_walker_deadlock();
+    rb_frame openers[CLASS_COUNT][$];
+    rb_frame bulk[$];
+    rb_frame f;
+    int      start;
+    longint  out_start;
+    cycle_limit = 8000;
+    power_up(8);
+    mac.mode = MAC_DRAIN;
+
+    // send opening frames of every class and free all but the last of each
+    $display("cycle %0d: opening frames of every class", cycle);
+    foreach (DEADLOCK_OPENERS[c])
+      for (int i = 0; i < DEADLOCK_OPENERS[c]; i++)
+        openers[c].push_back(send(c, CELL_BYTES));
+    wait_idle();
+    wait_cycles(20);
+    foreach (openers[c]) begin
+      if (openers[c].size() > 1) begin
+        send_event(KIND_ACK, c, openers[c][openers[c].size() - 2].seq);
+        wait_cycles(10);
+      end
+    end
+
+    // send the frames that the last ACK frees, then fill the storage with credits withheld
+    bulk.push_back(send(7, MAX_FRAME_CELLS * CELL_BYTES));
+    bulk.push_back(send(7, MAX_FRAME_CELLS * CELL_BYTES));
+    wait_idle();
+    wait_cycles(40);
+    exhaust_credits();
+    fill_to_full(7);
+
+    // free the last opening frames one by one, then the two class 7 frames
+    $display("cycle %0d: the last opening frames freed one by one", cycle);
+    foreach (openers[c]) begin
+      send_event(KIND_ACK, c, openers[c][openers[c].size() - 1].seq);
+      wait_cycles(12);
+    end
+    $display("cycle %0d: ACK of class 7 seq %0d frees %0d cells", cycle, bulk[1].seq, 2 * MAX_FRAME_CELLS);
+    send_event(KIND_ACK, 7, bulk[1].seq);
+    wait_cycles(40);
+
+    // take the free cells of slices 0, 1 and 3 and stop the ingress
+    foreach (DEADLOCK_TAKERS[i])
+      for (int k = 0; k < DEADLOCK_TAKES[i]; k++)
+        f = send(DEADLOCK_TAKERS[i], CELL_BYTES);
+    wait_taken(f);
+    wait_cycles(40);
+    $display("cycle %0d: ingress stopped with %0d cells stored", cycle, model.stored_upper());
+
+    // return credits and wait for the waiting frames to leave
+    mac.mode = MAC_DRAIN;
+    start = cycle;
+    out_start = model.cells_out;
+    wait_idle(3000);
+    $display("cycle %0d: %0d cells sent in %0d cycles", cycle, model.cells_out - out_start, cycle - start);
+    final_sweep();
+  endtask
+
   // ---------------------------------------------------------------
   // Rate phases: one cell in and one out on every cycle
   // ---------------------------------------------------------------
@@ -3613,6 +3688,7 @@ module tb_tridacna_rb;
       "express_lag": run_express_lag();
       "rewind_lag": run_rewind_lag();
       "full_store_bank": run_full_store_bank();
+      "walker_deadlock": run_walker_deadlock();
       default: begin
         $display("unknown run %s", test_name);
         model.errors++;
