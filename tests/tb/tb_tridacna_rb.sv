@@ -2676,6 +2676,150 @@ module tb_tridacna_rb;
   endtask
 
   // ---------------------------------------------------------------
+  // Free-chain walkers and pools at full storage
+  // ---------------------------------------------------------------
+
+  // Fill the storage up to every cell with frames of one class, the last one starting at 876
+  // cells stored right behind the frame before it.
+  task automatic fill_to_full(int cls);
+    rb_frame f;
+    int      count;
+    count = 876 - int'(model.stored_upper());
+    while (count > 0) begin
+      f = send(cls, ((count > MAX_FRAME_CELLS) ? MAX_FRAME_CELLS : count) * CELL_BYTES);
+      count -= MAX_FRAME_CELLS;
+    end
+    f = send(cls, MAX_FRAME_CELLS * CELL_BYTES);
+    wait_taken(f);
+    wait_cycles(20);
+    $display("cycle %0d: %0d cells stored", cycle, model.stored_upper());
+    if (model.stored_upper() != HANDOUT_CELLS)
+      model.fail($sformatf("testbench: %0d cells stored, not every cell", model.stored_upper()));
+  endtask
+
+  // Free 151 cells with one ACK at full storage while a 144-cell frame waits to enter
+  // With every cell stored, both free chains are down to their tail pairs, so the splice goes
+  // onto free chain 0 and its walker alone can reach the freed cells. The frame starts as soon
+  // as the admission counts them, and the waiting frames are read from their banks against
+  // credits returned on 80% of cycles, so that the reads' link chases take the link port from
+  // the walker.
+  // Each round offers the frame a few cycles later, so the credits and chases fall differently.
+  localparam int STORE_ROUNDS = 8;
+  localparam int STORE_FREED[2] = '{MAX_FRAME_CELLS, 7};
+
+  task automatic run_full_store_bank();
+    rb_frame freed[$];
+    rb_frame late;
+    cycle_limit = 30000;
+    power_up(8);
+    for (int round = 0; round < STORE_ROUNDS; round++) begin
+      $display("cycle %0d: round %0d, %0d cells of class 2 sent and left", cycle, round, STORE_FREED[0] + STORE_FREED[1]);
+      freed.delete();
+      mac.mode = MAC_DRAIN;
+      foreach (STORE_FREED[i])
+        freed.push_back(send(2, STORE_FREED[i] * CELL_BYTES));
+      wait_idle();
+      wait_cycles(REPLACE_GAP + 4);
+
+      // store the remaining cells with credits withheld
+      exhaust_credits();
+      fill_to_full(4);
+
+      // free the class 2 frames in one splice and offer the frame behind the ACK
+      send_event(KIND_ACK, 2, freed[1].seq);
+      mac.mode = MAC_PERCENT;
+      mac.percent = 80;
+      wait_cycles(2 * round);
+      late = send(5, MAX_FRAME_CELLS * CELL_BYTES);
+      $display("cycle %0d: ACK of class 2 seq %0d, a 144-cell frame of class 5 offered %0d cycles later", cycle,
+               freed[1].seq, 2 * round);
+      wait_taken(late);
+      $display("cycle %0d: the class 5 frame is taken, %0d cells stored", cycle, model.stored_upper());
+
+      // send and free everything again
+      mac.mode = MAC_DRAIN;
+      wait_idle();
+      release_stored();
+    end
+    final_sweep();
+  endtask
+
+  // Leave free chain 0's walker holding only cells of slice 2 while pool 2 is full
+  // Each class's bank preference starts at its number modulo 4 and moves on by a slice with
+  // each cell, so the last of its opening frames is stored in slice 2 and leaves the preference
+  // at slice 3. The other opening frames are freed at once. With every cell stored, the last
+  // ones are freed one by one, and each splice goes onto free chain 0, which then holds no
+  // more cells than free chain 1. Its walker hands the chain's old tail pair and six slice-2
+  // cells to the pools and keeps two more slice-2 cells as the new tail pair. One ACK then
+  // frees two 144-cell frames onto the same chain, whose walker hands their cells until four
+  // slice-2 cells fill its window ahead of the pair whose word it cannot read. One-cell frames
+  // of classes 0, 1, 2 and 7 take the free cells of slices 0, 1 and 3 but one, and the ingress
+  // stops with the start permission given in every cycle. The waiting frames must still leave
+  // once credits return.
+  localparam int DEADLOCK_OPENERS[CLASS_COUNT] = '{3, 2, 1, 4, 3, 2, 1, 4};
+  localparam int DEADLOCK_TAKERS[4] = '{0, 1, 2, 7};
+  localparam int DEADLOCK_TAKES[4] = '{3, 3, 3, 2};
+
+  task automatic run_walker_deadlock();
+    rb_frame openers[CLASS_COUNT][$];
+    rb_frame bulk[$];
+    rb_frame f;
+    int      start;
+    longint  out_start;
+    cycle_limit = 8000;
+    power_up(8);
+    mac.mode = MAC_DRAIN;
+
+    // send opening frames of every class and free all but the last of each
+    $display("cycle %0d: opening frames of every class", cycle);
+    foreach (DEADLOCK_OPENERS[c])
+      for (int i = 0; i < DEADLOCK_OPENERS[c]; i++)
+        openers[c].push_back(send(c, CELL_BYTES));
+    wait_idle();
+    wait_cycles(20);
+    foreach (openers[c]) begin
+      if (openers[c].size() > 1) begin
+        send_event(KIND_ACK, c, openers[c][openers[c].size() - 2].seq);
+        wait_cycles(10);
+      end
+    end
+
+    // send the frames that the last ACK frees, then fill the storage with credits withheld
+    bulk.push_back(send(7, MAX_FRAME_CELLS * CELL_BYTES));
+    bulk.push_back(send(7, MAX_FRAME_CELLS * CELL_BYTES));
+    wait_idle();
+    wait_cycles(40);
+    exhaust_credits();
+    fill_to_full(7);
+
+    // free the last opening frames one by one, then the two class 7 frames
+    $display("cycle %0d: the last opening frames freed one by one", cycle);
+    foreach (openers[c]) begin
+      send_event(KIND_ACK, c, openers[c][openers[c].size() - 1].seq);
+      wait_cycles(12);
+    end
+    $display("cycle %0d: ACK of class 7 seq %0d frees %0d cells", cycle, bulk[1].seq, 2 * MAX_FRAME_CELLS);
+    send_event(KIND_ACK, 7, bulk[1].seq);
+    wait_cycles(40);
+
+    // take the free cells of slices 0, 1 and 3 and stop the ingress
+    foreach (DEADLOCK_TAKERS[i])
+      for (int k = 0; k < DEADLOCK_TAKES[i]; k++)
+        f = send(DEADLOCK_TAKERS[i], CELL_BYTES);
+    wait_taken(f);
+    wait_cycles(40);
+    $display("cycle %0d: ingress stopped with %0d cells stored", cycle, model.stored_upper());
+
+    // return credits and wait for the waiting frames to leave
+    mac.mode = MAC_DRAIN;
+    start = cycle;
+    out_start = model.cells_out;
+    wait_idle(3000);
+    $display("cycle %0d: %0d cells sent in %0d cycles", cycle, model.cells_out - out_start, cycle - start);
+    final_sweep();
+  endtask
+
+  // ---------------------------------------------------------------
   // Rate phases: one cell in and one out on every cycle
   // ---------------------------------------------------------------
 
@@ -3926,6 +4070,8 @@ module tb_tridacna_rb;
       "express_credits": run_express_credits();
       "stray_nack": run_stray_nack();
       "reset_ack": run_reset_ack();
+      "full_store_bank": run_full_store_bank();
+      "walker_deadlock": run_walker_deadlock();
       default: begin
         $display("unknown run %s", test_name);
         model.errors++;
