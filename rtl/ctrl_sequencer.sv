@@ -584,6 +584,7 @@ module ctrl_sequencer
   logic [CLASSES-1:0]   end_here;
   logic [CLASSES-1:0]   rewind_apply;
   logic [CLASSES-1:0]   rewind_command;
+  logic [CLASSES-1:0]   rewind_from_cmd;
   logic [7:0]           rewind_seq [CLASSES];
   logic [9:0]           rewind_unsent [CLASSES];
   logic [9:0]           rewind_unsent_in [CLASSES];
@@ -2074,6 +2075,7 @@ module ctrl_sequencer
     for (int index = 0; index < CLASSES; index++) begin
       cmd_hit[index] = cmd_apply && cmd_select[index];
       rewind_command[index] = cmd_here && cmd_rewind && cmd_select[index];
+      rewind_from_cmd[index] = cmd_here && cmd_select[index];
     end
   end
 
@@ -2310,8 +2312,8 @@ module ctrl_sequencer
       logic [9:0] held;
       cell_in = cell_hot[index] && !do_bypass;
       held = run_count[index] - oldest_run[index];
-      rewind_unsent[index] = rewind_command[index] ? cmd_unsent : held;
-      rewind_unsent_in[index] = rewind_command[index] ? cmd_unsent_in : (held + 10'd1);
+      rewind_unsent[index] = rewind_from_cmd[index] ? cmd_unsent : held;
+      rewind_unsent_in[index] = rewind_from_cmd[index] ? cmd_unsent_in : (held + 10'd1);
       unsent_next[index] = unsent_q[index];
       unsent_near_next[index] = unsent_near[index];
       if (fail_discard && ahead_active && reading_hot[index]) begin
@@ -2427,16 +2429,18 @@ module ctrl_sequencer
   // ACK or NACK of the class moves on with it, so the class's own registers describe it. Its
   // cached lengths are those that its NACK read, while the kept slot holds them, and are
   // otherwise looked up again.
-  // A rewind that arrives as its class's frame ends on the egress applies at that end from the
-  // command's position, since the class's registers take the command only at the clock edge.
+  // A rewind that applies in the loop cycle of an ACK or NACK of its class takes the command's
+  // position, since the class's registers take the command only at the clock edge. An ACK whose
+  // move is refused for the frame on the egress still gives the new oldest frame there, and its
+  // splice frees the old one in this cycle.
   // A rewind that applies at once overrides these values.
   always_comb begin
     for (int index = 0; index < CLASSES; index++) begin
       rewind_known[index] = oldest_valid[index][0] ? (oldest_valid[index][1] ? KNOWN_TWO : KNOWN_ONE) : KNOWN_NONE;
-      rewind_seq[index] = rewind_command[index] ? cmd_seq[7:0] : ack_seq[index][7:0];
-      rewind_first[index] = rewind_command[index] ? cmd_first0 : oldest_cell[index][0];
-      rewind_second[index] = rewind_command[index] ? cmd_first1 : oldest_cell[index][1];
-      rewind_position_known[index] = rewind_command[index] ? cmd_known : rewind_known[index];
+      rewind_seq[index] = rewind_from_cmd[index] ? cmd_seq[7:0] : ack_seq[index][7:0];
+      rewind_first[index] = rewind_from_cmd[index] ? cmd_first0 : oldest_cell[index][0];
+      rewind_second[index] = rewind_from_cmd[index] ? cmd_first1 : oldest_cell[index][1];
+      rewind_position_known[index] = rewind_from_cmd[index] ? cmd_known : rewind_known[index];
     end
   end
 
@@ -2549,7 +2553,7 @@ module ctrl_sequencer
       if (rewind_apply[index]) begin
         position_seq_next[index] = rewind_seq[index];
         length_reset[index] = 1'b1;
-        if (rewind_command[index]) begin
+        if (rewind_from_cmd[index]) begin
           length_reset_valid[index] = cmd_length_valid && !kept_use[index];
           length_reset_more[index] = (cmd_length_valid && !kept_use[index]) ? cmd_more_valid : '0;
         end else begin
