@@ -516,7 +516,8 @@ safe against the egress:
   at the next frame boundary of that class's egress, so acknowledged frames are never
   sent again. When the ACK's range includes a frame of the class that is on the egress,
   the loop gives the read sequencer this move as a rewind to the new oldest frame, which
-  waits for the end of that frame like a NACK's rewind.
+  waits for the end of that frame like a NACK's rewind. The sequencer drops it when its
+  send position has already passed the range.
 * A NACK's rewind takes effect at the end of the frame of that class that is on the
   egress or suspended, never inside it. An ACK that takes effect while a rewind waits
   moves the rewind to the new oldest frame when it passes it.

@@ -579,6 +579,7 @@ module ctrl_sequencer
   logic                 cmd_here;
   logic                 cmd_apply;
   logic                 cmd_defer;
+  logic                 cmd_keep;
   logic                 cmd_moves;
   logic [CLASSES-1:0]   cmd_hit;
   logic [CLASSES-1:0]   end_here;
@@ -2072,6 +2073,9 @@ module ctrl_sequencer
     rel_pos = position_seq[cmd_class][7:0] - cmd_ack_low;
     cmd_moves = cmd_here && !cmd_rewind && !cmd_busy && (rel_pos <= cmd_bound_rel) && !cmd_starts;
     cmd_apply = (cmd_here && cmd_rewind && !cmd_defer) || cmd_moves;
+    // An ACK's rewind is kept only while the send position lies in its range. A read that the
+    // sequencer has started past it, as a read-ahead that is not yet committed, stays as it is.
+    cmd_keep = cmd_defer && (loop_nack || (rel_pos <= cmd_bound_rel));
     for (int index = 0; index < CLASSES; index++) begin
       cmd_hit[index] = cmd_apply && cmd_select[index];
       rewind_command[index] = cmd_here && cmd_rewind && cmd_select[index];
@@ -2279,7 +2283,7 @@ module ctrl_sequencer
 
       // keep a rewind for a class with a frame on the egress
       for (int index = 0; index < CLASSES; index++) begin
-        if (cmd_defer && cmd_select[index] && !rewind_apply[index]) begin
+        if (cmd_keep && cmd_select[index] && !rewind_apply[index]) begin
           rewind_valid[index] <= 1'b1;
         end
       end
