@@ -377,6 +377,7 @@ module ctrl_sequencer
   logic [9:0]           unsent [CLASSES];
   logic [CLASSES-1:0]   waiting;
   logic [CLASSES-1:0]   replaying;
+  logic [CLASSES-1:0]   replay_run;
   logic [CLASSES-1:0]   idle_class;
   logic [2:0]           outstanding;
   logic                 available;
@@ -834,7 +835,7 @@ module ctrl_sequencer
       common[index] = waiting[index] || (loop_busy && loop_nack && (loop_class == 3'(index)));
       common[index] = common[index] && !(suspended_valid && (suspended_class == 3'(index))) && !(bypass_active && (bypass_class == 3'(index)));
       more[index] = (unsent[index] > 10'd1) || (loop_busy && loop_nack && (loop_class == 3'(index)));
-      replay_now[index] = replaying[index] || (loop_busy && loop_nack && (loop_class == 3'(index)));
+      replay_now[index] = replaying[index] || replay_run[index] || (loop_busy && loop_nack && (loop_class == 3'(index)));
       active_mask[index] = (active_class == 3'(index)) && (reading_active || next_valid_q);
       cut_mask[index] = (next_express_class_q == 3'(index));
       reading_mask[index] = reading_active && (reading_class == 3'(index));
@@ -855,6 +856,21 @@ module ctrl_sequencer
   // waiting rewind can apply at a frame end in this slot, so it keeps the choice as it is, to
   // leave the replay its place in the order of service.
   assign take_ingress = cell_valid && cell_sop && !(|rewind_valid);
+
+  // Keep the class of the replayed frame that started last, until a frame of another class
+  // starts, so that its never-sent frames keep the replay's rank also when a choice is made
+  // again after the replay's last read.
+  always_ff @(posedge clk) begin
+    logic [CLASSES-1:0] kept;
+    kept = (do_bypass && cell_sop) ? (replay_run & cell_hot) : replay_run;
+    if (!rst_n) begin
+      replay_run <= '0;
+    end else if (read_go && (frame_pick != PICK_GO)) begin
+      replay_run <= frame_replay ? frame_hot : (kept & frame_hot);
+    end else begin
+      replay_run <= kept;
+    end
+  end
 
   // EXPRESS decides the order and the cuts from a copy one cycle old, and each frame's mark
   // from the register itself
