@@ -377,6 +377,7 @@ module ctrl_sequencer
   logic [9:0]           unsent [CLASSES];
   logic [CLASSES-1:0]   waiting;
   logic [CLASSES-1:0]   replaying;
+  logic [CLASSES-1:0]   replay_run;
   logic [CLASSES-1:0]   idle_class;
   logic [2:0]           outstanding;
   logic                 available;
@@ -579,11 +580,13 @@ module ctrl_sequencer
   logic                 cmd_here;
   logic                 cmd_apply;
   logic                 cmd_defer;
+  logic                 cmd_keep;
   logic                 cmd_moves;
   logic [CLASSES-1:0]   cmd_hit;
   logic [CLASSES-1:0]   end_here;
   logic [CLASSES-1:0]   rewind_apply;
   logic [CLASSES-1:0]   rewind_command;
+  logic [CLASSES-1:0]   rewind_from_cmd;
   logic [7:0]           rewind_seq [CLASSES];
   logic [9:0]           rewind_unsent [CLASSES];
   logic [9:0]           rewind_unsent_in [CLASSES];
@@ -832,7 +835,7 @@ module ctrl_sequencer
       common[index] = waiting[index] || (loop_busy && loop_nack && (loop_class == 3'(index)));
       common[index] = common[index] && !(suspended_valid && (suspended_class == 3'(index))) && !(bypass_active && (bypass_class == 3'(index)));
       more[index] = (unsent[index] > 10'd1) || (loop_busy && loop_nack && (loop_class == 3'(index)));
-      replay_now[index] = replaying[index] || (loop_busy && loop_nack && (loop_class == 3'(index)));
+      replay_now[index] = replaying[index] || replay_run[index] || (loop_busy && loop_nack && (loop_class == 3'(index)));
       active_mask[index] = (active_class == 3'(index)) && (reading_active || next_valid_q);
       cut_mask[index] = (next_express_class_q == 3'(index));
       reading_mask[index] = reading_active && (reading_class == 3'(index));
@@ -853,6 +856,21 @@ module ctrl_sequencer
   // waiting rewind can apply at a frame end in this slot, so it keeps the choice as it is, to
   // leave the replay its place in the order of service.
   assign take_ingress = cell_valid && cell_sop && !(|rewind_valid);
+
+  // Keep the class of the replayed frame that started last, until a frame of another class
+  // starts, so that its never-sent frames keep the replay's rank also when a choice is made
+  // again after the replay's last read.
+  always_ff @(posedge clk) begin
+    logic [CLASSES-1:0] kept;
+    kept = (do_bypass && cell_sop) ? (replay_run & cell_hot) : replay_run;
+    if (!rst_n) begin
+      replay_run <= '0;
+    end else if (read_go && (frame_pick != PICK_GO)) begin
+      replay_run <= frame_replay ? frame_hot : (kept & frame_hot);
+    end else begin
+      replay_run <= kept;
+    end
+  end
 
   // EXPRESS decides the order and the cuts from a copy one cycle old, and each frame's mark
   // from the register itself
@@ -2071,9 +2089,13 @@ module ctrl_sequencer
     rel_pos = position_seq[cmd_class][7:0] - cmd_ack_low;
     cmd_moves = cmd_here && !cmd_rewind && !cmd_busy && (rel_pos <= cmd_bound_rel) && !cmd_starts;
     cmd_apply = (cmd_here && cmd_rewind && !cmd_defer) || cmd_moves;
+    // An ACK's rewind is kept only while the send position lies in its range. A read that the
+    // sequencer has started past it, as a read-ahead that is not yet committed, stays as it is.
+    cmd_keep = cmd_defer && (loop_nack || (rel_pos <= cmd_bound_rel));
     for (int index = 0; index < CLASSES; index++) begin
       cmd_hit[index] = cmd_apply && cmd_select[index];
       rewind_command[index] = cmd_here && cmd_rewind && cmd_select[index];
+      rewind_from_cmd[index] = cmd_here && cmd_select[index];
     end
   end
 
@@ -2277,7 +2299,7 @@ module ctrl_sequencer
 
       // keep a rewind for a class with a frame on the egress
       for (int index = 0; index < CLASSES; index++) begin
-        if (cmd_defer && cmd_select[index] && !rewind_apply[index]) begin
+        if (cmd_keep && cmd_select[index] && !rewind_apply[index]) begin
           rewind_valid[index] <= 1'b1;
         end
       end
@@ -2310,8 +2332,8 @@ module ctrl_sequencer
       logic [9:0] held;
       cell_in = cell_hot[index] && !do_bypass;
       held = run_count[index] - oldest_run[index];
-      rewind_unsent[index] = rewind_command[index] ? cmd_unsent : held;
-      rewind_unsent_in[index] = rewind_command[index] ? cmd_unsent_in : (held + 10'd1);
+      rewind_unsent[index] = rewind_from_cmd[index] ? cmd_unsent : held;
+      rewind_unsent_in[index] = rewind_from_cmd[index] ? cmd_unsent_in : (held + 10'd1);
       unsent_next[index] = unsent_q[index];
       unsent_near_next[index] = unsent_near[index];
       if (fail_discard && ahead_active && reading_hot[index]) begin
@@ -2427,16 +2449,18 @@ module ctrl_sequencer
   // ACK or NACK of the class moves on with it, so the class's own registers describe it. Its
   // cached lengths are those that its NACK read, while the kept slot holds them, and are
   // otherwise looked up again.
-  // A rewind that arrives as its class's frame ends on the egress applies at that end from the
-  // command's position, since the class's registers take the command only at the clock edge.
+  // A rewind that applies in the loop cycle of an ACK or NACK of its class takes the command's
+  // position, since the class's registers take the command only at the clock edge. An ACK whose
+  // move is refused for the frame on the egress still gives the new oldest frame there, and its
+  // splice frees the old one in this cycle.
   // A rewind that applies at once overrides these values.
   always_comb begin
     for (int index = 0; index < CLASSES; index++) begin
       rewind_known[index] = oldest_valid[index][0] ? (oldest_valid[index][1] ? KNOWN_TWO : KNOWN_ONE) : KNOWN_NONE;
-      rewind_seq[index] = rewind_command[index] ? cmd_seq[7:0] : ack_seq[index][7:0];
-      rewind_first[index] = rewind_command[index] ? cmd_first0 : oldest_cell[index][0];
-      rewind_second[index] = rewind_command[index] ? cmd_first1 : oldest_cell[index][1];
-      rewind_position_known[index] = rewind_command[index] ? cmd_known : rewind_known[index];
+      rewind_seq[index] = rewind_from_cmd[index] ? cmd_seq[7:0] : ack_seq[index][7:0];
+      rewind_first[index] = rewind_from_cmd[index] ? cmd_first0 : oldest_cell[index][0];
+      rewind_second[index] = rewind_from_cmd[index] ? cmd_first1 : oldest_cell[index][1];
+      rewind_position_known[index] = rewind_from_cmd[index] ? cmd_known : rewind_known[index];
     end
   end
 
@@ -2549,7 +2573,7 @@ module ctrl_sequencer
       if (rewind_apply[index]) begin
         position_seq_next[index] = rewind_seq[index];
         length_reset[index] = 1'b1;
-        if (rewind_command[index]) begin
+        if (rewind_from_cmd[index]) begin
           length_reset_valid[index] = cmd_length_valid && !kept_use[index];
           length_reset_more[index] = (cmd_length_valid && !kept_use[index]) ? cmd_more_valid : '0;
         end else begin
