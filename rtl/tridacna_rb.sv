@@ -214,13 +214,14 @@ module tridacna_rb
   );
 
   // register ACK/NACK and credit returns
-  // A credit returned in a cycle with out_reset high stands for an old cell, so it is dropped.
+  // Both are dropped in a cycle with out_reset high. A credit then stands for an old cell, and
+  // the controller takes ACK/NACKs from a cycle before out_reset falls.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       ack_valid_q <= 1'b0;
       credit_q <= 1'b0;
     end else begin
-      ack_valid_q <= ack_valid;
+      ack_valid_q <= ack_valid & ~out_reset;
       credit_q <= out_credit & ~out_reset;
     end
   end
