@@ -136,6 +136,8 @@ module ctrl_ack_engine
   logic [CLASSES-1:0][SEQ_BITS-1:0]  latest_seq;
   logic                              stage1_rushed;
   logic [SEQ_BITS-1:0]               stage1_base;
+  logic [7:0]                        stage1_count;
+  logic                              stage1_passed;
   logic                              drop_waiting;
   logic                              drop_killed;
   logic                              arrival_beats_waiting;
@@ -344,15 +346,20 @@ module ctrl_ack_engine
   assign stage1_ahead = stage1_seq - stage1_base;
   assign stage1_rel = stage1_ahead[7:0];
 
+  // The loop that a NACK meets in its class can free frames without descriptors, so that the
+  // new oldest frame lies one or two past the count taken a cycle earlier. None of its reads is
+  // then written. The difference is checked beside the comparisons, against the window, and
+  // gates only their results.
   always_comb begin
-    logic [7:0] described;
     logic [7:0] range_end;
-    described = stage1_described - stage1_base[7:0];
+    stage1_count = stage1_described - stage1_base[7:0];
+    stage1_passed = stage1_count > 8'(WINDOW);
     range_end = (stage1_nack ? (stage1_seq[7:0] - 8'd1) : stage1_seq[7:0]) - stage1_base[7:0];
-    stage1_read[0] = !(stage1_nack && (stage1_seq[7:0] == stage1_base[7:0])) && (range_end < described);
-    stage1_read[1] = stage1_nack && ((stage1_seq[7:0] - stage1_base[7:0]) < described);
+    stage1_read[0] = !stage1_passed && !(stage1_nack && (stage1_seq[7:0] == stage1_base[7:0])) && (range_end < stage1_count);
+    stage1_read[1] = !stage1_passed && stage1_nack && ((stage1_seq[7:0] - stage1_base[7:0]) < stage1_count);
     for (int more = 1; more <= 5; more++) begin
-      stage1_read[more + 1] = stage1_nack && stage1_asked[more + 1] && ((stage1_seq[7:0] + 8'(more) - stage1_base[7:0]) < described);
+      stage1_read[more + 1] = !stage1_passed && stage1_nack && stage1_asked[more + 1] &&
+                              ((stage1_seq[7:0] + 8'(more) - stage1_base[7:0]) < stage1_count);
     end
   end
 
@@ -556,6 +563,7 @@ module ctrl_ack_engine
     end_low_kept : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !entry_valid[index] || (entry_end_low[index] == (entry_nack[index] ? (entry_seq[index][6:0] - 7'd1) : entry_seq[index][6:0])));
   end
   oldest_kept : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !stage1_valid || (stage1_base == ack_seq[stage1_class]));
+  passed_when_rushed : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(stage1_valid && stage1_passed) || (stage1_rushed && (desc_limit[stage1_class] == stage1_base[7:0])));
   one_lookup_a_class : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(pick_issued || accepted_in) || !entry_flight[issue_class] || rush_issued);
 
 endmodule

@@ -223,6 +223,7 @@ module ctrl_class
   splice_has_cells : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !splice || oldest_valid_q[0]);
   tail_seen_kept : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) (tail_valid_q == '0) || (tail_seen_q == tail_valid_q));
   splice_apart_from_cells : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !drop_young || !cell_valid);
+  ack_within_descriptors : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) 8'(desc_limit_q - ack_seq_q[7:0]) <= 8'(WINDOW));
   young_room : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(cell_valid && cell_sop) || !(young_valid_q[0] && young_valid_q[1] && !(young_after_q[0] && young_ended_q[0])));
 
 endmodule
