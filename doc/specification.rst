@@ -485,9 +485,10 @@ later, or equal and it is an ACK. Otherwise the newer one is dropped and counted
 it would fall outside the window once the waiting one is applied.
 
 A NACK does not wait for its turn. Its lookup is made in the cycle it arrives, ahead of any
-waiting entry, and it goes on when it is later than every ACK/NACK that has arrived for its
-class. It then ends the lookup of its class that started one cycle earlier, and replaces the
-waiting entry, the arrival and an entry that the loop holds back, each counted as dropped. A
+waiting entry, and it goes on when it is later than each ACK/NACK of its class that the
+controller still holds: the waiting entry, the arrival, the lookup that started one cycle
+earlier and the entry in the loop cycle. It then ends that lookup and replaces the waiting
+entry, the arrival and an entry that the loop holds back, each counted as dropped. A
 loop of its class in that same cycle is seen by its lookup stage, which reads the class's
 oldest frame one cycle later. So a replay behind a stream of ACKs of its class keeps the
 13-cycle bound. A NACK that is not later than all of them waits like any other arrival, and

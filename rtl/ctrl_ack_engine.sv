@@ -129,11 +129,12 @@ module ctrl_ack_engine
   logic                              rush;
   logic                              rush_ok;
   logic [CLASSES-1:0]                rush_class_ok;
+  logic                              rush_beats_arrival;
+  logic                              rush_beats_lookup;
+  logic                              rush_beats_loop;
   logic                              arrival_issued;
   logic                              accepted_in;
   logic                              rush_issued;
-  logic [CLASSES-1:0]                latest_known;
-  logic [CLASSES-1:0][SEQ_BITS-1:0]  latest_seq;
   logic                              stage1_rushed;
   logic [SEQ_BITS-1:0]               stage1_base;
   logic [7:0]                        stage1_count;
@@ -215,38 +216,25 @@ module ctrl_ack_engine
   end
 
   // A NACK goes to its lookup as it arrives, ahead of the turn, so that a replay behind a stream
-  // of ACKs of its class keeps the 13-cycle bound. Its reads are made at once; whether it goes
-  // on comes from a comparison with the latest sequence that has arrived for its class, which
-  // only registers take. When it is later than all of them, it ends the lookup of its class
-  // that is one cycle old and replaces the waiting entry, the arrival and an entry that the
-  // loop holds back, each counted as dropped. Otherwise it waits like any arrival, and the
-  // turn it took is lost for one cycle.
+  // of ACKs of its class keeps the 13-cycle bound. Its reads are made at once. It goes on when
+  // it is later than each entry of its class that it would end: the waiting entry, the arrival,
+  // the lookup that is one cycle old and the entry in the loop. Each is compared on its own,
+  // since "later" modulo 2^16 is not transitive and one summary of the class would let a far
+  // stray sequence rank the others. A NACK that goes on counts those it ends as dropped.
+  // Otherwise it waits like any arrival, and the turn it took is lost for one cycle.
   assign rush = in_take && in_known && in_nack;
 
+  // compare with every class's waiting entry, so that the late class only selects
   always_comb begin
     for (int index = 0; index < CLASSES; index++) begin
-      rush_class_ok[index] = !latest_known[index] || supersedes(1'b1, in_seq, latest_seq[index]);
+      rush_class_ok[index] = !entry_valid[index] || supersedes(1'b1, in_seq, entry_seq[index]);
     end
   end
 
-  assign rush_ok = rush_class_ok[in_class];
-
-  // keep the latest sequence that has arrived for each class
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      latest_known <= '0;
-    end else if (in_take && in_known) begin
-      latest_known[in_class] <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < CLASSES; index++) begin
-      if (in_take && in_known && (in_class == 3'(index)) && rush_class_ok[index]) begin
-        latest_seq[index] <= in_seq;
-      end
-    end
-  end
+  assign rush_beats_arrival = !(arrival_valid && (arrival_class == in_class)) || supersedes(1'b1, in_seq, arrival_seq);
+  assign rush_beats_lookup = !(stage1_valid && (stage1_class == in_class)) || supersedes(1'b1, in_seq, stage1_seq);
+  assign rush_beats_loop = !(stage2_valid && (stage2_class == in_class)) || supersedes(1'b1, in_seq, stage2_seq);
+  assign rush_ok = rush_class_ok[in_class] && rush_beats_arrival && rush_beats_lookup && rush_beats_loop;
 
   // send an arriving ACK/NACK straight to its lookup when nothing of its class waits
   assign direct = in_take && in_known && !entry_valid[in_class] && !entry_flight[in_class] && !(arrival_valid && (arrival_class == in_class)) && !pick_valid;
