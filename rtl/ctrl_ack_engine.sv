@@ -129,13 +129,16 @@ module ctrl_ack_engine
   logic                              rush;
   logic                              rush_ok;
   logic [CLASSES-1:0]                rush_class_ok;
+  logic                              rush_beats_arrival;
+  logic                              rush_beats_lookup;
+  logic                              rush_beats_loop;
   logic                              arrival_issued;
   logic                              accepted_in;
   logic                              rush_issued;
-  logic [CLASSES-1:0]                latest_known;
-  logic [CLASSES-1:0][SEQ_BITS-1:0]  latest_seq;
   logic                              stage1_rushed;
   logic [SEQ_BITS-1:0]               stage1_base;
+  logic [7:0]                        stage1_count;
+  logic                              stage1_passed;
   logic                              drop_waiting;
   logic                              drop_killed;
   logic                              arrival_beats_waiting;
@@ -213,38 +216,25 @@ module ctrl_ack_engine
   end
 
   // A NACK goes to its lookup as it arrives, ahead of the turn, so that a replay behind a stream
-  // of ACKs of its class keeps the 13-cycle bound. Its reads are made at once; whether it goes
-  // on comes from a comparison with the latest sequence that has arrived for its class, which
-  // only registers take. When it is later than all of them, it ends the lookup of its class
-  // that is one cycle old and replaces the waiting entry, the arrival and an entry that the
-  // loop holds back, each counted as dropped. Otherwise it waits like any arrival, and the
-  // turn it took is lost for one cycle.
+  // of ACKs of its class keeps the 13-cycle bound. Its reads are made at once. It goes on when
+  // it is later than each entry of its class that it would end: the waiting entry, the arrival,
+  // the lookup that is one cycle old and the entry in the loop. Each is compared on its own,
+  // since "later" modulo 2^16 is not transitive and one summary of the class would let a far
+  // stray sequence rank the others. A NACK that goes on counts those it ends as dropped.
+  // Otherwise it waits like any arrival, and the turn it took is lost for one cycle.
   assign rush = in_take && in_known && in_nack;
 
+  // compare with every class's waiting entry, so that the late class only selects
   always_comb begin
     for (int index = 0; index < CLASSES; index++) begin
-      rush_class_ok[index] = !latest_known[index] || supersedes(1'b1, in_seq, latest_seq[index]);
+      rush_class_ok[index] = !entry_valid[index] || supersedes(1'b1, in_seq, entry_seq[index]);
     end
   end
 
-  assign rush_ok = rush_class_ok[in_class];
-
-  // keep the latest sequence that has arrived for each class
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      latest_known <= '0;
-    end else if (in_take && in_known) begin
-      latest_known[in_class] <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < CLASSES; index++) begin
-      if (in_take && in_known && (in_class == 3'(index)) && rush_class_ok[index]) begin
-        latest_seq[index] <= in_seq;
-      end
-    end
-  end
+  assign rush_beats_arrival = !(arrival_valid && (arrival_class == in_class)) || supersedes(1'b1, in_seq, arrival_seq);
+  assign rush_beats_lookup = !(stage1_valid && (stage1_class == in_class)) || supersedes(1'b1, in_seq, stage1_seq);
+  assign rush_beats_loop = !(stage2_valid && (stage2_class == in_class)) || supersedes(1'b1, in_seq, stage2_seq);
+  assign rush_ok = rush_class_ok[in_class] && rush_beats_arrival && rush_beats_lookup && rush_beats_loop;
 
   // send an arriving ACK/NACK straight to its lookup when nothing of its class waits
   assign direct = in_take && in_known && !entry_valid[in_class] && !entry_flight[in_class] && !(arrival_valid && (arrival_class == in_class)) && !pick_valid;
@@ -344,15 +334,20 @@ module ctrl_ack_engine
   assign stage1_ahead = stage1_seq - stage1_base;
   assign stage1_rel = stage1_ahead[7:0];
 
+  // The loop that a NACK meets in its class can free frames without descriptors, so that the
+  // new oldest frame lies one or two past the count taken a cycle earlier. None of its reads is
+  // then written. The difference is checked beside the comparisons, against the window, and
+  // gates only their results.
   always_comb begin
-    logic [7:0] described;
     logic [7:0] range_end;
-    described = stage1_described - stage1_base[7:0];
+    stage1_count = stage1_described - stage1_base[7:0];
+    stage1_passed = stage1_count > 8'(WINDOW);
     range_end = (stage1_nack ? (stage1_seq[7:0] - 8'd1) : stage1_seq[7:0]) - stage1_base[7:0];
-    stage1_read[0] = !(stage1_nack && (stage1_seq[7:0] == stage1_base[7:0])) && (range_end < described);
-    stage1_read[1] = stage1_nack && ((stage1_seq[7:0] - stage1_base[7:0]) < described);
+    stage1_read[0] = !stage1_passed && !(stage1_nack && (stage1_seq[7:0] == stage1_base[7:0])) && (range_end < stage1_count);
+    stage1_read[1] = !stage1_passed && stage1_nack && ((stage1_seq[7:0] - stage1_base[7:0]) < stage1_count);
     for (int more = 1; more <= 5; more++) begin
-      stage1_read[more + 1] = stage1_nack && stage1_asked[more + 1] && ((stage1_seq[7:0] + 8'(more) - stage1_base[7:0]) < described);
+      stage1_read[more + 1] = !stage1_passed && stage1_nack && stage1_asked[more + 1] &&
+                              ((stage1_seq[7:0] + 8'(more) - stage1_base[7:0]) < stage1_count);
     end
   end
 
@@ -556,6 +551,7 @@ module ctrl_ack_engine
     end_low_kept : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !entry_valid[index] || (entry_end_low[index] == (entry_nack[index] ? (entry_seq[index][6:0] - 7'd1) : entry_seq[index][6:0])));
   end
   oldest_kept : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !stage1_valid || (stage1_base == ack_seq[stage1_class]));
+  passed_when_rushed : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(stage1_valid && stage1_passed) || (stage1_rushed && (desc_limit[stage1_class] == stage1_base[7:0])));
   one_lookup_a_class : assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(pick_issued || accepted_in) || !entry_flight[issue_class] || rush_issued);
 
 endmodule
