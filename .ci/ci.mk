@@ -2,10 +2,14 @@
 
 CI_BUILD = build/ci
 CI_FLOW = $(CI_BUILD)/flow
-CI_THREADS = 4
 CI_LEVELS = bank_slice replay_ctrl tridacna_rb
-CI_STEPS = lock $(addprefix design-,$(CI_LEVELS)) place equiv $(addprefix early-,$(CI_LEVELS)) \
-  floorplan floorplan-test checks-test
+
+# The levels' function checks run side by side in the background while the other steps run in
+# turn, 12 threads in all
+CI_LEVEL_THREADS = 3
+CI_THREADS = 3
+CI_LEVEL_STEPS = $(addprefix design-,$(CI_LEVELS))
+CI_STEPS = lock place equiv $(addprefix early-,$(CI_LEVELS)) floorplan floorplan-test checks-test
 
 SIGNOFF = signoff
 FLOORPLAN_CHECK = openroad -no_splash -exit -threads $(CI_THREADS) scripts/check_floorplan.tcl
@@ -17,10 +21,30 @@ BAD_FLOORPLAN = tests/cases/floorplan_bad
 ci:
 	@mkdir -p $(CI_BUILD)
 	@rm -f $(CI_BUILD)/summary.txt
-	@passed=0; failed=0; failures=""; \
+	@for step in $(CI_LEVEL_STEPS); do \
+	  rm -f $(CI_BUILD)/$$step.status; \
+	  echo "=== $$step started beside the other steps ($(CI_BUILD)/$$step.log)"; \
+	  ( status=0; $(MAKE) --no-print-directory ci-$$step > $(CI_BUILD)/$$step.log 2>&1 || status=$$?; \
+	    echo $$status > $(CI_BUILD)/$$step.status ) & \
+	done; \
+	passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory ci-$$step FLOW_BUILD=$(CI_FLOW) THREADS=$(CI_THREADS); then \
+	    passed=$$((passed + 1)); \
+	    echo "=== $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    failures="$$failures $$step"; \
+	    echo "=== $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "=== waiting for $(CI_LEVEL_STEPS)"; \
+	wait; \
+	for step in $(CI_LEVEL_STEPS); do \
+	  echo "=== $$step"; \
+	  cat $(CI_BUILD)/$$step.log || true; \
+	  if [ "$$(cat $(CI_BUILD)/$$step.status 2>/dev/null)" = 0 ]; then \
 	    passed=$$((passed + 1)); \
 	    echo "=== $$step passed"; \
 	  else \
@@ -37,9 +61,10 @@ ci:
 ci-lock:
 	$(SIGNOFF) lock
 
-# Design description and testbench of each level
+# Design description, testbench, coverage and mutant draws of each level; -v prints the
+# caught counts of both draws
 ci-design-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage -j $(CI_THREADS)
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -v -j $(CI_LEVEL_THREADS)
 
 # Equivalence of the bank slice's scan-stitched netlist with the RTL
 ci-equiv:
