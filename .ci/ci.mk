@@ -5,8 +5,10 @@ CI_FLOW = $(CI_BUILD)/flow
 CI_LEVELS = bank_slice replay_ctrl tridacna_rb
 
 # The levels' function checks run side by side in the background while the other steps run in
-# turn, 12 threads in all
-CI_LEVEL_THREADS = 3
+# turn on CI_THREADS, 12 threads in all. The top's mutant check takes longest, so it gets the most
+CI_LEVEL_THREADS_bank_slice = 2
+CI_LEVEL_THREADS_replay_ctrl = 3
+CI_LEVEL_THREADS_tridacna_rb = 4
 CI_THREADS = 3
 CI_LEVEL_STEPS = $(addprefix design-,$(CI_LEVELS))
 CI_STEPS = lock place equiv $(addprefix early-,$(CI_LEVELS)) floorplan floorplan-test checks-test
@@ -64,7 +66,7 @@ ci-lock:
 # Design description, testbench, coverage and mutant draws of each level; -v prints the
 # caught counts of both draws
 ci-design-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -v -j $(CI_LEVEL_THREADS)
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -v -j $(CI_LEVEL_THREADS_$*)
 
 # Equivalence of the bank slice's scan-stitched netlist with the RTL
 ci-equiv:
