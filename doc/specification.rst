@@ -569,7 +569,9 @@ Link SRAM port
 ~~~~~~~~~~~~~~
 
 Each slice's link SRAM sees at most one access a cycle. Chase reads of the read
-sequencer come first, then walker reads, then queued link writes. Link writes wait in a
+sequencer come first, then walker reads, then queued link writes. While the four pools
+hold fewer than 16 pointers in all (a flag registered from the last cycle's counts), walker
+reads go ahead of chase reads, and a chase read waits a cycle instead. Link writes wait in a
 four-entry queue for each slice and are forwarded to any read of the same address. A
 full queue's oldest write goes ahead of the reads for a cycle. An acknowledge splice
 goes only when each queue it writes to can take its words and still keep an entry for
@@ -609,8 +611,16 @@ Admission
 A frame's first cell is accepted only when at least 144 cells are free and every class has
 a free descriptor. Free cells here leave out those that no walker can reach yet: each free
 chain's tail pair, and after a one-cell splice the cell before it, so 1,020 cells are free
-with nothing stored. A large splice onto one chain is supplied by its walker at no more than
-one pointer a cycle, which the pools' depth covers.
+with nothing stored.
+
+One free chain can hold all of these cells, after a splice of many frames onto a chain that
+held only its tail pair, and then one walker supplies the whole frame. A walker reads two
+cells in each two-cycle link read, so it supplies one pointer a cycle, exactly the rate at
+which a frame takes them, and every read that it loses costs the pools a pointer until the
+frame ends. Once the pools hold fewer than 16 pointers its reads therefore go ahead of the
+chase reads (section Link SRAM port). From then on a walker's read waits only for a full
+link write queue, whose oldest write goes ahead of every read, or for a full pool to take a
+cell that fills its window, and the pointers left in the pools must cover those cycles.
 
 Frames enter the west port one after another, so only one frame is ever in progress, and a
 frame can start only after the previous one has ended. A frame that finds 144 free cells at

@@ -16,6 +16,7 @@ module ctrl_link_port
   input  logic [INDEX_BITS-1:0]       chase_addr,
   input  logic [1:0]                  walk_req,
   input  logic [1:0][INDEX_BITS-1:0]  walk_addr,
+  input  logic                        walk_first,
   output logic                        chase_grant,
   output logic [1:0]                  walk_grant,
 
@@ -55,6 +56,7 @@ module ctrl_link_port
 
   logic                  full;
   logic                  reads_open;
+  logic                  chase_first;
   logic                  head_free;
   logic                  head_forced;
   logic [2:0]            count_free;
@@ -83,10 +85,13 @@ module ctrl_link_port
 
   // grant the port: the chase first, unless the queue is full, then the walkers, then a
   // queued write; the chase's request comes last in the cycle and decides last
+  // While the pools run low the walkers go ahead of the chase, from a registered flag, so
+  // that the walkers' grants see the chase's request through one more gate only.
   assign reads_open = !build_en && !full;
-  assign chase_grant = chase_req && reads_open;
-  assign walk_grant[0] = walk_req[0] && !chase_req && reads_open;
-  assign walk_grant[1] = walk_req[1] && !walk_req[0] && !chase_req && reads_open;
+  assign chase_first = chase_req && !(walk_first && (|walk_req));
+  assign chase_grant = chase_first && reads_open;
+  assign walk_grant[0] = walk_req[0] && (walk_first || !chase_req) && reads_open;
+  assign walk_grant[1] = walk_req[1] && !walk_req[0] && (walk_first || !chase_req) && reads_open;
   assign read_any = chase_grant | (|walk_grant);
 
   // the head's write when the port is free of reads, and when a read takes it
@@ -157,7 +162,7 @@ module ctrl_link_port
   // An idle port takes the head's address, which it doesn't use, so that the address
   // registers need no enable, which the chase's late request would pass through.
   always_ff @(posedge clk) begin
-    if (reads_open && chase_req) begin
+    if (reads_open && chase_first) begin
       lk_addr <= chase_addr;
       read_addr <= chase_addr;
     end else if (reads_open && walk_req[0]) begin

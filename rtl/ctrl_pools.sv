@@ -23,10 +23,12 @@ module ctrl_pools
   // pool levels
   output logic [SLICES-1:0]                   pool_room,
   output logic [SLICES-1:0]                   read_allowed,
-  output logic                                pools_primed
+  output logic                                pools_primed,
+  output logic                                walk_first
 );
 
   localparam int DEPTH = 8;
+  localparam logic [5:0] LOW_STOCK = 6'(SLICES * DEPTH / 2);
 
   logic [INDEX_BITS-1:0] entry [SLICES][DEPTH];
   logic [2:0]            head [SLICES];
@@ -137,6 +139,18 @@ module ctrl_pools
       read_allowed[pool] = (total - {2'b0, count[pool]}) >= 6'd2;
       // keep room for a cell from each walker
       pool_room[pool] = (count[pool] <= 4'(DEPTH - 2));
+    end
+  end
+
+  // put the walkers' reads ahead of the chase reads while the pools run low
+  // One walker reads two cells every two cycles, exactly what a frame takes, so a read that
+  // waits for a chase is a pointer that the pools never get back while only one chain holds
+  // free cells.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_first <= 1'b0;
+    end else begin
+      walk_first <= total < LOW_STOCK;
     end
   end
 

@@ -109,6 +109,7 @@ module replay_ctrl
   logic [SLICES-1:0]                     pool_room;
   logic [SLICES-1:0]                     read_allowed;
   logic                                  pools_primed;
+  logic                                  walk_first;
   logic [1:0]                            bank_slice;
   logic [INDEX_BITS-1:0]                 bank_index;
   logic [PTR_BITS-1:0]                   cell_ptr;
@@ -422,7 +423,8 @@ module replay_ctrl
     .chosen_index  (bank_index),
     .pool_room     (pool_room),
     .read_allowed  (read_allowed),
-    .pools_primed    (pools_primed)
+    .pools_primed    (pools_primed),
+    .walk_first      (walk_first)
   );
 
   assign cell_ptr = {bank_slice, bank_index};
@@ -481,6 +483,7 @@ module replay_ctrl
       .chase_addr   (chase_landing ? chase_landing_index : chase_ptr[INDEX_BITS-1:0]),
       .walk_req     (lk_walk_req[slice]),
       .walk_addr    ({walk_follow[1] ? walk_landing_index[1] : walk_cell[1][INDEX_BITS-1:0], walk_follow[0] ? walk_landing_index[0] : walk_cell[0][INDEX_BITS-1:0]}),
+      .walk_first   (walk_first),
       .chase_grant  (lk_chase_grant[slice]),
       .walk_grant   (lk_walk_grant[slice]),
       .append_push  (lk_append_push[slice]),
