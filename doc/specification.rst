@@ -565,6 +565,16 @@ ingress closed, the pools refill only from splices, and a read held by the rule 
 the last read of the frame whose ACK waits to splice. This choice and the pool counts
 form the second loop that cannot be pipelined.
 
+The walkers cannot always free a held read themselves. A walker hands out the last cell of
+its window only while that cell's word is read, and it reads only with at most four cells
+in the window, so a window whose other cells belong to a full pool stops until an ingress
+cell empties that pool. While the rule holds back the reads of some slice (a flag
+registered from the last cycle's counts), no frame is open and the last permitted slot
+brought no cell, the admission therefore gives a start permission only when none of the
+last three cycles gave one. An idle ingress then leaves the rule out of force in every
+fourth cycle, in which a held read goes, and a frame that starts takes cells from the full
+pool.
+
 Link SRAM port
 ~~~~~~~~~~~~~~
 
@@ -629,9 +639,10 @@ it ends and splices only add free cells. Preemption can never leave two frames w
 each other.
 
 The controller gives the west ingress a start permission (``ing_grant``) in every cycle in
-which it may let a frame start two cycles later. A permission is not counted or kept. It
-raises ``in_ready`` for a first cell in exactly one cycle, and a frame start that misses
-that cycle waits for a later permission. The controller sees a cell one cycle after it is
+which it may let a frame start two cycles later, but at most once in four cycles while the
+ingress leaves permissions unused and the pools hold back some slice's reads (section Bank
+choice). A permission is not counted or kept. It raises ``in_ready`` for a first cell in
+exactly one cycle, and a frame start that misses that cycle waits for a later permission. The controller sees a cell one cycle after it is
 taken, so when it decides in cycle t for a first cell in cycle t + 2, the cells taken in
 cycles t - 1, t and t + 1 are not yet in its free count. It gives the permission when
 

@@ -7,6 +7,7 @@ module ctrl_admission
   input  logic                              clk,
   input  logic                              rst_n,
   input  logic                              chains_ready,
+  input  logic                              reads_held,
 
   // ingress cells
   input  logic                              cell_valid,
@@ -36,6 +37,7 @@ module ctrl_admission
   localparam logic [7:0]  START_HELD = 8'(WINDOW - UNSEEN - 1);
 
   logic       in_frame;
+  logic       ingress_idle;
   logic       room;
   logic       rooms;
   logic       grant;
@@ -47,6 +49,17 @@ module ctrl_admission
       in_frame <= 1'b0;
     end else if (cell_valid) begin
       in_frame <= !cell_eop;
+    end
+  end
+
+  // note an ingress that lets a permitted slot pass without a cell
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ingress_idle <= 1'b0;
+    end else if (cell_valid) begin
+      ingress_idle <= 1'b0;
+    end else if (permitted[1]) begin
+      ingress_idle <= 1'b1;
     end
   end
 
@@ -73,8 +86,13 @@ module ctrl_admission
   end
 
   // permit a frame start two cycles later
+  // While the pools hold back some slice's reads and the ingress leaves its permissions
+  // unused, permit a start only once the last permission has expired, so that those reads go
+  // in every fourth cycle. The walkers may be waiting for an ingress cell to empty a full
+  // pool, so they cannot free the reads themselves.
   assign room = free_cells >= START_CELLS;
-  assign grant = chains_ready && room && rooms;
+  assign grant = chains_ready && room && rooms
+                 && !(reads_held && ingress_idle && !in_frame && (ing_grant || (permitted != '0)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

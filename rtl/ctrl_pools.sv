@@ -24,7 +24,8 @@ module ctrl_pools
   output logic [SLICES-1:0]                   pool_room,
   output logic [SLICES-1:0]                   read_allowed,
   output logic                                pools_primed,
-  output logic                                walk_first
+  output logic                                walk_first,
+  output logic                                reads_held
 );
 
   localparam int DEPTH = 8;
@@ -151,6 +152,15 @@ module ctrl_pools
       walk_first <= 1'b0;
     end else begin
       walk_first <= total < LOW_STOCK;
+    end
+  end
+
+  // flag pools under which the read sequencer holds some slice's reads
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reads_held <= 1'b0;
+    end else begin
+      reads_held <= !(&read_allowed);
     end
   end
 

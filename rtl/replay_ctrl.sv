@@ -110,6 +110,7 @@ module replay_ctrl
   logic [SLICES-1:0]                     read_allowed;
   logic                                  pools_primed;
   logic                                  walk_first;
+  logic                                  reads_held;
   logic [1:0]                            bank_slice;
   logic [INDEX_BITS-1:0]                 bank_index;
   logic [PTR_BITS-1:0]                   cell_ptr;
@@ -424,7 +425,8 @@ module replay_ctrl
     .pool_room     (pool_room),
     .read_allowed  (read_allowed),
     .pools_primed    (pools_primed),
-    .walk_first      (walk_first)
+    .walk_first      (walk_first),
+    .reads_held      (reads_held)
   );
 
   assign cell_ptr = {bank_slice, bank_index};
@@ -912,6 +914,7 @@ module replay_ctrl
     .clk          (clk),
     .rst_n        (rst_n),
     .chains_ready (ready_q),
+    .reads_held   (reads_held),
     .cell_valid   (ing_valid),
     .cell_sop     (ing_sop),
     .cell_eop     (ing_eop),
