@@ -568,11 +568,23 @@ ingress closed, the pools refill only from splices, and a read held by the rule 
 the last read of the frame whose ACK waits to splice. This choice and the pool counts
 form the second loop that cannot be pipelined.
 
+The walkers cannot always free a held read themselves. A walker hands out the last cell of
+its window only while that cell's word is read, and it reads only with at most four cells
+in the window, so a window whose other cells belong to a full pool stops until an ingress
+cell empties that pool. While the rule holds back the reads of some slice (a flag
+registered from the last cycle's counts), no frame is open and the last permitted slot
+brought no cell, the admission therefore gives a start permission only when none of the
+last three cycles gave one. An idle ingress then leaves the rule out of force in every
+fourth cycle, in which a held read goes, and a frame that starts takes cells from the full
+pool.
+
 Link SRAM port
 ~~~~~~~~~~~~~~
 
 Each slice's link SRAM sees at most one access a cycle. Chase reads of the read
-sequencer come first, then walker reads, then queued link writes. Link writes wait in a
+sequencer come first, then walker reads, then queued link writes. While the four pools
+hold fewer than 16 pointers in all (a flag registered from the last cycle's counts), walker
+reads go ahead of chase reads, and a chase read waits a cycle instead. Link writes wait in a
 four-entry queue for each slice and are forwarded to any read of the same address. A
 full queue's oldest write goes ahead of the reads for a cycle. An acknowledge splice
 goes only when each queue it writes to can take its words and still keep an entry for
@@ -612,8 +624,16 @@ Admission
 A frame's first cell is accepted only when at least 144 cells are free and every class has
 a free descriptor. Free cells here leave out those that no walker can reach yet: each free
 chain's tail pair, and after a one-cell splice the cell before it, so 1,020 cells are free
-with nothing stored. A large splice onto one chain is supplied by its walker at no more than
-one pointer a cycle, which the pools' depth covers.
+with nothing stored.
+
+One free chain can hold all of these cells, after a splice of many frames onto a chain that
+held only its tail pair, and then one walker supplies the whole frame. A walker reads two
+cells in each two-cycle link read, so it supplies one pointer a cycle, exactly the rate at
+which a frame takes them, and every read that it loses costs the pools a pointer until the
+frame ends. Once the pools hold fewer than 16 pointers its reads therefore go ahead of the
+chase reads (section Link SRAM port). From then on a walker's read waits only for a full
+link write queue, whose oldest write goes ahead of every read, or for a full pool to take a
+cell that fills its window, and the pointers left in the pools must cover those cycles.
 
 Frames enter the west port one after another, so only one frame is ever in progress, and a
 frame can start only after the previous one has ended. A frame that finds 144 free cells at
@@ -622,9 +642,10 @@ it ends and splices only add free cells. Preemption can never leave two frames w
 each other.
 
 The controller gives the west ingress a start permission (``ing_grant``) in every cycle in
-which it may let a frame start two cycles later. A permission is not counted or kept. It
-raises ``in_ready`` for a first cell in exactly one cycle, and a frame start that misses
-that cycle waits for a later permission. The controller sees a cell one cycle after it is
+which it may let a frame start two cycles later, but at most once in four cycles while the
+ingress leaves permissions unused and the pools hold back some slice's reads (section Bank
+choice). A permission is not counted or kept. It raises ``in_ready`` for a first cell in
+exactly one cycle, and a frame start that misses that cycle waits for a later permission. The controller sees a cell one cycle after it is
 taken, so when it decides in cycle t for a first cell in cycle t + 2, the cells taken in
 cycles t - 1, t and t + 1 are not yet in its free count. It gives the permission when
 
