@@ -3506,10 +3506,9 @@ module tb_tridacna_rb;
   // The NACK comes while the class's next frame of 36 cells enters and leaves straight through,
   // so its rewind waits for that frame's end, the slot after its last cell is taken. The ACK
   // arrives in each cycle from 10 cycles before that last cell is taken to the cycle in which
-  // it leaves. A read
-  // leaves 9 cycles after its choice, so a replay of the acknowledged frame whose first cell
-  // leaves 13 or more cycles after the ACK was chosen after the ACK's loop cycle, and sends a
-  // freed frame again.
+  // it leaves. A read leaves 9 cycles after its choice, so a replay of the acknowledged frame
+  // whose first cell leaves 13 or more cycles after the ACK was chosen after the ACK's loop
+  // cycle, and sends a freed frame again.
   task automatic run_rewind_ack();
     rb_frame oldest;
     rb_frame busy;
@@ -3670,7 +3669,7 @@ module tb_tridacna_rb;
           wait_cycles(REPLACE_GAP + 4);
           wait_idle(400);
 
-          // the next frame of the class waits for credits, so it is read from the banks
+          // hold the next frame for credits, so that it is read from the banks
           exhaust_credits();
           next = send(0, 3 * CELL_BYTES - 5 - gap);
           wait_taken(next);
@@ -3775,7 +3774,7 @@ module tb_tridacna_rb;
       wait_idle();
       wait_cycles(REPLACE_GAP + 4);
 
-      // the valid NACK, and 1 to 3 cycles behind it the second stray one
+      // send the valid NACK and, 1 to 3 cycles behind it, the second stray one
       nack_at = cycle + 2;
       send_event(KIND_NACK, c, oldest);
       wait_cycles(1 + c % 3);
