@@ -3821,18 +3821,18 @@ module tb_tridacna_rb;
 
     for (int nack = 0; nack < 2; nack++) begin
       kind = (nack == 1) ? KIND_NACK : KIND_ACK;
-      for (int lead = 3; lead >= 0; lead--) begin
+      for (int early = 3; early >= 0; early--) begin
         f = send(5, 2 * CELL_BYTES);
         wait_idle();
         wait_cycles(REPLACE_GAP + 4);
         pulse_core_reset(4);
         fall = cycle + 1 + build;
-        event_in_cycle(kind, 5, 16'h9000 + 16'(lead), fall - lead);
+        event_in_cycle(kind, 5, 16'h9000 + 16'(early), fall - early);
         wait_ready(CHAIN_BUILD_MAX + 20);
         if (model.out_reset_fall_cycle != fall)
           model.fail($sformatf("testbench: out_reset fell in cycle %0d, expected %0d", model.out_reset_fall_cycle, fall));
         wait_cycles(REPLACE_GAP + 4);
-        $display("cycle %0d: %s %0d cycles before out_reset fell", cycle, (nack == 1) ? "NACK" : "ACK", lead);
+        $display("cycle %0d: %s %0d cycles before out_reset fell", cycle, (nack == 1) ? "NACK" : "ACK", early);
         reg_check(REG_ACK_DROPPED);
       end
     end
