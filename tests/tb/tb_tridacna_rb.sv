@@ -3650,10 +3650,9 @@ module tb_tridacna_rb;
   // The NACK comes while the class's next frame of 36 cells enters and leaves straight through,
   // so its rewind waits for that frame's end, the slot after its last cell is taken. The ACK
   // arrives in each cycle from 10 cycles before that last cell is taken to the cycle in which
-  // it leaves. A read
-  // leaves 9 cycles after its choice, so a replay of the acknowledged frame whose first cell
-  // leaves 13 or more cycles after the ACK was chosen after the ACK's loop cycle, and sends a
-  // freed frame again.
+  // it leaves. A read leaves 9 cycles after its choice, so a replay of the acknowledged frame
+  // whose first cell leaves 13 or more cycles after the ACK was chosen after the ACK's loop
+  // cycle, and sends a freed frame again.
   task automatic run_rewind_ack();
     rb_frame oldest;
     rb_frame busy;
@@ -3814,7 +3813,7 @@ module tb_tridacna_rb;
           wait_cycles(REPLACE_GAP + 4);
           wait_idle(400);
 
-          // the next frame of the class waits for credits, so it is read from the banks
+          // hold the next frame for credits, so that it is read from the banks
           exhaust_credits();
           next = send(0, 3 * CELL_BYTES - 5 - gap);
           wait_taken(next);
@@ -3919,7 +3918,7 @@ module tb_tridacna_rb;
       wait_idle();
       wait_cycles(REPLACE_GAP + 4);
 
-      // the valid NACK, and 1 to 3 cycles behind it the second stray one
+      // send the valid NACK and, 1 to 3 cycles behind it, the second stray one
       nack_at = cycle + 2;
       send_event(KIND_NACK, c, oldest);
       wait_cycles(1 + c % 3);
@@ -3966,18 +3965,18 @@ module tb_tridacna_rb;
 
     for (int nack = 0; nack < 2; nack++) begin
       kind = (nack == 1) ? KIND_NACK : KIND_ACK;
-      for (int lead = 3; lead >= 0; lead--) begin
+      for (int early = 3; early >= 0; early--) begin
         f = send(5, 2 * CELL_BYTES);
         wait_idle();
         wait_cycles(REPLACE_GAP + 4);
         pulse_core_reset(4);
         fall = cycle + 1 + build;
-        event_in_cycle(kind, 5, 16'h9000 + 16'(lead), fall - lead);
+        event_in_cycle(kind, 5, 16'h9000 + 16'(early), fall - early);
         wait_ready(CHAIN_BUILD_MAX + 20);
         if (model.out_reset_fall_cycle != fall)
           model.fail($sformatf("testbench: out_reset fell in cycle %0d, expected %0d", model.out_reset_fall_cycle, fall));
         wait_cycles(REPLACE_GAP + 4);
-        $display("cycle %0d: %s %0d cycles before out_reset fell", cycle, (nack == 1) ? "NACK" : "ACK", lead);
+        $display("cycle %0d: %s %0d cycles before out_reset fell", cycle, (nack == 1) ? "NACK" : "ACK", early);
         reg_check(REG_ACK_DROPPED);
       end
     end
