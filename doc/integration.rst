@@ -130,7 +130,9 @@ corners, written from constraints without a driving cell and one corner to a ses
 the SDC of each mode (``func``, ``shift`` and ``capture``, B0's ``func`` in ``sdc/b0/``)
 with the files that they read. ``manifest.json`` names the commit, each file's SHA-256 and
 the sign-off run whose inputs the files are. You must give the Liberty views the same
-derates (5% OCV) that you use for the rest of the chip, because the views carry none.
+derates (5% OCV) that you use for the rest of the chip, because the views carry none of their
+own. The SRAMs' read arcs inside them are an exception: they carry the SRAMs' further derate, so
+that under a 5% derate they are timed at 10%, as at the partition's own level.
 None of these files is in the repository, so build them from the release commit. The
 manifests of release 1.1's build (runs 94 to 99) are in runs/094-signoff/handoff, so you can
 compare each file's SHA-256 with them.
