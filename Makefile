@@ -214,6 +214,21 @@ $(STAMPS)/views: $(RESULTS)/final.odb FORCE
 $(RESULTS)/views/$(LEVEL).lef: $(STAMPS)/views
 	$(call write_views,final,views)
 
+# Constraints of each mode for the hand-off, written from the final database, so that they load with
+# the level's netlist and views alone
+HANDOFF_MODES ?= func shift capture
+.PHONY: handoff-sdc
+handoff-sdc:
+	@test -f $(RESULTS)/final.odb || { echo "$(LEVEL): no final database in $(RESULTS)"; exit 1; }
+	@mkdir -p $(RESULTS)/logs
+	@for mode in $(HANDOFF_MODES); do \
+	  echo "$(LEVEL): constraints of $$mode"; \
+	  log=$(RESULTS)/logs/sdc_$${mode//\//_}.log; \
+	  MODE_SDC=$(abspath constraints/$(LEVEL)/$$mode.sdc) SDC_OUT=$(RESULTS)/sdc/$$mode.sdc \
+	    $(LAYOUT) $(FLOW_DIR)/common/handoff_sdc.tcl > $$log 2>&1 || { tail -n 5 $$log; exit 1; }; \
+	  grep '^Constraints ' $$log; \
+	done
+
 # Checks on the globally placed design, for CI: constraints, macros and supplies
 place-check: $(RESULTS)/4_scan_stitch.odb
 	@echo "$(LEVEL): placement checks"

@@ -127,9 +127,13 @@ Views
 ``tridacna_rb``). Each folder holds the GDS, the routed DEF, the netlist, the SPEF of the
 slow, typical and fast corners, the LEF abstract, a Liberty timing view at each of those
 corners, written from constraints without a driving cell and one corner to a session, and
-the SDC of each mode (``func``, ``shift`` and ``capture``, B0's ``func`` in ``sdc/b0/``)
-with the files that they read. ``manifest.json`` names the commit, each file's SHA-256 and
-the sign-off run whose inputs the files are. You must give the Liberty views the same
+the SDC of each mode in ``sdc/`` (``func``, ``shift`` and ``capture``, B0's ``func`` in
+``sdc/b0/``). Each SDC is written from the level's final database with the mode's constraints
+read and the clock tree built, so it sources no file and loads with the level's netlist and
+Liberty files alone (the kit's cells and SRAMs, and at the top the partitions' views). Its port
+budgets count from the register whose clock arrives nearest the mean, named as
+``-reference_pin``. ``manifest.json`` lists every file with its kind (each SDC with its mode),
+and names the commit, each file's SHA-256 and the sign-off run whose inputs the files are. You must give the Liberty views the same
 derates (5% OCV) that you use for the rest of the chip, because the views carry none of their
 own. The SRAMs' read arcs inside them are an exception: they carry the SRAMs' further derate, so
 that under a 5% derate they are timed at 10%, as at the partition's own level.

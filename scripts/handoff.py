@@ -30,7 +30,6 @@ def main():
     parser.add_argument("--revision", required=True)
     parser.add_argument("--level", required=True)
     parser.add_argument("--results", required=True, type=Path)
-    parser.add_argument("--constraints", required=True, type=Path)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--signoff", required=True, type=Path)
     parser.add_argument("--out", required=True, type=Path)
@@ -47,31 +46,27 @@ def main():
     for corner in ("slow", "typical", "fast"):
         wanted[f"spef_{corner}"] = args.results / f"final_{corner}.spef"
         wanted[f"liberty_{corner}"] = args.results / "views" / f"{level}_{corner}.lib"
-    missing = [str(path) for path in wanted.values() if not path.is_file()]
     for mode in args.modes:
-        if not (args.constraints / f"{mode}.sdc").is_file():
-            missing.append(str(args.constraints / f"{mode}.sdc"))
+        wanted[f"sdc_{mode}"] = args.results / "sdc" / f"{mode}.sdc"
+    missing = [str(path) for path in wanted.values() if not path.is_file()]
     if missing:
         print(f"{level} {args.revision}: hand-off fails, missing " + ", ".join(missing))
         return 1
 
-    # copy them, and the constraint files that the modes source
+    # copy them; each mode's constraints were written from the final database and source no file
     if args.out.exists():
         shutil.rmtree(args.out)
     args.out.mkdir(parents=True)
     entries = []
     for kind, path in wanted.items():
-        target = args.out / path.name
-        shutil.copyfile(path, target)
-        entries.append({"kind": kind, "file": target.name, "from": str(path), "sha256": sha256(target)})
-    sdc_out = args.out / "sdc"
-    sdc_files = sorted(args.constraints.glob("*.sdc")) + [args.constraints / f"{mode}.sdc" for mode in args.modes]
-    for path in dict.fromkeys(sdc_files):
-        target = sdc_out / path.relative_to(args.constraints)
+        name = path.relative_to(args.results) if kind.startswith("sdc_") else Path(path.name)
+        target = args.out / name
         target.parent.mkdir(parents=True, exist_ok=True)
         shutil.copyfile(path, target)
-        entries.append({"kind": "sdc", "file": str(target.relative_to(args.out)), "from": str(path),
-                        "sha256": sha256(target)})
+        entry = {"kind": kind, "file": str(name), "from": str(path), "sha256": sha256(target)}
+        if kind.startswith("sdc_"):
+            entry.update(kind="sdc", mode=kind[len("sdc_"):])
+        entries.append(entry)
 
     # name the sign-off run that judged the layout, if its inputs are these files
     report_path = args.signoff / "report.json"

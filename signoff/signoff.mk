@@ -31,8 +31,9 @@ signoff:
 	exit $$status
 
 # Hand-off of both revisions: for each level its GDS, LEF and Liberty views at each corner (the top's
-# too), netlist, parasitics of each corner and the constraints of each mode, with a manifest. A0
-# comes from the flow's databases, B0 from the ECO's; each view is written in a session of its own
+# too), netlist, parasitics of each corner and the constraints of each mode as written from its final
+# database, with a manifest. A0 comes from the flow's databases, B0 from the ECO's; each view is
+# written in a session of its own
 HANDOFF = build/handoff
 HANDOFF_LEVELS = $(SIGNOFF_PARTITIONS) tridacna_rb
 .PHONY: handoff handoff-a0 handoff-b0
@@ -41,8 +42,9 @@ handoff: handoff-a0 handoff-b0
 handoff-a0:
 	@set -e; for level in $(HANDOFF_LEVELS); do \
 	  $(MAKE) --no-print-directory gds views LEVEL=$$level THREADS=$(SIGNOFF_THREADS); \
+	  $(MAKE) --no-print-directory handoff-sdc LEVEL=$$level THREADS=$(SIGNOFF_THREADS); \
 	  python3 scripts/handoff.py --revision A0 --level $$level --results build/flow/$$level \
-	    --constraints constraints/$$level --modes func shift capture --signoff $(SIGNOFF_BUILD)/$$level \
+	    --modes func shift capture --signoff $(SIGNOFF_BUILD)/$$level \
 	    --out $(HANDOFF)/a0/$$level; \
 	done
 
@@ -55,8 +57,9 @@ handoff-b0:
 	      $(MAKE) --no-print-directory b0-view LEVEL=$$level CORNER=$$corner; \
 	    done; \
 	  fi; \
+	  $(MAKE) --no-print-directory handoff-sdc LEVEL=$$level FLOW_BUILD=$(B0_BUILD) HANDOFF_MODES="b0/func shift capture"; \
 	  python3 scripts/handoff.py --revision B0 --level $$level --results $(B0_BUILD)/$$level \
-	    --constraints constraints/$$level --modes b0/func shift capture --signoff $(SIGNOFF_B0_BUILD)/$$level \
+	    --modes b0/func shift capture --signoff $(SIGNOFF_B0_BUILD)/$$level \
 	    --out $(HANDOFF)/b0/$$level; \
 	done
 
