@@ -33,7 +33,10 @@ on ``clk``, and ``axi_clk`` is not defined.
 
 Every clock has an uncertainty of 30 ps for setup and 8 ps for hold in every mode.
 Cells and nets are derated by 5% early and late. The SRAMs have a typical view only,
-so their cell delays are derated by 10% at every corner.
+so their cell delays are derated by 10% at every corner. The top derates the SRAM masters
+whenever their Liberty is loaded, which is the case when the whole design is timed flat. The
+top's own sign-off reads the partitions' timing views instead, and those carry the SRAMs' 10%
+in their read arcs (section Timing views).
 
 Modes
 -----
@@ -322,6 +325,10 @@ A partition's timing views must not count a driving cell into their arcs, or the
 reads hold from the partition about 25 ps better than flat timing does. Set the environment
 variable ``SDC_FOR_VIEWS=1`` when you read a mode file to write views, and
 ``drivers.sdc`` is left out.
+
+The views carry no derate, since the top derates each view by 5% as one of its cells. The SRAMs'
+read arcs get their delays times 1.10/1.05 (late) and 0.90/0.95 (early), so that the top's derate
+times them at 10%, as the partition does.
 
 Exceptions
 ----------
