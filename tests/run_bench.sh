@@ -8,6 +8,16 @@ period_ns=0.98
 runs=tests/tb/runs.txt
 threads=4
 
+# take another run list, such as tests/tb/case_runs.txt
+if [ "${1:-}" = --runs ]; then
+  runs=${2:-}
+  shift 2
+fi
+if [ ! -f "$runs" ]; then
+  echo "no run list at $runs"
+  exit 1
+fi
+
 # take the kit cells from tests/tb/kit_cells.v instead of the kit's models, and add the
 # lost-slot probe, which reads the RTL by name and so is left out of netlist builds
 mkdir -p "$build"
@@ -58,4 +68,8 @@ done < "$runs"
 total=$(echo "$(date +%s.%N) - $total_start" | bc)
 printf 'run time of all runs %.1f s\n' "$total"
 echo "$passed passed, $failed failed"
+if [ $((passed + failed)) -eq 0 ]; then
+  echo "no run of $runs was started"
+  exit 1
+fi
 [ "$failed" -eq 0 ]

@@ -164,6 +164,16 @@ module tb_tridacna_rb;
   int           lost_out_at[$];
   int           lost_in_at[$];
 
+  // directed cases at the end of the acks and full runs, since the sign-off's bench takes
+  // twelve runs at most
+  string        loop_cases[6] = '{"rewind_ack", "ack_after_nack", "ack_nack_gap", "express_credits",
+                                  "stray_nack", "reset_ack"};
+  string        pool_cases[2] = '{"full_store_bank", "walker_deadlock"};
+
+  // errors of the parts of a run before its current model
+  int           earlier_errors = 0;
+  string        failed_cases = "";
+
   rb_model      model;
   tb_random     rng;
   tb_source     source;
@@ -382,18 +392,21 @@ module tb_tridacna_rb;
   endtask
 
   function void finish_run();
+    int errors;
     finished = 1;
+    errors = earlier_errors + model.errors;
     $display("%0d cycles, %0d cells in, %0d cells out, %0d frames cut, %0d cells checked against the 6-cycle bound, %0d replays against the 13-cycle bound",
              cycle, model.cells_in, model.cells_out, model.cut_log.size(), model.first_bound_checks, model.replay_bound_checks);
     $display("FIGURE cycles %0d", cycle);
     if (rate_summary != "")
       $display("%s", rate_summary);
-    if (model.errors == 0) begin
+    if (errors == 0) begin
       $display("BENCH PASS");
     end
     else begin
-      $display("BENCH FAIL: %0d errors in run %s", model.errors, test_name);
-      $error("%0d errors", model.errors);
+      $display("BENCH FAIL: %0d errors in run %s%s", errors, test_name,
+               (failed_cases == "") ? "" : $sformatf(", folded cases with errors:%s", failed_cases));
+      $error("%0d errors", errors);
     end
     $finish;
   endfunction
@@ -546,6 +559,12 @@ module tb_tridacna_rb;
 
   // Replay every held frame once, acknowledge everything and close the run.
   task automatic final_sweep();
+    sweep_and_check();
+    finish_run();
+  endtask
+
+  // Replay every held frame once, acknowledge everything and check the registers.
+  task automatic sweep_and_check();
     logic [15:0] oldest[CLASS_COUNT];
     $display("cycle %0d: final sweep", cycle);
     source.auto_fill = 0;
@@ -581,7 +600,6 @@ module tb_tridacna_rb;
     reg_check(REG_LINK_PARITY);
     reg_check(REG_ID);
     $display("peak of stored cells %0d", stored_peak);
-    finish_run();
   endtask
 
   // ---------------------------------------------------------------
@@ -1440,7 +1458,10 @@ module tb_tridacna_rb;
     ack_rewind_each_class();
     waiting_pairs_each_turn();
     late_acks_after_nack();
-    final_sweep();
+    sweep_and_check();
+    foreach (loop_cases[i])
+      fold_case(loop_cases[i]);
+    finish_run();
   endtask
 
   // ACK of a class's newest frame while that frame waits for credits
@@ -1660,7 +1681,10 @@ module tb_tridacna_rb;
     wait_cycles(200);
     mac.mode = MAC_DRAIN;
     wait_idle();
-    final_sweep();
+    sweep_and_check();
+    foreach (pool_cases[i])
+      fold_case(pool_cases[i]);
+    finish_run();
   endtask
 
   // ---------------------------------------------------------------
@@ -2710,7 +2734,7 @@ module tb_tridacna_rb;
   task automatic run_full_store_bank();
     rb_frame freed[$];
     rb_frame late;
-    cycle_limit = 30000;
+    cycle_limit = cycle + 30000;
     power_up(8);
     for (int round = 0; round < STORE_ROUNDS; round++) begin
       $display("cycle %0d: round %0d, %0d cells of class 2 sent and left", cycle, round, STORE_FREED[0] + STORE_FREED[1]);
@@ -2741,7 +2765,7 @@ module tb_tridacna_rb;
       wait_idle();
       release_stored();
     end
-    final_sweep();
+    sweep_and_check();
   endtask
 
   // Leave free chain 0's walker holding only cells of slice 2 while pool 2 is full
@@ -2766,7 +2790,7 @@ module tb_tridacna_rb;
     rb_frame f;
     int      start;
     longint  out_start;
-    cycle_limit = 8000;
+    cycle_limit = cycle + 8000;
     power_up(8);
     mac.mode = MAC_DRAIN;
 
@@ -2816,7 +2840,7 @@ module tb_tridacna_rb;
     out_start = model.cells_out;
     wait_idle(3000);
     $display("cycle %0d: %0d cells sent in %0d cycles", cycle, model.cells_out - out_start, cycle - start);
-    final_sweep();
+    sweep_and_check();
   endtask
 
   // ---------------------------------------------------------------
@@ -3665,7 +3689,7 @@ module tb_tridacna_rb;
     int      busy_again_at;
     int      moved;
     int      kept;
-    cycle_limit = 9000;
+    cycle_limit = cycle + 9000;
     power_up(8);
     mac.mode = MAC_DRAIN;
     moved = 0;
@@ -3711,7 +3735,7 @@ module tb_tridacna_rb;
       model.fail("testbench: the ACKs met the waiting rewind on one side only");
     reg_check(REG_ACK_DROPPED);
     reg_check(REG_FREE_CELLS);
-    final_sweep();
+    sweep_and_check();
   endtask
 
   // ACK of the NACKed frame 1 to 4 cycles after the NACK, into an idle egress
@@ -3723,7 +3747,7 @@ module tb_tridacna_rb;
     logic [15:0] base;
     int          nack_at;
     int          count;
-    cycle_limit = 6000;
+    cycle_limit = cycle + 6000;
     power_up(8);
     mac.mode = MAC_DRAIN;
     for (int cells = 1; cells <= 3; cells++) begin
@@ -3759,7 +3783,7 @@ module tb_tridacna_rb;
     end
     reg_check(REG_ACK_DROPPED);
     reg_check(REG_FREE_CELLS);
-    final_sweep();
+    sweep_and_check();
   endtask
 
   // ACK of every frame up to s - 1, and NACK of s 1 to 4 cycles later
@@ -3776,7 +3800,7 @@ module tb_tridacna_rb;
     rb_frame next;
     int      taken_at;
     bit      whole;
-    cycle_limit = 12000;
+    cycle_limit = cycle + 12000;
     power_up(8);
     mac.mode = MAC_DRAIN;
 
@@ -3838,7 +3862,7 @@ module tb_tridacna_rb;
     reg_write(REG_EXPRESS, 32'h00);
     reg_check(REG_ACK_DROPPED);
     reg_check(REG_FREE_CELLS);
-    final_sweep();
+    sweep_and_check();
   endtask
 
   // Replay of an express class while credits return on half the cycles
@@ -3852,7 +3876,7 @@ module tb_tridacna_rb;
     rb_frame lost2;
     rb_frame f;
     int      order[9] = '{5, 3, 7, 1, 0, 2, 5, 3, 1};
-    cycle_limit = 12000;
+    cycle_limit = cycle + 12000;
     power_up(8);
     reg_write(REG_EXPRESS, 32'h06);
     for (int round = 0; round < 8; round++) begin
@@ -3894,7 +3918,7 @@ module tb_tridacna_rb;
     reg_write(REG_EXPRESS, 32'h00);
     reg_check(REG_ACK_DROPPED);
     reg_check(REG_FREE_CELLS);
-    final_sweep();
+    sweep_and_check();
   endtask
 
   // A NACK far outside the window, then a valid NACK and a second stray one behind it
@@ -3907,7 +3931,7 @@ module tb_tridacna_rb;
     logic [15:0] oldest;
     int          nack_at;
     int          replay_at;
-    cycle_limit = 8000;
+    cycle_limit = cycle + 8000;
     power_up(8);
     mac.mode = MAC_DRAIN;
     for (int c = 0; c < CLASS_COUNT; c++) begin
@@ -3940,7 +3964,7 @@ module tb_tridacna_rb;
       acknowledge_class(c);
     end
     reg_check(REG_FREE_CELLS);
-    final_sweep();
+    sweep_and_check();
   endtask
 
   // ACK/NACK far outside every window 0 to 3 cycles before out_reset falls
@@ -3951,7 +3975,7 @@ module tb_tridacna_rb;
     int          build;
     int          fall;
     logic [1:0]  kind;
-    cycle_limit = 9000;
+    cycle_limit = cycle + 9000;
     power_up(8);
     mac.mode = MAC_DRAIN;
     for (int i = 0; i < 4; i++)
@@ -3983,7 +4007,73 @@ module tb_tridacna_rb;
     end
     f = send(5, 3 * CELL_BYTES);
     wait_idle();
-    final_sweep();
+    sweep_and_check();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Directed cases folded into the acks and full runs
+  // ---------------------------------------------------------------
+
+  // Each case also runs alone under its own name, with the seed that is given here and in
+  // tests/tb/case_runs.txt.
+  function int case_seed(string name);
+    case (name)
+      "rewind_ack":      return 25;
+      "ack_after_nack":  return 26;
+      "ack_nack_gap":    return 27;
+      "express_credits": return 28;
+      "stray_nack":      return 29;
+      "reset_ack":       return 30;
+      "full_store_bank": return 31;
+      "walker_deadlock": return 32;
+      default:           return 0;
+    endcase
+  endfunction
+
+  // Make the agents and the model of a run, all drawing from one stream.
+  function void new_agents(int run_seed);
+    rng = new(longint'(run_seed));
+    model = new;
+    model.trace = $test$plusargs("trace");
+    source = new(model, rng);
+    mac = new(rng);
+    partner = new(rng);
+    axi = new(model, rng);
+    stored_peak = 0;
+  endfunction
+
+  task automatic run_case(string name);
+    case (name)
+      "rewind_ack":      run_rewind_ack();
+      "ack_after_nack":  run_ack_after_nack();
+      "ack_nack_gap":    run_ack_nack_gap();
+      "express_credits": run_express_credits();
+      "stray_nack":      run_stray_nack();
+      "reset_ack":       run_reset_ack();
+      "full_store_bank": run_full_store_bank();
+      "walker_deadlock": run_walker_deadlock();
+      default:           model.fail($sformatf("testbench: no case %s", name));
+    endcase
+  endtask
+
+  // Run a case as if it were a run of its own.
+  // Both resets are asserted for 4 cycles before the case's own agents and model are made, so
+  // that the case's power-up finds the block in reset, as at the start of a run, and draws the
+  // same numbers as its run alone. Cycle numbers in its lines are those of its run alone plus
+  // the cycle that the start line gives.
+  task automatic fold_case(string name);
+    $display("cycle %0d: both resets before the folded case %s", cycle, name);
+    cycle_limit = cycle + 20;
+    rst_n_drive = 0;
+    aresetn_drive = 0;
+    wait_cycles(4);
+    earlier_errors += model.errors;
+    $display("cycle %0d: start of case %s, seed %0d", cycle, name, case_seed(name));
+    new_agents(case_seed(name));
+    run_case(name);
+    $display("cycle %0d: end of case %s, %0d errors", cycle, name, model.errors);
+    if (model.errors > 0)
+      failed_cases = {failed_cases, " ", name};
   endtask
 
   // ---------------------------------------------------------------
@@ -4033,13 +4123,9 @@ module tb_tridacna_rb;
     #(period_ns * 0.1);
     rst_n = 0;
     s_axi_aresetn = 0;
-    rng = new(longint'(seed));
-    model = new;
-    model.trace = $test$plusargs("trace");
-    source = new(model, rng);
-    mac = new(rng);
-    partner = new(rng);
-    axi = new(model, rng);
+    new_agents(seed);
+    if (case_seed(test_name) > 0 && case_seed(test_name) != seed)
+      $display("note: the %s case folded into its sign-off run uses seed %0d", test_name, case_seed(test_name));
     case (test_name)
       "workload":  run_workload();
       "resets":    run_resets();
@@ -4064,14 +4150,11 @@ module tb_tridacna_rb;
       "rate_two_classes": run_rate_behind_bypass("rate_two_classes", 0, 1);
       "express_lag": run_express_lag();
       "rewind_lag": run_rewind_lag();
-      "rewind_ack": run_rewind_ack();
-      "ack_after_nack": run_ack_after_nack();
-      "ack_nack_gap": run_ack_nack_gap();
-      "express_credits": run_express_credits();
-      "stray_nack": run_stray_nack();
-      "reset_ack": run_reset_ack();
-      "full_store_bank": run_full_store_bank();
-      "walker_deadlock": run_walker_deadlock();
+      "rewind_ack", "ack_after_nack", "ack_nack_gap", "express_credits", "stray_nack", "reset_ack",
+      "full_store_bank", "walker_deadlock": begin
+        run_case(test_name);
+        finish_run();
+      end
       default: begin
         $display("unknown run %s", test_name);
         model.errors++;
