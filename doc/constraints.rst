@@ -61,13 +61,23 @@ Modes
      - the scan chains, with every clock gate open
    * - ``capture``
      - 5,000 ps
-     - 0
+     - free
      - 1
-     - the logic into the scan flops, with every clock gate open
+     - the logic into the scan flops, with every clock gate open, and ``scan_en`` into
+       every scan flop
 
-When the flow repairs hold, leave ``scan_en`` and ``test_mode`` free
-(``unset_case_analysis`` on both ports after reading ``func.sdc``), so that the shift
-paths are repaired too.
+The tester drops ``scan_en`` after the last shift pulse, and its fall must reach the scan-enable
+pins of all 83 chains before the capture pulse. ``capture`` therefore holds only ``test_mode`` by
+case analysis and times ``scan_en`` as an input with its port budget (section Top-level ports),
+which also times the logic's and the chains' paths into the scan flops. ``test_mode`` blocks
+``scan_en``'s path into the clock gates' test enable.
+
+The flow repairs in ``func``. It frees ``scan_en`` after reading ``func.sdc``
+(``unset_case_analysis``), so that the shift paths and ``scan_en``'s own tree get hold repair,
+and leaves the tree's setup to ``capture`` (``set_false_path -setup`` from ``scan_en``, in the
+flow only). Setup at the functional period would ask the tree for far more than the 5,000 ps
+period of ``capture``, and the tree that the flow builds for fanout and slew meets ``capture``
+with hundreds of picoseconds to spare.
 
 Top-level ports
 ---------------
@@ -326,9 +336,10 @@ reads hold from the partition about 25 ps better than flat timing does. Set the 
 variable ``SDC_FOR_VIEWS=1`` when you read a mode file to write views, and
 ``drivers.sdc`` is left out.
 
-The views carry no derate, since the top derates each view by 5% as one of its cells. The SRAMs'
-read arcs get their delays times 1.10/1.05 (late) and 0.90/0.95 (early), so that the top's derate
-times them at 10%, as the partition does.
+The views are written from ``func.sdc`` with ``scan_en`` freed, so that they carry its checks into
+the top's ``capture``. They carry no derate, since the top derates each view by 5% as one of its
+cells. The SRAMs' read arcs get their delays times 1.10/1.05 (late) and 0.90/0.95 (early), so that
+the top's derate times them at 10%, as the partition does.
 
 Exceptions
 ----------
@@ -339,9 +350,12 @@ Exceptions
    * - Exception
      - Levels and modes
      - Reason
-   * - ``set_case_analysis`` on ``scan_en`` and ``test_mode``
-     - all
+   * - ``set_case_analysis`` on ``scan_en``
+     - all, ``func`` and ``shift``
      - selects the mode's paths (section Modes)
+   * - ``set_case_analysis`` on ``test_mode``
+     - all, every mode
+     - selects the mode's paths and holds the clock gates open in the test modes
    * - ``create_generated_clock axi_clk``
      - top, ``func``
      - the divider's clock gate makes ``axi_clk``

@@ -16,6 +16,13 @@ set ::env(SDC_FOR_VIEWS) 1
 set ::clock_tree_built $routed
 read_constraints
 
+# Free scan_en, so that the view has its checks at the scan-enable pins for the parent's capture mode
+# Its path through the clock gates' test enable is timed here too, which makes the setup check
+# longer than capture's, where test_mode blocks that path.
+if {[llength [get_ports -quiet scan_en]]} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 # Take the derates off, because the parent derates the view as one of its own cells
 unset_timing_derate
 if {$routed} {

@@ -184,12 +184,16 @@ proc report_cell_counts {file} {
 }
 
 # Time the scan paths too: the functional SDC holds scan_en low by case analysis, so free it for
-# repair, or shift paths would get no hold repair; the port itself is constant in every mode, so its
-# own paths are left out
+# repair, or shift paths would get no hold repair, and scan_en's own tree would get none either
 proc time_scan_paths {} {
   if {[llength [get_ports -quiet scan_en]]} {
     unset_case_analysis [get_ports scan_en]
-    set_false_path -from [get_ports scan_en]
+
+    # Leave scan_en's setup to capture, which times its fall at 5 ns
+    # Its hold is the same in every mode and is repaired here. Setup at the functional period, even
+    # over two periods, made its long buffer chains the cells with the most slack, so that the ECO's
+    # SLVT recovery undid every large batch and left the controller at 35.4% SLVT.
+    set_false_path -setup -from [get_ports scan_en]
   }
 }
 
