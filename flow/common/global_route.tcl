@@ -10,7 +10,8 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment M2 0.4
 set_global_routing_layer_adjustment M3 0.3
 set top_layer [lindex [split $::env(SIGNAL_LAYERS) -] 1]
-set_global_routing_layer_adjustment M4-$top_layer 0.2
+set upper_adjustment [expr {[info exists ::env(ROUTING_LAYER_ADJUSTMENT)] && $::env(ROUTING_LAYER_ADJUSTMENT) ne "" ? $::env(ROUTING_LAYER_ADJUSTMENT) : 0.2}]
+set_global_routing_layer_adjustment M4-$top_layer $upper_adjustment
 global_route -congestion_report_file $reports/global_route_congestion.rpt
 puts "Global route without overflow"
 

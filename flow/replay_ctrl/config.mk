@@ -4,7 +4,7 @@ SRAM_CELLS = fakeram7_128x64
 BLOCKS =
 SIGNAL_LAYERS = M2-M6
 CLOCK_LAYERS = M4-M6
-PLACE_DENSITY = 0.60
+PLACE_DENSITY = 0.55
 NEIGHBOURS = bank_slice
 
 # Repair keeps the port buffers, and may spend 10% of area on 1% of the period
@@ -27,3 +27,8 @@ SLVT_TARGET = 28
 
 # The ECO keeps 10 ps of hold, since sign-off read two scan ends 6 ps worse than the flow's 5 ps
 HOLD_MARGIN = 10
+
+# Global routing keeps 10% of M4 to M6 in hand, not 20%, and placement aims at 55% density, since
+# the controller's routes ask for up to 144% of the horizontal tracks between the class registers
+# and the sequencer, and the detours there cost global routing 150 ps
+ROUTING_LAYER_ADJUSTMENT = 0.1
