@@ -1202,3 +1202,147 @@ gap is the worst setup slack (ps) of the routed A0 layout at 0.941 ns, from ``ma
      - 3,314
      - +36.0
      - `release 1.1 <094-release-1.1.rst>`_
+   * - 100
+     - replay_ctrl
+     - 672a03d
+     - global routing (sequencer and loop repairs)
+     - -40.6
+     - -8.24
+     - none
+     - 0
+     - none
+     - 8,520
+     - none
+     - `repairs of release 1.1's faults <100-fault-repairs.rst>`_
+   * - 101
+     - replay_ctrl
+     - 0301015
+     - global routing (ACK engine and top repairs)
+     - -18.0
+     - -0.33
+     - none
+     - 0
+     - none
+     - 8,182
+     - none
+     - `repairs of release 1.1's faults <100-fault-repairs.rst>`_
+   * - 102
+     - replay_ctrl
+     - 3546a59
+     - final (both groups of repairs)
+     - -66.9
+     - -71.4
+     - 0
+     - 0
+     - 0
+     - 8,337
+     - none
+     - `repairs of release 1.1's faults <100-fault-repairs.rst>`_
+   * - 103
+     - replay_ctrl
+     - b9d94d6
+     - global routing (with the walker and pool repairs)
+     - -165.2
+     - -189.1
+     - none
+     - 0
+     - none
+     - 8,311
+     - none
+     - `repairs of release 1.1's faults <100-fault-repairs.rst>`_
+   * - 104
+     - replay_ctrl
+     - 30c4b4a
+     - global routing (with the constraint repairs), density 0.60, 20% of M4 to M6 kept
+     - -176.2
+     - -182.3
+     - none
+     - 0
+     - none
+     - 8,304
+     - none
+     - `repairs of release 1.1's faults <100-fault-repairs.rst>`_
+   * - 105
+     - replay_ctrl
+     - 30c4b4a
+     - global routing, as run 104 with routability-driven placement
+     - -176.2
+     - -182.3
+     - none
+     - 0
+     - none
+     - 8,304
+     - none
+     - `repairs of release 1.1's faults <100-fault-repairs.rst>`_
+   * - 106
+     - replay_ctrl
+     - 30c4b4a
+     - global routing, density 0.55
+     - -120.3
+     - -186.7
+     - none
+     - 0
+     - none
+     - none
+     - none
+     - `repairs of release 1.1's faults <100-fault-repairs.rst>`_
+   * - 107
+     - replay_ctrl
+     - 30c4b4a
+     - detailed routing stopped with 45 violations, 10% of M4 to M6 kept
+     - -120.0 (global routing)
+     - -109.4
+     - none
+     - 0
+     - 45
+     - 8,301
+     - none
+     - `repairs of release 1.1's faults <100-fault-repairs.rst>`_
+   * - 108
+     - replay_ctrl
+     - 30c4b4a
+     - final, density 0.55 and 10% kept; the flow stops on 32.7% SLVT
+     - -21.8
+     - -2.52
+     - 0
+     - 0
+     - 0
+     - 8,415
+     - none
+     - `repairs of release 1.1's faults <100-fault-repairs.rst>`_
+   * - 109
+     - bank_slice
+     - d699a4f
+     - sign-off of the present netlist (``make signoff``), SIGNOFF PASS
+     - +9.1
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 1,815
+     - none
+     - `repairs of release 1.1's faults <100-fault-repairs.rst>`_
+   * - 110
+     - replay_ctrl
+     - d699a4f
+     - final in the sign-off clones, as run 108; no sign-off run
+     - -21.8
+     - -2.52
+     - 0
+     - 0
+     - 0
+     - 8,415
+     - none
+     - `repairs of release 1.1's faults <100-fault-repairs.rst>`_
+   * - 111
+     - bank_slice B0
+     - d699a4f
+     - B0 rounds (``make signoff-b0``), 32.0% of the instances touched, stopped
+     - -3.8
+     - -0.04
+     - 0
+     - 0
+     - 0
+     - none
+     - -3.8
+     - `repairs of release 1.1's faults <100-fault-repairs.rst>`_
