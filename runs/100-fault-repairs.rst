@@ -23,7 +23,8 @@ RTL and passes on the new one (tests guide, Directed cases and Known misses):
 
 Runs 100 to 108 laid out the controller alone, with the bank slice of the same commit, by the
 flow's own timing at SS and 0.980 ns. Runs 109 to 111 are the first sign-off runs of the new
-netlist, from clean clones of commit d699a4f. The new netlist does not close: the controller
+netlist, from clean clones of commit d699a4f, and runs 112 and 113 looked into the bank slice's
+B0 rounds. The new netlist does not close: the controller
 misses 0.980 ns, so neither revision was signed off, and release 1.1 stays the last
 signed-off build.
 
@@ -144,11 +145,24 @@ Sign-off of the new netlist
   and end 3.8 ps short after touching 4,453 instances, 32.0% of 13,917 against the 3% limit,
   so ``make eco-b0`` stops there. Its first round alone touched 4,241.
 
+Two more bank slice runs looked for the cause of run 111. With ``scan_en`` left out of the
+flow's repairs again, as in release 1.1, but timed in capture as now (run 112, from commit
+764ec53), the A0 layout meets 0.980 ns by the flow's timing and its B0 rounds start 19.7 ps
+short and touch 276 instances (1.90%), release 1.1's count. With ``scan_en`` left out of the
+B0 rounds alone, on the A0 layout of run 111 (run 113), the rounds touched the same 4,453
+instances. So the A0 layout that ``scan_en``'s hold repair builds, not the rounds' own repair
+of ``scan_en``, leads the rounds to touch 32%, and why was not traced. Neither setting is in
+the tree: run 112's leaves the bank slice's ``scan_en`` hold in capture unrepaired, which its
+sign-off would fail by 2.75 ps at FF on release 1.1's layout, and run 113's changed nothing.
+
+``runs/signoff.csv`` holds run 109's figures for the bank slice and release 1.1's for the other
+levels, since only the bank slice was signed off here.
+
 What was not checked
 --------------------
 
 No level of the new netlist was signed off at B0, and the controller and the top were not
 signed off at A0. Flat timing, IR drop, power and the hand-off of the new netlist were not run.
-The controller's trials time the level alone by the flow's timing, not the sign-off's. The
-cause of the bank slice's larger B0 gap was not traced beyond its A0 slack, which fell from
-+14.0 to +9.1 ps once ``scan_en``'s hold was repaired.
+The controller's trials time the level alone by the flow's timing, not the sign-off's. Why the
+bank slice's A0 layout with ``scan_en``'s hold repair (setup +9.1 ps, against +14.0 ps in
+release 1.1) leads its B0 rounds to touch 32% was not traced beyond runs 112 and 113.

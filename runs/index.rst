@@ -1346,3 +1346,27 @@ gap is the worst setup slack (ps) of the routed A0 layout at 0.941 ns, from ``ma
      - none
      - -3.8
      - `repairs of release 1.1's faults <100-fault-repairs.rst>`_
+   * - 112
+     - bank_slice B0
+     - 764ec53
+     - B0 rounds, with scan_en left out of the flow's repairs (not kept)
+     - met
+     - 0
+     - 0
+     - 0
+     - 0
+     - none
+     - -19.7 (start)
+     - `repairs of release 1.1's faults <100-fault-repairs.rst>`_
+   * - 113
+     - bank_slice B0
+     - 764ec53
+     - B0 rounds on run 111's A0 layout with scan_en left out of the rounds' repairs (not kept)
+     - -3.8
+     - -0.04
+     - 0
+     - 0
+     - 0
+     - none
+     - -18.6 (start)
+     - `repairs of release 1.1's faults <100-fault-repairs.rst>`_

@@ -4,18 +4,18 @@ bank_slice,bench_in_cells_per_kcycle,1000
 bank_slice,bench_out_cells_per_kcycle,1000
 bank_slice,bench_window_end_ns,4806.16
 bank_slice,bench_window_start_ns,886.165
-bank_slice,cell_area_um2,1863.98
+bank_slice,cell_area_um2,1815.18
 bank_slice,core_area_um2,8461.07
 bank_slice,die_area_um2,15342.2
 bank_slice,excepted_endpoints,0
-bank_slice,exceptions,6
-bank_slice,hold_slack_ns,0.006359
+bank_slice,exceptions,5
+bank_slice,hold_slack_ns,0.00619
 bank_slice,period_ns,0.98
-bank_slice,power_mw,32.5919
-bank_slice,setup_slack_ns,0.014036
+bank_slice,power_mw,32.2695
+bank_slice,setup_slack_ns,0.009132
 bank_slice,synth_cells,7088
-bank_slice,timed_endpoints,14922
-bank_slice,wire_length_um,218059
+bank_slice,timed_endpoints,16539
+bank_slice,wire_length_um,216674
 bank_slice_b0,bench_cycles,5320
 bank_slice_b0,bench_in_cells_per_kcycle,1000
 bank_slice_b0,bench_out_cells_per_kcycle,1000
@@ -93,6 +93,7 @@ tridacna_rb_b0,bench_out_cells_per_kcycle,1000
 tridacna_rb_b0,bench_window_end_ns,4806.16
 tridacna_rb_b0,bench_window_start_ns,886.165
 tridacna_rb_b0,cell_area_um2,3314.15
+tridacna_rb_b0,cells_touched,18
 tridacna_rb_b0,core_area_um2,120063
 tridacna_rb_b0,die_area_um2,121684
 tridacna_rb_b0,excepted_endpoints,36
@@ -105,4 +106,3 @@ tridacna_rb_b0,setup_slack_ns,0.036036
 tridacna_rb_b0,synth_cells,12802
 tridacna_rb_b0,timed_endpoints,47493
 tridacna_rb_b0,wire_length_um,200684
-tridacna_rb_b0,cells_touched,18
