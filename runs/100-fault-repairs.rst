@@ -25,8 +25,8 @@ Runs 100 to 108 laid out the controller alone, with the bank slice of the same c
 flow's own timing at SS and 0.980 ns. Runs 109 to 111 are the first sign-off runs of the new
 netlist, from clean clones of commit d699a4f, and runs 112 and 113 looked into the bank slice's
 B0 rounds. The new netlist does not close: the controller
-misses 0.980 ns, so neither revision was signed off, and release 1.1 stays the last
-signed-off build.
+misses 0.980 ns, so neither revision was signed off, and release 1.1 stays the last build
+whose layouts close.
 
 The controller's congestion
 ---------------------------
