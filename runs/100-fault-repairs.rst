@@ -23,7 +23,7 @@ RTL and passes on the new one (tests guide, Directed cases and Known misses):
 
 Runs 100 to 108 laid out the controller alone, with the bank slice of the same commit, by the
 flow's own timing at SS and 0.980 ns. Runs 109 to 111 are the first sign-off runs of the new
-netlist, from clean clones of commit d699a4f, and runs 112 and 113 looked into the bank slice's
+netlist, from clean clones of commit d699a4f, and runs 112 to 114 looked into the bank slice's
 B0 rounds. The new netlist does not close: the controller
 misses 0.980 ns, so neither revision was signed off, and release 1.1 stays the last build
 whose layouts close.
@@ -155,6 +155,13 @@ of ``scan_en``, leads the rounds to touch 32%, and why was not traced. Neither s
 the tree: run 112's leaves the bank slice's ``scan_en`` hold in capture unrepaired, which its
 sign-off would fail by 2.75 ps at FF on release 1.1's layout, and run 113's changed nothing.
 
+Hold repair at global routing then inserted 921 buffers and gave up (RSZ-0066), where release
+1.1's flow inserted 1,848 before giving up, so the A0 layout has 617 fewer cells (13,917
+against 14,534). Run 114 left ``scan_en`` out of that repair alone, keeping its hold repair at
+the clock tree and in the ECO stage, and out of the B0 rounds: the B0 rounds then touched 117
+instances (0.83%) and met 0.941 ns, but the A0 layout missed 0.980 ns by 11.7 ps by the flow's
+timing, so that setting is not kept either.
+
 ``runs/signoff.csv`` holds run 109's figures for the bank slice and release 1.1's for the other
 levels, since only the bank slice was signed off here.
 
@@ -165,4 +172,5 @@ No level of the new netlist was signed off at B0, and the controller and the top
 signed off at A0. Flat timing, IR drop, power and the hand-off of the new netlist were not run.
 The controller's trials time the level alone by the flow's timing, not the sign-off's. Why the
 bank slice's A0 layout with ``scan_en``'s hold repair (setup +9.1 ps, against +14.0 ps in
-release 1.1) leads its B0 rounds to touch 32% was not traced beyond runs 112 and 113.
+release 1.1) leads its B0 rounds to touch 32% was traced to the hold repair at global routing (runs 112 to
+114), and no setting that closes both revisions was found.

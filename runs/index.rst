@@ -1370,3 +1370,15 @@ gap is the worst setup slack (ps) of the routed A0 layout at 0.941 ns, from ``ma
      - none
      - -18.6 (start)
      - `repairs of release 1.1's faults <100-fault-repairs.rst>`_
+   * - 114
+     - bank_slice B0
+     - f76b288
+     - B0 rounds, scan_en left out of the hold repair at global routing and of the rounds (not kept); A0 final -11.7 ps
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - none
+     - -50.7 (start), met
+     - `repairs of release 1.1's faults <100-fault-repairs.rst>`_
