@@ -145,18 +145,19 @@ Sign-off of the new netlist
   and end 3.8 ps short after touching 4,453 instances, 32.0% of 13,917 against the 3% limit,
   so ``make eco-b0`` stops there. Its first round alone touched 4,241.
 
-Two more bank slice runs looked for the cause of run 111. With ``scan_en`` left out of the
+Three more bank slice runs looked for the cause of run 111. With ``scan_en`` left out of the
 flow's repairs again, as in release 1.1, but timed in capture as now (run 112, from commit
 764ec53), the A0 layout meets 0.980 ns by the flow's timing and its B0 rounds start 19.7 ps
 short and touch 276 instances (1.90%), release 1.1's count. With ``scan_en`` left out of the
 B0 rounds alone, on the A0 layout of run 111 (run 113), the rounds touched the same 4,453
 instances. So the A0 layout that ``scan_en``'s hold repair builds, not the rounds' own repair
-of ``scan_en``, leads the rounds to touch 32%, and why was not traced. Neither setting is in
+of ``scan_en``, leads the rounds to touch 32%. Neither setting is in
 the tree: run 112's leaves the bank slice's ``scan_en`` hold in capture unrepaired, which its
 sign-off would fail by 2.75 ps at FF on release 1.1's layout, and run 113's changed nothing.
 
-Hold repair at global routing then inserted 921 buffers and gave up (RSZ-0066), where release
-1.1's flow inserted 1,848 before giving up, so the A0 layout has 617 fewer cells (13,917
+With ``scan_en``'s hold timed, the hold repair at global routing inserts 921 buffers and gives
+up (RSZ-0066), where release 1.1's flow inserted 1,848 before giving up, so the A0 layout has
+617 fewer cells (13,917
 against 14,534). Run 114 left ``scan_en`` out of that repair alone, keeping its hold repair at
 the clock tree and in the ECO stage, and out of the B0 rounds: the B0 rounds then touched 117
 instances (0.83%) and met 0.941 ns, but the A0 layout missed 0.980 ns by 11.7 ps by the flow's
@@ -170,7 +171,6 @@ What was not checked
 
 No level of the new netlist was signed off at B0, and the controller and the top were not
 signed off at A0. Flat timing, IR drop, power and the hand-off of the new netlist were not run.
-The controller's trials time the level alone by the flow's timing, not the sign-off's. Why the
-bank slice's A0 layout with ``scan_en``'s hold repair (setup +9.1 ps, against +14.0 ps in
-release 1.1) leads its B0 rounds to touch 32% was traced to the hold repair at global routing (runs 112 to
-114), and no setting that closes both revisions was found.
+The controller's trials time the level alone by the flow's timing, not the sign-off's. The bank
+slice's larger B0 rounds were traced to the hold repair at global routing (runs 112 to 114),
+and no setting that closes both of its revisions with ``scan_en``'s hold repaired was found.
