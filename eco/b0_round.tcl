@@ -174,11 +174,14 @@ if {$round == 1} {
 
 # Repair slew and load, then setup at the slow corner by sizing, threshold swaps, buffering and moves;
 # pins stay on their nets and logic keeps its form, and the repair's last steps, which may change the
-# clock tree, are left out
+# clock tree, are left out; the hook keeps the repair to the cells of failing paths
 global_route -start_incremental
 repair_design
 run_hook repair
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_last_gasp
+set eco_repair_options {}
+run_hook eco_repair
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_last_gasp \
+  {*}$eco_repair_options
 
 # Swap the cells on each path under the swap margin to the next faster threshold voltage, one at a
 # time and the worst path first, and keep a swap only where the path's end gains 0.5 ps and the hold
