@@ -56,23 +56,27 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
-# Place the SRAMs in a row along the north edge, in four pairs; SRAM k holds descriptors of classes k
-# and k xor 1, so each pair faces a channel that holds those two classes' acknowledge logic
+# Place the SRAMs along the north edge in four pairs, back to back with their pins facing out; SRAM k
+# holds descriptors of classes k and k xor 1, so each pair has those two classes' acknowledge logic on
+# either side. Only M5 and M6 cross an SRAM, so the pairs keep out of the middle of the strip, through
+# which the traffic between the class registers, the sequencer and the ACK engine runs: their centres
+# stand at 8% and 24% of the core's width from either end
 set core_left $core_margin
 set core_top [expr {$core_margin + $core_height}]
-set pair_width [expr {$core_width / 4}]
-set pair_channel [expr {$pair_width - 2 * $sram_width - 2 * $halo}]
+set pair_centres {0.08 0.24 0.76 0.92}
 set y [expr {floor(($core_top - $sram_height) / $row_height + 1e-6) * $row_height}]
+set centres {}
 dict for {port sram} $sram_by_port {
-  set pair_left [expr {$core_left + ($port / 2) * $pair_width + $halo}]
+  set centre [expr {$core_left + [lindex $pair_centres [expr {$port / 2}]] * $core_width}]
   if {$port % 2 == 0} {
-    set x $pair_left
-    set orientation MY
-  } else {
-    set x [expr {$pair_left + $sram_width + $pair_channel}]
+    set x [expr {$centre - $halo - $sram_width}]
     set orientation R0
+    lappend centres [format %.3f $centre]
+  } else {
+    set x [expr {$centre + $halo}]
+    set orientation MY
   }
   set x [expr {floor($x / $site_width + 1e-6) * $site_width}]
   place_macro -macro_name [$sram getName] -location [list $x $y] -orientation $orientation
 }
-puts [format "Pairs of SRAMs %.3f um apart, %.3f um channel in each" $pair_width $pair_channel]
+puts "Pairs of SRAMs centred at [join $centres {, }] um"
