@@ -17,11 +17,13 @@ export ECO_SLVT_LIMIT ?= 31.9
 export ECO_SWAP_SHARE ?= 0.5
 
 # Threshold swaps and the repair on routed wires aim at zero setup slack, or past it where a level
-# needs more: the controller's sequencer lengths read about 1 ps worse in flat timing than at its own
-# level, and sign-off read them up to 2.7 ps worse than the flow's extraction. The aim is passed to
-# each round on its command line, not exported, so that a make that calls make for each level (make
-# signoff-b0) gives each level its own.
-ECO_AIM_replay_ctrl = 5
+# needs more: sign-off read the controller's B0 paths from the sequencer's choice registers to its
+# send positions 7.7 ps worse than the flow's extraction (-2.2 ps against +5.5 ps with an aim of 5,
+# run 127); with an aim of 12 the rounds end at +6.8 ps by the flow and +0.8 ps by sign-off, after
+# touching 1.07% of the instances (run 128). The aim is passed to each round on its command line,
+# not exported, so that a make that calls make for each level (make signoff-b0) gives each level
+# its own.
+ECO_AIM_replay_ctrl = 12
 ECO_AIM = $(or $(ECO_AIM_$(LEVEL)),0)
 ECO_TOUCH_LIMIT = 3
 
