@@ -76,6 +76,7 @@ hold buffers that no timing needs with 5 ps kept (alone and flat, three modes, F
      - Cells at netlist freeze 89a8c14 (synthesis, placed)
      - Hold buffers that no timing needs at that freeze, 5 ps kept (recoverable)
      - Cells at release 1.1's netlist freeze (synthesis, placed)
+     - Cells at release 1.2's netlist freeze (synthesis, placed)
    * - bank_slice (each of 4)
      - 20,000
      - 13,700 at netlist freeze 89a8c14; 12,000 before (runs 18 to 20)
@@ -90,6 +91,8 @@ hold buffers that no timing needs with 5 ps kept (alone and flat, three modes, F
        the SRAMs, where the fourth full pass placed 15,407)
      - 849 of 3,704
      - 7,088 and 14,534 (unchanged)
+     - 7,088 and 13,917 (``scan_en``'s hold now repaired, with fewer hold buffers on the
+       SRAM inputs)
    * - replay_ctrl
      - 19,000
      - 57,600
@@ -105,6 +108,8 @@ hold buffers that no timing needs with 5 ps kept (alone and flat, three modes, F
      - 48,431 and 62,621 (the start permission, two kept NACK slots, the bank path's early
        frame choice, the line of 4 cells with its opening rules and the cut rests; repairs keep
        20 ps of setup for B0, which adds buffers and sizes)
+     - 48,575 and 61,964 (the repairs of release 1.1's faults; the SRAM pairs out of the
+       middle of the strip)
    * - tridacna_rb (own logic)
      - 13,000
      - 20,400 at release 1.1's netlist freeze; 16,900 before
@@ -117,6 +122,7 @@ hold buffers that no timing needs with 5 ps kept (alone and flat, three modes, F
      - 1,345 of 4,750
      - 12,802 and 20,716 (the line's two more 512-bit entries, 1,024 flops, its 5:1 data
        multiplexer, the start permission at the ingress, and their buffers)
+     - 12,807 and 20,703
    * - whole design
      - 112,000
      - 132,800 at release 1.1's netlist freeze; 129,300 at netlist freeze 89a8c14; 122,500
@@ -127,6 +133,7 @@ hold buffers that no timing needs with 5 ps kept (alone and flat, three modes, F
      - 85,135 and 132,687
      - 4,866 (4 x 849 + 125 + 1,345)
      - 89,585 and 141,473
+     - 89,734 and 138,335
 
 ``CLASSES`` stays at 8, its largest value. No logic is added or cut to reach a size. The
 columns from "Cells at synthesis" to "Reason" are the layouts of runs 18 to 20; the last two
@@ -144,6 +151,13 @@ design's plan moves with it to 132,800. The controller's growth of 5,286 placed 
 within 10% of its plan, which stands, and the bank slice is unchanged. With these plans the
 bank slice is 6.1% over, the controller 8.7% over, the top 1.5% over and the whole design 6.5%
 over. The recoverable hold buffers were not counted again for this freeze.
+
+Release 1.2's netlist freeze repairs release 1.1's faults and keeps every plan. Its layouts
+(runs 123 to 125) place the bank slice 1.6% over 13,700, the controller 7.6% over 57,600, the
+top 1.5% over 20,400 and the whole design 4.2% over 132,800. The bank slice has 617 fewer
+placed cells than at release 1.1 at the same synthesis, because the flow now repairs the hold
+of ``scan_en`` and its hold repair at global routing pads fewer SRAM inputs before it ends;
+hold at FF keeps 6.2 ps at sign-off. The recoverable hold buffers were not counted again.
 
 The kit's SRAMs are single-port, with one access per cycle and read data valid about
 220 ps after the clock edge. They have a typical timing view only and are timed with a

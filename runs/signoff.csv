@@ -39,18 +39,18 @@ replay_ctrl,bench_in_cells_per_kcycle,1000
 replay_ctrl,bench_out_cells_per_kcycle,1000
 replay_ctrl,bench_window_end_ns,4806.16
 replay_ctrl,bench_window_start_ns,886.165
-replay_ctrl,cell_area_um2,8383.75
+replay_ctrl,cell_area_um2,8370.71
 replay_ctrl,core_area_um2,18365.3
 replay_ctrl,die_area_um2,19283.4
 replay_ctrl,excepted_endpoints,0
-replay_ctrl,exceptions,6
-replay_ctrl,hold_slack_ns,0.006088
+replay_ctrl,exceptions,5
+replay_ctrl,hold_slack_ns,0.007277
 replay_ctrl,period_ns,0.98
-replay_ctrl,power_mw,45.6522
-replay_ctrl,setup_slack_ns,0.017611
-replay_ctrl,synth_cells,48431
-replay_ctrl,timed_endpoints,48039
-replay_ctrl,wire_length_um,613221
+replay_ctrl,power_mw,45.878
+replay_ctrl,setup_slack_ns,0.02491
+replay_ctrl,synth_cells,48575
+replay_ctrl,timed_endpoints,54726
+replay_ctrl,wire_length_um,657041
 replay_ctrl_b0,bench_cycles,5320
 replay_ctrl_b0,bench_in_cells_per_kcycle,1000
 replay_ctrl_b0,bench_out_cells_per_kcycle,1000
@@ -74,19 +74,19 @@ tridacna_rb,bench_in_cells_per_kcycle,1000
 tridacna_rb,bench_out_cells_per_kcycle,1000
 tridacna_rb,bench_window_end_ns,4806.16
 tridacna_rb,bench_window_start_ns,886.165
-tridacna_rb,cell_area_um2,3313.89
+tridacna_rb,cell_area_um2,3321.85
 tridacna_rb,core_area_um2,120063
 tridacna_rb,die_area_um2,121684
 tridacna_rb,excepted_endpoints,36
-tridacna_rb,exceptions,8
-tridacna_rb,hold_slack_ns,0.006335
+tridacna_rb,exceptions,7
+tridacna_rb,hold_slack_ns,0.004588
 tridacna_rb,max_delays_ns,2.99
 tridacna_rb,period_ns,0.98
-tridacna_rb,power_mw,185.897
-tridacna_rb,setup_slack_ns,0.01804
-tridacna_rb,synth_cells,12802
-tridacna_rb,timed_endpoints,47493
-tridacna_rb,wire_length_um,200681
+tridacna_rb,power_mw,184.784
+tridacna_rb,setup_slack_ns,0.016758
+tridacna_rb,synth_cells,12807
+tridacna_rb,timed_endpoints,53023
+tridacna_rb,wire_length_um,202535
 tridacna_rb_b0,bench_cycles,5320
 tridacna_rb_b0,bench_in_cells_per_kcycle,1000
 tridacna_rb_b0,bench_out_cells_per_kcycle,1000
