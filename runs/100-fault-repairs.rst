@@ -174,3 +174,5 @@ signed off at A0. Flat timing, IR drop, power and the hand-off of the new netlis
 The controller's trials time the level alone by the flow's timing, not the sign-off's. The bank
 slice's larger B0 rounds were traced to the hold repair at global routing (runs 112 to 114),
 and no setting that closes both of its revisions with ``scan_en``'s hold repaired was found.
+
+The run record "Closure of the repaired netlist" follows on from these runs and closes both misses.

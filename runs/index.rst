@@ -1382,3 +1382,207 @@ gap is the worst setup slack (ps) of the routed A0 layout at 0.941 ns, from ``ma
      - none
      - -50.7 (start), met
      - `repairs of release 1.1's faults <100-fault-repairs.rst>`_
+   * - 115
+     - bank_slice B0
+     - 91ca092
+     - B0 rounds on run 111's A0 layout, setup repair kept to failing paths; 29 instances touched (0.21%)
+     - +0.03
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - none
+     - -18.6 (start), met
+     - `closure of the repaired netlist <115-closure.rst>`_
+   * - 116
+     - replay_ctrl
+     - 91ca092
+     - global route, SRAM pairs back to back in each quarter, density 0.55
+     - -66.2
+     - -44.57
+     - -1.9
+     - 0
+     - none
+     - 8,395
+     - none
+     - `closure of the repaired netlist <115-closure.rst>`_
+   * - 117
+     - replay_ctrl
+     - 91ca092
+     - global route, SRAM pairs packed at both ends; overflow, stage stopped
+     - none
+     - none
+     - none
+     - not 0 (198% at the worst gcell edge)
+     - none
+     - none
+     - none
+     - `closure of the repaired netlist <115-closure.rst>`_
+   * - 118
+     - replay_ctrl
+     - 91ca092
+     - global route as run 116 with the tool's clock tree repair; each round undone, as run 116
+     - -66.2
+     - -44.57
+     - -1.9
+     - 0
+     - none
+     - 8,395
+     - none
+     - `closure of the repaired netlist <115-closure.rst>`_
+   * - 119
+     - replay_ctrl
+     - 91ca092
+     - final, SRAM pairs as run 116, density 0.50
+     - +11.1
+     - 0
+     - 0
+     - 0
+     - 0
+     - 8,405
+     - none
+     - `closure of the repaired netlist <115-closure.rst>`_
+   * - 120
+     - replay_ctrl
+     - 91ca092
+     - final, SRAM pairs at 8, 24, 76 and 92% of the width, density 0.55 (kept)
+     - +20.4
+     - 0
+     - 0
+     - 0
+     - 0
+     - 8,429
+     - none
+     - `closure of the repaired netlist <115-closure.rst>`_
+   * - 121
+     - replay_ctrl
+     - 91ca092
+     - ECO stage, SRAM pairs as run 120, density 0.50; global route +13.2 ps (not kept)
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 8,438
+     - none
+     - `closure of the repaired netlist <115-closure.rst>`_
+   * - 122
+     - replay_ctrl B0
+     - 91ca092
+     - B0 rounds on run 120's layout; 358 instances touched (0.58%)
+     - +5.5
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 8,435
+     - -13.8 (start), met
+     - `closure of the repaired netlist <115-closure.rst>`_
+   * - 123
+     - bank_slice
+     - 799a96a
+     - sign-off of release 1.2 (``make signoff``), SIGNOFF PASS
+     - +9.1
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 1,815
+     - none
+     - `closure of the repaired netlist <115-closure.rst>`_
+   * - 124
+     - replay_ctrl
+     - 799a96a
+     - sign-off of release 1.2 (``make signoff``), SIGNOFF PASS
+     - +24.9
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 8,371
+     - none
+     - `closure of the repaired netlist <115-closure.rst>`_
+   * - 125
+     - tridacna_rb
+     - 799a96a
+     - sign-off of release 1.2 (``make signoff``), SIGNOFF OPEN on the IR ``tool:`` row
+     - +16.8
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 3,322
+     - none
+     - `closure of the repaired netlist <115-closure.rst>`_
+   * - 126
+     - bank_slice B0
+     - 5027788
+     - B0 sign-off (first ``make signoff-b0``), SIGNOFF PASS; 29 instances touched
+     - +8.4
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 1,815
+     - +8.4
+     - `closure of the repaired netlist <115-closure.rst>`_
+   * - 127
+     - replay_ctrl B0
+     - 5027788
+     - B0 sign-off (first ``make signoff-b0``), aim 5 ps, SIGNOFF FAIL on slack; run stopped
+     - -2.2
+     - -0.004
+     - +7.2
+     - 0
+     - 0
+     - 8,376
+     - -2.2
+     - `closure of the repaired netlist <115-closure.rst>`_
+   * - 128
+     - replay_ctrl B0
+     - 5027788
+     - B0 rounds with an aim of 12 ps on run 124's layout, sign-off's slack check alone; 662 instances touched
+     - +0.8
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - none
+     - +0.8
+     - `closure of the repaired netlist <115-closure.rst>`_
+   * - 129
+     - bank_slice B0
+     - f0d4e00
+     - sign-off of release 1.2 (``make signoff-b0``), SIGNOFF PASS; 29 instances touched
+     - +8.4
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 1,815
+     - +8.4
+     - `closure of the repaired netlist <115-closure.rst>`_
+   * - 130
+     - replay_ctrl B0
+     - f0d4e00
+     - sign-off of release 1.2 (``make signoff-b0``), SIGNOFF PASS; 662 instances touched
+     - +0.8
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 8,379
+     - +0.8
+     - `closure of the repaired netlist <115-closure.rst>`_
+   * - 131
+     - tridacna_rb B0
+     - f0d4e00
+     - sign-off of release 1.2 (``make signoff-b0``), SIGNOFF OPEN on the IR ``tool:`` row; 12 instances touched
+     - +27.8
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 3,322
+     - +27.8
+     - `closure of the repaired netlist <115-closure.rst>`_

@@ -21,19 +21,19 @@ bank_slice_b0,bench_in_cells_per_kcycle,1000
 bank_slice_b0,bench_out_cells_per_kcycle,1000
 bank_slice_b0,bench_window_end_ns,4806.16
 bank_slice_b0,bench_window_start_ns,886.165
-bank_slice_b0,cell_area_um2,1867.16
-bank_slice_b0,cells_touched,312
+bank_slice_b0,cell_area_um2,1815.18
+bank_slice_b0,cells_touched,29
 bank_slice_b0,core_area_um2,8461.07
 bank_slice_b0,die_area_um2,15342.2
 bank_slice_b0,excepted_endpoints,0
-bank_slice_b0,exceptions,6
-bank_slice_b0,hold_slack_ns,0.006782
+bank_slice_b0,exceptions,5
+bank_slice_b0,hold_slack_ns,0.00619
 bank_slice_b0,period_ns,0.941
-bank_slice_b0,power_mw,33.5748
-bank_slice_b0,setup_slack_ns,0.018564
+bank_slice_b0,power_mw,33.2212
+bank_slice_b0,setup_slack_ns,0.00844
 bank_slice_b0,synth_cells,7088
-bank_slice_b0,timed_endpoints,14922
-bank_slice_b0,wire_length_um,218259
+bank_slice_b0,timed_endpoints,16539
+bank_slice_b0,wire_length_um,216675
 replay_ctrl,bench_cycles,5320
 replay_ctrl,bench_in_cells_per_kcycle,1000
 replay_ctrl,bench_out_cells_per_kcycle,1000
@@ -56,19 +56,19 @@ replay_ctrl_b0,bench_in_cells_per_kcycle,1000
 replay_ctrl_b0,bench_out_cells_per_kcycle,1000
 replay_ctrl_b0,bench_window_end_ns,4806.16
 replay_ctrl_b0,bench_window_start_ns,886.165
-replay_ctrl_b0,cell_area_um2,8397.18
-replay_ctrl_b0,cells_touched,906
+replay_ctrl_b0,cell_area_um2,8379.16
+replay_ctrl_b0,cells_touched,713
 replay_ctrl_b0,core_area_um2,18365.3
 replay_ctrl_b0,die_area_um2,19283.4
 replay_ctrl_b0,excepted_endpoints,0
-replay_ctrl_b0,exceptions,6
-replay_ctrl_b0,hold_slack_ns,0.005637
+replay_ctrl_b0,exceptions,5
+replay_ctrl_b0,hold_slack_ns,0.007276
 replay_ctrl_b0,period_ns,0.941
-replay_ctrl_b0,power_mw,47.1708
-replay_ctrl_b0,setup_slack_ns,0.005984
-replay_ctrl_b0,synth_cells,48431
-replay_ctrl_b0,timed_endpoints,48039
-replay_ctrl_b0,wire_length_um,612241
+replay_ctrl_b0,power_mw,47.4095
+replay_ctrl_b0,setup_slack_ns,0.000848
+replay_ctrl_b0,synth_cells,48575
+replay_ctrl_b0,timed_endpoints,54726
+replay_ctrl_b0,wire_length_um,657403
 tridacna_rb,bench_cycles,5320
 tridacna_rb,bench_in_cells_per_kcycle,1000
 tridacna_rb,bench_out_cells_per_kcycle,1000
@@ -92,17 +92,17 @@ tridacna_rb_b0,bench_in_cells_per_kcycle,1000
 tridacna_rb_b0,bench_out_cells_per_kcycle,1000
 tridacna_rb_b0,bench_window_end_ns,4806.16
 tridacna_rb_b0,bench_window_start_ns,886.165
-tridacna_rb_b0,cell_area_um2,3314.15
-tridacna_rb_b0,cells_touched,18
+tridacna_rb_b0,cell_area_um2,3321.95
+tridacna_rb_b0,cells_touched,14
 tridacna_rb_b0,core_area_um2,120063
 tridacna_rb_b0,die_area_um2,121684
 tridacna_rb_b0,excepted_endpoints,36
-tridacna_rb_b0,exceptions,8
-tridacna_rb_b0,hold_slack_ns,0.006335
+tridacna_rb_b0,exceptions,7
+tridacna_rb_b0,hold_slack_ns,0.004588
 tridacna_rb_b0,max_delays_ns,2.97
 tridacna_rb_b0,period_ns,0.941
-tridacna_rb_b0,power_mw,191.745
-tridacna_rb_b0,setup_slack_ns,0.036036
-tridacna_rb_b0,synth_cells,12802
-tridacna_rb_b0,timed_endpoints,47493
-tridacna_rb_b0,wire_length_um,200684
+tridacna_rb_b0,power_mw,190.519
+tridacna_rb_b0,setup_slack_ns,0.027755
+tridacna_rb_b0,synth_cells,12807
+tridacna_rb_b0,timed_endpoints,53023
+tridacna_rb_b0,wire_length_um,202539
