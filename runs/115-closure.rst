@@ -23,8 +23,8 @@ routed wires through a hook (tools guide). On run 111's A0 layout the three roun
 The controller's congestion
 ---------------------------
 
-Run 108's congestion report puts the horizontal overflow at x = 170 to 210 um and 260 to 300 um and
-nowhere else. There two SRAMs of neighbouring pairs stood back to back, each 16.7 by 21.6 um,
+Run 108's congestion report puts 98% of the horizontal overflow at x = 170 to 220 um and 260 to
+300 um. There two SRAMs of neighbouring pairs stood back to back, each 16.7 by 21.6 um,
 blocking M1 to M4, so that 44% of the core's height had only M6 to cross them horizontally. The
 registers of the sequencer lay between x = 130 and 357 um, the class registers mostly west of
 132 um and the ACK engine east of 303 um, so the traffic between them crosses the middle of the
@@ -101,7 +101,7 @@ written by ``make b0-configs`` from A0 layouts of commit 799a96a built as ``make
 them, and committed as 5027788 (bank slice 13,917 logic cells, controller 61,964, top 20,703,
 the same counts as the A0 clone's layouts). Log excerpts and the hand-off manifests are in
 ``runs/123-signoff/``; the manifests' commit reads ``+changes`` because ``--record`` rewrote
-``runs/signoff.csv`` in the clone and the pictures were drawn there.
+``runs/signoff.csv`` in each clone, and the pictures were drawn in the A0 clone.
 
 .. list-table:: Sign-off of release 1.2 (SS for setup, FF for hold; ps)
    :header-rows: 1
