@@ -29,6 +29,8 @@ SLVT_TARGET = 28
 HOLD_MARGIN = 10
 
 # Global routing keeps 10% of M4 to M6 in hand, not 20%, and placement aims at 55% density, since
-# the controller's routes ask for up to 144% of the horizontal tracks between the class registers
-# and the sequencer, and the detours there cost global routing 150 ps
+# with the SRAM pairs standing evenly along the edge the controller's routes asked for up to 144% of
+# the horizontal tracks between the class registers and the sequencer, and the detours there cost
+# global routing 150 ps (run 104); with the pairs out of the middle (floorplan.tcl) both settings
+# stay, and global routing meets 0.980 ns with 18% of the die over capacity (run 120)
 ROUTING_LAYER_ADJUSTMENT = 0.1
