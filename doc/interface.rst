@@ -297,10 +297,13 @@ Where requests meet
        frame and frame 1 does not. An ACK/NACK whose descriptor lookup is held waits, and
        a newer one of its class replaces it when its sequence is later, or equal and it
        is an ACK; the other is counted in ACK_DROPPED. A lookup is held for up to 3
-       cycles, and for longer in two cases. NACKs that arrive in consecutive cycles, of
+       cycles, and for longer in three cases. NACKs that arrive in consecutive cycles, of
        any class, each take the lookup ahead of a waiting entry, which then waits for as
        long as they arrive. An entry that the acknowledge loop holds back while another
-       splice waits for a frame's last read waits until that read. The replacement rule
+       splice waits for a frame's last read waits until that read. An entry whose range
+       ends at one of the two frames before a frame of its class that is being taken
+       waits while that frame's first cells are taken, and at most until the loop's next
+       try after its last cell. The replacement rule
        holds for the whole wait, so a later arrival replaces the entry even when it lies
        far outside the window. One with an earlier sequence than an ACK/NACK already
        applied falls outside the window and is counted. A second NACK for the same s,

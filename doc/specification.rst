@@ -527,7 +527,10 @@ safe against the egress:
 * An ACK or NACK whose range includes a frame that is being read, or that is suspended,
   takes effect in the class at once, but its splice waits until that frame's last cell
   has been read. One splice can wait at a time, and a second ACK or NACK of this kind is
-  held in the loop and tried again.
+  held in the loop and tried again. One whose range ends at one of the two frames before a
+  frame of its class that is being taken is held as well, while that frame's first cells
+  are taken and at most until the loop's next try after its last cell, because the range's
+  next cells are not yet known while the class's chain is being appended.
 * An ACK that passes the send position moves the send position to the new oldest frame
   at the next frame boundary of that class's egress, so acknowledged frames are never
   sent again. When the ACK's range includes a frame of the class that is on the egress,
