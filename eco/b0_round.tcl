@@ -298,7 +298,7 @@ if {$slvt_before_guard > $slvt_limit} {
     }
     set slack 1e9
     foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
+      if {[$iterm isOutputSignal] || ([$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK")} {
         set slack [expr {min($slack, [get_property [sta::db_to_sta_pin $iterm] slack_max])}]
       }
     }

@@ -17,7 +17,8 @@ set slvt_margin 25.0
 # Swap SLVT cells with the most setup slack to LVT, in batches, until the SLVT share is down to the
 # target; LVT has the same footprint, so the wires stay. A batch that costs the worst slack is undone
 # and tried again at half the size, since a path through several swapped cells can lose more than
-# each cell's own slack.
+# each cell's own slack. A cell's slack is the least at any of its pins but the clock, since a
+# register's data input can have far less than its output, and LVT lengthens its setup time.
 proc recover_slvt {target_share margin} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -36,7 +37,7 @@ proc recover_slvt {target_share margin} {
       }
       set slack 1e9
       foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
+        if {[$iterm isOutputSignal] || ([$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK")} {
           set pin_slack [get_property [sta::db_to_sta_pin $iterm] slack_max]
           set slack [expr {min($slack, $pin_slack)}]
         }
