@@ -51,7 +51,12 @@ foreach cell [get_cells -hierarchical -quiet -filter "is_hierarchical == true"] 
 set clock_tree_built 0
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
-synthesize
+# Take the level's effort where its settings give one
+if {[info exists env(SYNTH_EFFORT)] && $env(SYNTH_EFFORT) ne ""} {
+  synthesize -effort $env(SYNTH_EFFORT)
+} else {
+  synthesize
+}
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cells.txt
 write_netlist $out_dir/$level.v
