@@ -7,6 +7,12 @@ CLOCK_LAYERS = M4-M6
 PLACE_DENSITY = 0.55
 NEIGHBOURS = bank_slice
 
+# Synthesis at high effort, since at the default its estimate missed 0.980 ns by 110 ps and the
+# layout's B0 rounds stalled 5.4 ps short on a 40-cell path from the read sequencer into the
+# acknowledge engine's drop flags; at high effort the estimate meets the clock, and B0 closes by the
+# flow at +7.5 ps with 100 cells touched
+SYNTH_EFFORT = high
+
 # Repair keeps the port buffers, and may spend 10% of area on 1% of the period
 KEEP_PORT_BUFFERS = 1
 SETUP_AREA_PRICE = 10
