@@ -166,8 +166,8 @@ module tb_tridacna_rb;
 
   // directed cases at the end of the acks and full runs, since the sign-off's bench takes
   // twelve runs at most
-  string        loop_cases[6] = '{"rewind_ack", "ack_after_nack", "ack_nack_gap", "express_credits",
-                                  "stray_nack", "reset_ack"};
+  string        loop_cases[8] = '{"rewind_ack", "ack_after_nack", "ack_nack_gap", "express_credits",
+                                  "stray_nack", "reset_ack", "ack_behind_nack", "discard_freed"};
   string        pool_cases[2] = '{"full_store_bank", "walker_deadlock"};
 
   // errors of the parts of a run before its current model
@@ -4009,6 +4009,192 @@ module tb_tridacna_rb;
     sweep_and_check();
   endtask
 
+  // ACK of s, s + 1 or s + 2 1 to 12 cycles after a NACK of s, into an idle egress
+  // Six frames of class 4, of 1 and 2 cells, have all left. The replay reads one cell a cycle
+  // from 4 cycles after the NACK, so at some delays the ACK's loop cycle is the one in which a
+  // replayed frame ends on the read side and the next frame's first read is made. The ACK's
+  // rewind must not restart a frame that the replay has already passed. After the NACK every
+  // frame up to the ACKed one starts at most once, and every frame after it exactly once.
+  task automatic run_ack_behind_nack();
+    int          cells[3][6] = '{'{1, 1, 2, 1, 2, 1}, '{1, 1, 1, 1, 1, 1}, '{2, 2, 2, 2, 2, 2}};
+    rb_frame     f;
+    logic [15:0] base;
+    int          nack_at;
+    int          count;
+    int          failed;
+    int          errors_before;
+    string       sizes;
+    string       starts;
+    cycle_limit = cycle + 16000;
+    power_up(8);
+    mac.mode = MAC_DRAIN;
+    failed = 0;
+    for (int set = 0; set < 3; set++) begin
+      sizes = $sformatf("%0d", cells[set][0]);
+      for (int i = 1; i < 6; i++)
+        sizes = {sizes, $sformatf(",%0d", cells[set][i])};
+      for (int range = 0; range <= 2; range++) begin
+        for (int delay = 1; delay <= 12; delay++) begin
+          errors_before = model.errors;
+          base = model.next_seq[4];
+          for (int i = 0; i < 6; i++)
+            f = send(4, cells[set][i] * CELL_BYTES - 4 * i - delay);
+          wait_idle();
+          wait_cycles(REPLACE_GAP + 4);
+
+          // NACK the oldest frame, then ACK up to base + range
+          nack_at = cycle + 2;
+          send_event(KIND_NACK, 4, base);
+          event_in_cycle(KIND_ACK, 4, base + 16'(range), nack_at + delay);
+          wait_cycles(ACK_LOOP_CYCLES + 2);
+          wait_idle();
+
+          // count the starts of each frame after the NACK
+          starts = "";
+          for (int i = 0; i < 6; i++) begin
+            count = starts_from(4, base + 16'(i), nack_at);
+            starts = {starts, $sformatf(" %0d", count)};
+            if (i <= range && count > 1)
+              model.fail($sformatf("class 4 seq %0d, up to the ACK of seq %0d, is sent %0d times after the NACK of seq %0d in cycle %0d",
+                                   base + 16'(i), base + 16'(range), count, base, nack_at));
+            if (i > range && count != 1)
+              model.fail($sformatf("class 4 seq %0d, after the ACK of seq %0d, is sent %0d times after the NACK of seq %0d in cycle %0d",
+                                   base + 16'(i), base + 16'(range), count, base, nack_at));
+          end
+          if (model.errors > errors_before) begin
+            failed++;
+            starts = {starts, ", failed"};
+          end
+          $display("cycle %0d: frames of %s cells, NACK of seq %0d in cycle %0d, ACK of seq %0d %0d cycles later, starts%s",
+                   cycle, sizes, base, nack_at, base + 16'(range), delay, starts);
+          acknowledge_class(4);
+        end
+      end
+    end
+    $display("%0d of %0d trials failed", failed, 3 * 3 * 12);
+    reg_check(REG_ACK_DROPPED);
+    reg_check(REG_FREE_CELLS);
+    sweep_and_check();
+  endtask
+
+  // ACK of a replay read ahead behind a bypassed frame that then runs out of credits
+  // Class 6's frames s of one cell and s + 1 of two have left, s the class's oldest. Class 0's
+  // frame of 48 cells leaves straight through, and a NACK of s arrives 5 cycles after its first
+  // cell is taken, so that the replay is read ahead behind it. An ACK of s follows 1 to 6 cycles
+  // after the NACK, and the MAC side returns no credit for 5 to 40 cycles from 8 to 24 cycles
+  // after the NACK. Once the bypassed frame lacks a credit the read-ahead is dropped, and s,
+  // freed by the ACK, must not be read again. A start of s 13 or more cycles after the ACK was
+  // chosen after the ACK took effect, unless it follows the bypassed frame at once, which shows
+  // that it was read ahead. s + 1 must start exactly once after the NACK, and the bypassed
+  // frame and the class 0 frame behind it must leave whole.
+  task automatic run_discard_freed();
+    int      pause_offsets[5] = '{8, 12, 16, 20, 24};
+    int      pause_lengths[4] = '{5, 12, 24, 40};
+    int      classes[2] = '{0, 6};
+    rb_frame lost;
+    rb_frame next;
+    rb_frame busy;
+    rb_frame behind;
+    int      nack_at;
+    int      ack_at;
+    int      pause_at;
+    int      pause_end;
+    int      again_at;
+    int      count;
+    int      next_at;
+    int      gap;
+    bit      read_ahead;
+    string   held;
+    string   sent;
+    int      trials;
+    int      dropped;
+    int      followed;
+    cycle_limit = cycle + 36000;
+    power_up(8);
+    mac.mode = MAC_DRAIN;
+    trials = 0;
+    dropped = 0;
+    followed = 0;
+    for (int delay = 1; delay <= 6; delay++) begin
+      foreach (pause_offsets[o]) begin
+        foreach (pause_lengths[l]) begin
+          lost = send(6, CELL_BYTES - 3 * delay - o);
+          next = send(6, 2 * CELL_BYTES - delay - l);
+          wait_idle();
+          wait_cycles(REPLACE_GAP + 4);
+
+          // NACK and ACK s while class 0's frame leaves straight through
+          busy = send(0, 48 * CELL_BYTES - 5 * l - o);
+          behind = send(0, 3 * CELL_BYTES - delay);
+          while (busy.cells_taken == 0)
+            @(tick);
+          nack_at = cycle + 5;
+          event_in_cycle(KIND_NACK, 6, lost.seq, nack_at);
+          ack_at = nack_at + delay;
+          event_in_cycle(KIND_ACK, 6, lost.seq, ack_at);
+
+          // hold the credits over the bypassed frame
+          pause_at = nack_at + pause_offsets[o];
+          pause_end = pause_at + pause_lengths[l] - 1;
+          while (cycle < pause_at - 2)
+            @(tick);
+          mac.mode = MAC_HOLD;
+          wait_cycles(pause_lengths[l]);
+          mac.mode = MAC_DRAIN;
+          wait_idle();
+
+          // check the starts of s and s + 1 and the frames of class 0
+          count = starts_from(6, lost.seq, nack_at);
+          again_at = start_cycle_of(6, lost.seq, 1, nack_at);
+          next_at = start_cycle_of(6, next.seq, 1, nack_at);
+          gap = busy.last_eop_cycle - busy.first_sop_cycle + 1 - busy.cells;
+          read_ahead = (gap == 0 && again_at == busy.last_eop_cycle + 1);
+          trials++;
+          if (gap > 0)
+            dropped++;
+          if (read_ahead)
+            followed++;
+          held = (gap > 0) ? $sformatf("held for %0d cycles", gap) : "sent without a gap";
+          sent = (count == 0) ? "not sent again" : $sformatf("sent %0d times, first in cycle %0d", count, again_at);
+          $display("cycle %0d: ACK %0d cycles after the NACK in cycle %0d, no credit in cycles %0d to %0d, class 0 seq %0d %s, class 6 seq %0d %s, seq %0d from cycle %0d",
+                   cycle, delay, nack_at, pause_at, pause_end, busy.seq, held, lost.seq, sent, next.seq, next_at);
+          if (count > 1)
+            model.fail($sformatf("class 6 seq %0d is sent %0d times after the NACK in cycle %0d and the ACK %0d cycles later",
+                                 lost.seq, count, nack_at, delay));
+          if (again_at >= ack_at + ACK_LOOP_CYCLES + 1 + READ_TO_OUT && !read_ahead)
+            model.fail($sformatf("class 6 seq %0d, freed by the ACK in cycle %0d, is sent again from cycle %0d, %0d cycles after the ACK",
+                                 lost.seq, ack_at, again_at, again_at - ack_at));
+          count = starts_from(6, next.seq, nack_at);
+          if (count != 1)
+            model.fail($sformatf("class 6 seq %0d is sent %0d times after the NACK in cycle %0d and the ACK %0d cycles later",
+                                 next.seq, count, nack_at, delay));
+          else if (next.last_eop_cycle <= next_at)
+            model.fail($sformatf("class 6 seq %0d, replayed from cycle %0d, does not end", next.seq, next_at));
+          if (busy.cells_left != busy.cells || busy.last_eop_cycle < 0 || behind.cells_left != behind.cells
+              || behind.last_eop_cycle < 0)
+            model.fail($sformatf("%s and %s are not sent whole after the NACK in cycle %0d and the ACK %0d cycles later",
+                                 busy.name(), behind.name(), nack_at, delay));
+
+          // acknowledge both classes
+          wait_cycles(REPLACE_GAP + 4);
+          foreach (classes[i])
+            if (model.arrived_ack[classes[i]] != model.next_seq[classes[i]])
+              send_event(KIND_ACK, classes[i], model.next_seq[classes[i]] - 1);
+          wait_cycles(REPLACE_GAP + 4);
+        end
+      end
+    end
+    $display("%0d trials, class 0's frame held for credits in %0d, class 6's replay read ahead and sent right behind it in %0d",
+             trials, dropped, followed);
+    if (dropped == 0)
+      model.fail("testbench: the bypassed frame never ran out of credits, so no read-ahead was dropped");
+    if (followed == 0)
+      model.fail("testbench: the replay was never read ahead behind the bypassed frame");
+    reg_check(REG_ACK_DROPPED);
+    reg_check(REG_FREE_CELLS);
+    sweep_and_check();
+  endtask
+
   // ---------------------------------------------------------------
   // Directed cases folded into the acks and full runs
   // ---------------------------------------------------------------
@@ -4025,6 +4211,8 @@ module tb_tridacna_rb;
       "reset_ack":       return 30;
       "full_store_bank": return 31;
       "walker_deadlock": return 32;
+      "ack_behind_nack": return 33;
+      "discard_freed":   return 34;
       default:           return 0;
     endcase
   endfunction
@@ -4051,6 +4239,8 @@ module tb_tridacna_rb;
       "reset_ack":       run_reset_ack();
       "full_store_bank": run_full_store_bank();
       "walker_deadlock": run_walker_deadlock();
+      "ack_behind_nack": run_ack_behind_nack();
+      "discard_freed":   run_discard_freed();
       default:           model.fail($sformatf("testbench: no case %s", name));
     endcase
   endtask
@@ -4150,7 +4340,7 @@ module tb_tridacna_rb;
       "express_lag": run_express_lag();
       "rewind_lag": run_rewind_lag();
       "rewind_ack", "ack_after_nack", "ack_nack_gap", "express_credits", "stray_nack", "reset_ack",
-      "full_store_bank", "walker_deadlock": begin
+      "full_store_bank", "walker_deadlock", "ack_behind_nack", "discard_freed": begin
         run_case(test_name);
         finish_run();
       end
