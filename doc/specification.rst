@@ -805,7 +805,8 @@ never holds the read port while a frame can be read.
 A read takes its credit when it is chosen, so a bypassed frame can meet a full MAC buffer
 while read-ahead cells wait behind it. The controller then drops those cells (a buffer
 command without ``eg_valid``), takes their credits back, restores the read-ahead class's
-send position, and finishes the bypassed frame from its bank. No cut is made while the
+send position, or moves it to the class's oldest unacknowledged frame when an ACK has freed
+the frame read ahead, and finishes the bypassed frame from its bank. No cut is made while the
 controller drops read-ahead cells.
 
 Rate at full load

@@ -587,6 +587,9 @@ module ctrl_sequencer
   logic [CLASSES-1:0]   rewind_apply;
   logic [CLASSES-1:0]   rewind_command;
   logic [CLASSES-1:0]   rewind_from_cmd;
+  logic                 cmd_in_range;
+  logic                 saved_freed;
+  logic [CLASSES-1:0]   discard_rewind;
   logic [7:0]           rewind_seq [CLASSES];
   logic [9:0]           rewind_unsent [CLASSES];
   logic [9:0]           rewind_unsent_in [CLASSES];
@@ -2089,13 +2092,27 @@ module ctrl_sequencer
     rel_pos = position_seq[cmd_class][7:0] - cmd_ack_low;
     cmd_moves = cmd_here && !cmd_rewind && !cmd_busy && (rel_pos <= cmd_bound_rel) && !cmd_starts;
     cmd_apply = (cmd_here && cmd_rewind && !cmd_defer) || cmd_moves;
-    // An ACK's rewind is kept only while the send position lies in its range. A read that the
-    // sequencer has started past it, as a read-ahead that is not yet committed, stays as it is.
-    cmd_keep = cmd_defer && (loop_nack || (rel_pos <= cmd_bound_rel));
+    // An ACK's rewind is kept, or applied at a frame end in its own cycle, only while the send
+    // position lies in its range. A read that the sequencer has started past it, as a read-ahead
+    // that is not yet committed or a frame whose first read is made now, stays as it is.
+    cmd_in_range = loop_nack || (rel_pos <= cmd_bound_rel);
+    cmd_keep = cmd_defer && cmd_in_range;
     for (int index = 0; index < CLASSES; index++) begin
       cmd_hit[index] = cmd_apply && cmd_select[index];
-      rewind_command[index] = cmd_here && cmd_rewind && cmd_select[index];
+      rewind_command[index] = cmd_here && cmd_rewind && cmd_in_range && cmd_select[index];
       rewind_from_cmd[index] = cmd_here && cmd_select[index];
+    end
+  end
+
+  // A dropped read-ahead whose frame an ACK has freed, before or in this cycle, goes back to the
+  // class's oldest unacknowledged frame as a rewind, since its saved position lies on freed cells.
+  always_comb begin
+    logic [7:0] saved_rel;
+    saved_rel = saved_seq - cmd_ack_low;
+    saved_freed = seq_offset(saved_seq, ack_seq[reading_class][7:0])[7]
+                  || (cmd_here && !loop_nack && (|(cmd_select & reading_hot)) && (saved_rel <= cmd_bound_rel));
+    for (int index = 0; index < CLASSES; index++) begin
+      discard_rewind[index] = fail_discard && ahead_active && reading_hot[index] && saved_freed;
     end
   end
 
@@ -2103,7 +2120,7 @@ module ctrl_sequencer
   always_comb begin
     for (int index = 0; index < CLASSES; index++) begin
       end_here[index] = (frame_end && (!ahead_mode || commit) && frame_hot[index]) || (commit && ahead_done && reading_hot[index]) || (do_bypass && cell_eop && cell_hot[index]);
-      rewind_apply[index] = end_here[index] && (rewind_valid[index] || rewind_command[index]);
+      rewind_apply[index] = (end_here[index] && (rewind_valid[index] || rewind_command[index])) || discard_rewind[index];
     end
     rewind_window = |(rewind_apply & next_window_hot);
     rewind_chase = |(rewind_apply & chase1_hot);
