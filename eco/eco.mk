@@ -27,8 +27,8 @@ ECO_AIM_replay_ctrl = 12
 
 # The top's threshold swaps aim 45 ps past the clock. Its port budgets count from the mean clock
 # arrival of its own registers, but in the whole design's flat timing from that of every level's,
-# which lies about 31 ps later, inside the controller: the rounds ended the top at +25.3 ps alone,
-# and the flat timing at 0.941 ns missed by 5.6 ps on the path to scan_out[2] (run 139).
+# which lies at least 31 ps later, inside the controller: the rounds ended the top at +25.3 ps
+# alone, and the flat timing at 0.941 ns missed by 5.6 ps on the path to scan_out[2] (run 139).
 ECO_AIM_tridacna_rb = 45
 ECO_AIM = $(or $(ECO_AIM_$(LEVEL)),0)
 ECO_TOUCH_LIMIT = 3
