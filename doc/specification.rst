@@ -77,6 +77,7 @@ hold buffers that no timing needs with 5 ps kept (alone and flat, three modes, F
      - Hold buffers that no timing needs at that freeze, 5 ps kept (recoverable)
      - Cells at release 1.1's netlist freeze (synthesis, placed)
      - Cells at release 1.2's netlist freeze (synthesis, placed)
+     - Cells at release 1.3's netlist freeze (synthesis, placed)
    * - bank_slice (each of 4)
      - 20,000
      - 13,700 at netlist freeze 89a8c14; 12,000 before (runs 18 to 20)
@@ -93,6 +94,7 @@ hold buffers that no timing needs with 5 ps kept (alone and flat, three modes, F
      - 7,088 and 14,534 (unchanged)
      - 7,088 and 13,917 (``scan_en``'s hold now repaired, with fewer hold buffers on the
        SRAM inputs)
+     - 7,088 and 13,917 (unchanged)
    * - replay_ctrl
      - 19,000
      - 57,600
@@ -110,6 +112,8 @@ hold buffers that no timing needs with 5 ps kept (alone and flat, three modes, F
        20 ps of setup for B0, which adds buffers and sizes)
      - 48,575 and 61,964 (the repairs of release 1.1's faults; the SRAM pairs out of the
        middle of the strip)
+     - 46,887 and 59,434 (the repairs of two faults of the read sequencer; synthesis at high
+       effort)
    * - tridacna_rb (own logic)
      - 13,000
      - 20,400 at release 1.1's netlist freeze; 16,900 before
@@ -123,6 +127,7 @@ hold buffers that no timing needs with 5 ps kept (alone and flat, three modes, F
      - 12,802 and 20,716 (the line's two more 512-bit entries, 1,024 flops, its 5:1 data
        multiplexer, the start permission at the ingress, and their buffers)
      - 12,807 and 20,703
+     - 12,807 and 20,477
    * - whole design
      - 112,000
      - 132,800 at release 1.1's netlist freeze; 129,300 at netlist freeze 89a8c14; 122,500
@@ -134,6 +139,7 @@ hold buffers that no timing needs with 5 ps kept (alone and flat, three modes, F
      - 4,866 (4 x 849 + 125 + 1,345)
      - 89,585 and 141,473
      - 89,734 and 138,335
+     - 88,046 and 135,579
 
 ``CLASSES`` stays at 8, its largest value. No logic is added or cut to reach a size. The
 columns from "Cells at synthesis" to "Reason" are the layouts of runs 18 to 20; the last two
@@ -158,6 +164,12 @@ top 1.5% over 20,400 and the whole design 4.2% over 132,800. The bank slice has 
 placed cells than at release 1.1 at the same synthesis, because the flow now repairs the hold
 of ``scan_en`` and its hold repair at global routing pads fewer SRAM inputs before it ends;
 hold at FF keeps 6.2 ps at sign-off. The recoverable hold buffers were not counted again.
+
+Release 1.3's netlist freeze repairs two faults of the read sequencer and keeps every plan. The
+controller is synthesized at high effort, which meets the clock by synthesis's estimate with
+1,507 fewer cells than at the default effort. Its layouts (runs 134 to 136) place the bank slice 1.6% over
+13,700, the controller 3.2% over 57,600, the top 0.4% over 20,400 and the whole design 2.1% over
+132,800. The recoverable hold buffers were not counted again.
 
 The kit's SRAMs are single-port, with one access per cycle and read data valid about
 220 ps after the clock edge. They have a typical timing view only and are timed with a

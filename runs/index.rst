@@ -1586,3 +1586,111 @@ gap is the worst setup slack (ps) of the routed A0 layout at 0.941 ns, from ``ma
      - 3,322
      - +27.8
      - `closure of the repaired netlist <115-closure.rst>`_
+   * - 132
+     - replay_ctrl
+     - 2e7b728
+     - final, repaired RTL with synthesis at the default effort (``SYNTH_EFFORT`` empty); B0 rounds stall at -5.4 ps with 924 instances touched (not kept)
+     - +17.9
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 8,246
+     - -18.4 (start)
+     - `release 1.3 <132-replay-repairs.rst>`_
+   * - 133
+     - replay_ctrl
+     - 2e7b728
+     - final, repaired RTL with synthesis at high effort (kept); B0 rounds close at +7.5 ps with 100 instances touched
+     - +23.9
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 8,244
+     - -5.6 (start), met
+     - `release 1.3 <132-replay-repairs.rst>`_
+   * - 134
+     - bank_slice
+     - 03a5a0d
+     - sign-off of release 1.3 (``make signoff``), SIGNOFF PASS
+     - +9.1
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 1,815
+     - none
+     - `release 1.3 <132-replay-repairs.rst>`_
+   * - 135
+     - replay_ctrl
+     - 03a5a0d
+     - sign-off of release 1.3 (``make signoff``), SIGNOFF PASS
+     - +18.8
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 8,185
+     - none
+     - `release 1.3 <132-replay-repairs.rst>`_
+   * - 136
+     - tridacna_rb
+     - 03a5a0d
+     - sign-off of release 1.3 (``make signoff``), SIGNOFF OPEN on the IR ``tool:`` row
+     - +18.5
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 3,317
+     - none
+     - `release 1.3 <132-replay-repairs.rst>`_
+   * - 137
+     - bank_slice B0
+     - 03a5a0d
+     - sign-off of release 1.3 (``make signoff-b0``), SIGNOFF PASS; 29 instances touched
+     - +8.4
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 1,815
+     - +8.4
+     - `release 1.3 <132-replay-repairs.rst>`_
+   * - 138
+     - replay_ctrl B0
+     - 03a5a0d
+     - sign-off of release 1.3 (``make signoff-b0``), SIGNOFF PASS; 100 instances touched
+     - +6.3
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 8,186
+     - +6.3
+     - `release 1.3 <132-replay-repairs.rst>`_
+   * - 139
+     - tridacna_rb B0
+     - 03a5a0d
+     - sign-off of release 1.3 (``make signoff-b0``), SIGNOFF OPEN on the IR ``tool:`` row; 5 instances touched; flat B0 timing -5.6 ps (not kept)
+     - +32.8
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 3,317
+     - +32.8
+     - `release 1.3 <132-replay-repairs.rst>`_
+   * - 140
+     - tridacna_rb B0
+     - c1667c9
+     - top's B0 rounds with a 45 ps aim and their sign-off, in the B0 clone of run 139; 14 instances touched
+     - +49.5
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 3,317
+     - +49.5
+     - `release 1.3 <132-replay-repairs.rst>`_
