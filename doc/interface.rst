@@ -220,8 +220,8 @@ waiting, cut or replaying, and no cell waiting in the egress's bypass line, leav
 exactly 6 cycles after the cycle in which it was taken (``out_valid`` in cycle t + 6 for
 a handshake in cycle t). After a replay or an express frame of up to 4 cells the block keeps
 the output busy by sending the entering cells from that line with a lag k of up to 4
-cycles, so each leaves 6 + k cycles after it was taken. Each cycle without an entering cell
-takes the lag down by one.
+cycles, so each leaves 6 + k cycles after it was taken, or later if no credit is in hand,
+waiting in the line. Each cycle without an entering cell takes the lag down by one.
 
 While a cell is offered and a credit returns in every cycle, a cell is taken and a cell
 leaves in every cycle, replay included, as long as CREDITS is at least 13 and at most 873
@@ -468,9 +468,9 @@ the same word. At the reset values the errors are data bit 0 and data bits 0 and
 
 A nonzero KIND applies to the first cell taken at the west port at or after the ``clk``
 edge that completes the write's data handshake. Only the copy written to a bank is changed.
-The copy that goes straight to the egress is sent as it came in. The cell keeps its error
-in the bank until it is freed, and each read from the bank (a first transmission of a cell
-that waited, or a replay) shows it:
+The copy that goes straight to the egress, through the bypass line included, is sent as it
+came in. The cell keeps its error in the bank until it is freed, and each read from the bank
+(a first transmission of a cell that went to its bank, or a replay) shows it:
 
 .. list-table::
    :header-rows: 1

@@ -797,7 +797,8 @@ line cell takes its credit when it is sent. When the credits run out while the l
 holds cells, the bypassed frame goes on from its bank as it does without a lag, behind
 the line's cells.
 
-A cell that waits in the line leaves 6 + k cycles after it was taken, for a lag of k.
+A cell that waits in the line leaves 6 + k cycles after it was taken, for a lag of k, when a
+credit is in hand.
 The first-transmission bound therefore also requires that no cell waits in the line.
 The replay bound into an idle egress is unchanged, since the egress is not idle while
 the line holds cells.
