@@ -166,8 +166,9 @@ module tb_tridacna_rb;
 
   // directed cases at the end of the acks and full runs, since the sign-off's bench takes
   // twelve runs at most
-  string        loop_cases[8] = '{"rewind_ack", "ack_after_nack", "ack_nack_gap", "express_credits",
-                                  "stray_nack", "reset_ack", "ack_behind_nack", "discard_freed"};
+  string        loop_cases[9] = '{"rewind_ack", "ack_after_nack", "ack_nack_gap", "express_credits",
+                                  "stray_nack", "reset_ack", "ack_behind_nack", "discard_freed",
+                                  "cut_after_discard"};
   string        pool_cases[2] = '{"full_store_bank", "walker_deadlock"};
 
   // errors of the parts of a run before its current model
@@ -4195,6 +4196,111 @@ module tb_tridacna_rb;
     sweep_and_check();
   endtask
 
+  // Express frame right behind a bypassed frame whose read-ahead is dropped
+  // Class 0's frame of 20 cells enters and leaves straight through while a NACK of class 6's
+  // one-cell frame has its replay read ahead behind it. The MAC returns no credit for 11 or 20
+  // cycles from a cycle among those in which the frame's last 14 cells are taken, so the
+  // frame's cell finds no credit, the read-ahead is dropped and the frame goes on from its
+  // bank. Class 1's express frame of 1 or 2 cells is taken right behind it. Class 0's frame
+  // may be cut for it only with out_frag_end on the cell before the cut, which the model
+  // checks on every cell.
+  task automatic run_cut_after_discard();
+    int      pause_lengths[2] = '{11, 20};
+    int      nack_offsets[2] = '{4, 10};
+    int      classes[3] = '{0, 1, 6};
+    rb_frame lost;
+    rb_frame busy;
+    rb_frame quick;
+    int      base;
+    int      nack_at;
+    int      pause_at;
+    int      count;
+    int      gap;
+    int      cuts_before;
+    bit      cut;
+    string   held_note;
+    int      trials;
+    int      held;
+    int      cut_trials;
+    cycle_limit = cycle + 40000;
+    power_up(8);
+    reg_write(REG_EXPRESS, 32'h02);
+    reg_write(REG_FRAG_SIZE, 32'h0);
+    mac.mode = MAC_DRAIN;
+    trials = 0;
+    held = 0;
+    cut_trials = 0;
+    for (int express_cells = 1; express_cells <= 2; express_cells++) begin
+      for (int pause_offset = 6; pause_offset <= 19; pause_offset++) begin
+        foreach (nack_offsets[n]) begin
+          foreach (pause_lengths[l]) begin
+            lost = send(6, CELL_BYTES - pause_offset);
+            wait_idle();
+            wait_cycles(REPLACE_GAP + 4);
+
+            // class 0's frame and class 1's express frame behind it, back to back
+            cuts_before = model.cut_log.size();
+            busy = send(0, 20 * CELL_BYTES);
+            quick = send(1, express_cells * CELL_BYTES - 2 * n - l);
+            while (busy.cells_taken == 0)
+              @(tick);
+            base = cycle - 1;
+
+            // NACK of class 6's frame while class 0's frame leaves, then the pause of the credits
+            nack_at = base + nack_offsets[n];
+            event_in_cycle(KIND_NACK, 6, lost.seq, nack_at);
+            pause_at = base + pause_offset;
+            while (cycle < pause_at - 2)
+              @(tick);
+            mac.mode = MAC_HOLD;
+            wait_cycles(pause_lengths[l]);
+            mac.mode = MAC_DRAIN;
+            wait_idle();
+
+            // check that every frame was sent whole and the replay once
+            trials++;
+            gap = busy.last_eop_cycle - busy.first_sop_cycle + 1 - busy.cells;
+            if (gap > 0)
+              held++;
+            cut = 0;
+            for (int i = cuts_before; i < model.cut_log.size(); i++)
+              if (model.cut_log[i].cls == 0 && model.cut_log[i].seq == busy.seq)
+                cut = 1;
+            if (cut)
+              cut_trials++;
+            count = starts_from(6, lost.seq, nack_at);
+            held_note = (gap > 0) ? $sformatf("held for %0d cycles", gap) : "sent without a gap";
+            if (cut)
+              held_note = {held_note, " and cut"};
+            $display("cycle %0d: express frame of %0d cells, NACK in cycle %0d, no credit in cycles %0d to %0d, class 0 seq %0d %s, class 6 seq %0d sent %0d times",
+                     cycle, express_cells, nack_at, pause_at, pause_at + pause_lengths[l] - 1, busy.seq, held_note,
+                     lost.seq, count);
+            if (count != 1)
+              model.fail($sformatf("class 6 seq %0d is sent %0d times after its NACK in cycle %0d", lost.seq, count, nack_at));
+            if (busy.cells_left != busy.cells || busy.last_eop_cycle < 0 || quick.cells_left != quick.cells
+                || quick.last_eop_cycle < 0)
+              model.fail($sformatf("%s and %s are not sent whole after the NACK in cycle %0d", busy.name(), quick.name(),
+                                   nack_at));
+
+            // acknowledge the three classes
+            wait_cycles(REPLACE_GAP + 4);
+            foreach (classes[i])
+              if (model.arrived_ack[classes[i]] != model.next_seq[classes[i]])
+                send_event(KIND_ACK, classes[i], model.next_seq[classes[i]] - 1);
+            wait_cycles(REPLACE_GAP + 4);
+          end
+        end
+      end
+    end
+    $display("%0d trials, class 0's frame held for credits in %0d and cut in %0d", trials, held, cut_trials);
+    if (held == 0)
+      model.fail("testbench: the bypassed frame never ran out of credits, so no read-ahead was dropped");
+    reg_write(REG_EXPRESS, 32'h00);
+    reg_check(REG_ACK_DROPPED);
+    reg_check(REG_FREE_CELLS);
+    sweep_and_check();
+  endtask
+
   // ---------------------------------------------------------------
   // Directed cases folded into the acks and full runs
   // ---------------------------------------------------------------
@@ -4213,6 +4319,7 @@ module tb_tridacna_rb;
       "walker_deadlock": return 32;
       "ack_behind_nack": return 33;
       "discard_freed":   return 34;
+      "cut_after_discard": return 35;
       default:           return 0;
     endcase
   endfunction
@@ -4241,6 +4348,7 @@ module tb_tridacna_rb;
       "walker_deadlock": run_walker_deadlock();
       "ack_behind_nack": run_ack_behind_nack();
       "discard_freed":   run_discard_freed();
+      "cut_after_discard": run_cut_after_discard();
       default:           model.fail($sformatf("testbench: no case %s", name));
     endcase
   endtask
@@ -4340,7 +4448,7 @@ module tb_tridacna_rb;
       "express_lag": run_express_lag();
       "rewind_lag": run_rewind_lag();
       "rewind_ack", "ack_after_nack", "ack_nack_gap", "express_credits", "stray_nack", "reset_ack",
-      "full_store_bank", "walker_deadlock", "ack_behind_nack", "discard_freed": begin
+      "full_store_bank", "walker_deadlock", "ack_behind_nack", "discard_freed", "cut_after_discard": begin
         run_case(test_name);
         finish_run();
       end
