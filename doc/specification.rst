@@ -819,8 +819,11 @@ A read takes its credit when it is chosen, so a bypassed frame can meet a full M
 while read-ahead cells wait behind it. The controller then drops those cells (a buffer
 command without ``eg_valid``), takes their credits back, restores the read-ahead class's
 send position, or moves it to the class's oldest unacknowledged frame when an ACK has freed
-the frame read ahead, and finishes the bypassed frame from its bank. No cut is made while the
-controller drops read-ahead cells.
+the frame read ahead, and finishes the bypassed frame from its bank. A cut of a frame on the
+read track marks the frame's newest read as the fragment's end, so it comes only after a cell
+that leaves from the frame's bank behind all its bypassed cells: no cut is made while the
+controller drops read-ahead cells, and a bypassed frame that goes on from its bank is cut after
+its first cell from the bank at the earliest.
 
 Rate at full load
 ~~~~~~~~~~~~~~~~~

@@ -1106,6 +1106,9 @@ module ctrl_sequencer
     resume_last = resume_known && last_of(suspended_cell, resume_length);
   end
 
+  // A cut puts frag_end on the newest read, which is then the cell that leaves right before it:
+  // the egress pipeline keeps last_read only on a read's command that leaves with no bypassed
+  // cell sent behind it, and commands in the buffer leave after every bypassed cell sent so far
   always_comb begin
     patchable = 1'b0;
     for (int index = 0; index < META_DEPTH; index++) begin
@@ -1650,7 +1653,8 @@ module ctrl_sequencer
     if (do_pop && cut_now && meta_fifo[0].last_read) begin
       slot_command.meta.frag_end = 1'b1;
     end
-    if (read_go) begin
+    // a dropped or unsent command never leaves, so it carries no last_read
+    if (read_go || !do_pop) begin
       slot_command.meta.last_read = 1'b0;
     end
   end
@@ -1664,7 +1668,8 @@ module ctrl_sequencer
       stage[0] <= slot_command;
       for (int index = 1; index < 4; index++) begin
         stage[index] <= stage[index - 1];
-        if (read_go) begin
+        // a bypassed cell sent behind a read leaves between it and any later cut
+        if (read_go || send_bypass) begin
           stage[index].meta.last_read <= 1'b0;
         end
         if (cut_now && stage[index - 1].meta.last_read) begin
