@@ -9,6 +9,6 @@
 lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
 repair_routed_timing -rounds 3 -setup_margin $::env(ECO_AIM) -skip_hold \
   -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
-  -repair_args {-skip_pin_swap -skip_gate_cloning -skip_last_gasp -few_cells} \
+  -repair_args [concat [expr {$::env(ECO_LOGIC_MOVES) ? {} : {-skip_pin_swap -skip_gate_cloning}}] -skip_last_gasp -few_cells] \
   -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $::reports/${::stage}_drc.rpt]
