@@ -173,14 +173,17 @@ if {$round == 1} {
 }
 
 # Repair slew and load, then setup at the slow corner by sizing, threshold swaps, buffering and moves;
-# pins stay on their nets and logic keeps its form, and the repair's last steps, which may change the
-# clock tree, are left out; the hook keeps the repair to the cells of failing paths
+# pins stay on their nets and logic keeps its form, unless the level sets ECO_LOGIC_MOVES, which lets
+# the repair also swap like pins and clone gates (both within the frozen logic of the B0 sign-off);
+# the repair's last steps, which may change the clock tree, are left out; the hook keeps the repair
+# to the cells of failing paths
 global_route -start_incremental
 repair_design
 run_hook repair
 set eco_repair_options {}
 run_hook eco_repair
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_last_gasp \
+set logic_options [expr {$::env(ECO_LOGIC_MOVES) ? {} : {-skip_pin_swap -skip_gate_cloning}}]
+repair_timing -setup -setup_margin $setup_margin {*}$logic_options -skip_last_gasp \
   {*}$eco_repair_options
 
 # Swap the cells on each path under the swap margin to the next faster threshold voltage, one at a
@@ -239,13 +242,15 @@ foreach path_end [find_timing_paths -path_delay max -sort_by_slack -slack_max $s
       lappend cells $name
     }
   }
-  lappend paths [list [get_full_name [get_property $path_end endpoint]] $cells]
+  lappend paths [list [get_full_name [get_property $path_end endpoint]] $cells \
+    [expr {[llength $cells] && [info exists capture] && [lindex $cells 0] eq [get_full_name $capture]}]]
+  unset -nocomplain capture
 }
 lassign [slvt_cells] slvt logic
 set swaps 0
 set swap_limit [expr {int($logic * $::env(ECO_SWAP_SHARE) / 100.0)}]
 foreach path $paths {
-  lassign $path end cells
+  lassign $path end cells captured
   if {$swaps >= $swap_limit} {
     break
   }
@@ -265,7 +270,10 @@ foreach path $paths {
     if {![$inst swapMaster [[ord::get_db] findMaster $faster]]} {
       continue
     }
-    if {[get_property $end_pin slack_max] < $end_slack + 0.5 || [output_hold $inst] < min($hold_margin, $hold_before)} {
+    # A capture register's faster clock-to-output may take the hold of the ends behind it under the
+    # margin, but not under zero, since the hold mends below pad those ends again
+    set hold_floor [expr {$captured && $name eq [lindex $cells 0] ? 0 : min($hold_margin, $hold_before)}]
+    if {[get_property $end_pin slack_max] < $end_slack + 0.5 || [output_hold $inst] < $hold_floor} {
       $inst swapMaster $master
       continue
     }

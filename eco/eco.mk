@@ -31,6 +31,13 @@ ECO_AIM_replay_ctrl = 12
 # alone, and the flat timing at 0.941 ns missed by 5.6 ps on the path to scan_out[2] (run 139).
 ECO_AIM_tridacna_rb = 45
 ECO_AIM = $(or $(ECO_AIM_$(LEVEL)),0)
+
+# The controller's setup repairs may also swap like pins and clone gates, which the frozen logic of
+# its B0 sign-off allows. Release 1.4's layout put the controller's worst B0 paths, from the
+# sequencer's suspended frame through its read decision into the send positions and the length
+# cache, on SLVT cells from end to end, where sizes and swaps alone ended 2.85 ps short.
+ECO_LOGIC_MOVES_replay_ctrl = 1
+ECO_LOGIC_MOVES = $(or $(ECO_LOGIC_MOVES_$(LEVEL)),0)
 ECO_TOUCH_LIMIT = 3
 
 # Setup repair may spend 20% of area on 1% of the period, since the ECO pays in touched instances
@@ -41,7 +48,7 @@ ECO_AREA_PRICE = 20
 ECO_THREADS = 4
 
 B0_ENV = RESULTS=$(B0_RESULTS) SDC_FILE=$(abspath $(B0_SDC)) ABSTRACTS=$(abspath $(B0_BUILD)) PARTITION_VIEWS=views \
-  ECO_AIM=$(ECO_AIM)
+  ECO_AIM=$(ECO_AIM) ECO_LOGIC_MOVES=$(ECO_LOGIC_MOVES)
 B0_PARTITIONS = bank_slice replay_ctrl
 
 define b0_progress
