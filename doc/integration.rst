@@ -141,8 +141,8 @@ derates (5% OCV) that you use for the rest of the chip, because the views carry 
 own. The SRAMs' read arcs inside them are an exception: they carry the SRAMs' further derate, so
 that under a 5% derate they are timed at 10%, as at the partition's own level.
 None of these files is in the repository, so build them from the release commits. The
-manifests of release 1.3's build (runs 134 to 139) are in runs/134-signoff/handoff, those of
-release 1.2's (runs 123 to 131) in runs/123-signoff/handoff and those of release 1.1's (runs 94
+manifests of release 1.4's build (runs 146 to 151) are in runs/146-signoff/handoff, those of
+release 1.3's (runs 134 to 140) in runs/134-signoff/handoff, those of release 1.2's (runs 123 to 131) in runs/123-signoff/handoff and those of release 1.1's (runs 94
 to 99) in runs/094-signoff/handoff, so you can compare each file's SHA-256 with them.
 
 B0 timing ECO
@@ -153,11 +153,12 @@ LEVEL=L``, partitions first, then the top over the partitions' B0 views). Each r
 repairs setup at 0.941 ns at the slow corner, keeps hold at the slow and fast corners,
 and routes the touched nets again. ``eco/count_touched.py`` lists every instance that a
 round resized, swapped, added, moved or removed, and holds the sum of the rounds to 3%
-of the level's logic cells at netlist freeze. The lists of release 1.3's B0 build (runs 137, 138
-and 140) are committed in ``eco/touched/``, one file for each level and round: 29 instances of the
-bank slice (0.21%), 100 of the controller (0.17%) and 14 of the top (0.07%), which starts its
-first round 6.8 ps short of 0.941 ns over the partitions' B0 views. Release 1.2's lists (29,
-662 and 12 instances) are in ``eco/touched/release-1.2/`` and release 1.1's (276, 806 and 17)
-in ``eco/touched/release-1.1/``. The block's ports keep A0's shares; inside it, the controller's ACK word
+of the level's logic cells at netlist freeze. The lists of release 1.4's B0 build (runs 149 to 151)
+are committed in ``eco/touched/``, one file for each level and round: 29 instances of the bank
+slice (0.21%), 1,648 of the controller (2.68%), whose rounds may also swap like pins and clone
+gates, and 25 of the top (0.12%), which starts its first round 2.5 ps short of 0.941 ns over the
+partitions' B0 views. Release 1.3's lists (29, 100 and 14 instances) are in
+``eco/touched/release-1.3/``, release 1.2's (29, 662 and 12) in ``eco/touched/release-1.2/``
+and release 1.1's (276, 806 and 17) in ``eco/touched/release-1.1/``. The block's ports keep A0's shares; inside it, the controller's ACK word
 has a budget of 23% of the period at B0 in place of 25% (constraints guide, Partition
 budgets).

@@ -78,6 +78,7 @@ hold buffers that no timing needs with 5 ps kept (alone and flat, three modes, F
      - Cells at release 1.1's netlist freeze (synthesis, placed)
      - Cells at release 1.2's netlist freeze (synthesis, placed)
      - Cells at release 1.3's netlist freeze (synthesis, placed)
+     - Cells at release 1.4's netlist freeze (synthesis, placed)
    * - bank_slice (each of 4)
      - 20,000
      - 13,700 at netlist freeze 89a8c14; 12,000 before (runs 18 to 20)
@@ -94,6 +95,7 @@ hold buffers that no timing needs with 5 ps kept (alone and flat, three modes, F
      - 7,088 and 14,534 (unchanged)
      - 7,088 and 13,917 (``scan_en``'s hold now repaired, with fewer hold buffers on the
        SRAM inputs)
+     - 7,088 and 13,917 (unchanged)
      - 7,088 and 13,917 (unchanged)
    * - replay_ctrl
      - 19,000
@@ -114,6 +116,8 @@ hold buffers that no timing needs with 5 ps kept (alone and flat, three modes, F
        middle of the strip)
      - 46,887 and 59,434 (the repairs of two faults of the read sequencer; synthesis at high
        effort)
+     - 47,487 and 61,409 (the repair of the cut after a dropped read-ahead; the same synthesis
+       draws another netlist)
    * - tridacna_rb (own logic)
      - 13,000
      - 20,400 at release 1.1's netlist freeze; 16,900 before
@@ -128,6 +132,7 @@ hold buffers that no timing needs with 5 ps kept (alone and flat, three modes, F
        multiplexer, the start permission at the ingress, and their buffers)
      - 12,807 and 20,703
      - 12,807 and 20,477
+     - 12,807 and 21,024
    * - whole design
      - 112,000
      - 132,800 at release 1.1's netlist freeze; 129,300 at netlist freeze 89a8c14; 122,500
@@ -140,6 +145,7 @@ hold buffers that no timing needs with 5 ps kept (alone and flat, three modes, F
      - 89,585 and 141,473
      - 89,734 and 138,335
      - 88,046 and 135,579
+     - 88,646 and 138,101
 
 ``CLASSES`` stays at 8, its largest value. No logic is added or cut to reach a size. The
 columns from "Cells at synthesis" to "Reason" are the layouts of runs 18 to 20; the last two
@@ -170,6 +176,13 @@ controller is synthesized at high effort, which meets the clock by synthesis's e
 1,507 fewer cells than at the default effort. Its layouts (runs 134 to 136) place the bank slice 1.6% over
 13,700, the controller 3.2% over 57,600, the top 0.4% over 20,400 and the whole design 2.1% over
 132,800. The recoverable hold buffers were not counted again.
+
+Release 1.4's netlist freeze repairs the cut of a frame right after a dropped read-ahead and
+keeps every plan. The repair changes a few gates of the egress pipeline, but synthesis of the
+changed text builds another netlist, 600 cells larger, whose estimate misses the clock by 53 ps
+where release 1.3's met it. Its layouts (runs 146 to 148) place the bank slice 1.6% over 13,700, the controller
+6.6% over 57,600, the top 3.1% over 20,400 and the whole design 4.0% over 132,800. The
+recoverable hold buffers were not counted again.
 
 The kit's SRAMs are single-port, with one access per cycle and read data valid about
 220 ps after the clock edge. They have a typical timing view only and are timed with a

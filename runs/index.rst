@@ -1694,3 +1694,135 @@ gap is the worst setup slack (ps) of the routed A0 layout at 0.941 ns, from ``ma
      - 3,317
      - +49.5
      - `release 1.3 <132-replay-repairs.rst>`_
+   * - 141
+     - replay_ctrl
+     - before ff68fdd
+     - final, the repair as a cut check that counts only pipeline commands that leave with no bypassed cell behind them; final stage stops at 32.9% SLVT (not kept)
+     - met
+     - 0
+     - met
+     - 0
+     - 0
+     - 8,413
+     - none
+     - `release 1.4 <141-cut-repair.rst>`_
+   * - 142
+     - replay_ctrl
+     - ff68fdd
+     - final, the landed repair (kept); B0 rounds stall at -2.85 ps with 1,201 instances touched, and close at +4.13 ps with 1,648 once they may swap pins, clone gates and swap capture registers under the hold margin (commit d5fc216)
+     - +17.8
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 8,332
+     - -17.4 (start), +4.1
+     - `release 1.4 <141-cut-repair.rst>`_
+   * - 143
+     - replay_ctrl
+     - ff68fdd
+     - final, repairs keep 30 ps of setup (not kept); B0 rounds end at -8.62 ps, -4.89 ps with pin swaps and cloning
+     - +13.7
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 8,425
+     - -17.2 (start)
+     - `release 1.4 <141-cut-repair.rst>`_
+   * - 144
+     - replay_ctrl
+     - ff68fdd
+     - final, synthesis keeps the best of four builds (not kept); B0 rounds end at +1.05 ps with pin swaps and cloning, +1.30 ps with capture swaps too
+     - +9.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 8,279
+     - -26.3 (start)
+     - `release 1.4 <141-cut-repair.rst>`_
+   * - 145
+     - replay_ctrl
+     - ff68fdd
+     - final, synthesis at maximum effort (not kept); B0 rounds end at -10.79 ps with pin swaps and cloning
+     - +5.9
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 8,267
+     - -20.8 (start)
+     - `release 1.4 <141-cut-repair.rst>`_
+   * - 146
+     - bank_slice
+     - 2be8576
+     - sign-off of release 1.4 (``make signoff``), SIGNOFF PASS
+     - +9.1
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 1,815
+     - none
+     - `release 1.4 <141-cut-repair.rst>`_
+   * - 147
+     - replay_ctrl
+     - 2be8576
+     - sign-off of release 1.4 (``make signoff``), SIGNOFF PASS
+     - +16.6
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 8,273
+     - none
+     - `release 1.4 <141-cut-repair.rst>`_
+   * - 148
+     - tridacna_rb
+     - 2be8576
+     - sign-off of release 1.4 (``make signoff``), SIGNOFF OPEN on the IR ``tool:`` row
+     - +18.2
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 3,334
+     - none
+     - `release 1.4 <141-cut-repair.rst>`_
+   * - 149
+     - bank_slice B0
+     - 2be8576
+     - sign-off of release 1.4 (``make signoff-b0``), SIGNOFF PASS; 29 instances touched
+     - +8.4
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 1,815
+     - +8.4
+     - `release 1.4 <141-cut-repair.rst>`_
+   * - 150
+     - replay_ctrl B0
+     - 2be8576
+     - sign-off of release 1.4 (``make signoff-b0``), SIGNOFF PASS; 1,656 instances touched
+     - +3.9
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 8,293
+     - +3.9
+     - `release 1.4 <141-cut-repair.rst>`_
+   * - 151
+     - tridacna_rb B0
+     - 2be8576
+     - sign-off of release 1.4 (``make signoff-b0``), SIGNOFF OPEN on the IR ``tool:`` row; 25 instances touched
+     - +48.9
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 3,334
+     - +48.9
+     - `release 1.4 <141-cut-repair.rst>`_

@@ -39,70 +39,70 @@ replay_ctrl,bench_in_cells_per_kcycle,1000
 replay_ctrl,bench_out_cells_per_kcycle,1000
 replay_ctrl,bench_window_end_ns,4806.16
 replay_ctrl,bench_window_start_ns,886.165
-replay_ctrl,cell_area_um2,8185.02
+replay_ctrl,cell_area_um2,8273.42
 replay_ctrl,core_area_um2,18365.3
 replay_ctrl,die_area_um2,19283.4
 replay_ctrl,excepted_endpoints,0
 replay_ctrl,exceptions,5
-replay_ctrl,hold_slack_ns,0.001782
+replay_ctrl,hold_slack_ns,0.005233
 replay_ctrl,period_ns,0.98
-replay_ctrl,power_mw,46.1098
-replay_ctrl,setup_slack_ns,0.018779
-replay_ctrl,synth_cells,46887
+replay_ctrl,power_mw,45.8083
+replay_ctrl,setup_slack_ns,0.016597
+replay_ctrl,synth_cells,47487
 replay_ctrl,timed_endpoints,54726
-replay_ctrl,wire_length_um,639108
+replay_ctrl,wire_length_um,648525
 replay_ctrl_b0,bench_cycles,5320
 replay_ctrl_b0,bench_in_cells_per_kcycle,1000
 replay_ctrl_b0,bench_out_cells_per_kcycle,1000
 replay_ctrl_b0,bench_window_end_ns,4806.16
 replay_ctrl_b0,bench_window_start_ns,886.165
-replay_ctrl_b0,cell_area_um2,8185.93
-replay_ctrl_b0,cells_touched,112
+replay_ctrl_b0,cell_area_um2,8293.02
+replay_ctrl_b0,cells_touched,1656
 replay_ctrl_b0,core_area_um2,18365.3
 replay_ctrl_b0,die_area_um2,19283.4
 replay_ctrl_b0,excepted_endpoints,0
 replay_ctrl_b0,exceptions,5
-replay_ctrl_b0,hold_slack_ns,0.00178
+replay_ctrl_b0,hold_slack_ns,0.005227
 replay_ctrl_b0,period_ns,0.941
-replay_ctrl_b0,power_mw,47.6277
-replay_ctrl_b0,setup_slack_ns,0.006279
-replay_ctrl_b0,synth_cells,46887
+replay_ctrl_b0,power_mw,47.3517
+replay_ctrl_b0,setup_slack_ns,0.003931
+replay_ctrl_b0,synth_cells,47487
 replay_ctrl_b0,timed_endpoints,54726
-replay_ctrl_b0,wire_length_um,639161
+replay_ctrl_b0,wire_length_um,649092
 tridacna_rb,bench_cycles,5320
 tridacna_rb,bench_in_cells_per_kcycle,1000
 tridacna_rb,bench_out_cells_per_kcycle,1000
 tridacna_rb,bench_window_end_ns,4806.16
 tridacna_rb,bench_window_start_ns,886.165
-tridacna_rb,cell_area_um2,3317.01
+tridacna_rb,cell_area_um2,3334.17
 tridacna_rb,core_area_um2,120063
 tridacna_rb,die_area_um2,121684
 tridacna_rb,excepted_endpoints,36
 tridacna_rb,exceptions,7
-tridacna_rb,hold_slack_ns,0.005047
+tridacna_rb,hold_slack_ns,0.004535
 tridacna_rb,max_delays_ns,2.99
 tridacna_rb,period_ns,0.98
-tridacna_rb,power_mw,185.08
-tridacna_rb,setup_slack_ns,0.018549
+tridacna_rb,power_mw,184.796
+tridacna_rb,setup_slack_ns,0.01818
 tridacna_rb,synth_cells,12807
 tridacna_rb,timed_endpoints,53023
-tridacna_rb,wire_length_um,204599
+tridacna_rb,wire_length_um,202108
 tridacna_rb_b0,bench_cycles,5320
 tridacna_rb_b0,bench_in_cells_per_kcycle,1000
 tridacna_rb_b0,bench_out_cells_per_kcycle,1000
 tridacna_rb_b0,bench_window_end_ns,4806.16
 tridacna_rb_b0,bench_window_start_ns,886.165
-tridacna_rb_b0,cell_area_um2,3316.92
-tridacna_rb_b0,cells_touched,14
+tridacna_rb_b0,cell_area_um2,3334.15
+tridacna_rb_b0,cells_touched,25
 tridacna_rb_b0,core_area_um2,120063
 tridacna_rb_b0,die_area_um2,121684
 tridacna_rb_b0,excepted_endpoints,36
 tridacna_rb_b0,exceptions,7
-tridacna_rb_b0,hold_slack_ns,0.005047
+tridacna_rb_b0,hold_slack_ns,0.004535
 tridacna_rb_b0,max_delays_ns,2.97
 tridacna_rb_b0,period_ns,0.941
-tridacna_rb_b0,power_mw,190.803
-tridacna_rb_b0,setup_slack_ns,0.049491
+tridacna_rb_b0,power_mw,190.546
+tridacna_rb_b0,setup_slack_ns,0.048913
 tridacna_rb_b0,synth_cells,12807
 tridacna_rb_b0,timed_endpoints,53023
-tridacna_rb_b0,wire_length_um,204599
+tridacna_rb_b0,wire_length_um,202108

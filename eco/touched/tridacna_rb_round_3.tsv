@@ -1,0 +1,1 @@
+instance	actions	master_before	master_after	moved_um
